@@ -1,0 +1,65 @@
+# fallow-rm build, test and implementation
+
+BUILD  ?= build
+TOP    := fallow_rm_top
+LPF    := constraints/fallow_rm.lpf
+DEVICE := --85k --package CABGA756 --speed 8
+SEED   ?= 1
+JOBS   ?= $(shell nproc)
+export TMPDIR ?= /tmp
+
+RTL := $(wildcard rtl/pkg/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/rx/*.sv) \
+       $(wildcard rtl/core/*.sv) $(wildcard rtl/tx/*.sv) $(wildcard rtl/host/*.sv) \
+       $(wildcard rtl/top/*.sv)
+CELLS := tests/tb/ecp5_cells.sv
+CI_CASES := $(basename $(notdir $(wildcard tests/cases/ci_*.yaml)))
+
+.PHONY: test lint model-test unit-test sim-ci synth pack pnr seeds release clean
+
+# CI entry point
+test: lint model-test unit-test sim-ci pack
+	@echo "make test: all stages passed"
+
+lint:
+	@echo "== lint: verilator -Wall on the whole RTL"
+	verilator --lint-only -Wall $(RTL) $(CELLS) --top-module $(TOP)
+
+model-test:
+	@echo "== model unit tests"
+	PYTHONPATH=model python3 -m pytest -q model/tests
+
+unit-test:
+	@echo "== unit testbenches"
+	tests/unit/run_all.sh $(BUILD)/unit
+
+sim-ci:
+	@echo "== top-level short-frame cases: $(CI_CASES)"
+	tests/run_cases.sh $(BUILD)/sim $(CI_CASES)
+
+$(BUILD)/synth/files.f: $(RTL)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL) > $@
+
+synth: $(BUILD)/synth/files.f
+	@echo "== synthesis (synth_ecp5)"
+	flow/stage.sh synth $(BUILD)/stamps "$(RTL) flow/synth.ys" -- \
+	  sh -c 'yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys'
+	@grep -A40 'Printing statistics' $(BUILD)/synth/utilization.txt | grep -E 'LUT4|TRELLIS_FF|DP16KD|MULT18|TRELLIS_IO|EHXPLLL' || true
+
+pack: synth
+	@echo "== pack for LFE5U-85F-8 CABGA756"
+	flow/stage.sh pack $(BUILD)/stamps "$(BUILD)/synth/fallow_rm.json $(LPF)" -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/fallow_rm.json --lpf $(LPF) \
+	    --pack-only --log $(BUILD)/synth/pack.log
+
+pnr: synth
+	@echo "== place and route, seed $(SEED)"
+	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+seeds: synth
+	@echo "== place and route, seeds 1 to 4 side by side"
+	for s in 1 2 3 4; do flow/pnr.sh $(BUILD)/pnr/seed$$s $$s & done; wait
+	flow/timing_summary.py $(BUILD)/pnr/seed*/report.json
+
+clean:
+	rm -rf $(BUILD)/*

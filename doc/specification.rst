@@ -1,0 +1,332 @@
+fallow-rm specification
+=======================
+
+The fallow-rm board rate-matches LDPC-encoded codeblocks for four NR carriers around the LTE
+cell-specific reference signals (CRS) of a dynamic spectrum sharing cell. It sits between the LDPC
+encoder device and the modulation and precoding device. Each carrier takes one PDSCH codeword a slot
+from an input link, and every OFDM symbol of every slot leaves as one symbol frame on an output link.
+
+Carriers 0 and 1 enter on input link 0 and leave on output link 0. Carriers 2 and 3 use link 1 on
+both sides. Every carrier has its own pipeline and every link its own clock domain, so a fault on
+one link reaches only the two carriers behind it.
+
+Data path of one carrier
+------------------------
+
+You feed a carrier with a slot descriptor followed by the full circular buffer of every codeblock
+(38.212 section 5.4.2.1, filler positions sent as zeros). The board then works through five steps.
+
+1. The receive link checks each frame's CRC and writes the codeblock into the carrier's codeblock
+   store. It drops the filler bits on the way, so the store holds the compacted buffer.
+2. The RE mapper counts the resource elements (REs) that may carry PDSCH in every symbol, using
+   the descriptor and the carrier's CRS configuration. From the counts it derives G, both values of
+   E, k0 and the compacted buffer length.
+3. The bit selector reads each codeblock with Qm row pointers and emits the interleaved sequence one
+   Qm-bit group a cycle (38.212 sections 5.4.2.1 and 5.4.2.2).
+4. The scatter places the groups, layer by layer, on the allowed RE positions of each symbol and
+   continues across codeblock boundaries. It writes one symbol frame per data symbol into the
+   carrier's symbol buffer.
+5. The assembler releases each symbol frame at a fixed time after the slot strobe, and the transmit
+   link sends it cut-through.
+
+Release-1 envelope
+------------------
+
+The cell uses 15 kHz subcarrier spacing, so a slot lasts 1 ms and holds 14 symbols. Within that,
+each carrier supports the following.
+
+======================================  =================================================
+Item                                    Range
+======================================  =================================================
+Carrier width                           up to 106 PRBs (1,272 subcarriers)
+Codewords                               one PDSCH codeword a slot
+PRB allocation                          any bitmap of the 106 PRBs, non-interleaved VRB to PRB
+PDSCH symbols                           first symbol S of 0 to 13, length L of 1 to 14, S + L <= 14
+Modulation order Qm                     2, 4, 6, 8
+Layers Nl                               1 to 4
+DMRS                                    type 1, one or two CDM groups without data
+Codeblocks C                            0 to 64 (0 is a slot without PDSCH)
+Base graph, Zc, K', Ncb                 as 38.212 section 5.3.2, Ncb given by the encoder
+Redundancy version                      0 to 3
+Largest symbol                          40,704 data bits (106 x 12 x 4 x 8)
+======================================  =================================================
+
+Rate matching around CSI-RS, SSB and PT-RS is outside the envelope. Scrambling is left to the
+modulation device.
+
+RE availability
+---------------
+
+An RE at NR subcarrier n (n = 12 x PRB + subcarrier, 0 to 1,271) and symbol l carries data when all
+of these hold:
+
+* the slot has C > 0, l lies in [S, S + L) and the PRB is allocated,
+* the RE is not DMRS,
+* the RE is not LTE CRS.
+
+On a DMRS symbol (its bit set in the descriptor's DMRS bitmap) no RE carries data when two CDM
+groups are without data. With one CDM group without data, the even subcarriers hold DMRS of CDM
+group 0 (38.211 section 7.4.1.1.2) and the odd ones carry data.
+
+The CRS pattern follows 36.211 section 6.10.1.2 as 38.214 section 5.1.4.2 uses it for rate matching.
+The host gives each carrier four values: the LTE port count (1, 2 or 4, or 0 when no CRS is to be
+excluded), the v-shift (0 to 5), the LTE bandwidth in RBs and the position of the LTE DC subcarrier
+on the NR grid. The LTE subcarrier index k of NR subcarrier n is found as follows, with base =
+lte_dc - 6 x lte_rbs.
+
+* For n < lte_dc, k = n - base.
+* For n > lte_dc, k = n - base - 1.
+* The DC subcarrier itself (n = lte_dc) never holds CRS.
+
+Only 0 <= k < 12 x lte_rbs can hold CRS. The CRS symbols of a normal subframe are 0, 4, 7 and 11
+for one or two ports, plus 1 and 8 for four ports. In an MBSFN subframe only the non-MBSFN region
+holds CRS, which is symbol 0 for one or two ports and symbols 0 and 1 for four ports.
+
+=============  ==========================  =====================================
+Ports          Symbols                     CRS subcarriers
+=============  ==========================  =====================================
+1              0 and 7                     k mod 6 = v-shift
+1              4 and 11                    k mod 6 = (v-shift + 3) mod 6
+2 or 4         every CRS symbol            k mod 3 = v-shift mod 3
+=============  ==========================  =====================================
+
+The DU sets the MBSFN flag in each slot's descriptor, because an LTE MBSFN pattern can span several
+radio frames. The CRS configuration is copied into the slot's context when its descriptor is bound,
+and both the count and the scatter use that copy. A configuration that you commit after a
+descriptor is bound therefore applies from the next slot on.
+
+Rate matching
+-------------
+
+Let N_RE(l) be the number of data REs of symbol l and Q the sum over the slot. Then
+G = Q x Nl x Qm. Codeblock r of C gets E_r = Nl x Qm x floor(Q / C) when
+r <= C - (Q mod C) - 1, and Nl x Qm x ceil(Q / C) otherwise (38.212 section 5.4.2.1). A descriptor
+with C > 0 and Q < C would give a codeblock no bits and is rejected as a bad descriptor.
+
+The circular buffer of 38.212 has N = 66 Zc bits for base graph 1 and 50 Zc for base graph 2, of
+which the encoder sends Ncb. The F = K - K' filler bits (K = 22 Zc or 10 Zc) occupy buffer positions
+fs to fs + F - 1, with fs = K' - 2 Zc. The store keeps the compacted buffer d' of
+Ncb' = Ncb - F bits with the fillers removed.
+
+The starting position k0 follows 38.212 section 5.4.2.1.
+
+===  ===============================  ===============================
+rv   base graph 1                     base graph 2
+===  ===============================  ===============================
+0    0                                0
+1    floor(17 Ncb / (66 Zc)) Zc       floor(13 Ncb / (50 Zc)) Zc
+2    floor(33 Ncb / (66 Zc)) Zc       floor(25 Ncb / (50 Zc)) Zc
+3    floor(56 Ncb / (66 Zc)) Zc       floor(43 Ncb / (50 Zc)) Zc
+===  ===============================  ===============================
+
+In the compacted buffer the start becomes k0' = k0 when k0 <= fs, fs when k0 falls inside the filler
+range, and k0 - F when k0 >= fs + F. Selection skipping fillers and wrapping at Ncb is then
+e_k = d'[(k0' + k) mod Ncb'] for k = 0 to E - 1. Puncturing (E < Ncb') and repetition (E > Ncb')
+need no special case.
+
+The interleaver of 38.212 section 5.4.2.2 writes e row by row into Qm rows of E / Qm columns and
+reads it column by column, so f[i + j Qm] = e[i E / Qm + j]. Row i therefore starts at compacted
+position (k0' + i E / Qm) mod Ncb' and advances by one a group. Because E is a multiple of Nl x Qm,
+E / Qm = Nl x floor(Q / C) or Nl x ceil(Q / C) and needs no division by Qm.
+
+Scatter and layer mapping
+-------------------------
+
+The rate-matched outputs of all codeblocks are concatenated, codeblock 0 first (38.212 section
+5.5), and cut into Qm-bit groups. Group bit i is f[j Qm + i] of the codeblock's output, so bit 0 comes
+from row 0. Each group is one modulation symbol, and the layer mapping of 38.211 section 7.3.1.3
+sends symbol Nl m + v to layer v. The RE mapping of 38.211 section 7.3.1.5 fills the allowed REs in
+increasing subcarrier order within a symbol, symbol by symbol. An allowed RE therefore takes Nl
+consecutive groups, and layer v's group occupies bits v Qm to v Qm + Qm - 1 of the RE's W = Nl x Qm
+bits. A codeblock ends on an RE boundary, often in mid-symbol, and the next codeblock starts at the
+next allowed RE.
+
+Each data symbol (l in [S, S + L) of a slot with data) becomes one symbol frame that holds every RE
+position of the allocated PRBs in frequency order, npos = 12 x nPRB positions of W bits each, with
+zeros at the positions that the mask marks as not allowed. The frame layout is given in the interface
+specification.
+
+Throughput
+----------
+
+The selector emits one Qm-bit group a cycle and the scatter takes one a cycle. A symbol holds at most
+1,272 RE positions times Nl layers, which is 5,088 groups, so no symbol takes more than 5,088 cycles
+(56.5 us at 90 MHz) against its 71.4 us. One group a cycle gives 720 Mb/s at Qm = 8 and 540 Mb/s at
+Qm = 6, above the 500 Mb/s to sustain. At Qm = 2 and 4 the grid itself caps a carrier at 10,176 and
+20,352 bits a symbol (143 and 285 Mb/s), so the same rate covers every modulation order. The mask of
+a symbol is produced 12 positions a cycle, 106 cycles at most, and each codeblock change costs the
+selector a few cycles of prefetch.
+
+Timing
+------
+
+The core clock runs at 90 MHz, so a slot is 90,000 core cycles. Symbol k of a slot is released at the
+slot start plus R0 plus the start time t_k of symbol k (38.211 section 5.3.1). At 15 kHz symbols 0 and
+7 last 2,208 samples at 30.72 MHz and the others 2,192. The offsets are rounded down to core cycles
+as floor(samples x 375 / 128).
+
+===  =======  ==========  =====  =======  ==========
+k    samples  core cycles k      samples  core cycles
+===  =======  ==========  =====  =======  ==========
+0    0        0           7      15,360   45,000
+1    2,208    6,468       8      17,568   51,468
+2    4,400    12,890      9      19,760   57,890
+3    6,592    19,312      10     21,952   64,312
+4    8,784    25,734      11     24,144   70,734
+5    10,976   32,156      12     26,336   77,156
+6    13,168   38,578      13     28,528   83,578
+===  =======  ==========  =====  =======  ==========
+
+Every release is counted in core cycles from the slot start, and the transmit link starts the frame
+at its channel's next character column. The latency from the strobe to each symbol frame is therefore
+the same in every slot within one core cycle (11.1 ns) and one column of the channel (40 ns).
+
+Derivation of R0
+~~~~~~~~~~~~~~~~
+
+The input link carries 3.2 Gb/s of payload. A codeblock frame of 396 payload columns spends six more
+columns on start, header, CRC, end and the two idle columns, so the link delivers 3.15 Gb/s of
+codeblock bits. In the worst case the input for symbol 0 of both carriers is 3 x 40,704 bits each plus
+one 25,344-bit codeblock that straddles into symbol 1.
+
+========================================================================  ========
+First-symbol latency, worst case                                          Time
+========================================================================  ========
+input for symbol 0 of both carriers, 2 x (3 x 40,704 + 25,344) bits       92 us
+selection of the last codeblock's share, 8,448 bits at 6 bits a cycle     16 us
+crossings and setup                                                       2 us
+data complete                                                             110 us
+release R0                                                                85 us
+transmit one frame on its channel, 42.3 kbit at 0.8 Gb/s                   53 us
+end of the first symbol frame                                             138 us
+========================================================================  ========
+
+The frame is sent cut-through. The reader starts 25 us before the data is complete but drains at
+0.8 Gb/s against a fill of at least 0.53 Gb/s, so it stays behind the fill. Store-and-forward would
+end at 163 us and miss the 150 us limit. With cut-through the first frame needs R0 >= 70 us, and it
+ends at R0 + 53 us, so the 150 us limit allows R0 up to 97 us.
+
+A symbol of 40,704 bits on both carriers needs 2 x 3 x 40,704 = 244,224 input bits, which take 77.5 us
+of link time at 3.15 Gb/s against the 71.4 us symbol. Each such symbol therefore uses 6.1 us of slack.
+R0 = 85 us leaves 15 us over the 70 us the first symbol needs, which absorbs two further full symbols
+(12.2 us), so three consecutive full symbols are released on time and the fourth goes out late. A slot
+of 500 kbit a carrier spread over its data symbols needs 3.0 of the 3.15 Gb/s and never falls
+behind. R0 is a register (default 7,650 core cycles, which is 85 us).
+
+Sizes and margins
+-----------------
+
+Codeblock store
+~~~~~~~~~~~~~~~
+
+Each carrier's store is a ring of 8,192 words of 32 bits in two banks of eight EBR, one for even and
+one for odd word addresses. A codeblock is stored from a word boundary as d'[0] to d'[Ncb' - 1],
+followed by d'[0] to d'[31] again and zero padding to a whole word. Its length is
+ceil((Ncb' + 32) / 32) words, at most 793. The repeated head lets a row pointer read any 32-bit
+window at position p < Ncb' with one even-word and one odd-word read, and wrap with one subtraction.
+Ncb' must be at least 64.
+
+The ready output of a carrier goes low when fewer than 1,800 words (57,600 bits) are free. After the
+fall the sender may finish the frame in flight and start one more, which is at most 50,816 bits
+(1,588 words), and the receive pipeline holds a few more words. Below the mark the ring still takes
+6,392 words, which is eight codeblocks of the largest Ncb (6,344 words). The table of stored
+codeblocks has 64 entries, and ready also goes low when 56 of them are in use.
+
+Symbol buffer
+~~~~~~~~~~~~~
+
+Each carrier's symbol buffer holds two frames of 1,536 words in 6 EBR (3,072 words). The largest frame
+is 7 header words, 40 mask words, 1,272 data words and a status word (1,320 words). Frames without data
+(symbols outside the allocation and the frames of an empty slot) use no buffer, because the transmit
+link builds them itself.
+
+Link budgets
+~~~~~~~~~~~~
+
+The input link needs 3.0 Gb/s against 3.15 Gb/s after framing, which leaves 5%. An output channel
+carries 0.8 Gb/s, and the largest frame of 1,322 words plus the start and end columns takes 52.9 us of
+the 71.4 us symbol.
+
+Slot timing
+-----------
+
+The slot timer runs a 1 ms flywheel in the core domain. After a core reset it is in acquisition, and
+the first strobe sets the phase. Once locked, a strobe within the window (register WINDOW, default 90
+core cycles, 1 us) of the expected time starts the next slot at the strobe. When no strobe has come
+by the end of the window, the flywheel starts the slot at the expected time and counts a missing
+strobe. A strobe outside the window is counted as stray and ignored. Three consecutive stray strobes,
+each one period (within the window) after the previous one, show that the strobe has moved, and the
+third sets the new phase and counts a reacquisition. Every slot's bind deadline (R0 - 16 cycles) and
+releases are timed from that slot's own start, also when they fall after the next slot has started.
+
+Slot numbering and binding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier keeps its own frame and slot count, which advances at every slot start. The first
+CRC-good descriptor after a reset or a reacquisition sets the count, so that the descriptor names the
+current slot. Two consecutive good descriptors that differ from the count by the same offset reload
+it. A descriptor is bound to the current slot when its frame and slot number equal the count and it
+arrives before the slot's bind deadline. A descriptor that names the next slot is held until that
+slot starts. Every other descriptor, and a second one for a slot, is dropped and counted. A slot with
+no descriptor bound by its deadline is sent as a marked empty slot.
+
+Errors and recovery
+-------------------
+
+An error costs only the slot that owned the bad frame, on the carriers of the link where it happened.
+The receive link tags every error with the frame and slot number of the last descriptor that it
+accepted for the carrier and sends it through the carrier's event FIFO, behind the events it already
+sent, so the core marks exactly that slot.
+
+============================================  =======================================================
+Event                                         Result
+============================================  =======================================================
+CRC error in a descriptor                     descriptor dropped, the slot is empty
+CRC error in a codeblock                      slot failed (input error)
+codeblock index other than the expected one   slot failed (missing codeblock)
+new descriptor before all C codeblocks        previous slot failed (missing codeblock)
+code error burst or lost alignment            open slots of both carriers of the link failed
+lost forwarded clock                          open slots of both carriers failed, rx domain reset
+store overflow                                slot failed (input error)
+bad descriptor                                slot empty (bad descriptor)
+data incomplete when a frame is read          that frame marked late
+============================================  =======================================================
+
+A failed slot's frames that were complete before the failure go out unchanged, because they hold
+only bits of codeblocks that arrived intact. The frame being written is finished with zeros and marked
+aborted, and every later frame of the slot is sent on time with an empty status. The store drops the
+slot's remaining codeblocks. The link realigns on the comma columns on its own, and the carriers start
+again with the next descriptor, so they recover within two slots with no host action. No error on
+link 0 changes a bit of carriers 2 and 3, and the other way round.
+
+A single code error inside a frame fails that frame's CRC check. Four code errors within 16
+characters on one lane count as a burst, which drops that lane's alignment and with it the link's.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released on its own clock. A reset
+on either side of a crossing asserts both ends at once, and each end releases on its own clock, so no
+Gray count or toggle sees a one-sided jump. While a domain is in reset its ports accept no transfer.
+
+===========  ==============================  ==========================================================
+Domain       Reset by                        Effect
+===========  ==============================  ==========================================================
+core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, ready
+                                             low, store and event FIFO write sides held, transmit
+                                             readers idle, host writes dropped and reads 0xFFFFFFFF
+tx word      rst_n, PLL B lock               the link sends nothing, the core drops its frames in flight
+                                             and pushes no release
+rx word      forwarded clock missing         ready low, both carriers' open slots failed, their store
+                                             and event FIFO cleared
+QSPI         CS_n high                       command decoding cleared between transactions
+===========  ==============================  ==========================================================
+
+Loss of lane alignment does not reset the rx domain, because the comma search and bit slip must keep
+running. It holds the deframer, the CRC check and the store and FIFO write sides idle and ready low
+until the lanes align again.
+
+The QSPI logic keeps no state between transactions. It is cleared asynchronously while CS_n is high,
+so its first SCK edge is already a command edge. Its request toggle, address and write data sit in
+flops that CS_n does not clear and that reset with the core end of the crossing, so raising CS_n right
+after the last SCK edge neither loses the request nor adds one.

@@ -1,0 +1,102 @@
+// Shared types and constants
+
+/* verilator lint_off UNUSEDPARAM */
+package fallow_pkg;
+
+  // slot geometry
+  localparam int SLOT_CYCLES   = 90000;
+  localparam int SYMBOLS       = 14;
+  localparam int MAX_PRB       = 106;
+  localparam int MAX_POSITIONS = MAX_PRB * 12;
+  localparam int R0_DEFAULT    = 7650;
+  localparam int WINDOW_DEFAULT = 90;
+
+  // symbol start offsets in core cycles, floor(samples * 375 / 128)
+  localparam int SYMBOL_START [SYMBOLS] = '{
+    0, 6468, 12890, 19312, 25734, 32156, 38578,
+    45000, 51468, 57890, 64312, 70734, 77156, 83578
+  };
+
+  // codeblock store
+  localparam int STORE_WORDS   = 8192;
+  localparam int STORE_AW      = 13;
+  localparam int READY_LOW_FREE = 1800;
+  localparam int CB_TABLE      = 64;
+  localparam int CB_TABLE_READY = 56;
+
+  // event FIFO beat types
+  localparam logic [3:0] BEAT_DESC_HDR  = 4'h1;
+  localparam logic [3:0] BEAT_DESC_DATA = 4'h2;
+  localparam logic [3:0] BEAT_CB        = 4'h3;
+  localparam logic [3:0] BEAT_CB_LOC    = 4'h4;
+  localparam logic [3:0] BEAT_ERR       = 4'h5;
+
+  // error causes
+  localparam logic [3:0] CAUSE_CRC       = 4'd1;
+  localparam logic [3:0] CAUSE_CODE      = 4'd2;
+  localparam logic [3:0] CAUSE_OVERFLOW  = 4'd3;
+  localparam logic [3:0] CAUSE_MISSING   = 4'd4;
+  localparam logic [3:0] CAUSE_CLOCK     = 4'd5;
+
+  // frame trailer status bits
+  localparam int STATUS_EMPTY       = 0;
+  localparam int STATUS_INPUT_ERROR = 1;
+  localparam int STATUS_BAD_DESC    = 2;
+  localparam int STATUS_LATE        = 3;
+  localparam int STATUS_ABORTED     = 4;
+
+  // release entry kinds
+  localparam logic [1:0] KIND_BUFFERED = 2'd0;
+  localparam logic [1:0] KIND_SYNTH    = 2'd1;
+
+  // symbol buffer
+  localparam int FRAME_SLOT_WORDS = 1536;
+  localparam int HEADER_WORDS     = 7;
+
+  typedef struct packed {
+    logic [9:0]   frame;
+    logic [3:0]   slot;
+    logic         has_data;
+    logic [7:0]   status;
+    logic [105:0] prb;
+    logic [3:0]   s_first;
+    logic [3:0]   l_len;
+    logic [13:0]  dmrs;
+    logic         cdm2;
+    logic         mbsfn;
+    logic [3:0]   qm;
+    logic [2:0]   layers;
+    logic         bg2;
+    logic [8:0]   zc;
+    logic [13:0]  kp;
+    logic [14:0]  ncb;
+    logic [1:0]   rv;
+    logic [6:0]   c;
+    logic [2:0]   crs_ports;
+    logic [2:0]   vshift;
+    logic [6:0]   lte_rbs;
+    logic [11:0]  lte_dc;
+  } slot_ctx_t;
+
+  typedef struct packed {
+    logic [2:0]  ports;
+    logic [2:0]  vshift;
+    logic [6:0]  lte_rbs;
+    logic [11:0] lte_dc;
+  } crs_cfg_t;
+
+  typedef struct packed {
+    logic desc_bound;
+    logic desc_dropped;
+    logic cb_dropped;
+    logic slot_empty;
+    logic slot_error;
+    logic bad_desc;
+    logic frame_late;
+    logic crc_error;
+    logic overflow;
+    logic missing_cb;
+  } carrier_events_t;
+
+endpackage
+/* verilator lint_on UNUSEDPARAM */
