@@ -1,0 +1,235 @@
+"""Test scenario description"""
+
+import random
+from dataclasses import dataclass, field, replace
+
+import yaml
+
+from .frames import int_to_bits
+from .nr import MAX_PRB, CrsConfig, Descriptor
+
+CARRIERS = 4
+DESCRIPTOR_KEYS = {"prb", "s", "l", "dmrs", "cdm_groups", "mbsfn", "qm", "layers", "bg", "zc",
+                   "kp", "fillers", "ncb", "rv", "c"}
+CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "fillers", "ncb",
+               "rv", "c"}
+ERROR_KINDS = {"crc", "lost_start"}
+
+
+class ScenarioError(ValueError):
+    pass
+
+
+@dataclass
+class CarrierSlot:
+    """What one carrier sends and expects in one slot."""
+    carrier: int
+    index: int
+    frame: int
+    slot: int
+    desc: Descriptor = None
+    raw: dict = field(default_factory=dict)
+    buffers: list = field(default_factory=list)
+    errors: dict = field(default_factory=dict)
+
+    @property
+    def bad(self):
+        """True when rx must reject the descriptor."""
+        if self.desc is None:
+            return False
+        return bool(self.desc.problems()) or any(not hasattr(self.desc, key) for key in self.raw)
+
+
+@dataclass
+class Scenario:
+    name: str
+    seed: int
+    slots: int
+    warmup: int
+    start_frame: int
+    start_slot: int
+    r0: int
+    ppm: tuple
+    lane_skew_seed: int
+    first_strobe_ns: int
+    crs_initial: list
+    crs_changes: list
+    carrier_slots: dict
+    missing_strobes: set
+    stray_strobes: list
+    clock_stops: list
+
+    def numbering(self, index):
+        absolute = self.start_frame * 10 + self.start_slot + index
+        return (absolute // 10) % 1024, absolute % 10
+
+    def strobe_ns(self, index):
+        return self.first_strobe_ns + index * 1_000_000
+
+    def crs_for(self, carrier, index):
+        """CRS configuration bound with the descriptor of a slot.
+
+        The initial configuration is committed during slot 0, after its
+        descriptor is bound, and every change is committed after the
+        descriptor of its own slot, so each takes effect one slot later.
+        """
+        crs = CrsConfig()
+        if index >= 1:
+            crs = self.crs_initial[carrier]
+        for change in self.crs_changes:
+            if change["slot"] < index and carrier in change["configs"]:
+                crs = change["configs"][carrier]
+        return crs
+
+
+def parse_prbs(spec):
+    if spec == "all":
+        return frozenset(range(MAX_PRB))
+    if isinstance(spec, int):
+        return frozenset([spec])
+    if isinstance(spec, list):
+        return frozenset(spec)
+    prbs = set()
+    for part in str(spec).split(","):
+        low, _, high = part.strip().partition("-")
+        prbs.update(range(int(low), int(high or low) + 1))
+    return frozenset(prbs)
+
+
+def resolve_mbsfn(value, frame, slot):
+    if isinstance(value, dict):
+        parity = value.get("frames", "all")
+        in_frame = parity == "all" or (parity == "even") == (frame % 2 == 0)
+        return in_frame and slot in value.get("subframes", [])
+    return bool(value)
+
+
+def build_descriptor(params, index, frame, slot):
+    values = {}
+    for key, value in params.items():
+        if key in CYCLIC_KEYS and isinstance(value, list):
+            value = value[index % len(value)]
+        values[key] = value
+    desc = Descriptor(frame=frame, slot=slot)
+    desc.prb = parse_prbs(values.get("prb", "0"))
+    desc.s = values.get("s", 0)
+    desc.l = values.get("l", 14 - desc.s)
+    desc.dmrs = frozenset(values.get("dmrs", [2]))
+    desc.cdm2 = values.get("cdm_groups", 1) == 2
+    desc.mbsfn = resolve_mbsfn(values.get("mbsfn", False), frame, slot)
+    desc.qm = values.get("qm", 2)
+    desc.layers = values.get("layers", 1)
+    desc.bg = values.get("bg", 1)
+    desc.zc = values.get("zc", 2)
+    desc.kp = values.get("kp", desc.k - values.get("fillers", 0))
+    ncb = values.get("ncb", "full")
+    desc.ncb = desc.n if ncb == "full" else ncb
+    desc.rv = values.get("rv", 0)
+    desc.c = values.get("c", 1)
+    return desc
+
+
+def circular_buffer(seed, carrier, index, block, desc):
+    """Pseudo-random codeblock with the filler positions zeroed."""
+    generator = random.Random("%d/%d/%d/%d" % (seed, carrier, index, block))
+    d = bytearray(int_to_bits(generator.getrandbits(desc.ncb), desc.ncb))
+    start, count = desc.filler_start, desc.fillers
+    if count > 0:
+        d[start:start + count] = bytes(count)
+    return bytes(d)
+
+
+def crs_config(spec):
+    return CrsConfig(ports=spec.get("ports", 0), vshift=spec.get("vshift", 0),
+                     lte_rbs=spec.get("lte_rbs", 100), lte_dc=spec.get("lte_dc", 636))
+
+
+def load(path):
+    with open(path) as handle:
+        text = yaml.safe_load(handle)
+    name = str(path).rsplit("/", 1)[-1].rsplit(".", 1)[0]
+    return build(name, text)
+
+
+def build(name, text):
+    unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
+                           "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
+                           "errors", "strobes", "clock_stops"}
+    if unknown:
+        raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
+
+    start = text.get("start", {})
+    ppm = text.get("ppm", [0, 0])
+    crs = text.get("crs", {})
+    scenario = Scenario(
+        name=name, seed=text.get("seed", 1), slots=text["slots"], warmup=text.get("warmup", 2),
+        start_frame=start.get("frame", 0), start_slot=start.get("slot", 0),
+        r0=text.get("r0", 7650), ppm=(ppm[0], ppm[1]),
+        lane_skew_seed=text.get("lane_skew_seed", text.get("seed", 1)),
+        first_strobe_ns=int(text.get("first_strobe_us", 40) * 1000),
+        crs_initial=[crs_config(crs.get(c, {})) for c in range(CARRIERS)],
+        crs_changes=[], carrier_slots={}, missing_strobes=set(), stray_strobes=[],
+        clock_stops=[])
+
+    # Gather CRS changes, one commit per slot
+    by_slot = {}
+    current = list(scenario.crs_initial)
+    for change in sorted(text.get("crs_changes", []), key=lambda item: item["slot"]):
+        entry = by_slot.setdefault(change["slot"], {"slot": change["slot"],
+                                                    "at_us": change.get("at_us", 50),
+                                                    "configs": {}})
+        if not 20 <= entry["at_us"] <= 900:
+            raise ScenarioError("CRS change in slot %d must commit 20 to 900 us after its strobe"
+                                % change["slot"])
+        carrier = change["carrier"]
+        fields = {k: v for k, v in change.items() if k not in ("slot", "at_us", "carrier")}
+        current[carrier] = replace(current[carrier], **fields)
+        entry["configs"][carrier] = current[carrier]
+    scenario.crs_changes = [by_slot[s] for s in sorted(by_slot)]
+
+    # Resolve every carrier's descriptor for every slot
+    defaults = text.get("descriptor", {})
+    carriers = text.get("carriers", {})
+    for carrier in range(CARRIERS):
+        spec = dict(carriers.get(carrier, {}) or {})
+        overrides = spec.pop("slots", {}) or {}
+        unknown = set(spec) - DESCRIPTOR_KEYS - {"absent"}
+        if unknown:
+            raise ScenarioError("carrier %d: unknown keys %s"
+                                % (carrier, ", ".join(sorted(unknown))))
+        for index in range(scenario.slots):
+            frame, slot = scenario.numbering(index)
+            entry = CarrierSlot(carrier, index, frame, slot)
+            scenario.carrier_slots[carrier, index] = entry
+            override = overrides.get(index, {})
+            if spec.get("absent") or override == "absent":
+                continue
+            params = {**defaults, **spec, **{k: v for k, v in override.items() if k != "bad"}}
+            entry.desc = build_descriptor(params, index, frame, slot)
+            for key, value in (override.get("bad") or {}).items():
+                if hasattr(entry.desc, key):
+                    setattr(entry.desc, key, value)
+                entry.raw[key] = value
+            desc = entry.desc
+            if desc.ncb > 0 and 0 <= desc.c <= 64 and desc.bg in (1, 2):
+                entry.buffers = [circular_buffer(scenario.seed, carrier, index, r, desc)
+                                 for r in range(desc.c)]
+            if not entry.raw and desc.problems():
+                raise ScenarioError("carrier %d slot %d: invalid descriptor (%s)"
+                                    % (carrier, index, ", ".join(desc.problems())))
+
+    # Attach injected errors to their frames
+    for error in text.get("errors", []):
+        if error["kind"] not in ERROR_KINDS:
+            raise ScenarioError("unknown error kind %s" % error["kind"])
+        entry = scenario.carrier_slots[error["carrier"], error["slot"]]
+        target = error.get("cb", "desc")
+        if entry.desc is None or (target != "desc" and target >= len(entry.buffers)):
+            raise ScenarioError("error on a frame that is not sent: %s" % error)
+        entry.errors[target] = error["kind"]
+
+    strobes = text.get("strobes", {}) or {}
+    scenario.missing_strobes = set(strobes.get("missing", []))
+    scenario.stray_strobes = list(strobes.get("stray", []))
+    scenario.clock_stops = list(text.get("clock_stops", []))
+    return scenario

@@ -1,0 +1,83 @@
+# Reference model
+
+The model computes, bit for bit, what the board must send for a given input. It counts the
+allowed REs of every symbol around the LTE CRS, derives G and the E of each codeblock
+(38.212 section 5.4.2.1), selects bits from k0 in the compacted circular buffer with
+wraparound, interleaves them (38.212 section 5.4.2.2) and scatters the Qm-bit groups layer by
+layer onto the allowed REs. It also builds the input link frames and the output symbol frames
+with their CRC-32, and carries its own 8b/10b tables (IEEE 802.3 clause 36) for round-trip
+tests.
+
+You run it with the repository's `model` directory on the Python path. Python 3.11 with PyYAML
+is needed, and pytest for the unit tests.
+
+```
+PYTHONPATH=model python3 -m fallow_model.gen tests/cases/ci_crs_ports.yaml build/cases/ci_crs_ports
+PYTHONPATH=model python3 -m pytest -q model/tests
+```
+
+The generator prints G, C, the range of E, Ncb' and k0 for every carrier and slot, and stops
+with an error if a descriptor is invalid without being marked as bad, or if a slot would load an
+input link above 97%.
+
+| Module | Contents |
+|---|---|
+| `nr.py` | descriptor, derived sizes (K, N, F, Ncb'), symbol start times, status bits |
+| `remap.py` | RE availability with CRS, DMRS and the allocation, per-symbol counts |
+| `ratematch.py` | k0, E split, filler compaction, selection, interleaving, and the plain selection loop of 38.212 used as a cross-check |
+| `slot.py` | one carrier's slot from circular buffers to its 14 symbol frames |
+| `frames.py` | input and output frame formats, CRC-32 |
+| `line8b10b.py` | 8b/10b encode and decode |
+| `scenario.py`, `gen.py` | scenario files and the case generator |
+
+## Scenario files
+
+A scenario lives in `tests/cases/NAME.yaml`. Cases whose name starts with `ci_` run in CI. The
+generator turns it into a case directory with `events.txt`, `params.txt`, `link0.txt`,
+`link1.txt` and `expect0.txt` to `expect3.txt`.
+
+| Key | Meaning | Default |
+|---|---|---|
+| `seed` | seed of the codeblock contents | 1 |
+| `slots` | number of slots, one strobe each | required |
+| `warmup` | slots at the start whose frames are not compared | 2 |
+| `start` | `frame` and `slot` number of slot index 0 | 0 and 0 |
+| `r0` | release offset in core cycles, written over QSPI when not 7,650 | 7,650 |
+| `ppm` | clock error of input links 0 and 1 | 0 and 0 |
+| `lane_skew_seed` | seed of the random lane phase at power-up | `seed` |
+| `first_strobe_us` | time of the first strobe | 40 |
+| `crs` | per carrier `ports`, `vshift`, `lte_rbs`, `lte_dc`, committed during slot 0 | no CRS |
+| `crs_changes` | list of `slot`, `carrier`, `at_us` and the changed CRS fields | none |
+| `descriptor` | descriptor fields shared by every carrier | see below |
+| `carriers` | per carrier descriptor fields, `absent`, and per-slot `slots` overrides | none |
+| `errors` | list of `carrier`, `slot`, `cb` (index or `desc`) and `kind` (`crc` or `lost_start`) | none |
+| `strobes` | `missing` slot indices and `stray` strobes (`slot`, `at_us`) | none |
+| `clock_stops` | list of `link`, `slot`, `at_us`, `duration_us` | none |
+
+The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
+`l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
+`qm`, `layers`, `bg`, `zc`, `kp` or `fillers` (default no fillers), `ncb` (a number or `full`),
+`rv` and `c`. A list given for a numeric field is indexed by the slot index modulo its length, so
+`rv: [0, 2, 3, 1]` steps through every rv. `mbsfn` is either a flag or a pattern such as
+`{subframes: [1, 8], frames: even}`, which sets the flag in subframes 1 and 8 of even radio
+frames only. A per-slot override can be `absent` (no descriptor is sent) or can carry
+`bad: {field: value}`, which sends the descriptor with that field out of range.
+
+## Expected frames
+
+The host events read the ID register, write and commit the initial CRS configuration 110 us
+after the first strobe (so slot 0 is counted without CRS), read back CRS_ACTIVE after every
+commit, and expect LINK_STATUS to read 0x3F 500 us into the last warm-up slot. A change listed for slot n is committed `at_us` after strobe n, after the
+descriptor of slot n has been bound, so it applies from slot n + 1.
+
+The frames of the warm-up slots carry flag bit 1 and are not compared. Flag bit 0 (a marked
+frame is also accepted) is set on both carriers of a link for the slot that an injected error or
+a clock stop hits and for the slot after it, and on every carrier for a slot whose strobe is
+missing. Every other frame must match word for word. A stray or missing strobe changes only the
+strobe pin, and the sender keeps its nominal 1 ms schedule.
+
+Frames are synthesized (npos = 0, no Qm, layers or PRB bitmap) for symbols outside [S, S+L),
+for every symbol of a slot with C = 0 (status 0), for a slot without a descriptor (EMPTY) and for
+a bad descriptor or a slot with fewer data REs than codeblocks (EMPTY and BAD_DESCRIPTOR). A
+symbol inside [S, S+L) with no allowed RE, such as a DMRS symbol with two CDM groups, is a full
+frame with an all-zero mask.
