@@ -1,0 +1,254 @@
+// Transmit channel framer
+
+module tx_channel
+  import fallow_pkg::*;
+#(
+  parameter logic [7:0] CARRIER = 8'd0,
+  parameter logic [7:0] IDLE_CHAR = 8'hBC
+) (
+  input  logic        clk, rst,
+  input  logic        step, capture, length_step,
+  output logic        fb_re,
+  output logic [11:0] fb_raddr,
+  input  logic [31:0] fb_rdata,
+  input  logic [11:0] fb_words_written,
+  output logic        fb_frame_read,
+  input  logic        rel_rvalid,
+  output logic        rel_rready,
+  input  logic [27:0] rel_rdata,
+  output logic        col_k,
+  output logic [31:0] col_data,
+  output logic        late_pulse
+);
+
+  localparam logic [7:0] START_CHAR = 8'hFB;   // K27.7
+  localparam logic [7:0] END_CHAR   = 8'hFD;   // K29.7
+  localparam logic [11:0] SLOT_BASE = 12'(FRAME_SLOT_WORDS);
+
+  typedef enum logic [2:0] {IDLE, WORDS, CRC, END, GAP} state_t;
+
+  state_t      state;
+  logic        live, pending, take;
+  logic        buffered, late, fetched, slot, gap_done;
+  logic [7:0]  entry_status;
+  logic [9:0]  entry_frame;
+  logic [3:0]  entry_slot, entry_symbol;
+  logic [11:0] emit_index, fetch_index, last_index, read_addr;
+  logic [11:0] frame_base, available, mask_end;
+  logic [31:0] word, synth_word, trailer_word, next_word, emit_word;
+  logic        is_last, written;
+  logic [31:0] crc, crc_data;
+  logic [2:0]  crc_bytes;
+
+  // Sample the entry flag one cycle before the step, which is safe because only this
+  // channel pops. This keeps the FIFO flag logic off the wide enables below.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      live <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      live <= 1'b1;
+      pending <= live && rel_rvalid;
+    end
+  end
+
+  assign take = step && state == IDLE && pending;
+  assign rel_rready = take;
+
+  // Words known to be written in the current frame. A difference in the top quarter is a
+  // count still behind the frame start, which happens only briefly after a frame change.
+  // Header words are taken as written because a buffered entry is pushed only after its
+  // header, and its word count may cross a cycle later than the entry.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      available <= '0;
+      written <= 1'b0;
+    end else begin
+      available <= fb_words_written - frame_base;
+      written <= fetch_index < 12'(HEADER_WORDS) ||
+                 (available[11:10] != 2'b11 && available > fetch_index);
+    end
+  end
+
+  // Build synthesized header
+  always_comb begin
+    case (emit_index[2:0])
+      3'd0:    synth_word = {8'd0, 4'd0, entry_slot, 4'd0, entry_symbol, CARRIER};
+      3'd1:    synth_word = {22'd0, entry_frame};
+      default: synth_word = '0;
+    endcase
+  end
+
+  assign trailer_word = {24'd0, entry_status | (buffered ? word[7:0] : 8'd0) |
+                                (8'(late) << STATUS_LATE)};
+  assign next_word = emit_index == last_index ? trailer_word : buffered ? word : synth_word;
+
+  // Register the next column a cycle ahead of the step, after the fetched word is captured
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      is_last <= 1'b0;
+      emit_word <= '0;
+    end else begin
+      is_last <= emit_index == last_index;
+      emit_word <= next_word;
+    end
+  end
+
+  // Frame sequencer
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= IDLE;
+      col_k <= 1'b1;
+      col_data <= {4{IDLE_CHAR}};
+      buffered <= 1'b0;
+      late <= 1'b0;
+      fetched <= 1'b0;
+      slot <= 1'b0;
+      gap_done <= 1'b0;
+      entry_status <= '0;
+      entry_frame <= '0;
+      entry_slot <= '0;
+      entry_symbol <= '0;
+      emit_index <= '0;
+      fetch_index <= '0;
+      last_index <= '0;
+      read_addr <= '0;
+      frame_base <= '0;
+      fb_re <= 1'b0;
+      fb_raddr <= '0;
+      fb_frame_read <= 1'b0;
+      late_pulse <= 1'b0;
+    end else begin
+      fb_re <= 1'b0;
+      fb_frame_read <= 1'b0;
+      late_pulse <= 1'b0;
+
+      if (step) begin
+        case (state)
+          IDLE: begin
+            col_k <= 1'b1;
+            col_data <= {4{IDLE_CHAR}};
+            if (take) begin
+              col_data <= {4{START_CHAR}};
+              state <= WORDS;
+              buffered <= rel_rdata[27:26] == KIND_BUFFERED;
+              entry_status <= rel_rdata[25:18];
+              entry_frame <= rel_rdata[17:8];
+              entry_slot <= rel_rdata[7:4];
+              entry_symbol <= rel_rdata[3:0];
+              late <= 1'b0;
+              emit_index <= '0;
+              fetch_index <= 12'd1;
+              last_index <= 12'(HEADER_WORDS);
+
+              // Fetch H0 of a buffered frame
+              fetched <= rel_rdata[27:26] == KIND_BUFFERED;
+              fb_re <= rel_rdata[27:26] == KIND_BUFFERED;
+              fb_raddr <= slot ? SLOT_BASE : 12'd0;
+              read_addr <= slot ? SLOT_BASE + 12'd1 : 12'd1;
+            end
+          end
+
+          WORDS: begin
+            col_k <= 1'b0;
+            col_data <= emit_word;
+            emit_index <= emit_index + 12'd1;
+            fetch_index <= fetch_index + 12'd1;
+            read_addr <= read_addr + 12'd1;
+
+            // Size the buffered frame from H6
+            if (emit_index == 12'(HEADER_WORDS - 1) && buffered)
+              last_index <= mask_end + word[27:16];
+
+            // Fetch the next word, or fall back to zeros once one is missing
+            fetched <= 1'b0;
+            if (buffered && !is_last && !late) begin
+              if (written) begin
+                fetched <= 1'b1;
+                fb_re <= 1'b1;
+                fb_raddr <= read_addr;
+              end else begin
+                late <= 1'b1;
+                late_pulse <= 1'b1;
+              end
+            end
+
+            // Retire the frame slot after the writer-status word
+            if (is_last) begin
+              state <= CRC;
+              if (buffered) begin
+                fb_frame_read <= 1'b1;
+                frame_base <= frame_base + last_index + 12'd1;
+                slot <= !slot;
+              end
+            end
+          end
+
+          CRC: begin
+            col_data <= ~crc;
+            state <= END;
+          end
+
+          END: begin
+            col_k <= 1'b1;
+            col_data <= {4{END_CHAR}};
+            state <= GAP;
+            gap_done <= 1'b0;
+          end
+
+          default: begin
+            col_data <= {4{IDLE_CHAR}};
+            gap_done <= 1'b1;
+            if (gap_done)
+              state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Capture fetched word
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word <= '0;
+      mask_end <= '0;
+    end else begin
+      if (capture)
+        word <= fetched ? fb_rdata : '0;
+
+      // Mask words end at 7 + ceil(npos / 32)
+      if (length_step)
+        mask_end <= 12'((word[15:0] + 16'd255) >> 5);
+    end
+  end
+
+  // CRC-32, one byte per cycle after each step
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crc <= '1;
+      crc_data <= '0;
+      crc_bytes <= '0;
+    end else if (step) begin
+      crc_bytes <= '0;
+      if (state == IDLE)
+        crc <= '1;
+      if (state == WORDS) begin
+        crc_data <= emit_word;
+        crc_bytes <= 3'd4;
+      end
+    end else if (crc_bytes != 3'd0) begin
+      crc <= crc_byte(crc, crc_data[7:0]);
+      crc_data <= crc_data >> 8;
+      crc_bytes <= crc_bytes - 3'd1;
+    end
+  end
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] value, input logic [7:0] data);
+    logic [31:0] c;
+    c = value;
+    for (int i = 0; i < 8; i++)
+      c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hEDB88320 : 32'd0);
+    return c;
+  endfunction
+
+endmodule

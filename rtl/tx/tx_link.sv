@@ -1,0 +1,91 @@
+// Output link transmitter
+
+module tx_link
+  import fallow_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  input  logic             clk, rst,
+  output logic [1:0]       fb_re,
+  output logic [1:0][11:0] fb_raddr,
+  input  logic [1:0][31:0] fb_rdata,
+  input  logic [1:0][11:0] fb_words_written,
+  output logic [1:0]       fb_frame_read,
+  input  logic [1:0]       rel_rvalid,
+  output logic [1:0]       rel_rready,
+  input  logic [1:0][27:0] rel_rdata,
+  output logic [15:0]      lane_bits,
+  output logic [1:0]       late_pulse
+);
+
+  localparam int LANES = 4;
+
+  logic [4:0]           phase;
+  logic [1:0]           col_k;
+  logic [1:0][31:0]     col_data;
+  logic [LANES-1:0]     disparity;
+  logic [LANES-1:0][9:0] first_code, second_code;
+  logic [LANES-1:0][19:0] shift;
+
+  // Five cycles carry two columns, one of each channel. A channel steps in phase 0 and
+  // captures its read data in phase 3.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      phase <= 5'b00001;
+    else
+      phase <= {phase[3:0], phase[4]};
+  end
+
+  // Channel 1 idles with K28.1 so the receiver can tell the column parity
+  for (genvar ch = 0; ch < 2; ch++) begin : channel
+    tx_channel #(.CARRIER(8'(2 * LINK + ch)), .IDLE_CHAR(ch == 0 ? 8'hBC : 8'h3C)) framer (
+      .clk, .rst, .step(phase[0]), .capture(phase[3]), .length_step(phase[4]),
+      .fb_re(fb_re[ch]), .fb_raddr(fb_raddr[ch]), .fb_rdata(fb_rdata[ch]),
+      .fb_words_written(fb_words_written[ch]), .fb_frame_read(fb_frame_read[ch]),
+      .rel_rvalid(rel_rvalid[ch]), .rel_rready(rel_rready[ch]), .rel_rdata(rel_rdata[ch]),
+      .col_k(col_k[ch]), .col_data(col_data[ch]), .late_pulse(late_pulse[ch])
+    );
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : lane
+    logic [1:0][9:0] code;
+    logic [1:0]      next_disparity;
+
+    // Look both characters up in phase 1, then chain the disparity through phases 2 and 3
+    for (genvar ch = 0; ch < 2; ch++) begin : character
+      encoder_8b10b encoder (
+        .clk, .load(phase[1]), .k(col_k[ch]), .data(col_data[ch][8*i +: 8]),
+        .rd_in(disparity[i]), .code(code[ch]), .rd_out(next_disparity[ch])
+      );
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        disparity[i] <= 1'b0;
+        first_code[i] <= '0;
+        second_code[i] <= '0;
+      end else begin
+        if (phase[2]) begin
+          first_code[i] <= code[0];
+          disparity[i] <= next_disparity[0];
+        end
+        if (phase[3]) begin
+          second_code[i] <= code[1];
+          disparity[i] <= next_disparity[1];
+        end
+      end
+    end
+
+    // Gear two characters out as five 4-bit words, earliest bit in D0
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        shift[i] <= '0;
+        lane_bits[4*i +: 4] <= '0;
+      end else begin
+        shift[i] <= phase[4] ? {second_code[i], first_code[i]} : shift[i] >> 4;
+        lane_bits[4*i +: 4] <= shift[i][3:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+#!/bin/sh
+# Build and run the transmit path unit testbench in Verilator, then check that it fails on a
+# line bit error and on a wrong expected word.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/tx/unit}
+case "$1" in
+  ""|+*) ;;
+  *) build=$1; shift ;;
+esac
+mkdir -p "$build"
+
+echo "tx unit: building testbench in $build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ps/1ps --top-module tb_tx_link -Mdir "$build" -o tb_tx_link \
+  "$root/rtl/pkg/fallow_pkg.sv" \
+  "$root/rtl/common/gray_sync.sv" "$root/rtl/common/async_fifo.sv" "$root/rtl/common/dc_ram.sv" \
+  "$root/rtl/tx/encoder_8b10b.sv" "$root/rtl/tx/tx_channel.sv" "$root/rtl/tx/tx_link.sv" \
+  "$root/rtl/tx/frame_buffer.sv" "$root/tests/unit/tx/tb_tx_link.sv" > "$build/build.log" 2>&1 \
+  || { cat "$build/build.log"; exit 1; }
+
+echo "tx unit: running testbench"
+"$build/tb_tx_link" "$@" | tee "$build/run.log"
+grep -q '^PASS' "$build/run.log"
+
+# A bit error in a data column and a corrupted expected word must both be reported
+for fault in +flip_cycle=12001 +bad_expect; do
+  echo "tx unit: running with $fault, which must fail"
+  "$build/tb_tx_link" "$fault" > "$build/run_fault.log"
+  if grep -q '^PASS' "$build/run_fault.log"; then
+    echo "tx unit: $fault was not detected"
+    exit 1
+  fi
+  grep -m 2 '^FAIL' "$build/run_fault.log"
+done
+echo "tx unit: all checks passed"

@@ -1,0 +1,631 @@
+// Transmit path unit testbench
+
+`timescale 1ps / 1ps
+
+module tb_tx_link;
+  import fallow_pkg::*;
+
+  localparam int LINK = 1;
+  localparam int CORE_HALF = 5556;
+  localparam int TX_HALF = 4000;
+
+  logic core_clk = 1'b0, tx_clk = 1'b0;
+  logic core_rst = 1'b1, tx_rst = 1'b1;
+
+  always #(CORE_HALF) core_clk = !core_clk;
+  always #(TX_HALF) tx_clk = !tx_clk;
+
+  // Core-side writer signals
+  logic [1:0]       fb_we, fb_word_inc, rel_valid, rel_ready;
+  logic [1:0][11:0] fb_waddr;
+  logic [1:0][31:0] fb_wdata;
+  logic [1:0][2:0]  fb_frames_done;
+  logic [1:0][27:0] rel_data;
+
+  // Tx-side signals
+  logic [1:0]       tx_re, tx_frame_read, rel_rvalid, rel_rready;
+  logic [1:0][11:0] tx_raddr, tx_words_written;
+  logic [1:0][31:0] tx_rdata;
+  logic [1:0][27:0] rel_rdata;
+  logic [15:0]      lane_bits;
+  logic [1:0]       late_pulse;
+
+  for (genvar ch = 0; ch < 2; ch++) begin : buffer
+    frame_buffer dut_buffer (
+      .core_clk, .core_rst, .tx_clk, .tx_rst,
+      .fb_we(fb_we[ch]), .fb_waddr(fb_waddr[ch]), .fb_wdata(fb_wdata[ch]),
+      .fb_word_inc(fb_word_inc[ch]), .fb_frames_done(fb_frames_done[ch]),
+      .rel_valid(rel_valid[ch]), .rel_ready(rel_ready[ch]), .rel_data(rel_data[ch]),
+      .tx_re(tx_re[ch]), .tx_raddr(tx_raddr[ch]), .tx_rdata(tx_rdata[ch]),
+      .tx_words_written(tx_words_written[ch]), .tx_frame_read(tx_frame_read[ch]),
+      .rel_rvalid(rel_rvalid[ch]), .rel_rready(rel_rready[ch]), .rel_rdata(rel_rdata[ch])
+    );
+  end
+
+  tx_link #(.LINK(LINK)) dut_link (
+    .clk(tx_clk), .rst(tx_rst),
+    .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
+    .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
+    .rel_rvalid, .rel_rready, .rel_rdata,
+    .lane_bits, .late_pulse
+  );
+
+  // Plant a line bit error (+flip_cycle=N) or a wrong expected word (+bad_expect) to see
+  // the checks fail
+  int errors = 0;
+  int flip_cycle = -1;
+  bit bad_expect = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL %0t ps: %s", $time, message);
+  endtask
+
+  // CRC-32 of zlib
+  function automatic logic [31:0] crc32_words(input logic [31:0] words[$], input int count);
+    logic [31:0] c = 32'hFFFFFFFF;
+    for (int w = 0; w < count; w++)
+      for (int b = 0; b < 32; b++)
+        c = (c >> 1) ^ ((c[0] ^ words[w][b]) ? 32'hEDB88320 : 32'd0);
+    return ~c;
+  endfunction
+
+  // 8b/10b tables, abcdei and fghj written left to right as transmitted
+  function automatic bit [5:0] six_code(input int x, input bit plus);
+    bit [5:0] minus_table[32] = '{
+      6'b100111, 6'b011101, 6'b101101, 6'b110001, 6'b110101, 6'b101001, 6'b011001, 6'b111000,
+      6'b111001, 6'b100101, 6'b010101, 6'b110100, 6'b001101, 6'b101100, 6'b011100, 6'b010111,
+      6'b011011, 6'b100011, 6'b010011, 6'b110010, 6'b001011, 6'b101010, 6'b011010, 6'b111010,
+      6'b110011, 6'b100110, 6'b010110, 6'b110110, 6'b001110, 6'b101110, 6'b011110, 6'b101011};
+    bit [5:0] plus_table[32] = '{
+      6'b011000, 6'b100010, 6'b010010, 6'b110001, 6'b001010, 6'b101001, 6'b011001, 6'b000111,
+      6'b000110, 6'b100101, 6'b010101, 6'b110100, 6'b001101, 6'b101100, 6'b011100, 6'b101000,
+      6'b100100, 6'b100011, 6'b010011, 6'b110010, 6'b001011, 6'b101010, 6'b011010, 6'b000101,
+      6'b001100, 6'b100110, 6'b010110, 6'b001001, 6'b001110, 6'b010001, 6'b100001, 6'b010100};
+    return plus ? plus_table[x] : minus_table[x];
+  endfunction
+
+  function automatic bit [3:0] four_code(input int y, input bit plus, input bit alternate);
+    bit [3:0] minus_table[8] = '{4'b1011, 4'b1001, 4'b0101, 4'b1100, 4'b1101, 4'b1010, 4'b0110, 4'b1110};
+    bit [3:0] plus_table[8]  = '{4'b0100, 4'b1001, 4'b0101, 4'b0011, 4'b0010, 4'b1010, 4'b0110, 4'b0001};
+    if (alternate)
+      return plus ? 4'b1000 : 4'b0111;
+    return plus ? plus_table[y] : minus_table[y];
+  endfunction
+
+  // Decode one character and check its disparity against the running one
+  function automatic bit decode_char(input bit [9:0] code, inout bit rd, output bit k,
+                                     output logic [7:0] value);
+    bit [9:0] transmitted;
+    bit [9:0] k_minus[12] = '{
+      10'b0011110100, 10'b0011111001, 10'b0011110101, 10'b0011110011, 10'b0011110010,
+      10'b0011111010, 10'b0011110110, 10'b0011111000, 10'b1110101000, 10'b1101101000,
+      10'b1011101000, 10'b0111101000};
+    logic [7:0] k_value[12] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC,
+                                8'hF7, 8'hFB, 8'hFD, 8'hFE};
+    bit [5:0] six;
+    bit [3:0] four;
+    bit mid;
+    int x = -1, y = -1;
+
+    for (int i = 0; i < 10; i++)
+      transmitted[9 - i] = code[i];
+    k = 1'b0;
+    value = 'x;
+
+    for (int i = 0; i < 12; i++)
+      if (transmitted == (rd ? ~k_minus[i] : k_minus[i])) begin
+        k = 1'b1;
+        value = k_value[i];
+        if ($countones(transmitted) != 5)
+          rd = !rd;
+        return 1'b1;
+      end
+
+    six = transmitted[9:4];
+    four = transmitted[3:0];
+    for (int i = 0; i < 32; i++)
+      if (six == six_code(i, rd))
+        x = i;
+    if (x < 0)
+      return 1'b0;
+    mid = ($countones(six) != 3) ? !rd : rd;
+    for (int i = 0; i < 8; i++)
+      if (four == four_code(i, mid, 1'b0))
+        y = i;
+    if (y < 0 && four == four_code(7, mid, 1'b1))
+      y = 8;
+    if (y < 0)
+      return 1'b0;
+
+    // A7 is legal exactly where P7 would make e, i, f, g and h equal
+    if (y >= 7) begin
+      if ((y == 8) != (six[1] == six[0] && six[1] == !mid))
+        return 1'b0;
+      y = 7;
+    end
+    rd = ($countones(four) != 2) ? !mid : mid;
+    value = {3'(y), 5'(x)};
+    return 1'b1;
+  endfunction
+
+  // Expected frames and release times per channel
+  logic [31:0] expect_words[2][$];
+  int          expect_length[2][$];
+  bit          expect_late[2][$];
+  longint      push_time[2][$];
+  int          frames_checked[2] = '{0, 0};
+  longint      latency_min = 64'h7FFFFFFFFFFFFFFF, latency_max = 0;
+
+  // Receiver
+  bit [9:0]    lane_window[4];
+  int          lane_count[4];
+  int          lane_run[4];
+  bit          lane_last[4];
+  bit          lane_rd[4];
+  bit          aligned = 0;
+  int          column_phase = -1;
+  int          tx_cycle = 0;
+  bit          in_frame[2];
+  logic [31:0] frame_words[2][$];
+  longint      frame_start[2];
+  typedef struct {bit k; logic [7:0] value;} character_t;
+  character_t  column[4];
+
+  task automatic receive_frame(input int ch);
+    logic [31:0] got[$];
+    int length;
+    bit late;
+    logic [31:0] crc;
+    logic [31:0] status;
+    longint latency;
+
+    got = frame_words[ch];
+    if (got.size() < 9) begin
+      fail($sformatf("channel %0d frame of %0d words", ch, got.size()));
+      return;
+    end
+    crc = crc32_words(got, got.size() - 1);
+    if (crc !== got[got.size() - 1])
+      fail($sformatf("channel %0d CRC %08h, computed %08h", ch, got[got.size() - 1], crc));
+    if (expect_length[ch].size() == 0) begin
+      fail($sformatf("channel %0d unexpected frame", ch));
+      return;
+    end
+
+    length = expect_length[ch].pop_front();
+    late = expect_late[ch].pop_front();
+    latency = frame_start[ch] - push_time[ch].pop_front();
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (got.size() != length + 1)
+      fail($sformatf("channel %0d frame of %0d words, expected %0d", ch, got.size(), length + 1));
+    for (int i = 0; i < length; i++) begin
+      logic [31:0] want = expect_words[ch].pop_front();
+      if (i < got.size() && got[i] !== want)
+        fail($sformatf("channel %0d word %0d is %08h, expected %08h", ch, i, got[i], want));
+    end
+    status = got[got.size() - 2];
+    $display("%0t ps: channel %0d frame H0 %08h, %0d words, status %02h%s, latency %0d ns",
+             $time, ch, got[0], got.size(), status[7:0], late ? " (late)" : "", latency / 1000);
+    frames_checked[ch]++;
+  endtask
+
+  task automatic receive_column(input character_t col[4]);
+    int ch;
+    for (int i = 1; i < 4; i++)
+      if (col[i].k !== col[0].k || (col[0].k && col[i].value !== col[0].value))
+        fail("lanes of a control column differ");
+
+    // Find the column parity from the first idle column
+    if (column_phase < 0) begin
+      if (col[0].k && col[0].value == 8'hBC) column_phase = 0;
+      else if (col[0].k && col[0].value == 8'h3C) column_phase = 1;
+      else return;
+    end
+    ch = column_phase;
+    column_phase = 1 - column_phase;
+
+    if (col[0].k) begin
+      case (col[0].value)
+        8'hBC, 8'h3C: begin
+          if (col[0].value != (ch == 0 ? 8'hBC : 8'h3C))
+            fail($sformatf("channel %0d idle character %02h", ch, col[0].value));
+          if (in_frame[ch])
+            fail($sformatf("channel %0d idle inside a frame", ch));
+        end
+        8'hFB: begin
+          if (in_frame[ch])
+            fail($sformatf("channel %0d start inside a frame", ch));
+          in_frame[ch] = 1'b1;
+          frame_words[ch] = {};
+          frame_start[ch] = $time;
+        end
+        8'hFD: begin
+          if (!in_frame[ch])
+            fail($sformatf("channel %0d end outside a frame", ch));
+          else
+            receive_frame(ch);
+          in_frame[ch] = 1'b0;
+        end
+        default: fail($sformatf("channel %0d control character %02h", ch, col[0].value));
+      endcase
+    end else if (in_frame[ch]) begin
+      frame_words[ch].push_back({col[3].value, col[2].value, col[1].value, col[0].value});
+    end else begin
+      fail($sformatf("channel %0d data outside a frame", ch));
+    end
+  endtask
+
+  // Deserialize, align on commas and decode each lane
+  always @(negedge tx_clk) begin
+    logic [15:0] bits;
+    bit b;
+    if (tx_rst) begin
+      aligned = 1'b0;
+      column_phase = -1;
+      in_frame = '{0, 0};
+    end
+    bits = lane_bits;
+    if (tx_cycle == flip_cycle)
+      bits[5] = !bits[5];
+    tx_cycle++;
+
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 4; i++) begin
+        b = bits[4 * i + n];
+        lane_window[i] = {b, lane_window[i][9:1]};
+        if (aligned) begin
+          lane_run[i] = (b == lane_last[i]) ? lane_run[i] + 1 : 1;
+          if (lane_run[i] > 5)
+            fail($sformatf("lane %0d run of %0d equal bits", i, lane_run[i]));
+        end
+        lane_last[i] = b;
+        lane_count[i]++;
+      end
+
+      // Lock all lanes on the first comma, since they share one gearbox
+      if (!aligned && (lane_window[0][6:0] == 7'b1111100 || lane_window[0][6:0] == 7'b0000011)) begin
+        aligned = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          lane_count[i] = 10;
+          lane_rd[i] = lane_window[i][0];
+        end
+        $display("%0t ps: lanes aligned", $time);
+      end
+
+      if (aligned && lane_count[0] == 10) begin
+        for (int i = 0; i < 4; i++) begin
+          bit rd, k;
+          logic [7:0] value;
+          lane_count[i] = 0;
+          rd = lane_rd[i];
+          if (!decode_char(lane_window[i], rd, k, value))
+            fail($sformatf("lane %0d invalid code %010b", i, lane_window[i]));
+          lane_rd[i] = rd;
+          column[i].k = k;
+          column[i].value = value;
+        end
+        receive_column(column);
+      end
+    end
+  end
+
+  // Frame contents
+  function automatic void build_frame(input int ch, input int symbol, input int slot, input int frame,
+                                      input int prbs, input int bits_per_re, input logic [7:0] status,
+                                      output logic [31:0] words[$]);
+    int npos = 12 * prbs;
+    int nmask = (npos + 31) / 32;
+    int ndw = (npos * bits_per_re + 31) / 32;
+    words = {};
+    words.push_back({8'd0, 8'(slot), 8'(symbol), 8'(2 * LINK + ch)});
+    words.push_back({8'(bits_per_re / 4), 8'd4, 16'(frame)});
+    for (int i = 0; i < 4; i++)
+      words.push_back(i == 0 ? (32'h1 << prbs) - 1 : 32'd0);
+    words.push_back({16'(ndw), 16'(npos)});
+    for (int i = 0; i < nmask; i++)
+      words.push_back($urandom);
+    for (int i = 0; i < ndw; i++)
+      words.push_back($urandom);
+    words.push_back({24'd0, status});
+  endfunction
+
+  task automatic write_words(input int ch, input int base, input logic [31:0] words[$],
+                             input int first, input int count, input bit publish, input int spacing);
+    for (int i = first; i < first + count; i++) begin
+      @(negedge core_clk);
+      fb_we[ch] = 1'b1;
+      fb_waddr[ch] = 12'(base + i);
+      fb_wdata[ch] = words[i];
+      fb_word_inc[ch] = publish;
+      repeat (spacing) begin
+        @(negedge core_clk);
+        fb_we[ch] = 1'b0;
+        fb_word_inc[ch] = 1'b0;
+      end
+    end
+    @(negedge core_clk);
+    fb_we[ch] = 1'b0;
+    fb_word_inc[ch] = 1'b0;
+  endtask
+
+  task automatic publish_words(input int ch, input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+      fb_word_inc[ch] = 1'b1;
+    end
+    @(negedge core_clk);
+    fb_word_inc[ch] = 1'b0;
+  endtask
+
+  task automatic push_entry(input int ch, input logic [1:0] kind, input logic [7:0] status,
+                            input int frame, input int slot, input int symbol);
+    @(negedge core_clk);
+    rel_valid[ch] = 1'b1;
+    rel_data[ch] = {kind, status, 10'(frame), 4'(slot), 4'(symbol)};
+    while (!rel_ready[ch])
+      @(negedge core_clk);
+    @(posedge core_clk);
+    push_time[ch].push_back($time);
+    @(negedge core_clk);
+    rel_valid[ch] = 1'b0;
+  endtask
+
+  // Queue the expected frame, zeros from the first word that was not published
+  task automatic expect_frame(input int ch, input logic [31:0] words[$], input int published,
+                              input logic [7:0] entry_status, input bit is_late);
+    int last = words.size() - 1;
+    logic [7:0] status = entry_status;
+    for (int i = 0; i < last; i++) begin
+      logic [31:0] w = (i < published) ? words[i] : 32'd0;
+      if (bad_expect && ch == 1 && i == 9)
+        w = ~w;
+      expect_words[ch].push_back(w);
+    end
+    if (is_late)
+      status |= 8'h08;
+    else
+      status |= words[last][7:0];
+    expect_words[ch].push_back({24'd0, status});
+    expect_length[ch].push_back(words.size());
+    expect_late[ch].push_back(is_late);
+  endtask
+
+  task automatic wait_frames(input int ch, input int count);
+    int timeout = 0;
+    while (frames_checked[ch] < count && timeout < 20000) begin
+      @(posedge core_clk);
+      timeout++;
+    end
+    if (frames_checked[ch] < count)
+      fail($sformatf("channel %0d timed out waiting for frame %0d", ch, count));
+  endtask
+
+  // Encoder under test on its own, against the decode tables above
+  logic       check_k = 1'b0, check_rd = 1'b0;
+  logic [7:0] check_data = '0;
+  logic [9:0] check_code;
+  logic       check_rd_out;
+
+  encoder_8b10b check_encoder (
+    .clk(tx_clk), .load(1'b1), .k(check_k), .data(check_data), .rd_in(check_rd),
+    .code(check_code), .rd_out(check_rd_out)
+  );
+
+  function automatic int longest_run(input logic [9:0] code);
+    int run = 1, longest = 1;
+    for (int i = 1; i < 10; i++) begin
+      run = code[i] == code[i - 1] ? run + 1 : 1;
+      if (run > longest) longest = run;
+    end
+    return longest;
+  endfunction
+
+  task automatic check_encoder_table();
+    logic [7:0] k_chars[12] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC,
+                                8'hF7, 8'hFB, 8'hFD, 8'hFE};
+    bit decoded_rd, k;
+    logic [7:0] value;
+    int checked, rd, n;
+    checked = 0;
+
+    // Keep this a single loop, because Verilator drops local writes in a nested loop that waits
+    for (int count = 0; count < 2 * (256 + 12); count++) begin
+      rd = count / (256 + 12);
+      n = count % (256 + 12);
+      @(negedge tx_clk);
+      check_k = n >= 256;
+      check_data = n >= 256 ? k_chars[n - 256] : 8'(n);
+      check_rd = 1'(rd);
+      @(negedge tx_clk);
+      decoded_rd = 1'(rd);
+      if (!decode_char(check_code, decoded_rd, k, value) || k != check_k ||
+          value != check_data || decoded_rd != check_rd_out || longest_run(check_code) > 5)
+        fail($sformatf("encoder %s%02h at RD%s gives %010b", check_k ? "K" : "D", check_data,
+                       rd ? "+" : "-", check_code));
+      checked = checked + 1;
+    end
+    $display("%0t ps: encoder checked on %0d characters", $time, checked);
+  endtask
+
+  int late_count[2] = '{0, 0};
+  always @(posedge tx_clk)
+    for (int ch = 0; ch < 2; ch++)
+      if (late_pulse[ch])
+        late_count[ch]++;
+
+  task automatic run_channel(input int ch);
+    logic [31:0] words[$];
+    logic [7:0] writer_status = (ch == 0) ? 8'h00 : 8'h10;
+    int slot_base = 0;
+    int published;
+
+    // Send one buffered frame, fully written before release
+    build_frame(ch, 3, 4, 517, 5 + ch, 8 + 8 * ch, writer_status, words);
+    write_words(ch, slot_base, words, 0, words.size(), 1'b1, 0);
+    expect_frame(ch, words, words.size(), 8'h00, 1'b0);
+    push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 3);
+    wait_frames(ch, 1);
+    $display("%0t ps: channel %0d buffered frame done", $time, ch);
+
+    // Send one synthesized frame with an empty status
+    words = {};
+    words.push_back({8'd0, 8'd9, 8'd13, 8'(2 * LINK + ch)});
+    words.push_back(32'd1023);
+    repeat (5) words.push_back(32'd0);
+    words.push_back(32'd0);
+    expect_frame(ch, words, words.size(), 8'h03 - 8'(ch), 1'b0);
+    push_entry(ch, KIND_SYNTH, 8'h03 - 8'(ch), 1023, 9, 13);
+    wait_frames(ch, 2);
+    $display("%0t ps: channel %0d synthesized frame done", $time, ch);
+
+    // Send a late frame from the second slot, published up to a word in the third bank
+    slot_base = FRAME_SLOT_WORDS;
+    published = 600 + ch;
+    build_frame(ch, 4, 4, 517, 106, 16, 8'h00, words);
+    write_words(ch, slot_base, words, 0, published, 1'b1, 0);
+    write_words(ch, slot_base, words, published, words.size() - published, 1'b0, 0);
+    repeat (20) @(posedge core_clk);
+    expect_frame(ch, words, published, 8'h00, 1'b1);
+    push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 4);
+    wait_frames(ch, 3);
+    publish_words(ch, words.size() - published);
+    $display("%0t ps: channel %0d late frame done", $time, ch);
+
+    // Send a cut-through frame, released once its header is written
+    slot_base = 0;
+    build_frame(ch, 5, 4, 517, 106, 32, 8'h00, words);
+    expect_frame(ch, words, words.size(), 8'h00, 1'b0);
+    write_words(ch, slot_base, words, 0, HEADER_WORDS, 1'b1, 0);
+    fork
+      push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 5);
+      write_words(ch, slot_base, words, HEADER_WORDS, words.size() - HEADER_WORDS, 1'b1, 1);
+    join
+    wait_frames(ch, 4);
+    $display("%0t ps: channel %0d cut-through frame done", $time, ch);
+  endtask
+
+  task automatic start_long_frame(input int ch);
+    logic [31:0] words[$];
+    build_frame(ch, 6, 4, 517, 106, 32, 8'h00, words);
+    write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
+    expect_frame(ch, words, words.size(), 8'h00, 1'b0);
+    push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 6);
+  endtask
+
+  task automatic run_after_reset(input int ch);
+    logic [31:0] words[$];
+    build_frame(ch, 0, 5, 518, 2, 8, 8'h00, words);
+    expect_frame(ch, words, words.size(), 8'h00, 1'b0);
+    fork
+      write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
+      push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 0);
+    join
+    wait_frames(ch, 5);
+    $display("%0t ps: channel %0d buffered frame after reset done", $time, ch);
+
+    words = {};
+    words.push_back({8'd0, 8'd5, 8'd1, 8'(2 * LINK + ch)});
+    words.push_back(32'd518);
+    repeat (6) words.push_back(32'd0);
+    expect_frame(ch, words, words.size(), 8'h01, 1'b0);
+    push_entry(ch, KIND_SYNTH, 8'h01, 518, 5, 1);
+    wait_frames(ch, 6);
+    $display("%0t ps: channel %0d synthesized frame after reset done", $time, ch);
+  endtask
+
+  initial begin
+    logic [31:0] check[$];
+    void'($value$plusargs("flip_cycle=%d", flip_cycle));
+    bad_expect = $test$plusargs("bad_expect");
+    fb_we = '0;
+    fb_word_inc = '0;
+    fb_waddr = '0;
+    fb_wdata = '0;
+    rel_valid = '0;
+    rel_data = '0;
+
+    // Check the CRC routine on the usual test string
+    check = '{32'h34333231, 32'h38373635};
+    if (crc32_words(check, 2) != 32'h9AE0DAAF)
+      fail("CRC-32 of \"12345678\"");
+
+    check_encoder_table();
+
+    repeat (4) @(negedge core_clk);
+    core_rst = 1'b0;
+    @(negedge tx_clk);
+    tx_rst = 1'b0;
+    repeat (50) @(posedge core_clk);
+
+    fork
+      run_channel(0);
+      run_channel(1);
+    join
+
+    repeat (100) @(posedge core_clk);
+    for (int ch = 0; ch < 2; ch++) begin
+      if (frames_checked[ch] != 4)
+        fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
+      if (fb_frames_done[ch] != 3'd3)
+        fail($sformatf("channel %0d frames done %0d, expected 3", ch, fb_frames_done[ch]));
+      if (late_count[ch] != 1)
+        fail($sformatf("channel %0d late pulses %0d, expected 1", ch, late_count[ch]));
+    end
+
+    // Reset both ends in the middle of a frame
+    fork
+      start_long_frame(0);
+      start_long_frame(1);
+    join
+    repeat (1000) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    tx_rst = 1'b1;
+    for (int ch = 0; ch < 2; ch++) begin
+      void'(expect_length[ch].pop_front());
+      void'(expect_late[ch].pop_front());
+      void'(push_time[ch].pop_front());
+      expect_words[ch] = {};
+    end
+    repeat (10) @(negedge core_clk);
+    core_rst = 1'b0;
+    repeat (3) @(negedge tx_clk);
+    tx_rst = 1'b0;
+    $display("%0t ps: reset released in mid-frame", $time);
+    for (int ch = 0; ch < 2; ch++)
+      if (fb_frames_done[ch] != 3'd0)
+        fail($sformatf("channel %0d frames done %0d after reset", ch, fb_frames_done[ch]));
+
+    // Resume from frame slot 0 with a count of zero
+    fork
+      run_after_reset(0);
+      run_after_reset(1);
+    join
+    repeat (100) @(posedge core_clk);
+    for (int ch = 0; ch < 2; ch++) begin
+      if (frames_checked[ch] != 6)
+        fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
+      if (fb_frames_done[ch] != 3'd1)
+        fail($sformatf("channel %0d frames done %0d after reset, expected 1", ch,
+                       fb_frames_done[ch]));
+    end
+    $display("release latency %0d to %0d ns", latency_min / 1000, latency_max / 1000);
+    if (latency_max - latency_min > 60000)
+      fail("release latency spread above 60 ns");
+
+    if (errors == 0)
+      $display("PASS: 12 frames on 2 channels");
+    else
+      $display("FAILED with %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(2_000_000_000);
+    $display("FAIL: simulation timeout");
+    $finish;
+  end
+
+endmodule
