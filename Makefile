@@ -14,15 +14,15 @@ RTL := $(wildcard rtl/pkg/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/rx/*.
 CELLS := tests/tb/ecp5_cells.sv
 CI_CASES := $(basename $(notdir $(wildcard tests/cases/ci_*.yaml)))
 
-.PHONY: test lint model-test unit-test sim-ci synth pack pnr seeds release clean
+.PHONY: test lint model-test unit-test sim-ci pins faults synth pack pnr seeds release clean
 
 # CI entry point
-test: lint model-test unit-test sim-ci pack
+test: pins lint model-test unit-test sim-ci faults pack
 	@echo "make test: all stages passed"
 
 lint:
 	@echo "== lint: verilator -Wall on the whole RTL"
-	verilator --lint-only -Wall $(RTL) $(CELLS) --top-module $(TOP)
+	verilator --lint-only -Wall --timescale 1ns/1ps $(RTL) $(CELLS) --top-module $(TOP)
 
 model-test:
 	@echo "== model unit tests"
@@ -36,13 +36,22 @@ sim-ci:
 	@echo "== top-level short-frame cases: $(CI_CASES)"
 	tests/run_cases.sh $(BUILD)/sim $(CI_CASES)
 
+pins:
+	@echo "== pin and bank check"
+	flow/check_pins.py --self-test
+	flow/check_pins.py
+
+faults:
+	@echo "== planted faults"
+	tests/faults/run.sh
+
 $(BUILD)/synth/files.f: $(RTL)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL) > $@
 
 synth: $(BUILD)/synth/files.f
 	@echo "== synthesis (synth_ecp5)"
-	flow/stage.sh synth $(BUILD)/stamps "$(RTL) flow/synth.ys" -- \
+	flow/stage.sh synth $(BUILD)/stamps "$(RTL) flow/synth.ys flow/ecp5_blackboxes.v" -- \
 	  sh -c 'yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys'
 	@grep -A40 'Printing statistics' $(BUILD)/synth/utilization.txt | grep -E 'LUT4|TRELLIS_FF|DP16KD|MULT18|TRELLIS_IO|EHXPLLL' || true
 

@@ -18,8 +18,9 @@ module async_fifo #(
 
   logic [W-1:0] mem [2**AW];
 
-  // write pointer, binary and Gray
+  // pointers, binary and Gray
   logic [AW:0] wbin, wgray, rgray_w, rbin_w;
+  logic [AW:0] rbin, rbin_next, rgray;
   logic        push;
 
   assign push = wvalid & wready;
@@ -65,7 +66,7 @@ module async_fifo #(
 
   // write pointer seen by the reader
   (* async_reg = "true" *) logic [AW:0] wgray_meta, wgray_r;
-  logic [AW:0] wbin_r, rbin, rbin_next, rgray;
+  logic [AW:0] wbin_r;
 
   always_ff @(posedge rclk or posedge rrst)
     if (rrst) begin
