@@ -19,7 +19,7 @@ module async_fifo #(
   logic [W-1:0] mem [2**AW];
 
   // pointers, binary and Gray
-  logic [AW:0] wbin, wgray, rgray_w, rbin_w;
+  logic [AW:0] wbin, wgray, rgray_w;
   logic [AW:0] rbin, rbin_next, rgray;
   logic        push;
 
@@ -49,12 +49,6 @@ module async_fifo #(
       rgray_w    <= rgray_meta;
     end
 
-  always_comb begin
-    rbin_w[AW] = rgray_w[AW];
-    for (int i = AW - 1; i >= 0; i--)
-      rbin_w[i] = rbin_w[i+1] ^ rgray_w[i];
-  end
-
   // hold wready low through reset
   logic wlive;
 
@@ -62,11 +56,13 @@ module async_fifo #(
     if (wrst) wlive <= 1'b0;
     else      wlive <= 1'b1;
 
-  assign wready = wlive && ((wbin - rbin_w) != (AW+1)'(2**AW));
+  // compare Gray pointers directly to keep the full flag off the conversion
+  logic full;
+  assign full   = (wgray == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
+  assign wready = wlive && !full;
 
   // write pointer seen by the reader
   (* async_reg = "true" *) logic [AW:0] wgray_meta, wgray_r;
-  logic [AW:0] wbin_r;
 
   always_ff @(posedge rclk or posedge rrst)
     if (rrst) begin
@@ -77,16 +73,10 @@ module async_fifo #(
       wgray_r    <= wgray_meta;
     end
 
-  always_comb begin
-    wbin_r[AW] = wgray_r[AW];
-    for (int i = AW - 1; i >= 0; i--)
-      wbin_r[i] = wbin_r[i+1] ^ wgray_r[i];
-  end
-
   // The memory is read at the next head address every cycle, so rdata always
   // shows the head entry. A new entry is visible only two read clocks after
   // its write, by which time the memory output has been refreshed.
-  assign rvalid    = (rbin != wbin_r);
+  assign rvalid    = (rgray != wgray_r);
   assign rbin_next = rbin + (AW+1)'(rvalid & rready);
 
   always_ff @(posedge rclk or posedge rrst)

@@ -1,0 +1,266 @@
+// Host register file
+
+module host_regs
+  import fallow_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // request from the QSPI slave, held by the protocol
+  input  logic        req_toggle,
+  input  logic        req_write,
+  input  logic [15:0] req_addr,
+  input  logic [31:0] req_wdata,
+  output logic [31:0] read_data,
+
+  // event pulses, all in this clock
+  input  carrier_events_t [3:0] events,
+  input  logic [3:0]  tx_late,
+  input  logic [1:0]  code_error,
+  input  logic [1:0]  align_loss,
+  input  logic [1:0]  clock_loss,
+  input  logic        tx_clock_loss,
+  input  logic        strobe_missing,
+  input  logic        strobe_stray,
+  input  logic        reacquire,
+
+  // status levels
+  input  logic [1:0]  rx_aligned,
+  input  logic [1:0]  rx_clock_present,
+  input  logic        timing_locked,
+  input  logic        tx_running,
+
+  // configuration
+  output crs_cfg_t [3:0] crs_active,
+  output logic [15:0] r0,
+  output logic [15:0] window,
+  output logic        irq
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4652_4D31;
+  localparam int COUNTERS = 10;
+
+  // capture the request toggle
+  logic toggle_seen, toggle_last, request;
+
+  sync_bits request_sync (
+    .clk(clk),
+    .rst(rst),
+    .d(req_toggle),
+    .q(toggle_seen)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) toggle_last <= 1'b0;
+    else     toggle_last <= toggle_seen;
+  end
+
+  assign request = toggle_seen ^ toggle_last;
+
+  // latch the held request
+  logic        access, access_write;
+  logic [15:0] access_addr;
+  logic [31:0] access_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      access       <= 1'b0;
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      access_data  <= '0;
+    end else begin
+      access <= request;
+      if (request) begin
+        access_write <= req_write;
+        access_addr  <= req_addr;
+        access_data  <= req_wdata;
+      end
+    end
+  end
+
+  logic write;
+  assign write = access && access_write;
+
+  // decode the carrier block
+  logic       carrier_space;
+  logic [1:0] carrier_index;
+  logic [3:0] carrier_word;
+
+  // Unaligned addresses match no register.
+  assign carrier_space = access_addr[15:8] == 8'h01 && access_addr[1:0] == 2'd0;
+  assign carrier_index = access_addr[7:6];
+  assign carrier_word  = access_addr[5:2];
+
+  // configuration registers
+  crs_cfg_t [3:0] crs_shadow;
+  logic [4:0] irq_status, irq_mask;
+
+  function automatic logic [31:0] pack_crs(crs_cfg_t value);
+    pack_crs = {4'h0, value.lte_dc, 1'b0, value.lte_rbs, 1'b0, value.vshift, 1'b0, value.ports};
+  endfunction
+
+  // Out-of-range R0 values are ignored so that the release schedule stays legal.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      r0         <= 16'(R0_DEFAULT);
+      window     <= 16'(WINDOW_DEFAULT);
+      irq_mask   <= '0;
+      crs_shadow <= '0;
+      crs_active <= '0;
+    end else if (write) begin
+      case (access_addr)
+        16'h0004: if (access_data[0]) crs_active <= crs_shadow;
+        16'h0008: if (access_data >= 32'd1000 && access_data <= 32'd20000) r0 <= access_data[15:0];
+        16'h000C: window <= access_data[15:0];
+        16'h0014: irq_mask <= access_data[4:0];
+        default: ;
+      endcase
+      if (carrier_space && carrier_word == 4'd0)
+        crs_shadow[carrier_index] <= {access_data[2:0], access_data[6:4],
+                                      access_data[14:8], access_data[27:16]};
+    end
+  end
+
+  // count events
+  logic [31:0] carrier_count [4][COUNTERS];
+  logic [31:0] link_count [2][3];
+  logic [31:0] strobe_count [3];
+
+  for (genvar c = 0; c < 4; c++) begin : g_carrier
+    logic [COUNTERS-1:0][1:0] step;
+
+    assign step[0] = 2'(events[c].desc_bound);
+    assign step[1] = 2'(events[c].desc_dropped);
+    assign step[2] = 2'(events[c].cb_dropped);
+    assign step[3] = 2'(events[c].slot_empty);
+    assign step[4] = 2'(events[c].slot_error);
+    assign step[5] = 2'(events[c].bad_desc);
+    assign step[6] = 2'(events[c].frame_late) + 2'(tx_late[c]);
+    assign step[7] = 2'(events[c].crc_error);
+    assign step[8] = 2'(events[c].overflow);
+    assign step[9] = 2'(events[c].missing_cb);
+
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) carrier_count[c][k] <= '0;
+        else     carrier_count[c][k] <= carrier_count[c][k] + 32'(step[k]);
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_link
+    logic [2:0] step;
+
+    assign step = {clock_loss[l], align_loss[l], code_error[l]};
+
+    for (genvar k = 0; k < 3; k++) begin : g_counter
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) link_count[l][k] <= '0;
+        else     link_count[l][k] <= link_count[l][k] + 32'(step[k]);
+      end
+    end
+  end
+
+  logic [2:0] strobe_step;
+  assign strobe_step = {reacquire, strobe_stray, strobe_missing};
+
+  for (genvar k = 0; k < 3; k++) begin : g_strobe
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) strobe_count[k] <= '0;
+      else     strobe_count[k] <= strobe_count[k] + 32'(strobe_step[k]);
+    end
+  end
+
+  // interrupt status
+  // A new event wins over a clear of the same bit in the same cycle.
+  logic [4:0] irq_set;
+  logic       any_error, any_late;
+
+  always_comb begin
+    any_error = 1'b0;
+    any_late  = |tx_late;
+    for (int c = 0; c < 4; c++) begin
+      any_error |= events[c].slot_error;
+      any_late  |= events[c].frame_late;
+    end
+  end
+
+  assign irq_set = {|clock_loss || tx_clock_loss, |align_loss, strobe_missing | strobe_stray, any_late, any_error};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      irq_status <= '0;
+      irq       <= 1'b0;
+    end else begin
+      if (write && access_addr == 16'h0010)
+        irq_status <= (irq_status & ~access_data[4:0]) | irq_set;
+      else
+        irq_status <= irq_status | irq_set;
+      irq <= |(irq_status & irq_mask);
+    end
+  end
+
+  // read back
+  // The read mux is split over two registered stages to meet timing. The QSPI dummy cycles
+  // leave room for several more core cycles than the read takes.
+  logic [3:0][31:0] word_value;
+  logic [31:0]      other_value;
+  logic             read_stage, stage_carrier;
+  logic [1:0]       stage_index;
+
+  for (genvar c = 0; c < 4; c++) begin : g_read
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        word_value[c] <= '0;
+      end else if (access) begin
+        case (carrier_word)
+          4'd0:    word_value[c] <= pack_crs(crs_shadow[c]);
+          4'd1:    word_value[c] <= pack_crs(crs_active[c]);
+          default: word_value[c] <= (carrier_word < 4'd2 + 4'(COUNTERS))
+                                    ? carrier_count[c][carrier_word - 4'd2] : '0;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      other_value <= '0;
+    end else if (access) begin
+      if (access_addr[15:5] == 11'h010 && access_addr[3:2] != 2'd3 && access_addr[1:0] == 2'd0) begin
+        other_value <= link_count[access_addr[4]][access_addr[3:2]];
+      end else begin
+        case (access_addr)
+          16'h0000: other_value <= ID_VALUE;
+          16'h0008: other_value <= 32'(r0);
+          16'h000C: other_value <= 32'(window);
+          16'h0010: other_value <= 32'(irq_status);
+          16'h0014: other_value <= 32'(irq_mask);
+          16'h0018: other_value <= {26'h0, tx_running, timing_locked, rx_clock_present, rx_aligned};
+          16'h0020: other_value <= strobe_count[0];
+          16'h0024: other_value <= strobe_count[1];
+          16'h0028: other_value <= strobe_count[2];
+          default:  other_value <= '0;
+        endcase
+      end
+    end
+  end
+
+  // A read while the core is in reset returns all ones because read_data resets to that value.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_stage    <= 1'b0;
+      stage_carrier <= 1'b0;
+      stage_index   <= '0;
+      read_data     <= '1;
+    end else begin
+      read_stage <= access && !access_write;
+      if (access) begin
+        stage_carrier <= carrier_space;
+        stage_index   <= carrier_index;
+      end
+      if (read_stage) read_data <= stage_carrier ? word_value[stage_index] : other_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+// QSPI register slave
+
+module qspi_slave (
+  input  logic        sck,
+  input  logic        cs_n,
+  input  logic [3:0]  io_in,
+  output logic [3:0]  io_out,
+  output logic        io_oe,
+
+  // request towards the core, reset with the core
+  input  logic        core_rst,
+  output logic        req_toggle,
+  output logic        req_write,
+  output logic [15:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic [31:0] read_data
+);
+
+  localparam logic [7:0] CMD_WRITE = 8'h38;
+  localparam logic [7:0] CMD_READ  = 8'hEB;
+
+  // rising SCK edge numbers
+  localparam int ADDR_LAST  = 5;
+  localparam int DATA_LAST  = 13;
+  localparam int READ_FIRST = 14;
+  localparam int READ_END   = 22;
+
+  logic [4:0]  count;
+  logic [7:0]  command;
+  logic [15:0] address;
+  logic [27:0] data;
+  logic [31:0] shift_out;
+  logic        drive;
+
+  // start in the cleared state
+  // The cleared state is also the power-up state, so a simulation that begins with CS_n
+  // already high does not need a CS_n edge first.
+  initial begin
+    count     = '0;
+    command   = '0;
+    address   = '0;
+    data      = '0;
+    shift_out = '0;
+    drive     = 1'b0;
+  end
+
+  // shift in command, address and data
+  // Everything here is cleared while CS_n is high, so the first SCK edge of every
+  // transaction is already a command edge.
+  always_ff @(posedge sck or posedge cs_n) begin
+    if (cs_n) begin
+      count   <= '0;
+      command <= '0;
+      address <= '0;
+      data    <= '0;
+    end else begin
+      if (count != '1) count <= count + 5'd1;
+      if (count < 5'd2)
+        command <= {command[3:0], io_in};
+      else if (count <= 5'(ADDR_LAST))
+        address <= {address[11:0], io_in};
+      else if (count <= 5'(DATA_LAST))
+        data <= {data[23:0], io_in};
+    end
+  end
+
+  // hand the request to the core
+  // These flops are not cleared by CS_n, so raising CS_n right after the last edge neither
+  // loses the request nor toggles it a second time. They reset with the core instead.
+  always_ff @(posedge sck or posedge core_rst) begin
+    if (core_rst) begin
+      req_toggle <= 1'b0;
+      req_write  <= 1'b0;
+      req_addr   <= '0;
+      req_wdata  <= '0;
+    end else if (command == CMD_READ && count == 5'(ADDR_LAST)) begin
+      req_toggle <= !req_toggle;
+      req_write  <= 1'b0;
+      req_addr   <= {address[11:0], io_in};
+    end else if (command == CMD_WRITE && count == 5'(DATA_LAST)) begin
+      req_toggle <= !req_toggle;
+      req_write  <= 1'b1;
+      req_addr   <= address;
+      req_wdata  <= {data, io_in};
+    end
+  end
+
+  // drive read data on falling edges
+  // read_data is a core register that is stable from a few core cycles after the request
+  // until the next request, which the eight dummy cycles cover.
+  always_ff @(negedge sck or posedge cs_n) begin
+    if (cs_n) begin
+      shift_out <= '0;
+      drive     <= 1'b0;
+    end else if (command == CMD_READ && count == 5'(READ_FIRST)) begin
+      shift_out <= read_data;
+      drive     <= 1'b1;
+    end else if (count >= 5'(READ_END)) begin
+      drive <= 1'b0;
+    end else begin
+      shift_out <= {shift_out[27:0], 4'h0};
+    end
+  end
+
+  // release the bus as soon as CS_n rises
+  assign io_oe  = drive && !cs_n;
+  assign io_out = shift_out[31:28];
+
+endmodule

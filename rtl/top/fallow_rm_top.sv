@@ -1,0 +1,451 @@
+// Rate matcher top level
+
+module fallow_rm_top
+  import fallow_pkg::*;
+(
+  input  logic       clk_ref,
+  input  logic       rst_n,
+  input  logic       slot_strobe,
+  output logic       irq,
+
+  input  logic       qspi_sck,
+  input  logic       qspi_cs_n,
+  inout  wire  [3:0] qspi_io,
+
+  input  logic       rx0_clk,
+  input  logic [7:0] rx0_data,
+  input  logic       rx1_clk,
+  input  logic [7:0] rx1_data,
+  output logic [3:0] rdy,
+
+  output logic       tx0_clk,
+  output logic [3:0] tx0_data,
+  output logic       tx1_clk,
+  output logic [3:0] tx1_data
+);
+
+  // reference PLLs
+  logic clk_core, core_locked;
+  logic clk_tx_edge, tx_locked;
+
+  clock_plls plls (
+    .clk_ref(clk_ref),
+    .clk_core(clk_core),
+    .core_locked(core_locked),
+    .clk_tx_edge(clk_tx_edge),
+    .tx_locked(tx_locked)
+  );
+
+  // core reset
+  logic core_rst;
+
+  reset_sync core_reset (
+    .clk(clk_core),
+    .rst_in(!rst_n || !core_locked),
+    .rst_out(core_rst)
+  );
+
+  logic tx_locked_core;
+
+  sync_bits tx_lock_sync (
+    .clk(clk_core),
+    .rst(core_rst),
+    .d(tx_locked),
+    .q(tx_locked_core)
+  );
+
+  // input link clocks and capture
+  logic [1:0]       rx_clk_pin;
+  logic [1:0][7:0]  rx_data_pin;
+  logic [1:0]       rx_word_clk;
+  logic [1:0]       rx_rst;
+  logic [1:0]       rx_running;
+  logic [1:0]       rx_clock_lost;
+  logic [1:0][31:0] rx_lane_bits;
+
+  assign rx_clk_pin  = {rx1_clk, rx0_clk};
+  assign rx_data_pin = {rx1_data, rx0_data};
+
+  for (genvar l = 0; l < 2; l++) begin : g_rx_clock
+    logic stop, divider_reset;
+
+    link_clock_control control (
+      .clk(clk_core),
+      .rst(core_rst),
+      .clock_ok(1'b1),
+      .word_clk(rx_word_clk[l]),
+      .stop(stop),
+      .divider_reset(divider_reset),
+      .running(rx_running[l]),
+      .lost_pulse(rx_clock_lost[l]),
+      .link_rst(rx_rst[l])
+    );
+
+    rx_phy #(.BRIDGED(l == 1)) phy (
+      .clk_pin(rx_clk_pin[l]),
+      .data_pin(rx_data_pin[l]),
+      .stop(stop),
+      .divider_reset(divider_reset),
+      .word_clk(rx_word_clk[l]),
+      .lane_bits(rx_lane_bits[l])
+    );
+  end
+
+  // output link clocks and serializers
+  logic             tx_word_clk;
+  logic             tx_rst;
+  logic             tx_running;
+  logic             tx_clock_lost;
+  logic             tx_stop, tx_divider_reset;
+  logic [1:0][15:0] tx_lane_bits;
+  logic [1:0]       tx_clk_pin;
+  logic [1:0][3:0]  tx_data_pin;
+
+  assign {tx1_clk, tx0_clk}   = tx_clk_pin;
+  assign {tx1_data, tx0_data} = tx_data_pin;
+
+  link_clock_control tx_clock (
+    .clk(clk_core),
+    .rst(core_rst),
+    .clock_ok(tx_locked_core),
+    .word_clk(tx_word_clk),
+    .stop(tx_stop),
+    .divider_reset(tx_divider_reset),
+    .running(tx_running),
+    .lost_pulse(tx_clock_lost),
+    .link_rst(tx_rst)
+  );
+
+  tx_phy serializers (
+    .edge_in(clk_tx_edge),
+    .stop(tx_stop),
+    .divider_reset(tx_divider_reset),
+    .word_clk(tx_word_clk),
+    .lane_bits(tx_lane_bits),
+    .clk_pin(tx_clk_pin),
+    .data_pin(tx_data_pin)
+  );
+
+  // slot timing
+  logic        slot_start, bind_deadline, sym_tick;
+  logic [3:0]  sym_index;
+  logic        timing_locked, strobe_missing, strobe_stray, reacquire;
+  logic [15:0] r0, window;
+
+  slot_timer timer (
+    .clk(clk_core),
+    .rst(core_rst),
+    .strobe_in(slot_strobe),
+    .r0(r0),
+    .window(window),
+    .slot_start(slot_start),
+    .bind_deadline(bind_deadline),
+    .sym_tick(sym_tick),
+    .sym_index(sym_index),
+    .locked(timing_locked),
+    .strobe_missing(strobe_missing),
+    .strobe_stray(strobe_stray),
+    .reacquire(reacquire)
+  );
+
+  // receive links
+  logic [1:0][1:0]       rx_xrst_pair;
+  logic [1:0][1:0]       rdy_pair;
+  logic [1:0][1:0]       store_we;
+  logic [1:0][1:0][12:0] store_waddr;
+  logic [1:0][1:0][31:0] store_wdata;
+  logic [1:0][1:0]       ev_wvalid;
+  logic [1:0][1:0][35:0] ev_wdata;
+  logic [1:0][1:0]       ev_wready;
+  logic [1:0][1:0][6:0]  released_rx;
+  logic [1:0]            rx_aligned_raw, code_error_raw, align_loss_raw;
+
+  assign rdy = rdy_pair;
+
+  for (genvar l = 0; l < 2; l++) begin : g_rx
+    rx_link #(.LINK(l)) link (
+      .clk(rx_word_clk[l]),
+      .rst(rx_rst[l]),
+      .lane_bits(rx_lane_bits[l]),
+      .aligned(rx_aligned_raw[l]),
+      .code_error_pulse(code_error_raw[l]),
+      .align_loss_pulse(align_loss_raw[l]),
+      .xrst(rx_xrst_pair[l]),
+      .ready(rdy_pair[l]),
+      .store_we(store_we[l]),
+      .store_waddr(store_waddr[l]),
+      .store_wdata(store_wdata[l]),
+      .ev_wvalid(ev_wvalid[l]),
+      .ev_wdata(ev_wdata[l]),
+      .ev_wready(ev_wready[l]),
+      .released_count(released_rx[l])
+    );
+  end
+
+  // receive status into the core
+  logic [1:0] rx_aligned, code_error, align_loss;
+
+  for (genvar l = 0; l < 2; l++) begin : g_rx_status
+    logic link_side_rst, core_side_rst;
+
+    reset_bridge bridge (
+      .a_clk(rx_word_clk[l]),
+      .a_rst(rx_rst[l]),
+      .b_clk(clk_core),
+      .b_rst(core_rst),
+      .a_rst_x(link_side_rst),
+      .b_rst_x(core_side_rst)
+    );
+
+    sync_bits aligned_sync (
+      .clk(clk_core),
+      .rst(core_side_rst),
+      .d(rx_aligned_raw[l]),
+      .q(rx_aligned[l])
+    );
+
+    toggle_sync code_error_sync (
+      .src_clk(rx_word_clk[l]),
+      .src_rst(link_side_rst),
+      .src_pulse(code_error_raw[l]),
+      .dst_clk(clk_core),
+      .dst_rst(core_side_rst),
+      .dst_pulse(code_error[l])
+    );
+
+    toggle_sync align_loss_sync (
+      .src_clk(rx_word_clk[l]),
+      .src_rst(link_side_rst),
+      .src_pulse(align_loss_raw[l]),
+      .dst_clk(clk_core),
+      .dst_rst(core_side_rst),
+      .dst_pulse(align_loss[l])
+    );
+  end
+
+  // carriers
+  crs_cfg_t [3:0]        crs_active;
+  carrier_events_t [3:0] events;
+  logic [3:0]            tx_late;
+
+  logic [1:0][1:0]       fb_re;
+  logic [1:0][1:0][11:0] fb_raddr;
+  logic [1:0][1:0][31:0] fb_rdata;
+  logic [1:0][1:0][11:0] fb_words_written;
+  logic [1:0][1:0]       fb_frame_read;
+  logic [1:0][1:0]       rel_rvalid;
+  logic [1:0][1:0]       rel_rready;
+  logic [1:0][1:0][27:0] rel_rdata;
+  logic [1:0][1:0]       tx_late_raw;
+
+  for (genvar c = 0; c < 4; c++) begin : g_carrier
+    localparam int L  = c / 2;
+    localparam int CH = c % 2;
+
+    // crossing resets
+    logic link_xrst, tx_xrst, buffer_tx_rst;
+
+    reset_bridge rx_bridge (
+      .a_clk(rx_word_clk[L]),
+      .a_rst(rx_rst[L]),
+      .b_clk(clk_core),
+      .b_rst(core_rst),
+      .a_rst_x(rx_xrst_pair[L][CH]),
+      .b_rst_x(link_xrst)
+    );
+
+    reset_bridge tx_bridge (
+      .a_clk(clk_core),
+      .a_rst(core_rst),
+      .b_clk(tx_word_clk),
+      .b_rst(tx_rst),
+      .a_rst_x(tx_xrst),
+      .b_rst_x(buffer_tx_rst)
+    );
+
+    // input crossing
+    logic        ev_rvalid, ev_rready;
+    logic [35:0] ev_rdata;
+    logic [6:0]  released_core;
+
+    async_fifo #(.W(36), .AW(9)) event_fifo (
+      .wclk(rx_word_clk[L]),
+      .wrst(rx_xrst_pair[L][CH]),
+      .wvalid(ev_wvalid[L][CH]),
+      .wready(ev_wready[L][CH]),
+      .wdata(ev_wdata[L][CH]),
+      .rclk(clk_core),
+      .rrst(link_xrst),
+      .rvalid(ev_rvalid),
+      .rready(ev_rready),
+      .rdata(ev_rdata)
+    );
+
+    gray_sync #(.W(7)) released_sync (
+      .src_clk(clk_core),
+      .src_rst(link_xrst),
+      .src_count(released_core),
+      .dst_clk(rx_word_clk[L]),
+      .dst_rst(rx_xrst_pair[L][CH]),
+      .dst_count(released_rx[L][CH])
+    );
+
+    // codeblock store
+    logic        store_re;
+    logic [11:0] store_raddr_even, store_raddr_odd;
+    logic [31:0] store_rdata_even, store_rdata_odd;
+
+    cb_store store (
+      .wclk(rx_word_clk[L]),
+      .we(store_we[L][CH]),
+      .waddr(store_waddr[L][CH]),
+      .wdata(store_wdata[L][CH]),
+      .rclk(clk_core),
+      .re(store_re),
+      .raddr_even(store_raddr_even),
+      .raddr_odd(store_raddr_odd),
+      .rdata_even(store_rdata_even),
+      .rdata_odd(store_rdata_odd)
+    );
+
+    // datapath
+    logic        fb_we, fb_word_inc;
+    logic [11:0] fb_waddr;
+    logic [31:0] fb_wdata;
+    logic [2:0]  fb_frames_done;
+    logic        rel_valid, rel_ready;
+    logic [27:0] rel_data;
+
+    carrier_core #(.CARRIER(c)) core (
+      .clk(clk_core),
+      .rst(core_rst),
+      .slot_start(slot_start),
+      .bind_deadline(bind_deadline),
+      .sym_tick(sym_tick),
+      .sym_index(sym_index),
+      .crs_cfg(crs_active[c]),
+      .link_xrst(link_xrst),
+      .tx_xrst(tx_xrst),
+      .ev_rvalid(ev_rvalid),
+      .ev_rready(ev_rready),
+      .ev_rdata(ev_rdata),
+      .released_count(released_core),
+      .store_re(store_re),
+      .store_raddr_even(store_raddr_even),
+      .store_raddr_odd(store_raddr_odd),
+      .store_rdata_even(store_rdata_even),
+      .store_rdata_odd(store_rdata_odd),
+      .fb_we(fb_we),
+      .fb_waddr(fb_waddr),
+      .fb_wdata(fb_wdata),
+      .fb_word_inc(fb_word_inc),
+      .fb_frames_done(fb_frames_done),
+      .rel_valid(rel_valid),
+      .rel_ready(rel_ready),
+      .rel_data(rel_data),
+      .events(events[c])
+    );
+
+    // output crossing
+    frame_buffer buffer (
+      .core_clk(clk_core),
+      .core_rst(tx_xrst),
+      .tx_clk(tx_word_clk),
+      .tx_rst(buffer_tx_rst),
+      .fb_we(fb_we),
+      .fb_waddr(fb_waddr),
+      .fb_wdata(fb_wdata),
+      .fb_word_inc(fb_word_inc),
+      .fb_frames_done(fb_frames_done),
+      .rel_valid(rel_valid),
+      .rel_ready(rel_ready),
+      .rel_data(rel_data),
+      .tx_re(fb_re[L][CH]),
+      .tx_raddr(fb_raddr[L][CH]),
+      .tx_rdata(fb_rdata[L][CH]),
+      .tx_words_written(fb_words_written[L][CH]),
+      .tx_frame_read(fb_frame_read[L][CH]),
+      .rel_rvalid(rel_rvalid[L][CH]),
+      .rel_rready(rel_rready[L][CH]),
+      .rel_rdata(rel_rdata[L][CH])
+    );
+
+    toggle_sync late_sync (
+      .src_clk(tx_word_clk),
+      .src_rst(buffer_tx_rst),
+      .src_pulse(tx_late_raw[L][CH]),
+      .dst_clk(clk_core),
+      .dst_rst(tx_xrst),
+      .dst_pulse(tx_late[c])
+    );
+  end
+
+  // transmit links
+  for (genvar l = 0; l < 2; l++) begin : g_tx
+    tx_link #(.LINK(l)) link (
+      .clk(tx_word_clk),
+      .rst(tx_rst),
+      .fb_re(fb_re[l]),
+      .fb_raddr(fb_raddr[l]),
+      .fb_rdata(fb_rdata[l]),
+      .fb_words_written(fb_words_written[l]),
+      .fb_frame_read(fb_frame_read[l]),
+      .rel_rvalid(rel_rvalid[l]),
+      .rel_rready(rel_rready[l]),
+      .rel_rdata(rel_rdata[l]),
+      .lane_bits(tx_lane_bits[l]),
+      .late_pulse(tx_late_raw[l])
+    );
+  end
+
+  // host interface
+  logic        spi_oe;
+  logic [3:0]  spi_out;
+  logic        req_toggle, req_write;
+  logic [15:0] req_addr;
+  logic [31:0] req_wdata, host_read_data;
+
+  assign qspi_io = spi_oe ? spi_out : 4'bzzzz;
+
+  qspi_slave spi (
+    .sck(qspi_sck),
+    .cs_n(qspi_cs_n),
+    .io_in(qspi_io),
+    .io_out(spi_out),
+    .io_oe(spi_oe),
+    .core_rst(core_rst),
+    .req_toggle(req_toggle),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata),
+    .read_data(host_read_data)
+  );
+
+  host_regs regs (
+    .clk(clk_core),
+    .rst(core_rst),
+    .req_toggle(req_toggle),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata),
+    .read_data(host_read_data),
+    .events(events),
+    .tx_late(tx_late),
+    .code_error(code_error),
+    .align_loss(align_loss),
+    .clock_loss(rx_clock_lost),
+    .tx_clock_loss(tx_clock_lost),
+    .strobe_missing(strobe_missing),
+    .strobe_stray(strobe_stray),
+    .reacquire(reacquire),
+    .rx_aligned(rx_aligned),
+    .rx_clock_present(rx_running),
+    .timing_locked(timing_locked),
+    .tx_running(tx_running),
+    .crs_active(crs_active),
+    .r0(r0),
+    .window(window),
+    .irq(irq)
+  );
+
+endmodule

@@ -1,0 +1,250 @@
+// Host interface testbench
+
+module host_tb;
+  import fallow_pkg::*;
+
+  localparam real CORE_HALF = 5.555;
+  localparam real SCK_HALF  = 10.0;
+
+  logic clk = 1'b0;
+  logic rst = 1'b0;
+  logic sck = 1'b0;
+  logic cs_n = 1'b1;
+  logic [3:0] master_out = '0;
+  logic master_oe = 1'b0;
+  wire  [3:0] io;
+
+  always #(CORE_HALF) clk = !clk;
+
+  // QSPI bus
+  logic [3:0] slave_out;
+  logic       slave_oe;
+
+  assign io = master_oe ? master_out : 4'bzzzz;
+  assign io = slave_oe ? slave_out : 4'bzzzz;
+
+  // device under test
+  logic        req_toggle, req_write;
+  logic [15:0] req_addr;
+  logic [31:0] req_wdata, read_data;
+
+  carrier_events_t [3:0] events = '0;
+  logic [3:0] tx_late = '0;
+  logic [1:0] code_error = '0, align_loss = '0, clock_loss = '0;
+  logic       tx_clock_loss = 1'b0;
+  logic       strobe_missing = 1'b0, strobe_stray = 1'b0, reacquire = 1'b0;
+  logic [1:0] rx_aligned = 2'b10, rx_clock_present = 2'b01;
+  logic       timing_locked = 1'b1, tx_running = 1'b0;
+
+  crs_cfg_t [3:0] crs_active;
+  logic [15:0] r0, window;
+  logic irq;
+
+  qspi_slave spi (
+    .sck(sck),
+    .cs_n(cs_n),
+    .io_in(io),
+    .io_out(slave_out),
+    .io_oe(slave_oe),
+    .core_rst(rst),
+    .req_toggle(req_toggle),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata),
+    .read_data(read_data)
+  );
+
+  host_regs regs (
+    .clk(clk),
+    .rst(rst),
+    .req_toggle(req_toggle),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_wdata(req_wdata),
+    .read_data(read_data),
+    .events(events),
+    .tx_late(tx_late),
+    .code_error(code_error),
+    .align_loss(align_loss),
+    .clock_loss(clock_loss),
+    .tx_clock_loss(tx_clock_loss),
+    .strobe_missing(strobe_missing),
+    .strobe_stray(strobe_stray),
+    .reacquire(reacquire),
+    .rx_aligned(rx_aligned),
+    .rx_clock_present(rx_clock_present),
+    .timing_locked(timing_locked),
+    .tx_running(tx_running),
+    .crs_active(crs_active),
+    .r0(r0),
+    .window(window),
+    .irq(irq)
+  );
+
+  // count register writes seen by the core
+  int core_writes = 0;
+  always @(posedge clk) if (regs.write) core_writes++;
+
+  int errors = 0;
+
+  task automatic check(string what, logic [31:0] got, logic [31:0] want);
+    if (got !== want) begin
+      $display("FAIL %s: got %08h, want %08h", what, got, want);
+      errors++;
+    end else begin
+      $display("ok   %s = %08h", what, got);
+    end
+  endtask
+
+  // master side of one SCK cycle
+  task automatic clock_out(logic [3:0] nibble);
+    master_out = nibble;
+    #(SCK_HALF) sck = 1'b1;
+    #(SCK_HALF) sck = 1'b0;
+  endtask
+
+  task automatic clock_in(output logic [3:0] nibble);
+    #(SCK_HALF) sck = 1'b1;
+    nibble = io;
+    #(SCK_HALF) sck = 1'b0;
+  endtask
+
+  task automatic send_header(logic [7:0] command, logic [15:0] addr);
+    cs_n = 1'b0;
+    master_oe = 1'b1;
+    #(SCK_HALF);
+    clock_out(command[7:4]);
+    clock_out(command[3:0]);
+    for (int i = 3; i >= 0; i--) clock_out(addr[4*i +: 4]);
+  endtask
+
+  // The early option raises CS_n a quarter period after the last rising edge.
+  task automatic qspi_write(logic [15:0] addr, logic [31:0] data, bit early = 0);
+    send_header(8'h38, addr);
+    for (int i = 7; i >= 1; i--) clock_out(data[4*i +: 4]);
+    master_out = data[3:0];
+    #(SCK_HALF) sck = 1'b1;
+    if (early) begin
+      #(SCK_HALF / 2) cs_n = 1'b1;
+      #(SCK_HALF / 2) sck = 1'b0;
+    end else begin
+      #(SCK_HALF) sck = 1'b0;
+    end
+    master_oe = 1'b0;
+    #(SCK_HALF) cs_n = 1'b1;
+    #100;
+  endtask
+
+  task automatic qspi_read(logic [15:0] addr, output logic [31:0] data);
+    logic [3:0] nibble;
+    send_header(8'hEB, addr);
+    master_oe = 1'b0;
+    for (int i = 0; i < 8; i++) clock_out(4'h0);
+    for (int i = 7; i >= 0; i--) begin
+      clock_in(nibble);
+      data[4*i +: 4] = nibble;
+    end
+    #(SCK_HALF) cs_n = 1'b1;
+    #100;
+  endtask
+
+  `define PULSE(signal) begin @(negedge clk) signal = 1'b1; @(negedge clk) signal = 1'b0; end
+
+  logic [31:0] value;
+  int writes_before;
+
+  initial begin
+    $display("host interface test");
+    #1 rst = 1'b1;
+    #200;
+    @(negedge clk) rst = 1'b0;
+
+    // access in the first cycle after reset
+    $display("-- first access after reset");
+    qspi_read(16'h0000, value);
+    check("ID", value, 32'h4652_4D31);
+
+    // plain register access
+    $display("-- read and write");
+    qspi_read(16'h0008, value);
+    check("R0 reset value", value, 32'd7650);
+    qspi_write(16'h0008, 32'd9000);
+    qspi_read(16'h0008, value);
+    check("R0 after write", value, 32'd9000);
+    qspi_write(16'h0008, 32'd500);
+    qspi_read(16'h0008, value);
+    check("R0 after illegal write", value, 32'd9000);
+    check("R0 port", 32'(r0), 32'd9000);
+    qspi_write(16'h000C, 32'd120);
+    check("WINDOW port", 32'(window), 32'd120);
+    qspi_read(16'h0018, value);
+    check("LINK_STATUS", value, 32'h0000_0016);
+
+    // CRS shadow and commit
+    $display("-- CRS commit");
+    qspi_write(16'h0180, 32'h0123_6452);
+    qspi_read(16'h0180, value);
+    check("CRS_SHADOW 2", value, 32'h0123_6452);
+    qspi_read(16'h0184, value);
+    check("CRS_ACTIVE 2 before commit", value, 32'h0);
+    qspi_write(16'h0004, 32'h1);
+    qspi_read(16'h0184, value);
+    check("CRS_ACTIVE 2 after commit", value, 32'h0123_6452);
+    check("CRS port lte_dc", 32'(crs_active[2].lte_dc), 32'h123);
+
+    // CS_n raised right after the last edge
+    $display("-- CS_n rise after the last edge");
+    writes_before = core_writes;
+    qspi_write(16'h0014, 32'h0000_0003, 1);
+    #200;
+    check("writes for an early CS_n rise", 32'(core_writes - writes_before), 32'd1);
+    qspi_read(16'h0014, value);
+    check("IRQ_MASK", value, 32'h3);
+    #200;
+    check("writes after the read", 32'(core_writes - writes_before), 32'd1);
+
+    // counters and interrupt
+    $display("-- counters and interrupt");
+    repeat (3) `PULSE(events[1].crc_error)
+    `PULSE(tx_late[1])
+    `PULSE(events[1].frame_late)
+    qspi_read(16'h0164, value);
+    check("CRC_ERROR carrier 1", value, 32'd3);
+    qspi_read(16'h0160, value);
+    check("FRAME_LATE carrier 1", value, 32'd2);
+    repeat (2) `PULSE(code_error[1])
+    qspi_read(16'h0210, value);
+    check("CODE_ERROR link 1", value, 32'd2);
+    check("irq after late frames", 32'(irq), 32'd1);
+    qspi_read(16'h0010, value);
+    check("IRQ_STATUS", value, 32'h2);
+    qspi_write(16'h0010, 32'h2);
+    #50;
+    check("irq after clear", 32'(irq), 32'd0);
+    `PULSE(events[3].slot_error)
+    #50;
+    check("irq after slot error", 32'(irq), 32'd1);
+    qspi_write(16'h0010, 32'h1);
+    #50;
+    check("irq after second clear", 32'(irq), 32'd0);
+
+    // core reset
+    $display("-- core reset");
+    rst = 1'b1;
+    qspi_read(16'h0000, value);
+    check("read in reset", value, 32'hFFFF_FFFF);
+    writes_before = core_writes;
+    qspi_write(16'h0008, 32'd4000);
+    check("writes in reset", 32'(core_writes - writes_before), 32'd0);
+    @(negedge clk) rst = 1'b0;
+    qspi_write(16'h0008, 32'd4000);
+    qspi_read(16'h0008, value);
+    check("R0 after reset", value, 32'd4000);
+    check("writes after reset", 32'(core_writes - writes_before), 32'd1);
+
+    if (errors != 0) $fatal(1, "FAIL host interface, %0d errors", errors);
+    $display("PASS host interface");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Top-level unit tests: host interface and link clock control
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit-top}
+mkdir -p "$build"
+cd "$root"
+
+echo "building host interface test"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_tb \
+  -Mdir "$build/host" \
+  rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv \
+  rtl/host/qspi_slave.sv rtl/host/host_regs.sv tests/unit/top/host_tb.sv > "$build/host.log" 2>&1
+echo "running host interface test"
+"$build/host/Vhost_tb"
+
+echo "building link clock control test"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module clock_tb \
+  -Mdir "$build/clock" \
+  rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+  rtl/top/link_clock_control.sv tests/unit/top/clock_tb.sv > "$build/clock.log" 2>&1
+echo "running link clock control test"
+"$build/clock/Vclock_tb"
+
+echo "all top-level unit tests passed"
