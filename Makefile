@@ -34,7 +34,7 @@ unit-test:
 
 sim-ci:
 	@echo "== top-level short-frame cases: $(CI_CASES)"
-	tests/run_cases.sh $(BUILD)/sim $(CI_CASES)
+	FALLOW_TB_BUILD=$(abspath $(BUILD))/tb tests/run_cases.sh verilator $(patsubst %,tests/cases/%.yaml,$(CI_CASES))
 
 pins:
 	@echo "== pin and bank check"

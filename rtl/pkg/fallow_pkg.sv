@@ -12,10 +12,24 @@ package fallow_pkg;
   localparam int WINDOW_DEFAULT = 90;
 
   // symbol start offsets in core cycles, floor(samples * 375 / 128)
-  localparam int SYMBOL_START [SYMBOLS] = '{
-    0, 6468, 12890, 19312, 25734, 32156, 38578,
-    45000, 51468, 57890, 64312, 70734, 77156, 83578
-  };
+  function automatic int symbol_start(input int k);
+    case (k)
+      0:  symbol_start = 0;
+      1:  symbol_start = 6468;
+      2:  symbol_start = 12890;
+      3:  symbol_start = 19312;
+      4:  symbol_start = 25734;
+      5:  symbol_start = 32156;
+      6:  symbol_start = 38578;
+      7:  symbol_start = 45000;
+      8:  symbol_start = 51468;
+      9:  symbol_start = 57890;
+      10: symbol_start = 64312;
+      11: symbol_start = 70734;
+      12: symbol_start = 77156;
+      default: symbol_start = 83578;
+    endcase
+  endfunction
 
   // codeblock store
   localparam int STORE_WORDS   = 8192;
