@@ -1,0 +1,188 @@
+// Carrier datapath
+
+module carrier_core
+  import fallow_pkg::*;
+#(
+  parameter int CARRIER = 0
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            slot_start,
+  input  logic            bind_deadline,
+  input  logic            sym_tick,
+  input  logic [3:0]      sym_index,
+  input  crs_cfg_t        crs_cfg,
+  input  logic            link_xrst,
+  input  logic            tx_xrst,
+  input  logic            ev_rvalid,
+  output logic            ev_rready,
+  input  logic [35:0]     ev_rdata,
+  output logic [6:0]      released_count,
+  output logic            store_re,
+  output logic [11:0]     store_raddr_even,
+  output logic [11:0]     store_raddr_odd,
+  input  logic [31:0]     store_rdata_even,
+  input  logic [31:0]     store_rdata_odd,
+  output logic            fb_we,
+  output logic [11:0]     fb_waddr,
+  output logic [31:0]     fb_wdata,
+  output logic            fb_word_inc,
+  input  logic [2:0]      fb_frames_done,
+  output logic            rel_valid,
+  input  logic            rel_ready,
+  output logic [27:0]     rel_data,
+  output carrier_events_t events
+);
+
+  localparam int ROWS = 8;
+
+  // Bind slots and present codeblocks
+  logic            ctx_valid, ctx_ready, ctx_done;
+  slot_ctx_t       ctx;
+  logic            cb_valid, cb_ready, cb_done;
+  logic [12:0]     cb_base;
+  logic [14:0]     cb_ncbp;
+  logic            dp_fail;
+  logic            abort;
+  logic [7:0]      abort_status_in;
+  logic [9:0]      abort_frame;
+  logic [3:0]      abort_slot;
+  carrier_events_t control_events;
+
+  slot_ctrl #(.CARRIER(CARRIER)) control (
+    .clk, .rst, .slot_start, .bind_deadline, .crs_cfg, .link_xrst,
+    .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
+    .ctx_valid, .ctx_ready, .ctx, .ctx_done,
+    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail,
+    .abort, .abort_status(abort_status_in), .abort_frame, .abort_slot,
+    .events(control_events)
+  );
+
+  // Queue two contexts
+  slot_ctx_t [1:0]  entry;
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_free;
+  logic [1:0]       entry_abandon;
+  logic [1:0]       entry_aborted;
+  logic [1:0][7:0]  abort_status;
+  logic             push_ptr, head_ptr;
+  logic             push;
+
+  logic [1:0]       counted, too_few_res, feed_done, write_done, release_done, release_finish;
+  logic [1:0][2:0]  dc_mod6;
+  logic [1:0][10:0] npos;
+  logic [1:0][5:0]  nmask;
+  logic [1:0][10:0] ndw;
+  logic             too_few_fail;
+  logic             frame_late;
+
+  assign push = ctx_valid && ctx_ready;
+
+  always_ff @(posedge clk)
+    if (push) entry[push_ptr] <= ctx;
+
+  // Free the oldest entry once every unit is done with it
+  always_comb begin
+    entry_free = '0;
+    if (entry_valid[head_ptr] && counted[head_ptr] && feed_done[head_ptr] &&
+        write_done[head_ptr] && release_done[head_ptr])
+      entry_free[head_ptr] = 1'b1;
+  end
+
+  logic [1:0] valid_next;
+  logic       push_ptr_next;
+
+  always_comb begin
+    valid_next    = entry_valid & ~entry_free;
+    push_ptr_next = push_ptr;
+    if (push) begin
+      valid_next[push_ptr] = 1'b1;
+      push_ptr_next        = ~push_ptr;
+    end
+  end
+
+  // Register the ready from the next queue state to keep it off the control paths
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_valid <= '0;
+      push_ptr    <= 1'b0;
+      head_ptr    <= 1'b0;
+      ctx_done    <= 1'b0;
+      ctx_ready   <= 1'b0;
+    end else begin
+      ctx_done    <= (entry_free != '0);
+      entry_valid <= valid_next;
+      push_ptr    <= push_ptr_next;
+      ctx_ready   <= !valid_next[push_ptr_next];
+      if (entry_free != '0) head_ptr <= ~head_ptr;
+    end
+
+  // Apply aborts by tag and give up contexts left unfinished at their last release
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_abandon <= '0;
+      entry_aborted <= '0;
+      abort_status  <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (push && push_ptr == 1'(e)) begin
+          entry_abandon[e] <= 1'b0;
+          entry_aborted[e] <= 1'b0;
+        end else begin
+          if (abort && entry_valid[e] && entry[e].frame == abort_frame && entry[e].slot == abort_slot) begin
+            entry_abandon[e] <= 1'b1;
+            entry_aborted[e] <= 1'b1;
+            abort_status[e]  <= abort_status_in;
+          end
+          if (release_finish[e] && !(write_done[e] && feed_done[e]))
+            entry_abandon[e] <= 1'b1;
+        end
+      end
+    end
+
+  // Count REs and issue selector jobs
+  logic        job_valid, job_ready, job_done, flush;
+  logic [12:0] job_base;
+  logic [14:0] job_ncbp, job_k0p, job_row_step;
+  logic [17:0] job_groups;
+  logic [3:0]  job_qm;
+
+  re_mapper mapper (
+    .clk, .rst,
+    .ctx_entry(entry), .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
+    .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw, .feed_done, .too_few_fail,
+    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .abort, .cb_done, .dp_fail,
+    .job_valid, .job_ready, .job_base, .job_ncbp, .job_k0p, .job_row_step, .job_groups, .job_qm,
+    .flush, .job_done
+  );
+
+  // Select and interleave
+  logic            grp_valid, grp_ready;
+  logic [ROWS-1:0] grp_bits;
+
+  bit_selector #(.ROWS(ROWS)) selector (
+    .clk, .rst, .flush,
+    .job_valid, .job_ready, .job_base, .job_ncbp, .job_k0p, .job_row_step, .job_groups, .job_qm,
+    .store_re, .store_raddr_even, .store_raddr_odd, .store_rdata_even, .store_rdata_odd,
+    .grp_valid, .grp_ready, .grp_bits, .grp_last(), .job_done
+  );
+
+  // Write and release symbol frames
+  frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
+    .clk, .rst, .tx_xrst, .sym_tick, .sym_index,
+    .ctx_entry(entry), .entry_valid, .entry_free, .entry_abandon, .entry_aborted, .abort_status,
+    .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw,
+    .write_done, .release_done, .release_finish,
+    .grp_valid, .grp_ready, .grp_bits,
+    .fb_we, .fb_waddr, .fb_wdata, .fb_word_inc, .fb_frames_done,
+    .rel_valid, .rel_ready, .rel_data, .frame_late
+  );
+
+  // Merge events
+  always_comb begin
+    events            = control_events;
+    events.frame_late = frame_late;
+    events.bad_desc   = control_events.bad_desc | too_few_fail;
+  end
+
+endmodule

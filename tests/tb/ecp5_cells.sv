@@ -1,0 +1,354 @@
+// ECP5 clock and I/O cell models
+
+`timescale 1ns/1ps
+
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off LATCH */
+/* verilator lint_off WAITCONST */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
+
+module EHXPLLL #(
+  parameter integer CLKI_DIV = 1,
+  parameter integer CLKFB_DIV = 1,
+  parameter integer CLKOP_DIV = 8,
+  parameter integer CLKOS_DIV = 8,
+  parameter integer CLKOS2_DIV = 8,
+  parameter integer CLKOS3_DIV = 8,
+  parameter CLKOP_ENABLE = "ENABLED",
+  parameter CLKOS_ENABLE = "DISABLED",
+  parameter CLKOS2_ENABLE = "DISABLED",
+  parameter CLKOS3_ENABLE = "DISABLED",
+  parameter integer CLKOP_CPHASE = 0,
+  parameter integer CLKOS_CPHASE = 0,
+  parameter integer CLKOS2_CPHASE = 0,
+  parameter integer CLKOS3_CPHASE = 0,
+  parameter integer CLKOP_FPHASE = 0,
+  parameter integer CLKOS_FPHASE = 0,
+  parameter integer CLKOS2_FPHASE = 0,
+  parameter integer CLKOS3_FPHASE = 0,
+  parameter FEEDBK_PATH = "CLKOP",
+  parameter CLKOP_TRIM_POL = "RISING",
+  parameter integer CLKOP_TRIM_DELAY = 0,
+  parameter CLKOS_TRIM_POL = "RISING",
+  parameter integer CLKOS_TRIM_DELAY = 0,
+  parameter OUTDIVIDER_MUXA = "DIVA",
+  parameter OUTDIVIDER_MUXB = "DIVB",
+  parameter OUTDIVIDER_MUXC = "DIVC",
+  parameter OUTDIVIDER_MUXD = "DIVD",
+  parameter integer PLL_LOCK_MODE = 0,
+  parameter integer PLL_LOCK_DELAY = 200,
+  parameter STDBY_ENABLE = "DISABLED",
+  parameter REFIN_RESET = "DISABLED",
+  parameter SYNC_ENABLE = "DISABLED",
+  parameter INT_LOCK_STICKY = "ENABLED",
+  parameter DPHASE_SOURCE = "DISABLED",
+  parameter PLLRST_ENA = "DISABLED",
+  parameter INTFB_WAKE = "DISABLED"
+) (
+  input  logic CLKI, CLKFB,
+  input  logic PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
+  input  logic STDBY, PLLWAKESYNC, RST,
+  input  logic ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
+  output logic CLKOP, CLKOS, CLKOS2, CLKOS3,
+  output logic LOCK, INTLOCK,
+  output logic REFCLK, CLKINTFB
+);
+
+  localparam real LOCK_TIME_NS = 5000.0;
+
+  // feedback divider
+  // The output named by FEEDBK_PATH is locked to CLKI * CLKFB_DIV / CLKI_DIV, and every output
+  // phase is taken relative to that output.
+  localparam integer FEEDBACK_DIV =
+    (FEEDBK_PATH == "CLKOS") ? CLKOS_DIV :
+    (FEEDBK_PATH == "CLKOS2") ? CLKOS2_DIV :
+    (FEEDBK_PATH == "CLKOS3") ? CLKOS3_DIV : CLKOP_DIV;
+  localparam integer FEEDBACK_CPHASE =
+    (FEEDBK_PATH == "CLKOS") ? CLKOS_CPHASE :
+    (FEEDBK_PATH == "CLKOS2") ? CLKOS2_CPHASE :
+    (FEEDBK_PATH == "CLKOS3") ? CLKOS3_CPHASE : CLKOP_CPHASE;
+  localparam integer FEEDBACK_FPHASE =
+    (FEEDBK_PATH == "CLKOS") ? CLKOS_FPHASE :
+    (FEEDBK_PATH == "CLKOS2") ? CLKOS2_FPHASE :
+    (FEEDBK_PATH == "CLKOS3") ? CLKOS3_FPHASE : CLKOP_FPHASE;
+
+  logic running;
+  real  input_period, vco_period, reference_edge;
+  real  period [4];
+  real  first_edge [4];
+
+  assign REFCLK   = CLKI;
+  assign CLKINTFB = 1'b0;
+  assign INTLOCK  = LOCK;
+
+  function automatic real phase_offset(input integer cphase, input integer fphase, input real out_period);
+    real offset;
+    offset = (real'(cphase - FEEDBACK_CPHASE) + real'(fphase - FEEDBACK_FPHASE) / 8.0) * vco_period;
+    while (offset < 0.0) offset += out_period;
+    phase_offset = offset;
+  endfunction
+
+  // acquire and lock
+  initial begin
+    running = 1'b0;
+    LOCK = 1'b0;
+    input_period = 40.0;
+    vco_period = 1.0;
+    reference_edge = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      period[i] = 10.0;
+      first_edge[i] = 0.0;
+    end
+
+    forever begin
+      real last_edge;
+      int  settle;
+
+      running = 1'b0;
+      LOCK = 1'b0;
+      wait (RST !== 1'b1 && STDBY !== 1'b1);
+
+      // measure the reference
+      @(posedge CLKI);
+      last_edge = $realtime;
+      @(posedge CLKI);
+      input_period = $realtime - last_edge;
+      vco_period = input_period * real'(CLKI_DIV) / (real'(CLKFB_DIV) * real'(FEEDBACK_DIV));
+      period[0] = vco_period * real'(CLKOP_DIV);
+      period[1] = vco_period * real'(CLKOS_DIV);
+      period[2] = vco_period * real'(CLKOS2_DIV);
+      period[3] = vco_period * real'(CLKOS3_DIV);
+
+      // start the outputs on a reference edge
+      repeat (4) @(posedge CLKI);
+      reference_edge = $realtime + input_period;
+      first_edge[0] = reference_edge + phase_offset(CLKOP_CPHASE, CLKOP_FPHASE, period[0]);
+      first_edge[1] = reference_edge + phase_offset(CLKOS_CPHASE, CLKOS_FPHASE, period[1]);
+      first_edge[2] = reference_edge + phase_offset(CLKOS2_CPHASE, CLKOS2_FPHASE, period[2]);
+      first_edge[3] = reference_edge + phase_offset(CLKOS3_CPHASE, CLKOS3_FPHASE, period[3]);
+      running = 1'b1;
+
+      // raise LOCK after the settling time unless reset comes first
+      settle = 0;
+      while (settle < int'(LOCK_TIME_NS / 100.0) && RST !== 1'b1 && STDBY !== 1'b1) begin
+        #100.0;
+        settle++;
+      end
+      if (RST !== 1'b1 && STDBY !== 1'b1) LOCK = 1'b1;
+      wait (RST === 1'b1 || STDBY === 1'b1);
+    end
+  end
+
+  // output clocks
+  logic [3:0] out_clk = 4'd0;
+  logic [3:0] out_enable;
+
+  assign out_enable = {CLKOS3_ENABLE == "ENABLED", CLKOS2_ENABLE == "ENABLED",
+                       CLKOS_ENABLE == "ENABLED", CLKOP_ENABLE == "ENABLED"};
+  assign {CLKOS3, CLKOS2, CLKOS, CLKOP} = out_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_output
+    real edge_time;
+
+    always begin
+      wait (running && out_enable[g]);
+      edge_time = first_edge[g];
+      while (edge_time < $realtime) edge_time += period[g];
+      while (running) begin
+        #(edge_time - $realtime);
+        if (running) out_clk[g] = 1'b1;
+        #(edge_time + period[g] / 2.0 - $realtime);
+        out_clk[g] = 1'b0;
+        edge_time += period[g];
+      end
+    end
+  end
+
+endmodule
+
+module ECLKSYNCB (
+  input  logic ECLKI,
+  input  logic STOP,
+  output logic ECLKO
+);
+
+  // Take STOP only while the clock is low so that ECLKO never carries a runt pulse.
+  logic stopped = 1'b0;
+
+  always @(ECLKI or STOP) if (ECLKI !== 1'b1) stopped = (STOP === 1'b1);
+
+  assign ECLKO = ECLKI & ~stopped;
+
+endmodule
+
+module CLKDIVF #(
+  parameter DIV = "2.0",
+  parameter GSR = "DISABLED"
+) (
+  input  logic CLKI,
+  input  logic RST,
+  input  logic ALIGNWD,
+  output logic CDIVX
+);
+
+  logic align_last = 1'b0;
+
+  initial begin
+    CDIVX = 1'b0;
+    if (DIV != "2.0") $fatal(1, "CLKDIVF model supports DIV \"2.0\" only");
+  end
+
+  // slip one edge-clock cycle on each ALIGNWD rise
+  always @(posedge CLKI or posedge RST) begin
+    if (RST) begin
+      CDIVX <= 1'b0;
+      align_last <= 1'b0;
+    end else begin
+      align_last <= ALIGNWD;
+      if (!(ALIGNWD && !align_last)) CDIVX <= ~CDIVX;
+    end
+  end
+
+endmodule
+
+module IDDRX2F #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SCLK,
+  input  logic ECLK,
+  input  logic RST,
+  input  logic ALIGNWD,
+  output logic Q0, Q1, Q2, Q3
+);
+
+  logic [7:0] history = 8'd0;
+  logic [1:0] slip = 2'd0;
+  logic       align_last = 1'b0;
+
+  // sample on both edges, newest bit in history[7]
+  always @(posedge ECLK or negedge ECLK) history <= {D, history[7:1]};
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      {Q3, Q2, Q1, Q0} <= 4'd0;
+      slip <= 2'd0;
+      align_last <= 1'b0;
+    end else begin
+      align_last <= ALIGNWD;
+      if (ALIGNWD && !align_last) slip <= slip + 2'd1;
+      Q0 <= history[3'd4 - 3'(slip)];
+      Q1 <= history[3'd5 - 3'(slip)];
+      Q2 <= history[3'd6 - 3'(slip)];
+      Q3 <= history[3'd7 - 3'(slip)];
+    end
+  end
+
+endmodule
+
+module ODDRX2F #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D0, D1, D2, D3,
+  input  logic SCLK,
+  input  logic ECLK,
+  input  logic RST,
+  output logic Q
+);
+
+  logic [3:0] hold = 4'd0;
+  logic [3:0] word = 4'd0;
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      hold <= 4'd0;
+      word <= 4'd0;
+    end else begin
+      hold <= {D3, D2, D1, D0};
+      word <= hold;
+    end
+  end
+
+  // select the bit slot from the clock levels
+  // SCLK rises with ECLK, so the four slots of a word are (SCLK, ECLK) = 11, 10, 01, 00.
+  always @* begin
+    case ({SCLK, ECLK})
+      2'b11:   Q = word[0];
+      2'b10:   Q = word[1];
+      2'b01:   Q = word[2];
+      default: Q = word[3];
+    endcase
+  end
+
+endmodule
+
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+
+  // The factory modes compensate a clock-tree insertion delay that these models do not have,
+  // so only USER_DEFINED adds delay.
+  localparam real DELAY_NS = (DEL_MODE == "USER_DEFINED") ? real'(DEL_VALUE) * 0.025 : 0.0;
+
+  real  change_time [$];
+  logic change_value [$];
+  int   pending = 0;
+
+  generate
+    if (DEL_VALUE == 0 || DEL_MODE != "USER_DEFINED") begin : g_wire
+      assign Z = A;
+    end else begin : g_delay
+      initial Z = 1'b0;
+
+      // keep a transport delay, every edge is replayed
+      always @(A) begin
+        change_time.push_back($realtime + DELAY_NS);
+        change_value.push_back(A);
+        pending++;
+      end
+
+      always begin
+        wait (pending != 0);
+        #(change_time[0] - $realtime);
+        Z = change_value[0];
+        void'(change_time.pop_front());
+        void'(change_value.pop_front());
+        pending--;
+      end
+    end
+  endgenerate
+
+endmodule
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  logic enable = 1'b1;
+
+  always @(CLKI or CE) if (CLKI !== 1'b1) enable = (CE !== 1'b0);
+
+  assign CLKO = CLKI & enable;
+
+endmodule
+
+module ECLKBRIDGECS (
+  input  logic CLK0,
+  input  logic CLK1,
+  input  logic SEL,
+  output logic ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule

@@ -1,0 +1,420 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off UNUSEDSIGNAL */
+
+module fallow_rm_tb import fallow_tb_pkg::*; ;
+
+  localparam real REF_HALF_NS   = 20.0;
+  localparam real SCK_HALF_NS   = 10.0;
+  localparam real CS_SETUP_NS   = 10.0;
+  localparam real CS_IDLE_NS    = 100.0;
+  localparam real STROBE_WIDTH_NS = 100.0;
+  localparam real POWER_ON_NS   = 100.0;
+  localparam real KNOWN_AFTER_NS = 20000.0;
+
+  // pins
+  logic       clk_ref = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       slot_strobe = 1'b0;
+  logic       qspi_sck = 1'b0;
+  logic       qspi_cs_n = 1'b1;
+  logic [3:0] qspi_out = 4'd0;
+  logic       qspi_oe = 1'b0;
+  wire  [3:0] qspi_io;
+  wire        irq;
+  wire        rx0_clk, rx1_clk;
+  wire  [7:0] rx0_data, rx1_data;
+  wire  [3:0] rdy;
+  wire        tx0_clk, tx1_clk;
+  wire  [3:0] tx0_data, tx1_data;
+
+  assign qspi_io = qspi_oe ? qspi_out : 4'bzzzz;
+
+  // testbench control
+  logic       setup_done = 1'b0;
+  logic [1:0] link_stop = 2'b00;
+  logic       finish = 1'b0;
+  logic [3:0] checker_done;
+
+  // events
+  real        strobe_at [$];
+  real        reset_at [$];
+  real        reset_length [$];
+  int         stop_link [$];
+  real        stop_at [$];
+  real        stop_length [$];
+  logic       host_write [$];
+  real        host_at [$];
+  logic [15:0] host_address [$];
+  logic [31:0] host_data [$];
+  logic       host_care [$];
+  real        end_at;
+
+  // output link columns
+  logic [34:0] column [4];
+  int          column_count [4];
+
+  fallow_rm_top dut (
+    .clk_ref(clk_ref),
+    .rst_n(rst_n),
+    .slot_strobe(slot_strobe),
+    .irq(irq),
+    .qspi_sck(qspi_sck),
+    .qspi_cs_n(qspi_cs_n),
+    .qspi_io(qspi_io),
+    .rx0_clk(rx0_clk),
+    .rx1_clk(rx1_clk),
+    .rx0_data(rx0_data),
+    .rx1_data(rx1_data),
+    .rdy(rdy),
+    .tx0_clk(tx0_clk),
+    .tx1_clk(tx1_clk),
+    .tx0_data(tx0_data),
+    .tx1_data(tx1_data)
+  );
+
+  link_sender #(.LINK(0)) sender0 (.setup_done(setup_done), .stop(link_stop[0]), .rdy(rdy[1:0]),
+                                   .clk_pin(rx0_clk), .data_pin(rx0_data));
+  link_sender #(.LINK(1)) sender1 (.setup_done(setup_done), .stop(link_stop[1]), .rdy(rdy[3:2]),
+                                   .clk_pin(rx1_clk), .data_pin(rx1_data));
+
+  link_receiver #(.LINK(0)) receiver0 (
+    .clk_pin(tx0_clk), .data_pin(tx0_data),
+    .channel0_column(column[0]), .channel0_count(column_count[0]),
+    .channel1_column(column[1]), .channel1_count(column_count[1]));
+  link_receiver #(.LINK(1)) receiver1 (
+    .clk_pin(tx1_clk), .data_pin(tx1_data),
+    .channel0_column(column[2]), .channel0_count(column_count[2]),
+    .channel1_column(column[3]), .channel1_count(column_count[3]));
+
+  for (genvar c = 0; c < 4; c++) begin : g_carrier
+    frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
+                                          .count(column_count[c]), .finish(finish),
+                                          .done(checker_done[c]));
+  end
+
+  always #(REF_HALF_NS) clk_ref = ~clk_ref;
+
+  // read the case
+  task automatic read_params();
+    string path, name, value;
+    int    fd, n;
+    real   number;
+
+    path = {case_dir, "/params.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    forever begin
+      n = $fscanf(fd, "%s %s", name, value);
+      if (n != 2) break;
+      n = $sscanf(value, "%f", number);
+      if (name == "ppm0") ppm0 = number;
+      else if (name == "ppm1") ppm1 = number;
+      else if (name == "lane_skew_seed") lane_skew_seed = int'(number);
+      else if (name == "r0") r0_cycles = int'(number);
+    end
+    $fclose(fd);
+    $display("params: ppm0 %0.1f, ppm1 %0.1f, lane skew seed %0d, r0 %0d", ppm0, ppm1, lane_skew_seed,
+             r0_cycles);
+  endtask
+
+  task automatic read_events();
+    string       path, word, text;
+    int          fd, n, link;
+    real         at, length;
+    logic [31:0] address, data;
+
+    path = {case_dir, "/events.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    end_at = -1.0;
+    forever begin
+      n = $fscanf(fd, "%s", word);
+      if (n != 1) break;
+      if (word == "strobe") begin
+        n = $fscanf(fd, "%f", at);
+        strobe_at.push_back(at);
+      end else if (word == "reset_pin") begin
+        n = $fscanf(fd, "%f %f", at, length);
+        reset_at.push_back(at);
+        reset_length.push_back(length);
+      end else if (word == "rx_clock_stop") begin
+        n = $fscanf(fd, "%d %f %f", link, at, length);
+        stop_link.push_back(link);
+        stop_at.push_back(at);
+        stop_length.push_back(length);
+      end else if (word == "qspi_write" || word == "qspi_read") begin
+        n = $fscanf(fd, "%f %h %s", at, address, text);
+        host_write.push_back(word == "qspi_write");
+        host_at.push_back(at);
+        host_address.push_back(address[15:0]);
+        host_care.push_back(text != "x" && text != "X");
+        data = 32'd0;
+        if (text != "x" && text != "X") n = $sscanf(text, "%h", data);
+        host_data.push_back(data);
+      end else if (word == "end") begin
+        n = $fscanf(fd, "%f", end_at);
+      end else begin
+        $fatal(1, "unknown event %s in %s", word, path);
+      end
+      if (n < 1) $fatal(1, "bad %s line in %s", word, path);
+    end
+    $fclose(fd);
+    if (end_at < 0.0) end_at = (strobe_at.size() != 0 ? strobe_at[strobe_at.size() - 1] : 0.0) + 2.0 * SLOT_NS;
+    $display("events: %0d strobes, %0d host accesses, %0d resets, %0d clock stops, end at %0.0f ns",
+             strobe_at.size(), host_at.size(), reset_at.size(), stop_at.size(), end_at);
+  endtask
+
+  // strobe window in ns at a given time, following host writes
+  function automatic real window_at(input real now);
+    int cycles;
+    cycles = window_cycles;
+    foreach (host_at[h]) if (host_write[h] && host_address[h] == 16'h000C && host_at[h] < now) cycles = int'(host_data[h]);
+    window_at = real'(cycles) * CORE_PERIOD_NS;
+  endfunction
+
+  // Run the slot flywheel over the strobe list: the first strobe sets the phase, a strobe within
+  // the window re-phases, a missing one is replaced and three stray ones a slot apart re-acquire.
+  task automatic plan_slots();
+    real expected, stray_last;
+    int  stray_run;
+    logic locked;
+
+    locked = 1'b0;
+    expected = 0.0;
+    stray_last = 0.0;
+    stray_run = 0;
+    foreach (strobe_at[i]) begin
+      while (locked && expected + window_at(expected) < strobe_at[i]) begin
+        slot_time.push_back(expected);
+        expected += SLOT_NS;
+      end
+      if (!locked) begin
+        slot_time.push_back(strobe_at[i]);
+        expected = strobe_at[i] + SLOT_NS;
+        locked = 1'b1;
+      end else if (strobe_at[i] >= expected - window_at(strobe_at[i])) begin
+        slot_time.push_back(strobe_at[i]);
+        expected = strobe_at[i] + SLOT_NS;
+        stray_run = 0;
+      end else begin
+        if (stray_run > 0 && strobe_at[i] - stray_last > SLOT_NS - window_at(strobe_at[i]) &&
+            strobe_at[i] - stray_last < SLOT_NS + window_at(strobe_at[i]))
+          stray_run++;
+        else
+          stray_run = 1;
+        stray_last = strobe_at[i];
+        if (stray_run == 3) begin
+          slot_time.push_back(strobe_at[i]);
+          expected = strobe_at[i] + SLOT_NS;
+          stray_run = 0;
+        end
+      end
+    end
+    while (locked && expected < end_at) begin
+      slot_time.push_back(expected);
+      expected += SLOT_NS;
+    end
+    $display("slots: %0d from the flywheel", slot_time.size());
+  endtask
+
+  initial begin
+    $timeformat(-6, 3, " us", 14);
+    if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no case directory, use +case=DIR");
+    $display("case %s", case_dir);
+    read_params();
+    read_events();
+    plan_slots();
+    setup_done = 1'b1;
+  end
+
+  // reset pin
+  initial begin
+    #(POWER_ON_NS);
+    rst_n = 1'b1;
+    wait (setup_done === 1'b1);
+    foreach (reset_at[i]) begin
+      if (reset_at[i] > $realtime) #(reset_at[i] - $realtime);
+      $display("%t reset pin low for %0.0f ns", $realtime, reset_length[i]);
+      rst_n = 1'b0;
+      #(reset_length[i]);
+      rst_n = 1'b1;
+    end
+  end
+
+  // slot strobe
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (strobe_at[i]) begin
+      if (strobe_at[i] > $realtime) #(strobe_at[i] - $realtime);
+      slot_strobe = 1'b1;
+      #(STROBE_WIDTH_NS);
+      slot_strobe = 1'b0;
+    end
+  end
+
+  // input link clock stops
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (stop_at[i]) begin
+      if (stop_at[i] > $realtime) #(stop_at[i] - $realtime);
+      $display("%t link%0d clock stopped for %0.0f ns", $realtime, stop_link[i], stop_length[i]);
+      link_stop[stop_link[i]] = 1'b1;
+      #(stop_length[i]);
+      link_stop[stop_link[i]] = 1'b0;
+    end
+  end
+
+  // QSPI mode 0, all phases on four lines
+  task automatic qspi_nibble(input logic [3:0] value, input logic drive, output logic [3:0] sampled);
+    qspi_out = value;
+    qspi_oe = drive;
+    #(SCK_HALF_NS);
+    sampled = qspi_io;
+    qspi_sck = 1'b1;
+    #(SCK_HALF_NS);
+    qspi_sck = 1'b0;
+  endtask
+
+  task automatic qspi_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    logic [7:0]  command;
+    logic [3:0]  sampled;
+
+    command = write ? 8'h38 : 8'hEB;
+    read_data = 32'd0;
+    qspi_cs_n = 1'b0;
+    #(CS_SETUP_NS - SCK_HALF_NS + 0.001);
+
+    for (int i = 1; i >= 0; i--) qspi_nibble(command[4*i +: 4], 1'b1, sampled);
+    for (int i = 3; i >= 0; i--) qspi_nibble(address[4*i +: 4], 1'b1, sampled);
+    if (write) begin
+      for (int i = 7; i >= 0; i--) qspi_nibble(data[4*i +: 4], 1'b1, sampled);
+    end else begin
+      for (int i = 0; i < 8; i++) qspi_nibble(4'd0, 1'b0, sampled);
+      for (int i = 7; i >= 0; i--) begin
+        qspi_nibble(4'd0, 1'b0, sampled);
+        read_data[4*i +: 4] = sampled;
+      end
+    end
+
+    #(SCK_HALF_NS);
+    qspi_oe = 1'b0;
+    qspi_cs_n = 1'b1;
+    #(CS_IDLE_NS);
+  endtask
+
+  initial begin
+    logic [31:0] read_data;
+
+    wait (setup_done === 1'b1);
+    foreach (host_at[i]) begin
+      if (host_at[i] > $realtime) #(host_at[i] - $realtime);
+      qspi_access(host_write[i], host_address[i], host_data[i], read_data);
+      if (host_write[i]) begin
+        $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
+        if (host_address[i] == 16'h0008) r0_cycles = int'(host_data[i]);
+      end else if (!host_care[i]) begin
+        $display("%t qspi read %04h = %08h", $realtime, host_address[i], read_data);
+      end else if (read_data === host_data[i]) begin
+        $display("%t qspi read %04h = %08h, as expected", $realtime, host_address[i], read_data);
+      end else begin
+        other_failures++;
+        $display("%t FAIL qspi read %04h = %08h, expected %08h", $realtime, host_address[i], read_data,
+                 host_data[i]);
+      end
+    end
+  end
+
+  // look for unknown output levels once the clocks are up
+  int unknown_outputs = 0;
+
+  always #(1000.0) begin
+    if ($realtime >= KNOWN_AFTER_NS && !finish &&
+        (^{irq, rdy, tx0_clk, tx1_clk, tx0_data, tx1_data}) === 1'bx) begin
+      unknown_outputs++;
+      if (unknown_outputs <= 5)
+        $display("%t FAIL unknown output: irq %b rdy %b tx0 %b %b tx1 %b %b", $realtime, irq, rdy, tx0_clk,
+                 tx0_data, tx1_clk, tx1_data);
+    end
+  end
+
+  // Find the largest set of release residuals that fits the tolerance and fail the rest.
+  task automatic check_release();
+    int  best, count, outliers, start;
+    real low, high;
+
+    best = 0;
+    start = 0;
+    foreach (residual[i]) begin
+      count = 0;
+      foreach (residual[j]) if (residual[j] >= residual[i] && residual[j] <= residual[i] + RELEASE_TOLERANCE_NS) count++;
+      if (count > best) begin
+        best = count;
+        start = i;
+      end
+    end
+    if (residual.size() == 0) return;
+
+    low = residual[start];
+    high = low;
+    outliers = 0;
+    foreach (residual[j]) begin
+      if (residual[j] >= residual[start] && residual[j] <= residual[start] + RELEASE_TOLERANCE_NS) begin
+        if (residual[j] > high) high = residual[j];
+      end else begin
+        outliers++;
+        if (residual_passed[j]) begin
+          frames_passed--;
+          frames_failed++;
+        end
+        if (outliers <= 10)
+          $display("FAIL carrier %0d slot %0d symbol %0d: released %0.1f ns off the others",
+                   residual_carrier[j], residual_slot[j], residual_symbol[j], residual[j] - residual[start]);
+      end
+    end
+    $display("release residuals: %0d frames within %0.1f ns (%0.1f to %0.1f ns after the nominal time), %0d outside",
+             best, high - low, low, high, outliers);
+  endtask
+
+  // end of the run
+  initial begin
+    int violations;
+
+    wait (setup_done === 1'b1);
+    #(end_at - $realtime);
+    finish = 1'b1;
+    wait (checker_done === 4'hF);
+
+    if (unknown_outputs != 0) begin
+      $display("FAIL unknown output levels in %0d samples", unknown_outputs);
+      other_failures++;
+    end
+    violations = receiver0.counted_violations();
+    if (violations != 0) begin
+      $display("FAIL %0d setup or hold violations at the tx0 pins", violations);
+      other_failures++;
+    end
+    violations = receiver1.counted_violations();
+    if (violations != 0) begin
+      $display("FAIL %0d setup or hold violations at the tx1 pins", violations);
+      other_failures++;
+    end
+    $display("output links: %0d and %0d code errors, %0d and %0d column slips", receiver0.code_errors,
+             receiver1.code_errors, receiver0.slips, receiver1.slips);
+    check_release();
+    if (frames_passed + frames_failed == 0) begin
+      $display("FAIL no frame was compared");
+      other_failures++;
+    end
+    if (other_failures != 0) $display("%0d failures outside the frame comparison", other_failures);
+    $display("%0d passed, %0d failed", frames_passed, frames_failed + other_failures);
+    if (frames_failed + other_failures != 0) $fatal(1, "case %s failed", case_dir);
+    $finish;
+  end
+
+endmodule

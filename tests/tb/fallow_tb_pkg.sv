@@ -1,0 +1,173 @@
+// Testbench shared state and codecs
+
+`timescale 1ns/1ps
+
+/* verilator lint_off PROCASSINIT */
+
+package fallow_tb_pkg;
+
+  // core clock and slot geometry
+  localparam real CORE_PERIOD_NS = 1000.0 / 90.0;
+  localparam real SLOT_NS        = 1.0e6;
+  localparam real RELEASE_TOLERANCE_NS = 60.0;
+
+  // symbol start offsets in core cycles, floor(samples * 375 / 128)
+  function automatic int symbol_start(input int symbol);
+    case (symbol)
+      0: symbol_start = 0;          1: symbol_start = 6468;
+      2: symbol_start = 12890;      3: symbol_start = 19312;
+      4: symbol_start = 25734;      5: symbol_start = 32156;
+      6: symbol_start = 38578;      7: symbol_start = 45000;
+      8: symbol_start = 51468;      9: symbol_start = 57890;
+      10: symbol_start = 64312;     11: symbol_start = 70734;
+      12: symbol_start = 77156;     default: symbol_start = 83578;
+    endcase
+  endfunction
+
+  // special characters
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K28_1 = 8'h3C;
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K29_7 = 8'hFD;
+
+  // case settings
+  string case_dir;
+  int    r0_cycles = 7650;
+  int    window_cycles = 90;
+  real   ppm0 = 0.0;
+  real   ppm1 = 0.0;
+  int    lane_skew_seed = 1;
+
+  // slot starts in ns, as the flywheel sees them
+  real   slot_time [$];
+
+  // release residuals of compared frames
+  real   residual [$];
+  int    residual_carrier [$];
+  int    residual_slot [$];
+  int    residual_symbol [$];
+  logic  residual_passed [$];
+
+  // run totals
+  int    frames_passed = 0;
+  int    frames_failed = 0;
+  int    other_failures = 0;
+
+  // 5b/6b code for RD-, written abcdei with a in the MSB
+  function automatic logic [5:0] code6(input logic [4:0] x);
+    case (x)
+      5'd0:  code6 = 6'b100111;  5'd1:  code6 = 6'b011101;
+      5'd2:  code6 = 6'b101101;  5'd3:  code6 = 6'b110001;
+      5'd4:  code6 = 6'b110101;  5'd5:  code6 = 6'b101001;
+      5'd6:  code6 = 6'b011001;  5'd7:  code6 = 6'b111000;
+      5'd8:  code6 = 6'b111001;  5'd9:  code6 = 6'b100101;
+      5'd10: code6 = 6'b010101;  5'd11: code6 = 6'b110100;
+      5'd12: code6 = 6'b001101;  5'd13: code6 = 6'b101100;
+      5'd14: code6 = 6'b011100;  5'd15: code6 = 6'b010111;
+      5'd16: code6 = 6'b011011;  5'd17: code6 = 6'b100011;
+      5'd18: code6 = 6'b010011;  5'd19: code6 = 6'b110010;
+      5'd20: code6 = 6'b001011;  5'd21: code6 = 6'b101010;
+      5'd22: code6 = 6'b011010;  5'd23: code6 = 6'b111010;
+      5'd24: code6 = 6'b110011;  5'd25: code6 = 6'b100110;
+      5'd26: code6 = 6'b010110;  5'd27: code6 = 6'b110110;
+      5'd28: code6 = 6'b001110;  5'd29: code6 = 6'b101110;
+      5'd30: code6 = 6'b011110;  default: code6 = 6'b101011;
+    endcase
+  endfunction
+
+  function automatic int ones(input logic [5:0] v);
+    ones = 0;
+    for (int i = 0; i < 6; i++) ones += int'(v[i]);
+  endfunction
+
+  // Encode one character, rd = 1 for RD+. Returns {rd_out, cw} with cw[0] = a, sent first.
+  function automatic logic [10:0] encode_8b10b(input logic [7:0] value, input logic k, input logic rd);
+    logic [4:0] x;
+    logic [2:0] y;
+    logic [5:0] c6;
+    logic [3:0] c4;
+    logic       disparity;
+    logic [9:0] cw;
+
+    x = value[4:0];
+    y = value[7:5];
+    disparity = rd;
+
+    // 6b part
+    c6 = (k && x == 5'd28) ? 6'b001111 : code6(x);
+    if (disparity && (ones(c6) != 3 || x == 5'd7)) c6 = ~c6;
+    if (ones(c6) != 3) disparity = ~disparity;
+
+    // 4b part
+    if (k) begin
+      case (y)
+        3'd0: c4 = 4'b1011;  3'd1: c4 = 4'b0110;
+        3'd2: c4 = 4'b1010;  3'd3: c4 = 4'b1100;
+        3'd4: c4 = 4'b1101;  3'd5: c4 = 4'b0101;
+        3'd6: c4 = 4'b1001;  default: c4 = 4'b0111;
+      endcase
+      if (disparity) c4 = ~c4;
+    end else begin
+      case (y)
+        3'd0: c4 = 4'b1011;  3'd1: c4 = 4'b1001;
+        3'd2: c4 = 4'b0101;  3'd3: c4 = 4'b1100;
+        3'd4: c4 = 4'b1101;  3'd5: c4 = 4'b1010;
+        3'd6: c4 = 4'b0110;  default: c4 = 4'b1110;
+      endcase
+      if (y == 3'd7 && ((!disparity && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
+                        (disparity && (x == 5'd11 || x == 5'd13 || x == 5'd14))))
+        c4 = 4'b0111;
+      if (disparity && (ones({2'b00, c4}) != 2 || y == 3'd3)) c4 = ~c4;
+    end
+    if (ones({2'b00, c4}) != 2) disparity = ~disparity;
+
+    cw = {c4[0], c4[1], c4[2], c4[3], c6[0], c6[1], c6[2], c6[3], c6[4], c6[5]};
+    encode_8b10b = {disparity, cw};
+  endfunction
+
+  // CRC-32 as zlib, one byte at a time
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] c;
+    c = crc ^ {24'd0, value};
+    for (int i = 0; i < 8; i++) c = c[0] ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+    crc32_byte = c;
+  endfunction
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 4; i++) c = crc32_byte(c, word[8*i +: 8]);
+    crc32_word = c;
+  endfunction
+
+  // xorshift generator, the same in every simulator
+  function automatic int next_random(input int state);
+    logic [31:0] x;
+    x = (state == 0) ? 32'h2545F491 : state;
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    next_random = x;
+  endfunction
+
+  function automatic int random_below(input int state, input int range);
+    logic [31:0] value, limit;
+    value = state;
+    limit = range;
+    random_below = int'(value % limit);
+  endfunction
+
+  // number of slots started by a given time
+  function automatic int slots_started(input real now);
+    int started;
+    started = 0;
+    foreach (slot_time[s]) if (slot_time[s] <= now) started = s + 1;
+    slots_started = started;
+  endfunction
+
+  // release offset of symbol k in ns
+  function automatic real release_ns(input int r0, input int symbol);
+    release_ns = real'(r0 + symbol_start(symbol)) * CORE_PERIOD_NS;
+  endfunction
+
+endpackage

@@ -1,0 +1,279 @@
+// Input link sender
+
+`timescale 1ns/1ps
+
+/* verilator lint_off ZERODLY */
+/* verilator lint_off UNUSEDSIGNAL */
+
+module link_sender import fallow_tb_pkg::*; #(
+  parameter int LINK = 0
+) (
+  input  logic       setup_done,
+  input  logic       stop,
+  input  logic [1:0] rdy,
+  output logic       clk_pin,
+  output logic [7:0] data_pin
+);
+
+  // frames of the link file, in file order
+  logic [63:0] columns [$];
+  int          frame_carrier [$];
+  int          frame_slot [$];
+  int          frame_columns [$];
+  int          frame_flags [$];
+  int          frame_first [$];
+  logic        frame_descriptor [$];
+
+  // frame indices of each channel, in order
+  int          channel0 [$];
+  int          channel1 [$];
+  int          head [2];
+
+  // serializer
+  real         ui;
+  real         lane_fraction [8];
+  int          lane_skew [8];
+  logic [4:0]  lane_history [8];
+  logic [9:0]  lane_code [8];
+  logic [7:0]  lane_rd;
+  logic [7:0]  lane_raw;
+  logic        fine_skew;
+  int          bit_index;
+
+  // framing state
+  int          frame_now;
+  int          frame_position;
+  int          idle_run;
+  logic [1:0]  rdy_meta, rdy_sync;
+  logic [1:0]  credit;
+
+  // per-slot statistics
+  int          stat_slot;
+  int          stat_sent [2];
+  int          stat_dropped [2];
+  int          stat_held [2];
+
+  initial begin
+    clk_pin = 1'b0;
+    data_pin = 8'd0;
+    lane_raw = 8'd0;
+  end
+
+  // delay each lane by its own fraction of a bit
+  // Every lane then changes at its own time, which slows the simulation down about twice, so
+  // this is only done with +fine_skew.
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    logic value;
+
+    always @(lane_raw[i]) begin
+      value = lane_raw[i];
+      #(lane_fraction[i]);
+      data_pin[i] = value;
+    end
+  end
+
+  // read the link file
+  task automatic load_frames();
+    string       path, word;
+    int          fd, count, carrier, slot, ncols, flags;
+    logic [63:0] value;
+
+    path = $sformatf("%s/link%0d.txt", case_dir, LINK);
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "link%0d: cannot open %s", LINK, path);
+    forever begin
+      count = $fscanf(fd, "%s", word);
+      if (count != 1) break;
+      if (word != "frame") $fatal(1, "link%0d: unexpected token %s in %s", LINK, word, path);
+      count = $fscanf(fd, "%d %d %d %d", carrier, slot, ncols, flags);
+      if (count != 4 || carrier / 2 != LINK || ncols < 2)
+        $fatal(1, "link%0d: bad frame line in %s", LINK, path);
+      frame_carrier.push_back(carrier);
+      frame_slot.push_back(slot);
+      frame_columns.push_back(ncols);
+      frame_flags.push_back(flags);
+      frame_first.push_back(columns.size());
+      if (carrier % 2 == 0) channel0.push_back(frame_carrier.size() - 1);
+      else                  channel1.push_back(frame_carrier.size() - 1);
+      for (int j = 0; j < ncols; j++) begin
+        count = $fscanf(fd, "%h", value);
+        if (count != 1) $fatal(1, "link%0d: short frame in %s", LINK, path);
+        if (j == 0) frame_descriptor.push_back(value[7:0] == 8'd1);
+        columns.push_back(value);
+      end
+    end
+    $fclose(fd);
+    $display("link%0d: %0d frames, %0d columns from %s", LINK, frame_carrier.size(), columns.size(), path);
+  endtask
+
+  function automatic int channel_frame(input int channel);
+    if (channel == 0) channel_frame = (head[0] < channel0.size()) ? channel0[head[0]] : -1;
+    else              channel_frame = (head[1] < channel1.size()) ? channel1[head[1]] : -1;
+  endfunction
+
+  // print the previous slot when a new one starts
+  task automatic report_slot(input int started);
+    while (stat_slot < started - 1) begin
+      if (stat_slot >= 0)
+        $display("%t link%0d slot %0d: sent %0d/%0d frames, dropped %0d/%0d, held %0d/%0d columns",
+                 $realtime, LINK, stat_slot, stat_sent[0], stat_sent[1], stat_dropped[0],
+                 stat_dropped[1], stat_held[0], stat_held[1]);
+      stat_slot++;
+      for (int c = 0; c < 2; c++) begin
+        stat_sent[c] = 0;
+        stat_dropped[c] = 0;
+        stat_held[c] = 0;
+      end
+    end
+  endtask
+
+  // choose the next frame to start, or -1
+  function automatic int pick_frame(input int started);
+    int best, f, c;
+    logic descriptor;
+
+    // drop frames whose slot has passed
+    for (c = 0; c < 2; c++) begin
+      f = channel_frame(c);
+      while (f >= 0 && frame_slot[f] + 1 < started) begin
+        stat_dropped[c]++;
+        head[c]++;
+        f = channel_frame(c);
+      end
+    end
+
+    // earliest eligible frame in file order
+    best = -1;
+    for (c = 0; c < 2; c++) begin
+      f = channel_frame(c);
+      if (f >= 0 && frame_slot[f] < started) begin
+        descriptor = frame_descriptor[f];
+        if (descriptor || (rdy_sync[c] && rdy_meta[c]) || credit[c]) begin
+          if (best < 0 || f < best) best = f;
+        end else begin
+          stat_held[c]++;
+        end
+      end
+    end
+
+    // spend the overshoot frame while ready is low
+    if (best >= 0) begin
+      c = frame_carrier[best] % 2;
+      if (!frame_descriptor[best] && !(rdy_sync[c] && rdy_meta[c])) credit[c] = 1'b0;
+      head[c]++;
+      stat_sent[c]++;
+    end
+    pick_frame = best;
+  endfunction
+
+  // encode one column on the eight lanes
+  task automatic encode_column(input logic [63:0] value, input logic [7:0] k);
+    logic [10:0] code;
+    for (int i = 0; i < 8; i++) begin
+      code = encode_8b10b(value[8*i +: 8], k[i], lane_rd[i]);
+      lane_code[i] = code[9:0];
+      lane_rd[i] = code[10];
+    end
+  endtask
+
+  task automatic next_column();
+    int started;
+
+    started = slots_started($realtime);
+    report_slot(started);
+
+    // synchronize ready, one flop per column
+    // A frame may start freely only while both flops are high. The overshoot credit follows the
+    // first flop, so at most one frame starts after a fall at the pin despite the synchronizer.
+    rdy_sync = rdy_meta;
+    rdy_meta = rdy;
+    for (int c = 0; c < 2; c++) if (rdy_meta[c]) credit[c] = 1'b1;
+
+    if (frame_now >= 0 && frame_position <= frame_columns[frame_now]) begin
+      encode_column(columns[frame_first[frame_now] + frame_position - 1], 8'h00);
+      frame_position++;
+    end else if (frame_now >= 0) begin
+      encode_column({8{K29_7}}, 8'hFF);
+      frame_now = -1;
+      idle_run = 0;
+    end else begin
+      if (idle_run >= 2) frame_now = pick_frame(started);
+      if (frame_now >= 0) begin
+        if (frame_flags[frame_now] % 2 == 1) encode_column({{7{K27_7}}, 8'h00}, 8'hFE);
+        else                                 encode_column({8{K27_7}}, 8'hFF);
+        frame_position = 1;
+      end else begin
+        encode_column({8{K28_5}}, 8'hFF);
+        if (idle_run < 1000) idle_run++;
+      end
+    end
+  endtask
+
+  // run the link
+  initial begin
+    real ppm, t_base, t_next;
+    int  seed, n;
+
+    wait (setup_done === 1'b1);
+    load_frames();
+    ppm = (LINK == 0) ? ppm0 : ppm1;
+    ui = 2.0 / (1.0 + ppm * 1.0e-6);
+    fine_skew = $test$plusargs("fine_skew");
+    seed = lane_skew_seed * 2 + LINK + 1;
+    for (int i = 0; i < 8; i++) begin
+      seed = next_random(seed);
+      lane_skew[i] = random_below(seed, 5);
+      seed = next_random(seed);
+      lane_fraction[i] = fine_skew ? 0.3 * ui * real'(random_below(seed, 1000)) / 1000.0 : 0.15 * ui;
+      seed = next_random(seed);
+      lane_history[i] = 5'(random_below(seed, 32));
+      lane_code[i] = 10'd0;
+    end
+    $display("link%0d: ui %.6f ns (%0.1f ppm), lane skew %0d %0d %0d %0d %0d %0d %0d %0d UI", LINK, ui, ppm,
+             lane_skew[0] - 2, lane_skew[1] - 2, lane_skew[2] - 2, lane_skew[3] - 2,
+             lane_skew[4] - 2, lane_skew[5] - 2, lane_skew[6] - 2, lane_skew[7] - 2);
+    lane_rd = 8'd0;
+    head[0] = 0;
+    head[1] = 0;
+    frame_now = -1;
+    frame_position = 0;
+    idle_run = 0;
+    rdy_meta = 2'b00;
+    rdy_sync = 2'b00;
+    credit = 2'b00;
+    stat_slot = -1;
+    bit_index = 0;
+
+    // start at a random phase of the reference
+    seed = next_random(seed);
+    t_base = $realtime + 20.0 * real'(random_below(seed, 1000)) / 1000.0;
+    n = 0;
+    #(t_base - $realtime);
+
+    forever begin
+      if (stop) begin
+        wait (!stop);
+        t_base = $realtime;
+        n = 0;
+      end
+
+      // data edge
+      if (bit_index == 0) next_column();
+      for (int i = 0; i < 8; i++) begin
+        lane_history[i] = {lane_history[i][3:0], lane_code[i][bit_index]};
+        if (fine_skew) lane_raw[i] = lane_history[i][lane_skew[i]];
+        else           data_pin[i] = lane_history[i][lane_skew[i]];
+      end
+      bit_index = (bit_index == 9) ? 0 : bit_index + 1;
+
+      // clock edge in the middle of the eye
+      t_next = t_base + (real'(n) + (fine_skew ? 0.65 : 0.5)) * ui;
+      #(t_next - $realtime);
+      clk_pin = ~clk_pin;
+      n++;
+      t_next = t_base + real'(n) * ui;
+      #(t_next - $realtime);
+    end
+  end
+
+endmodule
