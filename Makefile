@@ -22,7 +22,7 @@ test: pins lint model-test unit-test sim-ci faults pack
 
 lint:
 	@echo "== lint: verilator -Wall on the whole RTL"
-	verilator --lint-only -Wall --timescale 1ns/1ps $(RTL) $(CELLS) --top-module $(TOP)
+	verilator --lint-only -Wall --timescale 1ns/1ps flow/lint.vlt $(RTL) $(CELLS) --top-module $(TOP)
 
 model-test:
 	@echo "== model unit tests"
@@ -47,7 +47,7 @@ faults:
 
 $(BUILD)/synth/files.f: $(RTL)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL) > $@
+	@printf '%s\n' $(abspath $(RTL)) > $@
 
 synth: $(BUILD)/synth/files.f
 	@echo "== synthesis (synth_ecp5)"

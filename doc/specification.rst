@@ -165,17 +165,17 @@ slot start plus R0 plus the start time t_k of symbol k (38.211 section 5.3.1). A
 7 last 2,208 samples at 30.72 MHz and the others 2,192. The offsets are rounded down to core cycles
 as floor(samples x 375 / 128).
 
-===  =======  ==========  =====  =======  ==========
-k    samples  core cycles k      samples  core cycles
-===  =======  ==========  =====  =======  ==========
-0    0        0           7      15,360   45,000
-1    2,208    6,468       8      17,568   51,468
-2    4,400    12,890      9      19,760   57,890
-3    6,592    19,312      10     21,952   64,312
-4    8,784    25,734      11     24,144   70,734
-5    10,976   32,156      12     26,336   77,156
-6    13,168   38,578      13     28,528   83,578
-===  =======  ==========  =====  =======  ==========
+===  ========  ============  ===  ========  ============
+k    Samples   Core cycles   k    Samples   Core cycles
+===  ========  ============  ===  ========  ============
+0    0         0             7    15,360    45,000
+1    2,208     6,468         8    17,568    51,468
+2    4,400     12,890        9    19,760    57,890
+3    6,592     19,312        10   21,952    64,312
+4    8,784     25,734        11   24,144    70,734
+5    10,976    32,156        12   26,336    77,156
+6    13,168    38,578        13   28,528    83,578
+===  ========  ============  ===  ========  ============
 
 Every release is counted in core cycles from the slot start, and the transmit link starts the frame
 at its channel's next character column. The latency from the strobe to each symbol frame is therefore
@@ -252,20 +252,25 @@ Slot timing
 
 The slot timer runs a 1 ms flywheel in the core domain. After a core reset it is in acquisition, and
 the first strobe sets the phase. Once locked, a strobe within the window (register WINDOW, default 90
-core cycles, 1 us) of the expected time starts the next slot at the strobe. When no strobe has come
-by the end of the window, the flywheel starts the slot at the expected time and counts a missing
-strobe. A strobe outside the window is counted as stray and ignored. Three consecutive stray strobes,
+core cycles, 1 us) of the expected time sets the phase of the next slot. The flywheel starts the
+slot at the expected time, and an early or late strobe inside the window moves that slot's bind
+deadline and releases so that they are timed from the strobe. When no strobe has come by the end of
+the window, the slot keeps the expected time and a missing strobe is counted. A strobe outside the window is counted as stray and ignored. Three consecutive stray strobes,
 each one period (within the window) after the previous one, show that the strobe has moved, and the
 third sets the new phase and counts a reacquisition. Every slot's bind deadline (R0 - 16 cycles) and
 releases are timed from that slot's own start, also when they fall after the next slot has started.
+WINDOW must stay below 6,000 cycles and below R0 - 16, so that a slot's deadline and releases never
+pass each other. The one exception is a reacquisition. The deadlines and releases still pending for earlier slots are
+then issued at once, one a core cycle, before the new slot starts, so those frames leave early.
 
 Slot numbering and binding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each carrier keeps its own frame and slot count, which advances at every slot start. The first
-CRC-good descriptor after a reset or a reacquisition sets the count, so that the descriptor names the
-current slot. Two consecutive good descriptors that differ from the count by the same offset reload
-it. A descriptor is bound to the current slot when its frame and slot number equal the count and it
+CRC-good descriptor after a reset, or after a reacquisition that shortens a slot to less than 84,000
+cycles, sets the count, so that the descriptor names the current slot. Two consecutive good
+descriptors that differ from the count by the same offset reload it, which also covers a
+reacquisition that lengthens a slot. A descriptor is bound to the current slot when its frame and slot number equal the count and it
 arrives before the slot's bind deadline. A descriptor that names the next slot is held until that
 slot starts. Every other descriptor, and a second one for a slot, is dropped and counted. A slot with
 no descriptor bound by its deadline is sent as a marked empty slot.
@@ -315,13 +320,14 @@ Domain       Reset by                        Effect
 core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, ready
                                              low, store and event FIFO write sides held, transmit
                                              readers idle, host writes dropped and reads 0xFFFFFFFF
-tx word      rst_n, PLL B lock               the link sends nothing, the core drops its frames in flight
-                                             and pushes no release
-rx word      forwarded clock missing         ready low, both carriers' open slots failed, their store
-                                             and event FIFO cleared
+tx word      core reset, PLL B lock,         the link sends nothing, the core drops its frames in flight
+             word clock missing              and pushes no release
+rx word      core reset, forwarded clock     ready low, both carriers' open slots failed, their store
+             missing                         and event FIFO cleared
 QSPI         CS_n high                       command decoding cleared between transactions
 ===========  ==============================  ==========================================================
 
+A core reset restarts the clock start-up of every link, so it also resets the tx and rx domains.
 Loss of lane alignment does not reset the rx domain, because the comma search and bit slip must keep
 running. It holds the deframer, the CRC check and the store and FIFO write sides idle and ready low
 until the lanes align again.

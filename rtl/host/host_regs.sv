@@ -99,7 +99,7 @@ module host_regs
     pack_crs = {4'h0, value.lte_dc, 1'b0, value.lte_rbs, 1'b0, value.vshift, 1'b0, value.ports};
   endfunction
 
-  // Out-of-range R0 values are ignored so that the release schedule stays legal.
+  // Out-of-range R0 and WINDOW values are ignored so that the release schedule stays legal.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       r0         <= 16'(R0_DEFAULT);
@@ -111,7 +111,7 @@ module host_regs
       case (access_addr)
         16'h0004: if (access_data[0]) crs_active <= crs_shadow;
         16'h0008: if (access_data >= 32'd1000 && access_data <= 32'd20000) r0 <= access_data[15:0];
-        16'h000C: window <= access_data[15:0];
+        16'h000C: if (access_data < 32'd6000 && access_data + 32'd16 < 32'(r0)) window <= access_data[15:0];
         16'h0014: irq_mask <= access_data[4:0];
         default: ;
       endcase

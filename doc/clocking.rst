@@ -1,0 +1,295 @@
+Clock and reset plan
+====================
+
+Logic runs in five clock domains: the core clock, the transmit word clock, the word clock of each
+input link and the host's SCK. Two PLLs derive the core clock and the transmit edge clock from the
+25 MHz reference. Each input link brings its own forwarded clock. The fabric never runs at 250 MHz, because every edge clock drives only the I/O gearing cells and a
+CLKDIVF that makes the 125 MHz word clock of its link. Data cross between domains only through the
+synchronizers listed at the end of this document.
+
+Clocks
+------
+
+=================  =========  ==============================  ==================  ==================================
+Clock              Frequency  Source                          Primitive           Placement
+=================  =========  ==============================  ==================  ==================================
+clk_ref            25 MHz     oscillator on pin B29           input buffer        bank 1, URC_GPLL1T_IN
+clk_core           90 MHz     PLL A from clk_ref              EHXPLLL             X124/Y94 (EHXPLL_LR), global
+clk_tx_edge        250 MHz    PLL B from clk_ref              EHXPLLL, ECLKSYNCB  X125/Y4 (EHXPLL_UR), ECLKSYNC0 of
+                                                                                  bank 2, ECLK0 of banks 2 and 3
+tx_word_clk        125 MHz    clk_tx_edge divided by 2        CLKDIVF             CLKDIV0 at X126/Y46, global
+rx0 edge clock     250 MHz    rx0_clk on pin P6 (PCLKT7_0)    ECLKSYNCB           ECLKSYNC0 of bank 7, ECLK0
+rx_word_clk[0]     125 MHz    rx0 edge clock divided by 2     CLKDIVF             CLKDIV0 at X0/Y46, global
+rx1 edge clock     250 MHz    rx1_clk on pin R7 (PCLKT6_0)    ECLKBRIDGECS,       bridge 1, ECLK1 of bank 6
+                                                              ECLKSYNCB
+rx_word_clk[1]     125 MHz    rx1 edge clock divided by 2     CLKDIVF             CLKDIV1 at X0/Y46, global
+qspi_sck           <= 50 MHz  host, on pin A18 (PCLKT1_0)     input buffer        global, runs only during a
+                                                                                  transaction
+=================  =========  ==============================  ==================  ==================================
+
+Every global clock passes a DCCA that nextpnr inserts, five in all. The FREQUENCY constraints of
+``constraints/fallow_rm.lpf`` cover every clock of the table, and nextpnr derives the edge-clock
+nets from them.
+
+The PLLs use internal feedback and have their RST input tied low.
+
+=====  ========  ==========  =========  =========  =======  ===========
+PLL    CLKI_DIV  CLKFB_DIV   CLKOP_DIV  VCO        CLKOP    Lock output
+=====  ========  ==========  =========  =========  =======  ===========
+A      5         18          7          630 MHz    90 MHz   core reset
+B      1         10          2          500 MHz    250 MHz  transmit clock control
+=====  ========  ==========  =========  =========  =======  ===========
+
+Two PLLs are needed because a VCO that gives both 90 and 250 MHz runs at a multiple of 2,250 MHz,
+far above the 400 to 800 MHz range.
+
+Both output links share one edge clock, one CLKDIVF and one word clock. nextpnr gives both right-side
+banks ECLK0 and puts both dividers on CLKDIV0, so bank 3 takes its edge clock from bank 2 over the
+neighbour-bank path. Input link 1 goes through ECLKBRIDGECS, which is the only path on which nextpnr
+places it on ECLK1 and CLKDIV1, next to link 0 on ECLK0 and CLKDIV0.
+
+Note that clk_ref reaches both PLLs over general routing, not over a dedicated input path, so its
+jitter at the PLL inputs is not characterized.
+
+Edge-clock start-up
+-------------------
+
+Each link's edge clock and divider are started in the same order at power-up and after every loss of
+the clock. A controller per clock (``link_clock_control``) in the core domain drives the STOP input of
+the ECLKSYNCB and the RST input of the CLKDIVF and of the link's gearing cells.
+
+=====  ==========================================================  ===================
+Step   Action                                                       Length
+=====  ==========================================================  ===================
+1      stop the edge clock                                          16 core cycles
+2      assert the divider reset                                     16 core cycles
+3      release the divider reset while the edge clock is stopped    16 core cycles
+4      restart the edge clock                                       16 core cycles
+5      probe the word clock                                         64 core cycles
+=====  ==========================================================  ===================
+
+One pass takes 128 core cycles (1.42 us). The probe passes when at least four toggles of a
+divide-by-8 counter in the word clock reach the core in the 64 cycles. The transmit controller also
+requires PLL B to be locked. Because a stopped edge clock cannot be observed, the first good probe
+only confirms that the clock is present, and the sequence runs once more. The clock is accepted
+after the second good probe, so a link is running about 2.8 us after its clock appears.
+
+While running, the same count is checked in every 64-cycle window. A window with fewer than four
+toggles, or a lost PLL B lock on the transmit side, marks the clock as lost. The controller then
+raises IRQ_STATUS bit 4 (and counts CLOCK_LOSS for an input link), resets the link's domain and
+starts the sequence again. A stopped word clock is therefore seen within two windows (1.42 us). The
+monitor flags any word clock below about 22 MHz.
+
+Reset domains
+-------------
+
+Every reset is asserted asynchronously. The resets of the clocked domains are released by a two-flop
+synchronizer on their own clock. The QSPI logic has no free-running clock, so its resets are released
+directly.
+
+==================  ====================================================  =====================================
+Domain              Reset while                                           Released
+==================  ====================================================  =====================================
+core                rst_n is low or PLL A is unlocked                     two clk_core edges after both clear
+rx word, per link   the link's clock controller is not running (core      two rx word clock edges after the
+                    reset, forwarded clock missing, start-up not done)    controller accepts the clock
+tx word             the transmit clock controller is not running (core    two tx_word_clk edges after the
+                    reset, PLL B unlocked, word clock missing)            controller accepts the clock
+QSPI shift logic    CS_n is high                                          when CS_n falls
+QSPI request flops  the core is in reset                                  with the core reset
+==================  ====================================================  =====================================
+
+A core reset restarts both clock controllers, so it also resets every link domain. A receive or
+transmit domain can be reset alone by its clock. Loss of lane alignment never resets the receive
+domain, because the comma search and bit slip must keep running.
+
+Crossing resets
+---------------
+
+Each crossing takes its reset from a reset bridge (``reset_bridge``). The bridge asserts both of its
+outputs as soon as either domain reset is asserted, and releases each output two edges of its own
+clock after both domain resets are low. A Gray count or toggle therefore never sees one end restart
+while the other keeps its old value. An end whose clock has stopped stays in reset until its clock
+returns.
+
+============  ==========  ==========  ================================================================
+Bridge        Side A      Side B      Serves
+============  ==========  ==========  ================================================================
+link status   rx word     core        aligned level, code error and alignment loss toggles (per link)
+receive       rx word     core        event FIFO, released-codeblock count, store writes and ready of
+                                      the carrier, abort of its open slot (per carrier)
+transmit      core        tx word     symbol buffer counts, release FIFO, late toggle, frame writer
+                                      accounting (per carrier)
+============  ==========  ==========  ================================================================
+
+While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
+output are forced low. While the core side is asserted, the slot controller fails the open slot with
+EMPTY and INPUT_ERROR and drops its codeblock bookkeeping. While the core side of a transmit bridge is
+asserted, the frame writer drops the frames in flight and pushes no release.
+
+Clock-domain crossings
+----------------------
+
+The table lists every crossing of the RTL. Rows marked per link or per carrier occur two or four
+times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 11 22 16 35
+
+   * - Row
+     - From
+     - To
+     - Signal
+     - Method
+     - Bound
+   * - 1
+     - rx word
+     - core
+     - lane alignment level, per link
+     - two flops
+     - level, held for many cycles
+   * - 2
+     - rx word
+     - core
+     - code error and alignment loss pulses, per link
+     - toggle
+     - pulses at least 16 ns apart (one per column), against the 11.1 ns core period
+   * - 3
+     - rx word
+     - core
+     - event FIFO beats, 36 bits, per carrier
+     - dual-clock FIFO, 512 deep in EBR, Gray pointers through two flops each way
+     - Gray pointer skew below the source period (8 ns for the write pointer, 11.1 ns for the
+       read pointer). A written entry has one read period to reach the read register before its
+       pointer is seen.
+   * - 4
+     - rx word
+     - core
+     - codeblock store, 8,192 words, per carrier
+     - dual-clock EBR, held by protocol
+     - A codeblock is read only after its location beat has crossed in row 3, and its words are
+       rewritten only after row 5 frees them.
+   * - 5
+     - core
+     - rx word
+     - released-codeblock count, 7 bits, per carrier
+     - Gray count
+     - steps of one per core cycle at most, at most 64 outstanding of 128 codes, skew below
+       11.1 ns
+   * - 6
+     - core
+     - tx word
+     - symbol buffer, 3,072 words, per carrier
+     - dual-clock EBR, held by protocol
+     - A word is read only after row 7 counts it as written.
+   * - 7
+     - core
+     - tx word
+     - written-word count, 12 bits, per carrier
+     - Gray count
+     - steps of one per core cycle at most, wraps at 4,096 against at most 3,072 buffered words,
+       skew below 11.1 ns
+   * - 8
+     - tx word
+     - core
+     - frames-read count, 3 bits, per carrier
+     - Gray count
+     - one step per frame, at most two frames outstanding, skew below 8 ns
+   * - 9
+     - core
+     - tx word
+     - release entries, 28 bits, per carrier
+     - dual-clock FIFO, 16 deep in LUT RAM, Gray pointers through two flops each way
+     - as row 3
+   * - 10
+     - tx word
+     - core
+     - late frame pulse, per carrier
+     - toggle
+     - at most one pulse per frame, frames at least 440 ns apart
+   * - 11
+     - rx word, tx word
+     - core
+     - word clock activity (divide-by-8 counter bit), per clock
+     - two flops
+     - each level lasts 32 ns, about three core cycles
+   * - 12
+     - core
+     - rx word, tx word
+     - link domain reset (controller running), per clock
+     - reset synchronizer
+     - asserted at once, released after two word clock edges
+   * - 13
+     - core
+     - edge clock cells
+     - STOP, divider reset, per clock
+     - sequenced by the start-up controller
+     - 16 core cycles (178 ns) between steps, divider reset released only while the edge clock is
+       stopped
+   * - 14
+     - PLL B
+     - core
+     - lock
+     - two flops
+     - level
+   * - 15
+     - pin, PLL A
+     - core
+     - rst_n, lock
+     - reset synchronizer
+     - asserted at once, released after two core edges
+   * - 16
+     - pin
+     - core
+     - slot strobe
+     - two flops and rising-edge detect
+     - strobe high for at least two core cycles (22 ns)
+   * - 17
+     - SCK
+     - core
+     - QSPI request toggle
+     - toggle, two flops and edge detect
+     - requests at least 210 ns apart (100 ns of CS_n high, 10 ns of CS_n setup and five SCK periods
+       at 50 MHz)
+   * - 18
+     - SCK
+     - core
+     - request type, address and write data
+     - held by protocol
+     - stable from the toggle until the next request and captured in the cycle in which the
+       toggle is seen. Paths shorter than one core period (11.1 ns).
+   * - 19
+     - core
+     - SCK (falling edge)
+     - read data, 32 bits
+     - held by protocol
+     - settles about 6 core cycles (67 ns) after the request and is loaded 8.5 SCK periods
+       (170 ns at 50 MHz) after it, which leaves about 100 ns for the synchronizer and the routed
+       paths
+   * - 20
+     - core
+     - SCK
+     - core reset of the request flops
+     - asynchronous reset
+     - none. An access that overlaps the release of a core reset can be lost, like every access
+       during the reset.
+   * - 21
+     - CS_n pin
+     - SCK
+     - clear of the shift logic
+     - asynchronous reset
+     - CS_n low at least 10 ns (assumed host figure) before the first rising SCK edge
+
+Inside the SCK domain the read path runs from rising-edge flops (the command and the cycle count) to
+the falling-edge flops that load and shift the read data, which leaves half an SCK period (10 ns at
+50 MHz). nextpnr times these paths as part of the SCK clock.
+
+The gearing between each edge clock and its word clock happens inside the IDDRX2F and ODDRX2F cells.
+The start-up sequence fixes its phase, and the comma search finds the character boundary, so it is
+not listed as a crossing.
+
+A bound on Gray pointer or Gray count skew is met when the largest routed delay between the source
+flops and the first synchronizer flop stays below the period given. nextpnr reports the largest
+delay between each pair of clocks in the ``Max delay`` lines of its log, and these are compared with
+the bounds for every release.

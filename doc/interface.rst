@@ -1,0 +1,255 @@
+fallow-rm interface
+===================
+
+This document gives everything that you see at the board's pins and registers: the ports, both link
+formats, the sender's obligations, the symbol frames, the host protocol and the register map.
+
+Ports
+-----
+
+LVDS ports are listed by their true (P) pin. The complement pin is implied by the pair.
+
+==============  =====  =====  ==========  ====================================================
+Port            Dir    Width  Standard    Function
+==============  =====  =====  ==========  ====================================================
+clk_ref         in     1      LVCMOS33    25 MHz reference oscillator
+rst_n           in     1      LVCMOS33    board reset, asynchronous, active low
+slot_strobe     in     1      LVCMOS33    slot strobe from the radio timing unit, rising edge
+irq             out    1      LVCMOS33    interrupt, active high
+qspi_sck        in     1      LVCMOS33    host QSPI clock, up to 50 MHz
+qspi_cs_n       in     1      LVCMOS33    host QSPI chip select, active low
+qspi_io         inout  4      LVCMOS33    host QSPI data
+rx0_clk         in     1      LVDS        input link 0 forwarded clock, 250 MHz
+rx0_data        in     8      LVDS        input link 0 lanes, 500 Mb/s
+rx1_clk         in     1      LVDS        input link 1 forwarded clock, 250 MHz
+rx1_data        in     8      LVDS        input link 1 lanes, 500 Mb/s
+rdy             out    4      LVCMOS25    ready of carrier c (bit c), high when the sender may send
+tx0_clk         out    1      LVDS        output link 0 forwarded clock, 250 MHz
+tx0_data        out    4      LVDS        output link 0 lanes, 500 Mb/s
+tx1_clk         out    1      LVDS        output link 1 forwarded clock, 250 MHz
+tx1_data        out    4      LVDS        output link 1 lanes, 500 Mb/s
+==============  =====  =====  ==========  ====================================================
+
+Line coding
+-----------
+
+Every lane of every link runs at 500 Mb/s, double data rate on a 250 MHz forwarded clock whose edges
+sit in the middle of the 2 ns bit (centre-aligned). Every lane is 8b/10b coded as in IEEE 802.3
+clause 36, with its own running disparity starting negative, and each code group is sent bit a
+first. A column is one character on every lane of the link, and lane i carries byte i of the column.
+
+===========  ===============================================================
+Character    Use
+===========  ===============================================================
+K28.5        idle column of an input link, idle column of output channel 0
+K28.1        idle column of output channel 1
+K27.7        start column
+K29.7        end column
+===========  ===============================================================
+
+The receiver aligns each lane on the K28.5 comma. Input lanes may be skewed by up to 2 bit periods
+against each other at the pins. The data delays of the inputs are fixed, so every lane must still be
+centre-aligned to the forwarded clock within the input budget of the I/O timing document, and the
+skew is absorbed in whole bits.
+
+Input link
+----------
+
+An input link has eight lanes, so a column holds 64 bits (byte i of the little-endian column is lane
+i). A frame is a start column, a header column, the payload columns, a CRC column and an end column.
+At least two idle columns separate two frames. The CRC column holds the CRC-32 of IEEE 802.3 (the
+reflected polynomial 0xEDB88320, initial value and final XOR all ones, as zlib computes it) over the
+header and payload bytes in transmission order, little-endian in bytes 0 to 3. Bytes 4 to 7 are zero
+and are not covered.
+
+=========  ==============================================================
+Header     Field
+byte
+=========  ==============================================================
+0          frame type: 1 descriptor, 2 codeblock
+1          carrier, 0 to 3 (link 0 carries 0 and 1, link 1 carries 2 and 3)
+2 to 3     frame number, 0 to 1,023
+4          slot number, 0 to 9
+5          codeblock index, 0 to 63 (0 in a descriptor)
+6 to 7     payload length in columns (4 for a descriptor, ceil(Ncb / 64) for a codeblock)
+=========  ==============================================================
+
+The descriptor payload is 32 bytes. Bit b of the payload is bit b mod 8 of byte b / 8.
+
+==========  ======================================================================
+Bytes       Field
+==========  ======================================================================
+0 to 13     PRB bitmap, bit p set when PRB p (0 to 105) is allocated, bits 106 to 111 zero
+14          first symbol S (0 to 13)
+15          number of symbols L (1 to 14), S + L <= 14
+16 to 17    DMRS symbol bitmap, bit l set when symbol l holds DMRS, bits 14 and 15 zero
+18          bit 0: two CDM groups without data (0 means one), bit 1: MBSFN subframe, others zero
+19          Qm (2, 4, 6 or 8)
+20          layers (1 to 4)
+21          base graph (1 or 2)
+22 to 23    Zc (2 to 384)
+24 to 25    K'
+26 to 27    Ncb
+28          redundancy version (0 to 3)
+29          number of codeblocks C (0 to 64)
+30 to 31    zero
+==========  ======================================================================
+
+A descriptor is bad when a field is out of its range, when K' < 2 Zc or K' > K, when the fillers do
+not lie inside the buffer (fs + F > Ncb), when Ncb > N or when Ncb - F < 64. A bad descriptor makes an
+empty slot with the bad-descriptor status.
+
+The codeblock payload is the circular buffer d[0] to d[Ncb - 1] of 38.212 section 5.4.2.1, bit k of
+the payload being d[k], with the filler positions sent as zeros and zero padding to a whole column.
+
+Sender obligations
+~~~~~~~~~~~~~~~~~~
+
+* Slot n's input begins at strobe n with each carrier's descriptor, followed by its codeblocks in
+  index order.
+* The two carriers of a link are interleaved frame by frame.
+* A carrier's codeblock frames wait while its rdy pin is low. After rdy falls the sender may finish
+  the frame in flight and start at most one more frame of that carrier, which is at most 50,816
+  bits (assumed sender figure).
+* Descriptor frames never wait for rdy.
+* Once the next strobe has passed, the sender drops the unsent frames of the previous slot.
+
+Output link
+-----------
+
+An output link has four lanes, so a column holds one 32-bit word (byte i is lane i). Columns alternate
+between channel 0, which carries the link's even carrier, and channel 1, which carries the odd one.
+Idle columns mark the parity: K28.5 on channel 0 and K28.1 on channel 1. Each channel therefore has
+0.8 Gb/s.
+
+One symbol frame is sent on a carrier's channel for every symbol of every slot. A frame is a start
+column, the header words H0 to H6, the mask words, the data words, the trailer word, the CRC word and
+an end column.
+
+=====  ===================================================================================
+Word   Content
+=====  ===================================================================================
+H0     byte 0 carrier, byte 1 symbol (0 to 13), byte 2 slot number, byte 3 zero
+H1     bits 15 to 0 frame number, byte 2 Qm, byte 3 layers (both zero in a frame without data)
+H2-H5  PRB bitmap, bit j of H2 is PRB j, bit j of H3 is PRB 32 + j and so on, zero without data
+H6     bits 15 to 0 npos, bits 31 to 16 ndw
+=====  ===================================================================================
+
+A data symbol has npos = 12 x nPRB RE positions, numbered in frequency order over the allocated PRBs,
+and every other frame has npos = 0. The mask has ceil(npos / 32) words, and bit p (bit p mod 32 of
+word p / 32) is set when position p carries data. The data field has ndw = ceil(npos x W / 32) words
+with W = Nl x Qm, and position p occupies field bits p W to p W + W - 1 (bit b is bit b mod 32 of
+word b / 32). Layer v's Qm-bit group occupies bits v Qm to v Qm + Qm - 1 of its position. Positions
+without data and the padding are zero. The CRC word is the CRC-32 of the input link over H0 to the
+trailer, byte 0 of each word first, little-endian.
+
+The trailer's byte 0 is the frame status, and bytes 1 to 3 are zero.
+
+===  ==============  =========================================================================
+Bit  Name            Set when
+===  ==============  =========================================================================
+0    EMPTY           the slot has no data: no descriptor was bound, or the slot failed
+1    INPUT_ERROR     the slot failed on its input link (CRC, code, alignment, clock, overflow,
+                     missing codeblock)
+2    BAD_DESCRIPTOR  the slot's descriptor was bad
+3    LATE            the frame's data was not complete when the transmit link read it
+4    ABORTED         the frame was cut by a failure while it was being written
+===  ==============  =========================================================================
+
+A status of zero marks a good frame. Symbols outside [S, S + L) of a good slot and every symbol of a
+slot with C = 0 have npos = 0 and status zero.
+
+Release timing
+~~~~~~~~~~~~~~
+
+The start column of symbol k's frame leaves the board at the strobe plus R0 plus t_k (see the
+specification) plus a fixed pipeline delay. The delay is the same in every slot within one core cycle
+and one column of the channel (51 ns together).
+
+Host interface
+--------------
+
+The host reaches the registers through a QSPI slave in SPI mode 0. Every phase uses all four lines,
+most significant nibble first, with IO3 carrying the nibble's most significant bit.
+
+===========  ============  ======================================================================
+Command      Code          Phases after the command byte (2 SCK cycles)
+===========  ============  ======================================================================
+write        0x38          16-bit address (4 cycles), 32 data bits (8 cycles)
+read         0xEB          16-bit address (4 cycles), 8 dummy cycles, 32 data bits from the board
+===========  ============  ======================================================================
+
+The board samples on the rising SCK edge and drives read data after the falling edge. The logic is
+cleared while CS_n is high, so each transaction starts with the command. The following host figures
+are assumed, not measured.
+
+================================================  ========
+Host timing (assumed)                             Value
+================================================  ========
+SCK frequency                                     <= 50 MHz
+CS_n low to first SCK rising edge                 >= 10 ns
+CS_n high between transactions                    >= 100 ns
+================================================  ========
+
+The request reaches the core through a toggle and two flops, about 33 ns, and the address and data
+stay in their flops until the next transaction, so the 100 ns gap covers the capture. The 8 dummy
+cycles (160 ns at 50 MHz) cover the read. While the core domain is in reset a write is dropped and a
+read returns 0xFFFFFFFF.
+
+Register map
+------------
+
+Registers are 32 bits wide at word-aligned byte addresses. Counters wrap at 2^32. An unmapped or
+unaligned address reads 0 and ignores writes.
+
+===================  =================  ======  ==============================================================
+Address              Name               Access  Content
+===================  =================  ======  ==============================================================
+0x000                ID                 RO      0x46524D31
+0x004                CONTROL            WO      bit 0 COMMIT: copy every carrier's CRS_SHADOW to CRS_ACTIVE
+0x008                R0                 RW      release offset in core cycles, reset 7,650, writes outside
+                                                1,000 to 20,000 are ignored
+0x00C                WINDOW             RW      strobe window in core cycles, reset 90, writes of 6,000 or
+                                                more or of R0 - 16 or more are ignored
+0x010                IRQ_STATUS         RW1C    bit 0 slot error, 1 late frame, 2 strobe missing or stray,
+                                                3 alignment loss, 4 input or transmit clock loss
+0x014                IRQ_MASK           RW      irq is high when a set IRQ_STATUS bit is enabled here, reset 0
+0x018                LINK_STATUS        RO      bit 0 rx0 aligned, 1 rx1 aligned, 2 rx0 clock present,
+                                                3 rx1 clock present, 4 timing locked, 5 tx clock running
+0x020                STROBE_MISSING     RO      missing strobes
+0x024                STROBE_STRAY       RO      stray strobes
+0x028                REACQUIRE          RO      reacquisitions of the strobe phase
+0x100 + 0x40 c       CRS_SHADOW         RW      bits 2-0 ports (0, 1, 2, 4), 6-4 v-shift, 14-8 LTE RBs,
+                                                27-16 LTE DC subcarrier, reset 0
+0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW
+0x108 + 0x40 c       DESC_BOUND         RO      descriptors bound
+0x10C + 0x40 c       DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
+0x110 + 0x40 c       CB_DROPPED         RO      codeblocks dropped
+0x114 + 0x40 c       SLOT_EMPTY         RO      slots sent empty
+0x118 + 0x40 c       SLOT_ERROR         RO      slots failed on an input error
+0x11C + 0x40 c       BAD_DESC           RO      bad descriptors
+0x120 + 0x40 c       FRAME_LATE         RO      frames marked late
+0x124 + 0x40 c       CRC_ERROR          RO      frames with a CRC error
+0x128 + 0x40 c       OVERFLOW           RO      store overflows
+0x12C + 0x40 c       MISSING_CB         RO      missing codeblocks
+0x200 + 0x10 l       CODE_ERROR         RO      code errors on input link l
+0x204 + 0x10 l       ALIGN_LOSS         RO      alignment losses of input link l
+0x208 + 0x10 l       CLOCK_LOSS         RO      forwarded clock losses of input link l
+===================  =================  ======  ==============================================================
+
+Concurrent requests
+-------------------
+
+=====================================================  =================================================
+Requests that meet                                     Outcome
+=====================================================  =================================================
+COMMIT and a descriptor bind in the same core cycle    the bind copies the old CRS_ACTIVE
+COMMIT while a slot is being counted or scattered       no effect on that slot, which uses its own copy
+counter read in the cycle the counter increments       the read returns the value before the increment
+IRQ_STATUS write-one-to-clear and a new event           the event wins and the bit stays set
+descriptor and a reset of its rx or core domain         the descriptor is lost and the slot goes empty
+two descriptors for one slot                            the first is bound, the second dropped and counted
+strobe inside the window and the flywheel's expected    the strobe sets the phase
+  time in the same cycle
+two error events for one slot                           the slot fails once, both are counted
+=====================================================  =================================================

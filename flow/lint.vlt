@@ -1,0 +1,19 @@
+`verilator_config
+// Lint waivers for the whole-design -Wall run
+
+// PLL outputs that the design leaves open
+lint_off -rule PINMISSING -file "*rtl/top/clock_plls.sv"
+
+// the selector's last-group flag is not needed by the carrier core
+lint_off -rule PINCONNECTEMPTY -file "*rtl/core/carrier_core.sv" -match "*grp_last*"
+
+// slot contexts are passed whole and each unit reads only its own fields
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/frame_writer.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/re_mapper.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/re_mask.sv"
+
+// crossing resets are released on the core clock, so the core may also use them synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/top/fallow_rm_top.sv"
+
+// a port name that C++ also uses
+lint_off -rule SYMRSVDWORD -file "*rtl/core/re_mapper.sv"
