@@ -19,8 +19,9 @@ module async_fifo #(
   logic [W-1:0] mem [2**AW];
 
   // pointers, binary and Gray
-  logic [AW:0] wbin, wgray, rgray_w;
-  logic [AW:0] rbin, rbin_next, rgray;
+  logic [AW:0] wbin, wgray, rgray_w, wbin_next, wgray_next;
+  logic        full;
+  logic [AW:0] rbin, rbin_next, rgray, rgray_next;
   logic        push;
 
   assign push = wvalid & wready;
@@ -29,9 +30,9 @@ module async_fifo #(
     if (wrst) begin
       wbin  <= '0;
       wgray <= '0;
-    end else if (push) begin
-      wbin  <= wbin + 1'b1;
-      wgray <= (wbin + 1'b1) ^ ((wbin + 1'b1) >> 1);
+    end else begin
+      wbin  <= wbin_next;
+      wgray <= wgray_next;
     end
 
   always_ff @(posedge wclk)
@@ -56,9 +57,16 @@ module async_fifo #(
     if (wrst) wlive <= 1'b0;
     else      wlive <= 1'b1;
 
-  // compare Gray pointers directly to keep the full flag off the conversion
-  logic full;
-  assign full   = (wgray == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
+  // Register the full flag from the next write pointer and the synchronized
+  // read pointer. The read pointer seen here is one cycle old, which can only
+  // report full late by a cycle, never overrun.
+  assign wbin_next  = wbin + (AW+1)'(push);
+  assign wgray_next = wbin_next ^ (wbin_next >> 1);
+
+  always_ff @(posedge wclk or posedge wrst)
+    if (wrst) full <= 1'b0;
+    else      full <= (wgray_next == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
+
   assign wready = wlive && !full;
 
   // write pointer seen by the reader
@@ -76,8 +84,14 @@ module async_fifo #(
   // The memory is read at the next head address every cycle, so rdata always
   // shows the head entry. A new entry is visible only two read clocks after
   // its write, by which time the memory output has been refreshed.
-  assign rvalid    = (rgray != wgray_r);
-  assign rbin_next = rbin + (AW+1)'(rvalid & rready);
+  // Register the not-empty flag the same way, from the next read pointer.
+
+  assign rbin_next  = rbin + (AW+1)'(rvalid & rready);
+  assign rgray_next = rbin_next ^ (rbin_next >> 1);
+
+  always_ff @(posedge rclk or posedge rrst)
+    if (rrst) rvalid <= 1'b0;
+    else      rvalid <= (rgray_next != wgray_r);
 
   always_ff @(posedge rclk or posedge rrst)
     if (rrst) begin
@@ -85,7 +99,7 @@ module async_fifo #(
       rgray <= '0;
     end else begin
       rbin  <= rbin_next;
-      rgray <= rbin_next ^ (rbin_next >> 1);
+      rgray <= rgray_next;
     end
 
   always_ff @(posedge rclk)

@@ -37,6 +37,26 @@ module carrier_core
   localparam int ROWS = 8;
 
   // Bind slots and present codeblocks
+  // Register the shared slot timing in each carrier. The keep stops synthesis
+  // from merging the four copies back into one register that fans out across
+  // the device, which was the core clock's critical path.
+  logic       timing_slot_start, timing_bind_deadline, timing_sym_tick;
+  logic [3:0] timing_sym_index;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      timing_slot_start    <= 1'b0;
+      timing_bind_deadline <= 1'b0;
+      timing_sym_tick      <= 1'b0;
+      timing_sym_index     <= '0;
+    end else begin
+      timing_slot_start    <= slot_start;
+      timing_bind_deadline <= bind_deadline;
+      timing_sym_tick      <= sym_tick;
+      timing_sym_index     <= sym_index;
+    end
+
   logic            ctx_valid, ctx_ready, ctx_done;
   slot_ctx_t       ctx;
   logic            cb_valid, cb_ready, cb_done;
@@ -50,7 +70,7 @@ module carrier_core
   carrier_events_t control_events;
 
   slot_ctrl #(.CARRIER(CARRIER)) control (
-    .clk, .rst, .slot_start, .bind_deadline, .crs_cfg, .link_xrst,
+    .clk, .rst, .slot_start(timing_slot_start), .bind_deadline(timing_bind_deadline), .crs_cfg, .link_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
     .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail,
@@ -169,7 +189,7 @@ module carrier_core
 
   // Write and release symbol frames
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
-    .clk, .rst, .tx_xrst, .sym_tick, .sym_index,
+    .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
     .ctx_entry(entry), .entry_valid, .entry_free, .entry_abandon, .entry_aborted, .abort_status,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw,
     .write_done, .release_done, .release_finish,

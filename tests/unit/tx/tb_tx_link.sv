@@ -284,8 +284,8 @@ module tb_tx_link;
         lane_count[i]++;
       end
 
-      // Lock all lanes on the first comma, since they share one gearbox
-      if (!aligned && (lane_window[0][6:0] == 7'b1111100 || lane_window[0][6:0] == 7'b0000011)) begin
+      // Lock all lanes on the first comma after reset, since they share one gearbox
+      if (!aligned && !tx_rst && (lane_window[0][6:0] == 7'b1111100 || lane_window[0][6:0] == 7'b0000011)) begin
         aligned = 1'b1;
         for (int i = 0; i < 4; i++) begin
           lane_count[i] = 10;
