@@ -11,13 +11,14 @@ export TMPDIR ?= /tmp
 RTL := $(wildcard rtl/pkg/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/rx/*.sv) \
        $(wildcard rtl/core/*.sv) $(wildcard rtl/tx/*.sv) $(wildcard rtl/host/*.sv) \
        $(wildcard rtl/top/*.sv)
-CELLS := tests/tb/ecp5_cells.sv
+CELLS := tests/tb/fallow_tb_pkg.sv tests/tb/ecp5_cells.sv
 CI_CASES := $(basename $(notdir $(wildcard tests/cases/ci_*.yaml)))
 
-.PHONY: test lint model-test unit-test sim-ci pins faults synth pack pnr seeds release clean
+.PHONY: test lint model-test unit-test sim-ci pins faults synth pack pnr seeds release clean \
+        crossings-netlist crossings fourstate gate-sim
 
 # CI entry point
-test: pins lint model-test unit-test sim-ci faults pack
+test: pins lint model-test unit-test sim-ci faults pack crossings-netlist
 	@echo "make test: all stages passed"
 
 lint:
@@ -65,10 +66,40 @@ pnr: synth
 	@echo "== place and route, seed $(SEED)"
 	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED)
 
+# PNR_MODE=release leaves out --timing-allow-fail; each seed's exit status goes to its status file
+PNR_MODE ?= dev
+
 seeds: synth
 	@echo "== place and route, seeds 1 to 4 side by side"
-	for s in 1 2 3 4; do flow/pnr.sh $(BUILD)/pnr/seed$$s $$s & done; wait
+	for s in 1 2 3 4; do \
+	  (mkdir -p $(BUILD)/pnr/seed$$s; flow/pnr.sh $(BUILD)/pnr/seed$$s $$s $(PNR_MODE); \
+	   echo $$? > $(BUILD)/pnr/seed$$s/status) & \
+	done; wait
 	flow/timing_summary.py $(BUILD)/pnr/seed*/report.json
+
+# clock-domain crossings of the netlist, and of the routed run of SEED
+crossings-netlist: synth
+	@echo "== clock-domain crossings of the synthesized netlist"
+	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json --self-test $(BUILD)/crossings
+	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json
+
+crossings: synth
+	@echo "== clock-domain crossings with routed delays, seed $(SEED)"
+	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json --self-test $(BUILD)/crossings
+	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --routed $(BUILD)/pnr/seed$(SEED)/routed.json
+
+fourstate:
+	@echo "== four-state run in Icarus"
+	tests/fourstate/run.sh $(BUILD)/fourstate
+
+gate-sim: synth
+	@echo "== gate-level smoke test in Verilator"
+	GATE_JSON=$(BUILD)/synth/fallow_rm.json tests/gate/run.sh $(BUILD)/gate
+
+release:
+	@echo "== release checks"
+	flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -17,3 +17,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/fallow_rm_top.sv"
 
 // a port name that C++ also uses
 lint_off -rule SYMRSVDWORD -file "*rtl/core/re_mapper.sv"
+
+// the testbench's cell models are only there to resolve the primitives
+lint_off -file "*tests/tb/*"

@@ -53,8 +53,14 @@ def main():
         print("placement_png: no placed cells found")
         return 1
 
-    groups = sorted({group for _, _, group in cells})
-    colour = {group: PALETTE[i % len(PALETTE)] for i, group in enumerate(groups)}
+    # colour the large groups, grey the rest
+    counts = {}
+    for _, _, group in cells:
+        counts[group] = counts.get(group, 0) + 1
+    groups = sorted(counts)
+    large = [group for group in groups if counts[group] >= 500]
+    colour = {group: (110, 110, 110) for group in groups}
+    colour.update({group: PALETTE[i % len(PALETTE)] for i, group in enumerate(large)})
     width = (max(x for x, _, _ in cells) + 2) * scale
     height = (max(y for _, y, _ in cells) + 2) * scale
     pixels = [[(24, 24, 24)] * width for _ in range(height)]
@@ -66,8 +72,7 @@ def main():
 
     # print the legend
     for group in groups:
-        count = sum(1 for _, _, g in cells if g == group)
-        print(f"{group:30s} rgb{colour[group]} {count} cells")
+        print(f"{group:30s} rgb{colour[group]} {counts[group]} cells")
     return 0
 
 

@@ -2,7 +2,13 @@
 """Timing and utilization summary of nextpnr reports."""
 
 import json
+import re
 import sys
+
+
+# The 250 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, so nextpnr has
+# no fabric path to report for them; their budget is in doc/io_timing.rst.
+EXPECTED_CLOCKS = ["clk_core", "tx_word_clk", "rx_word_clk[0]", "rx_word_clk[1]", "qspi_sck"]
 
 
 def summarize(path):
@@ -16,6 +22,12 @@ def summarize(path):
         print(f"{path}: report has no fmax or utilization section")
         return False
 
+    # every fabric clock of the design must have been analysed
+    missing = [clock for clock in EXPECTED_CLOCKS if not any(clock in name for name in fmax)]
+    if missing:
+        print(f"{path}: no Fmax for {', '.join(missing)}")
+        return False
+
     print(f"{path}")
     print(f"  {'clock':40s} {'target MHz':>10s} {'achieved MHz':>12s}  result")
     met = True
@@ -25,6 +37,24 @@ def summarize(path):
         ok = achieved >= target
         met &= ok
         print(f"  {clock:40s} {target:10.2f} {achieved:12.2f}  {'met' if ok else 'MISSED'}")
+
+    # read hold results from the log beside the report; nextpnr prints the
+    # hold line only when there are violations, so the log must at least
+    # show that the timing analysis ran
+    log_path = path.replace("report.json", "nextpnr.log")
+    try:
+        with open(log_path) as handle:
+            log = handle.read()
+    except OSError:
+        print(f"  no log at {log_path}")
+        return False
+    if "Max frequency for clock" not in log:
+        print(f"  {log_path} has no timing analysis")
+        return False
+    hold = re.findall(r"(\d+) Hold/min time violations", log)
+    hold_count = int(hold[-1]) if hold else 0
+    print(f"  {'hold violations':40s} {hold_count:>10d} {'':>12s}  {'met' if hold_count == 0 else 'MISSED'}")
+    met &= hold_count == 0
 
     # show the main resources
     for bel in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL",

@@ -5,13 +5,14 @@ import os
 import sys
 
 from . import frames, remap, ratematch, scenario as scenario_module
-from .nr import CORE_HZ, R0_DEFAULT
+from .nr import CORE_HZ, EMPTY, INPUT_ERROR, R0_DEFAULT, SYMBOLS
 from .slot import slot_frames
 
 LINK_COLUMNS_PER_SLOT = 50_000
 FRAME_OVERHEAD_COLUMNS = 4
 FLAG_MAY_BE_MARKED = 1
 FLAG_NOT_COMPARED = 2
+FLAG_MAY_BE_ABSENT = 4
 
 REG_CONTROL = 0x004
 REG_R0 = 0x008
@@ -19,6 +20,13 @@ REG_ID = 0x000
 REG_LINK_STATUS = 0x018
 ID_VALUE = 0x46524D31
 LINK_STATUS_UP = 0x3F
+LINK_STATUS_NO_TX = 0x1F
+READ_IN_RESET = 0xFFFFFFFF
+R0_DROPPED = 9000
+REG_WINDOW = 0x00C
+REG_IRQ_STATUS = 0x010
+REG_IRQ_MASK = 0x014
+WINDOW_DEFAULT = 90
 
 
 def crs_shadow(carrier):
@@ -30,7 +38,42 @@ def crs_active(carrier):
 
 
 def qspi(kind, t, address, data):
+    if data is None:
+        return t, "qspi_%s %d %03x x" % (kind, t, address)
     return t, "qspi_%s %d %03x %08x" % (kind, t, address, data)
+
+
+def reset_host_events(case, reset):
+    """Host accesses around a reset.
+
+    During a core reset a read returns all ones and a write is dropped. The
+    first access after it starts in the cycle in which the core reset is seen
+    to release, and the host then loads and commits the CRS configuration
+    again, which the next bound descriptor copies.
+    """
+    start = case.slot_start_ns(reset["slot"]) + int(reset["at_us"] * 1000)
+    duration = int(reset["duration_us"] * 1000)
+    events = []
+    if reset["kind"] == "pll_b":
+        events.append(qspi("read", start + duration // 2, REG_LINK_STATUS, LINK_STATUS_NO_TX))
+        return events
+    if duration < 1_500:
+        raise scenario_module.ScenarioError("a core reset must last at least 1.5 us")
+    events.append(qspi("read", start + 50, REG_ID, READ_IN_RESET))
+    events.append(qspi("write", start + 700, REG_R0, R0_DROPPED))
+    crs = [case.crs_for(carrier, reset["slot"] + 2) for carrier in range(4)]
+    events.append(qspi("write_release", start + 1_200, crs_shadow(0), crs[0].register()))
+    t = start + duration + 2_000
+    for carrier in range(1, 4):
+        events.append(qspi("write", t + 1_000 * carrier, crs_shadow(carrier), crs[carrier].register()))
+    if case.r0 != R0_DEFAULT:
+        events.append(qspi("write", t + 4_000, REG_R0, case.r0))
+    events.append(qspi("write", t + 5_000, REG_CONTROL, 1))
+    for carrier in range(4):
+        events.append(qspi("read", t + 6_000 + 1_000 * carrier, crs_active(carrier), crs[carrier].register()))
+    events.append(qspi("read", t + 10_000, REG_R0, case.r0))
+    events.append(qspi("read", t + 11_000, REG_ID, ID_VALUE))
+    return events
 
 
 def host_events(case):
@@ -51,12 +94,12 @@ def host_events(case):
 
     # Expect both links aligned and every clock locked late in the warm-up
     if case.warmup >= 2 and not any(stop["slot"] < case.warmup for stop in case.clock_stops):
-        t = case.strobe_ns(case.warmup - 1) + 500_000
+        t = case.slot_start_ns(case.warmup - 1) + 500_000
         events.append(qspi("read", t, REG_LINK_STATUS, LINK_STATUS_UP))
 
     # Commit each change after its slot's descriptors are bound
     for change in case.crs_changes:
-        commit = case.strobe_ns(change["slot"]) + int(change["at_us"] * 1000)
+        commit = case.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000)
         changed = sorted(change["configs"].items())
         for n, (carrier, crs) in enumerate(changed):
             t = commit - 8_000 + 1_000 * n
@@ -65,6 +108,56 @@ def host_events(case):
         for n, (carrier, crs) in enumerate(changed):
             t = commit + 2_000 + 1_000 * n
             events.append(qspi("read", t, crs_active(carrier), crs.register()))
+
+    for reset in case.resets:
+        events.extend(reset_host_events(case, reset))
+    events.extend(register_sweep(case))
+    return events
+
+
+def register_sweep(case):
+    """Read every register in the last slot and try the writes that must be ignored.
+
+    The strobe counters and the alignment and clock loss counters are checked,
+    the other counters and the status bits depend on the run and are only read.
+    """
+    t = case.slot_start_ns(case.slots - 1) + 600_000
+    r0 = case.r0
+    events = [qspi("write", t, REG_R0, 500), qspi("write", t + 1_000, REG_WINDOW, 7000),
+              qspi("read", t + 2_000, REG_R0, r0), qspi("read", t + 3_000, REG_WINDOW, WINDOW_DEFAULT),
+              qspi("write", t + 4_000, REG_WINDOW, WINDOW_DEFAULT),
+              qspi("write", t + 5_000, REG_IRQ_MASK, 0x1F), qspi("read", t + 6_000, REG_IRQ_MASK, 0x1F),
+              qspi("read", t + 7_000, REG_IRQ_STATUS, None),
+              qspi("write", t + 8_000, REG_IRQ_STATUS, 0x1F), qspi("read", t + 9_000, REG_IRQ_STATUS, None),
+              qspi("write", t + 10_000, REG_IRQ_MASK, 0), qspi("read", t + 11_000, 0x01C, 0),
+              qspi("read", t + 12_000, 0x002, 0)]
+    t += 13_000
+    addresses = [0x018, 0x020, 0x024, 0x028]
+    for carrier in range(4):
+        addresses += [0x100 + 0x40 * carrier + 4 * word for word in range(12)]
+    addresses += [0x200 + 0x10 * link + 4 * word for link in (0, 1) for word in range(4)]
+    crs = [case.crs_for(carrier, case.slots) for carrier in range(4)]
+
+    # Count the strobe and link events since the last core reset, which clears the counters
+    last = max([reset["slot"] for reset in case.core_resets()], default=-1)
+    moved = 2 if case.moved and case.moved["from"] > last else 0
+    counts = {0x020: sum(index > last for index in case.missing_strobes) + moved,
+              0x024: sum(stray["slot"] > last for stray in case.stray_strobes) + moved,
+              0x028: 1 if moved else 0}
+    for link in (0, 1):
+        counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last
+                                          for error in case.lane_errors)
+        counts[0x208 + 0x10 * link] = sum(stop["link"] == link and stop["slot"] > last
+                                          for stop in case.clock_stops)
+    for n, address in enumerate(addresses):
+        expect = counts.get(address)
+        if 0x100 <= address < 0x200 and (address & 0x3F) in (0, 4):
+            expect = crs[(address - 0x100) // 0x40].register()
+        elif 0x100 <= address < 0x200 and (address & 0x3F) == 0x30:
+            expect = 0
+        elif address >= 0x200 and (address & 0xF) == 0xC:
+            expect = 0
+        events.append(qspi("read", t + 1_000 * n, address, expect))
     return events
 
 
@@ -75,24 +168,58 @@ def timing_events(case):
             t = case.strobe_ns(index)
             events.append((t, "strobe %d" % t))
     for stray in case.stray_strobes:
-        t = case.strobe_ns(stray["slot"]) + int(stray["at_us"] * 1000)
+        t = case.slot_start_ns(stray["slot"]) + int(stray["at_us"] * 1000)
         events.append((t, "strobe %d" % t))
     for stop in case.clock_stops:
-        t = case.strobe_ns(stop["slot"]) + int(stop["at_us"] * 1000)
+        t = case.slot_start_ns(stop["slot"]) + int(stop["at_us"] * 1000)
         duration = int(stop["duration_us"] * 1000)
         events.append((t, "rx_clock_stop %d %d %d" % (stop["link"], t, duration)))
+    for reset in case.resets:
+        t = case.slot_start_ns(reset["slot"]) + int(reset["at_us"] * 1000)
+        duration = int(reset["duration_us"] * 1000)
+        if reset["kind"] == "pin":
+            events.append((t, "reset_pin %d %d" % (t, duration)))
+        else:
+            pll = "A" if reset["kind"] == "pll_a" else "B"
+            events.append((t, "pll_unlock %s %d %d" % (pll, t, duration)))
+    for error in case.lane_errors:
+        t = case.slot_start_ns(error["slot"]) + int(error["at_us"] * 1000)
+        events.append((t, "lane_error %d %d %d %d" % (error["link"], error["lane"], t, error["count"])))
 
     # End before the flywheel releases the first frame of the slot after the last
-    end = case.strobe_ns(case.slots) + case.r0 * 1_000_000_000 // CORE_HZ - 5_000
+    end = case.slot_start_ns(case.slots) + case.r0 * 1_000_000_000 // CORE_HZ - 5_000
     events.append((end, "end %d" % end))
     return events
 
 
+def absent_slots(case):
+    """Return {(carrier, index)} of frames that may be missing or leave off their release time.
+
+    A core reset clears every slot in flight and the timer acquires the strobe
+    again, and a transmit reset drops the frames in flight of all four carriers,
+    which share the transmit clock. A re-acquisition releases what is left of
+    the shortened slot at once.
+    """
+    absent = set()
+    for reset in case.resets:
+        last = reset["slot"] + (1 if reset.get("marks_next", True) else 0)
+        for index in range(reset["slot"], last + 1):
+            absent.update((carrier, index) for carrier in range(4))
+    if case.moved:
+        absent.update((carrier, case.moved["from"] + 1) for carrier in range(4))
+    return absent
+
+
 def marked_slots(case):
     """Return {(carrier, index)} of frames that may legitimately carry an error status."""
-    marked = set()
+    marked = set(absent_slots(case))
+    for error in case.lane_errors:
+        for carrier in (2 * error["link"], 2 * error["link"] + 1):
+            marked.add((carrier, error["slot"]))
+            if error.get("marks_next", True):
+                marked.add((carrier, error["slot"] + 1))
     for (carrier, index), entry in case.carrier_slots.items():
-        if entry.errors:
+        if entry.errors and not entry.failed_early:
             for partner in (carrier & ~1, carrier | 1):
                 marked.update({(partner, index), (partner, index + 1)})
     for stop in case.clock_stops:
@@ -112,11 +239,18 @@ def link_frames(case, link):
         # Queue both descriptors, then alternate the carriers' codeblocks
         queue = []
         for entry in pair:
-            if entry.desc is not None:
+            if entry.desc is not None and not entry.early:
                 error = entry.errors.get("desc")
                 raw = {k: v for k, v in entry.raw.items() if not hasattr(entry.desc, k)}
                 columns = frames.descriptor_frame(entry.carrier, entry.desc, raw, error == "crc")
                 queue.append((entry, error, columns))
+        # Frames of the previous slot held back past its end come after the descriptors
+        for stale in case.stale_frames:
+            if stale["link"] == link and stale["slot"] + 1 == index:
+                for old in (case.carrier_slots[c, index - 1] for c in (2 * link, 2 * link + 1)):
+                    for block in range(max(0, len(old.buffers) - stale["count"]), len(old.buffers)):
+                        columns = frames.codeblock_frame(old.carrier, old.desc, block, old.buffers[block])
+                        queue.append((old, None, columns))
         for block in range(max(len(entry.buffers) for entry in pair)):
             for entry in pair:
                 if block < len(entry.buffers):
@@ -124,6 +258,13 @@ def link_frames(case, link):
                     columns = frames.codeblock_frame(entry.carrier, entry.desc, block,
                                                      entry.buffers[block], error == "crc")
                     queue.append((entry, error, columns))
+
+        # A descriptor sent early goes after the last frame of the slot before its own
+        if index + 1 < case.slots:
+            for carrier in (2 * link, 2 * link + 1):
+                entry = case.carrier_slots[carrier, index + 1]
+                if entry.early:
+                    queue.append((entry, None, frames.descriptor_frame(entry.carrier, entry.desc)))
 
         # Write the frames and count their columns with start, end and two idles
         used = 0
@@ -136,16 +277,25 @@ def link_frames(case, link):
     return lines, columns_per_slot
 
 
-def expected_frames(case, carrier, marked):
+def expected_frames(case, carrier, marked, absent):
     lines, summary = [], []
     for index in range(case.slots):
         entry = case.carrier_slots[carrier, index]
         crs = case.crs_for(carrier, index)
-        words_list = slot_frames(carrier, entry.frame, entry.slot, entry.desc, crs,
-                                 entry.buffers, entry.bad)
+        if entry.dropped:
+            words_list = slot_frames(carrier, *entry.dropped)
+        elif entry.failed_early:
+            # An error before the first release fails the slot before any frame is written
+            words_list = [frames.symbol_frame(carrier, entry.frame, entry.slot, k, EMPTY | INPUT_ERROR)
+                          for k in range(SYMBOLS)]
+        else:
+            words_list = slot_frames(carrier, entry.frame, entry.slot, entry.desc, crs,
+                                     entry.buffers, entry.bad)
         flags = 0
         if index < case.warmup:
             flags = FLAG_NOT_COMPARED
+        elif (carrier, index) in absent:
+            flags = FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT
         elif (carrier, index) in marked:
             flags = FLAG_MAY_BE_MARKED
         for symbol, words in enumerate(words_list):
@@ -156,11 +306,16 @@ def expected_frames(case, carrier, marked):
 
 
 def describe(entry, crs, flags):
-    tag = {0: "", FLAG_MAY_BE_MARKED: " (may be marked)", FLAG_NOT_COMPARED: " (warm-up)"}[flags]
+    tag = {0: "", FLAG_MAY_BE_MARKED: " (may be marked)", FLAG_NOT_COMPARED: " (warm-up)",
+           FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT: " (may be marked or absent)"}[flags]
     head = "  carrier %d slot %d (%d.%d)" % (entry.carrier, entry.index, entry.frame, entry.slot)
     desc = entry.desc
     if desc is None:
         return head + ": no descriptor" + tag
+    if entry.failed_early:
+        return head + ": fails before its first release" + tag
+    if entry.dropped:
+        return head + ": descriptor dropped, numbered %d.%d" % (entry.frame, entry.slot) + tag
     if entry.bad:
         return head + ": bad descriptor (%s)" % ", ".join(sorted(entry.raw)) + tag
     counts = remap.re_counts(desc, crs)
@@ -205,8 +360,9 @@ def generate(case, outdir):
 
     # Write the expected symbol frames
     marked = marked_slots(case)
+    absent = absent_slots(case)
     for carrier in range(4):
-        lines, summary = expected_frames(case, carrier, marked)
+        lines, summary = expected_frames(case, carrier, marked, absent)
         write_lines(os.path.join(outdir, "expect%d.txt" % carrier), lines)
         print("  expect%d.txt" % carrier)
         for line in summary:

@@ -14,6 +14,8 @@ DESCRIPTOR_KEYS = {"prb", "s", "l", "dmrs", "cdm_groups", "mbsfn", "qm", "layers
 CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "fillers", "ncb",
                "rv", "c"}
 ERROR_KINDS = {"crc", "lost_start"}
+RESET_KINDS = {"pin", "pll_a", "pll_b"}
+CORE_RESET_KINDS = {"pin", "pll_a"}
 
 
 class ScenarioError(ValueError):
@@ -31,6 +33,9 @@ class CarrierSlot:
     raw: dict = field(default_factory=dict)
     buffers: list = field(default_factory=list)
     errors: dict = field(default_factory=dict)
+    early: bool = False
+    failed_early: bool = False
+    dropped: tuple = None
 
     @property
     def bad(self):
@@ -58,13 +63,34 @@ class Scenario:
     missing_strobes: set
     stray_strobes: list
     clock_stops: list
+    resets: list = field(default_factory=list)
+    lane_errors: list = field(default_factory=list)
+    stale_frames: list = field(default_factory=list)
+    moved: dict = None
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
         return (absolute // 10) % 1024, absolute % 10
 
     def strobe_ns(self, index):
-        return self.first_strobe_ns + index * 1_000_000
+        """Time of the strobe of slot index, where a moved strobe has already shifted."""
+        t = self.first_strobe_ns + index * 1_000_000
+        if self.moved and index >= self.moved["from"]:
+            t += self.moved["shift_ns"]
+        return t
+
+    def slot_start_ns(self, index):
+        """Start of a slot as the flywheel sees it.
+
+        After a strobe moves earlier the flywheel keeps the old phase for two
+        slots, each with a missing strobe, and the third stray strobe re-acquires.
+        """
+        if self.moved and self.moved["from"] <= index < self.moved["from"] + 2:
+            return self.first_strobe_ns + index * 1_000_000
+        return self.strobe_ns(index)
+
+    def core_resets(self):
+        return [reset for reset in self.resets if reset["kind"] in CORE_RESET_KINDS]
 
     def crs_for(self, carrier, index):
         """CRS configuration bound with the descriptor of a slot.
@@ -154,7 +180,8 @@ def load(path):
 def build(name, text):
     unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
-                           "errors", "strobes", "clock_stops"}
+                           "errors", "strobes", "clock_stops", "resets", "lane_errors",
+                           "stale_frames"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -193,18 +220,33 @@ def build(name, text):
     for carrier in range(CARRIERS):
         spec = dict(carriers.get(carrier, {}) or {})
         overrides = spec.pop("slots", {}) or {}
+        renumber = spec.pop("renumber", None)
         unknown = set(spec) - DESCRIPTOR_KEYS - {"absent"}
         if unknown:
             raise ScenarioError("carrier %d: unknown keys %s"
                                 % (carrier, ", ".join(sorted(unknown))))
+        if renumber and not 2 <= renumber["offset"] % 10240 <= 10238:
+            raise ScenarioError("carrier %d: a renumbering must move the count by 2 or more" % carrier)
         for index in range(scenario.slots):
             frame, slot = scenario.numbering(index)
-            entry = CarrierSlot(carrier, index, frame, slot)
+            dropped = None
+
+            # The board drops the first descriptor after a jump in the numbering and sends that
+            # slot empty under its own count, and the second one at the same offset reloads it.
+            if renumber and index >= renumber["from"]:
+                if index == renumber["from"]:
+                    dropped = (frame, slot)
+                absolute = (frame * 10 + slot + renumber["offset"]) % 10240
+                frame, slot = absolute // 10, absolute % 10
+            entry = CarrierSlot(carrier, index, frame, slot, dropped=dropped)
             scenario.carrier_slots[carrier, index] = entry
             override = overrides.get(index, {})
             if spec.get("absent") or override == "absent":
                 continue
-            params = {**defaults, **spec, **{k: v for k, v in override.items() if k != "bad"}}
+            entry.early = bool(override.get("early", False))
+            if entry.early and index == 0:
+                raise ScenarioError("carrier %d: slot 0 cannot send its descriptor early" % carrier)
+            params = {**defaults, **spec, **{k: v for k, v in override.items() if k not in ("bad", "early")}}
             entry.desc = build_descriptor(params, index, frame, slot)
             for key, value in (override.get("bad") or {}).items():
                 if hasattr(entry.desc, key):
@@ -227,9 +269,38 @@ def build(name, text):
         if entry.desc is None or (target != "desc" and target >= len(entry.buffers)):
             raise ScenarioError("error on a frame that is not sent: %s" % error)
         entry.errors[target] = error["kind"]
+        if error.get("exact"):
+            entry.failed_early = True
 
     strobes = text.get("strobes", {}) or {}
     scenario.missing_strobes = set(strobes.get("missing", []))
     scenario.stray_strobes = list(strobes.get("stray", []))
     scenario.clock_stops = list(text.get("clock_stops", []))
+
+    # A strobe moved earlier by more than the window is followed after three strays
+    if "moved" in strobes:
+        moved = strobes["moved"]
+        shift_ns = int(moved["shift_us"] * 1000)
+        if not -900_000 <= shift_ns <= -10_000:
+            raise ScenarioError("a moved strobe must come 10 to 900 us earlier")
+        if moved["from"] < 1 or moved["from"] + 3 > scenario.slots:
+            raise ScenarioError("a moved strobe needs one slot before it and three after it")
+        scenario.moved = {"from": moved["from"], "shift_ns": shift_ns}
+
+    for reset in text.get("resets", []):
+        if reset["kind"] not in RESET_KINDS:
+            raise ScenarioError("unknown reset kind %s" % reset["kind"])
+        if reset["slot"] < scenario.warmup:
+            raise ScenarioError("a reset must follow the warm-up")
+    scenario.resets = sorted(text.get("resets", []), key=lambda item: (item["slot"], item["at_us"]))
+
+    for error in text.get("lane_errors", []):
+        if not (0 <= error["link"] <= 1 and 0 <= error["lane"] <= 7 and error["count"] >= 1):
+            raise ScenarioError("bad lane error %s" % error)
+    scenario.lane_errors = list(text.get("lane_errors", []))
+
+    for stale in text.get("stale_frames", []):
+        if stale["slot"] + 1 >= scenario.slots:
+            raise ScenarioError("stale frames of slot %d have no next slot" % stale["slot"])
+    scenario.stale_frames = list(text.get("stale_frames", []))
     return scenario

@@ -167,3 +167,112 @@ def test_ci_case(path, tmp_path):
             expect_good = not case.carrier_slots[carrier, index].errors
             if expect_good:
                 assert frames.check_input_frame(columns) is not None
+
+
+FAULTS = textwrap.dedent("""
+    seed: 4
+    slots: 7
+    start: {frame: 20, slot: 3}
+    descriptor: {prb: 0-3, qm: 4, layers: 2, bg: 2, zc: 16, c: 3}
+    resets:
+      - {kind: pin, slot: 2, at_us: 300, duration_us: 2}
+      - {kind: pll_b, slot: 3, at_us: 500, duration_us: 10, marks_next: false}
+    lane_errors:
+      - {link: 1, lane: 5, slot: 2, at_us: 400, count: 6, marks_next: false}
+    stale_frames:
+      - {link: 0, slot: 3, count: 2}
+    strobes:
+      moved: {from: 4, shift_us: -300}
+""")
+
+
+def event_time(fields):
+    position = {"rx_clock_stop": 2, "pll_unlock": 2, "lane_error": 3}.get(fields[0], 1)
+    return int(fields[position])
+
+
+def test_reset_and_fault_case(tmp_path):
+    path = tmp_path / "faults.yaml"
+    path.write_text(FAULTS)
+    case = scenario.load(str(path))
+    gen.generate(case, str(tmp_path / "out"))
+    out = tmp_path / "out"
+
+    # Strobes from slot 4 on come 300 us early, and the flywheel keeps slots 4 and 5
+    events = [line.split() for line in (out / "events.txt").read_text().splitlines()]
+    assert [event_time(e) for e in events] == sorted(event_time(e) for e in events)
+    strobes = [int(e[1]) for e in events if e[0] == "strobe"]
+    assert strobes == [40_000 + 1_000_000 * i - (300_000 if i >= 4 else 0) for i in range(7)]
+    assert case.slot_start_ns(5) == 5_040_000 and case.slot_start_ns(6) == 5_740_000
+
+    # The reset pin, the lock loss and the lane burst are timed from their slots
+    assert ["reset_pin", "2340000", "2000"] in events
+    assert ["pll_unlock", "B", "3540000", "10000"] in events
+    assert ["lane_error", "1", "5", "2440000", "6"] in events
+
+    # The first access after the reset waits for its release, a read during it returns ones
+    accesses = [e for e in events if e[0].startswith("qspi")]
+    assert ["qspi_read", "2340050", "000", "ffffffff"] in accesses
+    first = [e for e in accesses if e[0] == "qspi_write_release"]
+    assert len(first) == 1 and first[0][2] == "100"
+
+    # Flags: absent after resets and in the shortened slot, marked after the lane burst
+    for carrier in range(4):
+        flags = {index: f for (index, _, _, f), _ in read_frames(out / ("expect%d.txt" % carrier), 4, 8)}
+        assert flags[2] == 5 and flags[3] == 5 and flags[4] == 0 and flags[5] == 5 and flags[6] == 0
+    flags = {index: f for (index, _, _, f), _ in read_frames(out / "expect2.txt", 4, 8)}
+    assert flags[2] == 5
+
+    # Stale codeblocks of slot 3 follow the descriptors of slot 4 with their own headers
+    slot4 = [(carrier, columns) for (carrier, index, _, _), columns in read_frames(out / "link0.txt", 4, 16)
+             if index == 4]
+    kinds = [(columns[0] & 0xFF, columns[0] >> 32 & 0xFF, columns[0] >> 40 & 0xFF) for _, columns in slot4]
+    old = case.numbering(3)[1]
+    assert kinds[:2] == [(1, case.numbering(4)[1], 0)] * 2
+    assert kinds[2:6] == [(2, old, 1), (2, old, 2), (2, old, 1), (2, old, 2)]
+
+
+NUMBERING = textwrap.dedent("""
+    seed: 5
+    slots: 5
+    start: {frame: 1023, slot: 8}
+    descriptor: {prb: 0-3, qm: 4, layers: 2, bg: 2, zc: 16, c: 3}
+    carriers:
+      1: {renumber: {from: 3, offset: 7}}
+      2: {slots: {3: {early: true}}}
+    errors:
+      - {carrier: 3, slot: 4, cb: 0, kind: crc, exact: true}
+""")
+
+
+def test_renumbered_early_and_exact_error(tmp_path):
+    path = tmp_path / "numbering.yaml"
+    path.write_text(NUMBERING)
+    case = scenario.load(str(path))
+    gen.generate(case, str(tmp_path / "out"))
+    out = tmp_path / "out"
+
+    # Carrier 1 numbers slot 3 as 0.8 instead of 0.1 and is expected empty under 0.1
+    headers = {(index, columns[0] >> 40 & 0xFF): (columns[0] >> 16 & 0xFFFF, columns[0] >> 32 & 0xFF)
+               for (carrier, index, _, _), columns in read_frames(out / "link0.txt", 4, 16)
+               if carrier == 1 and columns[0] & 0xFF == 1}
+    assert headers[2, 0] == (0, 0) and headers[3, 0] == (0, 8) and headers[4, 0] == (0, 9)
+    expected = read_frames(out / "expect1.txt", 4, 8)
+    slot3 = [words for (index, _, _, flags), words in expected if index == 3]
+    assert all(words[0] >> 16 & 0xFF == 1 and words[7] == 1 for words in slot3)
+    assert all(words[0] >> 16 & 0xFF == 9 for (index, _, _, _), words in expected if index == 4)
+
+    # The descriptor of carrier 2 slot 3 is the last frame sent in slot 2
+    link1 = read_frames(out / "link1.txt", 4, 16)
+    slot2 = [(carrier, columns[0] & 0xFF, columns[0] >> 32 & 0xFF) for (carrier, index, _, _), columns in link1
+             if index == 2]
+    assert slot2[-1] == (2, 1, 1)
+    assert not any(carrier == 2 and kind == 1 for (carrier, index, _, _), columns in link1
+                   for kind in [columns[0] & 0xFF] if index == 3)
+
+    # The exact error empties carrier 3 slot 4 with the input error status and marks nothing else
+    for carrier in range(4):
+        for (index, _, _, flags), words in read_frames(out / ("expect%d.txt" % carrier), 4, 8):
+            assert flags == (2 if index < 2 else 0)
+            if (carrier, index) == (3, 4):
+                assert words[6] == 0 and words[7] == 3

@@ -76,6 +76,12 @@ module EHXPLLL #(
     (FEEDBK_PATH == "CLKOS2") ? CLKOS2_FPHASE :
     (FEEDBK_PATH == "CLKOS3") ? CLKOS3_FPHASE : CLKOP_FPHASE;
 
+  // Drop LOCK on request while the outputs keep running, to model a lock loss. The request comes
+  // from the testbench package because the netlist flattens the instance path. PLL A is the one
+  // whose CLKOP runs below 200 MHz.
+  localparam int UNLOCK_INDEX = (25.0 * CLKFB_DIV * FEEDBACK_DIV / (CLKI_DIV * CLKOP_DIV) < 200.0) ? 0 : 1;
+
+  logic acquired;
   logic running;
   real  input_period, vco_period, reference_edge;
   real  period [4];
@@ -83,6 +89,7 @@ module EHXPLLL #(
 
   assign REFCLK   = CLKI;
   assign CLKINTFB = 1'b0;
+  assign LOCK     = acquired && !fallow_tb_pkg::pll_unlock[UNLOCK_INDEX];
   assign INTLOCK  = LOCK;
 
   function automatic real phase_offset(input integer cphase, input integer fphase, input real out_period);
@@ -95,7 +102,7 @@ module EHXPLLL #(
   // acquire and lock
   initial begin
     running = 1'b0;
-    LOCK = 1'b0;
+    acquired = 1'b0;
     input_period = 40.0;
     vco_period = 1.0;
     reference_edge = 0.0;
@@ -109,7 +116,7 @@ module EHXPLLL #(
       int  settle;
 
       running = 1'b0;
-      LOCK = 1'b0;
+      acquired = 1'b0;
       wait (RST !== 1'b1 && STDBY !== 1'b1);
 
       // measure the reference
@@ -138,7 +145,7 @@ module EHXPLLL #(
         #100.0;
         settle++;
       end
-      if (RST !== 1'b1 && STDBY !== 1'b1) LOCK = 1'b1;
+      if (RST !== 1'b1 && STDBY !== 1'b1) acquired = 1'b1;
       wait (RST === 1'b1 || STDBY === 1'b1);
     end
   end

@@ -47,11 +47,15 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   int         stop_link [$];
   real        stop_at [$];
   real        stop_length [$];
+  int         unlock_pll [$];
+  real        unlock_at [$];
+  real        unlock_length [$];
   logic       host_write [$];
   real        host_at [$];
   logic [15:0] host_address [$];
   logic [31:0] host_data [$];
   logic       host_care [$];
+  logic       host_at_release [$];
   real        end_at;
 
   // output link columns
@@ -124,7 +128,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   task automatic read_events();
     string       path, word, text;
-    int          fd, n, link;
+    int          fd, n, link, lane, count;
     real         at, length;
     logic [31:0] address, data;
 
@@ -147,9 +151,25 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         stop_link.push_back(link);
         stop_at.push_back(at);
         stop_length.push_back(length);
-      end else if (word == "qspi_write" || word == "qspi_read") begin
+      end else if (word == "pll_unlock") begin
+        n = $fscanf(fd, "%s %f %f", text, at, length);
+        if (text != "A" && text != "B") $fatal(1, "pll_unlock names PLL %s, not A or B", text);
+        unlock_pll.push_back(text == "A" ? 0 : 1);
+        unlock_at.push_back(at);
+        unlock_length.push_back(length);
+      end else if (word == "lane_error") begin
+        n = $fscanf(fd, "%d %d %f %d", link, lane, at, count);
+        if (link < 0 || link > 1 || lane < 0 || lane > 7 || count < 1)
+          $fatal(1, "bad lane_error line in %s", path);
+        burst_link.push_back(link);
+        burst_lane.push_back(lane);
+        burst_at.push_back(at);
+        burst_count.push_back(count);
+      end else if (word == "qspi_write" || word == "qspi_read" ||
+                   word == "qspi_write_release" || word == "qspi_read_release") begin
         n = $fscanf(fd, "%f %h %s", at, address, text);
-        host_write.push_back(word == "qspi_write");
+        host_write.push_back(word == "qspi_write" || word == "qspi_write_release");
+        host_at_release.push_back(word == "qspi_write_release" || word == "qspi_read_release");
         host_at.push_back(at);
         host_address.push_back(address[15:0]);
         host_care.push_back(text != "x" && text != "X");
@@ -165,15 +185,19 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     end
     $fclose(fd);
     if (end_at < 0.0) end_at = (strobe_at.size() != 0 ? strobe_at[strobe_at.size() - 1] : 0.0) + 2.0 * SLOT_NS;
-    $display("events: %0d strobes, %0d host accesses, %0d resets, %0d clock stops, end at %0.0f ns",
-             strobe_at.size(), host_at.size(), reset_at.size(), stop_at.size(), end_at);
+    $display("events: %0d strobes, %0d host accesses, %0d resets, %0d clock stops, %0d lock losses, %0d lane errors, end at %0.0f ns",
+             strobe_at.size(), host_at.size(), reset_at.size(), stop_at.size(), unlock_at.size(),
+             burst_at.size(), end_at);
   endtask
 
   // strobe window in ns at a given time, following host writes
   function automatic real window_at(input real now);
     int cycles;
     cycles = window_cycles;
-    foreach (host_at[h]) if (host_write[h] && host_address[h] == 16'h000C && host_at[h] < now) cycles = int'(host_data[h]);
+    foreach (host_at[h])
+      if (host_write[h] && host_address[h] == 16'h000C && host_at[h] < now && host_data[h] < 32'd6000 &&
+          int'(host_data[h]) + 16 < r0_cycles)
+        cycles = int'(host_data[h]);
     window_at = real'(cycles) * CORE_PERIOD_NS;
   endfunction
 
@@ -269,6 +293,50 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     end
   end
 
+  // PLL lock losses
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (unlock_at[i]) begin
+      if (unlock_at[i] > $realtime) #(unlock_at[i] - $realtime);
+      $display("%t PLL %s lock lost for %0.0f ns", $realtime, unlock_pll[i] == 0 ? "A" : "B", unlock_length[i]);
+      pll_unlock[unlock_pll[i]] = 1'b1;
+      #(unlock_length[i]);
+      pll_unlock[unlock_pll[i]] = 1'b0;
+    end
+  end
+
+  // watch the domain resets
+  // The resets are internal, so they are watched by name. A netlist run (FALLOW_TB_NETLIST) may not
+  // keep those names and takes the core reset from its causes instead, releasing two core cycles
+  // after them, and has no transmit or receive reset to watch.
+  logic       core_reset_seen, tx_reset_seen;
+  logic [1:0] rx_reset_seen;
+
+`ifdef FALLOW_TB_NETLIST
+  logic core_cause;
+
+  assign core_cause = !rst_n || pll_unlock[0];
+  always @(core_cause)
+    if (core_cause) core_reset_seen = 1'b1;
+    else            core_reset_seen <= #(2.0 * CORE_PERIOD_NS) core_cause;
+
+  assign tx_reset_seen = 1'b0;
+  assign rx_reset_seen = 2'b00;
+`else
+  assign core_reset_seen = dut.core_rst;
+  assign tx_reset_seen   = dut.tx_rst;
+  assign rx_reset_seen   = dut.rx_rst;
+`endif
+
+  always @(negedge core_reset_seen)
+    if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t core reset released", $realtime);
+
+  // a core reset puts R0 back to its reset value
+  always @(posedge core_reset_seen) if ($realtime > 1000.0) r0_cycles = 7650;
+
+  always @(negedge tx_reset_seen)
+    if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t transmit reset released", $realtime);
+
   // QSPI mode 0, all phases on four lines
   task automatic qspi_nibble(input logic [3:0] value, input logic drive, output logic [3:0] sampled);
     qspi_out = value;
@@ -308,16 +376,25 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     #(CS_IDLE_NS);
   endtask
 
+  int host_done = 0;
+
   initial begin
     logic [31:0] read_data;
 
     wait (setup_done === 1'b1);
     foreach (host_at[i]) begin
       if (host_at[i] > $realtime) #(host_at[i] - $realtime);
+      if (host_at_release[i]) begin
+        wait (core_reset_seen === 1'b1);
+        wait (core_reset_seen === 1'b0);
+        $display("%t qspi access starts in the cycle the core reset releases", $realtime);
+      end
       qspi_access(host_write[i], host_address[i], host_data[i], read_data);
       if (host_write[i]) begin
         $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
-        if (host_address[i] == 16'h0008) r0_cycles = int'(host_data[i]);
+        if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&
+            host_data[i] <= 32'd20000)
+          r0_cycles = int'(host_data[i]);
       end else if (!host_care[i]) begin
         $display("%t qspi read %04h = %08h", $realtime, host_address[i], read_data);
       end else if (read_data === host_data[i]) begin
@@ -326,6 +403,30 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         other_failures++;
         $display("%t FAIL qspi read %04h = %08h, expected %08h", $realtime, host_address[i], read_data,
                  host_data[i]);
+      end
+      host_done++;
+    end
+  end
+
+  // A domain in reset accepts no transfer, so a link's rdy pins must be low while its receive domain
+  // or the core has been in reset for more than 100 ns.
+  real reset_since [2] = '{-1.0, -1.0};
+  int  ready_in_reset = 0;
+
+  for (genvar l = 0; l < 2; l++) begin : g_ready_check
+    always @(core_reset_seen or rx_reset_seen[l])
+      if (core_reset_seen === 1'b1 || rx_reset_seen[l] === 1'b1) begin
+        if (reset_since[l] < 0.0) reset_since[l] = $realtime;
+      end else begin
+        reset_since[l] = -1.0;
+      end
+
+    always #(250.0) begin
+      if ($realtime >= KNOWN_AFTER_NS && !finish && reset_since[l] >= 0.0 &&
+          $realtime - reset_since[l] > 100.0 && rdy[2 * l +: 2] !== 2'b00) begin
+        ready_in_reset++;
+        if (ready_in_reset <= 5)
+          $display("%t FAIL rdy %b of link %0d high while its domain is in reset", $realtime, rdy[2 * l +: 2], l);
       end
     end
   end
@@ -390,6 +491,14 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     finish = 1'b1;
     wait (checker_done === 4'hF);
 
+    if (host_done != host_at.size()) begin
+      $display("FAIL %0d of %0d host accesses did not run", host_at.size() - host_done, host_at.size());
+      other_failures++;
+    end
+    if (ready_in_reset != 0) begin
+      $display("FAIL rdy high in reset in %0d samples", ready_in_reset);
+      other_failures++;
+    end
     if (unknown_outputs != 0) begin
       $display("FAIL unknown output levels in %0d samples", unknown_outputs);
       other_failures++;

@@ -38,6 +38,15 @@ package fallow_tb_pkg;
   real   ppm1 = 0.0;
   int    lane_skew_seed = 1;
 
+  // lock loss of PLL A (core) and PLL B (transmit), driven by the event list
+  logic [1:0] pll_unlock = 2'b00;
+
+  // bursts of invalid code groups on one input lane
+  int    burst_link [$];
+  int    burst_lane [$];
+  real   burst_at [$];
+  int    burst_count [$];
+
   // slot starts in ns, as the flywheel sees them
   real   slot_time [$];
 

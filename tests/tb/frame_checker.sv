@@ -38,7 +38,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   int          slot_passed [$];
   int          slot_failed [$];
   int          slot_skipped [$];
-  int          passed, failed, skipped, marked;
+  int          passed, failed, skipped, marked, absent;
 
   initial begin
     done = 1'b0;
@@ -50,6 +50,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     failed = 0;
     skipped = 0;
     marked = 0;
+    absent = 0;
     wait (setup_done === 1'b1);
     load_expected();
   end
@@ -144,14 +145,36 @@ module frame_checker import fallow_tb_pkg::*; #(
   endtask
 
   task automatic check_frame(input string ending);
-    int          slot, symbol, e, length, mismatch;
+    int          slot, symbol, e, length, mismatch, named, other;
     real         offset;
+    logic [31:0] header, listed;
     logic [31:0] trailer;
     logic        crc_good, exact, acceptable;
 
     length = words.size();
     locate(slot, symbol, offset);
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
+
+    // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
+    // whose header names another symbol of such a slot, or of the slot before, is taken as that one.
+    header = (length >= 1) ? words[0] : 32'hFFFFFFFF;
+    named = int'(header[15:8]);
+    if (header[7:0] == 8'(CARRIER) && named <= 13 && named != symbol && slot >= 0) begin
+      for (int s = slot; s >= 0 && s >= slot - 1; s--) begin
+        other = (s * 14 + named < entry_of.size()) ? entry_of[s * 14 + named] : -1;
+        listed = (other >= 0) ? expect_words[expect_first[other]] : 32'd0;
+        if (other >= 0 && expect_flags[other] / 4 % 2 == 1 && !expect_seen[other] &&
+            header[23:16] == listed[23:16]) begin
+          $display("%t carrier %0d: frame of slot %0d symbol %0d came %0.1f us off its release", $realtime,
+                   CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_cycles, named)) / 1000.0);
+          slot = s;
+          symbol = named;
+          e = other;
+          break;
+        end
+      end
+    end
+
     if (e < 0) begin
       fail_frame(slot, symbol, $sformatf("extra frame of %0d words%s", length, ending));
       return;
@@ -179,13 +202,21 @@ module frame_checker import fallow_tb_pkg::*; #(
       acceptable = expect_flags[e] % 2 == 1 && crc_good && length >= 9 &&
                    words[0] == expect_words[expect_first[e]] && (trailer[7:0] & 8'h1B) != 8'h00;
 
-      residual.push_back(offset);
-      residual_carrier.push_back(CARRIER);
-      residual_slot.push_back(slot);
-      residual_symbol.push_back(symbol);
-      residual_passed.push_back(exact || acceptable);
+      // frames that may be absent are not timed
+      if (expect_flags[e] / 4 % 2 == 0) begin
+        residual.push_back(offset);
+        residual_carrier.push_back(CARRIER);
+        residual_slot.push_back(slot);
+        residual_symbol.push_back(symbol);
+        residual_passed.push_back(exact || acceptable);
+      end
 
-      if (exact || acceptable) begin
+      if ((corrupt || ending != "") && expect_flags[e] / 4 % 2 == 1) begin
+        // a frame cut by a reset counts as absent
+        absent++;
+        $display("%t carrier %0d slot %0d symbol %0d: frame cut after %0d words, allowed", $realtime,
+                 CARRIER, slot, symbol, length);
+      end else if (exact || acceptable) begin
         passed++;
         frames_passed++;
         slot_passed[slot]++;
@@ -246,7 +277,9 @@ module frame_checker import fallow_tb_pkg::*; #(
     missing = 0;
     if (in_frame) check_frame(", cut by the end of the run");
     foreach (expect_slot[e]) begin
-      if (!expect_seen[e] && expect_flags[e] / 2 % 2 == 0) begin
+      if (!expect_seen[e] && expect_flags[e] / 4 % 2 == 1) begin
+        absent++;
+      end else if (!expect_seen[e] && expect_flags[e] / 2 % 2 == 0) begin
         missing++;
         failed++;
         frames_failed++;
@@ -259,8 +292,8 @@ module frame_checker import fallow_tb_pkg::*; #(
       $display("%t FAIL carrier %0d: %0d data columns outside a frame", $realtime, CARRIER, stray_columns);
       other_failures++;
     end
-    $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d not compared", CARRIER,
-             passed, marked, failed, missing, skipped);
+    $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared",
+             CARRIER, passed, marked, failed, missing, absent, skipped);
     done = 1'b1;
   end
 

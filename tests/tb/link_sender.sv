@@ -47,6 +47,9 @@ module link_sender import fallow_tb_pkg::*; #(
   logic [1:0]  rdy_meta, rdy_sync;
   logic [1:0]  credit;
 
+  // code groups still to spoil in each burst
+  int          burst_left [$];
+
   // per-slot statistics
   int          stat_slot;
   int          stat_sent [2];
@@ -176,6 +179,24 @@ module link_sender import fallow_tb_pkg::*; #(
     end
   endtask
 
+  // Replace the lane's code group with all zeros, which is invalid in either disparity. The lane
+  // keeps its running disparity as if the right group had been sent. A burst starts at the first
+  // payload column at or after its time, so that it always hits a frame in flight.
+  task automatic spoil_lanes();
+    logic payload;
+    payload = frame_now >= 0 && frame_position >= 3 && frame_position <= frame_columns[frame_now];
+    foreach (burst_left[b]) begin
+      if (burst_link[b] == LINK && burst_left[b] > 0 && $realtime >= burst_at[b] &&
+          (payload || burst_left[b] != burst_count[b])) begin
+        if (burst_left[b] == burst_count[b])
+          $display("%t link%0d: %0d invalid code groups on lane %0d, rdy %b", $realtime, LINK,
+                   burst_count[b], burst_lane[b], rdy);
+        lane_code[burst_lane[b]] = 10'd0;
+        burst_left[b]--;
+      end
+    end
+  endtask
+
   task automatic next_column();
     int started;
 
@@ -207,6 +228,7 @@ module link_sender import fallow_tb_pkg::*; #(
         if (idle_run < 1000) idle_run++;
       end
     end
+    if (burst_left.size() != 0) spoil_lanes();
   endtask
 
   // run the link
@@ -216,6 +238,7 @@ module link_sender import fallow_tb_pkg::*; #(
 
     wait (setup_done === 1'b1);
     load_frames();
+    foreach (burst_count[b]) burst_left.push_back(burst_link[b] == LINK ? burst_count[b] : 0);
     ppm = (LINK == 0) ? ppm0 : ppm1;
     ui = 2.0 / (1.0 + ppm * 1.0e-6);
     fine_skew = $test$plusargs("fine_skew");

@@ -50,9 +50,12 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `crs_changes` | list of `slot`, `carrier`, `at_us` and the changed CRS fields | none |
 | `descriptor` | descriptor fields shared by every carrier | see below |
 | `carriers` | per carrier descriptor fields, `absent`, and per-slot `slots` overrides | none |
-| `errors` | list of `carrier`, `slot`, `cb` (index or `desc`) and `kind` (`crc` or `lost_start`) | none |
-| `strobes` | `missing` slot indices and `stray` strobes (`slot`, `at_us`) | none |
+| `errors` | list of `carrier`, `slot`, `cb` (index or `desc`), `kind` (`crc` or `lost_start`) and `exact` | none |
+| `strobes` | `missing` slot indices, `stray` strobes (`slot`, `at_us`) and `moved` (`from`, `shift_us`) | none |
 | `clock_stops` | list of `link`, `slot`, `at_us`, `duration_us` | none |
+| `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us` and `marks_next` | none |
+| `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups) and `marks_next` | none |
+| `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -60,8 +63,10 @@ The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2
 `rv` and `c`. A list given for a numeric field is indexed by the slot index modulo its length, so
 `rv: [0, 2, 3, 1]` steps through every rv. `mbsfn` is either a flag or a pattern such as
 `{subframes: [1, 8], frames: even}`, which sets the flag in subframes 1 and 8 of even radio
-frames only. A per-slot override can be `absent` (no descriptor is sent) or can carry
-`bad: {field: value}`, which sends the descriptor with that field out of range.
+frames only. A carrier may carry `renumber: {from: SLOT, offset: N}`, which moves the DU's frame and
+slot numbers by N slots from that slot on (N of 2 or more, modulo 10,240). A per-slot override can be `absent` (no descriptor is sent), can carry
+`bad: {field: value}`, which sends the descriptor with that field out of range, or `early: true`,
+which sends the descriptor after the last frame of the slot before.
 
 ## Expected frames
 
@@ -70,10 +75,36 @@ after the first strobe (so slot 0 is counted without CRS), read back CRS_ACTIVE 
 commit, and expect LINK_STATUS to read 0x3F 500 us into the last warm-up slot. A change listed for slot n is committed `at_us` after strobe n, after the
 descriptor of slot n has been bound, so it applies from slot n + 1.
 
+After a renumbering the board drops the first descriptor, whose number is off its count, and sends
+that slot empty under its own numbers. The next descriptor at the same offset reloads the count
+and is bound. An error with `exact: true` must fail its slot before the first release, so every
+frame of that carrier and slot is expected as an empty frame with EMPTY and INPUT_ERROR, and no
+other frame is marked for it.
+
+A moved strobe comes `shift_us` earlier (10 to 900 us) from strobe index `from` on. The flywheel
+keeps the old phase for slots `from` and `from` + 1, each with a missing strobe, and the third early
+strobe re-acquires and starts slot `from` + 2, so slot `from` + 1 is shortened by the shift.
+
+In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
+be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS
+registers, the unused words, an unmapped and an unaligned address (both read as 0), the strobe
+counters and the alignment and clock loss counters of each link are checked, counted from the last
+core reset. The other counters are only read.
+
+A core reset (`pin` or `pll_a`) clears the registers. The host reads the ID during it and expects
+all ones, writes R0 during it and later reads back the reset value, which shows the write was
+dropped. Its first access after the reset writes CRS_SHADOW of carrier 0 in the cycle the reset
+releases, and it then loads the other carriers, writes R0 when the case changes it, commits and
+reads CRS_ACTIVE, R0 and the ID back. During a PLL B lock loss it reads LINK_STATUS as 0x1F.
+
 The frames of the warm-up slots carry flag bit 1 and are not compared. Flag bit 0 (a marked
 frame is also accepted) is set on both carriers of a link for the slot that an injected error or
 a clock stop hits and for the slot after it, and on every carrier for a slot whose strobe is
-missing. Every other frame must match word for word. A stray or missing strobe changes only the
+missing. A lane error sets it on both carriers of its link for its slot, and for the next slot
+unless `marks_next` is false. Flag bit 2 (the frame may be absent or cut) and bit 0 are set on
+every carrier for the slot of a reset and the slot after it (only its own slot when `marks_next`
+is false), because all four carriers share the core and the transmit clock, and for the slot that a
+moved strobe shortens. Every other frame must match word for word. A stray or missing strobe changes only the
 strobe pin, and the sender keeps its nominal 1 ms schedule.
 
 Frames are synthesized (npos = 0, no Qm, layers or PRB bitmap) for symbols outside [S, S+L),

@@ -26,16 +26,31 @@ tests/run_cases.sh                                       # every CI case, in par
 
 The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot of the full design with four carriers at full rate takes about 8 s on one core, and the build about 30 s. Icarus needs about two minutes a slot with the testbench alone, so keep its runs short.
 
+## Coverage
+
+`tests/coverage.sh` runs every CI case with `FALLOW_TB_COVERAGE=1`, merges the data with `verilator_coverage` and prints the line coverage of each RTL file and in total. It fails when a case fails, when a case wrote no data or when the total is under 90% (`FALLOW_COVERAGE_MIN` changes the mark). Every point of Verilator's line coverage counts, which is each statement block and each arm of a branch, summed over the instances of its module as `verilator_coverage --annotate` shows it. Two kinds of point are left out of the total and printed apart. The functions listed in `tests/coverage_waivers.txt` only fill localparam tables, so they run during elaboration and never in simulation. A block that holds a `return` statement is never counted by Verilator 5.046 even when it runs, so such a block with a count of zero is left out as well. The line `all points, nothing left out` gives the plain figure. `tests/coverage_report.py --uncovered` lists the points never hit.
+
 ## Case files
 
 | File | Contents |
 |---|---|
 | `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0` and the slot counts, one `name value` a line |
-| `events.txt` | time-ordered `strobe`, `reset_pin`, `rx_clock_stop`, `qspi_write`, `qspi_read` and `end` lines, times in ns |
+| `events.txt` | time-ordered event lines, times in ns (see below) |
 | `link0.txt`, `link1.txt` | the input frames in the preferred sending order, each a `frame` line and its columns in hex (header, payload, CRC) |
 | `expect0.txt` to `expect3.txt` | the expected symbol frames of each carrier, each a `frame` line with slot, symbol, length and flags, then its words |
 
 Slot indices count the slots of the flywheel from the first strobe, so a slot whose strobe is missing keeps its index.
+
+| Event | Meaning |
+|---|---|
+| `strobe T` | a slot strobe pulse |
+| `reset_pin T DURATION` | `rst_n` low |
+| `pll_unlock A\|B T DURATION` | LOCK of PLL A (core) or PLL B (transmit) low while its outputs keep running |
+| `rx_clock_stop LINK T DURATION` | the forwarded clock and lanes of one input link frozen |
+| `lane_error LINK LANE T COUNT` | COUNT invalid code groups in a row on one lane, from the first payload column at or after T |
+| `qspi_write T ADDR DATA`, `qspi_read T ADDR EXPECT` | a host access, EXPECT `x` is not checked |
+| `qspi_write_release T ADDR DATA`, `qspi_read_release T ADDR EXPECT` | a host access that waits after T for the core reset to release and starts in that cycle |
+| `end T` | end of the run |
 
 ## Stimulus
 
@@ -47,6 +62,8 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 | QSPI host | mode 0 at 50 MHz, all phases on four lines, 10 ns CS_n setup and at least 100 ns CS_n high between accesses. An access waits for the previous one to finish. |
 | Input link senders | one per link, described below |
 | Clock stops | `rx_clock_stop` freezes the forwarded clock and the lanes of one link |
+| Lock losses | `pll_unlock` drops LOCK of one PLL model. PLL A resets the core and with it every link, PLL B resets the transmit domain alone. |
+| Lane errors | `lane_error` replaces code groups of one lane with 0000000000, which is invalid in either disparity, and keeps the lane's running disparity. Four errors within 16 characters drop the lane's alignment. |
 
 Each sender runs at 500 Mb/s a lane with its own clock error (`ppm0`, `ppm1`) against the reference, a forwarded clock edge in the middle of every bit, and a lane skew of -2 to +2 bits drawn from `lane_skew_seed` at power-up. Its start phase is random as well. Every lane has its own 8b/10b running disparity, starting at RD-.
 
@@ -61,13 +78,16 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Frame content | any word that differs from `expect<c>.txt`, or a different length |
 | Marked frames | a frame with flag bit 0 may instead carry a valid CRC, the expected H0 and a trailer status with EMPTY, INPUT_ERROR, LATE or ABORTED |
 | Warm-up frames | flag bit 1, never compared and may be missing |
+| Frames that may be absent | flag bit 2, set for the slots hit by a reset or shortened by a re-acquisition. Such a frame may be missing or cut short, and when it arrives whole it is compared as its other flags say. Its release time is not checked, and a frame whose H0 names another symbol of such a slot, or of the slot before it, is taken as that frame, because a re-acquisition releases the rest of the shortened slot at once. |
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within 60 ns of all the others. The largest set that fits is kept and the frames outside it fail. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
+| Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
 | Unknown outputs | an X or Z on `irq`, `rdy` or the output link pins from 20 us on, sampled every microsecond (four-state simulators only) |
 | Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked) |
+| Host accesses | an access of the event list that never ran, for example one waiting for a reset release that did not come |
 
 The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
 
@@ -77,7 +97,7 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 | Cell | Model |
 |---|---|
-| EHXPLLL | measures CLKI, runs each enabled output at CLKI x CLKFB_DIV / CLKI_DIV x (feedback divider / output divider), with CPHASE and FPHASE taken relative to the feedback output. LOCK rises 5 us after the outputs start and falls with RST or STDBY. |
+| EHXPLLL | measures CLKI, runs each enabled output at CLKI x CLKFB_DIV / CLKI_DIV x (feedback divider / output divider), with CPHASE and FPHASE taken relative to the feedback output. LOCK rises 5 us after the outputs start and falls with RST or STDBY, or while `pll_unlock` asks for it. The model whose CLKOP runs below 200 MHz is PLL A. |
 | ECLKSYNCB | gates ECLKI with STOP, taken while the clock is low |
 | CLKDIVF | DIV "2.0" only, CDIVX low in RST, ALIGNWD slips one input cycle |
 | IDDRX2F | samples on both ECLK edges and presents the last four bits on SCLK, Q0 earliest. ALIGNWD slips one bit. |
@@ -88,4 +108,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`). A netlist run that does not keep them defines `FALLOW_TB_NETLIST`, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
