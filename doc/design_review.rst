@@ -51,8 +51,10 @@ Review findings
        ``tests/unit/rx/run.sh`` (crossing reset of one carrier), ``tests/unit/timing/run.sh``
        (crossing reset with a codeblock in flight), ``tests/unit/mapper/run.sh`` (variant
        ``+tx_reset``), ``tests/unit/top/run.sh`` (core reset and the first access after it).
-       A core reset also resets every link domain. No top-level case resets the core or the
-       transmit domain in mid-traffic yet, so that part is open.
+       ``tests/cases/ci_resets.yaml`` (reset pin in mid-traffic with a read during the reset and a
+       write in the first cycle after it, PLL B lock lost in mid-traffic),
+       ``tests/cases/pll_a_unlock.yaml`` (PLL A lock lost, outside CI). A core reset also resets
+       every link domain, so the core cannot be reset alone.
    * - DR-3
      - The QSPI logic released its reset on SCK, which runs only during a transaction, so the
        first two SCK edges were lost and a read could decode as a write.
@@ -70,8 +72,9 @@ Review findings
        the codeblock it expects next, and the sender drops a slot's unsent frames once the next
        strobe has passed.
      - ``tests/cases/ci_lost_start.yaml``, ``tests/cases/ci_crc_error.yaml``,
-       ``tests/unit/rx/run.sh``. A lock loss late in a slot while ready holds codeblocks back
-       has no case yet and is open.
+       ``tests/unit/rx/run.sh``, ``tests/cases/ci_link_faults.yaml`` (alignment lost late in a
+       slot while ready holds 36 codeblocks back; the held codeblocks are sent again after the
+       next descriptor and that slot must be exact)
    * - DR-5
      - A missing strobe delayed every later slot by one slot for good, an extra strobe restarted
        the schedule in mid-slot, and no descriptor could describe a slot without PDSCH.
@@ -89,7 +92,8 @@ Review findings
        CRC check and write sides are idle and ready is low.
      - Every top-level case (random lane skew and start phase at power-up),
        ``tests/unit/rx/run.sh`` (code error burst in a codeblock, then the next slot after
-       realignment). A top-level case that loses alignment in mid-slot is still open.
+       realignment), ``tests/cases/ci_link_faults.yaml`` (a code error burst on one lane of link 1
+       in mid-slot, with link 0 exact throughout)
    * - DR-7
      - Ready fell just after a 25,344-bit frame started, the sender started one more, and 50,688
        bits arrived against 32,768 free, so the slot was lost each time ready fell.
@@ -170,7 +174,8 @@ Second reading
      - Three consecutive stray strobes, each one period (within the window) after the previous
        one, re-acquire, and the third sets the phase. Releases still pending for earlier slots
        are issued at once.
-     - ``tests/unit/timing/run.sh`` (strobe moved by 300 us, with and without a known count)
+     - ``tests/unit/timing/run.sh`` (strobe moved by 300 us, with and without a known count),
+       ``tests/cases/ci_resets.yaml`` (strobe moved 300 us early at the pins, reacquired)
    * - SR-4
      - Nothing told the board which frame and slot number a strobe starts, so no descriptor could
        be bound after power-up.
@@ -196,7 +201,9 @@ Second reading
        accepted and sends it through the event FIFO in order. An error with no open slot carries
        a tag that names no slot. The core fails only the context with that tag.
      - ``tests/unit/timing/run.sh`` (error for the previous slot after the next descriptor),
-       ``tests/cases/ci_crc_error.yaml``, ``tests/cases/ci_lost_start.yaml``
+       ``tests/cases/ci_link_faults.yaml`` (CRC error in the first codeblock of a slot while the
+       previous slot's symbol 13 is pending), ``tests/cases/ci_crc_error.yaml``,
+       ``tests/cases/ci_lost_start.yaml``
 
 Architecture changes
 --------------------

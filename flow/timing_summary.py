@@ -11,9 +11,30 @@ import sys
 EXPECTED_CLOCKS = ["clk_core", "tx_word_clk", "rx_word_clk[0]", "rx_word_clk[1]", "qspi_sck"]
 
 
+def fmax_from_log(log):
+    # take the last (post-route) figure of each clock
+    fmax = {}
+    pattern = r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)"
+    for clock, achieved, _, target in re.findall(pattern, log):
+        fmax[clock] = {"achieved": float(achieved), "constraint": float(target)}
+    return fmax
+
+
 def summarize(path):
-    with open(path) as handle:
-        report = json.load(handle)
+    # A release run without --timing-allow-fail writes no report when a clock
+    # misses, so the figures then come from its log.
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except OSError:
+        log_path = path.replace("report.json", "nextpnr.log")
+        try:
+            with open(log_path) as handle:
+                report = {"fmax": fmax_from_log(handle.read()), "utilization": {"from log": None}}
+        except OSError:
+            print(f"{path}: neither report nor log")
+            return False
+        print(f"{path}: no report, figures from {log_path}")
 
     # require both report sections
     fmax = report.get("fmax")
@@ -59,7 +80,7 @@ def summarize(path):
     # show the main resources
     for bel in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL",
                 "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "DCCA"):
-        if bel in utilization:
+        if utilization.get(bel):
             used = utilization[bel]["used"]
             available = utilization[bel]["available"]
             print(f"  {bel:14s} {used:7d} of {available:7d}")
