@@ -19,20 +19,22 @@ module async_fifo #(
   logic [W-1:0] mem [2**AW];
 
   // pointers, binary and Gray
-  logic [AW:0] wbin, wgray, rgray_w, wbin_next, wgray_next;
-  logic        full;
+  logic [AW:0] wbin, wgray, wgray_next, rgray_w;
   logic [AW:0] rbin, rbin_next, rgray, rgray_next;
-  logic        push;
+  logic        full, push;
 
   assign push = wvalid & wready;
 
+  // keep the Gray value of the next write pointer registered as well
   always_ff @(posedge wclk or posedge wrst)
     if (wrst) begin
-      wbin  <= '0;
-      wgray <= '0;
-    end else begin
-      wbin  <= wbin_next;
-      wgray <= wgray_next;
+      wbin       <= '0;
+      wgray      <= '0;
+      wgray_next <= (AW+1)'(1);
+    end else if (push) begin
+      wbin       <= wbin + 1'b1;
+      wgray      <= wgray_next;
+      wgray_next <= (wbin + (AW+1)'(2)) ^ ((wbin + (AW+1)'(2)) >> 1);
     end
 
   always_ff @(posedge wclk)
@@ -57,15 +59,17 @@ module async_fifo #(
     if (wrst) wlive <= 1'b0;
     else      wlive <= 1'b1;
 
-  // Register the full flag from the next write pointer and the synchronized
-  // read pointer. The read pointer seen here is one cycle old, which can only
-  // report full late by a cycle, never overrun.
-  assign wbin_next  = wbin + (AW+1)'(push);
-  assign wgray_next = wbin_next ^ (wbin_next >> 1);
+  // Register the full flag from registered pointers only, so that it does not
+  // wait for this cycle's push. One free entry already counts as full, which
+  // leaves room for the one write that can land before the flag rises. The
+  // read pointer seen here lags, which can only hold full longer, never overrun.
+  logic [AW:0] read_limit;
+
+  assign read_limit = {~rgray_w[AW:AW-1], rgray_w[AW-2:0]};
 
   always_ff @(posedge wclk or posedge wrst)
     if (wrst) full <= 1'b0;
-    else      full <= (wgray_next == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
+    else      full <= (wgray == read_limit) || (wgray_next == read_limit);
 
   assign wready = wlive && !full;
 

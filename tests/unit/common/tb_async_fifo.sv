@@ -2,7 +2,7 @@
 
 `timescale 1ns/1ps
 
-module tb_async_fifo;
+module tb_async_fifo #(parameter int AW = 9);
 
   logic wclk = 0, rclk = 0, wrst = 1, rrst = 1;
   always #4.0 wclk = ~wclk;
@@ -11,7 +11,7 @@ module tb_async_fifo;
   logic wvalid, wready, rvalid, rready;
   logic [35:0] wdata, rdata;
 
-  async_fifo #(.W(36), .AW(9)) big (.*);
+  async_fifo #(.W(36), .AW(AW)) fifo (.*);
 
   int sent = 0, got = 0, errors = 0;
 
@@ -40,11 +40,17 @@ module tb_async_fifo;
       end
     end
 
+  // stop a run that no longer drains
+  initial begin
+    #2ms;
+    $fatal(1, "FAIL: timeout with %0d of 3000 words", got);
+  end
+
   initial begin
     #50 wrst = 0; rrst = 0;
     wait (got == 3000);
     #100;
-    $display("fifo: %0d words, %0d errors", got, errors);
+    $display("fifo depth %0d: %0d words, %0d errors", 2**AW, got, errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("1 passed, 0 failed");
     $finish;
