@@ -72,10 +72,11 @@ PNR_MODE ?= dev
 seeds: synth
 	@echo "== place and route, seeds 1 to 4 side by side"
 	for s in 1 2 3 4; do \
-	  (mkdir -p $(BUILD)/pnr/seed$$s; flow/pnr.sh $(BUILD)/pnr/seed$$s $$s $(PNR_MODE); \
+	  (mkdir -p $(BUILD)/pnr/seed$$s; rm -f $(BUILD)/pnr/seed$$s/report.json $(BUILD)/pnr/seed$$s/status; \
+	   flow/pnr.sh $(BUILD)/pnr/seed$$s $$s $(PNR_MODE); \
 	   echo $$? > $(BUILD)/pnr/seed$$s/status) & \
 	done; wait
-	flow/timing_summary.py $(BUILD)/pnr/seed*/report.json
+	flow/timing_summary.py $(foreach s,1 2 3 4,$(BUILD)/pnr/seed$(s)/report.json)
 
 # clock-domain crossings of the netlist, and of the routed run of SEED
 crossings-netlist: synth
