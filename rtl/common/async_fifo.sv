@@ -85,17 +85,19 @@ module async_fifo #(
       wgray_r    <= wgray_meta;
     end
 
-  // The memory is read at the next head address every cycle, so rdata always
-  // shows the head entry. A new entry is visible only two read clocks after
-  // its write, by which time the memory output has been refreshed.
-  // Register the not-empty flag the same way, from the next read pointer.
+  // The memory is read at the next head address every cycle, so head_data
+  // always shows the head entry. A new entry is visible only two read clocks
+  // after its write, by which time the memory output has been refreshed. The
+  // not-empty flag is registered from the next read pointer.
+  logic         head_valid, head_ready;
+  logic [W-1:0] head_data;
 
-  assign rbin_next  = rbin + (AW+1)'(rvalid & rready);
+  assign rbin_next  = rbin + (AW+1)'(head_valid & head_ready);
   assign rgray_next = rbin_next ^ (rbin_next >> 1);
 
   always_ff @(posedge rclk or posedge rrst)
-    if (rrst) rvalid <= 1'b0;
-    else      rvalid <= (rgray_next != wgray_r);
+    if (rrst) head_valid <= 1'b0;
+    else      head_valid <= (rgray_next != wgray_r);
 
   always_ff @(posedge rclk or posedge rrst)
     if (rrst) begin
@@ -107,6 +109,30 @@ module async_fifo #(
     end
 
   always_ff @(posedge rclk)
-    rdata <= mem[rbin_next[AW-1:0]];
+    head_data <= mem[rbin_next[AW-1:0]];
+
+  // Register the output with a skid entry, so that the memory's clock-to-out
+  // and the reader's decode never share a cycle.
+  logic         skid_valid;
+  logic [W-1:0] skid_data;
+
+  assign head_ready = !skid_valid;
+
+  always_ff @(posedge rclk or posedge rrst)
+    if (rrst) begin
+      rvalid     <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (rready || !rvalid) begin
+      rvalid     <= skid_valid || head_valid;
+      skid_valid <= 1'b0;
+    end else if (head_valid && head_ready) begin
+      skid_valid <= 1'b1;
+    end
+
+  always_ff @(posedge rclk)
+    if (rready || !rvalid)
+      rdata <= skid_valid ? skid_data : head_data;
+    else if (head_valid && head_ready)
+      skid_data <= head_data;
 
 endmodule
