@@ -4,7 +4,7 @@ BUILD  ?= build
 TOP    := fallow_rm_top
 LPF    := constraints/fallow_rm.lpf
 DEVICE := --85k --package CABGA756 --speed 8
-SEED   ?= 1
+SEED   ?= 4
 JOBS   ?= $(shell nproc)
 export TMPDIR ?= /tmp
 

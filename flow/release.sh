@@ -9,7 +9,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/release
-seed=${SEED:-1}
+seed=${SEED:-4}
 steps=${RELEASE_STEPS:-"test full-frame coverage fourstate synth gate-sim seeds crossings bitstream"}
 summary=$out/summary.md
 mkdir -p "$out"
