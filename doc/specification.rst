@@ -209,7 +209,11 @@ ends at R0 + 53 us, so the 150 us limit allows R0 up to 97 us.
 A symbol of 40,704 bits on both carriers needs 2 x 3 x 40,704 = 244,224 input bits, which take 77.5 us
 of link time at 3.15 Gb/s against the 71.4 us symbol. Each such symbol therefore uses 6.1 us of slack.
 R0 = 85 us leaves 15 us over the 70 us the first symbol needs, which absorbs two further full symbols
-(12.2 us), so three consecutive full symbols are released on time and the fourth goes out late. A slot
+(12.2 us). A run of full symbols that starts at symbol 0 is therefore released on time for three
+symbols, and the fourth goes out late. Lighter symbols ahead of the run let the input get ahead by
+up to the store and the two frame buffers, and then longer runs are absorbed. The full-frame case
+(tests/cases/full_frame.yaml) releases eleven consecutive full symbols (symbols 3 to 13 of its MBSFN
+slots) on time. A slot
 of 500 kbit a carrier spread over its data symbols needs 3.0 of the 3.15 Gb/s and never falls
 behind. R0 is a register (default 7,650 core cycles, which is 85 us).
 

@@ -72,11 +72,11 @@ only documents and flow defaults) unless a line names another.
 | `make -j4 test` from a clean clone with an empty HOME (`.ci/run`) | passed in 10 min 53 s on 15 cores | commit fc5d5d4, same tests as now |
 | short-frame cases, bit for bit at the pins | 9 of 9 pass (224 or 236 frames each) | `make sim-ci` |
 | all eleven top-level cases, including `pll_a_unlock` and `short_slot` | 11 of 11 pass | `tests/run_cases.sh` |
-| full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml`, commit 687d5ac |
+| full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
 | CRC errors on link 0, link 1's carriers bit-exact | passes | `ci_crc_error.yaml` |
-| line coverage of the CI cases | 96.2% (90.5% counting every point) | `tests/coverage.sh`, commit 687d5ac |
-| four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate`, commit 687d5ac |
-| gate-level smoke test of the synthesized netlist | 56 of 56 frames bit for bit | `make gate-sim`, commit 687d5ac |
+| line coverage of the CI cases | 96.3% (90.5% counting every point) | `tests/coverage.sh` |
+| four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
+| gate-level smoke test of the synthesized netlist | 56 of 56 frames bit for bit | `make gate-sim` |
 | planted faults | 4 of 4 caught | `make faults` |
 | pin and bank check | 456 checks pass, 0 fail | `make pins` |
 | place and route, committed seed 4, no allow-fail | every clock met, hold met | runs/2026-12-20-release-seeds.md |
@@ -91,9 +91,8 @@ only documents and flow defaults) unless a line names another.
 | tx_word_clk | 125 MHz | 141.34 MHz |
 | qspi_sck | 50 MHz | 120.57 MHz |
 
-Not run at this commit: `make release` as one command, and the coverage, four-state, gate-level
-and full-frame runs on the skid-buffer FIFO of 3b68921 (they passed on 687d5ac, and the eleven
-top-level cases and the unit tests pass on 3b68921).
+Not run at this commit: `make release` as one command. Its steps were run one by one, with the
+results above.
 
 ## Known issues
 

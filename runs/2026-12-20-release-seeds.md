@@ -42,8 +42,9 @@ the memory address.
 | 4 | 109.47 | 143.45 | 141.66 | 141.34 | 120.57 | 0 | pass |
 
 Seed 4 is the committed seed (`SEED ?= 4` in the Makefile). Seeds 2 and 3 meet every clock too.
-Seed 1 placed with an estimate that missed clk_core (75.02 MHz) and both receive clocks, and its
-router was still ripping up after 850 s when this record was written, so it is counted as a miss.
+Seed 1 placed with an estimate that missed clk_core (75.02 MHz) and both receive clocks. Its router
+was still ripping up congested arcs after 2,500 s on the last thousand arcs, and it was stopped, so
+it is counted as a miss.
 nextpnr has no fabric path on the 250 MHz edge clocks; their budget is in doc/io_timing.rst.
 
 ```
