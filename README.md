@@ -69,7 +69,7 @@ only documents and flow defaults) unless a line names another.
 
 | Check | Result | Source |
 |---|---|---|
-| `make -j4 test` from a clean clone with an empty HOME (`.ci/run`) | passed in 10 min 53 s on 15 cores | commit fc5d5d4; a3d4d29 passed the same tests run one after another in 20 min 25 s while other runs shared the machine |
+| `make -j4 test` from a clean clone with an empty HOME (`.ci/run`) | passed in 9 min 56 s on 15 cores | commit e4f748c |
 | short-frame cases, bit for bit at the pins | 9 of 9 pass (224 or 236 frames each) | `make sim-ci` |
 | all eleven top-level cases, including `pll_a_unlock` and `short_slot` | 11 of 11 pass | `tests/run_cases.sh` |
 | full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
