@@ -21,19 +21,25 @@ def fmax_from_log(log):
 
 
 def summarize(path):
+    # read the log beside the report; it also stands in for a missing report
+    log_path = path.replace("report.json", "nextpnr.log")
+    try:
+        with open(log_path) as handle:
+            log = handle.read()
+    except OSError:
+        print(f"{path}: no log at {log_path}")
+        return False
+    if "Max frequency for clock" not in log:
+        print(f"{path}: {log_path} has no timing analysis")
+        return False
+
     # A release run without --timing-allow-fail writes no report when a clock
     # misses, so the figures then come from its log.
     try:
         with open(path) as handle:
             report = json.load(handle)
     except OSError:
-        log_path = path.replace("report.json", "nextpnr.log")
-        try:
-            with open(log_path) as handle:
-                report = {"fmax": fmax_from_log(handle.read()), "utilization": {"from log": None}}
-        except OSError:
-            print(f"{path}: neither report nor log")
-            return False
+        report = {"fmax": fmax_from_log(log), "utilization": {"from log": None}}
         print(f"{path}: no report, figures from {log_path}")
 
     # require both report sections
@@ -59,19 +65,7 @@ def summarize(path):
         met &= ok
         print(f"  {clock:40s} {target:10.2f} {achieved:12.2f}  {'met' if ok else 'MISSED'}")
 
-    # read hold results from the log beside the report; nextpnr prints the
-    # hold line only when there are violations, so the log must at least
-    # show that the timing analysis ran
-    log_path = path.replace("report.json", "nextpnr.log")
-    try:
-        with open(log_path) as handle:
-            log = handle.read()
-    except OSError:
-        print(f"  no log at {log_path}")
-        return False
-    if "Max frequency for clock" not in log:
-        print(f"  {log_path} has no timing analysis")
-        return False
+    # nextpnr prints its hold line only when there are violations
     hold = re.findall(r"(\d+) Hold/min time violations", log)
     hold_count = int(hold[-1]) if hold else 0
     print(f"  {'hold violations':40s} {hold_count:>10d} {'':>12s}  {'met' if hold_count == 0 else 'MISSED'}")

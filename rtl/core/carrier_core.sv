@@ -36,7 +36,6 @@ module carrier_core
 
   localparam int ROWS = 8;
 
-  // Bind slots and present codeblocks
   // Register the shared slot timing in each carrier. The keep stops synthesis
   // from merging the four copies back into one register that fans out across
   // the device, which was the core clock's critical path.
@@ -69,6 +68,7 @@ module carrier_core
   logic [3:0]      abort_slot;
   carrier_events_t control_events;
 
+  // Bind slots and present codeblocks
   slot_ctrl #(.CARRIER(CARRIER)) control (
     .clk, .rst, .slot_start(timing_slot_start), .bind_deadline(timing_bind_deadline), .crs_cfg, .link_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
