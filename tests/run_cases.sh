@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Generate and run several top-level cases in parallel.
 # Usage: tests/run_cases.sh [verilator|icarus] [CASE.yaml ...]
-# Without case files it runs every tests/cases/*.yaml except full_frame.yaml.
+# Without case files it runs every tests/cases/*.yaml except the full-size ones
+# (full_frame.yaml and front_loaded*.yaml).
 # FALLOW_TB_JOBS sets the number of parallel runs (default: half the cores).
 set -euo pipefail
 
@@ -17,7 +18,10 @@ if [ $# -gt 0 ]; then
 else
   cases=()
   for f in "$root"/tests/cases/*.yaml; do
-    [ "$(basename "$f")" = full_frame.yaml ] || cases+=("$f")
+    case $(basename "$f") in
+      full_frame.yaml | front_loaded*.yaml) ;;
+      *) cases+=("$f") ;;
+    esac
   done
 fi
 

@@ -346,7 +346,8 @@ def generate(case, outdir):
     write_lines(os.path.join(outdir, "params.txt"), [
         "ppm0 %d" % case.ppm[0], "ppm1 %d" % case.ppm[1],
         "lane_skew_seed %d" % case.lane_skew_seed, "r0 %d" % case.r0,
-        "slots %d" % case.slots, "warmup_slots %d" % case.warmup])
+        "slots %d" % case.slots, "warmup_slots %d" % case.warmup,
+        "run_ahead %d" % (case.sender == "run_ahead")])
     print("  events.txt: %d events, params.txt written" % len(events))
 
     # Write the input link streams and check their load

@@ -15,6 +15,7 @@ CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "filler
                "rv", "c"}
 ERROR_KINDS = {"crc", "lost_start"}
 RESET_KINDS = {"pin", "pll_a", "pll_b"}
+SENDER_RULES = {"at_strobe", "run_ahead"}
 CORE_RESET_KINDS = {"pin", "pll_a"}
 
 
@@ -67,6 +68,7 @@ class Scenario:
     lane_errors: list = field(default_factory=list)
     stale_frames: list = field(default_factory=list)
     moved: dict = None
+    sender: str = "at_strobe"
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -181,7 +183,7 @@ def build(name, text):
     unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
-                           "stale_frames"}
+                           "stale_frames", "sender"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -196,7 +198,9 @@ def build(name, text):
         first_strobe_ns=int(text.get("first_strobe_us", 40) * 1000),
         crs_initial=[crs_config(crs.get(c, {})) for c in range(CARRIERS)],
         crs_changes=[], carrier_slots={}, missing_strobes=set(), stray_strobes=[],
-        clock_stops=[])
+        clock_stops=[], sender=text.get("sender", "at_strobe"))
+    if scenario.sender not in SENDER_RULES:
+        raise ScenarioError("sender must be one of %s" % ", ".join(sorted(SENDER_RULES)))
 
     # Gather CRS changes, one commit per slot
     by_slot = {}

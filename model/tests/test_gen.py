@@ -276,3 +276,25 @@ def test_renumbered_early_and_exact_error(tmp_path):
             assert flags == (2 if index < 2 else 0)
             if (carrier, index) == (3, 4):
                 assert words[6] == 0 and words[7] == 3
+
+
+def test_sender_rule(tmp_path):
+    text = "slots: 3\ndescriptor: {prb: 0-3, qm: 4, bg: 2, zc: 16, c: 2}\n"
+    rules = {}
+    for name, extra in (("default", ""), ("early", "sender: run_ahead\n"), ("strobe", "sender: at_strobe\n")):
+        path = tmp_path / (name + ".yaml")
+        path.write_text(text + extra)
+        gen.generate(scenario.load(str(path)), str(tmp_path / name))
+        params = dict(line.split() for line in (tmp_path / name / "params.txt").read_text().splitlines())
+        rules[name] = params["run_ahead"]
+    assert rules == {"default": "0", "early": "1", "strobe": "0"}
+
+    # The link streams do not depend on the rule
+    for link in (0, 1):
+        name = "link%d.txt" % link
+        assert (tmp_path / "early" / name).read_text() == (tmp_path / "default" / name).read_text()
+
+    path = tmp_path / "bad.yaml"
+    path.write_text(text + "sender: early\n")
+    with pytest.raises(scenario.ScenarioError):
+        scenario.load(str(path))

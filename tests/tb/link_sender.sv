@@ -50,11 +50,18 @@ module link_sender import fallow_tb_pkg::*; #(
   // code groups still to spoil in each burst
   int          burst_left [$];
 
-  // per-slot statistics
+  // sending rule
+  logic        run_ahead;
+
+  // per-slot statistics, indexed by slot and channel
   int          stat_slot;
-  int          stat_sent [2];
-  int          stat_dropped [2];
-  int          stat_held [2];
+  int          slot_count;
+  int          slot_left [$];
+  int          slot_sent [$];
+  int          slot_dropped [$];
+  int          slot_held [$];
+  real         slot_first [$];
+  real         slot_last [$];
 
   initial begin
     clk_pin = 1'b0;
@@ -107,6 +114,43 @@ module link_sender import fallow_tb_pkg::*; #(
     end
     $fclose(fd);
     $display("link%0d: %0d frames, %0d columns from %s", LINK, frame_carrier.size(), columns.size(), path);
+
+    // count the frames of each slot
+    slot_count = 0;
+    foreach (frame_slot[f]) if (frame_slot[f] + 1 > slot_count) slot_count = frame_slot[f] + 1;
+    for (int s = 0; s < slot_count; s++) begin
+      slot_left.push_back(0);
+      slot_first.push_back(-1.0);
+      slot_last.push_back(-1.0);
+      for (int c = 0; c < 2; c++) begin
+        slot_sent.push_back(0);
+        slot_dropped.push_back(0);
+        slot_held.push_back(0);
+      end
+    end
+    foreach (frame_slot[f]) slot_left[frame_slot[f]]++;
+  endtask
+
+  // read the sending rule from the case parameters
+  task automatic load_rule();
+    string path, name, value;
+    int    fd, n, flag;
+
+    run_ahead = 1'b0;
+    path = {case_dir, "/params.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "link%0d: cannot open %s", LINK, path);
+    forever begin
+      n = $fscanf(fd, "%s %s", name, value);
+      if (n != 2) break;
+      if (name == "run_ahead") begin
+        n = $sscanf(value, "%d", flag);
+        if (n != 1 || flag < 0 || flag > 1) $fatal(1, "link%0d: bad run_ahead value %s", LINK, value);
+        run_ahead = flag == 1;
+      end
+    end
+    $fclose(fd);
+    $display("link%0d: %s", LINK, run_ahead ? "run-ahead sender" : "input begins at the strobe");
   endtask
 
   function automatic int channel_frame(input int channel);
@@ -114,47 +158,73 @@ module link_sender import fallow_tb_pkg::*; #(
     else              channel_frame = (head[1] < channel1.size()) ? channel1[head[1]] : -1;
   endfunction
 
-  // print the previous slot when a new one starts
-  task automatic report_slot(input int started);
-    while (stat_slot < started - 1) begin
-      if (stat_slot >= 0)
-        $display("%t link%0d slot %0d: sent %0d/%0d frames, dropped %0d/%0d, held %0d/%0d columns",
-                 $realtime, LINK, stat_slot, stat_sent[0], stat_sent[1], stat_dropped[0],
-                 stat_dropped[1], stat_held[0], stat_held[1]);
-      stat_slot++;
-      for (int c = 0; c < 2; c++) begin
-        stat_sent[c] = 0;
-        stat_dropped[c] = 0;
-        stat_held[c] = 0;
+  // drop the queued frames of every slot that has passed
+  task automatic drop_passed(input int started);
+    int f;
+    for (int c = 0; c < 2; c++) begin
+      f = channel_frame(c);
+      while (f >= 0 && frame_slot[f] + 1 < started) begin
+        slot_dropped[2 * frame_slot[f] + c]++;
+        slot_left[frame_slot[f]]--;
+        head[c]++;
+        f = channel_frame(c);
       end
     end
   endtask
+
+  // print each slot once the next one has started and its last frame is out or dropped
+  task automatic report_slots(input int started);
+    while (stat_slot < slot_count && stat_slot + 1 < started && slot_left[stat_slot] == 0 &&
+           !(frame_now >= 0 && frame_slot[frame_now] == stat_slot)) begin
+      if (slot_first[stat_slot] < 0.0)
+        $display("%t link%0d slot %0d: no frame sent, dropped %0d/%0d", $realtime, LINK, stat_slot,
+                 slot_dropped[2 * stat_slot], slot_dropped[2 * stat_slot + 1]);
+      else
+        $display("%t link%0d slot %0d: sent %0d/%0d frames, dropped %0d/%0d, held %0d/%0d columns, input from %0.3f to %0.3f us of its slot start",
+                 $realtime, LINK, stat_slot, slot_sent[2 * stat_slot], slot_sent[2 * stat_slot + 1],
+                 slot_dropped[2 * stat_slot], slot_dropped[2 * stat_slot + 1], slot_held[2 * stat_slot],
+                 slot_held[2 * stat_slot + 1], (slot_first[stat_slot] - slot_time[stat_slot]) / 1000.0,
+                 (slot_last[stat_slot] - slot_time[stat_slot]) / 1000.0);
+
+      // check the rule against the slot before
+      if (slot_first[stat_slot] >= 0.0 && slot_first[stat_slot] < slot_time[stat_slot] &&
+          (!run_ahead || stat_slot == 0 ||
+           slot_first[stat_slot] < slot_time[stat_slot - 1] + real'(r0_cycles) * CORE_PERIOD_NS ||
+           slot_first[stat_slot] < slot_last[stat_slot - 1])) begin
+        $display("%t FAIL link%0d slot %0d: input began too early", $realtime, LINK, stat_slot);
+        other_failures++;
+      end
+      stat_slot++;
+    end
+  endtask
+
+  // A frame may start once its slot has started. The run-ahead sender also starts a frame of the
+  // next slot once every frame of the current slot is out or dropped and R0 has passed since the
+  // current slot's start, which is after that slot's bind deadline.
+  function automatic logic may_start(input int f, input int started);
+    int slot;
+    slot = frame_slot[f];
+    if (slot < started) return 1'b1;
+    if (!run_ahead || started == 0 || slot != started) return 1'b0;
+    return slot_left[slot - 1] == 0 &&
+           $realtime >= slot_time[slot - 1] + real'(r0_cycles) * CORE_PERIOD_NS;
+  endfunction
 
   // choose the next frame to start, or -1
   function automatic int pick_frame(input int started);
     int best, f, c;
     logic descriptor;
 
-    // drop frames whose slot has passed
-    for (c = 0; c < 2; c++) begin
-      f = channel_frame(c);
-      while (f >= 0 && frame_slot[f] + 1 < started) begin
-        stat_dropped[c]++;
-        head[c]++;
-        f = channel_frame(c);
-      end
-    end
-
     // earliest eligible frame in file order
     best = -1;
     for (c = 0; c < 2; c++) begin
       f = channel_frame(c);
-      if (f >= 0 && frame_slot[f] < started) begin
+      if (f >= 0 && may_start(f, started)) begin
         descriptor = frame_descriptor[f];
         if (descriptor || (rdy_sync[c] && rdy_meta[c]) || credit[c]) begin
           if (best < 0 || f < best) best = f;
         end else begin
-          stat_held[c]++;
+          slot_held[2 * frame_slot[f] + c]++;
         end
       end
     end
@@ -164,7 +234,9 @@ module link_sender import fallow_tb_pkg::*; #(
       c = frame_carrier[best] % 2;
       if (!frame_descriptor[best] && !(rdy_sync[c] && rdy_meta[c])) credit[c] = 1'b0;
       head[c]++;
-      stat_sent[c]++;
+      slot_sent[2 * frame_slot[best] + c]++;
+      slot_left[frame_slot[best]]--;
+      if (slot_first[frame_slot[best]] < 0.0) slot_first[frame_slot[best]] = $realtime;
     end
     pick_frame = best;
   endfunction
@@ -201,7 +273,7 @@ module link_sender import fallow_tb_pkg::*; #(
     int started;
 
     started = slots_started($realtime);
-    report_slot(started);
+    drop_passed(started);
 
     // synchronize ready, one flop per column
     // A frame may start freely only while both flops are high. The overshoot credit follows the
@@ -215,6 +287,7 @@ module link_sender import fallow_tb_pkg::*; #(
       frame_position++;
     end else if (frame_now >= 0) begin
       encode_column({8{K29_7}}, 8'hFF);
+      slot_last[frame_slot[frame_now]] = $realtime;
       frame_now = -1;
       idle_run = 0;
     end else begin
@@ -229,6 +302,7 @@ module link_sender import fallow_tb_pkg::*; #(
       end
     end
     if (burst_left.size() != 0) spoil_lanes();
+    report_slots(started);
   endtask
 
   // run the link
@@ -237,6 +311,7 @@ module link_sender import fallow_tb_pkg::*; #(
     int  seed, n;
 
     wait (setup_done === 1'b1);
+    load_rule();
     load_frames();
     foreach (burst_count[b]) burst_left.push_back(burst_link[b] == LINK ? burst_count[b] : 0);
     ppm = (LINK == 0) ? ppm0 : ppm1;
@@ -264,7 +339,7 @@ module link_sender import fallow_tb_pkg::*; #(
     rdy_meta = 2'b00;
     rdy_sync = 2'b00;
     credit = 2'b00;
-    stat_slot = -1;
+    stat_slot = 0;
     bit_index = 0;
 
     // start at a random phase of the reference

@@ -13,7 +13,7 @@ tests/run_case.sh build/tb/cases/ci_crc_error icarus     # Icarus, four-state
 tests/run_cases.sh                                       # every CI case, in parallel
 ```
 
-`run_case.sh` builds the simulator once and rebuilds only when a source file or the script changes. It prints the failures and the per-slot progress, and passes only when the log ends with `N passed, 0 failed`. `run_cases.sh` generates each case, builds once and runs the cases side by side. It skips `full_frame.yaml` unless you name it.
+`run_case.sh` builds the simulator once and rebuilds only when a source file or the script changes. It prints the failures and the per-slot progress, and passes only when the log ends with `N passed, 0 failed`. `run_cases.sh` generates each case, builds once and runs the cases side by side. It skips the full-size cases (`full_frame.yaml` and `front_loaded*.yaml`) unless you name them.
 
 | Setting | Meaning |
 |---|---|
@@ -34,7 +34,7 @@ The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot 
 
 | File | Contents |
 |---|---|
-| `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0` and the slot counts, one `name value` a line |
+| `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0`, the slot counts and `run_ahead` (the senders' rule, 0 or 1), one `name value` a line |
 | `events.txt` | time-ordered event lines, times in ns (see below) |
 | `link0.txt`, `link1.txt` | the input frames in the preferred sending order, each a `frame` line and its columns in hex (header, payload, CRC) |
 | `expect0.txt` to `expect3.txt` | the expected symbol frames of each carrier, each a `frame` line with slot, symbol, length and flags, then its words |
@@ -67,7 +67,11 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 
 Each sender runs at 500 Mb/s a lane with its own clock error (`ppm0`, `ppm1`) against the reference, a forwarded clock edge in the middle of every bit, and a lane skew of -2 to +2 bits drawn from `lane_skew_seed` at power-up. Its start phase is random as well. Every lane has its own 8b/10b running disparity, starting at RD-.
 
-Frames are taken from `link<l>.txt` in file order, and at least two idle columns separate two frames. A frame of slot s waits for slot s to start and is dropped once slot s+1 has started. Descriptors are never held. A codeblock frame waits while its carrier's `rdy` pin is low. The pin is sampled once per column (20 ns) into two flops, and a frame starts freely only while both are high. After each fall seen by the first flop exactly one more codeblock frame of that carrier may start, so the sender uses the whole permitted overshoot and never more. The sender prints, per slot, the frames it sent, dropped and held.
+Frames are taken from `link<l>.txt` in file order, and at least two idle columns separate two frames. A frame of slot s waits for slot s to start and is dropped once slot s+1 has started. Descriptors are never held. A codeblock frame waits while its carrier's `rdy` pin is low. The pin is sampled once per column (20 ns) into two flops, and a frame starts freely only while both are high. After each fall seen by the first flop exactly one more codeblock frame of that carrier may start, so the sender uses the whole permitted overshoot and never more.
+
+With `run_ahead 1` (scenario key `sender: run_ahead`) the sender may also start the frames of slot s+1 before slot s+1 starts. It does so once every frame of slot s on its link has been sent or dropped and R0 has passed since the start of slot s, where R0 follows the host writes and core resets as the frame checker does. That mark lies 16 core cycles after the bind deadline of slot s. The sender never runs more than one slot ahead, and the `rdy` and drop rules stay as above. The default, `run_ahead 0`, starts each slot's input at its slot start.
+
+Slot starts are those of the flywheel (see Checks), so a sender follows a moved strobe once the flywheel has re-acquired it. Once a slot has ended and its last frame is out or dropped, the sender prints the frames it sent, dropped and held, and when its first frame started and its last frame ended, relative to the slot start. A slot that began before its slot start under the default rule, before R0 into the slot before, or before the last frame of the slot before ended, is counted as a failure.
 
 ## Checks
 
