@@ -140,9 +140,9 @@ def register_sweep(case):
 
     # Count the strobe and link events since the last core reset, which clears the counters
     last = max([reset["slot"] for reset in case.core_resets()], default=-1)
-    moved = 2 if case.moved and case.moved["from"] > last else 0
-    counts = {0x020: sum(index > last for index in case.missing_strobes) + moved,
-              0x024: sum(stray["slot"] > last for stray in case.stray_strobes) + moved,
+    moved = case.moved if case.moved and case.moved["from"] > last else None
+    counts = {0x020: sum(index > last for index in case.missing_strobes) + (moved["held"] if moved else 0),
+              0x024: sum(stray["slot"] > last for stray in case.stray_strobes) + (2 if moved else 0),
               0x028: 1 if moved else 0}
     for link in (0, 1):
         counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last
@@ -206,7 +206,7 @@ def absent_slots(case):
         for index in range(reset["slot"], last + 1):
             absent.update((carrier, index) for carrier in range(4))
     if case.moved:
-        absent.update((carrier, case.moved["from"] + 1) for carrier in range(4))
+        absent.update((carrier, case.shortened_slot()) for carrier in range(4))
     return absent
 
 

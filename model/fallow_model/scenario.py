@@ -84,12 +84,27 @@ class Scenario:
     def slot_start_ns(self, index):
         """Start of a slot as the flywheel sees it.
 
-        After a strobe moves earlier the flywheel keeps the old phase for two
-        slots, each with a missing strobe, and the third stray strobe re-acquires.
+        A strobe that moves by more than the window first looks like missing
+        strobes with strays in between, and the third stray re-acquires. The
+        flywheel keeps the old phase for the held slots, each with a missing
+        strobe. After an earlier move the third stray (strobe from + 2)
+        starts slot from + 2, which shortens slot from + 1 by the shift. After
+        a later move the third stray (strobe from + 2) starts slot from + 3,
+        so slot from + 2 lasts only the shift and every later slot n starts at
+        strobe n - 1.
         """
-        if self.moved and self.moved["from"] <= index < self.moved["from"] + 2:
+        moved = self.moved
+        if not moved or index < moved["from"]:
+            return self.strobe_ns(index)
+        if index < moved["from"] + moved["held"]:
             return self.first_strobe_ns + index * 1_000_000
-        return self.strobe_ns(index)
+        return self.strobe_ns(index if moved["shift_ns"] < 0 else index - 1)
+
+    def shortened_slot(self):
+        """Index of the slot that the re-acquisition cuts short, or None."""
+        if not self.moved:
+            return None
+        return self.moved["from"] + self.moved["held"] - 1
 
     def core_resets(self):
         return [reset for reset in self.resets if reset["kind"] in CORE_RESET_KINDS]
@@ -281,15 +296,16 @@ def build(name, text):
     scenario.stray_strobes = list(strobes.get("stray", []))
     scenario.clock_stops = list(text.get("clock_stops", []))
 
-    # A strobe moved earlier by more than the window is followed after three strays
+    # A strobe moved by more than the window is followed after three strays
     if "moved" in strobes:
         moved = strobes["moved"]
         shift_ns = int(moved["shift_us"] * 1000)
-        if not -900_000 <= shift_ns <= -10_000:
-            raise ScenarioError("a moved strobe must come 10 to 900 us earlier")
-        if moved["from"] < 1 or moved["from"] + 3 > scenario.slots:
-            raise ScenarioError("a moved strobe needs one slot before it and three after it")
-        scenario.moved = {"from": moved["from"], "shift_ns": shift_ns}
+        if not (-900_000 <= shift_ns <= -10_000 or 20_000 <= shift_ns <= 900_000):
+            raise ScenarioError("a moved strobe must come 10 to 900 us earlier or 20 to 900 us later")
+        held = 2 if shift_ns < 0 else 3
+        if moved["from"] < 1 or moved["from"] + held + 1 > scenario.slots:
+            raise ScenarioError("a moved strobe needs one slot before it and %d after it" % (held + 1))
+        scenario.moved = {"from": moved["from"], "shift_ns": shift_ns, "held": held}
 
     for reset in text.get("resets", []):
         if reset["kind"] not in RESET_KINDS:

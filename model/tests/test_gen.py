@@ -298,3 +298,45 @@ def test_sender_rule(tmp_path):
     path.write_text(text + "sender: early\n")
     with pytest.raises(scenario.ScenarioError):
         scenario.load(str(path))
+
+
+LATE_STROBE = textwrap.dedent("""
+    seed: 6
+    slots: 7
+    start: {frame: 3, slot: 1}
+    descriptor: {prb: 0-3, qm: 4, layers: 2, bg: 2, zc: 16, c: 3}
+    strobes:
+      moved: {from: 2, shift_us: 300}
+""")
+
+
+def test_late_strobe(tmp_path):
+    path = tmp_path / "late.yaml"
+    path.write_text(LATE_STROBE)
+    case = scenario.load(str(path))
+    gen.generate(case, str(tmp_path / "out"))
+    out = tmp_path / "out"
+
+    # Strobes from slot 2 on come 300 us late, and the flywheel keeps slots 2 to 4
+    events = [line.split() for line in (out / "events.txt").read_text().splitlines()]
+    strobes = [int(e[1]) for e in events if e[0] == "strobe"]
+    assert strobes == [40_000 + 1_000_000 * i + (300_000 if i >= 2 else 0) for i in range(7)]
+    starts = [case.slot_start_ns(index) for index in range(8)]
+    assert starts == [40_000, 1_040_000, 2_040_000, 3_040_000, 4_040_000, 4_340_000, 5_340_000, 6_340_000]
+    assert case.shortened_slot() == 4
+    assert events[-1] == ["end", str(6_340_000 + 85_000 - 5_000)]
+
+    # Only the shortened slot may be absent
+    for carrier in range(4):
+        flags = {index: f for (index, _, _, f), _ in read_frames(out / ("expect%d.txt" % carrier), 4, 8)}
+        assert [flags[index] for index in range(7)] == [2, 2, 0, 0, 5, 0, 0]
+
+    # Three missing strobes, two strays and one re-acquisition
+    reads = {e[2]: e[3] for e in events if e[0] == "qspi_read" and e[2] in ("020", "024", "028")}
+    assert reads == {"020": "00000003", "024": "00000002", "028": "00000001"}
+
+    # The shift must exceed the window by far and leave four slots after the move
+    for moved in ("{from: 2, shift_us: 10}", "{from: 4, shift_us: 300}", "{from: 2, shift_us: 950}"):
+        path.write_text(LATE_STROBE.replace("{from: 2, shift_us: 300}", moved))
+        with pytest.raises(scenario.ScenarioError):
+            scenario.load(str(path))

@@ -56,6 +56,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us` and `marks_next` | none |
 | `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups) and `marks_next` | none |
 | `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
+| `sender` | `at_strobe`: each slot's input begins at its slot start, `run_ahead`: a slot's input may begin once the slot before is sent and R0 into it has passed | `at_strobe` |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -81,9 +82,14 @@ and is bound. An error with `exact: true` must fail its slot before the first re
 frame of that carrier and slot is expected as an empty frame with EMPTY and INPUT_ERROR, and no
 other frame is marked for it.
 
-A moved strobe comes `shift_us` earlier (10 to 900 us) from strobe index `from` on. The flywheel
-keeps the old phase for slots `from` and `from` + 1, each with a missing strobe, and the third early
-strobe re-acquires and starts slot `from` + 2, so slot `from` + 1 is shortened by the shift.
+A moved strobe comes `shift_us` later (20 to 900 us) or earlier (-10 to -900 us) from strobe index
+`from` on. The flywheel takes the moved strobes as strays and keeps the old phase, with a missing
+strobe in each slot, until the third stray re-acquires. After an earlier move that is strobe `from` + 2,
+which starts slot `from` + 2, so slot `from` + 1 is shortened by the shift. After a later move the old
+phase holds for slots `from` to `from` + 2, and strobe `from` + 2 starts slot `from` + 3. Slot
+`from` + 2 then lasts only the shift, and from there on slot n starts at strobe n - 1. The shortened
+slot's frames may be marked or absent, and the host expects the missing, stray and re-acquisition
+counts (two, two and one after an earlier move, three, two and one after a later one).
 
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS
