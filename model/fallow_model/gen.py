@@ -210,6 +210,18 @@ def absent_slots(case):
     return absent
 
 
+def uncounted_slots(case):
+    """Return the slot indices whose frames cannot be compared after a core reset.
+
+    A run-ahead sender sends the descriptor of the slot after a reset's slot
+    before the reset, which clears it. The board then has no slot count when
+    that slot's first frames go out, so their numbers are unknown.
+    """
+    if case.sender != "run_ahead":
+        return set()
+    return {reset["slot"] + 1 for reset in case.core_resets()}
+
+
 def marked_slots(case):
     """Return {(carrier, index)} of frames that may legitimately carry an error status."""
     marked = set(absent_slots(case))
@@ -292,7 +304,7 @@ def expected_frames(case, carrier, marked, absent):
             words_list = slot_frames(carrier, entry.frame, entry.slot, entry.desc, crs,
                                      entry.buffers, entry.bad)
         flags = 0
-        if index < case.warmup:
+        if index < case.warmup or index in uncounted_slots(case):
             flags = FLAG_NOT_COMPARED
         elif (carrier, index) in absent:
             flags = FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT

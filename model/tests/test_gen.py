@@ -340,3 +340,25 @@ def test_late_strobe(tmp_path):
         path.write_text(LATE_STROBE.replace("{from: 2, shift_us: 300}", moved))
         with pytest.raises(scenario.ScenarioError):
             scenario.load(str(path))
+
+
+def test_run_ahead_reset(tmp_path):
+    text = textwrap.dedent("""
+        slots: 6
+        sender: run_ahead
+        descriptor: {prb: 0-3, qm: 4, bg: 2, zc: 16, c: 2}
+        resets:
+          - {kind: pin, slot: 2, at_us: 300, duration_us: 2}
+          - {kind: pll_b, slot: 4, at_us: 300, duration_us: 10, marks_next: false}
+    """)
+    flags = {}
+    for rule in ("run_ahead", "at_strobe"):
+        path = tmp_path / (rule + ".yaml")
+        path.write_text(text.replace("run_ahead", rule))
+        gen.generate(scenario.load(str(path)), str(tmp_path / rule))
+        entries = read_frames(tmp_path / rule / "expect0.txt", 4, 8)
+        flags[rule] = [f for (index, symbol, _, f), _ in entries if symbol == 0]
+
+    # The slot after a core reset is not compared with the run-ahead sender only
+    assert flags["run_ahead"] == [2, 2, 5, 2, 5, 0]
+    assert flags["at_strobe"] == [2, 2, 5, 5, 5, 0]

@@ -103,7 +103,9 @@ dropped. Its first access after the reset writes CRS_SHADOW of carrier 0 in the 
 releases, and it then loads the other carriers, writes R0 when the case changes it, commits and
 reads CRS_ACTIVE, R0 and the ID back. During a PLL B lock loss it reads LINK_STATUS as 0x1F.
 
-The frames of the warm-up slots carry flag bit 1 and are not compared. Flag bit 0 (a marked
+The frames of the warm-up slots carry flag bit 1 and are not compared. With the run-ahead sender so
+do the frames of the slot after a core reset's slot, because that slot's descriptor went out before
+the reset and the board has no slot count when its first frames leave. Flag bit 0 (a marked
 frame is also accepted) is set on both carriers of a link for the slot that an injected error or
 a clock stop hits and for the slot after it, and on every carrier for a slot whose strobe is
 missing. A lane error sets it on both carriers of its link for its slot, and for the next slot
