@@ -39,7 +39,7 @@ The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot 
 | `link0.txt`, `link1.txt` | the input frames in the preferred sending order, each a `frame` line and its columns in hex (header, payload, CRC) |
 | `expect0.txt` to `expect3.txt` | the expected symbol frames of each carrier, each a `frame` line with slot, symbol, length and flags, then its words |
 
-Slot indices count the slots of the flywheel from the first strobe, so a slot whose strobe is missing keeps its index.
+Slot indices count the slots of the flywheel from the first strobe, so a slot whose strobe is missing keeps its index. A strobe that moves later by more than the window is re-acquired at its third stray strobe, which cuts the third slot of the old phase short, so from then on slot n starts at strobe n - 1.
 
 | Event | Meaning |
 |---|---|
