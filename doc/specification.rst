@@ -178,8 +178,51 @@ k    Samples   Core cycles   k    Samples   Core cycles
 ===  ========  ============  ===  ========  ============
 
 Every release is counted in core cycles from the slot start, and the transmit link starts the frame
-at its channel's next character column. The latency from the strobe to each symbol frame is therefore
-the same in every slot within one core cycle (11.1 ns) and one column of the channel (40 ns).
+at its channel's next character column. The latency from the strobe to each symbol frame of a carrier
+is therefore the same in every slot within 51.1 ns, derived below.
+
+Release spread
+~~~~~~~~~~~~~~
+
+PLL A and PLL B run from the same reference, so a slot is exactly 90,000 core cycles and 25,000
+columns and the two clocks keep their phase. Only the following steps can move a release against the
+strobe.
+
+==============================================================  ===================
+Step                                                            Moves a release by
+==============================================================  ===================
+strobe synchronizer, first core edge after the strobe           0 to 11.1 ns
+slot timer, release counters and frame writer                   none
+release FIFO, first transmit word-clock edge after the push     0 to 8 ns
+wait for phase 0 of the channel's five-cycle column             0 to 32 ns
+8b/10b encoder, gearing and output serializer                   none
+==============================================================  ===================
+
+The slot timer counts fixed numbers of core cycles from the captured strobe. It issues at most one
+event a cycle, and because WINDOW stays below 6,000 cycles the deadline of one slot never meets a
+release of the slot before, so no event waits. The frame writer pushes the release entry in the
+cycle after the tick, into a FIFO that never fills. After the first word-clock edge the push passes
+a fixed path of two synchronizer flops, the registered empty flag, the output register and the
+channel's pending flag, and the channel then starts the frame at its next column. Every column start
+is a word-clock edge, so the crossing and the column wait together move a release by at most one
+column (40 ns), not 48 ns. The spread of one carrier is therefore one core cycle plus one column,
+11.1 + 40 = 51.1 ns. A transmit reset restarts the word-clock divider and the column phase, and the
+new phase stays within the same column term.
+
+Channel 1 of a link sends each column half a column pair (20 ns) after channel 0, so the frames of
+carriers 1 and 3 leave a fixed 20 ns after those of carriers 0 and 2. This offset is constant and is
+not part of the spread. The testbench checks every carrier's releases against the 51.1 ns bound on
+its own.
+
+The bound holds for the logic with ideal routing. In the device each push changes another bit of the
+release FIFO's Gray write pointer, and the routed delays of those five bits differ, so their largest
+difference adds to the spread, as do the setup window of the synchronizer flops and the jitter of
+the PLLs. The crossings check of a routed run reports the delays of this crossing (row 9 of the
+clock and reset plan). A simulation has no routed delays and sees the 51.1 ns bound alone.
+
+The latency to the end of the first symbol frame must stay under 150 us. The testbench times every
+slot of every carrier from the strobe to the end column of the symbol 0 frame and fails a frame
+that ends later.
 
 Derivation of R0
 ~~~~~~~~~~~~~~~~

@@ -101,6 +101,24 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
                                           .done(checker_done[c]));
   end
 
+  // Watch the symbol buffer ports of each carrier by name. A netlist run does not keep them.
+  logic [3:0] monitor_done;
+
+`ifdef FALLOW_TB_NETLIST
+  assign monitor_done = 4'hF;
+`else
+  for (genvar c = 0; c < 4; c++) begin : g_buffer
+    buffer_monitor #(.CARRIER(c)) monitor (
+      .core_clk(dut.clk_core), .core_rst(dut.g_carrier[c].tx_xrst),
+      .fb_we(dut.g_carrier[c].fb_we), .fb_waddr(dut.g_carrier[c].fb_waddr),
+      .fb_wdata(dut.g_carrier[c].fb_wdata),
+      .tx_clk(dut.tx_word_clk), .tx_rst(dut.g_carrier[c].buffer_tx_rst),
+      .tx_re(dut.fb_re[c / 2][c % 2]), .tx_raddr(dut.fb_raddr[c / 2][c % 2]),
+      .frame_read(dut.fb_frame_read[c / 2][c % 2]), .late_pulse(dut.tx_late_raw[c / 2][c % 2]),
+      .finish(finish), .done(monitor_done[c]));
+  end
+`endif
+
   always #(REF_HALF_NS) clk_ref = ~clk_ref;
 
   // read the case
@@ -444,27 +462,33 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     end
   end
 
-  // Find the largest set of release residuals that fits the tolerance and fail the rest.
-  task automatic check_release();
+  // Find, for each carrier, the largest set of release residuals that fits the tolerance and
+  // fail the rest. Channel 1 of a link sends its columns half a column pair after channel 0, so
+  // the carriers are not pooled.
+  task automatic check_release(input int carrier);
     int  best, count, outliers, start;
     real low, high;
 
     best = 0;
-    start = 0;
+    start = -1;
     foreach (residual[i]) begin
+      if (residual_carrier[i] != carrier) continue;
       count = 0;
-      foreach (residual[j]) if (residual[j] >= residual[i] && residual[j] <= residual[i] + RELEASE_TOLERANCE_NS) count++;
+      foreach (residual[j])
+        if (residual_carrier[j] == carrier && residual[j] >= residual[i] &&
+            residual[j] <= residual[i] + RELEASE_TOLERANCE_NS) count++;
       if (count > best) begin
         best = count;
         start = i;
       end
     end
-    if (residual.size() == 0) return;
+    if (start < 0) return;
 
     low = residual[start];
     high = low;
     outliers = 0;
     foreach (residual[j]) begin
+      if (residual_carrier[j] != carrier) continue;
       if (residual[j] >= residual[start] && residual[j] <= residual[start] + RELEASE_TOLERANCE_NS) begin
         if (residual[j] > high) high = residual[j];
       end else begin
@@ -478,8 +502,50 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
                    residual_carrier[j], residual_slot[j], residual_symbol[j], residual[j] - residual[start]);
       end
     end
-    $display("release residuals: %0d frames within %0.1f ns (%0.1f to %0.1f ns after the nominal time), %0d outside",
-             best, high - low, low, high, outliers);
+    $display("carrier %0d release residuals: %0d frames within %0.1f ns (%0.1f to %0.1f ns after the nominal time), %0d outside the %0.1f ns bound",
+             carrier, best, high - low, low, high, outliers, RELEASE_TOLERANCE_NS);
+  endtask
+
+  // summarize the latency to the end of symbol 0
+  task automatic report_first_frames();
+    int worst;
+    worst = -1;
+    for (int c = 0; c < 4; c++)
+      if (first_frame_worst[c] >= 0.0 && (worst < 0 || first_frame_worst[c] > first_frame_worst[worst])) worst = c;
+    if (worst < 0) begin
+      $display("FAIL no symbol 0 frame was timed");
+      other_failures++;
+    end else begin
+      $display("strobe to end of symbol 0: largest %0.3f us (carrier %0d slot %0d), limit %0.0f us",
+               first_frame_worst[worst] / 1000.0, worst, first_frame_slot[worst], FIRST_FRAME_LIMIT_NS / 1000.0);
+    end
+  endtask
+
+  // summarize the symbol buffer leads
+  task automatic report_buffer();
+    real data, header, trailer;
+    int  reads;
+    data = -1.0;
+    header = -1.0;
+    trailer = -1.0;
+    reads = 0;
+    for (int c = 0; c < 4; c++) begin
+      reads += buffer_reads[c];
+      if (data_lead[c] >= 0.0 && (data < 0.0 || data_lead[c] < data)) data = data_lead[c];
+      if (header_lead[c] >= 0.0 && (header < 0.0 || header_lead[c] < header)) header = header_lead[c];
+      if (trailer_lead[c] >= 0.0 && (trailer < 0.0 || trailer_lead[c] < trailer)) trailer = trailer_lead[c];
+    end
+`ifdef FALLOW_TB_NETLIST
+    $display("symbol buffer write-before-read check off in a netlist run");
+`else
+    if (reads == 0) begin
+      $display("FAIL the symbol buffer monitors saw no read");
+      other_failures++;
+    end else begin
+      $display("symbol buffer: %0d reads, smallest lead of write over read: data %0.1f ns, header %0.1f ns, trailer %0.1f ns",
+               reads, data, header, trailer);
+    end
+`endif
   endtask
 
   // end of the run
@@ -489,7 +555,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     wait (setup_done === 1'b1);
     #(end_at - $realtime);
     finish = 1'b1;
-    wait (checker_done === 4'hF);
+    wait (checker_done === 4'hF && monitor_done === 4'hF);
 
     if (host_done != host_at.size()) begin
       $display("FAIL %0d of %0d host accesses did not run", host_at.size() - host_done, host_at.size());
@@ -515,7 +581,9 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     end
     $display("output links: %0d and %0d code errors, %0d and %0d column slips", receiver0.code_errors,
              receiver1.code_errors, receiver0.slips, receiver1.slips);
-    check_release();
+    for (int c = 0; c < 4; c++) check_release(c);
+    report_first_frames();
+    report_buffer();
     if (frames_passed + frames_failed == 0) begin
       $display("FAIL no frame was compared");
       other_failures++;

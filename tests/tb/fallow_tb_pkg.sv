@@ -8,8 +8,17 @@ package fallow_tb_pkg;
 
   // core clock and slot geometry
   localparam real CORE_PERIOD_NS = 1000.0 / 90.0;
+  localparam real TX_WORD_PERIOD_NS = 8.0;
+  localparam real COLUMN_NS      = 5.0 * TX_WORD_PERIOD_NS;
   localparam real SLOT_NS        = 1.0e6;
-  localparam real RELEASE_TOLERANCE_NS = 60.0;
+
+  // Release spread of one carrier, as the specification's Timing section derives it. The strobe
+  // synchronizer moves a release by up to one core cycle, and the release crossing together with
+  // the wait for the channel's next column by up to one column.
+  localparam real RELEASE_TOLERANCE_NS = CORE_PERIOD_NS + COLUMN_NS;
+
+  // strobe to the end of the symbol 0 frame
+  localparam real FIRST_FRAME_LIMIT_NS = 150000.0;
 
   // symbol start offsets in core cycles, floor(samples * 375 / 128)
   function automatic int symbol_start(input int symbol);
@@ -56,6 +65,16 @@ package fallow_tb_pkg;
   int    residual_slot [$];
   int    residual_symbol [$];
   logic  residual_passed [$];
+
+  // largest strobe to end of symbol 0 per carrier
+  real   first_frame_worst [4] = '{-1.0, -1.0, -1.0, -1.0};
+  int    first_frame_slot [4] = '{-1, -1, -1, -1};
+
+  // smallest lead of a symbol buffer write over its read, per carrier and word kind
+  real   data_lead [4] = '{-1.0, -1.0, -1.0, -1.0};
+  real   header_lead [4] = '{-1.0, -1.0, -1.0, -1.0};
+  real   trailer_lead [4] = '{-1.0, -1.0, -1.0, -1.0};
+  int    buffer_reads [4] = '{0, 0, 0, 0};
 
   // run totals
   int    frames_passed = 0;

@@ -39,6 +39,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   int          slot_failed [$];
   int          slot_skipped [$];
   int          passed, failed, skipped, marked, absent;
+  int          first_frames;
 
   initial begin
     done = 1'b0;
@@ -51,6 +52,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     skipped = 0;
     marked = 0;
     absent = 0;
+    first_frames = 0;
     wait (setup_done === 1'b1);
     load_expected();
   end
@@ -146,7 +148,7 @@ module frame_checker import fallow_tb_pkg::*; #(
 
   task automatic check_frame(input string ending);
     int          slot, symbol, e, length, mismatch, named, other;
-    real         offset;
+    real         offset, latency;
     logic [31:0] header, listed;
     logic [31:0] trailer;
     logic        crc_good, exact, acceptable;
@@ -184,6 +186,21 @@ module frame_checker import fallow_tb_pkg::*; #(
       return;
     end
     expect_seen[e] = 1'b1;
+
+    // time the end column of symbol 0 from its slot's strobe
+    if (symbol == 0 && ending == "" && expect_flags[e] / 4 % 2 == 0) begin
+      latency = $realtime - slot_time[slot];
+      first_frames++;
+      if (latency > first_frame_worst[CARRIER]) begin
+        first_frame_worst[CARRIER] = latency;
+        first_frame_slot[CARRIER] = slot;
+      end
+      if (latency > FIRST_FRAME_LIMIT_NS) begin
+        other_failures++;
+        $display("%t FAIL carrier %0d slot %0d symbol 0: frame ends %0.3f us after the strobe, limit %0.0f us",
+                 $realtime, CARRIER, slot, latency / 1000.0, FIRST_FRAME_LIMIT_NS / 1000.0);
+      end
+    end
 
     if (expect_flags[e] / 2 % 2 == 1) begin
       skipped++;
@@ -294,6 +311,155 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
     $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared",
              CARRIER, passed, marked, failed, missing, absent, skipped);
+    if (first_frames != 0)
+      $display("carrier %0d: strobe to end of symbol 0 at most %0.3f us (slot %0d) over %0d slots", CARRIER,
+               first_frame_worst[CARRIER] / 1000.0, first_frame_slot[CARRIER], first_frames);
+    done = 1'b1;
+  end
+
+endmodule
+
+// Symbol buffer write-before-read monitor
+
+module buffer_monitor import fallow_tb_pkg::*; #(
+  parameter int CARRIER = 0
+) (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        fb_we,
+  input  logic [11:0] fb_waddr,
+  input  logic [31:0] fb_wdata,
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+  input  logic        tx_re,
+  input  logic [11:0] tx_raddr,
+  input  logic        frame_read,
+  input  logic        late_pulse,
+  input  logic        finish,
+  output logic        done
+);
+
+  localparam int SLOT_WORDS = 1536;
+  localparam int HEADER_WORDS = 7;
+
+  // write side, per buffer word and frame slot
+  real         written_at [2 * SLOT_WORDS];
+  real         claimed_at [2];
+  int          trailer_index [2];
+  logic [31:0] first_header [2];
+
+  // frame being read
+  int          read_slot;
+  int          last_read;
+  logic        reading;
+  logic        late_seen;
+
+  // results
+  int          frames_read, late_frames, violations, late_reads;
+  string       data_where;
+
+  initial begin
+    done = 1'b0;
+    for (int a = 0; a < 2 * SLOT_WORDS; a++) written_at[a] = -1.0;
+    claimed_at = '{-1.0, -1.0};
+    trailer_index = '{-1, -1};
+    first_header = '{32'd0, 32'd0};
+    read_slot = 0;
+    last_read = -1;
+    reading = 1'b0;
+    late_seen = 1'b0;
+    frames_read = 0;
+    late_frames = 0;
+    violations = 0;
+    late_reads = 0;
+    data_where = "";
+  end
+
+  function automatic string frame_name(input int slot);
+    frame_name = $sformatf("slot number %0d symbol %0d", first_header[slot][19:16], first_header[slot][11:8]);
+  endfunction
+
+  task automatic violation(input string what);
+    violations++;
+    if (violations <= 10) $display("%t FAIL carrier %0d symbol buffer: %s", $realtime, CARRIER, what);
+  endtask
+
+  // record every write, the frame claim with H0 and the frame length from H6
+  always @(posedge core_clk) begin
+    int slot, index;
+    if (fb_we === 1'b1 && !$isunknown(fb_waddr) && int'(fb_waddr) < 2 * SLOT_WORDS) begin
+      slot = int'(fb_waddr) / SLOT_WORDS;
+      index = int'(fb_waddr) % SLOT_WORDS;
+      written_at[fb_waddr] = $realtime;
+      if (index == 0) begin
+        claimed_at[slot] = $realtime;
+        first_header[slot] = fb_wdata;
+        trailer_index[slot] = -1;
+      end
+      if (index == HEADER_WORDS - 1)
+        trailer_index[slot] = HEADER_WORDS + (int'(fb_wdata[10:0]) + 31) / 32 + int'(fb_wdata[26:16]);
+    end
+  end
+
+  // Check every read against the writes of its own frame. A word that the reader takes before it
+  // is written fails, unless the reader has already marked the frame late.
+  always @(posedge tx_clk) begin
+    int  slot, index;
+    real lead;
+    if (tx_rst !== 1'b0 || core_rst !== 1'b0) begin
+      reading = 1'b0;
+    end else begin
+      if (late_pulse === 1'b1 && reading) begin
+        late_seen = 1'b1;
+        late_frames++;
+      end
+
+      if (frame_read === 1'b1 && reading) begin
+        frames_read++;
+        if (!late_seen && last_read != trailer_index[read_slot])
+          violation($sformatf("%s retired after word %0d of %0d without a late mark", frame_name(read_slot),
+                              last_read, trailer_index[read_slot]));
+        if (late_seen && last_read == trailer_index[read_slot])
+          violation($sformatf("%s marked late although every word was read", frame_name(read_slot)));
+        reading = 1'b0;
+      end
+
+      if (tx_re === 1'b1 && !$isunknown(tx_raddr) && int'(tx_raddr) < 2 * SLOT_WORDS) begin
+        slot = int'(tx_raddr) / SLOT_WORDS;
+        index = int'(tx_raddr) % SLOT_WORDS;
+        if (index == 0) begin
+          read_slot = slot;
+          reading = 1'b1;
+          late_seen = 1'b0;
+        end
+        last_read = index;
+        buffer_reads[CARRIER]++;
+        lead = $realtime - written_at[tx_raddr];
+
+        if (claimed_at[slot] < 0.0 || written_at[tx_raddr] < claimed_at[slot] || lead <= 0.0) begin
+          if (late_seen && index >= HEADER_WORDS && index != trailer_index[slot])
+            late_reads++;
+          else
+            violation($sformatf("%s word %0d (%s) read before it was written for this frame", frame_name(slot),
+                                index, index < HEADER_WORDS ? "header" : index == trailer_index[slot] ? "trailer" : "data"));
+        end else if (index < HEADER_WORDS) begin
+          if (header_lead[CARRIER] < 0.0 || lead < header_lead[CARRIER]) header_lead[CARRIER] = lead;
+        end else if (index == trailer_index[slot]) begin
+          if (trailer_lead[CARRIER] < 0.0 || lead < trailer_lead[CARRIER]) trailer_lead[CARRIER] = lead;
+        end else if (data_lead[CARRIER] < 0.0 || lead < data_lead[CARRIER]) begin
+          data_lead[CARRIER] = lead;
+          data_where = $sformatf("%s at %0.3f us", frame_name(slot), $realtime / 1000.0);
+        end
+      end
+    end
+  end
+
+  always @(posedge finish) begin
+    $display("carrier %0d symbol buffer: %0d frames read, %0d marked late, %0d reads after a late mark, %0d violations",
+             CARRIER, frames_read, late_frames, late_reads, violations);
+    $display("carrier %0d smallest lead of write over read: data %0.1f ns (%s), header %0.1f ns, trailer %0.1f ns",
+             CARRIER, data_lead[CARRIER], data_where, header_lead[CARRIER], trailer_lead[CARRIER]);
+    other_failures += violations;
     done = 1'b1;
   end
 

@@ -82,7 +82,9 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
-| Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within 60 ns of all the others. The largest set that fits is kept and the frames outside it fail. |
+| Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within 51.1 ns of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
+| First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames that may be absent are not timed. |
+| Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
 | Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
 | Unknown outputs | an X or Z on `irq`, `rdy` or the output link pins from 20 us on, sampled every microsecond (four-state simulators only) |
@@ -90,6 +92,8 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Host accesses | an access of the event list that never ran, for example one waiting for a reset release that did not come |
 
 The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
+
+The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle and one column (11.1 + 40 ns) as the specification's Timing section derives it. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
 
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
@@ -108,4 +112,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`). A netlist run that does not keep them defines `FALLOW_TB_NETLIST`, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`). A netlist run that does not keep them defines `FALLOW_TB_NETLIST`, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
