@@ -379,6 +379,12 @@ module buffer_monitor import fallow_tb_pkg::*; #(
     frame_name = $sformatf("slot number %0d symbol %0d", first_header[slot][19:16], first_header[slot][11:8]);
   endfunction
 
+  function automatic string word_kind(input int slot, input int index);
+    if (index < HEADER_WORDS) word_kind = "header";
+    else if (index == trailer_index[slot]) word_kind = "trailer";
+    else word_kind = "data";
+  endfunction
+
   task automatic violation(input string what);
     violations++;
     if (violations <= 10) $display("%t FAIL carrier %0d symbol buffer: %s", $realtime, CARRIER, what);
@@ -441,7 +447,7 @@ module buffer_monitor import fallow_tb_pkg::*; #(
             late_reads++;
           else
             violation($sformatf("%s word %0d (%s) read before it was written for this frame", frame_name(slot),
-                                index, index < HEADER_WORDS ? "header" : index == trailer_index[slot] ? "trailer" : "data"));
+                                index, word_kind(slot, index)));
         end else if (index < HEADER_WORDS) begin
           if (header_lead[CARRIER] < 0.0 || lead < header_lead[CARRIER]) header_lead[CARRIER] = lead;
         end else if (index == trailer_index[slot]) begin

@@ -82,7 +82,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
-| Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within 51.1 ns of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
+| Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
 | First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames that may be absent are not timed. |
 | Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
@@ -93,7 +93,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 
 The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
 
-The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle and one column (11.1 + 40 ns) as the specification's Timing section derives it. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
+The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
 
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
