@@ -2,7 +2,8 @@
 # Build the top-level testbench once and run one case directory.
 # Usage: tests/run_case.sh CASE_DIR [verilator|icarus]
 # FALLOW_TB_BUILD sets the build directory (default build/tb), FALLOW_TB_RTL replaces the RTL file list,
-# FALLOW_TB_COVERAGE=1 builds Verilator with line coverage and writes <case>.cov.dat.
+# FALLOW_TB_COVERAGE=1 builds Verilator with line coverage and writes <case>.cov.dat,
+# FALLOW_TB_DEFINES names macros to define, such as FALLOW_TB_NETLIST for a netlist run.
 set -euo pipefail
 
 if [ $# -lt 1 ]; then
@@ -32,13 +33,21 @@ else
 fi
 sources="$tb_files $rtl_files"
 
+# macros of the build
+verilator_defines=""
+icarus_defines=""
+for macro in ${FALLOW_TB_DEFINES:-}; do
+  verilator_defines="$verilator_defines +define+$macro"
+  icarus_defines="$icarus_defines -D$macro"
+done
+
 # rebuild only when a source or the file list changed
 binary=$build/fallow_rm_tb
 stamp=$build/sources.txt
 (
   flock 9
   rebuild=no
-  if [ ! -x "$binary" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$sources" ]; then
+  if [ ! -x "$binary" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$verilator_defines $sources" ]; then
     rebuild=yes
   else
     for f in $sources "$root/tests/run_case.sh"; do
@@ -54,11 +63,11 @@ stamp=$build/sources.txt
         verilator --binary --timing --top-module fallow_rm_tb --timescale 1ns/1ps \
           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
           --Mdir "$build/obj" -o "$binary" -j "$(nproc)" -O3 --x-assign fast --x-initial fast \
-          -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O1 $cover_flags $sources > "$build/build.log" 2>&1 \
+          -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O1 $cover_flags $verilator_defines $sources > "$build/build.log" 2>&1 \
           || { tail -40 "$build/build.log"; exit 1; }
         ;;
       icarus)
-        iverilog -g2012 -s fallow_rm_tb -o "$binary.vvp" $sources > "$build/build.log" 2>&1 \
+        iverilog -g2012 -s fallow_rm_tb -o "$binary.vvp" $icarus_defines $sources > "$build/build.log" 2>&1 \
           || { tail -40 "$build/build.log"; exit 1; }
         printf '#!/bin/sh\nexec vvp -n "%s" "$@"\n' "$binary.vvp" > "$binary"
         chmod +x "$binary"
@@ -68,7 +77,7 @@ stamp=$build/sources.txt
         exit 2
         ;;
     esac
-    echo "$sources" > "$stamp"
+    echo "$verilator_defines $sources" > "$stamp"
   fi
 ) 9> "$build/.lock"
 

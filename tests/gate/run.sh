@@ -79,7 +79,7 @@ name=$(basename "$case_file" .yaml)
 echo "gate: generating $name"
 PYTHONPATH=model python3 -m fallow_model.gen "$case_file" "$build/cases/$name" > "$build/cases.gen.log"
 start=$SECONDS
-FALLOW_TB_BUILD=$build/tb \
+FALLOW_TB_BUILD=$build/tb FALLOW_TB_DEFINES=FALLOW_TB_NETLIST \
 FALLOW_TB_RTL="$build/fallow_rm_gate.v $build/ecp5_fabric_sim.v $root/tests/gate/ecp5_ram_dsp.sv" \
   tests/run_case.sh "$build/cases/$name" verilator
 echo "gate: passed in $((SECONDS - start)) s, build included"

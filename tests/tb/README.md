@@ -20,6 +20,7 @@ tests/run_cases.sh                                       # every CI case, in par
 | `FALLOW_TB_BUILD` | build and log directory, default `build/tb` (one subdirectory per simulator) |
 | `FALLOW_TB_RTL` | replaces the RTL file list, for example with a stub |
 | `FALLOW_TB_JOBS` | parallel runs of `run_cases.sh`, default half the cores |
+| `FALLOW_TB_DEFINES` | macros to define in the build, for example `FALLOW_TB_NETLIST`, which `tests/gate/run.sh` sets |
 | `FALLOW_TB_COVERAGE=1` | Verilator build with line coverage, each run writes `<case>.cov.dat` for `verilator_coverage` |
 | `+case=DIR` | case directory, passed by the runner |
 | `+fine_skew` | gives every input lane its own sub-bit delay as well (about half the speed) |
@@ -112,4 +113,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`). A netlist run that does not keep them defines `FALLOW_TB_NETLIST`, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`). The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
