@@ -199,8 +199,8 @@ wait for phase 0 of the channel's five-cycle column             0 to 32 ns
 ==============================================================  ===================
 
 The slot timer counts fixed numbers of core cycles from the captured strobe. It issues at most one
-event a cycle, and because WINDOW stays below 6,000 cycles the deadline of one slot never meets a
-release of the slot before, so no event waits. The frame writer pushes the release entry in the
+event a cycle, and because WINDOW stays below 6,000 cycles the bind deadline of a slot never falls
+in the cycle of symbol 13 of the slot before, so no event waits. The frame writer pushes the release entry in the
 cycle after the tick, into a FIFO that never fills. After the first word-clock edge the push passes
 a fixed path of two synchronizer flops, the registered empty flag, the output register and the
 channel's pending flag, and the channel then starts the frame at its next column. Every column start
@@ -217,8 +217,9 @@ its own.
 The bound holds for the logic with ideal routing. In the device each push changes another bit of the
 release FIFO's Gray write pointer, and the routed delays of those five bits differ, so their largest
 difference adds to the spread, as do the setup window of the synchronizer flops and the jitter of
-the PLLs. The crossings check of a routed run reports the delays of this crossing (row 9 of the
-clock and reset plan). A simulation has no routed delays and sees the 51.1 ns bound alone.
+the PLLs. The difference is at most the largest routed delay of the crossing, which the crossings
+check of a routed run compares with its bound (row 9 of the clock and reset plan). A simulation has
+no routed delays and sees the 51.1 ns bound alone.
 
 The latency to the end of the first symbol frame must stay under 150 us. The testbench times every
 slot of every carrier from the strobe to the end column of the symbol 0 frame and fails a frame
