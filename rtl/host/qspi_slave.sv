@@ -20,10 +20,12 @@ module qspi_slave (
   localparam logic [7:0] CMD_READ  = 8'hEB;
 
   // rising SCK edge numbers
-  localparam int ADDR_LAST  = 5;
-  localparam int DATA_LAST  = 13;
-  localparam int READ_FIRST = 14;
-  localparam int READ_END   = 22;
+  localparam int ADDR_LAST   = 5;
+  localparam int DATA_LAST   = 13;
+  localparam int DRIVE_FIRST = 12;
+  localparam int READ_LOAD   = 13;
+  localparam int READ_HOLD   = 21;
+  localparam int DRIVE_END   = 22;
 
   logic [4:0]  count;
   logic [7:0]  command;
@@ -85,20 +87,27 @@ module qspi_slave (
     end
   end
 
-  // drive read data on falling edges
+  // drive read data on rising edges
+  // Each nibble is launched on the rising edge at which the host samples the previous one, so
+  // the host gets a whole SCK period of setup and its hold rests on the smallest clock-to-pad
+  // delay. The bus is turned on one cycle before the first nibble so that the first nibble sees
+  // only the data path. The last nibble is held until CS_n rises or one more edge arrives.
   // read_data is a core register that is stable from a few core cycles after the request
   // until the next request, which the eight dummy cycles cover.
-  always_ff @(negedge sck or posedge cs_n) begin
+  always_ff @(posedge sck or posedge cs_n) begin
     if (cs_n) begin
       shift_out <= '0;
       drive     <= 1'b0;
-    end else if (command == CMD_READ && count == 5'(READ_FIRST)) begin
-      shift_out <= read_data;
-      drive     <= 1'b1;
-    end else if (count >= 5'(READ_END)) begin
-      drive <= 1'b0;
-    end else begin
-      shift_out <= {shift_out[27:0], 4'h0};
+    end else if (command == CMD_READ) begin
+      if (count == 5'(DRIVE_FIRST))
+        drive <= 1'b1;
+      else if (count == 5'(DRIVE_END))
+        drive <= 1'b0;
+
+      if (count == 5'(READ_LOAD))
+        shift_out <= read_data;
+      else if (count > 5'(READ_LOAD) && count < 5'(READ_HOLD))
+        shift_out <= {shift_out[27:0], 4'h0};
     end
   end
 

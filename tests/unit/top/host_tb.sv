@@ -6,6 +6,20 @@ module host_tb;
   localparam real CORE_HALF = 5.555;
   localparam real SCK_HALF  = 10.0;
 
+  // read path delays of the I/O timing budget, in ns
+  localparam real FLIGHT_MIN      = 0.0;
+  localparam real FLIGHT_MAX      = 0.5;
+  localparam real SCK_TREE_MIN    = 1.0;
+  localparam real SCK_TREE_MAX    = 3.5;
+  localparam real FLOP_TO_IO_MIN  = 2.4;
+  localparam real FLOP_TO_IO_MAX  = 2.8;
+  localparam real OUT_BUFFER_MIN  = 1.0;
+  localparam real OUT_BUFFER_MAX  = 3.0;
+  localparam real CS_TO_LOGIC_MIN = 1.5;
+  localparam real CS_TO_LOGIC_MAX = 3.5;
+  localparam real HOST_SETUP      = 2.0;
+  localparam real HOST_HOLD       = 1.0;
+
   logic clk = 1'b0;
   logic rst = 1'b0;
   logic sck = 1'b0;
@@ -16,12 +30,53 @@ module host_tb;
 
   always #(CORE_HALF) clk = !clk;
 
-  // QSPI bus
-  logic [3:0] slave_out;
-  logic       slave_oe;
+  // pick the delay corner
+  // +corner=min or +corner=max selects the budget's ends, and +extra=NS adds a delay
+  // beyond the budget to the output path.
+  string corner;
+  real   extra = 0.0;
+  real   sck_delay, cs_delay, out_delay, flight;
+
+  initial begin
+    if (!$value$plusargs("corner=%s", corner)) corner = "max";
+    if (!$value$plusargs("extra=%f", extra)) extra = 0.0;
+    if (corner == "min") begin
+      sck_delay = FLIGHT_MIN + SCK_TREE_MIN;
+      cs_delay  = FLIGHT_MIN + CS_TO_LOGIC_MIN;
+      out_delay = FLOP_TO_IO_MIN + OUT_BUFFER_MIN + extra;
+      flight    = FLIGHT_MIN;
+    end else begin
+      sck_delay = FLIGHT_MAX + SCK_TREE_MAX;
+      cs_delay  = FLIGHT_MAX + CS_TO_LOGIC_MAX;
+      out_delay = FLOP_TO_IO_MAX + OUT_BUFFER_MAX + extra;
+      flight    = FLIGHT_MAX;
+    end
+  end
+
+  // board side of SCK, CS_n and the IO pads
+  logic       board_sck = 1'b0;
+  logic       board_cs_n = 1'b1;
+  logic [3:0] slave_out, pad_out = '0;
+  logic       slave_oe, pad_oe = 1'b0;
+
+  always @(sck)       board_sck  <= #(sck_delay) sck;
+  always @(cs_n)      board_cs_n <= #(cs_delay) cs_n;
+  always @(slave_out) pad_out    <= #(out_delay) slave_out;
+  always @(slave_oe)  pad_oe     <= #(out_delay) slave_oe;
 
   assign io = master_oe ? master_out : 4'bzzzz;
-  assign io = slave_oe ? slave_out : 4'bzzzz;
+  assign io = pad_oe ? pad_out : 4'bzzzz;
+
+  // pass the board's drive to the host and note when it last changed there
+  logic [3:0] host_in = '0;
+  logic       host_in_driven = 1'b0;
+  realtime    host_in_changed = 0.0;
+
+  always @(pad_out or pad_oe) begin
+    host_in         <= #(flight) pad_out;
+    host_in_driven  <= #(flight) pad_oe;
+    host_in_changed <= #(flight) $realtime + flight;
+  end
 
   // device under test
   logic        req_toggle, req_write;
@@ -41,8 +96,8 @@ module host_tb;
   logic irq;
 
   qspi_slave spi (
-    .sck(sck),
-    .cs_n(cs_n),
+    .sck(board_sck),
+    .cs_n(board_cs_n),
     .io_in(io),
     .io_out(slave_out),
     .io_oe(slave_oe),
@@ -96,6 +151,13 @@ module host_tb;
     end
   endtask
 
+  // flag two drivers on the bus
+  always @(master_oe or pad_oe)
+    if (master_oe && pad_oe) begin
+      $display("FAIL bus contention at %0t", $realtime);
+      errors++;
+    end
+
   // master side of one SCK cycle
   task automatic clock_out(logic [3:0] nibble);
     master_out = nibble;
@@ -103,10 +165,31 @@ module host_tb;
     #(SCK_HALF) sck = 1'b0;
   endtask
 
-  task automatic clock_in(output logic [3:0] nibble);
-    #(SCK_HALF) sck = 1'b1;
-    nibble = io;
-    #(SCK_HALF) sck = 1'b0;
+  // sample on the rising edge and check the host's setup and hold there
+  // A nibble that misses either window reads as X, so the register check fails as well.
+  task automatic sample(output logic [3:0] nibble);
+    realtime edge_time;
+    edge_time = $realtime;
+    nibble = host_in_driven ? host_in : 'x;
+    if (!host_in_driven) begin
+      $display("FAIL read at %0t: the board does not drive the bus", edge_time);
+      errors++;
+    end else if (edge_time - host_in_changed < HOST_SETUP) begin
+      $display("FAIL read setup at %0t: data changed %.2f ns before the edge", edge_time,
+               edge_time - host_in_changed);
+      errors++;
+      nibble = 'x;
+    end
+    fork
+      begin
+        #(HOST_HOLD);
+        if (host_in_changed > edge_time) begin
+          $display("FAIL read hold at %0t: data changed %.2f ns after the edge", edge_time,
+                   host_in_changed - edge_time);
+          errors++;
+        end
+      end
+    join_none
   endtask
 
   task automatic send_header(logic [7:0] command, logic [15:0] addr);
@@ -135,14 +218,18 @@ module host_tb;
     #100;
   endtask
 
-  task automatic qspi_read(logic [15:0] addr, output logic [31:0] data);
+  // The early option raises CS_n together with the last rising edge.
+  task automatic qspi_read(logic [15:0] addr, output logic [31:0] data, input bit early = 0);
     logic [3:0] nibble;
     send_header(8'hEB, addr);
     master_oe = 1'b0;
     for (int i = 0; i < 8; i++) clock_out(4'h0);
     for (int i = 7; i >= 0; i--) begin
-      clock_in(nibble);
+      #(SCK_HALF) sck = 1'b1;
+      sample(nibble);
       data[4*i +: 4] = nibble;
+      if (i == 0 && early) cs_n = 1'b1;
+      #(SCK_HALF) sck = 1'b0;
     end
     #(SCK_HALF) cs_n = 1'b1;
     #100;
@@ -154,7 +241,9 @@ module host_tb;
   int writes_before;
 
   initial begin
-    $display("host interface test");
+    #0;
+    $display("host interface test, %s corner: SCK %.1f ns, CS_n %.1f ns, output %.1f ns, board %.1f ns",
+             corner, sck_delay, cs_delay, out_delay, flight);
     #1 rst = 1'b1;
     #200;
     @(negedge clk) rst = 1'b0;
@@ -202,6 +291,10 @@ module host_tb;
     check("IRQ_MASK", value, 32'h3);
     #200;
     check("writes after the read", 32'(core_writes - writes_before), 32'd1);
+    qspi_read(16'h0000, value, 1);
+    check("ID with CS_n rising at the last edge", value, 32'h4652_4D31);
+    qspi_read(16'h0008, value, 1);
+    check("R0 with CS_n rising at the last edge", value, 32'd9000);
 
     // counters and interrupt
     $display("-- counters and interrupt");

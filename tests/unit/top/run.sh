@@ -12,8 +12,18 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_tb 
   -Mdir "$build/host" \
   rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv \
   rtl/host/qspi_slave.sv rtl/host/host_regs.sv tests/unit/top/host_tb.sv > "$build/host.log" 2>&1
-echo "running host interface test"
-"$build/host/Vhost_tb"
+for corner in min max; do
+  echo "running host interface test, $corner delay corner"
+  "$build/host/Vhost_tb" +corner=$corner
+done
+
+# check that the read sampler catches a delay beyond the budget
+echo "running host interface test with 8 ns beyond the budget, must fail"
+if "$build/host/Vhost_tb" +corner=max +extra=8 > "$build/host_beyond.log" 2>&1; then
+  echo "FAIL: the read sampler passed a delay beyond the budget"
+  exit 1
+fi
+grep -m1 "FAIL read" "$build/host_beyond.log"
 
 echo "building link clock control test"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module clock_tb \
