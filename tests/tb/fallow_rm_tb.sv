@@ -338,14 +338,27 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t transmit reset released", $realtime);
 
   // QSPI mode 0, all phases on four lines
+  // The host's SCK and CS_n reach the pins, and the read data reach the host, after the largest
+  // delays of the I/O timing budget. The host samples read data on its own rising edge.
+  localparam real QSPI_TO_BOARD_NS = 4.0;
+  localparam real QSPI_TO_HOST_NS  = 6.3;
+
+  logic       host_sck = 1'b0;
+  logic       host_cs_n = 1'b1;
+  logic [3:0] host_seen = 4'd0;
+
+  always @(host_sck)  qspi_sck  <= #(QSPI_TO_BOARD_NS) host_sck;
+  always @(host_cs_n) qspi_cs_n <= #(QSPI_TO_BOARD_NS) host_cs_n;
+  always @(qspi_io)   host_seen <= #(QSPI_TO_HOST_NS) qspi_io;
+
   task automatic qspi_nibble(input logic [3:0] value, input logic drive, output logic [3:0] sampled);
     qspi_out = value;
     qspi_oe = drive;
     #(SCK_HALF_NS);
-    sampled = qspi_io;
-    qspi_sck = 1'b1;
+    host_sck = 1'b1;
+    sampled = host_seen;
     #(SCK_HALF_NS);
-    qspi_sck = 1'b0;
+    host_sck = 1'b0;
   endtask
 
   task automatic qspi_access(input logic write, input logic [15:0] address, input logic [31:0] data,
@@ -355,7 +368,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
     command = write ? 8'h38 : 8'hEB;
     read_data = 32'd0;
-    qspi_cs_n = 1'b0;
+    host_cs_n = 1'b0;
     #(CS_SETUP_NS - SCK_HALF_NS + 0.001);
 
     for (int i = 1; i >= 0; i--) qspi_nibble(command[4*i +: 4], 1'b1, sampled);
@@ -372,7 +385,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
     #(SCK_HALF_NS);
     qspi_oe = 1'b0;
-    qspi_cs_n = 1'b1;
+    host_cs_n = 1'b1;
     #(CS_IDLE_NS);
   endtask
 
