@@ -261,11 +261,11 @@ times.
        toggle is seen. Paths shorter than one core period (11.1 ns).
    * - 19
      - core
-     - SCK (falling edge)
+     - SCK
      - read data, 32 bits
      - held by protocol
-     - settles about 6 core cycles (67 ns) after the request and is loaded 8.5 SCK periods
-       (170 ns at 50 MHz) after it, which leaves about 100 ns for the synchronizer and the routed
+     - settles about 6 core cycles (67 ns) after the request and is loaded 8 SCK periods
+       (160 ns at 50 MHz) after it, which leaves about 90 ns for the synchronizer and the routed
        paths
    * - 20
      - core
@@ -281,9 +281,9 @@ times.
      - asynchronous reset
      - CS_n low at least 10 ns (assumed host figure) before the first rising SCK edge
 
-Inside the SCK domain the read path runs from rising-edge flops (the command and the cycle count) to
-the falling-edge flops that load and shift the read data, which leaves half an SCK period (10 ns at
-50 MHz). nextpnr times these paths as part of the SCK clock.
+Every flop of the SCK domain works on the rising edge, so the paths from the command and the cycle
+count to the read shift register have a whole SCK period (20 ns at 50 MHz). nextpnr times these
+paths as part of the SCK clock.
 
 The gearing between each edge clock and its word clock happens inside the IDDRX2F and ODDRX2F cells.
 The start-up sequence fixes its phase, and the comma search finds the character boundary, so it is

@@ -179,9 +179,31 @@ write        0x38          16-bit address (4 cycles), 32 data bits (8 cycles)
 read         0xEB          16-bit address (4 cycles), 8 dummy cycles, 32 data bits from the board
 ===========  ============  ======================================================================
 
-The board samples on the rising SCK edge and drives read data after the falling edge. The logic is
-cleared while CS_n is high, so each transaction starts with the command. The following host figures
-are assumed, not measured.
+The board samples command, address and write data on the rising SCK edge, and the host launches them
+on the falling edge. Read data are launched on rising edges as well, each nibble on the edge at which
+the host samples the previous one, so a host that samples on the rising edge reads at full speed.
+The logic is cleared while CS_n is high, so each transaction starts with the command.
+
+The read turns the bus around during the dummy cycles. Rising SCK edges are counted from 0 at the
+first command edge.
+
+==================  ==========================================================================
+Rising SCK edge     Read transaction
+==================  ==========================================================================
+0 and 1             command, driven by the host
+2 to 5              address, driven by the host, which then releases the IO lines
+6 to 11             first six dummy cycles, the lines are not driven
+12                  seventh dummy cycle, the board turns its drivers on
+13                  last dummy cycle, the board launches the most significant nibble
+14 to 21            the host samples one nibble at each edge, and the board launches the next
+                    one at the same edge up to edge 20
+22                  the board releases the lines if CS_n is still low
+==================  ==========================================================================
+
+The host must release the IO lines before edge 12. The board keeps the last nibble on the lines
+until CS_n rises or edge 22 arrives, and it releases them as soon as CS_n rises, so CS_n may rise at
+the host's last sampling edge or at any time after it. The following host figures are assumed, not
+measured.
 
 ================================================  ========
 Host timing (assumed)                             Value
@@ -189,11 +211,15 @@ Host timing (assumed)                             Value
 SCK frequency                                     <= 50 MHz
 CS_n low to first SCK rising edge                 >= 10 ns
 CS_n high between transactions                    >= 100 ns
+setup of read data before the rising SCK edge     <= 2.0 ns
+hold of read data after the rising SCK edge       <= 1.0 ns
 ================================================  ========
+
+The I/O timing budget derives the read margins from these figures.
 
 The request reaches the core through a toggle and two flops, about 33 ns, and the address and data
 stay in their flops until the next transaction, so the 100 ns gap covers the capture. The 8 dummy
-cycles (160 ns at 50 MHz) cover the read. While the core domain is in reset a write is dropped and a
+cycles (160 ns at 50 MHz from edge 5 to edge 13) cover the read. While the core domain is in reset a write is dropped and a
 read returns 0xFFFFFFFF.
 
 Register map

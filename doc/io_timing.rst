@@ -88,43 +88,89 @@ QSPI host bus
 -------------
 
 The host bus runs in SPI mode 0 at up to 50 MHz, so an SCK period is 20 ns. SCK enters on PCLKT1_0
-and drives a global clock. The board samples the IO lines on the rising edge and launches read data
-on the falling edge.
+and drives a primary clock, and every QSPI flop of the board works on its rising edge. The board
+samples command, address and write data on the rising edge. It launches each read nibble on the
+rising edge at which the host samples the previous one. A host that samples on the rising edge, as
+standard mode 0 does, therefore gets a whole period of setup, and its hold comes from the board's
+smallest clock-to-pad delay.
+
+nextpnr times the fabric part of these paths but not the input and output buffers, and it does not
+model the primary clock tree. It gives 0.25 ns from the SCK input cell to the clock buffer and no
+delay after it. The figures marked nextpnr come from the seed 4 run of commit 052f9b1
+(runs/2026-12-20-qspi-read-launch.md). Every other figure is assumed.
+
+Read data
+~~~~~~~~~
+
+The read path runs from a rising SCK edge at the host's pin to the new nibble at the host's pin.
+
+=====================================================  ========  ========  ========
+Item                                                   Minimum   Maximum   Source
+=====================================================  ========  ========  ========
+board trace of SCK                                     0.0 ns    0.5 ns    assumed
+SCK input buffer and primary clock tree to the flops   1.0 ns    3.5 ns    assumed
+clock to output and route to the I/O cell              2.46 ns   2.86 ns   nextpnr
+LVCMOS33 output buffer, 8 mA                           1.0 ns    3.0 ns    assumed
+board trace of the IO line                             0.0 ns    0.5 ns    assumed
+SCK edge to data at the host                           4.46 ns   10.36 ns
+=====================================================  ========  ========  ========
+
+The host's setup and hold are assumed to be at most 2.0 ns and 1.0 ns.
+
+===========================================  ========
+Check at 50 MHz                              Margin
+===========================================  ========
+setup, 20.0 ns - 10.36 ns - 2.0 ns           7.64 ns
+hold, 4.46 ns - 1.0 ns                       3.46 ns
+===========================================  ========
+
+At these figures the launch on the falling edge, which the design used before, left
+10.0 ns - 10.36 ns - 2.0 ns = -2.36 ns of setup. The hold does not depend on the SCK frequency,
+and the setup would allow a standard host to read at up to 80 MHz.
+
+The bus is turned around during the dummy cycles (see the host protocol). The board turns its
+drivers on at the rising edge of the seventh dummy cycle, a whole period before it launches the
+first nibble. The enable path from that flop to the I/O cell is at most 4.79 ns (nextpnr). With an
+output enable time of 3.0 ns (assumed) the lines are driven at most 12.3 ns after that edge, before
+the first nibble is launched, so the first nibble sees only the data path above. The host must
+release the lines before that edge.
+
+The board holds the last nibble after the host's last sampling edge and releases the lines when
+CS_n rises, so CS_n may rise at that edge or at any time after it. The path from the CS_n input cell
+through the enable logic to the I/O cell is 3.70 to 4.47 ns (nextpnr). With an input buffer of at
+least 0.5 ns and an output disable time of at least 1.0 ns (both assumed), the last nibble stays
+on the line for at least 5.2 ns after CS_n reaches the pin, against the host's 1.0 ns of hold.
+
+The host testbench (``tests/unit/top/run.sh``) runs every register access at both ends of this
+budget. It delays SCK to the board's flops by 1.0 and 4.0 ns, the board's output by 3.46 and
+5.86 ns, the IO trace by 0.0 and 0.5 ns and CS_n to the enable logic by 1.5 and 4.0 ns, and it
+checks the host's setup and hold at every read nibble. Its CS_n release at the minimum end
+(4.96 ns) is shorter than the budget's figure. The same test with 8 ns added to the output path
+must fail. The falling-edge launch fails it at the maximum end, where the data change 0.36 ns after
+the host's edge.
+
+Command, address and write data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For the command, address and write data the host launches on the falling edge, and the board
-samples half a period later.
+samples half a period later. The clock path is the SCK trace and clock tree above, and the data
+path is the host's clock to output, the IO trace, the input buffer and the route to the flop.
 
-============================================================  ========  ========  =======
-Item                                                          Setup     Hold      Note
-============================================================  ========  ========  =======
-half period                                                   10.0 ns   10.0 ns
-host clock to output, 4.0 ns maximum, 0 minimum               -4.0 ns   0         assumed
-board skew between SCK and the IO lines                       -0.5 ns   -0.5 ns   assumed
-SCK insertion to the flops less the IO input path, 0 to 4 ns  0         -4.0 ns   assumed
-flop setup or hold                                            -0.5 ns   -0.5 ns   assumed
-margin                                                        5.0 ns    5.0 ns
-============================================================  ========  ========  =======
+=========================================================  ========  ========  ========
+Item                                                       Setup     Hold      Source
+=========================================================  ========  ========  ========
+half period                                                10.0 ns   10.0 ns
+host clock to output, 0 to 4.0 ns                          -4.0 ns   0         assumed
+board skew between SCK and the IO lines, 0.5 ns            -0.5 ns   -0.5 ns   assumed
+LVCMOS33 input buffer, 0.5 to 1.0 ns                       -1.0 ns   0.5 ns    assumed
+route from the I/O cell to the flop, 1.80 to 3.46 ns       -3.46 ns  1.80 ns   nextpnr
+SCK input buffer and clock tree, 1.0 to 3.5 ns             1.0 ns    -3.5 ns   assumed
+flop setup or hold                                         -0.5 ns   -0.5 ns   assumed
+margin                                                     1.54 ns   7.80 ns
+=========================================================  ========  ========  ========
 
-Read data are the tight case. The board launches each nibble on a falling edge, and in standard
-mode 0 the host samples it on the next rising edge, only 10 ns later.
-
-========================================================================  =================
-Item                                                                      Standard sampling
-========================================================================  =================
-half period                                                               10.0 ns
-SCK pad to flop, clock to output, route and output buffer (estimated)     -6.0 to -9.0 ns
-board trace (assumed)                                                     -0.5 ns
-host input setup (assumed)                                                -2.0 ns
-margin                                                                    +1.5 to -1.5 ns
-========================================================================  =================
-
-This is marginal, and it fails at the pessimistic end of the estimate. The plan therefore assumes that
-the host samples read data half a period late, on the falling edge at which the board launches the
-next nibble, as QSPI controllers allow with a read sample delay. The setup time then grows to
-20 ns - 9.0 ns - 0.5 ns - 2.0 ns = 8.5 ns. The hold time is the board's smallest clock-to-pad delay
-(4 ns, assumed) less the host's hold (1 ns, assumed), which leaves 3 ns. A host that samples on the
-rising edge must run reads with a half period of at least 11.5 ns, which is 40 MHz with 1 ns of
-margin.
+The setup margin rests on the half period, so the host's SCK must be high and low for at least
+10 ns each.
 
 The following host figures are assumed as well.
 
@@ -137,10 +183,6 @@ CS_n high between transactions                     >= 100 ns   spacing of reques
 dummy cycles of a read                             8           160 ns for the register read
                                                                (67 ns) and the bus turnaround
 =================================================  ==========  ================================
-
-The board drives the IO lines from the falling edge of the last dummy cycle to the falling edge
-after the last data cycle, and it releases them as soon as CS_n rises. CS_n may rise at any time
-after the last SCK edge of a transaction.
 
 Slot strobe
 -----------

@@ -338,10 +338,11 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t transmit reset released", $realtime);
 
   // QSPI mode 0, all phases on four lines
-  // The host's SCK and CS_n reach the pins, and the read data reach the host, after the largest
-  // delays of the I/O timing budget. The host samples read data on its own rising edge.
+  // Delay SCK and CS_n to the pins, and the read data to the host, by the largest delays of the
+  // I/O timing budget. The RTL has no delay of its own, so the clock tree and the output path are
+  // both applied here. The host samples read data on its own rising edge.
   localparam real QSPI_TO_BOARD_NS = 4.0;
-  localparam real QSPI_TO_HOST_NS  = 6.3;
+  localparam real QSPI_TO_HOST_NS  = 6.36;
 
   logic       host_sck = 1'b0;
   logic       host_cs_n = 1'b1;

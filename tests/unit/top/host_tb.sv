@@ -11,8 +11,8 @@ module host_tb;
   localparam real FLIGHT_MAX      = 0.5;
   localparam real SCK_TREE_MIN    = 1.0;
   localparam real SCK_TREE_MAX    = 3.5;
-  localparam real FLOP_TO_IO_MIN  = 2.4;
-  localparam real FLOP_TO_IO_MAX  = 2.8;
+  localparam real FLOP_TO_IO_MIN  = 2.46;
+  localparam real FLOP_TO_IO_MAX  = 2.86;
   localparam real OUT_BUFFER_MIN  = 1.0;
   localparam real OUT_BUFFER_MAX  = 3.0;
   localparam real CS_TO_LOGIC_MIN = 1.5;
@@ -242,7 +242,7 @@ module host_tb;
 
   initial begin
     #0;
-    $display("host interface test, %s corner: SCK %.1f ns, CS_n %.1f ns, output %.1f ns, board %.1f ns",
+    $display("host interface test, %s corner: SCK %.2f ns, CS_n %.2f ns, output %.2f ns, board %.2f ns",
              corner, sck_delay, cs_delay, out_delay, flight);
     #1 rst = 1'b1;
     #200;

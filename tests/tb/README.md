@@ -59,7 +59,7 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 | Reference clock | 25 MHz, exact, from time zero |
 | Reset pin | low for the first 100 ns, then low for each `reset_pin` event |
 | Slot strobe | a 100 ns pulse at each `strobe` event |
-| QSPI host | mode 0 at 50 MHz, all phases on four lines, 10 ns CS_n setup and at least 100 ns CS_n high between accesses. An access waits for the previous one to finish. |
+| QSPI host | mode 0 at 50 MHz, all phases on four lines, 10 ns CS_n setup and at least 100 ns CS_n high between accesses. Read data are sampled on the host's rising SCK edge. SCK and CS_n reach the board's flops 4.0 ns after the host drives them, and read data reach the host 6.36 ns after the board's flops change, the largest delays of the I/O timing budget. Both delays are applied at the pins because the RTL has none. An access waits for the previous one to finish. |
 | Input link senders | one per link, described below |
 | Clock stops | `rx_clock_stop` freezes the forwarded clock and the lanes of one link |
 | Lock losses | `pll_unlock` drops LOCK of one PLL model. PLL A resets the core and with it every link, PLL B resets the transmit domain alone. |
