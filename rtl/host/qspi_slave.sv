@@ -88,10 +88,9 @@ module qspi_slave (
   end
 
   // drive read data on rising edges
-  // Each nibble is launched on the rising edge at which the host samples the previous one, so
-  // the host gets a whole SCK period of setup and its hold rests on the smallest clock-to-pad
-  // delay. The bus is turned on one cycle before the first nibble so that the first nibble sees
-  // only the data path. The last nibble is held until CS_n rises or one more edge arrives.
+  // Each nibble leaves on the edge at which the host samples the previous one, which gives a
+  // mode-0 host a whole period of setup. The drivers turn on a cycle before the first nibble,
+  // and the last nibble stays until CS_n rises or the next edge arrives.
   // read_data is a core register that is stable from a few core cycles after the request
   // until the next request, which the eight dummy cycles cover.
   always_ff @(posedge sck or posedge cs_n) begin
