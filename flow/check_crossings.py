@@ -24,7 +24,7 @@ SYNCHRONOUS_PINS = {"qspi_io", "qspi_sck"}
 # destination pattern is tried on the destination register, the source pattern on the source.
 ROWS = [
     (1, r"rx_status.*aligned_sync\.meta", r"aligned"),
-    (2, r"(code_error|align_loss)_sync\.stage", r"(code_error|align_loss)_sync\.toggle"),
+    (2, r"(code_error|align_loss|cb_drop)_sync\.stage", r"(code_error|align_loss|cb_drop)_sync\.toggle"),
     (3, r"event_fifo\.(wgray_meta|rgray_meta)", r"event_fifo\.(wgray|rgray)"),
     (3, r"(event_fifo|ev_rdata)", r"event_fifo|ev_wdata"),
     (4, r"\.store\.", r"store_w|\.store\."),

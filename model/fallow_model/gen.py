@@ -118,7 +118,8 @@ def host_events(case):
 def register_sweep(case):
     """Read every register in the last slot and try the writes that must be ignored.
 
-    The strobe counters and the alignment and clock loss counters are checked,
+    The strobe counters, the alignment and clock loss counters and the receive
+    drops that the scenario lists are checked,
     the other counters and the status bits depend on the run and are only read.
     """
     t = case.slot_start_ns(case.slots - 1) + 600_000
@@ -134,7 +135,7 @@ def register_sweep(case):
     t += 13_000
     addresses = [0x018, 0x020, 0x024, 0x028]
     for carrier in range(4):
-        addresses += [0x100 + 0x40 * carrier + 4 * word for word in range(12)]
+        addresses += [0x100 + 0x40 * carrier + 4 * word for word in range(14)]
     addresses += [0x200 + 0x10 * link + 4 * word for link in (0, 1) for word in range(4)]
     crs = [case.crs_for(carrier, case.slots) for carrier in range(4)]
 
@@ -144,6 +145,8 @@ def register_sweep(case):
     counts = {0x020: sum(index > last for index in case.missing_strobes) + moved,
               0x024: sum(stray["slot"] > last for stray in case.stray_strobes) + moved,
               0x028: 1 if moved else 0}
+    for carrier, count in case.rx_dropped.items():
+        counts[0x130 + 0x40 * carrier] = count
     for link in (0, 1):
         counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last
                                           for error in case.lane_errors)
@@ -153,7 +156,7 @@ def register_sweep(case):
         expect = counts.get(address)
         if 0x100 <= address < 0x200 and (address & 0x3F) in (0, 4):
             expect = crs[(address - 0x100) // 0x40].register()
-        elif 0x100 <= address < 0x200 and (address & 0x3F) == 0x30:
+        elif 0x100 <= address < 0x200 and (address & 0x3F) == 0x34:
             expect = 0
         elif address >= 0x200 and (address & 0xF) == 0xC:
             expect = 0

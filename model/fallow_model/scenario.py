@@ -66,6 +66,7 @@ class Scenario:
     resets: list = field(default_factory=list)
     lane_errors: list = field(default_factory=list)
     stale_frames: list = field(default_factory=list)
+    rx_dropped: dict = field(default_factory=dict)
     moved: dict = None
 
     def numbering(self, index):
@@ -181,7 +182,7 @@ def build(name, text):
     unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
-                           "stale_frames"}
+                           "stale_frames", "rx_dropped"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -303,4 +304,9 @@ def build(name, text):
         if stale["slot"] + 1 >= scenario.slots:
             raise ScenarioError("stale frames of slot %d have no next slot" % stale["slot"])
     scenario.stale_frames = list(text.get("stale_frames", []))
+
+    for carrier, count in text.get("rx_dropped", {}).items():
+        if not (0 <= int(carrier) <= 3 and int(count) >= 0):
+            raise ScenarioError("bad rx_dropped entry %s: %s" % (carrier, count))
+    scenario.rx_dropped = {int(carrier): int(count) for carrier, count in text.get("rx_dropped", {}).items()}
     return scenario

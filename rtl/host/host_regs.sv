@@ -16,6 +16,7 @@ module host_regs
   // event pulses, all in this clock
   input  carrier_events_t [3:0] events,
   input  logic [3:0]  tx_late,
+  input  logic [3:0]  rx_dropped,
   input  logic [1:0]  code_error,
   input  logic [1:0]  align_loss,
   input  logic [1:0]  clock_loss,
@@ -38,7 +39,7 @@ module host_regs
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4652_4D31;
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 11;
 
   // capture the request toggle
   logic toggle_seen, toggle_last, request;
@@ -139,6 +140,7 @@ module host_regs
     assign step[7] = 2'(events[c].crc_error);
     assign step[8] = 2'(events[c].overflow);
     assign step[9] = 2'(events[c].missing_cb);
+    assign step[10] = 2'(rx_dropped[c]);
 
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
       always_ff @(posedge clk or posedge rst) begin

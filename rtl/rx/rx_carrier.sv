@@ -47,7 +47,8 @@ module rx_carrier
   output logic [35:0]  ev_wdata,
   input  logic         ev_wready,
   input  logic [6:0]   released_count,
-  output logic         ready
+  output logic         ready,
+  output logic         codeblock_dropped
 );
 
   // An error that no open slot owns carries this tag, which never names a slot.
@@ -399,6 +400,10 @@ module rx_carrier
       endcase
     end
   end
+
+  // flag a good codeblock frame that is not stored
+  always_ff @(posedge clk)
+    codeblock_dropped <= end_codeblock && !commit && !rst;
 
   // drive ready
   always_ff @(posedge clk)

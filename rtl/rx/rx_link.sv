@@ -19,7 +19,8 @@ module rx_link
   output logic [1:0]            ev_wvalid,
   output logic [1:0][35:0]      ev_wdata,
   input  logic [1:0]            ev_wready,
-  input  logic [1:0][6:0]       released_count
+  input  logic [1:0][6:0]       released_count,
+  output logic [1:0]            codeblock_dropped
 );
 
   // decode each lane
@@ -213,6 +214,7 @@ module rx_link
   logic [1:0] carrier_ready;
   logic [1:0] carrier_we;
   logic [1:0] carrier_wvalid;
+  logic [1:0] carrier_dropped;
 
   for (genvar c = 0; c < 2; c++) begin : g_carrier
     assign carrier_reset[c] = rst || xrst[c];
@@ -256,13 +258,15 @@ module rx_link
       .ev_wdata       (ev_wdata[c]),
       .ev_wready      (ev_wready[c]),
       .released_count (released_count[c]),
-      .ready          (carrier_ready[c])
+      .ready          (carrier_ready[c]),
+      .codeblock_dropped (carrier_dropped[c])
     );
 
     // block the ports during a crossing reset
     assign store_we[c]  = carrier_we[c] && !carrier_reset[c];
     assign ev_wvalid[c] = carrier_wvalid[c] && !carrier_reset[c];
     assign ready[c]     = carrier_ready[c] && !carrier_reset[c];
+    assign codeblock_dropped[c] = carrier_dropped[c] && !carrier_reset[c];
   end
 
 endmodule

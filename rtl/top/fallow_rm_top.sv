@@ -158,6 +158,7 @@ module fallow_rm_top
   logic [1:0][1:0][35:0] ev_wdata;
   logic [1:0][1:0]       ev_wready;
   logic [1:0][1:0][6:0]  released_rx;
+  logic [1:0][1:0]       rx_dropped_raw;
   logic [1:0]            rx_aligned_raw, code_error_raw, align_loss_raw;
 
   assign rdy = rdy_pair;
@@ -178,7 +179,8 @@ module fallow_rm_top
       .ev_wvalid(ev_wvalid[l]),
       .ev_wdata(ev_wdata[l]),
       .ev_wready(ev_wready[l]),
-      .released_count(released_rx[l])
+      .released_count(released_rx[l]),
+      .codeblock_dropped(rx_dropped_raw[l])
     );
   end
 
@@ -227,6 +229,7 @@ module fallow_rm_top
   crs_cfg_t [3:0]        crs_active;
   carrier_events_t [3:0] events;
   logic [3:0]            tx_late;
+  logic [3:0]            rx_dropped;
 
   logic [1:0][1:0]       fb_re;
   logic [1:0][1:0][11:0] fb_raddr;
@@ -279,6 +282,15 @@ module fallow_rm_top
       .rvalid(ev_rvalid),
       .rready(ev_rready),
       .rdata(ev_rdata)
+    );
+
+    toggle_sync cb_drop_sync (
+      .src_clk(rx_word_clk[L]),
+      .src_rst(rx_xrst_pair[L][CH]),
+      .src_pulse(rx_dropped_raw[L][CH]),
+      .dst_clk(clk_core),
+      .dst_rst(link_xrst),
+      .dst_pulse(rx_dropped[c])
     );
 
     gray_sync #(.W(7)) released_sync (
@@ -431,6 +443,7 @@ module fallow_rm_top
     .read_data(host_read_data),
     .events(events),
     .tx_late(tx_late),
+    .rx_dropped(rx_dropped),
     .code_error(code_error),
     .align_loss(align_loss),
     .clock_loss(rx_clock_lost),

@@ -181,9 +181,13 @@ def main():
             beats[carrier].append(0x2 << 32 | int.from_bytes(p[4 * i:4 * i + 4], "little"))
 
     base = {0: 0, 1: 0}
+    dropped = {0: 0, 1: 0}
 
     def add_codeblock(carrier, frame, slot, index, commit, bad_crc=False, burst=False):
         code = codes[carrier, frame, slot]
+        # A frame that arrives intact and is not stored counts as dropped.
+        if not commit and not bad_crc and not burst:
+            dropped[carrier] += 1
         d = codeblock_bits(rng, code)
         cols = bits_to_columns(d)
         frames.append(frame_columns(header(2, carrier, frame, slot, index, len(cols)), cols,
@@ -245,6 +249,11 @@ def main():
         add_descriptor(0, 6, 1, 1)
         add_codeblock(0, 6, 1, 0, True)
 
+        # codeblocks of a slot other than the last descriptor's, both sides of it
+        codes[0, 6, 0] = codes[0, 6, 2] = codes[0, 6, 1]
+        add_codeblock(0, 6, 0, 1, False)
+        add_codeblock(0, 6, 2, 0, False)
+
     # column stream: idles to lock, frames with idle gaps
     IDLE = [(K28_5, True)] * 8
     stream = [IDLE] * 60
@@ -297,9 +306,11 @@ def main():
     with open(f"{args.out}/status.txt", "w") as f:
         window = f"{quiet + 30} {quiet + 60}" if quiet_after >= 0 else "-1 -1"
         f.write(f"{1 if noisy else 0}\n{window}\n{1 if args.overflow else 0}\n")
+        f.write(f"{dropped[0]} {dropped[1]}\n")
     sizes = ", ".join(sorted({f"Ncb {c.ncb} F {c.f} at {c.fs}" for c in codes.values()}))
     print(f"codes: {sizes}")
     print(f"case: {len(frames)} frames, {cycles} cycles, lane delays {delays}, phase {phase}")
+    print(f"dropped codeblocks: {dropped[0]} and {dropped[1]}")
 
 
 if __name__ == "__main__":

@@ -17,6 +17,7 @@ module rx_link_tb;
   logic [1:0][35:0]  ev_wdata;
   logic [1:0]        ev_wready = 2'b11;
   logic [1:0][6:0]   released_count = '0;
+  logic [1:0]        codeblock_dropped;
 
   rx_link #(.LINK(0)) dut (.*);
 
@@ -74,6 +75,7 @@ module rx_link_tb;
 
   logic ready_before = 1'b0;
   int   ready_drops = 0;
+  int   dropped [2] = '{0, 0};
 
   always @(posedge clk) begin
     ready_before <= ready[0];
@@ -83,6 +85,9 @@ module rx_link_tb;
       code_errors++;
     if (running && align_loss_pulse)
       align_losses++;
+    for (int c = 0; c < 2; c++)
+      if (codeblock_dropped[c])
+        dropped[c]++;
   end
 
   // expect nothing from carrier 1 while its crossing is in reset
@@ -126,6 +131,7 @@ module rx_link_tb;
     int    reset_from;
     int    reset_to;
     int    expect_full;
+    int    expect_dropped [2];
     if (!$value$plusargs("case=%s", dir))
       dir = ".";
     stall = $test$plusargs("stall");
@@ -137,7 +143,8 @@ module rx_link_tb;
       total++;
     $fclose(fd);
     fd = $fopen($sformatf("%s/status.txt", dir), "r");
-    if ($fscanf(fd, "%d %d %d %d", expect_losses, reset_from, reset_to, expect_full) != 4)
+    if ($fscanf(fd, "%d %d %d %d %d %d", expect_losses, reset_from, reset_to, expect_full,
+                expect_dropped[0], expect_dropped[1]) != 6)
       expect_losses = -1;
     $fclose(fd);
     $display("rx_link_tb: %0d cycles of lane bits from %s%s", total, dir,
@@ -149,7 +156,8 @@ module rx_link_tb;
     // expect known control outputs once reset has ended
     repeat (2) @(negedge clk);
     if ($isunknown(aligned) || $isunknown(ready) || $isunknown(store_we) || $isunknown(ev_wvalid)
-        || $isunknown(code_error_pulse) || $isunknown(align_loss_pulse)) begin
+        || $isunknown(code_error_pulse) || $isunknown(align_loss_pulse)
+        || $isunknown(codeblock_dropped)) begin
       $display("FAIL unknown control output after reset");
       errors++;
     end
@@ -179,6 +187,17 @@ module rx_link_tb;
       $display("  %0d code errors and %0d alignment losses", code_errors, align_losses);
     end
     repeat (20) @(posedge clk);
+
+    // compare the dropped codeblocks
+    for (int c = 0; c < 2; c++) begin
+      if (dropped[c] != expect_dropped[c] || expect_losses < 0) begin
+        $display("FAIL carrier %0d: %0d codeblocks dropped, expected %0d", c, dropped[c],
+                 expect_dropped[c]);
+        errors++;
+      end else begin
+        $display("  carrier %0d: %0d codeblocks dropped", c, dropped[c]);
+      end
+    end
 
     // release every stored codeblock and expect an empty ring
     for (int c = 0; c < 2; c++)

@@ -30,6 +30,7 @@ module host_tb;
 
   carrier_events_t [3:0] events = '0;
   logic [3:0] tx_late = '0;
+  logic [3:0] rx_dropped = '0;
   logic [1:0] code_error = '0, align_loss = '0, clock_loss = '0;
   logic       tx_clock_loss = 1'b0;
   logic       strobe_missing = 1'b0, strobe_stray = 1'b0, reacquire = 1'b0;
@@ -64,6 +65,7 @@ module host_tb;
     .read_data(read_data),
     .events(events),
     .tx_late(tx_late),
+    .rx_dropped(rx_dropped),
     .code_error(code_error),
     .align_loss(align_loss),
     .clock_loss(clock_loss),
@@ -212,6 +214,16 @@ module host_tb;
     check("CRC_ERROR carrier 1", value, 32'd3);
     qspi_read(16'h0160, value);
     check("FRAME_LATE carrier 1", value, 32'd2);
+    repeat (5) `PULSE(rx_dropped[2])
+    `PULSE(events[2].cb_dropped)
+    qspi_read(16'h01B0, value);
+    check("RX_CB_DROPPED carrier 2", value, 32'd5);
+    qspi_read(16'h0190, value);
+    check("CB_DROPPED carrier 2", value, 32'd1);
+    qspi_read(16'h0130, value);
+    check("RX_CB_DROPPED carrier 0", value, 32'd0);
+    qspi_read(16'h01B4, value);
+    check("word after RX_CB_DROPPED", value, 32'd0);
     repeat (2) `PULSE(code_error[1])
     qspi_read(16'h0210, value);
     check("CODE_ERROR link 1", value, 32'd2);

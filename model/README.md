@@ -56,6 +56,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us` and `marks_next` | none |
 | `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups) and `marks_next` | none |
 | `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
+| `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -88,8 +89,8 @@ strobe re-acquires and starts slot `from` + 2, so slot `from` + 1 is shortened b
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS
 registers, the unused words, an unmapped and an unaligned address (both read as 0), the strobe
-counters and the alignment and clock loss counters of each link are checked, counted from the last
-core reset. The other counters are only read.
+counters, the alignment and clock loss counters of each link and the RX_CB_DROPPED counts that the
+scenario lists are checked, counted from the last core reset. The other counters are only read.
 
 A core reset (`pin` or `pll_a`) clears the registers. The host reads the ID during it and expects
 all ones, writes R0 during it and later reads back the reset value, which shows the write was
