@@ -35,6 +35,7 @@ module carrier_core
 );
 
   localparam int ROWS = 8;
+  localparam logic [7:0] XRST_STATUS = 8'((1 << STATUS_EMPTY) | (1 << STATUS_INPUT_ERROR));
 
   // Register the shared slot timing in each carrier. The keep stops synthesis
   // from merging the four copies back into one register that fans out across
@@ -156,6 +157,14 @@ module carrier_core
           end
           if (release_finish[e] && !(write_done[e] && feed_done[e]))
             entry_abandon[e] <= 1'b1;
+
+          // Fail a slot whose codeblocks are not all selected when the receive side resets,
+          // because the store restarts at word 0 and overwrites them.
+          if (link_xrst && entry_valid[e] && entry[e].has_data && entry[e].c != '0 && !feed_done[e]) begin
+            entry_abandon[e] <= 1'b1;
+            entry_aborted[e] <= 1'b1;
+            abort_status[e]  <= XRST_STATUS;
+          end
         end
       end
     end

@@ -89,6 +89,7 @@ module slot_ctrl
   logic        slot_pushed;
   logic        deadline_seen;
   logic        link_fault;
+  logic        link_fault_ahead;
   logic [16:0] since_start;
 
   logic        empty_pending;
@@ -144,6 +145,7 @@ module slot_ctrl
   logic [2:0]  desc_beat;
   logic [13:0] linear_desc, linear_cur;
   logic [13:0] offset;
+  logic [13:0] offset_back;
   logic        mismatch_valid;
   logic [13:0] mismatch_offset;
 
@@ -166,6 +168,13 @@ module slot_ctrl
   logic        desc_drop;
   logic        desc_set_count;
   logic        desc_mismatch;
+  logic        desc_late;
+  logic [13:0] named_offset;
+
+  // A descriptor decided after the bind deadline names the next slot, so its offset from the
+  // count is one more than the offset of the DU's numbering.
+  assign desc_late    = deadline_seen || bind_deadline;
+  assign named_offset = desc_late ? offset_back : offset;
 
   assign ctx_free   = !ctx_valid || ctx_ready;
   assign push_empty = empty_pending && ctx_free && live_space;
@@ -189,7 +198,7 @@ module slot_ctrl
           push_desc = !empty_pending && ctx_free && live_space;
       end else if (offset == 14'd1) begin
         // hold it until the next slot starts
-      end else if (!desc_bad && mismatch_valid && offset == mismatch_offset) begin
+      end else if (!desc_bad && mismatch_valid && named_offset == mismatch_offset) begin
         desc_set_count = 1'b1;
       end else begin
         desc_drop     = 1'b1;
@@ -260,6 +269,7 @@ module slot_ctrl
       linear_desc  <= '0;
       linear_cur   <= '0;
       offset       <= '0;
+      offset_back  <= '0;
     end else if (link_xrst) begin
       read_state   <= READ_BEAT;
       desc_collect <= 1'b0;
@@ -339,8 +349,10 @@ module slot_ctrl
         end
 
         READ_CALC_OFFSET: begin
-          offset     <= (linear_desc >= linear_cur) ? linear_desc - linear_cur
-                                                    : linear_desc + 14'(SLOT_NUMBERS) - linear_cur;
+          offset      <= (linear_desc >= linear_cur) ? linear_desc - linear_cur
+                                                     : linear_desc + 14'(SLOT_NUMBERS) - linear_cur;
+          offset_back <= (linear_desc > linear_cur) ? linear_desc - linear_cur - 14'd1
+                                                    : linear_desc + 14'(SLOT_NUMBERS - 1) - linear_cur;
           if (slot_start) read_state <= READ_CALC_LINEAR;
           else            read_state <= READ_DECIDE;
         end
@@ -389,6 +401,7 @@ module slot_ctrl
       slot_pushed     <= 1'b0;
       deadline_seen   <= 1'b0;
       link_fault      <= 1'b0;
+      link_fault_ahead <= 1'b0;
       since_start     <= '0;
       empty_pending   <= 1'b0;
       empty_frame     <= '0;
@@ -401,13 +414,17 @@ module slot_ctrl
       if (link_xrst) link_fault <= 1'b1;
       if (push_empty) empty_pending <= 1'b0;
 
+      // A receive reset after the deadline can lose the next slot's early input.
+      if (link_xrst && deadline_seen) link_fault_ahead <= 1'b1;
+
       // start the next slot, closing one that never saw its deadline
       if (slot_start) begin
         started       <= 1'b1;
         since_start   <= '0;
         slot_pushed   <= 1'b0;
         deadline_seen <= 1'b0;
-        link_fault    <= link_xrst;
+        link_fault    <= link_xrst || link_fault_ahead;
+        link_fault_ahead <= 1'b0;
         if (started) begin
           cur_slot  <= (cur_slot == 4'd9) ? 4'd0 : cur_slot + 4'd1;
           cur_frame <= (cur_slot == 4'd9) ? cur_frame + 10'd1 : cur_frame;
@@ -438,16 +455,17 @@ module slot_ctrl
         if (!desc_bad) mismatch_valid <= 1'b0;
       end
 
+      // set the count so that a late descriptor names the next slot
       if (desc_set_count) begin
-        cur_frame      <= desc.frame;
-        cur_slot       <= desc.slot;
+        cur_frame      <= (desc_late && desc.slot == 4'd0) ? desc.frame - 10'd1 : desc.frame;
+        cur_slot       <= !desc_late ? desc.slot : (desc.slot == 4'd0) ? 4'd9 : desc.slot - 4'd1;
         count_valid    <= 1'b1;
         mismatch_valid <= 1'b0;
       end
 
       if (desc_mismatch) begin
         mismatch_valid  <= 1'b1;
-        mismatch_offset <= offset;
+        mismatch_offset <= named_offset;
       end
     end
 
@@ -529,6 +547,14 @@ module slot_ctrl
         live_failed[head[1:0]] <= 1'b1;
         live_open[head[1:0]]   <= 1'b0;
       end
+
+      // close every open context at a receive reset, whose codeblocks are gone with the store
+      if (link_xrst)
+        for (int i = 0; i < 4; i++)
+          if (live_open[i]) begin
+            live_failed[i] <= 1'b1;
+            live_open[i]   <= 1'b0;
+          end
 
       if (head_advance || (live_pop && head == live_rp))
         head <= head + 3'd1;

@@ -11,6 +11,7 @@ module tb_carrier_core;
   localparam int FIRST_START  = 50;
   localparam int READ_DELAY   = 700;
   localparam int LATE_EVENT   = 900;
+  localparam int LINK_RESET   = 2000;
 
   // Read the case
   int          case_beats, case_slot_beats, case_abort_beats, case_words, case_frames, case_cbs;
@@ -55,7 +56,7 @@ module tb_carrier_core;
 
   carrier_core #(.CARRIER(CASE_CARRIER)) dut (
     .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .crs_cfg,
-    .link_xrst(1'b0), .tx_xrst,
+    .link_xrst, .tx_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .store_re, .store_raddr_even, .store_raddr_odd, .store_rdata_even, .store_rdata_odd,
     .fb_we, .fb_waddr, .fb_wdata, .fb_word_inc, .fb_frames_done,
@@ -74,10 +75,15 @@ module tb_carrier_core;
   bit abort_slot   = $test$plusargs("abort");
   bit tx_reset     = $test$plusargs("tx_reset");
   bit too_few      = $test$plusargs("too_few");
-  bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few);
-  logic tx_xrst;
+  bit link_reset   = $test$plusargs("link_reset");
+  bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few || link_reset);
+  logic tx_xrst, link_xrst;
 
   assign tx_xrst = tx_reset && cycle >= LATE_EVENT && cycle < LATE_EVENT + 100;
+
+  // The receive reset of that variant comes after every codeblock has been handed over and
+  // while the last ones are still being selected
+  assign link_xrst = link_reset && cycle >= LINK_RESET && cycle < LINK_RESET + 100;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -271,7 +277,7 @@ module tb_carrier_core;
         want_kind   = KIND_SYNTH;
         want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
       end
-      if (abort_slot && !second && symbol >= case_s + 2) begin
+      if ((abort_slot || link_reset) && !second && symbol >= case_s + 2) begin
         want_kind   = KIND_SYNTH;
         want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_INPUT_ERROR));
       end
@@ -293,6 +299,7 @@ module tb_carrier_core;
     if (abort_slot)   $display("variant: slot aborted by a CRC error");
     if (tx_reset)     $display("variant: transmit reset during the second frame");
     if (too_few)      $display("variant: fewer REs than codeblocks");
+    if (link_reset)   $display("variant: receive reset while the last codeblocks are selected");
     repeat (10) @(posedge clk);
     rst = 1'b0;
     wait (cycle == FIRST_START + 2 * slot_period);
@@ -303,7 +310,7 @@ module tb_carrier_core;
     $display("late frames %0d, datapath failures %0d", late_count, fail_count);
     if (stall_reader || tx_reset) begin
       if (frame_count != (tx_reset ? 4 : 2) || late_count != 2 || fail_count != 0) errors++;
-    end else if (abort_slot) begin
+    end else if (abort_slot || link_reset) begin
       if (frame_count != 2 || late_count != 0 || fail_count != 0) errors++;
     end else if (too_few) begin
       if (frame_count != 0 || late_count != 0 || fail_count != 1 || bad_count != 1) errors++;
@@ -314,7 +321,7 @@ module tb_carrier_core;
     end
     if (release_count != 2 * SYMBOLS || contexts_done != 2) errors++;
     if (released_count != 7'(two_slots ? 2 * case_cbs : missing_cb ? case_cbs - 1 :
-                             abort_slot ? 1 : case_cbs)) errors++;
+                             abort_slot ? 1 : link_reset ? 0 : case_cbs)) errors++;
     if (errors == 0) $display("PASS");
     else             $display("FAIL: %0d errors", errors);
     $finish;

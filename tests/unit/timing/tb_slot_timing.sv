@@ -76,7 +76,7 @@ module tb_slot_timing;
 
   // stop a run that hangs
   initial begin
-    #(64'd10 * 64'd3_500_000);
+    #(64'd10 * 64'd4_500_000);
     $display("FAIL: timeout at cycle %0d", cycle);
     $finish;
   end
@@ -100,6 +100,7 @@ module tb_slot_timing;
   // Timing checks
 
   int          starts = 0;
+  int unsigned start_cycle [$];
   int          deadlines = 0;
   int unsigned tick_count [int];
   int          latency = -1;
@@ -118,6 +119,7 @@ module tb_slot_timing;
     if (slot_start) begin
       if (deadlines != starts) fail($sformatf("slot %0d started before its deadline", starts - 1));
       starts++;
+      start_cycle.push_back(cycle);
     end
     if (bind_deadline) begin
       automatic int s = deadlines;
@@ -335,6 +337,11 @@ module tb_slot_timing;
     repeat (delay) @(posedge clk);
   endtask
 
+  task automatic at_slot(input int n, input int unsigned offset);
+    wait_start(n + 1);
+    while (cycle < start_cycle[n] + offset) @(posedge clk);
+  endtask
+
   // Reset the link crossing. The FIFO and the store restart empty, and the codeblock in the
   // datapath finishes without counting.
   task automatic link_reset(input int length, input int held);
@@ -353,6 +360,13 @@ module tb_slot_timing;
     repeat (length) @(negedge clk);
     link_xrst = 1'b0;
   endtask
+
+  function automatic bit aborted(input int frame, input int slot);
+    foreach (contexts[j])
+      if (int'(contexts[j].frame) == frame && int'(contexts[j].slot) == slot && ctx_aborted.exists(j))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic expect_slot(input int frame, input int slot, input bit has_data, input int status);
     expected.push_back('{frame, slot, has_data, status});
@@ -523,7 +537,80 @@ module tb_slot_timing;
     slot_ref.push_back(t); slot_cut.push_back(0);
     strobe_at(t);
 
-    wait_start(31);
+    fork
+      begin
+        for (int j = 0; j < 3; j++) begin
+          t = t + PERIOD;
+          slot_ref.push_back(t); slot_cut.push_back(0);
+          strobe_at(t);
+        end
+        for (int j = 0; j < 3; j++) begin
+          t = t + PERIOD;
+          slot_ref.push_back(t); slot_cut.push_back(j == 2);
+          strobe_at(t + 27000);
+        end
+        t = t + 27000;
+        slot_ref.push_back(t); slot_cut.push_back(0);
+        for (int j = 0; j < 4; j++) begin
+          t = t + PERIOD;
+          slot_ref.push_back(t); slot_cut.push_back(0);
+          strobe_at(t);
+        end
+      end
+      begin
+        int taken;
+
+        $display("run-ahead: next descriptor after the deadline, its error before its strobe");
+        at_slot(31, 300);
+        send_desc(519, 3, 0, 2);
+        for (int i = 0; i < 2; i++) send_cb(519, 3, i, 1);
+        expect_slot(519, 3, 1, 0);
+        at_slot(31, int'(r0) + 200);
+        send_desc(519, 4, 0, 2);
+        send_err(519, 4, 1);
+        expect_slot(519, 4, 1, 0);
+        expected_aborts.push_back({10'd519, 4'd4});
+        at_slot(31, 88000);
+        if (contexts[$].slot != 4'd3) fail("held descriptor 519/4 bound before its slot");
+        if (abort_count != 2) fail("error of the held slot 519/4 applied before its slot");
+
+        $display("run-ahead: codeblocks queued behind a held descriptor");
+        at_slot(32, int'(r0) + 200);
+        send_desc(519, 5, 0, 3);
+        for (int i = 0; i < 3; i++) send_cb(519, 5, i, 1);
+        expect_slot(519, 5, 1, 0);
+        taken = popped.size();
+        at_slot(32, 88000);
+        if (popped.size() != taken) fail("codeblock of the held slot 519/5 taken before its slot");
+        if (!aborted(519, 4) || aborted(519, 3)) fail("error of 519/4 not applied to it alone");
+        at_slot(33, 3000);
+        if (popped.size() != taken + 3) fail("codeblocks of 519/5 not taken after its slot start");
+
+        $display("run-ahead: count relearned from a descriptor for the next slot");
+        for (int s = 0; s < 4; s++) expect_slot(-1, -1, 0, 8'h01);
+        at_slot(37, int'(r0) + 200);
+        send_desc(600, 0, 0, 1);
+        send_cb(600, 0, 0, 1);
+        expect_slot(600, 0, 1, 0);
+
+        $display("run-ahead: count reload after two descriptors with the same offset");
+        at_slot(38, int'(r0) + 200);
+        send_desc(600, 6, 0, 1);
+        send_cb(600, 6, 0, 0);
+        expect_slot(600, 1, 0, 8'h01);
+        at_slot(39, int'(r0) + 200);
+        send_desc(600, 7, 0, 1);
+        send_cb(600, 7, 0, 1);
+        expect_slot(600, 7, 1, 0);
+
+        $display("run-ahead: link crossing reset after the deadline marks the next slot");
+        at_slot(40, int'(r0) + 3000);
+        link_reset(100, 0);
+        expect_slot(600, 8, 0, 8'h03);
+      end
+    join
+
+    wait_start(42);
     repeat (20000) @(posedge clk);
 
     $display("checking contexts");
@@ -554,17 +641,17 @@ module tb_slot_timing;
       if (popped != want) fail($sformatf("popped %p, expected %p", popped, want));
     end
     expect_count("released codeblocks", release_total, stored);
-    expect_count("descriptors bound", bound_total, 10);
-    expect_count("descriptors dropped", dropped_desc_total, 3);
+    expect_count("descriptors bound", bound_total, 15);
+    expect_count("descriptors dropped", dropped_desc_total, 4);
     expect_count("bad descriptors", bad_total, 1);
-    expect_count("codeblocks dropped", cb_dropped_total, 6);
-    expect_count("empty slots", empty_total, 12 + 9);
-    expect_count("slot errors", error_total, 3);
-    expect_count("aborts", abort_count, 2);
-    expect_count("CRC errors", crc_total, 1);
-    expect_count("missing strobes", missing_total, 7);
-    expect_count("stray strobes", stray_total, 5);
-    expect_count("reacquisitions", reacquire_total, 2);
+    expect_count("codeblocks dropped", cb_dropped_total, 7);
+    expect_count("empty slots", empty_total, 12 + 9 + 6);
+    expect_count("slot errors", error_total, 4);
+    expect_count("aborts", abort_count, 3);
+    expect_count("CRC errors", crc_total, 2);
+    expect_count("missing strobes", missing_total, 10);
+    expect_count("stray strobes", stray_total, 7);
+    expect_count("reacquisitions", reacquire_total, 3);
     expect_count("contexts finished", ctx_finished, starts - 1);
 
     if (errors == 0) $display("PASS: slot timing, %0d slots", starts);
