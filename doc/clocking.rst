@@ -116,15 +116,17 @@ returns.
 Bridge        Side A      Side B      Serves
 ============  ==========  ==========  ================================================================
 link status   rx word     core        aligned level, code error and alignment loss toggles (per link)
-receive       rx word     core        event FIFO, released-codeblock count, store writes and ready of
-                                      the carrier, abort of its open slot (per carrier)
+receive       rx word     core        event FIFO, released-codeblock count, dropped-codeblock toggle,
+                                      store writes and ready of the carrier, abort of its open slots
+                                      (per carrier)
 transmit      core        tx word     symbol buffer counts, release FIFO, late toggle, frame writer
                                       accounting (per carrier)
 ============  ==========  ==========  ================================================================
 
 While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
-output are forced low. While the core side is asserted, the slot controller fails the open slot with
-EMPTY and INPUT_ERROR and drops its codeblock bookkeeping. While the core side of a transmit bridge is
+output are forced low. While the core side is asserted, the slot controller fails the open slots with
+EMPTY and INPUT_ERROR and drops its codeblock bookkeeping, and the carrier datapath fails every slot
+whose codeblocks are not all selected, because the store restarts at word 0 after the reset. While the core side of a transmit bridge is
 asserted, the frame writer drops the frames in flight and pushes no release.
 
 Clock-domain crossings
@@ -152,9 +154,10 @@ times.
    * - 2
      - rx word
      - core
-     - code error and alignment loss pulses, per link
+     - code error and alignment loss pulses, per link, and dropped-codeblock pulse, per carrier
      - toggle
-     - pulses at least 16 ns apart (one per column), against the 11.1 ns core period
+     - pulses at least 16 ns apart (one per column), against the 11.1 ns core period. A dropped
+       codeblock pulses once per frame, and frames are at least six columns (120 ns) apart.
    * - 3
      - rx word
      - core

@@ -105,14 +105,27 @@ the payload being d[k], with the filler positions sent as zeros and zero padding
 Sender obligations
 ~~~~~~~~~~~~~~~~~~
 
-* Slot n's input begins at strobe n with each carrier's descriptor, followed by its codeblocks in
-  index order.
+* Each carrier's input for a slot is its descriptor followed by its codeblocks in index order.
 * The two carriers of a link are interleaved frame by frame.
+* Slot n's input begins at strobe n, or earlier under the run-ahead rule below.
 * A carrier's codeblock frames wait while its rdy pin is low. After rdy falls the sender may finish
   the frame in flight and start at most one more frame of that carrier, which is at most 50,816
   bits (assumed sender figure).
 * Descriptor frames never wait for rdy.
-* Once the next strobe has passed, the sender drops the unsent frames of the previous slot.
+* Once strobe n + 1 has passed, the sender drops the unsent frames of slot n.
+
+Under the run-ahead rule the sender may begin slot n + 1's input early, once every frame of slot n
+has been sent and strobe n plus R0 has passed, with R0 read from the R0 register. It never runs more than one slot
+ahead, so slot n + 1's input never begins before strobe n + R0. The board's bind deadline of slot n
+lies R0 - 16 core cycles after the slot start, so the sender's mark always falls after it. When
+strobe n is missing, the sender takes its own nominal strobe time, which is where the flywheel
+places the slot.
+
+The board holds a descriptor that names the next slot until that slot starts and binds it then.
+Its codeblocks go into the store behind the current slot's, bounded by rdy, and the datapath starts
+them when the slot starts. Input that begins exactly at the strobe stays legal. The latency limit of
+the first symbol frame (150 us) is stated for that case, and the specification's Timing section
+gives what run-ahead adds to the input budget.
 
 Output link
 -----------
@@ -224,7 +237,8 @@ Address              Name               Access  Content
 0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW
 0x108 + 0x40 c       DESC_BOUND         RO      descriptors bound
 0x10C + 0x40 c       DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
-0x110 + 0x40 c       CB_DROPPED         RO      codeblocks dropped
+0x110 + 0x40 c       CB_DROPPED         RO      stored codeblocks that the core discards (slot not bound or
+                                                failed)
 0x114 + 0x40 c       SLOT_EMPTY         RO      slots sent empty
 0x118 + 0x40 c       SLOT_ERROR         RO      slots failed on an input error
 0x11C + 0x40 c       BAD_DESC           RO      bad descriptors
@@ -232,6 +246,8 @@ Address              Name               Access  Content
 0x124 + 0x40 c       CRC_ERROR          RO      frames with a CRC error
 0x128 + 0x40 c       OVERFLOW           RO      store overflows
 0x12C + 0x40 c       MISSING_CB         RO      missing codeblocks
+0x130 + 0x40 c       RX_CB_DROPPED      RO      codeblock frames with a good CRC that the receive link does not
+                                                store (other slot, no open slot, wrong index, store full)
 0x200 + 0x10 l       CODE_ERROR         RO      code errors on input link l
 0x204 + 0x10 l       ALIGN_LOSS         RO      alignment losses of input link l
 0x208 + 0x10 l       CLOCK_LOSS         RO      forwarded clock losses of input link l
@@ -252,4 +268,8 @@ two descriptors for one slot                            the first is bound, the 
 strobe inside the window and the flywheel's expected    the strobe sets the phase
   time in the same cycle
 two error events for one slot                           the slot fails once, both are counted
+error in the input of a held next slot                  that slot fails when it starts, the current slot
+                                                        is not affected
+held descriptor and a reset of its rx domain            the descriptor and the stored codeblocks are lost,
+                                                        and the slot goes out empty with INPUT_ERROR
 =====================================================  =================================================

@@ -186,8 +186,9 @@ Derivation of R0
 
 The input link carries 3.2 Gb/s of payload. A codeblock frame of 396 payload columns spends six more
 columns on start, header, CRC, end and the two idle columns, so the link delivers 3.15 Gb/s of
-codeblock bits. In the worst case the input for symbol 0 of both carriers is 3 x 40,704 bits each plus
-one 25,344-bit codeblock that straddles into symbol 1.
+codeblock bits. The derivation takes input that begins at the strobe, which is the case for which
+the 150 us latency limit is stated. In the worst case the input for symbol 0 of both carriers is
+3 x 40,704 bits each plus one 25,344-bit codeblock that straddles into symbol 1.
 
 ========================================================================  ========
 First-symbol latency, worst case                                          Time
@@ -213,9 +214,77 @@ R0 = 85 us leaves 15 us over the 70 us the first symbol needs, which absorbs two
 symbols, and the fourth goes out late. Lighter symbols ahead of the run let the input get ahead by
 up to the store and the two frame buffers, and then longer runs are absorbed. The full-frame case
 (tests/cases/full_frame.yaml) releases eleven consecutive full symbols (symbols 3 to 13 of its MBSFN
-slots) on time. A slot
-of 500 kbit a carrier spread over its data symbols needs 3.0 of the 3.15 Gb/s and never falls
-behind. R0 is a register (default 7,650 core cycles, which is 85 us).
+slots) on time. A slot of 500 kbit a carrier spread over its data symbols needs 3.0 of the
+3.15 Gb/s and never falls behind. R0 is a register (default 7,650 core cycles, which is 85 us).
+
+Input budget with input at the strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input that begins at the strobe cannot carry every slot that the envelope allows, because a slot
+that puts its data in the first symbols needs its input faster than the link delivers it. Take a
+front-loaded slot on both carriers of a link: 106 PRBs, Qm = 8, four layers, data on symbols 0 to
+11, one DMRS symbol (3) with one CDM group without data, and one CRS port on a 25-RB LTE carrier
+(50 CRS REs on symbols 0, 4, 7 and 11). It holds 461,696 bits a carrier. The slack left after each
+symbol is counted as in the derivation above, from the 15 us that R0 leaves after a full symbol 0.
+Symbol 0 of this slot carries 1,600 bits a carrier less than a full one, which adds 3 us. The
+figures are arithmetic, not a simulation result.
+
+======  =============================  ===========  ==========
+Symbol  Content (bits a carrier)       Input time   Slack
+======  =============================  ===========  ==========
+0       CRS symbol, 39,104             74.5 us      18.0 us
+1, 2    full symbols, 40,704           77.5 us      11.9, 5.8 us
+3       DMRS symbol, 20,352            38.8 us      38.5 us
+4       CRS symbol                     74.5 us      35.4 us
+5, 6    full symbols                   77.5 us      29.3, 23.2 us
+7       CRS symbol                     74.5 us      20.2 us
+8 to 10 full symbols                   77.5 us      14.1, 8.0, 1.9 us
+11      CRS symbol                     74.5 us      -1.2 us
+======  =============================  ===========  ==========
+
+Symbol 11 of such a slot goes out late by about 1.2 us when its input begins at the strobe, even
+though the slot needs only 879 us of the 1,000 us of link time. This is a limit of the board's input
+budget for input at the strobe. The run-ahead input of the next section removes it when the slot
+before leaves link time to spare.
+
+Run-ahead input
+~~~~~~~~~~~~~~~
+
+A sender that follows the run-ahead rule of the interface specification starts slot n + 1's input
+as soon as slot n's is sent, no earlier than strobe n + R0. The link time that slot n leaves unused
+becomes a lead of slot n + 1's input over the strobe. Each microsecond of lead adds one microsecond
+of slack to every symbol of slot n + 1, because that much of its input is already in the store when
+the slot starts.
+
+====================================================  ==========
+Run-ahead figure (arithmetic)                         Value
+====================================================  ==========
+link time of a slot of 500 kbit a carrier             952 us
+lead built by one such slot                           48 us
+link time of the front-loaded slot above              879 us
+lead built by one front-loaded slot                   121 us
+lead that the stores hold, 2 x 6,392 words            130 us
+full symbols absorbed after symbol 0 with a 48 us     10
+lead, (15 + 48) / 6.1
+====================================================  ==========
+
+The lead grows by the unused link time of every slot and is carried from slot to slot. It is bounded
+by rdy, so it never exceeds what the two carriers' stores take below their ready marks (6,392 words
+each, 130 us of link time), less the words of slot n that are still stored when slot n + 1's input
+starts. A slot of 500 kbit spread over all 14 symbols still holds its last symbol's codeblocks at
+the strobe, which leaves room for about 3,000 words a carrier (61 us), more than the 48 us it
+builds. With small codeblocks the table's ready mark of 56 entries bounds the lead instead.
+
+The front-loaded slot needs 1.2 us of lead, so it is released on time after a slot of 500 kbit a
+carrier spread over its symbols (48 us) and after another front-loaded slot (121 us). A slot whose
+last symbols are full keeps its own last frames waiting for rdy until its last symbol frees the
+store, and the lead it leaves can then be much smaller. That case is not worked out here.
+
+Run-ahead does not change the release times. A held descriptor is bound at the slot start, and the
+RE count of the new slot takes about 24 core cycles for the DC division, about 110 cycles a data
+symbol for the scan and three more divisions, which is at most about 1,700 cycles (19 us). Selection
+starts after the count and after the last codeblock of the slot before, so with the whole of symbol
+0 already in the store its data is complete by about 76 us, before the release at R0 = 85 us.
 
 Sizes and margins
 -----------------
@@ -235,6 +304,15 @@ fall the sender may finish the frame in flight and start one more, which is at m
 (1,588 words), and the receive pipeline holds a few more words. Below the mark the ring still takes
 6,392 words, which is eight codeblocks of the largest Ncb (6,344 words). The table of stored
 codeblocks has 64 entries, and ready also goes low when 56 of them are in use.
+
+Under run-ahead the store holds the current slot's remaining codeblocks and the next slot's early
+ones together, and ready bounds both alike. While the next slot's descriptor is held, the core reads
+nothing behind it from the carrier's event FIFO. A slot's events are at most 9 descriptor beats and
+2 x 64 codeblock beats, plus one error beat per failed frame, so the 512-entry FIFO takes a whole
+held slot. Every codeblock of the current slot was read from the FIFO before the held descriptor,
+and the current slot frees its store words as its symbols are written, so a next slot that waits
+in the store cannot stall the current one. The codeblock queue of the core has the same 64 entries
+as the receive side's table, so it never fills ahead of it.
 
 Symbol buffer
 ~~~~~~~~~~~~~
@@ -270,14 +348,31 @@ then issued at once, one a core cycle, before the new slot starts, so those fram
 Slot numbering and binding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each carrier keeps its own frame and slot count, which advances at every slot start. The first
-CRC-good descriptor after a reset, or after a reacquisition that shortens a slot to less than 84,000
-cycles, sets the count, so that the descriptor names the current slot. Two consecutive good
-descriptors that differ from the count by the same offset reload it, which also covers a
-reacquisition that lengthens a slot. A descriptor is bound to the current slot when its frame and slot number equal the count and it
-arrives before the slot's bind deadline. A descriptor that names the next slot is held until that
-slot starts. Every other descriptor, and a second one for a slot, is dropped and counted. A slot with
-no descriptor bound by its deadline is sent as a marked empty slot.
+Each carrier keeps its own frame and slot count, which advances at every slot start. A descriptor
+is bound to the current slot when its frame and slot number equal the count and it arrives before
+the slot's bind deadline. A descriptor that names the next slot, as a run-ahead sender sends it, is
+held until that slot starts and bound at its start. The core reads nothing behind a held descriptor
+from the event FIFO, so its codeblocks and any error of its input reach the core after the bind.
+Every other descriptor, and a second one for a slot, is dropped and counted. A slot with no
+descriptor bound by its deadline is sent as a marked empty slot.
+
+The first CRC-good descriptor after a reset, or after a reacquisition that shortens a slot to less
+than 84,000 cycles, sets the count. When it arrives before the current slot's bind deadline it names
+the current slot, and when it arrives later it names the next one. Two consecutive good descriptors
+whose numbers differ from the count by the same offset reload it, which also covers a reacquisition
+that lengthens a slot. Their offsets are taken the same way, one less for a descriptor that arrives
+after the deadline, so a run-ahead sender and one that starts at the strobe reload alike. A
+descriptor arrives when the core reads it from the event FIFO. The slot starts a few core cycles
+after the strobe pin, because the strobe passes two flops and an edge detect, so the bind deadline
+falls about 12 core cycles before strobe + R0. A run-ahead descriptor starts at that mark at the
+earliest, and its frame alone lasts eight columns (160 ns, 14 core cycles) before the CRC check, so
+it always arrives after the deadline. Offsets of 0 and 1 are read as a bind and a hold, so a
+renumbering by one slot is not relearned this way.
+
+The rule relies on the sender never sending a slot's descriptor after that slot's bind deadline. A
+late descriptor of the current slot taken as the first one after a reset sets the count one slot
+behind, and every later slot is then bound one slot late, because the offsets stay consistent and do
+not trigger a reload.
 
 Errors and recovery
 -------------------
@@ -287,6 +382,13 @@ The receive link tags every error with the frame and slot number of the last des
 accepted for the carrier and sends it through the carrier's event FIFO, behind the events it already
 sent, so the core marks exactly that slot.
 
+Under run-ahead the last accepted descriptor is the held one of the next slot. An error in that
+slot's input before its strobe (a CRC error, a missing codeblock, a code error burst or a lost
+alignment) is tagged with the next slot and waits in the FIFO behind its descriptor. The core reads
+it after the slot is bound, so it fails that slot and leaves the current one untouched, also when it
+falls on the slot boundary. A CRC error in the held descriptor itself costs only the next slot, whose
+codeblocks then find no descriptor and are dropped.
+
 ============================================  =======================================================
 Event                                         Result
 ============================================  =======================================================
@@ -295,7 +397,8 @@ CRC error in a codeblock                      slot failed (input error)
 codeblock index other than the expected one   slot failed (missing codeblock)
 new descriptor before all C codeblocks        previous slot failed (missing codeblock)
 code error burst or lost alignment            open slots of both carriers of the link failed
-lost forwarded clock                          open slots of both carriers failed, rx domain reset
+lost forwarded clock                          open slots of both carriers failed, rx domain reset,
+                                              a held descriptor lost
 store overflow                                slot failed (input error)
 bad descriptor                                slot empty (bad descriptor)
 data incomplete when a frame is read          that frame marked late
@@ -308,8 +411,20 @@ slot's remaining codeblocks. The link realigns on the comma columns on its own, 
 again with the next descriptor, so they recover within two slots with no host action. No error on
 link 0 changes a bit of carriers 2 and 3, and the other way round.
 
+A lost forwarded clock resets the rx domain, which clears the store and the event FIFO, so a held
+descriptor and the next slot's stored codeblocks are lost with it. When the reset comes after the
+current slot's bind deadline, the next slot is sent empty with INPUT_ERROR unless a new descriptor is
+bound for it. Every slot of the carrier whose codeblocks are not all selected fails as well,
+including one whose last codeblocks are still in the selector, because the store restarts at word 0
+and the next input would overwrite them.
+
 A single code error inside a frame fails that frame's CRC check. Four code errors within 16
 characters on one lane count as a burst, which drops that lane's alignment and with it the link's.
+
+A codeblock frame that passes its CRC check but is not stored (it names another slot than the
+carrier's last accepted descriptor, its slot has failed or is complete, its index is not the expected
+one or the store is full) is counted in RX_CB_DROPPED. A stored codeblock that the core discards
+is counted in CB_DROPPED.
 
 Resets
 ------
@@ -327,7 +442,7 @@ core         rst_n, PLL A lock               all slot state cleared, timer back 
 tx word      core reset, PLL B lock,         the link sends nothing, the core drops its frames in flight
              word clock missing              and pushes no release
 rx word      core reset, forwarded clock     ready low, both carriers' open slots failed, their store
-             missing                         and event FIFO cleared
+             missing                         and event FIFO cleared, a held descriptor lost
 QSPI         CS_n high                       command decoding cleared between transactions
 ===========  ==============================  ==========================================================
 
