@@ -160,7 +160,8 @@ module carrier_core
 
           // Fail a slot whose codeblocks are not all selected when the receive side resets,
           // because the store restarts at word 0 and overwrites them.
-          if (link_xrst && entry_valid[e] && entry[e].has_data && entry[e].c != '0 && !feed_done[e]) begin
+          if (link_xrst && entry_valid[e] && entry[e].has_data && entry[e].c != '0 &&
+              !feed_done[e]) begin
             entry_abandon[e] <= 1'b1;
             entry_aborted[e] <= 1'b1;
             abort_status[e]  <= XRST_STATUS;
