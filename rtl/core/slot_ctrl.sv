@@ -548,14 +548,6 @@ module slot_ctrl
         live_open[head[1:0]]   <= 1'b0;
       end
 
-      // close every open context at a receive reset, whose codeblocks are gone with the store
-      if (link_xrst)
-        for (int i = 0; i < 4; i++)
-          if (live_open[i]) begin
-            live_failed[i] <= 1'b1;
-            live_open[i]   <= 1'b0;
-          end
-
       if (head_advance || (live_pop && head == live_rp))
         head <= head + 3'd1;
     end
