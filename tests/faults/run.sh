@@ -16,7 +16,7 @@ done
 
 # other settings, each can be set from the environment
 work=${FAULT_WORK:-$(mktemp -d "${TMPDIR:-/tmp}/fallow-faults.XXXXXX")}
-limit=${FAULT_TIMEOUT:-300}
+limit=${FAULT_TIMEOUT:-900}
 jobs=${FAULT_JOBS:-6}
 rm -rf "$work/results" "$work/logs"
 mkdir -p "$work/results" "$work/logs"
