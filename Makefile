@@ -45,35 +45,41 @@ faults:
 	@echo "== planted faults"
 	tests/faults/run.sh
 
-$(BUILD)/synth/files.f: $(RTL)
-	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(RTL)) > $@
-
-synth: $(BUILD)/synth/files.f
+# Every stage below is redone when the content of its inputs changes, whatever the file dates.
+synth:
 	@echo "== synthesis (synth_ecp5)"
-	flow/stage.sh synth $(BUILD)/stamps "$(RTL) flow/synth.ys flow/ecp5_blackboxes.v" -- \
-	  sh -c 'yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys'
+	@mkdir -p $(BUILD)/synth
+	@printf '%s\n' $(abspath $(RTL)) > $(BUILD)/synth/files.f
+	flow/stage.sh synth $(BUILD)/stamps "$(RTL) flow/synth.tcl flow/ecp5_blackboxes.v" \
+	  "$(BUILD)/synth/fallow_rm.json $(BUILD)/synth/utilization.txt" -- \
+	  env BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	@grep -A40 'Printing statistics' $(BUILD)/synth/utilization.txt | grep -E 'LUT4|TRELLIS_FF|DP16KD|MULT18|TRELLIS_IO|EHXPLLL' || true
 
 pack: synth
 	@echo "== pack for LFE5U-85F-8 CABGA756"
-	flow/stage.sh pack $(BUILD)/stamps "$(BUILD)/synth/fallow_rm.json $(LPF)" -- \
+	flow/stage.sh pack $(BUILD)/stamps "$(BUILD)/synth/fallow_rm.json $(LPF)" "$(BUILD)/synth/pack.log" -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/fallow_rm.json --lpf $(LPF) \
 	    --pack-only --log $(BUILD)/synth/pack.log
 
+# PNR_MODE=release leaves out --timing-allow-fail. Each seed is stopped after PNR_TIME_LIMIT
+# seconds and its exit status goes to its status file (124 for the limit).
+PNR_MODE       ?= dev
+PNR_TIME_LIMIT ?= 4500
+PNR_INPUTS     := $(BUILD)/synth/fallow_rm.json $(LPF) flow/pnr.sh flow/timing_summary.py
+PNR_RUN        = env BUILD=$(BUILD) PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/pnr.sh
+
 pnr: synth
 	@echo "== place and route, seed $(SEED)"
-	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED)
-
-# PNR_MODE=release leaves out --timing-allow-fail; each seed's exit status goes to its status file
-PNR_MODE ?= dev
+	flow/stage.sh pnr-seed$(SEED) $(BUILD)/stamps "$(PNR_INPUTS)" "$(BUILD)/pnr/seed$(SEED)/status" -- \
+	  $(PNR_RUN) $(BUILD)/pnr/seed$(SEED) $(SEED) $(PNR_MODE)
 
 seeds: synth
-	@echo "== place and route, seeds 1 to 4 side by side"
+	@echo "== place and route, seeds 1 to 4 side by side, at most $(PNR_TIME_LIMIT) s each"
+	@mkdir -p $(BUILD)/pnr
 	for s in 1 2 3 4; do \
-	  (mkdir -p $(BUILD)/pnr/seed$$s; rm -f $(BUILD)/pnr/seed$$s/report.json $(BUILD)/pnr/seed$$s/status; \
-	   flow/pnr.sh $(BUILD)/pnr/seed$$s $$s $(PNR_MODE); \
-	   echo $$? > $(BUILD)/pnr/seed$$s/status) & \
+	  echo "seed $$s: started, output in $(BUILD)/pnr/seed$$s.out"; \
+	  flow/stage.sh pnr-seed$$s $(BUILD)/stamps "$(PNR_INPUTS)" "$(BUILD)/pnr/seed$$s/status" -- \
+	    $(PNR_RUN) $(BUILD)/pnr/seed$$s $$s $(PNR_MODE) > $(BUILD)/pnr/seed$$s.out 2>&1 & \
 	done; wait
 	flow/timing_summary.py $(foreach s,1 2 3 4,$(BUILD)/pnr/seed$(s)/report.json)
 

@@ -2,6 +2,7 @@
 """Timing and utilization summary of nextpnr reports."""
 
 import json
+import os
 import re
 import sys
 
@@ -20,9 +21,16 @@ def fmax_from_log(log):
     return fmax
 
 
+def router_progress(log):
+    # last progress line of router1: iterations, arcs left, seconds spent
+    rows = re.findall(r"Info: +(\d+) \| +\d+ +\d+ \| +\d+ +\d+ \| +(\d+)\| +[0-9.]+ +([0-9.]+)\|", log)
+    return rows[-1] if rows else None
+
+
 def summarize(path):
     # read the log beside the report; it also stands in for a missing report
-    log_path = path.replace("report.json", "nextpnr.log")
+    folder = os.path.dirname(path) or "."
+    log_path = os.path.join(folder, "nextpnr.log")
     try:
         with open(log_path) as handle:
             log = handle.read()
@@ -33,14 +41,39 @@ def summarize(path):
         print(f"{path}: {log_path} has no timing analysis")
         return False
 
+    # flow/pnr.sh leaves the exit status of nextpnr beside the report
+    status = None
+    try:
+        with open(os.path.join(folder, "status")) as handle:
+            status = int(handle.read().strip() or -1)
+    except (OSError, ValueError):
+        pass
+
+    # A run that did not finish routing is a miss. Its last figures are the
+    # placement estimates, shown with the router's last progress line.
+    routed = "Routing complete" in log
+    if not routed:
+        reason = "stopped at the time limit" if status == 124 else "routing did not finish"
+        print(f"{path}: MISSED, {reason}, figures below are placement estimates")
+        progress = router_progress(log)
+        if progress:
+            print(f"  router: {progress[1]} arcs left after {progress[0]} iterations and {progress[2]} s")
+        else:
+            print("  router: no progress line in the log")
+        fmax = fmax_from_log(log)
+        print(f"  {'clock':40s} {'target MHz':>10s} {'estimate MHz':>12s}")
+        for clock, figures in sorted(fmax.items()):
+            print(f"  {clock:40s} {figures['constraint']:10.2f} {figures['achieved']:12.2f}")
+        return False
+
     # A release run without --timing-allow-fail writes no report when a clock
     # misses, so the figures then come from its log.
     try:
         with open(path) as handle:
             report = json.load(handle)
-    except OSError:
+    except (OSError, ValueError):
         report = {"fmax": fmax_from_log(log), "utilization": {"from log": None}}
-        print(f"{path}: no report, figures from {log_path}")
+        print(f"{path}: no readable report, figures from {log_path}")
 
     # require both report sections
     fmax = report.get("fmax")
@@ -70,6 +103,11 @@ def summarize(path):
     hold_count = int(hold[-1]) if hold else 0
     print(f"  {'hold violations':40s} {hold_count:>10d} {'':>12s}  {'met' if hold_count == 0 else 'MISSED'}")
     met &= hold_count == 0
+
+    # a nonzero exit status fails the run whatever the figures say
+    if status not in (None, 0):
+        print(f"  {'nextpnr exit status':40s} {status:>10d} {'':>12s}  MISSED")
+        met = False
 
     # show the main resources
     for bel in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL",
