@@ -134,8 +134,6 @@ module slot_ctrl
   logic        queue_full;
   logic        handshake;
 
-  assign queue_full = (cb_wp - cb_rp) == 7'd64;
-
   // assemble the descriptor
 
   slot_ctx_t   desc;
@@ -143,7 +141,8 @@ module slot_ctrl
   logic        desc_collect;
   logic [2:0]  desc_beat;
   logic [13:0] linear_desc, linear_cur;
-  logic [13:0] offset;
+  logic [13:0] offset, offset_next;
+  logic        offset_zero, offset_one, offset_repeat;
   logic        mismatch_valid;
   logic [13:0] mismatch_offset;
 
@@ -182,14 +181,14 @@ module slot_ctrl
         desc_drop = 1'b1;
       end else if (!count_valid) begin
         desc_set_count = 1'b1;
-      end else if (offset == 14'd0) begin
+      end else if (offset_zero) begin
         if (slot_pushed || deadline_seen || bind_deadline)
           desc_drop = 1'b1;
         else
           push_desc = !empty_pending && ctx_free && live_space;
-      end else if (offset == 14'd1) begin
+      end else if (offset_one) begin
         // hold it until the next slot starts
-      end else if (!desc_bad && mismatch_valid && offset == mismatch_offset) begin
+      end else if (!desc_bad && mismatch_valid && offset_repeat) begin
         desc_set_count = 1'b1;
       end else begin
         desc_drop     = 1'b1;
@@ -202,6 +201,7 @@ module slot_ctrl
   logic        err_now;
   logic        err_match;
   logic [1:0]  err_index;
+  logic [3:0]  err_tag_hit;
 
   assign err_now = (read_state == READ_ERROR) && !link_xrst;
 
@@ -210,7 +210,7 @@ module slot_ctrl
     err_index = '0;
     for (int i = 0; i < 4; i++)
       if (live_in_range(2'(i), live_rp[1:0], live_used) && live_has_data[i] && !live_failed[i] &&
-          live_tag[i] == {err_frame, err_slot}) begin
+          err_tag_hit[i]) begin
         err_match = 1'b1;
         err_index = 2'(i);
       end
@@ -236,6 +236,9 @@ module slot_ctrl
   assign ctx_is_err  = {ctx.frame, ctx.slot} == {err_frame, err_slot};
   assign ctx_is_head = {ctx.frame, ctx.slot} == live_tag[head[1:0]];
 
+  assign offset_next = (linear_desc >= linear_cur) ? linear_desc - linear_cur
+                                                   : linear_desc + 14'(SLOT_NUMBERS) - linear_cur;
+
   // read the event FIFO
 
   assign ev_rready = link_xrst || (read_state == READ_BEAT && !queue_full);
@@ -260,6 +263,9 @@ module slot_ctrl
       linear_desc  <= '0;
       linear_cur   <= '0;
       offset       <= '0;
+      offset_zero  <= 1'b0;
+      offset_one   <= 1'b0;
+      offset_repeat <= 1'b0;
     end else if (link_xrst) begin
       read_state   <= READ_BEAT;
       desc_collect <= 1'b0;
@@ -338,9 +344,13 @@ module slot_ctrl
           read_state  <= READ_CALC_OFFSET;
         end
 
+        // Compare the offset as it is formed, so that the decision reads single flags. The
+        // mismatch offset does not change between this state and READ_DECIDE.
         READ_CALC_OFFSET: begin
-          offset     <= (linear_desc >= linear_cur) ? linear_desc - linear_cur
-                                                    : linear_desc + 14'(SLOT_NUMBERS) - linear_cur;
+          offset        <= offset_next;
+          offset_zero   <= offset_next == 14'd0;
+          offset_one    <= offset_next == 14'd1;
+          offset_repeat <= offset_next == mismatch_offset;
           if (slot_start) read_state <= READ_CALC_LINEAR;
           else            read_state <= READ_DECIDE;
         end
@@ -361,6 +371,16 @@ module slot_ctrl
       if (read_state == READ_CALC_LINEAR && slot_start)
         read_state <= READ_CALC_LINEAR;
     end
+
+  // Compare the live tags with an error report as it is popped, a cycle before READ_ERROR uses
+  // them, to keep the 14-bit compares off the abort and retract paths. No descriptor is pushed in
+  // that cycle, and an empty context pushed in it has no data, so it cannot match anyway.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      err_tag_hit <= '0;
+    else if (pop && beat_type == BEAT_ERR)
+      for (int i = 0; i < 4; i++)
+        err_tag_hit[i] <= live_tag[i] == {beat[9:0], beat[13:10]};
 
   // remember the last descriptor for its codeblocks
   always_ff @(posedge clk or posedge rst)
@@ -607,6 +627,15 @@ module slot_ctrl
       endcase
     end
 
+  // Write the forwarded flag of the presented entry in every decide and offer cycle, so that its
+  // enable does not wait for the retract decision. The last write before cb_pp moves on holds,
+  // and the release side never reads the entry at cb_pp.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      forwarded <= '0;
+    else if (present_state == PRESENT_DECIDE || present_state == PRESENT_OFFER)
+      forwarded[cb_pp[5:0]] <= handshake;
+
   // release in storage order
 
   logic release_now;
@@ -624,7 +653,6 @@ module slot_ctrl
       cb_wp             <= '0;
       cb_pp             <= '0;
       cb_rp             <= '0;
-      forwarded         <= '0;
       credit            <= '0;
       outstanding       <= '0;
       prior_outstanding <= '0;
@@ -644,10 +672,7 @@ module slot_ctrl
       end else begin
         if (cb_write) cb_wp <= cb_wp + 7'd1;
 
-        if (pass_drop || retract || handshake) begin
-          forwarded[cb_pp[5:0]] <= handshake;
-          cb_pp                 <= cb_pp + 7'd1;
-        end
+        if (pass_drop || retract || handshake) cb_pp <= cb_pp + 7'd1;
 
         if (release_now) begin
           cb_rp          <= cb_rp + 7'd1;
@@ -665,6 +690,28 @@ module slot_ctrl
           prior_outstanding <= prior_outstanding - 7'd1;
       end
     end
+
+  // Count the queued entries apart from the pointers, so that the full flag is one register bit
+  // and no pointer subtraction lies between the queue and the descriptor and FIFO enables.
+  logic [6:0] queued;
+
+  assign queue_full = queued[6];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)            queued <= '0;
+    else if (link_xrst) queued <= '0;
+    else                queued <= queued + 7'(cb_write) - 7'(release_now);
+
+`ifndef SYNTHESIS
+  // check the premises of the early tag compare and of the queue count
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (pop && beat_type == BEAT_ERR && push_desc)
+        $error("slot_ctrl: a descriptor was pushed while an error report was popped");
+      if (queued != cb_wp - cb_rp || queued > 7'd64)
+        $error("slot_ctrl: queue count %0d against pointers %0d and %0d", queued, cb_wp, cb_rp);
+    end
+`endif
 
   // pulse aborts and events
 
