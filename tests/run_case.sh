@@ -32,18 +32,16 @@ else
 fi
 sources="$tb_files $rtl_files"
 
-# rebuild only when a source or the file list changed
+# Rebuild only when the content of a source, of this script or the file list changed. File dates
+# play no part, so a fresh checkout beside a cached build folder still rebuilds what changed.
 binary=$build/fallow_rm_tb
-stamp=$build/sources.txt
+stamp=$build/sources.sha256
+key=$( { echo "$sim $coverage $sources"; sha256sum $sources "$root/tests/run_case.sh"; } | sha256sum | cut -d' ' -f1 )
 (
   flock 9
   rebuild=no
-  if [ ! -x "$binary" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$sources" ]; then
+  if [ ! -x "$binary" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$key" ]; then
     rebuild=yes
-  else
-    for f in $sources "$root/tests/run_case.sh"; do
-      if [ "$f" -nt "$binary" ]; then rebuild=yes; break; fi
-    done
   fi
 
   if [ $rebuild = yes ]; then
@@ -68,7 +66,7 @@ stamp=$build/sources.txt
         exit 2
         ;;
     esac
-    echo "$sources" > "$stamp"
+    echo "$key" > "$stamp"
   fi
 ) 9> "$build/.lock"
 
