@@ -77,7 +77,7 @@ seeds: synth
 	@echo "== place and route, seeds 1 to 4 side by side, at most $(PNR_TIME_LIMIT) s each"
 	@mkdir -p $(BUILD)/pnr
 	for s in 1 2 3 4; do \
-	  echo "seed $$s: started, output in $(BUILD)/pnr/seed$$s.out"; \
+	  echo "pnr: seed $$s started, output in $(BUILD)/pnr/seed$$s.out"; \
 	  flow/stage.sh pnr-seed$$s $(BUILD)/stamps "$(PNR_INPUTS)" "$(BUILD)/pnr/seed$$s/status" -- \
 	    $(PNR_RUN) $(BUILD)/pnr/seed$$s $$s $(PNR_MODE) > $(BUILD)/pnr/seed$$s.out 2>&1 & \
 	done; wait

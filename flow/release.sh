@@ -2,15 +2,17 @@
 # Release checks from a clean checkout
 #
 # usage: flow/release.sh
-# RELEASE_STEPS picks a subset of the steps (names as in the summary), SEED the committed seed.
-# Every step runs even when an earlier one fails, and the summary lists each result.
+# RELEASE_STEPS picks a subset of the steps (names as in the summary), SEED the committed seed,
+# BUILD the build folder. Every step runs even when an earlier one fails, and the summary lists
+# each result. The seeds run in the background from the end of synthesis until the crossings.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/release
+build=${BUILD:-build}
+out=$build/release
 seed=${SEED:-4}
-steps=${RELEASE_STEPS:-"test full-frame coverage fourstate synth gate-sim seeds crossings bitstream"}
+steps=${RELEASE_STEPS:-"synth seeds test full-frame coverage fourstate gate-sim crossings bitstream"}
 summary=$out/summary.md
 mkdir -p "$out"
 
@@ -31,55 +33,91 @@ fi
 
 failed=0
 
-# run one step, log it and add its row to the summary
-step() {
-  local name=$1 figures_command=$2
-  shift 2
-  case " $steps " in *" $name "*) ;; *) return 0 ;; esac
-  local log=$out/$name.log start=$SECONDS result figures
-  echo "release: $name, log in $log"
-  if "$@" > "$log" 2>&1; then result=passed; else result=FAILED; failed=$((failed + 1)); fi
+# add one step's row to the summary
+record() {
+  local name=$1 result=$2 seconds=$3 figures_command=$4 figures
   figures=$(eval "$figures_command" 2>/dev/null | tr '\n' ' ' | sed 's/|/\//g; s/ *$//')
-  echo "release: $name $result in $((SECONDS - start)) s ${figures:+($figures)}"
-  echo "| $name | $result | $((SECONDS - start)) s | $figures |" >> "$summary"
+  echo "release: $name $result in $seconds s ${figures:+($figures)}"
+  echo "| $name | $result | $seconds s | $figures |" >> "$summary"
+}
+
+selected() {
+  case " $steps " in *" $1 "*) return 0 ;; *) return 1 ;; esac
+}
+
+# run one step and log it
+step() {
+  local name=$1 figures_command=$2 start=$SECONDS result
+  shift 2
+  selected "$name" || return 0
+  echo "release: $name, log in $out/$name.log"
+  if "$@" > "$out/$name.log" 2>&1; then result=passed; else result=FAILED; failed=$((failed + 1)); fi
+  record "$name" "$result" $((SECONDS - start)) "$figures_command"
+}
+
+# start one step in the background, step_wait collects it
+declare -A background_pid background_start
+step_background() {
+  local name=$1
+  shift
+  selected "$name" || return 0
+  echo "release: $name started in the background, log in $out/$name.log"
+  background_start[$name]=$SECONDS
+  "$@" > "$out/$name.log" 2>&1 &
+  background_pid[$name]=$!
+}
+
+step_wait() {
+  local name=$1 figures_command=$2 result
+  [ -n "${background_pid[$name]:-}" ] || return 0
+  echo "release: waiting for $name"
+  if wait "${background_pid[$name]}"; then result=passed; else result=FAILED; failed=$((failed + 1)); fi
+  record "$name" "$result" $((SECONDS - background_start[$name])) "$figures_command"
 }
 
 # Accept the seeds when the committed seed and at least one other meet every clock, hold included,
 # without --timing-allow-fail, as the release rule asks, and show all four.
 seeds_rule() {
-  make seeds PNR_MODE=release || true
+  make seeds BUILD="$build" PNR_MODE=release || true
   local committed=no others=0
   for s in 1 2 3 4; do
-    if [ "$(cat build/pnr/seed$s/status 2>/dev/null)" = 0 ] &&
-       flow/timing_summary.py build/pnr/seed$s/report.json > /dev/null; then
+    if [ "$(cat "$build/pnr/seed$s/status" 2>/dev/null)" = 0 ] &&
+       flow/timing_summary.py "$build/pnr/seed$s/report.json" > /dev/null; then
       echo "seed $s: met"
       [ "$s" = "$seed" ] && committed=yes || others=$((others + 1))
     else
-      echo "seed $s: missed or failed"
+      echo "seed $s: missed or failed (status $(cat "$build/pnr/seed$s/status" 2>/dev/null || echo none))"
     fi
-    grep -E 'Max frequency for clock|Hold/min time violations' build/pnr/seed$s/nextpnr.log | tail -6
+    grep -E 'Max frequency for clock|Hold/min time violations' "$build/pnr/seed$s/nextpnr.log" | tail -6
   done
   [ $committed = yes ] && [ $others -ge 1 ]
 }
 
+# The seeds take longest, so they place and route while the simulations run. After a failed
+# synthesis they run in turn instead, because both sides would start it again at once.
+step synth "grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' $build/synth/utilization.txt | awk '{print \$2, \$1}'" \
+  make synth BUILD="$build"
+seeds_figures="grep -E '^seed [0-9]:' $out/seeds.log"
+if [ $failed -eq 0 ]; then
+  step_background seeds seeds_rule
+else
+  step seeds "$seeds_figures" seeds_rule
+fi
 step test "grep -E 'make test' $out/test.log | tail -1" \
-  make test
+  make test BUILD="$build"
 step full-frame "grep -E 'cases, [0-9]+ failed' $out/full-frame.log | tail -1" \
-  tests/run_cases.sh verilator tests/cases/full_frame.yaml
+  env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/full_frame.yaml
 step coverage "grep -iE 'line coverage|covered' $out/coverage.log | tail -1" \
-  tests/coverage.sh
+  env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/coverage.sh
 step fourstate "grep -E '^fourstate: (passed|FAIL)' $out/fourstate.log | tail -1" \
-  make fourstate
-step synth "grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' build/synth/utilization.txt | awk '{print \$2, \$1}'" \
-  make synth
+  make fourstate BUILD="$build"
 step gate-sim "grep -E '^gate: (passed|FAIL)' $out/gate-sim.log | tail -1" \
-  make gate-sim
-step seeds "grep -E '^seed [0-9]:' $out/seeds.log" \
-  seeds_rule
+  make gate-sim BUILD="$build"
+step_wait seeds "$seeds_figures"
 step crossings "grep -E '^crossings: (every|FAIL)' $out/crossings.log | tail -1" \
-  make crossings SEED="$seed"
+  make crossings BUILD="$build" SEED="$seed"
 step bitstream "ls -l $out/fallow_rm.bit | awk '{print \$5 \" bytes\"}'" \
-  ecppack --compress "build/pnr/seed$seed/fallow_rm.config" "$out/fallow_rm.bit"
+  ecppack --compress "$build/pnr/seed$seed/fallow_rm.config" "$out/fallow_rm.bit"
 
 {
   echo
