@@ -37,9 +37,6 @@ def summarize(path):
     except OSError:
         print(f"{path}: no log at {log_path}")
         return False
-    if "Max frequency for clock" not in log:
-        print(f"{path}: {log_path} has no timing analysis")
-        return False
 
     # flow/pnr.sh leaves the exit status of nextpnr beside the report
     status = None
@@ -48,6 +45,11 @@ def summarize(path):
             status = int(handle.read().strip() or -1)
     except (OSError, ValueError):
         pass
+
+    if "Max frequency for clock" not in log:
+        when = "stopped at the time limit" if status == 124 else "ended"
+        print(f"{path}: MISSED, {when} before the first timing analysis in {log_path}")
+        return False
 
     # A run that did not finish routing is a miss. Its last figures are the
     # placement estimates, shown with the router's last progress line.
