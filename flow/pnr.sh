@@ -5,8 +5,7 @@
 # Development runs pass --timing-allow-fail so that a missed clock still leaves
 # its reports; timing is then judged by flow/timing_summary.py. Release runs
 # leave it out, so nextpnr itself fails on any missed clock. BUILD names the
-# build folder that holds synth/, PNR_TIME_LIMIT the seconds nextpnr may take,
-# PNR_FLOORPLAN the region script run before placement (empty for none).
+# build folder that holds synth/, PNR_TIME_LIMIT the seconds nextpnr may take.
 # The exit status of nextpnr goes to OUTDIR/status, 124 when the limit stopped it.
 set -euo pipefail
 
@@ -20,18 +19,14 @@ rm -f "$out/status" "$out/report.json" "$out/routed.json" "$out/fallow_rm.config
 allow=--timing-allow-fail
 [ "$mode" = release ] && allow=
 
-floorplan=${PNR_FLOORPLAN-}
-pre_place=
-[ -n "$floorplan" ] && pre_place="--pre-place $floorplan"
-
 # Stop a seed that runs past the limit, so that a router that does not converge
 # ends as a reported miss instead of holding the release.
-echo "pnr: seed $seed, mode $mode, limit $limit s, floorplan ${floorplan:-none}, reading $json, writing $out"
+echo "pnr: seed $seed, mode $mode, limit $limit s, reading $json, writing $out"
 status=0
 timeout --kill-after=60 "$limit" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$json" --lpf constraints/fallow_rm.lpf \
-    --placer static --seed "$seed" $allow $pre_place \
+    --placer static --seed "$seed" $allow \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/fallow_rm.config" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
