@@ -126,5 +126,9 @@ between the store read ports and the symbol buffer write ports, where the select
 are pipelined. Each half of the device offers 104 EBR, against 46 for the crossing memories of its
 two carriers and the plan's estimate of 62 for everything in that half.
 
-No placement region is set. A region is added only when a placement report shows that a unit
-strays from its half or that a crossing path exceeds its bound.
+No placement region is set. On one seed of an earlier netlist the placer moved one carrier's core
+and another carrier's symbol buffer across the middle rows, and the router did not converge. A band
+region per carrier, set through nextpnr's ``--pre-place`` script, stalled the static placer in its
+final legalisation. The slot controller's worst enables were taken off their long paths instead,
+and none of the four seeds of the new netlist moves a carrier across the halves
+(runs/2026-12-20-seed-independent-timing.md).
