@@ -130,5 +130,4 @@ No placement region is set. On one seed of an earlier netlist the placer moved o
 and another carrier's symbol buffer across the middle rows, and the router did not converge. A band
 region per carrier, set through nextpnr's ``--pre-place`` script, stalled the static placer in its
 final legalisation. The slot controller's worst enables were taken off their long paths instead,
-and none of the four seeds of the new netlist moves a carrier across the halves
-(runs/2026-12-20-seed-independent-timing.md).
+after which all four seeds route and meet every clock (runs/2026-12-20-seed-independent-timing.md).

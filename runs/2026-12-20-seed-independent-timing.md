@@ -100,8 +100,8 @@ timing: 4 of 4 runs meet every clock
 
 The least clk_core slack is now 1.46 ns (seed 4), against a miss before. The worst paths have moved
 to the frame writer's symbol decode (seed 2), the scatter start (seed 4) and the live list of
-`slot_ctrl` (seed 3), each with 7.5 to 7.7 ns of routing. No placement splits a carrier across the
-halves, and the hottest 8 x 8 block is 59 to 64 per tile on every seed. Seed 4 stays the committed
+`slot_ctrl` (seed 3), each with 7.5 to 7.7 ns of routing. The hottest 8 x 8 block is 59 to 64 per
+tile on every seed, against 72 on the old seed 1. Seed 4 stays the committed
 seed, so runs/placement.png is unchanged. `make crossings SEED=4` on this run found every crossing
 within its bound, the largest being 5.76 ns on a receive reset bridge against 8 ns.
 
