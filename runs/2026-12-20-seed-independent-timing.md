@@ -35,7 +35,7 @@ flags, whose D input is the codeblock handshake:
 
 * An error report's tag was compared with the four live tags in READ_ERROR itself, and the match
   went through `err_hit`, `fail_head` and `retract` into the write enable of the `forwarded` flags
-  (9 to 10 LUT levels, 7.7 to 8.1 ns of routing).
+  (9 LUT levels and 7.7 to 8.1 ns of routing).
 * The queue's full flag was a pointer subtraction in front of `ev_rready`, `pop` and every
   descriptor register enable (the critical path of seed 4).
 * Out of context, the next paths were the descriptor decision, which compared the 14-bit offset
@@ -101,9 +101,10 @@ timing: 4 of 4 runs meet every clock
 The least clk_core slack is now 1.46 ns (seed 4), against a miss before. The worst paths have moved
 to the frame writer's symbol decode (seed 2), the scatter start (seed 4) and the live list of
 `slot_ctrl` (seed 3), each with 7.5 to 7.7 ns of routing. The hottest 8 x 8 block is 59 to 64 per
-tile on every seed, against 72 on the old seed 1. Seed 4 stays the committed
-seed, so runs/placement.png is unchanged. `make crossings SEED=4` on this run found every crossing
-within its bound, the largest being 5.76 ns on a receive reset bridge against 8 ns.
+tile on every seed, against 72 on the old seed 1. Seed 4 stays the committed seed, so
+runs/placement.png is unchanged. `make crossings SEED=4` on this run found every crossing within
+its bound, the largest being 5.76 ns on a receive reset bridge against 8 ns. `make -j4 test` passed
+on the same tree.
 
 ## What failed or was not checked
 
