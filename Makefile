@@ -66,11 +66,12 @@ pack: synth
 PNR_MODE       ?= dev
 PNR_TIME_LIMIT ?= 4500
 PNR_INPUTS     := $(BUILD)/synth/fallow_rm.json $(LPF) flow/pnr.sh flow/timing_summary.py
+PNR_OUTPUTS    := status report.json routed.json fallow_rm.config
 PNR_RUN        = env BUILD=$(BUILD) PNR_TIME_LIMIT=$(PNR_TIME_LIMIT) flow/pnr.sh
 
 pnr: synth
 	@echo "== place and route, seed $(SEED)"
-	flow/stage.sh pnr-seed$(SEED) $(BUILD)/stamps "$(PNR_INPUTS)" "$(BUILD)/pnr/seed$(SEED)/status" -- \
+	flow/stage.sh pnr-seed$(SEED) $(BUILD)/stamps "$(PNR_INPUTS)" "$(PNR_OUTPUTS:%=$(BUILD)/pnr/seed$(SEED)/%)" -- \
 	  $(PNR_RUN) $(BUILD)/pnr/seed$(SEED) $(SEED) $(PNR_MODE)
 
 seeds: synth
@@ -78,7 +79,7 @@ seeds: synth
 	@mkdir -p $(BUILD)/pnr
 	for s in 1 2 3 4; do \
 	  echo "pnr: seed $$s started, output in $(BUILD)/pnr/seed$$s.out"; \
-	  flow/stage.sh pnr-seed$$s $(BUILD)/stamps "$(PNR_INPUTS)" "$(BUILD)/pnr/seed$$s/status" -- \
+	  flow/stage.sh pnr-seed$$s $(BUILD)/stamps "$(PNR_INPUTS)" "$(PNR_OUTPUTS:%=$(BUILD)/pnr/seed$$s/%)" -- \
 	    $(PNR_RUN) $(BUILD)/pnr/seed$$s $$s $(PNR_MODE) > $(BUILD)/pnr/seed$$s.out 2>&1 & \
 	done; wait
 	flow/timing_summary.py $(foreach s,1 2 3 4,$(BUILD)/pnr/seed$(s)/report.json)
