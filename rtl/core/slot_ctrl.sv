@@ -190,8 +190,10 @@ module slot_ctrl
         desc_drop = 1'b1;
       end else if (!count_valid) begin
         desc_set_count = 1'b1;
-      end else if (offset_zero) begin
-        if (slot_pushed || deadline_seen || bind_deadline)
+      end else if (offset_zero && !desc_late) begin
+        // A late descriptor of the current slot goes on to the mismatch test, so that a
+        // sender one slot behind the count after a reset is renumbered.
+        if (slot_pushed)
           desc_drop = 1'b1;
         else
           push_desc = !empty_pending && ctx_free && live_space;
