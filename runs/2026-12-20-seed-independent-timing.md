@@ -120,6 +120,9 @@ The time limit of `flow/pnr.sh` was tried at 60 s through `flow/release.sh` with
 
 Placement and routing times above were taken with six to seven nextpnr processes on the machine,
 so they are longer than on an idle one. Seed 4 still needed 847 s of routing, with a placement
-estimate of 84.62 MHz, so its congestion is lower but not gone. The full-frame run, coverage, the
-four-state run, the gate-level run and `make release` as one command were not run on this netlist
-for this record.
+estimate of 84.62 MHz, so its congestion is lower but not gone.
+
+The other release steps were run one by one on the same tree and passed: the full-frame run (560
+frames compared, none failed), coverage (96.3%, 90.6% counting every point, slot_ctrl 91.7%), the
+four-state run (56 of 56) and the gate-level run on the new netlist (56 of 56). `make release` was
+not run as one command.
