@@ -8,6 +8,9 @@ module reset_sync (
 
   (* async_reg = "true" *) logic [1:0] stage;
 
+  // start asserted after configuration
+  initial stage = 2'b11;
+
   // assert at once, release after two edges
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) stage <= 2'b11;

@@ -109,10 +109,16 @@ module rx_carrier
   logic check_3;
   logic descriptor_refused;
 
-  assign descriptor_refused = end_descriptor && writer_busy;
+  logic descriptor_frame;
+  logic descriptor_end;
+
+  // A descriptor counts only when its header came after the reset, because a reset of this
+  // carrier alone can end in the middle of a frame that the link keeps receiving.
+  assign descriptor_end     = end_descriptor && descriptor_frame;
+  assign descriptor_refused = descriptor_end && writer_busy;
 
   always_ff @(posedge clk) begin
-    check_1 <= end_descriptor && !descriptor_refused && !rst;
+    check_1 <= descriptor_end && !descriptor_refused && !rst;
     check_2 <= check_1 && !rst;
     check_3 <= check_2 && !rst;
   end
@@ -123,10 +129,11 @@ module rx_carrier
   logic [31:0] even_words [8];
   logic [31:0] odd_words [8];
   logic        write_bank;
-  logic        descriptor_frame;
 
   always_ff @(posedge clk) begin
-    if (header_valid)
+    if (rst)
+      descriptor_frame <= 1'b0;
+    else if (header_valid)
       descriptor_frame <= header_mine && header_type == 8'd1;
     if (payload_write && descriptor_frame) begin
       even_words[{write_bank, payload_index}] <= payload_data[31:0];
@@ -134,7 +141,7 @@ module rx_carrier
     end
     if (rst)
       write_bank <= 1'b0;
-    else if (end_descriptor && !descriptor_refused)
+    else if (descriptor_end && !descriptor_refused)
       write_bank <= !write_bank;
   end
 

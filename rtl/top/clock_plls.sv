@@ -2,6 +2,7 @@
 
 module clock_plls (
   input  logic clk_ref,
+  output logic clk_ref_global,
   output logic clk_core,
   output logic core_locked,
   output logic clk_tx_edge,
@@ -10,7 +11,18 @@ module clock_plls (
 
   logic core_feedback, tx_feedback;
 
+  // reference on a global clock
+  // B29 reaches only the upper-right PLL over its dedicated input, so the reference logic and
+  // PLL A take clk_ref from a global buffer. The pin feeds no other load, which keeps nextpnr
+  // from moving PLL B onto the global as well.
+  DCCA reference_buffer (
+    .CLKI(clk_ref),
+    .CE(1'b1),
+    .CLKO(clk_ref_global)
+  );
+
   // PLL A: 25 MHz / 5 * 18 = 90 MHz, VCO 630 MHz
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "90" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
@@ -34,7 +46,7 @@ module clock_plls (
   ) pll_core (
     .RST(1'b0),
     .STDBY(1'b0),
-    .CLKI(clk_ref),
+    .CLKI(clk_ref_global),
     .CLKOP(clk_core),
     .CLKFB(core_feedback),
     .CLKINTFB(core_feedback),
@@ -52,6 +64,7 @@ module clock_plls (
   );
 
   // PLL B: 25 MHz * 10 = 250 MHz, VCO 500 MHz
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "250" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)

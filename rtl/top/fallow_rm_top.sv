@@ -25,19 +25,29 @@ module fallow_rm_top
 );
 
   // reference PLLs
+  logic clk_ref_global;
   logic clk_core, core_locked;
   logic clk_tx_edge, tx_locked;
 
   clock_plls plls (
     .clk_ref(clk_ref),
+    .clk_ref_global(clk_ref_global),
     .clk_core(clk_core),
     .core_locked(core_locked),
     .clk_tx_edge(clk_tx_edge),
     .tx_locked(tx_locked)
   );
 
-  // core reset
-  logic core_rst;
+  // board and core resets
+  // The reference domain runs the link clock controllers and is reset only by the pin and at
+  // configuration, so a PLL A lock loss resets the core alone and the links keep running.
+  logic ref_rst, core_rst;
+
+  reset_sync ref_reset (
+    .clk(clk_ref_global),
+    .rst_in(!rst_n),
+    .rst_out(ref_rst)
+  );
 
   reset_sync core_reset (
     .clk(clk_core),
@@ -45,13 +55,26 @@ module fallow_rm_top
     .rst_out(core_rst)
   );
 
-  logic tx_locked_core;
+  // Clock-loss toggles into the core reset at both ends together, so a core reset alone never
+  // leaves the two ends of a toggle apart.
+  logic ref_status_rst, core_status_rst;
+
+  reset_bridge status_bridge (
+    .a_clk(clk_ref_global),
+    .a_rst(ref_rst),
+    .b_clk(clk_core),
+    .b_rst(core_rst),
+    .a_rst_x(ref_status_rst),
+    .b_rst_x(core_status_rst)
+  );
+
+  logic tx_locked_ref;
 
   sync_bits tx_lock_sync (
-    .clk(clk_core),
-    .rst(core_rst),
+    .clk(clk_ref_global),
+    .rst(ref_rst),
     .d(tx_locked),
-    .q(tx_locked_core)
+    .q(tx_locked_ref)
   );
 
   // input link clocks and capture
@@ -61,6 +84,8 @@ module fallow_rm_top
   logic [1:0]       rx_rst;
   logic [1:0]       rx_running;
   logic [1:0]       rx_clock_lost;
+  logic [1:0]       rx_running_core;
+  logic [1:0]       rx_clock_lost_core;
   logic [1:0][31:0] rx_lane_bits;
 
   assign rx_clk_pin  = {rx1_clk, rx0_clk};
@@ -70,8 +95,8 @@ module fallow_rm_top
     logic stop, divider_reset;
 
     link_clock_control control (
-      .clk(clk_core),
-      .rst(core_rst),
+      .clk(clk_ref_global),
+      .rst(ref_rst),
       .clock_ok(1'b1),
       .word_clk(rx_word_clk[l]),
       .stop(stop),
@@ -89,6 +114,23 @@ module fallow_rm_top
       .word_clk(rx_word_clk[l]),
       .lane_bits(rx_lane_bits[l])
     );
+
+    // clock status into the core
+    sync_bits running_sync (
+      .clk(clk_core),
+      .rst(core_rst),
+      .d(rx_running[l]),
+      .q(rx_running_core[l])
+    );
+
+    toggle_sync clock_loss_sync (
+      .src_clk(clk_ref_global),
+      .src_rst(ref_status_rst),
+      .src_pulse(rx_clock_lost[l]),
+      .dst_clk(clk_core),
+      .dst_rst(core_status_rst),
+      .dst_pulse(rx_clock_lost_core[l])
+    );
   end
 
   // output link clocks and serializers
@@ -105,9 +147,9 @@ module fallow_rm_top
   assign {tx1_data, tx0_data} = tx_data_pin;
 
   link_clock_control tx_clock (
-    .clk(clk_core),
-    .rst(core_rst),
-    .clock_ok(tx_locked_core),
+    .clk(clk_ref_global),
+    .rst(ref_rst),
+    .clock_ok(tx_locked_ref),
     .word_clk(tx_word_clk),
     .stop(tx_stop),
     .divider_reset(tx_divider_reset),
@@ -124,6 +166,24 @@ module fallow_rm_top
     .lane_bits(tx_lane_bits),
     .clk_pin(tx_clk_pin),
     .data_pin(tx_data_pin)
+  );
+
+  logic tx_running_core, tx_clock_lost_core;
+
+  sync_bits tx_running_sync (
+    .clk(clk_core),
+    .rst(core_rst),
+    .d(tx_running),
+    .q(tx_running_core)
+  );
+
+  toggle_sync tx_clock_loss_sync (
+    .src_clk(clk_ref_global),
+    .src_rst(ref_status_rst),
+    .src_pulse(tx_clock_lost),
+    .dst_clk(clk_core),
+    .dst_rst(core_status_rst),
+    .dst_pulse(tx_clock_lost_core)
   );
 
   // slot timing
@@ -237,6 +297,7 @@ module fallow_rm_top
   logic [1:0][1:0]       rel_rready;
   logic [1:0][1:0][27:0] rel_rdata;
   logic [1:0][1:0]       tx_late_raw;
+  logic [1:0][1:0]       tx_channel_rst;
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     localparam int L  = c / 2;
@@ -262,6 +323,8 @@ module fallow_rm_top
       .a_rst_x(tx_xrst),
       .b_rst_x(buffer_tx_rst)
     );
+
+    assign tx_channel_rst[L][CH] = buffer_tx_rst;
 
     // input crossing
     logic        ev_rvalid, ev_rready;
@@ -385,6 +448,7 @@ module fallow_rm_top
     tx_link #(.LINK(l)) link (
       .clk(tx_word_clk),
       .rst(tx_rst),
+      .channel_rst(tx_channel_rst[l]),
       .fb_re(fb_re[l]),
       .fb_raddr(fb_raddr[l]),
       .fb_rdata(fb_rdata[l]),
@@ -433,15 +497,15 @@ module fallow_rm_top
     .tx_late(tx_late),
     .code_error(code_error),
     .align_loss(align_loss),
-    .clock_loss(rx_clock_lost),
-    .tx_clock_loss(tx_clock_lost),
+    .clock_loss(rx_clock_lost_core),
+    .tx_clock_loss(tx_clock_lost_core),
     .strobe_missing(strobe_missing),
     .strobe_stray(strobe_stray),
     .reacquire(reacquire),
     .rx_aligned(rx_aligned),
-    .rx_clock_present(rx_running),
+    .rx_clock_present(rx_running_core),
     .timing_locked(timing_locked),
-    .tx_running(tx_running),
+    .tx_running(tx_running_core),
     .crs_active(crs_active),
     .r0(r0),
     .window(window),

@@ -12,17 +12,19 @@ module link_clock_control (
   output logic link_rst
 );
 
-  localparam int HOLD      = 16;
-  localparam int WINDOW    = 64;
+  localparam int HOLD      = 8;
+  localparam int WINDOW    = 32;
   localparam int MIN_EDGES = 4;
 
-  // divide the word clock by 8
+  // divide the word clock by 16
   // The counter has no reset because it must keep running while its domain is held in reset.
-  logic [2:0] word_count;
+  // Each level of its top bit lasts 64 ns at 125 MHz, longer than the 40 ns reference period, so
+  // no edge is lost to sampling.
+  logic [3:0] word_count;
 
-  initial word_count = 3'd0;
+  initial word_count = 4'd0;
 
-  always_ff @(posedge word_clk) word_count <= word_count + 3'd1;
+  always_ff @(posedge word_clk) word_count <= word_count + 4'd1;
 
   // detect word-clock activity
   logic toggle_seen, toggle_last, word_edge;
@@ -30,7 +32,7 @@ module link_clock_control (
   sync_bits toggle_sync (
     .clk(clk),
     .rst(rst),
-    .d(word_count[2]),
+    .d(word_count[3]),
     .q(toggle_seen)
   );
 
@@ -44,10 +46,11 @@ module link_clock_control (
   // start-up sequence
   // The edge clock cannot be observed while it is stopped, so a sequence only counts once the
   // clock was present both before and after it. The first good probe repeats the sequence.
+  // The timer wraps at WINDOW, which sets the monitoring window in RUN.
   typedef enum logic [2:0] {STOP, HALT, RELEASE, RESTART, PROBE, RUN} state_t;
 
   state_t     state;
-  logic [5:0] timer;
+  logic [4:0] timer;
   logic [3:0] edges;
   logic       confirmed;
   logic       enough;
@@ -65,14 +68,14 @@ module link_clock_control (
       running       <= 1'b0;
       lost_pulse    <= 1'b0;
     end else begin
-      timer      <= timer + 6'd1;
+      timer      <= timer + 5'd1;
       lost_pulse <= 1'b0;
       if (word_edge && edges != '1) edges <= edges + 4'd1;
 
       case (state)
         STOP: begin
           stop <= 1'b1;
-          if (timer == 6'(HOLD - 1)) begin
+          if (timer == 5'(HOLD - 1)) begin
             state         <= HALT;
             timer         <= '0;
             divider_reset <= 1'b1;
@@ -80,7 +83,7 @@ module link_clock_control (
         end
 
         HALT: begin
-          if (timer == 6'(HOLD - 1)) begin
+          if (timer == 5'(HOLD - 1)) begin
             state         <= RELEASE;
             timer         <= '0;
             divider_reset <= 1'b0;
@@ -88,7 +91,7 @@ module link_clock_control (
         end
 
         RELEASE: begin
-          if (timer == 6'(HOLD - 1)) begin
+          if (timer == 5'(HOLD - 1)) begin
             state <= RESTART;
             timer <= '0;
             stop  <= 1'b0;
@@ -96,7 +99,7 @@ module link_clock_control (
         end
 
         RESTART: begin
-          if (timer == 6'(HOLD - 1)) begin
+          if (timer == 5'(HOLD - 1)) begin
             state <= PROBE;
             timer <= '0;
             edges <= '0;
@@ -104,7 +107,7 @@ module link_clock_control (
         end
 
         PROBE: begin
-          if (timer == 6'(WINDOW - 1)) begin
+          if (timer == 5'(WINDOW - 1)) begin
             timer <= '0;
             edges <= '0;
             if (enough && confirmed) begin
@@ -119,14 +122,14 @@ module link_clock_control (
         end
 
         RUN: begin
-          if (!clock_ok || (timer == 6'(WINDOW - 1) && !enough)) begin
+          if (!clock_ok || (timer == 5'(WINDOW - 1) && !enough)) begin
             state      <= STOP;
             timer      <= '0;
             confirmed  <= 1'b0;
             stop       <= 1'b1;
             running    <= 1'b0;
             lost_pulse <= 1'b1;
-          end else if (timer == 6'(WINDOW - 1)) begin
+          end else if (timer == 5'(WINDOW - 1)) begin
             edges <= '0;
           end
         end

@@ -6,6 +6,7 @@ module tx_link
   parameter int LINK = 0
 ) (
   input  logic             clk, rst,
+  input  logic [1:0]       channel_rst,
   output logic [1:0]       fb_re,
   output logic [1:0][11:0] fb_raddr,
   input  logic [1:0][31:0] fb_rdata,
@@ -36,10 +37,12 @@ module tx_link
       phase <= {phase[3:0], phase[4]};
   end
 
-  // Channel 1 idles with K28.1 so the receiver can tell the column parity
+  // Channel 1 idles with K28.1 so the receiver can tell the column parity. Each framer resets
+  // with the transmit end of its carrier's crossing, which a core reset asserts while the lanes
+  // keep sending idles.
   for (genvar ch = 0; ch < 2; ch++) begin : channel
     tx_channel #(.CARRIER(8'(2 * LINK + ch)), .IDLE_CHAR(ch == 0 ? 8'hBC : 8'h3C)) framer (
-      .clk, .rst, .step(phase[0]), .capture(phase[3]), .length_step(phase[4]),
+      .clk, .rst(channel_rst[ch]), .step(phase[0]), .capture(phase[3]), .length_step(phase[4]),
       .fb_re(fb_re[ch]), .fb_raddr(fb_raddr[ch]), .fb_rdata(fb_rdata[ch]),
       .fb_words_written(fb_words_written[ch]), .fb_frame_read(fb_frame_read[ch]),
       .rel_rvalid(rel_rvalid[ch]), .rel_rready(rel_rready[ch]), .rel_rdata(rel_rdata[ch]),

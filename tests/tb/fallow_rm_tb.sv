@@ -331,6 +331,67 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   always @(negedge core_reset_seen)
     if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t core reset released", $realtime);
 
+  // A PLL A lock loss resets the core alone. Both input links must keep their lane alignment and
+  // no link domain may reset from the start of the lock loss until 2 us after the core reset ends.
+  localparam real CORE_ALONE_AFTER_NS = 2000.0;
+
+  int core_alone_failures = 0;
+
+`ifdef FALLOW_TB_NETLIST
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (unlock_pll[i])
+      if (unlock_pll[i] == 0) begin
+        $display("FAIL a netlist run cannot watch the link domains through a core reset alone");
+        core_alone_failures++;
+        break;
+      end
+  end
+`else
+  logic [1:0] lanes_aligned;
+
+  assign lanes_aligned = {dut.g_rx[1].link.aligned, dut.g_rx[0].link.aligned};
+
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (unlock_at[i]) begin
+      logic [1:0] aligned_before, aligned_lost;
+      logic       link_reset;
+
+      if (unlock_pll[i] != 0) continue;
+      if (unlock_at[i] > $realtime) #(unlock_at[i] - $realtime);
+      aligned_before = lanes_aligned;
+      aligned_lost = 2'b00;
+      link_reset = 1'b0;
+      while ($realtime < unlock_at[i] + unlock_length[i] + 100.0 || core_reset_seen !== 1'b0) begin
+        aligned_lost |= aligned_before & ~lanes_aligned;
+        link_reset |= (tx_reset_seen !== 1'b0) || (rx_reset_seen !== 2'b00);
+        #5.0;
+      end
+      repeat (int'(CORE_ALONE_AFTER_NS / 5.0)) begin
+        aligned_lost |= aligned_before & ~lanes_aligned;
+        link_reset |= (tx_reset_seen !== 1'b0) || (rx_reset_seen !== 2'b00);
+        #5.0;
+      end
+      if (aligned_before != 2'b11) begin
+        $display("%t FAIL input links aligned %b when PLL A lost lock, both expected", $realtime, aligned_before);
+        core_alone_failures++;
+      end
+      if (aligned_lost != 2'b00) begin
+        $display("%t FAIL input links %b lost their alignment in a core reset alone", $realtime, aligned_lost);
+        core_alone_failures++;
+      end
+      if (link_reset) begin
+        $display("%t FAIL a link domain was reset by a core reset alone", $realtime);
+        core_alone_failures++;
+      end
+      if (aligned_before == 2'b11 && aligned_lost == 2'b00 && !link_reset)
+        $display("%t both input links stayed aligned and no link domain reset through the core reset",
+                 $realtime);
+    end
+  end
+`endif
+
   // a core reset puts R0 back to its reset value
   always @(posedge core_reset_seen) if ($realtime > 1000.0) r0_cycles = 7650;
 
@@ -493,6 +554,10 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
     if (host_done != host_at.size()) begin
       $display("FAIL %0d of %0d host accesses did not run", host_at.size() - host_done, host_at.size());
+      other_failures++;
+    end
+    if (core_alone_failures != 0) begin
+      $display("FAIL %0d checks of a core reset alone", core_alone_failures);
       other_failures++;
     end
     if (ready_in_reset != 0) begin

@@ -8,7 +8,7 @@ module clock_tb;
   logic source_on = 1'b1;
   logic edge_source = 1'b0;
 
-  always #5.555 clk = !clk;
+  always #20.0 clk = !clk;
   always #2.0 edge_source = source_on ? !edge_source : 1'b0;
 
   // edge clock gate and divider as the I/O cells behave
@@ -57,26 +57,37 @@ module clock_tb;
     end
   endtask
 
+  task automatic wait_stopped(int limit, output int cycles);
+    cycles = 0;
+    while (running && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+  endtask
+
   int cycles;
 
   initial begin
     $display("link clock control test");
     #1 rst = 1'b1;
-    #100 rst = 1'b0;
+    #200 rst = 1'b0;
 
     $display("-- power-up");
     wait_running(2000, cycles);
     check("running after power-up", int'(running), 1);
+    $display("     running after %0d reference cycles", cycles);
     repeat (10) @(posedge clk);
     check("link reset released", int'(link_rst), 0);
 
     $display("-- clock loss");
     source_on = 1'b0;
-    repeat (200) @(posedge clk);
+    wait_stopped(70, cycles);
     check("running without clock", int'(running), 0);
+    $display("     loss seen after %0d reference cycles", cycles);
+    repeat (3) @(posedge clk);
     check("link reset without clock", int'(link_rst), 1);
     check("losses counted", losses, 1);
-    repeat (2000) @(posedge clk);
+    repeat (1000) @(posedge clk);
     check("losses while absent", losses, 1);
 
     $display("-- clock return");
@@ -91,7 +102,7 @@ module clock_tb;
     repeat (5) @(posedge clk);
     check("running without lock", int'(running), 0);
     check("losses after lock loss", losses, 2);
-    repeat (1000) @(posedge clk);
+    repeat (500) @(posedge clk);
     check("still held without lock", int'(running), 0);
     clock_ok = 1'b1;
     wait_running(2000, cycles);

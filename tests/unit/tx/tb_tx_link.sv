@@ -43,7 +43,7 @@ module tb_tx_link;
   end
 
   tx_link #(.LINK(LINK)) dut_link (
-    .clk(tx_clk), .rst(tx_rst),
+    .clk(tx_clk), .rst(tx_rst), .channel_rst({2{tx_rst}}),
     .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
     .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
     .rel_rvalid, .rel_rready, .rel_rdata,
