@@ -8,7 +8,7 @@ BANK 3 VCCIO 2.5 V;
 BANK 6 VCCIO 2.5 V;
 BANK 7 VCCIO 2.5 V;
 
-# reference clock, bank 1 (URC_GPLL1T_IN)
+# reference clock, bank 1 (URC_GPLL1T_IN, dedicated input of PLL B)
 LOCATE COMP "clk_ref" SITE "B29";
 IOBUF PORT "clk_ref" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "clk_ref" 25 MHZ;

@@ -1,11 +1,13 @@
 Clock and reset plan
 ====================
 
-Logic runs in five clock domains: the core clock, the transmit word clock, the word clock of each
-input link and the host's SCK. Two PLLs derive the core clock and the transmit edge clock from the
-25 MHz reference. Each input link brings its own forwarded clock. The fabric never runs at 250 MHz, because every edge clock drives only the I/O gearing cells and a
-CLKDIVF that makes the 125 MHz word clock of its link. Data cross between domains only through the
-synchronizers listed at the end of this document.
+Logic runs in six clock domains: the reference clock, the core clock, the transmit word clock, the
+word clock of each input link and the host's SCK. Two PLLs derive the core clock and the transmit
+edge clock from the 25 MHz reference. Each input link brings its own forwarded clock. The fabric
+never runs at 250 MHz, because every edge clock drives only the I/O gearing cells and a CLKDIVF that
+makes the 125 MHz word clock of its link. The reference domain holds only the link clock
+controllers, so the links keep running while the core is reset. Data cross between domains only
+through the synchronizers listed at the end of this document.
 
 Clocks
 ------
@@ -13,8 +15,11 @@ Clocks
 =================  =========  ==============================  ==================  ==================================
 Clock              Frequency  Source                          Primitive           Placement
 =================  =========  ==============================  ==================  ==================================
-clk_ref            25 MHz     oscillator on pin B29           input buffer        bank 1, URC_GPLL1T_IN
-clk_core           90 MHz     PLL A from clk_ref              EHXPLLL             X124/Y94 (EHXPLL_LR), global
+clk_ref            25 MHz     oscillator on pin B29           input buffer        bank 1, URC_GPLL1T_IN,
+                                                                                  dedicated input of PLL B
+clk_ref_global     25 MHz     clk_ref                         DCCA                global, link clock control
+                                                                                  and PLL A
+clk_core           90 MHz     PLL A from clk_ref_global       EHXPLLL             X124/Y94 (EHXPLL_LR), global
 clk_tx_edge        250 MHz    PLL B from clk_ref              EHXPLLL, ECLKSYNCB  X125/Y4 (EHXPLL_UR), ECLKSYNC0 of
                                                                                   bank 2, ECLK0 of banks 2 and 3
 tx_word_clk        125 MHz    clk_tx_edge divided by 2        CLKDIVF             CLKDIV0 at X126/Y46, global
@@ -27,11 +32,12 @@ qspi_sck           <= 50 MHz  host, on pin A18 (PCLKT1_0)     input buffer      
                                                                                   transaction
 =================  =========  ==============================  ==================  ==================================
 
-Every global clock passes a DCCA that nextpnr inserts, five in all. The FREQUENCY constraints of
-``constraints/fallow_rm.lpf`` cover every clock of the table, and nextpnr derives the edge-clock
-nets from them.
+Every global clock passes a DCCA, six in all. The RTL instantiates the one of clk_ref_global and
+nextpnr inserts the others. The FREQUENCY constraints of ``constraints/fallow_rm.lpf`` cover every
+clock of the table, and nextpnr derives clk_ref_global and the edge-clock nets from them.
 
-The PLLs use internal feedback and have their RST input tied low.
+The PLLs use internal feedback and have their RST input tied low. A BEL attribute fixes each PLL at
+its site.
 
 =====  ========  ==========  =========  =========  =======  ===========
 PLL    CLKI_DIV  CLKFB_DIV   CLKOP_DIV  VCO        CLKOP    Lock output
@@ -48,58 +54,80 @@ banks ECLK0 and puts both dividers on CLKDIV0, so bank 3 takes its edge clock fr
 neighbour-bank path. Input link 1 goes through ECLKBRIDGECS, which is the only path on which nextpnr
 places it on ECLK1 and CLKDIV1, next to link 0 on ECLK0 and CLKDIV0.
 
-Note that clk_ref reaches both PLLs over general routing, not over a dedicated input path, so its
-jitter at the PLL inputs is not characterized.
+Reference paths
+---------------
+
+Pin B29 is the dedicated input (URC_GPLL1T_IN) of the upper-right PLL. PLL B is placed there, so
+clk_ref reaches it over the pad's dedicated path into the PLL reference mux and no fabric. PLL B gets
+the dedicated input because its 250 MHz edge clock times the output link bits, and the upper-right
+site is next to bank 2, where that edge clock is used. The 90 MHz core clock has no I/O timing.
+
+PLL A takes clk_ref_global from the primary clock network, which enters the PLL tile through its
+JCLK0 input. Cascading PLL A from a PLL B output would give exact rates (250 MHz / 25 x 9 = 90 MHz),
+but it would tie the core clock to PLL B, so that a PLL B lock loss could also reset the core. The
+pin net drives only PLL B and the DCCA, because nextpnr moves every load of a pin net that it
+promotes to a global, the PLL B input included.
+
+Note that B29 is not a PCLK input, so the hop from the pad to the DCCA is general routing. The
+jitter that this hop adds at the PLL A input is not characterized. The routed path is recorded in
+the run record of the reference paths under ``runs/``.
 
 Edge-clock start-up
 -------------------
 
 Each link's edge clock and divider are started in the same order at power-up and after every loss of
-the clock. A controller per clock (``link_clock_control``) in the core domain drives the STOP input of
-the ECLKSYNCB and the RST input of the CLKDIVF and of the link's gearing cells.
+the clock. A controller per clock (``link_clock_control``) in the reference domain drives the STOP
+input of the ECLKSYNCB and the RST input of the CLKDIVF and of the link's gearing cells.
 
 =====  ==========================================================  ===================
 Step   Action                                                       Length
 =====  ==========================================================  ===================
-1      stop the edge clock                                          16 core cycles
-2      assert the divider reset                                     16 core cycles
-3      release the divider reset while the edge clock is stopped    16 core cycles
-4      restart the edge clock                                       16 core cycles
-5      probe the word clock                                         64 core cycles
+1      stop the edge clock                                          8 reference cycles
+2      assert the divider reset                                     8 reference cycles
+3      release the divider reset while the edge clock is stopped    8 reference cycles
+4      restart the edge clock                                       8 reference cycles
+5      probe the word clock                                         32 reference cycles
 =====  ==========================================================  ===================
 
-One pass takes 128 core cycles (1.42 us). The probe passes when at least four toggles of a
-divide-by-8 counter in the word clock reach the core in the 64 cycles. The transmit controller also
-requires PLL B to be locked. Because a stopped edge clock cannot be observed, the first good probe
-only confirms that the clock is present, and the sequence runs once more. The clock is accepted
-after the second good probe, so a link is running about 2.8 us after its clock appears.
+One pass takes 64 reference cycles (2.56 us). The probe passes when at least four toggles of a
+divide-by-16 counter in the word clock reach the reference domain in the 32 cycles. Each level of
+that counter bit lasts 64 ns at 125 MHz, longer than the 40 ns reference period, so no toggle is
+lost to sampling. The transmit controller also requires PLL B to be locked. Because a stopped edge
+clock cannot be observed, the first good probe only confirms that the clock is present, and the
+sequence runs once more. The clock is accepted after the second good probe, so a link is running
+about 5.2 us after its clock appears.
 
-While running, the same count is checked in every 64-cycle window. A window with fewer than four
+While running, the same count is checked in every 32-cycle window. A window with fewer than four
 toggles, or a lost PLL B lock on the transmit side, marks the clock as lost. The controller then
 raises IRQ_STATUS bit 4 (and counts CLOCK_LOSS for an input link), resets the link's domain and
-starts the sequence again. A stopped word clock is therefore seen within two windows (1.42 us). The
-monitor flags any word clock below about 22 MHz.
+starts the sequence again. A stopped word clock is therefore seen within two windows (2.56 us). The
+monitor flags any word clock below about 25 MHz.
 
 Reset domains
 -------------
 
 Every reset is asserted asynchronously. The resets of the clocked domains are released by a two-flop
-synchronizer on their own clock. The QSPI logic has no free-running clock, so its resets are released
-directly.
+synchronizer on their own clock, and every synchronizer starts asserted after configuration. The
+QSPI logic has no free-running clock, so its resets are released directly.
 
 ==================  ====================================================  =====================================
 Domain              Reset while                                           Released
 ==================  ====================================================  =====================================
+reference           rst_n is low, and after configuration                 two clk_ref_global edges after rst_n
+                                                                          rises
 core                rst_n is low or PLL A is unlocked                     two clk_core edges after both clear
-rx word, per link   the link's clock controller is not running (core      two rx word clock edges after the
+rx word, per link   the link's clock controller is not running (board     two rx word clock edges after the
                     reset, forwarded clock missing, start-up not done)    controller accepts the clock
-tx word             the transmit clock controller is not running (core    two tx_word_clk edges after the
+tx word             the transmit clock controller is not running (board   two tx_word_clk edges after the
                     reset, PLL B unlocked, word clock missing)            controller accepts the clock
 QSPI shift logic    CS_n is high                                          when CS_n falls
 QSPI request flops  the core is in reset                                  with the core reset
 ==================  ====================================================  =====================================
 
-A core reset restarts both clock controllers, so it also resets every link domain. A receive or
+The rst_n pin is the board reset. It resets the reference domain, which restarts both clock
+controllers, so it resets every domain. A PLL A lock loss resets the core alone. The clock
+controllers, the lane alignment and deframing of both input links and the transmit serializers keep
+running, and only the crossings of the core are cleared at both ends (see below). A receive or
 transmit domain can be reset alone by its clock. Loss of lane alignment never resets the receive
 domain, because the comma search and bit slip must keep running.
 
@@ -115,15 +143,19 @@ returns.
 ============  ==========  ==========  ================================================================
 Bridge        Side A      Side B      Serves
 ============  ==========  ==========  ================================================================
+clock status  reference   core        clock loss toggles of the three link clocks
 link status   rx word     core        aligned level, code error and alignment loss toggles (per link)
 receive       rx word     core        event FIFO, released-codeblock count, store writes and ready of
                                       the carrier, abort of its open slot (per carrier)
 transmit      core        tx word     symbol buffer counts, release FIFO, late toggle, frame writer
-                                      accounting (per carrier)
+                                      accounting and the carrier's transmit framer (per carrier)
 ============  ==========  ==========  ================================================================
 
 While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
-output are forced low. While the core side is asserted, the slot controller fails the open slot with
+output are forced low. A descriptor whose header arrived before that side released is ignored,
+because the link keeps receiving through a reset of the carrier alone. While the transmit side of a
+transmit bridge is asserted, the carrier's framer sends idles, so a frame in flight is cut short and
+the link stays aligned. While the core side is asserted, the slot controller fails the open slot with
 EMPTY and INPUT_ERROR and drops its codeblock bookkeeping. While the core side of a transmit bridge is
 asserted, the frame writer drops the frames in flight and pushes no release.
 
@@ -210,35 +242,35 @@ times.
      - at most one pulse per frame, frames at least 440 ns apart
    * - 11
      - rx word, tx word
-     - core
-     - word clock activity (divide-by-8 counter bit), per clock
+     - reference
+     - word clock activity (divide-by-16 counter bit), per clock
      - two flops
-     - each level lasts 32 ns, about three core cycles
+     - each level lasts 64 ns, 1.6 reference periods
    * - 12
-     - core
+     - reference
      - rx word, tx word
      - link domain reset (controller running), per clock
      - reset synchronizer
      - asserted at once, released after two word clock edges
    * - 13
-     - core
+     - reference
      - edge clock cells
      - STOP, divider reset, per clock
      - sequenced by the start-up controller
-     - 16 core cycles (178 ns) between steps, divider reset released only while the edge clock is
-       stopped
+     - 8 reference cycles (320 ns) between steps, divider reset released only while the edge clock
+       is stopped
    * - 14
      - PLL B
-     - core
+     - reference
      - lock
      - two flops
      - level
    * - 15
      - pin, PLL A
-     - core
+     - core, reference
      - rst_n, lock
      - reset synchronizer
-     - asserted at once, released after two core edges
+     - asserted at once, released after two edges of the destination clock
    * - 16
      - pin
      - core
@@ -280,6 +312,19 @@ times.
      - clear of the shift logic
      - asynchronous reset
      - CS_n low at least 10 ns (assumed host figure) before the first rising SCK edge
+   * - 22
+     - reference
+     - core
+     - clock running level, per clock
+     - two flops
+     - level, held for at least one start-up pass (2.56 us)
+   * - 23
+     - reference
+     - core
+     - clock loss pulse, per clock
+     - toggle
+     - at most one pulse per start-up pass (2.56 us), each toggle level held for 40 ns against the
+       11.1 ns core period
 
 Inside the SCK domain the read path runs from rising-edge flops (the command and the cycle count) to
 the falling-edge flops that load and shift the read data, which leaves half an SCK period (10 ns at

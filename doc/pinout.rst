@@ -81,8 +81,9 @@ tx1_data[3]  N32  3     PR62A, P32                         LVDS      at the rece
 ===========  ===  ====  ==================  =============  ========  ====================
 
 Each forwarded input clock sits on its bank's PCLKT pin, which reaches the bank's edge clock
-directly. SCK uses the PCLKT pin of bank 1 and goes on a global clock. clk_ref uses the input pin of
-the upper-right PLL. Note that rst_n and slot_strobe share one pair, as do qspi_cs_n and qspi_io[0],
+directly. SCK uses the PCLKT pin of bank 1 and goes on a global clock. clk_ref uses the dedicated
+input of the upper-right PLL, where PLL B is placed, and reaches PLL A and the reference logic
+through a global clock. Note that rst_n and slot_strobe share one pair, as do qspi_cs_n and qspi_io[0],
 and rdy[0] and rdy[1]. These pins are single-ended, so sharing a pair has no effect.
 
 Floorplan
@@ -101,8 +102,8 @@ output link 1                            X126, Y47 to Y62
 bank 1 pins                              Y0, X71 to X121
 left dividers (both input links)         X0/Y46
 right divider (both output links)        X126/Y46
-PLL B (250 MHz)                          X125/Y4
-PLL A (90 MHz)                           X124/Y94
+PLL B (250 MHz), EHXPLL_UR               X125/Y4
+PLL A (90 MHz), EHXPLL_LR                X124/Y94
 EBR rows, 52 blocks each                 Y22, Y46, Y70, Y82 (X4 to X120)
 multiplier rows, 52 each                 Y10, Y34, Y58
 =======================================  ==========================================

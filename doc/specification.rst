@@ -321,20 +321,29 @@ Gray count or toggle sees a one-sided jump. While a domain is in reset its ports
 ===========  ==============================  ==========================================================
 Domain       Reset by                        Effect
 ===========  ==============================  ==========================================================
-core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, ready
-                                             low, store and event FIFO write sides held, transmit
-                                             readers idle, host writes dropped and reads 0xFFFFFFFF
-tx word      core reset, PLL B lock,         the link sends nothing, the core drops its frames in flight
+reference    rst_n, configuration            link clock controllers restarted, so every link domain is
+                                             reset and its clock started again, about 5.2 us after
+                                             rst_n rises
+core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
+                                             writes dropped and reads 0xFFFFFFFF. Both ends of every
+                                             core crossing are cleared: ready low, store and event
+                                             FIFO write sides held, transmit framers sending idles.
+tx word      rst_n, PLL B lock,              the link sends nothing, the core drops its frames in flight
              word clock missing              and pushes no release
-rx word      core reset, forwarded clock     ready low, both carriers' open slots failed, their store
+rx word      rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
              missing                         and event FIFO cleared
 QSPI         CS_n high                       command decoding cleared between transactions
 ===========  ==============================  ==========================================================
 
-A core reset restarts the clock start-up of every link, so it also resets the tx and rx domains.
-Loss of lane alignment does not reset the rx domain, because the comma search and bit slip must keep
-running. It holds the deframer, the CRC check and the store and FIFO write sides idle and ready low
-until the lanes align again.
+The rst_n pin is the board reset. It resets the reference domain and the core, and with them every
+link domain. A PLL A lock loss resets the core alone.
+The link clocks keep running, both input links keep their lane alignment and the output links keep
+sending idle columns, so no link has to align again. A symbol frame in flight when the core reset
+starts is cut short, and the slot in which the reset falls and the slot after it can be lost or go
+out empty. Every carrier is exact again from the second slot after the reset. Loss of lane alignment
+does not reset the rx domain, because the comma search and bit slip must keep running. It holds the
+deframer, the CRC check and the store and FIFO write sides idle and ready low until the lanes align
+again.
 
 The QSPI logic keeps no state between transactions. It is cleared asynchronously while CS_n is high,
 so its first SCK edge is already a command edge. Its request toggle, address and write data sit in

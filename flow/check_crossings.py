@@ -11,6 +11,7 @@ import sys
 
 # Clock nets, by the name of the net at the flop's clock pin
 DOMAINS = [
+    (r"clk_ref_global$", "reference"),
     (r"clk_core$", "core"),
     (r"rx_word_clk\[(\d)\]$", "rx word"),
     (r"tx_word_clk$", "tx word"),
@@ -39,13 +40,15 @@ ROWS = [
     (12, r"link_reset\.stage|bridge\.(a|b)_side\.stage", r"."),
     (13, r"^(edge clock cells)", r"."),
     (14, r"tx_lock_sync\.meta|lock_sync", r"PLL"),
-    (15, r"core_reset\.stage", r"rst_n|PLL"),
+    (15, r"(core|ref)_reset\.stage", r"rst_n|PLL"),
     (16, r"strobe_sync", r"slot_strobe"),
     (17, r"request_sync|req_toggle_sync|toggle_sync\.stage", r"req_toggle"),
     (18, r"^regs\.|host_regs\.sv", r"^req_|^spi\."),
     (19, r"^spi\.|qspi_slave\.sv", r"read_data|regs\.|host_regs\.sv"),
     (20, r"^(req_|spi\.)", r"core_rst|core_reset"),
     (21, r"^spi\.|^req_|qspi_slave\.sv", r"qspi_cs_n"),
+    (22, r"running_sync\.meta", r"running"),
+    (23, r"clock_loss_sync\.stage", r"clock_loss_sync\.toggle"),
 ]
 
 
@@ -425,7 +428,8 @@ def match_row(key, structure, table, names=(), sources=()):
 
 # -------------------------------------------------------------------------------- routed delays
 
-PERIODS = {"core": 1000.0 / 90, "rx word": 8.0, "tx word": 8.0, "SCK": 20.0, "edge clock cells": 1000.0 / 90}
+PERIODS = {"reference": 40.0, "core": 1000.0 / 90, "rx word": 8.0, "tx word": 8.0, "SCK": 20.0,
+           "edge clock cells": 40.0}
 
 
 def period_of(domain):
