@@ -177,7 +177,10 @@ module frame_writer
         if (frame_lost) begin
           leave_context = 1'b1;
         end else begin
+          // Finish the header first, because the reader sizes the frame from its last header word
           write_request = 1'b1;
+          if (word_index < 11'd7)
+            write_data = header_word(word_index[2:0], wctx, symbol, npos[wp], ndw[wp]);
           if (word_index == frame_length - 11'd1) begin
             write_data    = {24'd0, STATUS_ABORTED_BIT};
             leave_context = 1'b1;
