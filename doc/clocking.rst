@@ -247,9 +247,10 @@ times.
      - two flops
      - each level lasts 64 ns, 1.6 reference periods
    * - 12
-     - reference
-     - rx word, tx word
-     - link domain reset (controller running), per clock
+     - reference, or the far side of a bridge
+     - rx word, tx word, or the near side of a bridge
+     - link domain reset (controller running) per clock, and either domain reset of every reset
+       bridge
      - reset synchronizer
      - asserted at once, released after two word clock edges
    * - 13
