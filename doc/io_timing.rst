@@ -80,7 +80,7 @@ links share one edge clock, but each forwards its own clock from the bank of its
 between the links does not matter.
 
 The clock lane runs whenever the edge clock runs, also between frames. It stops during the transmit
-start-up sequence, about 2.8 us after power-up and after every loss of the transmit clock, and both
+start-up sequence, about 5.2 us after power-up and after every loss of the transmit clock, and both
 links stop together. After the clock returns the modulation device must find the K28.5 and K28.1
 idle columns again.
 

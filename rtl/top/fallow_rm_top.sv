@@ -55,8 +55,9 @@ module fallow_rm_top
     .rst_out(core_rst)
   );
 
-  // Clock-loss toggles into the core reset at both ends together, so a core reset alone never
-  // leaves the two ends of a toggle apart.
+  // clock status bridge
+  // Either reset clears both ends of the clock-loss toggles, so a core reset alone cannot leave a
+  // stale toggle that counts a false loss.
   logic ref_status_rst, core_status_rst;
 
   reset_bridge status_bridge (
