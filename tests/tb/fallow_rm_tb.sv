@@ -350,7 +350,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 `else
   logic [1:0] lanes_aligned;
 
-  assign lanes_aligned = {dut.g_rx[1].link.aligned, dut.g_rx[0].link.aligned};
+  assign lanes_aligned = dut.rx_aligned_raw;
 
   initial begin
     wait (setup_done === 1'b1);

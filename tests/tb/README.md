@@ -85,7 +85,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within 60 ns of all the others. The largest set that fits is kept and the frames outside it fail. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
 | Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
-| Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (`aligned` of its deskew, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset |
+| Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (the `aligned` output of its receive link, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset |
 | Unknown outputs | an X or Z on `irq`, `rdy` or the output link pins from 20 us on, sampled every microsecond (four-state simulators only) |
 | Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked) |
 | Host accesses | an access of the event list that never ran, for example one waiting for a reset release that did not come |
@@ -109,4 +109,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment through `g_rx[l].link.aligned`. A netlist run that does not keep them defines `FALLOW_TB_NETLIST`, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. A netlist run that does not keep them defines `FALLOW_TB_NETLIST`, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
