@@ -63,7 +63,7 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 | QSPI host | mode 0 at 50 MHz, all phases on four lines, 10 ns CS_n setup and at least 100 ns CS_n high between accesses. Read data are sampled on the host's rising SCK edge. SCK and CS_n reach the board's flops 4.0 ns after the host drives them, and read data reach the host 6.36 ns after the board's flops change, the largest delays of the I/O timing budget. Both delays are applied at the pins because the RTL has none. An access waits for the previous one to finish. |
 | Input link senders | one per link, described below |
 | Clock stops | `rx_clock_stop` freezes the forwarded clock and the lanes of one link |
-| Lock losses | `pll_unlock` drops LOCK of one PLL model. PLL A resets the core and with it every link, PLL B resets the transmit domain alone. |
+| Lock losses | `pll_unlock` drops LOCK of one PLL model. PLL A resets the core alone while the links keep running, PLL B resets the transmit domain alone. |
 | Lane errors | `lane_error` replaces code groups of one lane with 0000000000, which is invalid in either disparity, and keeps the lane's running disparity. Four errors within 16 characters drop the lane's alignment. |
 
 Each sender runs at 500 Mb/s a lane with its own clock error (`ppm0`, `ppm1`) against the reference, a forwarded clock edge in the middle of every bit, and a lane skew of -2 to +2 bits drawn from `lane_skew_seed` at power-up. Its start phase is random as well. Every lane has its own 8b/10b running disparity, starting at RD-.
@@ -92,6 +92,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
 | Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
+| Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (the `aligned` output of its receive link, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset |
 | Unknown outputs | an X or Z on `irq`, `rdy` or the output link pins from 20 us on, sampled every microsecond (four-state simulators only) |
 | Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked) |
 | Host accesses | an access of the event list that never ran, for example one waiting for a reset release that did not come |
@@ -117,4 +118,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`). The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
