@@ -215,7 +215,10 @@ module slot_ctrl
   logic [1:0]  err_index;
   logic [3:0]  err_tag_hit;
 
-  assign err_now = (read_state == READ_ERROR) && !link_xrst;
+  logic        err_orphan;
+
+  assign err_now    = (read_state == READ_ERROR) && !link_xrst;
+  assign err_orphan = err_now && !err_match;
 
   always_comb begin
     err_match = 1'b0;
@@ -443,13 +446,20 @@ module slot_ctrl
       // A receive reset after the deadline can lose the next slot's early input.
       if (link_xrst && deadline_seen) link_fault_ahead <= 1'b1;
 
+      // An error that no live slot owns may have cost the input of the slot not yet bound, which
+      // is the next one after the deadline.
+      if (err_orphan) begin
+        link_fault <= 1'b1;
+        if (desc_late) link_fault_ahead <= 1'b1;
+      end
+
       // start the next slot, closing one that never saw its deadline
       if (slot_start) begin
         started       <= 1'b1;
         since_start   <= '0;
         slot_pushed   <= 1'b0;
         deadline_seen <= 1'b0;
-        link_fault    <= link_xrst || link_fault_ahead;
+        link_fault    <= link_xrst || link_fault_ahead || err_orphan;
         link_fault_ahead <= 1'b0;
         if (started) begin
           cur_slot  <= (cur_slot == 4'd9) ? 4'd0 : cur_slot + 4'd1;

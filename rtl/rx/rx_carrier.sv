@@ -204,10 +204,10 @@ module rx_carrier
       cause      = end_cause;
       tag        = slot_open ? slot_tag : NO_SLOT;
     end
-    if (align_lost && slot_open) begin
+    if (align_lost) begin
       take_error = 1'b1;
       cause      = CAUSE_CODE;
-      tag        = slot_tag;
+      tag        = slot_open ? slot_tag : NO_SLOT;
     end
   end
 

@@ -246,6 +246,10 @@ def main():
         add_codeblock(0, 6, 0, 0, True)
         add_codeblock(0, 6, 0, 1, False, burst=True)
         error(0, 6, 0, 2)
+
+        # the alignment loss that follows reaches both carriers with no slot open
+        error(0, 0x3FF, 0xF, 2)
+        error(1, 0x3FF, 0xF, 2)
         add_descriptor(0, 6, 1, 1)
         add_codeblock(0, 6, 1, 0, True)
 
@@ -295,6 +299,10 @@ def main():
                 for k in range(4):
                     word |= lanes[i][4 * t + k] << (4 * i + k)
             f.write(f"{word:08x}\n")
+    # The lanes hold still after the stream, so the link loses alignment with no slot open.
+    for c in (0, 1):
+        error(c, 0x3FF, 0xF, 2)
+
     for c in (0, 1):
         with open(f"{args.out}/beats{c}.hex", "w") as f:
             f.writelines(f"{b:09x}\n" for b in beats[c])

@@ -17,5 +17,9 @@ for r0 in 7650 20000; do
   echo "running slot timing testbench, R0 $r0"
   "$BUILD/obj/sim" +r0=$r0 "$@" | tee "$BUILD/run_r0_$r0.log"
   grep -q '^PASS' "$BUILD/run_r0_$r0.log" || { echo "slot timing unit test failed at R0 $r0"; exit 1; }
+
+  echo "running the sender limit sections, R0 $r0"
+  "$BUILD/obj/sim" +r0=$r0 +sender_limits "$@" | tee "$BUILD/limits_r0_$r0.log"
+  grep -q '^PASS' "$BUILD/limits_r0_$r0.log" || { echo "sender limit sections failed at R0 $r0"; exit 1; }
 done
 echo "slot timing unit test passed"

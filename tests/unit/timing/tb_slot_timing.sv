@@ -105,6 +105,7 @@ module tb_slot_timing;
   int unsigned tick_count [int];
   int          latency = -1;
   int          missing_total = 0, stray_total = 0, reacquire_total = 0;
+  bit          check_timing = 1'b1;
 
   function automatic int next_tick_slot();
     for (int s = 0; s < starts; s++)
@@ -117,11 +118,12 @@ module tb_slot_timing;
     if (strobe_stray) stray_total++;
     if (reacquire) reacquire_total++;
     if (slot_start) begin
-      if (deadlines != starts) fail($sformatf("slot %0d started before its deadline", starts - 1));
+      if (check_timing && deadlines != starts)
+        fail($sformatf("slot %0d started before its deadline", starts - 1));
       starts++;
       start_cycle.push_back(cycle);
     end
-    if (bind_deadline) begin
+    if (bind_deadline && check_timing) begin
       automatic int s = deadlines;
       automatic int offset;
       if (s >= slot_ref.size()) begin
@@ -134,7 +136,7 @@ module tb_slot_timing;
       end
       deadlines++;
     end
-    if (sym_tick) begin
+    if (sym_tick && check_timing) begin
       automatic int s = next_tick_slot();
       if (s < 0 || s >= deadlines) begin
         fail("symbol tick before its slot's deadline");
@@ -372,12 +374,156 @@ module tb_slot_timing;
     expected.push_back('{frame, slot, has_data, status});
   endtask
 
+  task automatic check_contexts();
+    $display("checking contexts");
+    if (contexts.size() < expected.size())
+      fail($sformatf("%0d contexts, expected %0d", contexts.size(), expected.size()));
+    for (int s = 0; s < expected.size() && s < contexts.size(); s++) begin
+      automatic slot_ctx_t c = contexts[s];
+      automatic expect_t e = expected[s];
+      if (e.frame >= 0 && (int'(c.frame) != e.frame || int'(c.slot) != e.slot))
+        fail($sformatf("context %0d is %0d/%0d, expected %0d/%0d", s, c.frame, c.slot, e.frame, e.slot));
+      if (c.has_data != e.has_data || int'(c.status) != e.status)
+        fail($sformatf("context %0d has_data %0d status %02h", s, c.has_data, c.status));
+      if (c.has_data) begin
+        if (c.qm != 4'd6 || c.layers != 3'd3 || !c.bg2 || c.zc != 9'd384 || c.ncb != 15'd19200 ||
+            c.rv != 2'd2 || c.s_first != 4'd2 || c.l_len != 4'd12 || c.dmrs != 14'h0804 ||
+            !c.cdm2 || !c.mbsfn || int'(c.kp) != 3840 - e.slot ||
+            c.prb != ({6'h2a, {25{4'h5}}} ^ 106'(e.frame * 977 + e.slot)))
+          fail($sformatf("context %0d descriptor fields wrong", s));
+        if ({c.crs_ports, c.vshift, c.lte_rbs, c.lte_dc} != crs_seen[s])
+          fail($sformatf("context %0d CRS configuration not copied at bind", s));
+      end
+    end
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Sender at the edges of the run-ahead rule
+
+  // Send one slot's descriptor and codeblock. The sender's mark is its own R0 after the slot start,
+  // which need not match the board's.
+  task automatic send_slot(input int frame, input int slot, input bit forward);
+    send_desc(frame, slot, 0, 1);
+    send_cb(frame, slot, 0, forward);
+  endtask
+
+  task automatic sender_limits();
+    int unsigned first = 6000;
+    int          r0_base = int'(r0);
+    int          sender_r0 = int'(r0);
+
+    // Only slot_ctrl is checked here, because the R0 writes move the symbol ticks.
+    check_timing = 1'b0;
+    fork
+      for (int j = 0; j < 26; j++) strobe_at(first + j * PERIOD);
+      begin
+        $display("first run-ahead descriptor before the deadline");
+        expect_slot(-1, -1, 0, 8'h01);
+        at_slot(1, r0_base - 300);
+        send_slot(100, 2, 1);
+        expect_slot(100, 2, 1, 0);
+        at_slot(2, r0_base + 200);
+        send_slot(100, 3, 0);
+        expect_slot(100, 3, 0, 8'h01);
+        at_slot(3, r0_base + 200);
+        send_slot(100, 4, 1);
+        expect_slot(100, 4, 0, 8'h01);
+        expect_slot(100, 4, 1, 0);
+        at_slot(4, r0_base + 200);
+        send_slot(100, 5, 1);
+        expect_slot(100, 5, 1, 0);
+
+        $display("next slot's descriptor before the deadline with the count valid");
+        at_slot(5, r0_base - 300);
+        send_slot(100, 6, 1);
+        at_slot(5, r0_base + 2000);
+        if (contexts.size() != 6 || contexts[5].slot != 4'd5)
+          fail("descriptor 100/6 bound in slot 100/5");
+        expect_slot(100, 6, 1, 0);
+        at_slot(7, r0_base - 300);
+        send_slot(100, 8, 1);
+        expect_slot(100, 7, 0, 8'h01);
+        expect_slot(100, 8, 1, 0);
+        at_slot(8, r0_base + 200);
+        send_slot(100, 9, 1);
+        expect_slot(100, 9, 1, 0);
+
+        $display("R0 written while a descriptor is held");
+        at_slot(9, r0_base + 200);
+        send_slot(101, 0, 1);
+        expect_slot(101, 0, 1, 0);
+        at_slot(9, r0_base + 3000);
+        r0 = 16'(r0_base - 1000);
+        sender_r0 = r0_base - 1000;
+        at_slot(10, sender_r0 + 200);
+        send_slot(101, 1, 1);
+        expect_slot(101, 1, 1, 0);
+        at_slot(10, sender_r0 + 3000);
+        r0 = 16'(r0_base + 2000);
+        sender_r0 = r0_base + 2000;
+        at_slot(11, sender_r0 + 200);
+        send_slot(101, 2, 1);
+        expect_slot(101, 2, 1, 0);
+
+        // lower R0 ahead of the mark, so that the sender keeps the larger value for this slot
+        at_slot(12, 300);
+        r0 = 16'(r0_base);
+        at_slot(12, sender_r0 + 200);
+        send_slot(101, 3, 1);
+        expect_slot(101, 3, 1, 0);
+        sender_r0 = r0_base;
+        at_slot(13, sender_r0 + 200);
+        send_slot(101, 4, 1);
+        expect_slot(101, 4, 1, 0);
+
+        $display("error for no slot after the deadline, next slot without a descriptor");
+        at_slot(14, r0_base + 200);
+        send_err(1023, 15, CAUSE_CODE);
+        expect_slot(101, 5, 0, 8'h03);
+
+        $display("error for no slot after the deadline, next descriptor good");
+        at_slot(15, r0_base + 200);
+        send_err(1023, 15, CAUSE_CRC);
+        send_slot(101, 6, 1);
+        expect_slot(101, 6, 1, 0);
+
+        $display("error for no slot before the deadline of a slot without a descriptor");
+        at_slot(17, 300);
+        send_err(1023, 15, CAUSE_CODE);
+        expect_slot(101, 7, 0, 8'h03);
+        at_slot(17, r0_base + 200);
+        send_slot(101, 8, 1);
+        expect_slot(101, 8, 1, 0);
+
+        $display("error for no slot after a bound slot's input, next slot left out");
+        at_slot(19, 300);
+        send_slot(101, 9, 1);
+        at_slot(19, 2000);
+        send_err(1023, 15, CAUSE_CODE);
+        expect_slot(101, 9, 1, 0);
+        expect_slot(102, 0, 0, 8'h01);
+        at_slot(21, 300);
+        send_slot(102, 1, 1);
+        expect_slot(102, 1, 1, 0);
+      end
+    join
+
+    wait_start(25);
+    repeat (20000) @(posedge clk);
+    check_contexts();
+    expect_count("descriptors bound", bound_total, 15);
+    expect_count("descriptors dropped", dropped_desc_total, 1);
+    expect_count("codeblocks dropped", cb_dropped_total, 1);
+    expect_count("slot errors", error_total, 0);
+    expect_count("aborts", abort_count, 0);
+    if (errors == 0) $display("PASS: sender limits, %0d slots", starts);
+    else $display("FAIL: %0d errors", errors);
+  endtask
+
   int unsigned t;
 
-  initial begin
-    repeat (10) @(posedge clk);
-    rst = 1'b0;
-
+  task automatic main_sections();
     $display("acquisition: no slot before the first strobe");
     repeat (5000) @(posedge clk);
     if (starts != 0 || locked) fail("timer started without a strobe");
@@ -613,26 +759,7 @@ module tb_slot_timing;
     wait_start(42);
     repeat (20000) @(posedge clk);
 
-    $display("checking contexts");
-    if (contexts.size() < expected.size())
-      fail($sformatf("%0d contexts, expected %0d", contexts.size(), expected.size()));
-    for (int s = 0; s < expected.size() && s < contexts.size(); s++) begin
-      automatic slot_ctx_t c = contexts[s];
-      automatic expect_t e = expected[s];
-      if (e.frame >= 0 && (int'(c.frame) != e.frame || int'(c.slot) != e.slot))
-        fail($sformatf("context %0d is %0d/%0d, expected %0d/%0d", s, c.frame, c.slot, e.frame, e.slot));
-      if (c.has_data != e.has_data || int'(c.status) != e.status)
-        fail($sformatf("context %0d has_data %0d status %02h", s, c.has_data, c.status));
-      if (c.has_data) begin
-        if (c.qm != 4'd6 || c.layers != 3'd3 || !c.bg2 || c.zc != 9'd384 || c.ncb != 15'd19200 ||
-            c.rv != 2'd2 || c.s_first != 4'd2 || c.l_len != 4'd12 || c.dmrs != 14'h0804 ||
-            !c.cdm2 || !c.mbsfn || int'(c.kp) != 3840 - e.slot ||
-            c.prb != ({6'h2a, {25{4'h5}}} ^ 106'(e.frame * 977 + e.slot)))
-          fail($sformatf("context %0d descriptor fields wrong", s));
-        if ({c.crs_ports, c.vshift, c.lte_rbs, c.lte_dc} != crs_seen[s])
-          fail($sformatf("context %0d CRS configuration not copied at bind", s));
-      end
-    end
+    check_contexts();
 
     $display("checking codeblocks and releases");
     begin
@@ -656,6 +783,14 @@ module tb_slot_timing;
 
     if (errors == 0) $display("PASS: slot timing, %0d slots", starts);
     else $display("FAIL: %0d errors", errors);
+  endtask
+
+  initial begin
+    repeat (10) @(posedge clk);
+    rst = 1'b0;
+
+    if ($test$plusargs("sender_limits")) sender_limits();
+    else main_sections();
     $finish;
   end
 
