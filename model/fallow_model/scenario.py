@@ -320,6 +320,14 @@ def build(name, text):
             raise ScenarioError("bad lane error %s" % error)
     scenario.lane_errors = list(text.get("lane_errors", []))
 
+    # A burst that takes a slot's descriptor leaves that slot empty with INPUT_ERROR
+    for error in scenario.lane_errors:
+        for lost in error.get("loses", []):
+            entry = scenario.carrier_slots.get((lost["carrier"], lost["slot"]))
+            if entry is None or entry.desc is None or lost["carrier"] // 2 != error["link"]:
+                raise ScenarioError("lane error loses a descriptor that is not sent: %s" % lost)
+            entry.failed_early = True
+
     for stale in text.get("stale_frames", []):
         if stale["slot"] + 1 >= scenario.slots:
             raise ScenarioError("stale frames of slot %d have no next slot" % stale["slot"])

@@ -506,14 +506,22 @@ module tb_slot_timing;
         at_slot(21, 300);
         send_slot(102, 1, 1);
         expect_slot(102, 1, 1, 0);
+
+        $display("receive reset with a descriptor held, slot ahead sent again");
+        at_slot(21, r0_base + 200);
+        send_slot(102, 2, 1);
+        at_slot(21, r0_base + 3000);
+        link_reset(100, 1);
+        send_slot(102, 2, 1);
+        expect_slot(102, 2, 1, 0);
       end
     join
 
     wait_start(25);
     repeat (20000) @(posedge clk);
     check_contexts();
-    expect_count("descriptors bound", bound_total, 15);
-    expect_count("descriptors dropped", dropped_desc_total, 1);
+    expect_count("descriptors bound", bound_total, 16);
+    expect_count("descriptors dropped", dropped_desc_total, 2);
     expect_count("codeblocks dropped", cb_dropped_total, 1);
     expect_count("slot errors", error_total, 0);
     expect_count("aborts", abort_count, 0);
@@ -768,7 +776,7 @@ module tb_slot_timing;
       if (popped != want) fail($sformatf("popped %p, expected %p", popped, want));
     end
     expect_count("released codeblocks", release_total, stored);
-    expect_count("descriptors bound", bound_total, 15);
+    expect_count("descriptors bound", bound_total, 16);
     expect_count("descriptors dropped", dropped_desc_total, 4);
     expect_count("bad descriptors", bad_total, 1);
     expect_count("codeblocks dropped", cb_dropped_total, 7);

@@ -54,7 +54,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `strobes` | `missing` slot indices, `stray` strobes (`slot`, `at_us`) and `moved` (`from`, `shift_us`) | none |
 | `clock_stops` | list of `link`, `slot`, `at_us`, `duration_us` | none |
 | `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us` and `marks_next` | none |
-| `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups) and `marks_next` | none |
+| `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups), `marks_next` and `loses` (the `carrier` and `slot` of each descriptor the burst takes) | none |
 | `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
 | `sender` | `at_strobe`: each slot's input begins at its slot start, `run_ahead`: a slot's input may begin once the slot before is sent and R0 into it has passed | `at_strobe` |
 | `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
@@ -81,7 +81,8 @@ After a renumbering the board drops the first descriptor, whose number is off it
 that slot empty under its own numbers. The next descriptor at the same offset reloads the count
 and is bound. An error with `exact: true` must fail its slot before the first release, so every
 frame of that carrier and slot is expected as an empty frame with EMPTY and INPUT_ERROR, and no
-other frame is marked for it.
+other frame is marked for it. A slot that a lane error `loses` is expected the same way, because
+the receive side reports the alignment loss although no slot of that carrier is open.
 
 A moved strobe comes `shift_us` later (20 to 900 us) or earlier (-10 to -900 us) from strobe index
 `from` on. The flywheel takes the moved strobes as strays and keeps the old phase, with a missing
