@@ -117,15 +117,48 @@ Sender obligations
 Under the run-ahead rule the sender may begin slot n + 1's input early, once every frame of slot n
 has been sent and strobe n plus R0 has passed, with R0 read from the R0 register. It never runs more than one slot
 ahead, so slot n + 1's input never begins before strobe n + R0. The board's bind deadline of slot n
-lies R0 - 16 core cycles after the slot start, so the sender's mark always falls after it. When
-strobe n is missing, the sender takes its own nominal strobe time, which is where the flywheel
-places the slot.
+lies R0 - 16 core cycles after the slot start, so the sender's mark always falls after it.
 
 The board holds a descriptor that names the next slot until that slot starts and binds it then.
 Its codeblocks go into the store behind the current slot's, bounded by rdy, and the datapath starts
 them when the slot starts. Input that begins exactly at the strobe stays legal. The latency limit of
 the first symbol frame (150 us) is stated for that case, and the specification's Timing section
 gives what run-ahead adds to the input budget.
+
+The mark keeps its margin to the deadline only when the sender also keeps to these rules:
+
+* The sender's R0 must never be smaller than the board's. A core reset (rst_n or a PLL A lock loss)
+  restores R0 to its default of 7,650 cycles, so after one the sender uses 7,650 until the host
+  writes R0 again.
+* The board loads R0 at each slot start. After the host changes R0, the sender uses the larger of
+  the old and the new value for the slot in progress, and the new value from the next slot on.
+* The sender times its mark from its nominal start of slot n, which is the last strobe it sent
+  plus 1 ms for every slot since. That is where the flywheel places a slot whose strobe is missing.
+
+A descriptor of the next slot that arrives before the current slot's bind deadline is still held
+while the board has a slot count. As the first descriptor after a reset, however, it sets the count
+to its own number, so that slot goes out one slot early. The board then binds correctly again from
+the third slot on (see Slot numbering and binding in the specification).
+
+A receive reset clears the store and the event FIFO of both carriers of the link, and with them the
+next slot's descriptor and codeblocks if the sender had already sent them. It happens when the
+link's forwarded clock stops (see Errors and recovery in the specification). The board holds rdy of
+both carriers of the link low from the reset until the clock runs again and the lanes are aligned,
+counts the reset in CLOCK_LOSS and shows it in LINK_STATUS (clock present low). After its forwarded
+clock has stopped, the sender waits until it has seen rdy of both carriers low and then high again.
+If the next slot's strobe has not passed by then, it sends that slot's input again from its
+descriptor, and the board holds or binds it as usual. The rdy pins alone do not tell a receive reset
+from a long stall of the store, so the sender learns of the stop from its own clock output or from
+the host.
+
+Moving the strobe later by more than the window is a limit of run-ahead. The board takes the moved
+strobes as strays and keeps the old phase until the third one re-acquires. A run-ahead sender that
+times its marks from the moved strobes has its next slots bound on the old phase, so they go out up
+to the size of the move early with good status, and the slot that the re-acquisition cuts goes out
+empty. With input at the strobe the same move costs two empty slots and no early ones, so send at
+the strobe from the slot before a move until the board has re-acquired (three slots). A strobe moved
+earlier is not affected.
+
 
 Output link
 -----------

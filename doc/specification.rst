@@ -413,6 +413,15 @@ earliest, and its frame alone lasts eight columns (160 ns, 14 core cycles) befor
 it always arrives after the deadline. Offsets of 0 and 1 are read as a bind and a hold, so a
 renumbering by one slot is not relearned this way.
 
+A sender whose R0 is smaller than the board's breaks that margin. This happens when a core reset
+restores R0 to 7,650 cycles after the host had written a smaller value, or when an R0 write is in
+flight. Its first descriptor after a reset then arrives before the deadline and sets the count one
+slot ahead, so that slot goes out one slot early. Its later descriptors arrive after the deadline
+and name the current slot by the count. Such a late descriptor is not dropped at once but goes to
+the reload test. The first one is dropped, and the second reloads the count and is held, so the
+board binds correctly again from the third slot after the first descriptor. The two slots before it
+go out empty, the second under the number that is then bound once more.
+
 The rule relies on the sender never sending a slot's descriptor after that slot's bind deadline. A
 late descriptor of the current slot taken as the first one after a reset sets the count one slot
 behind, and every later slot is then bound one slot late, because the offsets stay consistent and do
@@ -433,6 +442,14 @@ it after the slot is bound, so it fails that slot and leaves the current one unt
 falls on the slot boundary. A CRC error in the held descriptor itself costs only the next slot, whose
 codeblocks then find no descriptor and are dropped.
 
+An error that no open slot owns is reported all the same, with a tag that names no slot. That is a
+CRC error in a descriptor, and an alignment loss while neither carrier's slot is open, which can
+take a whole descriptor frame of the slot ahead. The core marks the slot that is not yet bound:
+before the bind deadline the current one, after it the next one. The mark sets INPUT_ERROR only if
+that slot goes out empty, so a slot that later binds a good descriptor is sent unchanged, and the
+other link's carriers never see the report. A slot that the sender leaves out after such an error is
+sent with INPUT_ERROR as well.
+
 ============================================  =======================================================
 Event                                         Result
 ============================================  =======================================================
@@ -440,7 +457,8 @@ CRC error in a descriptor                     descriptor dropped, the slot is em
 CRC error in a codeblock                      slot failed (input error)
 codeblock index other than the expected one   slot failed (missing codeblock)
 new descriptor before all C codeblocks        previous slot failed (missing codeblock)
-code error burst or lost alignment            open slots of both carriers of the link failed
+code error burst or lost alignment            open slots of both carriers of the link failed, an
+                                              unbound slot marked if it goes out empty
 lost forwarded clock                          open slots of both carriers failed, rx domain reset,
                                               a held descriptor lost
 store overflow                                slot failed (input error)
@@ -458,7 +476,9 @@ link 0 changes a bit of carriers 2 and 3, and the other way round.
 A lost forwarded clock resets the rx domain, which clears the store and the event FIFO, so a held
 descriptor and the next slot's stored codeblocks are lost with it. When the reset comes after the
 current slot's bind deadline, the next slot is sent empty with INPUT_ERROR unless a new descriptor is
-bound for it. Every slot of the carrier whose codeblocks are not all selected fails as well,
+bound for it. The sender must send that input again when the next slot's strobe has not passed (see
+Sender obligations in the interface), and the board then holds and binds it as usual. A run-ahead
+sender that does not send it again loses two slots to one clock loss. Every slot of the carrier whose codeblocks are not all selected fails as well,
 including one whose last codeblocks are still in the selector, because the store restarts at word 0
 and the next input would overwrite them.
 
