@@ -453,7 +453,7 @@ sent with INPUT_ERROR as well.
 ============================================  =======================================================
 Event                                         Result
 ============================================  =======================================================
-CRC error in a descriptor                     descriptor dropped, the slot is empty
+CRC error in a descriptor                     descriptor dropped, the slot is empty (input error)
 CRC error in a codeblock                      slot failed (input error)
 codeblock index other than the expected one   slot failed (missing codeblock)
 new descriptor before all C codeblocks        previous slot failed (missing codeblock)

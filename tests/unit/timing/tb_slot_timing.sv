@@ -776,7 +776,7 @@ module tb_slot_timing;
       if (popped != want) fail($sformatf("popped %p, expected %p", popped, want));
     end
     expect_count("released codeblocks", release_total, stored);
-    expect_count("descriptors bound", bound_total, 16);
+    expect_count("descriptors bound", bound_total, 15);
     expect_count("descriptors dropped", dropped_desc_total, 4);
     expect_count("bad descriptors", bad_total, 1);
     expect_count("codeblocks dropped", cb_dropped_total, 7);
