@@ -239,7 +239,9 @@ def marked_slots(case):
                 marked.update({(partner, index), (partner, index + 1)})
     for stop in case.clock_stops:
         for carrier in (2 * stop["link"], 2 * stop["link"] + 1):
-            marked.update({(carrier, stop["slot"]), (carrier, stop["slot"] + 1)})
+            marked.add((carrier, stop["slot"]))
+            if stop.get("marks_next", True):
+                marked.add((carrier, stop["slot"] + 1))
     for index in case.missing_strobes:
         marked.update((carrier, index) for carrier in range(4))
     return marked

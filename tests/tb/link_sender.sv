@@ -52,6 +52,8 @@ module link_sender import fallow_tb_pkg::*; #(
 
   // sending rule
   logic        run_ahead;
+  logic        resend_armed;
+  logic        resend_seen_low;
 
   // per-slot statistics, indexed by slot and channel
   int          stat_slot;
@@ -241,6 +243,34 @@ module link_sender import fallow_tb_pkg::*; #(
     pick_frame = best;
   endfunction
 
+  // After a clock stop, wait until rdy has been low and is high on both carriers again, then send
+  // the slot ahead again from its descriptor. The receive reset cleared whatever of it was stored,
+  // and its strobe has not passed by definition.
+  task automatic resend_ahead(input int started);
+    int first;
+    if (started >= slot_count) begin
+      resend_armed = 1'b0;
+      return;
+    end
+    if (!(rdy_sync == 2'b11 && rdy_meta == 2'b11)) begin
+      resend_seen_low = 1'b1;
+      return;
+    end
+    if (!resend_seen_low) return;
+    resend_armed = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      first = -1;
+      for (int i = 0; i < head[c]; i++)
+        if (first < 0 && frame_slot[c == 0 ? channel0[i] : channel1[i]] == started) first = i;
+      if (first >= 0) begin
+        slot_left[started] += head[c] - first;
+        slot_sent[2 * started + c] -= head[c] - first;
+        head[c] = first;
+      end
+    end
+    $display("%t link%0d: slot %0d sent again after the clock stop", $realtime, LINK, started);
+  endtask
+
   // encode one column on the eight lanes
   task automatic encode_column(input logic [63:0] value, input logic [7:0] k);
     logic [10:0] code;
@@ -291,6 +321,7 @@ module link_sender import fallow_tb_pkg::*; #(
       frame_now = -1;
       idle_run = 0;
     end else begin
+      if (resend_armed) resend_ahead(started);
       if (idle_run >= 2) frame_now = pick_frame(started);
       if (frame_now >= 0) begin
         if (frame_flags[frame_now] % 2 == 1) encode_column({{7{K27_7}}, 8'h00}, 8'hFE);
@@ -339,6 +370,8 @@ module link_sender import fallow_tb_pkg::*; #(
     rdy_meta = 2'b00;
     rdy_sync = 2'b00;
     credit = 2'b00;
+    resend_armed = 1'b0;
+    resend_seen_low = 1'b0;
     stat_slot = 0;
     bit_index = 0;
 
@@ -353,6 +386,8 @@ module link_sender import fallow_tb_pkg::*; #(
         wait (!stop);
         t_base = $realtime;
         n = 0;
+        resend_armed = run_ahead;
+        resend_seen_low = 1'b0;
       end
 
       // data edge

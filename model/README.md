@@ -52,7 +52,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `carriers` | per carrier descriptor fields, `absent`, and per-slot `slots` overrides | none |
 | `errors` | list of `carrier`, `slot`, `cb` (index or `desc`), `kind` (`crc` or `lost_start`) and `exact` | none |
 | `strobes` | `missing` slot indices, `stray` strobes (`slot`, `at_us`) and `moved` (`from`, `shift_us`) | none |
-| `clock_stops` | list of `link`, `slot`, `at_us`, `duration_us` | none |
+| `clock_stops` | list of `link`, `slot`, `at_us`, `duration_us` and `marks_next` | none |
 | `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us` and `marks_next` | none |
 | `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups), `marks_next` and `loses` (the `carrier` and `slot` of each descriptor the burst takes) | none |
 | `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
@@ -109,8 +109,10 @@ The frames of the warm-up slots carry flag bit 1 and are not compared. With the 
 do the frames of the slot after a core reset's slot, because that slot's descriptor went out before
 the reset and the board has no slot count when its first frames leave. Flag bit 0 (a marked
 frame is also accepted) is set on both carriers of a link for the slot that an injected error or
-a clock stop hits and for the slot after it, and on every carrier for a slot whose strobe is
-missing. A lane error sets it on both carriers of its link for its slot, and for the next slot
+a clock stop hits and for the slot after it (only its own slot when the stop's `marks_next` is
+false), and on every carrier for a slot whose strobe is missing. After a clock stop the run-ahead
+sender waits for rdy to fall and rise on both carriers of the link and then sends the slot ahead
+again from its descriptor. A lane error sets it on both carriers of its link for its slot, and for the next slot
 unless `marks_next` is false. Flag bit 2 (the frame may be absent or cut) and bit 0 are set on
 every carrier for the slot of a reset and the slot after it (only its own slot when `marks_next`
 is false), because all four carriers share the core and the transmit clock, and for the slot that a
