@@ -442,13 +442,14 @@ it after the slot is bound, so it fails that slot and leaves the current one unt
 falls on the slot boundary. A CRC error in the held descriptor itself costs only the next slot, whose
 codeblocks then find no descriptor and are dropped.
 
-An error that no open slot owns is reported all the same, with a tag that names no slot. That is a
-CRC error in a descriptor, and an alignment loss while neither carrier's slot is open, which can
-take a whole descriptor frame of the slot ahead. The core marks the slot that is not yet bound:
-before the bind deadline the current one, after it the next one. The mark sets INPUT_ERROR only if
-that slot goes out empty, so a slot that later binds a good descriptor is sent unchanged, and the
-other link's carriers never see the report. A slot that the sender leaves out after such an error is
-sent with INPUT_ERROR as well.
+The receive link also reports an error that no open slot owns, with a tag that names no slot. Such
+an error is a frame that fails its check (a broken descriptor, for example), or an alignment loss,
+while the carrier has no open slot. An alignment loss can take a whole descriptor frame of the slot
+ahead. The core marks the slot that is not yet bound, which is the current one before the bind
+deadline and the next one after it. The mark sets INPUT_ERROR only if that slot goes out empty, so a
+slot that later binds a good descriptor is sent unchanged. A broken frame reaches only its own
+carrier, and an alignment loss reaches both carriers of the link. Note that a slot the sender leaves
+out after such an error also goes out with INPUT_ERROR.
 
 ============================================  =======================================================
 Event                                         Result
@@ -478,9 +479,9 @@ descriptor and the next slot's stored codeblocks are lost with it. When the rese
 current slot's bind deadline, the next slot is sent empty with INPUT_ERROR unless a new descriptor is
 bound for it. The sender must send that input again when the next slot's strobe has not passed (see
 Sender obligations in the interface), and the board then holds and binds it as usual. A run-ahead
-sender that does not send it again loses two slots to one clock loss. Every slot of the carrier whose codeblocks are not all selected fails as well,
-including one whose last codeblocks are still in the selector, because the store restarts at word 0
-and the next input would overwrite them.
+sender that does not send it again loses two slots to one clock loss. Every slot of the carrier
+whose codeblocks are not all selected fails as well, including one whose last codeblocks are still
+in the selector, because the store restarts at word 0 and the next input would overwrite them.
 
 A single code error inside a frame fails that frame's CRC check. Four code errors within 16
 characters on one lane count as a burst, which drops that lane's alignment and with it the link's.
