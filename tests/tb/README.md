@@ -70,7 +70,7 @@ Each sender runs at 500 Mb/s a lane with its own clock error (`ppm0`, `ppm1`) ag
 
 Frames are taken from `link<l>.txt` in file order, and at least two idle columns separate two frames. A frame of slot s waits for slot s to start and is dropped once slot s+1 has started. Descriptors are never held. A codeblock frame waits while its carrier's `rdy` pin is low. The pin is sampled once per column (20 ns) into two flops, and a frame starts freely only while both are high. After each fall seen by the first flop exactly one more codeblock frame of that carrier may start, so the sender uses the whole permitted overshoot and never more.
 
-With `run_ahead 1` (scenario key `sender: run_ahead`) the sender may also start the frames of slot s+1 before slot s+1 starts. It does so once every frame of slot s on its link has been sent or dropped and R0 has passed since the start of slot s, where R0 follows the host writes and core resets as the frame checker does. That mark lies 16 core cycles after the bind deadline of slot s. The sender never runs more than one slot ahead, and the `rdy` and drop rules stay as above. The default, `run_ahead 0`, starts each slot's input at its slot start.
+With `run_ahead 1` (scenario key `sender: run_ahead`) the sender may also start the frames of slot s+1 before slot s+1 starts. It does so once every frame of slot s on its link has been sent or dropped and R0 has passed since the start of slot s, where R0 follows the host writes and core resets as the frame checker does. That mark lies 16 core cycles after the bind deadline of slot s. The sender never runs more than one slot ahead, and the `rdy` and drop rules stay as above. After an `rx_clock_stop` on its link it waits until it has seen `rdy` of both carriers low and then high again, and then sends the frames of slot s+1 that it had already sent once more, from the descriptor, because the receive reset cleared them. The default, `run_ahead 0`, starts each slot's input at its slot start.
 
 Slot starts are those of the flywheel (see Checks), so a sender follows a moved strobe once the flywheel has re-acquired it. Once a slot has ended and its last frame is out or dropped, the sender prints the frames it sent, dropped and held, and when its first frame started and its last frame ended, relative to the slot start. A slot that began before its slot start under the default rule, before R0 into the slot before, or before the last frame of the slot before ended, is counted as a failure.
 
