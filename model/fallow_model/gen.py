@@ -5,7 +5,7 @@ import os
 import sys
 
 from . import frames, remap, ratematch, scenario as scenario_module
-from .nr import CORE_HZ, EMPTY, INPUT_ERROR, R0_DEFAULT, SYMBOLS
+from .nr import CORE_HZ, CUT, EMPTY, INPUT_ERROR, R0_DEFAULT, SYMBOL_START, SYMBOLS
 from .slot import slot_frames
 
 LINK_COLUMNS_PER_SLOT = 50_000
@@ -13,6 +13,10 @@ FRAME_OVERHEAD_COLUMNS = 4
 FLAG_MAY_BE_MARKED = 1
 FLAG_NOT_COMPARED = 2
 FLAG_MAY_BE_ABSENT = 4
+FLAG_EARLY = 8
+
+# Releases this close to a re-acquisition may fall on either side of it
+CUT_MARGIN_NS = 50
 
 REG_CONTROL = 0x004
 REG_R0 = 0x008
@@ -200,17 +204,44 @@ def absent_slots(case):
 
     A core reset clears every slot in flight and the timer acquires the strobe
     again, and a transmit reset drops the frames in flight of all four carriers,
-    which share the transmit clock. A re-acquisition releases what is left of
-    the shortened slot at once.
+    which share the transmit clock.
     """
     absent = set()
     for reset in case.resets:
         last = reset["slot"] + (1 if reset.get("marks_next", True) else 0)
         for index in range(reset["slot"], last + 1):
             absent.update((carrier, index) for carrier in range(4))
-    if case.moved:
-        absent.update((carrier, case.shortened_slot()) for carrier in range(4))
     return absent
+
+
+def cut_releases(case):
+    """Return {(index, symbol): kind} for the releases around a re-acquisition.
+
+    The re-acquiring strobe starts the slot after the shortened one, and every
+    release of the shortened slot or the slot before it that is not yet due is
+    issued then ("early"). Such a frame goes out as a short frame with the CUT
+    status. A release within CUT_MARGIN_NS of the cut may fall on either side
+    of it ("either"). The last release before the cut ("in_flight") goes out
+    whole, but its data may still be in writing, and the writer then finishes
+    it with zeros and ABORTED.
+    """
+    if not case.moved:
+        return {}
+    shortened = case.shortened_slot()
+    cut = case.slot_start_ns(shortened + 1)
+    releases, last = {}, None
+    for index in (shortened - 1, shortened):
+        for symbol in range(SYMBOLS):
+            release = case.slot_start_ns(index) + (case.r0 + SYMBOL_START[symbol]) * 1_000_000_000 // CORE_HZ
+            if release >= cut + CUT_MARGIN_NS:
+                releases[index, symbol] = "early"
+            elif release > cut - CUT_MARGIN_NS:
+                releases[index, symbol] = "either"
+            else:
+                last = (index, symbol)
+    if last is not None:
+        releases[last] = "in_flight"
+    return releases
 
 
 def uncounted_slots(case):
@@ -292,7 +323,12 @@ def link_frames(case, link):
     return lines, columns_per_slot
 
 
-def expected_frames(case, carrier, marked, absent):
+def cut_frame(carrier, entry, symbol, words):
+    """The short frame that replaces a frame released early, with CUT added to its status."""
+    return frames.symbol_frame(carrier, entry.frame, entry.slot, symbol, words[-2] | CUT)
+
+
+def expected_frames(case, carrier, marked, absent, releases):
     lines, summary = [], []
     for index in range(case.slots):
         entry = case.carrier_slots[carrier, index]
@@ -313,10 +349,23 @@ def expected_frames(case, carrier, marked, absent):
             flags = FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT
         elif (carrier, index) in marked:
             flags = FLAG_MAY_BE_MARKED
+        cut = 0
         for symbol, words in enumerate(words_list):
-            lines.append("frame %d %d %d %d" % (index, symbol, len(words), flags))
+            frame_flags = flags
+            kind = releases.get((index, symbol))
+            if flags & (FLAG_NOT_COMPARED | FLAG_MAY_BE_ABSENT) or kind is None:
+                pass
+            elif kind == "early":
+                words = cut_frame(carrier, entry, symbol, words)
+                frame_flags = FLAG_EARLY | flags
+                cut += 1
+            elif kind == "either":
+                frame_flags = FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT
+            else:
+                frame_flags = FLAG_MAY_BE_MARKED | flags
+            lines.append("frame %d %d %d %d" % (index, symbol, len(words), frame_flags))
             lines.extend("%08x" % w for w in words)
-        summary.append(describe(entry, crs, flags))
+        summary.append(describe(entry, crs, flags) + (" (%d released early)" % cut if cut else ""))
     return lines, summary
 
 
@@ -377,8 +426,9 @@ def generate(case, outdir):
     # Write the expected symbol frames
     marked = marked_slots(case)
     absent = absent_slots(case)
+    releases = cut_releases(case)
     for carrier in range(4):
-        lines, summary = expected_frames(case, carrier, marked, absent)
+        lines, summary = expected_frames(case, carrier, marked, absent, releases)
         write_lines(os.path.join(outdir, "expect%d.txt" % carrier), lines)
         print("  expect%d.txt" % carrier)
         for line in summary:

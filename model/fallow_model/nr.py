@@ -19,6 +19,7 @@ INPUT_ERROR = 0x02
 BAD_DESCRIPTOR = 0x04
 LATE = 0x08
 ABORTED = 0x10
+CUT = 0x20
 
 
 def symbol_starts():

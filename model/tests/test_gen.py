@@ -216,10 +216,16 @@ def test_reset_and_fault_case(tmp_path):
     first = [e for e in accesses if e[0] == "qspi_write_release"]
     assert len(first) == 1 and first[0][2] == "100"
 
-    # Flags: absent after resets and in the shortened slot, marked after the lane burst
+    # Flags: absent after resets, marked after the lane burst, and in the slot shortened to
+    # 700 us symbols 9 to 13 released early as short CUT frames behind symbol 8 in flight
     for carrier in range(4):
-        flags = {index: f for (index, _, _, f), _ in read_frames(out / ("expect%d.txt" % carrier), 4, 8)}
-        assert flags[2] == 5 and flags[3] == 5 and flags[4] == 0 and flags[5] == 5 and flags[6] == 0
+        entries = read_frames(out / ("expect%d.txt" % carrier), 4, 8)
+        flags = {index: f for (index, _, _, f), _ in entries}
+        assert flags[2] == 5 and flags[3] == 5 and flags[4] == 0 and flags[6] == 0
+        shortened = [(f, words) for (index, _, _, f), words in entries if index == 5]
+        assert [f for f, _ in shortened] == [0] * 8 + [1] + [8] * 5
+        for symbol, (_, words) in enumerate(shortened[9:], 9):
+            assert len(words) == 9 and words[0] >> 8 & 0xFF == symbol and words[7] == 0x20
     flags = {index: f for (index, _, _, f), _ in read_frames(out / "expect2.txt", 4, 8)}
     assert flags[2] == 5
 
@@ -326,10 +332,11 @@ def test_late_strobe(tmp_path):
     assert case.shortened_slot() == 4
     assert events[-1] == ["end", str(6_340_000 + 85_000 - 5_000)]
 
-    # Only the shortened slot may be absent
+    # The shortened slot sends symbol 3 whole, maybe aborted, and releases symbols 4 to 13 early
     for carrier in range(4):
-        flags = {index: f for (index, _, _, f), _ in read_frames(out / ("expect%d.txt" % carrier), 4, 8)}
-        assert [flags[index] for index in range(7)] == [2, 2, 0, 0, 5, 0, 0]
+        flags = [(index, f) for (index, _, _, f), _ in read_frames(out / ("expect%d.txt" % carrier), 4, 8)]
+        assert [f for index, f in flags if index != 4] == [2] * 28 + [0] * 56
+        assert [f for index, f in flags if index == 4] == [0, 0, 0, 1] + [8] * 10
 
     # Three missing strobes, two strays and one re-acquisition
     reads = {e[2]: e[3] for e in events if e[0] == "qspi_read" and e[2] in ("020", "024", "028")}

@@ -11,6 +11,7 @@ module carrier_core
   input  logic            bind_deadline,
   input  logic            sym_tick,
   input  logic [3:0]      sym_index,
+  input  logic            sym_flush,
   input  crs_cfg_t        crs_cfg,
   input  logic            link_xrst,
   input  logic            tx_xrst,
@@ -40,7 +41,7 @@ module carrier_core
   // Register the shared slot timing in each carrier. The keep stops synthesis
   // from merging the four copies back into one register that fans out across
   // the device, which was the core clock's critical path.
-  logic       timing_slot_start, timing_bind_deadline, timing_sym_tick;
+  logic       timing_slot_start, timing_bind_deadline, timing_sym_tick, timing_sym_flush;
   logic [3:0] timing_sym_index;
 
   (* keep *)
@@ -50,11 +51,13 @@ module carrier_core
       timing_bind_deadline <= 1'b0;
       timing_sym_tick      <= 1'b0;
       timing_sym_index     <= '0;
+      timing_sym_flush     <= 1'b0;
     end else begin
       timing_slot_start    <= slot_start;
       timing_bind_deadline <= bind_deadline;
       timing_sym_tick      <= sym_tick;
       timing_sym_index     <= sym_index;
+      timing_sym_flush     <= sym_flush;
     end
 
   logic            ctx_valid, ctx_ready, ctx_done;
@@ -200,6 +203,7 @@ module carrier_core
   // Write and release symbol frames
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
     .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
+    .sym_flush(timing_sym_flush),
     .ctx_entry(entry), .entry_valid, .entry_free, .entry_abandon, .entry_aborted, .abort_status,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw,
     .write_done, .release_done, .release_finish,

@@ -11,6 +11,7 @@ module frame_writer
   input  logic             tx_xrst,
   input  logic             sym_tick,
   input  logic [3:0]       sym_index,
+  input  logic             sym_flush,
 
   input  slot_ctx_t [1:0]  ctx_entry,
   input  logic [1:0]       entry_valid,
@@ -46,6 +47,7 @@ module frame_writer
 
   localparam logic [7:0] STATUS_ABORTED_BIT = 8'(1 << STATUS_ABORTED);
   localparam logic [7:0] STATUS_LATE_BIT    = 8'(1 << STATUS_LATE);
+  localparam logic [7:0] STATUS_CUT_BIT     = 8'(1 << STATUS_CUT);
   localparam logic [7:0] STATUS_BAD_SLOT    = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
   localparam logic [7:0] STATUS_NO_CONTEXT  = 8'(1 << STATUS_EMPTY);
 
@@ -289,20 +291,24 @@ module frame_writer
   assign symbol_end    = {1'b0, rctx.s_first} + {1'b0, rctx.l_len};
   assign in_allocation = (sym_index >= rctx.s_first) && ({1'b0, sym_index} < symbol_end);
 
+  // A release that a re-acquisition issues early goes out as a short frame marked CUT. A frame
+  // already claimed in the buffer is discarded by the transmit link, so the cut slot never holds
+  // the channel into the next slot.
   always_comb begin
     entry_kind   = KIND_SYNTH;
     entry_status = '0;
     entry_late   = 1'b0;
     if (!tick_hits)                           entry_status = STATUS_NO_CONTEXT;
-    else if (release_claimed[sym_index])      entry_kind   = KIND_BUFFERED;
+    else if (release_claimed[sym_index])      entry_kind   = sym_flush ? KIND_DISCARD : KIND_BUFFERED;
     else if (!rctx.has_data)                  entry_status = rctx.status;
     else if (entry_aborted[rp])               entry_status = abort_status[rp];
     else if (counted[rp] && too_few_res[rp])  entry_status = STATUS_BAD_SLOT;
     else if (rctx.c == '0 || !in_allocation)  entry_status = '0;
-    else begin
+    else if (!sym_flush) begin
       entry_status = STATUS_LATE_BIT;
       entry_late   = 1'b1;
     end
+    if (sym_flush) entry_status = entry_status | STATUS_CUT_BIT;
   end
 
   always_ff @(posedge clk or posedge rst)

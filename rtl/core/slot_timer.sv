@@ -12,6 +12,7 @@ module slot_timer
   output logic        bind_deadline,
   output logic        sym_tick,
   output logic [3:0]  sym_index,
+  output logic        sym_flush,
   output logic        locked,
   output logic        strobe_missing,
   output logic        strobe_stray,
@@ -225,6 +226,7 @@ module slot_timer
       bind_deadline  <= 1'b0;
       sym_tick       <= 1'b0;
       sym_index      <= '0;
+      sym_flush      <= 1'b0;
       strobe_missing <= 1'b0;
       strobe_stray   <= 1'b0;
       reacquire      <= 1'b0;
@@ -235,6 +237,7 @@ module slot_timer
       reacquire      <= reacq;
       bind_deadline  <= 1'b0;
       sym_tick       <= 1'b0;
+      sym_flush      <= flush_busy && !reacq;
 
       if (flush_busy && !reacq) begin
         bind_deadline <= flush_deadline[flush_sel];

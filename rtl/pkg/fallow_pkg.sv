@@ -58,10 +58,12 @@ package fallow_pkg;
   localparam int STATUS_BAD_DESC    = 2;
   localparam int STATUS_LATE        = 3;
   localparam int STATUS_ABORTED     = 4;
+  localparam int STATUS_CUT         = 5;
 
   // release entry kinds
   localparam logic [1:0] KIND_BUFFERED = 2'd0;
   localparam logic [1:0] KIND_SYNTH    = 2'd1;
+  localparam logic [1:0] KIND_DISCARD  = 2'd2;
 
   // symbol buffer
   localparam int FRAME_SLOT_WORDS = 1536;

@@ -127,7 +127,7 @@ module fallow_rm_top
   );
 
   // slot timing
-  logic        slot_start, bind_deadline, sym_tick;
+  logic        slot_start, bind_deadline, sym_tick, sym_flush;
   logic [3:0]  sym_index;
   logic        timing_locked, strobe_missing, strobe_stray, reacquire;
   logic [15:0] r0, window;
@@ -142,6 +142,7 @@ module fallow_rm_top
     .bind_deadline(bind_deadline),
     .sym_tick(sym_tick),
     .sym_index(sym_index),
+    .sym_flush(sym_flush),
     .locked(timing_locked),
     .strobe_missing(strobe_missing),
     .strobe_stray(strobe_stray),
@@ -335,6 +336,7 @@ module fallow_rm_top
       .bind_deadline(bind_deadline),
       .sym_tick(sym_tick),
       .sym_index(sym_index),
+      .sym_flush(sym_flush),
       .crs_cfg(crs_active[c]),
       .link_xrst(link_xrst),
       .tx_xrst(tx_xrst),

@@ -30,6 +30,8 @@ module tx_channel
   state_t      state;
   logic        live, pending, take;
   logic        buffered, late, fetched, slot, gap_done;
+  logic        dropping, drop_sized, drop_done;
+  logic [11:0] drop_last;
   logic [7:0]  entry_status;
   logic [9:0]  entry_frame;
   logic [3:0]  entry_slot, entry_symbol;
@@ -41,14 +43,15 @@ module tx_channel
   logic [2:0]  crc_bytes;
 
   // Sample the entry flag one cycle before the step, which is safe because only this
-  // channel pops. This keeps the FIFO flag logic off the wide enables below.
+  // channel pops. This keeps the FIFO flag logic off the wide enables below. An entry that
+  // reads the buffer waits until a discarded frame has left it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       live <= 1'b0;
       pending <= 1'b0;
     end else begin
       live <= 1'b1;
-      pending <= live && rel_rvalid;
+      pending <= live && rel_rvalid && !(dropping && rel_rdata[27:26] != KIND_SYNTH);
     end
   end
 
@@ -94,6 +97,9 @@ module tx_channel
     end
   end
 
+  // Drop a discarded frame once the writer has finished it
+  assign drop_done = dropping && drop_sized && available[11:10] != 2'b11 && available > drop_last;
+
   // Frame sequencer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -118,10 +124,20 @@ module tx_channel
       fb_raddr <= '0;
       fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
+      dropping <= 1'b0;
+      drop_sized <= 1'b0;
+      drop_last <= '0;
     end else begin
       fb_re <= 1'b0;
       fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
+
+      if (drop_done) begin
+        dropping <= 1'b0;
+        fb_frame_read <= 1'b1;
+        frame_base <= frame_base + drop_last + 12'd1;
+        slot <= !slot;
+      end
 
       if (step) begin
         case (state)
@@ -146,6 +162,10 @@ module tx_channel
               fb_re <= rel_rdata[27:26] == KIND_BUFFERED;
               fb_raddr <= slot ? SLOT_BASE : 12'd0;
               read_addr <= slot ? SLOT_BASE + 12'd1 : 12'd1;
+              if (rel_rdata[27:26] == KIND_DISCARD) begin
+                dropping <= 1'b1;
+                drop_sized <= 1'b0;
+              end
             end
           end
 
@@ -159,6 +179,10 @@ module tx_channel
             // Size the buffered frame from H6
             if (emit_index == 12'(HEADER_WORDS - 1) && buffered)
               last_index <= mask_end + word[27:16];
+            if (emit_index == 12'(HEADER_WORDS - 1) && dropping && !drop_sized) begin
+              drop_last <= mask_end + word[27:16];
+              drop_sized <= 1'b1;
+            end
 
             // Fetch the next word, or fall back to zeros once one is missing
             fetched <= 1'b0;
@@ -171,6 +195,13 @@ module tx_channel
                 late <= 1'b1;
                 late_pulse <= 1'b1;
               end
+            end
+
+            // Fetch H6 of a discarded frame at the point where a buffered frame would
+            if (emit_index == 12'(HEADER_WORDS - 2) && dropping && !drop_sized) begin
+              fetched <= 1'b1;
+              fb_re <= 1'b1;
+              fb_raddr <= (slot ? SLOT_BASE : 12'd0) + 12'(HEADER_WORDS - 1);
             end
 
             // Retire the frame slot after the writer-status word

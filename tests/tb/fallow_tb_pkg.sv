@@ -20,6 +20,10 @@ package fallow_tb_pkg;
   // strobe to the end of the symbol 0 frame
   localparam real FIRST_FRAME_LIMIT_NS = 150000.0;
 
+  // expected frame flags placed by their header
+  localparam int FLAG_ABSENT = 4;
+  localparam int FLAG_EARLY  = 8;
+
   // symbol start offsets in core cycles, floor(samples * 375 / 128)
   function automatic int symbol_start(input int symbol);
     case (symbol)

@@ -146,6 +146,11 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
   endtask
 
+  // frames that may be absent or are released early are placed by their header and not timed
+  function automatic logic untimed(input int flags);
+    untimed = (flags & (FLAG_ABSENT | FLAG_EARLY)) != 0;
+  endfunction
+
   task automatic check_frame(input string ending);
     int          slot, symbol, e, length, mismatch, named, other;
     real         offset, latency;
@@ -158,14 +163,16 @@ module frame_checker import fallow_tb_pkg::*; #(
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
 
     // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
-    // whose header names another symbol of such a slot, or of the slot before, is taken as that one.
+    // whose header names another symbol or slot than the nearest release is taken as the frame
+    // it names in that slot or one of the two before.
     header = (length >= 1) ? words[0] : 32'hFFFFFFFF;
     named = int'(header[15:8]);
-    if (header[7:0] == 8'(CARRIER) && named <= 13 && named != symbol && slot >= 0) begin
-      for (int s = slot; s >= 0 && s >= slot - 1; s--) begin
+    listed = (e >= 0) ? expect_words[expect_first[e]] : 32'd0;
+    if (header[7:0] == 8'(CARRIER) && named <= 13 && (named != symbol || header != listed) && slot >= 0) begin
+      for (int s = slot; s >= 0 && s >= slot - 2; s--) begin
         other = (s * 14 + named < entry_of.size()) ? entry_of[s * 14 + named] : -1;
         listed = (other >= 0) ? expect_words[expect_first[other]] : 32'd0;
-        if (other >= 0 && expect_flags[other] / 4 % 2 == 1 && !expect_seen[other] &&
+        if (other >= 0 && untimed(expect_flags[other]) && !expect_seen[other] &&
             header[23:16] == listed[23:16]) begin
           $display("%t carrier %0d: frame of slot %0d symbol %0d came %0.1f us off its release", $realtime,
                    CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_cycles, named)) / 1000.0);
@@ -188,7 +195,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     expect_seen[e] = 1'b1;
 
     // time the end column of symbol 0 from its slot's strobe
-    if (symbol == 0 && ending == "" && expect_flags[e] / 4 % 2 == 0) begin
+    if (symbol == 0 && ending == "" && !untimed(expect_flags[e])) begin
       latency = $realtime - slot_time[slot];
       first_frames++;
       if (latency > first_frame_worst[CARRIER]) begin
@@ -215,12 +222,14 @@ module frame_checker import fallow_tb_pkg::*; #(
         if (mismatch < 0 && words[j] !== expect_words[expect_first[e] + j]) mismatch = j;
       exact = !corrupt && mismatch < 0 && length == expect_length[e];
 
-      // a marked frame may stand in where the flags allow it
+      // a marked frame may stand in where the flags allow it, and for an early frame only a short
+      // one that carries CUT
       acceptable = expect_flags[e] % 2 == 1 && crc_good && length >= 9 &&
-                   words[0] == expect_words[expect_first[e]] && (trailer[7:0] & 8'h1B) != 8'h00;
+                   words[0] == expect_words[expect_first[e]] && (trailer[7:0] & 8'h3B) != 8'h00;
+      if ((expect_flags[e] & FLAG_EARLY) != 0)
+        acceptable = acceptable && length == 9 && trailer[5];
 
-      // frames that may be absent are not timed
-      if (expect_flags[e] / 4 % 2 == 0) begin
+      if (!untimed(expect_flags[e])) begin
         residual.push_back(offset);
         residual_carrier.push_back(CARRIER);
         residual_slot.push_back(slot);
