@@ -11,7 +11,9 @@ esac
 mkdir -p "$build"
 
 echo "tx unit: building testbench in $build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# Keep the long initial block in one function, because Verilator 5.046 loses a fork's join
+# variable when it splits the function.
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
   --timescale 1ps/1ps --top-module tb_tx_link -Mdir "$build" -o tb_tx_link \
   "$root/rtl/pkg/fallow_pkg.sv" \
   "$root/rtl/common/gray_sync.sv" "$root/rtl/common/async_fifo.sv" "$root/rtl/common/dc_ram.sv" \

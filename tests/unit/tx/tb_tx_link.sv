@@ -154,6 +154,8 @@ module tb_tx_link;
   int          expect_length[2][$];
   bit          expect_late[2][$];
   longint      push_time[2][$];
+  bit          push_timed[2][$];
+  bit          hold_next[2] = '{0, 0};
   int          frames_checked[2] = '{0, 0};
   longint      latency_min = 64'h7FFFFFFFFFFFFFFF, latency_max = 0;
 
@@ -196,8 +198,10 @@ module tb_tx_link;
     length = expect_length[ch].pop_front();
     late = expect_late[ch].pop_front();
     latency = frame_start[ch] - push_time[ch].pop_front();
-    if (latency < latency_min) latency_min = latency;
-    if (latency > latency_max) latency_max = latency;
+    if (push_timed[ch].pop_front()) begin
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+    end
     if (got.size() != length + 1)
       fail($sformatf("channel %0d frame of %0d words, expected %0d", ch, got.size(), length + 1));
     for (int i = 0; i < length; i++) begin
@@ -368,6 +372,8 @@ module tb_tx_link;
       @(negedge core_clk);
     @(posedge core_clk);
     push_time[ch].push_back($time);
+    push_timed[ch].push_back(!hold_next[ch]);
+    hold_next[ch] = 1'b0;
     @(negedge core_clk);
     rel_valid[ch] = 1'b0;
   endtask
@@ -455,6 +461,18 @@ module tb_tx_link;
       if (late_pulse[ch])
         late_count[ch]++;
 
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic expect_cut(input int ch, input int symbol);
+    logic [31:0] words[$];
+    words.push_back({8'd0, 8'd4, 8'(symbol), 8'(2 * LINK + ch)});
+    words.push_back(32'd517);
+    repeat (6) words.push_back(32'd0);
+    expect_frame(ch, words, words.size(), 8'h20, 1'b0);
+  endtask
+
   task automatic run_channel(input int ch);
     logic [31:0] words[$];
     logic [7:0] writer_status = (ch == 0) ? 8'h00 : 8'h10;
@@ -504,6 +522,34 @@ module tb_tx_link;
     join
     wait_frames(ch, 4);
     $display("%0t ps: channel %0d cut-through frame done", $time, ch);
+
+  endtask
+
+  task automatic run_discard(input int ch);
+    logic [31:0] words[$];
+    logic [31:0] discarded[$];
+
+    // Discard a frame whose header alone is written, send two short CUT frames for it and the next
+    // symbol, and queue the next buffered frame before the discarded one is finished
+    build_frame(ch, 6, 4, 517, 40, 16, 8'h00, discarded);
+    write_words(ch, FRAME_SLOT_WORDS, discarded, 0, HEADER_WORDS, 1'b1, 0);
+    expect_cut(ch, 6);
+    expect_cut(ch, 7);
+    build_frame(ch, 0, 5, 518, 20, 32, 8'h00, words);
+    expect_frame(ch, words, words.size(), 8'h00, 1'b0);
+    push_entry(ch, KIND_DISCARD, 8'h20, 517, 4, 6);
+    hold_next[ch] = 1'b1;
+    push_entry(ch, KIND_SYNTH, 8'h20, 517, 4, 7);
+    hold_next[ch] = 1'b1;
+    push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 0);
+    wait_frames(ch, 6);
+    wait_cycles(200);
+    if (frames_checked[ch] != 6)
+      fail($sformatf("channel %0d sent a buffered frame before the discarded one was finished", ch));
+    write_words(ch, FRAME_SLOT_WORDS, discarded, HEADER_WORDS, discarded.size() - HEADER_WORDS, 1'b1, 0);
+    write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
+    wait_frames(ch, 7);
+    $display("%0t ps: channel %0d discarded frame dropped", $time, ch);
   endtask
 
   task automatic start_long_frame(input int ch);
@@ -522,7 +568,7 @@ module tb_tx_link;
       write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
       push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 0);
     join
-    wait_frames(ch, 5);
+    wait_frames(ch, 8);
     $display("%0t ps: channel %0d buffered frame after reset done", $time, ch);
 
     words = {};
@@ -531,7 +577,7 @@ module tb_tx_link;
     repeat (6) words.push_back(32'd0);
     expect_frame(ch, words, words.size(), 8'h01, 1'b0);
     push_entry(ch, KIND_SYNTH, 8'h01, 518, 5, 1);
-    wait_frames(ch, 6);
+    wait_frames(ch, 9);
     $display("%0t ps: channel %0d synthesized frame after reset done", $time, ch);
   endtask
 
@@ -563,13 +609,17 @@ module tb_tx_link;
       run_channel(0);
       run_channel(1);
     join
+    fork
+      run_discard(0);
+      run_discard(1);
+    join
 
     repeat (100) @(posedge core_clk);
     for (int ch = 0; ch < 2; ch++) begin
-      if (frames_checked[ch] != 4)
+      if (frames_checked[ch] != 7)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
-      if (fb_frames_done[ch] != 3'd3)
-        fail($sformatf("channel %0d frames done %0d, expected 3", ch, fb_frames_done[ch]));
+      if (fb_frames_done[ch] != 3'd5)
+        fail($sformatf("channel %0d frames done %0d, expected 5", ch, fb_frames_done[ch]));
       if (late_count[ch] != 1)
         fail($sformatf("channel %0d late pulses %0d, expected 1", ch, late_count[ch]));
     end
@@ -587,6 +637,7 @@ module tb_tx_link;
       void'(expect_length[ch].pop_front());
       void'(expect_late[ch].pop_front());
       void'(push_time[ch].pop_front());
+      void'(push_timed[ch].pop_front());
       expect_words[ch] = {};
     end
     repeat (10) @(negedge core_clk);
@@ -605,7 +656,7 @@ module tb_tx_link;
     join
     repeat (100) @(posedge core_clk);
     for (int ch = 0; ch < 2; ch++) begin
-      if (frames_checked[ch] != 6)
+      if (frames_checked[ch] != 9)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
       if (fb_frames_done[ch] != 3'd1)
         fail($sformatf("channel %0d frames done %0d after reset, expected 1", ch,
@@ -616,7 +667,7 @@ module tb_tx_link;
       fail("release latency spread above 60 ns");
 
     if (errors == 0)
-      $display("PASS: 12 frames on 2 channels");
+      $display("PASS: 18 frames on 2 channels");
     else
       $display("FAILED with %0d errors", errors);
     $finish;
