@@ -28,7 +28,7 @@ module tx_channel
   typedef enum logic [2:0] {IDLE, WORDS, CRC, END, GAP} state_t;
 
   state_t      state;
-  logic        live, pending, take;
+  logic        live, pending, queued, waited, started_late, take;
   logic        buffered, late, fetched, slot, gap_done;
   logic        dropping, drop_sized, drop_done;
   logic [11:0] drop_last;
@@ -49,9 +49,11 @@ module tx_channel
     if (rst) begin
       live <= 1'b0;
       pending <= 1'b0;
+      queued <= 1'b0;
     end else begin
       live <= 1'b1;
       pending <= live && rel_rvalid && !(dropping && rel_rdata[27:26] != KIND_SYNTH);
+      queued <= live && rel_rvalid;
     end
   end
 
@@ -83,7 +85,7 @@ module tx_channel
   end
 
   assign trailer_word = {24'd0, entry_status | (buffered ? word[7:0] : 8'd0) |
-                                (8'(late) << STATUS_LATE)};
+                                (8'(late || started_late) << STATUS_LATE)};
   assign next_word = emit_index == last_index ? trailer_word : buffered ? word : synth_word;
 
   // Register the next column a cycle ahead of the step, after the fetched word is captured
@@ -108,6 +110,8 @@ module tx_channel
       col_data <= {4{IDLE_CHAR}};
       buffered <= 1'b0;
       late <= 1'b0;
+      waited <= 1'b0;
+      started_late <= 1'b0;
       fetched <= 1'b0;
       slot <= 1'b0;
       gap_done <= 1'b0;
@@ -132,6 +136,11 @@ module tx_channel
       fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
 
+      // Mark an entry that found the channel busy at a column, except the CUT frames of a
+      // re-acquisition, which queue behind each other by design
+      if (step && queued && !take && !rel_rdata[18 + STATUS_CUT])
+        waited <= 1'b1;
+
       if (drop_done) begin
         dropping <= 1'b0;
         fb_frame_read <= 1'b1;
@@ -153,6 +162,9 @@ module tx_channel
               entry_slot <= rel_rdata[7:4];
               entry_symbol <= rel_rdata[3:0];
               late <= 1'b0;
+              waited <= 1'b0;
+              started_late <= waited;
+              late_pulse <= waited;
               emit_index <= '0;
               fetch_index <= 12'd1;
               last_index <= 12'(HEADER_WORDS);

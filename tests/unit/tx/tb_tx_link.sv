@@ -530,13 +530,14 @@ module tb_tx_link;
     logic [31:0] discarded[$];
 
     // Discard a frame whose header alone is written, send two short CUT frames for it and the next
-    // symbol, and queue the next buffered frame before the discarded one is finished
+    // symbol, and queue the next buffered frame before the discarded one is finished. That frame
+    // waits, so it goes out whole with a late mark.
     build_frame(ch, 6, 4, 517, 40, 16, 8'h00, discarded);
     write_words(ch, FRAME_SLOT_WORDS, discarded, 0, HEADER_WORDS, 1'b1, 0);
     expect_cut(ch, 6);
     expect_cut(ch, 7);
     build_frame(ch, 0, 5, 518, 20, 32, 8'h00, words);
-    expect_frame(ch, words, words.size(), 8'h00, 1'b0);
+    expect_frame(ch, words, words.size(), 8'h08, 1'b0);
     push_entry(ch, KIND_DISCARD, 8'h20, 517, 4, 6);
     hold_next[ch] = 1'b1;
     push_entry(ch, KIND_SYNTH, 8'h20, 517, 4, 7);
@@ -620,8 +621,8 @@ module tb_tx_link;
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
       if (fb_frames_done[ch] != 3'd5)
         fail($sformatf("channel %0d frames done %0d, expected 5", ch, fb_frames_done[ch]));
-      if (late_count[ch] != 1)
-        fail($sformatf("channel %0d late pulses %0d, expected 1", ch, late_count[ch]));
+      if (late_count[ch] != 2)
+        fail($sformatf("channel %0d late pulses %0d, expected 2", ch, late_count[ch]));
     end
 
     // Reset both ends in the middle of a frame
