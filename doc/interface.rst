@@ -165,8 +165,11 @@ Bit  Name            Set when
 1    INPUT_ERROR     the slot failed on its input link (CRC, code, alignment, clock, overflow,
                      missing codeblock)
 2    BAD_DESCRIPTOR  the slot's descriptor was bad
-3    LATE            the frame's data was not complete when the transmit link read it
+3    LATE            the frame's data was not complete when the transmit link read it, or the
+                     frame started later than its release because the channel was busy
 4    ABORTED         the frame was cut by a failure while it was being written
+5    CUT             a reacquisition of the strobe cut the slot short and released the frame
+                     at once, without data
 ===  ==============  =========================================================================
 
 A status of zero marks a good frame. Symbols outside [S, S + L) of a good slot and every symbol of a
@@ -177,7 +180,8 @@ Release timing
 
 The start column of symbol k's frame leaves the board at the strobe plus R0 plus t_k (see the
 specification) plus a fixed pipeline delay. The delay is the same in every slot within one core cycle
-and one column of the channel (51 ns together).
+and one column of the channel (51 ns together). Frames marked CUT leave early, one after another, and
+a frame that leaves later than its release is marked LATE.
 
 Host interface
 --------------

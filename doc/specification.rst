@@ -386,8 +386,46 @@ each one period (within the window) after the previous one, show that the strobe
 third sets the new phase and counts a reacquisition. Every slot's bind deadline (R0 - 16 cycles) and
 releases are timed from that slot's own start, also when they fall after the next slot has started.
 WINDOW must stay below 6,000 cycles and below R0 - 16, so that a slot's deadline and releases never
-pass each other. The one exception is a reacquisition. The deadlines and releases still pending for earlier slots are
-then issued at once, one a core cycle, before the new slot starts, so those frames leave early.
+pass each other. The one exception is a reacquisition. The deadlines and releases still pending for
+earlier slots are then issued at once, one a core cycle, before the new slot starts.
+
+Reacquisition
+~~~~~~~~~~~~~
+
+Every release that a reacquisition issues at once goes out as a short frame without data, marked
+CUT (H0 and H1 as in an empty slot, the status the frame would otherwise carry plus CUT, never LATE).
+When the frame writer has already claimed the frame in the symbol buffer, the transmit link sends the
+short frame instead and drops the buffered one once the writer has finished it. Frames that read the
+buffer wait for that. The writer gives up the cut slot at its symbol 13 release, so it finishes a
+frame still being written with zeros and ABORTED within 1,322 core cycles (14.7 us). The frame in
+flight at the reacquisition is sent whole, with ABORTED when its data was still being written.
+
+The channel is therefore free at most 53.0 us after the reacquisition for the frame in flight and
+its two idle columns, plus 0.52 us (13 columns) for each short frame. The cut slot pends at most its
+14 releases. Symbol 13 of the slot before is also pending when the reacquisition comes less than
+R0 - 6,422 cycles into the cut slot, and symbol 12 when it comes less than R0 - 12,844 cycles in. A
+later move comes at least 20 us (1,800 cycles) in, so up to R0 = 8,221 cycles the channel is free
+60.3 us after the reacquisition. The first release of the new slot comes R0 later.
+
+=================================  ==============  ===============  ===========================
+R0                                 Short frames    Channel free by  Symbol 0 of the new slot
+=================================  ==============  ===============  ===========================
+7,650 cycles (85 us, default)      at most 14      60.3 us          on time, 24.7 us to spare
+5,430 cycles (60.3 us)             at most 14      60.3 us          on time
+1,000 cycles (11.1 us, smallest)   at most 14      60.3 us          up to 49.2 us late, marked
+=================================  ==============  ===============  ===========================
+
+With R0 of at least 5,430 cycles every frame of the new slot leaves on time, and below that the frame
+in flight bounds how late symbol 0 can be. A buffered frame of the new slot also waits until the
+discarded frame has been finished and dropped, which takes at most 14.7 us plus the crossing. A
+release entry that finds its channel busy at a column is sent whole and marked LATE, so no frame
+leaves late with a good status. Symbol 1 is released 71.9 us after symbol 0 and is on time for every
+R0. CUT frames queue behind each other by design and are not marked.
+
+The release FIFO takes 15 entries. An R0 above 14,644 cycles (162.7 us) with a reacquisition less
+than R0 - 12,844 cycles into the slot issues 16 releases at once, one more than the FIFO takes while
+the channel is busy, and the frame writer then holds the last one until the FIFO has room. This case
+has not been simulated.
 
 Slot numbering and binding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,6 +484,8 @@ lost forwarded clock                          open slots of both carriers failed
 store overflow                                slot failed (input error)
 bad descriptor                                slot empty (bad descriptor)
 data incomplete when a frame is read          that frame marked late
+channel busy at a frame's release             that frame sent whole when the channel is free,
+                                              marked late
 ============================================  =======================================================
 
 A failed slot's frames that were complete before the failure go out unchanged, because they hold

@@ -291,9 +291,9 @@ module frame_writer
   assign symbol_end    = {1'b0, rctx.s_first} + {1'b0, rctx.l_len};
   assign in_allocation = (sym_index >= rctx.s_first) && ({1'b0, sym_index} < symbol_end);
 
-  // A release that a re-acquisition issues early goes out as a short frame marked CUT. A frame
-  // already claimed in the buffer is discarded by the transmit link, so the cut slot never holds
-  // the channel into the next slot.
+  // Send a release that a re-acquisition issues at once as a short CUT frame. A frame already
+  // claimed in the buffer is discarded by the transmit link, so the cut slot never holds the
+  // channel into the next slot.
   always_comb begin
     entry_kind   = KIND_SYNTH;
     entry_status = '0;

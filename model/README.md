@@ -88,9 +88,16 @@ A moved strobe comes `shift_us` later (20 to 900 us) or earlier (-10 to -900 us)
 strobe in each slot, until the third stray re-acquires. After an earlier move that is strobe `from` + 2,
 which starts slot `from` + 2, so slot `from` + 1 is shortened by the shift. After a later move the old
 phase holds for slots `from` to `from` + 2, and strobe `from` + 2 starts slot `from` + 3. Slot
-`from` + 2 then lasts only the shift, and from there on slot n starts at strobe n - 1. The shortened
-slot's frames may be marked or absent, and the host expects the missing, stray and re-acquisition
-counts (two, two and one after an earlier move, three, two and one after a later one).
+`from` + 2 then lasts only the shift, and from there on slot n starts at strobe n - 1. The host
+expects the missing, stray and re-acquisition counts (two, two and one after an earlier move, three,
+two and one after a later one).
+
+The re-acquiring strobe starts the slot after the shortened one. Every release of the shortened slot
+and of the slot before it whose nominal time (slot start + R0 + t_k) comes at least 50 ns after that
+strobe is expected as a short frame with the status of the full frame plus CUT (0x20). It carries
+flag bit 3 (released early). The last release before the strobe may carry ABORTED, because its data
+can still be in writing, so it gets flag bit 0. A release within 50 ns of the strobe may fall on
+either side and gets flag bits 0 and 2 with the full frame.
 
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS
@@ -112,8 +119,8 @@ a clock stop hits and for the slot after it, and on every carrier for a slot who
 missing. A lane error sets it on both carriers of its link for its slot, and for the next slot
 unless `marks_next` is false. Flag bit 2 (the frame may be absent or cut) and bit 0 are set on
 every carrier for the slot of a reset and the slot after it (only its own slot when `marks_next`
-is false), because all four carriers share the core and the transmit clock, and for the slot that a
-moved strobe shortens. Every other frame must match word for word. A stray or missing strobe changes only the
+is false), because all four carriers share the core and the transmit clock. Every other frame must
+match word for word. A stray or missing strobe changes only the
 strobe pin, and the sender keeps its nominal 1 ms schedule.
 
 Frames are synthesized (npos = 0, no Qm, layers or PRB bitmap) for symbols outside [S, S+L),
