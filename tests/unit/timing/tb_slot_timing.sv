@@ -24,13 +24,13 @@ module tb_slot_timing;
 
   initial if ($value$plusargs("r0=%d", r0)) $display("R0 %0d cycles", r0);
   logic [15:0] window = 16'(WINDOW_DEFAULT);
-  logic        slot_start, bind_deadline, sym_tick, locked;
+  logic        slot_start, bind_deadline, sym_tick, sym_flush, locked;
   logic [3:0]  sym_index;
   logic        strobe_missing, strobe_stray, reacquire;
 
   slot_timer timer (
     .clk, .rst, .strobe_in, .r0, .window, .slot_start, .bind_deadline, .sym_tick, .sym_index,
-    .locked, .strobe_missing, .strobe_stray, .reacquire
+    .sym_flush, .locked, .strobe_missing, .strobe_stray, .reacquire
   );
 
   crs_cfg_t        crs_cfg = '0;
@@ -105,6 +105,7 @@ module tb_slot_timing;
   int unsigned tick_count [int];
   int          latency = -1;
   int          missing_total = 0, stray_total = 0, reacquire_total = 0;
+  int          flushed_ticks = 0;
 
   function automatic int next_tick_slot();
     for (int s = 0; s < starts; s++)
@@ -144,6 +145,10 @@ module tb_slot_timing;
         if (int'(sym_index) != k) fail($sformatf("slot %0d tick %0d has index %0d", s, k, sym_index));
         if (!slot_cut[s] && offset != latency)
           fail($sformatf("slot %0d symbol %0d off by %0d", s, k, offset - latency));
+        if (sym_flush !== (offset < latency))
+          fail($sformatf("slot %0d symbol %0d flush mark %0b, %0d cycles early", s, k, sym_flush,
+                         latency - offset));
+        if (sym_flush) flushed_ticks++;
         tick_count[s] = k + 1;
       end
     end
@@ -652,6 +657,8 @@ module tb_slot_timing;
     expect_count("missing strobes", missing_total, 10);
     expect_count("stray strobes", stray_total, 7);
     expect_count("reacquisitions", reacquire_total, 3);
+    if (flushed_ticks == 0) fail("no tick was flushed by a re-acquisition");
+    else $display("  %-22s %0d", "flushed ticks", flushed_ticks);
     expect_count("contexts finished", ctx_finished, starts - 1);
 
     if (errors == 0) $display("PASS: slot timing, %0d slots", starts);
