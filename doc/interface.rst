@@ -302,4 +302,8 @@ error in the input of a held next slot                  that slot fails when it 
                                                         is not affected
 held descriptor and a reset of its rx domain            the descriptor and the stored codeblocks are lost,
                                                         and the slot goes out empty with INPUT_ERROR
+reacquisition and a frame of the cut slot in flight     the frame is sent whole, the cut slot's pending
+                                                        releases follow as short frames with CUT
+a release and a busy channel (after a reacquisition     the frame is sent whole once the channel is free,
+  with R0 below 5,430 cycles)                           marked LATE
 =====================================================  =================================================
