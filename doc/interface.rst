@@ -198,8 +198,11 @@ Bit  Name            Set when
 1    INPUT_ERROR     the slot failed on its input link (CRC, code, alignment, clock, overflow,
                      missing codeblock)
 2    BAD_DESCRIPTOR  the slot's descriptor was bad
-3    LATE            the frame's data was not complete when the transmit link read it
+3    LATE            the frame's data was not complete when the transmit link read it, or the
+                     frame started later than its release because the channel was busy
 4    ABORTED         the frame was cut by a failure while it was being written
+5    CUT             a reacquisition of the strobe cut the slot short and released the frame
+                     at once, without data
 ===  ==============  =========================================================================
 
 A status of zero marks a good frame. Symbols outside [S, S + L) of a good slot and every symbol of a
@@ -210,7 +213,8 @@ Release timing
 
 The start column of symbol k's frame leaves the board at the strobe plus R0 plus t_k (see the
 specification) plus a fixed pipeline delay. The delay is the same in every slot within one core cycle
-and one column of the channel (51 ns together).
+and one column of the channel (51 ns together). Frames marked CUT leave early, one after another, and
+a frame that leaves later than its release is marked LATE.
 
 Host interface
 --------------
@@ -331,4 +335,8 @@ error in the input of a held next slot                  that slot fails when it 
                                                         is not affected
 held descriptor and a reset of its rx domain            the descriptor and the stored codeblocks are lost,
                                                         and the slot goes out empty with INPUT_ERROR
+reacquisition and a frame of the cut slot in flight     the frame is sent whole, the cut slot's pending
+                                                        releases follow as short frames with CUT
+a release and a busy channel (after a reacquisition     the frame is sent whole once the channel is free,
+  with R0 below 5,430 cycles)                           marked LATE
 =====================================================  =================================================

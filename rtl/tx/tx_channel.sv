@@ -28,8 +28,10 @@ module tx_channel
   typedef enum logic [2:0] {IDLE, WORDS, CRC, END, GAP} state_t;
 
   state_t      state;
-  logic        live, pending, take;
+  logic        live, pending, queued, waited, started_late, take;
   logic        buffered, late, fetched, slot, gap_done;
+  logic        dropping, drop_sized, drop_done;
+  logic [11:0] drop_last;
   logic [7:0]  entry_status;
   logic [9:0]  entry_frame;
   logic [3:0]  entry_slot, entry_symbol;
@@ -41,14 +43,17 @@ module tx_channel
   logic [2:0]  crc_bytes;
 
   // Sample the entry flag one cycle before the step, which is safe because only this
-  // channel pops. This keeps the FIFO flag logic off the wide enables below.
+  // channel pops. This keeps the FIFO flag logic off the wide enables below. An entry that
+  // reads the buffer waits until a discarded frame has left it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       live <= 1'b0;
       pending <= 1'b0;
+      queued <= 1'b0;
     end else begin
       live <= 1'b1;
-      pending <= live && rel_rvalid;
+      pending <= live && rel_rvalid && !(dropping && rel_rdata[27:26] != KIND_SYNTH);
+      queued <= live && rel_rvalid;
     end
   end
 
@@ -80,7 +85,7 @@ module tx_channel
   end
 
   assign trailer_word = {24'd0, entry_status | (buffered ? word[7:0] : 8'd0) |
-                                (8'(late) << STATUS_LATE)};
+                                (8'(late || started_late) << STATUS_LATE)};
   assign next_word = emit_index == last_index ? trailer_word : buffered ? word : synth_word;
 
   // Register the next column a cycle ahead of the step, after the fetched word is captured
@@ -94,6 +99,9 @@ module tx_channel
     end
   end
 
+  // Drop a discarded frame once the writer has finished it
+  assign drop_done = dropping && drop_sized && available[11:10] != 2'b11 && available > drop_last;
+
   // Frame sequencer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -102,6 +110,8 @@ module tx_channel
       col_data <= {4{IDLE_CHAR}};
       buffered <= 1'b0;
       late <= 1'b0;
+      waited <= 1'b0;
+      started_late <= 1'b0;
       fetched <= 1'b0;
       slot <= 1'b0;
       gap_done <= 1'b0;
@@ -118,10 +128,25 @@ module tx_channel
       fb_raddr <= '0;
       fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
+      dropping <= 1'b0;
+      drop_sized <= 1'b0;
+      drop_last <= '0;
     end else begin
       fb_re <= 1'b0;
       fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
+
+      // Mark an entry that found the channel busy at a column, except the CUT frames of a
+      // re-acquisition, which queue behind each other by design
+      if (step && queued && !take && !rel_rdata[18 + STATUS_CUT])
+        waited <= 1'b1;
+
+      if (drop_done) begin
+        dropping <= 1'b0;
+        fb_frame_read <= 1'b1;
+        frame_base <= frame_base + drop_last + 12'd1;
+        slot <= !slot;
+      end
 
       if (step) begin
         case (state)
@@ -137,6 +162,9 @@ module tx_channel
               entry_slot <= rel_rdata[7:4];
               entry_symbol <= rel_rdata[3:0];
               late <= 1'b0;
+              waited <= 1'b0;
+              started_late <= waited;
+              late_pulse <= waited;
               emit_index <= '0;
               fetch_index <= 12'd1;
               last_index <= 12'(HEADER_WORDS);
@@ -146,6 +174,10 @@ module tx_channel
               fb_re <= rel_rdata[27:26] == KIND_BUFFERED;
               fb_raddr <= slot ? SLOT_BASE : 12'd0;
               read_addr <= slot ? SLOT_BASE + 12'd1 : 12'd1;
+              if (rel_rdata[27:26] == KIND_DISCARD) begin
+                dropping <= 1'b1;
+                drop_sized <= 1'b0;
+              end
             end
           end
 
@@ -159,6 +191,10 @@ module tx_channel
             // Size the buffered frame from H6
             if (emit_index == 12'(HEADER_WORDS - 1) && buffered)
               last_index <= mask_end + word[27:16];
+            if (emit_index == 12'(HEADER_WORDS - 1) && dropping && !drop_sized) begin
+              drop_last <= mask_end + word[27:16];
+              drop_sized <= 1'b1;
+            end
 
             // Fetch the next word, or fall back to zeros once one is missing
             fetched <= 1'b0;
@@ -171,6 +207,13 @@ module tx_channel
                 late <= 1'b1;
                 late_pulse <= 1'b1;
               end
+            end
+
+            // Fetch H6 of a discarded frame at the point where a buffered frame would
+            if (emit_index == 12'(HEADER_WORDS - 2) && dropping && !drop_sized) begin
+              fetched <= 1'b1;
+              fb_re <= 1'b1;
+              fb_raddr <= (slot ? SLOT_BASE : 12'd0) + 12'(HEADER_WORDS - 1);
             end
 
             // Retire the frame slot after the writer-status word
