@@ -253,6 +253,218 @@ Architecture changes
      - Output eye check of the top-level testbench, which models 25 ps a tap. The real tap delay
        is not checked on hardware.
 
+Closure reading
+---------------
+
+CR-1 to CR-11 come from a reading of the complete design before release, in which nothing was run.
+Each was then run as its row says. RA-1 to RA-6 come from a review of the run-ahead sender rule
+(CR-3) that worked cases through the changed interface and specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-1
+     - The 150 us limit from the strobe to the end of the first symbol frame was derived (138 us)
+       and never measured, so a change that pushed symbol 0 past it would pass every test.
+     - moderate
+     - The frame checker times every slot of every carrier from its strobe to the end column of
+       the symbol 0 frame, fails above 150 us and prints the largest figure.
+     - ``tests/cases/worst_first_symbol.yaml`` and ``full_frame.yaml`` (138.095 us each at 5dc319e), every
+       top-level case
+   * - CR-2
+     - The specification promised one core cycle and one column of release spread (51.1 ns), but
+       the testbench accepted 60 ns over all carriers pooled. The gate-level 55.6 ns was a
+       35.6 ns spread plus the fixed 20 ns offset of channel 1's columns.
+     - moderate
+     - The Timing section derives the spread term by term: strobe synchronizer 11.1 ns, release
+       crossing and column wait together 40 ns, because every column starts on a word-clock edge.
+       The testbench checks each carrier against exactly 51.1 ns.
+     - Every top-level case (35.6 ns), ``tests/cases/strobe_phase.yaml`` (40.6 ns)
+   * - CR-3
+     - A front-loaded slot on both carriers of a link with input at the strobe. The slot of the
+       reading (C = 55, 461,696 bits, symbols 0 to 11) is not late, because the cut-through reader
+       needs a symbol's last word only 52.9 us after its release. The heaviest slot within the
+       input budget (C = 59, no CRS, link at -100 ppm) sends 14 frames a slot LATE (symbols 8 to 11),
+       about 35 to 40 us behind, which no R0 under the 150 us limit absorbs.
+     - serious
+     - Run-ahead sender rule: slot n + 1's input may begin once slot n is sent and strobe n + R0 has
+       passed, bounded by rdy and the store. The same slot is then exact with input up to 173 us
+       ahead of its strobe. Input at the strobe stays legal, and such a slot is a limit of the
+       input budget, recorded in the specification.
+     - ``front_loaded.yaml``, ``front_loaded_full.yaml``, ``front_loaded_at_strobe.yaml`` (pass),
+       ``front_loaded_full_at_strobe.yaml`` (fails as stated), ``tests/cases/ci_run_ahead.yaml``
+   * - CR-4
+     - A PLL A lock loss or an rst_n pulse reset the core and restarted the clock start-up of every
+       link, because the link clock controllers ran on the core clock. The core could not be reset
+       alone.
+     - serious
+     - The controllers run on a global copy of clk_ref in a reference domain reset only by rst_n
+       and configuration. rst_n is the board reset. A PLL A lock loss resets the core and the core
+       ends of its crossings, while lane alignment, deframing and the serializers keep running.
+       Clock status returns through synchronizers behind a reset bridge. The frame writer no longer
+       pads a header that an abort cuts, which sent a 9-word frame with a good status.
+     - ``tests/cases/ci_core_reset.yaml`` (links checked aligned, no link reset, every carrier exact
+       in the next two slots), ``ci_resets.yaml``
+   * - CR-5
+     - Read data launched on the falling SCK edge reach a mode-0 host that samples on the rising
+       edge up to 10.36 ns later, against a 10 ns half period and 2 ns host setup at 50 MHz, so
+       each nibble is read one place late with no error shown.
+     - serious
+     - Each nibble leaves on the rising edge at which the host samples the previous one. The
+       budget gives 7.64 ns of setup and 3.46 ns of hold.
+     - ``tests/unit/top/run.sh`` (rising-edge sampler at both ends of the budget, fails 8 ns beyond
+       it), every top-level case
+   * - CR-6
+     - clk_ref on B29, the upper-right PLL's dedicated input, reached both PLLs over general
+       routing with no PLL placement fixed. Any fabric load on clk_ref moves both PLL inputs onto
+       the global network.
+     - moderate
+     - PLL B is fixed at the upper-right site on the dedicated input. PLL A is fixed at the
+       lower-right site and fed from the global network through a DCCA. The pad-to-DCCA hop stays
+       general routing, because B29 is not a clock input pin. A cascade from PLL B was rejected,
+       because a PLL B lock loss would then reset the core.
+     - ``runs/2026-12-20-reference-paths.md`` (routed path of clk_ref)
+   * - CR-7
+     - Timing depended on the seed: seed 1 never finished routing and seed 3 kept 1.0 ns on
+       clk_core. The worst paths ran from slot control's error-tag compare and queue-full
+       subtraction into 64 flag enables and every descriptor enable.
+     - moderate
+     - Slot control compares error tags when the beat is popped, keeps a queue count whose top bit
+       is the full flag, writes the forwarded flags without waiting for the retract decision and
+       registers the offset compares. Every output is unchanged in every cycle. Each seed stops at
+       a time limit and is then reported as a miss. A per-carrier region floorplan stalled the
+       placer and is not used.
+     - ``runs/2026-12-20-seed-independent-timing.md`` (all four seeds meet every clock)
+   * - CR-8
+     - A strobe that moves 300 us later looks first like a missing strobe and then like strays.
+       The testbench could move the strobe earlier only, so this had never run. Under full load the
+       cut slot's frames still held the channel, and symbol 0 of the next slot left 25.3 us late
+       with a good status.
+     - serious
+     - The model and testbench follow later moves. The releases that a reacquisition issues at once
+       go out as short frames with status CUT, and a frame already claimed in the symbol buffer
+       is discarded once written. A release that finds its channel busy is sent whole and marked
+       LATE, so no frame leaves late with a good status. With R0 of at least 5,430 cycles the new
+       slot leaves on time (specification, Reacquisition).
+     - ``tests/cases/ci_strobe_late.yaml`` (3 missing, 2 stray, 1 reacquisition),
+       ``front_loaded_strobe_late.yaml``, ``tests/unit/tx/run.sh``, ``tests/unit/timing/run.sh``
+   * - CR-9
+     - A frame is released at its first header word, and nothing checked that every header,
+       data and trailer word is in the symbol buffer before the transmit link reads it.
+     - moderate
+     - A monitor per carrier watches the buffer's ports, fails a word read before it was written
+       for its frame, checks the design's late marks against what was read and prints the
+       smallest lead of a write over its read.
+     - Every top-level case except the gate-level run (smallest data lead 26.6 us on a
+       front-loaded slot)
+   * - CR-10
+     - Codeblocks of another slot and those behind a failed one were dropped by the receive link
+       without any count.
+     - moderate
+     - RX_CB_DROPPED per carrier, crossed by toggle.
+     - ``tests/unit/rx/run.sh``, ``tests/unit/top/run.sh``, ``ci_crc_error.yaml``,
+       ``ci_link_faults.yaml``
+   * - CR-11
+     - The testbench rebuilt on file dates and place and route read build/synth whatever BUILD
+       said, so a fresh checkout beside a cached build could run an old design.
+     - moderate
+     - The testbench build, synthesis, pack and each seed are keyed on a hash of their inputs'
+       content and command line and must find their outputs.
+     - ``make test`` (a touch keeps the build, a content change rebuilds it)
+   * - RA-1
+     - After a reset, a run-ahead sender's first descriptor arrives after the bind deadline and
+       names the next slot. It set the count to its own slot, was dropped as late, and the carrier
+       sent only empty slots from then on.
+     - serious
+     - A descriptor that sets or reloads the count after the bind deadline names the next slot.
+     - ``tests/unit/timing/run.sh`` (run-ahead sections), ``tests/cases/run_ahead_reset.yaml``
+   * - RA-2
+     - The first descriptor after a reset names the next slot but arrives before the deadline,
+       because the sender's R0 is smaller than the board's (a core reset restores the default).
+       It was bound one slot early, and every later descriptor was dropped for good.
+     - serious
+     - A late descriptor of the current slot goes on to the mismatch test, so two consecutive
+       descriptors renumber the carrier. The interface requires the sender's R0 to be at least
+       the board's and states that a core reset restores 7,650. One slot still goes out a slot
+       early with a good status and two go out empty before the renumbering.
+     - ``tests/unit/timing/run.sh`` (sender-limit sections, renumbered within two slots)
+   * - RA-3
+     - A forwarded-clock loss after slot n's input was complete, with slot n's last codeblock still
+       in the selector. The receive ring restarts at word 0, and run-ahead input overwrote that
+       codeblock, so slot n's last symbols went out wrong with a good status.
+     - serious
+     - At a receive reset the carrier datapath fails every slot whose codeblocks are not all
+       selected (EMPTY and INPUT_ERROR).
+     - ``tests/unit/mapper/run.sh`` (variant ``+link_reset``)
+   * - RA-4
+     - A receive reset, an alignment loss with no open slot or a CRC error in a held descriptor
+       loses the next slot's descriptor, and that slot went out EMPTY without INPUT_ERROR, like a
+       slot the sender left out.
+     - moderate
+     - The receive link reports an alignment loss with no open slot as an error for no slot, and
+       slot control marks the next slot's empty frames with INPUT_ERROR on an error that no live
+       slot owns. One alignment loss that takes slot n's last codeblocks while it is open and slot
+       n + 1's descriptor still leaves n + 1 unmarked.
+     - ``tests/cases/ci_run_ahead_errors.yaml``, ``tests/unit/timing/run.sh``,
+       ``tests/unit/rx/run.sh``
+   * - RA-5
+     - Under run-ahead a lost forwarded clock clears the slot ahead as well as the current one, so
+       one link fault costs two slots.
+     - serious
+     - The interface requires the sender to send the slot ahead again from its descriptor once rdy
+       is back after a receive reset, if its strobe has not passed. The board binds it. The rdy
+       pins alone cannot tell a receive reset from a long store stall, so the sender must know
+       that its forwarded clock stopped.
+     - ``tests/cases/ci_run_ahead_clock_stop.yaml`` (the slot ahead exact)
+   * - RA-6
+     - The strobe moves later beyond the window while the sender times its mark from the strobe
+       pin. The sender's slots then bind on the board's old phase and leave early until the board
+       reacquires.
+     - moderate
+     - Recorded as a limit in the interface: around a strobe move the sender starts at the strobe
+       until the board has reacquired.
+     - None at the top level, because the testbench's sender follows the board's slot starts.
+
+The run-ahead review also found sound: a held descriptor with its codeblocks queued behind it, a
+missing codeblock of the held slot, core and receive resets with a held descriptor pending, a
+missing strobe, a strobe moved earlier, and the budgets (lead, store bound, rdy overshoot, event
+FIFO at 333 of 512 entries, codeblock tables).
+
+Reset of each domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Domain
+     - Reset alone in mid-traffic
+     - First access after it ends
+   * - core
+     - ``ci_core_reset.yaml``: PLL A lock loss 95 us into a slot, links checked aligned, every
+       carrier exact in the next two slots
+     - host write in the core cycle the reset releases (``qspi_write_release``), read back after
+       COMMIT
+   * - rx word, link 0 and link 1
+     - ``ci_core_reset.yaml``: each link's forwarded clock stopped for 10 us in the same slot,
+       ``ci_crc_error.yaml``: link 0 stopped for 20 us
+     - the first codeblock the sender starts once rdy rises. No test sends before rdy rises.
+   * - tx word
+     - ``ci_resets.yaml``: PLL B lock loss for 10 us, LINK_STATUS read during it, next slot exact
+     - the first release at the next symbol
+   * - QSPI
+     - ``tests/unit/top/run.sh``: CS_n raised in mid-command and right after the last edge
+     - the first command edge after CS_n falls
+   * - reference
+     - only together with every other domain, through rst_n (``ci_resets.yaml``)
+     - as for the core
+
 The review also worked through the following and found them sound: the link budgets (3.0 of
 3.15 Gb/s in, 1.18 of 1.6 Gb/s out), compacted indexing with k0 inside the fillers and under
 LBRM, the 32-bit window supply at every Qm, wrapping when E is much larger than Ncb', the

@@ -273,23 +273,29 @@ symbol is counted as in the derivation above, from the 15 us that R0 leaves afte
 Symbol 0 of this slot carries 1,600 bits a carrier less than a full one, which adds 3 us. The
 figures are arithmetic, not a simulation result.
 
-======  =============================  ===========  ==========
-Symbol  Content (bits a carrier)       Input time   Slack
-======  =============================  ===========  ==========
-0       CRS symbol, 39,104             74.5 us      18.0 us
-1, 2    full symbols, 40,704           77.5 us      11.9, 5.8 us
-3       DMRS symbol, 20,352            38.8 us      38.5 us
-4       CRS symbol                     74.5 us      35.4 us
-5, 6    full symbols                   77.5 us      29.3, 23.2 us
-7       CRS symbol                     74.5 us      20.2 us
-8 to 10 full symbols                   77.5 us      14.1, 8.0, 1.9 us
-11      CRS symbol                     74.5 us      -1.2 us
-======  =============================  ===========  ==========
+=======  ==========================  ==========  =================
+Symbol   Content (bits a carrier)    Input time  Slack
+=======  ==========================  ==========  =================
+0        CRS symbol, 39,104          74.5 us     18.0 us
+1, 2     full symbols, 40,704        77.5 us     11.9, 5.8 us
+3        DMRS symbol, 20,352         38.8 us     38.5 us
+4        CRS symbol                  74.5 us     35.4 us
+5, 6     full symbols                77.5 us     29.3, 23.2 us
+7        CRS symbol                  74.5 us     20.2 us
+8 to 10  full symbols                77.5 us     14.1, 8.0, 1.9 us
+11       CRS symbol                  74.5 us     -1.2 us
+=======  ==========================  ==========  =================
 
-Symbol 11 of such a slot goes out late by about 1.2 us when its input begins at the strobe, even
-though the slot needs only 879 us of the 1,000 us of link time. This is a limit of the board's input
-budget for input at the strobe. The run-ahead input of the next section removes it when the slot
-before leaves link time to spare.
+By this count symbol 11 would be 1.2 us late. The count is conservative, because the cut-through
+reader needs a symbol's last word only about 52.9 us after its release, not at the release. In
+simulation (``tests/cases/front_loaded_at_strobe.yaml``) this slot goes out exact with input at the
+strobe, with at least 26.6 us between a data word's write and its read, and it still passes with R0
+lowered to 75 us. The heaviest front-loaded slot within the input budget,
+``tests/cases/front_loaded_full_at_strobe.yaml`` (59 codeblocks, 468,096 bits on symbols 0 to 11
+without CRS, the link at -100 ppm), needs 82.5 us of link time a symbol and sends symbols 8 to 11
+LATE by about 35 to 40 us with input at the strobe. No R0 under the 150 us limit absorbs that, so
+such a slot with input at the strobe is a limit of the board's input budget. The run-ahead input of
+the next section removes it when the slot before leaves link time to spare.
 
 Run-ahead input
 ~~~~~~~~~~~~~~~

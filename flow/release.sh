@@ -12,7 +12,14 @@ cd "$root"
 build=${BUILD:-build}
 out=$build/release
 seed=${SEED:-4}
-steps=${RELEASE_STEPS:-"synth seeds test full-frame coverage fourstate gate-sim crossings bitstream"}
+steps=${RELEASE_STEPS:-"synth seeds test full-frame full-size input-limit coverage fourstate gate-sim crossings bitstream"}
+
+# Every full-size case but the frame itself. front_loaded_full_at_strobe runs on its own, because it
+# shows a limit of the input budget and is expected to fail.
+full_size_cases="tests/cases/front_loaded.yaml tests/cases/front_loaded_full.yaml
+  tests/cases/front_loaded_at_strobe.yaml tests/cases/front_loaded_strobe_late.yaml
+  tests/cases/worst_first_symbol.yaml tests/cases/run_ahead_reset.yaml tests/cases/pll_a_unlock.yaml
+  tests/cases/short_slot.yaml tests/cases/strobe_phase.yaml"
 summary=$out/summary.md
 mkdir -p "$out"
 
@@ -107,6 +114,10 @@ step test "grep -E 'make test' $out/test.log | tail -1" \
   make test BUILD="$build"
 step full-frame "grep -E 'cases, [0-9]+ failed' $out/full-frame.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/full_frame.yaml
+step full-size "grep -E 'cases, [0-9]+ failed' $out/full-size.log | tail -1" \
+  env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator $full_size_cases
+step input-limit "grep -E 'passed, [0-9]+ failed' $out/input-limit.log | tail -1" \
+  env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/front_loaded_full_at_strobe.yaml
 step coverage "grep -iE 'line coverage|covered' $out/coverage.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/coverage.sh
 step fourstate "grep -E '^fourstate: (passed|FAIL)' $out/fourstate.log | tail -1" \

@@ -51,80 +51,111 @@ synth_ecp5, packs it for the device and checks the clock-domain crossings of the
 | Target | What it does |
 |---|---|
 | `make pnr SEED=n` | place and route on one seed, reports and bitstream under build/pnr/ |
-| `make seeds PNR_MODE=release` | seeds 1 to 4 side by side without `--timing-allow-fail`, then a timing summary |
+| `make seeds PNR_MODE=release` | seeds 1 to 4 side by side without `--timing-allow-fail`, each stopped after `PNR_TIME_LIMIT` s (4,500 by default) and then reported as a miss, followed by a timing summary |
 | `make crossings SEED=n` | crossings of the routed run with their routed delays |
 | `make fourstate` | short four-state run in Icarus, no unknown control output after reset |
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
 | `tests/coverage.sh` | line coverage of the CI cases, fails under 90% |
 | `tests/run_cases.sh verilator tests/cases/full_frame.yaml` | a full 10 ms frame of four carriers |
-| `make release` | all of the above from a clean checkout |
+| `tests/run_cases.sh verilator tests/cases/front_loaded*.yaml` | front-loaded full slots, with input at the strobe and run ahead |
+| `make release` | all of the above and the other full-size cases from a clean checkout, the seeds placed and routed while the simulations run |
 
 Results land under `build/`, which you can point at a cache folder with a symbolic link. A stage
 is redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 3b68921 (the design as committed here; later commits change
-only documents and flow defaults) unless a line names another.
+The figures below come from runs of commit 5dc319e, the design as released here; later commits
+change only documents and the release script. `make release` as one command from a clean checkout
+has not been run on this commit yet.
 
 | Check | Result | Source |
 |---|---|---|
-| `make -j4 test` from a clean clone with an empty HOME (`.ci/run`) | passed in 9 min 56 s on 15 cores | commit e4f748c |
-| short-frame cases, bit for bit at the pins | 9 of 9 pass (224 or 236 frames each) | `make sim-ci` |
-| all eleven top-level cases, including `pll_a_unlock` and `short_slot` | 11 of 11 pass | `tests/run_cases.sh` |
+| `make -j4 test` | passed in 11 min 21 s on 15 cores | 5dc319e |
+| short-frame cases, bit for bit at the pins | 14 of 14 pass | `make sim-ci` |
 | full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
+| front-loaded full slots, run ahead and at the strobe | 224 of 224 each (`front_loaded`, `front_loaded_full`, `front_loaded_at_strobe`) | `tests/cases/` |
+| heaviest front-loaded slot at the strobe | 168 passed, 56 LATE (known issue 6) | `front_loaded_full_at_strobe.yaml` |
+| strobe moved 300 us later under full load | 280 of 280 | `front_loaded_strobe_late.yaml` |
 | CRC errors on link 0, link 1's carriers bit-exact | passes | `ci_crc_error.yaml` |
-| line coverage of the CI cases | 96.3% (90.5% counting every point) | `tests/coverage.sh` |
-| four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
-| gate-level smoke test of the synthesized netlist | 56 of 56 frames bit for bit | `make gate-sim` |
+| core reset alone in mid-traffic, links stay aligned | passes | `ci_core_reset.yaml` |
+| latency from the strobe to the end of symbol 0 | at most 138.095 us (derivation 138 us, limit 150 us) | `worst_first_symbol.yaml` and every case |
+| release spread per carrier | 35.6 ns (40.6 ns with the strobe off the core clock), bound 51.1 ns | every case, `strobe_phase.yaml` |
 | planted faults | 4 of 4 caught | `make faults` |
-| pin and bank check | 456 checks pass, 0 fail | `make pins` |
-| place and route, committed seed 4, no allow-fail | every clock met, hold met | runs/2026-12-20-release-seeds.md |
-| other seeds | 2 and 3 meet every clock, 1 misses | runs/2026-12-20-release-seeds.md |
-| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 5.12 ns of 8 ns) | `make crossings` |
-| utilization | 48,620 LUT (58%), 28,572 FF, 96 EBR, 4 MULT18 | seed 4 |
 
-| Clock | Target | Seed 4 |
-|---|---|---|
-| clk_core | 90 MHz | 109.47 MHz |
-| rx_word_clk[0], rx_word_clk[1] | 125 MHz | 143.45, 141.66 MHz |
-| tx_word_clk | 125 MHz | 141.34 MHz |
-| qspi_sck | 50 MHz | 120.57 MHz |
-
-Not run at this commit: `make release` as one command. Its steps were run one by one, with the
-results above.
+Line coverage, the four-state run, the gate-level run, the four seeds and the crossings of the
+routed design were last run on earlier commits (runs/2026-12-20-seed-independent-timing.md:
+all four seeds meet every clock on c33027f, clk_core 103.63 to 111.62 MHz).
 
 ## Known issues
 
-1. Seed 1 misses clk_core on both release runs (77.26 MHz on 687d5ac, its 3b68921 run did not
-   finish routing). Seeds 2, 3 and 4 meet every clock on 3b68921, and the slack left on clk_core is
-   2.0 ns on seed 4 and 1.0 ns on seed 3, so timing still depends on the seed.
-2. The 250 MHz edge clocks and the IDDRX2F and ODDRX2F cells are not timed by nextpnr. The
-   centring of the output clock rests on an assumed 25 ps a DELAYG tap (40 taps), and the input
-   sampling on the DELAYG centring modes. Nothing here has been measured on hardware
-   (doc/io_timing.rst).
-3. QSPI reads at 50 MHz have between +1.5 and -1.5 ns of margin with data launched on the falling
-   SCK edge. They need a host that samples half a period late, or SCK at 40 MHz or less.
+1. Place and route: every seed meets every clock in release mode (runs/), but the margin on
+   clk_core is 1.5 to 2.4 ns and seed 4 needed 847 s of routing from an 84.62 MHz placement
+   estimate on c33027f. A per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is
+   not used. The next critical paths (frame writer symbol decode, scatter start, slot control's live
+   list) each have 7.5 to 7.7 ns of routing.
+2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
+   figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
+   `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
+   (`g_rx_clock[0].control.stop`, `g_rx_clock[1].control.stop`, `serializers.stop`), which it treats
+   as unclocked endpoints; the IDDRX2F RST inputs (from the receive divider resets) and the ODDRX2F
+   RST inputs (from `serializers.divider_reset`), which come from the reference domain; and the
+   ODDRX2F D0 to D3 inputs (`g_tx[0].link.lane_bits`, `g_tx[1].link.lane_bits`) and the IDDRX2F Q
+   outputs, which it times with fixed placeholder figures (0.1 ns setup, 0 hold, 0.5 ns clock to
+   output) instead of the device's. The reset and stop paths are quasi-static and sequenced by the
+   link clock controllers. The 250 MHz edge clocks have no fabric path. The centring of the output
+   clock rests on an assumed 25 ps a DELAYG tap (40 taps), and the input sampling on the DELAYG
+   centring modes. Nothing has been measured on hardware (doc/io_timing.rst).
+3. The QSPI budget rests on assumed clock-tree, buffer, board and host figures. Writes have 1.54 ns
+   of setup, which needs a host clock-to-out of at most 4 ns. The host must release the IO lines
+   before the 7th dummy cycle, and after edge 22 the lines are undriven.
 4. Both output links share one edge clock, one CLKDIVF and one transmit reset (A-2 in
    doc/design_review.rst), because nextpnr places both right-side dividers on CLKDIV0. A PLL B fault
    stops all four carriers' output.
-5. clk_ref reaches both PLLs over general routing, not a dedicated path, so its jitter at the PLLs
-   is unknown.
-6. A core reset also resets both receive domains and the transmit domain, because their clock
-   control runs in the core. The core domain cannot be reset alone.
-7. The receive link ignores codeblocks of other slots without counting them, because it has no
-   counter port. CB_DROPPED counts only the codeblocks the core drops.
-8. A buffered frame is released once its first header word is written, and H1 to H6 follow one a
-   core cycle. This is safe because the transmit link reads one word a channel column (40 ns)
-   against one written every 11.1 ns, but no check enforces it.
-9. The receive link is three times the plan's LUT estimate (10,650 against 3,600) because it holds
-   the filler compaction and eight 8b/10b decoders. The totals stay under the plan's 51,600.
-10. The gate-level run's release-time spread is 55.6 ns against the testbench's 60 ns limit
-    (46.7 ns in RTL simulation).
-11. The testbench's optional fine lane skew (`+fine_skew`) passes only because the cell models have
-    no setup or hold time.
-12. The testbench can move the strobe earlier only, not later.
-13. 1024QAM (Qm = 10) is not built. The selector elaborates and passes its unit test with ten rows,
+5. clk_ref reaches PLL B on its dedicated path, but reaches the DCCA that feeds PLL A and the link
+   clock controllers over about 50 rows of general routing, because B29 is not a clock input pin.
+   The jitter this adds at PLL A is unknown. A stopped reference oscillator stalls the reference
+   domain, and nothing detects it.
+6. A front-loaded slot at the whole input budget (`front_loaded_full_at_strobe.yaml`, 59
+   codeblocks, symbols 0 to 11 full) with input at the strobe sends 14 frames a slot LATE, about 35
+   to 40 us behind. This is a limit of the board's input budget, recorded in the specification.
+   With the run-ahead sender the same slot is exact (`front_loaded_full.yaml`), but its smallest
+   lead of a data write over its read is 59.1 ns, in a slot without lead.
+7. Run-ahead needs the sender's cooperation: its R0 must be at least the board's (a core reset
+   restores 7,650), after a receive reset it must send the slot ahead again, which the rdy pins alone
+   do not tell it, and around a strobe moved later beyond the window it must start at the strobe
+   until the board reacquires. A sender whose R0 stays below the board's is bound one slot early,
+   with a good status. After an early first descriptor, one slot goes out a slot early and two go
+   out empty before the renumbering.
+8. One alignment loss that takes slot n's last codeblocks while that slot is open and slot n + 1's
+   descriptor leaves slot n + 1 EMPTY without INPUT_ERROR. An error for no slot after the deadline
+   marks the next slot even when the sender left it out on purpose. "Arrives" for binding means
+   when the core reads the descriptor from the event FIFO, so a backed-up FIFO or a small R0 can
+   make a descriptor sent before the deadline count as late. Renumberings by -1, 0 or +1 slot are
+   not relearned.
+9. After a reacquisition with R0 below 5,430 cycles, symbol 0 of the new slot can leave up to
+   49.2 us late, marked LATE. No system-level case reaches the busy-channel LATE mark, and the
+   release queue overflow with 16 releases at once (R0 above 14,644 cycles and an early
+   reacquisition) was not simulated. A slot without a descriptor that is cut before its bind
+   deadline sends its short frames numbered 0. FRAME_LATE counts late data and a busy channel
+   alike.
+10. The receive and transmit domains' first access after a reset is the first one their protocol
+    allows (the first codeblock after rdy rises, the next symbol's release). No test sends into a
+    receive domain before rdy rises. A core reset cuts an output frame in flight, so the modulator
+    sees a frame without its end column.
+11. The release-spread bound of 51.1 ns is checked in simulation, where the routed skew of the
+    release crossing and PLL jitter do not exist. The strobe's phase term is exercised only by
+    `strobe_phase.yaml`, outside CI. The transmit unit testbench still pools both channels against
+    60 ns.
+12. `worst_first_symbol.yaml` carries 0.8% less input for symbol 0 than the derivation, because
+    codeblocks come in whole numbers, and its straddling codeblock has only 2 REs in symbol 0, so
+    the derivation's selection term is not exercised at the same time.
+13. The receive link is three times the plan's LUT estimate (10,650 against 3,600) because it holds
+    the filler compaction and eight 8b/10b decoders. The totals stay under the plan's 51,600.
+14. The testbench's optional fine lane skew (`+fine_skew`) passes only because the cell models have
+    no setup or hold time. Later strobe moves of under 20 us are rejected by the model and untested.
+    The frame checker places frames with the current R0, not the R0 that the slot started with.
+15. 1024QAM (Qm = 10) is not built. The selector elaborates and passes its unit test with ten rows,
     and nothing else has been run at Qm = 10.
-14. `make release` has not been run as one command from a clean checkout; its steps were run
-    one by one as listed above.
+16. Under heavy load from other runs, the planted-fault checks have run past their old 300 s limit.
+    The limit is now 900 s.
