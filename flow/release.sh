@@ -116,7 +116,7 @@ step full-frame "grep -E 'cases, [0-9]+ failed' $out/full-frame.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/full_frame.yaml
 step full-size "grep -E 'cases, [0-9]+ failed' $out/full-size.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator $full_size_cases
-step input-limit "grep -E 'passed, [0-9]+ failed' $out/input-limit.log | tail -1" \
+step input-limit "grep -E '^[0-9]+ passed, [0-9]+ failed' $build/tb/verilator/front_loaded_full_at_strobe.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/front_loaded_full_at_strobe.yaml
 step coverage "grep -iE 'line coverage|covered' $out/coverage.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/coverage.sh

@@ -65,35 +65,51 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from runs of commit 5dc319e, the design as released here; later commits
-change only documents and the release script. `make release` as one command from a clean checkout
-has not been run on this commit yet.
+Release 1.0 is commit 7aed212, whose design is that of 5dc319e. `make release` ran on it once as one
+command from a fresh clone with no build folder (runs/2026-12-20-release-1.0.md, 53 min 29 s on 15
+cores). Every step passed except the one case that shows the input-budget limit of known issue 6.
+The figures below come from that run unless a line names another. Later commits change only documents and
+the figures column of the release script.
 
 | Check | Result | Source |
 |---|---|---|
-| `make -j4 test` | passed in 11 min 21 s on 15 cores | 5dc319e |
-| short-frame cases, bit for bit at the pins | 14 of 14 pass | `make sim-ci` |
+| `make -j4 test` | passed in 583 s | release run |
+| short-frame cases, bit for bit at the pins | 14 of 14 pass | `make sim-ci` in the release run |
 | full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
-| front-loaded full slots, run ahead and at the strobe | 224 of 224 each (`front_loaded`, `front_loaded_full`, `front_loaded_at_strobe`) | `tests/cases/` |
-| heaviest front-loaded slot at the strobe | 168 passed, 56 LATE (known issue 6) | `front_loaded_full_at_strobe.yaml` |
-| strobe moved 300 us later under full load | 280 of 280 | `front_loaded_strobe_late.yaml` |
+| other full-size cases (front-loaded slots run ahead and at the strobe, strobe moved later under full load, worst first symbol, resets) | 9 of 9 pass | release step `full-size` |
+| heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE (known issue 6) | `front_loaded_full_at_strobe.yaml` |
 | CRC errors on link 0, link 1's carriers bit-exact | passes | `ci_crc_error.yaml` |
 | core reset alone in mid-traffic, links stay aligned | passes | `ci_core_reset.yaml` |
-| latency from the strobe to the end of symbol 0 | at most 138.095 us (derivation 138 us, limit 150 us) | `worst_first_symbol.yaml` and every case |
-| release spread per carrier | 35.6 ns (40.6 ns with the strobe off the core clock), bound 51.1 ns | every case, `strobe_phase.yaml` |
-| planted faults | 4 of 4 caught | `make faults` |
+| latency from the strobe to the end of symbol 0, input at the strobe | at most 138.095 us (derivation 138 us, limit 150 us) | `worst_first_symbol.yaml`, `full_frame.yaml` |
+| release spread per carrier | 35.6 ns, bound 51.1 ns (40.6 ns with the strobe off the core clock) | every case, `strobe_phase.yaml` |
+| line coverage of the CI cases | 96.4% | `tests/coverage.sh` |
+| four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
+| gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
+| planted faults | 4 of 4 caught | `make faults` in `make test` |
+| place and route, committed seed 4, no allow-fail | every clock met, hold met | release step `seeds` |
+| other seeds | 1, 2 and 3 meet every clock | release step `seeds` |
+| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 5.70 ns of 8 ns) | `make crossings` |
+| bitstream | packs (1,233,788 bytes) | `ecppack` |
+| utilization, seed 4 | 49,740 LUT (59%), 28,953 FF, 96 EBR, 4 MULT18 | nextpnr |
 
-Line coverage, the four-state run, the gate-level run, the four seeds and the crossings of the
-routed design were last run on earlier commits (runs/2026-12-20-seed-independent-timing.md:
-all four seeds meet every clock on c33027f, clk_core 103.63 to 111.62 MHz).
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 99.52 | 95.54 | 100.88 | 103.97 |
+| rx_word_clk[0] | 125 MHz | 142.53 | 144.76 | 145.18 | 141.68 |
+| rx_word_clk[1] | 125 MHz | 132.82 | 144.09 | 146.78 | 138.77 |
+| tx_word_clk | 125 MHz | 152.60 | 151.54 | 150.49 | 153.61 |
+| qspi_sck | 50 MHz | 227.01 | 210.30 | 224.72 | 219.01 |
+| clk_ref_global | 25 MHz | 210.17 | 202.76 | 231.75 | 187.76 |
+
+Not met or not run: the targets missed are listed below. Nothing has been measured on hardware.
 
 ## Known issues
 
-1. Place and route: every seed meets every clock in release mode (runs/), but the margin on
-   clk_core is 1.5 to 2.4 ns and seed 4 needed 847 s of routing from an 84.62 MHz placement
-   estimate on c33027f. A per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is
-   not used. The next critical paths (frame writer symbol decode, scatter start, slot control's live
-   list) each have 7.5 to 7.7 ns of routing.
+1. Place and route: every seed meets every clock in release mode, but the margin on clk_core is
+   0.65 ns on seed 2 and 1.49 ns on seed 4, and seed 2 needed 1,945 s of routing from a 73.78 MHz
+   placement estimate. A per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is
+   not used. The worst clk_core path of seed 4 runs from a receive reset bridge's core end, used as
+   a synchronous input, through slot control's descriptor decision (7.96 ns of routing).
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
