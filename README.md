@@ -74,6 +74,7 @@ the figures column of the release script.
 | Check | Result | Source |
 |---|---|---|
 | `make -j4 test` | passed in 583 s | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 12 min 52 s on 15 cores | commit a360ebe |
 | short-frame cases, bit for bit at the pins | 14 of 14 pass | `make sim-ci` in the release run |
 | full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
 | other full-size cases (front-loaded slots run ahead and at the strobe, strobe moved later under full load, worst first symbol, resets) | 9 of 9 pass | release step `full-size` |
