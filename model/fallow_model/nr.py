@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 SYMBOLS = 14
 MAX_PRB = 106
+MAX_SYMBOL_BITS = 40_704
 SLOT_CYCLES = 90_000
 CORE_HZ = 90_000_000
 R0_DEFAULT = 7650
@@ -86,8 +87,10 @@ class Descriptor:
         found = []
         if any(p < 0 or p >= MAX_PRB for p in self.prb):
             found.append("prb")
-        if self.qm not in (2, 4, 6, 8):
+        if self.qm not in (2, 4, 6, 8, 10):
             found.append("qm")
+        elif self.c > 0 and len(self.prb) * 12 * self.layers * self.qm > MAX_SYMBOL_BITS:
+            found.append("symbol_bits")
         if not 1 <= self.layers <= 4:
             found.append("layers")
         if not (0 <= self.s <= 13 and 1 <= self.l and self.s + self.l <= 14):
