@@ -66,6 +66,10 @@ failed on each of five planted mutants (full at 63 entries, a 10-bit tag compare
 write in the decide state only, an offset-one compare against 2, a count without releases). The
 unit testbenches of `slot_ctrl` and `carrier_core`, the nine CI cases and `make lint` pass.
 
+The lockstep bench, its random traffic generator and the five mutants were not kept in the
+repository, so the agreement figures above cannot be rerun from it. The two simulation-only checks
+in `slot_ctrl` and the unit testbenches are what remains of this check.
+
 Out of context at 120 MHz (`flow/ooc.sh`):
 
 | Unit | Seed 1 | Seed 2 | Seed 3 |
