@@ -5,6 +5,7 @@ import argparse
 import json
 import random
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -264,6 +265,17 @@ def read_table(path):
     return rows
 
 
+def changed_lines(name, since):
+    """Return the line numbers (from 1) that name holds now and did not hold at commit since."""
+    diff = subprocess.run(["git", "-C", str(ROOT), "diff", "--unified=0", since, "--", name],
+                          capture_output=True, text=True, check=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.MULTILINE):
+        first, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(first, first + count))
+    return numbers
+
+
 def draw(args):
     rng = random.Random(args.seed)
     pins = sorted(json.loads(IODB.read_text())["packages"]["CABGA756"]) if IODB.exists() else []
@@ -281,7 +293,10 @@ def draw(args):
             print(f"draw: cannot use {name}")
             return 1
         lines = path.read_text().splitlines()
+        changed = changed_lines(name, args.changed_since) if args.changed_since else None
         for index in eligible(lines, language):
+            if changed is not None and index + 1 not in changed:
+                continue
             if (name, lines[index]) in used:
                 continue
             probe = random.Random(0)
@@ -312,7 +327,8 @@ def draw(args):
     with table.open("a") as handle:
         if write_header:
             handle.write("\t".join(COLUMNS) + "\n")
-        handle.write(f"# drawn with seed {args.seed} from {' '.join(args.files)}\n")
+        since = f" lines changed since {args.changed_since}" if args.changed_since else ""
+        handle.write(f"# drawn with seed {args.seed} from{since} {' '.join(args.files)}\n")
         for row in new_rows:
             handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
     print(f"draw: appended {len(new_rows)} rows to {table}")
@@ -376,6 +392,8 @@ def main():
     command.add_argument("--seed", type=int, required=True)
     command.add_argument("--count", type=int, default=1)
     command.add_argument("--check", required=True, help="shell command, run in the copy, that must fail")
+    command.add_argument("--changed-since", metavar="COMMIT",
+                         help="draw only from lines added or changed since this commit")
     command.add_argument("files", nargs="+", help="files relative to the repository root")
 
     command = commands.add_parser("apply", help="apply one row to a copy of the repository")
