@@ -1,7 +1,7 @@
 // Bit selector and interleaver
 
 module bit_selector #(
-  parameter int ROWS = 8
+  parameter int ROWS = 10
 ) (
   input  logic            clk,
   input  logic            rst,

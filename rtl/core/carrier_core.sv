@@ -35,7 +35,7 @@ module carrier_core
   output carrier_events_t events
 );
 
-  localparam int ROWS = 8;
+  localparam int ROWS = 10;
   localparam logic [7:0] XRST_STATUS = 8'((1 << STATUS_EMPTY) | (1 << STATUS_INPUT_ERROR));
 
   // Register the shared slot timing in each carrier. The keep stops synthesis

@@ -3,7 +3,7 @@
 module scatter
   import fallow_pkg::*;
 #(
-  parameter int ROWS = 8
+  parameter int ROWS = 10
 ) (
   input  logic            clk,
   input  logic            rst,

@@ -2,11 +2,11 @@
 """Carrier core unit case: two slots of codeblocks and their expected symbol frames.
 
 Without a seed the case is the fixed one below. With a seed every slot and CRS field is
-drawn at random within the envelope.
+drawn at random within the envelope. --first and --second set Qm and the layer count of each slot.
 """
 
+import argparse
 import random
-import sys
 from pathlib import Path
 
 CARRIER = 1
@@ -19,6 +19,21 @@ QM, LAYERS = 6, 2
 BG, ZC, KP, NCB, RV = 2, 8, 70, 200, 3
 BASES = [100, 8188, 3]
 CRS_PORTS, VSHIFT, LTE_RBS, LTE_DC = 4, 4, 6, 30
+QM_B, LAYERS_B = QM, LAYERS
+
+# A slot with data carries at most nPRB x 12 x Nl x Qm = 40,704 bits in a symbol.
+MAX_SYMBOL_BITS = 40704
+
+
+def fits(qm, layers):
+    return len(PRBS) * 12 * layers * qm <= MAX_SYMBOL_BITS
+
+
+def draw_coding(rng):
+    while True:
+        qm, layers = rng.choice([2, 4, 6, 8, 10]), rng.randint(1, 4)
+        if fits(qm, layers):
+            return qm, layers
 
 
 def allowed(n, sym):
@@ -47,14 +62,15 @@ def allowed(n, sym):
 
 
 def randomize(rng):
-    global PRBS, S, L, DMRS, CDM2, MBSFN, QM, LAYERS, BG, ZC, KP, NCB, RV
+    global PRBS, S, L, DMRS, CDM2, MBSFN, QM, LAYERS, QM_B, LAYERS_B, BG, ZC, KP, NCB, RV
     global CRS_PORTS, VSHIFT, LTE_RBS, LTE_DC
     PRBS = sorted(rng.sample(range(106), rng.choice([1, 2, 5, 11, 24, 106])))
     S = rng.randint(0, 9)
     L = rng.randint(1, min(5, 14 - S))
     DMRS = sum(1 << l for l in range(S, S + L) if rng.random() < 0.3)
     CDM2, MBSFN = rng.randint(0, 1), rng.randint(0, 1)
-    QM, LAYERS = rng.choice([2, 4, 6, 8]), rng.randint(1, 4)
+    QM, LAYERS = draw_coding(rng)
+    QM_B, LAYERS_B = draw_coding(rng) if rng.random() < 0.5 else (QM, LAYERS)
     BG, ZC = rng.choice([1, 2]), rng.choice([4, 6, 8, 10, 12, 16])
     k, n = (10 * ZC, 50 * ZC) if BG == 2 else (22 * ZC, 66 * ZC)
     KP = rng.randint(2 * ZC, k)
@@ -64,8 +80,14 @@ def randomize(rng):
     LTE_RBS, LTE_DC = rng.choice([6, 15, 25, 50, 75, 100]), rng.randint(0, 1300)
 
 
-def main(out, seed):
+def main(out, seed, first, second):
+    global QM, LAYERS, QM_B, LAYERS_B
     rng = random.Random(5 if seed is None else seed)
+    if first:
+        QM, LAYERS = first
+        QM_B, LAYERS_B = first
+    if second:
+        QM_B, LAYERS_B = second
     out.mkdir(parents=True, exist_ok=True)
     while True:
         if seed is not None:
@@ -82,7 +104,13 @@ def main(out, seed):
             base = (base + 40 + rng.randrange(200)) % 8192
     c = len(bases)
     print(f"case: PRBs {PRBS}, symbols {S}..{S + L - 1}, DMRS {DMRS:04x} cdm2 {CDM2}, MBSFN {MBSFN}")
-    print(f"      Qm {QM}, {LAYERS} layers, bg {BG}, Zc {ZC}, K' {KP}, Ncb {NCB}, rv {RV}, C {c}")
+    print(f"      Qm {QM}, {LAYERS} layers, then Qm {QM_B}, {LAYERS_B} layers, bg {BG}, Zc {ZC}, "
+          f"K' {KP}, Ncb {NCB}, rv {RV}, C {c}")
+    assert fits(QM, LAYERS) and fits(QM_B, LAYERS_B)
+    for qm, layers in {(QM, LAYERS), (QM_B, LAYERS_B)}:
+        width = qm * layers
+        span = max((p * width + width - 1) // 32 - p * width // 32 + 1 for p in range(32))
+        print(f"      {width}-bit positions span up to {span} data words")
     print(f"      CRS ports {CRS_PORTS}, vshift {VSHIFT}, LTE RBs {LTE_RBS}, DC {LTE_DC}")
     k, nbuf = (10 * ZC, 50 * ZC) if BG == 2 else (22 * ZC, 66 * ZC)
     fillers = k - KP
@@ -94,9 +122,9 @@ def main(out, seed):
     print(f"Q {q}, G {q * LAYERS * QM}, k0 {k0}, k0' {k0p}, Ncb' {ncbp}")
 
     store = [0] * 8192
-    frames_a, beats_a = build_slot(SLOT, bases, q, k0p, ncbp, positions, store, rng)
+    frames_a, beats_a = build_slot(SLOT, bases, q, k0p, ncbp, positions, store, rng, QM, LAYERS)
     frames_b, beats_b = build_slot(SLOT + 1, [(b + 4096) % 8192 for b in bases], q, k0p, ncbp,
-                                   positions, store, rng)
+                                   positions, store, rng, QM_B, LAYERS_B)
 
     # a CRC error reported after the first codeblock aborts the slot
     abort_beats = beats_a[:11] + [5 << 32 | FRAME | SLOT << 10 | 1 << 16]
@@ -108,15 +136,16 @@ def main(out, seed):
     (out / "beats.hex").write_text("".join(f"{b:09x}\n" for b in beats))
     (out / "expect.hex").write_text("".join(f"{w:08x}\n" for w in flat))
     (out / "case.txt").write_text(
-        f"{len(beats)} {len(beats_a)} {len(abort_beats)} {len(flat) // 2} {len(frames_a)} {c}\n"
-        f"{max(1500, len(positions) * LAYERS + 600)}\n"
+        f"{len(beats)} {len(beats_a)} {len(abort_beats)} {sum(map(len, frames_a))} {len(frames_a)} {c}\n"
+        f"{max(1500, len(positions) * max(LAYERS, LAYERS_B) + 600)}\n"
         f"{CRS_PORTS << 22 | VSHIFT << 19 | LTE_RBS << 12 | LTE_DC:07x}\n"
-        f"{FRAME} {SLOT} {S} {L}\n")
+        f"{FRAME} {SLOT} {S} {L}\n"
+        f"{len(flat)}\n")
     print(f"wrote two slots of {len(beats_a)} beats, {len(frames_a)} frames, "
-          f"{len(flat) // 2} words to {out}")
+          f"{sum(map(len, frames_a))} and {sum(map(len, frames_b))} words to {out}")
 
 
-def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng):
+def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng, qm, layers):
     c = len(bases)
 
     # select and interleave each codeblock
@@ -128,12 +157,12 @@ def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng):
         for w in range(len(bits) // 32):
             store[(base + w) % 8192] = sum(b << i for i, b in enumerate(bits[32 * w:32 * w + 32]))
         share = q // c if r <= c - q % c - 1 else -(-q // c)
-        e = share * LAYERS * QM
+        e = share * layers * qm
         sel = [d[(k0p + i) % ncbp] for i in range(e)]
-        rows = e // QM
-        f = [sel[i * rows + j] for j in range(rows) for i in range(QM)]
+        rows = e // qm
+        f = [sel[i * rows + j] for j in range(rows) for i in range(qm)]
         stream += f
-    groups = [stream[i:i + QM] for i in range(0, len(stream), QM)]
+    groups = [stream[i:i + qm] for i in range(0, len(stream), qm)]
 
     # build the frames
     frames = []
@@ -142,15 +171,15 @@ def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng):
         mask = [int(allowed(n, sym)) for n in positions]
         data = []
         for ok in mask:
-            for _ in range(LAYERS):
-                data += groups[g] if ok else [0] * QM
+            for _ in range(layers):
+                data += groups[g] if ok else [0] * qm
                 g += int(ok)
         words = lambda bits: [sum(b << i for i, b in enumerate(bits[j:j + 32]))
                               for j in range(0, len(bits), 32)]
         prb_bits = sum(1 << p for p in PRBS)
         npos = len(positions)
         mask_words, data_words = words(mask), words(data)
-        header = [CARRIER | sym << 8 | slot << 16, FRAME | QM << 16 | LAYERS << 24,
+        header = [CARRIER | sym << 8 | slot << 16, FRAME | qm << 16 | layers << 24,
                   prb_bits & 0xFFFFFFFF, prb_bits >> 32 & 0xFFFFFFFF, prb_bits >> 64 & 0xFFFFFFFF,
                   prb_bits >> 96, npos | len(data_words) << 16]
         frames.append(header + mask_words + data_words + [0])
@@ -162,7 +191,7 @@ def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng):
     payload[14], payload[15] = S, L
     payload[16:18] = DMRS.to_bytes(2, "little")
     payload[18] = CDM2 | MBSFN << 1
-    payload[19], payload[20], payload[21] = QM, LAYERS, BG
+    payload[19], payload[20], payload[21] = qm, layers, BG
     payload[22:24] = ZC.to_bytes(2, "little")
     payload[24:26] = KP.to_bytes(2, "little")
     payload[26:28] = NCB.to_bytes(2, "little")
@@ -174,5 +203,16 @@ def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng):
     return frames, beats
 
 
+def coding(text):
+    qm, layers = (int(v) for v in text.split(","))
+    return qm, layers
+
+
 if __name__ == "__main__":
-    main(Path(sys.argv[1]), int(sys.argv[2]) if len(sys.argv) > 2 else None)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=Path)
+    parser.add_argument("seed", type=int, nargs="?")
+    parser.add_argument("--first", type=coding, help="Qm,layers of both slots, or of the first")
+    parser.add_argument("--second", type=coding, help="Qm,layers of the second slot")
+    args = parser.parse_args()
+    main(args.out, args.seed, args.first, args.second)

@@ -25,6 +25,16 @@ for variant in "" +stall_reader +missing_cb +abort +tx_reset +too_few +link_rese
   grep -q '^PASS' run.log
 done
 
+for coding in "10,4 6,2" "4,3 10,3" "10,3 10,4"; do
+  set -- $coding
+  echo "== run fixed case, Qm and layers $1 then $2"
+  mkdir -p "qm$1-$2"
+  (cd "qm$1-$2" && python3 "$here/make_case.py" . --first "$1" --second "$2" &&
+    ../obj/Vtb_carrier_core | grep -v '^- ' > run.log)
+  tail -n 2 "qm$1-$2/run.log"
+  grep -q '^PASS' "qm$1-$2/run.log"
+done
+
 for seed in 1 2 3 4 5 6 7 8; do
   echo "== run random case $seed"
   mkdir -p "seed$seed"

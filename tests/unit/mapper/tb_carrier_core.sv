@@ -16,6 +16,7 @@ module tb_carrier_core;
   // Read the case
   int          case_beats, case_slot_beats, case_abort_beats, case_words, case_frames, case_cbs;
   int          case_gap;
+  int          case_total_words;
   logic [24:0] case_crs;
   logic [9:0]  case_frame;
   logic [3:0]  case_slot, case_s, case_l;
@@ -25,9 +26,10 @@ module tb_carrier_core;
     int fd;
     fd = $fopen("case.txt", "r");
     if (fd == 0) $fatal(1, "case.txt not found");
-    void'($fscanf(fd, "%d %d %d %d %d %d %d %h %d %d %d %d", case_beats, case_slot_beats,
-                  case_abort_beats, case_words, case_frames, case_cbs, case_gap, case_crs, case_frame,
-                  case_slot, case_s, case_l));
+    if ($fscanf(fd, "%d %d %d %d %d %d %d %h %d %d %d %d %d", case_beats, case_slot_beats,
+                case_abort_beats, case_words, case_frames, case_cbs, case_gap, case_crs, case_frame,
+                case_slot, case_s, case_l, case_total_words) != 13)
+      $fatal(1, "case.txt is incomplete");
     $fclose(fd);
     symbol_gap  = case_gap;
     slot_period = R0 + SYMBOLS * case_gap + 1000;
@@ -184,7 +186,7 @@ module tb_carrier_core;
       errors++;
     end
     if (fb_word_inc) begin
-      if (word_count >= (two_slots ? 2 : 1) * case_words) begin
+      if (word_count >= (two_slots ? case_total_words : case_words)) begin
         $display("ERROR: extra frame word %08x", fb_wdata);
         errors++;
       end else begin
@@ -305,7 +307,7 @@ module tb_carrier_core;
     wait (cycle == FIRST_START + 2 * slot_period);
     $display("frames %0d/%0d, words %0d/%0d, releases %0d, contexts done %0d, released codeblocks %0d",
              frame_count, (two_slots ? 2 : 1) * case_frames, word_count,
-             (two_slots ? 2 : 1) * case_words, release_count, contexts_done,
+             two_slots ? case_total_words : case_words, release_count, contexts_done,
              released_count);
     $display("late frames %0d, datapath failures %0d", late_count, fail_count);
     if (stall_reader || tx_reset) begin
@@ -316,7 +318,7 @@ module tb_carrier_core;
       if (frame_count != 0 || late_count != 0 || fail_count != 1 || bad_count != 1) errors++;
     end else begin
       if (frame_count != (two_slots ? 2 : 1) * case_frames ||
-          word_count != (two_slots ? 2 : 1) * case_words || late_count != 0) errors++;
+          word_count != (two_slots ? case_total_words : case_words) || late_count != 0) errors++;
       if (fail_count != (missing_cb ? 1 : 0)) errors++;
     end
     if (release_count != 2 * SYMBOLS || contexts_done != 2) errors++;

@@ -24,6 +24,9 @@ K28_FOUR = [("0100", "1011"), ("1001", "0110"), ("0101", "1010"), ("0011", "1100
 
 K28_5, K27_7, K29_7 = 0xBC, 0xFB, 0xFD
 
+# Largest data symbol of a slot with data, nPRB x 12 x Nl x Qm
+MAX_SYMBOL_BITS = 40704
+
 
 def disparity(bits):
     return bits.count("1") - bits.count("0")
@@ -175,7 +178,9 @@ def main():
         cols = [int.from_bytes(p[8 * i:8 * i + 8], "little") for i in range(4)]
         frames.append(frame_columns(header(1, carrier, frame, slot, 0, 4), cols))
         if bad is None:
-            bad = qm not in (2, 4, 6, 8)
+            prbs = bin(int.from_bytes(p[0:14], "little") & ((1 << 106) - 1)).count("1")
+            bad = p[19] not in (2, 4, 6, 8, 10) or \
+                (p[29] > 0 and prbs * 12 * p[20] * p[19] > MAX_SYMBOL_BITS)
         beats[carrier].append(0x1 << 32 | bad << 14 | tag(frame, slot))
         for i in range(8):
             beats[carrier].append(0x2 << 32 | int.from_bytes(p[4 * i:4 * i + 4], "little"))
@@ -183,12 +188,12 @@ def main():
     base = {0: 0, 1: 0}
     dropped = {0: 0, 1: 0}
 
-    def add_codeblock(carrier, frame, slot, index, commit, bad_crc=False, burst=False):
+    def add_codeblock(carrier, frame, slot, index, commit, bad_crc=False, burst=False, source=None):
         code = codes[carrier, frame, slot]
         # A frame that arrives intact and is not stored counts as dropped.
         if not commit and not bad_crc and not burst:
             dropped[carrier] += 1
-        d = codeblock_bits(rng, code)
+        d = codeblock_bits(source or rng, code)
         cols = bits_to_columns(d)
         frames.append(frame_columns(header(2, carrier, frame, slot, index, len(cols)), cols,
                                     bad_crc, burst))
@@ -204,6 +209,7 @@ def main():
         beats[carrier].append(0x5 << 32 | cause << 16 | tag(frame, slot))
 
     quiet_after = -1
+    fixed_gap = {}
     if args.overflow:
         # twelve codeblocks of the largest size into a ring that takes ten, with nothing released
         args.code = "1,384,8448,25344"
@@ -240,6 +246,25 @@ def main():
             add_descriptor(1, 9, n % 10, 0, patch=base_fields + patch, bad=True)
         add_descriptor(1, 9, 5, 0, patch=base_fields, bad=False)
 
+        # 1024QAM around the symbol limit: 4 layers over 84 PRBs, 85 PRBs spread to the last
+        # bitmap bit, 106 PRBs with C = 0, and 3 layers over 106 PRBs
+        # These frames draw from their own generator and have fixed gaps, so the random lane
+        # phases and the frames before them stay as they were.
+        def prb_patch(prbs):
+            bitmap = sum(1 << b for b in prbs)
+            return tuple(enumerate(bitmap.to_bytes(14, "little"))) + ((20, 4),)
+
+        limit_rng = random.Random(args.seed + 1)
+        limit_first = len(frames)
+        add_descriptor(1, 9, 6, 1, qm=10, patch=prb_patch(range(84)))
+        add_codeblock(1, 9, 6, 0, True, source=limit_rng)
+        spread = list(range(0, 106, 2)) + list(range(1, 63, 2)) + [105]
+        add_descriptor(1, 9, 7, 1, qm=10, patch=prb_patch(spread))
+        add_descriptor(1, 9, 8, 0, qm=10, patch=prb_patch(range(106)))
+        add_descriptor(1, 9, 9, 1, qm=10, patch=prb_patch(range(106)) + ((20, 3),))
+        add_codeblock(1, 9, 9, 0, True, source=limit_rng)
+        fixed_gap.update({n: 3 for n in range(limit_first, len(frames))})
+
         # invalid code groups on lane 2 inside a codeblock drop the lane lock; the slot is lost
         # and the next slot is received after the lanes realign
         add_descriptor(0, 6, 0, 2)
@@ -274,8 +299,10 @@ def main():
             stream += [IDLE] * 40
         if burst:
             stream += [IDLE] * 30
+        elif args.tight:
+            stream += [IDLE] * 2
         else:
-            stream += [IDLE] * (2 if args.tight else rng.randrange(2, 5))
+            stream += [IDLE] * (fixed_gap[n] if n in fixed_gap else rng.randrange(2, 5))
     stream += [IDLE] * 40
 
     # serialize each lane with its own delay of 0 to 4 bits

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run the bit selector testbench: Verilator at ROWS 8 and 10, Icarus at ROWS 8 for
+# Build and run the bit selector testbench: Verilator at ROWS 8 and 10, Icarus at ROWS 10 for
 # a four-state pass.
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -24,9 +24,9 @@ for rows in 8 10; do
   check "$BUILD/run_rows$rows.log" "Verilator ROWS=$rows"
 done
 
-echo "building Icarus model, ROWS=8"
-iverilog -g2012 -s tb_bit_selector -o "$BUILD/icarus.vvp" $SOURCES
-echo "running Icarus model, ROWS=8"
+echo "building Icarus model, ROWS=10"
+iverilog -g2012 -s tb_bit_selector -P tb_bit_selector.ROWS=10 -o "$BUILD/icarus.vvp" $SOURCES
+echo "running Icarus model, ROWS=10"
 vvp -n "$BUILD/icarus.vvp" +seed=$SEED "$@" | tee "$BUILD/run_icarus.log"
 check "$BUILD/run_icarus.log" "Icarus"
 

@@ -457,6 +457,18 @@ module tb_bit_selector;
     end
     run_jobs("all Qm, back to back", 1'b1, 100, 0);
 
+    // Qm 10 against every other Qm at each job change, jobs presented back to back
+    if (ROWS >= 10) begin
+      add_codeblock(1500, 60, 700);
+      add_codeblock(400, 0, 400);
+      for (int n = 0; n < 30; n++) begin
+        c = n % 2;
+        qm = (n % 2 == 0) ? 10 : 2 * rand_range(1, 4);
+        add_job(c, pick_k0(c, n % 3 == 0), qm, (n % 4 == 0) ? 32 * rand_range(1, 3) + 1 : rand_range(1, 120));
+      end
+      run_jobs("Qm 10 changing every job", 1'b1, 100, 0);
+    end
+
     // worst job change, one group in the last window
     add_codeblock(9000, 0, 9000);
     for (int n = 0; n < 16; n++) add_job(0, pick_k0(0, 1'b0), (ROWS >= 10) ? 10 : 8, 32 * (n % 4) + 1);
