@@ -19,7 +19,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   "$root/rtl/core/carrier_core.sv" "$here/tb_carrier_core.sv" > "$out/build.log"
 
 cd "$out"
-for variant in "" +stall_reader +missing_cb +abort +tx_reset +too_few +link_reset; do
+for variant in "" +stall_reader +missing_cb +abort +tx_reset +too_few +link_reset +bad_second; do
   echo "== run $variant"
   ./obj/Vtb_carrier_core $variant | grep -v '^- ' | tee run.log
   grep -q '^PASS' run.log

@@ -33,6 +33,9 @@ module tb_carrier_core;
     $fclose(fd);
     symbol_gap  = case_gap;
     slot_period = R0 + SYMBOLS * case_gap + 1000;
+
+    // Binding a bad descriptor needs a slot count, which a slot shorter than 84,000 cycles clears
+    if ($test$plusargs("bad_second")) slot_period = SLOT_CYCLES;
   end
 
   logic clk = 1'b0;
@@ -78,7 +81,9 @@ module tb_carrier_core;
   bit tx_reset     = $test$plusargs("tx_reset");
   bit too_few      = $test$plusargs("too_few");
   bit link_reset   = $test$plusargs("link_reset");
-  bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few || link_reset);
+  bit bad_second   = $test$plusargs("bad_second");
+  bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few || link_reset ||
+                       bad_second);
   logic tx_xrst, link_xrst;
 
   assign tx_xrst = tx_reset && cycle >= LATE_EVENT && cycle < LATE_EVENT + 100;
@@ -115,7 +120,10 @@ module tb_carrier_core;
     else            $readmemh("beats.hex", beats);
   end
 
+  // The bad-descriptor variant marks the second slot's descriptor bad, as the receive side does,
+  // and sends none of its codeblocks
   assign beat_count = two_slots ? case_beats : abort_slot ? case_abort_beats :
+                      bad_second ? case_slot_beats + 9 :
                       missing_cb ? case_slot_beats - 2 : case_slot_beats;
 
   // The error report of the abort variant is held back until the second frame is under way, and
@@ -128,6 +136,7 @@ module tb_carrier_core;
     ev_rdata = (beat_index < case_beats) ? beats[beat_index] : '0;
     if (too_few && beat_index >= 1 && beat_index <= 3) ev_rdata[31:0] = '0;
     if (too_few && beat_index == 4)                    ev_rdata[9:0]  = '0;
+    if (bad_second && beat_index == case_slot_beats)   ev_rdata[14]   = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -275,6 +284,10 @@ module tb_carrier_core;
         want_kind   = KIND_SYNTH;
         want_status = 8'(1 << STATUS_LATE);
       end
+      if (bad_second && second) begin
+        want_kind   = KIND_SYNTH;
+        want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
+      end
       if (too_few && !second) begin
         want_kind   = KIND_SYNTH;
         want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
@@ -301,6 +314,7 @@ module tb_carrier_core;
     if (abort_slot)   $display("variant: slot aborted by a CRC error");
     if (tx_reset)     $display("variant: transmit reset during the second frame");
     if (too_few)      $display("variant: fewer REs than codeblocks");
+    if (bad_second)   $display("variant: second descriptor bad");
     if (link_reset)   $display("variant: receive reset while the last codeblocks are selected");
     repeat (10) @(posedge clk);
     rst = 1'b0;
@@ -314,6 +328,9 @@ module tb_carrier_core;
       if (frame_count != (tx_reset ? 4 : 2) || late_count != 2 || fail_count != 0) errors++;
     end else if (abort_slot || link_reset) begin
       if (frame_count != 2 || late_count != 0 || fail_count != 0) errors++;
+    end else if (bad_second) begin
+      if (frame_count != case_frames || word_count != case_words || late_count != 0 ||
+          fail_count != 0 || bad_count != 1) errors++;
     end else if (too_few) begin
       if (frame_count != 0 || late_count != 0 || fail_count != 1 || bad_count != 1) errors++;
     end else begin
