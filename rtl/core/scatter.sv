@@ -30,8 +30,22 @@ module scatter
 
   state_t      state;
   logic        writing;
+  logic        begin_symbol;
+  logic        begin_write;
   logic [3:0]  qm;
   logic [1:0]  last_layer;
+
+  // Take the start a cycle late
+  // The writer forms start several logic levels deep from its release decision. Registering it
+  // here keeps that logic off the paths into the fill, pack and queue registers.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      begin_symbol <= 1'b0;
+      begin_write  <= 1'b0;
+    end else begin
+      begin_symbol <= start && !stop;
+      begin_write  <= write_mode;
+    end
 
   // Scan the symbol
   logic        scan_start, scan_step, scan_done;
@@ -178,7 +192,7 @@ module scatter
     if (rst) begin
       fill     <= '0;
       op_valid <= 1'b0;
-    end else if (stop || start) begin
+    end else if (stop || begin_symbol) begin
       fill     <= '0;
       op_valid <= 1'b0;
     end else if (pack_valid) begin
@@ -207,7 +221,7 @@ module scatter
     if (rst) begin
       pack_acc   <= '0;
       word_valid <= 1'b0;
-    end else if (stop || start) begin
+    end else if (stop || begin_symbol) begin
       pack_acc   <= '0;
       word_valid <= 1'b0;
     end else if (op_valid) begin
@@ -221,7 +235,7 @@ module scatter
     word_data <= merged[31:0];
 
   // Sequence the phases
-  assign scan_start = (start && write_mode) || (state == DATA_START);
+  assign scan_start = (begin_symbol && begin_write && !stop) || (state == DATA_START);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -234,8 +248,8 @@ module scatter
       end else begin
         case (state)
           IDLE:
-            if (start && write_mode) state <= MASK;
-            else if (start)          state <= DATA_START;
+            if (begin_symbol && begin_write) state <= MASK;
+            else if (begin_symbol)           state <= DATA_START;
           MASK:
             if (scan_done && queue_count == '0 && !scan_valid) state <= MASK_FLUSH;
           MASK_FLUSH:
@@ -257,12 +271,12 @@ module scatter
     end
 
   always_ff @(posedge clk)
-    if (start) begin
-      writing       <= write_mode;
+    if (stop) begin
+      writing <= 1'b0;
+    end else if (begin_symbol) begin
+      writing       <= begin_write;
       qm            <= ctx.qm;
       last_layer    <= 2'(ctx.layers - 3'd1);
-    end else if (stop) begin
-      writing <= 1'b0;
     end
 
 endmodule
