@@ -66,6 +66,12 @@ Alone, the scatter's worst path on every run is the RE mask's compare of the LTE
 (`re_mask.sv`, d_low to at_or_above_low, 2.9 ns of logic), which neither change touches. Its spread
 from 142.6 to 159.2 MHz comes from the routing of that path (3.4 to 4.1 ns).
 
+## Whole design
+
+`make synth` on 0e7a617 gives 34,441 LUT4, 29,969 flops, 96 EBR and 4 MULT18, against 33,322 LUT4,
+28,953 flops, 96 EBR and 4 MULT18 for release 1.0. The change costs 1,119 LUT4 and 1,016 flops over
+the four carriers and both links, and no EBR or multiplier.
+
 ## Not checked
 
 The full device was not placed and routed, so the clk_core margin of the complete image with ten
