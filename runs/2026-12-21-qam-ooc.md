@@ -38,9 +38,9 @@ The release 1.0 RTL already missed 120 MHz on seeds 2, 3 and 4 when timed alone.
 seeds 1 and 2 fell to 112.7 and 113.0 MHz. None of the failing paths runs through the selector rings,
 the wider group mask or the packing shifter. All are control paths of about ten LUT levels in which
 routing takes three quarters of the delay. On seed 1 the path starts at the frame writer's state
-register and runs through its release decision into the scatter start, which fans out to the
-scatter's fill, pack and queue registers and back into the writer. Seed 4 ended in the scatter's
-fill register by the same route. Seed 2 ran through slot control's descriptor decision into its
+register and runs through its release decision and the scatter start to a writer flop. Seed 4
+ended in the scatter's fill register by the same route, and on release 1.0 seeds 2 and 3 ended in
+the writer's state from the context queue. Seed 2 ran through slot control's descriptor decision into its
 list of live contexts.
 
 ```
