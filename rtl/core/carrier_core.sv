@@ -60,6 +60,29 @@ module carrier_core
       timing_sym_flush     <= sym_flush;
     end
 
+  // Register the receive crossing reset next to its loads as well, with a keep, because synthesis
+  // merges the identical bridges of a link's two carriers into one flop. The crossing ends keep the
+  // direct reset, so the logic below sees it one cycle after them. The event FIFO offers no beat
+  // while the copy is high, the released count is zero when its crossing leaves reset, and the
+  // store is not written again until the receive side has left reset and taken a new frame.
+  logic local_link_xrst;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) local_link_xrst <= 1'b1;
+    else     local_link_xrst <= link_xrst;
+
+`ifndef SYNTHESIS
+  // check the order that the late copy relies on
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (local_link_xrst && ev_rvalid)
+        $error("carrier_core: event beat offered while the receive reset is still applied");
+      if (local_link_xrst && !link_xrst && released_count != '0)
+        $error("carrier_core: released count %0d as its crossing leaves reset", released_count);
+    end
+`endif
+
   logic            ctx_valid, ctx_ready, ctx_done;
   slot_ctx_t       ctx;
   logic            cb_valid, cb_ready, cb_done;
@@ -74,7 +97,8 @@ module carrier_core
 
   // Bind slots and present codeblocks
   slot_ctrl #(.CARRIER(CARRIER)) control (
-    .clk, .rst, .slot_start(timing_slot_start), .bind_deadline(timing_bind_deadline), .crs_cfg, .link_xrst,
+    .clk, .rst, .slot_start(timing_slot_start), .bind_deadline(timing_bind_deadline), .crs_cfg,
+    .link_xrst(local_link_xrst),
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
     .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail,
@@ -163,7 +187,7 @@ module carrier_core
 
           // Fail a slot whose codeblocks are not all selected when the receive side resets,
           // because the store restarts at word 0 and overwrites them.
-          if (link_xrst && entry_valid[e] && entry[e].has_data && entry[e].c != '0 &&
+          if (local_link_xrst && entry_valid[e] && entry[e].has_data && entry[e].c != '0 &&
               !feed_done[e]) begin
             entry_abandon[e] <= 1'b1;
             entry_aborted[e] <= 1'b1;
