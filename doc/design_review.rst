@@ -257,8 +257,9 @@ Closure reading
 ---------------
 
 CR-1 to CR-11 come from a reading of the complete design before release, in which nothing was run.
-Each was then run as its row says. RA-1 to RA-6 come from a review of the run-ahead sender rule
-(CR-3) that worked cases through the changed interface and specification.
+Each was then run as its row says. CR-12 comes from the timing report of the release run. RA-1 to
+RA-6 come from a review of the run-ahead sender rule (CR-3) that worked cases through the changed
+interface and specification.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +378,22 @@ Each was then run as its row says. RA-1 to RA-6 come from a review of the run-ah
      - The testbench build, synthesis, pack and each seed are keyed on a hash of their inputs'
        content and command line and must find their outputs.
      - ``make test`` (a touch keeps the build, a content change rebuilds it)
+   * - CR-12
+     - The worst clk_core path of the committed seed began at the core end of a receive reset
+       bridge, which slot control and the carrier datapath use as a synchronous input. Synthesis
+       merges the identical bridges of a link into one flop, so the reset crossed the device
+       (3.18 ns of routing) before slot control's descriptor decision.
+     - moderate
+     - Each carrier core registers the reset next to its loads and keeps its copy apart from the
+       other carriers'. The event FIFO and the released and dropped codeblock crossings keep the
+       direct reset, so the core logic sees it one cycle later. The event FIFO offers no beat
+       while the copy is high, and the released count is zero when its crossing leaves reset.
+       Simulation checks both in the carrier core.
+     - Both checks in ``tests/cases/ci_crc_error.yaml``, ``ci_core_reset.yaml`` and
+       ``ci_run_ahead_clock_stop.yaml`` (forwarded clocks stopped), ``ci_resets.yaml``,
+       ``run_ahead_reset.yaml`` and ``pll_a_unlock.yaml`` (board and core resets) and
+       ``tests/unit/mapper/run.sh`` (variant ``+link_reset``), ``flow/ooc.sh`` on the carrier core
+       at 120 MHz
    * - RA-1
      - After a reset, a run-ahead sender's first descriptor arrives after the bind deadline and
        names the next slot. It set the count to its own slot, was dropped as late, and the carrier
