@@ -40,6 +40,9 @@ pins:
 	@echo "== pin and bank check"
 	flow/check_pins.py --self-test
 	flow/check_pins.py
+	@echo "== pins against release 1.0"
+	flow/check_release_pins.py --self-test
+	flow/check_release_pins.py
 
 faults:
 	@echo "== planted faults"
