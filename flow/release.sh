@@ -3,8 +3,9 @@
 #
 # usage: flow/release.sh
 # RELEASE_STEPS picks a subset of the steps (names as in the summary), SEED the committed seed,
-# BUILD the build folder. Every step runs even when an earlier one fails, and the summary lists
-# each result. The seeds run in the background from the end of synthesis until the crossings.
+# BUILD the build folder, and RELEASE_INSTALL=0 leaves out the installs of missing tools. Every
+# step runs even when an earlier one fails, and the summary lists each result. The seeds run in the
+# background from the end of synthesis until the crossings.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -28,6 +29,14 @@ if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ] && [ "${R
   echo "release: FAIL, the checkout has local changes (RELEASE_ALLOW_DIRTY=1 runs anyway)"
   exit 1
 fi
+
+# Check the tools before the first step and install what is missing as .ci/run does, because a
+# missing test tool would otherwise show only after synthesis.
+if [ "${RELEASE_INSTALL:-1}" = 0 ]; then
+  flow/prerequisites.sh --check-only
+else
+  flow/prerequisites.sh
+fi || { echo "release: FAIL, prerequisites missing, no step started"; exit 1; }
 
 {
   echo "# Release checks"
