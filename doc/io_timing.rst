@@ -44,6 +44,17 @@ IDDRX2F setup or hold in the centred mode                 300 ps     assumed
 margin                                                    150 ps
 ========================================================  =========  =======
 
+The testbench checks this window in its IDDRX2F model. A data change less than 850 ps before or
+after an edge of the edge clock fails the run, and the bit sampled at that edge is made random. The
+850 ps are the half UI less the sender skew, so they hold every other item of the table. The
+models have no trace mismatch, jitter or DELAYG error, and the DELAYG adds no delay in the centred
+modes, so only the testbench sender moves a data edge against the clock. By default it puts every
+data edge exactly half a UI from the clock edges. With ``+fine_skew`` each lane gets its own offset
+of up to 145 ps from the centre of the eye, and lanes 0 and 1 of each link sit at the two ends. The
+5 ps below the budget's 150 ps allow for the simulator's 1 ps time step and for bits shortened by a
+sender running 100 ppm fast. ``+fine_skew_ps=155`` puts those two lanes 5 ps beyond the budget,
+and the run fails.
+
 The lanes may be skewed by up to 2 UI against each other at the pins. Because the data delays are
 fixed, every lane must still meet the window above against the one forwarded clock. Skew between
 lanes is therefore tolerated in whole bits, plus the fraction that the sender skew of the budget

@@ -233,27 +233,91 @@ module IDDRX2F #(
   output logic Q0, Q1, Q2, Q3
 );
 
+  // Flag any data change less than 850 ps before or after an ECLK edge and sample a random bit.
+  // The input budget leaves this window once the sender's 150 ps of clock-to-data skew is taken
+  // from the half UI, and the testbench sender is the only source of skew.
+  localparam int WINDOW_PS = 850;
+
+  import fallow_tb_pkg::other_failures;
+
   logic [7:0] history = 8'd0;
+  logic [3:0] word = 4'd0;
   logic [1:0] slip = 2'd0;
   logic       align_last = 1'b0;
 
+  // last data change, ECLK edge and word
+  real        change_time = -1.0e6;
+  real        edge_time = -1.0e6;
+  real        word_time = -1.0e6;
+
+  // Count the bits spoilt after their edge on both sides, so that each block drives its own
+  // variables. A bit that Q3 has already taken is replaced at the output until the next word.
+  int         hold_spoils = 0, hold_applied = 0;
+  int         word_spoils = 0, word_taken = 0;
+  logic       hold_bit = 1'b0, word_bit = 1'b0;
+  int         violations = 0;
+
+  function automatic logic inside_window(input real separation_ns);
+    return separation_ns >= 0.0 && $rtoi(separation_ns * 1000.0 + 0.5) < WINDOW_PS;
+  endfunction
+
+  task automatic flag(input string side, input real separation_ns);
+    violations++;
+    if (violations == 1) other_failures++;
+    if (violations <= 3)
+      $display("%t FAIL %m: data change %0d ps %s the sampling edge, window %0d ps", $realtime,
+               $rtoi(separation_ns * 1000.0 + 0.5), side, WINDOW_PS);
+  endtask
+
   // sample on both edges, newest bit in history[7]
-  always @(posedge ECLK or negedge ECLK) history <= {D, history[7:1]};
+  // Changes at time zero are the power-up settling of four-state simulators and are not timed.
+  always @(posedge ECLK or negedge ECLK) begin
+    logic value, previous;
+    value = D;
+    if ($realtime > 0.0 && inside_window($realtime - change_time)) begin
+      flag("before", $realtime - change_time);
+      value = 1'($urandom);
+    end
+    previous = (hold_spoils != hold_applied) ? hold_bit : history[7];
+    hold_applied = hold_spoils;
+    history <= {value, previous, history[6:1]};
+    if ($realtime > 0.0) edge_time = $realtime;
+  end
+
+  // spoil the bit of the last edge on a change inside the window after it
+  always @(D) begin
+    if ($realtime > 0.0) begin
+      change_time = $realtime;
+      if (inside_window(change_time - edge_time)) begin
+        flag("after", change_time - edge_time);
+        if (word_time == edge_time && slip == 2'd0) begin
+          word_bit = 1'($urandom);
+          word_spoils++;
+        end else begin
+          hold_bit = 1'($urandom);
+          hold_spoils++;
+        end
+      end
+    end
+  end
 
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin
-      {Q3, Q2, Q1, Q0} <= 4'd0;
+      word <= 4'd0;
       slip <= 2'd0;
       align_last <= 1'b0;
     end else begin
       align_last <= ALIGNWD;
       if (ALIGNWD && !align_last) slip <= slip + 2'd1;
-      Q0 <= history[3'd4 - 3'(slip)];
-      Q1 <= history[3'd5 - 3'(slip)];
-      Q2 <= history[3'd6 - 3'(slip)];
-      Q3 <= history[3'd7 - 3'(slip)];
+      word <= {history[3'd7 - 3'(slip)], history[3'd6 - 3'(slip)],
+               history[3'd5 - 3'(slip)], history[3'd4 - 3'(slip)]};
+      word_time = $realtime;
     end
+    word_taken <= word_spoils;
   end
+
+  assign {Q2, Q1, Q0} = word[2:0];
+  assign Q3 = (word_spoils != word_taken) ? word_bit : word[3];
 
 endmodule
 

@@ -38,6 +38,7 @@ module link_sender import fallow_tb_pkg::*; #(
   logic [7:0]  lane_rd;
   logic [7:0]  lane_raw;
   logic        fine_skew;
+  int          fine_spread_ps;
   int          bit_index;
 
   // framing state
@@ -73,13 +74,14 @@ module link_sender import fallow_tb_pkg::*; #(
 
   // delay each lane by its own fraction of a bit
   // Every lane then changes at its own time, which slows the simulation down about twice, so
-  // this is only done with +fine_skew.
+  // this is only done with +fine_skew. A zero delay is skipped, because Verilator resumes a #0
+  // only at the next event, which can come a fraction of a bit later.
   for (genvar i = 0; i < 8; i++) begin : g_lane
     logic value;
 
     always @(lane_raw[i]) begin
       value = lane_raw[i];
-      #(lane_fraction[i]);
+      if (lane_fraction[i] > 0.0) #(lane_fraction[i]);
       data_pin[i] = value;
     end
   end
@@ -347,13 +349,20 @@ module link_sender import fallow_tb_pkg::*; #(
     foreach (burst_count[b]) burst_left.push_back(burst_link[b] == LINK ? burst_count[b] : 0);
     ppm = (LINK == 0) ? ppm0 : ppm1;
     ui = 2.0 / (1.0 + ppm * 1.0e-6);
+
+    // Spread the lanes within 145 ps either side of the eye centre, 5 ps inside the sender skew
+    // of the input budget to allow for the 1 ps time step and a bit shortened by 100 ppm. Each
+    // lane is delayed by 0 to twice the spread and the clock by the spread, and lanes 0 and 1
+    // take the two ends. +fine_skew_ps=N sets another spread.
     fine_skew = $test$plusargs("fine_skew");
+    if (!$value$plusargs("fine_skew_ps=%d", fine_spread_ps)) fine_spread_ps = 145;
     seed = lane_skew_seed * 2 + LINK + 1;
     for (int i = 0; i < 8; i++) begin
       seed = next_random(seed);
       lane_skew[i] = random_below(seed, 5);
       seed = next_random(seed);
-      lane_fraction[i] = fine_skew ? 0.3 * ui * real'(random_below(seed, 1000)) / 1000.0 : 0.15 * ui;
+      lane_fraction[i] = (i == 0) ? 2.0 * real'(fine_spread_ps) / 1000.0 :
+                         (i == 1) ? 0.0 : 2.0 * real'(fine_spread_ps) * real'(random_below(seed, 1001)) / 1.0e6;
       seed = next_random(seed);
       lane_history[i] = 5'(random_below(seed, 32));
       lane_code[i] = 10'd0;
@@ -361,6 +370,13 @@ module link_sender import fallow_tb_pkg::*; #(
     $display("link%0d: ui %.6f ns (%0.1f ppm), lane skew %0d %0d %0d %0d %0d %0d %0d %0d UI", LINK, ui, ppm,
              lane_skew[0] - 2, lane_skew[1] - 2, lane_skew[2] - 2, lane_skew[3] - 2,
              lane_skew[4] - 2, lane_skew[5] - 2, lane_skew[6] - 2, lane_skew[7] - 2);
+    if (fine_skew) begin
+      string offsets;
+      offsets = "";
+      for (int i = 0; i < 8; i++)
+        offsets = {offsets, $sformatf(" %0d", $rtoi(lane_fraction[i] * 1000.0 + 0.5) - fine_spread_ps)};
+      $display("link%0d: fine skew, data behind the eye centre by%s ps", LINK, offsets);
+    end
     lane_rd = 8'd0;
     head[0] = 0;
     head[1] = 0;
@@ -400,7 +416,7 @@ module link_sender import fallow_tb_pkg::*; #(
       bit_index = (bit_index == 9) ? 0 : bit_index + 1;
 
       // clock edge in the middle of the eye
-      t_next = t_base + (real'(n) + (fine_skew ? 0.65 : 0.5)) * ui;
+      t_next = t_base + (real'(n) + 0.5) * ui + (fine_skew ? real'(fine_spread_ps) / 1000.0 : 0.0);
       #(t_next - $realtime);
       clk_pin = ~clk_pin;
       n++;

@@ -23,7 +23,8 @@ tests/run_cases.sh                                       # every CI case, in par
 | `FALLOW_TB_DEFINES` | macros to define in the build, for example `FALLOW_TB_NETLIST`, which `tests/gate/run.sh` sets |
 | `FALLOW_TB_COVERAGE=1` | Verilator build with line coverage, each run writes `<case>.cov.dat` for `verilator_coverage` |
 | `+case=DIR` | case directory, passed by the runner |
-| `+fine_skew` | gives every input lane its own sub-bit delay as well (about half the speed) |
+| `+fine_skew` | gives every input lane its own offset of up to 145 ps from the centre of the eye, lanes 0 and 1 at the two ends (about half the speed) |
+| `+fine_skew_ps=N` | as `+fine_skew` with offsets of up to N ps |
 
 The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot of the full design with four carriers at full rate takes about 8 s on one core, and the build about 30 s. Icarus needs about two minutes a slot with the testbench alone, so keep its runs short.
 
@@ -112,7 +113,7 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 | EHXPLLL | measures CLKI, runs each enabled output at CLKI x CLKFB_DIV / CLKI_DIV x (feedback divider / output divider), with CPHASE and FPHASE taken relative to the feedback output. LOCK rises 5 us after the outputs start and falls with RST or STDBY, or while `pll_unlock` asks for it. The model whose CLKOP runs below 200 MHz is PLL A. |
 | ECLKSYNCB | gates ECLKI with STOP, taken while the clock is low |
 | CLKDIVF | DIV "2.0" only, CDIVX low in RST, ALIGNWD slips one input cycle |
-| IDDRX2F | samples on both ECLK edges and presents the last four bits on SCLK, Q0 earliest. ALIGNWD slips one bit. |
+| IDDRX2F | samples on both ECLK edges and presents the last four bits on SCLK, Q0 earliest. ALIGNWD slips one bit. A data change less than 850 ps before or after an ECLK edge, the input window of the I/O timing budget less its sender skew, fails the run and makes the bit of that edge random. |
 | ODDRX2F | captures D0 to D3 on SCLK and sends them in the next SCLK cycle, D0 first |
 | DELAYG | transport delay of DEL_VALUE x 25 ps in USER_DEFINED mode. The other modes compensate a clock-tree delay that the models do not have, so they add none. |
 | DCCA | clock gate whose CE is taken while CLKI is low |
@@ -120,4 +121,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. The models have no setup, hold or metastability behaviour of their own, so clock-domain crossings are only exercised for function, not for timing. The input lanes are always sampled in the middle of the eye unless `+fine_skew` is given, which moves each lane by up to 0.3 bit. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. Apart from the sampling window of the IDDRX2F, the models have no setup, hold or metastability behaviour, so clock-domain crossings are only exercised for function, not for timing. The models add no trace mismatch, jitter or DELAYG error, so the sender's offset is the only skew inside that window. The input lanes are sampled in the middle of the eye unless `+fine_skew` is given, which runs outside CI. The Icarus build needs RTL that Icarus can parse.
