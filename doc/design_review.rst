@@ -471,3 +471,39 @@ LBRM, the 32-bit window supply at every Qm, wrapping when E is much larger than 
 first-symbol latency with the cut-through reader behind the fill, the LUT, EBR and multiplier sums,
 the two-PLL argument, and the pin names and banks against the Trellis database. The CI run time was
 not assessed.
+
+Release 1.1
+-----------
+
+RL-1 and RL-2 were found while release 1.1 was prepared. Each row names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RL-1
+     - ``make release`` on a clean clone, on a machine without pytest. Synthesis ran for 643 s,
+       the test step then failed in 6 s (No module named pytest), and the release went on for an
+       hour to end failed.
+     - moderate
+     - ``flow/prerequisites.sh`` checks make, git, timeout, Yosys with read_slang, nextpnr-ecp5,
+       ecppack, Verilator 5, Icarus Verilog and python3 with pytest and PyYAML, installs what is
+       missing from Debian and PyPI as CI did, and fails naming whatever is still missing. CI and
+       the release both run it, the release before its first step.
+     - ``flow/release.sh`` with ``RELEASE_INSTALL=0`` and a PATH without verilator, or with a
+       python3 without pytest, stops before synthesis. Not run in CI.
+   * - RL-2
+     - The fine lane skew of the testbench (``+fine_skew``) passed at any skew, because the
+       IDDRX2F model had no setup or hold time. It also moved lanes up to 300 ps from the centre
+       of the eye, twice the sender skew of the input budget.
+     - moderate
+     - The IDDRX2F model fails the run on a data change less than 850 ps before or after an edge,
+       the input window less the sender skew (I/O timing, Input links), and samples a random bit.
+       ``+fine_skew`` offsets each lane by up to 145 ps, lanes 0 and 1 at the two ends.
+     - ``ci_rate_match`` with ``+fine_skew`` passes, and with ``+fine_skew_ps=155`` fails. Both
+       are run by hand on the testbench binary, outside CI.

@@ -8,6 +8,14 @@ oscillator share bank 1 at 3.3 V on the top edge. The pins are fixed in
 ``constraints/fallow_rm.lpf``, and ``flow/check_pins.py`` checks every port against this plan and
 the Trellis database.
 
+Release 1.1 keeps the pins of release 1.0. ``flow/check_release_pins.py`` compares every LOCATE,
+IOBUF and BANK line of the constraints with ``constraints/fallow_rm_1.0_pins.txt`` and fails on any
+line added, removed or changed, so a new site, I/O type, pull mode, drive or termination is caught.
+The reference holds the same lines of the release 1.0 constraints (commit 7aed212) and was written
+by ``flow/make_release_pins.py``, which is the only step that needs git. Its self-test moves
+rx0_data[3] from K6 to K7, drops the termination of rx1_data[5], adds a pin and removes one, each in
+a copy of the constraints, and fails unless the check flags each change. ``make pins`` runs both.
+
 Banks
 -----
 
