@@ -6,7 +6,7 @@ module tx_channel
   parameter logic [7:0] CARRIER = 8'd0,
   parameter logic [7:0] IDLE_CHAR = 8'hBC
 ) (
-  input  logic        clk, rst,
+  input  logic        clk, rst, buffer_rst,
   input  logic        step, capture, length_step,
   output logic        fb_re,
   output logic [11:0] fb_raddr,
@@ -30,7 +30,7 @@ module tx_channel
   state_t      state;
   logic        live, pending, queued, waited, started_late, take;
   logic        buffered, late, fetched, slot, gap_done;
-  logic        dropping, drop_sized, drop_done;
+  logic        dropping, drop_sized, drop_done, retire, cut;
   logic [11:0] drop_last;
   logic [7:0]  entry_status;
   logic [9:0]  entry_frame;
@@ -45,8 +45,8 @@ module tx_channel
   // Sample the entry flag one cycle before the step, which is safe because only this
   // channel pops. This keeps the FIFO flag logic off the wide enables below. An entry that
   // reads the buffer waits until a discarded frame has left it.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge buffer_rst) begin
+    if (buffer_rst) begin
       live <= 1'b0;
       pending <= 1'b0;
       queued <= 1'b0;
@@ -64,8 +64,8 @@ module tx_channel
   // count still behind the frame start, which happens only briefly after a frame change.
   // Header words are taken as written because a buffered entry is pushed only after its
   // header, and its word count may cross a cycle later than the entry.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge buffer_rst) begin
+    if (buffer_rst) begin
       available <= '0;
       written <= 1'b0;
     end else begin
@@ -85,7 +85,8 @@ module tx_channel
   end
 
   assign trailer_word = {24'd0, entry_status | (buffered ? word[7:0] : 8'd0) |
-                                (8'(late || started_late) << STATUS_LATE)};
+                                (8'(late || started_late) << STATUS_LATE) |
+                                (8'(buffered && cut) << STATUS_ABORTED)};
   assign next_word = emit_index == last_index ? trailer_word : buffered ? word : synth_word;
 
   // Register the next column a cycle ahead of the step, after the fetched word is captured
@@ -99,8 +100,73 @@ module tx_channel
     end
   end
 
+  // Mark the frame in flight when the crossing resets. A core reset alone clears the buffer
+  // counts and the release FIFO while the link keeps sending, so the frame is finished from
+  // zeros with ABORTED instead of being cut short.
+  always_ff @(posedge clk or posedge buffer_rst) begin
+    if (buffer_rst)
+      cut <= 1'b1;
+    else if (take)
+      cut <= 1'b0;
+  end
+
   // Drop a discarded frame once the writer has finished it
   assign drop_done = dropping && drop_sized && available[11:10] != 2'b11 && available > drop_last;
+  assign retire = step && state == WORDS && is_last && buffered && !cut;
+
+  // Track the frame slots. A drop and a retire never meet, because a buffered entry is not
+  // taken while a discarded frame is still in the buffer.
+  always_ff @(posedge clk or posedge buffer_rst) begin
+    if (buffer_rst) begin
+      waited <= 1'b0;
+      slot <= 1'b0;
+      frame_base <= '0;
+      fb_frame_read <= 1'b0;
+      dropping <= 1'b0;
+      drop_sized <= 1'b0;
+      drop_last <= '0;
+    end else begin
+      fb_frame_read <= 1'b0;
+
+      // Mark an entry that found the channel busy at a column, except the CUT frames of a
+      // re-acquisition, which queue behind each other by design
+      if (step && queued && !take && !rel_rdata[18 + STATUS_CUT])
+        waited <= 1'b1;
+      if (take)
+        waited <= 1'b0;
+
+      if (take && rel_rdata[27:26] == KIND_DISCARD) begin
+        dropping <= 1'b1;
+        drop_sized <= 1'b0;
+      end
+
+      // Size the discarded frame from H6
+      if (step && state == WORDS && emit_index == 12'(HEADER_WORDS - 1) && dropping && !drop_sized) begin
+        drop_last <= mask_end + word[27:16];
+        drop_sized <= 1'b1;
+      end
+
+      if (drop_done) begin
+        dropping <= 1'b0;
+        fb_frame_read <= 1'b1;
+        frame_base <= frame_base + drop_last + 12'd1;
+        slot <= !slot;
+      end
+
+      if (retire) begin
+        fb_frame_read <= 1'b1;
+        frame_base <= frame_base + last_index + 12'd1;
+        slot <= !slot;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check that the two writers of the frame slot never meet
+  always_ff @(posedge clk)
+    if (drop_done && retire)
+      $error("tx_channel %0d: a discarded frame and a buffered frame retired in one cycle", CARRIER);
+`endif
 
   // Frame sequencer
   always_ff @(posedge clk or posedge rst) begin
@@ -110,10 +176,8 @@ module tx_channel
       col_data <= {4{IDLE_CHAR}};
       buffered <= 1'b0;
       late <= 1'b0;
-      waited <= 1'b0;
       started_late <= 1'b0;
       fetched <= 1'b0;
-      slot <= 1'b0;
       gap_done <= 1'b0;
       entry_status <= '0;
       entry_frame <= '0;
@@ -123,30 +187,12 @@ module tx_channel
       fetch_index <= '0;
       last_index <= '0;
       read_addr <= '0;
-      frame_base <= '0;
       fb_re <= 1'b0;
       fb_raddr <= '0;
-      fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
-      dropping <= 1'b0;
-      drop_sized <= 1'b0;
-      drop_last <= '0;
     end else begin
       fb_re <= 1'b0;
-      fb_frame_read <= 1'b0;
       late_pulse <= 1'b0;
-
-      // Mark an entry that found the channel busy at a column, except the CUT frames of a
-      // re-acquisition, which queue behind each other by design
-      if (step && queued && !take && !rel_rdata[18 + STATUS_CUT])
-        waited <= 1'b1;
-
-      if (drop_done) begin
-        dropping <= 1'b0;
-        fb_frame_read <= 1'b1;
-        frame_base <= frame_base + drop_last + 12'd1;
-        slot <= !slot;
-      end
 
       if (step) begin
         case (state)
@@ -162,7 +208,6 @@ module tx_channel
               entry_slot <= rel_rdata[7:4];
               entry_symbol <= rel_rdata[3:0];
               late <= 1'b0;
-              waited <= 1'b0;
               started_late <= waited;
               late_pulse <= waited;
               emit_index <= '0;
@@ -174,10 +219,6 @@ module tx_channel
               fb_re <= rel_rdata[27:26] == KIND_BUFFERED;
               fb_raddr <= slot ? SLOT_BASE : 12'd0;
               read_addr <= slot ? SLOT_BASE + 12'd1 : 12'd1;
-              if (rel_rdata[27:26] == KIND_DISCARD) begin
-                dropping <= 1'b1;
-                drop_sized <= 1'b0;
-              end
             end
           end
 
@@ -191,14 +232,11 @@ module tx_channel
             // Size the buffered frame from H6
             if (emit_index == 12'(HEADER_WORDS - 1) && buffered)
               last_index <= mask_end + word[27:16];
-            if (emit_index == 12'(HEADER_WORDS - 1) && dropping && !drop_sized) begin
-              drop_last <= mask_end + word[27:16];
-              drop_sized <= 1'b1;
-            end
 
-            // Fetch the next word, or fall back to zeros once one is missing
+            // Fetch the next word, or fall back to zeros once one is missing. A cut frame reads
+            // nothing more, because the buffer restarts with the core.
             fetched <= 1'b0;
-            if (buffered && !is_last && !late) begin
+            if (buffered && !is_last && !late && !cut) begin
               if (written) begin
                 fetched <= 1'b1;
                 fb_re <= 1'b1;
@@ -210,21 +248,15 @@ module tx_channel
             end
 
             // Fetch H6 of a discarded frame at the point where a buffered frame would
-            if (emit_index == 12'(HEADER_WORDS - 2) && dropping && !drop_sized) begin
+            if (emit_index == 12'(HEADER_WORDS - 2) && dropping && !drop_sized && !cut) begin
               fetched <= 1'b1;
               fb_re <= 1'b1;
               fb_raddr <= (slot ? SLOT_BASE : 12'd0) + 12'(HEADER_WORDS - 1);
             end
 
             // Retire the frame slot after the writer-status word
-            if (is_last) begin
+            if (is_last)
               state <= CRC;
-              if (buffered) begin
-                fb_frame_read <= 1'b1;
-                frame_base <= frame_base + last_index + 12'd1;
-                slot <= !slot;
-              end
-            end
           end
 
           CRC: begin
@@ -257,7 +289,7 @@ module tx_channel
       mask_end <= '0;
     end else begin
       if (capture)
-        word <= fetched ? fb_rdata : '0;
+        word <= fetched && !cut ? fb_rdata : '0;
 
       // Mask words end at 7 + ceil(npos / 32)
       if (length_step)

@@ -38,11 +38,12 @@ module tx_link
   end
 
   // Channel 1 idles with K28.1 so the receiver can tell the column parity. Each framer resets
-  // with the transmit end of its carrier's crossing, which a core reset asserts while the lanes
-  // keep sending idles.
+  // with the link, and its buffer side with the transmit end of its carrier's crossing, which a
+  // core reset asserts while the lanes keep running.
   for (genvar ch = 0; ch < 2; ch++) begin : channel
     tx_channel #(.CARRIER(8'(2 * LINK + ch)), .IDLE_CHAR(ch == 0 ? 8'hBC : 8'h3C)) framer (
-      .clk, .rst(channel_rst[ch]), .step(phase[0]), .capture(phase[3]), .length_step(phase[4]),
+      .clk, .rst, .buffer_rst(channel_rst[ch]),
+      .step(phase[0]), .capture(phase[3]), .length_step(phase[4]),
       .fb_re(fb_re[ch]), .fb_raddr(fb_raddr[ch]), .fb_rdata(fb_rdata[ch]),
       .fb_words_written(fb_words_written[ch]), .fb_frame_read(fb_frame_read[ch]),
       .rel_rvalid(rel_rvalid[ch]), .rel_rready(rel_rready[ch]), .rel_rdata(rel_rdata[ch]),

@@ -95,9 +95,16 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     .channel0_column(column[2]), .channel0_count(column_count[2]),
     .channel1_column(column[3]), .channel1_count(column_count[3]));
 
+  // Only a transmit reset, which the board reset and a PLL B lock loss cause, may cut a frame short
+  logic       core_reset_seen, tx_reset_seen, link_reset_seen;
+  logic [1:0] rx_reset_seen;
+
+  assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1;
+
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
-                                          .count(column_count[c]), .finish(finish),
+                                          .count(column_count[c]), .core_reset(core_reset_seen),
+                                          .link_reset(link_reset_seen), .finish(finish),
                                           .done(checker_done[c]));
   end
 
@@ -327,9 +334,6 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   // The resets are internal, so they are watched by name. A netlist run (FALLOW_TB_NETLIST) may not
   // keep those names and takes the core reset from its causes instead, releasing two core cycles
   // after them, and has no transmit or receive reset to watch.
-  logic       core_reset_seen, tx_reset_seen;
-  logic [1:0] rx_reset_seen;
-
 `ifdef FALLOW_TB_NETLIST
   logic core_cause;
 

@@ -11,6 +11,8 @@ module frame_checker import fallow_tb_pkg::*; #(
   input  logic        setup_done,
   input  logic [34:0] column,
   input  int          count,
+  input  logic        core_reset,
+  input  logic        link_reset,
   input  logic        finish,
   output logic        done
 );
@@ -33,6 +35,8 @@ module frame_checker import fallow_tb_pkg::*; #(
   logic        corrupt;
   real         start_time;
   int          stray_columns;
+  logic        core_cut, link_cut;
+  int          core_cut_frames;
 
   // per-slot progress
   int          slot_passed [$];
@@ -47,6 +51,9 @@ module frame_checker import fallow_tb_pkg::*; #(
     corrupt = 1'b0;
     start_time = 0.0;
     stray_columns = 0;
+    core_cut = 1'b0;
+    link_cut = 1'b0;
+    core_cut_frames = 0;
     passed = 0;
     failed = 0;
     skipped = 0;
@@ -152,14 +159,38 @@ module frame_checker import fallow_tb_pkg::*; #(
   endfunction
 
   task automatic check_frame(input string ending);
-    int          slot, symbol, e, length, mismatch, named, other;
+    int          slot, symbol, e, length, mismatch, named, other, declared;
     real         offset, latency;
-    logic [31:0] header, listed;
+    logic [31:0] header, listed, sizes;
     logic [31:0] trailer;
-    logic        crc_good, exact, acceptable;
+    logic        crc_good, exact, acceptable, cut_short, well_formed;
 
     length = words.size();
     locate(slot, symbol, offset);
+
+    // Every frame at the pins must end with a CRC word over its words and an end column, at the
+    // length that its H6 declares. Only a transmit reset may cut a frame short.
+    cut_short = corrupt || ending != "";
+    link_cut |= link_reset === 1'b1;
+    sizes = (length >= 7) ? words[6] : 32'd0;
+    declared = (length >= 7) ? 7 + (int'(sizes[15:0]) + 31) / 32 + int'(sizes[31:16]) + 2 : -1;
+    crc_good = !corrupt && length >= 9 && frame_crc(length - 1) == words[length - 1];
+    well_formed = !cut_short && crc_good && length == declared;
+    trailer = (length >= 2) ? words[length - 2] : 32'd0;
+    if (cut_short && !link_cut) begin
+      other_failures++;
+      $display("%t FAIL carrier %0d: frame cut after %0d words without a transmit reset%s", $realtime, CARRIER,
+               length, ending);
+    end else if (!cut_short && !well_formed) begin
+      other_failures++;
+      $display("%t FAIL carrier %0d: frame of %0d words, H6 declares %0d, CRC %s", $realtime, CARRIER, length,
+               declared, crc_good ? "good" : "bad");
+    end
+    if (core_cut && !cut_short) begin
+      core_cut_frames++;
+      $display("%t carrier %0d: frame of %0d words in flight at the core reset, status %02h, CRC %s, H6 declares %0d",
+               $realtime, CARRIER, length, trailer[7:0], crc_good ? "good" : "bad", declared);
+    end
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
 
     // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
@@ -209,22 +240,27 @@ module frame_checker import fallow_tb_pkg::*; #(
       end
     end
 
+    // compare word by word
+    mismatch = -1;
+    for (int j = 0; j < expect_length[e] && j < length; j++)
+      if (mismatch < 0 && words[j] !== expect_words[expect_first[e] + j]) mismatch = j;
+    exact = !corrupt && mismatch < 0 && length == expect_length[e];
+
+    // A frame that the core reset met in flight is finished whole, with ABORTED unless it was
+    // already complete
+    if (core_cut && !cut_short && !exact && !trailer[4]) begin
+      other_failures++;
+      $display("%t FAIL carrier %0d slot %0d symbol %0d: frame in flight at the core reset differs and is not ABORTED",
+               $realtime, CARRIER, slot, symbol);
+    end
+
     if (expect_flags[e] / 2 % 2 == 1) begin
       skipped++;
       slot_skipped[slot]++;
     end else begin
-      crc_good = !corrupt && length >= 9 && frame_crc(length - 1) == words[length - 1];
-      trailer = (length >= 2) ? words[length - 2] : 32'd0;
-
-      // compare word by word
-      mismatch = -1;
-      for (int j = 0; j < expect_length[e] && j < length; j++)
-        if (mismatch < 0 && words[j] !== expect_words[expect_first[e] + j]) mismatch = j;
-      exact = !corrupt && mismatch < 0 && length == expect_length[e];
-
       // a marked frame may stand in where the flags allow it, and for an early frame only a short
       // one that carries CUT
-      acceptable = expect_flags[e] % 2 == 1 && crc_good && length >= 9 &&
+      acceptable = expect_flags[e] % 2 == 1 && well_formed &&
                    words[0] == expect_words[expect_first[e]] && (trailer[7:0] & 8'h3B) != 8'h00;
       if ((expect_flags[e] & FLAG_EARLY) != 0)
         acceptable = acceptable && length == 9 && trailer[5];
@@ -237,11 +273,11 @@ module frame_checker import fallow_tb_pkg::*; #(
         residual_passed.push_back(exact || acceptable);
       end
 
-      if ((corrupt || ending != "") && expect_flags[e] / 4 % 2 == 1) begin
-        // a frame cut by a reset counts as absent
+      if (cut_short && expect_flags[e] / 4 % 2 == 1) begin
+        // a frame cut by a transmit reset counts as absent
         absent++;
-        $display("%t carrier %0d slot %0d symbol %0d: frame cut after %0d words, allowed", $realtime,
-                 CARRIER, slot, symbol, length);
+        $display("%t carrier %0d slot %0d symbol %0d: frame cut after %0d words%s", $realtime,
+                 CARRIER, slot, symbol, length, link_cut ? " by a transmit reset, allowed" : "");
       end else if (exact || acceptable) begin
         passed++;
         frames_passed++;
@@ -268,6 +304,8 @@ module frame_checker import fallow_tb_pkg::*; #(
           if (in_frame) check_frame(", cut by a start column");
           in_frame = 1'b1;
           corrupt = 1'b0;
+          core_cut = 1'b0;
+          link_cut = link_reset === 1'b1;
           words.delete();
           start_time = $realtime;
         end
@@ -297,6 +335,10 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
   end
 
+  // note the resets that meet a frame in flight
+  always @(posedge core_reset) if (in_frame) core_cut = 1'b1;
+  always @(posedge link_reset) if (in_frame) link_cut = 1'b1;
+
   // look for missing frames at the end
   always @(posedge finish) begin
     int missing;
@@ -318,8 +360,8 @@ module frame_checker import fallow_tb_pkg::*; #(
       $display("%t FAIL carrier %0d: %0d data columns outside a frame", $realtime, CARRIER, stray_columns);
       other_failures++;
     end
-    $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared",
-             CARRIER, passed, marked, failed, missing, absent, skipped);
+    $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared, %0d in flight at a core reset",
+             CARRIER, passed, marked, failed, missing, absent, skipped, core_cut_frames);
     if (first_frames != 0)
       $display("carrier %0d: strobe to end of symbol 0 at most %0.3f us (slot %0d) over %0d slots", CARRIER,
                first_frame_worst[CARRIER] / 1000.0, first_frame_slot[CARRIER], first_frames);

@@ -12,6 +12,12 @@ module tb_tx_link;
   logic core_clk = 1'b0, tx_clk = 1'b0;
   logic core_rst = 1'b1, tx_rst = 1'b1;
 
+  // A core reset alone asserts the transmit end of the crossing as the reset bridge does
+  logic core_alone = 1'b0;
+  logic buffer_tx_rst;
+
+  assign buffer_tx_rst = tx_rst || core_alone;
+
   always #(CORE_HALF) core_clk = !core_clk;
   always #(TX_HALF) tx_clk = !tx_clk;
 
@@ -32,7 +38,7 @@ module tb_tx_link;
 
   for (genvar ch = 0; ch < 2; ch++) begin : buffer
     frame_buffer dut_buffer (
-      .core_clk, .core_rst, .tx_clk, .tx_rst,
+      .core_clk, .core_rst, .tx_clk, .tx_rst(buffer_tx_rst),
       .fb_we(fb_we[ch]), .fb_waddr(fb_waddr[ch]), .fb_wdata(fb_wdata[ch]),
       .fb_word_inc(fb_word_inc[ch]), .fb_frames_done(fb_frames_done[ch]),
       .rel_valid(rel_valid[ch]), .rel_ready(rel_ready[ch]), .rel_data(rel_data[ch]),
@@ -43,7 +49,7 @@ module tb_tx_link;
   end
 
   tx_link #(.LINK(LINK)) dut_link (
-    .clk(tx_clk), .rst(tx_rst), .channel_rst({2{tx_rst}}),
+    .clk(tx_clk), .rst(tx_rst), .channel_rst({2{buffer_tx_rst}}),
     .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
     .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
     .rel_rvalid, .rel_rready, .rel_rdata,
@@ -153,11 +159,16 @@ module tb_tx_link;
   logic [31:0] expect_words[2][$];
   int          expect_length[2][$];
   bit          expect_late[2][$];
+  bit          expect_abort[2][$];
   longint      push_time[2][$];
   bit          push_timed[2][$];
   bit          hold_next[2] = '{0, 0};
   int          frames_checked[2] = '{0, 0};
-  longint      latency_min = 64'h7FFFFFFFFFFFFFFF, latency_max = 0;
+  longint      latency_min[2] = '{64'h7FFFFFFFFFFFFFFF, 64'h7FFFFFFFFFFFFFFF};
+  longint      latency_max[2] = '{0, 0};
+
+  // Release spread of one channel, one core cycle and one column (specification, Release spread)
+  localparam longint RELEASE_SPREAD_PS = 51100;
 
   // Receiver
   bit [9:0]    lane_window[4];
@@ -177,7 +188,8 @@ module tb_tx_link;
   task automatic receive_frame(input int ch);
     logic [31:0] got[$];
     int length;
-    bit late;
+    bit late, abort;
+    int zeros_from = -1;
     logic [31:0] crc;
     logic [31:0] status;
     longint latency;
@@ -197,18 +209,29 @@ module tb_tx_link;
 
     length = expect_length[ch].pop_front();
     late = expect_late[ch].pop_front();
+    abort = expect_abort[ch].pop_front();
     latency = frame_start[ch] - push_time[ch].pop_front();
     if (push_timed[ch].pop_front()) begin
-      if (latency < latency_min) latency_min = latency;
-      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min[ch]) latency_min[ch] = latency;
+      if (latency > latency_max[ch]) latency_max[ch] = latency;
     end
     if (got.size() != length + 1)
       fail($sformatf("channel %0d frame of %0d words, expected %0d", ch, got.size(), length + 1));
+
+    // An aborted frame carries its words up to the reset and zeros from there to the trailer
     for (int i = 0; i < length; i++) begin
       logic [31:0] want = expect_words[ch].pop_front();
+      if (abort && i < length - 1 && zeros_from < 0 && i < got.size() && got[i] !== want)
+        zeros_from = i;
+      if (abort && i < length - 1 && zeros_from >= 0)
+        want = 32'd0;
       if (i < got.size() && got[i] !== want)
         fail($sformatf("channel %0d word %0d is %08h, expected %08h", ch, i, got[i], want));
     end
+    if (abort && zeros_from < 0)
+      fail($sformatf("channel %0d aborted frame carries every word", ch));
+    if (abort)
+      $display("%0t ps: channel %0d aborted frame zero from word %0d of %0d", $time, ch, zeros_from, length);
     status = got[got.size() - 2];
     $display("%0t ps: channel %0d frame H0 %08h, %0d words, status %02h%s, latency %0d ns",
              $time, ch, got[0], got.size(), status[7:0], late ? " (late)" : "", latency / 1000);
@@ -396,6 +419,17 @@ module tb_tx_link;
     expect_words[ch].push_back({24'd0, status});
     expect_length[ch].push_back(words.size());
     expect_late[ch].push_back(is_late);
+    expect_abort[ch].push_back(1'b0);
+  endtask
+
+  // Queue a frame that a core reset will cut, with ABORTED in place of the writer status
+  task automatic expect_aborted(input int ch, input logic [31:0] words[$]);
+    for (int i = 0; i < words.size() - 1; i++)
+      expect_words[ch].push_back(words[i]);
+    expect_words[ch].push_back({24'd0, 8'(1 << STATUS_ABORTED)});
+    expect_length[ch].push_back(words.size());
+    expect_late[ch].push_back(1'b0);
+    expect_abort[ch].push_back(1'b1);
   endtask
 
   task automatic wait_frames(input int ch, input int count);
@@ -561,7 +595,15 @@ module tb_tx_link;
     push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 6);
   endtask
 
-  task automatic run_after_reset(input int ch);
+  task automatic start_aborted_frame(input int ch);
+    logic [31:0] words[$];
+    build_frame(ch, 6, 5, 518, 106, 32, 8'h00, words);
+    write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
+    expect_aborted(ch, words);
+    push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 6);
+  endtask
+
+  task automatic run_after_reset(input int ch, input int done);
     logic [31:0] words[$];
     build_frame(ch, 0, 5, 518, 2, 8, 8'h00, words);
     expect_frame(ch, words, words.size(), 8'h00, 1'b0);
@@ -569,7 +611,7 @@ module tb_tx_link;
       write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
       push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 0);
     join
-    wait_frames(ch, 8);
+    wait_frames(ch, done + 1);
     $display("%0t ps: channel %0d buffered frame after reset done", $time, ch);
 
     words = {};
@@ -578,7 +620,7 @@ module tb_tx_link;
     repeat (6) words.push_back(32'd0);
     expect_frame(ch, words, words.size(), 8'h01, 1'b0);
     push_entry(ch, KIND_SYNTH, 8'h01, 518, 5, 1);
-    wait_frames(ch, 9);
+    wait_frames(ch, done + 2);
     $display("%0t ps: channel %0d synthesized frame after reset done", $time, ch);
   endtask
 
@@ -637,6 +679,7 @@ module tb_tx_link;
     for (int ch = 0; ch < 2; ch++) begin
       void'(expect_length[ch].pop_front());
       void'(expect_late[ch].pop_front());
+      void'(expect_abort[ch].pop_front());
       void'(push_time[ch].pop_front());
       void'(push_timed[ch].pop_front());
       expect_words[ch] = {};
@@ -652,8 +695,8 @@ module tb_tx_link;
 
     // Resume from frame slot 0 with a count of zero
     fork
-      run_after_reset(0);
-      run_after_reset(1);
+      run_after_reset(0, 7);
+      run_after_reset(1, 7);
     join
     repeat (100) @(posedge core_clk);
     for (int ch = 0; ch < 2; ch++) begin
@@ -663,12 +706,56 @@ module tb_tx_link;
         fail($sformatf("channel %0d frames done %0d after reset, expected 1", ch,
                        fb_frames_done[ch]));
     end
-    $display("release latency %0d to %0d ns", latency_min / 1000, latency_max / 1000);
-    if (latency_max - latency_min > 60000)
-      fail("release latency spread above 60 ns");
+
+    // Reset the core alone in the middle of a frame. The link keeps running, so the frame must
+    // end at its declared length with zeros, ABORTED, a good CRC and an end column.
+    fork
+      start_aborted_frame(0);
+      start_aborted_frame(1);
+    join
+    repeat (1000) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    core_alone = 1'b1;
+    repeat (10) @(negedge core_clk);
+    core_rst = 1'b0;
+    repeat (3) @(negedge tx_clk);
+    core_alone = 1'b0;
+    $display("%0t ps: core reset alone released in mid-frame", $time);
+    for (int ch = 0; ch < 2; ch++)
+      if (fb_frames_done[ch] != 3'd0)
+        fail($sformatf("channel %0d frames done %0d after the core reset", ch, fb_frames_done[ch]));
+    fork
+      wait_frames(0, 10);
+      wait_frames(1, 10);
+    join
+
+    // Resume from frame slot 0 once the aborted frame has left
+    fork
+      run_after_reset(0, 10);
+      run_after_reset(1, 10);
+    join
+    repeat (100) @(posedge core_clk);
+    for (int ch = 0; ch < 2; ch++) begin
+      if (frames_checked[ch] != 12)
+        fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
+      if (fb_frames_done[ch] != 3'd1)
+        fail($sformatf("channel %0d frames done %0d after the core reset, expected 1", ch,
+                       fb_frames_done[ch]));
+    end
+
+    // Check each channel's release spread on its own
+    for (int ch = 0; ch < 2; ch++) begin
+      $display("channel %0d release latency %0.1f to %0.1f ns, spread %0.1f ns, bound %0.1f ns", ch,
+               real'(latency_min[ch]) / 1000.0, real'(latency_max[ch]) / 1000.0,
+               real'(latency_max[ch] - latency_min[ch]) / 1000.0, real'(RELEASE_SPREAD_PS) / 1000.0);
+      if (latency_max[ch] - latency_min[ch] > RELEASE_SPREAD_PS)
+        fail($sformatf("channel %0d release latency spread above %0.1f ns", ch,
+                       real'(RELEASE_SPREAD_PS) / 1000.0));
+    end
 
     if (errors == 0)
-      $display("PASS: 18 frames on 2 channels");
+      $display("PASS: 24 frames on 2 channels");
     else
       $display("FAILED with %0d errors", errors);
     $finish;
