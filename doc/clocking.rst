@@ -155,8 +155,10 @@ transmit      core        tx word     symbol buffer counts, release FIFO, late t
 While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
 output are forced low. A descriptor whose header arrived before that side released is ignored,
 because the link keeps receiving through a reset of the carrier alone. While the transmit side of a
-transmit bridge is asserted, the carrier's framer sends idles, so a frame in flight is cut short and
-the link stays aligned. While the core side is asserted, the slot controller fails the open slots with
+transmit bridge is asserted, the carrier's framer takes no release and reads nothing from the symbol
+buffer. The framer itself resets with the tx word domain, so a frame in flight at a core reset is
+finished at its declared length with ABORTED (see Output link in the interface) and the link stays
+aligned. While the core side is asserted, the slot controller fails the open slots with
 EMPTY and INPUT_ERROR and drops its codeblock bookkeeping, and the carrier datapath fails every slot
 whose codeblocks are not all selected, because the store restarts at word 0 after the reset. While
 the core side of a transmit bridge is asserted, the frame writer drops the frames in flight and pushes no release.

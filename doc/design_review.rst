@@ -447,7 +447,8 @@ Reset of each domain alone
      - Reset alone in mid-traffic
      - First access after it ends
    * - core
-     - ``ci_core_reset.yaml``: PLL A lock loss 95 us into a slot, links checked aligned, every
+     - ``ci_core_reset.yaml``: PLL A lock loss 87 us into a slot while the symbol 0 frame of every
+       carrier is leaving, each frame finished whole with ABORTED, links checked aligned, every
        carrier exact in the next two slots
      - host write in the core cycle the reset releases (``qspi_write_release``), read back after
        COMMIT
@@ -471,3 +472,59 @@ LBRM, the 32-bit window supply at every Qm, wrapping when E is much larger than 
 first-symbol latency with the cut-through reader behind the fill, the LUT, EBR and multiplier sums,
 the two-PLL argument, and the pin names and banks against the Trellis database. The CI run time was
 not assessed.
+
+Release reading
+---------------
+
+RL-1 to RL-6 come from a reading of release 1.0. The rows below are those of the transmit path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RL-1
+     - A PLL A lock loss resets the core alone while a symbol frame is leaving. The framer reset with
+       the transmit end of the crossing and sent idles, so the modulator saw the frame stop without
+       its trailer, CRC and end column (46 words of each carrier's symbol 0 frame with the lock
+       loss 87 us into a slot).
+     - moderate
+     - The framer resets with the tx word domain and only its buffer side with the crossing. A
+       frame in flight at a core reset reads nothing more from the buffer and is finished at the
+       length its H6 declares, with the remaining words zero, ABORTED in the trailer, a CRC over
+       the words as sent and an end column. The interface gives what the modulator sees,
+       including a reset before H6 has left.
+     - ``tests/cases/ci_core_reset.yaml`` (every carrier's frame in flight, ABORTED), with the
+       frame checker failing every frame that no transmit reset cut and that is not whole at the
+       length its H6 declares with a good CRC, and a frame in flight at a core reset that differs
+       without ABORTED. ``tests/unit/tx/run.sh`` (core reset alone in mid-frame).
+   * - RL-4
+     - The transmit channel sizes a discarded frame from its H6, read five columns after the entry
+       is taken, and drops the frame once the word count passes that size. Nothing checked that H6
+       had been written for that frame, or that the writer had finished the frame before the drop,
+       although the next frame's base depends on both.
+     - moderate
+     - The symbol buffer monitor takes an H6 read without an H0 read as a discarded frame, checks
+       it against the writes of its own frame and fails a drop that comes before the frame's
+       trailer is written, or a retire that follows no read.
+     - Every top-level case except the gate-level run, ``tests/cases/ci_strobe_late.yaml``
+       (one discarded frame a carrier), ``ci_resets.yaml`` (two)
+   * - RL-5
+     - The drop of a discarded frame and the retire of a buffered one both move a channel's frame
+       base and frame slot. They never fall in one cycle only because a buffered entry waits while
+       a discarded frame is in the buffer. Both at once would skip a frame and misplace every later
+       frame of the carrier.
+     - moderate
+     - A simulation assertion in the channel, left out of synthesis, fails the run when both fall
+       in one cycle.
+     - Every top-level case in Verilator and Icarus, ``tests/unit/tx/run.sh``
+   * - RL-6
+     - The transmit unit testbench pooled both channels' release latencies against 60 ns, above
+       the 51.1 ns of the specification (Release spread).
+     - moderate
+     - Each channel is checked on its own against 51.1 ns.
+     - ``tests/unit/tx/run.sh`` (35.0 and 30.5 ns)

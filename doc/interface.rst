@@ -200,13 +200,34 @@ Bit  Name            Set when
 2    BAD_DESCRIPTOR  the slot's descriptor was bad
 3    LATE            the frame's data was not complete when the transmit link read it, or the
                      frame started later than its release because the channel was busy
-4    ABORTED         the frame was cut by a failure while it was being written
+4    ABORTED         the frame was cut by a failure while it was being written, or by a core
+                     reset while it was being sent
 5    CUT             a reacquisition of the strobe cut the slot short and released the frame
                      at once, without data
 ===  ==============  =========================================================================
 
 A status of zero marks a good frame. Symbols outside [S, S + L) of a good slot and every symbol of a
 slot with C = 0 have npos = 0 and status zero.
+
+Frames at a core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+While the output link runs, every frame leaves whole. A core reset alone (a PLL A lock loss) clears
+the symbol buffer and the releases but not the output link, so a frame that is leaving is finished at
+the length its H6 declares. Its status is in the trailer, after the data, and its header may already
+have gone out. The frame is completed as follows:
+
+* Every word that the channel reads from the symbol buffer after the reset begins is sent as zero.
+  The word read just before it can still go out as read.
+* If H6 is among the zero words, npos and ndw are zero, so the trailer follows H6.
+* The trailer carries ABORTED together with the status of the release.
+* The CRC word covers the words as sent, and the end column follows.
+
+A frame that does not come from the buffer (an empty or CUT frame, for example) is sent unchanged.
+No frame starts while the core is in reset. The rest of the slot is not sent, because the slot timer
+waits for the next strobe, and the next slot can go out empty (see Resets in the specification).
+The board reset and a PLL B lock loss reset the output link itself, and then the frame in flight
+stops at once and the link restarts with idle columns.
 
 Release timing
 ~~~~~~~~~~~~~~
@@ -339,4 +360,6 @@ reacquisition and a frame of the cut slot in flight     the frame is sent whole,
                                                         releases follow as short frames with CUT
 a release and a busy channel (after a reacquisition     the frame is sent whole once the channel is free,
   with R0 below 5,430 cycles)                           marked LATE
+core reset alone and a frame in flight                 the frame is sent at its declared length with the
+                                                        words after the reset as zeros and ABORTED
 =====================================================  =================================================

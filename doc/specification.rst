@@ -553,7 +553,8 @@ reference    rst_n, configuration            link clock controllers restarted, s
 core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
                                              writes dropped and reads 0xFFFFFFFF. Both ends of every
                                              core crossing are cleared: ready low, store and event
-                                             FIFO write sides held, transmit framers sending idles.
+                                             FIFO write sides held, transmit framers taking no
+                                             release. A frame in flight ends whole with ABORTED.
 tx word      rst_n, PLL B lock,              the link sends nothing, the core drops its frames in flight
              word clock missing              and pushes no release
 rx word      rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
@@ -565,8 +566,8 @@ The rst_n pin is the board reset. It resets the reference domain and the core, a
 link domain. A PLL A lock loss resets the core alone.
 The link clocks keep running, both input links keep their lane alignment and the output links keep
 sending idle columns, so no link has to align again. A symbol frame in flight when the core reset
-starts is cut short, and the slot in which the reset falls and the slot after it can be lost or go
-out empty. Every carrier is exact again from the second slot after the reset. Loss of lane alignment
+starts is finished at its declared length with ABORTED (see Output link in the interface), and the
+slot in which the reset falls and the slot after it can be lost or go out empty. Every carrier is exact again from the second slot after the reset. Loss of lane alignment
 does not reset the rx domain, because the comma search and bit slip must keep running. It holds the
 deframer, the CRC check and the store and FIFO write sides idle and ready low until the lanes align
 again.

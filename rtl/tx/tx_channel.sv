@@ -165,7 +165,7 @@ module tx_channel
   // check that the two writers of the frame slot never meet
   always_ff @(posedge clk)
     if (drop_done && retire)
-      $error("tx_channel %0d: a discarded frame and a buffered frame retired in one cycle", CARRIER);
+      $fatal(1, "tx_channel %0d: a discarded frame and a buffered frame retired in one cycle", CARRIER);
 `endif
 
   // Frame sequencer

@@ -399,14 +399,16 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   int          trailer_index [2];
   logic [31:0] first_header [2];
 
-  // frame being read
+  // frame being read, or discarded after its H6 alone
   int          read_slot;
   int          last_read;
   logic        reading;
   logic        late_seen;
+  int          drop_slot;
+  logic        dropping;
 
   // results
-  int          frames_read, late_frames, violations, late_reads;
+  int          frames_read, frames_dropped, late_frames, violations, late_reads;
   string       data_where;
 
   initial begin
@@ -419,7 +421,10 @@ module buffer_monitor import fallow_tb_pkg::*; #(
     last_read = -1;
     reading = 1'b0;
     late_seen = 1'b0;
+    drop_slot = 0;
+    dropping = 1'b0;
     frames_read = 0;
+    frames_dropped = 0;
     late_frames = 0;
     violations = 0;
     late_reads = 0;
@@ -459,12 +464,16 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   end
 
   // Check every read against the writes of its own frame. A word that the reader takes before it
-  // is written fails, unless the reader has already marked the frame late.
+  // is written fails, unless the reader has already marked the frame late. A discarded frame is
+  // read at H6 alone, which must be written for it, and may be retired only once its trailer is
+  // written, because the reader sizes it from H6 and the next frame starts behind it.
   always @(posedge tx_clk) begin
-    int  slot, index;
-    real lead;
+    int    slot, index, trailer;
+    real   lead;
+    string kind;
     if (tx_rst !== 1'b0 || core_rst !== 1'b0) begin
       reading = 1'b0;
+      dropping = 1'b0;
     end else begin
       if (late_pulse === 1'b1 && reading) begin
         late_seen = 1'b1;
@@ -479,6 +488,19 @@ module buffer_monitor import fallow_tb_pkg::*; #(
         if (late_seen && last_read == trailer_index[read_slot])
           violation($sformatf("%s marked late although every word was read", frame_name(read_slot)));
         reading = 1'b0;
+      end else if (frame_read === 1'b1 && dropping) begin
+        frames_dropped++;
+        trailer = drop_slot * SLOT_WORDS + trailer_index[drop_slot];
+        if (trailer_index[drop_slot] < 0 || trailer_index[drop_slot] >= SLOT_WORDS ||
+            written_at[trailer] < claimed_at[drop_slot])
+          violation($sformatf("discarded %s retired before its trailer (word %0d) was written",
+                              frame_name(drop_slot), trailer_index[drop_slot]));
+        else
+          $display("%t carrier %0d symbol buffer: discarded %s retired after its trailer", $realtime, CARRIER,
+                   frame_name(drop_slot));
+        dropping = 1'b0;
+      end else if (frame_read === 1'b1) begin
+        violation("frame retired without a read of its H0 or H6");
       end
 
       if (tx_re === 1'b1 && !$isunknown(tx_raddr) && int'(tx_raddr) < 2 * SLOT_WORDS) begin
@@ -489,6 +511,12 @@ module buffer_monitor import fallow_tb_pkg::*; #(
           reading = 1'b1;
           late_seen = 1'b0;
         end
+        kind = "";
+        if (!reading && index == HEADER_WORDS - 1) begin
+          drop_slot = slot;
+          dropping = 1'b1;
+          kind = "discarded ";
+        end
         last_read = index;
         buffer_reads[CARRIER]++;
         lead = $realtime - written_at[tx_raddr];
@@ -497,8 +525,8 @@ module buffer_monitor import fallow_tb_pkg::*; #(
           if (late_seen && index >= HEADER_WORDS && index != trailer_index[slot])
             late_reads++;
           else
-            violation($sformatf("%s word %0d (%s) read before it was written for this frame", frame_name(slot),
-                                index, word_kind(slot, index)));
+            violation($sformatf("%s%s word %0d (%s) read before it was written for this frame", kind,
+                                frame_name(slot), index, word_kind(slot, index)));
         end else if (index < HEADER_WORDS) begin
           if (header_lead[CARRIER] < 0.0 || lead < header_lead[CARRIER]) header_lead[CARRIER] = lead;
         end else if (index == trailer_index[slot]) begin
@@ -512,8 +540,8 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   end
 
   always @(posedge finish) begin
-    $display("carrier %0d symbol buffer: %0d frames read, %0d marked late, %0d reads after a late mark, %0d violations",
-             CARRIER, frames_read, late_frames, late_reads, violations);
+    $display("carrier %0d symbol buffer: %0d frames read, %0d discarded, %0d marked late, %0d reads after a late mark, %0d violations",
+             CARRIER, frames_read, frames_dropped, late_frames, late_reads, violations);
     $display("carrier %0d smallest lead of write over read: data %0.1f ns (%s), header %0.1f ns, trailer %0.1f ns",
              CARRIER, data_lead[CARRIER], data_where, header_lead[CARRIER], trailer_lead[CARRIER]);
     other_failures += violations;

@@ -603,6 +603,29 @@ module tb_tx_link;
     push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 6);
   endtask
 
+  // Cut a frame before its H6 has left, so it ends after H6 with npos and ndw zero
+  task automatic start_short_aborted_frame(input int ch);
+    logic [31:0] words[$];
+    logic [31:0] header[$];
+    build_frame(ch, 7, 5, 518, 106, 32, 8'h00, words);
+    write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
+    for (int i = 0; i < HEADER_WORDS; i++)
+      header.push_back(words[i]);
+    header.push_back(32'd0);
+    expect_aborted(ch, header);
+    push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 7);
+  endtask
+
+  task automatic reset_core_alone();
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    core_alone = 1'b1;
+    repeat (10) @(negedge core_clk);
+    core_rst = 1'b0;
+    repeat (3) @(negedge tx_clk);
+    core_alone = 1'b0;
+  endtask
+
   task automatic run_after_reset(input int ch, input int done);
     logic [31:0] words[$];
     build_frame(ch, 0, 5, 518, 2, 8, 8'h00, words);
@@ -714,13 +737,7 @@ module tb_tx_link;
       start_aborted_frame(1);
     join
     repeat (1000) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst = 1'b1;
-    core_alone = 1'b1;
-    repeat (10) @(negedge core_clk);
-    core_rst = 1'b0;
-    repeat (3) @(negedge tx_clk);
-    core_alone = 1'b0;
+    reset_core_alone();
     $display("%0t ps: core reset alone released in mid-frame", $time);
     for (int ch = 0; ch < 2; ch++)
       if (fb_frames_done[ch] != 3'd0)
@@ -744,6 +761,22 @@ module tb_tx_link;
                        fb_frames_done[ch]));
     end
 
+    // Reset the core alone 20 core cycles after the release, before H6 has left
+    fork
+      start_short_aborted_frame(0);
+      start_short_aborted_frame(1);
+    join
+    repeat (20) @(posedge core_clk);
+    reset_core_alone();
+    $display("%0t ps: core reset alone released before H6", $time);
+    fork
+      wait_frames(0, 13);
+      wait_frames(1, 13);
+    join
+    for (int ch = 0; ch < 2; ch++)
+      if (frames_checked[ch] != 13)
+        fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
+
     // Check each channel's release spread on its own
     for (int ch = 0; ch < 2; ch++) begin
       $display("channel %0d release latency %0.1f to %0.1f ns, spread %0.1f ns, bound %0.1f ns", ch,
@@ -755,7 +788,7 @@ module tb_tx_link;
     end
 
     if (errors == 0)
-      $display("PASS: 24 frames on 2 channels");
+      $display("PASS: 26 frames on 2 channels");
     else
       $display("FAILED with %0d errors", errors);
     $finish;

@@ -81,9 +81,11 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Check | Fails on |
 |---|---|
 | Frame content | any word that differs from `expect<c>.txt`, or a different length |
-| Marked frames | a frame with flag bit 0 may instead carry a valid CRC, the expected H0 and a trailer status with EMPTY, INPUT_ERROR, LATE, ABORTED or CUT |
+| Whole frames | any frame, warm-up frames included, that is cut short (a code error, idle or start column inside it) although no transmit reset, reset pin or PLL B lock loss came while it was leaving, and any whole frame whose CRC word is wrong or whose length differs from the 7 + ceil(npos / 32) + ndw + 2 words that its H6 declares |
+| Frames at a core reset | a frame that was leaving when the core reset began and that differs from its expected frame without ABORTED in its status. The run prints each such frame with its length and status. |
+| Marked frames | a frame with flag bit 0 may instead be whole with a valid CRC, the expected H0 and a trailer status with EMPTY, INPUT_ERROR, LATE, ABORTED or CUT |
 | Warm-up frames | flag bit 1, never compared and may be missing |
-| Frames that may be absent | flag bit 2, set for the slots hit by a reset and for a release within 50 ns of a re-acquisition. Such a frame may be missing or cut short, and when it arrives whole it is compared as its other flags say. |
+| Frames that may be absent | flag bit 2, set for the slots hit by a reset and for a release within 50 ns of a re-acquisition. Such a frame may be missing or cut short by a transmit reset, and when it arrives whole it is compared as its other flags say. |
 | Early frames | flag bit 3, set for the releases that a re-acquisition issues at once. Such a frame must arrive whole and match, or with flag bit 0 be a short frame (9 words) with the expected H0 and CUT in its status. |
 | Placement by header | a frame with flag bit 2 or 3 is not timed. A frame whose H0 names another symbol or slot than the release nearest to its start is taken as the unseen frame with flag bit 2 or 3 that its H0 names, in that slot or one of the two before. |
 | Missing frame | an expected frame that never arrived |
@@ -91,7 +93,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
 | First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2 or 3 are not timed. |
-| Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. A discarded frame, which the link retires after reading H6 alone, and the late mark of a frame that waited for its channel, which comes before the frame's first read, are not seen by this check. |
+| Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. A discarded frame is read at H6 alone, which must have been written for that frame, and may be retired only after the writer has written its trailer. A retire that follows no read of H0 or H6 fails. The late mark of a frame that waited for its channel, which comes before the frame's first read, is not seen by this check. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
 | Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
 | Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (the `aligned` output of its receive link, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset |
