@@ -254,7 +254,7 @@ module tx_channel
               fb_raddr <= (slot ? SLOT_BASE : 12'd0) + 12'(HEADER_WORDS - 1);
             end
 
-            // Retire the frame slot after the writer-status word
+            // Close the frame after the trailer
             if (is_last)
               state <= CRC;
           end
