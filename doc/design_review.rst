@@ -504,13 +504,14 @@ RL-1 to RL-6 come from a reading of release 1.0. The rows below are those of the
        without ABORTED. ``tests/unit/tx/run.sh`` (core reset alone in mid-frame).
    * - RL-4
      - The transmit channel sizes a discarded frame from its H6, read five columns after the entry
-       is taken, and drops the frame once the word count passes that size. Nothing checked that H6
-       had been written for that frame, or that the writer had finished the frame before the drop,
-       although the next frame's base depends on both.
+       is taken, and drops the frame once the word count passes that size. The symbol buffer
+       monitor checked that read like any other but did not follow the drop, so a drop before the
+       writer had finished the frame, or one without an H6 read, went unseen, although the next
+       frame's base depends on it.
      - moderate
-     - The symbol buffer monitor takes an H6 read without an H0 read as a discarded frame, checks
-       it against the writes of its own frame and fails a drop that comes before the frame's
-       trailer is written, or a retire that follows no read.
+     - The monitor takes an H6 read without an H0 read as a discarded frame, names it so when the
+       read comes before the write, and fails its drop while the frame's trailer is not yet
+       written. A retire that follows no read of H0 or H6 fails as well.
      - Every top-level case except the gate-level run, ``tests/cases/ci_strobe_late.yaml``
        (one discarded frame a carrier), ``ci_resets.yaml`` (two)
    * - RL-5
