@@ -567,8 +567,8 @@ link domain. A PLL A lock loss resets the core alone.
 The link clocks keep running, both input links keep their lane alignment and the output links keep
 sending idle columns, so no link has to align again. A symbol frame in flight when the core reset
 starts is finished at its declared length with ABORTED (see Output link in the interface), and the
-slot in which the reset falls and the slot after it can be lost or go out empty. Every carrier is exact again from the second slot after the reset. Loss of lane alignment
-does not reset the rx domain, because the comma search and bit slip must keep running. It holds the
+slot in which the reset falls and the slot after it can be lost or go out empty. Every carrier is
+exact again from the second slot after the reset. Loss of lane alignment does not reset the rx domain, because the comma search and bit slip must keep running. It holds the
 deframer, the CRC check and the store and FIFO write sides idle and ready low until the lanes align
 again.
 
