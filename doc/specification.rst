@@ -568,9 +568,9 @@ The link clocks keep running, both input links keep their lane alignment and the
 sending idle columns, so no link has to align again. A symbol frame in flight when the core reset
 starts is finished at its declared length with ABORTED (see Output link in the interface), and the
 slot in which the reset falls and the slot after it can be lost or go out empty. Every carrier is
-exact again from the second slot after the reset. Loss of lane alignment does not reset the rx domain, because the comma search and bit slip must keep running. It holds the
-deframer, the CRC check and the store and FIFO write sides idle and ready low until the lanes align
-again.
+exact again from the second slot after the reset. Loss of lane alignment does not reset the rx
+domain, because the comma search and bit slip must keep running. It holds the deframer, the CRC
+check and the store and FIFO write sides idle and ready low until the lanes align again.
 
 The QSPI logic keeps no state between transactions. It is cleared asynchronously while CS_n is high,
 so its first SCK edge is already a command edge. Its request toggle, address and write data sit in
