@@ -257,7 +257,7 @@ Closure reading
 ---------------
 
 CR-1 to CR-11 come from a reading of the complete design before release, in which nothing was run.
-Each was then run as its row says. CR-12 comes from the timing report of the release run. RA-1 to
+Each was then run as its row says. RA-1 to
 RA-6 come from a review of the run-ahead sender rule (CR-3) that worked cases through the changed
 interface and specification.
 
@@ -378,22 +378,6 @@ interface and specification.
      - The testbench build, synthesis, pack and each seed are keyed on a hash of their inputs'
        content and command line and must find their outputs.
      - ``make test`` (a touch keeps the build, a content change rebuilds it)
-   * - CR-12
-     - The worst clk_core path of the committed seed began at the core end of a receive reset
-       bridge, which slot control and the carrier datapath use as a synchronous input. Synthesis
-       merges the identical bridges of a link into one flop, so the reset crossed the device
-       (3.18 ns of routing) before slot control's descriptor decision.
-     - moderate
-     - Each carrier core registers the reset next to its loads and keeps its copy apart from the
-       other carriers'. The event FIFO and the released and dropped codeblock crossings keep the
-       direct reset, so the core logic sees it one cycle later. The event FIFO offers no beat
-       while the copy is high, and the released count is zero when its crossing leaves reset.
-       Simulation checks both in the carrier core.
-     - Both checks in ``tests/cases/ci_crc_error.yaml``, ``ci_core_reset.yaml`` and
-       ``ci_run_ahead_clock_stop.yaml`` (forwarded clocks stopped), ``ci_resets.yaml``,
-       ``run_ahead_reset.yaml`` and ``pll_a_unlock.yaml`` (board and core resets) and
-       ``tests/unit/mapper/run.sh`` (variant ``+link_reset``), ``flow/ooc.sh`` on the carrier core
-       at 120 MHz
    * - RA-1
      - After a reset, a run-ahead sender's first descriptor arrives after the bind deadline and
        names the next slot. It set the count to its own slot, was dropped as late, and the carrier
@@ -464,7 +448,8 @@ Reset of each domain alone
      - Reset alone in mid-traffic
      - First access after it ends
    * - core
-     - ``ci_core_reset.yaml``: PLL A lock loss 95 us into a slot, links checked aligned, every
+     - ``ci_core_reset.yaml``: PLL A lock loss 87 us into a slot while the symbol 0 frame of every
+       carrier is leaving, each frame finished whole with ABORTED, links checked aligned, every
        carrier exact in the next two slots
      - host write in the core cycle the reset releases (``qspi_write_release``), read back after
        COMMIT
@@ -489,10 +474,11 @@ first-symbol latency with the cut-through reader behind the fill, the LUT, EBR a
 the two-PLL argument, and the pin names and banks against the Trellis database. The CI run time was
 not assessed.
 
-Release 1.1
------------
+Release reading
+---------------
 
-RL-1 and RL-2 were found while release 1.1 was prepared. Each row names the run that shows it.
+RL-1 to RL-8 come from a reading of release 1.0 and a run of ``make release`` on a clean clone.
+RL-9 comes from building the 1024QAM change. Each row names the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -504,16 +490,20 @@ RL-1 and RL-2 were found while release 1.1 was prepared. Each row names the run 
      - Fix or reason for none
      - Covered by
    * - RL-1
-     - ``make release`` on a clean clone, on a machine without pytest. Synthesis ran for 643 s,
-       the test step then failed in 6 s (No module named pytest), and the release went on for an
-       hour to end failed.
+     - A PLL A lock loss resets the core alone while a symbol frame is leaving. The framer reset with
+       the transmit end of the crossing and sent idles, so the modulator saw the frame stop without
+       its trailer, CRC and end column (46 words of each carrier's symbol 0 frame with the lock
+       loss 87 us into a slot).
      - moderate
-     - ``flow/prerequisites.sh`` checks make, git, timeout, Yosys with read_slang, nextpnr-ecp5,
-       ecppack, Verilator 5, Icarus Verilog and python3 with pytest and PyYAML, installs what is
-       missing from Debian and PyPI as CI did, and fails naming whatever is still missing. CI and
-       the release both run it, the release before its first step.
-     - ``flow/release.sh`` with ``RELEASE_INSTALL=0`` and a PATH without verilator, or with a
-       python3 without pytest, stops before synthesis. Not run in CI.
+     - The framer resets with the tx word domain and only its buffer side with the crossing. A
+       frame in flight at a core reset reads nothing more from the buffer and is finished at the
+       length its H6 declares, with the remaining words zero, ABORTED in the trailer, a CRC over
+       the words as sent and an end column. The interface gives what the modulator sees,
+       including a reset before H6 has left.
+     - ``tests/cases/ci_core_reset.yaml`` (every carrier's frame in flight, ABORTED), with the
+       frame checker failing every frame that no transmit reset cut and that is not whole at the
+       length its H6 declares with a good CRC, and a frame in flight at a core reset that differs
+       without ABORTED. ``tests/unit/tx/run.sh`` (core reset alone in mid-frame).
    * - RL-2
      - The fine lane skew of the testbench (``+fine_skew``) passed at any skew, because the
        IDDRX2F model had no setup or hold time. It also moved lanes up to 300 ps from the centre
@@ -524,3 +514,73 @@ RL-1 and RL-2 were found while release 1.1 was prepared. Each row names the run 
        ``+fine_skew`` offsets each lane by up to 145 ps, lanes 0 and 1 at the two ends.
      - ``ci_rate_match`` with ``+fine_skew`` passes, and with ``+fine_skew_ps=155`` fails. Both
        are run by hand on the testbench binary, outside CI.
+   * - RL-3
+     - The worst clk_core path of the committed seed began at the core end of a receive reset
+       bridge, which slot control and the carrier datapath use as a synchronous input. Synthesis
+       merges the identical bridges of a link into one flop, so the reset crossed the device
+       (3.18 ns of routing) before slot control's descriptor decision.
+     - moderate
+     - Each carrier core registers the reset next to its loads and keeps its copy apart from the
+       other carriers'. The event FIFO and the released and dropped codeblock crossings keep the
+       direct reset, so the core logic sees it one cycle later. The event FIFO offers no beat
+       while the copy is high, and the released count is zero when its crossing leaves reset.
+       Simulation checks both in the carrier core.
+     - Both checks in ``tests/cases/ci_crc_error.yaml``, ``ci_core_reset.yaml`` and
+       ``ci_run_ahead_clock_stop.yaml`` (forwarded clocks stopped), ``ci_resets.yaml``,
+       ``run_ahead_reset.yaml`` and ``pll_a_unlock.yaml`` (board and core resets) and
+       ``tests/unit/mapper/run.sh`` (variant ``+link_reset``), ``flow/ooc.sh`` on the carrier core
+       at 120 MHz
+   * - RL-4
+     - The transmit channel sizes a discarded frame from its H6, read five columns after the entry
+       is taken, and drops the frame once the word count passes that size. The symbol buffer
+       monitor checked that read like any other but did not follow the drop, so a drop before the
+       writer had finished the frame, or one without an H6 read, went unseen, although the next
+       frame's base depends on it.
+     - moderate
+     - The monitor takes an H6 read without an H0 read as a discarded frame, names it so when the
+       read comes before the write, and fails its drop while the frame's trailer is not yet
+       written. A retire that follows no read of H0 or H6 fails as well.
+     - Every top-level case except the gate-level run, ``tests/cases/ci_strobe_late.yaml``
+       (one discarded frame a carrier), ``ci_resets.yaml`` (two)
+   * - RL-5
+     - The drop of a discarded frame and the retire of a buffered one both move a channel's frame
+       base and frame slot. They never fall in one cycle only because a buffered entry waits while
+       a discarded frame is in the buffer. Both at once would skip a frame and misplace every later
+       frame of the carrier.
+     - moderate
+     - A simulation assertion in the channel, left out of synthesis, fails the run when both fall
+       in one cycle.
+     - Every top-level case in Verilator and Icarus, ``tests/unit/tx/run.sh``
+   * - RL-6
+     - The transmit unit testbench pooled both channels' release latencies against 60 ns, above
+       the 51.1 ns of the specification (Release spread).
+     - moderate
+     - Each channel is checked on its own against 51.1 ns.
+     - ``tests/unit/tx/run.sh`` (35.0 and 30.5 ns)
+   * - RL-7
+     - The lockstep bench that compared the registered slot control with the earlier one over
+       80.7 million cycles, and decided that timing fix, is not in the repository, so the run
+       record's agreement figures cannot be rerun.
+     - minor
+     - The run record says plainly that the bench, its traffic generator and its mutants were not
+       kept. The two simulation checks in slot control and the unit testbenches remain.
+     - ``runs/2026-12-20-seed-independent-timing.md``
+   * - RL-8
+     - ``make release`` on a clean clone, on a machine without pytest. Synthesis ran for 643 s,
+       the test step then failed in 6 s (No module named pytest), and the release went on for an
+       hour to end failed.
+     - moderate
+     - ``flow/prerequisites.sh`` checks make, git, timeout, Yosys with read_slang, nextpnr-ecp5,
+       ecppack, Verilator 5, Icarus Verilog and python3 with pytest and PyYAML, installs what is
+       missing from Debian and PyPI as CI did, and fails naming whatever is still missing. CI and
+       the release both run it, the release before its first step.
+     - ``flow/release.sh`` with ``RELEASE_INSTALL=0`` and a PATH without verilator, or with a
+       python3 without pytest, stops before synthesis. Not run in CI.
+   * - RL-9
+     - The plan gives the scatter RE positions of 40 bits that can span three 32-bit words. A
+       frame's data field starts on a word boundary, so a 40-bit position starts at bit 0, 8, 16 or
+       24 of a word and ends by bit 63. No position spans three words at any Qm.
+     - note
+     - No three-word path is built. The scatter keeps two-word writes.
+     - ``tests/unit/mapper/run.sh`` and ``tests/unit/selector/run.sh`` (a position from bit 24 whose
+       first group crosses a word boundary)

@@ -11,6 +11,8 @@ module frame_checker import fallow_tb_pkg::*; #(
   input  logic        setup_done,
   input  logic [34:0] column,
   input  int          count,
+  input  logic        core_reset,
+  input  logic        link_reset,
   input  logic        finish,
   output logic        done
 );
@@ -33,6 +35,8 @@ module frame_checker import fallow_tb_pkg::*; #(
   logic        corrupt;
   real         start_time;
   int          stray_columns;
+  logic        core_cut, link_cut;
+  int          core_cut_frames;
 
   // per-slot progress
   int          slot_passed [$];
@@ -47,6 +51,9 @@ module frame_checker import fallow_tb_pkg::*; #(
     corrupt = 1'b0;
     start_time = 0.0;
     stray_columns = 0;
+    core_cut = 1'b0;
+    link_cut = 1'b0;
+    core_cut_frames = 0;
     passed = 0;
     failed = 0;
     skipped = 0;
@@ -152,14 +159,38 @@ module frame_checker import fallow_tb_pkg::*; #(
   endfunction
 
   task automatic check_frame(input string ending);
-    int          slot, symbol, e, length, mismatch, named, other;
+    int          slot, symbol, e, length, mismatch, named, other, declared;
     real         offset, latency;
-    logic [31:0] header, listed;
+    logic [31:0] header, listed, sizes;
     logic [31:0] trailer;
-    logic        crc_good, exact, acceptable;
+    logic        crc_good, exact, acceptable, cut_short, well_formed;
 
     length = words.size();
     locate(slot, symbol, offset);
+
+    // Every frame at the pins must end with a CRC word over its words and an end column, at the
+    // length that its H6 declares. Only a transmit reset may cut a frame short.
+    cut_short = corrupt || ending != "";
+    link_cut |= link_reset === 1'b1;
+    sizes = (length >= 7) ? words[6] : 32'd0;
+    declared = (length >= 7) ? 7 + (int'(sizes[15:0]) + 31) / 32 + int'(sizes[31:16]) + 2 : -1;
+    crc_good = !corrupt && length >= 9 && frame_crc(length - 1) == words[length - 1];
+    well_formed = !cut_short && crc_good && length == declared;
+    trailer = (length >= 2) ? words[length - 2] : 32'd0;
+    if (cut_short && !link_cut) begin
+      other_failures++;
+      $display("%t FAIL carrier %0d: frame cut after %0d words without a transmit reset%s", $realtime, CARRIER,
+               length, ending);
+    end else if (!cut_short && !well_formed) begin
+      other_failures++;
+      $display("%t FAIL carrier %0d: frame of %0d words, H6 declares %0d, CRC %s", $realtime, CARRIER, length,
+               declared, crc_good ? "good" : "bad");
+    end
+    if (core_cut && !cut_short) begin
+      core_cut_frames++;
+      $display("%t carrier %0d: frame of %0d words in flight at the core reset, status %02h, CRC %s, H6 declares %0d",
+               $realtime, CARRIER, length, trailer[7:0], crc_good ? "good" : "bad", declared);
+    end
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
 
     // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
@@ -209,22 +240,27 @@ module frame_checker import fallow_tb_pkg::*; #(
       end
     end
 
+    // compare word by word
+    mismatch = -1;
+    for (int j = 0; j < expect_length[e] && j < length; j++)
+      if (mismatch < 0 && words[j] !== expect_words[expect_first[e] + j]) mismatch = j;
+    exact = !corrupt && mismatch < 0 && length == expect_length[e];
+
+    // A frame that the core reset met in flight is finished whole, with ABORTED unless it was
+    // already complete
+    if (core_cut && !cut_short && !exact && !trailer[4]) begin
+      other_failures++;
+      $display("%t FAIL carrier %0d slot %0d symbol %0d: frame in flight at the core reset differs and is not ABORTED",
+               $realtime, CARRIER, slot, symbol);
+    end
+
     if (expect_flags[e] / 2 % 2 == 1) begin
       skipped++;
       slot_skipped[slot]++;
     end else begin
-      crc_good = !corrupt && length >= 9 && frame_crc(length - 1) == words[length - 1];
-      trailer = (length >= 2) ? words[length - 2] : 32'd0;
-
-      // compare word by word
-      mismatch = -1;
-      for (int j = 0; j < expect_length[e] && j < length; j++)
-        if (mismatch < 0 && words[j] !== expect_words[expect_first[e] + j]) mismatch = j;
-      exact = !corrupt && mismatch < 0 && length == expect_length[e];
-
       // a marked frame may stand in where the flags allow it, and for an early frame only a short
       // one that carries CUT
-      acceptable = expect_flags[e] % 2 == 1 && crc_good && length >= 9 &&
+      acceptable = expect_flags[e] % 2 == 1 && well_formed &&
                    words[0] == expect_words[expect_first[e]] && (trailer[7:0] & 8'h3B) != 8'h00;
       if ((expect_flags[e] & FLAG_EARLY) != 0)
         acceptable = acceptable && length == 9 && trailer[5];
@@ -237,11 +273,11 @@ module frame_checker import fallow_tb_pkg::*; #(
         residual_passed.push_back(exact || acceptable);
       end
 
-      if ((corrupt || ending != "") && expect_flags[e] / 4 % 2 == 1) begin
-        // a frame cut by a reset counts as absent
+      if (cut_short && expect_flags[e] / 4 % 2 == 1) begin
+        // a frame cut by a transmit reset counts as absent
         absent++;
-        $display("%t carrier %0d slot %0d symbol %0d: frame cut after %0d words, allowed", $realtime,
-                 CARRIER, slot, symbol, length);
+        $display("%t carrier %0d slot %0d symbol %0d: frame cut after %0d words%s", $realtime,
+                 CARRIER, slot, symbol, length, link_cut ? " by a transmit reset, allowed" : "");
       end else if (exact || acceptable) begin
         passed++;
         frames_passed++;
@@ -268,6 +304,8 @@ module frame_checker import fallow_tb_pkg::*; #(
           if (in_frame) check_frame(", cut by a start column");
           in_frame = 1'b1;
           corrupt = 1'b0;
+          core_cut = 1'b0;
+          link_cut = link_reset === 1'b1;
           words.delete();
           start_time = $realtime;
         end
@@ -297,6 +335,10 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
   end
 
+  // note the resets that meet a frame in flight
+  always @(posedge core_reset) if (in_frame) core_cut = 1'b1;
+  always @(posedge link_reset) if (in_frame) link_cut = 1'b1;
+
   // look for missing frames at the end
   always @(posedge finish) begin
     int missing;
@@ -318,8 +360,8 @@ module frame_checker import fallow_tb_pkg::*; #(
       $display("%t FAIL carrier %0d: %0d data columns outside a frame", $realtime, CARRIER, stray_columns);
       other_failures++;
     end
-    $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared",
-             CARRIER, passed, marked, failed, missing, absent, skipped);
+    $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared, %0d in flight at a core reset",
+             CARRIER, passed, marked, failed, missing, absent, skipped, core_cut_frames);
     if (first_frames != 0)
       $display("carrier %0d: strobe to end of symbol 0 at most %0.3f us (slot %0d) over %0d slots", CARRIER,
                first_frame_worst[CARRIER] / 1000.0, first_frame_slot[CARRIER], first_frames);
@@ -357,14 +399,16 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   int          trailer_index [2];
   logic [31:0] first_header [2];
 
-  // frame being read
+  // frame being read, or discarded after its H6 alone
   int          read_slot;
   int          last_read;
   logic        reading;
   logic        late_seen;
+  int          drop_slot;
+  logic        dropping;
 
   // results
-  int          frames_read, late_frames, violations, late_reads;
+  int          frames_read, frames_dropped, late_frames, violations, late_reads;
   string       data_where;
 
   initial begin
@@ -377,7 +421,10 @@ module buffer_monitor import fallow_tb_pkg::*; #(
     last_read = -1;
     reading = 1'b0;
     late_seen = 1'b0;
+    drop_slot = 0;
+    dropping = 1'b0;
     frames_read = 0;
+    frames_dropped = 0;
     late_frames = 0;
     violations = 0;
     late_reads = 0;
@@ -417,12 +464,16 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   end
 
   // Check every read against the writes of its own frame. A word that the reader takes before it
-  // is written fails, unless the reader has already marked the frame late.
+  // is written fails, unless the reader has already marked the frame late. A discarded frame is
+  // read at H6 alone, which must be written for it, and may be retired only once its trailer is
+  // written, because the reader sizes it from H6 and the next frame starts behind it.
   always @(posedge tx_clk) begin
-    int  slot, index;
-    real lead;
+    int    slot, index, trailer;
+    real   lead;
+    string kind;
     if (tx_rst !== 1'b0 || core_rst !== 1'b0) begin
       reading = 1'b0;
+      dropping = 1'b0;
     end else begin
       if (late_pulse === 1'b1 && reading) begin
         late_seen = 1'b1;
@@ -437,6 +488,19 @@ module buffer_monitor import fallow_tb_pkg::*; #(
         if (late_seen && last_read == trailer_index[read_slot])
           violation($sformatf("%s marked late although every word was read", frame_name(read_slot)));
         reading = 1'b0;
+      end else if (frame_read === 1'b1 && dropping) begin
+        frames_dropped++;
+        trailer = drop_slot * SLOT_WORDS + trailer_index[drop_slot];
+        if (trailer_index[drop_slot] < 0 || trailer_index[drop_slot] >= SLOT_WORDS ||
+            written_at[trailer] < claimed_at[drop_slot])
+          violation($sformatf("discarded %s retired before its trailer (word %0d) was written",
+                              frame_name(drop_slot), trailer_index[drop_slot]));
+        else
+          $display("%t carrier %0d symbol buffer: discarded %s retired after its trailer", $realtime, CARRIER,
+                   frame_name(drop_slot));
+        dropping = 1'b0;
+      end else if (frame_read === 1'b1) begin
+        violation("frame retired without a read of its H0 or H6");
       end
 
       if (tx_re === 1'b1 && !$isunknown(tx_raddr) && int'(tx_raddr) < 2 * SLOT_WORDS) begin
@@ -447,6 +511,12 @@ module buffer_monitor import fallow_tb_pkg::*; #(
           reading = 1'b1;
           late_seen = 1'b0;
         end
+        kind = "";
+        if (!reading && index == HEADER_WORDS - 1) begin
+          drop_slot = slot;
+          dropping = 1'b1;
+          kind = "discarded ";
+        end
         last_read = index;
         buffer_reads[CARRIER]++;
         lead = $realtime - written_at[tx_raddr];
@@ -455,8 +525,8 @@ module buffer_monitor import fallow_tb_pkg::*; #(
           if (late_seen && index >= HEADER_WORDS && index != trailer_index[slot])
             late_reads++;
           else
-            violation($sformatf("%s word %0d (%s) read before it was written for this frame", frame_name(slot),
-                                index, word_kind(slot, index)));
+            violation($sformatf("%s%s word %0d (%s) read before it was written for this frame", kind,
+                                frame_name(slot), index, word_kind(slot, index)));
         end else if (index < HEADER_WORDS) begin
           if (header_lead[CARRIER] < 0.0 || lead < header_lead[CARRIER]) header_lead[CARRIER] = lead;
         end else if (index == trailer_index[slot]) begin
@@ -470,8 +540,8 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   end
 
   always @(posedge finish) begin
-    $display("carrier %0d symbol buffer: %0d frames read, %0d marked late, %0d reads after a late mark, %0d violations",
-             CARRIER, frames_read, late_frames, late_reads, violations);
+    $display("carrier %0d symbol buffer: %0d frames read, %0d discarded, %0d marked late, %0d reads after a late mark, %0d violations",
+             CARRIER, frames_read, frames_dropped, late_frames, late_reads, violations);
     $display("carrier %0d smallest lead of write over read: data %0.1f ns (%s), header %0.1f ns, trailer %0.1f ns",
              CARRIER, data_lead[CARRIER], data_where, header_lead[CARRIER], trailer_lead[CARRIER]);
     other_failures += violations;
