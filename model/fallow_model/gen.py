@@ -113,6 +113,13 @@ def host_events(case):
             t = commit + 2_000 + 1_000 * n
             events.append(qspi("read", t, crs_active(carrier), crs.register()))
 
+    for access in case.host:
+        t = case.slot_start_ns(access["slot"]) + int(access["at_us"] * 1000)
+        if "read" in access:
+            events.append(qspi("read", t, access["read"], access["expect"]))
+        else:
+            events.append(qspi("write", t, access["write"], access["data"]))
+
     for reset in case.resets:
         events.extend(reset_host_events(case, reset))
     events.extend(register_sweep(case))
@@ -151,6 +158,7 @@ def register_sweep(case):
               0x028: 1 if moved else 0}
     for carrier, count in case.rx_dropped.items():
         counts[0x130 + 0x40 * carrier] = count
+    counts.update(case.counters)
     for link in (0, 1):
         counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last
                                           for error in case.lane_errors)

@@ -16,6 +16,11 @@ CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "filler
 ERROR_KINDS = {"crc", "lost_start"}
 RESET_KINDS = {"pin", "pll_a", "pll_b"}
 SENDER_RULES = {"at_strobe", "run_ahead"}
+
+# Per-carrier counter registers, offset from 0x100 + 0x40 c
+COUNTERS = {"desc_bound": 0x08, "desc_dropped": 0x0C, "cb_dropped": 0x10, "slot_empty": 0x14,
+            "slot_error": 0x18, "bad_desc": 0x1C, "frame_late": 0x20, "crc_error": 0x24,
+            "overflow": 0x28, "missing_cb": 0x2C}
 CORE_RESET_KINDS = {"pin", "pll_a"}
 
 
@@ -68,6 +73,8 @@ class Scenario:
     lane_errors: list = field(default_factory=list)
     stale_frames: list = field(default_factory=list)
     rx_dropped: dict = field(default_factory=dict)
+    counters: dict = field(default_factory=dict)
+    host: list = field(default_factory=list)
     moved: dict = None
     sender: str = "at_strobe"
 
@@ -199,7 +206,7 @@ def build(name, text):
     unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
-                           "stale_frames", "sender", "rx_dropped"}
+                           "stale_frames", "sender", "rx_dropped", "counters", "host"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -269,6 +276,8 @@ def build(name, text):
             params = {**defaults, **spec, **{k: v for k, v in override.items() if k not in ("bad", "early")}}
             entry.desc = build_descriptor(params, index, frame, slot)
             for key, value in (override.get("bad") or {}).items():
+                if key == "prb":
+                    value = parse_prbs(value)
                 if hasattr(entry.desc, key):
                     setattr(entry.desc, key, value)
                 entry.raw[key] = value
@@ -337,4 +346,20 @@ def build(name, text):
         if not (0 <= int(carrier) <= 3 and int(count) >= 0):
             raise ScenarioError("bad rx_dropped entry %s: %s" % (carrier, count))
     scenario.rx_dropped = {int(carrier): int(count) for carrier, count in text.get("rx_dropped", {}).items()}
+
+    # Expected counter values at the register sweep, as {register address: count}
+    for name, per_carrier in (text.get("counters") or {}).items():
+        if name not in COUNTERS:
+            raise ScenarioError("unknown counter %s" % name)
+        for carrier, count in per_carrier.items():
+            if not (0 <= int(carrier) <= 3 and int(count) >= 0):
+                raise ScenarioError("bad %s entry %s: %s" % (name, carrier, count))
+            scenario.counters[0x100 + 0x40 * int(carrier) + COUNTERS[name]] = int(count)
+
+    # Extra host accesses, each a read with its expected value or a write
+    for access in text.get("host") or []:
+        if not ("read" in access) ^ ("write" in access) or ("read" in access) != ("expect" in access) \
+                or ("write" in access) != ("data" in access) or not 0 <= access["slot"] < scenario.slots:
+            raise ScenarioError("bad host access %s" % access)
+    scenario.host = list(text.get("host") or [])
     return scenario

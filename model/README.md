@@ -58,6 +58,8 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
 | `sender` | `at_strobe`: each slot's input begins at its slot start, `run_ahead`: a slot's input may begin once the slot before is sent and R0 into it has passed | `at_strobe` |
 | `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
+| `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`) and carrier, the count that the register sweep expects | none |
+| `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` or `write` and `data` (addresses and values as numbers) | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -67,7 +69,8 @@ The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2
 `{subframes: [1, 8], frames: even}`, which sets the flag in subframes 1 and 8 of even radio
 frames only. A carrier may carry `renumber: {from: SLOT, offset: N}`, which moves the DU's frame and
 slot numbers by N slots from that slot on (N of 2 or more, modulo 10,240). A per-slot override can be `absent` (no descriptor is sent), can carry
-`bad: {field: value}`, which sends the descriptor with that field out of range, or `early: true`,
+`bad: {field: value}`, which sends the descriptor with that field out of range (a `prb` value is
+written as for the descriptor, so `bad: {prb: "0-84"}` with Qm 10 and 4 layers breaks the symbol limit), or `early: true`,
 which sends the descriptor after the last frame of the slot before.
 
 ## Expected frames
@@ -104,7 +107,8 @@ In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,00
 be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS
 registers, the unused words, an unmapped and an unaligned address (both read as 0), the strobe
 counters, the alignment and clock loss counters of each link and the RX_CB_DROPPED counts that the
-scenario lists are checked, counted from the last core reset. The other counters are only read.
+scenario lists (`rx_dropped`, `counters`) are checked, counted from the last core reset, so they
+include the warm-up slots. The other counters are only read.
 
 A core reset (`pin` or `pll_a`) clears the registers. The host reads the ID during it and expects
 all ones, writes R0 during it and later reads back the reset value, which shows the write was
