@@ -84,7 +84,7 @@ Bytes       Field
 15          number of symbols L (1 to 14), S + L <= 14
 16 to 17    DMRS symbol bitmap, bit l set when symbol l holds DMRS, bits 14 and 15 zero
 18          bit 0: two CDM groups without data (0 means one), bit 1: MBSFN subframe, others zero
-19          Qm (2, 4, 6 or 8)
+19          Qm (2, 4, 6, 8 or 10)
 20          layers (1 to 4)
 21          base graph (1 or 2)
 22 to 23    Zc (2 to 384)
@@ -96,8 +96,12 @@ Bytes       Field
 ==========  ======================================================================
 
 A descriptor is bad when a field is out of its range, when K' < 2 Zc or K' > K, when the fillers do
-not lie inside the buffer (fs + F > Ncb), when Ncb > N or when Ncb - F < 64. A bad descriptor makes an
-empty slot with the bad-descriptor status.
+not lie inside the buffer (fs + F > Ncb), when Ncb > N or when Ncb - F < 64. It is also bad when
+C > 0 and nPRB x 12 x layers x Qm exceeds 40,704 bits, with nPRB the number of bits set in the PRB
+bitmap (the symbol limit of the specification). At Qm = 10 this allows four layers over at most 84
+PRBs. A bad descriptor makes an empty slot with the bad-descriptor status and is counted in
+BAD_DESC. The symbol limit does not apply when C = 0, so a descriptor that keeps Qm = 10, four
+layers and all 106 PRBs with C = 0 is good, and its slot goes out with status zero.
 
 The codeblock payload is the circular buffer d[0] to d[Ncb - 1] of 38.212 section 5.4.2.1, bit k of
 the payload being d[k], with the filler positions sent as zeros and zero padding to a whole column.
@@ -176,7 +180,7 @@ an end column.
 Word   Content
 =====  ===================================================================================
 H0     byte 0 carrier, byte 1 symbol (0 to 13), byte 2 slot number, byte 3 zero
-H1     bits 15 to 0 frame number, byte 2 Qm, byte 3 layers (both zero in a frame without data)
+H1     bits 15 to 0 frame number, byte 2 Qm (2 to 10), byte 3 layers (both zero in a frame without data)
 H2-H5  PRB bitmap, bit j of H2 is PRB j, bit j of H3 is PRB 32 + j and so on, zero without data
 H6     bits 15 to 0 npos, bits 31 to 16 ndw
 =====  ===================================================================================
@@ -184,9 +188,10 @@ H6     bits 15 to 0 npos, bits 31 to 16 ndw
 A data symbol has npos = 12 x nPRB RE positions, numbered in frequency order over the allocated PRBs,
 and every other frame has npos = 0. The mask has ceil(npos / 32) words, and bit p (bit p mod 32 of
 word p / 32) is set when position p carries data. The data field has ndw = ceil(npos x W / 32) words
-with W = Nl x Qm, and position p occupies field bits p W to p W + W - 1 (bit b is bit b mod 32 of
-word b / 32). Layer v's Qm-bit group occupies bits v Qm to v Qm + Qm - 1 of its position. Positions
-without data and the padding are zero. The CRC word is the CRC-32 of the input link over H0 to the
+with W = Nl x Qm (2 to 40 bits), and position p occupies field bits p W to p W + W - 1 (bit b is
+bit b mod 32 of word b / 32). Layer v's Qm-bit group occupies bits v Qm to v Qm + Qm - 1 of its
+position. Positions without data and the padding are zero. Because of the symbol limit, npos x W is
+at most 40,704 and ndw at most 1,272. The CRC word is the CRC-32 of the input link over H0 to the
 trailer, byte 0 of each word first, little-endian.
 
 The trailer's byte 0 is the frame status, and bytes 1 to 3 are zero.

@@ -29,8 +29,8 @@ You feed a carrier with a slot descriptor followed by the full circular buffer o
 5. The assembler releases each symbol frame at a fixed time after the slot strobe, and the transmit
    link sends it cut-through.
 
-Release-1 envelope
-------------------
+Envelope
+--------
 
 The cell uses 15 kHz subcarrier spacing, so a slot lasts 1 ms and holds 14 symbols. Within that,
 each carrier supports the following.
@@ -42,14 +42,26 @@ Carrier width                           up to 106 PRBs (1,272 subcarriers)
 Codewords                               one PDSCH codeword a slot
 PRB allocation                          any bitmap of the 106 PRBs, non-interleaved VRB to PRB
 PDSCH symbols                           first symbol S of 0 to 13, length L of 1 to 14, S + L <= 14
-Modulation order Qm                     2, 4, 6, 8
+Modulation order Qm                     2, 4, 6, 8, 10
 Layers Nl                               1 to 4
 DMRS                                    type 1, one or two CDM groups without data
 Codeblocks C                            0 to 64 (0 is a slot without PDSCH)
 Base graph, Zc, K', Ncb                 as 38.212 section 5.3.2, Ncb given by the encoder
 Redundancy version                      0 to 3
 Largest symbol                          40,704 data bits (106 x 12 x 4 x 8)
+Symbol limit                            nPRB x 12 x Nl x Qm <= 40,704 when C > 0
 ======================================  =================================================
+
+The symbol limit counts every RE position of the allocated PRBs, whether or not it carries data.
+For Qm of 8 or less every descriptor meets it. At Qm = 10 you can send up to three layers over any
+PRB set and four layers over at most 84 PRBs (40,320 bits). A descriptor with C > 0 beyond the limit
+is a bad descriptor, so its slot goes out empty with BAD_DESCRIPTOR and is counted. A slot with
+C = 0 has no data, so the limit does not apply to it, whatever its Qm, layers and PRB bitmap hold.
+Such a slot goes out with status zero and is not counted. The limit is derived under Timing.
+
+Qm can change from one slot to the next on every carrier, and the two carriers of a link can use
+different values. Each slot takes its Qm from its own descriptor, so no idle slot is needed between
+two modulation orders.
 
 Rate matching around CSI-RS, SSB and PT-RS is outside the envelope. Scrambling is left to the
 modulation device.
@@ -151,11 +163,16 @@ Throughput
 
 The selector emits one Qm-bit group a cycle and the scatter takes one a cycle. A symbol holds at most
 1,272 RE positions times Nl layers, which is 5,088 groups, so no symbol takes more than 5,088 cycles
-(56.5 us at 90 MHz) against its 71.4 us. One group a cycle gives 720 Mb/s at Qm = 8 and 540 Mb/s at
-Qm = 6, above the 500 Mb/s to sustain. At Qm = 2 and 4 the grid itself caps a carrier at 10,176 and
-20,352 bits a symbol (143 and 285 Mb/s), so the same rate covers every modulation order. The mask of
-a symbol is produced 12 positions a cycle, 106 cycles at most, and each codeblock change costs the
-selector a few cycles of prefetch.
+(56.5 us at 90 MHz) against its 71.4 us. At Qm = 10 the symbol limit allows at most 4,032 groups
+(four layers over 84 PRBs), which take 44.8 us. One group a cycle gives 900 Mb/s at Qm = 10,
+720 Mb/s at Qm = 8 and 540 Mb/s at Qm = 6, above the 500 Mb/s to sustain. At Qm = 2 and 4 the grid
+itself caps a carrier at 10,176 and 20,352 bits a symbol (143 and 285 Mb/s), so the same rate covers
+every modulation order. The mask of a symbol is produced 12 positions a cycle, 106 cycles at most,
+and each codeblock change costs the selector a few cycles of prefetch.
+
+The selector reads one 32-bit window of the store a cycle, in turn for each of its Qm rows. A row
+therefore gets 32 bits every Qm cycles and uses Qm bits in that time, at most 10 of the 32, so no
+row starves. The first round of a codeblock takes Qm window reads, ten at Qm = 10.
 
 Timing
 ------
@@ -260,6 +277,31 @@ up to the store and the two frame buffers, and then longer runs are absorbed. Th
 (tests/cases/full_frame.yaml) releases eleven consecutive full symbols (symbols 3 to 13 of its MBSFN
 slots) on time. A slot of 500 kbit a carrier spread over its data symbols needs 3.0 of the
 3.15 Gb/s and never falls behind. R0 is a register (default 7,650 core cycles, which is 85 us).
+
+Symbol limit
+~~~~~~~~~~~~
+
+The symbol limit of 40,704 bits keeps R0, the first-symbol latency, the input budget, the symbol
+buffer and the output link budget as derived above for Qm of 8 or less. Four layers of Qm = 10 over
+106 PRBs would break them. The table compares that symbol with the largest one that the limit
+allows at Qm = 10. Frames count H0 to the CRC word, and the channel time adds the start and end
+columns at 40 ns each. The input time is for both carriers of a link at three input bits per output
+bit.
+
+=============================================  ====================  ====================
+Qm = 10, four layers                           106 PRBs              84 PRBs
+=============================================  ====================  ====================
+data bits a symbol                             50,880                40,320
+symbol frame                                   1,639 words           1,301 words
+time on the 0.8 Gb/s channel                   65.6 us               52.1 us
+end of the first symbol frame at R0 = 85 us    150.6 us              137.1 us
+input link time a symbol, 71.4 us available    96.9 us               76.8 us
+=============================================  ====================  ====================
+
+With 106 PRBs the first frame would end after the 150 us limit even with its data complete at the
+release. Each such symbol would also take 25.5 us more input link time than the symbol lasts, more
+than the 15 us of slack that R0 leaves, so the second of two in a row would go late. Its frame would
+not fit in the 1,536 words that the symbol buffer keeps for a frame either. With 84 PRBs every figure stays within those derived for 40,704 bits.
 
 Input budget with input at the strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,7 +410,9 @@ Symbol buffer
 ~~~~~~~~~~~~~
 
 Each carrier's symbol buffer holds two frames of 1,536 words in 6 EBR (3,072 words). The largest frame
-is 7 header words, 40 mask words, 1,272 data words and a status word (1,320 words). Frames without data
+is 7 header words, 40 mask words, 1,272 data words and a status word (1,320 words). At Qm = 10 the
+largest is 7 header words, 32 mask words, 1,260 data words and the status word (1,300 words, four
+layers over 84 PRBs). Frames without data
 (symbols outside the allocation and the frames of an empty slot) use no buffer, because the transmit
 link builds them itself.
 
@@ -376,8 +420,8 @@ Link budgets
 ~~~~~~~~~~~~
 
 The input link needs 3.0 Gb/s against 3.15 Gb/s after framing, which leaves 5%. An output channel
-carries 0.8 Gb/s, and the largest frame of 1,322 words plus the start and end columns takes 52.9 us of
-the 71.4 us symbol.
+carries 0.8 Gb/s, and the largest frame of 1,321 words with its CRC, plus the start and end columns,
+takes 52.9 us of the 71.4 us symbol. The largest frame at Qm = 10 takes 52.1 us.
 
 Slot timing
 -----------
