@@ -40,6 +40,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   int          slot_skipped [$];
   int          passed, failed, skipped, marked, absent;
   int          first_frames;
+  int          data_frames [11];
 
   initial begin
     done = 1'b0;
@@ -53,6 +54,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     marked = 0;
     absent = 0;
     first_frames = 0;
+    data_frames = '{default: 0};
     wait (setup_done === 1'b1);
     load_expected();
   end
@@ -111,6 +113,33 @@ module frame_checker import fallow_tb_pkg::*; #(
     frame_crc = ~crc;
   endfunction
 
+  // Check a whole frame's header by the interface rules alone, so that the model and the RTL
+  // cannot agree on a wrong size.
+  function automatic string header_problem(input int length);
+    int          qm, layers, npos, ndw, prbs, bits;
+    qm = int'(words[1][23:16]);
+    layers = int'(words[1][31:24]);
+    npos = int'(words[6][15:0]);
+    ndw = int'(words[6][31:16]);
+    prbs = $countones(words[2]) + $countones(words[3]) + $countones(words[4]) + $countones(words[5]);
+    bits = npos * layers * qm;
+    header_problem = "";
+    if (npos == 0) begin
+      if (qm != 0 || layers != 0 || prbs != 0 || ndw != 0 || length != 9)
+        header_problem = $sformatf("frame without data has Qm %0d, %0d layers, %0d PRBs, ndw %0d, %0d words",
+                                   qm, layers, prbs, ndw, length);
+    end else if (!(qm inside {2, 4, 6, 8, 10}) || layers < 1 || layers > 4) begin
+      header_problem = $sformatf("Qm %0d with %0d layers", qm, layers);
+    end else if (npos != 12 * prbs || bits > 40704) begin
+      header_problem = $sformatf("npos %0d over %0d PRBs, %0d bits a symbol", npos, prbs, bits);
+    end else if (ndw != (bits + 31) / 32 || length != 7 + (npos + 31) / 32 + ndw + 2) begin
+      header_problem = $sformatf("ndw %0d and %0d words for npos %0d at W = %0d", ndw, length, npos,
+                                 layers * qm);
+    end else begin
+      data_frames[qm]++;
+    end
+  endfunction
+
   task automatic fail_frame(input int slot, input int symbol, input string why);
     failed++;
     frames_failed++;
@@ -157,6 +186,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     logic [31:0] header, listed;
     logic [31:0] trailer;
     logic        crc_good, exact, acceptable;
+    string       problem;
 
     length = words.size();
     locate(slot, symbol, offset);
@@ -209,13 +239,16 @@ module frame_checker import fallow_tb_pkg::*; #(
       end
     end
 
-    if (expect_flags[e] / 2 % 2 == 1) begin
+    crc_good = !corrupt && length >= 9 && frame_crc(length - 1) == words[length - 1];
+    trailer = (length >= 2) ? words[length - 2] : 32'd0;
+    problem = (crc_good && ending == "") ? header_problem(length) : "";
+
+    if (problem != "") begin
+      fail_frame(slot, symbol, {"header: ", problem});
+    end else if (expect_flags[e] / 2 % 2 == 1) begin
       skipped++;
       slot_skipped[slot]++;
     end else begin
-      crc_good = !corrupt && length >= 9 && frame_crc(length - 1) == words[length - 1];
-      trailer = (length >= 2) ? words[length - 2] : 32'd0;
-
       // compare word by word
       mismatch = -1;
       for (int j = 0; j < expect_length[e] && j < length; j++)
@@ -320,6 +353,8 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
     $display("carrier %0d: %0d passed (%0d marked), %0d failed, %0d missing, %0d absent as allowed, %0d not compared",
              CARRIER, passed, marked, failed, missing, absent, skipped);
+    $display("carrier %0d: data frames by Qm: 2: %0d, 4: %0d, 6: %0d, 8: %0d, 10: %0d", CARRIER,
+             data_frames[2], data_frames[4], data_frames[6], data_frames[8], data_frames[10]);
     if (first_frames != 0)
       $display("carrier %0d: strobe to end of symbol 0 at most %0.3f us (slot %0d) over %0d slots", CARRIER,
                first_frame_worst[CARRIER] / 1000.0, first_frame_slot[CARRIER], first_frames);
