@@ -13,7 +13,7 @@ tests/run_case.sh build/tb/cases/ci_crc_error icarus     # Icarus, four-state
 tests/run_cases.sh                                       # every CI case, in parallel
 ```
 
-`run_case.sh` builds the simulator once and rebuilds only when a source file or the script changes. It prints the failures and the per-slot progress, and passes only when the log ends with `N passed, 0 failed`. `run_cases.sh` generates each case, builds once and runs the cases side by side. It skips the full-size cases (`full_frame.yaml` and `front_loaded*.yaml`) unless you name them.
+`run_case.sh` builds the simulator once and rebuilds only when a source file or the script changes. It prints the failures and the per-slot progress, and passes only when the log ends with `N passed, 0 failed`. `run_cases.sh` generates each case, builds once and runs the cases side by side. It skips the full-size cases (`full_frame*.yaml`, `front_loaded*.yaml` and `qam1024_matrix.yaml`) unless you name them.
 
 | Setting | Meaning |
 |---|---|
@@ -68,6 +68,8 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 
 Each sender runs at 500 Mb/s a lane with its own clock error (`ppm0`, `ppm1`) against the reference, a forwarded clock edge in the middle of every bit, and a lane skew of -2 to +2 bits drawn from `lane_skew_seed` at power-up. Its start phase is random as well. Every lane has its own 8b/10b running disparity, starting at RD-.
 
+The senders and receivers do not decode descriptors or symbol frames, so they take every Qm (10 included) and every W up to 40 bits without change.
+
 Frames are taken from `link<l>.txt` in file order, and at least two idle columns separate two frames. A frame of slot s waits for slot s to start and is dropped once slot s+1 has started. Descriptors are never held. A codeblock frame waits while its carrier's `rdy` pin is low. The pin is sampled once per column (20 ns) into two flops, and a frame starts freely only while both are high. After each fall seen by the first flop exactly one more codeblock frame of that carrier may start, so the sender uses the whole permitted overshoot and never more.
 
 With `run_ahead 1` (scenario key `sender: run_ahead`) the sender may also start the frames of slot s+1 before slot s+1 starts. It does so once every frame of slot s on its link has been sent or dropped and R0 has passed since the start of slot s, where R0 follows the host writes and core resets as the frame checker does. That mark lies 16 core cycles after the bind deadline of slot s. The sender never runs more than one slot ahead, and the `rdy` and drop rules stay as above. After an `rx_clock_stop` on its link it waits until it has seen `rdy` of both carriers low and then high again, and then sends the frames of slot s+1 that it had already sent once more, from the descriptor, because the receive reset cleared them. The default, `run_ahead 0`, starts each slot's input at its slot start.
@@ -81,6 +83,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Check | Fails on |
 |---|---|
 | Frame content | any word that differs from `expect<c>.txt`, or a different length |
+| Frame header | a whole frame with a good CRC whose header breaks the interface rules, whatever `expect<c>.txt` holds. A data frame must have a Qm of 2, 4, 6, 8 or 10, 1 to 4 layers, npos of 12 for each PRB set in H2 to H5, at most 40,704 data bits, ndw = ceil(npos x W / 32) with W = Nl x Qm and a length of 9 + ceil(npos / 32) + ndw words. A frame without data must have 9 words and zero Qm, layers, PRB bitmap and ndw. |
 | Marked frames | a frame with flag bit 0 may instead carry a valid CRC, the expected H0 and a trailer status with EMPTY, INPUT_ERROR, LATE, ABORTED or CUT |
 | Warm-up frames | flag bit 1, never compared and may be missing |
 | Frames that may be absent | flag bit 2, set for the slots hit by a reset and for a release within 50 ns of a re-acquisition. Such a frame may be missing or cut short, and when it arrives whole it is compared as its other flags say. |
@@ -101,7 +104,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 
 The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
 
-The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
+The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, the number of data frames of each Qm that passed the header check, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
 
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
