@@ -301,7 +301,8 @@ input link time a symbol, 71.4 us available    96.9 us               76.8 us
 With 106 PRBs the first frame would end after the 150 us limit even with its data complete at the
 release. Each such symbol would also take 25.5 us more input link time than the symbol lasts, more
 than the 15 us of slack that R0 leaves, so the second of two in a row would go late. Its frame would
-not fit in the 1,536 words that the symbol buffer keeps for a frame either. With 84 PRBs every figure stays within those derived for 40,704 bits.
+not fit in the 1,536 words that the symbol buffer keeps for a frame either. With 84 PRBs every
+figure stays within those derived for 40,704 bits.
 
 Input budget with input at the strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
