@@ -16,12 +16,12 @@ CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "filler
 ERROR_KINDS = {"crc", "lost_start"}
 RESET_KINDS = {"pin", "pll_a", "pll_b"}
 SENDER_RULES = {"at_strobe", "run_ahead"}
+CORE_RESET_KINDS = {"pin", "pll_a"}
 
 # Per-carrier counter registers, offset from 0x100 + 0x40 c
 COUNTERS = {"desc_bound": 0x08, "desc_dropped": 0x0C, "cb_dropped": 0x10, "slot_empty": 0x14,
             "slot_error": 0x18, "bad_desc": 0x1C, "frame_late": 0x20, "crc_error": 0x24,
             "overflow": 0x28, "missing_cb": 0x2C}
-CORE_RESET_KINDS = {"pin", "pll_a"}
 
 
 class ScenarioError(ValueError):
@@ -347,7 +347,7 @@ def build(name, text):
             raise ScenarioError("bad rx_dropped entry %s: %s" % (carrier, count))
     scenario.rx_dropped = {int(carrier): int(count) for carrier, count in text.get("rx_dropped", {}).items()}
 
-    # Expected counter values at the register sweep, as {register address: count}
+    # Map the counts that the register sweep expects to their addresses
     for name, per_carrier in (text.get("counters") or {}).items():
         if name not in COUNTERS:
             raise ScenarioError("unknown counter %s" % name)
@@ -356,7 +356,7 @@ def build(name, text):
                 raise ScenarioError("bad %s entry %s: %s" % (name, carrier, count))
             scenario.counters[0x100 + 0x40 * int(carrier) + COUNTERS[name]] = int(count)
 
-    # Extra host accesses, each a read with its expected value or a write
+    # Check the extra host accesses, each a read with its expected value or a write
     for access in text.get("host") or []:
         if not ("read" in access) ^ ("write" in access) or ("read" in access) != ("expect" in access) \
                 or ("write" in access) != ("data" in access) or not 0 <= access["slot"] < scenario.slots:
