@@ -16,6 +16,7 @@ module tb_carrier_core;
   // Read the case
   int          case_beats, case_slot_beats, case_abort_beats, case_words, case_frames, case_cbs;
   int          case_gap;
+  int          case_total_words;
   logic [24:0] case_crs;
   logic [9:0]  case_frame;
   logic [3:0]  case_slot, case_s, case_l;
@@ -25,12 +26,16 @@ module tb_carrier_core;
     int fd;
     fd = $fopen("case.txt", "r");
     if (fd == 0) $fatal(1, "case.txt not found");
-    void'($fscanf(fd, "%d %d %d %d %d %d %d %h %d %d %d %d", case_beats, case_slot_beats,
-                  case_abort_beats, case_words, case_frames, case_cbs, case_gap, case_crs, case_frame,
-                  case_slot, case_s, case_l));
+    if ($fscanf(fd, "%d %d %d %d %d %d %d %h %d %d %d %d %d", case_beats, case_slot_beats,
+                case_abort_beats, case_words, case_frames, case_cbs, case_gap, case_crs, case_frame,
+                case_slot, case_s, case_l, case_total_words) != 13)
+      $fatal(1, "case.txt is incomplete");
     $fclose(fd);
     symbol_gap  = case_gap;
     slot_period = R0 + SYMBOLS * case_gap + 1000;
+
+    // Binding a bad descriptor needs a slot count, which a slot shorter than 84,000 cycles clears
+    if ($test$plusargs("bad_second")) slot_period = SLOT_CYCLES;
   end
 
   logic clk = 1'b0;
@@ -76,7 +81,9 @@ module tb_carrier_core;
   bit tx_reset     = $test$plusargs("tx_reset");
   bit too_few      = $test$plusargs("too_few");
   bit link_reset   = $test$plusargs("link_reset");
-  bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few || link_reset);
+  bit bad_second   = $test$plusargs("bad_second");
+  bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few || link_reset ||
+                       bad_second);
   logic tx_xrst, link_xrst;
 
   assign tx_xrst = tx_reset && cycle >= LATE_EVENT && cycle < LATE_EVENT + 100;
@@ -113,7 +120,10 @@ module tb_carrier_core;
     else            $readmemh("beats.hex", beats);
   end
 
+  // The bad-descriptor variant marks the second slot's descriptor bad, as the receive side does,
+  // and sends none of its codeblocks
   assign beat_count = two_slots ? case_beats : abort_slot ? case_abort_beats :
+                      bad_second ? case_slot_beats + 9 :
                       missing_cb ? case_slot_beats - 2 : case_slot_beats;
 
   // The error report of the abort variant is held back until the second frame is under way, and
@@ -126,6 +136,7 @@ module tb_carrier_core;
     ev_rdata = (beat_index < case_beats) ? beats[beat_index] : '0;
     if (too_few && beat_index >= 1 && beat_index <= 3) ev_rdata[31:0] = '0;
     if (too_few && beat_index == 4)                    ev_rdata[9:0]  = '0;
+    if (bad_second && beat_index == case_slot_beats)   ev_rdata[14]   = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -184,7 +195,7 @@ module tb_carrier_core;
       errors++;
     end
     if (fb_word_inc) begin
-      if (word_count >= (two_slots ? 2 : 1) * case_words) begin
+      if (word_count >= (two_slots ? case_total_words : case_words)) begin
         $display("ERROR: extra frame word %08x", fb_wdata);
         errors++;
       end else begin
@@ -273,6 +284,10 @@ module tb_carrier_core;
         want_kind   = KIND_SYNTH;
         want_status = 8'(1 << STATUS_LATE);
       end
+      if (bad_second && second) begin
+        want_kind   = KIND_SYNTH;
+        want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
+      end
       if (too_few && !second) begin
         want_kind   = KIND_SYNTH;
         want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
@@ -299,24 +314,28 @@ module tb_carrier_core;
     if (abort_slot)   $display("variant: slot aborted by a CRC error");
     if (tx_reset)     $display("variant: transmit reset during the second frame");
     if (too_few)      $display("variant: fewer REs than codeblocks");
+    if (bad_second)   $display("variant: second descriptor bad");
     if (link_reset)   $display("variant: receive reset while the last codeblocks are selected");
     repeat (10) @(posedge clk);
     rst = 1'b0;
     wait (cycle == FIRST_START + 2 * slot_period);
     $display("frames %0d/%0d, words %0d/%0d, releases %0d, contexts done %0d, released codeblocks %0d",
              frame_count, (two_slots ? 2 : 1) * case_frames, word_count,
-             (two_slots ? 2 : 1) * case_words, release_count, contexts_done,
+             two_slots ? case_total_words : case_words, release_count, contexts_done,
              released_count);
     $display("late frames %0d, datapath failures %0d", late_count, fail_count);
     if (stall_reader || tx_reset) begin
       if (frame_count != (tx_reset ? 4 : 2) || late_count != 2 || fail_count != 0) errors++;
     end else if (abort_slot || link_reset) begin
       if (frame_count != 2 || late_count != 0 || fail_count != 0) errors++;
+    end else if (bad_second) begin
+      if (frame_count != case_frames || word_count != case_words || late_count != 0 ||
+          fail_count != 0 || bad_count != 1) errors++;
     end else if (too_few) begin
       if (frame_count != 0 || late_count != 0 || fail_count != 1 || bad_count != 1) errors++;
     end else begin
       if (frame_count != (two_slots ? 2 : 1) * case_frames ||
-          word_count != (two_slots ? 2 : 1) * case_words || late_count != 0) errors++;
+          word_count != (two_slots ? case_total_words : case_words) || late_count != 0) errors++;
       if (fail_count != (missing_cb ? 1 : 0)) errors++;
     end
     if (release_count != 2 * SYMBOLS || contexts_done != 2) errors++;
