@@ -11,7 +11,9 @@ module reset_sync (
   // start asserted after configuration
   initial stage = 2'b11;
 
-  // assert at once, release after two edges
+  // Assert at once and release after two edges. The keep stops synthesis from merging the
+  // synchronizers of identical bridges, so each copy is placed next to its own loads.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) stage <= 2'b11;
     else        stage <= {stage[0], 1'b0};

@@ -83,6 +83,9 @@ module bit_selector #(
   assign accept    = job_valid && job_ready;
   assign finish    = grp_valid && grp_ready && grp_last;
 
+  // Keep one flag per carrier, because synthesis merges the identical flags of the four
+  // carriers into one flop whose fan-out crosses the device.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) alive <= 1'b0;
     else     alive <= 1'b1;
