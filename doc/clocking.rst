@@ -163,6 +163,13 @@ EMPTY and INPUT_ERROR and drops its codeblock bookkeeping, and the carrier datap
 whose codeblocks are not all selected, because the store restarts at word 0 after the reset. While
 the core side of a transmit bridge is asserted, the frame writer drops the frames in flight and pushes no release.
 
+The crossing ends take the core side of a receive bridge directly. Slot control and the slot check
+of the carrier datapath take a registered copy made in each carrier core, so they act one core cycle
+after the crossing ends. The event FIFO's read side is in reset by then and offers no beat, which a
+simulation check confirms. Every reset synchronizer carries a keep attribute, because synthesis
+would otherwise merge the identical bridges of the four carriers into one flop whose fan-out
+crosses the device.
+
 Clock-domain crossings
 ----------------------
 
