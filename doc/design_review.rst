@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed before any design work by working concrete cases through it: rates,
 buffer depths, clock crossings, resources and pins. Every finding below comes with the case that
-fails. Findings DR-1 to DR-12 come from that review. SR-1 to SR-6 come from a second reading of the
+fails. Findings DR-1 to DR-12 come from that review, and DR-13 and DR-14 from a review of the
+1024QAM change. SR-1 to SR-6 come from a second reading of the
 plan, in which nothing was run. A-1 to A-4 record the architecture changes made since, each with
 the case worked against it.
 
@@ -108,8 +109,9 @@ Review findings
      - serious
      - The 40,704-bit symbol limit holds for every Qm, so 1024QAM runs on up to 3 layers over
        106 PRBs or 4 layers over up to 84 PRBs.
-     - ``tests/unit/selector/run.sh`` runs the selector with ten rows. The full-rate run at
-       Qm = 10 is open until the 1024QAM release.
+     - ``tests/cases/full_frame_qam1024.yaml`` (four carriers at Qm = 10 near 500 kbit a slot,
+       release step ``full-frame-qam1024``), ``ci_qam1024_limit.yaml`` (4 layers over 84 PRBs
+       exact, 85 PRBs rejected)
    * - DR-9
      - A 10-bit MBSFN bitmap and a slot number of 0 to 19 could not follow an LTE MBSFN pattern
        that spans frames, so G was 38,400 bits wrong in every other frame.
@@ -136,6 +138,20 @@ Review findings
      - R0 defaults to 85 us, and the specification derives how many consecutive full symbols it
        absorbs.
      - ``tests/cases/full_frame.yaml``, run outside CI
+   * - DR-13
+     - A descriptor with C = 0 that keeps Qm = 10, 4 layers and 106 PRBs from a template failed the
+       symbol limit, so an empty slot went out with BAD_DESCRIPTOR and was counted.
+     - minor
+     - The limit applies only when C > 0.
+     - ``tests/cases/ci_qam1024_limit.yaml`` (empty slot, status zero, BAD_DESC not counted),
+       ``tests/unit/rx/run.sh``
+   * - DR-14
+     - The scatter had been timed only inside a carrier core before the wider 1024QAM fields were
+       added to it.
+     - note
+     - The carrier core with ten rows, the scatter and the selector are each timed alone at
+       120 MHz on four seeds before the full device.
+     - ``flow/ooc.sh``, runs/2026-12-21-qam-ooc.md
 
 Second reading
 --------------
