@@ -262,8 +262,12 @@ module rx_link
       .codeblock_dropped (carrier_dropped[c])
     );
 
-    // block the ports during a crossing reset
-    assign store_we[c]  = carrier_we[c] && !carrier_reset[c];
+    // Block the ports during a crossing reset. The store port is left to its own register in
+    // the carrier, which clears at the first edge of the reset, because gating it here put the
+    // link reset on a timed path into every store EBR. The one write that edge can still make
+    // lands before the restarted write pointer rewrites it, and the core reads no word of the
+    // store before its codeblock is released again.
+    assign store_we[c]  = carrier_we[c];
     assign ev_wvalid[c] = carrier_wvalid[c] && !carrier_reset[c];
     assign ready[c]     = carrier_ready[c] && !carrier_reset[c];
     assign codeblock_dropped[c] = carrier_dropped[c] && !carrier_reset[c];
