@@ -32,8 +32,10 @@ LVDS output links. A QSPI slave gives the host the configuration, counters and l
 ## Tools
 
 You need Yosys with read_slang, nextpnr-ecp5 with the Trellis database, ecppack, Verilator 5,
-Icarus Verilog, Python 3.11 with pytest and PyYAML, and GNU make. `.ci/run` installs whatever is
-missing from Debian and PyPI and then runs the test command.
+Icarus Verilog, Python 3.11 with pytest and PyYAML, and GNU make. `.ci/run` and `make release` both
+run `flow/prerequisites.sh`, which installs whatever is missing from Debian and PyPI and stops,
+naming the tool, when something is still missing (`RELEASE_INSTALL=0` makes the release only
+check).
 
 ## Test
 
@@ -41,7 +43,7 @@ The test command is
 
     make -j4 test
 
-It checks the pins against the Trellis database, lints the whole RTL with Verilator `-Wall`, runs
+It checks the pins against the Trellis database and against the pin lines of release 1.0, lints the whole RTL with Verilator `-Wall`, runs
 the reference model's unit tests, the unit testbenches and every short-frame case
 (`tests/cases/ci_*.yaml`) in Verilator, runs the planted faults, synthesizes the whole design with
 synth_ecp5, packs it for the device and checks the clock-domain crossings of the netlist.
@@ -57,6 +59,8 @@ synth_ecp5, packs it for the device and checks the clock-domain crossings of the
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
 | `tests/coverage.sh` | line coverage of the CI cases, fails under 90% |
 | `tests/run_cases.sh verilator tests/cases/full_frame.yaml` | a full 10 ms frame of four carriers |
+| `tests/run_cases.sh verilator tests/cases/full_frame_qam1024.yaml` | a full 10 ms frame of four carriers at Qm = 10 near 500 kbit a slot |
+| `tests/run_cases.sh verilator tests/cases/qam1024_matrix.yaml` | every bit-exact case class at Qm = 10 |
 | `tests/run_cases.sh verilator tests/cases/front_loaded*.yaml` | front-loaded full slots, with input at the strobe and run ahead |
 | `make release` | all of the above and the other full-size cases from a clean checkout, the seeds placed and routed while the simulations run |
 
