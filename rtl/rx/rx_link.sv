@@ -23,6 +23,13 @@ module rx_link
   output logic [1:0]            codeblock_dropped
 );
 
+  // Synchronize the link reset again inside the link, so that its many synchronous uses start
+  // from a flop placed among them instead of from the one shared flop of the clock controller.
+  // It asserts with the link reset and releases two edges later.
+  logic link_rst;
+
+  reset_sync link_reset (.clk, .rst_in(rst), .rst_out(link_rst));
+
   // decode each lane
   logic [7:0]      lane_locked;
   logic [7:0]      char_valid;
@@ -33,7 +40,7 @@ module rx_link
   for (genvar i = 0; i < 8; i++) begin : g_lane
     rx_lane lane (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (link_rst),
       .bits       (lane_bits[4*i +: 4]),
       .locked     (lane_locked[i]),
       .char_valid (char_valid[i]),
@@ -53,7 +60,7 @@ module rx_link
 
   rx_deskew deskew (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (link_rst),
     .lane_locked     (lane_locked),
     .char_valid      (char_valid),
     .char_data       (char_data),
@@ -75,9 +82,9 @@ module rx_link
   assign align_lost = aligned_before && !aligned;
 
   always_ff @(posedge clk) begin
-    aligned_before   <= aligned && !rst;
-    align_loss_pulse <= align_lost && !rst;
-    code_error_pulse <= column_valid && column_error != 8'h00 && !rst;
+    aligned_before   <= aligned && !link_rst;
+    align_loss_pulse <= align_lost && !link_rst;
+    code_error_pulse <= column_valid && column_error != 8'h00 && !link_rst;
   end
 
   // parse frames
@@ -102,7 +109,7 @@ module rx_link
 
   rx_deframer deframer (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (link_rst),
     .aligned         (aligned),
     .column_valid    (column_valid),
     .column_data     (column_data),
@@ -153,9 +160,9 @@ module rx_link
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      end_descriptor[c] <= end_valid && end_ok && end_mine[c] && header_type == 8'd1 && !rst;
-      end_codeblock[c]  <= end_valid && end_ok && end_mine[c] && header_type == 8'd2 && !rst;
-      end_failed[c]     <= end_valid && !end_ok && end_mine[c] && !rst;
+      end_descriptor[c] <= end_valid && end_ok && end_mine[c] && header_type == 8'd1 && !link_rst;
+      end_codeblock[c]  <= end_valid && end_ok && end_mine[c] && header_type == 8'd2 && !link_rst;
+      end_failed[c]     <= end_valid && !end_ok && end_mine[c] && !link_rst;
     end
     end_cause_held <= end_cause;
   end
@@ -196,7 +203,7 @@ module rx_link
 
   rx_compact compact (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (link_rst),
     .load          (header_valid),
     .filler_start  (filler_start[header_carrier[0]]),
     .filler_end    (filler_end[header_carrier[0]]),
@@ -217,7 +224,7 @@ module rx_link
   logic [1:0] carrier_dropped;
 
   for (genvar c = 0; c < 2; c++) begin : g_carrier
-    assign carrier_reset[c] = rst || xrst[c];
+    assign carrier_reset[c] = link_rst || xrst[c];
 
     rx_carrier carrier (
       .clk            (clk),
