@@ -110,11 +110,10 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
 
 ## Known issues
 
-1. Place and route: every seed meets every clock in release mode, but the margin on clk_core is
-   0.65 ns on seed 2 and 1.49 ns on seed 4, and seed 2 needed 1,945 s of routing from a 73.78 MHz
-   placement estimate. A per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is
-   not used. The worst clk_core path of seed 4 runs from a receive reset bridge's core end, used as
-   a synchronous input, through slot control's descriptor decision (7.96 ns of routing).
+1. Place and route: the least margins of the release run are given in the Status table. The worst
+   tx_word_clk path is the 8b/10b encoder's disparity chain, twelve LUT levels inside one lane, which
+   kept only 0.29 ns on two seeds of a pre-release run (runs/2026-12-21-qam-seeds.md). A per-carrier
+   region floorplan stalls nextpnr 0.11.1's static placer and is not used.
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
@@ -162,21 +161,39 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
    alike.
 10. The receive and transmit domains' first access after a reset is the first one their protocol
     allows (the first codeblock after rdy rises, the next symbol's release). No test sends into a
-    receive domain before rdy rises. A core reset cuts an output frame in flight, so the modulator
-    sees a frame without its end column.
+    receive domain before rdy rises. A core reset alone finishes an output frame in flight at its
+    declared length, with the words after the reset as zeros and ABORTED, and the rest of that slot
+    is not sent. A frame cut before its H6 leaves is tested only in the transmit unit testbench. The
+    flag that marks the cut is set asynchronously by the crossing reset and read by framer flops
+    that it does not reset, so a reset edge next to a clock edge can leave one word or the LATE bit
+    either way. The frame stays whole. The board reset and a PLL B lock loss still stop a frame in
+    flight without its end column.
 11. The release-spread bound of 51.1 ns is checked in simulation, where the routed skew of the
     release crossing and PLL jitter do not exist. The strobe's phase term is exercised only by
-    `strobe_phase.yaml`, outside CI. The transmit unit testbench still pools both channels against
-    60 ns.
+    `strobe_phase.yaml`, outside CI.
 12. `worst_first_symbol.yaml` carries 0.8% less input for symbol 0 than the derivation, because
     codeblocks come in whole numbers, and its straddling codeblock has only 2 REs in symbol 0, so
     the derivation's selection term is not exercised at the same time.
 13. The receive link is three times the plan's LUT estimate (10,650 against 3,600) because it holds
-    the filler compaction and eight 8b/10b decoders. The totals stay under the plan's 51,600.
-14. The testbench's optional fine lane skew (`+fine_skew`) passes only because the cell models have
-    no setup or hold time. Later strobe moves of under 20 us are rejected by the model and untested.
-    The frame checker places frames with the current R0, not the R0 that the slot started with.
-15. 1024QAM (Qm = 10) is not built. The selector elaborates and passes its unit test with ten rows,
-    and nothing else has been run at Qm = 10.
+    the filler compaction and eight 8b/10b decoders. The 1024QAM symbol-size check adds 280 LUT4 a
+    link out of context (runs/2026-12-21-qam-ooc.md). The totals stay under the plan's 51,600.
+14. The testbench checks the input sampling window only in its IDDRX2F model (850 ps either side
+    of each edge, the input budget less the sender skew). The models have no trace mismatch, jitter
+    or DELAYG error, so the fine lane skew (`+fine_skew`, at most 145 ps) moves only the sender's
+    term of the budget, and it runs outside CI. Later strobe moves of under 20 us are rejected by
+    the model and untested. The frame checker places frames with the current R0, not the R0 that
+    the slot started with.
+15. Qm changing between consecutive jobs with groups in flight is tested only in the selector's
+    unit testbench, because the mapper finishes every job of a slot before it starts the next slot.
+    `ci_qm_change.yaml` changes Qm from slot to slot on every carrier. A bad descriptor raises no
+    interrupt bit (slot error covers input errors and aborts only), so the interrupt check of
+    `ci_qam1024_limit.yaml` for the C = 0 template cannot fail; its counter checks can. The plan's
+    three-word RE positions do not occur (RL-9 in doc/design_review.rst).
 16. Under heavy load from other runs, the planted-fault checks have run past their old 300 s limit.
     The limit is now 900 s.
+17. At the first edge of a receive crossing reset a carrier can still make one store write, because
+    the store write enable is no longer gated by the reset (runs/2026-12-21-qam-seeds.md). The word
+    is rewritten before the core reads it again, by the argument in `rtl/rx/rx_link.sv`. No
+    monitor checks the store, so this is argued, not checked.
+18. The planted faults of the bit selector are drawn from the whole file, because its only change
+    for 1024QAM is its row count, which is not a candidate line.
