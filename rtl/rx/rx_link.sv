@@ -23,13 +23,6 @@ module rx_link
   output logic [1:0]            codeblock_dropped
 );
 
-  // Synchronize the link reset again inside the link, so that its many synchronous uses start
-  // from a flop placed among them instead of from the one shared flop of the clock controller.
-  // It asserts with the link reset and releases two edges later.
-  logic link_rst;
-
-  reset_sync link_reset (.clk, .rst_in(rst), .rst_out(link_rst));
-
   // decode each lane
   logic [7:0]      lane_locked;
   logic [7:0]      char_valid;
@@ -40,7 +33,7 @@ module rx_link
   for (genvar i = 0; i < 8; i++) begin : g_lane
     rx_lane lane (
       .clk        (clk),
-      .rst        (link_rst),
+      .rst        (rst),
       .bits       (lane_bits[4*i +: 4]),
       .locked     (lane_locked[i]),
       .char_valid (char_valid[i]),
@@ -60,7 +53,7 @@ module rx_link
 
   rx_deskew deskew (
     .clk             (clk),
-    .rst             (link_rst),
+    .rst             (rst),
     .lane_locked     (lane_locked),
     .char_valid      (char_valid),
     .char_data       (char_data),
@@ -82,9 +75,9 @@ module rx_link
   assign align_lost = aligned_before && !aligned;
 
   always_ff @(posedge clk) begin
-    aligned_before   <= aligned && !link_rst;
-    align_loss_pulse <= align_lost && !link_rst;
-    code_error_pulse <= column_valid && column_error != 8'h00 && !link_rst;
+    aligned_before   <= aligned && !rst;
+    align_loss_pulse <= align_lost && !rst;
+    code_error_pulse <= column_valid && column_error != 8'h00 && !rst;
   end
 
   // parse frames
@@ -109,7 +102,7 @@ module rx_link
 
   rx_deframer deframer (
     .clk             (clk),
-    .rst             (link_rst),
+    .rst             (rst),
     .aligned         (aligned),
     .column_valid    (column_valid),
     .column_data     (column_data),
@@ -160,9 +153,9 @@ module rx_link
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      end_descriptor[c] <= end_valid && end_ok && end_mine[c] && header_type == 8'd1 && !link_rst;
-      end_codeblock[c]  <= end_valid && end_ok && end_mine[c] && header_type == 8'd2 && !link_rst;
-      end_failed[c]     <= end_valid && !end_ok && end_mine[c] && !link_rst;
+      end_descriptor[c] <= end_valid && end_ok && end_mine[c] && header_type == 8'd1 && !rst;
+      end_codeblock[c]  <= end_valid && end_ok && end_mine[c] && header_type == 8'd2 && !rst;
+      end_failed[c]     <= end_valid && !end_ok && end_mine[c] && !rst;
     end
     end_cause_held <= end_cause;
   end
@@ -203,7 +196,7 @@ module rx_link
 
   rx_compact compact (
     .clk           (clk),
-    .rst           (link_rst),
+    .rst           (rst),
     .load          (header_valid),
     .filler_start  (filler_start[header_carrier[0]]),
     .filler_end    (filler_end[header_carrier[0]]),
@@ -224,7 +217,7 @@ module rx_link
   logic [1:0] carrier_dropped;
 
   for (genvar c = 0; c < 2; c++) begin : g_carrier
-    assign carrier_reset[c] = link_rst || xrst[c];
+    assign carrier_reset[c] = rst || xrst[c];
 
     rx_carrier carrier (
       .clk            (clk),
