@@ -71,3 +71,20 @@ disparity chain, twelve LUT levels inside one lane (2.38 ns logic, 5.34 ns routi
 The deframer path of the second run is not touched by the third run's change, so each receive link
 now synchronizes its reset again with its own keep-protected synchronizer, and every synchronous
 use in the link starts from it.
+
+| Seed | clk_core | rx_word_clk[0] | rx_word_clk[1] | tx_word_clk | Hold |
+|---|---|---|---|---|---|
+| 1 | 98.54 | 144.99 | 143.06 | 127.29 | met |
+| 2 | 108.61 | 134.12 | 145.12 | 143.35 | met |
+| 3 | still routing after 707 s from an 88.28 MHz estimate when the change was dropped | | | | |
+| 4 | 104.69 | 140.55 | 144.45 | 137.53 | met |
+
+The seeds met no better than the third run's. clk_core lost 8 to 12 MHz on seeds 1 and 4, with
+lower placement estimates, and tx_word_clk kept 0.14 ns on seed 1. The change was reverted in
+53c4bb6, so the release design is that of the third run, whose four seeds all met. The deframer's
+use of the link reset stays a possible worst path of rx_word_clk on other placements.
+
+## Not checked
+
+Only the third run's netlist had all four seeds meet. The second run's seed 3 path shows that the
+link reset can still reach the receive clocks' worst path. No per-carrier region was tried.
