@@ -61,7 +61,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     marked = 0;
     absent = 0;
     first_frames = 0;
-    data_frames = '{default: 0};
+    foreach (data_frames[i]) data_frames[i] = 0;
     wait (setup_done === 1'b1);
     load_expected();
   end
@@ -124,10 +124,13 @@ module frame_checker import fallow_tb_pkg::*; #(
   // cannot agree on a wrong size.
   function automatic string header_problem(input int length);
     int          qm, layers, npos, ndw, prbs, bits;
-    qm = int'(words[1][23:16]);
-    layers = int'(words[1][31:24]);
-    npos = int'(words[6][15:0]);
-    ndw = int'(words[6][31:16]);
+    logic [31:0] format_word, sizes_word;
+    format_word = words[1];
+    sizes_word = words[6];
+    qm = int'(format_word[23:16]);
+    layers = int'(format_word[31:24]);
+    npos = int'(sizes_word[15:0]);
+    ndw = int'(sizes_word[31:16]);
     prbs = $countones(words[2]) + $countones(words[3]) + $countones(words[4]) + $countones(words[5]);
     bits = npos * layers * qm;
     header_problem = "";
@@ -135,7 +138,7 @@ module frame_checker import fallow_tb_pkg::*; #(
       if (qm != 0 || layers != 0 || prbs != 0 || ndw != 0 || length != 9)
         header_problem = $sformatf("frame without data has Qm %0d, %0d layers, %0d PRBs, ndw %0d, %0d words",
                                    qm, layers, prbs, ndw, length);
-    end else if (!(qm inside {2, 4, 6, 8, 10}) || layers < 1 || layers > 4) begin
+    end else if (!(qm == 2 || qm == 4 || qm == 6 || qm == 8 || qm == 10) || layers < 1 || layers > 4) begin
       header_problem = $sformatf("Qm %0d with %0d layers", qm, layers);
     end else if (npos != 12 * prbs || bits > 40704) begin
       header_problem = $sformatf("npos %0d over %0d PRBs, %0d bits a symbol", npos, prbs, bits);
@@ -285,7 +288,9 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
 
     // check the header by the interface rules, except in a frame the core reset finished
-    problem = (crc_good && ending == "" && !(core_cut && trailer[4])) ? header_problem(length) : "";
+    problem = "";
+    if (crc_good && ending == "" && !(core_cut && trailer[4]))
+      problem = header_problem(length);
 
     if (problem != "") begin
       fail_frame(slot, symbol, {"header: ", problem});
