@@ -69,51 +69,58 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit 7aed212, whose design is that of 5dc319e. `make release` ran on it once as one
-command from a fresh clone with no build folder (runs/2026-12-20-release-1.0.md, 53 min 29 s on 15
-cores). Every step passed except the one case that shows the input-budget limit of known issue 6.
-The figures below come from that run unless a line names another. Later commits change only documents and
-the figures column of the release script.
+Release 1.1 is commit b3d0d3f. It adds 1024QAM (Qm = 10) to the envelope of release 1.0
+(commit 7aed212, runs/2026-12-20-release-1.0.md) on the same pins. `make release` ran on it once
+as one command from a fresh clone with no build folder (runs/2026-12-21-release-1.1.md, 76 min 16 s on
+15 cores). Every step passed except the one case that shows the input-budget limit of known issue
+6. The figures below come from that run unless a line names another. Later commits change only
+documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make -j4 test` | passed in 583 s | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 12 min 52 s on 15 cores | commit a360ebe |
-| short-frame cases, bit for bit at the pins | 14 of 14 pass | `make sim-ci` in the release run |
-| full 10 ms frame, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
-| other full-size cases (front-loaded slots run ahead and at the strobe, strobe moved later under full load, worst first symbol, resets) | 9 of 9 pass | release step `full-size` |
+| `make test` | passed in 1077 s, seeds running beside it | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 13 min 32 s on 15 cores, with other runs on the machine | commit 41bad68, whose tree differs from b3d0d3f only in documents and a testbench syntax change |
+| short-frame cases, bit for bit at the pins | 17 of 17 pass, 3 of them at Qm = 10 (`ci_qam1024`, `ci_qam1024_limit`, `ci_qm_change`) | `make sim-ci` in the release run |
+| full 10 ms frame at Qm = 10, four carriers over 4 x 84 and 3 x 106 PRBs | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
+| every bit-exact case class at Qm = 10 | 672 of 672 | `qam1024_matrix.yaml` |
+| descriptors at the symbol limit, one PRB beyond it and the C = 0 template | exact, BAD_DESCRIPTOR counted, empty with status zero and not counted | `ci_qam1024_limit.yaml` |
+| full 10 ms frame of release 1.0, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
+| other full-size cases of release 1.0 | 9 of 9 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE (known issue 6) | `front_loaded_full_at_strobe.yaml` |
-| CRC errors on link 0, link 1's carriers bit-exact | passes | `ci_crc_error.yaml` |
-| core reset alone in mid-traffic, links stay aligned | passes | `ci_core_reset.yaml` |
+| core reset alone in mid-traffic | every frame at the pins whole, the frames in flight finished with ABORTED, links stay aligned | `ci_core_reset.yaml` |
 | latency from the strobe to the end of symbol 0, input at the strobe | at most 138.095 us (derivation 138 us, limit 150 us) | `worst_first_symbol.yaml`, `full_frame.yaml` |
 | release spread per carrier | 35.6 ns, bound 51.1 ns (40.6 ns with the strobe off the core clock) | every case, `strobe_phase.yaml` |
-| line coverage of the CI cases | 96.4% | `tests/coverage.sh` |
+| carrier core with ten rows out of context at 120 MHz | 123.72 to 127.70 MHz on four seeds | runs/2026-12-21-qam-ooc.md |
+| pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
+| line coverage of the CI cases | 96.2% | `tests/coverage.sh` |
 | four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
 | gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 4 of 4 caught | `make faults` in `make test` |
+| planted faults | 7 of 7 caught | `make faults` in `make test` |
 | place and route, committed seed 4, no allow-fail | every clock met, hold met | release step `seeds` |
 | other seeds | 1, 2 and 3 meet every clock | release step `seeds` |
-| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 5.70 ns of 8 ns) | `make crossings` |
-| bitstream | packs (1,233,788 bytes) | `ecppack` |
-| utilization, seed 4 | 49,740 LUT (59%), 28,953 FF, 96 EBR, 4 MULT18 | nextpnr |
+| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 5.50 ns of 8 ns) | `make crossings` |
+| bitstream | packs (1,248,790 bytes) | `ecppack` |
+| utilization, seed 4 | 51,053 LUT (61%), 30,016 FF, 96 EBR, 4 MULT18 | nextpnr |
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 99.52 | 95.54 | 100.88 | 103.97 |
-| rx_word_clk[0] | 125 MHz | 142.53 | 144.76 | 145.18 | 141.68 |
-| rx_word_clk[1] | 125 MHz | 132.82 | 144.09 | 146.78 | 138.77 |
-| tx_word_clk | 125 MHz | 152.60 | 151.54 | 150.49 | 153.61 |
-| qspi_sck | 50 MHz | 227.01 | 210.30 | 224.72 | 219.01 |
-| clk_ref_global | 25 MHz | 210.17 | 202.76 | 231.75 | 187.76 |
+| clk_core | 90 MHz | 116.63 | 114.22 | 113.29 | 108.59 |
+| rx_word_clk[0] | 125 MHz | 144.84 | 148.32 | 139.04 | 147.10 |
+| rx_word_clk[1] | 125 MHz | 149.45 | 135.37 | 147.25 | 140.69 |
+| tx_word_clk | 125 MHz | 137.99 | 129.82 | 129.63 | 136.87 |
+| qspi_sck | 50 MHz | 214.82 | 214.09 | 223.91 | 213.49 |
+| clk_ref_global | 25 MHz | 213.54 | 212.68 | 205.21 | 211.10 |
 
 Not met or not run: the targets missed are listed below. Nothing has been measured on hardware.
 
 ## Known issues
 
-1. Place and route: the least margins of the release run are given in the Status table. The worst
-   tx_word_clk path is the 8b/10b encoder's disparity chain, twelve LUT levels inside one lane, which
-   kept only 0.29 ns on two seeds of a pre-release run (runs/2026-12-21-qam-seeds.md). A per-carrier
-   region floorplan stalls nextpnr 0.11.1's static placer and is not used.
+1. Place and route: every seed meets every clock, but tx_word_clk keeps only 0.29 ns on seeds 2
+   and 3 (129.63 MHz at 125 MHz). Its worst path is the 8b/10b encoder's disparity chain, twelve LUT
+   levels inside one lane (runs/2026-12-21-qam-seeds.md). On one placement of a pre-release netlist
+   the receive link reset, used as data in the deframer, set rx_word_clk[1] at 115.75 MHz. A
+   resynchronizer in each receive link was tried and not kept, because its seeds met no better. A
+   per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is not used.
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
