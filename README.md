@@ -79,7 +79,7 @@ documents.
 | Check | Result | Source |
 |---|---|---|
 | `make test` | passed in 1077 s, seeds running beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 13 min 32 s on 15 cores, with other runs on the machine | commit 41bad68, whose tree differs from b3d0d3f only in documents and a testbench syntax change |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 12 min 5 s on 15 cores | commit 5f3dca1 |
 | short-frame cases, bit for bit at the pins | 17 of 17 pass, 3 of them at Qm = 10 (`ci_qam1024`, `ci_qam1024_limit`, `ci_qm_change`) | `make sim-ci` in the release run |
 | full 10 ms frame at Qm = 10, four carriers over 4 x 84 and 3 x 106 PRBs | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
 | every bit-exact case class at Qm = 10 | 672 of 672 | `qam1024_matrix.yaml` |
