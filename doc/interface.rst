@@ -131,9 +131,11 @@ gives what run-ahead adds to the input budget.
 
 The mark keeps its margin to the deadline only when the sender also keeps to these rules:
 
-* The sender's R0 must never be smaller than the board's. A core reset (rst_n or a PLL A lock loss)
-  restores R0 to its default of 7,650 cycles, so after one the sender uses 7,650 until the host
-  writes R0 again.
+* The sender's R0 must never be smaller than the board's. The board reset (rst_n) restores R0 to
+  its default of 7,650 cycles, so after one the sender uses 7,650. A core reset alone keeps R0.
+* The sender takes a new R0 only after the host has read it back from the board. A write that the
+  board refused (IRQ_STATUS bit 7) or ignored (out of range) then reads back the old value, and the
+  sender keeps it.
 * The board loads R0 at each slot start. After the host changes R0, the sender uses the larger of
   the old and the new value for the slot in progress, and the new value from the next slot on.
 * The sender times its mark from its nominal start of slot n, which is the last strobe it sent
@@ -199,7 +201,8 @@ The trailer's byte 0 is the frame status, and bytes 1 to 3 are zero.
 ===  ==============  =========================================================================
 Bit  Name            Set when
 ===  ==============  =========================================================================
-0    EMPTY           the slot has no data: no descriptor was bound, or the slot failed
+0    EMPTY           the slot has no data: no descriptor was bound, the slot failed, or the
+                     carrier is unconfigured (see Register map)
 1    INPUT_ERROR     the slot failed on its input link (CRC, code, alignment, clock, overflow,
                      missing codeblock)
 2    BAD_DESCRIPTOR  the slot's descriptor was bad
@@ -225,7 +228,8 @@ have gone out. The frame is completed as follows:
 * Every word that the channel reads from the symbol buffer after the reset begins is sent as zero.
   The word read just before it can still go out as read.
 * If H6 is among the zero words, npos and ndw are zero, so the trailer follows H6.
-* The trailer carries ABORTED together with the status of the release.
+* The trailer carries ABORTED together with the status of the release. It carries LATE only when
+  FRAME_LATE counts the frame.
 * The CRC word covers the words as sent, and the end column follows.
 
 A frame that does not come from the buffer (an empty or CUT frame, for example) is sent unchanged.
@@ -295,8 +299,8 @@ The I/O timing budget derives the read margins from these figures.
 
 The request reaches the core through a toggle and two flops, about 33 ns, and the address and data
 stay in their flops until the next transaction, so the 100 ns gap covers the capture. The 8 dummy
-cycles (160 ns at 50 MHz from edge 5 to edge 13) cover the read. While the core domain is in reset a write is dropped and a
-read returns 0xFFFFFFFF.
+cycles (160 ns at 50 MHz from edge 5 to edge 13) cover the read. While the core domain is in reset a write is refused
+and a read returns the register value (see Register map).
 
 Register map
 ------------
@@ -308,22 +312,29 @@ unaligned address reads 0 and ignores writes.
 Address              Name               Access  Content
 ===================  =================  ======  ==============================================================
 0x000                ID                 RO      0x46524D31
-0x004                CONTROL            WO      bit 0 COMMIT: copy every carrier's CRS_SHADOW to CRS_ACTIVE
-0x008                R0                 RW      release offset in core cycles, reset 7,650, writes outside
+0x004                CONTROL            WO      bit 0 COMMIT: copy every carrier's CRS_SHADOW to CRS_ACTIVE and mark
+                                                every carrier configured
+0x008                R0                 RW      release offset in core cycles, board reset 7,650, writes outside
                                                 1,000 to 20,000 are ignored
-0x00C                WINDOW             RW      strobe window in core cycles, reset 90, writes of 6,000 or
+0x00C                WINDOW             RW      strobe window in core cycles, board reset 90, writes of 6,000 or
                                                 more or of R0 - 16 or more are ignored
 0x010                IRQ_STATUS         RW1C    bit 0 slot error, 1 late frame, 2 strobe missing or stray,
-                                                3 alignment loss, 4 input or transmit clock loss
-0x014                IRQ_MASK           RW      irq is high when a set IRQ_STATUS bit is enabled here, reset 0
+                                                3 alignment loss, 4 input or transmit clock loss, 5 core
+                                                reset, 6 bad descriptor, 7 refused write
+0x014                IRQ_MASK           RW      irq is high when a set IRQ_STATUS bit is enabled here, bits 7-0,
+                                                board reset 0
 0x018                LINK_STATUS        RO      bit 0 rx0 aligned, 1 rx1 aligned, 2 rx0 clock present,
-                                                3 rx1 clock present, 4 timing locked, 5 tx clock running
+                                                3 rx1 clock present, 4 timing locked, 5 tx clock running,
+                                                6 core running (out of reset)
+0x01C                VERSION            RO      release number, bits 31-16 major, 15-0 minor: 0x00010002
 0x020                STROBE_MISSING     RO      missing strobes
 0x024                STROBE_STRAY       RO      stray strobes
 0x028                REACQUIRE          RO      reacquisitions of the strobe phase
+0x02C                CORE_RESET         RO      core resets alone (PLL A lock losses) since the board reset
 0x100 + 0x40 c       CRS_SHADOW         RW      bits 2-0 ports (0, 1, 2, 4), 6-4 v-shift, 14-8 LTE RBs,
-                                                27-16 LTE DC subcarrier, reset 0
-0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW
+                                                27-16 LTE DC subcarrier, board reset 0
+0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT since the board
+                                                reset)
 0x108 + 0x40 c       DESC_BOUND         RO      descriptors bound
 0x10C + 0x40 c       DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
 0x110 + 0x40 c       CB_DROPPED         RO      stored codeblocks that the core discards (slot not bound or
@@ -341,6 +352,28 @@ Address              Name               Access  Content
 0x204 + 0x10 l       ALIGN_LOSS         RO      alignment losses of input link l
 0x208 + 0x10 l       CLOCK_LOSS         RO      forwarded clock losses of input link l
 ===================  =================  ======  ==============================================================
+
+The register file, the counters and the request path from the QSPI slave into it are reset by the
+board reset (rst_n) alone, so a core reset alone (a PLL A lock loss) keeps the configuration, the
+interrupt mask and status and every count. When the core leaves such a reset it runs with the
+committed CRS_ACTIVE and the host's R0 and WINDOW, CORE_RESET counts one and IRQ_STATUS bit 5 is set,
+and every carrier is exact again from the second slot after the reset with no host access. The core
+reset that follows the board reset is not counted.
+
+While the core is in reset, reads return the register values, and every write is refused: no
+register changes, and IRQ_STATUS bit 7 is set. A write is admitted only when the core was out of
+reset in the cycle before, and an admitted write is applied whole. When the core leaves a reset, an
+R0 or WINDOW outside its write range is set back to its board-reset value.
+
+After the board reset every carrier is unconfigured until the first COMMIT, which is distinct from a
+configuration with zero CRS ports. An unconfigured carrier sends every slot as an empty slot with
+status EMPTY, whatever its descriptor, and drops the slot's codeblocks. The slot is counted in
+SLOT_EMPTY and its codeblocks in CB_DROPPED, and its descriptor is not counted in DESC_BOUND. A
+slot whose descriptor is bound after the COMMIT is rate-matched with the committed CRS_ACTIVE. With
+input at the strobe, that is every slot whose strobe comes after the COMMIT has reached the core.
+
+A bad descriptor sets IRQ_STATUS bit 6 besides BAD_DESC. Every event reaches the counters and
+IRQ_STATUS two core cycles after it happens in the core.
 
 Concurrent requests
 -------------------
@@ -367,4 +400,11 @@ a release and a busy channel (after a reacquisition     the frame is sent whole 
   with R0 below 5,430 cycles)                           marked LATE
 core reset alone and a frame in flight                 the frame is sent at its declared length with the
                                                         words after the reset as zeros and ABORTED
+host write and a core reset                            the write is applied whole if the core was out of
+                                                        reset in the cycle before it, or refused and flagged
+core reset and an event in the same cycle              the event is counted if it reached the register
+                                                        file's input flops before the reset
+core reset alone and an input clock loss               the loss is counted in CLOCK_LOSS and flagged
+COMMIT and the first descriptor of an unconfigured     the bind takes the state before the COMMIT, so
+  carrier in the same core cycle                        that slot goes out empty
 =====================================================  =================================================

@@ -595,11 +595,13 @@ Domain       Reset by                        Effect
 reference    rst_n, configuration            link clock controllers restarted, so every link domain is
                                              reset and its clock started again, about 5.2 us after
                                              rst_n rises
+board        rst_n                           register file, counters and the host request path
+(core clock)                                 cleared, every carrier unconfigured
 core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
-                                             writes dropped and reads 0xFFFFFFFF. Both ends of every
-                                             core crossing are cleared: ready low, store and event
-                                             FIFO write sides held, transmit framers taking no
-                                             release. A frame in flight ends whole with ABORTED.
+                                             writes refused. Both ends of every core crossing are
+                                             cleared: ready low, store and event FIFO write sides
+                                             held, transmit framers taking no release. A frame in
+                                             flight ends whole with ABORTED.
 tx word      rst_n, PLL B lock,              the link sends nothing, the core drops its frames in flight
              word clock missing              and pushes no release
 rx word      rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
@@ -619,5 +621,12 @@ check and the store and FIFO write sides idle and ready low until the lanes alig
 
 The QSPI logic keeps no state between transactions. It is cleared asynchronously while CS_n is high,
 so its first SCK edge is already a command edge. Its request toggle, address and write data sit in
-flops that CS_n does not clear and that reset with the core end of the crossing, so raising CS_n right
-after the last SCK edge neither loses the request nor adds one.
+flops that CS_n does not clear and that reset with the board reset, so raising CS_n right after the
+last SCK edge neither loses the request nor adds one, and a core reset alone cannot tear a request.
+
+The register file is kept through a core reset alone (see Register map in the interface). A
+carrier is exact again from the second slot after such a reset because the core uses the committed
+CRS pattern, R0 and WINDOW as soon as it leaves the reset. Every event into the counters and
+IRQ_STATUS passes two flops on the board reset, so an event flop cleared by the core reset can
+disturb only the first of them, and the clock-loss toggles from the reference domain are not reset
+by the core reset, so an input clock lost during a core reset is still counted.
