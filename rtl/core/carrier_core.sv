@@ -13,6 +13,7 @@ module carrier_core
   input  logic [3:0]      sym_index,
   input  logic            sym_flush,
   input  crs_cfg_t        crs_cfg,
+  input  logic            configured,
   input  logic            link_xrst,
   input  logic            tx_xrst,
   input  logic            ev_rvalid,
@@ -98,6 +99,7 @@ module carrier_core
   // Bind slots and present codeblocks
   slot_ctrl #(.CARRIER(CARRIER)) control (
     .clk, .rst, .slot_start(timing_slot_start), .bind_deadline(timing_bind_deadline), .crs_cfg,
+    .configured,
     .link_xrst(local_link_xrst),
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,

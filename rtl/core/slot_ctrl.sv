@@ -12,6 +12,7 @@ module slot_ctrl
   input  logic            slot_start,
   input  logic            bind_deadline,
   input  crs_cfg_t        crs_cfg,
+  input  logic            configured,
   input  logic            link_xrst,
   input  logic            ev_rvalid,
   output logic            ev_rready,
@@ -174,6 +175,13 @@ module slot_ctrl
   // count is one more than the offset of the DU's numbering.
   assign desc_late    = deadline_seen || bind_deadline;
   assign named_offset = desc_late ? offset_back : offset;
+
+  // A descriptor bound while the carrier is unconfigured makes an empty slot whose codeblocks are
+  // dropped. It still counts and numbers the slot like any other, so desc_bad alone drives those
+  // decisions. A COMMIT in the bind cycle is not seen until the next one.
+  logic desc_data;
+
+  assign desc_data = !desc_bad && configured;
 
   assign ctx_free   = !ctx_valid || ctx_ready;
   assign push_empty = empty_pending && ctx_free && live_space;
@@ -412,7 +420,7 @@ module slot_ctrl
     end else if (link_xrst || (pop && beat_type == BEAT_DESC_HDR)) begin
       last_accept <= 1'b0;
     end else if (push_desc) begin
-      last_accept <= !desc_bad;
+      last_accept <= desc_data;
       last_tag    <= {desc.frame, desc.slot};
       last_owner  <= live_wp;
     end else if (err_now && {err_frame, err_slot} == last_tag) begin
@@ -522,8 +530,8 @@ module slot_ctrl
       end else if (push_desc) begin
         ctx_valid     <= 1'b1;
         ctx           <= desc;
-        ctx.has_data  <= !desc_bad;
-        ctx.status    <= desc_bad ? BAD_STATUS : 8'd0;
+        ctx.has_data  <= desc_data;
+        ctx.status    <= !configured ? EMPTY_STATUS : desc_bad ? BAD_STATUS : 8'd0;
         ctx.crs_ports <= crs_cfg.ports;
         ctx.vshift    <= crs_cfg.vshift;
         ctx.lte_rbs   <= crs_cfg.lte_rbs;
@@ -560,10 +568,10 @@ module slot_ctrl
     end else begin
       if (push_empty || push_desc) begin
         live_tag[live_wp[1:0]]      <= push_empty ? {empty_frame, empty_slot} : {desc.frame, desc.slot};
-        live_has_data[live_wp[1:0]] <= push_desc && !desc_bad;
+        live_has_data[live_wp[1:0]] <= push_desc && desc_data;
         live_failed[live_wp[1:0]]   <= 1'b0;
         live_left[live_wp[1:0]]     <= desc.c;
-        live_open[live_wp[1:0]]     <= push_desc && !desc_bad && desc.c != '0;
+        live_open[live_wp[1:0]]     <= push_desc && desc_data && desc.c != '0;
         live_wp                     <= live_wp + 3'd1;
       end
 
@@ -764,10 +772,10 @@ module slot_ctrl
       end
 
       events              <= '0;
-      events.desc_bound   <= push_desc && !desc_bad;
+      events.desc_bound   <= push_desc && desc_data;
       events.desc_dropped <= desc_drop;
       events.cb_dropped   <= pass_drop || retract;
-      events.slot_empty   <= push_empty || (push_desc && desc_bad);
+      events.slot_empty   <= push_empty || (push_desc && !desc_data);
       events.slot_error   <= abort_now || dp_abandon;
       events.bad_desc     <= pop && !link_xrst && beat_type == BEAT_DESC_HDR && beat[14];
       events.crc_error    <= err_now && err_cause == CAUSE_CRC;

@@ -402,6 +402,7 @@ module fallow_rm_top
       .sym_index(sym_index),
       .sym_flush(sym_flush),
       .crs_cfg(crs_active[c]),
+      .configured(1'b1),
       .link_xrst(link_xrst),
       .tx_xrst(tx_xrst),
       .ev_rvalid(ev_rvalid),

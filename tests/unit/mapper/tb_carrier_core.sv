@@ -61,6 +61,7 @@ module tb_carrier_core;
 
   carrier_core #(.CARRIER(CASE_CARRIER)) dut (
     .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_flush(1'b0), .crs_cfg,
+    .configured(1'b1),
     .link_xrst, .tx_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .store_re, .store_raddr_even, .store_raddr_odd, .store_rdata_even, .store_rdata_odd,

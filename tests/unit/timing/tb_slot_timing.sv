@@ -53,7 +53,7 @@ module tb_slot_timing;
   carrier_events_t events;
 
   slot_ctrl #(.CARRIER(0)) control (
-    .clk, .rst, .slot_start, .bind_deadline, .crs_cfg, .link_xrst,
+    .clk, .rst, .slot_start, .bind_deadline, .crs_cfg, .configured(1'b1), .link_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
     .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail,
