@@ -4,7 +4,8 @@ module host_regs
   import fallow_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        board_rst,
+  input  logic        core_rst,
 
   // request from the QSPI slave, held by the protocol
   input  logic        req_toggle,
@@ -33,27 +34,64 @@ module host_regs
 
   // configuration
   output crs_cfg_t [3:0] crs_active,
+  output logic [3:0]  configured,
   output logic [15:0] r0,
   output logic [15:0] window,
   output logic        irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4652_4D31;
+  localparam logic [31:0] ID_VALUE      = 32'h4652_4D31;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
   localparam int COUNTERS = 11;
+
+  // write ranges of R0 and WINDOW
+  localparam int R0_MIN        = 1000;
+  localparam int R0_MAX        = 20000;
+  localparam int WINDOW_LIMIT  = 6000;
+  localparam int WINDOW_MARGIN = 16;
+
+  // Every flop of this file resets with the board reset alone. The core reset is only read, and
+  // only through the synchronizer below.
+
+  // follow the core reset
+  // The core reset asserts asynchronously and the flag gates the write enable of every register,
+  // so it takes two flops: one flop left metastable could let part of a write through. The cost
+  // is a cycle, so a write is judged on the core state two cycles before it is applied.
+  logic core_running, core_running_last, core_has_run, core_reset_end;
+
+  sync_bits core_state_sync (
+    .clk(clk),
+    .rst(board_rst),
+    .d(!core_rst),
+    .q(core_running)
+  );
+
+  // The first release after the board reset is the start-up, not a core reset of its own.
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      core_running_last <= 1'b0;
+      core_has_run      <= 1'b0;
+    end else begin
+      core_running_last <= core_running;
+      if (core_running) core_has_run <= 1'b1;
+    end
+  end
+
+  assign core_reset_end = core_running && !core_running_last && core_has_run;
 
   // capture the request toggle
   logic toggle_seen, toggle_last, request;
 
   sync_bits request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(board_rst),
     .d(req_toggle),
     .q(toggle_seen)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) toggle_last <= 1'b0;
-    else     toggle_last <= toggle_seen;
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) toggle_last <= 1'b0;
+    else           toggle_last <= toggle_seen;
   end
 
   assign request = toggle_seen ^ toggle_last;
@@ -63,8 +101,8 @@ module host_regs
   logic [15:0] access_addr;
   logic [31:0] access_data;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
       access       <= 1'b0;
       access_write <= 1'b0;
       access_addr  <= '0;
@@ -79,8 +117,11 @@ module host_regs
     end
   end
 
-  logic write;
-  assign write = access && access_write;
+  // admit or refuse the write whole
+  logic write, refused;
+
+  assign write   = access && access_write && core_running;
+  assign refused = access && access_write && !core_running;
 
   // decode the carrier block
   logic       carrier_space;
@@ -94,26 +135,47 @@ module host_regs
 
   // configuration registers
   crs_cfg_t [3:0] crs_shadow;
-  logic [4:0] irq_status, irq_mask;
+  logic [7:0] irq_status, irq_mask;
 
   function automatic logic [31:0] pack_crs(crs_cfg_t value);
     pack_crs = {4'h0, value.lte_dc, 1'b0, value.lte_rbs, 1'b0, value.vshift, 1'b0, value.ports};
   endfunction
 
-  // Out-of-range R0 and WINDOW values are ignored so that the release schedule stays legal.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // check R0 and WINDOW against their write ranges
+  logic [15:0] r0_checked;
+  logic        r0_legal, window_legal;
+
+  assign r0_legal     = r0 >= 16'(R0_MIN) && r0 <= 16'(R0_MAX);
+  assign r0_checked   = r0_legal ? r0 : 16'(R0_DEFAULT);
+  assign window_legal = window < 16'(WINDOW_LIMIT) && 17'(window) + 17'(WINDOW_MARGIN) < 17'(r0_checked);
+
+  // Out-of-range R0 and WINDOW writes are ignored so that the release schedule stays legal. Only
+  // a write torn by a fault can leave them outside, so they are checked again while the core is in
+  // reset, before it loads them.
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
       r0         <= 16'(R0_DEFAULT);
       window     <= 16'(WINDOW_DEFAULT);
       irq_mask   <= '0;
       crs_shadow <= '0;
       crs_active <= '0;
+      configured <= '0;
+    end else if (!core_running) begin
+      if (!r0_legal)     r0     <= 16'(R0_DEFAULT);
+      if (!window_legal) window <= 16'(WINDOW_DEFAULT);
     end else if (write) begin
       case (access_addr)
-        16'h0004: if (access_data[0]) crs_active <= crs_shadow;
-        16'h0008: if (access_data >= 32'd1000 && access_data <= 32'd20000) r0 <= access_data[15:0];
-        16'h000C: if (access_data < 32'd6000 && access_data + 32'd16 < 32'(r0)) window <= access_data[15:0];
-        16'h0014: irq_mask <= access_data[4:0];
+        16'h0004:
+          if (access_data[0]) begin
+            crs_active <= crs_shadow;
+            configured <= '1;
+          end
+        16'h0008:
+          if (access_data >= 32'(R0_MIN) && access_data <= 32'(R0_MAX)) r0 <= access_data[15:0];
+        16'h000C:
+          if (access_data < 32'(WINDOW_LIMIT) && access_data + 32'(WINDOW_MARGIN) < 32'(r0))
+            window <= access_data[15:0];
+        16'h0014: irq_mask <= access_data[7:0];
         default: ;
       endcase
       if (carrier_space && carrier_word == 4'd0)
@@ -122,30 +184,67 @@ module host_regs
     end
   end
 
+  // retime every event twice
+  // The event sources reset with the core, which can clear a pulse part way through a cycle or
+  // glitch a toggle output, so only the first stage can catch it. The counters and the status
+  // bits all take the second.
+  typedef struct packed {
+    carrier_events_t [3:0] carrier;
+    logic [3:0]            tx_late;
+    logic [3:0]            rx_dropped;
+    logic [1:0]            code_error;
+    logic [1:0]            align_loss;
+    logic [1:0]            clock_loss;
+    logic                  tx_clock_loss;
+    logic                  strobe_missing;
+    logic                  strobe_stray;
+    logic                  reacquire;
+  } event_set_t;
+
+  event_set_t event_in;
+  (* async_reg = "true" *) event_set_t event_meta, event_seen;
+
+  assign event_in = {events, tx_late, rx_dropped, code_error, align_loss, clock_loss, tx_clock_loss,
+                     strobe_missing, strobe_stray, reacquire};
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      event_meta <= '0;
+      event_seen <= '0;
+    end else begin
+      event_meta <= event_in;
+      event_seen <= event_meta;
+    end
+  end
+
   // count events
   logic [31:0] carrier_count [4][COUNTERS];
   logic [31:0] link_count [2][3];
   logic [31:0] strobe_count [3];
+  logic [31:0] core_reset_count;
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     logic [COUNTERS-1:0][1:0] step;
+    carrier_events_t          seen;
 
-    assign step[0] = 2'(events[c].desc_bound);
-    assign step[1] = 2'(events[c].desc_dropped);
-    assign step[2] = 2'(events[c].cb_dropped);
-    assign step[3] = 2'(events[c].slot_empty);
-    assign step[4] = 2'(events[c].slot_error);
-    assign step[5] = 2'(events[c].bad_desc);
-    assign step[6] = 2'(events[c].frame_late) + 2'(tx_late[c]);
-    assign step[7] = 2'(events[c].crc_error);
-    assign step[8] = 2'(events[c].overflow);
-    assign step[9] = 2'(events[c].missing_cb);
-    assign step[10] = 2'(rx_dropped[c]);
+    assign seen = event_seen.carrier[c];
+
+    assign step[0] = 2'(seen.desc_bound);
+    assign step[1] = 2'(seen.desc_dropped);
+    assign step[2] = 2'(seen.cb_dropped);
+    assign step[3] = 2'(seen.slot_empty);
+    assign step[4] = 2'(seen.slot_error);
+    assign step[5] = 2'(seen.bad_desc);
+    assign step[6] = 2'(seen.frame_late) + 2'(event_seen.tx_late[c]);
+    assign step[7] = 2'(seen.crc_error);
+    assign step[8] = 2'(seen.overflow);
+    assign step[9] = 2'(seen.missing_cb);
+    assign step[10] = 2'(event_seen.rx_dropped[c]);
 
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) carrier_count[c][k] <= '0;
-        else     carrier_count[c][k] <= carrier_count[c][k] + 32'(step[k]);
+      always_ff @(posedge clk or posedge board_rst) begin
+        if (board_rst) carrier_count[c][k] <= '0;
+        else           carrier_count[c][k] <= carrier_count[c][k] + 32'(step[k]);
       end
     end
   end
@@ -153,49 +252,59 @@ module host_regs
   for (genvar l = 0; l < 2; l++) begin : g_link
     logic [2:0] step;
 
-    assign step = {clock_loss[l], align_loss[l], code_error[l]};
+    assign step = {event_seen.clock_loss[l], event_seen.align_loss[l], event_seen.code_error[l]};
 
     for (genvar k = 0; k < 3; k++) begin : g_counter
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) link_count[l][k] <= '0;
-        else     link_count[l][k] <= link_count[l][k] + 32'(step[k]);
+      always_ff @(posedge clk or posedge board_rst) begin
+        if (board_rst) link_count[l][k] <= '0;
+        else           link_count[l][k] <= link_count[l][k] + 32'(step[k]);
       end
     end
   end
 
   logic [2:0] strobe_step;
-  assign strobe_step = {reacquire, strobe_stray, strobe_missing};
+  assign strobe_step = {event_seen.reacquire, event_seen.strobe_stray, event_seen.strobe_missing};
 
   for (genvar k = 0; k < 3; k++) begin : g_strobe
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) strobe_count[k] <= '0;
-      else     strobe_count[k] <= strobe_count[k] + 32'(strobe_step[k]);
+    always_ff @(posedge clk or posedge board_rst) begin
+      if (board_rst) strobe_count[k] <= '0;
+      else           strobe_count[k] <= strobe_count[k] + 32'(strobe_step[k]);
     end
+  end
+
+  // The core reset end comes from the synchronizer, already two board flops from the core.
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) core_reset_count <= '0;
+    else           core_reset_count <= core_reset_count + 32'(core_reset_end);
   end
 
   // interrupt status
   // A new event wins over a clear of the same bit in the same cycle.
-  logic [4:0] irq_set;
-  logic       any_error, any_late;
+  logic [7:0] irq_set;
+  logic       any_error, any_late, any_bad;
 
   always_comb begin
     any_error = 1'b0;
-    any_late  = |tx_late;
+    any_late  = |event_seen.tx_late;
+    any_bad   = 1'b0;
     for (int c = 0; c < 4; c++) begin
-      any_error |= events[c].slot_error;
-      any_late  |= events[c].frame_late;
+      any_error |= event_seen.carrier[c].slot_error;
+      any_late  |= event_seen.carrier[c].frame_late;
+      any_bad   |= event_seen.carrier[c].bad_desc;
     end
   end
 
-  assign irq_set = {|clock_loss || tx_clock_loss, |align_loss, strobe_missing | strobe_stray, any_late, any_error};
+  assign irq_set = {refused, any_bad, core_reset_end,
+                    |event_seen.clock_loss || event_seen.tx_clock_loss, |event_seen.align_loss,
+                    event_seen.strobe_missing | event_seen.strobe_stray, any_late, any_error};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
       irq_status <= '0;
       irq       <= 1'b0;
     end else begin
       if (write && access_addr == 16'h0010)
-        irq_status <= (irq_status & ~access_data[4:0]) | irq_set;
+        irq_status <= (irq_status & ~access_data[7:0]) | irq_set;
       else
         irq_status <= irq_status | irq_set;
       irq <= |(irq_status & irq_mask);
@@ -211,13 +320,13 @@ module host_regs
   logic [1:0]       stage_index;
 
   for (genvar c = 0; c < 4; c++) begin : g_read
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    always_ff @(posedge clk or posedge board_rst) begin
+      if (board_rst) begin
         word_value[c] <= '0;
       end else if (access) begin
         case (carrier_word)
           4'd0:    word_value[c] <= pack_crs(crs_shadow[c]);
-          4'd1:    word_value[c] <= pack_crs(crs_active[c]);
+          4'd1:    word_value[c] <= pack_crs(crs_active[c]) | {configured[c], 31'h0};
           default: word_value[c] <= (carrier_word < 4'd2 + 4'(COUNTERS))
                                     ? carrier_count[c][carrier_word - 4'd2] : '0;
         endcase
@@ -225,8 +334,8 @@ module host_regs
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
       other_value <= '0;
     end else if (access) begin
       if (access_addr[15:5] == 11'h010 && access_addr[3:2] != 2'd3 && access_addr[1:0] == 2'd0) begin
@@ -238,19 +347,22 @@ module host_regs
           16'h000C: other_value <= 32'(window);
           16'h0010: other_value <= 32'(irq_status);
           16'h0014: other_value <= 32'(irq_mask);
-          16'h0018: other_value <= {26'h0, tx_running, timing_locked, rx_clock_present, rx_aligned};
+          16'h0018: other_value <= {25'h0, core_running, tx_running, timing_locked, rx_clock_present,
+                                    rx_aligned};
+          16'h001C: other_value <= VERSION_VALUE;
           16'h0020: other_value <= strobe_count[0];
           16'h0024: other_value <= strobe_count[1];
           16'h0028: other_value <= strobe_count[2];
+          16'h002C: other_value <= core_reset_count;
           default:  other_value <= '0;
         endcase
       end
     end
   end
 
-  // A read while the core is in reset returns all ones because read_data resets to that value.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // A read during the board reset returns all ones because read_data resets to that value.
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
       read_stage    <= 1'b0;
       stage_carrier <= 1'b0;
       stage_index   <= '0;

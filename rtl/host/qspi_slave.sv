@@ -7,8 +7,8 @@ module qspi_slave (
   output logic [3:0]  io_out,
   output logic        io_oe,
 
-  // request towards the core, reset with the core
-  input  logic        core_rst,
+  // request towards the register file, reset with the board
+  input  logic        rst,
   output logic        req_toggle,
   output logic        req_write,
   output logic [15:0] req_addr,
@@ -66,11 +66,12 @@ module qspi_slave (
     end
   end
 
-  // hand the request to the core
+  // hand the request to the register file
   // These flops are not cleared by CS_n, so raising CS_n right after the last edge neither
-  // loses the request nor toggles it a second time. They reset with the core instead.
-  always_ff @(posedge sck or posedge core_rst) begin
-    if (core_rst) begin
+  // loses the request nor toggles it a second time. They reset with the board reset of the core
+  // clock instead, together with the register file, so a core reset alone never tears a request.
+  always_ff @(posedge sck or posedge rst) begin
+    if (rst) begin
       req_toggle <= 1'b0;
       req_write  <= 1'b0;
       req_addr   <= '0;
@@ -91,7 +92,7 @@ module qspi_slave (
   // Each nibble leaves on the edge at which the host samples the previous one, which gives a
   // mode-0 host a whole period of setup. The drivers turn on a cycle before the first nibble,
   // and the last nibble stays until CS_n rises or the next edge arrives.
-  // read_data is a core register that is stable from a few core cycles after the request
+  // read_data is a register of the file that is stable from a few core cycles after the request
   // until the next request, which the eight dummy cycles cover.
   always_ff @(posedge sck or posedge cs_n) begin
     if (cs_n) begin

@@ -40,13 +40,21 @@ module fallow_rm_top
 
   // board and core resets
   // The reference domain runs the link clock controllers and is reset only by the pin and at
-  // configuration, so a PLL A lock loss resets the core alone and the links keep running.
-  logic ref_rst, core_rst;
+  // configuration, so a PLL A lock loss resets the core alone and the links keep running. The
+  // board reset of the core clock holds what a core reset alone must keep: the register file, the
+  // host request path into it and the clock status.
+  logic ref_rst, board_rst, core_rst;
 
   reset_sync ref_reset (
     .clk(clk_ref_global),
     .rst_in(!rst_n),
     .rst_out(ref_rst)
+  );
+
+  reset_sync board_reset (
+    .clk(clk_core),
+    .rst_in(!rst_n),
+    .rst_out(board_rst)
   );
 
   reset_sync core_reset (
@@ -56,15 +64,16 @@ module fallow_rm_top
   );
 
   // clock status bridge
-  // Either reset clears both ends of the clock-loss toggles, so a core reset alone cannot leave a
-  // stale toggle that counts a false loss.
+  // Either reset clears both ends of the clock-loss toggles, so neither end can keep a stale
+  // toggle that counts a false loss. The core end takes the board reset, so a link clock lost
+  // during a core reset alone is still counted.
   logic ref_status_rst, core_status_rst;
 
   reset_bridge status_bridge (
     .a_clk(clk_ref_global),
     .a_rst(ref_rst),
     .b_clk(clk_core),
-    .b_rst(core_rst),
+    .b_rst(board_rst),
     .a_rst_x(ref_status_rst),
     .b_rst_x(core_status_rst)
   );
@@ -119,7 +128,7 @@ module fallow_rm_top
     // clock status into the core
     sync_bits running_sync (
       .clk(clk_core),
-      .rst(core_rst),
+      .rst(board_rst),
       .d(rx_running[l]),
       .q(rx_running_core[l])
     );
@@ -173,7 +182,7 @@ module fallow_rm_top
 
   sync_bits tx_running_sync (
     .clk(clk_core),
-    .rst(core_rst),
+    .rst(board_rst),
     .d(tx_running),
     .q(tx_running_core)
   );
@@ -289,6 +298,7 @@ module fallow_rm_top
 
   // carriers
   crs_cfg_t [3:0]        crs_active;
+  logic [3:0]            configured;
   carrier_events_t [3:0] events;
   logic [3:0]            tx_late;
   logic [3:0]            rx_dropped;
@@ -402,7 +412,7 @@ module fallow_rm_top
       .sym_index(sym_index),
       .sym_flush(sym_flush),
       .crs_cfg(crs_active[c]),
-      .configured(1'b1),
+      .configured(configured[c]),
       .link_xrst(link_xrst),
       .tx_xrst(tx_xrst),
       .ev_rvalid(ev_rvalid),
@@ -493,7 +503,7 @@ module fallow_rm_top
     .io_in(qspi_io),
     .io_out(spi_out),
     .io_oe(spi_oe),
-    .core_rst(core_rst),
+    .rst(board_rst),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -501,9 +511,12 @@ module fallow_rm_top
     .read_data(host_read_data)
   );
 
+  // The register file reads the core reset only through a synchronizer of its own, to refuse
+  // writes and count core resets.
   host_regs regs (
     .clk(clk_core),
-    .rst(core_rst),
+    .board_rst(board_rst),
+    .core_rst(core_rst),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -524,6 +537,7 @@ module fallow_rm_top
     .timing_locked(timing_locked),
     .tx_running(tx_running_core),
     .crs_active(crs_active),
+    .configured(configured),
     .r0(r0),
     .window(window),
     .irq(irq)

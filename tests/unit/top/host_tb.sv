@@ -102,7 +102,7 @@ module host_tb;
     .io_in(io),
     .io_out(slave_out),
     .io_oe(slave_oe),
-    .core_rst(rst),
+    .rst(rst),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -112,7 +112,8 @@ module host_tb;
 
   host_regs regs (
     .clk(clk),
-    .rst(rst),
+    .board_rst(rst),
+    .core_rst(rst),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -133,6 +134,7 @@ module host_tb;
     .timing_locked(timing_locked),
     .tx_running(tx_running),
     .crs_active(crs_active),
+    .configured(),
     .r0(r0),
     .window(window),
     .irq(irq)
@@ -269,7 +271,7 @@ module host_tb;
     qspi_write(16'h000C, 32'd120);
     check("WINDOW port", 32'(window), 32'd120);
     qspi_read(16'h0018, value);
-    check("LINK_STATUS", value, 32'h0000_0016);
+    check("LINK_STATUS", value, 32'h0000_0056);
 
     // CRS shadow and commit
     $display("-- CRS commit");
@@ -280,7 +282,7 @@ module host_tb;
     check("CRS_ACTIVE 2 before commit", value, 32'h0);
     qspi_write(16'h0004, 32'h1);
     qspi_read(16'h0184, value);
-    check("CRS_ACTIVE 2 after commit", value, 32'h0123_6452);
+    check("CRS_ACTIVE 2 after commit", value, 32'h8123_6452);
     check("CRS port lte_dc", 32'(crs_active[2].lte_dc), 32'h123);
 
     // CS_n raised right after the last edge
