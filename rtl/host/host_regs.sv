@@ -201,8 +201,9 @@ module host_regs
     logic                  reacquire;
   } event_set_t;
 
-  event_set_t event_in;
+  event_set_t            event_in;
   (* async_reg = "true" *) event_set_t event_meta, event_seen;
+  carrier_events_t [3:0] carrier_seen;
 
   assign event_in = {events, tx_late, rx_dropped, code_error, align_loss, clock_loss, tx_clock_loss,
                      strobe_missing, strobe_stray, reacquire};
@@ -217,6 +218,8 @@ module host_regs
     end
   end
 
+  assign carrier_seen = event_seen.carrier;
+
   // count events
   logic [31:0] carrier_count [4][COUNTERS];
   logic [31:0] link_count [2][3];
@@ -227,7 +230,7 @@ module host_regs
     logic [COUNTERS-1:0][1:0] step;
     carrier_events_t          seen;
 
-    assign seen = event_seen.carrier[c];
+    assign seen = carrier_seen[c];
 
     assign step[0] = 2'(seen.desc_bound);
     assign step[1] = 2'(seen.desc_dropped);
@@ -288,9 +291,9 @@ module host_regs
     any_late  = |event_seen.tx_late;
     any_bad   = 1'b0;
     for (int c = 0; c < 4; c++) begin
-      any_error |= event_seen.carrier[c].slot_error;
-      any_late  |= event_seen.carrier[c].frame_late;
-      any_bad   |= event_seen.carrier[c].bad_desc;
+      any_error |= carrier_seen[c].slot_error;
+      any_late  |= carrier_seen[c].frame_late;
+      any_bad   |= carrier_seen[c].bad_desc;
     end
   end
 
