@@ -142,12 +142,17 @@ module host_regs
   endfunction
 
   // check R0 and WINDOW against their write ranges
-  logic [15:0] r0_checked;
-  logic        r0_legal, window_legal;
+  // An R0 that is set back in the same cycle becomes the default, which every WINDOW below the
+  // limit fits, so the two compares run side by side instead of one after the other.
+  logic r0_legal, window_legal;
 
   assign r0_legal     = r0 >= 16'(R0_MIN) && r0 <= 16'(R0_MAX);
-  assign r0_checked   = r0_legal ? r0 : 16'(R0_DEFAULT);
-  assign window_legal = window < 16'(WINDOW_LIMIT) && 17'(window) + 17'(WINDOW_MARGIN) < 17'(r0_checked);
+  assign window_legal = window < 16'(WINDOW_LIMIT) &&
+                        (!r0_legal || 17'(window) + 17'(WINDOW_MARGIN) < 17'(r0));
+
+  if (R0_DEFAULT <= WINDOW_LIMIT + WINDOW_MARGIN) begin : g_window_check
+    $error("host_regs: the default R0 must exceed every legal WINDOW by the margin");
+  end
 
   // Out-of-range R0 and WINDOW writes are ignored so that the release schedule stays legal. Only
   // a write torn by a fault can leave them outside, so they are checked again while the core is in
