@@ -154,9 +154,9 @@ module host_regs
     $error("host_regs: the default R0 must exceed every legal WINDOW by the margin");
   end
 
-  // Out-of-range R0 and WINDOW writes are ignored so that the release schedule stays legal. Only
-  // a write torn by a fault can leave them outside, so they are checked again while the core is in
-  // reset, before it loads them.
+  // Out-of-range R0 and WINDOW writes are ignored so that the release schedule stays legal. A later
+  // R0 write can still leave WINDOW outside its range, and a fault can corrupt either, so both are
+  // checked again while the core is in reset, before it loads them.
   always_ff @(posedge clk or posedge board_rst) begin
     if (board_rst) begin
       r0         <= 16'(R0_DEFAULT);
