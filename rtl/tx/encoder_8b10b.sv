@@ -2,33 +2,35 @@
 
 module encoder_8b10b (
   input  logic       clk,
-  input  logic       load,
   input  logic       k,
   input  logic [7:0] data,
-  input  logic       rd_in,      // 1 = RD+
-  output logic [9:0] code,       // code[0] = a, sent first
-  output logic       rd_out
+  output logic [9:0] code_minus,  // code at RD-, code[0] = a, sent first
+  output logic [9:0] code_plus,   // code at RD+
+  output logic       flip         // the character inverts the running disparity
 );
+
+  // Sub-block classes by x and y. D.7 and D.x.3 are balanced but still follow the running
+  // disparity, and A7 follows these x where P7 would make a run of five equal bits.
+  localparam logic [31:0] SIX_UNBALANCED        = 32'hE981_8117;
+  localparam logic [31:0] SIX_COMPLEMENTED      = 32'hE981_8197;
+  localparam logic [31:0] ALTERNATE_AFTER_MINUS = 32'h0016_0000;
+  localparam logic [31:0] ALTERNATE_AFTER_PLUS  = 32'h0000_6800;
+  localparam logic [7:0]  FOUR_UNBALANCED       = 8'h91;
+  localparam logic [7:0]  FOUR_COMPLEMENTED     = 8'h99;
 
   logic [4:0] x;
   logic [2:0] y;
-  logic [5:0] six_table;         // abcdei for RD-, a in bit 5
-  logic [3:0] four_table;        // fghj for RD-, f in bit 3
+  logic [5:0] six_table;          // abcdei for D.x at RD-, a in bit 5
+  logic [3:0] four_table;         // fghj for D.x.y at RD-, primary 7, f in bit 3
 
-  // Registered lookup, independent of the running disparity
   logic [5:0] six_minus;
-  logic [3:0] four_minus, four_alternate;
-  logic       k28, six_unbalanced, six_signed, four_unbalanced, four_signed;
-  logic       alternate_minus, alternate_plus;
-
-  logic       rd_mid, four_flip;
-  logic [5:0] six;
-  logic [3:0] four_pick, four;
+  logic [3:0] four_minus;
+  logic       k28, alternate, six_unbalanced, six_complemented, four_unbalanced, four_complemented;
+  logic       alternate_minus, alternate_plus, y7;
 
   assign x = data[4:0];
   assign y = data[7:5];
 
-  // 5b/6b sub-block for RD-
   always_comb begin
     case (x)
       5'd0:  six_table = 6'b100111;
@@ -59,14 +61,13 @@ module encoder_8b10b (
       5'd25: six_table = 6'b100110;
       5'd26: six_table = 6'b010110;
       5'd27: six_table = 6'b110110;
-      5'd28: six_table = k ? 6'b001111 : 6'b001110;
+      5'd28: six_table = 6'b001110;
       5'd29: six_table = 6'b101110;
       5'd30: six_table = 6'b011110;
       default: six_table = 6'b101011;
     endcase
   end
 
-  // 3b/4b sub-block for RD-, primary 7
   always_comb begin
     case (y)
       3'd0: four_table = 4'b1011;
@@ -80,34 +81,44 @@ module encoder_8b10b (
     endcase
   end
 
-  // D.7 and D.x.3 are balanced but still follow the running disparity. A7 replaces P7
-  // where P7 would make a run of five equal bits, and in every K character.
+  // Look up the sub-blocks of x and y apart. Every K character takes A7, and K28 differs from
+  // D.28 in its 6b sub-block.
   always_ff @(posedge clk) begin
-    if (load) begin
-      six_minus <= six_table;
-      four_minus <= four_table;
-      four_alternate <= y == 3'd7 ? 4'b0111 : four_table;
-      k28 <= k && x == 5'd28;
-      six_unbalanced <= $countones(six_table) != 3;
-      six_signed <= $countones(six_table) != 3 || x == 5'd7;
-      four_unbalanced <= $countones(four_table) != 2;
-      four_signed <= $countones(four_table) != 2 || y == 3'd3 || y == 3'd7;
-      alternate_minus <= k || x == 5'd17 || x == 5'd18 || x == 5'd20;
-      alternate_plus <= k || x == 5'd11 || x == 5'd13 || x == 5'd14;
-    end
+    six_minus <= six_table;
+    six_unbalanced <= SIX_UNBALANCED[x];
+    six_complemented <= SIX_COMPLEMENTED[x];
+    alternate_minus <= ALTERNATE_AFTER_MINUS[x];
+    alternate_plus <= ALTERNATE_AFTER_PLUS[x];
+    k28 <= k && x == 5'd28;
+    four_minus <= four_table;
+    four_unbalanced <= FOUR_UNBALANCED[y];
+    four_complemented <= FOUR_COMPLEMENTED[y];
+    alternate <= y == 3'd7 && k;
+    y7 <= y == 3'd7;
   end
 
-  // Apply running disparity
-  assign rd_mid = rd_in ^ six_unbalanced;
-  assign six = rd_in && six_signed ? ~six_minus : six_minus;
-  assign four_pick = (rd_mid ? alternate_plus : alternate_minus) ? four_alternate : four_minus;
+  // Code of the character when it starts at the given running disparity
+  function automatic logic [9:0] encode(input logic rd_in);
+    logic       rd_mid, four_flip;
+    logic [5:0] six;
+    logic [3:0] four;
 
-  // K28 at RD+ also inverts its balanced 4b sub-blocks, unlike data
-  assign four_flip = k28 ? rd_mid == four_signed : rd_mid && four_signed;
-  assign four = four_flip ? ~four_pick : four_pick;
-  assign rd_out = rd_mid ^ four_unbalanced;
+    six = {six_minus[5:1], six_minus[0] || k28};
+    six = rd_in && (six_complemented || k28) ? ~six : six;
+    rd_mid = rd_in ^ (six_unbalanced || k28);
+    four = alternate || y7 && (rd_mid ? alternate_plus : alternate_minus) ? 4'b0111 : four_minus;
 
-  assign code = {four[0], four[1], four[2], four[3],
-                 six[0], six[1], six[2], six[3], six[4], six[5]};
+    // K28 at RD+ also inverts its balanced 4b sub-blocks, unlike data
+    four_flip = k28 ? rd_mid == four_complemented : rd_mid && four_complemented;
+    four = four_flip ? ~four : four;
+    return {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
+  endfunction
+
+  // Form both codes a cycle ahead of the disparity that picks one
+  always_ff @(posedge clk) begin
+    code_minus <= encode(1'b0);
+    code_plus <= encode(1'b1);
+    flip <= (six_unbalanced || k28) ^ four_unbalanced;
+  end
 
 endmodule

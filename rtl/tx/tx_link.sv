@@ -52,31 +52,27 @@ module tx_link
   end
 
   for (genvar i = 0; i < LANES; i++) begin : lane
-    logic [1:0][9:0] code;
-    logic [1:0]      next_disparity;
+    logic [1:0][9:0] code_minus, code_plus;
+    logic [1:0]      flip;
 
-    // Look both characters up in phase 1, then chain the disparity through phases 2 and 3
+    // Look both characters up for either disparity in phases 1 and 2
     for (genvar ch = 0; ch < 2; ch++) begin : character
       encoder_8b10b encoder (
-        .clk, .load(phase[1]), .k(col_k[ch]), .data(col_data[ch][8*i +: 8]),
-        .rd_in(disparity[i]), .code(code[ch]), .rd_out(next_disparity[ch])
+        .clk, .k(col_k[ch]), .data(col_data[ch][8*i +: 8]),
+        .code_minus(code_minus[ch]), .code_plus(code_plus[ch]), .flip(flip[ch])
       );
     end
 
+    // Pick both codes with the running disparity in phase 3
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         disparity[i] <= 1'b0;
         first_code[i] <= '0;
         second_code[i] <= '0;
-      end else begin
-        if (phase[2]) begin
-          first_code[i] <= code[0];
-          disparity[i] <= next_disparity[0];
-        end
-        if (phase[3]) begin
-          second_code[i] <= code[1];
-          disparity[i] <= next_disparity[1];
-        end
+      end else if (phase[3]) begin
+        first_code[i] <= disparity[i] ? code_plus[0] : code_minus[0];
+        second_code[i] <= disparity[i] ^ flip[0] ? code_plus[1] : code_minus[1];
+        disparity[i] <= disparity[i] ^ flip[0] ^ flip[1];
       end
     end
 

@@ -445,13 +445,16 @@ module tb_tx_link;
   // Encoder under test on its own, against the decode tables above
   logic       check_k = 1'b0, check_rd = 1'b0;
   logic [7:0] check_data = '0;
-  logic [9:0] check_code;
-  logic       check_rd_out;
+  logic [9:0] check_minus, check_plus, check_code;
+  logic       check_flip, check_rd_out;
 
   encoder_8b10b check_encoder (
-    .clk(tx_clk), .load(1'b1), .k(check_k), .data(check_data), .rd_in(check_rd),
-    .code(check_code), .rd_out(check_rd_out)
+    .clk(tx_clk), .k(check_k), .data(check_data),
+    .code_minus(check_minus), .code_plus(check_plus), .flip(check_flip)
   );
+
+  assign check_code = check_rd ? check_plus : check_minus;
+  assign check_rd_out = check_rd ^ check_flip;
 
   function automatic int longest_run(input logic [9:0] code);
     int run = 1, longest = 1;
@@ -478,7 +481,7 @@ module tb_tx_link;
       check_k = n >= 256;
       check_data = n >= 256 ? k_chars[n - 256] : 8'(n);
       check_rd = 1'(rd);
-      @(negedge tx_clk);
+      repeat (2) @(negedge tx_clk);
       decoded_rd = 1'(rd);
       if (!decode_char(check_code, decoded_rd, k, value) || k != check_k ||
           value != check_data || decoded_rd != check_rd_out || longest_run(check_code) > 5)
