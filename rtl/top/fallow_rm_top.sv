@@ -320,7 +320,8 @@ module fallow_rm_top
       .b_rst_x(link_xrst)
     );
 
-    reset_bridge tx_bridge (
+    // The word-clock end asserts on its own clock, so the framer sees every count clear at once
+    tx_reset_bridge tx_bridge (
       .a_clk(clk_core),
       .a_rst(core_rst),
       .b_clk(tx_word_clk),

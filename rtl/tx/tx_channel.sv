@@ -6,7 +6,11 @@ module tx_channel
   parameter logic [7:0] CARRIER = 8'd0,
   parameter logic [7:0] IDLE_CHAR = 8'hBC
 ) (
-  input  logic        clk, rst, buffer_rst,
+  input  logic        clk, rst,
+  // changes on clk, and the buffer's read side takes it at asynchronous reset inputs
+  // verilator lint_off SYNCASYNCNET
+  input  logic        buffer_rst,
+  // verilator lint_on SYNCASYNCNET
   input  logic        step, capture, length_step,
   output logic        fb_re,
   output logic [11:0] fb_raddr,
@@ -42,10 +46,15 @@ module tx_channel
   logic [31:0] crc, crc_data;
   logic [2:0]  crc_bytes;
 
+  // The buffer view below (entry flags, word counts, frame slots and the cut flag) clears
+  // synchronously with buffer_rst, the word-clock end of the crossing reset, which asserts on
+  // this clock. The buffer's read side clears with the same copy, so no column sees a cleared
+  // count before the cut flag.
+
   // Sample the entry flag one cycle before the step, which is safe because only this
   // channel pops. This keeps the FIFO flag logic off the wide enables below. An entry that
   // reads the buffer waits until a discarded frame has left it.
-  always_ff @(posedge clk or posedge buffer_rst) begin
+  always_ff @(posedge clk) begin
     if (buffer_rst) begin
       live <= 1'b0;
       pending <= 1'b0;
@@ -57,14 +66,15 @@ module tx_channel
     end
   end
 
-  assign take = step && state == IDLE && pending;
+  // Start no frame in the first cycle of the reset, whose pending flag is still the old one
+  assign take = step && state == IDLE && pending && !buffer_rst;
   assign rel_rready = take;
 
   // Words known to be written in the current frame. A difference in the top quarter is a
   // count still behind the frame start, which happens only briefly after a frame change.
   // Header words are taken as written because a buffered entry is pushed only after its
   // header, and its word count may cross a cycle later than the entry.
-  always_ff @(posedge clk or posedge buffer_rst) begin
+  always_ff @(posedge clk) begin
     if (buffer_rst) begin
       available <= '0;
       written <= 1'b0;
@@ -103,7 +113,7 @@ module tx_channel
   // Mark the frame in flight when the crossing resets. A core reset alone clears the buffer
   // counts and the release FIFO while the link keeps sending, so the frame is finished from
   // zeros with ABORTED instead of being cut short.
-  always_ff @(posedge clk or posedge buffer_rst) begin
+  always_ff @(posedge clk) begin
     if (buffer_rst)
       cut <= 1'b1;
     else if (take)
@@ -116,7 +126,7 @@ module tx_channel
 
   // Track the frame slots. A drop and a retire never meet, because a buffered entry is not
   // taken while a discarded frame is still in the buffer.
-  always_ff @(posedge clk or posedge buffer_rst) begin
+  always_ff @(posedge clk) begin
     if (buffer_rst) begin
       waited <= 1'b0;
       slot <= 1'b0;

@@ -12,11 +12,19 @@ module tb_tx_link;
   logic core_clk = 1'b0, tx_clk = 1'b0;
   logic core_rst = 1'b1, tx_rst = 1'b1;
 
-  // A core reset alone asserts the transmit end of the crossing as the reset bridge does
-  logic core_alone = 1'b0;
-  logic buffer_tx_rst;
+  // Crossing resets of each carrier as the top level makes them. With +late_cut the buffer's read
+  // side clears at once with the core reset instead, two cycles ahead of the framer's cut flag.
+  bit         late_cut = 0;
+  logic [1:0] core_end_rst, buffer_tx_rst, read_side_rst;
 
-  assign buffer_tx_rst = tx_rst || core_alone;
+  for (genvar ch = 0; ch < 2; ch++) begin : crossing
+    tx_reset_bridge bridge (
+      .a_clk(core_clk), .a_rst(core_rst), .b_clk(tx_clk), .b_rst(tx_rst),
+      .a_rst_x(core_end_rst[ch]), .b_rst_x(buffer_tx_rst[ch])
+    );
+
+    assign read_side_rst[ch] = late_cut ? core_rst || tx_rst : buffer_tx_rst[ch];
+  end
 
   always #(CORE_HALF) core_clk = !core_clk;
   always #(TX_HALF) tx_clk = !tx_clk;
@@ -38,7 +46,7 @@ module tb_tx_link;
 
   for (genvar ch = 0; ch < 2; ch++) begin : buffer
     frame_buffer dut_buffer (
-      .core_clk, .core_rst, .tx_clk, .tx_rst(buffer_tx_rst),
+      .core_clk, .core_rst(core_end_rst[ch]), .tx_clk, .tx_rst(read_side_rst[ch]),
       .fb_we(fb_we[ch]), .fb_waddr(fb_waddr[ch]), .fb_wdata(fb_wdata[ch]),
       .fb_word_inc(fb_word_inc[ch]), .fb_frames_done(fb_frames_done[ch]),
       .rel_valid(rel_valid[ch]), .rel_ready(rel_ready[ch]), .rel_data(rel_data[ch]),
@@ -49,15 +57,15 @@ module tb_tx_link;
   end
 
   tx_link #(.LINK(LINK)) dut_link (
-    .clk(tx_clk), .rst(tx_rst), .channel_rst({2{buffer_tx_rst}}),
+    .clk(tx_clk), .rst(tx_rst), .channel_rst(buffer_tx_rst),
     .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
     .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
     .rel_rvalid, .rel_rready, .rel_rdata,
     .lane_bits, .late_pulse
   );
 
-  // Plant a line bit error (+flip_cycle=N) or a wrong expected word (+bad_expect) to see
-  // the checks fail
+  // Plant a line bit error (+flip_cycle=N), a wrong expected word (+bad_expect) or an early
+  // clear of the buffer's read side (+late_cut) to see the checks fail
   int errors = 0;
   int flip_cycle = -1;
   bit bad_expect = 0;
@@ -158,8 +166,9 @@ module tb_tx_link;
   // Expected frames and release times per channel
   logic [31:0] expect_words[2][$];
   int          expect_length[2][$];
-  bit          expect_late[2][$];
-  bit          expect_abort[2][$];
+  int          expect_late[2][$];     // 0 not late, 1 late, 2 late only if the data ran out first
+  bit          expect_abort[2][$];    // a core reset comes while the frame leaves
+  logic [7:0]  expect_status[2][$];
   longint      push_time[2][$];
   bit          push_timed[2][$];
   bit          hold_next[2] = '{0, 0};
@@ -169,6 +178,32 @@ module tb_tx_link;
 
   // Release spread of one channel, one core cycle and one column (specification, Release spread)
   localparam longint RELEASE_SPREAD_PS = 51100;
+
+  // Frames as the framer takes them: when, the late pulses and the buffer reads of each
+  localparam longint COLUMN_PS = 10 * TX_HALF;
+  longint      take_time[2][$];
+  int          take_pulses[2][$];
+  int          take_last_read[2][$];  // highest word read before the core reset, -1 for none
+  longint      core_reset_at = -1;
+  int          abort_reports[2] = '{0, 0};
+  int          late_aborts[2] = '{0, 0};
+  bit          sweeping = 0;
+
+  always @(posedge tx_clk)
+    for (int ch = 0; ch < 2; ch++) begin
+      int last;
+      last = take_time[ch].size() - 1;
+      if (late_pulse[ch] && last >= 0)
+        take_pulses[ch][last]++;
+      if (tx_re[ch] && last >= 0 && core_reset_at < take_time[ch][last] &&
+          int'(tx_raddr[ch]) % FRAME_SLOT_WORDS > take_last_read[ch][last])
+        take_last_read[ch][last] = int'(tx_raddr[ch]) % FRAME_SLOT_WORDS;
+      if (rel_rready[ch]) begin
+        take_time[ch].push_back($time);
+        take_pulses[ch].push_back(0);
+        take_last_read[ch].push_back(-1);
+      end
+    end
 
   // Receiver
   bit [9:0]    lane_window[4];
@@ -187,12 +222,13 @@ module tb_tx_link;
 
   task automatic receive_frame(input int ch);
     logic [31:0] got[$];
-    int length;
-    bit late, abort;
-    int zeros_from = -1;
+    logic [31:0] want[$];
+    int length, declared, late_mode, pulses, last_read;
+    bit abort_expected, aborted, marked_late;
     logic [31:0] crc;
     logic [31:0] status;
-    longint latency;
+    logic [7:0]  entry_status;
+    longint latency, taken, trailer_step;
 
     got = frame_words[ch];
     if (got.size() < 9) begin
@@ -202,39 +238,79 @@ module tb_tx_link;
     crc = crc32_words(got, got.size() - 1);
     if (crc !== got[got.size() - 1])
       fail($sformatf("channel %0d CRC %08h, computed %08h", ch, got[got.size() - 1], crc));
-    if (expect_length[ch].size() == 0) begin
+    if (expect_length[ch].size() == 0 || take_time[ch].size() == 0) begin
       fail($sformatf("channel %0d unexpected frame", ch));
       return;
     end
 
     length = expect_length[ch].pop_front();
-    late = expect_late[ch].pop_front();
-    abort = expect_abort[ch].pop_front();
+    late_mode = expect_late[ch].pop_front();
+    abort_expected = expect_abort[ch].pop_front();
+    entry_status = expect_status[ch].pop_front();
+    for (int i = 0; i < length; i++)
+      want.push_back(expect_words[ch].pop_front());
+    taken = take_time[ch].pop_front();
+    pulses = take_pulses[ch].pop_front();
+    last_read = take_last_read[ch].pop_front();
     latency = frame_start[ch] - push_time[ch].pop_front();
     if (push_timed[ch].pop_front()) begin
       if (latency < latency_min[ch]) latency_min[ch] = latency;
       if (latency > latency_max[ch]) latency_max[ch] = latency;
     end
-    if (got.size() != length + 1)
-      fail($sformatf("channel %0d frame of %0d words, expected %0d", ch, got.size(), length + 1));
 
-    // An aborted frame carries its words up to the reset and zeros from there to the trailer
-    for (int i = 0; i < length; i++) begin
-      logic [31:0] want = expect_words[ch].pop_front();
-      if (abort && i < length - 1 && zeros_from < 0 && i < got.size() && got[i] !== want)
-        zeros_from = i;
-      if (abort && i < length - 1 && zeros_from >= 0)
-        want = 32'd0;
-      if (i < got.size() && got[i] !== want)
-        fail($sformatf("channel %0d word %0d is %08h, expected %08h", ch, i, got[i], want));
-    end
-    if (abort && zeros_from < 0)
-      fail($sformatf("channel %0d aborted frame carries every word", ch));
-    if (abort)
-      $display("%0t ps: channel %0d aborted frame zero from word %0d of %0d", $time, ch, zeros_from, length);
+    // LATE goes with exactly the frames for which the framer pulsed the late count
     status = got[got.size() - 2];
-    $display("%0t ps: channel %0d frame H0 %08h, %0d words, status %02h%s, latency %0d ns",
-             $time, ch, got[0], got.size(), status[7:0], late ? " (late)" : "", latency / 1000);
+    aborted = abort_expected && status[STATUS_ABORTED];
+    marked_late = status[STATUS_LATE];
+    if (marked_late != (pulses > 0))
+      fail($sformatf("channel %0d frame marked LATE %0d after %0d late pulses", ch, marked_late, pulses));
+    if (late_mode == 0 && pulses > 0)
+      fail($sformatf("channel %0d frame with every word written pulsed late %0d times", ch, pulses));
+    if (late_mode == 1 && pulses == 0)
+      fail($sformatf("channel %0d late frame without a late pulse", ch));
+
+    // A core reset that begins a column or more before the trailer's step must set ABORTED, and
+    // one from the trailer's step on must leave the frame as it was
+    trailer_step = taken + longint'(length) * COLUMN_PS;
+    if (abort_expected && !aborted && core_reset_at < trailer_step - COLUMN_PS)
+      fail($sformatf("channel %0d frame without ABORTED, core reset %0d ns after the take", ch,
+                     (core_reset_at - taken) / 1000));
+    if (abort_expected && aborted && core_reset_at >= trailer_step)
+      fail($sformatf("channel %0d frame ABORTED by a core reset after its trailer", ch));
+
+    if (!aborted) begin
+      if (got.size() != length + 1)
+        fail($sformatf("channel %0d frame of %0d words, expected %0d", ch, got.size(), length + 1));
+      for (int i = 0; i < length && i < got.size(); i++)
+        if (got[i] !== want[i])
+          fail($sformatf("channel %0d word %0d is %08h, expected %08h", ch, i, got[i], want[i]));
+    end else begin
+      // The words read before the reset go out as read, except that the last of them and the one
+      // read next may also go out as zeros. Every later word is zero, and a zero H6 ends the frame
+      // after it. Frames that a reset can cut carry a writer status of zero, so their trailer holds
+      // the release status alone.
+      declared = got[HEADER_WORDS - 1] === 32'd0 && last_read < HEADER_WORDS ? HEADER_WORDS + 1 : length;
+      if (got.size() != declared + 1)
+        fail($sformatf("channel %0d aborted frame of %0d words, declared %0d", ch, got.size(), declared + 1));
+      for (int i = 0; i < declared - 1 && i < got.size(); i++) begin
+        if (i < last_read && got[i] !== want[i])
+          fail($sformatf("channel %0d word %0d is %08h, read before the reset as %08h", ch, i, got[i], want[i]));
+        if ((i == last_read || i == last_read + 1) && got[i] !== want[i] && got[i] !== 32'd0)
+          fail($sformatf("channel %0d word %0d is %08h, expected %08h or zero", ch, i, got[i], want[i]));
+        if (i > last_read + 1 && got[i] !== 32'd0)
+          fail($sformatf("channel %0d word %0d is %08h after the reset, expected zero", ch, i, got[i]));
+      end
+      if (status !== {24'd0, entry_status | 8'(1 << STATUS_ABORTED) | (marked_late ? 8'(1 << STATUS_LATE) : 8'd0)})
+        fail($sformatf("channel %0d aborted frame status %08h", ch, status));
+      abort_reports[ch]++;
+      late_aborts[ch] += marked_late;
+      if (abort_reports[ch] <= 4 || !sweeping)
+        $display("%0t ps: channel %0d aborted frame, %0d words read before the reset, %0d words",
+                 $time, ch, last_read + 1, got.size());
+    end
+    if (!sweeping)
+      $display("%0t ps: channel %0d frame H0 %08h, %0d words, status %02h%s, latency %0d ns",
+               $time, ch, got[0], got.size(), status[7:0], marked_late ? " (late)" : "", latency / 1000);
     frames_checked[ch]++;
   endtask
 
@@ -418,17 +494,18 @@ module tb_tx_link;
       status |= words[last][7:0];
     expect_words[ch].push_back({24'd0, status});
     expect_length[ch].push_back(words.size());
-    expect_late[ch].push_back(is_late);
+    expect_late[ch].push_back(is_late || entry_status[STATUS_LATE] ? 1 : 0);
     expect_abort[ch].push_back(1'b0);
+    expect_status[ch].push_back(entry_status);
   endtask
 
-  // Queue a frame that a core reset will cut, with ABORTED in place of the writer status
-  task automatic expect_aborted(input int ch, input logic [31:0] words[$]);
-    for (int i = 0; i < words.size() - 1; i++)
-      expect_words[ch].push_back(words[i]);
-    expect_words[ch].push_back({24'd0, 8'(1 << STATUS_ABORTED)});
-    expect_length[ch].push_back(words.size());
-    expect_late[ch].push_back(1'b0);
+  // Queue a frame that a core reset will meet while it leaves. It is late only if the framer
+  // reaches its first unpublished word before the reset.
+  task automatic expect_reset_frame(input int ch, input logic [31:0] words[$], input int published);
+    expect_frame(ch, words, published, 8'h00, published < words.size());
+    void'(expect_late[ch].pop_back());
+    void'(expect_abort[ch].pop_back());
+    expect_late[ch].push_back(published < words.size() ? 2 : 0);
     expect_abort[ch].push_back(1'b1);
   endtask
 
@@ -602,31 +679,102 @@ module tb_tx_link;
     logic [31:0] words[$];
     build_frame(ch, 6, 5, 518, 106, 32, 8'h00, words);
     write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
-    expect_aborted(ch, words);
+    expect_reset_frame(ch, words, words.size());
     push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 6);
   endtask
 
   // Cut a frame before its H6 has left, so it ends after H6 with npos and ndw zero
   task automatic start_short_aborted_frame(input int ch);
     logic [31:0] words[$];
-    logic [31:0] header[$];
     build_frame(ch, 7, 5, 518, 106, 32, 8'h00, words);
     write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
-    for (int i = 0; i < HEADER_WORDS; i++)
-      header.push_back(words[i]);
-    header.push_back(32'd0);
-    expect_aborted(ch, header);
+    expect_reset_frame(ch, words, words.size());
     push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 7);
+  endtask
+
+  // Wait until both ends of both crossings have left reset
+  task automatic wait_crossings();
+    while (core_end_rst !== 2'b00 || buffer_tx_rst !== 2'b00)
+      @(negedge core_clk);
   endtask
 
   task automatic reset_core_alone();
     @(negedge core_clk);
+    core_reset_at = $time;
     core_rst = 1'b1;
-    core_alone = 1'b1;
     repeat (10) @(negedge core_clk);
     core_rst = 1'b0;
-    repeat (3) @(negedge tx_clk);
-    core_alone = 1'b0;
+    wait_crossings();
+  endtask
+
+  // Send a 22-word frame on both channels, published up to the given word, and begin a core
+  // reset the given number of word-clock cycles and picoseconds after the framers take it
+  task automatic reset_trial(input int cycles, input int offset_ps, input int published);
+    logic [31:0] words[2][$];
+    int done[2];
+    longint taken;
+
+    for (int ch = 0; ch < 2; ch++) begin
+      build_frame(ch, 2, 6, 519, 4, 8, 8'h00, words[ch]);
+      expect_reset_frame(ch, words[ch], published);
+      done[ch] = frames_checked[ch] + 1;
+    end
+    fork
+      write_words(0, 0, words[0], 0, published, 1'b1, 0);
+      write_words(1, 0, words[1], 0, published, 1'b1, 0);
+    join
+    fork
+      write_words(0, 0, words[0], published, words[0].size() - published, 1'b0, 0);
+      write_words(1, 0, words[1], published, words[1].size() - published, 1'b0, 0);
+    join
+    fork
+      push_entry(0, KIND_BUFFERED, 8'h00, 519, 6, 2);
+      push_entry(1, KIND_BUFFERED, 8'h00, 519, 6, 2);
+      begin
+        // take is high for the cycle that ends at the take edge
+        do @(negedge tx_clk); while (!rel_rready[0] && !rel_rready[1]);
+        if (!rel_rready[0] || !rel_rready[1])
+          fail("the two channels took their frames in different columns");
+        taken = $time + TX_HALF;
+        #(taken + longint'(cycles) * 2 * TX_HALF + offset_ps - $time);
+        core_reset_at = $time;
+        core_rst = 1'b1;
+      end
+    join
+    repeat (4) @(negedge core_clk);
+    core_rst = 1'b0;
+    wait_crossings();
+    fork
+      wait_frames(0, done[0]);
+      wait_frames(1, done[1]);
+    join
+  endtask
+
+  // Move a core reset over every word-clock cycle of a frame in flight and past its end, at
+  // three points of the cycle, with the frame fully written and with its data ending at word 12
+  task automatic sweep_core_reset();
+    int offsets[3] = '{500, 3900, 7500};
+    int trials = 0;
+    int aborted_before[2], late_before[2], aborted;
+    sweeping = 1'b1;
+    aborted_before = abort_reports;
+    late_before = late_aborts;
+    for (int published = 22; published >= 12; published -= 10)
+      for (int cycles = 0; cycles < 5 * 22 + 15; cycles++)
+        for (int point = 0; point < 3; point++) begin
+          reset_trial(cycles, offsets[point], published);
+          trials++;
+        end
+    sweeping = 1'b0;
+
+    // Check that the sweep met frames both in flight and after their trailer, and late ones
+    for (int ch = 0; ch < 2; ch++) begin
+      aborted = abort_reports[ch] - aborted_before[ch];
+      $display("%0t ps: channel %0d core reset swept over %0d frames, %0d finished ABORTED, %0d of them LATE",
+               $time, ch, trials, aborted, late_aborts[ch] - late_before[ch]);
+      if (aborted == 0 || aborted == trials || late_aborts[ch] == late_before[ch])
+        fail($sformatf("channel %0d sweep missed a kind of frame", ch));
+    end
   endtask
 
   task automatic run_after_reset(input int ch, input int done);
@@ -654,6 +802,7 @@ module tb_tx_link;
     logic [31:0] check[$];
     void'($value$plusargs("flip_cycle=%d", flip_cycle));
     bad_expect = $test$plusargs("bad_expect");
+    late_cut = $test$plusargs("late_cut");
     fb_we = '0;
     fb_word_inc = '0;
     fb_waddr = '0;
@@ -706,14 +855,19 @@ module tb_tx_link;
       void'(expect_length[ch].pop_front());
       void'(expect_late[ch].pop_front());
       void'(expect_abort[ch].pop_front());
+      void'(expect_status[ch].pop_front());
       void'(push_time[ch].pop_front());
       void'(push_timed[ch].pop_front());
+      void'(take_time[ch].pop_front());
+      void'(take_pulses[ch].pop_front());
+      void'(take_last_read[ch].pop_front());
       expect_words[ch] = {};
     end
     repeat (10) @(negedge core_clk);
     core_rst = 1'b0;
     repeat (3) @(negedge tx_clk);
     tx_rst = 1'b0;
+    wait_crossings();
     $display("%0t ps: reset released in mid-frame", $time);
     for (int ch = 0; ch < 2; ch++)
       if (fb_frames_done[ch] != 3'd0)
@@ -780,6 +934,9 @@ module tb_tx_link;
       if (frames_checked[ch] != 13)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
 
+    // Move the core reset across a frame in flight
+    sweep_core_reset();
+
     // Check each channel's release spread on its own
     for (int ch = 0; ch < 2; ch++) begin
       $display("channel %0d release latency %0.1f to %0.1f ns, spread %0.1f ns, bound %0.1f ns", ch,
@@ -791,14 +948,14 @@ module tb_tx_link;
     end
 
     if (errors == 0)
-      $display("PASS: 26 frames on 2 channels");
+      $display("PASS: %0d frames on 2 channels", frames_checked[0] + frames_checked[1]);
     else
       $display("FAILED with %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #(2_000_000_000);
+    #(10_000_000_000);
     $display("FAIL: simulation timeout");
     $finish;
   end
