@@ -115,13 +115,14 @@ Domain              Reset while                                           Releas
 ==================  ====================================================  =====================================
 reference           rst_n is low, and after configuration                 two clk_ref_global edges after rst_n
                                                                           rises
+board (core clock)  rst_n is low                                          two clk_core edges after rst_n rises
 core                rst_n is low or PLL A is unlocked                     two clk_core edges after both clear
 rx word, per link   the link's clock controller is not running (board     two rx word clock edges after the
                     reset, forwarded clock missing, start-up not done)    controller accepts the clock
 tx word             the transmit clock controller is not running (board   two tx_word_clk edges after the
                     reset, PLL B unlocked, word clock missing)            controller accepts the clock
 QSPI shift logic    CS_n is high                                          when CS_n falls
-QSPI request flops  the core is in reset                                  with the core reset
+QSPI request flops  rst_n is low                                          with the board reset
 ==================  ====================================================  =====================================
 
 The rst_n pin is the board reset. It resets the reference domain, which restarts both clock
@@ -281,7 +282,7 @@ times.
    * - 15
      - pin, PLL A
      - core, reference
-     - rst_n, lock
+     - rst_n, lock (board reset and core reset of the core clock, reference reset)
      - reset synchronizer
      - asserted at once, released after two edges of the destination clock
    * - 16
@@ -315,10 +316,10 @@ times.
    * - 20
      - core
      - SCK
-     - core reset of the request flops
+     - board reset of the request flops
      - asynchronous reset
-     - none. An access that overlaps the release of a core reset can be lost, like every access
-       during the reset.
+     - none. An access that overlaps the release of the board reset can be lost. A core reset alone
+       does not reach these flops.
    * - 21
      - CS_n pin
      - SCK
