@@ -18,19 +18,25 @@ FLAG_EARLY = 8
 # Releases this close to a re-acquisition may fall on either side of it
 CUT_MARGIN_NS = 50
 
+REG_ID = 0x000
 REG_CONTROL = 0x004
 REG_R0 = 0x008
-REG_ID = 0x000
-REG_LINK_STATUS = 0x018
-ID_VALUE = 0x46524D31
-LINK_STATUS_UP = 0x3F
-LINK_STATUS_NO_TX = 0x1F
-READ_IN_RESET = 0xFFFFFFFF
-R0_DROPPED = 9000
 REG_WINDOW = 0x00C
 REG_IRQ_STATUS = 0x010
 REG_IRQ_MASK = 0x014
-WINDOW_DEFAULT = 90
+REG_LINK_STATUS = 0x018
+REG_VERSION = 0x01C
+REG_CORE_RESET = 0x02C
+ID_VALUE = 0x46524D31
+VERSION_VALUE = 0x00010002
+CORE_RUNNING = 0x40
+LINK_STATUS_UP = 0x7F
+LINK_STATUS_NO_TX = 0x5F
+CONFIGURED = 0x8000_0000
+IRQ_CORE_RESET = 0x20
+IRQ_REFUSED_WRITE = 0x80
+R0_DROPPED = 9000
+WINDOW_DEFAULT = scenario_module.WINDOW_DEFAULT
 
 
 def crs_shadow(carrier):
@@ -41,60 +47,137 @@ def crs_active(carrier):
     return 0x104 + 0x40 * carrier
 
 
-def qspi(kind, t, address, data):
+def active_value(crs):
+    return 0 if crs is None else crs.register() | CONFIGURED
+
+
+def qspi(kind, t, address, data, mask=None):
     if data is None:
         return t, "qspi_%s %d %03x x" % (kind, t, address)
+    if mask is not None:
+        return t, "qspi_%s_mask %d %03x %08x %08x" % (kind, t, address, data & mask, mask)
     return t, "qspi_%s %d %03x %08x" % (kind, t, address, data)
+
+
+def load_events(case, t, crs, first=0):
+    """Host writes that load the configuration from t on, ending before t + 8 us.
+
+    R0 is read back after its write, because the sender takes a new R0 only
+    from the board. WINDOW follows R0, against which the board checks it.
+    CRS_SHADOW is written from carrier first on.
+    """
+    events = []
+    if case.r0 != R0_DEFAULT:
+        events.append(qspi("write", t, REG_R0, case.r0))
+        events.append(qspi("read", t + 1_000, REG_R0, case.r0))
+    for carrier in range(first, 4):
+        events.append(qspi("write", t + 2_000 + 1_000 * carrier, crs_shadow(carrier), crs[carrier].register()))
+    if case.window != WINDOW_DEFAULT:
+        events.append(qspi("write", t + 6_000, REG_WINDOW, case.window))
+    if case.irq_mask != 0:
+        events.append(qspi("write", t + 7_000, REG_IRQ_MASK, case.irq_mask))
+    return events
+
+
+def commit_events(commit, crs, loaded_at):
+    """COMMIT and the CRS_ACTIVE reads around it.
+
+    A COMMIT that comes well after the load is preceded by reads that find
+    every carrier still unconfigured.
+    """
+    events = []
+    if commit - loaded_at >= 20_000:
+        for carrier in range(4):
+            events.append(qspi("read", commit - 5_000 + 1_000 * carrier, crs_active(carrier), 0))
+    events.append(qspi("write", commit, REG_CONTROL, 1))
+    for carrier in range(4):
+        events.append(qspi("read", commit + 2_000 + 1_000 * carrier, crs_active(carrier), active_value(crs[carrier])))
+    return events
+
+
+def core_resets_counted(case, reset):
+    """CORE_RESET after a reset: the lock losses since the last board reset, up to this one."""
+    t = case.reset_ns(reset)
+    last = max([case.reset_ns(other) for other in case.board_resets() if case.reset_ns(other) <= t], default=-1)
+    return sum(other["kind"] == "pll_a" and last < case.reset_ns(other) <= t for other in case.resets)
+
+
+def probe_value(crs):
+    """A CRS_SHADOW value that differs from the committed one in its v-shift."""
+    return crs.register() ^ 0x10
 
 
 def reset_host_events(case, reset):
     """Host accesses around a reset.
 
-    During a core reset a read returns all ones and a write is dropped. The
-    first access after it starts in the cycle in which the core reset is seen
-    to release, and the host then loads and commits the CRS configuration
-    again, which the next bound descriptor copies.
+    A core reset alone keeps the register file. During it a read returns the
+    register value and a write is refused and flagged, so the host writes R0
+    and later reads the old value back. Its first access after the reset
+    writes CRS_SHADOW of carrier 0 in the cycle in which the core reset is
+    seen to release, without a COMMIT, and the host reads the kept registers
+    and restores the shadow. It does not load the configuration again.
+
+    The board reset clears the register file and the request path, so a write
+    during it is lost. The host writes CRS_SHADOW of carrier 0 in the cycle the
+    reset releases, loads the rest of the configuration and commits it, as
+    late as the case says.
     """
-    start = case.slot_start_ns(reset["slot"]) + int(reset["at_us"] * 1000)
+    start = case.reset_ns(reset)
     duration = int(reset["duration_us"] * 1000)
     events = []
     if reset["kind"] == "pll_b":
         events.append(qspi("read", start + duration // 2, REG_LINK_STATUS, LINK_STATUS_NO_TX))
         return events
-    if duration < 1_500:
-        raise scenario_module.ScenarioError("a core reset must last at least 1.5 us")
-    events.append(qspi("read", start + 50, REG_ID, READ_IN_RESET))
-    events.append(qspi("write", start + 700, REG_R0, R0_DROPPED))
-    crs = [case.crs_for(carrier, reset["slot"] + 2) for carrier in range(4)]
-    events.append(qspi("write_release", start + 1_200, crs_shadow(0), crs[0].register()))
+    if duration < (3_000 if reset["kind"] == "pll_a" else 1_500):
+        raise scenario_module.ScenarioError("a PLL A lock loss must last at least 3 us, a board reset 1.5 us")
     t = start + duration + 2_000
-    for carrier in range(1, 4):
-        events.append(qspi("write", t + 1_000 * carrier, crs_shadow(carrier), crs[carrier].register()))
-    if case.r0 != R0_DEFAULT:
-        events.append(qspi("write", t + 4_000, REG_R0, case.r0))
-    events.append(qspi("write", t + 5_000, REG_CONTROL, 1))
-    for carrier in range(4):
-        events.append(qspi("read", t + 6_000 + 1_000 * carrier, crs_active(carrier), crs[carrier].register()))
-    events.append(qspi("read", t + 10_000, REG_R0, case.r0))
-    events.append(qspi("read", t + 11_000, REG_ID, ID_VALUE))
+
+    if reset["kind"] == "pll_a":
+        crs = [case.crs_committed_at(carrier, start) for carrier in range(4)]
+        if crs[0] is None:
+            raise scenario_module.ScenarioError("a PLL A lock loss needs configured carriers")
+        refused = max(1000, case.r0 - 2000)
+        events.append(qspi("read", start + 50, REG_ID, ID_VALUE))
+        events.append(qspi("read", start + 800, REG_LINK_STATUS, 0, CORE_RUNNING))
+        events.append(qspi("write", start + 1_500, REG_R0, refused))
+        events.append(qspi("write_release", start + 2_200, crs_shadow(0), probe_value(crs[0])))
+        refused_bits = IRQ_CORE_RESET | IRQ_REFUSED_WRITE
+        events.append(qspi("read", t, REG_IRQ_STATUS, refused_bits, refused_bits))
+        events.append(qspi("read", t + 1_000, REG_CORE_RESET, core_resets_counted(case, reset)))
+        events.append(qspi("read", t + 2_000, REG_LINK_STATUS, CORE_RUNNING, CORE_RUNNING))
+        events.append(qspi("read", t + 3_000, REG_R0, case.r0))
+        events.append(qspi("read", t + 4_000, REG_WINDOW, case.window))
+        events.append(qspi("read", t + 5_000, REG_IRQ_MASK, case.irq_mask))
+        events.append(qspi("read", t + 6_000, crs_shadow(0), probe_value(crs[0])))
+        events.append(qspi("write", t + 7_000, crs_shadow(0), crs[0].register()))
+        for carrier in range(4):
+            events.append(qspi("read", t + 8_000 + 1_000 * carrier, crs_active(carrier), active_value(crs[carrier])))
+        events.append(qspi("read", t + 12_000, REG_ID, ID_VALUE))
+        return events
+
+    crs = [case.latest_crs(carrier, start) for carrier in range(4)]
+    events.append(qspi("read", start + 50, REG_ID, None))
+    events.append(qspi("write", start + 700, REG_R0, R0_DROPPED))
+    events.append(qspi("write_release", start + 1_200, crs_shadow(0), crs[0].register()))
+    events.extend(load_events(case, t, crs, first=1))
+    commit = case.recommit_ns(reset)
+    events.extend(commit_events(commit, crs, t))
+    events.append(qspi("read", commit + 6_000, REG_R0, case.r0))
+    events.append(qspi("read", commit + 7_000, REG_ID, ID_VALUE))
     return events
 
 
 def host_events(case):
-    # Check the ID and set R0 early in slot 0
+    # Check the ID early in slot 0
     at = case.strobe_ns(0) + 100_000
     events = [qspi("read", at, REG_ID, ID_VALUE)]
-    if case.r0 != R0_DEFAULT:
-        events.append(qspi("write", at + 2_000, REG_R0, case.r0))
 
-    # Load, commit and read back the initial CRS configuration
-    for carrier, crs in enumerate(case.crs_initial):
-        t = at + 4_000 + 1_000 * carrier
-        events.append(qspi("write", t, crs_shadow(carrier), crs.register()))
-    events.append(qspi("write", at + 10_000, REG_CONTROL, 1))
-    for carrier, crs in enumerate(case.crs_initial):
-        t = at + 12_000 + 1_000 * carrier
-        events.append(qspi("read", t, crs_active(carrier), crs.register()))
+    # Load, commit and read back the initial configuration
+    commit = case.commit_ns()
+    if commit < at + 10_000:
+        raise scenario_module.ScenarioError("the first COMMIT must come 110 us or more after the first strobe")
+    events.extend(load_events(case, at + 2_000, case.crs_initial))
+    events.extend(commit_events(commit, case.crs_initial, at + 2_000))
 
     # Expect both links aligned and every clock locked late in the warm-up
     if case.warmup >= 2 and not any(stop["slot"] < case.warmup for stop in case.clock_stops):
@@ -111,14 +194,16 @@ def host_events(case):
         events.append(qspi("write", commit, REG_CONTROL, 1))
         for n, (carrier, crs) in enumerate(changed):
             t = commit + 2_000 + 1_000 * n
-            events.append(qspi("read", t, crs_active(carrier), crs.register()))
+            events.append(qspi("read", t, crs_active(carrier), active_value(crs)))
 
     for access in case.host:
         t = case.slot_start_ns(access["slot"]) + int(access["at_us"] * 1000)
         if "read" in access:
-            events.append(qspi("read", t, access["read"], access["expect"]))
-        else:
+            events.append(qspi("read", t, access["read"], access["expect"], access.get("mask")))
+        elif "write" in access:
             events.append(qspi("write", t, access["write"], access["data"]))
+        else:
+            events.append((t, "irq %d %d" % (t, access["irq"])))
 
     for reset in case.resets:
         events.extend(reset_host_events(case, reset))
@@ -129,33 +214,37 @@ def host_events(case):
 def register_sweep(case):
     """Read every register in the last slot and try the writes that must be ignored.
 
-    The strobe counters, the alignment and clock loss counters and the receive
-    drops that the scenario lists are checked,
-    the other counters and the status bits depend on the run and are only read.
+    The strobe counters, the alignment and clock loss counters, CORE_RESET and
+    the receive drops and counters that the scenario lists are checked, the
+    other counters and the status bits depend on the run and are only read.
+    Every count runs from the last board reset, which alone clears them.
     """
     t = case.slot_start_ns(case.slots - 1) + 600_000
-    r0 = case.r0
     events = [qspi("write", t, REG_R0, 500), qspi("write", t + 1_000, REG_WINDOW, 7000),
-              qspi("read", t + 2_000, REG_R0, r0), qspi("read", t + 3_000, REG_WINDOW, WINDOW_DEFAULT),
-              qspi("write", t + 4_000, REG_WINDOW, WINDOW_DEFAULT),
-              qspi("write", t + 5_000, REG_IRQ_MASK, 0x1F), qspi("read", t + 6_000, REG_IRQ_MASK, 0x1F),
+              qspi("read", t + 2_000, REG_R0, case.r0), qspi("read", t + 3_000, REG_WINDOW, case.window),
+              qspi("write", t + 4_000, REG_WINDOW, case.window),
+              qspi("write", t + 5_000, REG_IRQ_MASK, 0xFF), qspi("read", t + 6_000, REG_IRQ_MASK, 0xFF),
               qspi("read", t + 7_000, REG_IRQ_STATUS, None),
-              qspi("write", t + 8_000, REG_IRQ_STATUS, 0x1F), qspi("read", t + 9_000, REG_IRQ_STATUS, None),
-              qspi("write", t + 10_000, REG_IRQ_MASK, 0), qspi("read", t + 11_000, 0x01C, 0),
-              qspi("read", t + 12_000, 0x002, 0)]
+              qspi("write", t + 8_000, REG_IRQ_STATUS, 0xFF), qspi("read", t + 9_000, REG_IRQ_STATUS, None),
+              qspi("write", t + 10_000, REG_IRQ_MASK, case.irq_mask),
+              qspi("read", t + 11_000, REG_VERSION, VERSION_VALUE), qspi("read", t + 12_000, 0x002, 0)]
     t += 13_000
-    addresses = [0x018, 0x020, 0x024, 0x028]
+    addresses = [REG_LINK_STATUS, 0x020, 0x024, 0x028, REG_CORE_RESET]
     for carrier in range(4):
         addresses += [0x100 + 0x40 * carrier + 4 * word for word in range(14)]
     addresses += [0x200 + 0x10 * link + 4 * word for link in (0, 1) for word in range(4)]
-    crs = [case.crs_for(carrier, case.slots) for carrier in range(4)]
+    shadow = [case.latest_crs(carrier) for carrier in range(4)]
+    active = [case.crs_committed_at(carrier, t) for carrier in range(4)]
 
-    # Count the strobe and link events since the last core reset, which clears the counters
-    last = max([reset["slot"] for reset in case.core_resets()], default=-1)
+    # Count the strobe and link events since the last board reset
+    last = max([reset["slot"] for reset in case.board_resets()], default=-1)
+    last_ns = max([case.reset_ns(reset) for reset in case.board_resets()], default=-1)
     moved = case.moved if case.moved and case.moved["from"] > last else None
     counts = {0x020: sum(index > last for index in case.missing_strobes) + (moved["held"] if moved else 0),
               0x024: sum(stray["slot"] > last for stray in case.stray_strobes) + (2 if moved else 0),
-              0x028: 1 if moved else 0}
+              0x028: 1 if moved else 0,
+              REG_CORE_RESET: sum(reset["kind"] == "pll_a" and case.reset_ns(reset) > last_ns
+                                  for reset in case.resets)}
     for carrier, count in case.rx_dropped.items():
         counts[0x130 + 0x40 * carrier] = count
     counts.update(case.counters)
@@ -166,8 +255,10 @@ def register_sweep(case):
                                           for stop in case.clock_stops)
     for n, address in enumerate(addresses):
         expect = counts.get(address)
-        if 0x100 <= address < 0x200 and (address & 0x3F) in (0, 4):
-            expect = crs[(address - 0x100) // 0x40].register()
+        if 0x100 <= address < 0x200 and (address & 0x3F) == 0:
+            expect = shadow[(address - 0x100) // 0x40].register()
+        elif 0x100 <= address < 0x200 and (address & 0x3F) == 4:
+            expect = active_value(active[(address - 0x100) // 0x40])
         elif 0x100 <= address < 0x200 and (address & 0x3F) == 0x34:
             expect = 0
         elif address >= 0x200 and (address & 0xF) == 0xC:
@@ -343,7 +434,13 @@ def expected_frames(case, carrier, marked, absent, releases):
     for index in range(case.slots):
         entry = case.carrier_slots[carrier, index]
         crs = case.crs_for(carrier, index)
-        if entry.dropped:
+        if crs is None:
+            # An unconfigured carrier sends the slot empty, whatever its descriptor
+            if (entry.errors or entry.bad or entry.dropped) and index >= case.warmup:
+                raise scenario_module.ScenarioError("carrier %d slot %d: an unconfigured slot must be plain"
+                                                    % (carrier, index))
+            words_list = [frames.symbol_frame(carrier, entry.frame, entry.slot, k, EMPTY) for k in range(SYMBOLS)]
+        elif entry.dropped:
             words_list = slot_frames(carrier, *entry.dropped)
         elif entry.failed_early:
             # An error before the first release fails the slot before any frame is written
@@ -386,6 +483,8 @@ def describe(entry, crs, flags):
     desc = entry.desc
     if desc is None:
         return head + ": no descriptor" + tag
+    if crs is None:
+        return head + ": unconfigured, sent empty" + tag
     if entry.failed_early:
         return head + ": fails before its first release" + tag
     if entry.dropped:

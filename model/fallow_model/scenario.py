@@ -5,6 +5,7 @@ from dataclasses import dataclass, field, replace
 
 import yaml
 
+from . import remap
 from .frames import int_to_bits
 from .nr import MAX_PRB, CrsConfig, Descriptor
 
@@ -17,11 +18,12 @@ ERROR_KINDS = {"crc", "lost_start"}
 RESET_KINDS = {"pin", "pll_a", "pll_b"}
 SENDER_RULES = {"at_strobe", "run_ahead"}
 CORE_RESET_KINDS = {"pin", "pll_a"}
+WINDOW_DEFAULT = 90
 
 # Per-carrier counter registers, offset from 0x100 + 0x40 c
 COUNTERS = {"desc_bound": 0x08, "desc_dropped": 0x0C, "cb_dropped": 0x10, "slot_empty": 0x14,
             "slot_error": 0x18, "bad_desc": 0x1C, "frame_late": 0x20, "crc_error": 0x24,
-            "overflow": 0x28, "missing_cb": 0x2C}
+            "overflow": 0x28, "missing_cb": 0x2C, "rx_dropped": 0x30}
 
 
 class ScenarioError(ValueError):
@@ -77,6 +79,10 @@ class Scenario:
     host: list = field(default_factory=list)
     moved: dict = None
     sender: str = "at_strobe"
+    window: int = WINDOW_DEFAULT
+    irq_mask: int = 0
+    commit: dict = None
+    count_slots: bool = False
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -117,18 +123,93 @@ class Scenario:
     def core_resets(self):
         return [reset for reset in self.resets if reset["kind"] in CORE_RESET_KINDS]
 
+    def board_resets(self):
+        return [reset for reset in self.resets if reset["kind"] == "pin"]
+
+    def reset_ns(self, reset):
+        return self.slot_start_ns(reset["slot"]) + int(reset["at_us"] * 1000)
+
+    def commit_ns(self):
+        """Time of the host's first COMMIT, 110 us after the first strobe unless the case moves it."""
+        if self.commit is None:
+            return self.strobe_ns(0) + 110_000
+        return self.slot_start_ns(self.commit["slot"]) + int(self.commit["at_us"] * 1000)
+
+    def recommit_ns(self, reset):
+        """Time of the COMMIT that configures the carriers again after a board reset."""
+        if reset.get("commit"):
+            return self.slot_start_ns(reset["commit"]["slot"]) + int(reset["commit"]["at_us"] * 1000)
+        return self.reset_ns(reset) + int(reset["duration_us"] * 1000) + 10_000
+
+    def commit_times(self):
+        """Times of every COMMIT of the host: the first, one after each board reset, and each change."""
+        times = [self.commit_ns()] + [self.recommit_ns(reset) for reset in self.board_resets()]
+        times += [self.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000) for change in self.crs_changes]
+        return times
+
+    def crs_committed_at(self, carrier, t):
+        """CRS_ACTIVE of a carrier at time t, or None while the carrier is unconfigured.
+
+        The board reset leaves every carrier unconfigured until the next COMMIT,
+        and a core reset alone keeps the configuration.
+        """
+        last_reset = max([self.reset_ns(reset) for reset in self.board_resets() if self.reset_ns(reset) < t],
+                         default=-1)
+        if not any(last_reset < commit < t for commit in self.commit_times()):
+            return None
+        crs = self.crs_initial[carrier]
+        for change in self.crs_changes:
+            if self.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000) < t and carrier in change["configs"]:
+                crs = change["configs"][carrier]
+        return crs
+
+    def configured(self, index):
+        """True when the carriers are configured as the descriptor of a slot is bound.
+
+        A descriptor is bound at its slot's start at the earliest, so a slot is
+        configured when a COMMIT reaches the core before its start with no board
+        reset in between.
+        """
+        return self.crs_committed_at(0, self.slot_start_ns(index)) is not None
+
     def crs_for(self, carrier, index):
-        """CRS configuration bound with the descriptor of a slot.
+        """CRS configuration bound with the descriptor of a slot, None while unconfigured.
 
         The initial configuration is committed during slot 0, after its
-        descriptor is bound, and every change is committed after the
-        descriptor of its own slot, so each takes effect one slot later.
+        descriptor is bound, unless the case moves that COMMIT, and every change
+        is committed after the descriptor of its own slot, so each takes effect
+        one slot later.
         """
-        crs = CrsConfig()
-        if index >= 1:
-            crs = self.crs_initial[carrier]
+        return self.crs_committed_at(carrier, self.slot_start_ns(index))
+
+    def slot_counts(self):
+        """Every per-carrier counter of a case without faults, over the whole case.
+
+        An unconfigured carrier's slot is sent empty, its codeblocks are
+        dropped and its descriptor is not counted as bound. A slot without a
+        descriptor is empty, and one with C = 0 is bound and not empty. Nothing
+        else is counted.
+        """
+        counts = {name: {c: 0 for c in range(CARRIERS)} for name in COUNTERS}
+        for (carrier, index), entry in self.carrier_slots.items():
+            if entry.desc is None:
+                counts["slot_empty"][carrier] += 1
+            elif not self.configured(index):
+                counts["slot_empty"][carrier] += 1
+                counts["cb_dropped"][carrier] += len(entry.buffers)
+            elif entry.desc.c > 0 and sum(remap.re_counts(entry.desc, self.crs_for(carrier, index))) < entry.desc.c:
+                raise ScenarioError("count_slots: carrier %d slot %d has fewer REs than codeblocks"
+                                    % (carrier, index))
+            else:
+                counts["desc_bound"][carrier] += 1
+        return counts
+
+    def latest_crs(self, carrier, before=None):
+        """The CRS configuration that the host last loaded for a carrier, before a time if given."""
+        crs = self.crs_initial[carrier]
         for change in self.crs_changes:
-            if change["slot"] < index and carrier in change["configs"]:
+            commit = self.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000)
+            if carrier in change["configs"] and (before is None or commit < before):
                 crs = change["configs"][carrier]
         return crs
 
@@ -206,7 +287,8 @@ def build(name, text):
     unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
-                           "stale_frames", "sender", "rx_dropped", "counters", "host"}
+                           "stale_frames", "sender", "rx_dropped", "counters", "host", "window",
+                           "irq_mask", "commit", "count_slots"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -221,9 +303,20 @@ def build(name, text):
         first_strobe_ns=int(text.get("first_strobe_us", 40) * 1000),
         crs_initial=[crs_config(crs.get(c, {})) for c in range(CARRIERS)],
         crs_changes=[], carrier_slots={}, missing_strobes=set(), stray_strobes=[],
-        clock_stops=[], sender=text.get("sender", "at_strobe"))
+        clock_stops=[], sender=text.get("sender", "at_strobe"),
+        window=text.get("window", WINDOW_DEFAULT), irq_mask=text.get("irq_mask", 0),
+        commit=text.get("commit"), count_slots=bool(text.get("count_slots", False)))
     if scenario.sender not in SENDER_RULES:
         raise ScenarioError("sender must be one of %s" % ", ".join(sorted(SENDER_RULES)))
+    if not (1000 <= scenario.r0 <= 20000 and 0 <= scenario.window < 6000
+            and scenario.window + 16 < scenario.r0):
+        raise ScenarioError("r0 must be 1,000 to 20,000 and window below 6,000 and both R0 - 16")
+    if not 0 <= scenario.irq_mask <= 0xFF:
+        raise ScenarioError("irq_mask has bits 7 to 0")
+    if scenario.commit is not None:
+        commit = scenario.commit
+        if not (0 <= commit["slot"] < scenario.slots and 20 <= commit["at_us"] <= 990):
+            raise ScenarioError("the first COMMIT must come 20 to 990 us into a slot of the case")
 
     # Gather CRS changes, one commit per slot
     by_slot = {}
@@ -322,7 +415,19 @@ def build(name, text):
             raise ScenarioError("unknown reset kind %s" % reset["kind"])
         if reset["slot"] < scenario.warmup:
             raise ScenarioError("a reset must follow the warm-up")
+        if reset.get("commit") and (reset["kind"] != "pin" or reset["commit"]["slot"] <= reset["slot"]
+                                    or not 20 <= reset["commit"]["at_us"] <= 990):
+            raise ScenarioError("only a board reset takes a COMMIT, 20 to 990 us into a later slot")
     scenario.resets = sorted(text.get("resets", []), key=lambda item: (item["slot"], item["at_us"]))
+
+    # A CRS change commits as well, so none may fall where the carriers are meant to be unconfigured
+    for change in scenario.crs_changes:
+        commit = scenario.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000)
+        if commit < scenario.commit_ns() or any(
+                scenario.reset_ns(reset) < commit < scenario.recommit_ns(reset)
+                for reset in scenario.board_resets()):
+            raise ScenarioError("CRS change in slot %d commits while the carriers are unconfigured"
+                                % change["slot"])
 
     for error in text.get("lane_errors", []):
         if not (0 <= error["link"] <= 1 and 0 <= error["lane"] <= 7 and error["count"] >= 1):
@@ -356,10 +461,39 @@ def build(name, text):
                 raise ScenarioError("bad %s entry %s: %s" % (name, carrier, count))
             scenario.counters[0x100 + 0x40 * int(carrier) + COUNTERS[name]] = int(count)
 
-    # Check the extra host accesses, each a read with its expected value or a write
+    # Check the extra host accesses, each a read with its expected value (and mask), a write or
+    # an expected level of the irq pin
     for access in text.get("host") or []:
-        if not ("read" in access) ^ ("write" in access) or ("read" in access) != ("expect" in access) \
-                or ("write" in access) != ("data" in access) or not 0 <= access["slot"] < scenario.slots:
+        kinds = [key for key in ("read", "write", "irq") if key in access]
+        if len(kinds) != 1 or ("read" in access) != ("expect" in access) \
+                or ("write" in access) != ("data" in access) or ("mask" in access and "read" not in access) \
+                or access.get("irq", 0) not in (0, 1) or not 0 <= access["slot"] < scenario.slots:
             raise ScenarioError("bad host access %s" % access)
     scenario.host = list(text.get("host") or [])
+
+    # Let the model count the bound, empty and dropped slots only where nothing else changes them
+    if scenario.count_slots:
+        reason = count_blocker(scenario)
+        if reason:
+            raise ScenarioError("count_slots needs a case without %s" % reason)
+        for name, per_carrier in scenario.slot_counts().items():
+            for carrier, count in per_carrier.items():
+                address = 0x100 + 0x40 * carrier + COUNTERS[name]
+                if address in scenario.counters:
+                    raise ScenarioError("%s of carrier %d is both listed and counted" % (name, carrier))
+                scenario.counters[address] = count
     return scenario
+
+
+def count_blocker(scenario):
+    """Name what keeps the model from counting the slots of a case, or return None."""
+    if scenario.resets:
+        return "resets"
+    if scenario.clock_stops or scenario.lane_errors or scenario.stale_frames:
+        return "link faults"
+    if scenario.missing_strobes or scenario.stray_strobes or scenario.moved:
+        return "strobe faults"
+    for entry in scenario.carrier_slots.values():
+        if entry.errors or entry.bad or entry.early or entry.dropped or entry.failed_early:
+            return "input errors, bad, early or renumbered descriptors"
+    return None

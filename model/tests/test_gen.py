@@ -160,7 +160,7 @@ def test_ci_case(path, tmp_path):
         for (index, symbol, nwords, flags), words in entries:
             assert frames.check_symbol_frame(words)
             assert words[0] & 0xFF == carrier and words[0] >> 8 & 0xFF == symbol
-            assert (flags == 2) == (index < case.warmup)
+            assert (flags == 2) == (index < case.warmup or index in gen.uncounted_slots(case))
     for link in (0, 1):
         link_file = tmp_path / ("link%d.txt" % link)
         for (carrier, index, ncols, flags), columns in read_frames(link_file, 4, 16):
@@ -210,11 +210,15 @@ def test_reset_and_fault_case(tmp_path):
     assert ["pll_unlock", "B", "3540000", "10000"] in events
     assert ["lane_error", "1", "5", "2440000", "6"] in events
 
-    # The first access after the reset waits for its release, a read during it returns ones
+    # The first access after the board reset waits for its release, a read during it is not
+    # checked, and the host loads and commits the configuration again
     accesses = [e for e in events if e[0].startswith("qspi")]
-    assert ["qspi_read", "2340050", "000", "ffffffff"] in accesses
+    assert ["qspi_read", "2340050", "000", "x"] in accesses
     first = [e for e in accesses if e[0] == "qspi_write_release"]
     assert len(first) == 1 and first[0][2] == "100"
+    after = [e for e in accesses if 2_340_000 < int(e[1]) < 2_400_000]
+    assert [e[2] for e in after if e[0] == "qspi_write"][-4:] == ["140", "180", "1c0", "004"]
+    assert ["qspi_read", "2354000", "104", "%08x" % (0x8000_0000 | case.crs_initial[0].register())] in after
 
     # Flags: absent after resets, marked after the lane burst, and in the slot shortened to
     # 700 us symbols 9 to 13 released early as short CUT frames behind symbol 8 in flight

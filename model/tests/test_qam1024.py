@@ -199,17 +199,21 @@ def test_generated_qam1024_case(tmp_path):
             assert flags == 0 and frames.check_symbol_frame(words)
             entry = received[carrier, index]
             desc = Descriptor(frame=entry["frame"], slot=entry["slot"], **entry["desc"])
+            if index == 0:
+                # Slot 0 is bound before the first COMMIT, so it goes out empty
+                assert words == frames.symbol_frame(carrier, desc.frame, desc.slot, symbol, EMPTY)
+                continue
             if desc.problems():
                 assert (carrier, index) == (3, 1) and words[7] == EMPTY | BAD_DESCRIPTOR
                 continue
             if desc.c == 0 or not desc.s <= symbol < desc.s + desc.l:
                 assert words == frames.symbol_frame(carrier, desc.frame, desc.slot, symbol, 0)
                 continue
-            crs = crs_table[carrier] if index >= 1 else CrsConfig()
+            crs = crs_table[carrier]
             assert words == expected_words(carrier, desc.frame, desc.slot, symbol, desc, crs,
                                            entry["blocks"])
             data_frames += 1
-    assert data_frames > 150
+    assert data_frames > 110
 
 
 def test_limit_enforced_by_generator(tmp_path):

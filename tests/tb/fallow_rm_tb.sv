@@ -55,7 +55,10 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   logic [15:0] host_address [$];
   logic [31:0] host_data [$];
   logic       host_care [$];
+  logic [31:0] host_mask [$];
   logic       host_at_release [$];
+  real        irq_at [$];
+  logic       irq_level [$];
   real        end_at;
 
   // output link columns
@@ -129,6 +132,8 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   always #(REF_HALF_NS) clk_ref = ~clk_ref;
 
   // read the case
+  int case_r0 = R0_DEFAULT;
+
   task automatic read_params();
     string path, name, value;
     int    fd, n;
@@ -144,18 +149,18 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       if (name == "ppm0") ppm0 = number;
       else if (name == "ppm1") ppm1 = number;
       else if (name == "lane_skew_seed") lane_skew_seed = int'(number);
-      else if (name == "r0") r0_cycles = int'(number);
+      else if (name == "r0") case_r0 = int'(number);
     end
     $fclose(fd);
     $display("params: ppm0 %0.1f, ppm1 %0.1f, lane skew seed %0d, r0 %0d", ppm0, ppm1, lane_skew_seed,
-             r0_cycles);
+             case_r0);
   endtask
 
   task automatic read_events();
     string       path, word, text;
-    int          fd, n, link, lane, count;
+    int          fd, n, link, lane, count, level;
     real         at, length;
-    logic [31:0] address, data;
+    logic [31:0] address, data, mask;
 
     path = {case_dir, "/events.txt"};
     fd = $fopen(path, "r");
@@ -201,6 +206,22 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         data = 32'd0;
         if (text != "x" && text != "X") n = $sscanf(text, "%h", data);
         host_data.push_back(data);
+        host_mask.push_back(32'hFFFF_FFFF);
+      end else if (word == "qspi_read_mask") begin
+        n = $fscanf(fd, "%f %h %h %h", at, address, data, mask);
+        if (n != 4) $fatal(1, "bad qspi_read_mask line in %s", path);
+        host_write.push_back(1'b0);
+        host_at_release.push_back(1'b0);
+        host_at.push_back(at);
+        host_address.push_back(address[15:0]);
+        host_care.push_back(1'b1);
+        host_data.push_back(data & mask);
+        host_mask.push_back(mask);
+      end else if (word == "irq") begin
+        n = $fscanf(fd, "%f %d", at, level);
+        if (n != 2 || level < 0 || level > 1) $fatal(1, "bad irq line in %s", path);
+        irq_at.push_back(at);
+        irq_level.push_back(level == 1);
       end else if (word == "end") begin
         n = $fscanf(fd, "%f", end_at);
       end else begin
@@ -210,8 +231,8 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     end
     $fclose(fd);
     if (end_at < 0.0) end_at = (strobe_at.size() != 0 ? strobe_at[strobe_at.size() - 1] : 0.0) + 2.0 * SLOT_NS;
-    $display("events: %0d strobes, %0d host accesses, %0d resets, %0d clock stops, %0d lock losses, %0d lane errors, end at %0.0f ns",
-             strobe_at.size(), host_at.size(), reset_at.size(), stop_at.size(), unlock_at.size(),
+    $display("events: %0d strobes, %0d host accesses, %0d irq checks, %0d resets, %0d clock stops, %0d lock losses, %0d lane errors, end at %0.0f ns",
+             strobe_at.size(), host_at.size(), irq_at.size(), reset_at.size(), stop_at.size(), unlock_at.size(),
              burst_at.size(), end_at);
   endtask
 
@@ -221,7 +242,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     cycles = window_cycles;
     foreach (host_at[h])
       if (host_write[h] && host_address[h] == 16'h000C && host_at[h] < now && host_data[h] < 32'd6000 &&
-          int'(host_data[h]) + 16 < r0_cycles)
+          int'(host_data[h]) + 16 < case_r0)
         cycles = int'(host_data[h]);
     window_at = real'(cycles) * CORE_PERIOD_NS;
   endfunction
@@ -355,6 +376,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   // A PLL A lock loss resets the core alone. Both input links must keep their lane alignment and
   // no link domain may reset from the start of the lock loss until 2 us after the core reset ends.
+  // A link whose forwarded clock the case stops in that time is left out of both checks.
   localparam real CORE_ALONE_AFTER_NS = 2000.0;
 
   int core_alone_failures = 0;
@@ -377,22 +399,29 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   initial begin
     wait (setup_done === 1'b1);
     foreach (unlock_at[i]) begin
-      logic [1:0] aligned_before, aligned_lost;
+      logic [1:0] aligned_before, aligned_lost, stopped;
       logic       link_reset;
 
       if (unlock_pll[i] != 0) continue;
       if (unlock_at[i] > $realtime) #(unlock_at[i] - $realtime);
+      stopped = 2'b00;
+      foreach (stop_at[j])
+        if (stop_at[j] < unlock_at[i] + unlock_length[i] + 1000.0 + CORE_ALONE_AFTER_NS &&
+            stop_at[j] + stop_length[j] > unlock_at[i])
+          stopped[stop_link[j]] = 1'b1;
+      if (stopped != 2'b00)
+        $display("%t input links %b stop their clock in the core reset and are not watched", $realtime, stopped);
       aligned_before = lanes_aligned;
       aligned_lost = 2'b00;
       link_reset = 1'b0;
       while ($realtime < unlock_at[i] + unlock_length[i] + 100.0 || core_reset_seen !== 1'b0) begin
-        aligned_lost |= aligned_before & ~lanes_aligned;
-        link_reset |= (tx_reset_seen !== 1'b0) || (rx_reset_seen !== 2'b00);
+        aligned_lost |= aligned_before & ~lanes_aligned & ~stopped;
+        link_reset |= (tx_reset_seen !== 1'b0) || ((rx_reset_seen & ~stopped) !== 2'b00);
         #5.0;
       end
       repeat (int'(CORE_ALONE_AFTER_NS / 5.0)) begin
-        aligned_lost |= aligned_before & ~lanes_aligned;
-        link_reset |= (tx_reset_seen !== 1'b0) || (rx_reset_seen !== 2'b00);
+        aligned_lost |= aligned_before & ~lanes_aligned & ~stopped;
+        link_reset |= (tx_reset_seen !== 1'b0) || ((rx_reset_seen & ~stopped) !== 2'b00);
         #5.0;
       end
       if (aligned_before != 2'b11) begin
@@ -414,8 +443,13 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   end
 `endif
 
-  // a core reset puts R0 back to its reset value
-  always @(posedge core_reset_seen) if ($realtime > 1000.0) r0_cycles = 7650;
+  // The board reset puts R0 back to its default, on the board and in the sender. A core reset
+  // alone keeps it.
+  always @(negedge rst_n)
+    if ($realtime > 1000.0) begin
+      set_board_r0($realtime, R0_DEFAULT);
+      set_sender_r0($realtime, R0_DEFAULT);
+    end
 
   always @(negedge tx_reset_seen)
     if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t transmit reset released", $realtime);
@@ -487,21 +521,52 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         $display("%t qspi access starts in the cycle the core reset releases", $realtime);
       end
       qspi_access(host_write[i], host_address[i], host_data[i], read_data);
+
+      // A write of R0 that the core saw out of reset changes the board's R0, and the sender takes
+      // R0 only from a read of the register.
       if (host_write[i]) begin
         $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
         if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&
             host_data[i] <= 32'd20000)
-          r0_cycles = int'(host_data[i]);
-      end else if (!host_care[i]) begin
-        $display("%t qspi read %04h = %08h", $realtime, host_address[i], read_data);
-      end else if (read_data === host_data[i]) begin
-        $display("%t qspi read %04h = %08h, as expected", $realtime, host_address[i], read_data);
+          set_board_r0($realtime, int'(host_data[i]));
       end else begin
-        other_failures++;
-        $display("%t FAIL qspi read %04h = %08h, expected %08h", $realtime, host_address[i], read_data,
-                 host_data[i]);
+        if (host_address[i] == 16'h0008 && read_data >= 32'd1000 && read_data <= 32'd20000 &&
+            int'(read_data) != sender_r0_cycles) begin
+          set_sender_r0($realtime, int'(read_data));
+          $display("%t sender takes R0 %0d", $realtime, sender_r0_cycles);
+        end
+        if (!host_care[i]) begin
+          $display("%t qspi read %04h = %08h", $realtime, host_address[i], read_data);
+        end else if ((read_data & host_mask[i]) === host_data[i]) begin
+          $display("%t qspi read %04h = %08h, as expected", $realtime, host_address[i], read_data);
+        end else begin
+          other_failures++;
+          if (host_mask[i] == 32'hFFFF_FFFF)
+            $display("%t FAIL qspi read %04h = %08h, expected %08h", $realtime, host_address[i], read_data,
+                     host_data[i]);
+          else
+            $display("%t FAIL qspi read %04h = %08h, expected %08h in the bits of %08h", $realtime,
+                     host_address[i], read_data, host_data[i], host_mask[i]);
+        end
       end
       host_done++;
+    end
+  end
+
+  // check the interrupt pin at the listed times
+  int irq_done = 0;
+
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (irq_at[i]) begin
+      if (irq_at[i] > $realtime) #(irq_at[i] - $realtime);
+      if (irq === irq_level[i]) begin
+        $display("%t irq %b, as expected", $realtime, irq);
+      end else begin
+        other_failures++;
+        $display("%t FAIL irq %b, expected %b", $realtime, irq, irq_level[i]);
+      end
+      irq_done++;
     end
   end
 
@@ -638,6 +703,10 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
     if (host_done != host_at.size()) begin
       $display("FAIL %0d of %0d host accesses did not run", host_at.size() - host_done, host_at.size());
+      other_failures++;
+    end
+    if (irq_done != irq_at.size()) begin
+      $display("FAIL %0d of %0d irq checks did not run", irq_at.size() - irq_done, irq_at.size());
       other_failures++;
     end
     if (core_alone_failures != 0) begin

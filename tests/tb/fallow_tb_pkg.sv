@@ -45,8 +45,19 @@ package fallow_tb_pkg;
 
   // case settings
   string case_dir;
-  int    r0_cycles = 7650;
   int    window_cycles = 90;
+
+  // R0 as the board's register holds it and as the sender uses it, with their changes
+  // The board takes an admitted write and returns to its default at the board reset alone. The
+  // sender takes a value only from a read of the register, and its default at the board reset.
+  localparam int R0_DEFAULT = 7650;
+
+  int    r0_cycles = R0_DEFAULT;
+  int    sender_r0_cycles = R0_DEFAULT;
+  real   board_r0_time [$];
+  int    board_r0_value [$];
+  real   sender_r0_time [$];
+  int    sender_r0_value [$];
   real   ppm0 = 0.0;
   real   ppm1 = 0.0;
   int    lane_skew_seed = 1;
@@ -195,6 +206,34 @@ package fallow_tb_pkg;
     started = 0;
     foreach (slot_time[s]) if (slot_time[s] <= now) started = s + 1;
     slots_started = started;
+  endfunction
+
+  // record a change of the board's or the sender's R0
+  function automatic void set_board_r0(input real now, input int value);
+    r0_cycles = value;
+    board_r0_time.push_back(now);
+    board_r0_value.push_back(value);
+  endfunction
+
+  function automatic void set_sender_r0(input real now, input int value);
+    sender_r0_cycles = value;
+    sender_r0_time.push_back(now);
+    sender_r0_value.push_back(value);
+  endfunction
+
+  // R0 of the board's register and of the sender at a given time
+  function automatic int board_r0_at(input real at);
+    int value;
+    value = R0_DEFAULT;
+    foreach (board_r0_time[i]) if (board_r0_time[i] <= at) value = board_r0_value[i];
+    board_r0_at = value;
+  endfunction
+
+  function automatic int sender_r0_at(input real at);
+    int value;
+    value = R0_DEFAULT;
+    foreach (sender_r0_time[i]) if (sender_r0_time[i] <= at) value = sender_r0_value[i];
+    sender_r0_at = value;
   endfunction
 
   // release offset of symbol k in ns

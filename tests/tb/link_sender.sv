@@ -190,10 +190,11 @@ module link_sender import fallow_tb_pkg::*; #(
                  slot_held[2 * stat_slot + 1], (slot_first[stat_slot] - slot_time[stat_slot]) / 1000.0,
                  (slot_last[stat_slot] - slot_time[stat_slot]) / 1000.0);
 
-      // check the rule against the slot before
+      // check the rule against the slot before, with the R0 that the board loaded at its start
       if (slot_first[stat_slot] >= 0.0 && slot_first[stat_slot] < slot_time[stat_slot] &&
           (!run_ahead || stat_slot == 0 ||
-           slot_first[stat_slot] < slot_time[stat_slot - 1] + real'(r0_cycles) * CORE_PERIOD_NS ||
+           slot_first[stat_slot] < slot_time[stat_slot - 1] +
+                                   real'(board_r0_at(slot_time[stat_slot - 1])) * CORE_PERIOD_NS ||
            slot_first[stat_slot] < slot_last[stat_slot - 1])) begin
         $display("%t FAIL link%0d slot %0d: input began too early", $realtime, LINK, stat_slot);
         other_failures++;
@@ -204,14 +205,17 @@ module link_sender import fallow_tb_pkg::*; #(
 
   // A frame may start once its slot has started. The run-ahead sender also starts a frame of the
   // next slot once every frame of the current slot is out or dropped and R0 has passed since the
-  // current slot's start, which is after that slot's bind deadline.
+  // current slot's start, which is after that slot's bind deadline. Its R0 for the current slot is
+  // the larger of the one it used at the slot's start and the one it has read back since.
   function automatic logic may_start(input int f, input int started);
-    int slot;
+    int slot, r0;
     slot = frame_slot[f];
     if (slot < started) return 1'b1;
     if (!run_ahead || started == 0 || slot != started) return 1'b0;
+    r0 = sender_r0_at(slot_time[slot - 1]);
+    if (sender_r0_cycles > r0) r0 = sender_r0_cycles;
     return slot_left[slot - 1] == 0 &&
-           $realtime >= slot_time[slot - 1] + real'(r0_cycles) * CORE_PERIOD_NS;
+           $realtime >= slot_time[slot - 1] + real'(r0) * CORE_PERIOD_NS;
   endfunction
 
   // choose the next frame to start, or -1
