@@ -21,7 +21,8 @@ module host_tb;
   localparam real HOST_HOLD       = 1.0;
 
   logic clk = 1'b0;
-  logic rst = 1'b0;
+  logic board_rst = 1'b0;
+  logic core_rst = 1'b0;
   logic sck = 1'b0;
   logic cs_n = 1'b1;
   logic [3:0] master_out = '0;
@@ -102,7 +103,7 @@ module host_tb;
     .io_in(io),
     .io_out(slave_out),
     .io_oe(slave_oe),
-    .rst(rst),
+    .rst(board_rst),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -112,8 +113,8 @@ module host_tb;
 
   host_regs regs (
     .clk(clk),
-    .board_rst(rst),
-    .core_rst(rst),
+    .board_rst(board_rst),
+    .core_rst(core_rst),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -140,9 +141,12 @@ module host_tb;
     .irq(irq)
   );
 
-  // count register writes seen by the core
+  // count the requests that the QSPI slave hands to the register file
   int core_writes = 0;
-  always @(posedge clk) if (regs.write) core_writes++;
+  always @(req_toggle) begin
+    #0.01;
+    if (req_write) core_writes++;
+  end
 
   int errors = 0;
 
@@ -248,9 +252,13 @@ module host_tb;
     #0;
     $display("host interface test, %s corner: SCK %.2f ns, CS_n %.2f ns, output %.2f ns, board %.2f ns",
              corner, sck_delay, cs_delay, out_delay, flight);
-    #1 rst = 1'b1;
+    #1;
+    board_rst = 1'b1;
+    core_rst = 1'b1;
     #200;
-    @(negedge clk) rst = 1'b0;
+    @(negedge clk);
+    board_rst = 1'b0;
+    core_rst = 1'b0;
 
     // access in the first cycle after reset
     $display("-- first access after reset");
@@ -335,19 +343,43 @@ module host_tb;
     #50;
     check("irq after second clear", 32'(irq), 32'd0);
 
-    // core reset
+    // A core reset alone keeps the registers: reads return them and writes are refused and flagged.
     $display("-- core reset");
-    rst = 1'b1;
+    core_rst = 1'b1;
     qspi_read(16'h0000, value);
-    check("read in reset", value, 32'hFFFF_FFFF);
-    writes_before = core_writes;
+    check("ID read in a core reset", value, 32'h4652_4D31);
+    qspi_read(16'h0008, value);
+    check("R0 read in a core reset", value, 32'd9000);
     qspi_write(16'h0008, 32'd4000);
-    check("writes in reset", 32'(core_writes - writes_before), 32'd0);
-    @(negedge clk) rst = 1'b0;
+    @(negedge clk) core_rst = 1'b0;
+    qspi_read(16'h0008, value);
+    check("R0 after a write in the core reset", value, 32'd9000);
+    qspi_read(16'h0010, value);
+    check("IRQ_STATUS after the core reset", value, 32'hA0);
+    qspi_read(16'h002C, value);
+    check("CORE_RESET", value, 32'd1);
+    qspi_read(16'h0184, value);
+    check("CRS_ACTIVE 2 after the core reset", value, 32'h8123_6452);
     qspi_write(16'h0008, 32'd4000);
     qspi_read(16'h0008, value);
-    check("R0 after reset", value, 32'd4000);
-    check("writes after reset", 32'(core_writes - writes_before), 32'd1);
+    check("R0 written after the core reset", value, 32'd4000);
+
+    // the board reset clears them
+    $display("-- board reset");
+    board_rst = 1'b1;
+    core_rst = 1'b1;
+    #200;
+    @(negedge clk);
+    board_rst = 1'b0;
+    core_rst = 1'b0;
+    qspi_read(16'h0008, value);
+    check("R0 after the board reset", value, 32'd7650);
+    qspi_read(16'h0184, value);
+    check("CRS_ACTIVE 2 after the board reset", value, 32'h0);
+    qspi_read(16'h002C, value);
+    check("CORE_RESET after the board reset", value, 32'd0);
+    qspi_read(16'h001C, value);
+    check("VERSION", value, 32'h0001_0002);
 
     if (errors != 0) $fatal(1, "FAIL host interface, %0d errors", errors);
     $display("PASS host interface");

@@ -25,6 +25,23 @@ if "$build/host/Vhost_tb" +corner=max +extra=8 > "$build/host_beyond.log" 2>&1; 
 fi
 grep -m1 "FAIL read" "$build/host_beyond.log"
 
+echo "building the test of host writes at a core reset"
+host_sources="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv rtl/host/host_regs.sv"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_reset_tb \
+  -Mdir "$build/host_reset" $host_sources tests/unit/top/host_reset_tb.sv > "$build/host_reset.log" 2>&1
+echo "running the test of host writes at a core reset"
+"$build/host_reset/Vhost_reset_tb"
+
+# check that the test catches a register file that resets with the core
+echo "running it with the register file reset by the core reset, must fail"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_reset_tb +define+HOST_RESET_TB_PLANT \
+  -Mdir "$build/host_reset_plant" $host_sources tests/unit/top/host_reset_tb.sv > "$build/host_reset_plant.log" 2>&1
+if "$build/host_reset_plant/Vhost_reset_tb" > "$build/host_reset_plant.out" 2>&1; then
+  echo "FAIL: a register file reset by the core reset went unnoticed"
+  exit 1
+fi
+grep -m1 "changed from" "$build/host_reset_plant.out"
+
 echo "building link clock control test"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module clock_tb \
   -Mdir "$build/clock" \
