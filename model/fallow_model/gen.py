@@ -168,14 +168,14 @@ def reset_host_events(case, reset):
 
 
 def host_events(case):
-    # Check the ID early in slot 0
-    at = case.strobe_ns(0) + 100_000
+    # Check the ID early in slot 0, or before a COMMIT that comes ahead of the first strobe
+    commit = case.commit_ns()
+    at = min(case.strobe_ns(0) + 100_000, commit - 10_000)
     events = [qspi("read", at, REG_ID, ID_VALUE)]
 
     # Load, commit and read back the initial configuration
-    commit = case.commit_ns()
-    if commit < at + 10_000:
-        raise scenario_module.ScenarioError("the first COMMIT must come 110 us or more after the first strobe")
+    if case.strobe_ns(0) < commit < case.strobe_ns(0) + 110_000:
+        raise scenario_module.ScenarioError("a COMMIT in slot 0 must come 110 us or more after the first strobe")
     events.extend(load_events(case, at + 2_000, case.crs_initial))
     events.extend(commit_events(commit, case.crs_initial, at + 2_000))
 

@@ -315,8 +315,10 @@ def build(name, text):
         raise ScenarioError("irq_mask has bits 7 to 0")
     if scenario.commit is not None:
         commit = scenario.commit
-        if not (0 <= commit["slot"] < scenario.slots and 20 <= commit["at_us"] <= 990):
-            raise ScenarioError("the first COMMIT must come 20 to 990 us into a slot of the case")
+        before_first = commit["slot"] == 0 and 20 <= scenario.first_strobe_ns / 1000 + commit["at_us"] and commit["at_us"] <= -5
+        if not (before_first or (0 <= commit["slot"] < scenario.slots and 20 <= commit["at_us"] <= 990)):
+            raise ScenarioError("the first COMMIT must come 20 to 990 us into a slot of the case, or 5 us or more "
+                                "before the first strobe and 20 us or more after the start")
 
     # Gather CRS changes, one commit per slot
     by_slot = {}

@@ -174,3 +174,17 @@ def test_host_checks(tmp_path):
                 "{slot: 2, at_us: 100, irq: 1, read: 0x10, expect: 0}"):
         with pytest.raises(scenario.ScenarioError):
             generate(tmp_path, BASE + "host: [%s]\n" % bad, "bad")
+
+
+def test_commit_before_the_first_strobe(tmp_path):
+    # A COMMIT ahead of the first strobe configures slot 0, which then carries data
+    text = BASE + "commit: {slot: 0, at_us: -20}\n"
+    case, events = generate(tmp_path, text)
+    assert case.configured(0)
+    assert ["qspi_read", "10000", "000", "%08x" % gen.ID_VALUE] in events
+    assert ["qspi_write", "20000", "004", "00000001"] in events
+    entries = read_frames(tmp_path / "case" / "expect0.txt", 4, 8)
+    assert any(len(words) > 9 for (index, _, _, _), words in entries if index == 0)
+    for bad in ("{slot: 0, at_us: -25}", "{slot: 0, at_us: -2}", "{slot: 0, at_us: 50}"):
+        with pytest.raises(scenario.ScenarioError, match="COMMIT"):
+            generate(tmp_path, BASE + "commit: %s\n" % bad, "bad")

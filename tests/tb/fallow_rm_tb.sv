@@ -437,7 +437,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         core_alone_failures++;
       end
       if (aligned_before == 2'b11 && aligned_lost == 2'b00 && !link_reset)
-        $display("%t both input links stayed aligned and no link domain reset through the core reset",
+        $display("%t the watched input links stayed aligned and no link domain reset through the core reset",
                  $realtime);
     end
   end

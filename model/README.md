@@ -42,7 +42,11 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `slots` | number of slots, one strobe each | required |
 | `warmup` | slots at the start whose frames are not compared | 2 |
 | `start` | `frame` and `slot` number of slot index 0 | 0 and 0 |
-| `r0` | release offset in core cycles, written over QSPI when not 7,650 | 7,650 |
+| `r0` | release offset in core cycles, written over QSPI and read back when not 7,650 | 7,650 |
+| `window` | strobe window in core cycles, written over QSPI when not 90 | 90 |
+| `irq_mask` | IRQ_MASK, written over QSPI when not 0 | 0 |
+| `commit` | `slot` and `at_us` of the host's first COMMIT, 20 to 990 us into the slot | 110 us after the first strobe |
+| `count_slots` | the register sweep expects every per-carrier counter as the model counts it, which needs a case without resets, link or strobe faults, input errors and bad, early or renumbered descriptors | false |
 | `ppm` | clock error of input links 0 and 1 | 0 and 0 |
 | `lane_skew_seed` | seed of the random lane phase at power-up | `seed` |
 | `first_strobe_us` | time of the first strobe | 40 |
@@ -53,13 +57,13 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `errors` | list of `carrier`, `slot`, `cb` (index or `desc`), `kind` (`crc` or `lost_start`) and `exact` | none |
 | `strobes` | `missing` slot indices, `stray` strobes (`slot`, `at_us`) and `moved` (`from`, `shift_us`) | none |
 | `clock_stops` | list of `link`, `slot`, `at_us`, `duration_us` and `marks_next` | none |
-| `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us` and `marks_next` | none |
+| `resets` | list of `kind` (`pin`, `pll_a` or `pll_b`), `slot`, `at_us`, `duration_us`, `marks_next` and, for `pin`, the `commit` (`slot` and `at_us`) of the reloaded configuration | none |
 | `lane_errors` | list of `link`, `lane`, `slot`, `at_us`, `count` (invalid code groups), `marks_next` and `loses` (the `carrier` and `slot` of each descriptor the burst takes) | none |
 | `stale_frames` | list of `link`, `slot` and `count`: the last `count` codeblocks of each carrier of that slot are sent again after the next slot's descriptors | none |
 | `sender` | `at_strobe`: each slot's input begins at its slot start, `run_ahead`: a slot's input may begin once the slot before is sent and R0 into it has passed | `at_strobe` |
 | `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
-| `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`) and carrier, the count that the register sweep expects | none |
-| `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` or `write` and `data` (addresses and values as numbers) | none |
+| `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`, `rx_dropped`) and carrier, the count that the register sweep expects | none |
+| `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` (with an optional `mask` of the bits checked), `write` and `data`, or `irq` and the level the pin must have (addresses and values as numbers) | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -75,9 +79,13 @@ which sends the descriptor after the last frame of the slot before.
 
 ## Expected frames
 
-The host events read the ID register, write and commit the initial CRS configuration 110 us
-after the first strobe (so slot 0 is counted without CRS), read back CRS_ACTIVE after every
-commit, and expect LINK_STATUS to read 0x3F 500 us into the last warm-up slot. A change listed for slot n is committed `at_us` after strobe n, after the
+The host events read the ID register 100 us after the first strobe, write R0 and read it back,
+load CRS_SHADOW of every carrier, WINDOW and IRQ_MASK, and commit the configuration 110 us after
+the first strobe unless `commit` moves it. Every carrier is unconfigured until that COMMIT, so
+every slot bound before it (slot 0 by default) is expected empty with EMPTY, whatever its
+descriptor. CRS_ACTIVE reads 0 before the COMMIT, which the host checks when the COMMIT comes well
+after the load, and the configuration with bit 31 (CONFIGURED) after it. The host expects
+LINK_STATUS to read 0x7F 500 us into the last warm-up slot. A change listed for slot n is committed `at_us` after strobe n, after the
 descriptor of slot n has been bound, so it applies from slot n + 1.
 
 After a renumbering the board drops the first descriptor, whose number is off its count, and sends
@@ -104,17 +112,27 @@ can still be in writing, so it gets flag bit 0. A release within 50 ns of the st
 either side and gets flag bits 0 and 2 with the full frame.
 
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
-be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS
-registers, the unused words, an unmapped and an unaligned address (both read as 0), the strobe
-counters, the alignment and clock loss counters of each link and the RX_CB_DROPPED counts that the
-scenario lists (`rx_dropped`, `counters`) are checked, counted from the last core reset, so they
-include the warm-up slots. The other counters are only read.
+be ignored, sets IRQ_MASK to 0xFF and back to the case's mask, clears IRQ_STATUS and reads every
+register once. VERSION (0x00010002), CORE_RESET, the CRS registers, the unused words, an unmapped
+and an unaligned address (both read as 0), the strobe counters, the alignment and clock loss
+counters of each link and the counts that the scenario lists (`rx_dropped`, `counters`,
+`count_slots`) are checked, counted from the last board reset, so they include the warm-up slots
+and whatever came before a PLL A lock loss. The other counters are only read.
 
-A core reset (`pin` or `pll_a`) clears the registers. The host reads the ID during it and expects
-all ones, writes R0 during it and later reads back the reset value, which shows the write was
-dropped. Its first access after the reset writes CRS_SHADOW of carrier 0 in the cycle the reset
-releases, and it then loads the other carriers, writes R0 when the case changes it, commits and
-reads CRS_ACTIVE, R0 and the ID back. During a PLL B lock loss it reads LINK_STATUS as 0x1F.
+A PLL A lock loss (`pll_a`) resets the core alone, which keeps the register file, and must last at
+least 3 us. During it the host reads the ID and expects its value, reads LINK_STATUS with bit 6
+(core running) clear, and writes an R0 2,000 cycles below the case's, which the board must refuse.
+Its first access after the reset writes CRS_SHADOW of carrier 0 with another v-shift in the cycle
+the reset releases. The host then reads IRQ_STATUS with bits 5 (core reset) and 7 (refused write)
+set, CORE_RESET, LINK_STATUS with bit 6 set, R0, WINDOW and IRQ_MASK as the case set them, and the
+new CRS_SHADOW, writes the shadow back and reads every CRS_ACTIVE as committed. It loads nothing
+again and commits nothing.
+
+The board reset (`pin`) clears the register file. A read during it is not checked and an R0 write
+during it is lost. The host's first access after it writes CRS_SHADOW of carrier 0 in the cycle
+the reset releases, and it then loads the rest of the configuration, commits it (as late as the
+reset's `commit` says) and reads CRS_ACTIVE, R0 and the ID back. The slots bound before that
+COMMIT are expected empty. During a PLL B lock loss the host reads LINK_STATUS as 0x5F.
 
 The frames of the warm-up slots carry flag bit 1 and are not compared. With the run-ahead sender so
 do the frames of the slot after a core reset's slot, because that slot's descriptor went out before
@@ -131,7 +149,8 @@ match word for word. A stray or missing strobe changes only the
 strobe pin, and the sender keeps its nominal 1 ms schedule.
 
 Frames are synthesized (npos = 0, no Qm, layers or PRB bitmap) for symbols outside [S, S+L),
-for every symbol of a slot with C = 0 (status 0), for a slot without a descriptor (EMPTY) and for
-a bad descriptor or a slot with fewer data REs than codeblocks (EMPTY and BAD_DESCRIPTOR). A
+for every symbol of a slot with C = 0 (status 0), for a slot without a descriptor and every slot
+of an unconfigured carrier (EMPTY), and for a bad descriptor or a slot with fewer data REs than
+codeblocks (EMPTY and BAD_DESCRIPTOR). A
 symbol inside [S, S+L) with no allowed RE, such as a DMRS symbol with two CDM groups, is a full
 frame with an all-zero mask.

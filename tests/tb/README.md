@@ -52,6 +52,8 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 | `lane_error LINK LANE T COUNT` | COUNT invalid code groups in a row on one lane, from the first payload column at or after T |
 | `qspi_write T ADDR DATA`, `qspi_read T ADDR EXPECT` | a host access, EXPECT `x` is not checked |
 | `qspi_write_release T ADDR DATA`, `qspi_read_release T ADDR EXPECT` | a host access that waits after T for the core reset to release and starts in that cycle |
+| `qspi_read_mask T ADDR EXPECT MASK` | a read that checks only the bits set in MASK |
+| `irq T LEVEL` | the level that the `irq` pin must have at T |
 | `end T` | end of the run |
 
 ## Stimulus
@@ -73,9 +75,9 @@ The senders and receivers do not decode descriptors or symbol frames, so they ta
 
 Frames are taken from `link<l>.txt` in file order, and at least two idle columns separate two frames. A frame of slot s waits for slot s to start and is dropped once slot s+1 has started. Descriptors are never held. A codeblock frame waits while its carrier's `rdy` pin is low. The pin is sampled once per column (20 ns) into two flops, and a frame starts freely only while both are high. After each fall seen by the first flop exactly one more codeblock frame of that carrier may start, so the sender uses the whole permitted overshoot and never more.
 
-With `run_ahead 1` (scenario key `sender: run_ahead`) the sender may also start the frames of slot s+1 before slot s+1 starts. It does so once every frame of slot s on its link has been sent or dropped and R0 has passed since the start of slot s, where R0 follows the host writes and core resets as the frame checker does. That mark lies 16 core cycles after the bind deadline of slot s. The sender never runs more than one slot ahead, and the `rdy` and drop rules stay as above. After an `rx_clock_stop` on its link it waits until it has seen `rdy` of both carriers low and then high again, and then sends the frames of slot s+1 that it had already sent once more, from the descriptor, because the receive reset cleared them. The default, `run_ahead 0`, starts each slot's input at its slot start.
+With `run_ahead 1` (scenario key `sender: run_ahead`) the sender may also start the frames of slot s+1 before slot s+1 starts. It does so once every frame of slot s on its link has been sent or dropped and R0 has passed since the start of slot s. The sender keeps its own R0, as the interface's sender obligations require. It takes a new value only from a host read of the R0 register, so a write that the board refused or ignored is never taken, and it returns to the default of 7,650 at the board reset (`rst_n`) alone. For slot s it uses the larger of the R0 it had at the start of slot s and its current one. With an R0 that the board holds too, the mark lies 16 core cycles after the bind deadline of slot s. The sender never runs more than one slot ahead, and the `rdy` and drop rules stay as above. After an `rx_clock_stop` on its link it waits until it has seen `rdy` of both carriers low and then high again, and then sends the frames of slot s+1 that it had already sent once more, from the descriptor, because the receive reset cleared them. The default, `run_ahead 0`, starts each slot's input at its slot start.
 
-Slot starts are those of the flywheel (see Checks), so a sender follows a moved strobe once the flywheel has re-acquired it. Once a slot has ended and its last frame is out or dropped, the sender prints the frames it sent, dropped and held, and when its first frame started and its last frame ended, relative to the slot start. A slot that began before its slot start under the default rule, before R0 into the slot before, or before the last frame of the slot before ended, is counted as a failure.
+Slot starts are those of the flywheel (see Checks), so a sender follows a moved strobe once the flywheel has re-acquired it. Once a slot has ended and its last frame is out or dropped, the sender prints the frames it sent, dropped and held, and when its first frame started and its last frame ended, relative to the slot start. A slot that began before its slot start under the default rule, before the board's R0 into the slot before, or before the last frame of the slot before ended, is counted as a failure. The board's R0 is the value that the board loaded at the start of the slot before, which the testbench follows from the writes that the core saw out of reset and from the board reset.
 
 ## Checks
 
@@ -100,12 +102,13 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. A discarded frame is read at H6 alone, which must have been written for that frame, and may be retired only after the writer has written its trailer. A retire that follows no read of H0 or H6 fails. The late mark of a frame that waited for its channel, which comes before the frame's first read, is not seen by this check. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
 | Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
-| Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (the `aligned` output of its receive link, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset |
+| Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (the `aligned` output of its receive link, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset. A link whose forwarded clock the case stops in that time is left out of the alignment and receive reset checks. |
 | Unknown outputs | an X or Z on `irq`, `rdy` or the output link pins from 20 us on, sampled every microsecond (four-state simulators only) |
-| Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked) |
-| Host accesses | an access of the event list that never ran, for example one waiting for a reset release that did not come |
+| Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked), or a `qspi_read_mask` that differs in a bit of its mask |
+| Interrupt pin | an `irq` event that finds the pin at the other level |
+| Host accesses | an access or `irq` check of the event list that never ran, for example one waiting for a reset release that did not come |
 
-The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
+The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to WINDOW are followed. A run with no compared frame fails.
 
 The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, the number of data frames of each Qm that passed the header check, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
 
