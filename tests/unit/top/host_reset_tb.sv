@@ -468,6 +468,27 @@ module host_reset_tb;
       fail($sformatf("writes in a core reset: R0 %0d WINDOW %0d IRQ_MASK %02h CRS_SHADOW 1 %08h IRQ_STATUS %02h CORE_RESET %0d",
                      value[S_R0], value[S_WINDOW], value[S_MASK], value[S_SHADOW + 1], value[S_STATUS], value[S_CORE]));
 
+    // An R0 or WINDOW left out of range, as a torn write would leave it, is set back to its
+    // board-reset value when the core leaves reset. The value is forced onto the register through
+    // its port while the core is in reset.
+    $display("-- out-of-range R0 and WINDOW at a core reset");
+    @(posedge clk);
+    #1 core_rst = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    force regs.r0 = 16'd500;
+    force regs.window = 16'd7000;
+    #1;
+    release regs.r0;
+    release regs.window;
+    repeat (4) @(posedge clk);
+    #0.5 core_rst = 1'b0;
+    #500;
+    qspi_read(ADDR_R0, word);
+    if (word !== 32'd7650) fail($sformatf("R0 %0d after a core reset that found it out of range", word));
+    qspi_read(ADDR_WINDOW, word);
+    if (word !== 32'd90) fail($sformatf("WINDOW %0d after a core reset that found it out of range", word));
+
     // find the cycle at which each write lands without a reset
     $display("-- landing of each write without a reset");
     for (int kind = 0; kind < KINDS; kind++) begin
