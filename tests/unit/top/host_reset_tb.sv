@@ -457,16 +457,26 @@ module host_reset_tb;
     qspi_read(shadow_address(3) + 16'h4, word);
     if (word !== (first_shadow(3) | CONFIGURED)) fail($sformatf("CRS_ACTIVE 3 read in a core reset %08h", word));
     for (int kind = 0; kind < KINDS; kind++) qspi_write(kind_address(kind), kind_data(kind));
+
+    // an input clock loss and a bad descriptor that reach the register file in the reset count
+    @(negedge clk) clock_loss[1] = 1'b1;
+    events[2].bad_desc = 1'b1;
+    @(negedge clk) clock_loss[1] = 1'b0;
+    events[2].bad_desc = 1'b0;
     #200;
     @(posedge clk);
     #0.5 core_rst = 1'b0;
     #500;
     snapshot(value);
     if (value[S_R0] !== OLD_R0 || value[S_WINDOW] !== OLD_WINDOW || value[S_MASK] !== OLD_MASK ||
-        value[S_SHADOW + 1] !== first_shadow(1) || value[S_STATUS] !== (CORE_BIT | REFUSED) || value[S_CORE] !== 32'd1 ||
-        value[S_ACTIVE + 1] !== (first_shadow(1) | CONFIGURED))
+        value[S_SHADOW + 1] !== first_shadow(1) || value[S_STATUS] !== (CORE_BIT | REFUSED | 32'h50) ||
+        value[S_CORE] !== 32'd1 || value[S_ACTIVE + 1] !== (first_shadow(1) | CONFIGURED))
       fail($sformatf("writes in a core reset: R0 %0d WINDOW %0d IRQ_MASK %02h CRS_SHADOW 1 %08h IRQ_STATUS %02h CORE_RESET %0d",
                      value[S_R0], value[S_WINDOW], value[S_MASK], value[S_SHADOW + 1], value[S_STATUS], value[S_CORE]));
+    qspi_read(16'h0218, word);
+    if (word !== 32'd1) fail($sformatf("CLOCK_LOSS of link 1 %0d after a loss in a core reset", word));
+    qspi_read(16'h019C, word);
+    if (word !== 32'd1) fail($sformatf("BAD_DESC of carrier 2 %0d after a bad descriptor in a core reset", word));
 
     // An R0 or WINDOW left out of range, as a torn write would leave it, is set back to its
     // board-reset value when the core leaves reset. The value is forced onto the register through
