@@ -499,6 +499,21 @@ module host_reset_tb;
     qspi_read(ADDR_WINDOW, word);
     if (word !== 32'd90) fail($sformatf("WINDOW %0d after a core reset that found it out of range", word));
 
+    // An R0 write can leave WINDOW out of its range as well, until the next core reset
+    qspi_write(ADDR_WINDOW, 32'd3210);
+    qspi_write(ADDR_R0, 32'd3000);
+    qspi_read(ADDR_WINDOW, word);
+    if (word !== 32'd3210) fail($sformatf("WINDOW %0d after an R0 write below it", word));
+    @(posedge clk);
+    #1 core_rst = 1'b1;
+    repeat (8) @(posedge clk);
+    #0.5 core_rst = 1'b0;
+    #500;
+    qspi_read(ADDR_R0, word);
+    if (word !== 32'd3000) fail($sformatf("R0 %0d after a core reset, 3000 written", word));
+    qspi_read(ADDR_WINDOW, word);
+    if (word !== 32'd90) fail($sformatf("WINDOW %0d after a core reset with R0 3000 below it", word));
+
     // find the cycle at which each write lands without a reset
     $display("-- landing of each write without a reset");
     for (int kind = 0; kind < KINDS; kind++) begin
