@@ -361,8 +361,11 @@ and every carrier is exact again from the second slot after the reset with no ho
 reset that follows the board reset is not counted.
 
 While the core is in reset, reads return the register values, and every write is refused: no
-register changes, and IRQ_STATUS bit 7 is set. A write is admitted only when the core was out of
-reset in the cycle before, and an admitted write is applied whole. When the core leaves a reset, an
+register changes, and IRQ_STATUS bit 7 is set. A write is admitted only when a two-flop synchronizer
+of the core reset shows the core out of reset, which it does two core cycles after the core reset
+ends, and an admitted write is applied whole. A write in the first two cycles of a core reset can
+still be admitted. Events that happen in the core while it is in reset (a code error, an alignment
+loss, a late frame or a dropped codeblock) are not counted, except an input clock loss. When the core leaves a reset, an
 R0 or WINDOW outside its write range is set back to its board-reset value.
 
 After the board reset every carrier is unconfigured until the first COMMIT, which is distinct from a
@@ -400,8 +403,8 @@ a release and a busy channel (after a reacquisition     the frame is sent whole 
   with R0 below 5,430 cycles)                           marked LATE
 core reset alone and a frame in flight                 the frame is sent at its declared length with the
                                                         words after the reset as zeros and ABORTED
-host write and a core reset                            the write is applied whole if the core was out of
-                                                        reset in the cycle before it, or refused and flagged
+host write and a core reset                            the write is applied whole if the synchronized core
+                                                        reset shows the core running, or refused and flagged
 core reset and an event in the same cycle              the event is counted if it reached the register
                                                         file's input flops before the reset
 core reset alone and an input clock loss               the loss is counted in CLOCK_LOSS and flagged
