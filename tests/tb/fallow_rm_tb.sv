@@ -126,6 +126,29 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   end
 `endif
 
+  // Shadow each carrier's codeblock store and check every word the selector reads
+  logic [3:0] store_done;
+
+`ifdef FALLOW_TB_NETLIST
+  assign store_done = 4'hF;
+`else
+  for (genvar c = 0; c < 4; c++) begin : g_store
+    store_monitor #(.CARRIER(c)) monitor (
+      .rx_clk(dut.rx_word_clk[c / 2]), .rx_reset(dut.rx_rst[c / 2] | dut.rx_xrst_pair[c / 2][c % 2]),
+      .store_we(dut.store_we[c / 2][c % 2]), .store_waddr(dut.store_waddr[c / 2][c % 2]),
+      .ev_wvalid(dut.ev_wvalid[c / 2][c % 2]), .ev_wready(dut.ev_wready[c / 2][c % 2]),
+      .ev_wdata(dut.ev_wdata[c / 2][c % 2]),
+      .core_clk(dut.clk_core), .core_reset(dut.core_rst), .link_reset(dut.g_carrier[c].link_xrst),
+      .ev_rvalid(dut.g_carrier[c].ev_rvalid), .ev_rready(dut.g_carrier[c].ev_rready),
+      .ev_rdata(dut.g_carrier[c].ev_rdata),
+      .job_valid(dut.g_carrier[c].core.job_valid), .job_ready(dut.g_carrier[c].core.job_ready),
+      .job_base(dut.g_carrier[c].core.job_base), .job_ncbp(dut.g_carrier[c].core.job_ncbp),
+      .store_re(dut.g_carrier[c].store_re), .store_raddr_even(dut.g_carrier[c].store_raddr_even),
+      .store_raddr_odd(dut.g_carrier[c].store_raddr_odd),
+      .finish(finish), .done(store_done[c]));
+  end
+`endif
+
   always #(REF_HALF_NS) clk_ref = ~clk_ref;
 
   // read the case
@@ -634,7 +657,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     wait (setup_done === 1'b1);
     #(end_at - $realtime);
     finish = 1'b1;
-    wait (checker_done === 4'hF && monitor_done === 4'hF);
+    wait (checker_done === 4'hF && monitor_done === 4'hF && store_done === 4'hF);
 
     if (host_done != host_at.size()) begin
       $display("FAIL %0d of %0d host accesses did not run", host_at.size() - host_done, host_at.size());

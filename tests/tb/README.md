@@ -98,6 +98,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
 | First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2 or 3 are not timed. |
 | Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. A discarded frame is read at H6 alone, which must have been written for that frame, and may be retired only after the writer has written its trailer. A retire that follows no read of H0 or H6 fails. The late mark of a frame that waited for its channel, which comes before the frame's first read, is not seen by this check. |
+| Codeblock store | a store word that the selector reads and that is not the write the receive link made for that codeblock in the receive epoch in which it published the codeblock. The monitor keeps a shadow of each store with the number and receive epoch of the last write of every word, and a write made while the receive crossing reset is applied gets no epoch. A codeblock is one run of consecutive writes that ends with its last word, so a word left out of the run (never written, last written at an edge of a receive reset, written before the reset or by an earlier frame) fails when it is read, and so does a word written again after the codeblock was published. Both words of every window count as read, because every window lies inside its codeblock's stored words. The monitor also fails a codeblock location that the core takes from its event FIFO without a matching publication since the last receive reset, a selector job for no codeblock the core has taken, and a read outside the codeblock of the job in fetch or the one before. Reads of a codeblock published before the last receive reset are counted and not checked, because that reset fails the codeblock's slot. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
 | Ready in reset | a `rdy` pin high while the core or its link's receive domain has been in reset for more than 100 ns, sampled every 250 ns |
 | Core reset alone | from the start of a PLL A lock loss until 2 us after the core reset ends, an input link that loses its lane alignment (the `aligned` output of its receive link, watched every 5 ns), a link that was not aligned when the lock loss began, or any assertion of a receive or transmit reset |
@@ -107,7 +108,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 
 The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
 
-The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, the number of data frames of each Qm that passed the header check, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame.
+The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, the number of data frames of each Qm that passed the header check, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame. The codeblock store monitors print, per carrier, the words written, the writes made at an edge of a receive reset, the codeblocks published and taken by the core, and the word reads checked and left unchecked.
 
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
@@ -126,4 +127,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. Apart from the sampling window of the IDDRX2F, the models have no setup, hold or metastability behaviour, so clock-domain crossings are only exercised for function, not for timing. The models add no trace mismatch, jitter or DELAYG error, so the sender's offset is the only skew inside that window. The input lanes are sampled in the middle of the eye unless `+fine_skew` is given, which runs outside CI. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The codeblock store monitors watch the store ports (`store_we`, `store_waddr`, `g_carrier[c].store_re`, `store_raddr_even`, `store_raddr_odd`), both ends of each event FIFO (`ev_wvalid`, `ev_wready`, `ev_wdata`, `g_carrier[c].ev_rvalid`, `ev_rready`, `ev_rdata`), the selector's job handshake (`g_carrier[c].core.job_valid`, `job_ready`, `job_base`, `job_ncbp`) and the receive crossing resets (`rx_rst`, `rx_xrst_pair`, `g_carrier[c].link_xrst`), and are left out under `FALLOW_TB_NETLIST` as well. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. Apart from the sampling window of the IDDRX2F, the models have no setup, hold or metastability behaviour, so clock-domain crossings are only exercised for function, not for timing. The models add no trace mismatch, jitter or DELAYG error, so the sender's offset is the only skew inside that window. The input lanes are sampled in the middle of the eye unless `+fine_skew` is given, which runs outside CI. The Icarus build needs RTL that Icarus can parse.
