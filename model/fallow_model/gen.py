@@ -5,7 +5,7 @@ import os
 import sys
 
 from . import frames, remap, ratematch, scenario as scenario_module
-from .nr import CORE_HZ, CUT, EMPTY, INPUT_ERROR, R0_DEFAULT, SYMBOL_START, SYMBOLS
+from .nr import CORE_HZ, CUT, EMPTY, INPUT_ERROR, LATE, R0_DEFAULT, SYMBOL_START, SYMBOLS
 from .slot import slot_frames
 
 LINK_COLUMNS_PER_SLOT = 50_000
@@ -14,6 +14,7 @@ FLAG_MAY_BE_MARKED = 1
 FLAG_NOT_COMPARED = 2
 FLAG_MAY_BE_ABSENT = 4
 FLAG_EARLY = 8
+FLAG_LATE = 16
 
 # Releases this close to a re-acquisition may fall on either side of it
 CUT_MARGIN_NS = 50
@@ -338,6 +339,14 @@ def cut_frame(carrier, entry, symbol, words):
     return frames.symbol_frame(carrier, entry.frame, entry.slot, symbol, words[-2] | CUT)
 
 
+def late_frame(words):
+    """The whole frame with LATE added to its status and its CRC word made again."""
+    words = list(words)
+    words[-2] |= LATE
+    words[-1] = frames.crc32(b"".join(w.to_bytes(4, "little") for w in words[:-1]))
+    return words
+
+
 def expected_frames(case, carrier, marked, absent, releases):
     lines, summary = [], []
     for index in range(case.slots):
@@ -373,6 +382,9 @@ def expected_frames(case, carrier, marked, absent, releases):
                 frame_flags = FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT
             else:
                 frame_flags = FLAG_MAY_BE_MARKED | flags
+            if not flags & (FLAG_NOT_COMPARED | FLAG_MAY_BE_ABSENT) and (carrier, index, symbol) in case.late_frames:
+                words = late_frame(words)
+                frame_flags |= FLAG_LATE
             lines.append("frame %d %d %d %d" % (index, symbol, len(words), frame_flags))
             lines.extend("%08x" % w for w in words)
         summary.append(describe(entry, crs, flags) + (" (%d released early)" % cut if cut else ""))

@@ -77,6 +77,7 @@ class Scenario:
     host: list = field(default_factory=list)
     moved: dict = None
     sender: str = "at_strobe"
+    late_frames: set = field(default_factory=set)
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -206,7 +207,7 @@ def build(name, text):
     unknown = set(text) - {"seed", "slots", "warmup", "start", "r0", "ppm", "lane_skew_seed",
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
-                           "stale_frames", "sender", "rx_dropped", "counters", "host"}
+                           "stale_frames", "sender", "rx_dropped", "counters", "host", "late_frames"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -362,4 +363,12 @@ def build(name, text):
                 or ("write" in access) != ("data" in access) or not 0 <= access["slot"] < scenario.slots:
             raise ScenarioError("bad host access %s" % access)
     scenario.host = list(text.get("host") or [])
+
+    # Frames that a busy channel holds past their release go out whole with LATE
+    for late in text.get("late_frames") or []:
+        carriers = late.get("carriers", list(range(CARRIERS)))
+        if not 0 <= late["slot"] < scenario.slots or not 0 <= late["symbol"] <= 13 \
+                or not set(carriers) <= set(range(CARRIERS)):
+            raise ScenarioError("bad late frame %s" % late)
+        scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
     return scenario

@@ -101,10 +101,15 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1;
 
+  // R0 in the board's register, which the checkers take at each slot start. It starts at the
+  // reset value, unlike the senders' R0, which the case sets from the start.
+  int  board_r0 = 7650;
+
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
                                           .count(column_count[c]), .core_reset(core_reset_seen),
                                           .link_reset(link_reset_seen), .finish(finish),
+                                          .board_r0(board_r0),
                                           .done(checker_done[c]));
   end
 
@@ -438,7 +443,11 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 `endif
 
   // a core reset puts R0 back to its reset value
-  always @(posedge core_reset_seen) if ($realtime > 1000.0) r0_cycles = 7650;
+  always @(posedge core_reset_seen)
+    if ($realtime > 1000.0) begin
+      r0_cycles = 7650;
+      board_r0 = 7650;
+    end
 
   always @(negedge tx_reset_seen)
     if (setup_done === 1'b1 && $realtime > 1000.0) $display("%t transmit reset released", $realtime);
@@ -513,8 +522,10 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       if (host_write[i]) begin
         $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
         if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&
-            host_data[i] <= 32'd20000)
+            host_data[i] <= 32'd20000) begin
           r0_cycles = int'(host_data[i]);
+          board_r0 = int'(host_data[i]);
+        end
       end else if (!host_care[i]) begin
         $display("%t qspi read %04h = %08h", $realtime, host_address[i], read_data);
       end else if (read_data === host_data[i]) begin

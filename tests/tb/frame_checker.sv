@@ -14,10 +14,19 @@ module frame_checker import fallow_tb_pkg::*; #(
   input  logic        core_reset,
   input  logic        link_reset,
   input  logic        finish,
+  input  int          board_r0,
   output logic        done
 );
 
   localparam logic [2:0] DATA = 3'd0, IDLE0 = 3'd1, IDLE1 = 3'd2, START = 3'd3, FINISH = 3'd4;
+
+  // A frame that waited for a busy channel carries LATE and is placed by its header, untimed.
+  // It starts three columns after the end column of the frame before, with a column to spare.
+  localparam int FLAG_LATE = 16;
+  localparam real CHANNEL_GAP_NS = 4.0 * COLUMN_NS;
+
+  // The 150 us limit holds for an R0 of up to 97 us, the specification's derivation of R0
+  localparam int LATENCY_R0_LIMIT = 8730;
 
   // expected frames in file order
   logic [31:0] expect_words [$];
@@ -46,6 +55,13 @@ module frame_checker import fallow_tb_pkg::*; #(
   int          first_frames;
   int          data_frames [11];
 
+  // R0 that each slot started with
+  int          slot_r0 [$];
+  int          first_frames_beyond;
+
+  // end column of the frame before, to see a frame that waited for the channel
+  real         last_end;
+
   initial begin
     done = 1'b0;
     in_frame = 1'b0;
@@ -61,10 +77,27 @@ module frame_checker import fallow_tb_pkg::*; #(
     marked = 0;
     absent = 0;
     first_frames = 0;
+    first_frames_beyond = 0;
+    last_end = -1.0;
     foreach (data_frames[i]) data_frames[i] = 0;
     wait (setup_done === 1'b1);
     load_expected();
   end
+
+  // Take R0 at each slot start, where the board loads it, so that a slot keeps the R0 it
+  // started with when the host writes a new one during the slot.
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (slot_time[s]) begin
+      if (slot_time[s] > $realtime) #(slot_time[s] - $realtime);
+      slot_r0.push_back(board_r0);
+    end
+  end
+
+  function automatic int r0_of(input int slot);
+    if (slot >= 0 && slot < slot_r0.size()) r0_of = slot_r0[slot];
+    else r0_of = board_r0;
+  endfunction
 
   task automatic load_expected();
     string       path, word;
@@ -173,7 +206,7 @@ module frame_checker import fallow_tb_pkg::*; #(
       relative = start_time - slot_time[s];
       if (relative > 0.0 && relative < 2.0 * SLOT_NS) begin
         for (int k = 0; k < 14; k++) begin
-          distance = relative - release_ns(r0_cycles, k);
+          distance = relative - release_ns(r0_of(s), k);
           if ((distance < 0.0 ? -distance : distance) < best) begin
             best = distance < 0.0 ? -distance : distance;
             slot = s;
@@ -185,14 +218,15 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
   endtask
 
-  // frames that may be absent or are released early are placed by their header and not timed
+  // frames that may be absent, are released early or wait for their channel are placed by their
+  // header and not timed
   function automatic logic untimed(input int flags);
-    untimed = (flags & (FLAG_ABSENT | FLAG_EARLY)) != 0;
+    untimed = (flags & (FLAG_ABSENT | FLAG_EARLY | FLAG_LATE)) != 0;
   endfunction
 
   task automatic check_frame(input string ending);
     int          slot, symbol, e, length, mismatch, named, other, declared;
-    real         offset, latency;
+    real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
     logic [31:0] trailer;
     logic        crc_good, exact, acceptable, cut_short, well_formed;
@@ -228,18 +262,20 @@ module frame_checker import fallow_tb_pkg::*; #(
 
     // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
     // whose header names another symbol or slot than the nearest release is taken as the frame
-    // it names in that slot or one of the two before.
+    // it names in that slot, the one after or one of the two before. With an R0 above a tenth
+    // of a slot the releases that a re-acquisition issues at once lie nearer to the releases of
+    // the slot before their own.
     header = (length >= 1) ? words[0] : 32'hFFFFFFFF;
     named = int'(header[15:8]);
     listed = (e >= 0) ? expect_words[expect_first[e]] : 32'd0;
     if (header[7:0] == 8'(CARRIER) && named <= 13 && (named != symbol || header != listed) && slot >= 0) begin
-      for (int s = slot; s >= 0 && s >= slot - 2; s--) begin
+      for (int s = slot + 1; s >= 0 && s >= slot - 2; s--) begin
         other = (s * 14 + named < entry_of.size()) ? entry_of[s * 14 + named] : -1;
         listed = (other >= 0) ? expect_words[expect_first[other]] : 32'd0;
         if (other >= 0 && untimed(expect_flags[other]) && !expect_seen[other] &&
             header[23:16] == listed[23:16]) begin
           $display("%t carrier %0d: frame of slot %0d symbol %0d came %0.1f us off its release", $realtime,
-                   CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_cycles, named)) / 1000.0);
+                   CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_of(s), named)) / 1000.0);
           slot = s;
           symbol = named;
           e = other;
@@ -258,8 +294,24 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
     expect_seen[e] = 1'b1;
 
-    // time the end column of symbol 0 from its slot's strobe
-    if (symbol == 0 && ending == "" && !untimed(expect_flags[e])) begin
+    // A frame that found its channel busy must leave after its release, as soon as the frame
+    // before it and the two idle columns have gone.
+    if ((expect_flags[e] & FLAG_LATE) != 0) begin
+      late_delay = start_time - slot_time[slot] - release_ns(r0_of(slot), symbol);
+      $display("%t carrier %0d slot %0d symbol %0d: frame left %0.3f us after its release, %0.0f ns after the end of the frame before",
+               $realtime, CARRIER, slot, symbol, late_delay / 1000.0, start_time - last_end);
+      if (late_delay <= RELEASE_TOLERANCE_NS + COLUMN_NS || last_end < 0.0 ||
+          start_time - last_end > CHANNEL_GAP_NS)
+        fail_frame(slot, symbol, "frame expected to wait for its busy channel did not leave as the channel freed");
+    end
+
+    // Time the end column of symbol 0 from its slot's strobe. A slot with an R0 above the range
+    // of the 150 us limit is reported apart.
+    if (symbol == 0 && ending == "" && !untimed(expect_flags[e]) && r0_of(slot) > LATENCY_R0_LIMIT) begin
+      first_frames_beyond++;
+      $display("%t carrier %0d slot %0d symbol 0: frame ends %0.3f us after the strobe with R0 %0d, limit not applied",
+               $realtime, CARRIER, slot, ($realtime - slot_time[slot]) / 1000.0, r0_of(slot));
+    end else if (symbol == 0 && ending == "" && !untimed(expect_flags[e])) begin
       latency = $realtime - slot_time[slot];
       first_frames++;
       if (latency > first_frame_worst[CARRIER]) begin
@@ -360,6 +412,7 @@ module frame_checker import fallow_tb_pkg::*; #(
         FINISH: begin
           if (in_frame) check_frame("");
           in_frame = 1'b0;
+          last_end = $realtime;
         end
         IDLE0, IDLE1: begin
           if (in_frame) check_frame(", cut by an idle column");
@@ -407,6 +460,9 @@ module frame_checker import fallow_tb_pkg::*; #(
     if (first_frames != 0)
       $display("carrier %0d: strobe to end of symbol 0 at most %0.3f us (slot %0d) over %0d slots", CARRIER,
                first_frame_worst[CARRIER] / 1000.0, first_frame_slot[CARRIER], first_frames);
+    if (first_frames_beyond != 0)
+      $display("carrier %0d: %0d symbol 0 frames of slots with R0 above %0d cycles not held to the limit", CARRIER,
+               first_frames_beyond, LATENCY_R0_LIMIT);
     done = 1'b1;
   end
 

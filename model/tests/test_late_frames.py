@@ -1,0 +1,53 @@
+"""Frames expected to wait for a busy channel"""
+
+import textwrap
+
+import pytest
+
+from fallow_model import frames, gen, scenario
+from fallow_model.nr import LATE
+
+SCENARIO = textwrap.dedent("""
+    seed: 3
+    slots: 3
+    warmup: 1
+    descriptor: {prb: 0-3, s: 2, l: 8, qm: 4, layers: 2, bg: 2, zc: 16, c: 2}
+    late_frames:
+      - {slot: 1, symbol: 0}
+      - {slot: 2, symbol: 4, carriers: [3]}
+""")
+
+
+def read_expect(path):
+    entries, tokens = {}, open(path).read().split()
+    i = 0
+    while i < len(tokens):
+        index, symbol, count, flags = (int(x) for x in tokens[i + 1:i + 5])
+        entries[index, symbol] = (flags, [int(x, 16) for x in tokens[i + 5:i + 5 + count]])
+        i += 5 + count
+    return entries
+
+
+def test_late_frames_carry_late(tmp_path):
+    path = tmp_path / "late.yaml"
+    path.write_text(SCENARIO)
+    gen.generate(scenario.load(str(path)), str(tmp_path / "out"))
+    for carrier in range(4):
+        entries = read_expect(tmp_path / "out" / ("expect%d.txt" % carrier))
+        late = {(1, 0)} | ({(2, 4)} if carrier == 3 else set())
+        for key, (flags, words) in entries.items():
+            assert frames.check_symbol_frame(words)
+            if key in late:
+                assert flags == gen.FLAG_LATE and words[-2] & 0xFF == LATE
+            else:
+                assert not flags & gen.FLAG_LATE and not words[-2] & LATE
+        # A data frame keeps its data and only gains the status bit
+        if carrier == 3:
+            assert len(entries[2, 4][1]) > 9
+
+
+def test_bad_late_frame_is_refused(tmp_path):
+    path = tmp_path / "bad.yaml"
+    path.write_text(SCENARIO.replace("symbol: 4", "symbol: 14"))
+    with pytest.raises(scenario.ScenarioError):
+        scenario.load(str(path))

@@ -60,6 +60,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
 | `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`) and carrier, the count that the register sweep expects | none |
 | `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` or `write` and `data` (addresses and values as numbers) | none |
+| `late_frames` | list of `slot`, `symbol` and `carriers` (all four when left out): frames that find their channel busy at their release, expected whole with LATE | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -102,6 +103,11 @@ strobe is expected as a short frame with the status of the full frame plus CUT (
 flag bit 3 (released early). The last release before the strobe may carry ABORTED, because its data
 can still be in writing, so it gets flag bit 0. A release within 50 ns of the strobe may fall on
 either side and gets flag bits 0 and 2 with the full frame.
+
+A frame listed in `late_frames` is expected with LATE added to its status and its CRC word made
+again, and carries flag bit 4, so it is placed by its header and checked to leave as its channel
+frees. The generator does not work out the channel's occupancy itself, so the scenario lists the
+frames that the reacquisition figures of the specification make late.
 
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets and clears IRQ_MASK, clears IRQ_STATUS and reads every register once. The CRS

@@ -91,12 +91,13 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Warm-up frames | flag bit 1, never compared and may be missing |
 | Frames that may be absent | flag bit 2, set for the slots hit by a reset and for a release within 50 ns of a re-acquisition. Such a frame may be missing or cut short by a transmit reset, and when it arrives whole it is compared as its other flags say. |
 | Early frames | flag bit 3, set for the releases that a re-acquisition issues at once. Such a frame must arrive whole and match, or with flag bit 0 be a short frame (9 words) with the expected H0 and CUT in its status. |
-| Placement by header | a frame with flag bit 2 or 3 is not timed. A frame whose H0 names another symbol or slot than the release nearest to its start is taken as the unseen frame with flag bit 2 or 3 that its H0 names, in that slot or one of the two before. |
+| Frames that wait for their channel | flag bit 4, set for a release that finds its channel busy. Such a frame must match, LATE included, must leave more than the release bound and a column after its release, and must start at most four columns after the end column of the frame before it, which is the next column start after the two idle columns. The run prints how late it left. |
+| Placement by header | a frame with flag bit 2, 3 or 4 is not timed. A frame whose H0 names another symbol or slot than the release nearest to its start is taken as the unseen frame with flag bit 2, 3 or 4 that its H0 names, in that slot, the one after it or one of the two before. With a large R0 the releases that a re-acquisition issues at once lie nearer to the slot before their own. |
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
-| First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2 or 3 are not timed. |
+| First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2, 3 or 4 are not timed. The limit holds for an R0 of up to 97 us (8,730 cycles) by the specification's derivation of R0, so a slot that started with a larger R0 is printed and not held to it. |
 | Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. A discarded frame is read at H6 alone, which must have been written for that frame, and may be retired only after the writer has written its trailer. A retire that follows no read of H0 or H6 fails. The late mark of a frame that waited for its channel, which comes before the frame's first read, is not seen by this check. |
 | Codeblock store | a store word that the selector reads and that is not the write the receive link made for that codeblock in the receive epoch in which it published the codeblock. The monitor keeps a shadow of each store with the number and receive epoch of the last write of every word, and a write made while the receive crossing reset is applied gets no epoch. A codeblock is one run of consecutive writes that ends with its last word, so a word left out of the run (never written, last written at an edge of a receive reset, written before the reset or by an earlier frame) fails when it is read, and so does a word written again after the codeblock was published. Both words of every window count as read, because every window lies inside its codeblock's stored words. The monitor also fails a codeblock location that the core takes from its event FIFO without a matching publication since the last receive reset, a selector job for no codeblock the core has taken, and a read outside the codeblock of the job in fetch or the one before. Reads of a codeblock published before the last receive reset are counted and not checked, because that reset fails the codeblock's slot. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
@@ -106,7 +107,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked) |
 | Host accesses | an access of the event list that never ran, for example one waiting for a reset release that did not come |
 
-The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. A run with no compared frame fails.
+The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. The board loads R0 at each slot start, so the frame checkers place and time each slot's frames with the R0 of the board's register at that slot's start, which begins at the reset value of 7,650 cycles and follows the host writes that the core takes and the core resets. A write that ends within a few hundred nanoseconds of a slot start can fall on either side of it. A run with no compared frame fails.
 
 The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, the number of data frames of each Qm that passed the header check, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame. The codeblock store monitors print, per carrier, the words written, the writes made at an edge of a receive reset, the codeblocks published and taken by the core, and the word reads checked and left unchecked.
 
