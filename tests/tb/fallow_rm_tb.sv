@@ -101,6 +101,10 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1;
 
+  // FRAME_LATE of each carrier as the host last read it, and when that read began
+  int  frame_late_read [4] = '{-1, -1, -1, -1};
+  real frame_late_read_at [4] = '{-1.0, -1.0, -1.0, -1.0};
+
   // R0 in the board's register, which the checkers take at each slot start. It starts at the
   // reset value, unlike the senders' R0, which the case sets from the start.
   int  board_r0 = 7650;
@@ -109,7 +113,8 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
                                           .count(column_count[c]), .core_reset(core_reset_seen),
                                           .link_reset(link_reset_seen), .finish(finish),
-                                          .board_r0(board_r0),
+                                          .board_r0(board_r0), .late_count(frame_late_read[c]),
+                                          .late_count_at(frame_late_read_at[c]),
                                           .done(checker_done[c]));
   end
 
@@ -509,6 +514,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   initial begin
     logic [31:0] read_data;
+    real         access_at;
 
     wait (setup_done === 1'b1);
     foreach (host_at[i]) begin
@@ -518,7 +524,14 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         wait (core_reset_seen === 1'b0);
         $display("%t qspi access starts in the cycle the core reset releases", $realtime);
       end
+      access_at = $realtime;
       qspi_access(host_write[i], host_address[i], host_data[i], read_data);
+      if (!host_write[i])
+        for (int c = 0; c < 4; c++)
+          if (int'(host_address[i]) == 288 + 64 * c) begin
+            frame_late_read[c] = int'(read_data);
+            frame_late_read_at[c] = access_at;
+          end
       if (host_write[i]) begin
         $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
         if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&

@@ -15,6 +15,8 @@ module frame_checker import fallow_tb_pkg::*; #(
   input  logic        link_reset,
   input  logic        finish,
   input  int          board_r0,
+  input  int          late_count,
+  input  real         late_count_at,
   output logic        done
 );
 
@@ -27,6 +29,9 @@ module frame_checker import fallow_tb_pkg::*; #(
 
   // The 150 us limit holds for an R0 of up to 97 us, the specification's derivation of R0
   localparam int LATENCY_R0_LIMIT = 8730;
+
+  // A late frame is counted by the time its end column leaves, well within this margin
+  localparam real LATE_COUNT_MARGIN_NS = 1000.0;
 
   // expected frames in file order
   logic [31:0] expect_words [$];
@@ -62,6 +67,11 @@ module frame_checker import fallow_tb_pkg::*; #(
   // end column of the frame before, to see a frame that waited for the channel
   real         last_end;
 
+  // frames that carry LATE since the last core reset, for the FRAME_LATE check
+  real         core_released_at;
+  real         late_end [$];
+  logic        late_aborted [$];
+
   initial begin
     done = 1'b0;
     in_frame = 1'b0;
@@ -78,6 +88,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     absent = 0;
     first_frames = 0;
     first_frames_beyond = 0;
+    core_released_at = 0.0;
     last_end = -1.0;
     foreach (data_frames[i]) data_frames[i] = 0;
     wait (setup_done === 1'b1);
@@ -258,6 +269,12 @@ module frame_checker import fallow_tb_pkg::*; #(
       $display("%t carrier %0d: frame of %0d words in flight at the core reset, status %02h, CRC %s, H6 declares %0d",
                $realtime, CARRIER, length, trailer[7:0], crc_good ? "good" : "bad", declared);
     end
+    // note every whole frame with LATE since the last core reset, and those the reset finished
+    if (well_formed && trailer[3] && (start_time > core_released_at || (core_cut && trailer[4]))) begin
+      late_end.push_back($realtime);
+      late_aborted.push_back(core_cut && trailer[4]);
+    end
+
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
 
     // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
@@ -429,8 +446,43 @@ module frame_checker import fallow_tb_pkg::*; #(
   end
 
   // note the resets that meet a frame in flight
-  always @(posedge core_reset) if (in_frame) core_cut = 1'b1;
+  // A core reset starts the count of late frames again, because it clears FRAME_LATE.
+  always @(posedge core_reset) begin
+    if (in_frame) core_cut = 1'b1;
+    late_end.delete();
+    late_aborted.delete();
+  end
+
+  always @(negedge core_reset) core_released_at = $realtime;
   always @(posedge link_reset) if (in_frame) link_cut = 1'b1;
+
+  // Compare the late frames with the FRAME_LATE value that the host read at the end. Every whole
+  // frame with LATE that left after the last core reset, and every frame that the reset finished
+  // with ABORTED and LATE, must be counted by then.
+  task automatic check_late_count();
+    int needed, aborted;
+    needed = 0;
+    aborted = 0;
+    if (late_count_at < 0.0 || late_count_at < core_released_at) begin
+      other_failures++;
+      $display("FAIL carrier %0d: FRAME_LATE was not read after the last core reset, the late frames go unchecked",
+               CARRIER);
+      return;
+    end
+    foreach (late_end[i])
+      if (late_end[i] < late_count_at - LATE_COUNT_MARGIN_NS) begin
+        needed++;
+        if (late_aborted[i]) aborted++;
+      end
+    if (late_count < needed) begin
+      other_failures++;
+      $display("FAIL carrier %0d: %0d frames left with LATE since the last core reset (%0d of them ABORTED at it), FRAME_LATE reads %0d",
+               CARRIER, needed, aborted, late_count);
+    end else begin
+      $display("carrier %0d: FRAME_LATE reads %0d, covering the %0d frames that left with LATE since the last core reset (%0d of them ABORTED at it)",
+               CARRIER, late_count, needed, aborted);
+    end
+  endtask
 
   // look for missing frames at the end
   always @(posedge finish) begin
@@ -463,6 +515,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     if (first_frames_beyond != 0)
       $display("carrier %0d: %0d symbol 0 frames of slots with R0 above %0d cycles not held to the limit", CARRIER,
                first_frames_beyond, LATENCY_R0_LIMIT);
+    check_late_count();
     done = 1'b1;
   end
 
