@@ -370,7 +370,9 @@ interface and specification.
        LATE, so no frame leaves late with a good status. With R0 of at least 5,430 cycles the new
        slot leaves on time (specification, Reacquisition).
      - ``tests/cases/ci_strobe_late.yaml`` (3 missing, 2 stray, 1 reacquisition),
-       ``front_loaded_strobe_late.yaml``, ``tests/unit/tx/run.sh``, ``tests/unit/timing/run.sh``
+       ``front_loaded_strobe_late.yaml``, ``ci_busy_channel.yaml`` (a release into a busy channel
+       leaves whole with LATE and is counted), ``ci_release_burst.yaml`` (16 releases at once),
+       ``tests/unit/tx/run.sh``, ``tests/unit/timing/run.sh``
    * - CR-9
      - A frame is released at its first header word, and nothing checked that every header,
        data and trailer word is in the symbol buffer before the transmit link reads it.

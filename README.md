@@ -161,11 +161,16 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
    make a descriptor sent before the deadline count as late. Renumberings by -1, 0 or +1 slot are
    not relearned.
 9. After a reacquisition with R0 below 5,430 cycles, symbol 0 of the new slot can leave up to
-   49.2 us late, marked LATE. No system-level case reaches the busy-channel LATE mark, and the
-   release queue overflow with 16 releases at once (R0 above 14,644 cycles and an early
-   reacquisition) was not simulated. A slot without a descriptor that is cut before its bind
-   deadline sends its short frames numbered 0. FRAME_LATE counts late data and a busy channel
-   alike.
+   49.2 us late, marked LATE. `ci_busy_channel.yaml` reaches this at the top level with R0 = 1,000
+   cycles: symbol 0 of the new slot leaves whole 6.9 to 12.6 us after its release, 120 ns after
+   the end of the frame before it, with LATE, and FRAME_LATE counts it. `ci_release_burst.yaml`
+   issues 16 releases at once into a busy channel (R0 = 20,000 cycles, reacquisition 25 us into
+   the slot), and all 16 leave as short frames with CUT. The release FIFO took all 16 without
+   stalling the frame writer, because its output register and skid entry hold two entries beyond
+   the 15 of its memory, so the writer's hold that the specification describes for the sixteenth
+   is never reached, and no reacquisition issues more than 16. A slot without a descriptor that is
+   cut before its bind deadline sends its short frames numbered 0. FRAME_LATE counts late data and
+   a busy channel alike.
 10. The receive and transmit domains' first access after a reset is the first one their protocol
     allows (the first codeblock after rdy rises, the next symbol's release). No test sends into a
     receive domain before rdy rises. A core reset alone finishes an output frame in flight at its
@@ -174,7 +179,10 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     flag that marks the cut is set asynchronously by the crossing reset and read by framer flops
     that it does not reset, so a reset edge next to a clock edge can leave one word or the LATE bit
     either way. The frame stays whole. The board reset and a PLL B lock loss still stop a frame in
-    flight without its end column.
+    flight without its end column. The frame checkers compare the frames that leave with LATE
+    with FRAME_LATE in every case. In `ci_core_reset.yaml` and five shifts of its lock loss over
+    35 ns no frame finished with ABORTED carried LATE, because simulation sets the cut flag at
+    once.
 11. The release-spread bound of 51.1 ns is checked in simulation, where the routed skew of the
     release crossing and PLL jitter do not exist. The strobe's phase term is exercised only by
     `strobe_phase.yaml`, outside CI.
@@ -188,8 +196,10 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     of each edge, the input budget less the sender skew). The models have no trace mismatch, jitter
     or DELAYG error, so the fine lane skew (`+fine_skew`, at most 145 ps) moves only the sender's
     term of the budget, and it runs outside CI. Later strobe moves of under 20 us are rejected by
-    the model and untested. The frame checker places frames with the current R0, not the R0 that
-    the slot started with.
+    the model and untested. The frame checkers place each slot's frames with the R0 of the board's
+    register at the slot start, which the testbench follows through host writes and core resets,
+    so a write that ends within a few hundred nanoseconds of a slot start can fall on either side
+    of it.
 15. Qm changing between consecutive jobs with groups in flight is tested only in the selector's
     unit testbench, because the mapper finishes every job of a slot before it starts the next slot.
     `ci_qm_change.yaml` changes Qm from slot to slot on every carrier. A bad descriptor raises no
@@ -199,8 +209,11 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
 16. Under heavy load from other runs, the planted-fault checks have run past their old 300 s limit.
     The limit is now 900 s.
 17. At the first edge of a receive crossing reset a carrier can still make one store write, because
-    the store write enable is no longer gated by the reset (runs/2026-12-21-qam-seeds.md). The word
-    is rewritten before the core reads it again, by the argument in `rtl/rx/rx_link.sv`. No
-    monitor checks the store, so this is argued, not checked.
+    the store write enable is no longer gated by the reset (runs/2026-12-21-qam-seeds.md). A store
+    monitor in the testbench checks in every case that each word the selector reads is the write
+    that its codeblock made after the last receive reset. In the CI cases such a write happens once
+    (carrier 2 in `ci_core_reset.yaml`, when the stopped link clock restarts) and its word is never
+    read before it is written again. The monitor is off in the gate-level run, and a codeblock
+    whose last word is the one left out is reported as wholly stale.
 18. The planted faults of the bit selector are drawn from the whole file, because its only change
     for 1024QAM is its row count, which is not a candidate line.
