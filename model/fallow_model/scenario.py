@@ -83,6 +83,7 @@ class Scenario:
     irq_mask: int = 0
     commit: dict = None
     count_slots: bool = False
+    late_frames: set = field(default_factory=set)
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -288,7 +289,7 @@ def build(name, text):
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
                            "stale_frames", "sender", "rx_dropped", "counters", "host", "window",
-                           "irq_mask", "commit", "count_slots"}
+                           "irq_mask", "commit", "count_slots", "late_frames"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -484,6 +485,14 @@ def build(name, text):
                 if address in scenario.counters:
                     raise ScenarioError("%s of carrier %d is both listed and counted" % (name, carrier))
                 scenario.counters[address] = count
+
+    # Frames that a busy channel holds past their release go out whole with LATE
+    for late in text.get("late_frames") or []:
+        carriers = late.get("carriers", list(range(CARRIERS)))
+        if not 0 <= late["slot"] < scenario.slots or not 0 <= late["symbol"] <= 13 \
+                or not set(carriers) <= set(range(CARRIERS)):
+            raise ScenarioError("bad late frame %s" % late)
+        scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
     return scenario
 
 

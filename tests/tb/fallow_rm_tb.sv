@@ -104,10 +104,20 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1;
 
+  // FRAME_LATE of each carrier as the host last read it, and when that read began
+  int  frame_late_read [4] = '{-1, -1, -1, -1};
+  real frame_late_read_at [4] = '{-1.0, -1.0, -1.0, -1.0};
+
+  // R0 in the board's register, which the checkers take at each slot start. It starts at the
+  // reset value, unlike the senders' R0, which the case sets from the start.
+  int  board_r0 = 7650;
+
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
                                           .count(column_count[c]), .core_reset(core_reset_seen),
-                                          .link_reset(link_reset_seen), .finish(finish),
+                                          .board_reset(!rst_n), .link_reset(link_reset_seen), .finish(finish),
+                                          .board_r0(board_r0), .late_count(frame_late_read[c]),
+                                          .late_count_at(frame_late_read_at[c]),
                                           .done(checker_done[c]));
   end
 
@@ -126,6 +136,29 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       .tx_re(dut.fb_re[c / 2][c % 2]), .tx_raddr(dut.fb_raddr[c / 2][c % 2]),
       .frame_read(dut.fb_frame_read[c / 2][c % 2]), .late_pulse(dut.tx_late_raw[c / 2][c % 2]),
       .finish(finish), .done(monitor_done[c]));
+  end
+`endif
+
+  // Shadow each carrier's codeblock store and check every word the selector reads
+  logic [3:0] store_done;
+
+`ifdef FALLOW_TB_NETLIST
+  assign store_done = 4'hF;
+`else
+  for (genvar c = 0; c < 4; c++) begin : g_store
+    store_monitor #(.CARRIER(c)) monitor (
+      .rx_clk(dut.rx_word_clk[c / 2]), .rx_reset(dut.rx_rst[c / 2] | dut.rx_xrst_pair[c / 2][c % 2]),
+      .store_we(dut.store_we[c / 2][c % 2]), .store_waddr(dut.store_waddr[c / 2][c % 2]),
+      .ev_wvalid(dut.ev_wvalid[c / 2][c % 2]), .ev_wready(dut.ev_wready[c / 2][c % 2]),
+      .ev_wdata(dut.ev_wdata[c / 2][c % 2]),
+      .core_clk(dut.clk_core), .core_reset(dut.core_rst), .link_reset(dut.g_carrier[c].link_xrst),
+      .ev_rvalid(dut.g_carrier[c].ev_rvalid), .ev_rready(dut.g_carrier[c].ev_rready),
+      .ev_rdata(dut.g_carrier[c].ev_rdata),
+      .job_valid(dut.g_carrier[c].core.job_valid), .job_ready(dut.g_carrier[c].core.job_ready),
+      .job_base(dut.g_carrier[c].core.job_base), .job_ncbp(dut.g_carrier[c].core.job_ncbp),
+      .store_re(dut.g_carrier[c].store_re), .store_raddr_even(dut.g_carrier[c].store_raddr_even),
+      .store_raddr_odd(dut.g_carrier[c].store_raddr_odd),
+      .finish(finish), .done(store_done[c]));
   end
 `endif
 
@@ -448,6 +481,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   always @(negedge rst_n)
     if ($realtime > 1000.0) begin
       set_board_r0($realtime, R0_DEFAULT);
+      board_r0 = R0_DEFAULT;
       set_sender_r0($realtime, R0_DEFAULT);
     end
 
@@ -511,6 +545,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   initial begin
     logic [31:0] read_data;
+    real         access_at;
 
     wait (setup_done === 1'b1);
     foreach (host_at[i]) begin
@@ -520,15 +555,25 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         wait (core_reset_seen === 1'b0);
         $display("%t qspi access starts in the cycle the core reset releases", $realtime);
       end
+      access_at = $realtime;
       qspi_access(host_write[i], host_address[i], host_data[i], read_data);
+
+      if (!host_write[i])
+        for (int c = 0; c < 4; c++)
+          if (int'(host_address[i]) == 288 + 64 * c) begin
+            frame_late_read[c] = int'(read_data);
+            frame_late_read_at[c] = access_at;
+          end
 
       // A write of R0 that the core saw out of reset changes the board's R0, and the sender takes
       // R0 only from a read of the register.
       if (host_write[i]) begin
         $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
         if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&
-            host_data[i] <= 32'd20000)
+            host_data[i] <= 32'd20000) begin
           set_board_r0($realtime, int'(host_data[i]));
+          board_r0 = int'(host_data[i]);
+        end
       end else begin
         if (host_address[i] == 16'h0008 && read_data >= 32'd1000 && read_data <= 32'd20000 &&
             int'(read_data) != sender_r0_cycles) begin
@@ -699,7 +744,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     wait (setup_done === 1'b1);
     #(end_at - $realtime);
     finish = 1'b1;
-    wait (checker_done === 4'hF && monitor_done === 4'hF);
+    wait (checker_done === 4'hF && monitor_done === 4'hF && store_done === 4'hF);
 
     if (host_done != host_at.size()) begin
       $display("FAIL %0d of %0d host accesses did not run", host_at.size() - host_done, host_at.size());

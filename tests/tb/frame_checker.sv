@@ -12,12 +12,27 @@ module frame_checker import fallow_tb_pkg::*; #(
   input  logic [34:0] column,
   input  int          count,
   input  logic        core_reset,
+  input  logic        board_reset,
   input  logic        link_reset,
   input  logic        finish,
+  input  int          board_r0,
+  input  int          late_count,
+  input  real         late_count_at,
   output logic        done
 );
 
   localparam logic [2:0] DATA = 3'd0, IDLE0 = 3'd1, IDLE1 = 3'd2, START = 3'd3, FINISH = 3'd4;
+
+  // A frame that waited for a busy channel carries LATE and is placed by its header, untimed.
+  // It starts three columns after the end column of the frame before, with a column to spare.
+  localparam int FLAG_LATE = 16;
+  localparam real CHANNEL_GAP_NS = 4.0 * COLUMN_NS;
+
+  // The 150 us limit holds for an R0 of up to 97 us, the specification's derivation of R0
+  localparam int LATENCY_R0_LIMIT = 8730;
+
+  // A late frame is counted by the time its end column leaves, well within this margin
+  localparam real LATE_COUNT_MARGIN_NS = 1000.0;
 
   // expected frames in file order
   logic [31:0] expect_words [$];
@@ -46,6 +61,18 @@ module frame_checker import fallow_tb_pkg::*; #(
   int          first_frames;
   int          data_frames [11];
 
+  // R0 that each slot started with
+  int          slot_r0 [$];
+  int          first_frames_beyond;
+
+  // end column of the frame before, to see a frame that waited for the channel
+  real         last_end;
+
+  // frames that carry LATE since the last core reset, for the FRAME_LATE check
+  real         core_released_at;
+  real         late_end [$];
+  logic        late_aborted [$];
+
   initial begin
     done = 1'b0;
     in_frame = 1'b0;
@@ -61,10 +88,28 @@ module frame_checker import fallow_tb_pkg::*; #(
     marked = 0;
     absent = 0;
     first_frames = 0;
+    first_frames_beyond = 0;
+    core_released_at = 0.0;
+    last_end = -1.0;
     foreach (data_frames[i]) data_frames[i] = 0;
     wait (setup_done === 1'b1);
     load_expected();
   end
+
+  // Take R0 at each slot start, where the board loads it, so that a slot keeps the R0 it
+  // started with when the host writes a new one during the slot.
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (slot_time[s]) begin
+      if (slot_time[s] > $realtime) #(slot_time[s] - $realtime);
+      slot_r0.push_back(board_r0);
+    end
+  end
+
+  function automatic int r0_of(input int slot);
+    if (slot >= 0 && slot < slot_r0.size()) r0_of = slot_r0[slot];
+    else r0_of = board_r0;
+  endfunction
 
   task automatic load_expected();
     string       path, word;
@@ -173,7 +218,7 @@ module frame_checker import fallow_tb_pkg::*; #(
       relative = start_time - slot_time[s];
       if (relative > 0.0 && relative < 2.0 * SLOT_NS) begin
         for (int k = 0; k < 14; k++) begin
-          distance = relative - release_ns(r0_cycles, k);
+          distance = relative - release_ns(r0_of(s), k);
           if ((distance < 0.0 ? -distance : distance) < best) begin
             best = distance < 0.0 ? -distance : distance;
             slot = s;
@@ -185,14 +230,15 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
   endtask
 
-  // frames that may be absent or are released early are placed by their header and not timed
+  // frames that may be absent, are released early or wait for their channel are placed by their
+  // header and not timed
   function automatic logic untimed(input int flags);
-    untimed = (flags & (FLAG_ABSENT | FLAG_EARLY)) != 0;
+    untimed = (flags & (FLAG_ABSENT | FLAG_EARLY | FLAG_LATE)) != 0;
   endfunction
 
   task automatic check_frame(input string ending);
     int          slot, symbol, e, length, mismatch, named, other, declared;
-    real         offset, latency;
+    real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
     logic [31:0] trailer;
     logic        crc_good, exact, acceptable, cut_short, well_formed;
@@ -224,22 +270,30 @@ module frame_checker import fallow_tb_pkg::*; #(
       $display("%t carrier %0d: frame of %0d words in flight at the core reset, status %02h, CRC %s, H6 declares %0d",
                $realtime, CARRIER, length, trailer[7:0], crc_good ? "good" : "bad", declared);
     end
+    // note every whole frame with LATE since the last core reset, and those the reset finished
+    if (well_formed && trailer[3] && (start_time > core_released_at || (core_cut && trailer[4]))) begin
+      late_end.push_back($realtime);
+      late_aborted.push_back(core_cut && trailer[4]);
+    end
+
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
 
     // A slot cut short by a reset or a re-acquisition may release its frames early, so a frame
     // whose header names another symbol or slot than the nearest release is taken as the frame
-    // it names in that slot or one of the two before.
+    // it names in that slot, the one after or one of the two before. With an R0 above a tenth
+    // of a slot the releases that a re-acquisition issues at once lie nearer to the releases of
+    // the slot before their own.
     header = (length >= 1) ? words[0] : 32'hFFFFFFFF;
     named = int'(header[15:8]);
     listed = (e >= 0) ? expect_words[expect_first[e]] : 32'd0;
     if (header[7:0] == 8'(CARRIER) && named <= 13 && (named != symbol || header != listed) && slot >= 0) begin
-      for (int s = slot; s >= 0 && s >= slot - 2; s--) begin
+      for (int s = slot + 1; s >= 0 && s >= slot - 2; s--) begin
         other = (s * 14 + named < entry_of.size()) ? entry_of[s * 14 + named] : -1;
         listed = (other >= 0) ? expect_words[expect_first[other]] : 32'd0;
         if (other >= 0 && untimed(expect_flags[other]) && !expect_seen[other] &&
             header[23:16] == listed[23:16]) begin
           $display("%t carrier %0d: frame of slot %0d symbol %0d came %0.1f us off its release", $realtime,
-                   CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_cycles, named)) / 1000.0);
+                   CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_of(s), named)) / 1000.0);
           slot = s;
           symbol = named;
           e = other;
@@ -258,8 +312,24 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
     expect_seen[e] = 1'b1;
 
-    // time the end column of symbol 0 from its slot's strobe
-    if (symbol == 0 && ending == "" && !untimed(expect_flags[e])) begin
+    // A frame that found its channel busy must leave after its release, as soon as the frame
+    // before it and the two idle columns have gone.
+    if ((expect_flags[e] & FLAG_LATE) != 0) begin
+      late_delay = start_time - slot_time[slot] - release_ns(r0_of(slot), symbol);
+      $display("%t carrier %0d slot %0d symbol %0d: frame left %0.3f us after its release, %0.0f ns after the end of the frame before",
+               $realtime, CARRIER, slot, symbol, late_delay / 1000.0, start_time - last_end);
+      if (late_delay <= RELEASE_TOLERANCE_NS + COLUMN_NS || last_end < 0.0 ||
+          start_time - last_end > CHANNEL_GAP_NS)
+        fail_frame(slot, symbol, "frame expected to wait for its busy channel did not leave as the channel freed");
+    end
+
+    // Time the end column of symbol 0 from its slot's strobe. A slot with an R0 above the range
+    // of the 150 us limit is reported apart.
+    if (symbol == 0 && ending == "" && !untimed(expect_flags[e]) && r0_of(slot) > LATENCY_R0_LIMIT) begin
+      first_frames_beyond++;
+      $display("%t carrier %0d slot %0d symbol 0: frame ends %0.3f us after the strobe with R0 %0d, limit not applied",
+               $realtime, CARRIER, slot, ($realtime - slot_time[slot]) / 1000.0, r0_of(slot));
+    end else if (symbol == 0 && ending == "" && !untimed(expect_flags[e])) begin
       latency = $realtime - slot_time[slot];
       first_frames++;
       if (latency > first_frame_worst[CARRIER]) begin
@@ -360,6 +430,7 @@ module frame_checker import fallow_tb_pkg::*; #(
         FINISH: begin
           if (in_frame) check_frame("");
           in_frame = 1'b0;
+          last_end = $realtime;
         end
         IDLE0, IDLE1: begin
           if (in_frame) check_frame(", cut by an idle column");
@@ -377,7 +448,43 @@ module frame_checker import fallow_tb_pkg::*; #(
 
   // note the resets that meet a frame in flight
   always @(posedge core_reset) if (in_frame) core_cut = 1'b1;
+
+  // Start the count of late frames again at the board reset, which alone clears FRAME_LATE.
+  always @(posedge board_reset) begin
+    late_end.delete();
+    late_aborted.delete();
+  end
+
+  always @(negedge core_reset) core_released_at = $realtime;
   always @(posedge link_reset) if (in_frame) link_cut = 1'b1;
+
+  // Compare the late frames with the FRAME_LATE value that the host read at the end. Every whole
+  // frame with LATE that left after the last core reset, and every frame that the reset finished
+  // with ABORTED and LATE, must be counted by then.
+  task automatic check_late_count();
+    int needed, aborted;
+    needed = 0;
+    aborted = 0;
+    if (late_count_at < 0.0 || late_count_at < core_released_at) begin
+      other_failures++;
+      $display("FAIL carrier %0d: FRAME_LATE was not read after the last core reset, the late frames go unchecked",
+               CARRIER);
+      return;
+    end
+    foreach (late_end[i])
+      if (late_end[i] < late_count_at - LATE_COUNT_MARGIN_NS) begin
+        needed++;
+        if (late_aborted[i]) aborted++;
+      end
+    if (late_count < needed) begin
+      other_failures++;
+      $display("FAIL carrier %0d: %0d frames left with LATE since the last core reset (%0d of them ABORTED at it), FRAME_LATE reads %0d",
+               CARRIER, needed, aborted, late_count);
+    end else begin
+      $display("carrier %0d: FRAME_LATE reads %0d, covering the %0d frames that left with LATE since the last core reset (%0d of them ABORTED at it)",
+               CARRIER, late_count, needed, aborted);
+    end
+  endtask
 
   // look for missing frames at the end
   always @(posedge finish) begin
@@ -407,6 +514,10 @@ module frame_checker import fallow_tb_pkg::*; #(
     if (first_frames != 0)
       $display("carrier %0d: strobe to end of symbol 0 at most %0.3f us (slot %0d) over %0d slots", CARRIER,
                first_frame_worst[CARRIER] / 1000.0, first_frame_slot[CARRIER], first_frames);
+    if (first_frames_beyond != 0)
+      $display("carrier %0d: %0d symbol 0 frames of slots with R0 above %0d cycles not held to the limit", CARRIER,
+               first_frames_beyond, LATENCY_R0_LIMIT);
+    check_late_count();
     done = 1'b1;
   end
 
