@@ -113,7 +113,6 @@ module slot_ctrl
 
   // An open context has data, has not failed and still has codeblocks to present.
   assign live_used   = live_wp - live_rp;
-  assign live_space  = live_used != 3'd4;
   assign head_exists = head != live_wp;
   assign head_ok     = head_exists && live_open[head[1:0]];
 
@@ -146,6 +145,7 @@ module slot_ctrl
   logic [13:0] offset, offset_next;
   logic [13:0] offset_back, offset_back_next;
   logic        offset_zero, offset_one, offset_repeat, offset_back_repeat;
+  logic        push_ready;
   logic        mismatch_valid;
   logic [13:0] mismatch_offset;
 
@@ -187,11 +187,16 @@ module slot_ctrl
   assign push_empty = empty_pending && ctx_free && live_space;
   assign decide_now = (read_state == READ_DECIDE) && !slot_start;
 
+  // Form the push outside the chain below, from a flag registered with the offset, because inside
+  // the chain the receive reset and the slot start sat four LUT levels ahead of the live list and
+  // the context register. It is true exactly where the chain would reach its push branch.
+  assign push_desc = decide_now && push_ready && !link_xrst && !desc_late && !slot_pushed &&
+                     !empty_pending && ctx_free && live_space;
+
   always_comb begin
     desc_drop      = 1'b0;
     desc_set_count = 1'b0;
     desc_mismatch  = 1'b0;
-    push_desc      = 1'b0;
 
     if (decide_now) begin
       if (link_xrst || !started || desc.slot > 4'd9 || (desc_bad && !count_valid)) begin
@@ -203,8 +208,6 @@ module slot_ctrl
         // sender one slot behind the count after a reset is renumbered.
         if (slot_pushed)
           desc_drop = 1'b1;
-        else
-          push_desc = !empty_pending && ctx_free && live_space;
       end else if (offset_one) begin
         // hold it until the next slot starts
       end else if (!desc_bad && mismatch_valid &&
@@ -293,6 +296,7 @@ module slot_ctrl
       offset_one   <= 1'b0;
       offset_repeat <= 1'b0;
       offset_back_repeat <= 1'b0;
+      push_ready   <= 1'b0;
     end else if (link_xrst) begin
       read_state   <= READ_BEAT;
       desc_collect <= 1'b0;
@@ -380,6 +384,10 @@ module slot_ctrl
           offset_one         <= offset_next == 14'd1;
           offset_repeat      <= offset_next == mismatch_offset;
           offset_back_repeat <= offset_back_next == mismatch_offset;
+
+          // The start and the count change only with a slot start or a new count, and either
+          // sends the descriptor back here, so the flag holds for the whole decide state.
+          push_ready <= started && count_valid && desc.slot <= 4'd9 && offset_next == 14'd0;
           if (slot_start) read_state <= READ_CALC_LINEAR;
           else            read_state <= READ_DECIDE;
         end
@@ -552,6 +560,21 @@ module slot_ctrl
 
   assign head_advance = head_exists && !head_ok;
   assign live_pop     = ctx_done && live_used != 3'd0;
+
+  // Register the space flag of the live list so that both pushes read one bit. A push needs
+  // space, so a full list can only gain it by a pop.
+  logic live_space_next;
+
+  always_comb
+    case (live_used)
+      3'd4:    live_space_next = live_pop;
+      3'd3:    live_space_next = live_pop || !(push_empty || push_desc);
+      default: live_space_next = 1'b1;
+    endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) live_space <= 1'b1;
+    else     live_space <= live_space_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -745,13 +768,18 @@ module slot_ctrl
     else                queued <= queued + 7'(cb_write) - 7'(release_now);
 
 `ifndef SYNTHESIS
-  // check the premises of the early tag compare and of the queue count
+  // check the premises of the early tag compare, the queue count and the registered push terms
   always_ff @(posedge clk)
     if (!rst) begin
       if (pop && beat_type == BEAT_ERR && push_desc)
         $error("slot_ctrl: a descriptor was pushed while an error report was popped");
       if (queued != cb_wp - cb_rp || queued > 7'd64)
         $error("slot_ctrl: queue count %0d against pointers %0d and %0d", queued, cb_wp, cb_rp);
+      if (live_space != (live_used != 3'd4))
+        $error("slot_ctrl: space flag %0b with %0d live contexts", live_space, live_used);
+      if (read_state == READ_DECIDE &&
+          push_ready != (started && count_valid && desc.slot <= 4'd9 && offset_zero))
+        $error("slot_ctrl: push flag %0b out of step with the decide state", push_ready);
     end
 `endif
 
