@@ -147,7 +147,7 @@ module slot_ctrl
   logic        offset_zero, offset_one, offset_repeat, offset_back_repeat;
   logic        push_ready;
   logic        mismatch_valid;
-  logic [13:0] mismatch_offset;
+  logic [13:0] mismatch_offset, mismatch_offset_late;
 
   logic        last_accept;
   logic [13:0] last_tag;
@@ -383,7 +383,7 @@ module slot_ctrl
           offset_zero        <= offset_next == 14'd0;
           offset_one         <= offset_next == 14'd1;
           offset_repeat      <= offset_next == mismatch_offset;
-          offset_back_repeat <= offset_back_next == mismatch_offset;
+          offset_back_repeat <= offset_next == mismatch_offset_late;
 
           // The start and the count change only with a slot start or a new count, and either
           // sends the descriptor back here, so the flag holds for the whole decide state.
@@ -454,6 +454,7 @@ module slot_ctrl
       empty_status    <= '0;
       mismatch_valid  <= 1'b0;
       mismatch_offset <= '0;
+      mismatch_offset_late <= 14'd1;
     end else begin
       if (since_start != '1) since_start <= since_start + 17'd1;
       if (link_xrst) link_fault <= 1'b1;
@@ -518,6 +519,12 @@ module slot_ctrl
       if (desc_mismatch) begin
         mismatch_valid  <= 1'b1;
         mismatch_offset <= named_offset;
+
+        // Keep the mismatch plus one modulo SLOT_NUMBERS as well. A late descriptor repeats the
+        // mismatch when its offset before the back step equals that value, so its compare skips
+        // the second subtraction. Every offset lies below SLOT_NUMBERS once the slot is checked.
+        mismatch_offset_late <= (named_offset == 14'(SLOT_NUMBERS - 1)) ? 14'd0
+                                                                        : named_offset + 14'd1;
       end
     end
 
@@ -780,6 +787,10 @@ module slot_ctrl
       if (read_state == READ_DECIDE &&
           push_ready != (started && count_valid && desc.slot <= 4'd9 && offset_zero))
         $error("slot_ctrl: push flag %0b out of step with the decide state", push_ready);
+      if (read_state == READ_DECIDE && desc.slot <= 4'd9 &&
+          offset_back_repeat != (offset_back == mismatch_offset))
+        $error("slot_ctrl: late repeat flag %0b against offset %0d and mismatch %0d",
+               offset_back_repeat, offset_back, mismatch_offset);
     end
 `endif
 
