@@ -73,6 +73,8 @@ Info:      setup  0.00  8.84 Source g_carrier[0].core.writer.frame_late_TRELLIS_
 
 ## Not checked
 
-Seeds 1 and 2 were not placed and routed on df12add. No testbench brings the live list above two
-contexts, so the space flag's branches for three and four live contexts rest on the argument next to
-the register and are not reached in simulation. The codeblock release path and the frame writer paths are unchanged.
+Seeds 1 and 2 were not placed and routed on df12add. Neither the 17 CI cases nor the slot timing
+testbench bring the live list above two contexts, and the carrier core testbench passes with the
+three-context branch of the space flag broken. Its branches for three and four live contexts
+therefore rest on the argument next to the register. The full-size cases were not run. The
+codeblock release path and the frame writer paths are unchanged.
