@@ -25,8 +25,8 @@ module encoder_8b10b (
 
   logic [5:0] six_minus;
   logic [3:0] four_minus;
-  logic       k28, alternate, six_unbalanced, six_complemented, four_unbalanced, four_complemented;
-  logic       alternate_minus, alternate_plus, y7;
+  logic       k28, six_unbalanced, six_complemented, four_unbalanced, four_complemented;
+  logic       alternate_minus, alternate_plus, control_alternate, y_seven;
 
   assign x = data[4:0];
   assign y = data[7:5];
@@ -93,8 +93,8 @@ module encoder_8b10b (
     four_minus <= four_table;
     four_unbalanced <= FOUR_UNBALANCED[y];
     four_complemented <= FOUR_COMPLEMENTED[y];
-    alternate <= y == 3'd7 && k;
-    y7 <= y == 3'd7;
+    control_alternate <= y == 3'd7 && k;
+    y_seven <= y == 3'd7;
   end
 
   // Code of the character when it starts at the given running disparity
@@ -106,7 +106,8 @@ module encoder_8b10b (
     six = {six_minus[5:1], six_minus[0] || k28};
     six = rd_in && (six_complemented || k28) ? ~six : six;
     rd_mid = rd_in ^ (six_unbalanced || k28);
-    four = alternate || y7 && (rd_mid ? alternate_plus : alternate_minus) ? 4'b0111 : four_minus;
+    four = control_alternate || y_seven && (rd_mid ? alternate_plus : alternate_minus) ?
+           4'b0111 : four_minus;
 
     // K28 at RD+ also inverts its balanced 4b sub-blocks, unlike data
     four_flip = k28 ? rd_mid == four_complemented : rd_mid && four_complemented;

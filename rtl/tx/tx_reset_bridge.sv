@@ -30,8 +30,10 @@ module tx_reset_bridge (
 
   assign b_rst_x = b_stage[1];
 
-  // Hold the core end until the word-clock end has left reset, so that no count or toggle
-  // between them leaves reset on one side while the other has still to enter it
-  reset_sync a_side (.clk(a_clk), .rst_in(either || b_rst_x), .rst_out(a_rst_x));
+  // Hold the core end from the first edge of either reset until the word-clock end has left reset,
+  // so that no count or toggle between them leaves reset on one side while the other has still to
+  // enter it. The caught reset covers the two or three cycles before the word-clock end asserts,
+  // which a short core reset would otherwise leave open.
+  reset_sync a_side (.clk(a_clk), .rst_in(either || b_caught || b_rst_x), .rst_out(a_rst_x));
 
 endmodule

@@ -741,7 +741,8 @@ module tb_tx_link;
         core_rst = 1'b1;
       end
     join
-    repeat (4) @(negedge core_clk);
+    // hold the reset for one to four core cycles
+    repeat (2 + cycles % 4) @(negedge core_clk);
     core_rst = 1'b0;
     wait_crossings();
     fork
