@@ -589,6 +589,11 @@ Each clock domain has its own reset, asserted asynchronously and released on its
 on either side of a crossing asserts both ends at once, and each end releases on its own clock, so no
 Gray count or toggle sees a one-sided jump. While a domain is in reset its ports accept no transfer.
 
+The output crossing of each carrier differs in timing. A core reset asserts its word-clock end on
+the second or third word-clock edge, so that the framer's cut flag, its view of the buffer counts
+and the buffer's read side all change in the same cycle, and its core end stays asserted until the
+word-clock end has released. A transmit reset asserts both ends at once.
+
 ===========  ==============================  ==========================================================
 Domain       Reset by                        Effect
 ===========  ==============================  ==========================================================

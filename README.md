@@ -170,11 +170,12 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     allows (the first codeblock after rdy rises, the next symbol's release). No test sends into a
     receive domain before rdy rises. A core reset alone finishes an output frame in flight at its
     declared length, with the words after the reset as zeros and ABORTED, and the rest of that slot
-    is not sent. A frame cut before its H6 leaves is tested only in the transmit unit testbench. The
-    flag that marks the cut is set asynchronously by the crossing reset and read by framer flops
-    that it does not reset, so a reset edge next to a clock edge can leave one word or the LATE bit
-    either way. The frame stays whole. The board reset and a PLL B lock loss still stop a frame in
-    flight without its end column.
+    is not sent. A frame cut before its H6 leaves, and a core reset at every word-clock cycle of a
+    frame in flight, are tested only in the transmit unit testbench. A frame that runs out of data
+    in the two or three word-clock cycles between the start of a core reset and its cut flag is
+    marked LATE and pulses the late count, but FRAME_LATE does not count it, because the core end
+    of the late crossing is already in reset. The board reset and a PLL B lock loss still stop a
+    frame in flight without its end column.
 11. The release-spread bound of 51.1 ns is checked in simulation, where the routed skew of the
     release crossing and PLL jitter do not exist. The strobe's phase term is exercised only by
     `strobe_phase.yaml`, outside CI.
