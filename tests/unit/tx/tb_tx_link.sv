@@ -760,12 +760,14 @@ module tb_tx_link;
     sweeping = 1'b1;
     aborted_before = abort_reports;
     late_before = late_aborts;
-    for (int published = 22; published >= 12; published -= 10)
+    for (int published = 22; published >= 12; published -= 10) begin
+      $display("%0t ps: sweeping a core reset over frames published up to word %0d of 22", $time, published);
       for (int cycles = 0; cycles < 5 * 22 + 15; cycles++)
         for (int point = 0; point < 3; point++) begin
           reset_trial(cycles, offsets[point], published);
           trials++;
         end
+    end
     sweeping = 1'b0;
 
     // Check that the sweep met frames both in flight and after their trailer, and late ones
