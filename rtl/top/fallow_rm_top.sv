@@ -314,6 +314,21 @@ module fallow_rm_top
   logic [1:0][1:0]       tx_late_raw;
   logic [1:0][1:0]       tx_channel_rst;
 
+  // late frame bridge
+  // The late toggles leave the framer, which only the link reset clears, and feed a kept counter,
+  // so their ends take the link and board resets. A frame marked late as a core reset begins is
+  // then still counted.
+  logic late_tx_rst, late_core_rst;
+
+  reset_bridge late_bridge (
+    .a_clk(tx_word_clk),
+    .a_rst(tx_rst),
+    .b_clk(clk_core),
+    .b_rst(board_rst),
+    .a_rst_x(late_tx_rst),
+    .b_rst_x(late_core_rst)
+  );
+
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     localparam int L  = c / 2;
     localparam int CH = c % 2;
@@ -462,10 +477,10 @@ module fallow_rm_top
 
     toggle_sync late_sync (
       .src_clk(tx_word_clk),
-      .src_rst(buffer_tx_rst),
+      .src_rst(late_tx_rst),
       .src_pulse(tx_late_raw[L][CH]),
       .dst_clk(clk_core),
-      .dst_rst(tx_xrst),
+      .dst_rst(late_core_rst),
       .dst_pulse(tx_late[c])
     );
   end
