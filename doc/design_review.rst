@@ -3,8 +3,8 @@ Design review
 
 The architecture was reviewed before any design work by working concrete cases through it: rates,
 buffer depths, clock crossings, resources and pins. Every finding below comes with the case that
-fails. Findings DR-1 to DR-12 come from that review, and DR-13 and DR-14 from a review of the
-1024QAM change. SR-1 to SR-6 come from a second reading of the
+fails. Findings DR-1 to DR-12 come from that review, DR-13 and DR-14 from a review of the
+1024QAM change, and DR-15 to DR-19 from a review of the release 1.2 plan. SR-1 to SR-6 come from a second reading of the
 plan, in which nothing was run. A-1 to A-4 record the architecture changes made since, each with
 the case worked against it.
 
@@ -152,6 +152,66 @@ Review findings
      - The carrier core with ten rows, the scatter and the selector are each timed alone at
        120 MHz on four seeds before the full device.
      - ``flow/ooc.sh``, runs/2026-12-21-qam-ooc.md
+   * - DR-15
+     - The plan dropped the sender's fallback to the default R0. After a board reset, or an R0
+       write dropped during a core reset, the board runs with 7,650 while the sender uses 5,000, so
+       its first run-ahead descriptor arrives about 2,600 cycles before the bind deadline and
+       slots go out one slot early with good status.
+     - serious
+     - The sender falls back to 7,650 after a board reset only, and takes a new R0 only after the
+       host has read it back, which also catches a refused or ignored write (interface, Sender
+       obligations).
+     - ``tests/cases/ci_core_reset_kept.yaml`` with the testbench's run-ahead sender, which takes R0
+       from a read of the register only. A sender that takes the written value starts slot 4's
+       input 72.8 us into slot 3, one with the release 1.1 rule 85 us in, against the board's mark
+       at 95 us, and 58 checks fail.
+   * - DR-16
+     - After a board reset CRS_ACTIVE is zero, a valid pattern without CRS, so slots bound before
+       the host configures are rate-matched over the LTE CRS with good status. A CRS_SHADOW write
+       and COMMIT dropped during a core reset leave the old pattern silently.
+     - serious
+     - Each carrier is unconfigured until the first COMMIT after the board reset and sends marked
+       empty slots (EMPTY, codeblocks dropped). CRS_ACTIVE bit 31 shows the state. A refused write
+       sets IRQ_STATUS bit 7.
+     - ``tests/cases/ci_unconfigured.yaml`` (on the release 1.1 RTL 122 of 248 checks fail),
+       ``tests/unit/top/run.sh`` (refused writes flagged)
+   * - DR-17
+     - With the register file kept but the request path's core end on the core reset, the address
+       and data flops clear at slightly different times during a write: an IRQ_MASK write can
+       decode as a COMMIT, a WINDOW write as an R0 write, and R0 can tear to zero, which puts every
+       release about 364 us after the slot start with good status.
+     - serious
+     - The request path is on the board reset. A write is admitted whole or refused by a two-flop
+       synchronizer of the core reset on the board reset, and R0 and WINDOW are set back to their
+       defaults during a core reset if they are out of range.
+     - ``tests/unit/top/run.sh`` (``host_reset_tb``: the core reset in each of cycles 0 to 48 of an
+       R0, WINDOW, IRQ_MASK, CRS_SHADOW and COMMIT write, 490 trials, every register old or new
+       and whole; the release 1.1 host files fail 7,956 checks, and a register file on the core
+       reset is kept as a must-fail run)
+   * - DR-18
+     - A toggle crossing cleared by the core reset with skew between its flops glitches its output
+       pulse into a kept counter's adder while the carry settles, so a count can jump. A link clock
+       loss during a core reset is never counted, because the reference-side toggles reset with the
+       core.
+     - minor
+     - Every event passes two board-reset flops before the counters and IRQ_STATUS. The clock-loss
+       toggles and the late-frame toggles are off the core reset.
+     - ``tests/cases/ci_core_reset_kept.yaml`` (a link 1 clock loss inside the core reset counted in
+       CLOCK_LOSS and IRQ_STATUS bit 4; release 1.1 counts neither), ``tests/unit/top/run.sh``.
+       The glitch itself is not simulated, because the models have no metastability.
+   * - DR-19
+     - A synchronized cut flag lags the asynchronously cleared buffer count by two cycles, so a
+       column step in between sets LATE, and an aborted frame carries LATE that FRAME_LATE does not
+       count.
+     - minor
+     - The cut flag, the framer's view of the buffer counts and the buffer's read side take one
+       copy of the output crossing reset that asserts on a word-clock edge (``tx_reset_bridge``).
+       The late toggles reset with the output link and the board, so a frame marked late as a
+       core reset begins is counted.
+     - ``tests/unit/tx/run.sh`` (a core reset at each of 125 word-clock offsets of a frame in
+       flight and three phases, 750 frames a channel; with the buffer's read side cleared ahead of
+       the cut flag, the DR-19 case, it fails 90 times), the frame checkers' FRAME_LATE comparison
+       in every case
 
 Second reading
 --------------
@@ -602,3 +662,93 @@ RL-9 comes from building the 1024QAM change. Each row names the run that shows i
      - No three-word path is built. The scatter keeps two-word writes.
      - ``tests/unit/mapper/run.sh`` and ``tests/unit/selector/run.sh`` (a position from bit 24 whose
        first group crosses a word boundary)
+
+Release 1.2 reading
+-------------------
+
+R2-1 to R2-6 come from reading release 1.1 as a product, and R2-7 and R2-8 from building release
+1.2. The release 1.1 RTL is commit 675b1dd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R2-1
+     - A PLL A lock loss reset the register file with the core. CRS_ACTIVE went to zero, so every
+       later slot was rate-matched over the LTE CRS with good status, and with IRQ_MASK cleared the
+       host was not interrupted. The testbench hid it because its host reloaded everything after
+       each reset.
+     - serious
+     - The register file, the counters and the request path are on the board reset alone (DR-15
+       to DR-18). CORE_RESET and IRQ_STATUS bit 5 tell the host that a core reset happened.
+     - ``tests/cases/ci_core_reset_kept.yaml``: CRS ports 1, 2 and 4, a non-default R0, WINDOW and
+       IRQ_MASK, one host access in the first cycle after the reset and no reload. Every carrier is
+       exact in slot 4, irq rises with bit 5 and CORE_RESET reads 1. On the release 1.1 RTL 98 of
+       154 checks fail: R0, WINDOW, IRQ_MASK and CRS_ACTIVE read their reset values and every
+       frame of slot 4 is rate-matched without CRS.
+   * - R2-2
+     - The transmit channel's cut flag was set asynchronously by the crossing reset and read by
+       framer flops outside that reset, and the buffer counts cleared the same way.
+     - moderate
+     - As DR-19. Every reset-domain crossing is listed with its reader in the clock and reset
+       plan.
+     - as DR-19
+   * - R2-3
+     - tx_word_clk kept 0.29 ns on seeds 2 and 3, on the 8b/10b encoder's running-disparity chain
+       of twelve LUT levels.
+     - moderate
+     - The encoder forms both codes of each character and the disparity flip ahead, and the link
+       picks them with the running disparity. The lane bits are unchanged and no word-clock cycle
+       is added. The full device's next worst path, the Gray decode of the written-word count, is
+       decoded over two word-clock cycles.
+     - ``runs/2026-12-21-tx-margin.md`` (tx_link alone 197.90 to 210.93 MHz at 190 MHz), the seeds
+       of the release 1.2 run, ``tests/unit/tx/run.sh``
+   * - R2-4
+     - A bad descriptor raised no interrupt bit, so the interrupt check of
+       ``ci_qam1024_limit.yaml`` could not fail.
+     - minor
+     - IRQ_STATUS bit 6 is set by a bad descriptor.
+     - ``tests/cases/ci_qam1024_limit.yaml`` (irq low in slot 2 and high in slot 3, IRQ_STATUS
+       0x40). On the release 1.1 RTL irq stays low and IRQ_STATUS reads 0.
+   * - R2-5
+     - The ungated store write at the first edge of a receive reset, the release FIFO with 16
+       releases at once, the busy-channel LATE mark at the top level and the frame checker's use
+       of the current R0 were argued, not checked.
+     - moderate
+     - A store monitor in the testbench, a case for each release corner and per-slot R0 in the
+       frame checkers. The release FIFO holds 17 entries with its output register and skid entry,
+       so the 16 releases never hold the frame writer.
+     - ``tests/tb/store_monitor.sv`` in every case (with the 61st store write after each reset
+       suppressed it fails on all four carriers of ``ci_core_reset.yaml``),
+       ``ci_release_burst.yaml`` (a checker with the current R0 fails it), ``ci_busy_channel.yaml``
+   * - R2-6
+     - The host could not tell which image was loaded.
+     - minor
+     - A read-only VERSION register gives the release number (0x00010002).
+     - every case's final register sweep
+   * - R2-7
+     - With the release 1.2 register file, clk_core met at 105.24 MHz on seed 4, below release
+       1.1's 108.59. The worst path started at a carrier's registered receive reset and ran through
+       slot control's descriptor decision, eight LUT levels, into its live list.
+     - moderate
+     - The descriptor push is formed from a flag registered with the offset and a registered
+       live-list space flag, and a late descriptor's offset is compared with the mismatch offset
+       plus one kept beside it. Each new register has a simulation check against the expression it
+       replaces.
+     - ``runs/2026-12-21-slot-control-push.md`` (seeds 3 and 4 at 116.86 and 113.11 MHz), the seeds
+       of the release 1.2 run. The live-list space flag's three-context branch is not reached by
+       any test.
+   * - R2-8
+     - With the output crossing's word-clock end asserting on a clock edge, a frame that runs out
+       of data in the two or three word-clock cycles before its cut flag is marked LATE, but the
+       late toggle's core end was already in reset, so FRAME_LATE did not count it.
+     - minor
+     - The late toggles take the output link reset and the board reset through a bridge of their
+       own, so the pulse is counted whatever the core reset does.
+     - argued. The frame checkers compare LATE frames with FRAME_LATE in every case, and no case
+       places a frame running out of data in that window.

@@ -473,10 +473,10 @@ release entry that finds its channel busy at a column is sent whole and marked L
 leaves late with a good status. Symbol 1 is released 71.9 us after symbol 0 and is on time for every
 R0. CUT frames queue behind each other by design and are not marked.
 
-The release FIFO takes 15 entries. An R0 above 14,644 cycles (162.7 us) with a reacquisition less
-than R0 - 12,844 cycles into the slot issues 16 releases at once, one more than the FIFO takes while
-the channel is busy, and the frame writer then holds the last one until the FIFO has room. This case
-has not been simulated.
+The release FIFO holds 15 entries in its memory and two more in its output register and skid
+entry. An R0 above 14,644 cycles (162.7 us) with a reacquisition less than R0 - 12,844 cycles into
+the slot issues 16 releases at once, which the FIFO takes while the channel is busy, so the frame
+writer never holds a release.
 
 Slot numbering and binding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
