@@ -144,13 +144,16 @@ returns.
 ============  ==========  ==========  ================================================================
 Bridge        Side A      Side B      Serves
 ============  ==========  ==========  ================================================================
-clock status  reference   core        clock loss toggles of the three link clocks
+clock status  reference   core        clock loss toggles of the three link clocks, with the board reset
+                                      on the core side
 link status   rx word     core        aligned level, code error and alignment loss toggles (per link)
 receive       rx word     core        event FIFO, released-codeblock count, dropped-codeblock toggle,
                                       store writes and ready of the carrier, abort of its open slots
                                       (per carrier)
-transmit      core        tx word     symbol buffer counts, release FIFO, late toggle, frame writer
-                                      accounting and the carrier's transmit framer (per carrier)
+transmit      core        tx word     symbol buffer counts, release FIFO, frame writer accounting and
+                                      the carrier's transmit framer (per carrier)
+late frame    tx word     core        late frame toggles of the four carriers, with the board reset on
+                                      the core side
 ============  ==========  ==========  ================================================================
 
 While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
@@ -170,6 +173,61 @@ after the crossing ends. The event FIFO's read side is in reset by then and offe
 simulation check confirms. Every reset synchronizer carries a keep attribute, because synthesis
 would otherwise merge the identical bridges of the four carriers into one flop whose fan-out
 crosses the device.
+
+The transmit bridge (``tx_reset_bridge``) differs from the others. Its word-clock end asserts on a
+word-clock edge, two flops behind a synchronizer of either reset, so that the framer's cut flag,
+its view of the buffer counts and the buffer's read side all clear in the same cycle. A transmit
+reset sets it at once, because the word clock can stop with it. Its core end is held from the first
+edge of either reset until the word-clock end has released.
+
+Reset-domain crossings
+----------------------
+
+A reset that is asserted asynchronously in one block while flops of another block keep running is
+a crossing of its own. The table lists each with its readers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Reset
+     - Reader
+     - Why either value is safe
+   * - core reset
+     - register file (write admission, refused-write bit, CORE_RESET, IRQ_STATUS bit 5, LINK_STATUS
+       bit 6, the R0 and WINDOW check), on the board reset
+     - two-flop synchronizer on clk_core. A write is admitted or refused whole.
+   * - core reset, core ends of the crossings
+     - event pulses into the counters and IRQ_STATUS
+     - two board-reset flops on clk_core before the adders, so a pulse cut or a toggle glitched by
+       the reset reaches only the first
+   * - board reset
+     - CRS_ACTIVE, the configured state, R0 and WINDOW read by slot control and the slot timer
+     - these change only on a clock edge, except at the board reset, which asserts the core reset
+       on the same rst_n edge
+   * - core reset
+     - LINK_STATUS bits 0, 1 and 4 read by the register file
+     - sampled only during an access, and either value is a correct answer
+   * - core end of an output crossing
+     - Gray count synchronizer and release FIFO pointer synchronizer on tx_word_clk
+     - two-flop synchronizers. A torn first sample needs four more edges to reach a framer flop,
+       and the word-clock end clears all of them within three edges. This holds while the
+       word-clock end catches the reset less than about 16 ns after the core end, which is argued
+       from the routed delay (2.65 ns on seed 4) and not constrained.
+   * - word-clock end of an output crossing
+     - buffer read side (asynchronous clear) and the framer (synchronous clear, same cycle)
+     - the framer takes nothing in the reset cycle, so it never reads the cleared flops then
+   * - transmit reset alone
+     - frame writer (claim count, write enables, release valid), synchronous on clk_core
+     - the reset lasts many cycles and each reader clears or holds, so a flop that misses the first
+       edge converges one cycle later
+   * - transmit reset
+     - ODDRX2F inputs and the encoder stage flops, which have no reset
+     - the frame in flight stops, and the encoder flops reach the lanes only through the select
+       stage and shift register, which are in reset
+   * - board reset
+     - QSPI request flops on SCK
+     - row 20 below. A core reset alone does not reach them.
 
 Clock-domain crossings
 ----------------------
@@ -234,7 +292,8 @@ times.
      - written-word count, 12 bits, per carrier
      - Gray count
      - steps of one per core cycle at most, wraps at 4,096 against at most 3,072 buffered words,
-       skew below 11.1 ns
+       skew below 11.1 ns. The transmit side decodes the synchronized count over two word-clock
+       cycles.
    * - 8
      - tx word
      - core
@@ -252,7 +311,8 @@ times.
      - core
      - late frame pulse, per carrier
      - toggle
-     - at most one pulse per frame, frames at least 440 ns apart
+     - at most one pulse per frame, frames at least 440 ns apart. Both ends reset with the output
+       link and the board, not with the core.
    * - 11
      - rx word, tx word
      - reference
@@ -265,7 +325,8 @@ times.
      - link domain reset (controller running) per clock, and either domain reset of every reset
        bridge
      - reset synchronizer
-     - asserted at once, released after two word clock edges
+     - asserted at once, released after two word clock edges. The word-clock end of an output
+       crossing asserts on a word-clock edge, two or three edges after a core reset begins.
    * - 13
      - reference
      - edge clock cells
