@@ -148,8 +148,8 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
    to 40 us behind. This is a limit of the board's input budget, recorded in the specification.
    With the run-ahead sender the same slot is exact (`front_loaded_full.yaml`), but its smallest
    lead of a data write over its read is 59.1 ns, in a slot without lead.
-7. Run-ahead needs the sender's cooperation: its R0 must be at least the board's (a core reset
-   restores 7,650), after a receive reset it must send the slot ahead again, which the rdy pins alone
+7. Run-ahead needs the sender's cooperation: its R0 must be at least the board's (the board reset
+   restores 7,650, and the sender takes a new R0 only after reading it back), after a receive reset it must send the slot ahead again, which the rdy pins alone
    do not tell it, and around a strobe moved later beyond the window it must start at the strobe
    until the board reacquires. A sender whose R0 stays below the board's is bound one slot early,
    with a good status. After an early first descriptor, one slot goes out a slot early and two go
@@ -167,8 +167,8 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
    issues 16 releases at once into a busy channel (R0 = 20,000 cycles, reacquisition 25 us into
    the slot), and all 16 leave as short frames with CUT. The release FIFO took all 16 without
    stalling the frame writer, because its output register and skid entry hold two entries beyond
-   the 15 of its memory, so the writer's hold that the specification describes for the sixteenth
-   is never reached, and no reacquisition issues more than 16. A slot without a descriptor that is
+   the 15 of its memory, and no reacquisition issues more than 16. The frame writer's hold when the
+   FIFO is full is therefore never reached by any case. A slot without a descriptor that is
    cut before its bind deadline sends its short frames numbered 0. FRAME_LATE counts late data and
    a busy channel alike.
 10. The receive and transmit domains' first access after a reset is the first one their protocol
@@ -198,10 +198,8 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     of it.
 15. Qm changing between consecutive jobs with groups in flight is tested only in the selector's
     unit testbench, because the mapper finishes every job of a slot before it starts the next slot.
-    `ci_qm_change.yaml` changes Qm from slot to slot on every carrier. A bad descriptor raises no
-    interrupt bit (slot error covers input errors and aborts only), so the interrupt check of
-    `ci_qam1024_limit.yaml` for the C = 0 template cannot fail; its counter checks can. The plan's
-    three-word RE positions do not occur (RL-9 in doc/design_review.rst).
+    `ci_qm_change.yaml` changes Qm from slot to slot on every carrier. The plan's three-word RE
+    positions do not occur (RL-9 in doc/design_review.rst).
 16. Under heavy load from other runs, the planted-fault checks have run past their old 300 s limit.
     The limit is now 900 s.
 17. At the first edge of a receive crossing reset a carrier can still make one store write, because
@@ -213,3 +211,25 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     whose last word is the one left out is reported as wholly stale.
 18. The planted faults of the bit selector are drawn from the whole file, because its only change
     for 1024QAM is its row count, which is not a candidate line.
+19. The register file is kept through a core reset, but it runs on clk_core from PLL A. It keeps its
+    contents through a lock loss only if PLL A's output stays within timing meanwhile, which has
+    not been characterized. A glitching clock could corrupt a register or a count, and only R0 and
+    WINDOW are checked again when the core leaves reset.
+20. Events that happen in the core while it is in reset (code errors, alignment losses and dropped
+    codeblocks) are not counted. Clock losses and late frames are. A write is admitted from a
+    two-flop view of the core reset, so a write in the first two cycles of a core reset can still
+    be applied, whole, and the first two cycles after it are refused. WINDOW written legally and
+    then left at or above a later R0 - 16 is set back to 90 at the next core reset. A read during
+    the board reset returns all ones, which the interface does not state.
+21. The live-list space flag of slot control (runs/2026-12-21-slot-control-push.md) has a branch for
+    three or more live contexts that no test reaches. It rests on the argument in the source and a
+    simulation check against the expression it replaces.
+22. The output crossing's reset assumes that its word-clock end catches a core reset less than
+    about 16 ns after the core end. The routed delay is 2.65 ns on seed 4, but the path is not
+    constrained (doc/clocking.rst, Reset-domain crossings). A frame that runs out of data in the two
+    or three word-clock cycles before its cut flag is marked LATE and counted, but no case places a
+    frame in that window.
+23. An input error for a slot of an unconfigured carrier is handled as for a bad-descriptor slot,
+    and can mark a later empty slot INPUT_ERROR. The case of a COMMIT in the same cycle as the
+    first descriptor of an unconfigured carrier is not simulated, and neither is a board reset in
+    mid-run followed by a late COMMIT at the top level.
