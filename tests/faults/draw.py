@@ -384,7 +384,9 @@ def main():
         description="Draw planted faults and apply them to a copy",
         epilog="Rows are only ever appended. A row whose fault is shown to be equivalent keeps "
                "its place, with 'equivalent: reason' typed into its note column by hand, and "
-               "a replacement is drawn with a new seed.")
+               "a replacement is drawn with a new seed. A row that its check misses for a reason "
+               "listed in the README's known issues keeps 'miss: reason' in its note, and the "
+               "run then fails if that row is ever caught, so the list stays true.")
     parser.add_argument("--table", default=TABLE)
     commands = parser.add_subparsers(dest="command", required=True)
 

@@ -131,7 +131,7 @@ done
 wait
 
 # report
-caught=0; failed=0; constraint_rows=0
+caught=0; failed=0; listed=0; constraint_rows=0
 printf '\n%-4s %-34s %-20s %-34s %6s\n' id line operator verdict seconds
 for id in $rows; do
   verdict="no result"; seconds=0
@@ -148,17 +148,28 @@ for id in $rows; do
       *) verdict="not judged, check fails unmutated" ;;
     esac
   fi
+  # A row noted as a listed miss must still be missed, so that the list in its note stays true.
+  if [[ $(faults show "$id" note) == miss* ]]; then
+    case $verdict in
+      MISSED) verdict="missed, listed" ;;
+      caught*) verdict="caught, but listed as missed" ;;
+    esac
+  fi
   printf '%-4s %-34s %-20s %-34s %6s\n' "$id" "$file:$(faults show "$id" line)" \
     "$(faults show "$id" operator)" "$verdict" "$seconds"
   case $verdict in
+    "caught, but listed as missed")
+      failed=$((failed + 1)) ;;
     caught*)
       caught=$((caught + 1))
       case $file in constraints/*|flow/*) constraint_rows=$((constraint_rows + 1)) ;; esac ;;
     equivalent) ;;
+    "missed, listed")
+      listed=$((listed + 1)) ;;
     *) failed=$((failed + 1)) ;;
   esac
 done
-echo "$caught caught, $failed not caught, logs in $work/logs"
+echo "$caught caught, $failed not caught, $listed missed as listed in the table, logs in $work/logs"
 
 # every row must be caught, and a full run needs three, one in constraints or flow
 if [ $failed -gt 0 ]; then

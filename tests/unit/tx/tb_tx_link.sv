@@ -75,6 +75,14 @@ module tb_tx_link;
     $display("FAIL %0t ps: %s", $time, message);
   endtask
 
+  // check the release order of each bridge
+  // The core end of an output crossing may leave reset only after the word-clock end has left it.
+  for (genvar ch = 0; ch < 2; ch++) begin : bridge_order
+    always @(negedge core_end_rst[ch])
+      if (buffer_tx_rst[ch] !== 1'b0)
+        fail($sformatf("channel %0d: core end of the crossing released before its word-clock end", ch));
+  end
+
   // CRC-32 of zlib
   function automatic logic [31:0] crc32_words(input logic [31:0] words[$], input int count);
     logic [31:0] c = 32'hFFFFFFFF;
