@@ -223,7 +223,8 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     the board reset returns all ones, which the interface does not state.
 21. The live-list space flag of slot control (runs/2026-12-21-slot-control-push.md) has a branch for
     three or more live contexts that no test reaches. It rests on the argument in the source and a
-    simulation check against the expression it replaces.
+    simulation check against the expression it replaces. For the same reason planted fault 11, in
+    that check, is not caught, and the fault table lists it as a miss.
 22. The output crossing's reset assumes that its word-clock end catches a core reset less than
     about 16 ns after the core end. The routed delay is 2.65 ns on seed 4, but the path is not
     constrained (doc/clocking.rst, Reset-domain crossings). A frame that runs out of data in the two
