@@ -69,58 +69,70 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 is commit b3d0d3f. It adds 1024QAM (Qm = 10) to the envelope of release 1.0
-(commit 7aed212, runs/2026-12-20-release-1.0.md) on the same pins. `make release` ran on it once
-as one command from a fresh clone with no build folder (runs/2026-12-21-release-1.1.md, 76 min 16 s on
-15 cores). Every step passed except the one case that shows the input-budget limit of known issue
-6. The figures below come from that run unless a line names another. Later commits change only
-documents.
+Release 1.2 is commit 0f1e382. It keeps the configuration, the interrupt mask and status and every
+count through a core reset alone (a PLL A lock loss), sends marked empty slots until the first
+COMMIT, adds CORE_RESET, VERSION and three interrupt bits, and meets tx_word_clk with at least 1 ns
+on every seed. Pins, clock frequencies, link formats and the envelope are those of release 1.1
+(commit b3d0d3f, runs/2026-12-21-release-1.1.md). `make release` ran on it once as one command
+from a fresh clone with no build folder (runs/2026-12-21-release-1.2.md, 89 min 20 s on 15 cores,
+with a CI run beside it). Every step passed except the one case that shows the input-budget limit
+of known issue 6. The figures below come from that run unless a line names another. Later commits
+change only documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | passed in 1077 s, seeds running beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 12 min 5 s on 15 cores | commit 5f3dca1 |
-| short-frame cases, bit for bit at the pins | 17 of 17 pass, 3 of them at Qm = 10 (`ci_qam1024`, `ci_qam1024_limit`, `ci_qm_change`) | `make sim-ci` in the release run |
+| `make test` | passed in 1349 s, seeds running beside it | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 14 min 4 s on 15 cores, the release running beside it | commit 0f1e382 |
+| short-frame cases, bit for bit at the pins | 21 of 21 pass | `make sim-ci` in the release run |
+| core reset alone with no host reload (CRS ports 1, 2 and 4, non-default R0, WINDOW and IRQ_MASK, an input clock lost during the reset) | every carrier exact from the second slot after the reset, irq rises with the core-reset bit, CORE_RESET reads 1, other counts kept, CLOCK_LOSS counted. The same case fails on the release 1.1 RTL (98 of 154 checks) | `ci_core_reset_kept.yaml` |
+| host writes at a core reset (R0, WINDOW, IRQ_MASK, CRS_SHADOW, COMMIT, the reset in each of 49 cycles) | every register old or new and whole, refused writes flagged, R0 and WINDOW in range | `tests/unit/top/run.sh` |
+| slots before the first COMMIT after a board reset | EMPTY, counted in SLOT_EMPTY and CB_DROPPED, exact from the first slot bound after the COMMIT | `ci_unconfigured.yaml` |
+| bad descriptor interrupt | IRQ_STATUS bit 6, irq rises | `ci_qam1024_limit.yaml` |
+| release corners | 16 releases at once all leave as CUT frames, a release into a busy channel leaves whole with LATE and is counted | `ci_release_burst.yaml`, `ci_busy_channel.yaml` |
+| frames finished with ABORTED at a core reset | whole, LATE only when FRAME_LATE counts it, at each of 125 word-clock offsets | `tests/unit/tx/run.sh`, frame checkers in every case |
 | full 10 ms frame at Qm = 10, four carriers over 4 x 84 and 3 x 106 PRBs | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
 | every bit-exact case class at Qm = 10 | 672 of 672 | `qam1024_matrix.yaml` |
-| descriptors at the symbol limit, one PRB beyond it and the C = 0 template | exact, BAD_DESCRIPTOR counted, empty with status zero and not counted | `ci_qam1024_limit.yaml` |
 | full 10 ms frame of release 1.0, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
-| other full-size cases of release 1.0 | 9 of 9 pass | release step `full-size` |
+| other full-size cases | 9 of 9 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE (known issue 6) | `front_loaded_full_at_strobe.yaml` |
-| core reset alone in mid-traffic | every frame at the pins whole, the frames in flight finished with ABORTED, links stay aligned | `ci_core_reset.yaml` |
-| latency from the strobe to the end of symbol 0, input at the strobe | at most 138.095 us (derivation 138 us, limit 150 us) | `worst_first_symbol.yaml`, `full_frame.yaml` |
-| release spread per carrier | 35.6 ns, bound 51.1 ns (40.6 ns with the strobe off the core clock) | every case, `strobe_phase.yaml` |
-| carrier core with ten rows out of context at 120 MHz | 123.72 to 127.70 MHz on four seeds | runs/2026-12-21-qam-ooc.md |
+| latency from the strobe to the end of symbol 0, input at the strobe | at most 138.095 us (derivation 138 us, limit 150 us), as in release 1.1 | `worst_first_symbol.yaml`, `full_frame.yaml` |
+| release spread per carrier | 35.6 ns, bound 51.1 ns (40.6 ns with the strobe off the core clock), as in release 1.1 | every case, `strobe_phase.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | 96.2% | `tests/coverage.sh` |
+| line coverage of the CI cases | 96.3% | `tests/coverage.sh` |
 | four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
 | gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 7 of 7 caught | `make faults` in `make test` |
+| planted faults | 10 of 11 caught, row 11 missed as listed (known issue 21) | `make faults` in `make test` |
 | place and route, committed seed 4, no allow-fail | every clock met, hold met | release step `seeds` |
 | other seeds | 1, 2 and 3 meet every clock | release step `seeds` |
-| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 5.50 ns of 8 ns) | `make crossings` |
-| bitstream | packs (1,248,790 bytes) | `ecppack` |
-| utilization, seed 4 | 51,053 LUT (61%), 30,016 FF, 96 EBR, 4 MULT18 | nextpnr |
+| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 6.19 ns of 8 ns) | `make crossings` |
+| bitstream | packs (1,251,487 bytes) | `ecppack` |
+| utilization, seed 4 | 51,117 LUT (61%), 30,605 FF, 96 EBR, 4 MULT18 | nextpnr |
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 116.63 | 114.22 | 113.29 | 108.59 |
-| rx_word_clk[0] | 125 MHz | 144.84 | 148.32 | 139.04 | 147.10 |
-| rx_word_clk[1] | 125 MHz | 149.45 | 135.37 | 147.25 | 140.69 |
-| tx_word_clk | 125 MHz | 137.99 | 129.82 | 129.63 | 136.87 |
-| qspi_sck | 50 MHz | 214.82 | 214.09 | 223.91 | 213.49 |
-| clk_ref_global | 25 MHz | 213.54 | 212.68 | 205.21 | 211.10 |
+| clk_core | 90 MHz | 107.52 | 117.40 | 114.94 | 112.32 |
+| rx_word_clk[0] | 125 MHz | 149.90 | 147.12 | 148.04 | 142.71 |
+| rx_word_clk[1] | 125 MHz | 146.13 | 140.81 | 136.05 | 150.06 |
+| tx_word_clk | 125 MHz | 154.89 | 151.91 | 162.81 | 162.42 |
+| qspi_sck | 50 MHz | 212.27 | 206.02 | 192.01 | 221.98 |
+| clk_ref_global | 25 MHz | 193.80 | 210.70 | 200.92 | 204.62 |
 
-Not met or not run: the targets missed are listed below. Nothing has been measured on hardware.
+Not met or not run: the targets missed are listed below. clk_core keeps more than release 1.1's
+margin on the committed seed and on seeds 2 and 3, but not on seed 1 (known issue 1). Nothing has
+been measured on hardware.
 
 ## Known issues
 
-1. Place and route: every seed meets every clock, but tx_word_clk keeps only 0.29 ns on seeds 2
-   and 3 (129.63 MHz at 125 MHz). Its worst path is the 8b/10b encoder's disparity chain, twelve LUT
-   levels inside one lane (runs/2026-12-21-qam-seeds.md). On one placement of a pre-release netlist
-   the receive link reset, used as data in the deframer, set rx_word_clk[1] at 115.75 MHz. A
-   resynchronizer in each receive link was tried and not kept, because its seeds met no better. A
-   per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is not used.
+1. Place and route: every seed meets every clock with tx_word_clk at least 151.91 MHz, but
+   clk_core on seed 1 reaches 107.52 MHz, 1.07 MHz below release 1.1's worst seed (108.59 MHz on
+   seed 4), while the committed seed rose to 112.32 MHz. Seed 1's worst path is in a carrier's frame
+   writer, unchanged since release 1.1, with 7.28 of 9.30 ns in routing
+   (runs/2026-12-21-release-1.2.md). One attempt, the slot control push of
+   runs/2026-12-21-slot-control-push.md, moved the worst path of seeds 3 and 4 out of slot control.
+   On one placement of a pre-release netlist the receive link reset, used as data in the deframer,
+   set rx_word_clk[1] at 115.75 MHz. A resynchronizer in each receive link was tried and not kept,
+   because its seeds met no better. A per-carrier region floorplan stalls nextpnr 0.11.1's static
+   placer and is not used.
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
@@ -193,7 +205,7 @@ Not met or not run: the targets missed are listed below. Nothing has been measur
     or DELAYG error, so the fine lane skew (`+fine_skew`, at most 145 ps) moves only the sender's
     term of the budget, and it runs outside CI. Later strobe moves of under 20 us are rejected by
     the model and untested. The frame checkers place each slot's frames with the R0 of the board's
-    register at the slot start, which the testbench follows through host writes and core resets,
+    register at the slot start, which the testbench follows through host writes and the board reset,
     so a write that ends within a few hundred nanoseconds of a slot start can fall on either side
     of it.
 15. Qm changing between consecutive jobs with groups in flight is tested only in the selector's
