@@ -92,6 +92,8 @@ package fallow_pkg;
     logic [2:0]   vshift;
     logic [6:0]   lte_rbs;
     logic [11:0]  lte_dc;
+    logic [11:0]  reserve;
+    logic         bank;
   } slot_ctx_t;
 
   typedef struct packed {
@@ -100,6 +102,32 @@ package fallow_pkg;
     logic [6:0]  lte_rbs;
     logic [11:0] lte_dc;
   } crs_cfg_t;
+
+  // reserved resource patterns
+  localparam int PRB_PATTERNS = 4;
+  localparam int RE_PATTERNS  = 8;
+
+  localparam logic [1:0] STEP_EVERY = 2'd0;
+  localparam logic [1:0] STEP_EVEN  = 2'd1;
+  localparam logic [1:0] STEP_ODD   = 2'd2;
+
+  typedef struct packed {
+    logic [105:0] prb;
+    logic [13:0]  symbols;
+  } prb_pattern_t;
+
+  typedef struct packed {
+    logic [6:0]   first;
+    logic [6:0]   count;
+    logic [1:0]   step;
+    logic [11:0]  subcarriers;
+    logic [13:0]  symbols;
+  } re_pattern_t;
+
+  typedef struct packed {
+    prb_pattern_t [PRB_PATTERNS-1:0] prb;
+    re_pattern_t  [RE_PATTERNS-1:0]  re;
+  } pattern_bank_t;
 
   typedef struct packed {
     logic desc_bound;
