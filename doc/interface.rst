@@ -92,16 +92,23 @@ Bytes       Field
 26 to 27    Ncb
 28          redundancy version (0 to 3)
 29          number of codeblocks C (0 to 64)
-30 to 31    zero
+30 to 31    reserved-resource selection (16 bits, little-endian): bits 0 to 3 select PRB
+            and symbol patterns 0 to 3, bits 4 to 11 select RE patterns 0 to 7, bits 12 to
+            15 zero
 ==========  ======================================================================
 
-A descriptor is bad when a field is out of its range, when K' < 2 Zc or K' > K, when the fillers do
+A descriptor is bad when a field is out of its range (bits 12 to 15 of bytes 30 and 31 included), when K' < 2 Zc or K' > K, when the fillers do
 not lie inside the buffer (fs + F > Ncb), when Ncb > N or when Ncb - F < 64. It is also bad when
 C > 0 and nPRB x 12 x layers x Qm exceeds 40,704 bits, with nPRB the number of bits set in the PRB
 bitmap (the symbol limit of the specification). At Qm = 10 this allows four layers over at most 84
 PRBs. A bad descriptor makes an empty slot with the bad-descriptor status and is counted in
 BAD_DESC. The symbol limit does not apply when C = 0, so a descriptor that keeps Qm = 10, four
 layers and all 106 PRBs with C = 0 is good, and its slot goes out with status zero.
+
+The selected patterns apply to this slot alone and come from the carrier's pattern tables (see
+Reserved resources). A descriptor that leaves bytes 30 and 31 at zero is rate-matched around the
+DMRS and the LTE CRS only, as in release 1.2. Because reserved REs carry no data, a slot whose
+patterns leave fewer REs than codeblocks (Q < C) is a bad descriptor.
 
 The codeblock payload is the circular buffer d[0] to d[Ncb - 1] of 38.212 section 5.4.2.1, bit k of
 the payload being d[k], with the filler positions sent as zeros and zero padding to a whole column.
@@ -117,6 +124,9 @@ Sender obligations
   bits (assumed sender figure).
 * Descriptor frames never wait for rdy.
 * Once strobe n + 1 has passed, the sender drops the unsent frames of slot n.
+* A slot's input bits (the sum of Ncb over its codeblocks) stay within three times its output bits
+  G, which leave out the reserved REs. The input budget assumes this ratio, so the DU must count the
+  slot's reserved REs when it chooses the code rate.
 
 Under the run-ahead rule the sender may begin slot n + 1's input early, once every frame of slot n
 has been sent and strobe n plus R0 has passed, with R0 read from the R0 register. It never runs more than one slot
@@ -312,8 +322,9 @@ unaligned address reads 0 and ignores writes.
 Address              Name               Access  Content
 ===================  =================  ======  ==============================================================
 0x000                ID                 RO      0x46524D31
-0x004                CONTROL            WO      bit 0 COMMIT: copy every carrier's CRS_SHADOW to CRS_ACTIVE and mark
-                                                every carrier configured
+0x004                CONTROL            WO      bit 0 COMMIT: copy every carrier's CRS_SHADOW to CRS_ACTIVE and its
+                                                pattern shadow to a pattern bank, and mark every carrier configured
+                                                (see Pattern tables)
 0x008                R0                 RW      release offset in core cycles, board reset 7,650, writes outside
                                                 1,000 to 20,000 are ignored
 0x00C                WINDOW             RW      strobe window in core cycles, board reset 90, writes of 6,000 or
@@ -326,11 +337,13 @@ Address              Name               Access  Content
 0x018                LINK_STATUS        RO      bit 0 rx0 aligned, 1 rx1 aligned, 2 rx0 clock present,
                                                 3 rx1 clock present, 4 timing locked, 5 tx clock running,
                                                 6 core running (out of reset)
-0x01C                VERSION            RO      release number, bits 31-16 major, 15-0 minor: 0x00010002
+0x01C                VERSION            RO      release number, bits 31-16 major, 15-0 minor: 0x00010003
 0x020                STROBE_MISSING     RO      missing strobes
 0x024                STROBE_STRAY       RO      stray strobes
 0x028                REACQUIRE          RO      reacquisitions of the strobe phase
 0x02C                CORE_RESET         RO      core resets alone (PLL A lock losses) since the board reset
+0x030                COMMIT_STATUS      RO      bit c: carrier c's COMMIT is pending, bit 8 + c: carrier c's current
+                                                pattern bank
 0x100 + 0x40 c       CRS_SHADOW         RW      bits 2-0 ports (0, 1, 2, 4), 6-4 v-shift, 14-8 LTE RBs,
                                                 27-16 LTE DC subcarrier, board reset 0
 0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT since the board
@@ -351,6 +364,8 @@ Address              Name               Access  Content
 0x200 + 0x10 l       CODE_ERROR         RO      code errors on input link l
 0x204 + 0x10 l       ALIGN_LOSS         RO      alignment losses of input link l
 0x208 + 0x10 l       CLOCK_LOSS         RO      forwarded clock losses of input link l
+0x400 + 0x80 c       PATTERN            RW      carrier c's pattern shadow, 32 words (see Pattern tables), board
+                                                reset 0
 ===================  =================  ======  ==============================================================
 
 The register file, the counters and the request path from the QSPI slave into it are reset by the
@@ -378,13 +393,70 @@ input at the strobe, that is every slot whose strobe comes after the COMMIT has 
 A bad descriptor sets IRQ_STATUS bit 6 besides BAD_DESC. Every event reaches the counters and
 IRQ_STATUS two core cycles after it happens in the core.
 
+Pattern tables
+--------------
+
+Each carrier keeps four PRB and symbol patterns and eight RE patterns, which the descriptor's bytes
+30 and 31 select slot by slot. An RE of an allocated PRB p (the carrier's PRB index, 0 to 105) at
+subcarrier k (0 to 11) of that PRB and symbol l is reserved when one of the following holds, and a
+reserved RE carries no data.
+
+* A selected PRB and symbol pattern has bit p of its PRB bitmap and bit l of its symbol bitmap set.
+* A selected RE pattern has first <= p < first + count, p on its step, bit k of its subcarrier
+  mask and bit l of its symbol bitmap set. Step 0 takes every PRB, 1 the even PRBs, 2 the odd PRBs,
+  and 3 none.
+
+Reserved REs remain RE positions of the symbol frame, so npos is still 12 x nPRB and only their
+mask bits and data are zero. An RE that is DMRS, CRS or reserved for several reasons is counted once.
+A symbol inside [S, S + L) whose REs are all reserved goes out with its npos positions, no data and
+status zero.
+
+The host writes a pattern shadow of 32 words per carrier at 0x400 + 0x80 c. Bits that the table
+does not name are ignored on write and read as 0.
+
+=============  ===============================================================================
+Offset         Content
+=============  ===============================================================================
+0x00 + 0x10 p  PRB and symbol pattern p (0 to 3): bit j is PRB j, for PRBs 0 to 31
+0x04 + 0x10 p  PRBs 32 to 63
+0x08 + 0x10 p  PRBs 64 to 95
+0x0C + 0x10 p  bits 9-0 PRBs 96 to 105, bits 29-16 symbol bitmap (bit 16 + l is symbol l)
+0x40 + 0x08 r  RE pattern r (0 to 7): bits 6-0 first PRB, 14-8 PRB count, 17-16 step
+0x44 + 0x08 r  bits 11-0 subcarrier mask (bit k is subcarrier k), bits 29-16 symbol bitmap
+=============  ===============================================================================
+
+Each carrier has two active pattern banks, one of them current. A bound slot keeps the bank that was
+current at its bind, together with its CRS copy. A COMMIT takes every carrier's CRS_SHADOW at the
+write. For each carrier it then copies the pattern shadow into the bank that is not current, makes
+that bank current and loads CRS_ACTIVE and CONFIGURED, all in one core cycle, as soon as no live
+slot uses that bank. A slot uses its bank from its bind until its last frame is released, and only
+when it has data and selects at least one pattern. A bank also counts as used for four core cycles
+after it stops being current, because a slot bound in the cycle of the switch shows its use that
+much later. Until the carrier's COMMIT is taken it is pending, COMMIT_STATUS bit c is set, and every
+write to that carrier's pattern shadow is refused (IRQ_STATUS bit 7, the shadow keeps its value).
+CRS_SHADOW writes are accepted while a COMMIT is pending, and a second COMMIT in that time replaces
+the CRS values to be taken. The current bank is never written, so no slot sees a bank change.
+
+A COMMIT can be pending only when it follows another COMMIT within one slot boundary: from the first
+bind after the earlier COMMIT until the slot bound before it has released its last frame. That is
+R0 + 83,578 - 90,000 core cycles after the slot start, 13.6 us at the default R0, 150.9 us at R0 =
+20,000, and never for R0 below 6,422 cycles. A pending COMMIT is therefore taken before the next
+bind. With bytes 30 and 31 at zero no slot uses a bank, and a COMMIT is taken in its write cycle as
+in release 1.2.
+
+The board reset clears the shadows, both banks, the current-bank bits and any pending COMMIT. A core
+reset alone keeps them, and a pending COMMIT is taken once the reset has cleared the slots.
+
 Concurrent requests
 -------------------
 
 =====================================================  =================================================
 Requests that meet                                     Outcome
 =====================================================  =================================================
-COMMIT and a descriptor bind in the same core cycle    the bind copies the old CRS_ACTIVE
+COMMIT and a descriptor bind in the same core cycle    the bind copies the old CRS_ACTIVE and keeps the old
+                                                        current bank
+COMMIT while the bank it writes is in use               the COMMIT is pending, pattern shadow writes of the
+                                                        carrier are refused and CRS_SHADOW writes accepted
 COMMIT while a slot is being counted or scattered       no effect on that slot, which uses its own copy
 counter read in the cycle the counter increments       the read returns the value before the increment
 IRQ_STATUS write-one-to-clear and a new event           the event wins and the bit stays set
