@@ -13,9 +13,9 @@ cd "$root"
 build=${BUILD:-build}
 out=$build/release
 seed=${SEED:-4}
-steps=${RELEASE_STEPS:-"synth seeds test full-frame full-frame-qam1024 full-size input-limit coverage fourstate gate-sim crossings bitstream"}
+steps=${RELEASE_STEPS:-"synth seeds test full-frame full-frame-qam1024 full-frame-dss full-size input-limit coverage fourstate gate-sim crossings bitstream"}
 
-# Every full-size case but the two frames. front_loaded_full_at_strobe runs on its own, because it
+# Every full-size case but the full frames. front_loaded_full_at_strobe runs on its own, because it
 # shows a limit of the input budget and is expected to fail.
 full_size_cases="tests/cases/front_loaded.yaml tests/cases/front_loaded_full.yaml
   tests/cases/front_loaded_at_strobe.yaml tests/cases/front_loaded_strobe_late.yaml
@@ -125,6 +125,8 @@ step full-frame "grep -E 'cases, [0-9]+ failed' $out/full-frame.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/full_frame.yaml
 step full-frame-qam1024 "grep -hE '^[0-9]+ passed, [0-9]+ failed|^strobe to end of symbol 0' $build/tb/verilator/full_frame_qam1024.log" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/full_frame_qam1024.yaml
+step full-frame-dss "grep -hE '^[0-9]+ passed, [0-9]+ failed|^strobe to end of symbol 0' $build/tb/verilator/full_frame_dss.log" \
+  env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator tests/cases/full_frame_dss.yaml
 step full-size "grep -E 'cases, [0-9]+ failed' $out/full-size.log | tail -1" \
   env FALLOW_TB_BUILD="$(realpath -m "$build")/tb" tests/run_cases.sh verilator $full_size_cases
 step input-limit "grep -E '^[0-9]+ passed, [0-9]+ failed' $build/tb/verilator/front_loaded_full_at_strobe.log | tail -1" \
