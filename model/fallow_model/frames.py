@@ -38,7 +38,7 @@ def descriptor_payload(desc, raw=None):
     fields = dict(prb=prb_bitmap(desc.prb), s=desc.s, l=desc.l,
                   dmrs=prb_bitmap(desc.dmrs), flags=int(desc.cdm2) | int(desc.mbsfn) << 1,
                   qm=desc.qm, layers=desc.layers, bg=desc.bg, zc=desc.zc, kp=desc.kp,
-                  ncb=desc.ncb, rv=desc.rv, c=desc.c, reserved=0)
+                  ncb=desc.ncb, rv=desc.rv, c=desc.c, reserve=desc.reserve)
     fields.update(raw or {})
     payload = bytearray(fields["prb"].to_bytes(14, "little"))
     payload += bytes([fields["s"], fields["l"]])
@@ -48,7 +48,7 @@ def descriptor_payload(desc, raw=None):
     payload += fields["kp"].to_bytes(2, "little")
     payload += fields["ncb"].to_bytes(2, "little")
     payload += bytes([fields["rv"], fields["c"]])
-    payload += fields["reserved"].to_bytes(2, "little")
+    payload += fields["reserve"].to_bytes(2, "little")
     return bytes(payload)
 
 
@@ -63,7 +63,8 @@ def parse_descriptor_payload(payload):
                 zc=int.from_bytes(payload[22:24], "little"),
                 kp=int.from_bytes(payload[24:26], "little"),
                 ncb=int.from_bytes(payload[26:28], "little"),
-                rv=payload[28], c=payload[29])
+                rv=payload[28], c=payload[29],
+                reserve=int.from_bytes(payload[30:32], "little"))
 
 
 def header_column(kind, carrier, frame, slot, index, length):

@@ -4,7 +4,7 @@ import argparse
 import os
 import sys
 
-from . import frames, remap, ratematch, scenario as scenario_module
+from . import commits, frames, remap, ratematch, scenario as scenario_module
 from .nr import CORE_HZ, CUT, EMPTY, INPUT_ERROR, LATE, R0_DEFAULT, SYMBOL_START, SYMBOLS
 from .slot import slot_frames
 
@@ -28,8 +28,9 @@ REG_IRQ_MASK = 0x014
 REG_LINK_STATUS = 0x018
 REG_VERSION = 0x01C
 REG_CORE_RESET = 0x02C
+REG_COMMIT_STATUS = 0x030
 ID_VALUE = 0x46524D31
-VERSION_VALUE = 0x00010002
+VERSION_VALUE = 0x00010003
 CORE_RUNNING = 0x40
 LINK_STATUS_UP = 0x7F
 LINK_STATUS_NO_TX = 0x5F
@@ -80,8 +81,27 @@ def load_events(case, t, crs, first=0):
     return events
 
 
-def commit_events(commit, crs, loaded_at):
-    """COMMIT and the CRS_ACTIVE reads around it.
+def active_read(case, carrier, t):
+    """Read CRS_ACTIVE as the COMMITs taken by then have set it."""
+    case.timeline.check(t, "a CRS_ACTIVE read", [carrier])
+    return qspi("read", t, crs_active(carrier), active_value(case.timeline.active_at(carrier, t)))
+
+
+def status_read(case, t):
+    case.timeline.check(t, "a COMMIT_STATUS read")
+    return qspi("read", t, REG_COMMIT_STATUS, case.timeline.commit_status(t))
+
+
+def pattern_events(case):
+    """Pattern shadow writes before each COMMIT and their read-back."""
+    events = []
+    for t, kind, carrier, word, value in case.timeline.accesses:
+        events.append(qspi(kind, t, commits.shadow_address(carrier, word), value))
+    return events
+
+
+def commit_events(case, commit, loaded_at):
+    """COMMIT and the COMMIT_STATUS and CRS_ACTIVE reads around it.
 
     A COMMIT that comes well after the load is preceded by reads that find
     every carrier still unconfigured.
@@ -91,8 +111,9 @@ def commit_events(commit, crs, loaded_at):
         for carrier in range(4):
             events.append(qspi("read", commit - 5_000 + 1_000 * carrier, crs_active(carrier), 0))
     events.append(qspi("write", commit, REG_CONTROL, 1))
+    events.append(status_read(case, commit + 1_000))
     for carrier in range(4):
-        events.append(qspi("read", commit + 2_000 + 1_000 * carrier, crs_active(carrier), active_value(crs[carrier])))
+        events.append(active_read(case, carrier, commit + 2_000 + 1_000 * carrier))
     return events
 
 
@@ -152,7 +173,7 @@ def reset_host_events(case, reset):
         events.append(qspi("read", t + 6_000, crs_shadow(0), probe_value(crs[0])))
         events.append(qspi("write", t + 7_000, crs_shadow(0), crs[0].register()))
         for carrier in range(4):
-            events.append(qspi("read", t + 8_000 + 1_000 * carrier, crs_active(carrier), active_value(crs[carrier])))
+            events.append(active_read(case, carrier, t + 8_000 + 1_000 * carrier))
         events.append(qspi("read", t + 12_000, REG_ID, ID_VALUE))
         return events
 
@@ -162,7 +183,8 @@ def reset_host_events(case, reset):
     events.append(qspi("write_release", start + 1_200, crs_shadow(0), crs[0].register()))
     events.extend(load_events(case, t, crs, first=1))
     commit = case.recommit_ns(reset)
-    events.extend(commit_events(commit, crs, t))
+    reloaded = case.reload_done_ns(reset) - 8_000
+    events.extend(commit_events(case, commit, reloaded))
     events.append(qspi("read", commit + 6_000, REG_R0, case.r0))
     events.append(qspi("read", commit + 7_000, REG_ID, ID_VALUE))
     return events
@@ -171,14 +193,16 @@ def reset_host_events(case, reset):
 def host_events(case):
     # Check the ID early in slot 0, or before a COMMIT that comes ahead of the first strobe
     commit = case.commit_ns()
-    at = min(case.strobe_ns(0) + 100_000, commit - 10_000)
+    at = case.timeline.initial_at
     events = [qspi("read", at, REG_ID, ID_VALUE)]
 
-    # Load, commit and read back the initial configuration
+    # Load, commit and read back the initial configuration, the patterns first
     if case.strobe_ns(0) < commit < case.strobe_ns(0) + 110_000:
         raise scenario_module.ScenarioError("a COMMIT in slot 0 must come 110 us or more after the first strobe")
+    at += case.timeline.initial_lead
+    events.extend(pattern_events(case))
     events.extend(load_events(case, at + 2_000, case.crs_initial))
-    events.extend(commit_events(commit, case.crs_initial, at + 2_000))
+    events.extend(commit_events(case, commit, at + 2_000))
 
     # Expect both links aligned and every clock locked late in the warm-up
     if case.warmup >= 2 and not any(stop["slot"] < case.warmup for stop in case.clock_stops):
@@ -186,19 +210,22 @@ def host_events(case):
         events.append(qspi("read", t, REG_LINK_STATUS, LINK_STATUS_UP))
 
     # Commit each change after its slot's descriptors are bound
-    for change in case.crs_changes:
-        commit = case.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000)
+    for change in case.change_commits:
+        commit = change["t"]
         changed = sorted(change["configs"].items())
         for n, (carrier, crs) in enumerate(changed):
             t = commit - 8_000 + 1_000 * n
             events.append(qspi("write", t, crs_shadow(carrier), crs.register()))
         events.append(qspi("write", commit, REG_CONTROL, 1))
+        events.append(status_read(case, commit + 1_000))
         for n, (carrier, crs) in enumerate(changed):
-            t = commit + 2_000 + 1_000 * n
-            events.append(qspi("read", t, crs_active(carrier), active_value(crs)))
+            events.append(active_read(case, carrier, commit + 2_000 + 1_000 * n))
 
+    watched = {REG_COMMIT_STATUS, REG_IRQ_STATUS} | {crs_active(carrier) for carrier in range(4)}
     for access in case.host:
         t = case.slot_start_ns(access["slot"]) + int(access["at_us"] * 1000)
+        if "read" in access and (access["read"] in watched or commits.shadow_word(access["read"])):
+            case.timeline.check(t, "a read of %03x" % access["read"])
         if "read" in access:
             events.append(qspi("read", t, access["read"], access["expect"], access.get("mask")))
         elif "write" in access:
@@ -235,7 +262,6 @@ def register_sweep(case):
         addresses += [0x100 + 0x40 * carrier + 4 * word for word in range(14)]
     addresses += [0x200 + 0x10 * link + 4 * word for link in (0, 1) for word in range(4)]
     shadow = [case.latest_crs(carrier) for carrier in range(4)]
-    active = [case.crs_committed_at(carrier, t) for carrier in range(4)]
 
     # Count the strobe and link events since the last board reset
     last = max([reset["slot"] for reset in case.board_resets()], default=-1)
@@ -258,13 +284,24 @@ def register_sweep(case):
         expect = counts.get(address)
         if 0x100 <= address < 0x200 and (address & 0x3F) == 0:
             expect = shadow[(address - 0x100) // 0x40].register()
-        elif 0x100 <= address < 0x200 and (address & 0x3F) == 4:
-            expect = active_value(active[(address - 0x100) // 0x40])
         elif 0x100 <= address < 0x200 and (address & 0x3F) == 0x34:
             expect = 0
         elif address >= 0x200 and (address & 0xF) == 0xC:
             expect = 0
-        events.append(qspi("read", t + 1_000 * n, address, expect))
+        if 0x100 <= address < 0x200 and (address & 0x3F) == 4:
+            events.append(active_read(case, (address - 0x100) // 0x40, t + 1_000 * n))
+        else:
+            events.append(qspi("read", t + 1_000 * n, address, expect))
+
+    # Read COMMIT_STATUS and every pattern shadow that the case has written
+    t += 1_000 * len(addresses)
+    events.append(status_read(case, t))
+    t += 1_000
+    for carrier in range(4):
+        if case.timeline.carriers[carrier].touched:
+            for word, value in enumerate(case.timeline.shadow_at_end(carrier)):
+                events.append(qspi("read", t, commits.shadow_address(carrier, word), value))
+                t += commits.PATTERN_ACCESS_NS
     return events
 
 
@@ -457,7 +494,7 @@ def expected_frames(case, carrier, marked, absent, releases):
                           for k in range(SYMBOLS)]
         else:
             words_list = slot_frames(carrier, entry.frame, entry.slot, entry.desc, crs,
-                                     entry.buffers, entry.bad)
+                                     entry.buffers, entry.bad, case.patterns_for(carrier, index))
         flags = 0
         if index < case.warmup or index in uncounted_slots(case):
             flags = FLAG_NOT_COMPARED
@@ -484,11 +521,11 @@ def expected_frames(case, carrier, marked, absent, releases):
                 frame_flags |= FLAG_LATE
             lines.append("frame %d %d %d %d" % (index, symbol, len(words), frame_flags))
             lines.extend("%08x" % w for w in words)
-        summary.append(describe(entry, crs, flags) + (" (%d released early)" % cut if cut else ""))
+        summary.append(describe(entry, crs, flags, case.patterns_for(carrier, index)) + (" (%d released early)" % cut if cut else ""))
     return lines, summary
 
 
-def describe(entry, crs, flags):
+def describe(entry, crs, flags, patterns=None):
     tag = {0: "", FLAG_MAY_BE_MARKED: " (may be marked)", FLAG_NOT_COMPARED: " (warm-up)",
            FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT: " (may be marked or absent)"}[flags]
     head = "  carrier %d slot %d (%d.%d)" % (entry.carrier, entry.index, entry.frame, entry.slot)
@@ -503,8 +540,10 @@ def describe(entry, crs, flags):
         return head + ": descriptor dropped, numbered %d.%d" % (entry.frame, entry.slot) + tag
     if entry.bad:
         return head + ": bad descriptor (%s)" % ", ".join(sorted(entry.raw)) + tag
-    counts = remap.re_counts(desc, crs)
+    counts = remap.re_counts(desc, crs, patterns)
     q = sum(counts)
+    if desc.reserve:
+        head += " reserve=%03x" % desc.reserve
     if desc.c == 0 or q < desc.c:
         return head + ": C=%d Q=%d, no data" % (desc.c, q) + tag
     lengths = ratematch.e_split(q, desc.c, desc.layers, desc.qm)

@@ -61,6 +61,7 @@ class Descriptor:
     ncb: int = 132
     rv: int = 0
     c: int = 1
+    reserve: int = 0
 
     @property
     def k(self):
@@ -101,6 +102,8 @@ class Descriptor:
             found.append("rv")
         if not 0 <= self.c <= 64:
             found.append("c")
+        if not 0 <= self.reserve <= 0xFFF:
+            found.append("reserve")
         if self.bg not in (1, 2):
             found.append("bg")
             return found

@@ -1,4 +1,4 @@
-"""RE availability around LTE CRS"""
+"""RE availability around LTE CRS and reserved resources"""
 
 from .nr import SYMBOLS
 
@@ -41,28 +41,40 @@ def is_dmrs(sc, symbol, desc):
     return symbol in desc.dmrs and (desc.cdm2 or sc % 2 == 0)
 
 
-def allowed(prb, sc, symbol, desc, crs):
+def is_reserved(prb, sc, symbol, desc, patterns):
+    """True when a pattern that the descriptor selects covers the RE.
+
+    Without tables (None) nothing is reserved, as after a board reset.
+    """
+    if patterns is None or not desc.reserve & 0xFFF:
+        return False
+    return patterns.reserved(desc.reserve, prb, sc, symbol)
+
+
+def allowed(prb, sc, symbol, desc, crs, patterns=None):
     if desc.c == 0 or not desc.s <= symbol < desc.s + desc.l:
         return False
     if prb not in desc.prb:
         return False
     if is_dmrs(sc, symbol, desc):
         return False
-    return not is_crs(12 * prb + sc, symbol, crs, desc.mbsfn)
+    if is_crs(12 * prb + sc, symbol, crs, desc.mbsfn):
+        return False
+    return not is_reserved(prb, sc, symbol, desc, patterns)
 
 
-def symbol_mask(symbol, desc, crs):
+def symbol_mask(symbol, desc, crs, patterns=None):
     """Allowed flags of the RE positions of one symbol, in position order."""
     mask = []
     for prb in sorted(desc.prb):
         for sc in range(12):
-            mask.append(allowed(prb, sc, symbol, desc, crs))
+            mask.append(allowed(prb, sc, symbol, desc, crs, patterns))
     return mask
 
 
-def slot_masks(desc, crs):
-    return [symbol_mask(symbol, desc, crs) for symbol in range(SYMBOLS)]
+def slot_masks(desc, crs, patterns=None):
+    return [symbol_mask(symbol, desc, crs, patterns) for symbol in range(SYMBOLS)]
 
 
-def re_counts(desc, crs):
-    return [sum(mask) for mask in slot_masks(desc, crs)]
+def re_counts(desc, crs, patterns=None):
+    return [sum(mask) for mask in slot_masks(desc, crs, patterns)]

@@ -5,15 +5,16 @@ from dataclasses import dataclass, field, replace
 
 import yaml
 
-from . import remap
+from . import commits, patterns as pattern_module, remap
+from .commits import ScenarioError
 from .frames import int_to_bits
-from .nr import MAX_PRB, CrsConfig, Descriptor
+from .nr import MAX_PRB, SYMBOLS, CrsConfig, Descriptor
 
 CARRIERS = 4
 DESCRIPTOR_KEYS = {"prb", "s", "l", "dmrs", "cdm_groups", "mbsfn", "qm", "layers", "bg", "zc",
-                   "kp", "fillers", "ncb", "rv", "c"}
+                   "kp", "fillers", "ncb", "rv", "c", "reserve"}
 CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "fillers", "ncb",
-               "rv", "c"}
+               "rv", "c", "reserve"}
 ERROR_KINDS = {"crc", "lost_start"}
 RESET_KINDS = {"pin", "pll_a", "pll_b"}
 SENDER_RULES = {"at_strobe", "run_ahead"}
@@ -24,10 +25,6 @@ WINDOW_DEFAULT = 90
 COUNTERS = {"desc_bound": 0x08, "desc_dropped": 0x0C, "cb_dropped": 0x10, "slot_empty": 0x14,
             "slot_error": 0x18, "bad_desc": 0x1C, "frame_late": 0x20, "crc_error": 0x24,
             "overflow": 0x28, "missing_cb": 0x2C, "rx_dropped": 0x30}
-
-
-class ScenarioError(ValueError):
-    pass
 
 
 @dataclass
@@ -84,6 +81,9 @@ class Scenario:
     commit: dict = None
     count_slots: bool = False
     late_frames: set = field(default_factory=set)
+    pattern_initial: list = field(default_factory=lambda: [{} for _ in range(CARRIERS)])
+    change_commits: list = field(default_factory=list)
+    timeline: object = None
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -140,13 +140,32 @@ class Scenario:
         """Time of the COMMIT that configures the carriers again after a board reset."""
         if reset.get("commit"):
             return self.slot_start_ns(reset["commit"]["slot"]) + int(reset["commit"]["at_us"] * 1000)
-        return self.reset_ns(reset) + int(reset["duration_us"] * 1000) + 10_000
+        return self.reload_done_ns(reset)
+
+    def reload_done_ns(self, reset):
+        """Earliest COMMIT after a board reset: the configuration and the patterns are loaded again first."""
+        count = sum(len(words) for words in self.generated_shadow(self.reset_ns(reset)).values())
+        return self.reset_ns(reset) + int(reset["duration_us"] * 1000) + 10_000 + commits.lead_ns(count)
 
     def commit_times(self):
         """Times of every COMMIT of the host: the first, one after each board reset, and each change."""
         times = [self.commit_ns()] + [self.recommit_ns(reset) for reset in self.board_resets()]
-        times += [self.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000) for change in self.crs_changes]
+        times += [change["t"] for change in self.change_commits]
         return times
+
+    def generated_shadow(self, before):
+        """Nonzero pattern words that the host has written by a time, per carrier."""
+        words = [dict(initial) for initial in self.pattern_initial]
+        for change in self.change_commits:
+            if change["t"] < before:
+                for carrier, written in change["writes"].items():
+                    words[carrier].update(written)
+        return {carrier: {word: value for word, value in written.items() if value}
+                for carrier, written in enumerate(words) if any(written.values())}
+
+    def patterns_for(self, carrier, index):
+        """Pattern table bound with the descriptor of a slot, None while unconfigured."""
+        return self.timeline.table_for(carrier, index) if self.timeline else None
 
     def crs_committed_at(self, carrier, t):
         """CRS_ACTIVE of a carrier at time t, or None while the carrier is unconfigured.
@@ -198,7 +217,8 @@ class Scenario:
             elif not self.configured(index):
                 counts["slot_empty"][carrier] += 1
                 counts["cb_dropped"][carrier] += len(entry.buffers)
-            elif entry.desc.c > 0 and sum(remap.re_counts(entry.desc, self.crs_for(carrier, index))) < entry.desc.c:
+            elif entry.desc.c > 0 and sum(remap.re_counts(entry.desc, self.crs_for(carrier, index),
+                                                          self.patterns_for(carrier, index))) < entry.desc.c:
                 raise ScenarioError("count_slots: carrier %d slot %d has fewer REs than codeblocks"
                                     % (carrier, index))
             else:
@@ -259,6 +279,7 @@ def build_descriptor(params, index, frame, slot):
     desc.ncb = desc.n if ncb == "full" else ncb
     desc.rv = values.get("rv", 0)
     desc.c = values.get("c", 1)
+    desc.reserve = values.get("reserve", 0)
     return desc
 
 
@@ -289,7 +310,8 @@ def build(name, text):
                            "first_strobe_us", "crs", "crs_changes", "descriptor", "carriers",
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
                            "stale_frames", "sender", "rx_dropped", "counters", "host", "window",
-                           "irq_mask", "commit", "count_slots", "late_frames"}
+                           "irq_mask", "commit", "count_slots", "late_frames", "patterns",
+                           "pattern_changes"}
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -423,14 +445,25 @@ def build(name, text):
             raise ScenarioError("only a board reset takes a COMMIT, 20 to 990 us into a later slot")
     scenario.resets = sorted(text.get("resets", []), key=lambda item: (item["slot"], item["at_us"]))
 
-    # A CRS change commits as well, so none may fall where the carriers are meant to be unconfigured
-    for change in scenario.crs_changes:
-        commit = scenario.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000)
+    # Gather the patterns and their changes, merged with the CRS changes that commit at the same time
+    for carrier, spec in (text.get("patterns") or {}).items():
+        check_carrier(carrier, "patterns")
+        scenario.pattern_initial[carrier] = pattern_words(spec, scenario.crs_initial[carrier],
+                                                          "carrier %d patterns" % carrier)
+    scenario.change_commits = gather_changes(scenario, text.get("pattern_changes") or [])
+
+    # A change commits as well, so none may fall where the carriers are meant to be unconfigured
+    for change in scenario.change_commits:
+        commit = change["t"]
         if commit < scenario.commit_ns() or any(
                 scenario.reset_ns(reset) < commit < scenario.recommit_ns(reset)
                 for reset in scenario.board_resets()):
-            raise ScenarioError("CRS change in slot %d commits while the carriers are unconfigured"
+            raise ScenarioError("change in slot %d commits while the carriers are unconfigured"
                                 % change["slot"])
+    for reset in scenario.board_resets():
+        if scenario.recommit_ns(reset) < scenario.reload_done_ns(reset):
+            raise ScenarioError("the COMMIT after the board reset in slot %d comes before the reload ends"
+                                % reset["slot"])
 
     for error in text.get("lane_errors", []):
         if not (0 <= error["link"] <= 1 and 0 <= error["lane"] <= 7 and error["count"] >= 1):
@@ -474,6 +507,25 @@ def build(name, text):
             raise ScenarioError("bad host access %s" % access)
     scenario.host = list(text.get("host") or [])
 
+    # Frames that a busy channel holds past their release go out whole with LATE
+    for late in text.get("late_frames") or []:
+        carriers = late.get("carriers", list(range(CARRIERS)))
+        if not 0 <= late["slot"] < scenario.slots or not 0 <= late["symbol"] <= 13 \
+                or not set(carriers) <= set(range(CARRIERS)):
+            raise ScenarioError("bad late frame %s" % late)
+        scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
+
+    # Replay the COMMITs and pattern writes, which fixes the tables that every slot binds
+    scenario.timeline = commits.Timeline(scenario, uncertain_slots(scenario))
+    uses_patterns = any(entry.desc is not None and entry.desc.reserve & 0xFFF
+                        for entry in scenario.carrier_slots.values())
+    for access in scenario.host:
+        if "write" in access and access["write"] == 0x004 and access["data"] & 1:
+            raise ScenarioError("a COMMIT must come from crs_changes or pattern_changes")
+        if "write" in access and access["write"] == 0x008 and uses_patterns:
+            raise ScenarioError("the pending COMMITs are worked out for the case's own R0, so a case that "
+                                "selects patterns must not write R0")
+
     # Let the model count the bound, empty and dropped slots only where nothing else changes them
     if scenario.count_slots:
         reason = count_blocker(scenario)
@@ -486,14 +538,131 @@ def build(name, text):
                     raise ScenarioError("%s of carrier %d is both listed and counted" % (name, carrier))
                 scenario.counters[address] = count
 
-    # Frames that a busy channel holds past their release go out whole with LATE
-    for late in text.get("late_frames") or []:
-        carriers = late.get("carriers", list(range(CARRIERS)))
-        if not 0 <= late["slot"] < scenario.slots or not 0 <= late["symbol"] <= 13 \
-                or not set(carriers) <= set(range(CARRIERS)):
-            raise ScenarioError("bad late frame %s" % late)
-        scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
     return scenario
+
+
+def check_carrier(carrier, where):
+    if carrier not in range(CARRIERS):
+        raise ScenarioError("%s: no carrier %s" % (where, carrier))
+
+
+def symbol_bitmap(symbols, where):
+    symbols = list(symbols)
+    if any(not 0 <= symbol < SYMBOLS for symbol in symbols):
+        raise ScenarioError("%s: symbols must be 0 to 13" % where)
+    return pattern_module.bitmap(symbols)
+
+
+def parse_pattern(kind, spec, crs, where):
+    """Turn one pattern of a scenario (raw fields or an lte_sync, ssb or csi_rs form) into its registers."""
+    spec = dict(spec or {})
+    try:
+        if kind == "prb" and "lte_sync" in spec:
+            form = spec["lte_sync"]
+            return pattern_module.lte_sync_pattern(form.get("lte_dc", crs.lte_dc), form.get("lte_rbs", crs.lte_rbs),
+                                                   form["subframe"])
+        if kind == "prb" and "ssb" in spec:
+            return pattern_module.ssb_pattern(**spec["ssb"])
+        if kind == "re" and "csi_rs" in spec:
+            return pattern_module.csi_rs_pattern(**spec["csi_rs"])
+    except (TypeError, KeyError, ValueError) as error:
+        raise ScenarioError("%s: %s" % (where, error))
+
+    if kind == "prb":
+        unknown = set(spec) - {"prb", "symbols"}
+        prbs = parse_prbs(spec.get("prb", []))
+        if unknown or any(not 0 <= p < MAX_PRB for p in prbs):
+            raise ScenarioError("%s: a PRB pattern has prb (0 to 105) and symbols" % where)
+        return pattern_module.PrbPattern(pattern_module.bitmap(prbs), symbol_bitmap(spec.get("symbols", []), where))
+    unknown = set(spec) - {"first", "count", "step", "subcarriers", "symbols"}
+    step = spec.get("step", "every")
+    step = pattern_module.STEP_NAMES.get(step, step)
+    first, count = spec.get("first", 0), spec.get("count", 0)
+    subcarriers = list(spec.get("subcarriers", []))
+    if unknown or step not in range(4) or not 0 <= first <= 127 or not 0 <= count <= 127 \
+            or any(not 0 <= k < 12 for k in subcarriers):
+        raise ScenarioError("%s: an RE pattern has first and count (0 to 127), step (every, even, odd or "
+                            "none), subcarriers (0 to 11) and symbols" % where)
+    return pattern_module.RePattern(first, count, step, pattern_module.bitmap(subcarriers),
+                                    symbol_bitmap(spec.get("symbols", []), where))
+
+
+def pattern_words(spec, crs, where):
+    """Shadow words, by word index, of the patterns that a scenario lists for one carrier."""
+    unknown = set(spec or {}) - {"prb", "re"}
+    if unknown:
+        raise ScenarioError("%s: unknown keys %s" % (where, ", ".join(sorted(unknown))))
+    words = {}
+    for kind, count in (("prb", pattern_module.PRB_PATTERNS), ("re", pattern_module.RE_PATTERNS)):
+        for index, pattern_spec in ((spec or {}).get(kind) or {}).items():
+            if index not in range(count):
+                raise ScenarioError("%s: %s pattern %s must be 0 to %d" % (where, kind, index, count - 1))
+            pattern = parse_pattern(kind, pattern_spec, crs, "%s %s %d" % (where, kind, index))
+            first = pattern_module.word_index(kind, index)
+            for n, value in enumerate(pattern.words()):
+                words[first + n] = value
+    return words
+
+
+def gather_changes(scenario, pattern_changes):
+    """Every COMMIT after the first that a change asks for, in time order.
+
+    CRS changes commit once per slot as before. A pattern change commits at its at_us and
+    shares the COMMIT of CRS changes at the same time.
+    """
+    merged = {}
+    for change in scenario.crs_changes:
+        key = change["slot"], change["at_us"]
+        merged[key] = {"slot": change["slot"], "at_us": change["at_us"], "configs": change["configs"], "writes": {}}
+    for change in pattern_changes:
+        check_carrier(change.get("carrier"), "pattern change")
+        unknown = set(change) - {"slot", "at_us", "carrier", "prb", "re"}
+        at_us = change.get("at_us", 50)
+        if unknown or not 0 <= change["slot"] < scenario.slots or not 20 <= at_us <= 900:
+            raise ScenarioError("pattern change %s needs slot, at_us (20 to 900), carrier, prb and re" % change)
+        key = change["slot"], at_us
+        entry = merged.setdefault(key, {"slot": change["slot"], "at_us": at_us, "configs": {}, "writes": {}})
+        commit = scenario.slot_start_ns(change["slot"]) + int(at_us * 1000)
+        crs = scenario.latest_crs(change["carrier"], commit + 1)
+        words = pattern_words({k: change[k] for k in ("prb", "re") if k in change}, crs,
+                              "pattern change in slot %d" % change["slot"])
+        entry["writes"].setdefault(change["carrier"], {}).update(words)
+    changes = sorted(merged.values(), key=lambda item: scenario.slot_start_ns(item["slot"]) + int(item["at_us"] * 1000))
+    previous = None
+    for change in changes:
+        change["t"] = scenario.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000)
+        count = sum(len(words) for words in change["writes"].values())
+        if previous is not None and change["t"] - 8_000 - commits.block_ns(count) < previous + 8_000:
+            raise ScenarioError("the COMMIT in slot %d at %s us comes too soon after the one before"
+                                % (change["slot"], change["at_us"]))
+        previous = change["t"]
+    return changes
+
+
+def uncertain_slots(scenario):
+    """Slots whose last release may move: faults and errors touch them or the slot before."""
+    touched = set()
+    everyone = range(CARRIERS)
+
+    def mark(carriers, first, last):
+        touched.update((carrier, index) for carrier in carriers for index in range(first, last + 1))
+
+    for reset in scenario.resets:
+        mark(everyone, reset["slot"], reset["slot"] + 1)
+    for fault in scenario.lane_errors + scenario.clock_stops + scenario.stale_frames:
+        mark((2 * fault["link"], 2 * fault["link"] + 1), fault["slot"], fault["slot"] + 1)
+    for index in scenario.missing_strobes:
+        mark(everyone, index - 1, index)
+    for stray in scenario.stray_strobes:
+        mark(everyone, stray["slot"] - 1, stray["slot"])
+    if scenario.moved:
+        mark(everyone, scenario.moved["from"] - 1, scenario.moved["from"] + scenario.moved["held"] + 1)
+    for (carrier, index), entry in scenario.carrier_slots.items():
+        if entry.errors or entry.failed_early or entry.early:
+            mark((carrier & ~1, carrier | 1), index, index + 1)
+    for carrier, index, _ in scenario.late_frames:
+        mark((carrier,), index, index)
+    return touched
 
 
 def count_blocker(scenario):
