@@ -1,7 +1,7 @@
 # Reference model
 
 The model computes, bit for bit, what the board must send for a given input. It counts the
-allowed REs of every symbol around the LTE CRS, derives G and the E of each codeblock
+allowed REs of every symbol around the LTE CRS and the reserved resources, derives G and the E of each codeblock
 (38.212 section 5.4.2.1), selects bits from k0 in the compacted circular buffer with
 wraparound, interleaves them (38.212 section 5.4.2.2) and scatters the Qm-bit groups layer by
 layer onto the allowed REs. It also builds the input link frames and the output symbol frames
@@ -23,7 +23,9 @@ input link above 97%.
 | Module | Contents |
 |---|---|
 | `nr.py` | descriptor, derived sizes (K, N, F, Ncb'), symbol start times, status bits |
-| `remap.py` | RE availability with CRS, DMRS and the allocation, per-symbol counts |
+| `remap.py` | RE availability with CRS, DMRS, reserved resources and the allocation, per-symbol counts |
+| `patterns.py` | pattern registers, the availability test of a selected pattern, and the host-side forms: `csi_rs_pattern` (38.211 Table 7.4.1.5.3-1), `lte_sync_pattern` (LTE FDD PSS, SSS and PBCH) and `ssb_pattern` |
+| `commits.py` | the pattern shadows, banks and pending COMMITs replayed over a case |
 | `ratematch.py` | k0, E split, filler compaction, selection, interleaving, and the plain selection loop of 38.212 used as a cross-check |
 | `slot.py` | one carrier's slot from circular buffers to its 14 symbol frames |
 | `frames.py` | input and output frame formats, CRC-32 |
@@ -65,24 +67,66 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`, `rx_dropped`) and carrier, the count that the register sweep expects | none |
 | `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` (with an optional `mask` of the bits checked), `write` and `data`, or `irq` and the level the pin must have (addresses and values as numbers) | none |
 | `late_frames` | list of `slot`, `symbol` and `carriers` (all four when left out): frames that find their channel busy at their release, expected whole with LATE | none |
+| `patterns` | per carrier, `prb` (index 0 to 3) and `re` (index 0 to 7) maps of patterns, written with the initial configuration and committed with it | all zero |
+| `pattern_changes` | list of `slot`, `at_us` (20 to 900, default 50), `carrier` and the changed `prb` and `re` patterns, written before `at_us` and committed at `at_us` | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
 `qm`, `layers`, `bg`, `zc`, `kp` or `fillers` (default no fillers), `ncb` (a number or `full`),
-`rv` and `c`. A list given for a numeric field is indexed by the slot index modulo its length, so
+`rv`, `c` and `reserve` (the pattern selection of bytes 30 and 31, bits 0 to 3 for PRB patterns and 4
+to 11 for RE patterns, default 0). A list given for a numeric field is indexed by the slot index modulo its length, so
 `rv: [0, 2, 3, 1]` steps through every rv. `mbsfn` is either a flag or a pattern such as
 `{subframes: [1, 8], frames: even}`, which sets the flag in subframes 1 and 8 of even radio
 frames only. A carrier may carry `renumber: {from: SLOT, offset: N}`, which moves the DU's frame and
 slot numbers by N slots from that slot on (N of 2 or more, modulo 10,240). A per-slot override can be `absent` (no descriptor is sent), can carry
 `bad: {field: value}`, which sends the descriptor with that field out of range (a `prb` value is
 written as for the descriptor, so `bad: {prb: "0-84"}` with Qm 10 and 4 layers breaks the symbol limit), or `early: true`,
-which sends the descriptor after the last frame of the slot before.
+which sends the descriptor after the last frame of the slot before. `bad: {reserve: 0x1000}` sends a
+descriptor with a bit of 12 to 15 set.
+
+## Patterns
+
+A PRB and symbol pattern is written as `{prb: "20-25", symbols: [5, 6]}`, with `prb` in the same forms
+as the descriptor's. An RE pattern is written as `{first: 0, count: 106, step: every, subcarriers: [0,
+4, 8], symbols: [5, 9]}`, with `step` one of `every`, `even`, `odd` and `none`. An empty map clears a
+pattern. Three forms compute a pattern from what it protects:
+
+| Form | Kind | Fields |
+|---|---|---|
+| `lte_sync` | PRB | `subframe` (0 or 5), and `lte_dc` and `lte_rbs`, which default to the carrier's CRS configuration at the COMMIT |
+| `ssb` | PRB | `first_prb`, `first_symbol` and `subcarrier_offset` (k_SSB, 0 to 11) |
+| `csi_rs` | RE | `row` (1 to 18), `k` (the list k_0, k_1, ...), `l0`, `l1`, `density` (3, 1 or 0.5), `parity` (`even` or `odd` CRB, density 0.5 only), `crb_offset` (the CRB of carrier PRB 0), `rb_start` and `rb_count` (carrier PRBs) |
+
+The host writes every word of each listed pattern and reads it back before the COMMIT that takes
+it. The initial patterns go ahead of the CRS load, 0.6 us an access, and the ID read moves earlier
+by as much. The words of a change go just before its CRS writes, 8 us before its COMMIT. A CRS change
+and a pattern change in the same slot with the same `at_us` share one COMMIT. After a board reset
+the host writes every nonzero word that it had written before, and the COMMIT comes after them.
+
+A slot binds the tables that the last COMMIT before its start put in the carrier's current bank,
+as it binds the CRS configuration. The model replays every COMMIT, pattern write and bind of the
+case to find when a COMMIT is pending. A slot uses its bank from its start until its last frame is
+released (slot start + R0 + 83,578 + 8 core cycles) when it has a good descriptor, its carrier is
+configured and its `reserve` is nonzero. A COMMIT whose other bank is in use is pending until the
+last such slot ends. A COMMIT written while one is pending joins it. A core reset takes a pending
+COMMIT at once, and a board reset clears the tables, the banks and the pending state.
+
+The generator stops with an error when a pattern write that it makes falls in a pending window,
+because the board would refuse it. A pattern write that the case itself makes in `host` is modelled
+instead: inside a window it is refused and the shadow keeps its value, otherwise it is taken. The
+generator also stops when a read of COMMIT_STATUS, CRS_ACTIVE, IRQ_STATUS or a pattern word, or a
+pattern write, falls within 2 us of the end of a pending window, or anywhere in a window whose end
+depends on a fault (a reset, a link or strobe fault or an input error in the slot or the one before),
+when a COMMIT would still be pending at the next bind, and when a case that selects patterns writes
+R0 itself.
 
 ## Expected frames
 
 The host events read the ID register 100 us after the first strobe, write R0 and read it back,
 load CRS_SHADOW of every carrier, WINDOW and IRQ_MASK, and commit the configuration 110 us after
-the first strobe unless `commit` moves it. Every carrier is unconfigured until that COMMIT, so
+the first strobe unless `commit` moves it. COMMIT_STATUS is read 1 us after every COMMIT, with the
+pending bit and the current bank of each carrier as the model replays them (0x00000F00 after the
+first COMMIT of a case that selects no pattern). Every carrier is unconfigured until that COMMIT, so
 every slot bound before it (slot 0 by default) is expected empty with EMPTY, whatever its
 descriptor. CRS_ACTIVE reads 0 before the COMMIT, which the host checks when the COMMIT comes well
 after the load, and the configuration with bit 31 (CONFIGURED) after it. The host expects
@@ -119,7 +163,8 @@ frames that the reacquisition figures of the specification make late.
 
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets IRQ_MASK to 0xFF and back to the case's mask, clears IRQ_STATUS and reads every
-register once. VERSION (0x00010002), CORE_RESET, the CRS registers, the unused words, an unmapped
+register once, then COMMIT_STATUS and every pattern word of the carriers that have patterns.
+VERSION (0x00010003), CORE_RESET, the CRS registers, the unused words, an unmapped
 and an unaligned address (both read as 0), the strobe counters, the alignment and clock loss
 counters of each link and the counts that the scenario lists (`rx_dropped`, `counters`,
 `count_slots`) are checked, counted from the last board reset, so they include the warm-up slots
