@@ -63,7 +63,7 @@ Qm can change from one slot to the next on every carrier, and the two carriers o
 different values. Each slot takes its Qm from its own descriptor, so no idle slot is needed between
 two modulation orders.
 
-Rate matching around CSI-RS, SSB and PT-RS is outside the envelope. Scrambling is left to the
+Rate matching around PT-RS is outside the envelope. Scrambling is left to the
 modulation device.
 
 RE availability
@@ -106,6 +106,107 @@ The DU sets the MBSFN flag in each slot's descriptor, because an LTE MBSFN patte
 radio frames. The CRS configuration is copied into the slot's context when its descriptor is bound,
 and both the count and the scatter use that copy. A configuration that you commit after a
 descriptor is bound therefore applies from the next slot on.
+
+Reserved resources
+------------------
+
+A DSS cell has more that the PDSCH must step around than the CRS: the LTE synchronization signals
+and PBCH, the NR SS/PBCH block and the NR CSI-RS. Each carrier therefore holds two kinds of reserved
+resource pattern, which the host writes and commits, and each slot's descriptor selects the ones
+that apply to it (38.214 section 5.1.4, with a period of one slot because the DU chooses the slots).
+
+=========================  ======  =================================================================
+Kind                       Count   Fields
+=========================  ======  =================================================================
+PRB and symbol pattern     4       PRB bitmap (PRBs 0 to 105), symbol bitmap (symbols 0 to 13)
+RE pattern                 8       first PRB, PRB count, PRB step, subcarrier mask (subcarriers 0 to
+                                   11 of a PRB), symbol bitmap
+=========================  ======  =================================================================
+
+The PRB step of an RE pattern is 0 (every PRB), 1 (even PRBs), 2 (odd PRBs) or 3 (no PRB), by the
+carrier's PRB index. Descriptor bytes 30 and 31 hold the selection as a little-endian 16-bit field.
+Bits 0 to 3 select PRB and symbol patterns 0 to 3 and bits 4 to 11 select RE patterns 0 to 7. A
+descriptor with any of bits 12 to 15 set is a bad descriptor.
+
+An RE of an allocated PRB p, subcarrier k (0 to 11 within the PRB) and symbol l in [S, S + L)
+carries data when it is not DMRS, not LTE CRS and not reserved. It is reserved when either of these
+holds:
+
+* a selected PRB and symbol pattern has bit p of its PRB bitmap and bit l of its symbol bitmap,
+* a selected RE pattern has first <= p < first + count, p on its step, bit k of its subcarrier mask
+  and bit l of its symbol bitmap.
+
+An RE that is excluded for several reasons counts once. Reserved REs stay RE positions of the
+symbol frame (npos is still 12 x nPRB), with their mask bits and data zero, so the modulation device
+places data from the mask as before. A symbol whose REs are all reserved goes out with its npos
+positions and no data. A slot whose Q falls below C is a bad descriptor, as with the CRS alone. A
+slot that selects no pattern gets exactly the result of release 1.2. Patterns only remove REs, so
+when you choose the code rate you must count the reserved REs to stay within the input budget.
+
+The host writes shadow copies of the patterns, and COMMIT takes them together with the CRS
+configuration. A slot's context keeps the patterns that were committed when its descriptor was
+bound, and both the count and the scatter use them, so a change applies from the next slot on, as
+for the CRS. Each carrier has two pattern banks. COMMIT fills the bank that no bound slot uses and
+then makes it current. While a slot that selects patterns still holds the other bank, the COMMIT
+waits (pending), and the carrier's pattern shadow refuses writes. That window ends when the slot
+bound before the COMMIT releases its last frame, R0 + 83,578 - 90,000 core cycles after the next
+slot's start, which is 13.6 us at R0 = 7,650 and 150.9 us at R0 = 20,000. Below an R0 of about
+6,400 there is no window, so a pending COMMIT is always taken before the next slot binds. The
+registers are listed in the interface specification.
+
+Forming the patterns
+~~~~~~~~~~~~~~~~~~~~
+
+The reference model computes every pattern below (``model/fallow_model/patterns.py``), and a scenario
+can name them by these forms (``lte_sync``, ``ssb`` and ``csi_rs``).
+
+**LTE PSS, SSS and PBCH.** In an FDD LTE cell (36.211, Evolved Universal Terrestrial Radio Access,
+Physical channels and modulation) the PSS takes the last symbol of slots 0 and 10 (section
+6.11.1.2), the SSS the symbol before it (section 6.11.2.2) and the PBCH the first four symbols of
+slot 1 (section 6.6.4). With the LTE subframe aligned to the NR slot at 15 kHz, these are NR symbols
+5 and 6 of subframes 0 and 5, and symbols 7 to 10 of subframe 0. All three occupy the 72 subcarriers
+around the LTE DC, the PSS and SSS with their 10 unused subcarriers included. On the NR grid these
+are subcarriers lte_dc - 36 to lte_dc + 36 without the DC, where lte_dc is the CRS configuration's
+value. You therefore set two PRB and symbol patterns, both with PRBs floor((lte_dc - 36) / 12) to
+floor((lte_dc + 36) / 12), clipped to PRBs 0 to 105. One has symbols 5 to 10 and goes with subframe
+0, the other has symbols 5 and 6 and goes with subframe 5. With lte_dc = 636 both cover PRBs 50 to 56.
+
+**SS/PBCH block.** An SS/PBCH block takes 240 subcarriers over 4 symbols (38.211, NR, Physical
+channels and modulation, section 7.4.3.1 and Table 7.4.3.1-1). Its subcarrier 0 is subcarrier
+k_SSB of a PRB, so the block covers 20 PRBs when k_SSB is 0 and 21 otherwise. You set a PRB and
+symbol pattern with those PRBs and the four symbols from the block's first symbol, which for 15 kHz
+(case A of 38.213 section 4.1) is 2 or 8. Select it in the slots of the SSB burst.
+
+**CSI-RS.** Each row of 38.211 Table 7.4.1.5.3-1 (section 7.4.1.5.3) gives CDM groups at
+(k-bar, l-bar) with offsets k' and l'. Every row applies the same symbols to every k, so a resource's
+REs in one PRB are a set of subcarriers times a set of symbols, and one RE pattern holds one
+resource.
+
+* The subcarrier mask has k-bar + k' for every entry of the row. The values k_0, k_1 and so on come
+  from the resource's frequency-domain bitmap as section 7.4.1.5.3 states (row 1: f(i), row 2: f(i),
+  row 4: 4 f(i), the other rows: 2 f(i)).
+* The symbol bitmap has l-bar + l' for every entry. Rows 5, 7 and 11 use l0 and l0 + 1, rows 13
+  and 16 use l0, l0 + 1, l1 and l1 + 1, rows 14 and 17 use l0 and l1 with l' = 0 and 1, and rows
+  15 and 18 use l0 to l0 + 3.
+* Density 3 (row 1) and density 1 give step 0. Density 0.5 places the resource in even or odd
+  common resource blocks. With carrier PRB p at CRB p + crb_offset, even CRBs are even PRBs when
+  crb_offset is even, so you set step 1 for them, and step 2 otherwise (the other way round for odd
+  CRBs).
+* First and count give the resource's RBs in carrier PRBs, its first CRB minus crb_offset.
+
+The examples below cover the whole carrier with crb_offset = 0.
+
+========================================================  =================  ==========  ====
+Resource                                                  Subcarriers        Symbols     Step
+========================================================  =================  ==========  ====
+TRS, row 1, k0 = 1, l0 = 5, density 3                     1, 5, 9            5           0
+Row 18 (32 ports), k = 0, 2, 4, 6, l0 = 5, odd CRBs       0 to 7             5 to 8      2
+Row 13 (24 ports), k = 0, 4, 8, l0 = 4, l1 = 8            0, 1, 4, 5, 8, 9   4, 5, 8, 9  0
+========================================================  =================  ==========  ====
+
+A zero-power CSI-RS resource uses the same table, so it takes an RE pattern in the same way. The two
+TRS resources of one slot share their subcarriers, so you can give them one RE pattern with both
+symbols set.
 
 Rate matching
 -------------
