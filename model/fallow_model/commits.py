@@ -149,6 +149,9 @@ class Timeline:
         for access in case.host:
             if "write" in access and shadow_word(access["write"]) is not None:
                 t = case.slot_start_ns(access["slot"]) + int(access["at_us"] * 1000)
+                if any(case.reset_ns(reset) <= t < case.reset_ns(reset) + int(reset["duration_us"] * 1000)
+                       for reset in case.board_resets()):
+                    raise ScenarioError("a pattern write at %d ns falls in a board reset" % t)
                 carrier, word = shadow_word(access["write"])
                 events.append((t, 3, "raw", (carrier, word, access["data"])))
 
