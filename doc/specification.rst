@@ -708,8 +708,8 @@ core         rst_n, PLL A lock               all slot state cleared, timer back 
                                              cleared: ready low, store and event FIFO write sides
                                              held, transmit framers taking no release. A frame in
                                              flight ends whole with ABORTED.
-tx word      rst_n, PLL B lock,              the link sends nothing, the core drops its frames in flight
-             word clock missing              and pushes no release
+tx word      rst_n, PLL B lock,              the link sends nothing, the core drops its frames in
+             word clock missing              flight and pushes no release
 rx word      rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
              missing                         and event FIFO cleared, a held descriptor lost
 QSPI         CS_n high                       command decoding cleared between transactions
