@@ -695,25 +695,25 @@ the second or third word-clock edge, so that the framer's cut flag, its view of 
 and the buffer's read side all change in the same cycle, and its core end stays asserted until the
 word-clock end has released. A transmit reset asserts both ends at once.
 
-===========  ==============================  ==========================================================
-Domain       Reset by                        Effect
-===========  ==============================  ==========================================================
-reference    rst_n, configuration            link clock controllers restarted, so every link domain is
-                                             reset and its clock started again, about 5.2 us after
-                                             rst_n rises
-board        rst_n                           register file, counters and the host request path
-(core clock)                                 cleared, every carrier unconfigured
-core         rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
-                                             writes refused. Both ends of every core crossing are
-                                             cleared: ready low, store and event FIFO write sides
-                                             held, transmit framers taking no release. A frame in
-                                             flight ends whole with ABORTED.
-tx word      rst_n, PLL B lock,              the link sends nothing, the core drops its frames in
-             word clock missing              flight and pushes no release
-rx word      rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
-             missing                         and event FIFO cleared, a held descriptor lost
-QSPI         CS_n high                       command decoding cleared between transactions
-===========  ==============================  ==========================================================
+============  ==============================  ==========================================================
+Domain        Reset by                        Effect
+============  ==============================  ==========================================================
+reference     rst_n, configuration            link clock controllers restarted, so every link domain is
+                                              reset and its clock started again, about 5.2 us after
+                                              rst_n rises
+board         rst_n                           register file, counters and the host request path
+(core clock )                                 cleared, every carrier unconfigured
+core          rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
+                                              writes refused. Both ends of every core crossing are
+                                              cleared: ready low, store and event FIFO write sides
+                                              held, transmit framers taking no release. A frame in
+                                              flight ends whole with ABORTED.
+tx word       rst_n, PLL B lock,              the link sends nothing, the core drops its frames in
+              word clock missing              flight and pushes no release
+rx word       rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
+              missing                         and event FIFO cleared, a held descriptor lost
+QSPI          CS_n high                       command decoding cleared between transactions
+============  ==============================  ==========================================================
 
 The rst_n pin is the board reset. It resets the reference domain and the core, and with them every
 link domain. A PLL A lock loss resets the core alone.
