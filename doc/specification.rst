@@ -702,7 +702,7 @@ reference     rst_n, configuration            link clock controllers restarted, 
                                               reset and its clock started again, about 5.2 us after
                                               rst_n rises
 board         rst_n                           register file, counters and the host request path
-(core clock )                                 cleared, every carrier unconfigured
+(core clock)                                  cleared, every carrier unconfigured
 core          rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
                                               writes refused. Both ends of every core crossing are
                                               cleared: ready low, store and event FIFO write sides
