@@ -43,8 +43,8 @@ module host_reset_tb;
   logic core_rst = 1'b1;
   logic sck = 1'b0;
   logic cs_n = 1'b1;
-  logic [3:0] host_out = '0;
-  logic host_oe = 1'b0;
+  logic [3:0] master_out = '0;
+  logic master_oe = 1'b0;
   wire  [3:0] io;
 
   always #(CORE_PERIOD / 2.0) clk = !clk;
@@ -56,7 +56,7 @@ module host_reset_tb;
   always @(slave_out) pad_out <= #(PAD_DELAY) slave_out;
   always @(slave_oe)  pad_oe  <= #(PAD_DELAY) slave_oe;
 
-  assign io = host_oe ? host_out : 4'bzzzz;
+  assign io = master_oe ? master_out : 4'bzzzz;
   assign io = pad_oe ? pad_out : 4'bzzzz;
 
   // device under test
@@ -140,42 +140,11 @@ module host_reset_tb;
   endtask
 
   // QSPI host, mode 0 on four lines
-  task automatic clock_out(input logic [3:0] nibble);
-    host_out = nibble;
-    #(SCK_HALF) sck = 1'b1;
-    #(SCK_HALF) sck = 1'b0;
+  task automatic sample(output logic [3:0] nibble);
+    nibble = pad_oe ? io : 4'hx;
   endtask
 
-  task automatic qspi_write(input logic [15:0] address, input logic [31:0] data);
-    cs_n = 1'b0;
-    host_oe = 1'b1;
-    #(SCK_HALF);
-    clock_out(4'h3);
-    clock_out(4'h8);
-    for (int i = 3; i >= 0; i--) clock_out(address[4*i +: 4]);
-    for (int i = 7; i >= 0; i--) clock_out(data[4*i +: 4]);
-    host_oe = 1'b0;
-    #(SCK_HALF) cs_n = 1'b1;
-    #100;
-  endtask
-
-  task automatic qspi_read(input logic [15:0] address, output logic [31:0] data);
-    cs_n = 1'b0;
-    host_oe = 1'b1;
-    #(SCK_HALF);
-    clock_out(4'hE);
-    clock_out(4'hB);
-    for (int i = 3; i >= 0; i--) clock_out(address[4*i +: 4]);
-    host_oe = 1'b0;
-    for (int i = 0; i < 8; i++) clock_out(4'h0);
-    for (int i = 7; i >= 0; i--) begin
-      #(SCK_HALF) sck = 1'b1;
-      data[4*i +: 4] = pad_oe ? io : 4'hx;
-      #(SCK_HALF) sck = 1'b0;
-    end
-    #(SCK_HALF) cs_n = 1'b1;
-    #100;
-  endtask
+  `include "qspi_host.svh"
 
   function automatic logic [15:0] shadow_address(input int carrier);
     shadow_address = 16'h0100 + 16'(64 * carrier);
