@@ -37,11 +37,16 @@ module host_regs
   output logic [3:0]  configured,
   output logic [15:0] r0,
   output logic [15:0] window,
-  output logic        irq
+  output logic        irq,
+
+  // pattern banks, and their use flags from the carrier cores
+  output pattern_bank_t [3:0][1:0] patterns,
+  output logic [3:0]      pattern_current,
+  input  logic [3:0][1:0] pattern_used
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4652_4D31;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
   localparam int COUNTERS = 11;
 
   // write ranges of R0 and WINDOW
@@ -133,6 +138,15 @@ module host_regs
   assign carrier_index = access_addr[7:6];
   assign carrier_word  = access_addr[5:2];
 
+  // decode the pattern shadows
+  logic       pattern_space;
+  logic [1:0] pattern_carrier;
+  logic [4:0] pattern_word;
+
+  assign pattern_space   = access_addr[15:9] == 7'h02 && access_addr[1:0] == 2'd0;
+  assign pattern_carrier = access_addr[8:7];
+  assign pattern_word    = access_addr[6:2];
+
   // configuration registers
   crs_cfg_t [3:0] crs_shadow;
   logic [7:0] irq_status, irq_mask;
@@ -163,18 +177,11 @@ module host_regs
       window     <= 16'(WINDOW_DEFAULT);
       irq_mask   <= '0;
       crs_shadow <= '0;
-      crs_active <= '0;
-      configured <= '0;
     end else if (!core_running) begin
       if (!r0_legal)     r0     <= 16'(R0_DEFAULT);
       if (!window_legal) window <= 16'(WINDOW_DEFAULT);
     end else if (write) begin
       case (access_addr)
-        16'h0004:
-          if (access_data[0]) begin
-            crs_active <= crs_shadow;
-            configured <= '1;
-          end
         16'h0008:
           if (access_data >= 32'(R0_MIN) && access_data <= 32'(R0_MAX)) r0 <= access_data[15:0];
         16'h000C:
@@ -187,6 +194,49 @@ module host_regs
         crs_shadow[carrier_index] <= {access_data[2:0], access_data[6:4],
                                       access_data[14:8], access_data[27:16]};
     end
+  end
+
+  // commit the CRS and the pattern tables
+  // A carrier takes its COMMIT in the write cycle when its other bank is free, or later, when the
+  // pending COMMIT finds the bank free. Either way it applies the CRS value held at the write.
+  logic           commit;
+  logic [3:0]     commit_pending, commit_take, pattern_refused;
+  logic [3:0][31:0] pattern_value;
+  crs_cfg_t [3:0] crs_taken;
+
+  assign commit = write && access_addr == 16'h0004 && access_data[0];
+
+  for (genvar c = 0; c < 4; c++) begin : g_pattern
+    pattern_tables tables (
+      .clk(clk),
+      .rst(board_rst),
+      .commit(commit),
+      .write(write && pattern_space && pattern_carrier == 2'(c)),
+      .write_word(pattern_word),
+      .write_data(access_data),
+      .refused(pattern_refused[c]),
+      .read(access),
+      .read_word(pattern_word),
+      .read_value(pattern_value[c]),
+      .used(pattern_used[c]),
+      .banks(patterns[c]),
+      .current(pattern_current[c]),
+      .pending(commit_pending[c]),
+      .take(commit_take[c])
+    );
+
+    always_ff @(posedge clk or posedge board_rst)
+      if (board_rst) begin
+        crs_taken[c]  <= '0;
+        crs_active[c] <= '0;
+        configured[c] <= 1'b0;
+      end else begin
+        if (commit) crs_taken[c] <= crs_shadow[c];
+        if (commit_take[c]) begin
+          crs_active[c] <= commit ? crs_shadow[c] : crs_taken[c];
+          configured[c] <= 1'b1;
+        end
+      end
   end
 
   // retime every event twice
@@ -302,7 +352,7 @@ module host_regs
     end
   end
 
-  assign irq_set = {refused, any_bad, core_reset_end,
+  assign irq_set = {refused || pattern_refused != '0, any_bad, core_reset_end,
                     |event_seen.clock_loss || event_seen.tx_clock_loss, |event_seen.align_loss,
                     event_seen.strobe_missing | event_seen.strobe_stray, any_late, any_error};
 
@@ -324,7 +374,7 @@ module host_regs
   // leave room for several more core cycles than the read takes.
   logic [3:0][31:0] word_value;
   logic [31:0]      other_value;
-  logic             read_stage, stage_carrier;
+  logic             read_stage, stage_carrier, stage_pattern;
   logic [1:0]       stage_index;
 
   for (genvar c = 0; c < 4; c++) begin : g_read
@@ -362,6 +412,7 @@ module host_regs
           16'h0024: other_value <= strobe_count[1];
           16'h0028: other_value <= strobe_count[2];
           16'h002C: other_value <= core_reset_count;
+          16'h0030: other_value <= {20'h0, pattern_current, 4'h0, commit_pending};
           default:  other_value <= '0;
         endcase
       end
@@ -373,15 +424,19 @@ module host_regs
     if (board_rst) begin
       read_stage    <= 1'b0;
       stage_carrier <= 1'b0;
+      stage_pattern <= 1'b0;
       stage_index   <= '0;
       read_data     <= '1;
     end else begin
       read_stage <= access && !access_write;
       if (access) begin
         stage_carrier <= carrier_space;
-        stage_index   <= carrier_index;
+        stage_pattern <= pattern_space;
+        stage_index   <= pattern_space ? pattern_carrier : carrier_index;
       end
-      if (read_stage) read_data <= stage_carrier ? word_value[stage_index] : other_value;
+      if (read_stage)
+        read_data <= stage_pattern ? pattern_value[stage_index] :
+                     stage_carrier ? word_value[stage_index] : other_value;
     end
   end
 

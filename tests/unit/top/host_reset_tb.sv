@@ -25,6 +25,10 @@ module host_reset_tb;
   localparam logic [15:0] ADDR_LINK       = 16'h0018;
   localparam logic [15:0] ADDR_VERSION    = 16'h001C;
   localparam logic [15:0] ADDR_CORE_RESET = 16'h002C;
+  localparam logic [15:0] ADDR_COMMIT     = 16'h0030;
+
+  // The pattern word of the trials holds two fields, PRB 105-96 and the symbol bitmap.
+  localparam logic [15:0] ADDR_PATTERN    = 16'h04BC;
 
   localparam logic [31:0] CONFIGURED = 32'h8000_0000;
   localparam logic [31:0] CORE_BIT   = 32'h20;
@@ -32,11 +36,11 @@ module host_reset_tb;
 
   // the snapshot holds every register that a write can reach, in this order
   localparam int S_ID = 0, S_R0 = 1, S_WINDOW = 2, S_STATUS = 3, S_MASK = 4, S_LINK = 5, S_VERSION = 6,
-                 S_CORE = 7, S_SHADOW = 8, S_ACTIVE = 12, SNAPSHOT = 16;
+                 S_CORE = 7, S_SHADOW = 8, S_ACTIVE = 12, S_PATTERN = 16, S_COMMIT = 17, SNAPSHOT = 18;
 
   // old and written values of each kind of write
-  localparam int KINDS = 5;
-  localparam int K_R0 = 0, K_WINDOW = 1, K_MASK = 2, K_SHADOW = 3, K_COMMIT = 4;
+  localparam int KINDS = 6;
+  localparam int K_R0 = 0, K_WINDOW = 1, K_MASK = 2, K_SHADOW = 3, K_PATTERN = 4, K_COMMIT = 5;
 
   logic clk = 1'b0;
   logic board_rst = 1'b1;
@@ -125,6 +129,9 @@ module host_reset_tb;
     .tx_running(tx_running),
     .crs_active(crs_active),
     .configured(configured),
+    .patterns(),
+    .pattern_current(),
+    .pattern_used('0),
     .r0(r0),
     .window(window),
     .irq(irq)
@@ -164,6 +171,8 @@ module host_reset_tb;
       qspi_read(shadow_address(c), value[S_SHADOW + c]);
       qspi_read(shadow_address(c) + 16'h4, value[S_ACTIVE + c]);
     end
+    qspi_read(ADDR_PATTERN, value[S_PATTERN]);
+    qspi_read(ADDR_COMMIT, value[S_COMMIT]);
   endtask
 
   function automatic string slot_name(input int s);
@@ -176,6 +185,8 @@ module host_reset_tb;
       S_LINK: slot_name = "LINK_STATUS";
       S_VERSION: slot_name = "VERSION";
       S_CORE: slot_name = "CORE_RESET";
+      S_PATTERN: slot_name = "pattern word";
+      S_COMMIT: slot_name = "COMMIT_STATUS";
       default: slot_name = $sformatf("%s %0d", s < S_ACTIVE ? "CRS_SHADOW" : "CRS_ACTIVE",
                                      s < S_ACTIVE ? s - S_SHADOW : s - S_ACTIVE);
     endcase
@@ -187,6 +198,7 @@ module host_reset_tb;
       K_WINDOW: kind_name = "WINDOW";
       K_MASK: kind_name = "IRQ_MASK";
       K_SHADOW: kind_name = "CRS_SHADOW 1";
+      K_PATTERN: kind_name = "pattern word";
       default: kind_name = "COMMIT";
     endcase
   endfunction
@@ -205,6 +217,7 @@ module host_reset_tb;
   localparam logic [31:0] OLD_WINDOW = 32'd200, NEW_WINDOW = 32'd3210;
   localparam logic [31:0] OLD_MASK = 32'h04, NEW_MASK = 32'h5A;
   localparam logic [31:0] NEW_SHADOW = 32'h0A7E_3654;
+  localparam logic [31:0] OLD_PATTERN = 32'h1234_0155, NEW_PATTERN = 32'h2A5C_03C3;
 
   function automatic logic [15:0] kind_address(input int kind);
     case (kind)
@@ -212,6 +225,7 @@ module host_reset_tb;
       K_WINDOW: kind_address = ADDR_WINDOW;
       K_MASK: kind_address = ADDR_IRQ_MASK;
       K_SHADOW: kind_address = shadow_address(1);
+      K_PATTERN: kind_address = ADDR_PATTERN;
       default: kind_address = ADDR_CONTROL;
     endcase
   endfunction
@@ -222,6 +236,7 @@ module host_reset_tb;
       K_WINDOW: kind_data = NEW_WINDOW;
       K_MASK: kind_data = NEW_MASK;
       K_SHADOW: kind_data = NEW_SHADOW;
+      K_PATTERN: kind_data = NEW_PATTERN;
       default: kind_data = 32'h1;
     endcase
   endfunction
@@ -243,6 +258,7 @@ module host_reset_tb;
     qspi_write(ADDR_WINDOW, OLD_WINDOW);
     qspi_write(ADDR_IRQ_MASK, OLD_MASK);
     for (int c = 0; c < 4; c++) qspi_write(shadow_address(c), first_shadow(c));
+    qspi_write(ADDR_PATTERN, OLD_PATTERN);
     if (kind != K_COMMIT) qspi_write(ADDR_CONTROL, 32'h1);
   endtask
 
@@ -333,9 +349,13 @@ module host_reset_tb;
         target_old = end_state[S_SHADOW + 1] == start_state[S_SHADOW + 1];
         target_new = end_state[S_SHADOW + 1] == NEW_SHADOW;
       end
+      K_PATTERN: begin
+        target_old = end_state[S_PATTERN] == OLD_PATTERN;
+        target_new = end_state[S_PATTERN] == NEW_PATTERN;
+      end
       default: begin
-        commit_old = 1'b1;
-        commit_new = 1'b1;
+        commit_old = end_state[S_COMMIT] == 32'h0;
+        commit_new = end_state[S_COMMIT] == 32'h0F00;
         for (int c = 0; c < 4; c++) begin
           commit_old &= end_state[S_ACTIVE + c] == 32'h0 && !configured[c];
           commit_new &= end_state[S_ACTIVE + c] == (start_state[S_SHADOW + c] | CONFIGURED) && configured[c];
@@ -358,7 +378,8 @@ module host_reset_tb;
     for (int s = 0; s < SNAPSHOT; s++) begin
       if (s == S_STATUS || s == S_CORE) continue;
       if ((kind == K_R0 && s == S_R0) || (kind == K_WINDOW && s == S_WINDOW) || (kind == K_MASK && s == S_MASK) ||
-          (kind == K_SHADOW && s == S_SHADOW + 1) || (kind == K_COMMIT && s >= S_ACTIVE))
+          (kind == K_SHADOW && s == S_SHADOW + 1) || (kind == K_PATTERN && s == S_PATTERN) ||
+          (kind == K_COMMIT && ((s >= S_ACTIVE && s < S_ACTIVE + 4) || s == S_COMMIT)))
         continue;
       if (end_state[s] !== start_state[s])
         fail($sformatf("%s: %s changed from %08h to %08h", what, slot_name(s), start_state[s], end_state[s]));
@@ -410,7 +431,7 @@ module host_reset_tb;
     $display("-- start-up");
     snapshot(value);
     if (value[S_CORE] !== 32'd0 || value[S_STATUS] !== 32'd0 || value[S_ACTIVE] !== 32'd0 ||
-        value[S_VERSION] !== 32'h0001_0002 || value[S_LINK][6] !== 1'b1 || value[S_R0] !== 32'd7650)
+        value[S_VERSION] !== 32'h0001_0003 || value[S_LINK][6] !== 1'b1 || value[S_R0] !== 32'd7650)
       fail($sformatf("after the board reset CORE_RESET %0d, IRQ_STATUS %08h, CRS_ACTIVE 0 %08h, VERSION %08h, LINK_STATUS %08h, R0 %0d",
                      value[S_CORE], value[S_STATUS], value[S_ACTIVE], value[S_VERSION], value[S_LINK], value[S_R0]));
 
@@ -439,7 +460,8 @@ module host_reset_tb;
     snapshot(value);
     if (value[S_R0] !== OLD_R0 || value[S_WINDOW] !== OLD_WINDOW || value[S_MASK] !== OLD_MASK ||
         value[S_SHADOW + 1] !== first_shadow(1) || value[S_STATUS] !== (CORE_BIT | REFUSED | 32'h50) ||
-        value[S_CORE] !== 32'd1 || value[S_ACTIVE + 1] !== (first_shadow(1) | CONFIGURED))
+        value[S_CORE] !== 32'd1 || value[S_ACTIVE + 1] !== (first_shadow(1) | CONFIGURED) ||
+        value[S_PATTERN] !== OLD_PATTERN || value[S_COMMIT] !== 32'h0F00)
       fail($sformatf("writes in a core reset: R0 %0d WINDOW %0d IRQ_MASK %02h CRS_SHADOW 1 %08h IRQ_STATUS %02h CORE_RESET %0d",
                      value[S_R0], value[S_WINDOW], value[S_MASK], value[S_SHADOW + 1], value[S_STATUS], value[S_CORE]));
     qspi_read(16'h0218, word);
@@ -495,11 +517,11 @@ module host_reset_tb;
         $display("%s write lands at cycle %0d", kind_name(kind), landed);
     end
 
-    // The IRQ_MASK and CRS_SHADOW writes have no port, so they are taken to land with R0, give
-    // or take a cycle.
+    // The IRQ_MASK, CRS_SHADOW and pattern writes have no port, so they are taken to land with
+    // R0, give or take a cycle.
     if (land_early[K_R0] < WRITE_AT + 25 || land_early[K_WINDOW] < WRITE_AT + 25 || land_early[K_COMMIT] < WRITE_AT + 25)
       fail("a write landed before its QSPI transaction ended, or never");
-    for (int kind = K_MASK; kind <= K_SHADOW; kind++) begin
+    for (int kind = K_MASK; kind <= K_PATTERN; kind++) begin
       land_early[kind] = land_early[K_R0] - 1;
       land_late[kind] = land_late[K_R0] + 1;
     end

@@ -11,7 +11,7 @@ echo "building host interface test"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_tb \
   -Mdir "$build/host" \
   rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv \
-  rtl/host/qspi_slave.sv rtl/host/host_regs.sv -Itests/unit/top tests/unit/top/host_tb.sv > "$build/host.log" 2>&1
+  rtl/host/qspi_slave.sv rtl/host/pattern_tables.sv rtl/host/host_regs.sv -Itests/unit/top tests/unit/top/host_tb.sv > "$build/host.log" 2>&1
 for corner in min max; do
   echo "running host interface test, $corner delay corner"
   "$build/host/Vhost_tb" +corner=$corner
@@ -25,8 +25,16 @@ if "$build/host/Vhost_tb" +corner=max +extra=8 > "$build/host_beyond.log" 2>&1; 
 fi
 grep -m1 "FAIL read" "$build/host_beyond.log"
 
+# check that the guard trials catch a bank switch with no guard
+echo "running host interface test with carrier 2's switch guard removed, must fail"
+if "$build/host/Vhost_tb" +corner=max +plant_no_guard > "$build/host_no_guard.log" 2>&1; then
+  echo "FAIL: a bank copy under a context bound in the switch cycle went unnoticed"
+  exit 1
+fi
+grep -m1 "under a live context" "$build/host_no_guard.log"
+
 echo "building the test of host writes at a core reset"
-host_sources="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv rtl/host/host_regs.sv -Itests/unit/top"
+host_sources="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv rtl/host/pattern_tables.sv rtl/host/host_regs.sv -Itests/unit/top"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_reset_tb \
   -Mdir "$build/host_reset" $host_sources tests/unit/top/host_reset_tb.sv > "$build/host_reset.log" 2>&1
 echo "running the test of host writes at a core reset"

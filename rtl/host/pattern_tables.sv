@@ -1,0 +1,138 @@
+// Pattern tables of one carrier
+
+module pattern_tables
+  import fallow_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // admitted host writes
+  input  logic                commit,
+  input  logic                write,
+  input  logic [4:0]          write_word,
+  input  logic [31:0]         write_data,
+  output logic                refused,
+
+  // read back
+  input  logic                read,
+  input  logic [4:0]          read_word,
+  output logic [31:0]         read_value,
+
+  // banks and their use by the carrier core
+  input  logic [1:0]          used,
+  output pattern_bank_t [1:0] banks,
+  output logic                current,
+  output logic                pending,
+  output logic                take
+);
+
+  // A bind in the switch cycle still records the old bank, and its use flag shows here only in the
+  // fourth cycle after the switch (slot_ctrl's context register, the carrier core's flag register,
+  // then the two flops below). The old bank is held for those cycles and one more.
+  localparam int SWITCH_GUARD = 4;
+
+  // retime the use flags twice
+  // The flags reset with the core, so only the first flop can see one clear part way through a cycle.
+  (* async_reg = "true" *) logic [1:0] used_meta, used_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      used_meta <= '0;
+      used_seen <= '0;
+    end else begin
+      used_meta <= used;
+      used_seen <= used_meta;
+    end
+
+  // decide when the COMMIT is taken
+  logic [2:0] guard;
+  logic       blocked;
+
+  assign blocked = used_seen[!current] || guard != '0;
+  assign take    = (commit || pending) && !blocked;
+  assign refused = write && pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending <= 1'b0;
+      current <= 1'b0;
+      guard   <= '0;
+    end else begin
+      pending <= (commit || pending) && blocked;
+      if (take) begin
+        current <= !current;
+        guard   <= 3'(SWITCH_GUARD);
+      end else if (guard != '0) begin
+        guard   <= guard - 3'd1;
+      end
+    end
+
+  // write the shadow and lay out its words
+  // Each pattern is a register of its own with a constant index, because Icarus rejects a
+  // variable index into an array member of a packed struct.
+  pattern_bank_t    shadow;
+  logic [31:0][31:0] words;
+  logic             shadow_write;
+
+  assign shadow_write = write && !pending;
+
+  for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb
+    prb_pattern_t value;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        value <= '0;
+      end else if (shadow_write && write_word[4:2] == 3'(p)) begin
+        case (write_word[1:0])
+          2'd0: value.prb[31:0]  <= write_data;
+          2'd1: value.prb[63:32] <= write_data;
+          2'd2: value.prb[95:64] <= write_data;
+          default: begin
+            value.prb[105:96] <= write_data[9:0];
+            value.symbols     <= write_data[29:16];
+          end
+        endcase
+      end
+
+    assign shadow.prb[p]   = value;
+    assign words[4*p]     = value.prb[31:0];
+    assign words[4*p + 1] = value.prb[63:32];
+    assign words[4*p + 2] = value.prb[95:64];
+    assign words[4*p + 3] = {2'b0, value.symbols, 6'b0, value.prb[105:96]};
+  end
+
+  for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re
+    re_pattern_t value;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        value <= '0;
+      end else if (shadow_write && write_word[4:1] == 4'(8 + r)) begin
+        if (!write_word[0]) begin
+          value.first <= write_data[6:0];
+          value.count <= write_data[14:8];
+          value.step  <= write_data[17:16];
+        end else begin
+          value.subcarriers <= write_data[11:0];
+          value.symbols     <= write_data[29:16];
+        end
+      end
+
+    assign shadow.re[r]        = value;
+    assign words[16 + 2*r]     = {14'b0, value.step, 1'b0, value.count, 1'b0, value.first};
+    assign words[16 + 2*r + 1] = {2'b0, value.symbols, 4'b0, value.subcarriers};
+  end
+
+  // copy the shadow into the bank that is not current
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                            banks[b] <= '0;
+      else if (take && current != 1'(b)) banks[b] <= shadow;
+  end
+
+  // read back the shadow
+  always_ff @(posedge clk or posedge rst)
+    if (rst)       read_value <= '0;
+    else if (read) read_value <= words[read_word];
+
+endmodule
