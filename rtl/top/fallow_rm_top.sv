@@ -299,6 +299,9 @@ module fallow_rm_top
   // carriers
   crs_cfg_t [3:0]        crs_active;
   logic [3:0]            configured;
+  pattern_bank_t [3:0][1:0] patterns;
+  logic [3:0]            pattern_current;
+  logic [3:0][1:0]       pattern_used;
   carrier_events_t [3:0] events;
   logic [3:0]            tx_late;
   logic [3:0]            rx_dropped;
@@ -328,6 +331,15 @@ module fallow_rm_top
     .a_rst_x(late_tx_rst),
     .b_rst_x(late_core_rst)
   );
+
+`ifndef SYNTHESIS
+  // tell whether a slot context reads a pattern bank
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic uses_bank(input slot_ctx_t slot_ctx, input logic bank);
+    uses_bank = slot_ctx.has_data && slot_ctx.reserve != '0 && slot_ctx.bank == bank;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+`endif
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     localparam int L  = c / 2;
@@ -429,6 +441,9 @@ module fallow_rm_top
       .sym_flush(sym_flush),
       .crs_cfg(crs_active[c]),
       .configured(configured[c]),
+      .pattern_current(pattern_current[c]),
+      .patterns(patterns[c]),
+      .pattern_used(pattern_used[c]),
       .link_xrst(link_xrst),
       .tx_xrst(tx_xrst),
       .ev_rvalid(ev_rvalid),
@@ -450,6 +465,25 @@ module fallow_rm_top
       .rel_data(rel_data),
       .events(events[c])
     );
+
+`ifndef SYNTHESIS
+    // check that no slot binds while its carrier's COMMIT is pending
+    always_ff @(posedge clk_core)
+      if (!core_rst && core.control.push_desc && core.control.desc_data && regs.commit_pending[c])
+        $error("fallow_rm_top: carrier %0d bound a slot while its COMMIT was pending", c);
+
+    // check that a bank copy never overwrites a bank that a live context uses
+    always_ff @(posedge clk_core)
+      if (regs.commit_take[c]) begin
+        if (core.control.ctx_valid && uses_bank(core.control.ctx, !pattern_current[c]))
+          $error("fallow_rm_top: carrier %0d copied into bank %0d under the context of slot %0d.%0d", c,
+                 !pattern_current[c], core.control.ctx.frame, core.control.ctx.slot);
+        for (int e = 0; e < 2; e++)
+          if (core.entry_valid[e] && uses_bank(core.entry[e], !pattern_current[c]))
+            $error("fallow_rm_top: carrier %0d copied into bank %0d under the entry of slot %0d.%0d", c,
+                   !pattern_current[c], core.entry[e].frame, core.entry[e].slot);
+      end
+`endif
 
     // output crossing
     frame_buffer buffer (
@@ -554,6 +588,9 @@ module fallow_rm_top
     .tx_running(tx_running_core),
     .crs_active(crs_active),
     .configured(configured),
+    .patterns(patterns),
+    .pattern_current(pattern_current),
+    .pattern_used(pattern_used),
     .r0(r0),
     .window(window),
     .irq(irq)
