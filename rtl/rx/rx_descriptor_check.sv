@@ -97,7 +97,7 @@ module rx_descriptor_check (
     zc_field = {payload_byte(23), payload_byte(22)};
     zc       = {7'd0, zc_field[8:0]};
     bad_layout  <= descriptor[111:106] != 6'd0 || descriptor[143:142] != 2'd0
-                || descriptor[151:146] != 6'd0 || descriptor[255:240] != 16'd0;
+                || descriptor[151:146] != 6'd0 || descriptor[255:252] != 4'd0;
     bad_symbols <= s > 8'd13 || l == 8'd0 || 9'(s) + 9'(l) > 9'd14;
     bad_coding  <= !(qm == 8'd2 || qm == 8'd4 || qm == 8'd6 || qm == 8'd8 || qm == 8'd10)
                 || layers == 8'd0 || layers > 8'd4 || !(bg == 8'd1 || bg == 8'd2)

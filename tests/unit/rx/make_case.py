@@ -241,10 +241,10 @@ def main():
         base_fields = ((21, 2), (22, 8), (23, 0), (24, 60), (25, 0), (26, 144), (27, 1))
         broken = [((14, 14),), ((15, 0),), ((14, 7), (15, 8)), ((20, 5),), ((21, 3),),
                   ((22, 0x81), (23, 1)), ((24, 15),), ((26, 0x91), (27, 1)), ((26, 83), (27, 0)),
-                  ((13, 0x04),), ((28, 4),), ((29, 65),), ((30, 1),), ((17, 0x40),), ((18, 0x04),)]
+                  ((13, 0x04),), ((28, 4),), ((29, 65),), ((31, 0x10),), ((17, 0x40),), ((18, 0x04),)]
         for n, patch in enumerate(broken):
             add_descriptor(1, 9, n % 10, 0, patch=base_fields + patch, bad=True)
-        add_descriptor(1, 9, 5, 0, patch=base_fields, bad=False)
+        add_descriptor(1, 9, 5, 0, patch=base_fields + ((30, 0xFF), (31, 0x0F)), bad=False)
 
         # 1024QAM around the symbol limit: 4 layers over 84 PRBs, 85 PRBs spread to the last
         # bitmap bit, 106 PRBs with C = 0, and 3 layers over 106 PRBs
