@@ -14,6 +14,9 @@ module carrier_core
   input  logic            sym_flush,
   input  crs_cfg_t        crs_cfg,
   input  logic            configured,
+  input  logic            pattern_current,
+  input  pattern_bank_t [1:0] patterns,
+  output logic [1:0]      pattern_used,
   input  logic            link_xrst,
   input  logic            tx_xrst,
   input  logic            ev_rvalid,
@@ -99,7 +102,7 @@ module carrier_core
   // Bind slots and present codeblocks
   slot_ctrl #(.CARRIER(CARRIER)) control (
     .clk, .rst, .slot_start(timing_slot_start), .bind_deadline(timing_bind_deadline), .crs_cfg,
-    .configured,
+    .pattern_current, .configured,
     .link_xrst(local_link_xrst),
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
@@ -199,6 +202,47 @@ module carrier_core
       end
     end
 
+  // Flag the pattern banks of live contexts
+  // A context is covered from its bind in the context register until its entry is freed. The
+  // push moves it from one to the other at a clock edge, and an entry is freed only after the
+  // count, the feed, the writer and the release are done with it.
+  logic [1:0] bank_live;
+
+  always_comb begin
+    bank_live = '0;
+    if (ctx_valid && ctx.has_data && ctx.reserve != '0) bank_live[ctx.bank] = 1'b1;
+    for (int e = 0; e < 2; e++)
+      if (entry_valid[e] && entry[e].has_data && entry[e].reserve != '0)
+        bank_live[entry[e].bank] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pattern_used <= '0;
+    else     pattern_used <= bank_live;
+
+`ifndef SYNTHESIS
+  // check that both mask units read only banks flagged as in use
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (mapper.scan.start && mapper.scan.ctx.reserve != '0 && !bank_live[mapper.scan.ctx.bank])
+        $error("carrier_core: count scan starts on bank %0d, not flagged in use",
+               mapper.scan.ctx.bank);
+      if (mapper.scan.loading && (mapper.scan.prb_gate != '0 || mapper.scan.re_gate != '0) &&
+          !bank_live[mapper.scan.gate_bank])
+        $error("carrier_core: count scan loads bank %0d, not flagged in use",
+               mapper.scan.gate_bank);
+      if (writer.scatter_unit.scan.start && writer.scatter_unit.scan.ctx.reserve != '0 &&
+          !bank_live[writer.scatter_unit.scan.ctx.bank])
+        $error("carrier_core: scatter scan starts on bank %0d, not flagged in use",
+               writer.scatter_unit.scan.ctx.bank);
+      if (writer.scatter_unit.scan.loading &&
+          (writer.scatter_unit.scan.prb_gate != '0 || writer.scatter_unit.scan.re_gate != '0) &&
+          !bank_live[writer.scatter_unit.scan.gate_bank])
+        $error("carrier_core: scatter scan loads bank %0d, not flagged in use",
+               writer.scatter_unit.scan.gate_bank);
+    end
+`endif
+
   // Count REs and issue selector jobs
   logic        job_valid, job_ready, job_done, flush;
   logic [12:0] job_base;
@@ -208,7 +252,7 @@ module carrier_core
 
   re_mapper mapper (
     .clk, .rst,
-    .ctx_entry(entry), .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
+    .ctx_entry(entry), .patterns, .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw, .feed_done, .too_few_fail,
     .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .abort, .cb_done, .dp_fail,
     .job_valid, .job_ready, .job_base, .job_ncbp, .job_k0p, .job_row_step, .job_groups, .job_qm,
@@ -230,7 +274,8 @@ module carrier_core
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
     .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
     .sym_flush(timing_sym_flush),
-    .ctx_entry(entry), .entry_valid, .entry_free, .entry_abandon, .entry_aborted, .abort_status,
+    .ctx_entry(entry), .patterns, .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
+    .abort_status,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw,
     .write_done, .release_done, .release_finish,
     .grp_valid, .grp_ready, .grp_bits,

@@ -14,6 +14,7 @@ module frame_writer
   input  logic             sym_flush,
 
   input  slot_ctx_t [1:0]  ctx_entry,
+  input  pattern_bank_t [1:0] patterns,
   input  logic [1:0]       entry_valid,
   input  logic [1:0]       entry_free,
   input  logic [1:0]       entry_abandon,
@@ -92,7 +93,8 @@ module frame_writer
 
   scatter #(.ROWS(ROWS)) scatter_unit (
     .clk, .rst,
-    .start(scatter_start), .write_mode(scatter_write), .symbol, .ctx(wctx), .dc_mod6(dc_mod6[wp]),
+    .start(scatter_start), .write_mode(scatter_write), .symbol, .ctx(wctx), .patterns,
+    .dc_mod6(dc_mod6[wp]),
     .stop(scatter_stop), .done(scatter_done),
     .grp_valid, .grp_ready, .grp_bits,
     .word_valid(scatter_word_valid), .word_data(scatter_word)

@@ -7,6 +7,7 @@ module re_mapper
   input  logic             rst,
 
   input  slot_ctx_t [1:0]  ctx_entry,
+  input  pattern_bank_t [1:0] patterns,
   input  logic [1:0]       entry_valid,
   input  logic [1:0]       entry_free,
   input  logic [1:0]       entry_abandon,
@@ -127,9 +128,9 @@ module re_mapper
   logic [2:0]  scan_dc_mod6;
 
   re_mask scan (
-    .clk, .rst, .start(scan_start), .symbol(scan_symbol), .ctx(cctx), .dc_mod6(scan_dc_mod6),
-    .step(1'b1), .out_valid(scan_valid), .out_alloc(scan_alloc), .out_mask(scan_mask),
-    .out_last(scan_last)
+    .clk, .rst, .start(scan_start), .symbol(scan_symbol), .ctx(cctx), .patterns,
+    .dc_mod6(scan_dc_mod6), .step(1'b1), .out_valid(scan_valid), .out_alloc(scan_alloc),
+    .out_mask(scan_mask), .out_last(scan_last)
   );
 
   assign scan_start = (count_state == C_SCAN_START);

@@ -8,6 +8,7 @@ module re_mask
   input  logic        start,
   input  logic [3:0]  symbol,
   input  slot_ctx_t   ctx,
+  input  pattern_bank_t [1:0] patterns,
   input  logic [2:0]  dc_mod6,
   input  logic        step,
   output logic        out_valid,
@@ -16,6 +17,7 @@ module re_mask
   output logic        out_last
 );
 
+  logic         loading;
   logic         running;
   logic [6:0]   prb_index;
   logic [105:0] prb_left;
@@ -77,13 +79,20 @@ module re_mask
   assign hits     = hit_set(ctx.crs_ports, ctx.vshift, symbol);
   assign dc_plus1 = (dc_mod6 == 3'd5) ? 3'd0 : dc_mod6 + 3'd1;
 
+  // Sequence the scan
+  // The pattern registers are loaded in the cycle after start, so the scan begins a cycle later.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      loading   <= 1'b0;
       running   <= 1'b0;
       prb_index <= '0;
     end else if (start) begin
-      running   <= 1'b1;
+      loading   <= 1'b1;
+      running   <= 1'b0;
       prb_index <= '0;
+    end else if (loading) begin
+      loading   <= 1'b0;
+      running   <= 1'b1;
     end else if (running && step) begin
       prb_index <= prb_index + 7'd1;
       if (prb_index == 7'(MAX_PRB - 1)) running <= 1'b0;
@@ -106,6 +115,112 @@ module re_mask
       d_high   <= d_high - 15'sd12;
     end
 
+  // Pick out each pattern's symbol bit
+  logic [1:0][PRB_PATTERNS-1:0] prb_on_symbol;
+  logic [1:0][RE_PATTERNS-1:0]  re_on_symbol;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb
+      logic [13:0] symbols;
+      assign symbols             = patterns[b].prb[p].symbols;
+      assign prb_on_symbol[b][p] = symbols[symbol];
+    end
+    for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re
+      logic [13:0] symbols;
+      assign symbols            = patterns[b].re[r].symbols;
+      assign re_on_symbol[b][r] = symbols[symbol];
+    end
+  end
+
+  // Gate the selected patterns by symbol and bank
+  logic [1:0][PRB_PATTERNS-1:0] prb_gate;
+  logic [RE_PATTERNS-1:0]       re_gate;
+  logic                         gate_bank;
+
+  always_ff @(posedge clk)
+    if (start) begin
+      gate_bank   <= ctx.bank;
+      prb_gate[0] <= ctx.bank ? '0 : ctx.reserve[PRB_PATTERNS-1:0] & prb_on_symbol[0];
+      prb_gate[1] <= ctx.bank ? ctx.reserve[PRB_PATTERNS-1:0] & prb_on_symbol[1] : '0;
+      re_gate     <= ctx.reserve[PRB_PATTERNS +: RE_PATTERNS] &
+                     (ctx.bank ? re_on_symbol[1] : re_on_symbol[0]);
+    end
+
+  // Load the blocked PRBs and shift them with the allocation
+  logic [105:0] blocked;
+  logic [105:0] blocked_load;
+  logic [2*PRB_PATTERNS-1:0][105:0] blocked_terms;
+
+  for (genvar b = 0; b < 2; b++) begin : g_blocked_bank
+    for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_blocked_prb
+      assign blocked_terms[PRB_PATTERNS*b + p] = prb_gate[b][p] ? patterns[b].prb[p].prb : '0;
+    end
+  end
+
+  assign blocked_load = blocked_terms[0] | blocked_terms[1] | blocked_terms[2] | blocked_terms[3] |
+                        blocked_terms[4] | blocked_terms[5] | blocked_terms[6] | blocked_terms[7];
+
+  always_ff @(posedge clk)
+    if (loading)              blocked <= blocked_load;
+    else if (running && step) blocked <= blocked >> 1;
+
+  // Track each RE pattern's PRB range
+  // A range is followed with two down-counters and a flag for the current PRB, so the scan
+  // compares nothing against the PRB index. The flag for the next PRB is formed a step ahead.
+  logic [RE_PATTERNS-1:0][11:0] re_subcarriers;
+  logic [RE_PATTERNS-1:0]       re_inside;
+  logic                         next_odd;
+
+  assign next_odd = !prb_index[0];
+
+  function automatic logic on_step(input logic [1:0] pattern_step, input logic odd);
+    case (pattern_step)
+      STEP_EVERY: return 1'b1;
+      STEP_EVEN:  return !odd;
+      STEP_ODD:   return odd;
+      default:    return 1'b0;
+    endcase
+  endfunction
+
+  for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_track
+    re_pattern_t loaded;
+    logic [1:0]  pattern_step;
+    logic [6:0]  wait_count, left_count;
+    logic        in_range, range_next, starts_at_zero;
+
+    assign loaded         = gate_bank ? patterns[1].re[r] : patterns[0].re[r];
+    assign starts_at_zero = loaded.first == '0 && loaded.count != '0;
+    assign range_next     = (in_range && left_count != 7'd1) ||
+                            (wait_count == 7'd1 && left_count != '0);
+
+    always_ff @(posedge clk)
+      if (loading) begin
+        re_subcarriers[r] <= re_gate[r] ? loaded.subcarriers : 12'h000;
+        pattern_step      <= loaded.step;
+        wait_count        <= loaded.first;
+        left_count        <= loaded.count;
+        in_range          <= starts_at_zero;
+        re_inside[r]      <= starts_at_zero && on_step(loaded.step, 1'b0);
+      end else if (running && step) begin
+        if (wait_count != '0)      wait_count <= wait_count - 7'd1;
+        else if (left_count != '0) left_count <= left_count - 7'd1;
+        in_range     <= range_next;
+        re_inside[r] <= range_next && on_step(pattern_step, next_odd);
+      end
+  end
+
+`ifndef SYNTHESIS
+  // check that a bank in use does not change between start and load
+  pattern_bank_t started_bank;
+
+  always_ff @(posedge clk)
+    if (start) started_bank <= patterns[ctx.bank];
+
+  always_ff @(posedge clk)
+    if (loading && (prb_gate != '0 || re_gate != '0) && patterns[gate_bank] != started_bank)
+      $error("re_mask: pattern bank %0d changed between start and load", gate_bank);
+`endif
+
   // Compare positions against the LTE band edges and DC
   logic        stage_valid, stage_alloc, stage_last;
   logic [11:0] at_or_above_low, below_dc, at_dc, below_high;
@@ -115,9 +230,18 @@ module re_mask
     else if (start) stage_valid <= 1'b0;
     else            stage_valid <= running && step;
 
+  logic [11:0] reserved_now, stage_reserved;
+
+  always_comb begin
+    reserved_now = blocked[0] ? 12'hFFF : 12'h000;
+    for (int r = 0; r < RE_PATTERNS; r++)
+      if (re_inside[r]) reserved_now = reserved_now | re_subcarriers[r];
+  end
+
   always_ff @(posedge clk) begin
-    stage_alloc <= prb_left[0];
-    stage_last  <= (prb_index == 7'(MAX_PRB - 1));
+    stage_alloc    <= prb_left[0];
+    stage_last     <= (prb_index == 7'(MAX_PRB - 1));
+    stage_reserved <= reserved_now;
     for (int sc = 0; sc < 12; sc++) begin
       at_or_above_low[sc] <= ($signed(15'(sc)) >= d_low);
       below_dc[sc]        <= ($signed(15'(sc)) < d_dc);
@@ -141,7 +265,7 @@ module re_mask
   always_ff @(posedge clk) begin
     out_alloc <= stage_alloc;
     out_last  <= stage_last;
-    out_mask  <= stage_alloc ? ~(crs_positions | dmrs_positions) : 12'h000;
+    out_mask  <= stage_alloc ? ~(crs_positions | dmrs_positions | stage_reserved) : 12'h000;
   end
 
 endmodule

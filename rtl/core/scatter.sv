@@ -12,6 +12,7 @@ module scatter
   input  logic            write_mode,
   input  logic [3:0]      symbol,
   input  slot_ctx_t       ctx,
+  input  pattern_bank_t [1:0] patterns,
   input  logic [2:0]      dc_mod6,
   input  logic            stop,
   output logic            done,
@@ -53,7 +54,7 @@ module scatter
   logic [11:0] scan_mask;
 
   re_mask scan (
-    .clk, .rst, .start(scan_start), .symbol, .ctx, .dc_mod6, .step(scan_step),
+    .clk, .rst, .start(scan_start), .symbol, .ctx, .patterns, .dc_mod6, .step(scan_step),
     .out_valid(scan_valid), .out_alloc(scan_alloc), .out_mask(scan_mask), .out_last(scan_last)
   );
 

@@ -12,6 +12,7 @@ module slot_ctrl
   input  logic            slot_start,
   input  logic            bind_deadline,
   input  crs_cfg_t        crs_cfg,
+  input  logic            pattern_current,
   input  logic            configured,
   input  logic            link_xrst,
   input  logic            ev_rvalid,
@@ -343,6 +344,7 @@ module slot_ctrl
                     default: begin
                       desc.rv      <= beat[1:0];
                       desc.c       <= beat[14:8];
+                      desc.reserve <= beat[27:16];
                       desc_collect <= 1'b0;
                       read_state   <= READ_CALC_LINEAR;
                     end
@@ -551,6 +553,7 @@ module slot_ctrl
         ctx.vshift    <= crs_cfg.vshift;
         ctx.lte_rbs   <= crs_cfg.lte_rbs;
         ctx.lte_dc    <= crs_cfg.lte_dc;
+        ctx.bank      <= pattern_current;
       end else if (ctx_valid && !ctx_ready &&
                    ((err_hit && ctx_is_err) || (xrst_abort && ctx_is_head))) begin
         // The datapath has not taken this context yet and would miss the abort, so the

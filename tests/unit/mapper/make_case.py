@@ -21,6 +21,10 @@ BASES = [100, 8188, 3]
 CRS_PORTS, VSHIFT, LTE_RBS, LTE_DC = 4, 4, 6, 30
 QM_B, LAYERS_B = QM, LAYERS
 
+# Pattern selection and the bank current at the bind. The testbench ties every pattern to zero,
+# so a selection changes no RE and only marks the bank in use.
+RESERVE, BANK = 0, 0
+
 # A slot with data carries at most nPRB x 12 x Nl x Qm = 40,704 bits in a symbol.
 MAX_SYMBOL_BITS = 40704
 
@@ -81,7 +85,7 @@ def randomize(rng):
 
 
 def main(out, seed, first, second):
-    global QM, LAYERS, QM_B, LAYERS_B
+    global QM, LAYERS, QM_B, LAYERS_B, RESERVE, BANK
     rng = random.Random(5 if seed is None else seed)
     if first:
         QM, LAYERS = first
@@ -97,6 +101,12 @@ def main(out, seed, first, second):
         if q > 0:
             break
     bases = BASES
+
+    # Draw the selection from its own generator, so every seed keeps its earlier case
+    if seed is not None:
+        pick = random.Random(-1 - seed)
+        RESERVE = pick.choice([0, 1 << pick.randrange(12), pick.randrange(4096)])
+        BANK = pick.randint(0, 1)
     if seed is not None:
         bases, base = [], rng.randrange(8192)
         for _ in range(rng.randint(1, min(6, q))):
@@ -112,6 +122,7 @@ def main(out, seed, first, second):
         span = max((p * width + width - 1) // 32 - p * width // 32 + 1 for p in range(32))
         print(f"      {width}-bit positions span up to {span} data words")
     print(f"      CRS ports {CRS_PORTS}, vshift {VSHIFT}, LTE RBs {LTE_RBS}, DC {LTE_DC}")
+    print(f"      patterns selected {RESERVE:03x}, bank {BANK}")
     k, nbuf = (10 * ZC, 50 * ZC) if BG == 2 else (22 * ZC, 66 * ZC)
     fillers = k - KP
     fs = KP - 2 * ZC
@@ -140,7 +151,8 @@ def main(out, seed, first, second):
         f"{max(1500, len(positions) * max(LAYERS, LAYERS_B) + 600)}\n"
         f"{CRS_PORTS << 22 | VSHIFT << 19 | LTE_RBS << 12 | LTE_DC:07x}\n"
         f"{FRAME} {SLOT} {S} {L}\n"
-        f"{len(flat)}\n")
+        f"{len(flat)}\n"
+        f"{RESERVE:03x} {BANK}\n")
     print(f"wrote two slots of {len(beats_a)} beats, {len(frames_a)} frames, "
           f"{sum(map(len, frames_a))} and {sum(map(len, frames_b))} words to {out}")
 
@@ -196,6 +208,7 @@ def build_slot(slot, bases, q, k0p, ncbp, positions, store, rng, qm, layers):
     payload[24:26] = KP.to_bytes(2, "little")
     payload[26:28] = NCB.to_bytes(2, "little")
     payload[28], payload[29] = RV, c
+    payload[30:32] = RESERVE.to_bytes(2, "little")
     beats = [1 << 32 | FRAME | slot << 10]
     beats += [2 << 32 | int.from_bytes(payload[4 * i:4 * i + 4], "little") for i in range(8)]
     for r, base in enumerate(bases):

@@ -17,6 +17,8 @@ module tb_carrier_core;
   int          case_beats, case_slot_beats, case_abort_beats, case_words, case_frames, case_cbs;
   int          case_gap;
   int          case_total_words;
+  logic [11:0] case_reserve;
+  logic        case_bank;
   logic [24:0] case_crs;
   logic [9:0]  case_frame;
   logic [3:0]  case_slot, case_s, case_l;
@@ -26,9 +28,9 @@ module tb_carrier_core;
     int fd;
     fd = $fopen("case.txt", "r");
     if (fd == 0) $fatal(1, "case.txt not found");
-    if ($fscanf(fd, "%d %d %d %d %d %d %d %h %d %d %d %d %d", case_beats, case_slot_beats,
+    if ($fscanf(fd, "%d %d %d %d %d %d %d %h %d %d %d %d %d %h %d", case_beats, case_slot_beats,
                 case_abort_beats, case_words, case_frames, case_cbs, case_gap, case_crs, case_frame,
-                case_slot, case_s, case_l, case_total_words) != 13)
+                case_slot, case_s, case_l, case_total_words, case_reserve, case_bank) != 15)
       $fatal(1, "case.txt is incomplete");
     $fclose(fd);
     symbol_gap  = case_gap;
@@ -58,10 +60,11 @@ module tb_carrier_core;
   logic            rel_valid;
   logic [27:0]     rel_data;
   carrier_events_t events;
+  logic [1:0]      pattern_used;
 
   carrier_core #(.CARRIER(CASE_CARRIER)) dut (
     .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_flush(1'b0), .crs_cfg,
-    .configured(1'b1),
+    .configured(1'b1), .pattern_current(case_bank), .patterns('0), .pattern_used,
     .link_xrst, .tx_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .store_re, .store_raddr_even, .store_raddr_odd, .store_rdata_even, .store_rdata_odd,
@@ -251,6 +254,19 @@ module tb_carrier_core;
       end
     end
 
+  // Check that only the bind's bank is flagged, and only for a slot that selects a pattern
+  logic [1:0] used_seen = '0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      used_seen <= used_seen | pattern_used;
+      if (pattern_used[~case_bank] || (case_reserve == '0 && pattern_used != '0)) begin
+        $display("ERROR: pattern banks %b flagged in use, selection %03x at bank %0d",
+                 pattern_used, case_reserve, case_bank);
+        errors++;
+      end
+    end
+
   // Check release entries
   int release_count = 0;
   int contexts_done = 0;
@@ -340,6 +356,9 @@ module tb_carrier_core;
       if (fail_count != (missing_cb ? 1 : 0)) errors++;
     end
     if (release_count != 2 * SYMBOLS || contexts_done != 2) errors++;
+    $display("pattern banks flagged %b, selection %03x at bank %0d, %b at the end", used_seen,
+             case_reserve, case_bank, pattern_used);
+    if (pattern_used != '0 || (case_reserve != '0 && !used_seen[case_bank])) errors++;
     if (released_count != 7'(two_slots ? 2 * case_cbs : missing_cb ? case_cbs - 1 :
                              abort_slot ? 1 : link_reset ? 0 : case_cbs)) errors++;
     if (errors == 0) $display("PASS");
