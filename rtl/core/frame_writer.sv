@@ -75,16 +75,28 @@ module frame_writer
 
   // Detect a tick for the released context
   logic tick_hits;
+  logic tick_writer;
   logic released_now;
   logic slot_free;
+  logic claim_ready;
 
   assign tick_hits    = sym_tick && entry_valid[rp] && !release_done[rp];
   logic [13:0] writer_released, release_claimed;
 
   assign writer_released = released[wp];
   assign release_claimed = claimed[rp];
-  assign released_now    = writer_released[symbol] || (tick_hits && rp == wp && sym_index == symbol);
+  assign tick_writer     = tick_hits && rp == wp && sym_index == symbol;
+  assign released_now    = writer_released[symbol] || tick_writer;
   assign slot_free    = (3'(claim_count - fb_frames_done) < 3'd2);
+
+  // Look up the release and the free frame slots a cycle ahead of the claim
+  // This keeps the symbol lookup and the slot count off the claim, which was the core clock's
+  // critical path. A writer that stays in W_FRAME keeps its entry and symbol, the lookup of the
+  // cycle before already includes that cycle's tick, and a transmit reset of that cycle blocks
+  // the claim, so only a tick of the current cycle remains to be checked.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) claim_ready <= 1'b0;
+    else     claim_ready <= state == W_FRAME && !released_now && slot_free && !tx_xrst;
 
   // Scatter one symbol
   logic        scatter_start, scatter_write, scatter_stop, scatter_done;
@@ -122,6 +134,7 @@ module frame_writer
   logic        next_symbol;
   logic        claim;
   logic [3:0]  last_symbol;
+  logic        word_before_last, word_last, wrote_before, at_last_word;
 
   assign last_symbol = 4'(wctx.s_first + wctx.l_len - 4'd1);
 
@@ -145,14 +158,14 @@ module frame_writer
       W_FRAME:
         if (entry_abandon[wp]) begin
           leave_context = 1'b1;
-        end else if (released_now) begin
-          scatter_start = 1'b1;
-        end else if (slot_free && !tx_xrst) begin
+        end else if (claim_ready && !tick_writer && !tx_xrst) begin
           // Claim the frame with its first header word. The release sees the claim from the next
           // cycle, and the remaining header words stay ahead of the reader at one a cycle.
           claim         = 1'b1;
           write_request = 1'b1;
           write_data    = header_word(3'd0, wctx, symbol, npos[wp], ndw[wp]);
+        end else if (released_now) begin
+          scatter_start = 1'b1;
         end
       W_HEADER:
         if (!entry_abandon[wp]) begin
@@ -185,7 +198,7 @@ module frame_writer
           write_request = 1'b1;
           if (word_index < 11'd7)
             write_data = header_word(word_index[2:0], wctx, symbol, npos[wp], ndw[wp]);
-          if (word_index == frame_length - 11'd1) begin
+          if (at_last_word) begin
             write_data    = {24'd0, STATUS_ABORTED_BIT};
             leave_context = 1'b1;
           end
@@ -193,6 +206,18 @@ module frame_writer
       default: ;
     endcase
   end
+
+  // Find the last word of the frame a cycle ahead
+  // The compare with the frame length is taken from the previous word index, with that cycle's
+  // write, so the padding does not end behind an 11-bit compare. The length is set at the claim,
+  // at least a cycle before the padding begins.
+  always_ff @(posedge clk) begin
+    word_before_last <= word_index == frame_length - 11'd2;
+    word_last        <= word_index == frame_length - 11'd1;
+    wrote_before     <= write_request;
+  end
+
+  assign at_last_word = wrote_before ? word_before_last : word_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -369,5 +394,27 @@ module frame_writer
             claimed[e][k] <= 1'b1;
         end
     end
+
+`ifndef SYNTHESIS
+  // check the early claim against the direct condition, which it may trail by one cycle
+  logic claim_direct, claim_direct_before;
+
+  assign claim_direct = state == W_FRAME && !entry_abandon[wp] && !released_now && slot_free &&
+                        !tx_xrst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      claim_direct_before <= 1'b0;
+    end else begin
+      claim_direct_before <= claim_direct;
+      if (claim && !claim_direct)
+        $error("frame_writer: claim of symbol %0d while released or without a free slot", symbol);
+      if (claim_direct && claim_direct_before && !claim)
+        $error("frame_writer: claim of symbol %0d held back for a second cycle", symbol);
+      if (state == W_PAD && at_last_word != (word_index == frame_length - 11'd1))
+        $error("frame_writer: last-word flag %0d at word %0d of %0d", at_last_word, word_index,
+               frame_length);
+    end
+`endif
 
 endmodule
