@@ -201,8 +201,14 @@ a crossing of its own. The table lists each with its readers.
      - event pulses into the counters and IRQ_STATUS
      - two board-reset flops on clk_core before the adders, so a pulse cut or a toggle glitched by
        the reset reaches only the first
+   * - core reset
+     - pattern-bank use flags of each carrier core, read by the COMMIT decision of the register
+       file
+     - two board-reset flops on clk_core. The reset clears the flags, which is their true value,
+       because it also clears every slot that could use a bank.
    * - board reset
-     - CRS_ACTIVE, the configured state, R0 and WINDOW read by slot control and the slot timer
+     - CRS_ACTIVE, the configured state, the pattern banks and current-bank bits, R0 and WINDOW read
+       by slot control, the RE mask units and the slot timer
      - these change only on a clock edge, except at the board reset, which asserts the core reset
        on the same rst_n edge
    * - core reset

@@ -457,6 +457,8 @@ COMMIT and a descriptor bind in the same core cycle    the bind copies the old C
                                                         current bank
 COMMIT while the bank it writes is in use               the COMMIT is pending, pattern shadow writes of the
                                                         carrier are refused and CRS_SHADOW writes accepted
+pattern shadow write in the cycle a pending COMMIT     the write is refused and flagged
+  is taken
 COMMIT while a slot is being counted or scattered       no effect on that slot, which uses its own copy
 counter read in the cycle the counter increments       the read returns the value before the increment
 IRQ_STATUS write-one-to-clear and a new event           the event wins and the bit stays set
