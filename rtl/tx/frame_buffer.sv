@@ -58,7 +58,7 @@ module frame_buffer
   end
 
   // Publish word count to tx
-  word_count_sync #(.W(12)) words_sync (
+  gray_sync #(.W(12), .DECODE_CYCLES(2)) words_sync (
     .src_clk(core_clk), .src_rst(core_rst), .src_count(words_published),
     .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_count(tx_words_written)
   );

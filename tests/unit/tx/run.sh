@@ -18,7 +18,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-
   --timescale 1ps/1ps --top-module tb_tx_link -Mdir "$build" -o tb_tx_link \
   "$root/rtl/pkg/fallow_pkg.sv" \
   "$root/rtl/common/gray_sync.sv" "$root/rtl/common/async_fifo.sv" "$root/rtl/common/dc_ram.sv" \
-  "$root/rtl/common/reset_sync.sv" "$root/rtl/tx/tx_reset_bridge.sv" "$root/rtl/tx/word_count_sync.sv" \
+  "$root/rtl/common/reset_sync.sv" "$root/rtl/tx/tx_reset_bridge.sv" \
   "$root/rtl/tx/encoder_8b10b.sv" "$root/rtl/tx/tx_channel.sv" "$root/rtl/tx/tx_link.sv" \
   "$root/rtl/tx/frame_buffer.sv" "$root/tests/unit/tx/tb_tx_link.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
