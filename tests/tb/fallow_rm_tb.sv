@@ -108,15 +108,11 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   int  frame_late_read [4] = '{-1, -1, -1, -1};
   real frame_late_read_at [4] = '{-1.0, -1.0, -1.0, -1.0};
 
-  // R0 in the board's register, which the checkers take at each slot start. It starts at the
-  // reset value, unlike the senders' R0, which the case sets from the start.
-  int  board_r0 = 7650;
-
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
                                           .count(column_count[c]), .core_reset(core_reset_seen),
                                           .board_reset(!rst_n), .link_reset(link_reset_seen), .finish(finish),
-                                          .board_r0(board_r0), .late_count(frame_late_read[c]),
+                                          .board_r0(r0_cycles), .late_count(frame_late_read[c]),
                                           .late_count_at(frame_late_read_at[c]),
                                           .done(checker_done[c]));
   end
@@ -480,9 +476,8 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   // alone keeps it.
   always @(negedge rst_n)
     if ($realtime > 1000.0) begin
-      set_board_r0($realtime, R0_DEFAULT);
-      board_r0 = R0_DEFAULT;
-      set_sender_r0($realtime, R0_DEFAULT);
+      set_r0(R0_BOARD, $realtime, R0_DEFAULT);
+      set_r0(R0_SENDER, $realtime, R0_DEFAULT);
     end
 
   always @(negedge tx_reset_seen)
@@ -571,13 +566,12 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
         if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&
             host_data[i] <= 32'd20000) begin
-          set_board_r0($realtime, int'(host_data[i]));
-          board_r0 = int'(host_data[i]);
+          set_r0(R0_BOARD, $realtime, int'(host_data[i]));
         end
       end else begin
         if (host_address[i] == 16'h0008 && read_data >= 32'd1000 && read_data <= 32'd20000 &&
             int'(read_data) != sender_r0_cycles) begin
-          set_sender_r0($realtime, int'(read_data));
+          set_r0(R0_SENDER, $realtime, int'(read_data));
           $display("%t sender takes R0 %0d", $realtime, sender_r0_cycles);
         end
         if (!host_care[i]) begin

@@ -52,12 +52,13 @@ package fallow_tb_pkg;
   // sender takes a value only from a read of the register, and its default at the board reset.
   localparam int R0_DEFAULT = 7650;
 
+  localparam bit R0_BOARD = 1'b0, R0_SENDER = 1'b1;
+
   int    r0_cycles = R0_DEFAULT;
   int    sender_r0_cycles = R0_DEFAULT;
-  real   board_r0_time [$];
-  int    board_r0_value [$];
-  real   sender_r0_time [$];
-  int    sender_r0_value [$];
+  real   r0_change_time [$];
+  int    r0_change_value [$];
+  bit    r0_change_owner [$];
   real   ppm0 = 0.0;
   real   ppm1 = 0.0;
   int    lane_skew_seed = 1;
@@ -209,31 +210,21 @@ package fallow_tb_pkg;
   endfunction
 
   // record a change of the board's or the sender's R0
-  function automatic void set_board_r0(input real now, input int value);
-    r0_cycles = value;
-    board_r0_time.push_back(now);
-    board_r0_value.push_back(value);
+  function automatic void set_r0(input bit owner, input real now, input int value);
+    if (owner == R0_SENDER) sender_r0_cycles = value;
+    else                    r0_cycles = value;
+    r0_change_time.push_back(now);
+    r0_change_value.push_back(value);
+    r0_change_owner.push_back(owner);
   endfunction
 
-  function automatic void set_sender_r0(input real now, input int value);
-    sender_r0_cycles = value;
-    sender_r0_time.push_back(now);
-    sender_r0_value.push_back(value);
-  endfunction
-
-  // R0 of the board's register and of the sender at a given time
-  function automatic int board_r0_at(input real at);
+  // R0 of the board's register or of the sender at a given time
+  function automatic int r0_at(input bit owner, input real at);
     int value;
     value = R0_DEFAULT;
-    foreach (board_r0_time[i]) if (board_r0_time[i] <= at) value = board_r0_value[i];
-    board_r0_at = value;
-  endfunction
-
-  function automatic int sender_r0_at(input real at);
-    int value;
-    value = R0_DEFAULT;
-    foreach (sender_r0_time[i]) if (sender_r0_time[i] <= at) value = sender_r0_value[i];
-    sender_r0_at = value;
+    foreach (r0_change_time[i])
+      if (r0_change_owner[i] == owner && r0_change_time[i] <= at) value = r0_change_value[i];
+    r0_at = value;
   endfunction
 
   // release offset of symbol k in ns

@@ -194,7 +194,7 @@ module link_sender import fallow_tb_pkg::*; #(
       if (slot_first[stat_slot] >= 0.0 && slot_first[stat_slot] < slot_time[stat_slot] &&
           (!run_ahead || stat_slot == 0 ||
            slot_first[stat_slot] < slot_time[stat_slot - 1] +
-                                   real'(board_r0_at(slot_time[stat_slot - 1])) * CORE_PERIOD_NS ||
+                                   real'(r0_at(R0_BOARD, slot_time[stat_slot - 1])) * CORE_PERIOD_NS ||
            slot_first[stat_slot] < slot_last[stat_slot - 1])) begin
         $display("%t FAIL link%0d slot %0d: input began too early", $realtime, LINK, stat_slot);
         other_failures++;
@@ -212,7 +212,7 @@ module link_sender import fallow_tb_pkg::*; #(
     slot = frame_slot[f];
     if (slot < started) return 1'b1;
     if (!run_ahead || started == 0 || slot != started) return 1'b0;
-    r0 = sender_r0_at(slot_time[slot - 1]);
+    r0 = r0_at(R0_SENDER, slot_time[slot - 1]);
     if (sender_r0_cycles > r0) r0 = sender_r0_cycles;
     return slot_left[slot - 1] == 0 &&
            $realtime >= slot_time[slot - 1] + real'(r0) * CORE_PERIOD_NS;
