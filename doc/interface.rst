@@ -361,7 +361,9 @@ and every carrier is exact again from the second slot after the reset with no ho
 reset that follows the board reset is not counted.
 
 While the core is in reset, reads return the register values, and every write is refused: no
-register changes, and IRQ_STATUS bit 7 is set. A write is admitted only when a two-flop synchronizer
+register changes, and IRQ_STATUS bit 7 is set. During the board reset, which also resets the core, a
+read returns all ones (0xFFFFFFFF) instead, because the read data register is held at that value.
+A write is admitted only when a two-flop synchronizer
 of the core reset shows the core out of reset, which it does two core cycles after the core reset
 ends, and an admitted write is applied whole. A write in the first two cycles of a core reset can
 still be admitted. Events that happen in the core while it is in reset (a code error, an alignment
