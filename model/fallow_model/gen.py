@@ -532,7 +532,8 @@ def generate(case, outdir):
         "ppm0 %d" % case.ppm[0], "ppm1 %d" % case.ppm[1],
         "lane_skew_seed %d" % case.lane_skew_seed, "r0 %d" % case.r0,
         "slots %d" % case.slots, "warmup_slots %d" % case.warmup,
-        "run_ahead %d" % (case.sender == "run_ahead")])
+        "run_ahead %d" % (case.sender == "run_ahead"),
+        "commit_at_bind %d" % bool(case.commit and case.commit.get("at_bind"))])
     print("  events.txt: %d events, params.txt written" % len(events))
 
     # Write the input link streams and check their load

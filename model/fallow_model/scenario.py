@@ -142,9 +142,20 @@ class Scenario:
             return self.slot_start_ns(reset["commit"]["slot"]) + int(reset["commit"]["at_us"] * 1000)
         return self.reset_ns(reset) + int(reset["duration_us"] * 1000) + 10_000
 
+    def commit_effect_ns(self):
+        """Time from which the first COMMIT counts for a bind.
+
+        A COMMIT at a bind reaches the register file in the cycle in which its slot's held
+        descriptors are bound, and that bind takes the state before it, so it counts just after
+        the slot start.
+        """
+        if self.commit is not None and self.commit.get("at_bind"):
+            return self.slot_start_ns(self.commit["slot"]) + 1
+        return self.commit_ns()
+
     def commit_times(self):
         """Times of every COMMIT of the host: the first, one after each board reset, and each change."""
-        times = [self.commit_ns()] + [self.recommit_ns(reset) for reset in self.board_resets()]
+        times = [self.commit_effect_ns()] + [self.recommit_ns(reset) for reset in self.board_resets()]
         times += [self.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000) for change in self.crs_changes]
         return times
 
@@ -317,7 +328,15 @@ def build(name, text):
     if scenario.commit is not None:
         commit = scenario.commit
         before_first = commit["slot"] == 0 and 20 <= scenario.first_strobe_ns / 1000 + commit["at_us"] and commit["at_us"] <= -5
-        if not (before_first or (0 <= commit["slot"] < scenario.slots and 20 <= commit["at_us"] <= 990)):
+
+        # A COMMIT at a bind starts its write just before its slot's strobe, so that the write
+        # lands on the bind of the descriptors that the run-ahead sender has sent ahead.
+        if commit.get("at_bind"):
+            if not (scenario.sender == "run_ahead" and 1 <= commit["slot"] < scenario.slots
+                    and -2 <= commit["at_us"] <= 0):
+                raise ScenarioError("a COMMIT at a bind needs the run-ahead sender and must start up to 2 us "
+                                    "before the strobe of a slot after slot 0")
+        elif not (before_first or (0 <= commit["slot"] < scenario.slots and 20 <= commit["at_us"] <= 990)):
             raise ScenarioError("the first COMMIT must come 20 to 990 us into a slot of the case, or 5 us or more "
                                 "before the first strobe and 20 us or more after the start")
 

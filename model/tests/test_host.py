@@ -188,3 +188,17 @@ def test_commit_before_the_first_strobe(tmp_path):
     for bad in ("{slot: 0, at_us: -25}", "{slot: 0, at_us: -2}", "{slot: 0, at_us: 50}"):
         with pytest.raises(scenario.ScenarioError, match="COMMIT"):
             generate(tmp_path, BASE + "commit: %s\n" % bad, "bad")
+
+
+def test_commit_at_a_bind(tmp_path):
+    # A COMMIT that meets the binds of its slot leaves that slot unconfigured
+    text = BASE + "sender: run_ahead\ncommit: {slot: 2, at_us: -0.231, at_bind: true}\n"
+    case, events = generate(tmp_path, text)
+    assert not case.configured(2) and case.configured(3)
+    assert ["qspi_write", str(2 * 1_000_000 + 40_000 - 231), "004", "00000001"] in events
+    assert "commit_at_bind 1" in (tmp_path / "case" / "params.txt").read_text()
+    for bad in ("sender: at_strobe\ncommit: {slot: 2, at_us: -0.231, at_bind: true}",
+                "sender: run_ahead\ncommit: {slot: 0, at_us: -0.231, at_bind: true}",
+                "sender: run_ahead\ncommit: {slot: 2, at_us: -3, at_bind: true}"):
+        with pytest.raises(scenario.ScenarioError, match="COMMIT at a bind"):
+            generate(tmp_path, BASE + bad + "\n", "bad")

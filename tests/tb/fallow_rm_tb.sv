@@ -162,6 +162,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   // read the case
   int case_r0 = R0_DEFAULT;
+  int commit_at_bind = 0;
 
   task automatic read_params();
     string path, name, value;
@@ -179,6 +180,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       else if (name == "ppm1") ppm1 = number;
       else if (name == "lane_skew_seed") lane_skew_seed = int'(number);
       else if (name == "r0") case_r0 = int'(number);
+      else if (name == "commit_at_bind") commit_at_bind = int'(number);
     end
     $fclose(fd);
     $display("params: ppm0 %0.1f, ppm1 %0.1f, lane skew seed %0d, r0 %0d", ppm0, ppm1, lane_skew_seed,
@@ -731,6 +733,52 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 `endif
   endtask
 
+  // check that the first COMMIT meets the binds
+  // A case can time its first COMMIT so that the register file applies it in the cycle in which
+  // every carrier binds a held descriptor. One cycle earlier would make that slot exact and one
+  // cycle later would not test the bind at all, so the coincidence is checked here.
+  int commit_binds = -1;
+
+`ifdef FALLOW_TB_NETLIST
+  initial begin
+    wait (setup_done === 1'b1);
+    if (commit_at_bind != 0) begin
+      $display("FAIL a netlist run cannot watch the binds of a COMMIT at a bind");
+      other_failures++;
+    end
+  end
+`else
+  logic [3:0] bind_now;
+
+  for (genvar c = 0; c < 4; c++) begin : g_bind
+    assign bind_now[c] = dut.g_carrier[c].core.control.push_desc;
+  end
+
+  always @(posedge dut.clk_core)
+    if (commit_at_bind != 0 && commit_binds < 0 && dut.regs.write && dut.regs.access_addr == 16'h0004 &&
+        dut.regs.access_data[0]) begin
+      commit_binds = $countones(bind_now);
+      $display("%t COMMIT applied with the binds of carriers %04b", $realtime, bind_now);
+    end
+
+  // report the first binds to show how far they are from the COMMIT
+  logic first_binds_seen = 1'b0;
+
+  always @(posedge dut.clk_core)
+    if (commit_at_bind != 0 && !first_binds_seen && bind_now != 4'b0000) begin
+      first_binds_seen = 1'b1;
+      $display("%t first binds, carriers %04b", $realtime, bind_now);
+    end
+`endif
+
+  task automatic check_commit_binds();
+    if (commit_at_bind != 0 && commit_binds != 4) begin
+      $display("FAIL the first COMMIT met the binds of %0d carriers, not all four",
+               commit_binds < 0 ? 0 : commit_binds);
+      other_failures++;
+    end
+  endtask
+
   // end of the run
   initial begin
     int violations;
@@ -773,6 +821,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     $display("output links: %0d and %0d code errors, %0d and %0d column slips", receiver0.code_errors,
              receiver1.code_errors, receiver0.slips, receiver1.slips);
     for (int c = 0; c < 4; c++) check_release(c);
+    check_commit_binds();
     report_first_frames();
     report_buffer();
     if (frames_passed + frames_failed == 0) begin

@@ -45,7 +45,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `r0` | release offset in core cycles, written over QSPI and read back when not 7,650 | 7,650 |
 | `window` | strobe window in core cycles, written over QSPI when not 90 | 90 |
 | `irq_mask` | IRQ_MASK, written over QSPI when not 0 | 0 |
-| `commit` | `slot` and `at_us` of the host's first COMMIT, 20 to 990 us into the slot | 110 us after the first strobe |
+| `commit` | `slot` and `at_us` of the host's first COMMIT, 20 to 990 us into the slot, and `at_bind` for a write that starts up to 2 us before the strobe and lands in the cycle in which the run-ahead sender's held descriptors of that slot are bound | 110 us after the first strobe |
 | `count_slots` | the register sweep expects every per-carrier counter as the model counts it, which needs a case without resets, link or strobe faults, input errors and bad, early or renumbered descriptors | false |
 | `ppm` | clock error of input links 0 and 1 | 0 and 0 |
 | `lane_skew_seed` | seed of the random lane phase at power-up | `seed` |

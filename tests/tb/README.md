@@ -36,7 +36,7 @@ The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot 
 
 | File | Contents |
 |---|---|
-| `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0`, the slot counts and `run_ahead` (the senders' rule, 0 or 1), one `name value` a line |
+| `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0`, the slot counts, `run_ahead` (the senders' rule, 0 or 1) and `commit_at_bind` (1 when the first COMMIT must land on the binds of its slot), one `name value` a line |
 | `events.txt` | time-ordered event lines, times in ns (see below) |
 | `link0.txt`, `link1.txt` | the input frames in the preferred sending order, each a `frame` line and its columns in hex (header, payload, CRC) |
 | `expect0.txt` to `expect3.txt` | the expected symbol frames of each carrier, each a `frame` line with slot, symbol, length and flags, then its words |
