@@ -95,7 +95,8 @@ crossings-netlist: synth
 
 crossings: synth
 	@echo "== clock-domain crossings with routed delays, seed $(SEED)"
-	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json --self-test $(BUILD)/crossings
+	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json --self-test $(BUILD)/crossings \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json
 	flow/check_crossings.py --netlist $(BUILD)/synth/fallow_rm.json \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --routed $(BUILD)/pnr/seed$(SEED)/routed.json
 

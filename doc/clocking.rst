@@ -212,8 +212,9 @@ a crossing of its own. The table lists each with its readers.
      - Gray count synchronizer and release FIFO pointer synchronizer on tx_word_clk
      - two-flop synchronizers. A torn first sample needs four more edges to reach a framer flop,
        and the word-clock end clears all of them within three edges. This holds while the
-       word-clock end catches the reset less than about 16 ns after the core end, which is argued
-       from the routed delay (2.65 ns on seed 4) and not constrained.
+       word-clock end catches the reset less than about 16 ns after the core end. The path is not
+       constrained, and the routed crossing check fails when the core reset reaches the
+       word-clock end later than that after the core reset flop's clock edge.
    * - word-clock end of an output crossing
      - buffer read side (asynchronous clear) and the framer (synchronous clear, same cycle)
      - the framer takes nothing in the reset cycle, so it never reads the cleared flops then

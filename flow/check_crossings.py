@@ -460,12 +460,15 @@ class Routed:
     def __init__(self, path):
         report = json.load(open(path))
         self.net_delay = collections.defaultdict(float)
+        self.arrival = collections.defaultdict(float)
         for net in report.get("detailed_net_timings", []):
             for endpoint in net["endpoints"]:
                 delay = endpoint["delay"]
                 delay = max(delay) if isinstance(delay, list) else delay
                 pair = (synthesized_name(net["driver"]), synthesized_name(endpoint["cell"]))
                 self.net_delay[pair] = max(self.net_delay[pair], delay)
+                pin = (synthesized_name(endpoint["cell"]), endpoint["port"])
+                self.arrival[pin] = max(self.arrival[pin], delay)
         if not self.net_delay:
             fail("%s has no detailed net timings (run nextpnr with --detailed-timing-report)" % path)
         self.logic_delay = 0.0
@@ -520,6 +523,58 @@ SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "IDDRX2F", "ODDRX2F", "
               "ECLKSYNCB", "ECLKBRIDGECS"}
 
 
+# ------------------------------------------------------------------------- output crossing reset
+
+def reset_catch_bound(path):
+    """Largest time in ns from the core end of an output crossing to its word-clock end catching a reset."""
+    text = " ".join(open(path).read().split())
+    match = re.search(r"word-clock end catches the reset less than about ([\d.]+) ns after the core end", text)
+    if not match:
+        fail("%s gives no bound for the word-clock end of an output crossing catching a reset" % path)
+    return float(match.group(1))
+
+
+def flops_of(netlist, net):
+    """Flops that drive a bit of the named net."""
+    bits = netlist.module["netnames"].get(net, {}).get("bits", [])
+    return sorted(name for name, cell in netlist.cells.items()
+                  if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in bits)
+
+
+def check_reset_catch(netlist, routed, bound, basis):
+    """Routed arrival of the core reset at both ends of every transmit bridge.
+
+    nextpnr gives each endpoint of a net the arrival time from the clock edge of the path's start
+    flop, and at each clear the latest arrival of any of its start flops is taken. At the
+    word-clock end these are the core reset and transmit reset flops. The core end asserts no
+    earlier than the core reset flop, so the figure bounds how long after the core end the
+    word-clock end catches the reset.
+    """
+    print()
+    print("crossings: output crossing reset, routed arrival at the asynchronous clear of each end")
+    print("%-8s %14s %14s  %s" % ("carrier", "word-clock end", "core end", ""))
+    problems, worst = 0, None
+    for carrier in range(4):
+        bridge = "g_carrier[%d].tx_bridge" % carrier
+        delays = {}
+        for side in ("b_side", "a_side"):
+            flops = flops_of(netlist, "%s.%s.stage" % (bridge, side))
+            found = [routed.arrival.get((flop, "LSR")) for flop in flops]
+            delays[side] = None if len(flops) != 2 or None in found else max(found)
+        if delays["b_side"] is None or delays["a_side"] is None:
+            problems += 1
+            print("%-8d %14s %14s  FAIL no routed arrival at %s" % (carrier, "-", "-", bridge))
+            continue
+        status = "FAIL" if delays["b_side"] > bound else ""
+        problems += bool(status)
+        worst = delays["b_side"] if worst is None else max(worst, delays["b_side"])
+        print("%-8d %14.3f %14.3f  %s" % (carrier, delays["b_side"], delays["a_side"], status))
+    if worst is not None:
+        print("crossings: the word-clock ends catch the core reset within %.3f ns, bound %.3f ns (%s)%s"
+              % (worst, bound, basis, ", FAIL" if worst > bound else ""))
+    return problems
+
+
 # ------------------------------------------------------------------------------------ self-test
 
 def self_test(options):
@@ -559,6 +614,19 @@ def self_test(options):
     if result.returncode != 1 or len(caught) != 2:
         fail("self-test: the broken crossings were not both reported (%s)" % ", ".join(caught or ["none"]))
     print("crossings: self-test passed, both broken crossings reported")
+
+    # Tighten the bound of the output crossing reset below any routed path
+    if options.report:
+        command = [sys.executable, __file__, "--netlist", options.netlist, "--doc", options.doc,
+                   "--report", options.report, "--reset-path-only", "--reset-bound", "0.1"]
+        result = subprocess.run(command, capture_output=True, text=True)
+        open(os.path.join(options.self_test, "tight_reset.txt"), "w").write(result.stdout)
+        lines = [line for line in result.stdout.splitlines() if "catch the core reset" in line]
+        for line in lines:
+            print("    " + line.strip())
+        if result.returncode != 1 or not lines or "FAIL" not in lines[-1]:
+            fail("self-test: a reset bound of 0.1 ns was not reported as exceeded")
+        print("crossings: self-test passed, the output crossing reset fails a bound of 0.1 ns")
     return 0
 
 
@@ -571,15 +639,33 @@ def main():
     parser.add_argument("--report", help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("--routed", help="nextpnr --write JSON of the same run, to check it matches")
     parser.add_argument("--self-test", metavar="DIR",
-                        help="write a netlist with two broken crossings into DIR and check that both fail")
+                        help="write a netlist with two broken crossings into DIR and check that both fail, "
+                             "and with --report check that a tightened reset bound fails")
+    parser.add_argument("--reset-bound", type=float, metavar="NS",
+                        help="bound on the output crossing reset path instead of the one in the document")
+    parser.add_argument("--reset-path-only", action="store_true",
+                        help="check only the routed output crossing reset path")
     options = parser.parse_args()
     if options.self_test:
         return self_test(options)
 
     table = read_table(options.doc)
     print("crossings: %d rows in the crossing table of %s" % (len(table), options.doc))
+    if options.reset_bound is None:
+        reset_bound, reset_basis = reset_catch_bound(options.doc), options.doc
+    else:
+        reset_bound, reset_basis = options.reset_bound, "--reset-bound"
     print("crossings: reading %s" % options.netlist)
     netlist = Netlist(options.netlist)
+
+    if options.reset_path_only:
+        if not options.report:
+            fail("--reset-path-only needs --report")
+        problems = check_reset_catch(netlist, Routed(options.report), reset_bound, reset_basis)
+        print()
+        print("crossings: FAIL, %d problems" % problems if problems else "crossings: output crossing reset within its bound")
+        return 1 if problems else 0
+
     crossings = find_crossings(netlist)
     print("crossings: %d crossing groups" % len(crossings))
 
@@ -661,6 +747,7 @@ def main():
             print("%-4s %-58s %-40s %8.3f %8s  %s %s" % (row or "-", destination[:58], source[:40], worst,
                                                         "-" if bound is None else "%.3f" % bound, basis, status))
         print("crossings: %d paths without a routed delay" % unmatched)
+        problems += check_reset_catch(netlist, routed, reset_bound, reset_basis)
 
     print()
     if problems:
