@@ -109,6 +109,28 @@ seeds_rule() {
   [ $committed = yes ] && [ $others -ge 1 ]
 }
 
+# Check the crossings of every seed's routed design. A seed that left none has already failed the
+# seeds step and is named here, and the committed seed must have one.
+crossings_rule() {
+  local status=0 result figure
+  for s in 1 2 3 4; do
+    if [ ! -f "$build/pnr/seed$s/report.json" ] || [ ! -f "$build/pnr/seed$s/routed.json" ]; then
+      echo "seed $s: no routed design, not checked"
+      [ "$s" = "$seed" ] && status=1
+      continue
+    fi
+    if make crossings BUILD="$build" SEED="$s" > "$out/crossings-seed$s.log" 2>&1; then
+      result=passed
+    else
+      result=FAILED
+      status=1
+    fi
+    figure=$(grep -oE 'catch the core reset within [0-9.]+ ns' "$out/crossings-seed$s.log" | tail -1)
+    echo "seed $s: $result, ${figure:-no reset figure}, log in $out/crossings-seed$s.log"
+  done
+  return $status
+}
+
 # The seeds take longest, so they place and route while the simulations run. After a failed
 # synthesis they run in turn instead, because both sides would start it again at once.
 step synth "grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' $build/synth/utilization.txt | awk '{print \$2, \$1}'" \
@@ -136,8 +158,7 @@ step fourstate "grep -E '^fourstate: (passed|FAIL)' $out/fourstate.log | tail -1
 step gate-sim "grep -E '^gate: (passed|FAIL)' $out/gate-sim.log | tail -1" \
   make gate-sim BUILD="$build"
 step_wait seeds "$seeds_figures"
-step crossings "grep -E '^crossings: (every|FAIL)' $out/crossings.log | tail -1" \
-  make crossings BUILD="$build" SEED="$seed"
+step crossings "grep -E '^seed [0-9]:' $out/crossings.log | sed 's/, log in.*/;/'" crossings_rule
 step bitstream "ls -l $out/fallow_rm.bit | awk '{print \$5 \" bytes\"}'" \
   ecppack --compress "$build/pnr/seed$seed/fallow_rm.config" "$out/fallow_rm.bit"
 
