@@ -112,7 +112,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     frame_checker #(.CARRIER(c)) frames (.setup_done(setup_done), .column(column[c]),
                                           .count(column_count[c]), .core_reset(core_reset_seen),
                                           .board_reset(!rst_n), .link_reset(link_reset_seen), .finish(finish),
-                                          .board_r0(r0_cycles), .late_count(frame_late_read[c]),
+                                          .late_count(frame_late_read[c]),
                                           .late_count_at(frame_late_read_at[c]),
                                           .done(checker_done[c]));
   end

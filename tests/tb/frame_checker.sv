@@ -15,7 +15,6 @@ module frame_checker import fallow_tb_pkg::*; #(
   input  logic        board_reset,
   input  logic        link_reset,
   input  logic        finish,
-  input  int          board_r0,
   input  int          late_count,
   input  real         late_count_at,
   output logic        done
@@ -102,13 +101,13 @@ module frame_checker import fallow_tb_pkg::*; #(
     wait (setup_done === 1'b1);
     foreach (slot_time[s]) begin
       if (slot_time[s] > $realtime) #(slot_time[s] - $realtime);
-      slot_r0.push_back(board_r0);
+      slot_r0.push_back(r0_cycles);
     end
   end
 
   function automatic int r0_of(input int slot);
     if (slot >= 0 && slot < slot_r0.size()) r0_of = slot_r0[slot];
-    else r0_of = board_r0;
+    else r0_of = r0_cycles;
   endfunction
 
   task automatic load_expected();
