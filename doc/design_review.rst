@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed before any design work by working concrete cases through it: rates,
 buffer depths, clock crossings, resources and pins. Every finding below comes with the case that
 fails. Findings DR-1 to DR-12 come from that review, DR-13 and DR-14 from a review of the
-1024QAM change, and DR-15 to DR-19 from a review of the release 1.2 plan. SR-1 to SR-6 come from a second reading of the
+1024QAM change, DR-15 to DR-19 from a review of the release 1.2 plan, and DR-20 to DR-24 from a review of the
+release 1.3 plan. SR-1 to SR-6 come from a second reading of the
 plan, in which nothing was run. A-1 to A-4 record the architecture changes made since, each with
 the case worked against it.
 
@@ -212,6 +213,51 @@ Review findings
        flight and three phases, 750 frames a channel; with the buffer's read side cleared ahead of
        the cut flag, the DR-19 case, it fails 90 times), the frame checkers' FRAME_LATE comparison
        in every case
+   * - DR-20
+     - COMMIT 1 makes bank B current, a carrier binds its next slot with B, and COMMIT 2, admitted
+       a cycle later before the use flag shows B in use, overwrites B. The slot then counts with
+       one table and scatters with another, and later slots go out misaligned with status zero.
+     - serious
+     - A COMMIT writes only the bank that is not current and that no live slot uses. The use flags
+       pass a register in the carrier core and two board-reset flops, so a bank counts as used
+       for four cycles after it stops being current, one more than the flags need.
+     - ``tests/unit/top/run.sh`` (a second COMMIT from 4 cycles before to 10 cycles after a switch
+       with a bind in the switch cycle; fails with a guard of two cycles), the top-level
+       assertion that no bank is written under a live slot that uses it, in every case
+   * - DR-21
+     - With the CRS banked with the patterns, a CRS_SHADOW write while a COMMIT is pending is
+       refused, so a release 1.2 host sequence loses a CRS change and a carrier keeps the old CRS
+       with status zero.
+     - moderate
+     - Only pattern shadow writes are refused while a COMMIT is pending. The COMMIT takes the CRS
+       values at its write, and CRS_ACTIVE changes with the current bank when it is taken.
+     - ``tests/cases/ci_patterns_commit.yaml`` (a CRS_SHADOW write accepted and a pattern write
+       refused and flagged inside the pending window), ``tests/unit/top/run.sh``
+   * - DR-22
+     - The blocked-PRB load starts at the slot context select in the frame writer's scatter and
+       ORs the gated bitmaps in the same cycle, on a unit whose scatter already carries the worst
+       clk_core path of release 1.2.
+     - moderate
+     - The RE mask registers the pattern gates (selection, symbol bit, bank) at its start and loads
+       the patterns in the next cycle, so each scan begins a cycle later and the output keeps its
+       two stages. The carrier core is timed alone at 120 MHz.
+     - ``runs/2026-12-21-mask-ooc.md`` (carrier core alone, four seeds), ``tests/unit/mask/run.sh``
+   * - DR-23
+     - A second COMMIT a slot after the first, or 50 us after the strobe at the default R0, never
+       goes pending, so a test placed there does not reach the pending path.
+     - minor
+     - The interface states the window: 13.6 us after the slot start at the default R0, 150.9 us at
+       R0 = 20,000 and none below 6,422 cycles.
+     - ``tests/cases/ci_patterns_commit.yaml`` (R0 = 20,000, a COMMIT 20 us after the slot start,
+       COMMIT_STATUS read pending), the top-level assertion that no slot binds while its
+       carrier's COMMIT is pending
+   * - DR-24
+     - A slot whose REs are mostly reserved has a small E but the same Ncb, so the input budget
+       of three input bits per output bit holds only if the DU counts the reserved REs when it
+       chooses the code rate.
+     - note
+     - The interface states it as a sender obligation beside the input budget.
+     - none, a sender rule
 
 Second reading
 --------------
@@ -752,3 +798,68 @@ R2-1 to R2-6 come from reading release 1.1 as a product, and R2-7 and R2-8 from 
        own, so the pulse is counted whatever the core reset does.
      - argued. The frame checkers compare LATE frames with FRAME_LATE in every case, and no case
        places a frame running out of data in that window.
+
+Release 1.3 reading
+-------------------
+
+R3-1 to R3-6 come from reading release 1.2 (commit 0f1e382) as a product before the reserved
+resources were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - clk_core on seed 1 fell to 107.52 MHz, below release 1.1's worst seed, on the frame
+       writer's scatter path (7.28 of 9.30 ns in routing), and the reserved resources add logic to
+       that unit.
+     - moderate
+     - The pattern gates are registered at the scan's start (DR-22). Alone at 120 MHz the carrier
+       core then failed in the frame writer's claim and padding control, so the claim is prepared
+       a cycle ahead and the last padding word found from registered compares, each with a
+       simulation check.
+     - ``runs/2026-12-21-mask-ooc.md``, the seeds of the release run
+   * - R3-2
+     - No case brought slot control's live list to three contexts, so its space flag branch and
+       planted fault 11 were unchecked.
+     - moderate
+     - ``ci_reacquire_mid_frame.yaml`` holds three live contexts in every carrier for about 7.5 us
+       (a re-acquisition while the writer pads out the last frame of the slot before at R0 =
+       20,000). Four contexts cannot occur, because a push at three needs the context register's
+       ready, which rises only in the cycle in which a finished context leaves the list. The space
+       flag therefore never falls, and its branch stays with its simulation check.
+     - ``tests/cases/ci_reacquire_mid_frame.yaml``, planted fault row 11, now caught
+   * - R3-3
+     - The output crossing reset's bound (the word-clock end catches a core reset less than about
+       16 ns after the core end) rested on one routed delay.
+     - minor
+     - The crossing check reads the routed arrival of the core reset at every transmit bridge's
+       word-clock end and fails above the bound, which it takes from the clock and reset plan.
+       The release runs it on every routed seed.
+     - ``make crossings`` (its self-test fails a 0.1 ns bound), release step ``crossings``
+   * - R3-4
+     - A host read during the board reset returns all ones, which the interface did not state.
+     - minor
+     - The interface states it.
+     - none, a documented value. The generator does not read during a board reset.
+   * - R3-5
+     - A board reset in mid-run followed by a late COMMIT, and a COMMIT in the cycle of an
+       unconfigured carrier's first bind, were not simulated at the top level.
+     - minor
+     - Both are cases. The second times its COMMIT write to land in the cycle of every carrier's
+       first bind, and the testbench fails the case unless the write and all four binds fall in
+       one core cycle.
+     - ``tests/cases/ci_board_reset_commit.yaml``, ``tests/cases/ci_commit_at_bind.yaml``
+   * - R3-6
+     - The transmit count's synchronizer, the QSPI tasks of the two host testbenches and the
+       testbench's R0 history were each written twice.
+     - note
+     - ``gray_sync`` takes a two-cycle decode option in place of its copy (shown equivalent by
+       induction in Yosys), both host testbenches include one set of QSPI tasks, and the
+       testbench keeps one R0 history with one lookup.
+     - ``tests/unit/tx/run.sh``, ``tests/unit/top/run.sh``, every case
