@@ -29,12 +29,15 @@ symbol buffer: 766920 reads, smallest lead of write over read: data 60610.2 ns, 
 560 passed, 0 failed
 ```
 
-The same `make sim-ci` failed `ci_unconfigured.yaml`, a release 1.2 case that reads VERSION and
-expects release 1.2:
+The same `make sim-ci` failed `ci_unconfigured.yaml`, a release 1.2 case that read VERSION and
+expected release 1.2:
 
 ```
    2540.550 us FAIL qspi read 001c = 00010003, expected 00010002
 ```
+
+After the merge of main at d12e84c, which updates that case, the five pattern cases and
+`ci_unconfigured.yaml` all passed again (93 to 123 s each, six side by side).
 
 ## Planted faults
 
