@@ -49,11 +49,13 @@ it. The table gives the first failing check, which was a frame word in every cas
 | RE pattern 0 reserves in every symbol | carrier 0 slot 1 symbol 0 | carrier 0 slot 2 symbol 0 | carrier 0 slot 2 symbol 0 | carrier 3 slot 2 symbol 0 | carrier 0 slot 2 symbol 0 |
 | PRB pattern 1 never applied | carrier 0 slot 5 symbol 0 | carrier 0 slot 2 symbol 0 | carrier 0 slot 2 symbol 0 | carrier 0 slot 2 symbol 0 | passed |
 | even and odd PRB steps swapped | carrier 0 slot 1 symbol 0 | carrier 3 slot 2 symbol 0 | carrier 2 slot 2 symbol 0 | carrier 1 slot 2 symbol 1 | carrier 2 slot 2 symbol 8 |
-| PRB patterns applied without their selection bit | carrier 0 slot 0 symbol 0 | carrier 1 slot 2 symbol 1 | carrier 1 slot 2 symbol 3 | carrier 1 slot 5 symbol 1 | passed |
+| PRB patterns applied without their selection bit | carrier 0 slot 0 symbol 0 | passed | passed | carrier 1 slot 5 symbol 1 | passed |
 | an RE pattern's range runs past its count | carrier 1 slot 1 symbol 3 | carrier 2 slot 2 symbol 2 | carrier 0 slot 2 symbol 0 | carrier 3 slot 2 symbol 0 | carrier 3 slot 3 symbol 0 |
 | RE patterns always read from bank 0 | carrier 0 slot 1 symbol 0 | carrier 0 slot 2 symbol 0 | carrier 2 slot 2 symbol 0 | carrier 3 slot 2 symbol 0 | carrier 0 slot 2 symbol 0 |
 
-The switch case has no PRB pattern 1, and every one of its slots that holds a PRB pattern selects
+The CSI-RS and limits cases do not see the selection-bit fault, because none of their slots
+leaves a defined PRB pattern unselected, so only the LTE and commit cases check that bit. The
+switch case has no PRB pattern 1, and every one of its slots that holds a PRB pattern selects
 it, so it cannot see the second and fourth faults. With the swapped steps the limits case sent
 carrier 2's slot 2 with data, because its RE pattern on even PRBs no longer covered PRB 70 and Q
 reached C. The bank fault fails every case, because after the first COMMIT every slot uses bank 1,
