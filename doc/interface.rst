@@ -432,19 +432,23 @@ current at its bind, together with its CRS copy. A COMMIT takes every carrier's 
 write. For each carrier it then copies the pattern shadow into the bank that is not current, makes
 that bank current and loads CRS_ACTIVE and CONFIGURED, all in one core cycle, as soon as no live
 slot uses that bank. A slot uses its bank from its bind until its last frame is released, and only
-when it has data and selects at least one pattern. A bank also counts as used for four core cycles
+when its descriptor passed the checks at the bind (C = 0 and Q < C included) and selects at least
+one pattern. A bank also counts as used for four core cycles
 after it stops being current, because a slot bound in the cycle of the switch shows its use that
 much later. Until the carrier's COMMIT is taken it is pending, COMMIT_STATUS bit c is set, and every
 write to that carrier's pattern shadow is refused (IRQ_STATUS bit 7, the shadow keeps its value).
 CRS_SHADOW writes are accepted while a COMMIT is pending, and a second COMMIT in that time replaces
 the CRS values to be taken. The current bank is never written, so no slot sees a bank change.
 
-A COMMIT can be pending only when it follows another COMMIT within one slot boundary: from the first
-bind after the earlier COMMIT until the slot bound before it has released its last frame. That is
-R0 + 83,578 - 90,000 core cycles after the slot start, 13.6 us at the default R0, 150.9 us at R0 =
-20,000, and never for R0 below 6,422 cycles. A pending COMMIT is therefore taken before the next
-bind. With bytes 30 and 31 at zero no slot uses a bank, and a COMMIT is taken in its write cycle as
-in release 1.2.
+A COMMIT that follows an earlier one across a slot start can be pending from that slot's bind until
+the slot bound before the earlier COMMIT has released its last frame. That is R0 + 83,578 - 90,000
+core cycles after the slot start, 13.6 us at the default R0, 150.9 us at R0 = 20,000, and never for
+R0 below 6,422 cycles, so such a COMMIT is taken before the next bind. Two COMMITs between the same
+two slot starts are different. At R0 of 6,422 or more, with patterns selected, the second stays
+pending across the next bind, that slot binds the first COMMIT's tables and CRS, and the second
+takes effect one slot later. The host must therefore leave a slot start between two COMMITs whose
+tables it wants in consecutive slots. With bytes 30 and 31 at zero no slot uses a bank, and a COMMIT
+is taken in its write cycle as in release 1.2.
 
 The board reset clears the shadows, both banks, the current-bank bits and any pending COMMIT. A core
 reset alone keeps them, and a pending COMMIT is taken once the reset has cleared the slots.
