@@ -142,10 +142,17 @@ module host_regs
   logic       pattern_space;
   logic [1:0] pattern_carrier;
   logic [4:0] pattern_word;
+  logic [6:0]  pattern_index;
+  logic [31:0] pattern_keep;
 
   assign pattern_space   = access_addr[15:9] == 7'h02 && access_addr[1:0] == 2'd0;
   assign pattern_carrier = access_addr[8:7];
   assign pattern_word    = access_addr[6:2];
+  assign pattern_index   = access_addr[8:2];
+
+  // keep the bits that the word defines
+  assign pattern_keep = !pattern_word[4] ? ((pattern_word[1:0] == 2'd3) ? 32'h3FFF_03FF : 32'hFFFF_FFFF) :
+                        pattern_word[0] ? 32'h3FFF_0FFF : 32'h0003_7F7F;
 
   // configuration registers
   crs_cfg_t [3:0] crs_shadow;
@@ -199,12 +206,14 @@ module host_regs
   // commit the CRS and the pattern tables
   // A carrier takes its COMMIT in the write cycle when its other bank is free, or later, when the
   // pending COMMIT finds the bank free. Either way it applies the CRS value held at the write.
-  logic           commit;
-  logic [3:0]     commit_pending, commit_take, pattern_refused;
-  logic [3:0][31:0] pattern_value;
-  crs_cfg_t [3:0] crs_taken;
+  logic             commit;
+  logic [3:0]       commit_pending, commit_take, pattern_refused;
+  logic [3:0][31:0] pattern_written;
+  logic [31:0]      pattern_data;
+  crs_cfg_t [3:0]   crs_taken;
 
-  assign commit = write && access_addr == 16'h0004 && access_data[0];
+  assign commit       = write && access_addr == 16'h0004 && access_data[0];
+  assign pattern_data = access_data & pattern_keep;
 
   for (genvar c = 0; c < 4; c++) begin : g_pattern
     pattern_tables tables (
@@ -213,11 +222,9 @@ module host_regs
       .commit(commit),
       .write(write && pattern_space && pattern_carrier == 2'(c)),
       .write_word(pattern_word),
-      .write_data(access_data),
+      .write_data(pattern_data),
       .refused(pattern_refused[c]),
-      .read(access),
-      .read_word(pattern_word),
-      .read_value(pattern_value[c]),
+      .written(pattern_written[c]),
       .used(pattern_used[c]),
       .banks(patterns[c]),
       .current(pattern_current[c]),
@@ -238,6 +245,26 @@ module host_regs
         end
       end
   end
+
+  // mirror the pattern shadows for read back
+  // One block RAM holds the shadow words of all carriers as they read back, written on the same
+  // accepted writes as the shadow flops. The board reset cannot clear it, so a word whose written
+  // flag is clear reads 0 instead.
+  logic [31:0] pattern_mirror [128];
+  logic [31:0] mirror_value;
+  logic        mirror_written, mirror_write;
+
+  assign mirror_write = write && pattern_space && !commit_pending[pattern_carrier];
+
+  always_ff @(posedge clk)
+    if (mirror_write) pattern_mirror[pattern_index] <= pattern_data;
+
+  always_ff @(posedge clk)
+    if (access && !access_write) mirror_value <= pattern_mirror[pattern_index];
+
+  always_ff @(posedge clk or posedge board_rst)
+    if (board_rst)   mirror_written <= 1'b0;
+    else if (access) mirror_written <= pattern_written[pattern_carrier][pattern_word];
 
   // retime every event twice
   // The event sources reset with the core, which can clear a pulse part way through a cycle or
@@ -432,10 +459,10 @@ module host_regs
       if (access) begin
         stage_carrier <= carrier_space;
         stage_pattern <= pattern_space;
-        stage_index   <= pattern_space ? pattern_carrier : carrier_index;
+        stage_index   <= carrier_index;
       end
       if (read_stage)
-        read_data <= stage_pattern ? pattern_value[stage_index] :
+        read_data <= stage_pattern ? (mirror_written ? mirror_value : '0) :
                      stage_carrier ? word_value[stage_index] : other_value;
     end
   end

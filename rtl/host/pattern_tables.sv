@@ -12,11 +12,7 @@ module pattern_tables
   input  logic [4:0]          write_word,
   input  logic [31:0]         write_data,
   output logic                refused,
-
-  // read back
-  input  logic                read,
-  input  logic [4:0]          read_word,
-  output logic [31:0]         read_value,
+  output logic [31:0]         written,
 
   // banks and their use by the carrier core
   input  logic [1:0]          used,
@@ -67,12 +63,11 @@ module pattern_tables
       end
     end
 
-  // write the shadow and lay out its words
+  // write the shadow
   // Each pattern is a register of its own with a constant index, because Icarus rejects a
   // variable index into an array member of a packed struct.
-  pattern_bank_t    shadow;
-  logic [31:0][31:0] words;
-  logic             shadow_write;
+  pattern_bank_t shadow;
+  logic          shadow_write;
 
   assign shadow_write = write && !pending;
 
@@ -94,11 +89,7 @@ module pattern_tables
         endcase
       end
 
-    assign shadow.prb[p]   = value;
-    assign words[4*p]     = value.prb[31:0];
-    assign words[4*p + 1] = value.prb[63:32];
-    assign words[4*p + 2] = value.prb[95:64];
-    assign words[4*p + 3] = {2'b0, value.symbols, 6'b0, value.prb[105:96]};
+    assign shadow.prb[p] = value;
   end
 
   for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re
@@ -118,21 +109,37 @@ module pattern_tables
         end
       end
 
-    assign shadow.re[r]        = value;
-    assign words[16 + 2*r]     = {14'b0, value.step, 1'b0, value.count, 1'b0, value.first};
-    assign words[16 + 2*r + 1] = {2'b0, value.symbols, 4'b0, value.subcarriers};
+    assign shadow.re[r] = value;
   end
 
-  // copy the shadow into the bank that is not current
+  // flag the words written since the board reset
+  always_ff @(posedge clk or posedge rst)
+    if (rst)               written <= '0;
+    else if (shadow_write) written[write_word] <= 1'b1;
+
+  // copy the shadow into the new current bank a cycle after the take
+  // The take decodes the host access, so it is registered before it drives the enables of the
+  // 1,632 bank flops. No scan reads the bank that early, because a slot bound after the take
+  // still passes the context register, the datapath entry and the count's divide first. The
+  // shadow cannot change in the take cycle (the COMMIT write is the access, or the pending take
+  // refuses pattern writes), and a write in the copy cycle lands after the copy samples.
+  logic copy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) copy <= 1'b0;
+    else     copy <= take;
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always_ff @(posedge clk or posedge rst)
-      if (rst)                            banks[b] <= '0;
-      else if (take && current != 1'(b)) banks[b] <= shadow;
+      if (rst)                           banks[b] <= '0;
+      else if (copy && current == 1'(b)) banks[b] <= shadow;
   end
 
-  // read back the shadow
-  always_ff @(posedge clk or posedge rst)
-    if (rst)       read_value <= '0;
-    else if (read) read_value <= words[read_word];
+`ifndef SYNTHESIS
+  // check that no context shows the bank being filled
+  always_ff @(posedge clk)
+    if (!rst && copy && (used[current] || used_meta[current] || used_seen[current]))
+      $error("pattern_tables: bank %0d copied while a context uses it", current);
+`endif
 
 endmodule

@@ -215,6 +215,10 @@ module host_tb;
   localparam int SWEEP_FIRST = 16;
   localparam int SWEEP_LAST  = 31;
 
+  // offsets of the copy sweep, in core cycles from the start of the pattern write's transaction
+  localparam int COPY_FIRST = 22;
+  localparam int COPY_LAST  = 28;
+
   function automatic logic [15:0] pattern_address(input int carrier, input int word);
     pattern_address = 16'h0400 + 16'(128 * carrier + 4 * word);
   endfunction
@@ -292,12 +296,14 @@ module host_tb;
   pattern_bank_t [3:0][1:0] bank_expect = '0;
   int      shadow_seed [4] = '{0, 0, 0, 0};
   realtime commit_edge = -1.0;
+  realtime pattern_edge = -1.0;
   realtime bank_time [4] = '{-1.0, -1.0, -1.0, -1.0};
   realtime crs_time [4] = '{-1.0, -1.0, -1.0, -1.0};
   int      switches [4] = '{0, 0, 0, 0};
 
   always @(posedge clk) begin
     if (regs.commit) commit_edge = $realtime;
+    if (regs.write && regs.pattern_space) pattern_edge = $realtime;
     for (int c = 0; c < 4; c++)
       if (regs.commit_take[c]) begin
         if (context_live[c] && context_bank[c] != pattern_current[c]) begin
@@ -435,6 +441,53 @@ module host_tb;
     end
   endtask
 
+  // A pending COMMIT of carrier 0 is released in cycle S while a pattern write of carrier 0 lands
+  // in cycle W. A write up to cycle S is refused, a later one reaches the shadow but not the bank
+  // copied from it. Returns W - S.
+  task automatic copy_trial(input int offset, output int distance);
+    int          switches_before;
+    logic [31:0] word, want;
+    logic        accepted;
+
+    held_used[0][!pattern_current[0]] = 1'b1;
+    wait_cycles(4);
+    qspi_write(ADDR_CONTROL, 32'h1);
+    clear_irq_status();
+    switches_before = switches[0];
+    fork
+      qspi_write(pattern_address(0, 7), ~test_word(0, 7, shadow_seed[0]));
+      begin
+        repeat (offset) @(posedge clk);
+        #1 held_used[0] = '0;
+      end
+    join
+    wait (switches[0] != switches_before);
+    wait_cycles(4);
+    distance = int'((pattern_edge - bank_time[0]) / CORE_PERIOD);
+    accepted = distance > 0;
+    $display("     offset %0d: pattern write %0d cycles after the take", offset, distance);
+
+    qspi_read(ADDR_IRQ_STATUS, word);
+    if (word !== (accepted ? 32'h0 : REFUSED_BIT)) begin
+      $display("FAIL copy trial at offset %0d: IRQ_STATUS %08h after a write %0d cycles after the take",
+               offset, word, distance);
+      errors++;
+    end
+    want = accepted ? ~test_word(0, 7, shadow_seed[0]) : test_word(0, 7, shadow_seed[0]);
+    qspi_read(pattern_address(0, 7), word);
+    if (word !== (want & word_mask(7))) begin
+      $display("FAIL copy trial at offset %0d: shadow word reads %08h after a write %0d cycles after the take",
+               offset, word, distance);
+      errors++;
+    end
+    if (patterns[0][pattern_current[0]] !== bank_expect[0][pattern_current[0]]) begin
+      $display("FAIL copy trial at offset %0d: a write %0d cycles after the take reached the copied bank",
+               offset, distance);
+      errors++;
+    end
+    qspi_write(pattern_address(0, 7), test_word(0, 7, shadow_seed[0]));
+  endtask
+
   task automatic pattern_tests();
     logic [31:0] word;
     int          distance;
@@ -545,6 +598,16 @@ module host_tb;
     end
     check("COMMITs seen 0 to 7 cycles after a switch", 32'(distances_seen), 32'hFF);
     check_banks("banks after the guard trials");
+
+    // the bank is copied a cycle after the take, from the shadow as it was at the take
+    $display("-- pattern write around a pending take, offsets %0d to %0d", COPY_FIRST, COPY_LAST);
+    distances_seen = '0;
+    for (int offset = COPY_FIRST; offset <= COPY_LAST; offset++) begin
+      copy_trial(offset, distance);
+      if (distance >= -1 && distance < 3) distances_seen[distance + 1] = 1'b1;
+    end
+    check("pattern writes seen 1 cycle before to 2 cycles after a take", 32'(distances_seen), 32'hF);
+    check_banks("banks after the copy trials");
 
     // A core reset keeps the tables, and the pending COMMIT is taken once the carrier core's
     // flags clear. Pattern writes in the reset are refused.
