@@ -139,9 +139,9 @@ module host_regs
   assign carrier_word  = access_addr[5:2];
 
   // decode the pattern shadows
-  logic       pattern_space;
-  logic [1:0] pattern_carrier;
-  logic [4:0] pattern_word;
+  logic        pattern_space;
+  logic [1:0]  pattern_carrier;
+  logic [4:0]  pattern_word;
   logic [6:0]  pattern_index;
   logic [31:0] pattern_keep;
 
@@ -208,7 +208,7 @@ module host_regs
   // pending COMMIT finds the bank free. Either way it applies the CRS value held at the write.
   logic             commit;
   logic [3:0]       commit_pending, commit_take, pattern_refused;
-  logic [3:0][31:0] pattern_written;
+  logic [127:0]     pattern_written;
   logic [31:0]      pattern_data;
   crs_cfg_t [3:0]   crs_taken;
 
@@ -224,7 +224,7 @@ module host_regs
       .write_word(pattern_word),
       .write_data(pattern_data),
       .refused(pattern_refused[c]),
-      .written(pattern_written[c]),
+      .written(pattern_written[32*c +: 32]),
       .used(pattern_used[c]),
       .banks(patterns[c]),
       .current(pattern_current[c]),
@@ -264,7 +264,7 @@ module host_regs
 
   always_ff @(posedge clk or posedge board_rst)
     if (board_rst)   mirror_written <= 1'b0;
-    else if (access) mirror_written <= pattern_written[pattern_carrier][pattern_word];
+    else if (access) mirror_written <= pattern_written[pattern_index];
 
   // retime every event twice
   // The event sources reset with the core, which can clear a pulse part way through a cycle or
