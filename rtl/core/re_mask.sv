@@ -19,7 +19,7 @@ module re_mask
 
   logic         loading;
   logic         running;
-  logic [6:0]   prb_index;
+  logic [6:0]   prb_index, prb_next;
   logic [105:0] prb_left;
   logic signed [14:0] d_low, d_dc, d_high;
 
@@ -86,15 +86,18 @@ module re_mask
       loading   <= 1'b0;
       running   <= 1'b0;
       prb_index <= '0;
+      prb_next  <= 7'd1;
     end else if (start) begin
       loading   <= 1'b1;
       running   <= 1'b0;
       prb_index <= '0;
+      prb_next  <= 7'd1;
     end else if (loading) begin
       loading   <= 1'b0;
       running   <= 1'b1;
     end else if (running && step) begin
-      prb_index <= prb_index + 7'd1;
+      prb_index <= prb_next;
+      prb_next  <= prb_next + 7'd1;
       if (prb_index == 7'(MAX_PRB - 1)) running <= 1'b0;
     end
 
@@ -133,6 +136,8 @@ module re_mask
   end
 
   // Gate the selected patterns by symbol and bank
+  // The PRB gates are cleared after the load cycle, so the blocked register can OR the gated
+  // bitmaps into its shifted value on every step.
   logic [1:0][PRB_PATTERNS-1:0] prb_gate;
   logic [RE_PATTERNS-1:0]       re_gate;
   logic                         gate_bank;
@@ -144,9 +149,12 @@ module re_mask
       prb_gate[1] <= ctx.bank ? ctx.reserve[PRB_PATTERNS-1:0] & prb_on_symbol[1] : '0;
       re_gate     <= ctx.reserve[PRB_PATTERNS +: RE_PATTERNS] &
                      (ctx.bank ? re_on_symbol[1] : re_on_symbol[0]);
+    end else begin
+      prb_gate    <= '0;
     end
 
   // Load the blocked PRBs and shift them with the allocation
+  // The register is cleared at start, so the load cycle ORs in no shifted bits.
   logic [105:0] blocked;
   logic [105:0] blocked_load;
   logic [2*PRB_PATTERNS-1:0][105:0] blocked_terms;
@@ -161,12 +169,12 @@ module re_mask
                         blocked_terms[4] | blocked_terms[5] | blocked_terms[6] | blocked_terms[7];
 
   always_ff @(posedge clk)
-    if (loading)              blocked <= blocked_load;
-    else if (running && step) blocked <= blocked >> 1;
+    if (start)                             blocked <= '0;
+    else if (loading || (running && step)) blocked <= blocked_load | (blocked >> 1);
 
   // Track each RE pattern's PRB range
-  // A range is followed with two down-counters and a flag for the current PRB, so the scan
-  // compares nothing against the PRB index. The flag for the next PRB is formed a step ahead.
+  // The flag for the next PRB is formed a step ahead from compares against prb_next, a registered
+  // copy of prb_index + 1, to keep the incrementer out of the compare paths.
   logic [RE_PATTERNS-1:0][11:0] re_subcarriers;
   logic [RE_PATTERNS-1:0]       re_inside;
   logic                         next_odd;
@@ -184,28 +192,24 @@ module re_mask
 
   for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_track
     re_pattern_t loaded;
-    logic [1:0]  pattern_step;
-    logic [6:0]  wait_count, left_count;
-    logic        in_range, range_next, starts_at_zero;
+    logic        even_on, odd_on;
+    logic [6:0]  range_first, range_count;
+    logic        starts_at_zero, range_next;
 
     assign loaded         = gate_bank ? patterns[1].re[r] : patterns[0].re[r];
     assign starts_at_zero = loaded.first == '0 && loaded.count != '0;
-    assign range_next     = (in_range && left_count != 7'd1) ||
-                            (wait_count == 7'd1 && left_count != '0);
+    assign range_next     = prb_next >= range_first && prb_next - range_first < range_count;
 
     always_ff @(posedge clk)
       if (loading) begin
         re_subcarriers[r] <= re_gate[r] ? loaded.subcarriers : 12'h000;
-        pattern_step      <= loaded.step;
-        wait_count        <= loaded.first;
-        left_count        <= loaded.count;
-        in_range          <= starts_at_zero;
+        even_on           <= on_step(loaded.step, 1'b0);
+        odd_on            <= on_step(loaded.step, 1'b1);
+        range_first       <= loaded.first;
+        range_count       <= loaded.count;
         re_inside[r]      <= starts_at_zero && on_step(loaded.step, 1'b0);
       end else if (running && step) begin
-        if (wait_count != '0)      wait_count <= wait_count - 7'd1;
-        else if (left_count != '0) left_count <= left_count - 7'd1;
-        in_range     <= range_next;
-        re_inside[r] <= range_next && on_step(pattern_step, next_odd);
+        re_inside[r] <= range_next && (next_odd ? odd_on : even_on);
       end
   end
 
