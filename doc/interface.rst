@@ -429,9 +429,10 @@ Offset         Content
 
 Each carrier has two active pattern banks, one of them current. A bound slot keeps the bank that was
 current at its bind, together with its CRS copy. A COMMIT takes every carrier's CRS_SHADOW at the
-write. For each carrier it then copies the pattern shadow into the bank that is not current, makes
-that bank current and loads CRS_ACTIVE and CONFIGURED, all in one core cycle, as soon as no live
-slot uses that bank. A slot uses its bank from its bind until its last frame is released, and only
+write. For each carrier it then makes the bank that is not current the current one and loads
+CRS_ACTIVE and CONFIGURED, all in one core cycle, as soon as no live slot uses that bank. The
+pattern shadow as it stood in that cycle is copied into the bank in the next cycle, long before any
+slot bound to it reads it. A slot uses its bank from its bind until its last frame is released, and only
 when its descriptor passed the checks at the bind (C = 0 and Q < C included) and selects at least
 one pattern. A bank also counts as used for four core cycles
 after it stops being current, because a slot bound in the cycle of the switch shows its use that
