@@ -1,7 +1,8 @@
 # fallow-rm
 
 fallow-rm is the FPGA image of a DSS rate-matching board. It performs NR PDSCH rate matching around
-LTE CRS for four carriers on an LFE5U-85F-8 in CABGA756, written in SystemVerilog. Codeblocks arrive
+LTE CRS and host-defined reserved resources (LTE PSS, SSS and PBCH, NR SSB, CSI-RS) for four carriers
+on an LFE5U-85F-8 in CABGA756, written in SystemVerilog. Codeblocks arrive
 on two 8-lane LVDS input links, and one symbol frame per carrier and OFDM symbol leaves on two 4-lane
 LVDS output links. A QSPI slave gives the host the configuration, counters and link status.
 
@@ -60,6 +61,7 @@ synth_ecp5, packs it for the device and checks the clock-domain crossings of the
 | `tests/coverage.sh` | line coverage of the CI cases, fails under 90% |
 | `tests/run_cases.sh verilator tests/cases/full_frame.yaml` | a full 10 ms frame of four carriers |
 | `tests/run_cases.sh verilator tests/cases/full_frame_qam1024.yaml` | a full 10 ms frame of four carriers at Qm = 10 near 500 kbit a slot |
+| `tests/run_cases.sh verilator tests/cases/full_frame_dss.yaml` | a full 10 ms frame of four carriers with a DSS pattern schedule (PSS, SSS and PBCH in slots 0 and 5, SSB, TRS, CSI-RS) |
 | `tests/run_cases.sh verilator tests/cases/qam1024_matrix.yaml` | every bit-exact case class at Qm = 10 |
 | `tests/run_cases.sh verilator tests/cases/front_loaded*.yaml` | front-loaded full slots, with input at the strobe and run ahead |
 | `make release` | all of the above and the other full-size cases from a clean checkout, the seeds placed and routed while the simulations run |
@@ -231,18 +233,43 @@ been measured on hardware.
     codeblocks) are not counted. Clock losses and late frames are. A write is admitted from a
     two-flop view of the core reset, so a write in the first two cycles of a core reset can still
     be applied, whole, and the first two cycles after it are refused. WINDOW written legally and
-    then left at or above a later R0 - 16 is set back to 90 at the next core reset. A read during
-    the board reset returns all ones, which the interface does not state.
-21. The live-list space flag of slot control (runs/2026-12-21-slot-control-push.md) has a branch for
-    three or more live contexts that no test reaches. It rests on the argument in the source and a
-    simulation check against the expression it replaces. For the same reason planted fault 11, in
-    that check, is not caught, and the fault table lists it as a miss.
+    then left at or above a later R0 - 16 is set back to 90 at the next core reset. A pending
+    COMMIT can be taken while the core is in reset, so CRS_ACTIVE can change then.
+21. Slot control's live list reaches three contexts only in `ci_reacquire_mid_frame.yaml` (a
+    re-acquisition while the writer pads out the last frame of the slot before, at R0 = 20,000),
+    which also catches planted fault 11. Four contexts cannot occur (R3-2 in
+    doc/design_review.rst), so the space flag never falls and its four-context branch is logic that
+    nothing reaches. It is kept with its simulation check.
 22. The output crossing's reset assumes that its word-clock end catches a core reset less than
-    about 16 ns after the core end. The routed delay is 2.65 ns on seed 4, but the path is not
-    constrained (doc/clocking.rst, Reset-domain crossings). A frame that runs out of data in the two
-    or three word-clock cycles before its cut flag is marked LATE and counted, but no case places a
-    frame in that window.
+    about 16 ns after the core end. The crossing check measures the routed arrival on every seed and
+    fails above the bound, but nextpnr does not constrain the path. The figure it reads is the
+    latest arrival of any start flop of the bridge, so it is conservative. A frame that runs out of
+    data in the two or three word-clock cycles before its cut flag is marked LATE and counted, but
+    no case places a frame in that window.
 23. An input error for a slot of an unconfigured carrier is handled as for a bad-descriptor slot,
-    and can mark a later empty slot INPUT_ERROR. The case of a COMMIT in the same cycle as the
-    first descriptor of an unconfigured carrier is not simulated, and neither is a board reset in
-    mid-run followed by a late COMMIT at the top level.
+    and can mark a later empty slot INPUT_ERROR. `ci_commit_at_bind.yaml` places its COMMIT in the
+    bind cycle through an 11 ns window of the write's start time, so a change of the QSPI model, the
+    strobe path or the decision latency needs that time recalibrated (the case fails loudly when
+    the write and the binds part).
+24. Two COMMITs between the same two slot starts, at R0 of 6,422 cycles or more and with patterns
+    selected, leave the second pending across the next bind, which then binds the first COMMIT's
+    tables. The interface makes the host leave a slot start between them, the model refuses such a
+    case, and the top-level assertion that no slot binds while its carrier's COMMIT is pending
+    fails the run. No case shows the board's behaviour there.
+25. The four-cycle hold of a bank after a switch (DR-20) is reached only in the register file's
+    unit testbench, with the carrier core's use-flag latency modelled. At the top level COMMITs are
+    at least 16 us apart in the model, so no case places one a few cycles after a switch. The
+    top-level assertion that no bank is written under a live slot that uses it runs in every case.
+26. The host-side pattern functions of the model cover the LTE PSS, SSS and PBCH for FDD with the
+    LTE subframe aligned to the NR slot, clip silently to PRBs 0 to 105, take a CSI-RS resource's
+    k_i values rather than its bitmap without checking each row's allowed forms, take rb_start in
+    carrier PRBs, and take an SSB subcarrier offset of 0 to 11.
+27. The model ends a slot's bank use at its last release plus an assumed pipeline delay of 8
+    cycles, and the generator refuses host accesses within 2 us of a pending window's end, so no
+    expectation depends on the exact cycle. It refuses whole windows around faults.
+28. Planted faults in the RE mask's selection bit for PRB patterns fail only `ci_patterns_lte.yaml`
+    and `ci_patterns_commit.yaml`, because the other pattern cases never leave a defined PRB
+    pattern unselected. A fault that reads every pattern from bank 0 fails every case, but only
+    because every slot uses bank 1 after the first COMMIT. `full_frame_dss.yaml` was not run
+    against planted faults. The changed lines of slot control offer no candidate to the fault
+    drawing, so its row is drawn from the carrier core's use flags.
