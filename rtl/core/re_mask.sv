@@ -193,12 +193,13 @@ module re_mask
   for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_track
     re_pattern_t loaded;
     logic        even_on, odd_on;
-    logic [6:0]  range_first, range_count;
+    logic [6:0]  range_first;
+    logic [7:0]  range_end;
     logic        starts_at_zero, range_next;
 
     assign loaded         = gate_bank ? patterns[1].re[r] : patterns[0].re[r];
     assign starts_at_zero = loaded.first == '0 && loaded.count != '0;
-    assign range_next     = prb_next >= range_first && prb_next - range_first < range_count;
+    assign range_next     = prb_next >= range_first && 8'(prb_next) < range_end;
 
     always_ff @(posedge clk)
       if (loading) begin
@@ -206,7 +207,7 @@ module re_mask
         even_on           <= on_step(loaded.step, 1'b0);
         odd_on            <= on_step(loaded.step, 1'b1);
         range_first       <= loaded.first;
-        range_count       <= loaded.count;
+        range_end         <= 8'(loaded.first) + 8'(loaded.count);
         re_inside[r]      <= starts_at_zero && on_step(loaded.step, 1'b0);
       end else if (running && step) begin
         re_inside[r] <= range_next && (next_odd ? odd_on : even_on);
@@ -234,6 +235,14 @@ module re_mask
     else if (start) stage_valid <= 1'b0;
     else            stage_valid <= running && step;
 
+  // Compare only the low four bits when an edge lies in 0 to 15
+  // Full-width signed compares were mapped to carry chains with deep LUT cones behind them.
+  logic low_near, dc_near, high_near;
+
+  assign low_near  = d_low[14:4] == '0;
+  assign dc_near   = d_dc[14:4] == '0;
+  assign high_near = d_high[14:4] == '0;
+
   logic [11:0] reserved_now, stage_reserved;
 
   always_comb begin
@@ -247,10 +256,10 @@ module re_mask
     stage_last     <= (prb_index == 7'(MAX_PRB - 1));
     stage_reserved <= reserved_now;
     for (int sc = 0; sc < 12; sc++) begin
-      at_or_above_low[sc] <= ($signed(15'(sc)) >= d_low);
-      below_dc[sc]        <= ($signed(15'(sc)) < d_dc);
-      at_dc[sc]           <= ($signed(15'(sc)) == d_dc);
-      below_high[sc]      <= ($signed(15'(sc)) < d_high);
+      at_or_above_low[sc] <= d_low[14] || (low_near && d_low[3:0] <= 4'(sc));
+      below_dc[sc]        <= !d_dc[14] && (!dc_near || d_dc[3:0] > 4'(sc));
+      at_dc[sc]           <= dc_near && d_dc[3:0] == 4'(sc);
+      below_high[sc]      <= !d_high[14] && (!high_near || d_high[3:0] > 4'(sc));
     end
   end
 
