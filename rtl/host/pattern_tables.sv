@@ -71,20 +71,41 @@ module pattern_tables
 
   assign shadow_write = write && !pending;
 
+  // Register the write beside the tables. The word and data are the same for every carrier, and
+  // the keep stops synthesis from merging the four copies, which would pull every carrier's
+  // shadow and banks to the register file instead of next to the carrier's mask units. The write
+  // lands a cycle later, and no COMMIT can be taken in that cycle, because the next host access
+  // is many cycles away and a pending COMMIT refuses the write.
+  logic        stored_write;
+  logic [4:0]  stored_word;
+  logic [31:0] stored_data;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stored_write <= 1'b0;
+      stored_word  <= '0;
+      stored_data  <= '0;
+    end else begin
+      stored_write <= shadow_write;
+      stored_word  <= write_word;
+      stored_data  <= write_data;
+    end
+
   for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb
     prb_pattern_t value;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         value <= '0;
-      end else if (shadow_write && write_word[4:2] == 3'(p)) begin
-        case (write_word[1:0])
-          2'd0: value.prb[31:0]  <= write_data;
-          2'd1: value.prb[63:32] <= write_data;
-          2'd2: value.prb[95:64] <= write_data;
+      end else if (stored_write && stored_word[4:2] == 3'(p)) begin
+        case (stored_word[1:0])
+          2'd0: value.prb[31:0]  <= stored_data;
+          2'd1: value.prb[63:32] <= stored_data;
+          2'd2: value.prb[95:64] <= stored_data;
           default: begin
-            value.prb[105:96] <= write_data[9:0];
-            value.symbols     <= write_data[29:16];
+            value.prb[105:96] <= stored_data[9:0];
+            value.symbols     <= stored_data[29:16];
           end
         endcase
       end
@@ -98,14 +119,14 @@ module pattern_tables
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         value <= '0;
-      end else if (shadow_write && write_word[4:1] == 4'(8 + r)) begin
-        if (!write_word[0]) begin
-          value.first <= write_data[6:0];
-          value.count <= write_data[14:8];
-          value.step  <= write_data[17:16];
+      end else if (stored_write && stored_word[4:1] == 4'(8 + r)) begin
+        if (!stored_word[0]) begin
+          value.first <= stored_data[6:0];
+          value.count <= stored_data[14:8];
+          value.step  <= stored_data[17:16];
         end else begin
-          value.subcarriers <= write_data[11:0];
-          value.symbols     <= write_data[29:16];
+          value.subcarriers <= stored_data[11:0];
+          value.symbols     <= stored_data[29:16];
         end
       end
 
@@ -136,6 +157,11 @@ module pattern_tables
   end
 
 `ifndef SYNTHESIS
+  // check that no take falls in the cycle of a stored write
+  always_ff @(posedge clk)
+    if (!rst && stored_write && take)
+      $error("pattern_tables: COMMIT taken in the cycle of a pattern write");
+
   // check that no context shows the bank being filled
   always_ff @(posedge clk)
     if (!rst && copy && (used[current] || used_meta[current] || used_seen[current]))
