@@ -150,9 +150,10 @@ for the CRS. Each carrier has two pattern banks. COMMIT fills the bank that no b
 then makes it current. While a slot that selects patterns still holds the other bank, the COMMIT
 waits (pending), and the carrier's pattern shadow refuses writes. That window ends when the slot
 bound before the COMMIT releases its last frame, R0 + 83,578 - 90,000 core cycles after the next
-slot's start, which is 13.6 us at R0 = 7,650 and 150.9 us at R0 = 20,000. Below an R0 of about
-6,400 there is no window, so a pending COMMIT is always taken before the next slot binds. The
-registers are listed in the interface specification.
+slot's start, which is 13.6 us at R0 = 7,650 and 150.9 us at R0 = 20,000, and below an R0 of
+6,422 cycles there is no window. Such a COMMIT is taken before the next slot binds, but a second
+COMMIT between the same two slot starts can stay pending across the next bind (see Pattern tables
+in the interface, which also lists the registers).
 
 Forming the patterns
 ~~~~~~~~~~~~~~~~~~~~
