@@ -823,7 +823,9 @@ resources were added.
        core then failed in the frame writer's claim and padding control, so the claim is prepared
        a cycle ahead and the last padding word found from registered compares, each with a
        simulation check.
-     - ``runs/2026-12-21-mask-ooc.md``, the seeds of the release run
+     - ``runs/2026-12-21-mask-ooc.md`` (the carrier core alone meets 120 MHz on four seeds). The
+       full device does not route, because of the blocked-PRB load of the RE mask
+       (``runs/2026-12-21-pattern-routing.md``).
    * - R3-2
      - No case brought slot control's live list to three contexts, so its space flag branch and
        planted fault 11 were unchecked.

@@ -16,6 +16,7 @@ Figures are post-route Fmax in MHz from the nextpnr logs.
 | 9bf55a5 (patterns in the mask) | 128.01 | 119.09 | 126.82 | 128.72 | 8,184 | 965 | 4,990 | 1 |
 | 9bf55a5 with the early claim | 124.44 | 127.68 | 121.68 | 119.86 | 8,142 | 1,021 | 4,991 | 1 |
 | 74a11e8 (early claim, last word flag) | 124.80 | 125.93 | 124.67 | 130.12 | 8,153 | 1,018 | 4,994 | 1 |
+| 9ec8cee (smaller blocked load and trackers, LTE edges on four bits) | 129.75 | 130.04 | 125.45 | 123.41 | 7,602 | 687 | 5,008 | 1 |
 
 ## Cause
 
@@ -60,3 +61,9 @@ four carrier cores together gain about 13,000 LUT4.
 
 The pattern banks are ports of the unit here, so the paths from the bank flops of the register file
 into the gates and the load are not timed. They belong to the full device run, which was not made.
+
+The last row is the carrier core of release 1.3. Its RE mask ORs the gated bitmaps into its own
+shifted register, cleared at start, and compares each RE range against a registered next PRB index
+with the range's end added at load. Alone the unit meets 120 MHz on every seed, but on the full
+device its blocked-PRB load is what keeps the router from converging
+(runs/2026-12-21-pattern-routing.md).
