@@ -71,70 +71,69 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.2 is commit 0f1e382. It keeps the configuration, the interrupt mask and status and every
-count through a core reset alone (a PLL A lock loss), sends marked empty slots until the first
-COMMIT, adds CORE_RESET, VERSION and three interrupt bits, and meets tx_word_clk with at least 1 ns
-on every seed. Pins, clock frequencies, link formats and the envelope are those of release 1.1
-(commit b3d0d3f, runs/2026-12-21-release-1.1.md). `make release` ran on it once as one command
-from a fresh clone with no build folder (runs/2026-12-21-release-1.2.md, 89 min 20 s on 15 cores,
-with a CI run beside it). Every step passed except the one case that shows the input-budget limit
-of known issue 6. The figures below come from that run unless a line names another. Later commits
-change only documents.
+Release 1.3 is commit 02ad9b2. It adds reserved resources: each carrier keeps four PRB and symbol
+patterns and eight RE patterns written by the host, descriptor bytes 30 and 31 select them slot by
+slot, and the count and the scatter step around them. Two pattern banks a carrier and the COMMIT
+rules of the interface keep a bound slot's tables unchanged, COMMIT_STATUS shows a pending COMMIT,
+and VERSION reads 0x00010003. A sender that leaves bytes 30 and 31 at zero gets release 1.2's
+frames. Pins, clock frequencies, link formats and the envelope are those of release 1.2 (commit
+0f1e382, runs/2026-12-21-release-1.2.md). `make release` ran on it once as one command from a
+fresh clone with no build folder (runs/2026-12-21-release-1.3.md, 107 min 33 s on 15 cores, with a
+CI run beside it). Every simulation step passed except the one case that shows the input-budget
+limit of known issue 6, but no seed finished routing within its 4,500 s limit (known issue 1).
+There are therefore no routed clock figures, no routed crossing check and no bitstream for release
+1.3, and release 1.2's are the last. The figures below come from the release run unless a line
+names another. Later commits change only documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | passed in 1349 s, seeds running beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 14 min 4 s on 15 cores, the release running beside it | commit 0f1e382 |
-| short-frame cases, bit for bit at the pins | 21 of 21 pass | `make sim-ci` in the release run |
-| core reset alone with no host reload (CRS ports 1, 2 and 4, non-default R0, WINDOW and IRQ_MASK, an input clock lost during the reset) | every carrier exact from the second slot after the reset, irq rises with the core-reset bit, CORE_RESET reads 1, other counts kept, CLOCK_LOSS counted. The same case fails on the release 1.1 RTL (98 of 154 checks) | `ci_core_reset_kept.yaml` |
-| host writes at a core reset (R0, WINDOW, IRQ_MASK, CRS_SHADOW, COMMIT, the reset in each of 49 cycles) | every register old or new and whole, refused writes flagged, R0 and WINDOW in range | `tests/unit/top/run.sh` |
-| slots before the first COMMIT after a board reset | EMPTY, counted in SLOT_EMPTY and CB_DROPPED, exact from the first slot bound after the COMMIT | `ci_unconfigured.yaml` |
-| bad descriptor interrupt | IRQ_STATUS bit 6, irq rises | `ci_qam1024_limit.yaml` |
-| release corners | 16 releases at once all leave as CUT frames, a release into a busy channel leaves whole with LATE and is counted | `ci_release_burst.yaml`, `ci_busy_channel.yaml` |
-| frames finished with ABORTED at a core reset | whole, LATE only when FRAME_LATE counts it, at each of 125 word-clock offsets | `tests/unit/tx/run.sh`, frame checkers in every case |
-| full 10 ms frame at Qm = 10, four carriers over 4 x 84 and 3 x 106 PRBs | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
-| every bit-exact case class at Qm = 10 | 672 of 672 | `qam1024_matrix.yaml` |
-| full 10 ms frame of release 1.0, four carriers at up to 498 kbit a slot | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
-| other full-size cases | 9 of 9 pass | release step `full-size` |
-| heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE (known issue 6) | `front_loaded_full_at_strobe.yaml` |
-| latency from the strobe to the end of symbol 0, input at the strobe | at most 138.095 us (derivation 138 us, limit 150 us), as in release 1.1 | `worst_first_symbol.yaml`, `full_frame.yaml` |
-| release spread per carrier | 35.6 ns, bound 51.1 ns (40.6 ns with the strobe off the core clock), as in release 1.1 | every case, `strobe_phase.yaml` |
+| `make test` | passed in 1777 s, seeds and a CI run beside it | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 20 min 27 s on 15 cores, the release running beside it | commit 02ad9b2 |
+| short-frame cases, bit for bit at the pins | 29 of 29 pass | `make sim-ci` in the release run |
+| reserved resources (LTE PSS, SSS and PBCH in slots 0 and 5 over every CRS port count and MBSFN, SSB, TRS pair, 32-port CSI-RS at density 0.5, zero-power CSI-RS on CRS REs and on a DMRS symbol, all twelve patterns at once, an emptied symbol, Q below C, C = 0, bits 12 to 15 set) | exact. Each case fails on planted faults of the RE mask (runs/2026-12-21-pattern-cases.md) | `ci_patterns_lte.yaml`, `ci_patterns_csi.yaml`, `ci_patterns_limits.yaml` |
+| COMMITs with patterns in use (a change in mid-traffic, a second COMMIT 20 us into the slot at R0 = 20,000 read pending, a pattern write refused and flagged and a CRS write accepted in the pending window, COMMITs after a bind and after a bank switch, a core reset with patterns selected) | every slot exact, no slot bound while its carrier's COMMIT is pending, no bank written under a slot that uses it | `ci_patterns_commit.yaml`, `ci_patterns_switch.yaml` |
+| register file with patterns (read-back, pending, refusal, the four-cycle hold after a switch, a write across a pending take) | passes, and fails with a hold of two cycles | `tests/unit/top/run.sh` |
+| RE mask against the availability rule | 600 random cases in Verilator and Icarus | `tests/unit/mask/run.sh` |
+| full 10 ms DSS frame, four carriers at full rate (PSS, SSS and PBCH in slots 0 and 5, SSB, TRS, CSI-RS) | 560 of 560 frames bit-exact, none late, symbol 0 at most 138.095 us after the strobe (limit 150 us) | `full_frame_dss.yaml` |
+| full 10 ms frame at Qm = 10 | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
+| full 10 ms frame of release 1.0 | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
+| other full-size cases | 10 of 10 pass | release step `full-size` |
+| heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE as in release 1.2 (known issue 6) | `front_loaded_full_at_strobe.yaml` |
+| board reset with a late COMMIT, a COMMIT in the bind cycle, three live contexts in slot control | exact | `ci_board_reset_commit.yaml`, `ci_commit_at_bind.yaml`, `ci_reacquire_mid_frame.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | 96.3% | `tests/coverage.sh` |
+| line coverage of the CI cases | 96.7% | `tests/coverage.sh` |
 | four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
 | gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 10 of 11 caught, row 11 missed as listed (known issue 21) | `make faults` in `make test` |
-| place and route, committed seed 4, no allow-fail | every clock met, hold met | release step `seeds` |
-| other seeds | 1, 2 and 3 meet every clock | release step `seeds` |
-| clock-domain crossings, seed 4 | all listed, recognised and within bound (worst 6.19 ns of 8 ns) | `make crossings` |
-| bitstream | packs (1,251,487 bytes) | `ecppack` |
-| utilization, seed 4 | 51,117 LUT (61%), 30,605 FF, 96 EBR, 4 MULT18 | nextpnr |
+| planted faults | 16 of 16 caught, rows 12 to 16 drawn from the lines changed since release 1.2 | `make faults` in `make test` |
+| carrier core alone at 120 MHz | 129.75, 130.04, 125.45 and 123.41 MHz on seeds 1 to 4 | runs/2026-12-21-mask-ooc.md |
+| place and route of the full device, four seeds, no allow-fail | no seed finished routing: all four stopped at the 4,500 s limit with 211,699 to 247,356 of 268,284 arcs left (known issue 1) | release step `seeds` |
+| clock-domain crossings | the netlist check passes; the routed check has no routed design | `make test`, release step `crossings` |
+| bitstream | not made, no routed design | release step `bitstream` |
+| utilization after placement | 60,310 logic cells (72%), 44,090 FF (52%), 97 EBR, 4 MULT18 (known issue 13) | nextpnr, seed 4 |
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| clk_core | 90 MHz | 107.52 | 117.40 | 114.94 | 112.32 |
-| rx_word_clk[0] | 125 MHz | 149.90 | 147.12 | 148.04 | 142.71 |
-| rx_word_clk[1] | 125 MHz | 146.13 | 140.81 | 136.05 | 150.06 |
-| tx_word_clk | 125 MHz | 154.89 | 151.91 | 162.81 | 162.42 |
-| qspi_sck | 50 MHz | 212.27 | 206.02 | 192.01 | 221.98 |
-| clk_ref_global | 25 MHz | 193.80 | 210.70 | 200.92 | 204.62 |
-
-Not met or not run: the targets missed are listed below. clk_core keeps more than release 1.1's
-margin on the committed seed and on seeds 2 and 3, but not on seed 1 (known issue 1). Nothing has
-been measured on hardware.
+Not met or not run: the full device is not routed, so no clock of release 1.3 is shown met, the
+routed crossing check did not run and no bitstream exists (known issue 1). Nothing has been
+measured on hardware.
 
 ## Known issues
 
-1. Place and route: every seed meets every clock with tx_word_clk at least 151.91 MHz, but
-   clk_core on seed 1 reaches 107.52 MHz, 1.07 MHz below release 1.1's worst seed (108.59 MHz on
-   seed 4), while the committed seed rose to 112.32 MHz. Seed 1's worst path is in a carrier's frame
-   writer, unchanged since release 1.1, with 7.28 of 9.30 ns in routing
-   (runs/2026-12-21-release-1.2.md). One attempt, the slot control push of
-   runs/2026-12-21-slot-control-push.md, moved the worst path of seeds 3 and 4 out of slot control.
-   On one placement of a pre-release netlist the receive link reset, used as data in the deframer,
-   set rx_word_clk[1] at 115.75 MHz. A resynchronizer in each receive link was tried and not kept,
-   because its seeds met no better. A per-carrier region floorplan stalls nextpnr 0.11.1's static
-   placer and is not used.
+1. Place and route: with the reserved-resource patterns the full device does not route. Run 3 of
+   runs/2026-12-21-pattern-routing.md (the release 1.3 netlist) places clk_core at 72.13 to 84.37
+   MHz and still has 210,000 to 250,000 of its 268,284 arcs to route after 2,200 s, and the
+   release's seeds stop at the 4,500 s limit with no routed design, so no clock figure, crossing
+   figure or bitstream exists for release 1.3 (runs/2026-12-21-release-1.3.md). Three attempts
+   missed: the first merge, a smaller mask unit with the shadows read back from one block RAM, and
+   each carrier's shadow write registered beside its tables. The cause is the RE mask's blocked-PRB
+   register, which loads 106 bits in one cycle from eight gated bank bits each, so each of the
+   eight mask units takes about 1,700 bank inputs into some 1,650 LUTs. Router2's congestion map
+   puts the four count mask units at the top, and with that load tied to zero (a diagnostic
+   netlist, not a fix) seed 4 routes in 469 s and meets every clock (clk_core 112.51 MHz,
+   tx_word_clk 151.24 MHz). The fix, the PRB bitmaps stored at each mask unit and filled over a
+   narrow bus after a COMMIT, is described in the run record and not built. Release 1.2's figures (clk_core 107.52 to 117.40 MHz, tx_word_clk
+   151.91 to 162.81 MHz, every seed met) are the last routed ones. On one placement of a
+   pre-release netlist the receive link reset, used as data in the deframer, set rx_word_clk[1]
+   at 115.75 MHz. A per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is not
+   used.
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
@@ -201,7 +200,10 @@ been measured on hardware.
     the derivation's selection term is not exercised at the same time.
 13. The receive link is three times the plan's LUT estimate (10,650 against 3,600) because it holds
     the filler compaction and eight 8b/10b decoders. The 1024QAM symbol-size check adds 280 LUT4 a
-    link out of context (runs/2026-12-21-qam-ooc.md). The totals stay under the plan's 51,600.
+    link out of context (runs/2026-12-21-qam-ooc.md). The reserved resources add 9,872 logic cells
+    (50,438 to 60,310, 72%) against the plan's 5,000 (56,000, 67%), and 13,485 flip-flops (30,605
+    to 44,090, 52%) against its 10,600, with one more EBR (97). Each RE mask unit is about 1,650
+    LUT4 against the plan's 400, most of it the blocked-PRB load of known issue 1.
 14. The testbench checks the input sampling window only in its IDDRX2F model (850 ps either side
     of each edge, the input budget less the sender skew). The models have no trace mismatch, jitter
     or DELAYG error, so the fine lane skew (`+fine_skew`, at most 145 ps) moves only the sender's
