@@ -15,7 +15,9 @@ module carrier_core
   input  crs_cfg_t        crs_cfg,
   input  logic            configured,
   input  logic            pattern_current,
-  input  pattern_bank_t [1:0] patterns,
+  input  logic            fill_we,
+  input  logic [5:0]      fill_addr,
+  input  logic [31:0]     fill_data,
   output logic [1:0]      pattern_used,
   input  logic            link_xrst,
   input  logic            tx_xrst,
@@ -227,19 +229,17 @@ module carrier_core
       if (mapper.scan.start && mapper.scan.ctx.reserve != '0 && !bank_live[mapper.scan.ctx.bank])
         $error("carrier_core: count scan starts on bank %0d, not flagged in use",
                mapper.scan.ctx.bank);
-      if (mapper.scan.loading && (mapper.scan.prb_gate != '0 || mapper.scan.re_gate != '0) &&
-          !bank_live[mapper.scan.gate_bank])
-        $error("carrier_core: count scan loads bank %0d, not flagged in use",
-               mapper.scan.gate_bank);
+      if (mapper.scan.mem_read && mapper.scan.scan_ctx.reserve != '0 &&
+          !bank_live[mapper.scan.bank_q])
+        $error("carrier_core: count scan reads bank %0d, not flagged in use", mapper.scan.bank_q);
       if (writer.scatter_unit.scan.start && writer.scatter_unit.scan.ctx.reserve != '0 &&
           !bank_live[writer.scatter_unit.scan.ctx.bank])
         $error("carrier_core: scatter scan starts on bank %0d, not flagged in use",
                writer.scatter_unit.scan.ctx.bank);
-      if (writer.scatter_unit.scan.loading &&
-          (writer.scatter_unit.scan.prb_gate != '0 || writer.scatter_unit.scan.re_gate != '0) &&
-          !bank_live[writer.scatter_unit.scan.gate_bank])
-        $error("carrier_core: scatter scan loads bank %0d, not flagged in use",
-               writer.scatter_unit.scan.gate_bank);
+      if (writer.scatter_unit.scan.mem_read && writer.scatter_unit.scan.scan_ctx.reserve != '0 &&
+          !bank_live[writer.scatter_unit.scan.bank_q])
+        $error("carrier_core: scatter scan reads bank %0d, not flagged in use",
+               writer.scatter_unit.scan.bank_q);
     end
 `endif
 
@@ -252,7 +252,8 @@ module carrier_core
 
   re_mapper mapper (
     .clk, .rst,
-    .ctx_entry(entry), .patterns, .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
+    .ctx_entry(entry), .fill_we, .fill_addr, .fill_data,
+    .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw, .feed_done, .too_few_fail,
     .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .abort, .cb_done, .dp_fail,
     .job_valid, .job_ready, .job_base, .job_ncbp, .job_k0p, .job_row_step, .job_groups, .job_qm,
@@ -274,7 +275,8 @@ module carrier_core
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
     .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
     .sym_flush(timing_sym_flush),
-    .ctx_entry(entry), .patterns, .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
+    .ctx_entry(entry), .fill_we, .fill_addr, .fill_data,
+    .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
     .abort_status,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw,
     .write_done, .release_done, .release_finish,

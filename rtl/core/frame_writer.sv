@@ -14,7 +14,9 @@ module frame_writer
   input  logic             sym_flush,
 
   input  slot_ctx_t [1:0]  ctx_entry,
-  input  pattern_bank_t [1:0] patterns,
+  input  logic        fill_we,
+  input  logic [5:0]  fill_addr,
+  input  logic [31:0] fill_data,
   input  logic [1:0]       entry_valid,
   input  logic [1:0]       entry_free,
   input  logic [1:0]       entry_abandon,
@@ -105,7 +107,8 @@ module frame_writer
 
   scatter #(.ROWS(ROWS)) scatter_unit (
     .clk, .rst,
-    .start(scatter_start), .write_mode(scatter_write), .symbol, .ctx(wctx), .patterns,
+    .start(scatter_start), .write_mode(scatter_write), .symbol, .ctx(wctx),
+    .fill_we, .fill_addr, .fill_data,
     .dc_mod6(dc_mod6[wp]),
     .stop(scatter_stop), .done(scatter_done),
     .grp_valid, .grp_ready, .grp_bits,

@@ -7,7 +7,9 @@ module re_mapper
   input  logic             rst,
 
   input  slot_ctx_t [1:0]  ctx_entry,
-  input  pattern_bank_t [1:0] patterns,
+  input  logic        fill_we,
+  input  logic [5:0]  fill_addr,
+  input  logic [31:0] fill_data,
   input  logic [1:0]       entry_valid,
   input  logic [1:0]       entry_free,
   input  logic [1:0]       entry_abandon,
@@ -128,7 +130,8 @@ module re_mapper
   logic [2:0]  scan_dc_mod6;
 
   re_mask scan (
-    .clk, .rst, .start(scan_start), .symbol(scan_symbol), .ctx(cctx), .patterns,
+    .clk, .rst, .start(scan_start), .symbol(scan_symbol), .ctx(cctx),
+    .fill_we, .fill_addr, .fill_data,
     .dc_mod6(scan_dc_mod6), .step(1'b1), .out_valid(scan_valid), .out_alloc(scan_alloc),
     .out_mask(scan_mask), .out_last(scan_last)
   );

@@ -8,7 +8,9 @@ module re_mask
   input  logic        start,
   input  logic [3:0]  symbol,
   input  slot_ctx_t   ctx,
-  input  pattern_bank_t [1:0] patterns,
+  input  logic        fill_we,
+  input  logic [5:0]  fill_addr,
+  input  logic [31:0] fill_data,
   input  logic [2:0]  dc_mod6,
   input  logic        step,
   output logic        out_valid,
@@ -17,7 +19,6 @@ module re_mask
   output logic        out_last
 );
 
-  logic         loading;
   logic         running;
   logic [6:0]   prb_index, prb_next;
   logic [105:0] prb_left;
@@ -79,22 +80,56 @@ module re_mask
   assign hits     = hit_set(ctx.crs_ports, ctx.vshift, symbol);
   assign dc_plus1 = (dc_mod6 == 3'd5) ? 3'd0 : dc_mod6 + 3'd1;
 
-  // Sequence the scan
-  // The pattern registers are loaded in the cycle after start, so the scan begins a cycle later.
+  // Register the bank writes
+  // The fill bus reaches the lower carriers from the register file, so it gets a whole cycle. It
+  // has no reset because a fill runs on through a core reset.
+  logic        write_enable;
+  logic [5:0]  write_addr;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk) begin
+    write_enable <= fill_we;
+    write_addr   <= fill_addr;
+    write_data   <= fill_data;
+  end
+
+  // Hold both banks
+  (* ram_style = "block" *) logic [31:0] bank_mem [64];
+  logic [4:0]  read_word;
+  logic [31:0] read_data;
+  logic        bank_q;
+
+  always_ff @(posedge clk)
+    if (write_enable) bank_mem[write_addr] <= write_data;
+
+  always_ff @(posedge clk)
+    read_data <= bank_mem[{bank_q, read_word}];
+
+  // Sequence the load and the scan
+  // Each symbol first reads its symbol word, the eight RE words and PRB words 0 and 1. The load
+  // counter runs from 1 to LOAD_LAST, and the scan starts in the cycle after.
+  localparam logic [4:0] SYMBOL_WORD = 5'd14;
+  localparam logic [4:0] RE_WORD     = 5'd21;
+  localparam logic [3:0] LOAD_LAST   = 4'd12;
+
+  logic [3:0]  load_count;
+  logic [3:0]  symbol_q;
+  logic [11:0] reserve_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      loading   <= 1'b0;
-      running   <= 1'b0;
-      prb_index <= '0;
-      prb_next  <= 7'd1;
+      load_count <= '0;
+      running    <= 1'b0;
+      prb_index  <= '0;
+      prb_next   <= 7'd1;
     end else if (start) begin
-      loading   <= 1'b1;
-      running   <= 1'b0;
-      prb_index <= '0;
-      prb_next  <= 7'd1;
-    end else if (loading) begin
-      loading   <= 1'b0;
-      running   <= 1'b1;
+      load_count <= 4'd1;
+      running    <= 1'b0;
+      prb_index  <= '0;
+      prb_next   <= 7'd1;
+    end else if (load_count != '0) begin
+      load_count <= (load_count == LOAD_LAST) ? 4'd0 : load_count + 4'd1;
+      running    <= (load_count == LOAD_LAST);
     end else if (running && step) begin
       prb_index <= prb_next;
       prb_next  <= prb_next + 7'd1;
@@ -103,6 +138,9 @@ module re_mask
 
   always_ff @(posedge clk)
     if (start) begin
+      bank_q         <= ctx.bank;
+      symbol_q       <= symbol;
+      reserve_q      <= ctx.reserve;
       prb_left       <= ctx.prb;
       d_low          <= 15'(signed'({3'b0, ctx.lte_dc})) - 15'(signed'({1'b0, lte_half}));
       d_dc           <= 15'(signed'({3'b0, ctx.lte_dc}));
@@ -118,59 +156,64 @@ module re_mask
       d_high   <= d_high - 15'sd12;
     end
 
-  // Pick out each pattern's symbol bit
-  logic [1:0][PRB_PATTERNS-1:0] prb_on_symbol;
-  logic [1:0][RE_PATTERNS-1:0]  re_on_symbol;
+  // Address the bank memory
+  // Load cycle n reads the word whose data arrive in cycle n + 1: the symbol word in cycle 1, RE
+  // words in cycles 2 to 9, PRB words 0 and 1 in cycles 10 and 11. In the scan the memory reads
+  // word fetch_word, which is always the word after the held one, and the held next word is
+  // replaced in the cycle after each word boundary.
+  logic [3:0] fetch_word;
+  logic       fetch_now, fetch_take;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb
-      logic [13:0] symbols;
-      assign symbols             = patterns[b].prb[p].symbols;
-      assign prb_on_symbol[b][p] = symbols[symbol];
-    end
-    for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re
-      logic [13:0] symbols;
-      assign symbols            = patterns[b].re[r].symbols;
-      assign re_on_symbol[b][r] = symbols[symbol];
-    end
-  end
+  always_comb
+    if (load_count == 4'd1)
+      read_word = SYMBOL_WORD + 5'(symbol_q[3:1]);
+    else if (load_count >= 4'd2 && load_count <= 4'd9)
+      read_word = RE_WORD + 5'(load_count - 4'd2);
+    else if (load_count == 4'd10 || load_count == 4'd11)
+      read_word = 5'(load_count - 4'd10);
+    else
+      read_word = 5'(fetch_word);
 
-  // Gate the selected patterns by symbol and bank
-  // The PRB gates are cleared after the load cycle, so the blocked register can OR the gated
-  // bitmaps into its shifted value on every step.
-  logic [1:0][PRB_PATTERNS-1:0] prb_gate;
-  logic [RE_PATTERNS-1:0]       re_gate;
-  logic                         gate_bank;
+  assign fetch_now = running && step && prb_index[2:0] == 3'd7 && fetch_word <= 4'd13;
 
-  always_ff @(posedge clk)
-    if (start) begin
-      gate_bank   <= ctx.bank;
-      prb_gate[0] <= ctx.bank ? '0 : ctx.reserve[PRB_PATTERNS-1:0] & prb_on_symbol[0];
-      prb_gate[1] <= ctx.bank ? ctx.reserve[PRB_PATTERNS-1:0] & prb_on_symbol[1] : '0;
-      re_gate     <= ctx.reserve[PRB_PATTERNS +: RE_PATTERNS] &
-                     (ctx.bank ? re_on_symbol[1] : re_on_symbol[0]);
-    end else begin
-      prb_gate    <= '0;
-    end
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             fetch_word <= '0;
+    else if (start)      fetch_word <= 4'd2;
+    else if (fetch_take) fetch_word <= fetch_word + 4'd1;
 
-  // Load the blocked PRBs and shift them with the allocation
-  // The register is cleared at start, so the load cycle ORs in no shifted bits.
-  logic [105:0] blocked;
-  logic [105:0] blocked_load;
-  logic [2*PRB_PATTERNS-1:0][105:0] blocked_terms;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fetch_take <= 1'b0;
+    else     fetch_take <= fetch_now;
 
-  for (genvar b = 0; b < 2; b++) begin : g_blocked_bank
-    for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_blocked_prb
-      assign blocked_terms[PRB_PATTERNS*b + p] = prb_gate[b][p] ? patterns[b].prb[p].prb : '0;
-    end
-  end
+  // Gate the patterns of this symbol
+  logic [11:0] symbol_on;
+  logic [PRB_PATTERNS-1:0] prb_gate;
+  logic [RE_PATTERNS-1:0]  re_gate;
 
-  assign blocked_load = blocked_terms[0] | blocked_terms[1] | blocked_terms[2] | blocked_terms[3] |
-                        blocked_terms[4] | blocked_terms[5] | blocked_terms[6] | blocked_terms[7];
+  assign symbol_on = symbol_q[0] ? read_data[27:16] : read_data[11:0];
 
   always_ff @(posedge clk)
-    if (start)                             blocked <= '0;
-    else if (loading || (running && step)) blocked <= blocked_load | (blocked >> 1);
+    if (load_count == 4'd2) begin
+      prb_gate <= reserve_q[PRB_PATTERNS-1:0] & symbol_on[PRB_PATTERNS-1:0];
+      re_gate  <= reserve_q[PRB_PATTERNS +: RE_PATTERNS] & symbol_on[PRB_PATTERNS +: RE_PATTERNS];
+    end
+
+  // Hold the current PRB word and the next one
+  // Each nibble of a word holds one PRB's four pattern bits, already gated, so the blocked flag of
+  // the current PRB is the OR of the low nibble.
+  logic [31:0] prb_word, next_word, gated_word;
+
+  assign gated_word = read_data & {8{prb_gate}};
+
+  always_ff @(posedge clk) begin
+    if (load_count == 4'd11)
+      prb_word <= gated_word;
+    else if (running && step)
+      prb_word <= (prb_index[2:0] == 3'd7) ? next_word : prb_word >> 4;
+
+    if (load_count == 4'd12 || fetch_take)
+      next_word <= gated_word;
+  end
 
   // Track each RE pattern's PRB range
   // The flag for the next PRB is formed a step ahead from compares against prb_next, a registered
@@ -190,40 +233,56 @@ module re_mask
     endcase
   endfunction
 
+  logic [6:0]  record_first, record_count;
+  logic [1:0]  record_step;
+  logic [11:0] record_subcarriers;
+
+  assign record_first       = read_data[6:0];
+  assign record_count       = read_data[14:8];
+  assign record_step        = read_data[17:16];
+  assign record_subcarriers = read_data[31:20];
+
   for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_track
-    re_pattern_t loaded;
     logic        even_on, odd_on;
     logic [6:0]  range_first;
     logic [7:0]  range_end;
-    logic        starts_at_zero, range_next;
+    logic        range_next;
 
-    assign loaded         = gate_bank ? patterns[1].re[r] : patterns[0].re[r];
-    assign starts_at_zero = loaded.first == '0 && loaded.count != '0;
-    assign range_next     = prb_next >= range_first && 8'(prb_next) < range_end;
+    assign range_next = prb_next >= range_first && 8'(prb_next) < range_end;
 
     always_ff @(posedge clk)
-      if (loading) begin
-        re_subcarriers[r] <= re_gate[r] ? loaded.subcarriers : 12'h000;
-        even_on           <= on_step(loaded.step, 1'b0);
-        odd_on            <= on_step(loaded.step, 1'b1);
-        range_first       <= loaded.first;
-        range_end         <= 8'(loaded.first) + 8'(loaded.count);
-        re_inside[r]      <= starts_at_zero && on_step(loaded.step, 1'b0);
+      if (load_count == 4'(3 + r)) begin
+        re_subcarriers[r] <= re_gate[r] ? record_subcarriers : 12'h000;
+        even_on           <= re_gate[r] && on_step(record_step, 1'b0);
+        odd_on            <= re_gate[r] && on_step(record_step, 1'b1);
+        range_first       <= record_first;
+        range_end         <= 8'(record_first) + 8'(record_count);
+        re_inside[r]      <= re_gate[r] && record_first == '0 && record_count != '0 &&
+                             on_step(record_step, 1'b0);
       end else if (running && step) begin
         re_inside[r] <= range_next && (next_odd ? odd_on : even_on);
       end
   end
 
 `ifndef SYNTHESIS
-  // check that a bank in use does not change between start and load
-  pattern_bank_t started_bank;
+  // name the memory accesses for testbench checks
+  logic       mem_write, mem_read;
+  logic [5:0] mem_write_addr, mem_read_addr;
+  slot_ctx_t  scan_ctx;
+
+  assign mem_write      = write_enable;
+  assign mem_write_addr = write_addr;
+  assign mem_read       = (load_count >= 4'd1 && load_count <= 4'd11) || fetch_now;
+  assign mem_read_addr  = {bank_q, read_word};
 
   always_ff @(posedge clk)
-    if (start) started_bank <= patterns[ctx.bank];
+    if (start) scan_ctx <= ctx;
 
+  // check that no scan reads its bank while that bank is written
   always_ff @(posedge clk)
-    if (loading && (prb_gate != '0 || re_gate != '0) && patterns[gate_bank] != started_bank)
-      $error("re_mask: pattern bank %0d changed between start and load", gate_bank);
+    if ((load_count != '0 || running) && write_enable && write_addr[5] == bank_q &&
+        scan_ctx.reserve != '0)
+      $error("re_mask: bank %0d written during a scan that reads it", bank_q);
 `endif
 
   // Compare positions against the LTE band edges and DC
@@ -246,7 +305,7 @@ module re_mask
   logic [11:0] reserved_now, stage_reserved;
 
   always_comb begin
-    reserved_now = blocked[0] ? 12'hFFF : 12'h000;
+    reserved_now = (prb_word[3:0] != '0) ? 12'hFFF : 12'h000;
     for (int r = 0; r < RE_PATTERNS; r++)
       if (re_inside[r]) reserved_now = reserved_now | re_subcarriers[r];
   end

@@ -12,7 +12,9 @@ module scatter
   input  logic            write_mode,
   input  logic [3:0]      symbol,
   input  slot_ctx_t       ctx,
-  input  pattern_bank_t [1:0] patterns,
+  input  logic        fill_we,
+  input  logic [5:0]  fill_addr,
+  input  logic [31:0] fill_data,
   input  logic [2:0]      dc_mod6,
   input  logic            stop,
   output logic            done,
@@ -54,7 +56,8 @@ module scatter
   logic [11:0] scan_mask;
 
   re_mask scan (
-    .clk, .rst, .start(scan_start), .symbol, .ctx, .patterns, .dc_mod6, .step(scan_step),
+    .clk, .rst, .start(scan_start), .symbol, .ctx, .fill_we, .fill_addr, .fill_data, .dc_mod6,
+    .step(scan_step),
     .out_valid(scan_valid), .out_alloc(scan_alloc), .out_mask(scan_mask), .out_last(scan_last)
   );
 

@@ -39,10 +39,12 @@ module host_regs
   output logic [15:0] window,
   output logic        irq,
 
-  // pattern banks, and their use flags from the carrier cores
-  output pattern_bank_t [3:0][1:0] patterns,
-  output logic [3:0]      pattern_current,
-  input  logic [3:0][1:0] pattern_used
+  // pattern bank fills, the current banks and their use flags from the carrier cores
+  output logic [3:0]       fill_we,
+  output logic [3:0][5:0]  fill_addr,
+  output logic [3:0][31:0] fill_data,
+  output logic [3:0]       pattern_current,
+  input  logic [3:0][1:0]  pattern_used
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4652_4D31;
@@ -204,13 +206,14 @@ module host_regs
   end
 
   // commit the CRS and the pattern tables
-  // A carrier takes its COMMIT in the write cycle when its other bank is free, or later, when the
-  // pending COMMIT finds the bank free. Either way it applies the CRS value held at the write.
+  // Every COMMIT write loads a carrier's pending CRS copy. The take moves the COMMIT's value into
+  // the fill's own copy, which the switch applies together with the new bank, so a COMMIT that
+  // arrives during a fill changes only its pending copy.
   logic             commit;
-  logic [3:0]       commit_pending, commit_take, pattern_refused;
+  logic [3:0]       commit_pending, commit_take, pattern_refused, fill_running, fill_switch;
   logic [127:0]     pattern_written;
   logic [31:0]      pattern_data;
-  crs_cfg_t [3:0]   crs_taken;
+  crs_cfg_t [3:0]   crs_taken, crs_fill;
 
   assign commit       = write && access_addr == 16'h0004 && access_data[0];
   assign pattern_data = access_data & pattern_keep;
@@ -226,21 +229,27 @@ module host_regs
       .refused(pattern_refused[c]),
       .written(pattern_written[32*c +: 32]),
       .used(pattern_used[c]),
-      .banks(patterns[c]),
       .current(pattern_current[c]),
       .pending(commit_pending[c]),
-      .take(commit_take[c])
+      .take(commit_take[c]),
+      .filling(fill_running[c]),
+      .switching(fill_switch[c]),
+      .fill_we(fill_we[c]),
+      .fill_addr(fill_addr[c]),
+      .fill_data(fill_data[c])
     );
 
     always_ff @(posedge clk or posedge board_rst)
       if (board_rst) begin
         crs_taken[c]  <= '0;
+        crs_fill[c]   <= '0;
         crs_active[c] <= '0;
         configured[c] <= 1'b0;
       end else begin
-        if (commit) crs_taken[c] <= crs_shadow[c];
-        if (commit_take[c]) begin
-          crs_active[c] <= commit ? crs_shadow[c] : crs_taken[c];
+        if (commit)         crs_taken[c] <= crs_shadow[c];
+        if (commit_take[c]) crs_fill[c]  <= commit ? crs_shadow[c] : crs_taken[c];
+        if (fill_switch[c]) begin
+          crs_active[c] <= crs_fill[c];
           configured[c] <= 1'b1;
         end
       end
@@ -439,7 +448,7 @@ module host_regs
           16'h0024: other_value <= strobe_count[1];
           16'h0028: other_value <= strobe_count[2];
           16'h002C: other_value <= core_reset_count;
-          16'h0030: other_value <= {20'h0, pattern_current, 4'h0, commit_pending};
+          16'h0030: other_value <= {20'h0, pattern_current, 4'h0, commit_pending | fill_running};
           default:  other_value <= '0;
         endcase
       end

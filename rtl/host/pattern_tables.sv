@@ -3,29 +3,40 @@
 module pattern_tables
   import fallow_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic        clk,
+  input  logic        rst,
 
   // admitted host writes
-  input  logic                commit,
-  input  logic                write,
-  input  logic [4:0]          write_word,
-  input  logic [31:0]         write_data,
-  output logic                refused,
-  output logic [31:0]         written,
+  input  logic        commit,
+  input  logic        write,
+  input  logic [4:0]  write_word,
+  input  logic [31:0] write_data,
+  output logic        refused,
+  output logic [31:0] written,
 
-  // banks and their use by the carrier core
-  input  logic [1:0]          used,
-  output pattern_bank_t [1:0] banks,
-  output logic                current,
-  output logic                pending,
-  output logic                take
+  // bank use by the carrier core, and the bank switch
+  input  logic [1:0]  used,
+  output logic        current,
+  output logic        pending,
+  output logic        take,
+  output logic        filling,
+  output logic        switching,
+
+  // bank fill towards both mask units
+  output logic        fill_we,
+  output logic [5:0]  fill_addr,
+  output logic [31:0] fill_data
 );
 
   // A bind in the switch cycle still records the old bank, and its use flag shows here only in the
   // fourth cycle after the switch (slot_ctrl's context register, the carrier core's flag register,
-  // then the two flops below). The old bank is held for those cycles and one more.
+  // then the two flops below). The old bank is held for those cycles.
   localparam int SWITCH_GUARD = 4;
+
+  // The fill sends BANK_WORDS words, and the switch comes in the cycle after the last of them has
+  // been written into the mask units' memories, FILL_LAST + 1 cycles after the take.
+  localparam int BANK_WORDS = 29;
+  localparam logic [4:0] FILL_LAST = 5'd30;
 
   // retime the use flags twice
   // The flags reset with the core, so only the first flop can see one clear part way through a cycle.
@@ -43,19 +54,30 @@ module pattern_tables
   // decide when the COMMIT is taken
   logic [2:0] guard;
   logic       blocked;
+  logic [4:0] fill_count;
 
-  assign blocked = used_seen[!current] || guard != '0;
-  assign take    = (commit || pending) && !blocked;
-  assign refused = write && pending;
+  assign blocked   = used_seen[!current] || guard != '0 || filling;
+  assign take      = (commit || pending) && !blocked;
+  assign refused   = write && pending;
+  assign switching = filling && fill_count == FILL_LAST;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending <= 1'b0;
-      current <= 1'b0;
-      guard   <= '0;
+      pending    <= 1'b0;
+      current    <= 1'b0;
+      guard      <= '0;
+      filling    <= 1'b0;
+      fill_count <= '0;
     end else begin
       pending <= (commit || pending) && blocked;
       if (take) begin
+        filling    <= 1'b1;
+        fill_count <= '0;
+      end else if (filling) begin
+        fill_count <= fill_count + 5'd1;
+        if (switching) filling <= 1'b0;
+      end
+      if (switching) begin
         current <= !current;
         guard   <= 3'(SWITCH_GUARD);
       end else if (guard != '0) begin
@@ -71,14 +93,15 @@ module pattern_tables
 
   assign shadow_write = write && !pending;
 
-  // Register the write beside the tables. The word and data are the same for every carrier, and
-  // the keep stops synthesis from merging the four copies, which would pull every carrier's
-  // shadow and banks to the register file instead of next to the carrier's mask units. The write
-  // lands a cycle later, and no COMMIT can be taken in that cycle, because the next host access
-  // is many cycles away and a pending COMMIT refuses the write.
-  logic        stored_write;
+  // Register the write beside the tables, and hold it while a fill reads the shadow
+  // The word and data are the same for every carrier, and the keep stops synthesis from merging
+  // the four copies. A write held by a fill is applied in the switch cycle. A second write cannot
+  // arrive before then, because a fill is shorter than one QSPI write transaction.
+  logic        stored_write, stored_apply;
   logic [4:0]  stored_word;
   logic [31:0] stored_data;
+
+  assign stored_apply = stored_write && !filling;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
@@ -86,10 +109,12 @@ module pattern_tables
       stored_write <= 1'b0;
       stored_word  <= '0;
       stored_data  <= '0;
-    end else begin
-      stored_write <= shadow_write;
+    end else if (shadow_write) begin
+      stored_write <= 1'b1;
       stored_word  <= write_word;
       stored_data  <= write_data;
+    end else if (!filling) begin
+      stored_write <= 1'b0;
     end
 
   for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb
@@ -98,7 +123,7 @@ module pattern_tables
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         value <= '0;
-      end else if (stored_write && stored_word[4:2] == 3'(p)) begin
+      end else if (stored_apply && stored_word[4:2] == 3'(p)) begin
         case (stored_word[1:0])
           2'd0: value.prb[31:0]  <= stored_data;
           2'd1: value.prb[63:32] <= stored_data;
@@ -119,7 +144,7 @@ module pattern_tables
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         value <= '0;
-      end else if (stored_write && stored_word[4:1] == 4'(8 + r)) begin
+      end else if (stored_apply && stored_word[4:1] == 4'(8 + r)) begin
         if (!stored_word[0]) begin
           value.first <= stored_data[6:0];
           value.count <= stored_data[14:8];
@@ -138,34 +163,61 @@ module pattern_tables
     if (rst)               written <= '0;
     else if (shadow_write) written[write_word] <= 1'b1;
 
-  // copy the shadow into the new current bank a cycle after the take
-  // The take decodes the host access, so it is registered before it drives the enables of the
-  // 1,632 bank flops. No scan reads the bank that early, because a slot bound after the take
-  // still passes the context register, the datapath entry and the count's divide first. The
-  // shadow cannot change in the take cycle (the COMMIT write is the access, or the pending take
-  // refuses pattern writes), and a write in the copy cycle lands after the copy samples.
-  logic copy;
+  // Arrange the shadow as bank words
+  // Words 0 to 13 hold PRBs 8w to 8w + 7 of the four PRB patterns, a nibble a PRB. Words 14 to 20
+  // hold the symbol bits of two symbols each, in the order of the descriptor's reserve bits, and
+  // words 21 to 28 the RE patterns' PRB ranges, steps and subcarrier masks.
+  logic [BANK_WORDS-1:0][31:0] bank_words;
 
+  for (genvar w = 0; w < 14; w++) begin : g_prb_word
+    for (genvar i = 0; i < 8; i++) begin : g_prb_index
+      for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb_pattern
+        if (8 * w + i < MAX_PRB) begin : g_inside
+          assign bank_words[w][4 * i + p] = shadow.prb[p].prb[8 * w + i];
+        end else begin : g_outside
+          assign bank_words[w][4 * i + p] = 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 7; j++) begin : g_symbol_word
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb_symbol
+        assign bank_words[14 + j][16 * h + p] = shadow.prb[p].symbols[2 * j + h];
+      end
+      for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re_symbol
+        assign bank_words[14 + j][16 * h + PRB_PATTERNS + r] = shadow.re[r].symbols[2 * j + h];
+      end
+      assign bank_words[14 + j][16 * h + 12 +: 4] = 4'h0;
+    end
+  end
+
+  for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re_word
+    assign bank_words[21 + r] = {shadow.re[r].subcarriers, 2'b00, shadow.re[r].step, 1'b0,
+                                 shadow.re[r].count, 1'b0, shadow.re[r].first};
+  end
+
+  // Send the words to the bank that is not current
   always_ff @(posedge clk or posedge rst)
-    if (rst) copy <= 1'b0;
-    else     copy <= take;
+    if (rst) fill_we <= 1'b0;
+    else     fill_we <= filling && fill_count < 5'(BANK_WORDS);
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    always_ff @(posedge clk or posedge rst)
-      if (rst)                           banks[b] <= '0;
-      else if (copy && current == 1'(b)) banks[b] <= shadow;
+  always_ff @(posedge clk) begin
+    fill_addr <= {!current, fill_count};
+    fill_data <= (fill_count < 5'(BANK_WORDS)) ? bank_words[fill_count] : '0;
   end
 
 `ifndef SYNTHESIS
-  // check that no take falls in the cycle of a stored write
+  // check that a held write is never overwritten
   always_ff @(posedge clk)
-    if (!rst && stored_write && take)
-      $error("pattern_tables: COMMIT taken in the cycle of a pattern write");
+    if (shadow_write && stored_write && filling)
+      $error("pattern_tables: second pattern write during a fill");
 
   // check that no context shows the bank being filled
   always_ff @(posedge clk)
-    if (!rst && copy && (used[current] || used_meta[current] || used_seen[current]))
-      $error("pattern_tables: bank %0d copied while a context uses it", current);
+    if (filling && (used[!current] || used_meta[!current] || used_seen[!current]))
+      $error("pattern_tables: bank %0d filled while a context uses it", !current);
 `endif
 
 endmodule

@@ -299,7 +299,9 @@ module fallow_rm_top
   // carriers
   crs_cfg_t [3:0]        crs_active;
   logic [3:0]            configured;
-  pattern_bank_t [3:0][1:0] patterns;
+  logic [3:0]            fill_we;
+  logic [3:0][5:0]       fill_addr;
+  logic [3:0][31:0]      fill_data;
   logic [3:0]            pattern_current;
   logic [3:0][1:0]       pattern_used;
   carrier_events_t [3:0] events;
@@ -442,7 +444,9 @@ module fallow_rm_top
       .crs_cfg(crs_active[c]),
       .configured(configured[c]),
       .pattern_current(pattern_current[c]),
-      .patterns(patterns[c]),
+      .fill_we(fill_we[c]),
+      .fill_addr(fill_addr[c]),
+      .fill_data(fill_data[c]),
       .pattern_used(pattern_used[c]),
       .link_xrst(link_xrst),
       .tx_xrst(tx_xrst),
@@ -472,15 +476,15 @@ module fallow_rm_top
       if (!core_rst && core.control.push_desc && core.control.desc_data && regs.commit_pending[c])
         $error("fallow_rm_top: carrier %0d bound a slot while its COMMIT was pending", c);
 
-    // check that a bank copy never overwrites a bank that a live context uses
+    // check that a fill never writes a bank that a live context uses
     always_ff @(posedge clk_core)
-      if (regs.commit_take[c]) begin
+      if (regs.fill_running[c]) begin
         if (core.control.ctx_valid && uses_bank(core.control.ctx, !pattern_current[c]))
-          $error("fallow_rm_top: carrier %0d copied into bank %0d under the context of slot %0d.%0d", c,
+          $error("fallow_rm_top: carrier %0d filled bank %0d under the context of slot %0d.%0d", c,
                  !pattern_current[c], core.control.ctx.frame, core.control.ctx.slot);
         for (int e = 0; e < 2; e++)
           if (core.entry_valid[e] && uses_bank(core.entry[e], !pattern_current[c]))
-            $error("fallow_rm_top: carrier %0d copied into bank %0d under the entry of slot %0d.%0d", c,
+            $error("fallow_rm_top: carrier %0d filled bank %0d under the entry of slot %0d.%0d", c,
                    !pattern_current[c], core.entry[e].frame, core.entry[e].slot);
       end
 `endif
@@ -588,7 +592,9 @@ module fallow_rm_top
     .tx_running(tx_running_core),
     .crs_active(crs_active),
     .configured(configured),
-    .patterns(patterns),
+    .fill_we(fill_we),
+    .fill_addr(fill_addr),
+    .fill_data(fill_data),
     .pattern_current(pattern_current),
     .pattern_used(pattern_used),
     .r0(r0),
