@@ -102,15 +102,20 @@ module re_mask
   always_ff @(posedge clk)
     if (write_enable) bank_mem[write_addr] <= write_data;
 
-  always_ff @(posedge clk)
+  // Register the read data once more, because the block RAM's output is slow
+  logic [31:0] word_q;
+
+  always_ff @(posedge clk) begin
     read_data <= bank_mem[{bank_q, read_word}];
+    word_q    <= read_data;
+  end
 
   // Sequence the load and the scan
   // Each symbol first reads its symbol word, the eight RE words and PRB words 0 and 1. The load
   // counter runs from 1 to LOAD_LAST, and the scan starts in the cycle after.
   localparam logic [4:0] SYMBOL_WORD = 5'd14;
   localparam logic [4:0] RE_WORD     = 5'd21;
-  localparam logic [3:0] LOAD_LAST   = 4'd12;
+  localparam logic [3:0] LOAD_LAST   = 4'd13;
 
   logic [3:0]  load_count;
   logic [3:0]  symbol_q;
@@ -157,7 +162,7 @@ module re_mask
     end
 
   // Address the bank memory
-  // Load cycle n reads the word whose data arrive in cycle n + 1: the symbol word in cycle 1, RE
+  // Load cycle n reads the word that is in word_q in cycle n + 2: the symbol word in cycle 1, RE
   // words in cycles 2 to 9, PRB words 0 and 1 in cycles 10 and 11. In the scan the memory reads
   // word fetch_word, which is always the word after the held one, and the held next word is
   // replaced in the cycle after each word boundary.
@@ -190,10 +195,10 @@ module re_mask
   logic [PRB_PATTERNS-1:0] prb_gate;
   logic [RE_PATTERNS-1:0]  re_gate;
 
-  assign symbol_on = symbol_q[0] ? read_data[27:16] : read_data[11:0];
+  assign symbol_on = symbol_q[0] ? word_q[27:16] : word_q[11:0];
 
   always_ff @(posedge clk)
-    if (load_count == 4'd2) begin
+    if (load_count == 4'd3) begin
       prb_gate <= reserve_q[PRB_PATTERNS-1:0] & symbol_on[PRB_PATTERNS-1:0];
       re_gate  <= reserve_q[PRB_PATTERNS +: RE_PATTERNS] & symbol_on[PRB_PATTERNS +: RE_PATTERNS];
     end
@@ -203,15 +208,15 @@ module re_mask
   // the current PRB is the OR of the low nibble.
   logic [31:0] prb_word, next_word, gated_word;
 
-  assign gated_word = read_data & {8{prb_gate}};
+  assign gated_word = word_q & {8{prb_gate}};
 
   always_ff @(posedge clk) begin
-    if (load_count == 4'd11)
+    if (load_count == 4'd12)
       prb_word <= gated_word;
     else if (running && step)
       prb_word <= (prb_index[2:0] == 3'd7) ? next_word : prb_word >> 4;
 
-    if (load_count == 4'd12 || fetch_take)
+    if (load_count == 4'd13 || fetch_take)
       next_word <= gated_word;
   end
 
@@ -237,10 +242,10 @@ module re_mask
   logic [1:0]  record_step;
   logic [11:0] record_subcarriers;
 
-  assign record_first       = read_data[6:0];
-  assign record_count       = read_data[14:8];
-  assign record_step        = read_data[17:16];
-  assign record_subcarriers = read_data[31:20];
+  assign record_first       = word_q[6:0];
+  assign record_count       = word_q[14:8];
+  assign record_step        = word_q[17:16];
+  assign record_subcarriers = word_q[31:20];
 
   for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_track
     logic        even_on, odd_on;
@@ -251,7 +256,7 @@ module re_mask
     assign range_next = prb_next >= range_first && 8'(prb_next) < range_end;
 
     always_ff @(posedge clk)
-      if (load_count == 4'(3 + r)) begin
+      if (load_count == 4'(4 + r)) begin
         re_subcarriers[r] <= re_gate[r] ? record_subcarriers : 12'h000;
         even_on           <= re_gate[r] && on_step(record_step, 1'b0);
         odd_on            <= re_gate[r] && on_step(record_step, 1'b1);
