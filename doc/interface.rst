@@ -63,8 +63,7 @@ header and payload bytes in transmission order, little-endian in bytes 0 to 3. B
 and are not covered.
 
 =========  ==============================================================
-Header     Field
-byte
+Byte       Header field
 =========  ==============================================================
 0          frame type: 1 descriptor, 2 codeblock
 1          carrier, 0 to 3 (link 0 carries 0 and 1, link 1 carries 2 and 3)
@@ -322,9 +321,10 @@ unaligned address reads 0 and ignores writes.
 Address              Name               Access  Content
 ===================  =================  ======  ==============================================================
 0x000                ID                 RO      0x46524D31
-0x004                CONTROL            WO      bit 0 COMMIT: copy every carrier's CRS_SHADOW to CRS_ACTIVE and its
-                                                pattern shadow to a pattern bank, and mark every carrier configured
-                                                (see Pattern tables)
+0x004                CONTROL            WO      bit 0 COMMIT: for every carrier, take CRS_SHADOW, fill the pattern
+                                                bank that is not current from the pattern shadow, then switch
+                                                CRS_ACTIVE, the current bank and CONFIGURED at once, 32 core cycles
+                                                after the COMMIT is taken (see Pattern tables)
 0x008                R0                 RW      release offset in core cycles, board reset 7,650, writes outside
                                                 1,000 to 20,000 are ignored
 0x00C                WINDOW             RW      strobe window in core cycles, board reset 90, writes of 6,000 or
@@ -342,12 +342,13 @@ Address              Name               Access  Content
 0x024                STROBE_STRAY       RO      stray strobes
 0x028                REACQUIRE          RO      reacquisitions of the strobe phase
 0x02C                CORE_RESET         RO      core resets alone (PLL A lock losses) since the board reset
-0x030                COMMIT_STATUS      RO      bit c: carrier c's COMMIT is pending, bit 8 + c: carrier c's current
-                                                pattern bank
+0x030                COMMIT_STATUS      RO      bit c: carrier c has a COMMIT pending or filling, from the COMMIT
+                                                write to the cycle before its switch, bit 8 + c: carrier c's
+                                                current pattern bank, which changes at the switch
 0x100 + 0x40 c       CRS_SHADOW         RW      bits 2-0 ports (0, 1, 2, 4), 6-4 v-shift, 14-8 LTE RBs,
                                                 27-16 LTE DC subcarrier, board reset 0
-0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT since the board
-                                                reset)
+0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT has switched since
+                                                the board reset)
 0x108 + 0x40 c       DESC_BOUND         RO      descriptors bound
 0x10C + 0x40 c       DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
 0x110 + 0x40 c       CB_DROPPED         RO      stored codeblocks that the core discards (slot not bound or
@@ -385,12 +386,14 @@ still be admitted. Events that happen in the core while it is in reset (a code e
 loss, a late frame or a dropped codeblock) are not counted, except an input clock loss. When the core leaves a reset, an
 R0 or WINDOW outside its write range is set back to its board-reset value.
 
-After the board reset every carrier is unconfigured until the first COMMIT, which is distinct from a
-configuration with zero CRS ports. An unconfigured carrier sends every slot as an empty slot with
-status EMPTY, whatever its descriptor, and drops the slot's codeblocks. The slot is counted in
-SLOT_EMPTY and its codeblocks in CB_DROPPED, and its descriptor is not counted in DESC_BOUND. A
-slot whose descriptor is bound after the COMMIT is rate-matched with the committed CRS_ACTIVE. With
-input at the strobe, that is every slot whose strobe comes after the COMMIT has reached the core.
+After the board reset every carrier is unconfigured until the switch of its first COMMIT, which is
+distinct from a configuration with zero CRS ports. An unconfigured carrier sends every slot as an
+empty slot with status EMPTY, whatever its descriptor, and drops the slot's codeblocks. The slot is
+counted in SLOT_EMPTY and its codeblocks in CB_DROPPED, and its descriptor is not counted in
+DESC_BOUND. An unconfigured carrier uses no pattern bank, so its first COMMIT is taken in its write
+cycle T and switches in cycle S = T + 32 (see Pattern tables). A slot whose descriptor is bound in S
+or later is rate-matched with the committed CRS_ACTIVE and patterns, and one bound in S - 1 or
+earlier still goes out empty.
 
 A bad descriptor sets IRQ_STATUS bit 6 besides BAD_DESC. Every event reaches the counters and
 IRQ_STATUS two core cycles after it happens in the core.
@@ -427,68 +430,125 @@ Offset         Content
 0x44 + 0x08 r  bits 11-0 subcarrier mask (bit k is subcarrier k), bits 29-16 symbol bitmap
 =============  ===============================================================================
 
-Each carrier has two active pattern banks, one of them current. A bound slot keeps the bank that was
-current at its bind, together with its CRS copy. A COMMIT takes every carrier's CRS_SHADOW at the
-write. For each carrier it then makes the bank that is not current the current one and loads
-CRS_ACTIVE and CONFIGURED, all in one core cycle, as soon as no live slot uses that bank. The
-pattern shadow as it stood in that cycle is copied into the bank in the next cycle, long before any
-slot bound to it reads it. A slot uses its bank from its bind until its last frame is released, and only
-when its descriptor passed the checks at the bind (C = 0 and Q < C included) and selects at least
-one pattern. A bank also counts as used for four core cycles
-after it stops being current, because a slot bound in the cycle of the switch shows its use that
-much later. Until the carrier's COMMIT is taken it is pending, COMMIT_STATUS bit c is set, and every
-write to that carrier's pattern shadow is refused (IRQ_STATUS bit 7, the shadow keeps its value).
-CRS_SHADOW writes are accepted while a COMMIT is pending, and a second COMMIT in that time replaces
-the CRS values to be taken. The current bank is never written, so no slot sees a bank change.
+Each carrier has two pattern banks, one of them current. Both RE mask units of the carrier hold
+both banks in a memory of their own, and the scan of every symbol reads its patterns from there. A
+bound slot keeps the bank that was current at its bind, together with its CRS copy.
+
+A COMMIT is taken for a carrier when the bank that is not current is free, normally in the COMMIT's
+own write cycle. Call the cycle of the take T. The board then fills that bank from the pattern
+shadow, one 32-bit word a cycle, and switches. The switch cycle S = T + 32 is the first cycle in
+which the filled bank is current, CRS_ACTIVE holds the COMMIT's CRS values and CONFIGURED is set. A
+descriptor bound in S or later takes the new patterns and CRS, and one bound in S - 1 or earlier
+takes the old ones. No slot reads a bank while it is filled, so no slot sees a bank change.
+
+S - T is 32 core cycles (355.6 ns). The shortest QSPI write transaction is 10 ns of CS_n setup, 14
+SCK cycles of 20 ns and 100 ns with CS_n high, which is 390 ns or 35.1 core cycles. A fill is
+therefore shorter than one write transaction, and at most one host write can arrive while it runs.
+
+A slot uses its bank from its bind until its last frame is released, and only when its descriptor
+passed the checks at the bind (C = 0 and Q < C included) and selects at least one pattern. The bank
+that stops being current at a switch also counts as used from S to S + 3, because the use of a slot
+bound in S - 1 reaches the COMMIT decision that much later. A COMMIT written while the bank it would
+fill is used, or while a fill runs, is pending. A pending COMMIT is decided again in every cycle
+from the switch of the fill under way on, and taken in the first cycle in which the bank that is not
+current is free, so after a switch it is taken at S + 4 at the earliest. COMMIT_STATUS bit c reads 1 from the COMMIT's write until S - 1 and 0 from S, and bit
+8 + c changes at S.
+
+While a COMMIT is pending, every write to the carrier's pattern shadow is refused (IRQ_STATUS bit 7,
+the shadow keeps its value). A fill refuses nothing. A pattern write admitted during a fill waits
+and is applied to the shadow at the end of S, so the fill under way leaves it out and the next
+COMMIT takes it. Its word reads back with the new value as soon as the write is admitted.
+CRS_SHADOW writes are always accepted.
+
+Every COMMIT write loads each carrier's pending CRS copy from CRS_SHADOW, so a second COMMIT while
+one is pending replaces the CRS values to be taken. At the take the fill takes those values into a
+copy of its own, which the switch applies. A COMMIT written during a fill therefore changes only
+the pending copy, and the switch applies the CRS of the COMMIT that was taken.
 
 A COMMIT that follows an earlier one across a slot start can be pending from that slot's bind until
-the slot bound before the earlier COMMIT has released its last frame. That is R0 + 83,578 - 90,000
-core cycles after the slot start, 13.6 us at the default R0, 150.9 us at R0 = 20,000, and never for
-R0 below 6,422 cycles, so such a COMMIT is taken before the next bind. Two COMMITs between the same
-two slot starts are different. At R0 of 6,422 or more, with patterns selected, the second stays
-pending across the next bind, that slot binds the first COMMIT's tables and CRS, and the second
-takes effect one slot later. The host must therefore leave a slot start between two COMMITs whose
-tables it wants in consecutive slots. With bytes 30 and 31 at zero no slot uses a bank, and a COMMIT
-is taken in its write cycle as in release 1.2.
+the slot bound before the earlier COMMIT's switch has released its last frame. That is
+R0 + 83,578 - 90,000 core cycles after the slot start, 13.6 us at the default R0, 150.9 us at
+R0 = 20,000, and never for R0 below 6,422 cycles, so such a COMMIT is taken before the next bind.
+Two COMMITs between the same two slot starts are different, and what counts is the first slot start
+at or after the first COMMIT's switch. A second COMMIT written before that slot start stays pending
+across it when R0 is 6,422 or more and patterns are selected. That slot binds the first COMMIT's
+patterns and CRS, and the second takes effect one slot later. The host must therefore leave a slot
+start between a COMMIT's switch and the next COMMIT when it wants their patterns in consecutive
+slots. With bytes 30 and 31 at zero no slot uses a bank, and a COMMIT is taken in its write cycle,
+except one written during a fill or from S to S + 3, which is taken at S + 4.
 
-The board reset clears the shadows, both banks, the current-bank bits and any pending COMMIT. A core
-reset alone keeps them, and a pending COMMIT is taken once the reset has cleared the slots.
+A fill that has started always runs to its switch. A core reset alone does not stop it, and it
+pauses while the core clock is stopped, so an admitted COMMIT is never lost. A core reset alone also
+keeps the shadows, the banks, the current-bank bits and a pending COMMIT, which is taken once the
+reset has cleared the slots. The board reset stops a fill and clears the shadows, the current-bank
+bits, the CRS copies and any pending COMMIT, so every carrier is unconfigured until its next COMMIT
+switches. It leaves the bank memories undefined until a fill writes them, and no slot reads a bank
+before that.
 
 Concurrent requests
 -------------------
 
-=====================================================  =================================================
-Requests that meet                                     Outcome
-=====================================================  =================================================
-COMMIT and a descriptor bind in the same core cycle    the bind copies the old CRS_ACTIVE and keeps the old
-                                                        current bank
-COMMIT while the bank it writes is in use               the COMMIT is pending, pattern shadow writes of the
-                                                        carrier are refused and CRS_SHADOW writes accepted
-pattern shadow write in the cycle a pending COMMIT     the write is refused and flagged
-  is taken
-COMMIT while a slot is being counted or scattered       no effect on that slot, which uses its own copy
-counter read in the cycle the counter increments       the read returns the value before the increment
-IRQ_STATUS write-one-to-clear and a new event           the event wins and the bit stays set
-descriptor and a reset of its rx or core domain         the descriptor is lost and the slot goes empty
-two descriptors for one slot                            the first is bound, the second dropped and counted
-strobe inside the window and the flywheel's expected    the strobe sets the phase
-  time in the same cycle
-two error events for one slot                           the slot fails once, both are counted
-error in the input of a held next slot                  that slot fails when it starts, the current slot
-                                                        is not affected
-held descriptor and a reset of its rx domain            the descriptor and the stored codeblocks are lost,
-                                                        and the slot goes out empty with INPUT_ERROR
-reacquisition and a frame of the cut slot in flight     the frame is sent whole, the cut slot's pending
-                                                        releases follow as short frames with CUT
-a release and a busy channel (after a reacquisition     the frame is sent whole once the channel is free,
-  with R0 below 5,430 cycles)                           marked LATE
-core reset alone and a frame in flight                 the frame is sent at its declared length with the
-                                                        words after the reset as zeros and ABORTED
-host write and a core reset                            the write is applied whole if the synchronized core
-                                                        reset shows the core running, or refused and flagged
-core reset and an event in the same cycle              the event is counted if it reached the register
-                                                        file's input flops before the reset
-core reset alone and an input clock loss               the loss is counted in CLOCK_LOSS and flagged
-COMMIT and the first descriptor of an unconfigured     the bind takes the state before the COMMIT, so
-  carrier in the same core cycle                        that slot goes out empty
-=====================================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Requests that meet
+     - Outcome
+   * - COMMIT taken in the cycle of a descriptor bind
+     - the bind takes the old CRS_ACTIVE and bank, and so does every bind up to S - 1
+   * - descriptor bind in the switch cycle S
+     - the bind takes the new CRS_ACTIVE and bank
+   * - COMMIT while the bank it would fill is in use
+     - the COMMIT is pending, pattern shadow writes of the carrier are refused and CRS_SHADOW
+       writes accepted
+   * - pattern shadow write in the cycle a pending COMMIT is taken
+     - the write is refused and flagged
+   * - COMMIT during a fill
+     - the COMMIT is pending and keeps its CRS apart from the fill's. It is decided after the
+       switch and taken at S + 4 at the earliest.
+   * - pattern shadow write during a fill
+     - the write is accepted, applied at the end of S and left out of that fill. Read-back returns
+       the new value at once.
+   * - second COMMIT before the first slot start at or after the first COMMIT's switch
+     - with R0 of 6,422 or more and patterns selected, the second COMMIT stays pending across that
+       bind, which takes the first COMMIT's patterns and CRS
+   * - COMMIT while a slot is being counted or scattered
+     - no effect on that slot, which uses its own copy
+   * - first COMMIT of an unconfigured carrier and a descriptor bind
+     - a bind in S or later is rate-matched with the new configuration, and one in S - 1 or earlier
+       goes out empty
+   * - core reset alone during a fill
+     - the fill runs on to its switch, pausing while the core clock is stopped
+   * - board reset during a fill
+     - the fill stops, and the carrier is unconfigured until its next COMMIT switches
+   * - counter read in the cycle the counter increments
+     - the read returns the value before the increment
+   * - IRQ_STATUS write-one-to-clear and a new event
+     - the event wins and the bit stays set
+   * - descriptor and a reset of its rx or core domain
+     - the descriptor is lost and the slot goes empty
+   * - two descriptors for one slot
+     - the first is bound, the second dropped and counted
+   * - strobe inside the window and the flywheel's expected time in the same cycle
+     - the strobe sets the phase
+   * - two error events for one slot
+     - the slot fails once, both are counted
+   * - error in the input of a held next slot
+     - that slot fails when it starts, the current slot is not affected
+   * - held descriptor and a reset of its rx domain
+     - the descriptor and the stored codeblocks are lost, and the slot goes out empty with
+       INPUT_ERROR
+   * - reacquisition and a frame of the cut slot in flight
+     - the frame is sent whole, the cut slot's pending releases follow as short frames with CUT
+   * - a release and a busy channel (after a reacquisition with R0 below 5,430 cycles)
+     - the frame is sent whole once the channel is free, marked LATE
+   * - core reset alone and a frame in flight
+     - the frame is sent at its declared length with the words after the reset as zeros and
+       ABORTED
+   * - host write and a core reset
+     - the write is applied whole if the synchronized core reset shows the core running, or
+       refused and flagged
+   * - core reset and an event in the same cycle
+     - the event is counted if it reached the register file's input flops before the reset
+   * - core reset alone and an input clock loss
+     - the loss is counted in CLOCK_LOSS and flagged
