@@ -104,8 +104,9 @@ Ports          Symbols                     CRS subcarriers
 
 The DU sets the MBSFN flag in each slot's descriptor, because an LTE MBSFN pattern can span several
 radio frames. The CRS configuration is copied into the slot's context when its descriptor is bound,
-and both the count and the scatter use that copy. A configuration that you commit after a
-descriptor is bound therefore applies from the next slot on.
+and both the count and the scatter use that copy. A configuration that you commit takes effect at
+its switch, 32 core cycles after the COMMIT is taken, so it applies to every slot bound from then on
+(see Pattern tables in the interface).
 
 Reserved resources
 ------------------
@@ -144,16 +145,18 @@ slot that selects no pattern gets exactly the result of release 1.2. Patterns on
 when you choose the code rate you must count the reserved REs to stay within the input budget.
 
 The host writes shadow copies of the patterns, and COMMIT takes them together with the CRS
-configuration. A slot's context keeps the patterns that were committed when its descriptor was
-bound, and both the count and the scatter use them, so a change applies from the next slot on, as
-for the CRS. Each carrier has two pattern banks. COMMIT fills the bank that no bound slot uses and
-then makes it current. While a slot that selects patterns still holds the other bank, the COMMIT
-waits (pending), and the carrier's pattern shadow refuses writes. That window ends when the slot
-bound before the COMMIT releases its last frame, R0 + 83,578 - 90,000 core cycles after the next
-slot's start, which is 13.6 us at R0 = 7,650 and 150.9 us at R0 = 20,000, and below an R0 of
-6,422 cycles there is no window. Such a COMMIT is taken before the next slot binds, but a second
-COMMIT between the same two slot starts can stay pending across the next bind (see Pattern tables
-in the interface, which also lists the registers).
+configuration. A slot's context keeps the patterns that were current when its descriptor was bound,
+and both the count and the scatter use them, so a change applies from the next slot on, as for the
+CRS. Each carrier has two pattern banks, and each of its two RE mask units holds both in a 64 x 32
+memory of its own. A COMMIT is taken when no bound slot uses the bank that is not current. The
+board then fills that bank from the shadow and switches 32 core cycles after the take, making the
+bank current together with the committed CRS. While a slot that selects patterns still holds the
+other bank, the COMMIT waits (pending), and the carrier's pattern shadow refuses writes. Pattern
+tables in the interface gives the cycle of every step, the pending window and the registers.
+
+At the start of each symbol's scan the mask unit reads the symbol's pattern bits and the eight RE
+patterns from its memory, which takes about 12 cycles. It then reads the PRB bitmaps one word of
+eight PRBs at a time, a word ahead of the scan, which keeps its one PRB a cycle.
 
 Forming the patterns
 ~~~~~~~~~~~~~~~~~~~~
@@ -269,8 +272,9 @@ The selector emits one Qm-bit group a cycle and the scatter takes one a cycle. A
 (four layers over 84 PRBs), which take 44.8 us. One group a cycle gives 900 Mb/s at Qm = 10,
 720 Mb/s at Qm = 8 and 540 Mb/s at Qm = 6, above the 500 Mb/s to sustain. At Qm = 2 and 4 the grid
 itself caps a carrier at 10,176 and 20,352 bits a symbol (143 and 285 Mb/s), so the same rate covers
-every modulation order. The mask of a symbol is produced 12 positions a cycle, 106 cycles at most,
-and each codeblock change costs the selector a few cycles of prefetch.
+every modulation order. The mask of a symbol is produced 12 positions a cycle, in at most 106 cycles
+after about 12 cycles that load the symbol's patterns, and each codeblock change costs the selector
+a few cycles of prefetch.
 
 The selector reads one 32-bit window of the store a cycle, in turn for each of its Qm rows. A row
 therefore gets 32 bits every Qm cycles and uses Qm bits in that time, at most 10 of the 32, so no
@@ -459,8 +463,7 @@ lead built by one such slot                           48 us
 link time of the front-loaded slot above              879 us
 lead built by one front-loaded slot                   121 us
 lead that the stores hold, 2 x 6,392 words            130 us
-full symbols absorbed after symbol 0 with a 48 us     10
-lead, (15 + 48) / 6.1
+full symbols absorbed after symbol 0, 48 us lead      10, from (15 + 48) / 6.1
 ====================================================  ==========
 
 The lead grows by the unused link time of every slot and is carried from slot to slot. It is bounded
@@ -476,10 +479,11 @@ last symbols are full keeps its own last frames waiting for rdy until its last s
 store, and the lead it leaves can then be much smaller. That case is not worked out here.
 
 Run-ahead does not change the release times. A held descriptor is bound at the slot start, and the
-RE count of the new slot takes about 24 core cycles for the DC division, about 110 cycles a data
-symbol for the scan and three more divisions, which is at most about 1,700 cycles (19 us). Selection
-starts after the count and after the last codeblock of the slot before, so with the whole of symbol
-0 already in the store its data is complete by about 76 us, before the release at R0 = 85 us.
+RE count of the new slot takes about 24 core cycles for the DC division, about 122 cycles a data
+symbol for the scan (12 of them to load the symbol's patterns) and three more divisions, which is at
+most about 1,900 cycles (21 us). Selection starts after the count and after the last codeblock of
+the slot before, so with the whole of symbol 0 already in the store its data is complete by about
+78 us, before the release at R0 = 85 us.
 
 Sizes and margins
 -----------------
@@ -702,8 +706,9 @@ Domain        Reset by                        Effect
 reference     rst_n, configuration            link clock controllers restarted, so every link domain is
                                               reset and its clock started again, about 5.2 us after
                                               rst_n rises
-board         rst_n                           register file, counters and the host request path
-(core clock)                                  cleared, every carrier unconfigured
+board         rst_n, on the core clock        register file, counters and the host request path
+                                              cleared, a pattern fill stopped, every carrier
+                                              unconfigured
 core          rst_n, PLL A lock               all slot state cleared, timer back in acquisition, host
                                               writes refused. Both ends of every core crossing are
                                               cleared: ready low, store and event FIFO write sides
@@ -731,7 +736,8 @@ so its first SCK edge is already a command edge. Its request toggle, address and
 flops that CS_n does not clear and that reset with the board reset, so raising CS_n right after the
 last SCK edge neither loses the request nor adds one, and a core reset alone cannot tear a request.
 
-The register file is kept through a core reset alone (see Register map in the interface). A
+The register file is kept through a core reset alone (see Register map in the interface), and so
+are the pattern banks in the RE mask units. A pattern fill that has started runs on to its switch. A
 carrier is exact again from the second slot after such a reset because the core uses the committed
 CRS pattern, R0 and WINDOW as soon as it leaves the reset. Every event into the counters and
 IRQ_STATUS passes two flops on the board reset, so an event flop cleared by the core reset can
