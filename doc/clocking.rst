@@ -132,6 +132,14 @@ running, and only the crossings of the core are cleared at both ends (see below)
 transmit domain can be reset alone by its clock. Loss of lane alignment never resets the receive
 domain, because the comma search and bit slip must keep running.
 
+The pattern fill of each carrier runs on clk_core from the register file, on the board reset, to the
+carrier's two RE mask units, whose scans are on the core reset. The fill bus (write enable, 6-bit
+address and 32-bit data) leaves board-reset flops and is registered once at each mask unit in flops
+without reset, so the long path to the farthest carrier has a whole core cycle. The bank memory that
+the registered bus writes has no reset either. The fill and the memories are therefore on the board
+reset alone, and a fill that has started runs on through a core reset and pauses while clk_core is
+stopped.
+
 Crossing resets
 ---------------
 
@@ -207,10 +215,21 @@ a crossing of its own. The table lists each with its readers.
      - two board-reset flops on clk_core. The reset clears the flags, which is their true value,
        because it also clears every slot that could use a bank.
    * - board reset
-     - CRS_ACTIVE, the configured state, the pattern banks and current-bank bits, R0 and WINDOW read
-       by slot control, the RE mask units and the slot timer
+     - CRS_ACTIVE, the configured state, the current-bank bits, R0 and WINDOW read by slot control
+       and the slot timer
      - these change only on a clock edge, except at the board reset, which asserts the core reset
        on the same rst_n edge
+   * - board reset
+     - fill bus register and bank memory of each RE mask unit, without reset
+     - the reset can tear a word in flight, which then lands at any address of either bank. The
+       banks are undefined after a board reset anyway. No slot binds a bank before the carrier's
+       first COMMIT has written all 29 words of the bank that it makes current, and the other bank
+       is written by the next fill before a slot can use it.
+   * - core reset
+     - RE mask unit scan, which reads the bank memory beside the fill's write port
+     - the core reset reaches neither the fill bus nor the write port, so a fill writes every word
+       through it. A fill writes only a bank that no live slot uses, so a scan never reads a word
+       being written, and a scan cut by the reset only reads.
    * - core reset
      - LINK_STATUS bits 0, 1 and 4 read by the register file
      - sampled only during an access, and either value is a correct answer
