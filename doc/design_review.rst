@@ -4,9 +4,10 @@ Design review
 The architecture was reviewed before any design work by working concrete cases through it: rates,
 buffer depths, clock crossings, resources and pins. Every finding below comes with the case that
 fails. Findings DR-1 to DR-12 come from that review, DR-13 and DR-14 from a review of the
-1024QAM change, DR-15 to DR-19 from a review of the release 1.2 plan, and DR-20 to DR-24 from a review of the
-release 1.3 plan. SR-1 to SR-6 come from a second reading of the
-plan, in which nothing was run. A-1 to A-4 record the architecture changes made since, each with
+1024QAM change, DR-15 to DR-19 from a review of the release 1.2 plan, DR-20 to DR-24 from a review
+of the release 1.3 plan, and DR-25 to DR-29 from a review of its pattern storage as revised after
+the first routing attempt. SR-1 to SR-6 come from a second reading of the plan, in which nothing
+was run. A-1 to A-4 record the architecture changes made since, each with
 the case worked against it.
 
 A finding is serious when it loses a slot or sends wrong data with a good status, and moderate when
@@ -258,6 +259,51 @@ Review findings
      - note
      - The interface states it as a sender obligation beside the input budget.
      - none, a sender rule
+   * - DR-25
+     - The revised plan fetched the PRB word of the next PRB one cycle ahead of the step. The
+       memory output is registered, so when the count steps to PRB 88, word 10 (PRBs 80 to 87) is
+       still on it. A pattern on PRBs 86 to 105 then leaves PRB 88 free in the count, which steps
+       every cycle, while the scatter, which stalls, blocks it, and the positions no longer add up
+       to E. No step loads PRB 0, so a pattern from PRB 0 leaves PRB 0 free in both scans.
+     - serious
+     - The mask unit holds the word of the PRB it is in, fetches the next word during it and takes
+       it at the word boundary. Word 0 is read before the first PRB. A stall can no longer move a
+       bit to another PRB, and PRB 0 is blocked like the others.
+     - TEST
+   * - DR-26
+     - CONFIGURED was set at the take. After a board reset the host writes a 2-port CRS and an SSB
+       pattern and commits at T. A descriptor bound at T + 20, before the switch, runs with no CRS
+       ports and an unfilled bank and goes out with status zero.
+     - serious
+     - CONFIGURED, CRS_ACTIVE and the current bank all change at the switch, S = T + 32. The
+       interface states that a bind in S takes the new state and a bind in S - 1 the old one.
+     - TEST
+   * - DR-27
+     - Each carrier held one CRS copy, reloaded by every COMMIT write. COMMIT 1 with CRS 1 is taken
+       at T, COMMIT 2 with CRS 2 arrives during the fill and goes pending, and COMMIT 1's switch
+       applies CRS 2 with COMMIT 1's patterns, a slot before the interface and the model have it.
+     - serious
+     - At the take the CRS values move into a register of the fill, and the switch applies that
+       register. A later COMMIT writes only the pending copy.
+     - TEST
+   * - DR-28
+     - A core reset ended a fill without a switch. The take had already cleared the pending bit,
+       so a PLL A lock loss during the fill dropped the COMMIT, and the carrier ran on with the old
+       CRS and patterns and status zero, although configuration survives a core reset.
+     - serious
+     - The fill sequencer and its CRS copy reset with the board reset only, and the bus register
+       at each mask unit and the bank memory have no reset. A fill that has started always reaches
+       its switch, pausing while the core clock is stopped.
+     - TEST
+   * - DR-29
+     - The switch now comes 32 cycles after the take and one QSPI write lasts about 35 core cycles,
+       so a pattern write sent straight after a COMMIT could meet it still in progress and be
+       refused, where the first implementation accepted it.
+     - moderate
+     - Only a pending COMMIT refuses pattern writes. A write during a fill waits and is applied at
+       the end of the switch cycle. The fill is shorter than the shortest write (32 against 35.1
+       core cycles), so at most one write waits. The interface gives the fill length to the cycle.
+     - TEST
 
 Second reading
 --------------
