@@ -449,10 +449,10 @@ A slot uses its bank from its bind until its last frame is released, and only wh
 passed the checks at the bind (C = 0 and Q < C included) and selects at least one pattern. The bank
 that stops being current at a switch also counts as used from S to S + 3, because the use of a slot
 bound in S - 1 reaches the COMMIT decision that much later. A COMMIT written while the bank it would
-fill is used, or while a fill runs, is pending. A pending COMMIT is decided again in every cycle
-from the switch of the fill under way on, and taken in the first cycle in which the bank that is not
-current is free, so after a switch it is taken at S + 4 at the earliest. COMMIT_STATUS bit c reads 1 from the COMMIT's write until S - 1 and 0 from S, and bit
-8 + c changes at S.
+fill is used, or while a fill runs, is pending. It is taken in the first cycle in which no fill runs
+and the bank that is not current is free, so after a switch it is taken at S + 4 at the earliest.
+COMMIT_STATUS bit c reads 1 from the COMMIT's write until the cycle before its own switch and 0 from
+that switch on, unless another COMMIT is pending by then. Bit 8 + c changes at the switch.
 
 While a COMMIT is pending, every write to the carrier's pattern shadow is refused (IRQ_STATUS bit 7,
 the shadow keeps its value). A fill refuses nothing. A pattern write admitted during a fill waits
