@@ -246,8 +246,8 @@ module host_regs
         crs_active[c] <= '0;
         configured[c] <= 1'b0;
       end else begin
-        if (commit)         crs_taken[c] <= crs_shadow[c];
-        if (commit_take[c]) crs_fill[c]  <= commit ? crs_shadow[c] : crs_taken[c];
+        if (commit) crs_taken[c] <= crs_shadow[c];
+        if (commit_take[c]) crs_fill[c] <= commit ? crs_shadow[c] : crs_taken[c];
         if (fill_switch[c]) begin
           crs_active[c] <= crs_fill[c];
           configured[c] <= 1'b1;
