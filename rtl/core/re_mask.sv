@@ -186,9 +186,10 @@ module re_mask
     else if (start)      fetch_word <= 4'd2;
     else if (fetch_take) fetch_word <= fetch_word + 4'd1;
 
+  // A start on a boundary step of the scan before it must not advance the new scan's fetch.
   always_ff @(posedge clk or posedge rst)
     if (rst) fetch_take <= 1'b0;
-    else     fetch_take <= fetch_now;
+    else     fetch_take <= fetch_now && !start;
 
   // Gate the patterns of this symbol
   logic [11:0] symbol_on;

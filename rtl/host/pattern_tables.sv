@@ -28,8 +28,8 @@ module pattern_tables
   output logic [31:0] fill_data
 );
 
-  // A bind in the switch cycle still records the old bank, and its use flag shows here only in the
-  // fourth cycle after the switch (slot_ctrl's context register, the carrier core's flag register,
+  // A bind in the last cycle of a fill still records the old bank, and its use flag shows here only
+  // in the fourth cycle after it (slot_ctrl's context register, the carrier core's flag register,
   // then the two flops below). The old bank is held for those cycles.
   localparam int SWITCH_GUARD = 4;
 
