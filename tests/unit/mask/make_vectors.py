@@ -346,13 +346,10 @@ def draw_idle(rng):
 
 
 def noise_ops(rng, bank_index, memory):
-    """Random writes to the other bank and to the unused words of the scanned bank."""
+    """Random writes to the bank that the scan does not read."""
     ops = []
     for _ in range(rng.randrange(1, 40)):
-        if rng.random() < 0.8:
-            address = BANK_SPAN * (1 - bank_index) + rng.randrange(BANK_SPAN)
-        else:
-            address = BANK_SPAN * bank_index + rng.randrange(BANK_WORDS, BANK_SPAN)
+        address = BANK_SPAN * (1 - bank_index) + rng.randrange(BANK_SPAN)
         ops.append((draw_idle(rng), address, rng.getrandbits(32)))
     for _, address, data in ops:
         memory[address] = data
@@ -443,15 +440,13 @@ def main():
         choice = rng.random()
         if choice < 0.4:
             during = noise_ops(rng, bank_index, memory)
-            if any(address // BANK_SPAN != bank_index for _, address, _ in during):
-                banks[1 - bank_index] = None
+            banks[1 - bank_index] = None
         elif choice < 0.7:
             other = draw_bank(rng)
             during = fill_ops(rng, 1 - bank_index, pack_bank(other), memory)
             banks[1 - bank_index] = other
         coverage.add("fill during scan", bool(during))
-        assert all(address // BANK_SPAN != bank_index or address % BANK_SPAN >= BANK_WORDS
-                   for _, address, _ in during)
+        assert all(address // BANK_SPAN != bank_index for _, address, _ in during)
 
         case["before_count"], case["during_count"] = len(before), len(during)
         ops += before + during

@@ -200,9 +200,10 @@ module tb_re_mask;
 
     for (int c = 0; c < cases; c++) begin
       logic [255:0] f;
-      int           decoy, decoy_cycles, start_gap, rst_cycle;
+      int           decoy, decoy_cycles, start_gap, rst_cycle, errors_before;
       logic         fill_in_reset;
       f             = fields[c];
+      errors_before = errors;
       decoy         = int'(f[170:169]);
       decoy_cycles  = int'(f[178:171]);
       start_gap     = int'(f[183:179]);
@@ -268,6 +269,7 @@ module tb_re_mask;
         $display("ERROR: case %0d: %0d outputs, expected %0d", c, received, MAX_PRB);
         errors++;
       end
+      if (errors != errors_before) $display("case %0d failed, %0d errors", c, errors - errors_before);
       if (c % 100 == 99) $display("- %0d cases run, %0d errors", c + 1, errors);
     end
 
