@@ -7,7 +7,11 @@ drawn at random within the envelope. --first and --second set Qm and the layer c
 
 import argparse
 import random
+import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "mask"))
+from make_vectors import draw_bank, pack_bank  # noqa: E402
 
 CARRIER = 1
 FRAME, SLOT = 517, 3
@@ -21,9 +25,10 @@ BASES = [100, 8188, 3]
 CRS_PORTS, VSHIFT, LTE_RBS, LTE_DC = 4, 4, 6, 30
 QM_B, LAYERS_B = QM, LAYERS
 
-# Pattern selection and the bank current at the bind. The testbench ties every pattern to zero,
-# so a selection changes no RE and only marks the bank in use.
+# Pattern selection, the bank current at the bind and both banks' patterns. The testbench fills
+# both banks before the first slot, and the fixed case selects none of their patterns.
 RESERVE, BANK = 0, 0
+BANKS = None
 
 # A slot with data carries at most nPRB x 12 x Nl x Qm = 40,704 bits in a symbol.
 MAX_SYMBOL_BITS = 40704
@@ -40,11 +45,28 @@ def draw_coding(rng):
             return qm, layers
 
 
+def reserved(prb, sc, sym):
+    bank = BANKS[BANK]
+    for p, pattern in enumerate(bank["prb"]):
+        if RESERVE >> p & 1 and pattern["prb"] >> prb & 1 and pattern["symbols"] >> sym & 1:
+            return True
+    for r, pattern in enumerate(bank["re"]):
+        step = pattern["step"]
+        on_step = step == 0 or (step == 1 and prb % 2 == 0) or (step == 2 and prb % 2 == 1)
+        in_range = pattern["first"] <= prb < pattern["first"] + pattern["count"]
+        if RESERVE >> (4 + r) & 1 and in_range and on_step and pattern["subcarriers"] >> sc & 1 \
+                and pattern["symbols"] >> sym & 1:
+            return True
+    return False
+
+
 def allowed(n, sym):
     prb, sc = divmod(n, 12)
     if prb not in PRBS or not S <= sym < S + L:
         return False
     if DMRS >> sym & 1 and (CDM2 or sc % 2 == 0):
+        return False
+    if RESERVE and reserved(prb, sc, sym):
         return False
     if CRS_PORTS == 0:
         return True
@@ -85,7 +107,7 @@ def randomize(rng):
 
 
 def main(out, seed, first, second):
-    global QM, LAYERS, QM_B, LAYERS_B, RESERVE, BANK
+    global QM, LAYERS, QM_B, LAYERS_B, RESERVE, BANK, BANKS
     rng = random.Random(5 if seed is None else seed)
     if first:
         QM, LAYERS = first
@@ -102,11 +124,24 @@ def main(out, seed, first, second):
             break
     bases = BASES
 
-    # Draw the selection from its own generator, so every seed keeps its earlier case
+    # Draw the selection and the banks from their own generator, so every seed keeps its earlier
+    # slot fields, and aim a selected PRB pattern at the allocation. Redraw the banks while they
+    # leave no RE.
+    pick = random.Random(-1 if seed is None else -1 - seed)
     if seed is not None:
-        pick = random.Random(-1 - seed)
         RESERVE = pick.choice([0, 1 << pick.randrange(12), pick.randrange(4096)])
         BANK = pick.randint(0, 1)
+    for _ in range(100):
+        BANKS = [draw_bank(pick), draw_bank(pick)]
+        chosen = [p for p in range(4) if RESERVE >> p & 1] or [pick.randrange(4)]
+        aimed = BANKS[BANK]["prb"][pick.choice(chosen)]
+        aimed["prb"] |= 1 << pick.choice(PRBS)
+        aimed["symbols"] |= 1 << pick.randrange(S, S + L)
+        q_patterns = sum(allowed(n, l) for l in range(S, S + L) for n in positions)
+        if q_patterns > 0:
+            break
+    assert q_patterns > 0, "every RE of the case is reserved"
+    reserved_count, q = q - q_patterns, q_patterns
     if seed is not None:
         bases, base = [], rng.randrange(8192)
         for _ in range(rng.randint(1, min(6, q))):
@@ -122,7 +157,7 @@ def main(out, seed, first, second):
         span = max((p * width + width - 1) // 32 - p * width // 32 + 1 for p in range(32))
         print(f"      {width}-bit positions span up to {span} data words")
     print(f"      CRS ports {CRS_PORTS}, vshift {VSHIFT}, LTE RBs {LTE_RBS}, DC {LTE_DC}")
-    print(f"      patterns selected {RESERVE:03x}, bank {BANK}")
+    print(f"      patterns selected {RESERVE:03x}, bank {BANK}, {reserved_count} REs reserved")
     k, nbuf = (10 * ZC, 50 * ZC) if BG == 2 else (22 * ZC, 66 * ZC)
     fillers = k - KP
     fs = KP - 2 * ZC
@@ -142,6 +177,9 @@ def main(out, seed, first, second):
 
     beats = beats_a + beats_b
     flat = [w for fr in frames_a + frames_b for w in fr]
+    fill = [(32 * b + w, word) for b in (BANK, 1 - BANK)
+            for w, word in enumerate(pack_bank(BANKS[b]))]
+    (out / "fill.hex").write_text("".join(f"{a:02x}{d:08x}\n" for a, d in fill))
     (out / "store.hex").write_text("".join(f"{w:08x}\n" for w in store))
     (out / "beats_abort.hex").write_text("".join(f"{b:09x}\n" for b in abort_beats))
     (out / "beats.hex").write_text("".join(f"{b:09x}\n" for b in beats))

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Carrier core unit test: the fixed case and its variants, random cases, then a run against
-# a corrupted expectation, which must fail
+# a corrupted expectation and one with the pattern banks swapped, which must fail
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -51,3 +51,12 @@ if grep -q '^PASS' corrupt.log; then
 fi
 grep -m 1 ERROR corrupt.log
 echo "corrupted expectation caught"
+
+echo "== run random case 4 with the pattern banks swapped"
+(cd seed4 && ../obj/Vtb_carrier_core +swap_banks | grep -v '^- ' > swapped.log) || true
+if grep -q '^PASS' seed4/swapped.log; then
+  echo "FAIL: swapped pattern banks were not caught"
+  exit 1
+fi
+grep -m 1 ERROR seed4/swapped.log
+echo "swapped pattern banks caught"

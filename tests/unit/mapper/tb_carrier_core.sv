@@ -10,7 +10,10 @@ module tb_carrier_core;
   localparam int R0           = 4000;
   localparam int FIRST_START  = 50;
   localparam int READ_DELAY   = 700;
-  localparam int LATE_EVENT   = 900;
+
+  // The abort's error report and the transmit reset fall into the fixed case's second frame,
+  // which is written in cycles 929 to 1186 with the pattern load of each scan.
+  localparam int LATE_EVENT   = 1000;
   localparam int LINK_RESET   = 2000;
 
   // Read the case
@@ -64,7 +67,8 @@ module tb_carrier_core;
 
   carrier_core #(.CARRIER(CASE_CARRIER)) dut (
     .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_flush(1'b0), .crs_cfg,
-    .configured(1'b1), .pattern_current(case_bank), .patterns('0), .pattern_used,
+    .configured(1'b1), .pattern_current(case_bank), .fill_we, .fill_addr, .fill_data,
+    .pattern_used,
     .link_xrst, .tx_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .store_re, .store_raddr_even, .store_raddr_odd, .store_rdata_even, .store_rdata_odd,
@@ -73,6 +77,34 @@ module tb_carrier_core;
   );
 
   assign crs_cfg = case_crs;
+
+  // Fill both pattern banks from the first cycle, the bind's bank first, so the fill runs through
+  // the core reset and the bind's bank is complete before the first slot. The other bank then
+  // takes random writes while the slots run, as a COMMIT's fill of the bank that is not current.
+  localparam int FILL_WORDS = 58;
+  logic [39:0] fill_words [FILL_WORDS];
+  logic        fill_we = 1'b0;
+  logic [5:0]  fill_addr = '0;
+  logic [31:0] fill_data = '0;
+  int          fill_index = 0;
+  bit          swap_banks = $test$plusargs("swap_banks");
+
+  initial $readmemh("fill.hex", fill_words);
+
+  always @(negedge clk) begin
+    fill_we   = 1'b0;
+    fill_addr = 6'($urandom);
+    fill_data = $urandom;
+    if (fill_index < FILL_WORDS) begin
+      fill_we   = 1'b1;
+      fill_addr = fill_words[fill_index][37:32] ^ {swap_banks, 5'd0};
+      fill_data = fill_words[fill_index][31:0];
+      fill_index++;
+    end else if ($urandom % 8 == 0) begin
+      fill_we   = 1'b1;
+      fill_addr = {!case_bank, 5'($urandom)};
+    end
+  end
 
   int errors = 0;
   int cycle  = 0;
