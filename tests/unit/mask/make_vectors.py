@@ -170,6 +170,7 @@ class Coverage:
                       f"selection bit {k} gated by symbol"]
         for step in range(4):
             names.append(f"RE step {step} selected")
+        names += [f"restart {cycles} cycles after a start" for cycles in range(1, 48)]
         return names
 
     def missing(self):
@@ -191,7 +192,8 @@ def record(coverage, case, bank, prints, free):
         alone[k] = visible & gated[k]
         coverage.add(f"selection bit {k} reserves", visible & gated[k] != 0)
         coverage.add(f"selection bit {k} alone", reserve == 1 << k and visible & gated[k] != 0)
-        coverage.add(f"selection bit {k} gated by symbol", gated[k] == 0 and visible & prints[k] != 0)
+        coverage.add(f"selection bit {k} gated by symbol",
+                     gated[k] == 0 and visible & prints[k] != 0)
         if k >= PRB_PATTERNS:
             coverage.add(f"RE step {bank['re'][k - PRB_PATTERNS]['step']} selected")
     reserved = free & ~expected_masks(case, bank, prints)
@@ -377,7 +379,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path, nargs="?", default=Path("."))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--cases", type=int, default=600, help="random cases beside the directed ones")
+    parser.add_argument("--cases", type=int, default=600,
+                        help="random cases beside the directed ones")
     parser.add_argument("--fields", action="store_true", help="print the field offsets and stop")
     args = parser.parse_args()
     if args.fields:
@@ -389,13 +392,16 @@ def main():
     rng = random.Random(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # Run every directed PRB run once without and once with stalls, and every pattern alone and
-    # gated off by its symbol bit, among the random cases
+    # Run every directed PRB run once without and once with stalls, every pattern alone and gated
+    # off by its symbol bit, and a restart 1 to 47 cycles after an unstalled start, among the
+    # random cases
     plan = [("random",)] * args.cases
     for run in directed_runs():
         plan += [("run", run, 0), ("run", run, rng.randrange(1, 4))]
     for k in range(PATTERNS):
         plan += [("select", k, 1), ("select", k, 0)]
+    for cycles in range(1, 48):
+        plan.append(("restart", cycles))
     rng.shuffle(plan)
 
     coverage = Coverage()
@@ -414,6 +420,10 @@ def main():
             case["stall"] = item[2]
         elif kind == "select":
             direct_selection(rng, case, bank, item[1], item[2])
+        elif kind == "restart":
+            direct(rng, case, bank, rng.choice(directed_runs()))
+            case.update(stall=0, decoy=1, decoy_cycles=item[1], start_gap=0, fill_in_reset=0)
+            coverage.add(f"restart {item[1]} cycles after a start")
         case["dc_mod6"] = case["lte_dc"] % 6
         case["op_first"] = len(ops)
 

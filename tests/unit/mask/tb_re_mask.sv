@@ -106,7 +106,8 @@ module tb_re_mask;
   logic [5:0] bus_addr;
 
   always @(posedge clk) begin
-    if (cycle > 2 && (dut.mem_write !== bus_we || (bus_we && dut.mem_write_addr !== bus_addr))) begin
+    if (cycle > 2 &&
+        (dut.mem_write !== bus_we || (bus_we && dut.mem_write_addr !== bus_addr))) begin
       if (errors < 10)
         $display("ERROR: cycle %0d: memory write %b at %0d, bus word of the cycle before %b at %0d",
                  cycle, dut.mem_write, dut.mem_write_addr, bus_we, bus_addr);
@@ -269,7 +270,8 @@ module tb_re_mask;
         $display("ERROR: case %0d: %0d outputs, expected %0d", c, received, MAX_PRB);
         errors++;
       end
-      if (errors != errors_before) $display("case %0d failed, %0d errors", c, errors - errors_before);
+      if (errors != errors_before)
+        $display("case %0d failed, %0d errors", c, errors - errors_before);
       if (c % 100 == 99) $display("- %0d cases run, %0d errors", c + 1, errors);
     end
 
