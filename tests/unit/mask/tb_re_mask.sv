@@ -250,10 +250,10 @@ module tb_re_mask;
       received  = 0;
       scan_bank = f[159];
       check_on  = 1'b1;
-      op_end = op_end + int'(f[224:215]);
+      op_end    = op_end + int'(f[224:215]);
       scramble_context();
 
-      // Write the other bank during the scan
+      // Run the scan while the other bank is written
       timeout = 0;
       first_output = 0;
       while (received < MAX_PRB && timeout < 4000) begin
