@@ -13,6 +13,10 @@ module host_reset_tb;
   localparam int WRITE_AT    = 5;
   localparam int LAST_ASSERT = 48;
   localparam int SHORT_RESET = 4;
+
+  // An admitted COMMIT sets CONFIGURED at its switch, this many cycles later than a register
+  // written in the same cycle changes.
+  localparam int SWITCH_DELAY = 31;
   localparam real LONG_RESET_NS = 2000.0;
 
   // register addresses
@@ -129,7 +133,9 @@ module host_reset_tb;
     .tx_running(tx_running),
     .crs_active(crs_active),
     .configured(configured),
-    .patterns(),
+    .fill_we(),
+    .fill_addr(),
+    .fill_data(),
     .pattern_current(),
     .pattern_used('0),
     .r0(r0),
@@ -276,9 +282,10 @@ module host_reset_tb;
     while ($realtime < start_time + 80.0 * CORE_PERIOD) begin
       @(posedge clk);
       #0.1;
-      if (landed < 0 && ((kind == K_R0 && r0 != r0_before) || (kind == K_WINDOW && window != window_before) ||
-                         (kind == K_COMMIT && configured != configured_before)))
+      if (landed < 0 && ((kind == K_R0 && r0 != r0_before) || (kind == K_WINDOW && window != window_before)))
         landed = int'(($realtime - 0.1 - start_time) / CORE_PERIOD);
+      if (landed < 0 && kind == K_COMMIT && configured != configured_before)
+        landed = int'(($realtime - 0.1 - start_time) / CORE_PERIOD) - SWITCH_DELAY;
     end
   endtask
 
