@@ -20,7 +20,9 @@ module host_tb;
   localparam real HOST_SETUP      = 2.0;
   localparam real HOST_HOLD       = 1.0;
 
+  // The core clock can be stopped, low, as a gated clock stops.
   logic clk = 1'b0;
+  logic clk_run = 1'b1;
   logic board_rst = 1'b0;
   logic core_rst = 1'b0;
   logic sck = 1'b0;
@@ -29,7 +31,7 @@ module host_tb;
   logic master_oe = 1'b0;
   wire  [3:0] io;
 
-  always #(CORE_HALF) clk = !clk;
+  always #(CORE_HALF) if (clk_run || clk) clk = !clk;
 
   // pick the delay corner
   // +corner=min or +corner=max selects the budget's ends, and +extra=NS adds a delay
@@ -98,9 +100,11 @@ module host_tb;
   logic [15:0] r0, window;
   logic irq;
 
-  pattern_bank_t [3:0][1:0] patterns;
-  logic [3:0]      pattern_current;
-  logic [3:0][1:0] pattern_used;
+  logic [3:0]       fill_we;
+  logic [3:0][5:0]  fill_addr;
+  logic [3:0][31:0] fill_data;
+  logic [3:0]       pattern_current;
+  logic [3:0][1:0]  pattern_used;
 
   qspi_slave spi (
     .sck(board_sck),
@@ -141,7 +145,9 @@ module host_tb;
     .tx_running(tx_running),
     .crs_active(crs_active),
     .configured(configured),
-    .patterns(patterns),
+    .fill_we(fill_we),
+    .fill_addr(fill_addr),
+    .fill_data(fill_data),
     .pattern_current(pattern_current),
     .pattern_used(pattern_used),
     .r0(r0),
@@ -209,15 +215,12 @@ module host_tb;
   localparam logic [15:0] ADDR_COMMIT_STATUS = 16'h0030;
   localparam logic [31:0] CONFIGURED_BIT     = 32'h8000_0000;
   localparam logic [31:0] REFUSED_BIT        = 32'h80;
-  localparam real         CORE_PERIOD        = 2.0 * CORE_HALF;
 
-  // offsets of the guard sweep, in core cycles from the start of the second COMMIT's transaction
-  localparam int SWEEP_FIRST = 16;
-  localparam int SWEEP_LAST  = 31;
-
-  // offsets of the copy sweep, in core cycles from the start of the pattern write's transaction
-  localparam int COPY_FIRST = 22;
-  localparam int COPY_LAST  = 28;
+  // fill timing: bank words, first bus cycle after the take, the switch and the guard
+  localparam int BANK_WORDS   = 29;
+  localparam int FIRST_WORD   = 2;
+  localparam int SWITCH_AFTER = 32;
+  localparam int GUARD_CYCLES = 4;
 
   function automatic logic [15:0] pattern_address(input int carrier, input int word);
     pattern_address = 16'h0400 + 16'(128 * carrier + 4 * word);
@@ -243,144 +246,457 @@ module host_tb;
     test_word = seed == 0 ? 32'h0 : x;
   endfunction
 
-  function automatic pattern_bank_t expected_bank(input int carrier, input int seed);
-    logic [31:0] w [32];
-    for (int i = 0; i < 32; i++) w[i] = test_word(carrier, i, seed);
-    for (int p = 0; p < 4; p++) begin
-      expected_bank.prb[p].prb     = {w[4*p + 3][9:0], w[4*p + 2], w[4*p + 1], w[4*p]};
-      expected_bank.prb[p].symbols = w[4*p + 3][29:16];
-    end
-    for (int r = 0; r < 8; r++) begin
-      expected_bank.re[r].first       = w[16 + 2*r][6:0];
-      expected_bank.re[r].count       = w[16 + 2*r][14:8];
-      expected_bank.re[r].step        = w[16 + 2*r][17:16];
-      expected_bank.re[r].subcarriers = w[17 + 2*r][11:0];
-      expected_bank.re[r].symbols     = w[17 + 2*r][29:16];
-    end
-  endfunction
-
   function automatic logic [31:0] test_crs(input int carrier, input int seed);
     test_crs = (32'(seed) * 32'h9E37_79B1 ^ 32'(carrier)) & 32'h0FFF_7F77;
   endfunction
 
-  // The planted fault removes carrier 2's switch guard.
-  initial
-    if ($test$plusargs("plant_no_guard")) force regs.g_pattern[2].tables.guard = '0;
+  // print a cycle offset with its sign
+  function automatic string signed_text(input int value);
+    if (value < 0) signed_text = $sformatf("%0d", value);
+    else           signed_text = $sformatf("+%0d", value);
+  endfunction
+
+  function automatic crs_cfg_t crs_from_word(input logic [31:0] word);
+    crs_from_word = {word[2:0], word[6:4], word[14:8], word[27:16]};
+  endfunction
+
+  function automatic logic [31:0] crs_to_word(input crs_cfg_t value);
+    crs_to_word = {4'h0, value.lte_dc, 1'b0, value.lte_rbs, 1'b0, value.vshift, 1'b0, value.ports};
+  endfunction
+
+  // Form bank word k from a pattern shadow in the host's layout. The patterns are decoded to
+  // their fields first and then packed in the mask units' layout.
+  function automatic logic [31:0] bank_word(input logic [31:0][31:0] shadow, input int k);
+    logic [105:0]    prb_map [4];
+    logic [13:0]     prb_symbols [4];
+    logic [13:0]     re_symbols [8];
+    logic [6:0]      first [8], count [8];
+    logic [1:0]      step [8];
+    logic [11:0]     subcarriers [8];
+    logic [31:0]     word;
+    int              prb, symbol;
+
+    for (int p = 0; p < 4; p++) begin
+      prb_map[p]     = {shadow[4 * p + 3][9:0], shadow[4 * p + 2], shadow[4 * p + 1], shadow[4 * p]};
+      prb_symbols[p] = shadow[4 * p + 3][29:16];
+    end
+    for (int r = 0; r < 8; r++) begin
+      first[r]       = shadow[16 + 2 * r][6:0];
+      count[r]       = shadow[16 + 2 * r][14:8];
+      step[r]        = shadow[16 + 2 * r][17:16];
+      subcarriers[r] = shadow[17 + 2 * r][11:0];
+      re_symbols[r]  = shadow[17 + 2 * r][29:16];
+    end
+
+    word = '0;
+    if (k < 14) begin
+      for (int i = 0; i < 8; i++) begin
+        prb = 8 * k + i;
+        if (prb < 106)
+          for (int p = 0; p < 4; p++) word[4 * i + p] = prb_map[p][prb];
+      end
+    end else if (k < 21) begin
+      for (int half = 0; half < 2; half++) begin
+        symbol = 2 * (k - 14) + half;
+        for (int p = 0; p < 4; p++) word[16 * half + p] = prb_symbols[p][symbol];
+        for (int r = 0; r < 8; r++) word[16 * half + 4 + r] = re_symbols[r][symbol];
+      end
+    end else if (k < BANK_WORDS) begin
+      word[6:0]   = first[k - 21];
+      word[14:8]  = count[k - 21];
+      word[17:16] = step[k - 21];
+      word[31:20] = subcarriers[k - 21];
+    end
+    bank_word = word;
+  endfunction
+
+  // count core cycles, which stop with the clock
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Model each carrier's COMMIT control from the interface's rules. The monitor below compares
+  // the register file's outputs with the model in the middle of every cycle, and then steps the
+  // model with the admitted host writes and the use flags of that cycle.
+  logic        m_current [4], m_configured [4], m_pending [4], m_filling [4], m_fill_bank [4], m_held [4];
+  crs_cfg_t    m_crs_shadow [4], m_crs_pending [4], m_crs_fill [4], m_crs_active [4];
+  int          m_fill_take [4], m_guard [4], m_held_word [4];
+  logic [31:0] m_held_data [4];
+  logic [1:0]  m_used_meta [4], m_used_seen [4];
+  logic [31:0][31:0] m_shadow [4], m_readback [4], m_fill_words [4];
+
+  // events of the model, for the tests
+  int   commit_at = -1, commits = 0;
+  int   take_at [4] = '{-1, -1, -1, -1};
+  int   takes [4] = '{0, 0, 0, 0};
+  int   switch_at [4] = '{-1, -1, -1, -1};
+  int   write_at [4] = '{-1, -1, -1, -1};
+
+  // model of the read data, captured in the read's access cycle
+  logic        read_modelled = 1'b0;
+  logic [31:0] read_model;
+  int          read_at = -1;
+
+  int mismatches = 0;
+  int cycles_compared = 0;
+  int words_compared = 0;
+
+  task automatic mismatch(input int c, input string what, input logic [63:0] got, input logic [63:0] want);
+    mismatches++;
+    errors++;
+    if (mismatches <= 40)
+      $display("FAIL cycle %0d carrier %0d (T+%0d of take %0d): %s %0h, model %0h", cycle, c, cycle - take_at[c],
+               take_at[c], what, got, want);
+  endtask
+
+  task automatic model_reset();
+    for (int c = 0; c < 4; c++) begin
+      m_current[c]     = 1'b0;
+      m_configured[c]  = 1'b0;
+      m_pending[c]     = 1'b0;
+      m_filling[c]     = 1'b0;
+      m_fill_bank[c]   = 1'b0;
+      m_held[c]        = 1'b0;
+      m_crs_shadow[c]  = '0;
+      m_crs_pending[c] = '0;
+      m_crs_fill[c]    = '0;
+      m_crs_active[c]  = '0;
+      m_fill_take[c]   = -1000;
+      m_guard[c]       = 0;
+      m_used_meta[c]   = '0;
+      m_used_seen[c]   = '0;
+      m_shadow[c]      = '0;
+      m_readback[c]    = '0;
+    end
+  endtask
+
+  initial model_reset();
+
+  function automatic logic [31:0] model_read_value(input logic [15:0] address, output logic modelled);
+    int c;
+    modelled = 1'b1;
+    model_read_value = '0;
+    c = int'(address[7:6]);
+    if (address == ADDR_COMMIT_STATUS) begin
+      for (int k = 0; k < 4; k++) begin
+        model_read_value[k]     = m_pending[k] || m_filling[k];
+        model_read_value[8 + k] = m_current[k];
+      end
+    end else if (address[15:8] == 8'h01 && address[5:0] == 6'h00) begin
+      model_read_value = crs_to_word(m_crs_shadow[c]);
+    end else if (address[15:8] == 8'h01 && address[5:0] == 6'h04) begin
+      model_read_value = crs_to_word(m_crs_active[c]) | (m_configured[c] ? CONFIGURED_BIT : 32'h0);
+    end else if (address[15:9] == 7'h02 && address[1:0] == 2'd0) begin
+      model_read_value = m_readback[address[8:7]][address[6:2]];
+    end else begin
+      modelled = 1'b0;
+    end
+  endfunction
+
+  // compare one carrier's outputs with the model
+  task automatic model_compare(input int c);
+    int   k;
+    logic want_we;
+    k = cycle - m_fill_take[c] - FIRST_WORD;
+    want_we = m_filling[c] && k >= 0 && k < BANK_WORDS;
+    if (fill_we[c] !== want_we) mismatch(c, "fill_we", 64'(fill_we[c]), 64'(want_we));
+    if (want_we) begin
+      words_compared++;
+      if (fill_addr[c] !== {m_fill_bank[c], 5'(k)}) mismatch(c, "fill_addr", 64'(fill_addr[c]), 64'({m_fill_bank[c], 5'(k)}));
+      if (fill_data[c] !== m_fill_words[c][k])
+        mismatch(c, $sformatf("fill_data of word %0d", k), 64'(fill_data[c]), 64'(m_fill_words[c][k]));
+    end
+    if (pattern_current[c] !== m_current[c]) mismatch(c, "current bank", 64'(pattern_current[c]), 64'(m_current[c]));
+    if (configured[c] !== m_configured[c]) mismatch(c, "CONFIGURED", 64'(configured[c]), 64'(m_configured[c]));
+    if (crs_active[c] !== m_crs_active[c])
+      mismatch(c, "CRS_ACTIVE", 64'(crs_to_word(crs_active[c])), 64'(crs_to_word(m_crs_active[c])));
+  endtask
+
+  // step one carrier's model over the current cycle
+  task automatic model_step(input int c, input logic commit_now);
+    logic        crs_write, pattern_write, blocked, take;
+    int          word;
+    logic [31:0] data;
+
+    crs_write     = regs.write && regs.access_addr == crs_address(c);
+    pattern_write = regs.write && regs.access_addr[15:9] == 7'h02 && regs.access_addr[1:0] == 2'd0 &&
+                    int'(regs.access_addr[8:7]) == c;
+    word          = int'(regs.access_addr[6:2]);
+    data          = regs.access_data & word_mask(word);
+
+    blocked = m_filling[c] || m_guard[c] != 0 || m_used_seen[c][!m_current[c]];
+    take    = (commit_now || m_pending[c]) && !blocked;
+
+    // apply a held write at the end of the switch cycle
+    if (m_held[c] && !m_filling[c]) begin
+      m_shadow[c][m_held_word[c]] = m_held_data[c];
+      m_held[c] = 1'b0;
+    end
+
+    // pattern writes: refused while pending, held while filling
+    if (pattern_write) begin
+      write_at[c] = cycle;
+      if (!m_pending[c]) begin
+        m_readback[c][word] = data;
+        if (m_filling[c]) begin
+          if (m_held[c]) mismatch(c, "second pattern write during one fill", 64'(word), 64'(m_held_word[c]));
+          m_held[c]      = 1'b1;
+          m_held_word[c] = word;
+          m_held_data[c] = data;
+        end else begin
+          m_shadow[c][word] = data;
+        end
+      end
+    end
+
+    // take, fill and switch
+    if (take) begin
+      take_at[c]     = cycle;
+      takes[c]++;
+      m_fill_take[c] = cycle;
+      m_fill_bank[c] = !m_current[c];
+      m_crs_fill[c]  = commit_now ? m_crs_shadow[c] : m_crs_pending[c];
+      for (int k = 0; k < BANK_WORDS; k++) m_fill_words[c][k] = bank_word(m_shadow[c], k);
+      m_filling[c]   = 1'b1;
+    end else if (m_filling[c] && cycle == m_fill_take[c] + SWITCH_AFTER - 1) begin
+      m_filling[c]     = 1'b0;
+      m_current[c]     = !m_current[c];
+      m_crs_active[c]  = m_crs_fill[c];
+      m_configured[c]  = 1'b1;
+      m_guard[c]       = GUARD_CYCLES;
+      switch_at[c]     = cycle + 1;
+    end else if (m_guard[c] != 0) begin
+      m_guard[c]--;
+    end
+    m_pending[c] = (commit_now || m_pending[c]) && !take;
+
+    // CRS copies
+    if (commit_now) m_crs_pending[c] = m_crs_shadow[c];
+    if (crs_write) m_crs_shadow[c] = crs_from_word(regs.access_data);
+
+    // use flags through the register file's two flops
+    m_used_seen[c] = m_used_meta[c];
+    m_used_meta[c] = pattern_used[c];
+  endtask
 
   // model the carrier cores' use of the banks
-  // A bind records the current bank in the context register and the use flag is registered from
-  // it, as slot control and the carrier core do. The held flags stand for older live contexts.
-  logic [3:0]      bind_at_switch = '0, context_end = '0;
-  logic [3:0]      context_live = '0, context_bank = '0;
-  logic [3:0][1:0] model_used = '0, held_used = '0;
+  // A bind samples the current bank, the CRS and CONFIGURED in its cycle into the context
+  // register, and the use flag is registered from it, as slot control and the carrier core do.
+  // A context that selects patterns on a configured carrier flags its bank until it ends.
+  localparam int CONTEXTS = 4;
 
-  assign pattern_used = model_used | held_used;
+  logic [3:0]      bind_request = '0, bind_uses = '0, end_request = '0;
+  int              bind_id [4], end_id [4];
+  logic [3:0]      bind_bank, bind_configured;
+  crs_cfg_t [3:0]  bind_crs;
+  logic            context_live [4][CONTEXTS];
+  logic            context_bank [4][CONTEXTS];
+  logic [3:0][1:0] context_flags = '0, held_used = '0;
+
+  assign pattern_used = context_flags | held_used;
+
+  initial
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < CONTEXTS; i++) context_live[c][i] = 1'b0;
 
   always @(posedge clk or posedge core_rst)
     if (core_rst) begin
-      context_live <= '0;
-      model_used   <= '0;
+      context_flags <= '0;
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < CONTEXTS; i++) context_live[c][i] = 1'b0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (context_end[c]) begin
-          context_live[c] <= 1'b0;
-        end else if (bind_at_switch[c] && regs.commit_take[c]) begin
-          context_live[c] <= 1'b1;
-          context_bank[c] <= pattern_current[c];
+        logic [1:0] flags;
+        flags = '0;
+        for (int i = 0; i < CONTEXTS; i++)
+          if (context_live[c][i]) flags[context_bank[c][i]] = 1'b1;
+        context_flags[c] <= flags;
+        if (bind_request[c] && bind_uses[c] && bind_configured[c]) begin
+          context_live[c][bind_id[c]] = 1'b1;
+          context_bank[c][bind_id[c]] = bind_bank[c];
         end
-        model_used[c] <= context_live[c] ? 2'b01 << context_bank[c] : 2'b00;
+        if (end_request[c]) context_live[c][end_id[c]] = 1'b0;
       end
     end
 
-  // watch the bank switches and the CRS changes
-  pattern_bank_t [3:0][1:0] bank_expect = '0;
-  int      shadow_seed [4] = '{0, 0, 0, 0};
-  realtime commit_edge = -1.0;
-  realtime pattern_edge = -1.0;
-  realtime bank_time [4] = '{-1.0, -1.0, -1.0, -1.0};
-  realtime crs_time [4] = '{-1.0, -1.0, -1.0, -1.0};
-  int      switches [4] = '{0, 0, 0, 0};
+  // The mask units' memories, written from the bus as a unit does: the bus is registered once
+  // and the memory written at the end of the registered cycle, so a word is readable two cycles
+  // after it was on the bus.
+  logic [63:0][31:0] memory [4];
+  logic [3:0]        stage_we [2];
+  logic [3:0][5:0]   stage_addr [2];
+  logic [3:0][31:0]  stage_data [2];
+  logic [3:0]        last_we = '0;
+  int                check_memory_at [4] = '{-1, -1, -1, -1};
 
-  always @(posedge clk) begin
-    if (regs.commit) commit_edge = $realtime;
-    if (regs.write && regs.pattern_space) pattern_edge = $realtime;
+  // bus words of each carrier's latest fill, as seen
+  int          seen_count [4] = '{0, 0, 0, 0};
+  int          seen_cycle [4][32];
+  logic [5:0]  seen_addr [4][32];
+  logic [31:0] seen_data [4][32];
+
+  // cycles in which the outputs last changed
+  logic [3:0]     last_current = '0, last_configured = '0;
+  crs_cfg_t [3:0] last_crs = '0;
+  int             bank_changed_at [4] = '{-1, -1, -1, -1};
+  int             crs_changed_at [4] = '{-1, -1, -1, -1};
+
+  initial begin
+    stage_we[0] = '0;
+    stage_we[1] = '0;
+  end
+
+  always @(negedge clk) begin
+    logic commit_now, modelled;
+    logic [31:0] value;
+
+    // write the memories and record the bus
+    for (int c = 0; c < 4; c++) begin
+      if (stage_we[1][c]) memory[c][stage_addr[1][c]] = stage_data[1][c];
+      if (fill_we[c] === 1'b1) begin
+        if (!last_we[c]) seen_count[c] = 0;
+        if (seen_count[c] < 32) begin
+          seen_cycle[c][seen_count[c]] = cycle;
+          seen_addr[c][seen_count[c]]  = fill_addr[c];
+          seen_data[c][seen_count[c]]  = fill_data[c];
+        end
+        seen_count[c]++;
+
+        // no fill writes a bank that a live context holds
+        for (int i = 0; i < CONTEXTS; i++)
+          if (context_live[c][i] && context_bank[c][i] == fill_addr[c][5]) begin
+            $display("FAIL cycle %0d carrier %0d: bank %0d filled under a live context", cycle, c, fill_addr[c][5]);
+            errors++;
+          end
+      end
+      last_we[c] = fill_we[c] === 1'b1;
+    end
+    stage_we[1]   = stage_we[0];
+    stage_addr[1] = stage_addr[0];
+    stage_data[1] = stage_data[0];
+    stage_we[0]   = fill_we;
+    stage_addr[0] = fill_addr;
+    stage_data[0] = fill_data;
+
+    // note when the outputs change
+    for (int c = 0; c < 4; c++) begin
+      if (pattern_current[c] !== last_current[c]) bank_changed_at[c] = cycle;
+      if (crs_active[c] !== last_crs[c] || configured[c] !== last_configured[c]) crs_changed_at[c] = cycle;
+      last_current[c]    = pattern_current[c];
+      last_crs[c]        = crs_active[c];
+      last_configured[c] = configured[c];
+    end
+
+    // sample the binds
     for (int c = 0; c < 4; c++)
-      if (regs.commit_take[c]) begin
-        if (context_live[c] && context_bank[c] != pattern_current[c]) begin
-          $display("FAIL carrier %0d copied into bank %0d under a live context at %0t", c, !pattern_current[c],
-                   $realtime);
-          errors++;
-        end
-        if (held_used[c][!pattern_current[c]]) begin
-          $display("FAIL carrier %0d copied into bank %0d under a held use flag at %0t", c, !pattern_current[c],
-                   $realtime);
-          errors++;
-        end
-        bank_expect[c][!pattern_current[c]] <= expected_bank(c, shadow_seed[c]);
+      if (bind_request[c]) begin
+        bind_bank[c]       = pattern_current[c];
+        bind_crs[c]        = crs_active[c];
+        bind_configured[c] = configured[c];
       end
+
+    if (board_rst) begin
+      model_reset();
+      for (int c = 0; c < 4; c++) begin
+        if (fill_we[c] !== 1'b0) mismatch(c, "fill_we in the board reset", 64'(fill_we[c]), 64'd0);
+        if (pattern_current[c] !== 1'b0 || configured[c] !== 1'b0 || crs_active[c] !== '0)
+          mismatch(c, "bank, CONFIGURED or CRS_ACTIVE in the board reset", 64'({pattern_current[c], configured[c]}), 64'd0);
+      end
+    end else begin
+      cycles_compared++;
+      commit_now = regs.write && regs.access_addr == ADDR_CONTROL && regs.access_data[0];
+      if (commit_now) begin
+        commit_at = cycle;
+        commits++;
+      end
+      if (regs.access && !regs.access_write) begin
+        value         = model_read_value(regs.access_addr, modelled);
+        read_modelled = modelled;
+        read_model    = value;
+        read_at       = cycle;
+      end
+      for (int c = 0; c < 4; c++) begin
+        model_compare(c);
+
+        // the bank a bind takes in the switch cycle holds every word of the fill
+        if (cycle == check_memory_at[c]) begin
+          for (int k = 0; k < BANK_WORDS; k++)
+            if (memory[c][{m_current[c], 5'(k)}] !== m_fill_words[c][k])
+              mismatch(c, $sformatf("memory word %0d of bank %0d in the switch cycle", k, m_current[c]),
+                       64'(memory[c][{m_current[c], 5'(k)}]), 64'(m_fill_words[c][k]));
+        end
+
+        model_step(c, commit_now);
+        if (switch_at[c] == cycle + 1) check_memory_at[c] = cycle + 1;
+      end
+    end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_watch
-    always @(pattern_current[c]) begin
-      bank_time[c] = $realtime;
-      switches[c]++;
-    end
-
-    // CRS_ACTIVE and CONFIGURED change only with the current bank
-    always @(crs_active[c] or configured[c]) begin
-      crs_time[c] = $realtime;
-      #0.01;
-      if (!board_rst && bank_time[c] != crs_time[c]) begin
-        $display("FAIL carrier %0d CRS changed at %0t, current bank at %0t", c, crs_time[c], bank_time[c]);
-        errors++;
-      end
-    end
-  end
-
-  task automatic wait_cycles(input int n);
-    repeat (n) @(posedge clk);
+  // Test sequencing. Stimulus changes one time unit after a rising edge, so the monitor sees it
+  // settled in the middle of the cycle.
+  task automatic next_cycle();
+    @(posedge clk);
     #1;
   endtask
 
-  task automatic write_tables(input int carrier, input int seed);
-    for (int w = 0; w < 32; w++) qspi_write(pattern_address(carrier, w), test_word(carrier, w, seed));
-    shadow_seed[carrier] = seed;
+  task automatic wait_cycles(input int n);
+    repeat (n) next_cycle();
   endtask
 
-  // read back a carrier's tables and count the words that differ
-  task automatic check_tables(input string what, input int carrier, input int seed);
-    logic [31:0] word;
-    int          wrong;
-    wrong = 0;
-    for (int w = 0; w < 32; w++) begin
-      qspi_read(pattern_address(carrier, w), word);
-      if (word !== (test_word(carrier, w, seed) & word_mask(w))) begin
-        if (wrong < 4)
-          $display("     word %0d of carrier %0d: %08h, want %08h", w, carrier, word,
-                   test_word(carrier, w, seed) & word_mask(w));
-        wrong++;
-      end
+  task automatic at_cycle(input int n);
+    if (cycle > n) begin
+      $display("FAIL test sequence: cycle %0d wanted, now %0d", n, cycle);
+      errors++;
     end
-    check($sformatf("%s, words wrong in carrier %0d", what, carrier), 32'(wrong), 32'd0);
+    while (cycle < n) next_cycle();
   endtask
 
-  task automatic check_banks(input string what);
-    for (int c = 0; c < 4; c++)
-      for (int b = 0; b < 2; b++)
-        check($sformatf("%s, carrier %0d bank %0d matches", what, c, b), 32'(patterns[c][b] === bank_expect[c][b]),
-              32'd1);
+  // wait until no carrier has a COMMIT pending, a fill running or a guard counting
+  task automatic wait_idle(input string what);
+    int quiet, waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 8 && waited < 4000) begin
+      next_cycle();
+      waited++;
+      quiet++;
+      for (int c = 0; c < 4; c++)
+        if (m_pending[c] || m_filling[c] || m_guard[c] != 0) quiet = 0;
+    end
+    if (quiet < 8) begin
+      $display("FAIL %s: a COMMIT still pending or filling after %0d cycles", what, waited);
+      errors++;
+    end
   endtask
 
-  task automatic check_commit_status(input string what, input logic [3:0] pending);
-    logic [31:0] word;
-    qspi_read(ADDR_COMMIT_STATUS, word);
-    check($sformatf("COMMIT_STATUS %s", what), word, {20'h0, pattern_current, 4'h0, pending});
+  // bind a slot on a carrier in the current cycle
+  task automatic bind_slot(input int c, input int id, input logic uses);
+    bind_request[c] = 1'b1;
+    bind_uses[c]    = uses;
+    bind_id[c]      = id;
+    next_cycle();
+    bind_request[c] = 1'b0;
   endtask
 
-  task automatic check_crs(input string what, input int carrier, input int seed);
-    logic [31:0] word;
-    qspi_read(crs_address(carrier) + 16'h4, word);
-    check($sformatf("CRS_ACTIVE %0d %s", carrier, what), word, test_crs(carrier, seed) | CONFIGURED_BIT);
+  task automatic end_slot(input int c, input int id);
+    end_request[c] = 1'b1;
+    end_id[c]      = id;
+    next_cycle();
+    end_request[c] = 1'b0;
+  endtask
+
+  // the shadow that the tests expect, as written
+  logic [31:0][31:0] expect_shadow [4];
+
+  initial
+    for (int c = 0; c < 4; c++) expect_shadow[c] = '0;
+
+  task automatic write_pattern(input int carrier, input int word, input logic [31:0] value);
+    qspi_write(pattern_address(carrier, word), value);
+    expect_shadow[carrier][word] = value & word_mask(word);
+  endtask
+
+  task automatic write_tables(input int carrier, input int seed);
+    for (int w = 0; w < 32; w++) write_pattern(carrier, w, test_word(carrier, w, seed));
   endtask
 
   task automatic write_crs(input int carrier, input int seed);
@@ -391,111 +707,508 @@ module host_tb;
     qspi_write(ADDR_IRQ_STATUS, 32'hFF);
   endtask
 
-  // One COMMIT held by a use flag is released in cycle S, where a bind takes the bank that stops
-  // being current, while a second COMMIT lands in cycle W. Returns W - S.
-  task automatic guard_trial(input int offset, output int distance);
-    int      switches_before;
-    realtime switch_edge;
-    logic [31:0] word;
-
-    held_used[2][!pattern_current[2]] = 1'b1;
-    wait_cycles(4);
-    write_crs(2, 100 + offset);
+  task automatic commit();
     qspi_write(ADDR_CONTROL, 32'h1);
-    write_crs(2, 200 + offset);
+  endtask
 
-    switches_before = switches[2];
-    @(posedge clk);
-    bind_at_switch[2] = 1'b1;
-    fork
-      qspi_write(ADDR_CONTROL, 32'h1);
-      begin
-        repeat (offset) @(posedge clk);
-        #1 held_used[2] = '0;
-      end
-      begin
-        wait (switches[2] != switches_before);
-        switch_edge = bank_time[2];
-        #0.1 bind_at_switch[2] = 1'b0;
-      end
-    join
-    distance = int'((commit_edge - switch_edge) / CORE_PERIOD);
-    $display("     offset %0d: COMMIT %0d cycles after the switch", offset, distance);
-
-    // a COMMIT after the switch waits for the bound context to end
-    wait_cycles(8);
-    qspi_read(ADDR_COMMIT_STATUS, word);
-    if (word[2] !== (distance > 0)) begin
-      $display("FAIL guard trial at offset %0d: COMMIT %0d cycles after the switch, pending %0b", offset, distance,
-               word[2]);
+  // read a register and check it against the model in the read's access cycle
+  task automatic read_modelled_register(input string what, input logic [15:0] address, output logic [31:0] value);
+    qspi_read(address, value);
+    if (!read_modelled) begin
+      $display("FAIL %s: address %04h is not modelled", what, address);
       errors++;
-    end
-    @(negedge clk) context_end[2] = 1'b1;
-    @(negedge clk) context_end[2] = 1'b0;
-    wait_cycles(8);
-    qspi_read(crs_address(2) + 16'h4, word);
-    if (word !== (test_crs(2, 200 + offset) | CONFIGURED_BIT) || switches[2] != switches_before + (distance > 0 ? 2 : 1)) begin
-      $display("FAIL guard trial at offset %0d: CRS_ACTIVE %08h after %0d switches", offset, word,
-               switches[2] - switches_before);
+    end else if (value !== read_model) begin
+      $display("FAIL %s: read %08h in cycle %0d, model %08h", what, value, read_at, read_model);
       errors++;
     end
   endtask
 
-  // A pending COMMIT of carrier 0 is released in cycle S while a pattern write of carrier 0 lands
-  // in cycle W. A write up to cycle S is refused, a later one reaches the shadow but not the bank
-  // copied from it. Returns W - S.
-  task automatic copy_trial(input int offset, output int distance);
-    int          switches_before;
-    logic [31:0] word, want;
-    logic        accepted;
+  // read back a carrier's tables and count the words that differ from the expected shadow
+  task automatic check_tables(input string what, input int carrier);
+    logic [31:0] word;
+    int          wrong;
+    wrong = 0;
+    for (int w = 0; w < 32; w++) begin
+      qspi_read(pattern_address(carrier, w), word);
+      if (word !== expect_shadow[carrier][w]) begin
+        if (wrong < 4)
+          $display("     word %0d of carrier %0d: %08h, want %08h", w, carrier, word, expect_shadow[carrier][w]);
+        wrong++;
+      end
+    end
+    check($sformatf("%s, words wrong in carrier %0d", what, carrier), 32'(wrong), 32'd0);
+  endtask
 
-    held_used[0][!pattern_current[0]] = 1'b1;
+  // Check the latest fill of a carrier against the bank formed here from a shadow: every word
+  // on the bus to bank `bank` in cycles take + 2 to take + 30, and nothing else.
+  task automatic check_fill(input string what, input int c, input int take, input logic bank,
+                            input logic [31:0][31:0] shadow);
+    int wrong;
+    wrong = 0;
+    if (seen_count[c] != BANK_WORDS) begin
+      $display("     carrier %0d: %0d words on the bus, want %0d", c, seen_count[c], BANK_WORDS);
+      wrong++;
+    end
+    for (int k = 0; k < BANK_WORDS && k < seen_count[c]; k++)
+      if (seen_cycle[c][k] != take + FIRST_WORD + k || seen_addr[c][k] !== {bank, 5'(k)} ||
+          seen_data[c][k] !== bank_word(shadow, k)) begin
+        if (wrong < 4)
+          $display("     carrier %0d word %0d: cycle T+%0d address %02h data %08h, want T+%0d %02h %08h", c, k,
+                   seen_cycle[c][k] - take, seen_addr[c][k], seen_data[c][k], FIRST_WORD + k, {bank, 5'(k)},
+                   bank_word(shadow, k));
+        wrong++;
+      end
+    check($sformatf("%s, carrier %0d fill words wrong", what, c), 32'(wrong), 32'd0);
+  endtask
+
+  // check that the bank, CRS_ACTIVE and CONFIGURED last changed in cycle T + 32
+  task automatic check_switch(input string what, input int c, input int take);
+    check($sformatf("%s, carrier %0d bank switch cycle after the take", what, c), 32'(bank_changed_at[c] - take),
+          32'(SWITCH_AFTER));
+    check($sformatf("%s, carrier %0d CRS_ACTIVE change cycle after the take", what, c),
+          32'(crs_changed_at[c] - take), 32'(SWITCH_AFTER));
+  endtask
+
+  // First fill and switch: binds in S - 1, S and S + 1 see the old, the new and the new state.
+  task automatic fill_test();
+    logic [31:0][31:0] source [4];
+    logic [3:0]        old_bank, old_configured;
+    crs_cfg_t [3:0]    old_crs;
+    int                take;
+
+    $display("-- COMMIT with no bank in use: fill and switch");
+    for (int c = 0; c < 4; c++) write_crs(c, 1);
+    for (int c = 0; c < 4; c++) source[c] = expect_shadow[c];
+    old_bank = pattern_current;
+    old_configured = configured;
+    old_crs = crs_active;
+    commit();
+    take = commit_at;
+    for (int offset = -1; offset <= 1; offset++) begin
+      at_cycle(take + SWITCH_AFTER + offset);
+      for (int c = 0; c < 4; c++) bind_request[c] = 1'b1;
+      bind_uses = '0;
+      next_cycle();
+      bind_request = '0;
+      for (int c = 0; c < 4; c++)
+        check($sformatf("bind in S%s, carrier %0d bank, CONFIGURED, CRS", signed_text(offset), c),
+              {30'(crs_to_word(bind_crs[c])), bind_configured[c], bind_bank[c]},
+              offset < 0 ? {30'(crs_to_word(old_crs[c])), old_configured[c], old_bank[c]}
+                         : {30'(crs_to_word(crs_from_word(test_crs(c, 1)))), 1'b1, !old_bank[c]});
+    end
+    wait_idle("first COMMIT");
+    for (int c = 0; c < 4; c++) begin
+      check($sformatf("carrier %0d took the COMMIT in its write cycle", c), 32'(take_at[c] - take), 32'd0);
+      check_fill("first COMMIT", c, take, !old_bank[c], source[c]);
+      check_switch("first COMMIT", c, take);
+    end
+  endtask
+
+  // COMMIT_STATUS read across the switch of a pending COMMIT taken when the use flag clears
+  task automatic status_trial(input int offset, output int distance);
+    logic [31:0] word;
+    int          takes_before;
+
+    next_cycle();
+    held_used[1][!pattern_current[1]] = 1'b1;
     wait_cycles(4);
-    qspi_write(ADDR_CONTROL, 32'h1);
-    clear_irq_status();
-    switches_before = switches[0];
+    commit();
+    takes_before = takes[1];
     fork
-      qspi_write(pattern_address(0, 7), ~test_word(0, 7, shadow_seed[0]));
       begin
-        repeat (offset) @(posedge clk);
-        #1 held_used[0] = '0;
+        repeat (offset + 1) next_cycle();
+        held_used[1] = '0;
+      end
+      begin
+        wait_cycles(40);
+        read_modelled_register("COMMIT_STATUS around the switch", ADDR_COMMIT_STATUS, word);
       end
     join
-    wait (switches[0] != switches_before);
+    wait_idle("status trial");
+    distance = read_at - switch_at[1];
+    if (takes[1] != takes_before + 1) begin
+      $display("FAIL status trial at offset %0d: %0d takes", offset, takes[1] - takes_before);
+      errors++;
+    end
+    if (word[1] !== (distance < 0) || word[9] !== (distance < 0 ? !pattern_current[1] : pattern_current[1])) begin
+      $display("FAIL status trial at offset %0d: COMMIT_STATUS %08h read in S%s", offset, word, signed_text(distance));
+      errors++;
+    end
+    $display("     offset %0d: COMMIT_STATUS %08h read in S%s", offset, word, signed_text(distance));
+  endtask
+
+  // Carrier 2's first COMMIT is held pending by a use flag and taken when it clears (cycle T1);
+  // a second COMMIT with another CRS lands in cycle W = T1 + distance. The variants hold the
+  // bank that the second COMMIT fills (release `delay` cycles after S1 + 4), or bind a slot that
+  // selects patterns in S1 - 1, which records the bank that stops being current (DR-20).
+  localparam int V_PLAIN = 0, V_FLAGGED = 1, V_BOUND = 2;
+
+  task automatic second_trial(input int offset, input int lead, input int variant, input int delay,
+                              output int distance);
+    int       takes_before, first_take, first_switch, second_take;
+    int       release_at, trial_seed;
+    crs_cfg_t first_crs, second_crs, crs_at_first_switch;
+    logic [31:0] word;
+
+    trial_seed = 1000 + 100 * variant + offset;
+    first_crs  = crs_from_word(test_crs(2, trial_seed));
+    second_crs = crs_from_word(test_crs(2, trial_seed + 5000));
+    next_cycle();
+    held_used[2][!pattern_current[2]] = 1'b1;
     wait_cycles(4);
-    distance = int'((pattern_edge - bank_time[0]) / CORE_PERIOD);
+    write_crs(2, trial_seed);
+    commit();
+    write_crs(2, trial_seed + 5000);
+    takes_before = takes[2];
+    release_at = -1;
+    first_take = -1;
+    fork
+      begin
+        wait_cycles(lead);
+        commit();
+      end
+      begin
+        repeat (offset + 1) next_cycle();
+        held_used[2] = '0;
+      end
+      begin
+        wait (takes[2] != takes_before);
+        first_take = take_at[2];
+        first_switch = first_take + SWITCH_AFTER;
+        if (variant == V_FLAGGED) begin
+          next_cycle();
+          held_used[2][pattern_current[2]] = 1'b1;
+        end else if (variant == V_BOUND) begin
+          at_cycle(first_switch - 1);
+          bind_slot(2, 0, 1'b1);
+        end
+        at_cycle(first_switch);
+        crs_at_first_switch = crs_active[2];
+        if (variant == V_FLAGGED) begin
+          at_cycle(first_switch + GUARD_CYCLES + delay);
+          release_at = cycle;
+          held_used[2] = '0;
+        end
+      end
+    join
+    distance = commit_at - first_take;
+
+    // the bound slot holds the second COMMIT until it ends
+    if (variant == V_BOUND) begin
+      wait_cycles(8);
+      qspi_read(ADDR_COMMIT_STATUS, word);
+      if (word[2] !== (distance > 0)) begin
+        $display("FAIL second COMMIT in T1%s under a slot bound in S1-1: COMMIT_STATUS %08h", signed_text(distance), word);
+        errors++;
+      end
+      end_slot(2, 0);
+      release_at = cycle - 1;
+    end
+    wait_idle("second COMMIT trial");
+
+    // first switch applies the first COMMIT's CRS, unless both COMMITs met before the take
+    second_take = take_at[2];
+    if (distance > 0) begin
+      if (crs_at_first_switch !== first_crs || takes[2] != takes_before + 2) begin
+        $display("FAIL second COMMIT in T1%s: CRS_ACTIVE %08h at the first switch, want %08h, %0d takes", signed_text(distance),
+                 crs_to_word(crs_at_first_switch), crs_to_word(first_crs), takes[2] - takes_before);
+        errors++;
+      end
+      if (distance < SWITCH_AFTER + GUARD_CYCLES && second_take < first_switch + GUARD_CYCLES) begin
+        $display("FAIL second COMMIT in T1%s taken at S1%s", signed_text(distance), signed_text(second_take - first_switch));
+        errors++;
+      end
+      if (variant != V_PLAIN && release_at >= 0 && second_take <= release_at) begin
+        $display("FAIL second COMMIT in T1%s taken at S1%s while its bank was in use until S1%s", signed_text(distance),
+                 signed_text(second_take - first_switch), signed_text(release_at - first_switch));
+        errors++;
+      end
+    end else if (takes[2] != takes_before + 1) begin
+      $display("FAIL second COMMIT in T1%s: %0d takes, want one", signed_text(distance), takes[2] - takes_before);
+      errors++;
+    end
+    if (crs_active[2] !== second_crs || bank_changed_at[2] != second_take + SWITCH_AFTER) begin
+      $display("FAIL second COMMIT in T1%s: CRS_ACTIVE %08h, want %08h, last switch at T%s", signed_text(distance),
+               crs_to_word(crs_active[2]), crs_to_word(second_crs), signed_text(bank_changed_at[2] - second_take));
+      errors++;
+    end
+    $display("     offset %0d: second COMMIT in T1%s, taken at S1%s", offset, signed_text(distance),
+             signed_text(second_take - first_switch));
+  endtask
+
+  // Carrier 0's COMMIT is pending and taken at T when its use flag clears, while a pattern write
+  // issued right after the COMMIT lands in cycle W = T + distance. A write up to T is refused; a
+  // later one is accepted, reads back at once, stays out of the fill under way and goes into the
+  // next COMMIT's fill (DR-29).
+  localparam int HELD_WORD = 7;
+
+  task automatic write_trial(input int offset, output int distance);
+    logic [31:0][31:0] old_shadow;
+    logic [31:0]       word, value;
+    logic              accepted;
+    int                take;
+
+    next_cycle();
+    held_used[0][!pattern_current[0]] = 1'b1;
+    wait_cycles(4);
+    clear_irq_status();
+    old_shadow = expect_shadow[0];
+    value  = ~old_shadow[HELD_WORD] & word_mask(HELD_WORD);
+    fork
+      begin
+        commit();
+        qspi_write(pattern_address(0, HELD_WORD), value);
+      end
+      begin
+        repeat (offset + 1) next_cycle();
+        held_used[0] = '0;
+      end
+    join
+    wait_idle("pattern write trial");
+    take     = take_at[0];
+    distance = write_at[0] - take;
     accepted = distance > 0;
-    $display("     offset %0d: pattern write %0d cycles after the take", offset, distance);
+    if (accepted) expect_shadow[0][HELD_WORD] = value;
 
     qspi_read(ADDR_IRQ_STATUS, word);
     if (word !== (accepted ? 32'h0 : REFUSED_BIT)) begin
-      $display("FAIL copy trial at offset %0d: IRQ_STATUS %08h after a write %0d cycles after the take",
-               offset, word, distance);
+      $display("FAIL pattern write in T%s: IRQ_STATUS %08h", signed_text(distance), word);
       errors++;
     end
-    want = accepted ? ~test_word(0, 7, shadow_seed[0]) : test_word(0, 7, shadow_seed[0]);
-    qspi_read(pattern_address(0, 7), word);
-    if (word !== (want & word_mask(7))) begin
-      $display("FAIL copy trial at offset %0d: shadow word reads %08h after a write %0d cycles after the take",
-               offset, word, distance);
+    read_modelled_register($sformatf("pattern word read back after a write in T%s", signed_text(distance)),
+                           pattern_address(0, HELD_WORD), word);
+    if (word !== expect_shadow[0][HELD_WORD]) begin
+      $display("FAIL pattern write in T%s: word reads %08h, want %08h", signed_text(distance), word, expect_shadow[0][HELD_WORD]);
       errors++;
     end
-    if (patterns[0][pattern_current[0]] !== bank_expect[0][pattern_current[0]]) begin
-      $display("FAIL copy trial at offset %0d: a write %0d cycles after the take reached the copied bank",
-               offset, distance);
-      errors++;
-    end
-    qspi_write(pattern_address(0, 7), test_word(0, 7, shadow_seed[0]));
+    check_fill($sformatf("fill with a pattern write in T%s", signed_text(distance)), 0, take, pattern_current[0], old_shadow);
+
+    // the next COMMIT's fill carries the write
+    commit();
+    wait_idle("COMMIT after the pattern write trial");
+    check_fill($sformatf("next fill after a pattern write in T%s", signed_text(distance)), 0, take_at[0], pattern_current[0],
+               expect_shadow[0]);
+    if (accepted) $display("     offset %0d: pattern write in T%s accepted", offset, signed_text(distance));
+    else          $display("     offset %0d: pattern write in T%s refused", offset, signed_text(distance));
   endtask
+
+  // A core reset in cycle T + k of a fill, short or past the switch, with or without the core
+  // clock stopped, stops neither the fill nor the switch at T + 32 (DR-28).
+  task automatic core_reset_trial(input int k, input int length, input logic stop_clock);
+    logic [31:0][31:0] source [4];
+    logic [3:0]        old_bank;
+    int                take;
+    realtime           take_time;
+    string             what;
+
+    what = $sformatf("core reset in T+%0d for %0d cycles", k, length);
+    if (stop_clock) what = {what, " with the clock stopped"};
+
+    for (int c = 0; c < 4; c++) begin
+      write_crs(c, 3000 + 10 * k + c + length);
+      write_pattern(c, (k + c) % 32, test_word(c, k, 3000 + length));
+      source[c] = expect_shadow[c];
+    end
+    old_bank = pattern_current;
+    fork
+      commit();
+      begin
+        wait (commits != 0 && cycle == commit_at && !board_rst);
+        take = cycle;
+        take_time = $realtime;
+        at_cycle(take + k);
+        core_rst = 1'b1;
+        if (stop_clock) begin
+          clk_run = 1'b0;
+          #(300.0);
+          clk_run = 1'b1;
+        end
+        wait_cycles(length);
+        core_rst = 1'b0;
+      end
+    join
+    wait_idle("core reset trial");
+    for (int c = 0; c < 4; c++) begin
+      check_fill(what, c, take, !old_bank[c], source[c]);
+      check_switch(what, c, take);
+      check($sformatf("%s, carrier %0d CRS_ACTIVE", what, c), crs_to_word(crs_active[c]),
+            test_crs(c, 3000 + 10 * k + c + length));
+    end
+    if (stop_clock)
+      check("clock stopped during the fill, switch later than 32 periods",
+            32'(bank_changed_at[0] - take == SWITCH_AFTER && $realtime - take_time > 300.0), 32'd1);
+  endtask
+
+  // A board reset in cycle T + k of a carrier's first fill stops it; the carriers stay
+  // unconfigured and the bus quiet.
+  task automatic board_reset();
+    next_cycle();
+    board_rst = 1'b1;
+    core_rst = 1'b1;
+    #200;
+    next_cycle();
+    board_rst = 1'b0;
+    core_rst = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      expect_shadow[c] = '0;
+      seen_count[c] = 0;
+    end
+  endtask
+
+  task automatic board_reset_trial(input int k);
+    logic [31:0] word;
+    int          take, words_before;
+
+    board_reset();
+    for (int c = 0; c < 4; c++) begin
+      write_crs(c, 4000 + k);
+      write_pattern(c, c, test_word(c, 0, 4000 + k));
+    end
+    fork
+      commit();
+      begin
+        wait (commits != 0 && cycle == commit_at);
+        take = cycle;
+        at_cycle(take + k);
+        board_rst = 1'b1;
+        core_rst = 1'b1;
+        wait_cycles(3);
+        board_rst = 1'b0;
+        core_rst = 1'b0;
+      end
+    join
+    for (int c = 0; c < 4; c++) expect_shadow[c] = '0;
+    words_before = seen_count[0];
+    wait_cycles(60);
+    check($sformatf("board reset in T+%0d, bus words after the reset", k), 32'(seen_count[0] - words_before), 32'd0);
+    check($sformatf("board reset in T+%0d, carriers configured", k), 32'(configured), 32'd0);
+    check($sformatf("board reset in T+%0d, current banks", k), 32'(pattern_current), 32'd0);
+    read_modelled_register("COMMIT_STATUS after a board reset in a fill", ADDR_COMMIT_STATUS, word);
+    check($sformatf("board reset in T+%0d, COMMIT_STATUS", k), word, 32'h0);
+    for (int c = 0; c < 4; c++) begin
+      read_modelled_register("CRS_ACTIVE after a board reset in a fill", crs_address(c) + 16'h4, word);
+      check($sformatf("board reset in T+%0d, CRS_ACTIVE %0d", k, c), word, 32'h0);
+    end
+  endtask
+
+  // The first COMMIT after a board reset, with a bind in S - 1, S or S + 1 (DR-26)
+  task automatic unconfigured_trial(input int offset);
+    int take;
+
+    board_reset();
+    for (int c = 0; c < 4; c++) begin
+      write_crs(c, 5000 + offset);
+      write_pattern(c, 3, test_word(c, 3, 5000));
+    end
+    commit();
+    take = commit_at;
+    at_cycle(take + SWITCH_AFTER + offset);
+    for (int c = 0; c < 4; c++) bind_request[c] = 1'b1;
+    bind_uses = '1;
+    bind_id = '{0, 0, 0, 0};
+    next_cycle();
+    bind_request = '0;
+    for (int c = 0; c < 4; c++) begin
+      check($sformatf("first COMMIT, bind in S%s, carrier %0d CONFIGURED", signed_text(offset), c), 32'(bind_configured[c]),
+            32'(offset >= 0));
+      check($sformatf("first COMMIT, bind in S%s, carrier %0d CRS_ACTIVE", signed_text(offset), c), crs_to_word(bind_crs[c]),
+            offset >= 0 ? test_crs(c, 5000 + offset) : 32'h0);
+      check($sformatf("first COMMIT, bind in S%s, carrier %0d bank", signed_text(offset), c), 32'(bind_bank[c]), 32'(offset >= 0));
+    end
+    wait_idle("first COMMIT after a board reset");
+    for (int c = 0; c < 4; c++) check_switch("first COMMIT after a board reset", c, take);
+    for (int c = 0; c < 4; c++) end_slot(c, 0);
+  endtask
+
+  // Two COMMITs between the same two slot starts on carrier 1, with the use flags of live slots.
+  // Slot n is bound before the first COMMIT and ends after the next slot start.
+  task automatic two_commit_test();
+    logic [31:0][31:0] first_source, second_source;
+    logic [31:0]       word;
+    logic              bank_n, first_bank;
+    int                first_take, second_take, slot_end, wrong;
+
+    $display("-- two COMMITs between the same two slot starts");
+    bank_n = pattern_current[1];
+    bind_slot(1, 0, 1'b1);
+    check("slot n binds the current bank", 32'(bind_bank[1]), 32'(bank_n));
+    wait_cycles(8);
+
+    write_tables(1, 21);
+    write_crs(1, 21);
+    first_source = expect_shadow[1];
+    commit();
+    first_take = commit_at;
+    wait_idle("first of two COMMITs");
+    first_bank = pattern_current[1];
+    check("first COMMIT taken in its write cycle", 32'(take_at[1] - first_take), 32'd0);
+    check_fill("first of two COMMITs", 1, first_take, !bank_n, first_source);
+    check_switch("first of two COMMITs", 1, first_take);
+
+    write_tables(1, 22);
+    write_crs(1, 22);
+    second_source = expect_shadow[1];
+    commit();
+    wait_cycles(40);
+    read_modelled_register("COMMIT_STATUS with the second COMMIT held by slot n", ADDR_COMMIT_STATUS, word);
+    check("second COMMIT pending before the next slot start", 32'(word[1]), 32'd1);
+
+    // next slot start: the first COMMIT's bank and CRS
+    bind_slot(1, 1, 1'b1);
+    check("slot n + 1 binds the first COMMIT's bank", 32'(bind_bank[1]), 32'(first_bank));
+    check("slot n + 1 binds the first COMMIT's CRS", crs_to_word(bind_crs[1]), test_crs(1, 21));
+    wrong = 0;
+    for (int k = 0; k < BANK_WORDS; k++)
+      if (memory[1][{first_bank, 5'(k)}] !== bank_word(first_source, k)) wrong++;
+    check("slot n + 1's bank words differing from the first COMMIT's tables", 32'(wrong), 32'd0);
+    wait_cycles(20);
+    read_modelled_register("COMMIT_STATUS after the next bind", ADDR_COMMIT_STATUS, word);
+    check("second COMMIT still pending after the next bind", 32'(word[1]), 32'd1);
+
+    // slot n ends, the second COMMIT is taken
+    wait_cycles(100);
+    slot_end = cycle;
+    end_slot(1, 0);
+    wait_idle("second of two COMMITs");
+    second_take = take_at[1];
+    check("second COMMIT taken after slot n ended", 32'(second_take > slot_end), 32'd1);
+    check_fill("second of two COMMITs", 1, second_take, bank_n, second_source);
+    check_switch("second of two COMMITs", 1, second_take);
+
+    // a slot one later: the second COMMIT's bank and CRS
+    bind_slot(1, 2, 1'b1);
+    check("slot n + 2 binds the second COMMIT's bank", 32'(bind_bank[1]), 32'(bank_n));
+    check("slot n + 2 binds the second COMMIT's CRS", crs_to_word(bind_crs[1]), test_crs(1, 22));
+    wrong = 0;
+    for (int k = 0; k < BANK_WORDS; k++)
+      if (memory[1][{bank_n, 5'(k)}] !== bank_word(second_source, k)) wrong++;
+    check("slot n + 2's bank words differing from the second COMMIT's tables", 32'(wrong), 32'd0);
+    end_slot(1, 1);
+    end_slot(1, 2);
+    wait_cycles(8);
+  endtask
+
+  // offsets of the sweeps, in core cycles
+  localparam int STATUS_FIRST = 0;
+  localparam int STATUS_LAST  = 56;
+  localparam int SECOND_FIRST = 0;
+  localparam int SECOND_LAST  = 60;
+  localparam int WRITE_FIRST  = 25;
+  localparam int WRITE_LAST   = 66;
+
+  // cycles after the take at which the resets of the fill trials assert
+  localparam int CORE_RESET_AT [8]  = '{0, 1, 2, 10, 20, 29, 30, 31};
+  localparam int BOARD_RESET_AT [7] = '{0, 1, 2, 10, 20, 30, 31};
 
   task automatic pattern_tests();
     logic [31:0] word;
-    int          distance;
-    logic [7:0]  distances_seen;
+    int           distance, takes_before;
+    logic [63:0]  seen;
+    logic [127:0] seen_status;
 
     // write and read back every word
     $display("-- pattern shadows");
-    for (int w = 0; w < 32; w++) qspi_write(pattern_address(3, w), 32'hFFFF_FFFF);
+    for (int w = 0; w < 32; w++) write_pattern(3, w, 32'hFFFF_FFFF);
     for (int w = 0; w < 32; w++) begin
       qspi_read(pattern_address(3, w), word);
       if (word !== word_mask(w)) begin
@@ -504,36 +1217,27 @@ module host_tb;
       end
     end
     for (int c = 0; c < 4; c++) write_tables(c, 1);
-    for (int c = 0; c < 4; c++) check_tables("written tables", c, 1);
+    for (int c = 0; c < 4; c++) check_tables("written tables", c);
     qspi_read(16'h0600, word);
     check("word after the pattern region", word, 32'h0);
-    check_banks("banks before any COMMIT");
-    check_commit_status("before any COMMIT", 4'h0);
+    check("bus words before any COMMIT", 32'(seen_count[0] + seen_count[1] + seen_count[2] + seen_count[3]), 32'd0);
+    read_modelled_register("COMMIT_STATUS before any COMMIT", ADDR_COMMIT_STATUS, word);
 
-    // a COMMIT with both banks free is taken in its write cycle
-    $display("-- COMMIT with no bank in use");
-    for (int c = 0; c < 4; c++) write_crs(c, 1);
-    qspi_write(ADDR_CONTROL, 32'h1);
-    check_commit_status("after the COMMIT", 4'h0);
-    check("current banks", 32'(pattern_current), 32'hF);
-    for (int c = 0; c < 4; c++) begin
-      check($sformatf("carrier %0d switched in the write cycle", c), 32'(bank_time[c] == commit_edge), 32'd1);
-      check($sformatf("carrier %0d CRS changed with the bank", c), 32'(crs_time[c] == bank_time[c]), 32'd1);
-      check_crs("after the COMMIT", c, 1);
-    end
-    check_banks("banks after the first COMMIT");
+    fill_test();
 
     // a use flag on the bank to be written holds carrier 1's COMMIT, one on the current bank does not
     $display("-- COMMIT held by a bank in use");
     write_tables(1, 2);
     write_crs(1, 2);
+    next_cycle();
     held_used[1] = 2'b11;
     wait_cycles(4);
-    qspi_write(ADDR_CONTROL, 32'h1);
-    check_commit_status("with carrier 1 held", 4'b0010);
-    check("current banks, carrier 1 held", 32'(pattern_current), 32'h2);
-    check_crs("while held", 1, 1);
-    check_banks("banks while carrier 1 is held");
+    commit();
+    wait_cycles(60);
+    read_modelled_register("COMMIT_STATUS with carrier 1 held", ADDR_COMMIT_STATUS, word);
+    check("COMMIT_STATUS pending bits with carrier 1 held", 32'(word[3:0]), 32'b0010);
+    read_modelled_register("CRS_ACTIVE 1 while held", crs_address(1) + 16'h4, word);
+    check("CRS_ACTIVE 1 while held", word, test_crs(1, 1) | CONFIGURED_BIT);
 
     // pattern writes of the held carrier are refused and flagged, those of the others accepted
     $display("-- pattern writes while a COMMIT is pending");
@@ -542,12 +1246,12 @@ module host_tb;
     qspi_write(pattern_address(1, 22), 32'h0000_7F7F);
     qspi_read(ADDR_IRQ_STATUS, word);
     check("IRQ_STATUS after refused pattern writes", word, REFUSED_BIT);
-    check_tables("tables after refused writes", 1, 2);
+    check_tables("tables after refused writes", 1);
     clear_irq_status();
-    qspi_write(pattern_address(0, 5), 32'h1234_5678);
+    write_pattern(0, 5, 32'h1234_5678);
     qspi_read(pattern_address(0, 5), word);
     check("pattern word of a carrier with no COMMIT pending", word, 32'h1234_5678);
-    qspi_write(pattern_address(0, 5), test_word(0, 5, 1));
+    write_pattern(0, 5, test_word(0, 5, 1));
     qspi_read(ADDR_IRQ_STATUS, word);
     check("IRQ_STATUS after accepted pattern writes", word, 32'h0);
 
@@ -558,99 +1262,155 @@ module host_tb;
     check("CRS_SHADOW 1 written while pending", word, test_crs(1, 3));
     qspi_read(ADDR_IRQ_STATUS, word);
     check("IRQ_STATUS after the CRS write", word, 32'h0);
+    next_cycle();
     held_used[1] = 2'b01;
     wait_cycles(8);
-    check_commit_status("with carrier 1 still held by the bank to be written", 4'b0010);
+    read_modelled_register("COMMIT_STATUS with carrier 1 held by the bank to be written", ADDR_COMMIT_STATUS, word);
+    check("carrier 1 still pending", 32'(word[1]), 32'd1);
+    takes_before = takes[1];
+    next_cycle();
     held_used[1] = 2'b00;
-    wait_cycles(6);
-    check_commit_status("after the release", 4'h0);
-    check_crs("after the release", 1, 2);
-    check("carrier 1 CRS changed with the bank", 32'(crs_time[1] == bank_time[1]), 32'd1);
-    check("carrier 1 switched after its write cycle", 32'(bank_time[1] > commit_edge), 32'd1);
+    wait_idle("held COMMIT");
+    read_modelled_register("COMMIT_STATUS after the release", ADDR_COMMIT_STATUS, word);
+    read_modelled_register("CRS_ACTIVE 1 after the release", crs_address(1) + 16'h4, word);
+    check("CRS_ACTIVE 1 after the release", word, test_crs(1, 2) | CONFIGURED_BIT);
+    check("carrier 1 took the held COMMIT once", 32'(takes[1] - takes_before), 32'd1);
+    check("carrier 1 took it after its write cycle", 32'(take_at[1] > commit_at), 32'd1);
+    check_fill("held COMMIT", 1, take_at[1], pattern_current[1], expect_shadow[1]);
+    check_switch("held COMMIT", 1, take_at[1]);
     qspi_read(crs_address(1), word);
     check("CRS_SHADOW 1 after the release", word, test_crs(1, 3));
-    check_banks("banks after the release");
 
-    // a second COMMIT while pending replaces the CRS value and stays pending
+    // a second COMMIT while pending replaces the CRS value and is taken once
     $display("-- second COMMIT while pending");
-    held_used[1] = 2'b10;
+    next_cycle();
+    held_used[1] = 2'b01 << !pattern_current[1];
     wait_cycles(4);
-    qspi_write(ADDR_CONTROL, 32'h1);
+    commit();
     write_crs(1, 4);
-    distance = switches[1];
-    qspi_write(ADDR_CONTROL, 32'h1);
-    check_commit_status("after the second COMMIT", 4'b0010);
-    check_crs("after the second COMMIT", 1, 2);
+    takes_before = takes[1];
+    commit();
+    read_modelled_register("COMMIT_STATUS after the second COMMIT", ADDR_COMMIT_STATUS, word);
+    check("carrier 1 pending after the second COMMIT", 32'(word[1]), 32'd1);
+    next_cycle();
     held_used[1] = 2'b00;
-    wait_cycles(6);
-    check_commit_status("after the release", 4'h0);
-    check_crs("after the release", 1, 4);
-    check("carrier 1 switches for two COMMITs", 32'(switches[1] - distance), 32'd1);
-    check_banks("banks after the second COMMIT");
+    wait_idle("second COMMIT while pending");
+    read_modelled_register("CRS_ACTIVE 1 after the second COMMIT", crs_address(1) + 16'h4, word);
+    check("CRS_ACTIVE 1 after the release", word, test_crs(1, 4) | CONFIGURED_BIT);
+    check("carrier 1 takes for two COMMITs", 32'(takes[1] - takes_before), 32'd1);
 
-    // a COMMIT landing a few cycles after a switch must not take the bank that a bind in the
-    // switch cycle recorded
-    $display("-- COMMIT a few cycles after a switch, offsets %0d to %0d", SWEEP_FIRST, SWEEP_LAST);
-    distances_seen = '0;
-    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
-      guard_trial(offset, distance);
-      if (distance >= 0 && distance < 8) distances_seen[distance] = 1'b1;
+    // COMMIT_STATUS around the switch
+    $display("-- COMMIT_STATUS read around a take and a switch, offsets %0d to %0d", STATUS_FIRST, STATUS_LAST);
+    seen_status = '0;
+    for (int offset = STATUS_FIRST; offset <= STATUS_LAST; offset++) begin
+      status_trial(offset, distance);
+      if (distance >= -64 && distance < 64) seen_status[distance + 64] = 1'b1;
     end
-    check("COMMITs seen 0 to 7 cycles after a switch", 32'(distances_seen), 32'hFF);
-    check_banks("banks after the guard trials");
+    check("COMMIT_STATUS reads seen in S-3 to S+1", 32'(seen_status[61 +: 5]), 32'h1F);
+    check("COMMIT_STATUS reads seen in T-1 to T+1", 32'(seen_status[64 - SWITCH_AFTER - 1 +: 3]), 32'h7);
 
-    // the bank is copied a cycle after the take, from the shadow as it was at the take
-    $display("-- pattern write around a pending take, offsets %0d to %0d", COPY_FIRST, COPY_LAST);
-    distances_seen = '0;
-    for (int offset = COPY_FIRST; offset <= COPY_LAST; offset++) begin
-      copy_trial(offset, distance);
-      if (distance >= -1 && distance < 3) distances_seen[distance + 1] = 1'b1;
+    // a second COMMIT in every cycle of a fill and of the guard after it (DR-27, DR-20)
+    $display("-- second COMMIT during a fill and its guard, offsets %0d to %0d", SECOND_FIRST, SECOND_LAST);
+    seen = '0;
+    for (int offset = SECOND_FIRST; offset <= SECOND_LAST; offset++) begin
+      second_trial(offset, 16, V_PLAIN, 0, distance);
+      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
     end
-    check("pattern writes seen 1 cycle before to 2 cycles after a take", 32'(distances_seen), 32'hF);
-    check_banks("banks after the copy trials");
+    check("second COMMITs seen in T1-1 to T1+37 (low word)", seen[39:8], 32'hFFFF_FFFF);
+    check("second COMMITs seen in T1-1 to T1+37 (high word)", 32'(seen[45:40]), 32'h3F);
+    check("second COMMIT seen before the take", 32'(seen[7]), 32'd1);
+
+    $display("-- second COMMIT with its bank in use after the switch");
+    seen = '0;
+    for (int offset = 6; offset <= 54; offset += 6) begin
+      second_trial(offset, 16, V_FLAGGED, offset % 7, distance);
+      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
+    end
+
+    $display("-- second COMMIT with a slot bound in the cycle before the switch");
+    seen = '0;
+    for (int offset = 0; offset <= 20; offset++) begin
+      second_trial(offset, 16, V_BOUND, 0, distance);
+      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
+    end
+    check("second COMMITs seen in S1 to S1+7 with a slot bound in S1-1", 32'(seen[47:40]), 32'hFF);
+
+    // a pattern write right after a COMMIT, around the take and through the fill (DR-29)
+    $display("-- pattern write after a COMMIT, offsets %0d to %0d", WRITE_FIRST, WRITE_LAST);
+    seen = '0;
+    for (int offset = WRITE_FIRST; offset <= WRITE_LAST; offset++) begin
+      write_trial(offset, distance);
+      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
+    end
+    check("pattern writes seen in T+1 to T+31", 32'(seen[39:9]), 32'h7FFF_FFFF);
+    check("pattern writes seen in T-1 and T", 32'(seen[8:7]), 32'h3);
+
+    two_commit_test();
+
+    // core resets through a fill (DR-28)
+    $display("-- core reset during a fill");
+    for (int i = 0; i < 8; i++) begin
+      core_reset_trial(CORE_RESET_AT[i], 5, 1'b0);
+      core_reset_trial(CORE_RESET_AT[i], 60, 1'b0);
+    end
+    core_reset_trial(12, 8, 1'b1);
+    core_reset_trial(30, 8, 1'b1);
 
     // A core reset keeps the tables, and the pending COMMIT is taken once the carrier core's
     // flags clear. Pattern writes in the reset are refused.
     $display("-- core reset with a COMMIT pending");
     write_tables(3, 5);
     write_crs(3, 5);
+    next_cycle();
     held_used[3][!pattern_current[3]] = 1'b1;
     wait_cycles(4);
-    qspi_write(ADDR_CONTROL, 32'h1);
-    check_commit_status("before the core reset", 4'b1000);
+    commit();
+    read_modelled_register("COMMIT_STATUS before the core reset", ADDR_COMMIT_STATUS, word);
+    check("carrier 3 pending before the core reset", 32'(word[3]), 32'd1);
     clear_irq_status();
+    next_cycle();
     core_rst = 1'b1;
     held_used = '0;
-    wait_cycles(8);
-    check_commit_status("in the core reset", 4'h0);
-    check_crs("in the core reset", 3, 5);
+    wait_cycles(50);
+    read_modelled_register("COMMIT_STATUS in the core reset", ADDR_COMMIT_STATUS, word);
+    check("carrier 3 pending in the core reset", 32'(word[3]), 32'd0);
+    read_modelled_register("CRS_ACTIVE 3 in the core reset", crs_address(3) + 16'h4, word);
+    check("CRS_ACTIVE 3 in the core reset", word, test_crs(3, 5) | CONFIGURED_BIT);
     qspi_write(pattern_address(3, 0), 32'h5555_AAAA);
-    @(negedge clk) core_rst = 1'b0;
+    next_cycle();
+    core_rst = 1'b0;
     wait_cycles(4);
     qspi_read(ADDR_IRQ_STATUS, word);
     check("IRQ_STATUS after a pattern write in the core reset", word, REFUSED_BIT | 32'h20);
-    for (int c = 0; c < 4; c++) check_tables("tables after the core reset", c, shadow_seed[c]);
-    check_banks("banks after the core reset");
+    for (int c = 0; c < 4; c++) check_tables("tables after the core reset", c);
+
+    // board resets through a fill, and the first COMMIT after one
+    $display("-- board reset during a fill");
+    for (int i = 0; i < 7; i++) board_reset_trial(BOARD_RESET_AT[i]);
+    $display("-- first COMMIT of unconfigured carriers, bind around the switch");
+    for (int offset = -1; offset <= 1; offset++) unconfigured_trial(offset);
 
     // the board reset clears everything, a pending COMMIT included
     $display("-- board reset with a COMMIT pending");
+    write_tables(2, 6);
+    next_cycle();
     held_used[0][!pattern_current[0]] = 1'b1;
     wait_cycles(4);
-    qspi_write(ADDR_CONTROL, 32'h1);
-    check_commit_status("before the board reset", 4'b0001);
-    board_rst = 1'b1;
-    core_rst = 1'b1;
+    commit();
+    read_modelled_register("COMMIT_STATUS before the board reset", ADDR_COMMIT_STATUS, word);
+    check("carrier 0 pending before the board reset", 32'(word[0]), 32'd1);
+    next_cycle();
     held_used = '0;
-    bank_expect = '0;
-    #200;
-    @(negedge clk);
-    board_rst = 1'b0;
-    core_rst = 1'b0;
-    for (int c = 0; c < 4; c++) shadow_seed[c] = 0;
-    check_commit_status("after the board reset", 4'h0);
-    check("current banks after the board reset", 32'(pattern_current), 32'h0);
-    for (int c = 0; c < 4; c++) check_tables("tables after the board reset", c, 0);
-    check_banks("banks after the board reset");
+    board_reset();
+    read_modelled_register("COMMIT_STATUS after the board reset", ADDR_COMMIT_STATUS, word);
+    check("COMMIT_STATUS after the board reset", word, 32'h0);
+    for (int c = 0; c < 4; c++) check_tables("tables after the board reset", c);
+    wait_cycles(40);
+    check("carriers configured after the board reset", 32'(configured), 32'h0);
+
+    $display("-- model: %0d cycles compared, %0d bus words, %0d mismatches", cycles_compared, words_compared,
+             mismatches);
+    check("bus words compared with the model, nonzero", 32'(words_compared > 1000), 32'd1);
   endtask
 
   `define PULSE(signal) begin @(negedge clk) signal = 1'b1; @(negedge clk) signal = 1'b0; end
@@ -666,7 +1426,7 @@ module host_tb;
     board_rst = 1'b1;
     core_rst = 1'b1;
     #200;
-    @(negedge clk);
+    next_cycle();
     board_rst = 1'b0;
     core_rst = 1'b0;
 
@@ -699,6 +1459,8 @@ module host_tb;
     qspi_read(16'h0184, value);
     check("CRS_ACTIVE 2 before commit", value, 32'h0);
     qspi_write(16'h0004, 32'h1);
+    read_modelled_register("CRS_ACTIVE 2 read right after the COMMIT", 16'h0184, value);
+    $display("     CRS_ACTIVE 2 read in T+%0d: %08h", read_at - commit_at, value);
     qspi_read(16'h0184, value);
     check("CRS_ACTIVE 2 after commit", value, 32'h8123_6452);
     check("CRS port lte_dc", 32'(crs_active[2].lte_dc), 32'h123);
@@ -755,13 +1517,15 @@ module host_tb;
 
     // A core reset alone keeps the registers: reads return them and writes are refused and flagged.
     $display("-- core reset");
+    next_cycle();
     core_rst = 1'b1;
     qspi_read(16'h0000, value);
     check("ID read in a core reset", value, 32'h4652_4D31);
     qspi_read(16'h0008, value);
     check("R0 read in a core reset", value, 32'd9000);
     qspi_write(16'h0008, 32'd4000);
-    @(negedge clk) core_rst = 1'b0;
+    next_cycle();
+    core_rst = 1'b0;
     qspi_read(16'h0008, value);
     check("R0 after a write in the core reset", value, 32'd9000);
     qspi_read(16'h0010, value);
@@ -776,12 +1540,7 @@ module host_tb;
 
     // the board reset clears them
     $display("-- board reset");
-    board_rst = 1'b1;
-    core_rst = 1'b1;
-    #200;
-    @(negedge clk);
-    board_rst = 1'b0;
-    core_rst = 1'b0;
+    board_reset();
     qspi_read(16'h0008, value);
     check("R0 after the board reset", value, 32'd7650);
     qspi_read(16'h0184, value);

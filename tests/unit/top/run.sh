@@ -7,11 +7,74 @@ build=${BUILD_DIR:-$root/build/unit-top}
 mkdir -p "$build"
 cd "$root"
 
-echo "building host interface test"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_tb \
-  -Mdir "$build/host" \
-  rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv \
-  rtl/host/qspi_slave.sv rtl/host/pattern_tables.sv rtl/host/host_regs.sv -Itests/unit/top tests/unit/top/host_tb.sv > "$build/host.log" 2>&1
+verilate() {
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal "$@"
+}
+
+host_rtl="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv"
+
+# Planted faults in a copy of the register file. Each line holds a name, the file, the sed
+# expression and the text of the failure that the host test must report, separated by @.
+plants=(
+  "early_switch@pattern_tables.sv@s/FILL_LAST = 5'd30;/FILL_LAST = 5'd29;/@current bank"
+  "crs_at_every_commit@host_regs.sv@s/if (commit_take\[c\]) crs_fill\[c\]/if (commit_take[c] || commit) crs_fill[c]/@at the first switch"
+  "no_guard@pattern_tables.sv@s/SWITCH_GUARD = 4;/SWITCH_GUARD = 0;/@under a live context"
+  "write_into_fill@pattern_tables.sv@s/assign stored_apply = stored_write \&\& !filling;/assign stored_apply = stored_write;/@fill_data"
+  "fill_on_core_reset@host_regs.sv@/pattern_tables tables (/,/);/s/\.rst(board_rst)/.rst(board_rst || core_rst)/@FAIL core reset in T+"
+)
+
+# apply every planted fault to its own copy and check that it changed the file
+for line in "${plants[@]}"; do
+  IFS='@' read -r name file expression expect <<< "$line"
+  dir="$build/plant_$name"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp rtl/host/pattern_tables.sv rtl/host/host_regs.sv "$dir/"
+  sed -i "$expression" "$dir/$file"
+  if cmp -s "rtl/host/$file" "$dir/$file"; then
+    echo "FAIL: planted fault $name does not apply to rtl/host/$file"
+    exit 1
+  fi
+  echo "planted fault $name in $file:"
+  diff "rtl/host/$file" "$dir/$file" | grep '^>' || true
+done
+
+# build every model side by side
+echo "building the host interface test, the core reset test, the link clock test and ${#plants[@]} planted faults"
+pids=()
+names=()
+start() {
+  names+=("$1")
+  shift
+  "$@" &
+  pids+=($!)
+}
+
+start host verilate --top-module host_tb -Mdir "$build/host" $host_rtl rtl/host/pattern_tables.sv \
+  rtl/host/host_regs.sv -Itests/unit/top tests/unit/top/host_tb.sv > "$build/host.log" 2>&1
+start host_reset verilate --top-module host_reset_tb -Mdir "$build/host_reset" $host_rtl rtl/host/pattern_tables.sv \
+  rtl/host/host_regs.sv -Itests/unit/top tests/unit/top/host_reset_tb.sv > "$build/host_reset.log" 2>&1
+start host_reset_plant verilate --top-module host_reset_tb +define+HOST_RESET_TB_PLANT -Mdir "$build/host_reset_plant" \
+  $host_rtl rtl/host/pattern_tables.sv rtl/host/host_regs.sv -Itests/unit/top tests/unit/top/host_reset_tb.sv \
+  > "$build/host_reset_plant.log" 2>&1
+start clock verilate --top-module clock_tb -Mdir "$build/clock" rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+  rtl/top/link_clock_control.sv tests/unit/top/clock_tb.sv > "$build/clock.log" 2>&1
+for line in "${plants[@]}"; do
+  IFS='@' read -r name file expression expect <<< "$line"
+  dir="$build/plant_$name"
+  start "plant_$name" verilate --top-module host_tb -Mdir "$dir/obj" $host_rtl "$dir/pattern_tables.sv" \
+    "$dir/host_regs.sv" -Itests/unit/top tests/unit/top/host_tb.sv > "$dir/build.log" 2>&1
+done
+
+failed=0
+for i in "${!pids[@]}"; do
+  if ! wait "${pids[$i]}"; then
+    echo "FAIL: build of ${names[$i]} failed"
+    failed=1
+  fi
+done
+[ $failed -eq 0 ]
+
 for corner in min max; do
   echo "running host interface test, $corner delay corner"
   "$build/host/Vhost_tb" +corner=$corner
@@ -25,36 +88,35 @@ if "$build/host/Vhost_tb" +corner=max +extra=8 > "$build/host_beyond.log" 2>&1; 
 fi
 grep -m1 "FAIL read" "$build/host_beyond.log"
 
-# check that the guard trials catch a bank switch with no guard
-echo "running host interface test with carrier 2's switch guard removed, must fail"
-if "$build/host/Vhost_tb" +corner=max +plant_no_guard > "$build/host_no_guard.log" 2>&1; then
-  echo "FAIL: a bank copy under a context bound in the switch cycle went unnoticed"
-  exit 1
-fi
-grep -m1 "under a live context" "$build/host_no_guard.log"
+# check that the host test catches every planted fault with the failure it is meant for
+# The register file's own assertions are let through, so the run reaches the test's checks.
+for line in "${plants[@]}"; do
+  IFS='@' read -r name file expression expect <<< "$line"
+  dir="$build/plant_$name"
+  echo "running host interface test with planted fault $name, must fail"
+  if "$dir/obj/Vhost_tb" +corner=max +verilator+error+limit+1000 > "$dir/run.log" 2>&1; then
+    echo "FAIL: planted fault $name passed"
+    exit 1
+  fi
+  if ! grep -m1 "$expect" "$dir/run.log"; then
+    echo "FAIL: planted fault $name failed without reporting \"$expect\""
+    tail -5 "$dir/run.log"
+    exit 1
+  fi
+  grep -m1 "^-- model:" "$dir/run.log" || true
+done
 
-echo "building the test of host writes at a core reset"
-host_sources="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv rtl/host/pattern_tables.sv rtl/host/host_regs.sv -Itests/unit/top"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_reset_tb \
-  -Mdir "$build/host_reset" $host_sources tests/unit/top/host_reset_tb.sv > "$build/host_reset.log" 2>&1
 echo "running the test of host writes at a core reset"
 "$build/host_reset/Vhost_reset_tb"
 
 # check that the test catches a register file that resets with the core
 echo "running it with the register file reset by the core reset, must fail"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module host_reset_tb +define+HOST_RESET_TB_PLANT \
-  -Mdir "$build/host_reset_plant" $host_sources tests/unit/top/host_reset_tb.sv > "$build/host_reset_plant.log" 2>&1
 if "$build/host_reset_plant/Vhost_reset_tb" > "$build/host_reset_plant.out" 2>&1; then
   echo "FAIL: a register file reset by the core reset went unnoticed"
   exit 1
 fi
 grep -m1 "changed from" "$build/host_reset_plant.out"
 
-echo "building link clock control test"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module clock_tb \
-  -Mdir "$build/clock" \
-  rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-  rtl/top/link_clock_control.sv tests/unit/top/clock_tb.sv > "$build/clock.log" 2>&1
 echo "running link clock control test"
 "$build/clock/Vclock_tb"
 
