@@ -453,6 +453,8 @@ fill is used, or while a fill runs, is pending. It is taken in the first cycle i
 and the bank that is not current is free, so after a switch it is taken at S + 4 at the earliest.
 COMMIT_STATUS bit c reads 1 from the COMMIT's write until the cycle before its own switch and 0 from
 that switch on, unless another COMMIT is pending by then. Bit 8 + c changes at the switch.
+A read issued straight after a COMMIT write can be taken before S and then returns the old
+CRS_ACTIVE and CONFIGURED, so poll COMMIT_STATUS until bit c clears before you read them back.
 
 While a COMMIT is pending, every write to the carrier's pattern shadow is refused (IRQ_STATUS bit 7,
 the shadow keeps its value). A fill refuses nothing. A pattern write admitted during a fill waits
