@@ -269,7 +269,7 @@ Review findings
      - The mask unit holds the word of the PRB it is in, fetches the next word during it and takes
        it at the word boundary. Word 0 is read before the first PRB. A stall can no longer move a
        bit to another PRB, and PRB 0 is blocked like the others.
-     - TEST
+     - tests/unit/mask/run.sh (PRB patterns on every word edge and at PRBs 0 and 105 under random stalls, nine planted faults), ci_patterns_words
    * - DR-26
      - CONFIGURED was set at the take. After a board reset the host writes a 2-port CRS and an SSB
        pattern and commits at T. A descriptor bound at T + 20, before the switch, runs with no CRS
@@ -277,7 +277,7 @@ Review findings
      - serious
      - CONFIGURED, CRS_ACTIVE and the current bank all change at the switch, S = T + 32. The
        interface states that a bind in S takes the new state and a bind in S - 1 the old one.
-     - TEST
+     - tests/unit/top/run.sh (first COMMIT of unconfigured carriers, binds in S - 1, S and S + 1), ci_commit_at_bind
    * - DR-27
      - Each carrier held one CRS copy, reloaded by every COMMIT write. COMMIT 1 with CRS 1 is taken
        at T, COMMIT 2 with CRS 2 arrives during the fill and goes pending, and COMMIT 1's switch
@@ -285,7 +285,7 @@ Review findings
      - serious
      - At the take the CRS values move into a register of the fill, and the switch applies that
        register. A later COMMIT writes only the pending copy.
-     - TEST
+     - tests/unit/top/run.sh (second COMMIT in every cycle of a fill and its guard), ci_fill_write
    * - DR-28
      - A core reset ended a fill without a switch. The take had already cleared the pending bit,
        so a PLL A lock loss during the fill dropped the COMMIT, and the carrier ran on with the old
@@ -294,7 +294,7 @@ Review findings
      - The fill sequencer and its CRS copy reset with the board reset only, and the bus register
        at each mask unit and the bank memory have no reset. A fill that has started always reaches
        its switch, pausing while the core clock is stopped.
-     - TEST
+     - tests/unit/top/run.sh (core reset at eight points of a fill), ci_fill_core_reset
    * - DR-29
      - The switch now comes 32 cycles after the take and one QSPI write lasts about 35 core cycles,
        so a pattern write sent straight after a COMMIT could meet it still in progress and be
@@ -303,7 +303,7 @@ Review findings
      - Only a pending COMMIT refuses pattern writes. A write during a fill waits and is applied at
        the end of the switch cycle. The fill is shorter than the shortest write (32 against 35.1
        core cycles), so at most one write waits. The interface gives the fill length to the cycle.
-     - TEST
+     - tests/unit/top/run.sh (pattern write after a COMMIT), ci_fill_write
 
 Second reading
 --------------
