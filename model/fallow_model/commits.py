@@ -1,12 +1,36 @@
 """Pattern banks and COMMIT timing of the host registers"""
 
+from dataclasses import dataclass, field
+
 from .nr import CORE_HZ, SYMBOL_START
 from .patterns import WORDS, PatternTable
 
 PATTERN_BASE = 0x400
 PATTERN_ACCESS_NS = 600
-MARGIN_NS = 2_000
 RELEASE_DELAY_CYCLES = 8
+
+# Register file timing, in core cycles from the take T of a COMMIT
+CYCLE_NS = 1e9 / CORE_HZ
+FILL_CYCLES = 32
+GUARD_CYCLES = 4
+
+# Offsets from the start of a host transaction (CS_n falling) to the core cycle that applies a
+# write or samples the registers of a read, as the testbench's QSPI timing gives them (302 to
+# 316 ns and about 150 ns, one core cycle either way with the clock phase).
+WRITE_APPLY_NS = 310
+READ_SAMPLE_NS = 152
+
+# A descriptor held by the board is bound this long after its slot's strobe. One that arrives
+# after the strobe is bound within BIND_SPREAD_NS of it.
+BIND_DELAY_NS = 82
+BIND_SPREAD_NS = 20_000
+BIND_TOLERANCE_NS = 20
+
+# Closest a host access, a bind or a reset may come to a take, switch or guard end, and to a
+# window whose end depends on a fault
+EDGE_MARGIN_NS = 67
+ANCHORED_MARGIN_NS = 23
+MARGIN_NS = 2_000
 
 # Bits that a pattern shadow word keeps, by word index
 WORD_BITS = [0xFFFF_FFFF, 0xFFFF_FFFF, 0xFFFF_FFFF, 0x3FFF_03FF] * 4 + [0x0003_7F7F, 0x3FFF_0FFF] * 8
@@ -60,57 +84,91 @@ def word_list(per_carrier):
             for word, value in sorted(per_carrier[carrier].items())]
 
 
-class CarrierBanks:
-    """Shadow, banks, current bank and pending COMMIT of one carrier."""
+@dataclass
+class Commit:
+    """One COMMIT write as one carrier sees it."""
+    write: float
+    crs: object
+    take: float = None
+    switch: float = None
+    uncertain: bool = False
 
-    def __init__(self):
-        self.clear()
-        self.history = [(-1, 0, None)]
-        self.windows = []
-        self.tables = {}
-        self.refused = []
-        self.touched = False
+
+@dataclass
+class Fill:
+    take: float
+    switch: float
+    bank: int
+    crs: object
+    table: PatternTable
+    commits: list
+    uncertain: bool = False
+    forced: bool = False
+
+
+@dataclass
+class CarrierBanks:
+    """Shadow, banks, current bank, fill and pending COMMIT of one carrier."""
+    shadow: list = field(default_factory=lambda: [0] * WORDS)
+    banks: list = field(default_factory=lambda: [PatternTable(), PatternTable()])
+    current: int = 0
+    active: object = None
+    fill: Fill = None
+    pending: list = field(default_factory=list)
+    pending_crs: object = None
+    last_switch: float = None
+    users: list = field(default_factory=list)
+    history: list = field(default_factory=lambda: [(-1, 0, None)])
+    commits: list = field(default_factory=list)
+    fills: list = field(default_factory=list)
+    tables: dict = field(default_factory=dict)
+    refused: list = field(default_factory=list)
+    touched: bool = False
 
     def clear(self):
         self.shadow = [0] * WORDS
         self.banks = [PatternTable(), PatternTable()]
         self.current = 0
         self.active = None
-        self.pending_end = None
+        self.fill = None
+        self.pending = []
         self.pending_crs = None
+        self.last_switch = None
         self.users = []
 
-    def take(self, t, crs):
-        target = 1 - self.current
-        self.banks[target] = PatternTable.from_words(self.shadow)
-        self.current = target
-        self.active = crs
-        self.pending_end = None
-        self.history.append((t, self.current, self.active))
-
-    def settle(self, t):
-        """Take a pending COMMIT whose bank has come free by t."""
-        if self.pending_end is not None and self.pending_end <= t:
-            self.take(self.pending_end, self.pending_crs)
-
-    def pending(self, t):
-        return self.pending_end is not None and self.pending_end > t
+    def other_users(self, t):
+        return [(end, uncertain) for bank, end, uncertain in self.users if bank != self.current and end > t]
 
 
 class Timeline:
-    """Replays every COMMIT, pattern write and bind of a case in time order.
+    """Replays every COMMIT, pattern write, bind and reset of a case in time order.
 
-    A slot uses the bank it was bound with from its bind until its last frame
-    is released, when it has data and selects a pattern. A COMMIT whose other
-    bank is in use stays pending until the last such slot ends. Around the end
-    of a pending COMMIT the exact cycle decides what a read returns, so the
-    case must keep its reads and pattern writes MARGIN_NS away from it.
+    A COMMIT is taken for a carrier in its write cycle T, or when it is pending, in the first
+    cycle in which no fill runs, the switch guard has run out and the bank that is not current
+    is free. The fill runs from T + 1 to T + 31 and the switch S = T + 32 makes the filled bank
+    current and applies the CRS that the COMMIT took. A bind in S takes the new state. A COMMIT
+    written while one is pending joins it and replaces the CRS to be taken, and a COMMIT during
+    a fill or from S to S + 3 is pending. A pattern write is refused while a COMMIT is pending
+    and otherwise reaches the shadow, after the snapshot of a fill under way. A slot uses the
+    bank it was bound with until its last frame is released, when it has data and selects a
+    pattern.
+
+    Times are in ns: a write counts at its apply cycle, a read at its sample cycle and a bind at
+    its slot's strobe plus BIND_DELAY_NS. Every access, bind and reset whose outcome a take,
+    switch, guard end or use end decides must keep a margin from it (see edges), and MARGIN_NS
+    from a window whose end depends on a fault.
     """
 
-    def __init__(self, case, uncertain):
+    def __init__(self, case, uncertain, held):
         self.case = case
         self.carriers = [CarrierBanks() for _ in range(4)]
         self.accesses = []
+        self.binds = []
+        self.resets = []
+        self.checked = []
+        self.predicted = {"commits_in_fill": 0, "writes_in_fill": 0, "resets_in_fill": 0,
+                          "guard_takes": 0, "binds_in_fill": 0}
+        self.forced_switch = None
         events = []
 
         # Board and core resets
@@ -126,15 +184,24 @@ class Timeline:
                 continue
             start = case.slot_start_ns(index)
             use = (start + cycles_ns(end_cycles), (carrier, index) in uncertain)
-            events.append((start, 1, "bind", (carrier, index, use)))
+            events.append((start + BIND_DELAY_NS, 1, "bind", (carrier, index, use, (carrier, index) in held)))
 
-        # COMMITs with the CRS each takes, and the pattern writes before them
+        # COMMITs with the CRS each takes, and the pattern writes before them. A COMMIT at a bind
+        # is placed so that its switch falls exactly in the bind cycle, which the testbench checks.
         initial_start = self.initial_start()
         for t, kind, carrier, word, value in pattern_block(initial_start, word_list(case.pattern_initial)):
             self.add_access(events, t, kind, carrier, word, value)
-        for commit in case.commit_times():
+        for n, commit in enumerate(case.commit_times()):
             crs = [case.latest_crs(carrier, commit + 1) for carrier in range(4)]
-            events.append((commit, 2, "commit", crs))
+            apply = commit + WRITE_APPLY_NS
+            if n == 0 and case.commit and case.commit.get("at_bind"):
+                self.forced_switch = case.slot_start_ns(case.commit["slot"]) + BIND_DELAY_NS
+                apply = self.forced_switch - FILL_CYCLES * CYCLE_NS
+                if abs(commit + WRITE_APPLY_NS - apply) > BIND_TOLERANCE_NS:
+                    raise ScenarioError("a COMMIT at a bind must start %.3f us before its strobe, so that its "
+                                        "switch falls in the bind cycle"
+                                        % ((WRITE_APPLY_NS - apply + case.slot_start_ns(case.commit["slot"])) / 1000))
+            events.append((apply, 2, "commit", crs))
         for change in case.change_commits:
             writes = word_list(change["writes"])
             for access in pattern_block(change["t"] - 8_000 - block_ns(len(writes)), writes):
@@ -153,10 +220,16 @@ class Timeline:
                        for reset in case.board_resets()):
                     raise ScenarioError("a pattern write at %d ns falls in a board reset" % t)
                 carrier, word = shadow_word(access["write"])
-                events.append((t, 3, "raw", (carrier, word, access["data"])))
+                events.append((t + WRITE_APPLY_NS, 3, "raw", (carrier, word, access["data"])))
 
         for t, _, kind, item in sorted(events, key=lambda event: event[:2]):
             self.apply(t, kind, item)
+        end = max([t for t, _, _, _ in events], default=0) + 2 * MARGIN_NS
+        for banks in self.carriers:
+            self.advance(banks, end)
+        self.check_binds()
+        for t, what, carriers in self.checked:
+            self.check_at(t, what, carriers)
 
     def initial_start(self):
         case = self.case
@@ -172,32 +245,92 @@ class Timeline:
     def add_access(self, events, t, kind, carrier, word, value):
         self.accesses.append((t, kind, carrier, word, value))
         if kind == "write":
-            events.append((t, 3, "write", (carrier, word, value)))
+            events.append((t + WRITE_APPLY_NS, 3, "write", (carrier, word, value)))
         else:
-            events.append((t, 3, "read", (carrier, word, value)))
+            events.append((t + READ_SAMPLE_NS, 3, "read", (carrier, word, value)))
+
+    # Carrier state machine
+
+    def advance(self, banks, t):
+        """Run the switches and pending takes of one carrier up to and including time t."""
+        while True:
+            fill = banks.fill
+            if fill is not None and fill.switch <= t:
+                self.switch(banks)
+                continue
+            if fill is None and banks.pending:
+                when, uncertain, guarded = self.take_time(banks)
+                if when <= t:
+                    if guarded:
+                        self.predicted["guard_takes"] += 1
+                    self.take(banks, when, banks.pending_crs, banks.pending, uncertain)
+                    continue
+            return
+
+    def take_time(self, banks):
+        """Earliest take of the pending COMMIT: after its write, the guard and the other bank's use."""
+        first = banks.pending[0]
+        terms = [(first.write + CYCLE_NS, first.uncertain, "write")]
+        if banks.last_switch is not None:
+            terms.append((banks.last_switch + GUARD_CYCLES * CYCLE_NS, False, "guard"))
+        terms += [(end, uncertain, "use") for end, uncertain in banks.other_users(first.write)]
+        when = max(term[0] for term in terms)
+        uncertain = any(u for _, u, _ in terms) or any(c.uncertain for c in banks.pending)
+        guarded = False
+        if banks.last_switch is not None and when == banks.last_switch + GUARD_CYCLES * CYCLE_NS:
+            if any(abs(t - when) < EDGE_MARGIN_NS for t, _, kind in terms if kind != "guard"):
+                raise ScenarioError("a pending COMMIT is decided within %d ns of the end of the switch guard at %d ns"
+                                    % (EDGE_MARGIN_NS, when))
+            guarded = True
+        return when, uncertain, guarded
+
+    def take(self, banks, t, crs, commits, uncertain, forced=False):
+        switch = self.forced_switch if forced else t + FILL_CYCLES * CYCLE_NS
+        fill = Fill(t, switch, 1 - banks.current, crs, PatternTable.from_words(banks.shadow), list(commits),
+                    uncertain, forced)
+        for commit in commits:
+            commit.take, commit.switch = fill.take, fill.switch
+            commit.uncertain = commit.uncertain or uncertain
+        banks.fill = fill
+        banks.fills.append(fill)
+        banks.pending = []
+        banks.pending_crs = None
+
+    def switch(self, banks):
+        fill = banks.fill
+        banks.banks[fill.bank] = fill.table
+        banks.current = fill.bank
+        banks.active = fill.crs
+        banks.last_switch = fill.switch
+        banks.history.append((fill.switch, banks.current, banks.active))
+        banks.fill = None
 
     def apply(self, t, kind, item):
         for banks in self.carriers:
-            banks.settle(t)
-            if kind in ("board", "core") and banks.pending(t):
-                start, _, uncertain = banks.windows[-1]
-                banks.windows[-1] = (start, t, uncertain)
+            self.advance(banks, t)
 
         if kind == "board":
+            # The board reset stops a fill, which then never switches
             for banks in self.carriers:
+                for commit in banks.pending + (banks.fill.commits if banks.fill else []):
+                    commit.switch = t
+                if banks.fill:
+                    banks.fills.remove(banks.fill)
                 banks.clear()
                 banks.history.append((t, 0, None))
         elif kind == "core":
-            # The use flags leave with the core reset, so a pending COMMIT is taken at once
+            # The use flags clear with the core reset, and a fill runs on through it
+            self.resets.append(t)
             for banks in self.carriers:
-                banks.users = [(bank, min(end, t), uncertain) for bank, end, uncertain in banks.users]
-                if banks.pending(t):
-                    banks.take(t, banks.pending_crs)
+                if banks.fill is not None:
+                    self.predicted["resets_in_fill"] += 1
+                banks.users = [(bank, min(end, t + 3 * CYCLE_NS), True) for bank, end, _ in banks.users]
         elif kind == "bind":
-            carrier, index, (end, uncertain) = item
+            carrier, index, (end, uncertain), held = item
             banks = self.carriers[carrier]
-            if banks.pending(t):
-                raise ScenarioError("carrier %d: a COMMIT is still pending when slot %d binds" % (carrier, index))
+            self.binds.append((t, carrier, index, held))
+            if banks.fill is not None and held:
+                self.predicted["binds_in_fill"] += 1
             entry = self.case.carrier_slots[carrier, index]
             if banks.active is None:
                 return
@@ -205,46 +338,116 @@ class Timeline:
             if not entry.bad and entry.desc.reserve & 0xFFF:
                 banks.users.append((banks.current, end, uncertain))
         elif kind == "commit":
-            for carrier, banks in enumerate(self.carriers):
-                self.commit(t, carrier, banks, item[carrier])
+            self.checked.append((t, "a COMMIT", range(4)))
+            for banks, crs in zip(self.carriers, item):
+                self.commit(t, banks, crs)
         elif kind == "read":
             carrier, word, value = item
-            self.check(t, "a pattern read-back", [carrier])
+            self.checked.append((t, "a pattern read-back", [carrier]))
         else:
             carrier, word, value = item
             banks = self.carriers[carrier]
             banks.touched = True
-            self.check(t, "a pattern write", [carrier])
-            if banks.pending(t):
+            self.checked.append((t, "a pattern write", [carrier]))
+            if banks.pending:
                 if kind == "write":
                     raise ScenarioError("carrier %d: a pattern write at %d ns falls while its COMMIT is pending"
-                                        % (carrier, t))
-                banks.refused.append(t)
-            else:
-                banks.shadow[word] = value & WORD_BITS[word]
+                                        % (carrier, t - WRITE_APPLY_NS))
+                banks.refused.append(t - WRITE_APPLY_NS)
+                return
+            if banks.fill is not None:
+                self.predicted["writes_in_fill"] += 1
+            banks.shadow[word] = value & WORD_BITS[word]
 
-    def commit(self, t, carrier, banks, crs):
-        if banks.pending(t):
-            if banks.pending_end - t < MARGIN_NS:
-                raise ScenarioError("carrier %d: a COMMIT at %d ns meets the end of the pending one" % (carrier, t))
+    def commit(self, t, banks, crs):
+        commit = Commit(t, crs)
+        banks.commits.append(commit)
+        if banks.pending:
+            banks.pending.append(commit)
             banks.pending_crs = crs
             return
-        other = 1 - banks.current
-        live = [(end, uncertain) for bank, end, uncertain in banks.users if bank == other and end > t]
-        if not live:
-            banks.take(t, crs)
+        if banks.fill is not None:
+            self.predicted["commits_in_fill"] += 1
+        forced = self.forced_switch is not None and t == self.forced_switch - FILL_CYCLES * CYCLE_NS
+        guarded = banks.last_switch is not None and t < banks.last_switch + GUARD_CYCLES * CYCLE_NS
+        if banks.fill is not None or guarded or banks.other_users(t):
+            banks.pending = [commit]
+            banks.pending_crs = crs
             return
-        end = max(end for end, _ in live)
-        banks.pending_end, banks.pending_crs = end, crs
-        banks.windows.append((t, end, any(uncertain for _, uncertain in live)))
+        self.take(banks, t, crs, [commit], False, forced)
+
+    # Checks of the timing margins
+
+    def edges(self, carrier, kinds):
+        """Times of the given kinds at which the carrier's state changes, each with its margin.
+
+        A fill taken at a write sits a fixed number of cycles from that write, so accesses near it
+        need ANCHORED_MARGIN_NS. A pending take follows a slot's use end, which the model places to
+        within two cycles of the strobe, so it and everything after it need EDGE_MARGIN_NS.
+        """
+        banks = self.carriers[carrier]
+        edges = []
+        for fill in banks.fills:
+            anchored = any(commit.write == fill.take for commit in fill.commits)
+            margin = ANCHORED_MARGIN_NS if anchored else EDGE_MARGIN_NS
+            if "take" in kinds and not anchored:
+                edges.append((fill.take, margin))
+            if "switch" in kinds:
+                edges.append((fill.switch, margin))
+            if "guard" in kinds:
+                edges.append((fill.switch + GUARD_CYCLES * CYCLE_NS, margin))
+        if "use" in kinds:
+            edges += [(end, EDGE_MARGIN_NS) for _, end, _ in banks.users]
+        return edges
+
+    def windows(self, carrier):
+        """Intervals from each COMMIT write to its switch, with their fault flag."""
+        return [(commit.write, commit.switch if commit.switch is not None else float("inf"), commit.uncertain)
+                for commit in self.carriers[carrier].commits]
 
     def check(self, t, what, carriers=range(4)):
-        """Refuse an access whose outcome would depend on the exact end of a pending COMMIT."""
+        """Refuse a register read whose value would depend on the exact cycle of a switch."""
+        self.check_at(t, what, carriers)
+
+    def check_at(self, t, what, carriers):
+        kinds = {"a COMMIT": ("take", "switch", "guard", "use"),
+                 "a pattern write": ("take", "switch")}.get(what, ("switch",))
         for carrier in carriers:
-            for start, end, uncertain in self.carriers[carrier].windows:
-                if abs(t - end) < MARGIN_NS or (uncertain and start - MARGIN_NS < t < end + MARGIN_NS):
-                    raise ScenarioError("carrier %d: %s at %d ns falls within %d us of the end of a pending "
-                                        "COMMIT (%d ns)" % (carrier, what, t, MARGIN_NS // 1000, end))
+            for edge, margin in self.edges(carrier, kinds):
+                if abs(t - edge) < margin:
+                    raise ScenarioError("carrier %d: %s at %d ns falls within %d ns of a take, switch or use end "
+                                        "(%d ns)" % (carrier, what, t, margin, edge))
+            for start, end, uncertain in self.windows(carrier):
+                if uncertain and start - MARGIN_NS < t < end + MARGIN_NS and t != start:
+                    raise ScenarioError("carrier %d: %s at %d ns falls within %d us of a COMMIT whose switch "
+                                        "depends on a fault (%d to %d ns)"
+                                        % (carrier, what, t, MARGIN_NS // 1000, start, end))
+
+    def check_binds(self):
+        """Keep every switch off the binds, but for a COMMIT placed on a bind, and every reset off the fills."""
+        for t, carrier, index, held in self.binds:
+            low, high = (t, t) if held else (t - BIND_DELAY_NS, t - BIND_DELAY_NS + BIND_SPREAD_NS)
+            for (edge, margin), kind in [(edge, "switch") for edge in self.edges(carrier, ("switch",))] + \
+                    [(edge, "take") for edge in self.edges(carrier, ("take",))]:
+                if kind == "take" and not held:
+                    continue
+                if self.forced_switch is not None and edge == self.forced_switch:
+                    continue
+                if low - margin < edge < high + margin:
+                    raise ScenarioError("carrier %d: the %s at %d ns meets the bind of slot %d"
+                                        % (carrier, kind, edge, index))
+        for t in self.resets:
+            for carrier in range(4):
+                for edge, margin in self.edges(carrier, ("take", "switch")):
+                    if abs(t - edge) < margin:
+                        raise ScenarioError("carrier %d: a core reset at %d ns meets the edge of a fill (%d ns)"
+                                            % (carrier, t, edge))
+                for fill in self.carriers[carrier].fills:
+                    if abs(t - fill.take) < ANCHORED_MARGIN_NS:
+                        raise ScenarioError("carrier %d: a core reset at %d ns meets the take of a fill (%d ns)"
+                                            % (carrier, t, fill.take))
+
+    # State as the host and the binds see it
 
     def state(self, carrier, t):
         banks = self.carriers[carrier]
@@ -252,7 +455,7 @@ class Timeline:
         for when, bank, crs in banks.history:
             if when <= t:
                 current, active = bank, crs
-        pending = any(start <= t < end for start, end, _ in banks.windows)
+        pending = any(start <= t < end for start, end, _ in self.windows(carrier))
         return current, active, pending
 
     def active_at(self, carrier, t):
@@ -266,9 +469,17 @@ class Timeline:
             value |= pending << carrier | current << (8 + carrier)
         return value
 
+    def crs_for(self, carrier, index):
+        """CRS bound with a slot, None while the carrier is unconfigured."""
+        return self.active_at(carrier, self.case.slot_start_ns(index) + BIND_DELAY_NS)
+
     def table_for(self, carrier, index):
         """Pattern table bound with a slot, None while the carrier is unconfigured."""
         return self.carriers[carrier].tables.get(index)
 
     def shadow_at_end(self, carrier):
         return list(self.carriers[carrier].shadow)
+
+    def fill_params(self):
+        """Lines of params.txt that the testbench compares with what it sees."""
+        return ["%s %d" % item for item in sorted(self.predicted.items())]

@@ -82,14 +82,16 @@ def load_events(case, t, crs, first=0):
 
 
 def active_read(case, carrier, t):
-    """Read CRS_ACTIVE as the COMMITs taken by then have set it."""
-    case.timeline.check(t, "a CRS_ACTIVE read", [carrier])
-    return qspi("read", t, crs_active(carrier), active_value(case.timeline.active_at(carrier, t)))
+    """Read CRS_ACTIVE as the switches by then have set it."""
+    sample = t + commits.READ_SAMPLE_NS
+    case.timeline.check(sample, "a CRS_ACTIVE read", [carrier])
+    return qspi("read", t, crs_active(carrier), active_value(case.timeline.active_at(carrier, sample)))
 
 
 def status_read(case, t):
-    case.timeline.check(t, "a COMMIT_STATUS read")
-    return qspi("read", t, REG_COMMIT_STATUS, case.timeline.commit_status(t))
+    sample = t + commits.READ_SAMPLE_NS
+    case.timeline.check(sample, "a COMMIT_STATUS read")
+    return qspi("read", t, REG_COMMIT_STATUS, case.timeline.commit_status(sample))
 
 
 def pattern_events(case):
@@ -155,9 +157,9 @@ def reset_host_events(case, reset):
     t = start + duration + 2_000
 
     if reset["kind"] == "pll_a":
-        crs = [case.crs_committed_at(carrier, start) for carrier in range(4)]
-        if crs[0] is None:
+        if case.timeline.active_at(0, start) is None:
             raise scenario_module.ScenarioError("a PLL A lock loss needs configured carriers")
+        crs = [case.latest_crs(carrier, start) for carrier in range(4)]
         refused = max(1000, case.r0 - 2000)
         events.append(qspi("read", start + 50, REG_ID, ID_VALUE))
         events.append(qspi("read", start + 800, REG_LINK_STATUS, 0, CORE_RUNNING))
@@ -225,7 +227,7 @@ def host_events(case):
     for access in case.host:
         t = case.slot_start_ns(access["slot"]) + int(access["at_us"] * 1000)
         if "read" in access and (access["read"] in watched or commits.shadow_word(access["read"])):
-            case.timeline.check(t, "a read of %03x" % access["read"])
+            case.timeline.check(t + commits.READ_SAMPLE_NS, "a read of %03x" % access["read"])
         if "read" in access:
             events.append(qspi("read", t, access["read"], access["expect"], access.get("mask")))
         elif "write" in access:
@@ -553,6 +555,13 @@ def describe(entry, crs, flags, patterns=None):
         desc.rv, desc.qm, desc.layers, tag)
 
 
+def bank_reads(case):
+    """True when some slot scans with patterns, so the bank read check must see reads."""
+    return any(entry.desc is not None and not entry.bad and entry.desc.c > 0 and entry.desc.reserve & 0xFFF
+               and not entry.failed_early and case.patterns_for(carrier, index) is not None
+               for (carrier, index), entry in case.carrier_slots.items())
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -572,7 +581,8 @@ def generate(case, outdir):
         "lane_skew_seed %d" % case.lane_skew_seed, "r0 %d" % case.r0,
         "slots %d" % case.slots, "warmup_slots %d" % case.warmup,
         "run_ahead %d" % (case.sender == "run_ahead"),
-        "commit_at_bind %d" % bool(case.commit and case.commit.get("at_bind"))])
+        "switch_at_bind %d" % bool(case.commit and case.commit.get("at_bind")),
+        "bank_reads %d" % bank_reads(case)] + case.timeline.fill_params())
     print("  events.txt: %d events, params.txt written" % len(events))
 
     # Write the input link streams and check their load

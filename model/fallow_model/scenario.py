@@ -20,6 +20,7 @@ RESET_KINDS = {"pin", "pll_a", "pll_b"}
 SENDER_RULES = {"at_strobe", "run_ahead"}
 CORE_RESET_KINDS = {"pin", "pll_a"}
 WINDOW_DEFAULT = 90
+LINK_COLUMN_NS = 20
 
 # Per-carrier counter registers, offset from 0x100 + 0x40 c
 COUNTERS = {"desc_bound": 0x08, "desc_dropped": 0x0C, "cb_dropped": 0x10, "slot_empty": 0x14,
@@ -147,20 +148,9 @@ class Scenario:
         count = sum(len(words) for words in self.generated_shadow(self.reset_ns(reset)).values())
         return self.reset_ns(reset) + int(reset["duration_us"] * 1000) + 10_000 + commits.lead_ns(count)
 
-    def commit_effect_ns(self):
-        """Time from which the first COMMIT counts for a bind.
-
-        A COMMIT at a bind reaches the register file in the cycle in which its slot's held
-        descriptors are bound, and that bind takes the state before it, so it counts just after
-        the slot start.
-        """
-        if self.commit is not None and self.commit.get("at_bind"):
-            return self.slot_start_ns(self.commit["slot"]) + 1
-        return self.commit_ns()
-
     def commit_times(self):
-        """Times of every COMMIT of the host: the first, one after each board reset, and each change."""
-        times = [self.commit_effect_ns()] + [self.recommit_ns(reset) for reset in self.board_resets()]
+        """Start times of every COMMIT of the host: the first, one after each board reset, and each change."""
+        times = [self.commit_ns()] + [self.recommit_ns(reset) for reset in self.board_resets()]
         times += [change["t"] for change in self.change_commits]
         return times
 
@@ -178,40 +168,23 @@ class Scenario:
         """Pattern table bound with the descriptor of a slot, None while unconfigured."""
         return self.timeline.table_for(carrier, index) if self.timeline else None
 
-    def crs_committed_at(self, carrier, t):
-        """CRS_ACTIVE of a carrier at time t, or None while the carrier is unconfigured.
-
-        The board reset leaves every carrier unconfigured until the next COMMIT,
-        and a core reset alone keeps the configuration.
-        """
-        last_reset = max([self.reset_ns(reset) for reset in self.board_resets() if self.reset_ns(reset) < t],
-                         default=-1)
-        if not any(last_reset < commit < t for commit in self.commit_times()):
-            return None
-        crs = self.crs_initial[carrier]
-        for change in self.crs_changes:
-            if self.slot_start_ns(change["slot"]) + int(change["at_us"] * 1000) < t and carrier in change["configs"]:
-                crs = change["configs"][carrier]
-        return crs
-
     def configured(self, index):
         """True when the carriers are configured as the descriptor of a slot is bound.
 
-        A descriptor is bound at its slot's start at the earliest, so a slot is
-        configured when a COMMIT reaches the core before its start with no board
-        reset in between.
+        The board reset leaves every carrier unconfigured until the switch of the next COMMIT,
+        and a core reset alone keeps the configuration.
         """
-        return self.crs_committed_at(0, self.slot_start_ns(index)) is not None
+        return self.crs_for(0, index) is not None
 
     def crs_for(self, carrier, index):
         """CRS configuration bound with the descriptor of a slot, None while unconfigured.
 
-        The initial configuration is committed during slot 0, after its
-        descriptor is bound, unless the case moves that COMMIT, and every change
-        is committed after the descriptor of its own slot, so each takes effect
-        one slot later.
+        A slot binds the CRS_ACTIVE of its bind cycle, which the switch of each COMMIT sets.
+        The initial configuration switches during slot 0, after its descriptor is bound, unless
+        the case moves that COMMIT, and every change switches after the descriptor of its own
+        slot, so each takes effect one slot later, or two when it waits through the next bind.
         """
-        return self.crs_committed_at(carrier, self.slot_start_ns(index))
+        return self.timeline.crs_for(carrier, index) if self.timeline else None
 
     def slot_counts(self):
         """Every per-carrier counter of a case without faults, over the whole case.
@@ -362,21 +335,20 @@ def build(name, text):
             raise ScenarioError("the first COMMIT must come 20 to 990 us into a slot of the case, or 5 us or more "
                                 "before the first strobe and 20 us or more after the start")
 
-    # Gather CRS changes, one commit per slot
-    by_slot = {}
+    # Gather CRS changes, one commit per slot and time
+    by_time = {}
     current = list(scenario.crs_initial)
-    for change in sorted(text.get("crs_changes", []), key=lambda item: item["slot"]):
-        entry = by_slot.setdefault(change["slot"], {"slot": change["slot"],
-                                                    "at_us": change.get("at_us", 50),
-                                                    "configs": {}})
-        if not 20 <= entry["at_us"] <= 900:
-            raise ScenarioError("CRS change in slot %d must commit 20 to 900 us after its strobe"
+    for change in sorted(text.get("crs_changes", []), key=lambda item: (item["slot"], item.get("at_us", 50))):
+        key = change["slot"], change.get("at_us", 50)
+        entry = by_time.setdefault(key, {"slot": change["slot"], "at_us": key[1], "configs": {}})
+        if not 20 <= entry["at_us"] <= 999.5:
+            raise ScenarioError("CRS change in slot %d must commit 20 to 999.5 us after its strobe"
                                 % change["slot"])
         carrier = change["carrier"]
         fields = {k: v for k, v in change.items() if k not in ("slot", "at_us", "carrier")}
         current[carrier] = replace(current[carrier], **fields)
         entry["configs"][carrier] = current[carrier]
-    scenario.crs_changes = [by_slot[s] for s in sorted(by_slot)]
+    scenario.crs_changes = [by_time[key] for key in sorted(by_time)]
 
     # Resolve every carrier's descriptor for every slot
     defaults = text.get("descriptor", {})
@@ -535,7 +507,8 @@ def build(name, text):
         scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
 
     # Replay the COMMITs and pattern writes, which fixes the tables that every slot binds
-    scenario.timeline = commits.Timeline(scenario, uncertain_slots(scenario))
+    uncertain = uncertain_slots(scenario)
+    scenario.timeline = commits.Timeline(scenario, uncertain, held_slots(scenario, uncertain))
     uses_patterns = any(entry.desc is not None and entry.desc.reserve & 0xFFF
                         for entry in scenario.carrier_slots.values())
     for access in scenario.host:
@@ -637,8 +610,8 @@ def gather_changes(scenario, pattern_changes):
         check_carrier(change.get("carrier"), "pattern change")
         unknown = set(change) - {"slot", "at_us", "carrier", "prb", "re"}
         at_us = change.get("at_us", 50)
-        if unknown or not 0 <= change["slot"] < scenario.slots or not 20 <= at_us <= 900:
-            raise ScenarioError("pattern change %s needs slot, at_us (20 to 900), carrier, prb and re" % change)
+        if unknown or not 0 <= change["slot"] < scenario.slots or not 20 <= at_us <= 999.5:
+            raise ScenarioError("pattern change %s needs slot, at_us (20 to 999.5), carrier, prb and re" % change)
         key = change["slot"], at_us
         entry = merged.setdefault(key, {"slot": change["slot"], "at_us": at_us, "configs": {}, "writes": {}})
         commit = scenario.slot_start_ns(change["slot"]) + int(at_us * 1000)
@@ -682,6 +655,34 @@ def uncertain_slots(scenario):
     for carrier, index, _ in scenario.late_frames:
         mark((carrier,), index, index)
     return touched
+
+
+def held_slots(scenario, uncertain):
+    """Slots whose descriptor reaches the board before the slot starts, so it binds at the strobe.
+
+    The run-ahead sender sends a slot's descriptor once the slot before is sent on its link and
+    R0 into that slot has passed. A descriptor sent early follows the last frame of the slot
+    before. Either counts as held when it leaves 20 us or more before its slot starts and no
+    fault touches the slot or the one before.
+    """
+    held = set()
+    r0_ns = commits.cycles_ns(scenario.r0)
+    for (carrier, index), entry in scenario.carrier_slots.items():
+        if entry.desc is None or index == 0 or (carrier, index) in uncertain or (carrier, index - 1) in uncertain:
+            continue
+        if not entry.early and scenario.sender != "run_ahead":
+            continue
+        columns = 0
+        for partner in (carrier & ~1, carrier | 1):
+            before = scenario.carrier_slots[partner, index - 1]
+            if before.desc is not None:
+                columns += 10 + sum(-(-len(buffer) // 64) + 6 for buffer in before.buffers)
+        sent = scenario.slot_start_ns(index - 1) + columns * LINK_COLUMN_NS
+        if not entry.early:
+            sent = max(sent, scenario.slot_start_ns(index - 1) + r0_ns)
+        if sent + 20_000 < scenario.slot_start_ns(index):
+            held.add((carrier, index))
+    return held
 
 
 def count_blocker(scenario):

@@ -4,7 +4,7 @@ import textwrap
 
 import pytest
 
-from fallow_model import frames, gen, scenario
+from fallow_model import commits, frames, gen, scenario
 from fallow_model.nr import EMPTY
 
 from test_gen import read_frames
@@ -191,14 +191,19 @@ def test_commit_before_the_first_strobe(tmp_path):
 
 
 def test_commit_at_a_bind(tmp_path):
-    # A COMMIT that meets the binds of its slot leaves that slot unconfigured
-    text = BASE + "sender: run_ahead\ncommit: {slot: 2, at_us: -0.231, at_bind: true}\n"
+    # A COMMIT whose switch meets the binds of its slot configures that slot
+    text = BASE + "sender: run_ahead\ncommit: {slot: 2, at_us: -0.587, at_bind: true}\n"
     case, events = generate(tmp_path, text)
-    assert not case.configured(2) and case.configured(3)
-    assert ["qspi_write", str(2 * 1_000_000 + 40_000 - 231), "004", "00000001"] in events
-    assert "commit_at_bind 1" in (tmp_path / "case" / "params.txt").read_text()
-    for bad in ("sender: at_strobe\ncommit: {slot: 2, at_us: -0.231, at_bind: true}",
-                "sender: run_ahead\ncommit: {slot: 0, at_us: -0.231, at_bind: true}",
-                "sender: run_ahead\ncommit: {slot: 2, at_us: -3, at_bind: true}"):
+    assert not case.configured(1) and case.configured(2)
+    assert ["qspi_write", str(2 * 1_000_000 + 40_000 - 587), "004", "00000001"] in events
+    params = (tmp_path / "case" / "params.txt").read_text()
+    assert "switch_at_bind 1" in params and "bank_reads 0" in params
+    switch = case.timeline.carriers[0].fills[0].switch
+    assert switch == case.slot_start_ns(2) + commits.BIND_DELAY_NS
+    assert case.timeline.active_at(0, switch - 1) is None and case.timeline.active_at(0, switch) is not None
+    for bad in ("sender: at_strobe\ncommit: {slot: 2, at_us: -0.587, at_bind: true}",
+                "sender: run_ahead\ncommit: {slot: 0, at_us: -0.587, at_bind: true}",
+                "sender: run_ahead\ncommit: {slot: 2, at_us: -3, at_bind: true}",
+                "sender: run_ahead\ncommit: {slot: 2, at_us: -0.231, at_bind: true}"):
         with pytest.raises(scenario.ScenarioError, match="COMMIT at a bind"):
             generate(tmp_path, BASE + bad + "\n", "bad")

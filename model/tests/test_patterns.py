@@ -320,11 +320,13 @@ def test_refused_accesses(tmp_path):
     with pytest.raises(scenario.ScenarioError, match="pending"):
         generate(tmp_path, inside, "inside")
 
-    # A read close to the end of the window could go either way
-    for at_us in (150, 152):
-        near = CASE + "host:\n  - {slot: 3, at_us: %d, read: 0x030, expect: 0}\n" % at_us
-        with pytest.raises(scenario.ScenarioError, match="within"):
-            generate(tmp_path, near, "near")
+    # A read close to the switch of the pending COMMIT, and a pattern write close to its take,
+    # could go either way
+    for access in ("read: 0x030, expect: 0", "write: 0x408, data: 1"):
+        for at_us in ((151.16, 151.20) if "read" in access else (150.60, 150.68)):
+            near = CASE + "host:\n  - {slot: 3, at_us: %s, %s}\n" % (at_us, access)
+            with pytest.raises(scenario.ScenarioError, match="within"):
+                generate(tmp_path, near, "near")
 
     # A case's own shadow write is refused while pending and taken after it
     raw = CASE + textwrap.dedent("""
@@ -343,7 +345,7 @@ def test_scenario_errors(tmp_path):
     for bad in ("patterns: {0: {prb: {4: {}}}}", "patterns: {0: {re: {0: {csi_rs: {row: 19, k: [0], l0: 2}}}}}",
                 "patterns: {0: {prb: {0: {prb: 106, symbols: [1]}}}}",
                 "patterns: {0: {re: {0: {step: sideways}}}}",
-                "pattern_changes: [{slot: 1, at_us: 950, carrier: 0, prb: {}}]"):
+                "pattern_changes: [{slot: 1, at_us: 999.9, carrier: 0, prb: {}}]"):
         text = "slots: 3\n" + bad + "\n"
         with pytest.raises(scenario.ScenarioError):
             generate(tmp_path, text, "bad")

@@ -162,7 +162,13 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   // read the case
   int case_r0 = R0_DEFAULT;
-  int commit_at_bind = 0;
+  int switch_at_bind = 0;
+  int expect_bank_reads = 0;
+  int expect_commits_in_fill = 0;
+  int expect_writes_in_fill = 0;
+  int expect_resets_in_fill = 0;
+  int expect_guard_takes = 0;
+  int expect_binds_in_fill = 0;
 
   task automatic read_params();
     string path, name, value;
@@ -180,7 +186,13 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       else if (name == "ppm1") ppm1 = number;
       else if (name == "lane_skew_seed") lane_skew_seed = int'(number);
       else if (name == "r0") case_r0 = int'(number);
-      else if (name == "commit_at_bind") commit_at_bind = int'(number);
+      else if (name == "switch_at_bind") switch_at_bind = int'(number);
+      else if (name == "bank_reads") expect_bank_reads = int'(number);
+      else if (name == "commits_in_fill") expect_commits_in_fill = int'(number);
+      else if (name == "writes_in_fill") expect_writes_in_fill = int'(number);
+      else if (name == "resets_in_fill") expect_resets_in_fill = int'(number);
+      else if (name == "guard_takes") expect_guard_takes = int'(number);
+      else if (name == "binds_in_fill") expect_binds_in_fill = int'(number);
     end
     $fclose(fd);
     $display("params: ppm0 %0.1f, ppm1 %0.1f, lane skew seed %0d, r0 %0d", ppm0, ppm1, lane_skew_seed,
@@ -733,50 +745,232 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 `endif
   endtask
 
-  // check that the first COMMIT meets the binds
-  // A case can time its first COMMIT so that the register file applies it in the cycle in which
-  // every carrier binds a held descriptor. One cycle earlier would make that slot exact and one
-  // cycle later would not test the bind at all, so the coincidence is checked here.
-  int commit_binds = -1;
+  // Watch the pattern bank fills, the binds and the bank memories of the mask units
+  // The fills, binds and memory ports are taken by name, so a netlist run cannot watch them.
+  localparam int FILL_CYCLES  = 32;
+  localparam int GUARD_CYCLES = 4;
+  localparam int SLOT_KEYS    = 10240;
+
+  int switch_binds = -1;
+  int commits_in_fill = 0;
+  int writes_in_fill = 0;
+  int resets_in_fill = 0;
+  int guard_takes = 0;
+  int binds_in_fill = 0;
+  int fill_failures = 0;
+  int bank_failures = 0;
+  int bank_reads = 0;
+  int bank_unchecked = 0;
 
 `ifdef FALLOW_TB_NETLIST
   initial begin
     wait (setup_done === 1'b1);
-    if (commit_at_bind != 0) begin
-      $display("FAIL a netlist run cannot watch the binds of a COMMIT at a bind");
+    if (switch_at_bind != 0 || expect_bank_reads != 0 || expect_commits_in_fill != 0 ||
+        expect_writes_in_fill != 0 || expect_resets_in_fill != 0 || expect_guard_takes != 0 ||
+        expect_binds_in_fill != 0) begin
+      $display("FAIL a netlist run cannot watch the pattern bank fills and reads");
       other_failures++;
     end
   end
 `else
-  logic [3:0] bind_now;
+  longint core_cycle = 0;
 
-  for (genvar c = 0; c < 4; c++) begin : g_bind
-    assign bind_now[c] = dut.g_carrier[c].core.control.push_desc;
+  always @(posedge dut.clk_core) core_cycle <= core_cycle + 1;
+
+  // record each bind by the frame and slot it names
+  logic [3:0] bind_now;
+  logic [3:0] filling_now, switching_now, current_now;
+  logic [3:0] fill_bank = 4'b0000;
+  longint     bind_at [4][SLOT_KEYS];
+
+  initial
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < SLOT_KEYS; k++) bind_at[c][k] = -1;
+
+  // Follow each carrier's fills: every take and the bank it fills (the one not current at the
+  // take), the switch 32 cycles after it, the takes that the switch guard held, and the COMMITs,
+  // pattern writes, core resets and binds that meet a fill
+  for (genvar c = 0; c < 4; c++) begin : g_fill
+    logic   take, pending, write, core_reset_before;
+    longint take_cycle = -1;
+    longint switch_cycle = -1;
+    int     bind_key;
+
+    assign bind_now[c]      = dut.g_carrier[c].core.control.push_desc;
+    assign filling_now[c]   = dut.regs.g_pattern[c].tables.filling;
+    assign switching_now[c] = dut.regs.g_pattern[c].tables.switching;
+    assign current_now[c]   = dut.regs.g_pattern[c].tables.current;
+    assign take             = dut.regs.g_pattern[c].tables.take;
+    assign pending          = dut.regs.g_pattern[c].tables.pending;
+    assign write            = dut.regs.g_pattern[c].tables.write;
+    assign bind_key         = 10 * int'(dut.g_carrier[c].core.control.desc.frame) +
+                              int'(dut.g_carrier[c].core.control.desc.slot);
+
+    always @(posedge dut.clk_core) begin
+      if (bind_now[c] && bind_key < SLOT_KEYS) bind_at[c][bind_key] = core_cycle;
+
+      if (dut.board_rst === 1'b0) begin
+        if (dut.regs.commit && filling_now[c]) begin
+          commits_in_fill++;
+          $display("%t carrier %0d: COMMIT written in cycle %0d of the fill taken in %0d", $realtime, c,
+                   core_cycle, take_cycle);
+        end
+        if (write && !pending && filling_now[c]) begin
+          writes_in_fill++;
+          $display("%t carrier %0d: pattern write admitted in cycle %0d of the fill taken in %0d", $realtime, c,
+                   core_cycle, take_cycle);
+        end
+        if (dut.core_rst === 1'b1 && core_reset_before === 1'b0 && filling_now[c]) begin
+          resets_in_fill++;
+          $display("%t carrier %0d: core reset in the fill taken in cycle %0d", $realtime, c, take_cycle);
+        end
+        if (bind_now[c] && filling_now[c]) begin
+          binds_in_fill++;
+          $display("%t carrier %0d: bind in cycle %0d of the fill taken in %0d", $realtime, c, core_cycle,
+                   take_cycle);
+        end
+        if (take) begin
+          if (switch_cycle >= 0 && core_cycle == switch_cycle + GUARD_CYCLES) guard_takes++;
+          take_cycle = core_cycle;
+          fill_bank[c] = !current_now[c];
+          if (dut.regs.commit)
+            $display("%t carrier %0d: COMMIT taken in cycle %0d at its write", $realtime, c, core_cycle);
+          else
+            $display("%t carrier %0d: COMMIT taken in cycle %0d", $realtime, c, core_cycle);
+        end
+        if (switching_now[c]) begin
+          switch_cycle = core_cycle + 1;
+          $display("%t carrier %0d: switch to bank %0d in cycle %0d", $realtime, c,
+                   !current_now[c], switch_cycle);
+          if (switch_cycle - take_cycle != FILL_CYCLES) begin
+            fill_failures++;
+            $display("%t FAIL carrier %0d switched %0d cycles after its take, not %0d", $realtime, c,
+                     switch_cycle - take_cycle, FILL_CYCLES);
+          end
+        end
+      end
+      core_reset_before = dut.core_rst;
+    end
   end
 
-  always @(posedge dut.clk_core)
-    if (commit_at_bind != 0 && commit_binds < 0 && dut.regs.write && dut.regs.access_addr == 16'h0004 &&
-        dut.regs.access_data[0]) begin
-      commit_binds = $countones(bind_now);
-      $display("%t COMMIT applied with the binds of carriers %04b", $realtime, bind_now);
+  // check every bank read of a scan that selects a pattern
+  longint written_at [8][64];
+
+  task automatic clear_banks();
+    for (int u = 0; u < 8; u++)
+      for (int a = 0; a < 64; a++) written_at[u][a] = -1;
+  endtask
+
+  initial clear_banks();
+
+  always @(posedge dut.board_rst) clear_banks();
+
+  task automatic bank_read(input int unit, input logic [5:0] address, input logic [9:0] frame,
+                           input logic [3:0] slot);
+    int     c, key;
+    longint bound;
+    string  scan;
+
+    c = unit / 2;
+    key = 10 * int'(frame) + int'(slot);
+    bound = (key < SLOT_KEYS) ? bind_at[c][key] : -1;
+    if (unit % 2 == 0) scan = "count";
+    else               scan = "scatter";
+    bank_reads++;
+    if (filling_now[c] && address[5] == fill_bank[c]) begin
+      bank_failures++;
+      if (bank_failures <= 10)
+        $display("%t FAIL carrier %0d %0s scan of slot %0d.%0d reads word %0d of bank %0d while it is filled",
+                 $realtime, c, scan, frame, slot, address[4:0], address[5]);
+    end else if (bound < 0 || written_at[unit][address] < 0 || written_at[unit][address] >= bound) begin
+      bank_failures++;
+      if (bank_failures <= 10)
+        $display("%t FAIL carrier %0d %0s scan of slot %0d.%0d (bound in cycle %0d) reads word %0d of bank %0d, last written in cycle %0d",
+                 $realtime, c, scan, frame, slot, bound, address[4:0], address[5], written_at[unit][address]);
+    end
+  endtask
+
+  // Check a read before the write of the same cycle, because the memory returns the old word.
+  for (genvar c = 0; c < 4; c++) begin : g_bank_check
+    always @(posedge dut.clk_core) begin
+      if (dut.g_carrier[c].core.mapper.scan.mem_read === 1'b1) begin
+        if (dut.g_carrier[c].core.mapper.scan.scan_ctx.reserve != '0 &&
+            dut.g_carrier[c].core.mapper.scan.scan_ctx.has_data)
+          bank_read(2 * c, dut.g_carrier[c].core.mapper.scan.mem_read_addr,
+                    dut.g_carrier[c].core.mapper.scan.scan_ctx.frame,
+                    dut.g_carrier[c].core.mapper.scan.scan_ctx.slot);
+        else
+          bank_unchecked++;
+      end
+      if (dut.g_carrier[c].core.mapper.scan.mem_write === 1'b1)
+        written_at[2 * c][dut.g_carrier[c].core.mapper.scan.mem_write_addr] = core_cycle;
     end
 
-  // report the first binds to show how far they are from the COMMIT
-  logic first_binds_seen = 1'b0;
+    always @(posedge dut.clk_core) begin
+      if (dut.g_carrier[c].core.writer.scatter_unit.scan.mem_read === 1'b1) begin
+        if (dut.g_carrier[c].core.writer.scatter_unit.scan.scan_ctx.reserve != '0 &&
+            dut.g_carrier[c].core.writer.scatter_unit.scan.scan_ctx.has_data)
+          bank_read(2 * c + 1, dut.g_carrier[c].core.writer.scatter_unit.scan.mem_read_addr,
+                    dut.g_carrier[c].core.writer.scatter_unit.scan.scan_ctx.frame,
+                    dut.g_carrier[c].core.writer.scatter_unit.scan.scan_ctx.slot);
+        else
+          bank_unchecked++;
+      end
+      if (dut.g_carrier[c].core.writer.scatter_unit.scan.mem_write === 1'b1)
+        written_at[2 * c + 1][dut.g_carrier[c].core.writer.scatter_unit.scan.mem_write_addr] = core_cycle;
+    end
+  end
 
-  always @(posedge dut.clk_core)
-    if (commit_at_bind != 0 && !first_binds_seen && bind_now != 4'b0000) begin
+  // A case can time its first COMMIT so that the switch falls in the cycle in which every carrier
+  // binds a held descriptor. One cycle earlier would not test the bind and one cycle later would
+  // leave that slot unconfigured, so the coincidence is checked here.
+  logic [3:0] switched_last = 4'b0000;
+  logic       first_binds_seen = 1'b0;
+
+  always @(posedge dut.clk_core) begin
+    if (switch_at_bind != 0 && switch_binds < 0 && switched_last != 4'b0000) begin
+      switch_binds = $countones(bind_now & switched_last);
+      $display("%t first switch of carriers %04b, binds of carriers %04b in that cycle", $realtime, switched_last,
+               bind_now);
+    end
+    if (switch_at_bind != 0 && !first_binds_seen && bind_now != 4'b0000) begin
       first_binds_seen = 1'b1;
       $display("%t first binds, carriers %04b", $realtime, bind_now);
     end
+    switched_last = (dut.board_rst === 1'b0) ? switching_now : 4'b0000;
+  end
 `endif
 
-  task automatic check_commit_binds();
-    if (commit_at_bind != 0 && commit_binds != 4) begin
-      $display("FAIL the first COMMIT met the binds of %0d carriers, not all four",
-               commit_binds < 0 ? 0 : commit_binds);
+  // compare the fills and bank reads with what the case expects
+  task automatic check_fills();
+    if (switch_at_bind != 0 && switch_binds != 4) begin
+      $display("FAIL the first switch met the binds of %0d carriers, not all four",
+               switch_binds < 0 ? 0 : switch_binds);
       other_failures++;
     end
+`ifndef FALLOW_TB_NETLIST
+    $display("pattern banks: %0d scan reads checked, %0d reads of scans without patterns",
+             bank_reads, bank_unchecked);
+    $display("fills: COMMITs in a fill %0d, pattern writes in a fill %0d, core resets in a fill %0d, binds in a fill %0d, takes at the end of the switch guard %0d",
+             commits_in_fill, writes_in_fill, resets_in_fill, binds_in_fill, guard_takes);
+    if (bank_failures != 0) begin
+      $display("FAIL %0d scan reads of a bank being filled or written after the slot's bind", bank_failures);
+      other_failures++;
+    end
+    if (expect_bank_reads != 0 && bank_reads == 0) begin
+      $display("FAIL the case selects patterns, but no scan read was checked");
+      other_failures++;
+    end
+    if (fill_failures != 0) other_failures++;
+    if (commits_in_fill != expect_commits_in_fill || writes_in_fill != expect_writes_in_fill ||
+        resets_in_fill != expect_resets_in_fill || binds_in_fill != expect_binds_in_fill ||
+        guard_takes != expect_guard_takes) begin
+      $display("FAIL the model expects COMMITs in a fill %0d, pattern writes in a fill %0d, core resets in a fill %0d, binds in a fill %0d and takes at the end of the switch guard %0d",
+               expect_commits_in_fill, expect_writes_in_fill, expect_resets_in_fill, expect_binds_in_fill,
+               expect_guard_takes);
+      other_failures++;
+    end
+`endif
   endtask
 
   // end of the run
@@ -821,7 +1015,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     $display("output links: %0d and %0d code errors, %0d and %0d column slips", receiver0.code_errors,
              receiver1.code_errors, receiver0.slips, receiver1.slips);
     for (int c = 0; c < 4; c++) check_release(c);
-    check_commit_binds();
+    check_fills();
     report_first_frames();
     report_buffer();
     if (frames_passed + frames_failed == 0) begin

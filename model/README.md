@@ -25,7 +25,7 @@ input link above 97%.
 | `nr.py` | descriptor, derived sizes (K, N, F, Ncb'), symbol start times, status bits |
 | `remap.py` | RE availability with CRS, DMRS, reserved resources and the allocation, per-symbol counts |
 | `patterns.py` | pattern registers, the availability test of a selected pattern, and the host-side forms: `csi_rs_pattern` (38.211 Table 7.4.1.5.3-1), `lte_sync_pattern` (LTE FDD PSS, SSS and PBCH) and `ssb_pattern` |
-| `commits.py` | the pattern shadows, banks and pending COMMITs replayed over a case |
+| `commits.py` | the pattern shadows, banks, fills, switches and pending COMMITs replayed over a case |
 | `ratematch.py` | k0, E split, filler compaction, selection, interleaving, and the plain selection loop of 38.212 used as a cross-check |
 | `slot.py` | one carrier's slot from circular buffers to its 14 symbol frames |
 | `frames.py` | input and output frame formats, CRC-32 |
@@ -47,7 +47,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `r0` | release offset in core cycles, written over QSPI and read back when not 7,650 | 7,650 |
 | `window` | strobe window in core cycles, written over QSPI when not 90 | 90 |
 | `irq_mask` | IRQ_MASK, written over QSPI when not 0 | 0 |
-| `commit` | `slot` and `at_us` of the host's first COMMIT, 20 to 990 us into the slot, and `at_bind` for a write that starts up to 2 us before the strobe and lands in the cycle in which the run-ahead sender's held descriptors of that slot are bound | 110 us after the first strobe |
+| `commit` | `slot` and `at_us` of the host's first COMMIT, 20 to 990 us into the slot, and `at_bind` for a write that starts up to 2 us before the strobe and switches in the cycle in which the run-ahead sender's held descriptors of that slot are bound | 110 us after the first strobe |
 | `count_slots` | the register sweep expects every per-carrier counter as the model counts it, which needs a case without resets, link or strobe faults, input errors and bad, early or renumbered descriptors | false |
 | `ppm` | clock error of input links 0 and 1 | 0 and 0 |
 | `lane_skew_seed` | seed of the random lane phase at power-up | `seed` |
@@ -68,7 +68,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` (with an optional `mask` of the bits checked), `write` and `data`, or `irq` and the level the pin must have (addresses and values as numbers) | none |
 | `late_frames` | list of `slot`, `symbol` and `carriers` (all four when left out): frames that find their channel busy at their release, expected whole with LATE | none |
 | `patterns` | per carrier, `prb` (index 0 to 3) and `re` (index 0 to 7) maps of patterns, written with the initial configuration and committed with it | all zero |
-| `pattern_changes` | list of `slot`, `at_us` (20 to 900, default 50), `carrier` and the changed `prb` and `re` patterns, written before `at_us` and committed at `at_us` | none |
+| `pattern_changes` | list of `slot`, `at_us` (20 to 999.5, default 50), `carrier` and the changed `prb` and `re` patterns, written before `at_us` and committed at `at_us` | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -103,22 +103,42 @@ by as much. The words of a change go just before its CRS writes, 8 us before its
 and a pattern change in the same slot with the same `at_us` share one COMMIT. After a board reset
 the host writes every nonzero word that it had written before, and the COMMIT comes after them.
 
-A slot binds the tables that the last COMMIT before its start put in the carrier's current bank,
-as it binds the CRS configuration. The model replays every COMMIT, pattern write and bind of the
-case to find when a COMMIT is pending. A slot uses its bank from its start until its last frame is
-released (slot start + R0 + 83,578 + 8 core cycles) when it has a good descriptor, its carrier is
-configured and its `reserve` is nonzero. A COMMIT whose other bank is in use is pending until the
-last such slot ends. A COMMIT written while one is pending joins it. A core reset takes a pending
-COMMIT at once, and a board reset clears the tables, the banks and the pending state.
+The model follows the register file to the cycle. A COMMIT is taken in the cycle in which the
+register file applies its write (T), 310 ns after the host starts the write, unless it is pending.
+The bank is then filled until T + 31 and the switch S = T + 32 makes it current and loads CRS_ACTIVE
+and CONFIGURED with the CRS that the COMMIT took at its write. A descriptor bound in S or later
+takes the new tables and CRS, one bound earlier the old ones, and COMMIT_STATUS shows the COMMIT
+from its write until S - 1. A slot uses its bank from its bind until its last frame is released
+(slot start + R0 + 83,578 + 8 core cycles) when it has a good descriptor, its carrier is configured
+and its `reserve` is nonzero. A COMMIT written while the other bank is in use, while a fill runs or
+from S to S + 3 is pending, and it is taken in the first cycle in which no fill runs, the guard has
+run out and the other bank is free, so S + 4 at the earliest. A COMMIT written while one is
+pending joins it and replaces the CRS to be taken. A pattern write is refused while a COMMIT is
+pending. One that comes during a fill is taken, after the fill's copy of the shadow, so the next
+COMMIT takes it. A pending COMMIT may wait across a bind, which then takes the current bank. A core
+reset alone ends every slot's use of its bank, so a pending COMMIT is taken a few cycles later, and
+a fill runs on through it. A board reset stops a fill and clears the tables, the banks and the
+pending state.
+
+A bind counts 82 ns after its slot's strobe. The run-ahead sender's held descriptors are bound
+then, and a descriptor that arrives with its slot is bound within 20 us of the strobe. A read
+counts 152 ns after the host starts it.
 
 The generator stops with an error when a pattern write that it makes falls in a pending window,
 because the board would refuse it. A pattern write that the case itself makes in `host` is modelled
 instead: inside a window it is refused and the shadow keeps its value, otherwise it is taken. The
-generator also stops when a read of COMMIT_STATUS, CRS_ACTIVE, IRQ_STATUS or a pattern word, or a
-pattern write, falls within 2 us of the end of a pending window, or anywhere in a window whose end
-depends on a fault (a reset, a link or strobe fault or an input error in the slot or the one before),
-when a COMMIT would still be pending at the next bind, and when a case that selects patterns writes
-R0 itself.
+generator also stops when a COMMIT, a pattern write, a read of COMMIT_STATUS, CRS_ACTIVE, IRQ_STATUS
+or a pattern word, a bind or a core reset falls so close to a take, a switch, the end of a guard or
+the end of a slot's bank use that its outcome depends on the exact cycle: 23 ns from a fill taken
+at a write, whose cycles follow the write, and 67 ns from a pending take and the fill after it,
+whose cycle follows a strobe. A COMMIT at a bind is the exception, and the testbench checks that
+its switch and the binds meet. The generator also stops when such an access falls anywhere within
+2 us of a COMMIT whose switch depends on a fault (a reset, a link or strobe fault or an input error
+in the slot or the one before), and when a case that selects patterns writes R0 itself.
+
+The generator writes to `params.txt` how many COMMITs, pattern writes, core resets and held binds
+fall in a fill, and how many pending COMMITs the switch guard decides. The testbench counts the
+same events in the RTL and fails the case when they differ, which checks the model's timing.
 
 ## Expected frames
 
@@ -126,7 +146,7 @@ The host events read the ID register 100 us after the first strobe, write R0 and
 load CRS_SHADOW of every carrier, WINDOW and IRQ_MASK, and commit the configuration 110 us after
 the first strobe unless `commit` moves it. COMMIT_STATUS is read 1 us after every COMMIT, with the
 pending bit and the current bank of each carrier as the model replays them (0x00000F00 after the
-first COMMIT of a case that selects no pattern). Every carrier is unconfigured until that COMMIT, so
+first COMMIT of a case that selects no pattern). Every carrier is unconfigured until that COMMIT switches, so
 every slot bound before it (slot 0 by default) is expected empty with EMPTY, whatever its
 descriptor. CRS_ACTIVE reads 0 before the COMMIT, which the host checks when the COMMIT comes well
 after the load, and the configuration with bit 31 (CONFIGURED) after it. The host expects

@@ -36,7 +36,7 @@ The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot 
 
 | File | Contents |
 |---|---|
-| `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0`, the slot counts, `run_ahead` (the senders' rule, 0 or 1) and `commit_at_bind` (1 when the first COMMIT must land on the binds of its slot), one `name value` a line |
+| `params.txt` | `ppm0`, `ppm1`, `lane_skew_seed`, `r0`, the slot counts, `run_ahead` (the senders' rule, 0 or 1) `switch_at_bind` (1 when the first COMMIT must switch in the cycle of the binds of its slot), `bank_reads` (1 when some slot scans with patterns) and the model's counts of fill events (`commits_in_fill`, `writes_in_fill`, `resets_in_fill`, `binds_in_fill`, `guard_takes`), one `name value` a line |
 | `events.txt` | time-ordered event lines, times in ns (see below) |
 | `link0.txt`, `link1.txt` | the input frames in the preferred sending order, each a `frame` line and its columns in hex (header, payload, CRC) |
 | `expect0.txt` to `expect3.txt` | the expected symbol frames of each carrier, each a `frame` line with slot, symbol, length and flags, then its words |
@@ -110,6 +110,9 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Register reads | a `qspi_read` whose value differs from the expected one (`x` is not checked), or a `qspi_read_mask` that differs in a bit of its mask |
 | Interrupt pin | an `irq` event that finds the pin at the other level |
 | Host accesses | an access or `irq` check of the event list that never ran, for example one waiting for a reset release that did not come |
+| Pattern bank reads | a memory read of either RE mask unit, for a scan of a slot that has data and selects a pattern, that reads a bank while its carrier fills that bank, or a word last written in or after the cycle in which that slot was bound, or never written since the board reset. The bind cycle of each frame and slot number is taken from slot control's push of the descriptor. A case with `bank_reads 1` fails when no read was checked. |
+| Fills | a switch that comes other than 32 core cycles after its take, or a count of COMMITs, admitted pattern writes, core resets and binds that fall in a running fill, or of takes 4 cycles after a switch (the end of the switch guard), that differs from the model's count in `params.txt` |
+| Switch at the bind | with `switch_at_bind 1`, a first switch that does not fall in the cycle in which all four carriers bind |
 
 The slot starts are worked out from the strobe list as the design's flywheel sees them. The first strobe sets the phase, a strobe within the window of the expected time re-phases it, a missing one is replaced 1 ms after the previous start, and three stray strobes 1 ms apart re-acquire. Host writes to R0 and WINDOW are followed. The board loads R0 at each slot start, so the frame checkers place and time each slot's frames with the R0 of the board's register at that slot's start, which begins at the reset value of 7,650 cycles and follows the host writes that the core takes and the board reset. A write that ends within a few hundred nanoseconds of a slot start can fall on either side of it. A run with no compared frame fails.
 
@@ -132,4 +135,4 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 ## Limits
 
-The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The codeblock store monitors watch the store ports (`store_we`, `store_waddr`, `g_carrier[c].store_re`, `store_raddr_even`, `store_raddr_odd`), both ends of each event FIFO (`ev_wvalid`, `ev_wready`, `ev_wdata`, `g_carrier[c].ev_rvalid`, `ev_rready`, `ev_rdata`), the selector's job handshake (`g_carrier[c].core.job_valid`, `job_ready`, `job_base`, `job_ncbp`) and the receive crossing resets (`rx_rst`, `rx_xrst_pair`, `g_carrier[c].link_xrst`), and are left out under `FALLOW_TB_NETLIST` as well. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`. Apart from the sampling window of the IDDRX2F, the models have no setup, hold or metastability behaviour, so clock-domain crossings are only exercised for function, not for timing. The models add no trace mismatch, jitter or DELAYG error, so the sender's offset is the only skew inside that window. The input lanes are sampled in the middle of the eye unless `+fine_skew` is given, which runs outside CI. The Icarus build needs RTL that Icarus can parse.
+The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The codeblock store monitors watch the store ports (`store_we`, `store_waddr`, `g_carrier[c].store_re`, `store_raddr_even`, `store_raddr_odd`), both ends of each event FIFO (`ev_wvalid`, `ev_wready`, `ev_wdata`, `g_carrier[c].ev_rvalid`, `ev_rready`, `ev_rdata`), the selector's job handshake (`g_carrier[c].core.job_valid`, `job_ready`, `job_base`, `job_ncbp`) and the receive crossing resets (`rx_rst`, `rx_xrst_pair`, `g_carrier[c].link_xrst`), and are left out under `FALLOW_TB_NETLIST` as well. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. The bank checks watch each carrier's `regs.g_pattern[c].tables` (`take`, `filling`, `switching`, `pending`, `current`, `write`), `regs.commit`, the binds (`g_carrier[c].core.control.push_desc` with `desc.frame` and `desc.slot`) and the simulation-only ports of both RE mask units (`core.mapper.scan` and `core.writer.scatter_unit.scan`: `mem_write`, `mem_write_addr`, `mem_read`, `mem_read_addr`, `scan_ctx`). They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`, where a case that expects a fill event or a bank read fails. Apart from the sampling window of the IDDRX2F, the models have no setup, hold or metastability behaviour, so clock-domain crossings are only exercised for function, not for timing. The models add no trace mismatch, jitter or DELAYG error, so the sender's offset is the only skew inside that window. The input lanes are sampled in the middle of the eye unless `+fine_skew` is given, which runs outside CI. The Icarus build needs RTL that Icarus can parse.
