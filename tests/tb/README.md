@@ -118,6 +118,18 @@ The slot starts are worked out from the strobe list as the design's flywheel see
 
 The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycle plus one column. Carriers are checked apart because channel 1 of a link sends its columns 20 ns after channel 0. The run prints each carrier's spread, the number of data frames of each Qm that passed the header check, and the largest latency from a strobe to the end of a symbol 0 frame for each carrier and overall. The symbol buffer monitors print, per carrier and for the run, the smallest lead of a write over the transmit link's read of the same word, for data, header and trailer words apart. The data figure shows how close a case came to a late frame. The codeblock store monitors print, per carrier, the words written, the writes made at an edge of a receive reset, the codeblocks published and taken by the core, and the word reads checked and left unchecked.
 
+The run prints every take, switch and fill event with its core cycle, and the numbers of bank reads checked and of reads by scans without patterns.
+
+The bank check was seen to fail on a planted fault. `tests/tb/plant_bank_fault.sh` copies the RTL, moves the current-bank flip of `pattern_tables` to the cycle after the take (the fill still writes the bank that was not current, and CRS_ACTIVE, CONFIGURED and the `switching` pulse keep their cycles), turns the RTL's own bank assertions into prints and runs `ci_fill_write` on the copy. Slot 4 then binds the bank that the fill decided by the switch guard is still writing. All 280 compared frames matched, because that fill writes the same patterns, and the run failed on the bank check alone:
+
+```
+   4040.404 us FAIL carrier 0 count scan of slot 640.6 (bound in cycle 363584) reads word 14 of bank 0, last written in cycle 363588
+FAIL 2184 scan reads of a bank being filled or written after the slot's bind
+280 passed, 1 failed
+```
+
+The script passes only when the run fails on the bank check, so it can be run again after a change to the check. The fill checks were each seen to fail once as well, by hand: `ci_fill_write` on a copy of the RTL whose switch comes 31 cycles after the take (`FILL_LAST` of 29) failed with `FAIL carrier 0 switched 31 cycles after its take, not 32` at every COMMIT, and the same case with `commits_in_fill 3` written into its `params.txt` failed with `FAIL the model expects COMMITs in a fill 3, ...` while all 280 frames matched. The switch-at-bind check failed on `ci_commit_at_bind` with its COMMIT still timed for the write to meet the binds (`FAIL the first switch met the binds of 0 carriers, not all four`).
+
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
 ## Cell models
