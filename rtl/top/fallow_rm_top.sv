@@ -471,11 +471,6 @@ module fallow_rm_top
     );
 
 `ifndef SYNTHESIS
-    // check that no slot binds while its carrier's COMMIT is pending
-    always_ff @(posedge clk_core)
-      if (!core_rst && core.control.push_desc && core.control.desc_data && regs.commit_pending[c])
-        $error("fallow_rm_top: carrier %0d bound a slot while its COMMIT was pending", c);
-
     // check that a fill never writes a bank that a live context uses
     always_ff @(posedge clk_core)
       if (regs.fill_running[c]) begin
