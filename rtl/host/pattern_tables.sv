@@ -86,10 +86,7 @@ module pattern_tables
     end
 
   // write the shadow
-  // Each pattern is a register of its own with a constant index, because Icarus rejects a
-  // variable index into an array member of a packed struct.
-  pattern_bank_t shadow;
-  logic          shadow_write;
+  logic shadow_write;
 
   assign shadow_write = write && !pending;
 
@@ -117,86 +114,98 @@ module pattern_tables
       stored_write <= 1'b0;
     end
 
+  // flag the words written since the board reset, and those applied to the shadow
+  // LUT RAM cannot be cleared, so a shadow word reads as 0 until a write has been applied to it.
+  logic [31:0] applied;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      written <= '0;
+      applied <= '0;
+    end else begin
+      if (shadow_write) written[write_word]  <= 1'b1;
+      if (stored_apply) applied[stored_word] <= 1'b1;
+    end
+
+  // Keep the PRB bitmaps and RE fields in LUT RAM
+  // Each memory reads at the fill's word count, so no wide multiplexer of shadow flops forms the
+  // bank words. Bank word w takes byte w mod 4 of each PRB pattern's word w / 4, and RE word r
+  // its two halves.
+  logic [PRB_PATTERNS-1:0][31:0] prb_read;
+  logic [PRB_PATTERNS-1:0][13:0] prb_symbols;
+  logic [2:0]                    re_index;
+  logic [17:0]                   re_low_read;
+  logic [11:0]                   re_high_read;
+  logic [RE_PATTERNS-1:0][13:0]  re_symbols;
+
   for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb
-    prb_pattern_t value;
+    (* ram_style = "distributed" *) logic [31:0] words [4];
+
+    always_ff @(posedge clk)
+      if (stored_apply && stored_word[4:2] == 3'(p))
+        words[stored_word[1:0]] <= (stored_word[1:0] == 2'd3) ? {22'h0, stored_data[9:0]} :
+                                                                stored_data;
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        value <= '0;
-      end else if (stored_apply && stored_word[4:2] == 3'(p)) begin
-        case (stored_word[1:0])
-          2'd0: value.prb[31:0]  <= stored_data;
-          2'd1: value.prb[63:32] <= stored_data;
-          2'd2: value.prb[95:64] <= stored_data;
-          default: begin
-            value.prb[105:96] <= stored_data[9:0];
-            value.symbols     <= stored_data[29:16];
-          end
-        endcase
-      end
+      if (rst)
+        prb_symbols[p] <= '0;
+      else if (stored_apply && stored_word == 5'(4 * p + 3))
+        prb_symbols[p] <= stored_data[29:16];
 
-    assign shadow.prb[p] = value;
+    assign prb_read[p] = applied[4 * p + 32'(fill_count[3:2])] ? words[fill_count[3:2]] : '0;
   end
+
+  (* ram_style = "distributed" *) logic [17:0] re_low [RE_PATTERNS];
+  (* ram_style = "distributed" *) logic [11:0] re_high [RE_PATTERNS];
+
+  always_ff @(posedge clk)
+    if (stored_apply && stored_word[4]) begin
+      if (!stored_word[0]) re_low[stored_word[3:1]]  <= stored_data[17:0];
+      else                 re_high[stored_word[3:1]] <= stored_data[11:0];
+    end
 
   for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re
-    re_pattern_t value;
-
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        value <= '0;
-      end else if (stored_apply && stored_word[4:1] == 4'(8 + r)) begin
-        if (!stored_word[0]) begin
-          value.first <= stored_data[6:0];
-          value.count <= stored_data[14:8];
-          value.step  <= stored_data[17:16];
-        end else begin
-          value.subcarriers <= stored_data[11:0];
-          value.symbols     <= stored_data[29:16];
-        end
-      end
-
-    assign shadow.re[r] = value;
+      if (rst)
+        re_symbols[r] <= '0;
+      else if (stored_apply && stored_word == 5'(16 + 2 * r + 1))
+        re_symbols[r] <= stored_data[29:16];
   end
 
-  // flag the words written since the board reset
-  always_ff @(posedge clk or posedge rst)
-    if (rst)               written <= '0;
-    else if (shadow_write) written[write_word] <= 1'b1;
+  assign re_index     = 3'(fill_count - 5'd21);
+  assign re_low_read  = applied[{1'b1, re_index, 1'b0}] ? re_low[re_index] : '0;
+  assign re_high_read = applied[{1'b1, re_index, 1'b1}] ? re_high[re_index] : '0;
 
   // Arrange the shadow as bank words
   // Words 0 to 13 hold PRBs 8w to 8w + 7 of the four PRB patterns, a nibble a PRB. Words 14 to 20
   // hold the symbol bits of two symbols each, in the order of the descriptor's reserve bits, and
   // words 21 to 28 the RE patterns' PRB ranges, steps and subcarrier masks.
-  logic [BANK_WORDS-1:0][31:0] bank_words;
+  logic [31:0] prb_word, symbol_word, re_word, bank_word;
+  logic [6:0][31:0] symbol_words;
 
-  for (genvar w = 0; w < 14; w++) begin : g_prb_word
-    for (genvar i = 0; i < 8; i++) begin : g_prb_index
-      for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb_pattern
-        if (8 * w + i < MAX_PRB) begin : g_inside
-          assign bank_words[w][4 * i + p] = shadow.prb[p].prb[8 * w + i];
-        end else begin : g_outside
-          assign bank_words[w][4 * i + p] = 1'b0;
-        end
-      end
+  for (genvar i = 0; i < 8; i++) begin : g_prb_index
+    for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb_pattern
+      assign prb_word[4 * i + p] = prb_read[p][8 * fill_count[1:0] + i];
     end
   end
 
   for (genvar j = 0; j < 7; j++) begin : g_symbol_word
     for (genvar h = 0; h < 2; h++) begin : g_half
       for (genvar p = 0; p < PRB_PATTERNS; p++) begin : g_prb_symbol
-        assign bank_words[14 + j][16 * h + p] = shadow.prb[p].symbols[2 * j + h];
+        assign symbol_words[j][16 * h + p] = prb_symbols[p][2 * j + h];
       end
       for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re_symbol
-        assign bank_words[14 + j][16 * h + PRB_PATTERNS + r] = shadow.re[r].symbols[2 * j + h];
+        assign symbol_words[j][16 * h + PRB_PATTERNS + r] = re_symbols[r][2 * j + h];
       end
-      assign bank_words[14 + j][16 * h + 12 +: 4] = 4'h0;
+      assign symbol_words[j][16 * h + 12 +: 4] = 4'h0;
     end
   end
 
-  for (genvar r = 0; r < RE_PATTERNS; r++) begin : g_re_word
-    assign bank_words[21 + r] = {shadow.re[r].subcarriers, 2'b00, shadow.re[r].step, 1'b0,
-                                 shadow.re[r].count, 1'b0, shadow.re[r].first};
-  end
+  assign symbol_word = symbol_words[3'(fill_count - 5'd14)];
+  assign re_word     = {re_high_read, 2'b00, re_low_read};
+  assign bank_word   = (fill_count < 5'd14) ? prb_word :
+                       (fill_count < 5'd21) ? symbol_word :
+                       (fill_count < 5'(BANK_WORDS)) ? re_word : '0;
 
   // Send the words to the bank that is not current
   always_ff @(posedge clk or posedge rst)
@@ -205,7 +214,7 @@ module pattern_tables
 
   always_ff @(posedge clk) begin
     fill_addr <= {!current, fill_count};
-    fill_data <= (fill_count < 5'(BANK_WORDS)) ? bank_words[fill_count] : '0;
+    fill_data <= bank_word;
   end
 
 `ifndef SYNTHESIS
