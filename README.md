@@ -236,7 +236,8 @@ measured on hardware.
     two-flop view of the core reset, so a write in the first two cycles of a core reset can still
     be applied, whole, and the first two cycles after it are refused. WINDOW written legally and
     then left at or above a later R0 - 16 is set back to 90 at the next core reset. A pending
-    COMMIT can be taken while the core is in reset, so CRS_ACTIVE can change then.
+    COMMIT can be taken, and a fill can switch, while the core is in reset, so CRS_ACTIVE can change
+    then.
 21. Slot control's live list reaches three contexts only in `ci_reacquire_mid_frame.yaml` (a
     re-acquisition while the writer pads out the last frame of the slot before, at R0 = 20,000),
     which also catches planted fault 11. Four contexts cannot occur (R3-2 in
@@ -250,28 +251,53 @@ measured on hardware.
     no case places a frame in that window.
 23. An input error for a slot of an unconfigured carrier is handled as for a bad-descriptor slot,
     and can mark a later empty slot INPUT_ERROR. `ci_commit_at_bind.yaml` places its COMMIT in the
-    bind cycle through an 11 ns window of the write's start time, so a change of the QSPI model, the
-    strobe path or the decision latency needs that time recalibrated (the case fails loudly when
-    the write and the binds part).
+    switch in the bind cycle through an 11 ns window of the write's start time (593 to 582 ns before
+    the strobe), so a change of the QSPI model, the strobe path or the decision latency needs that
+    time recalibrated (the case fails loudly when the switch and the binds part).
 24. Two COMMITs between the same two slot starts, at R0 of 6,422 cycles or more and with patterns
     selected, leave the second pending across the next bind, which then binds the first COMMIT's
-    tables. The interface makes the host leave a slot start between them, the model refuses such a
-    case, and the top-level assertion that no slot binds while its carrier's COMMIT is pending
-    fails the run. No case shows the board's behaviour there.
-25. The four-cycle hold of a bank after a switch (DR-20) is reached only in the register file's
-    unit testbench, with the carrier core's use-flag latency modelled. At the top level COMMITs are
-    at least 16 us apart in the model, so no case places one a few cycles after a switch. The
-    top-level assertion that no bank is written under a live slot that uses it runs in every case.
+    tables and CRS, and the bind a slot later takes the second's. The interface makes the host leave
+    a slot start between them. The register file's unit test shows this behaviour and the model
+    follows it, but no top-level case runs it.
+25. The four-cycle hold of a bank after a switch (DR-20) is swept cycle by cycle only in the
+    register file's unit testbench, with the carrier core's use-flag latency and slot control
+    modelled there, not run. At the top level `ci_fill_write.yaml` reaches one take at S + 4. The
+    assertion that no fill writes a bank that a live slot uses, and the testbench check that no
+    scan reads a bank being filled or a word written after its slot's bind, run in every top-level
+    case.
 26. The host-side pattern functions of the model cover the LTE PSS, SSS and PBCH for FDD with the
     LTE subframe aligned to the NR slot, clip silently to PRBs 0 to 105, take a CSI-RS resource's
     k_i values rather than its bitmap without checking each row's allowed forms, take rb_start in
     carrier PRBs, and take an SSB subcarrier offset of 0 to 11.
-27. The model ends a slot's bank use at its last release plus an assumed pipeline delay of 8
-    cycles, and the generator refuses host accesses within 2 us of a pending window's end, so no
-    expectation depends on the exact cycle. It refuses whole windows around faults.
+27. The model times COMMITs with offsets fitted to the testbench's QSPI and strobe timing (a write
+    counts 310 ns after CS_n falls, a COMMIT_STATUS read 152 ns, a held bind 82 ns after the
+    strobe) and ends a slot's bank use at its last release plus 8 cycles, which the RTL's take
+    follows 4 to 5 ns later. The generator refuses a case whose outcome depends on an exact cycle
+    (within 23 ns of a take at a write, 67 ns of a pending take, 2 us around a fault window), and the
+    testbench's count of fills, takes at S + 4 and writes in a fill fails loudly if the timing moves.
 28. Planted faults in the RE mask's selection bit for PRB patterns fail only `ci_patterns_lte.yaml`
     and `ci_patterns_commit.yaml`, because the other pattern cases never leave a defined PRB
     pattern unselected. A fault that reads every pattern from bank 0 fails every case, but only
     because every slot uses bank 1 after the first COMMIT. `full_frame_dss.yaml` was not run
     against planted faults. The changed lines of slot control offer no candidate to the fault
     drawing, so its row is drawn from the carrier core's use flags.
+29. A fill pauses while clk_core is stopped (DR-28), but the top-level testbench's PLL model keeps
+    clk_core running through a lock loss, so only the register file's unit test stops the core
+    clock during a fill. `ci_fill_core_reset.yaml` places its lock losses 7 and 25 cycles into a
+    fill with the clock running.
+30. A read issued straight after a COMMIT write can be taken before the switch and returns the old
+    CRS_ACTIVE and CONFIGURED. The interface tells the host to poll COMMIT_STATUS first. A write held
+    during a fill and applied at S + 1 to S + 3 instead of at the end of S would not be seen by any
+    test, because only the next fill, at S + 4 at the earliest, shows the shadow.
+31. The first COMMIT of an unconfigured carrier with binds in S - 1 and S + 1 is checked in the
+    register file's unit test. At the top level only `ci_commit_at_bind.yaml` puts a switch in the
+    bind cycle itself.
+32. A scan that starts on a word-boundary step of the scan before it once took the next word of
+    the old scan (fixed in bb70a8f). The top level never restarts a scan part way through, so only
+    the mask unit test reaches that case. The mask unit's simulation flag `mem_read` marks the
+    boundary cycle, while the word used was read a cycle earlier at the same address.
+33. In the carrier-core unit test (`tests/unit/mapper/run.sh`) only seeds 2 and 4 to 7 reserve REs,
+    the swapped-bank run rests on seed 4, and the test takes its bank-word packing from the mask
+    unit test's generator, so an error in that packing would pass both. Its late-event time moved
+    from cycle 900 to 1,000, because the pattern load of each scan moves its second frame from cycle
+    857 to 929. The planted faults of the mask unit test are judged in Verilator only.
