@@ -71,69 +71,61 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 is commit 02ad9b2. It adds reserved resources: each carrier keeps four PRB and symbol
+Release 1.3 is commit 6a2fea1. It adds reserved resources: each carrier keeps four PRB and symbol
 patterns and eight RE patterns written by the host, descriptor bytes 30 and 31 select them slot by
-slot, and the count and the scatter step around them. Two pattern banks a carrier and the COMMIT
-rules of the interface keep a bound slot's tables unchanged, COMMIT_STATUS shows a pending COMMIT,
-and VERSION reads 0x00010003. A sender that leaves bytes 30 and 31 at zero gets release 1.2's
-frames. Pins, clock frequencies, link formats and the envelope are those of release 1.2 (commit
-0f1e382, runs/2026-12-21-release-1.2.md). `make release` ran on it once as one command from a
-fresh clone with no build folder (runs/2026-12-21-release-1.3.md, 107 min 33 s on 15 cores, with a
-CI run beside it). Every simulation step passed except the one case that shows the input-budget
-limit of known issue 6, but no seed finished routing within its 4,500 s limit (known issue 1).
-There are therefore no routed clock figures, no routed crossing check and no bitstream for release
-1.3, and release 1.2's are the last. The figures below come from the release run unless a line
-names another. Later commits change only documents.
+slot, and the count and the scatter step around them. Each RE mask unit holds both pattern banks of
+its carrier in a block RAM, which a fill from the register file writes in the 32 core cycles after
+a COMMIT is taken, and the COMMIT takes effect at the switch at the end of that fill. VERSION reads
+0x00010003. A sender that leaves bytes 30 and 31 at zero gets release 1.2's frames. Pins, clock
+frequencies, link formats and the envelope are those of release 1.2 (commit 0f1e382,
+runs/2026-12-21-release-1.2.md). The first release 1.3 attempt, on 02ad9b2, did not route and has
+no image (runs/2026-12-21-release-1.3.md). `make release` ran on 6a2fea1 once as one command from
+a fresh clone with no build folder (runs/2026-12-21-release-1.3b.md, 74 min 3 s on 15 cores, with
+a CI run beside it). The figures below come from that run unless a line names another. Later
+commits change only documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | passed in 1777 s, seeds and a CI run beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 20 min 27 s on 15 cores, the release running beside it | commit 02ad9b2 |
-| short-frame cases, bit for bit at the pins | 29 of 29 pass | `make sim-ci` in the release run |
-| reserved resources (LTE PSS, SSS and PBCH in slots 0 and 5 over every CRS port count and MBSFN, SSB, TRS pair, 32-port CSI-RS at density 0.5, zero-power CSI-RS on CRS REs and on a DMRS symbol, all twelve patterns at once, an emptied symbol, Q below C, C = 0, bits 12 to 15 set) | exact. Each case fails on planted faults of the RE mask (runs/2026-12-21-pattern-cases.md) | `ci_patterns_lte.yaml`, `ci_patterns_csi.yaml`, `ci_patterns_limits.yaml` |
-| COMMITs with patterns in use (a change in mid-traffic, a second COMMIT 20 us into the slot at R0 = 20,000 read pending, a pattern write refused and flagged and a CRS write accepted in the pending window, COMMITs after a bind and after a bank switch, a core reset with patterns selected) | every slot exact, no slot bound while its carrier's COMMIT is pending, no bank written under a slot that uses it | `ci_patterns_commit.yaml`, `ci_patterns_switch.yaml` |
-| register file with patterns (read-back, pending, refusal, the four-cycle hold after a switch, a write across a pending take) | passes, and fails with a hold of two cycles | `tests/unit/top/run.sh` |
-| RE mask against the availability rule | 600 random cases in Verilator and Icarus | `tests/unit/mask/run.sh` |
+| `make test` | passed in 1668 s, seeds and a CI run beside it | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 23 min 31 s on 15 cores, the release running beside it | commit 6a2fea1 |
+| short-frame cases, bit for bit at the pins | 32 of 32 pass | `make sim-ci` in the release run |
+| reserved resources (LTE PSS, SSS and PBCH in slots 0 and 5 over every CRS port count and MBSFN, SSB, TRS pair, 32-port CSI-RS at density 0.5, zero-power CSI-RS on CRS REs and on a DMRS symbol, all twelve patterns at once, an emptied symbol, Q below C, C = 0, bits 12 to 15 set, PRB patterns on every bank word edge and at PRBs 0 and 105 with the scatter stalling) | exact | `ci_patterns_lte.yaml`, `ci_patterns_csi.yaml`, `ci_patterns_limits.yaml`, `ci_patterns_words.yaml` |
+| COMMITs with patterns in use (a change in mid-traffic, a pending COMMIT at R0 = 20,000 read in COMMIT_STATUS, a refused pattern write, COMMITs after a bind and a switch, a core reset with patterns selected, PLL A lock losses 7 and 25 cycles into a fill, a pattern write straight after a COMMIT, a second COMMIT during a fill, the switch in the bind cycle of all four carriers) | every slot exact; in every top-level case no scan reads a bank being filled or a word written after its slot's bind, and each switch comes 32 cycles after its take | `ci_patterns_commit.yaml`, `ci_patterns_switch.yaml`, `ci_fill_core_reset.yaml`, `ci_fill_write.yaml`, `ci_commit_at_bind.yaml` |
+| register file and fill against a cycle model of the COMMIT rules (every bus word in its cycle, binds in S - 1, S and S + 1, a second COMMIT in every cycle of a fill and its guard, core and board resets at several points of a fill, first COMMIT of an unconfigured carrier, a pattern write after a COMMIT, two COMMITs between the same slot starts) | passes, and fails on each of five planted faults | `tests/unit/top/run.sh` |
+| RE mask against the availability rule | 861 cases in Verilator and Icarus with random stalls and restarts, 261 of them directed at word edges; nine planted faults caught | `tests/unit/mask/run.sh` |
 | full 10 ms DSS frame, four carriers at full rate (PSS, SSS and PBCH in slots 0 and 5, SSB, TRS, CSI-RS) | 560 of 560 frames bit-exact, none late, symbol 0 at most 138.095 us after the strobe (limit 150 us) | `full_frame_dss.yaml` |
 | full 10 ms frame at Qm = 10 | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
-| full 10 ms frame of release 1.0 | 560 of 560 frames bit-exact, none late | `full_frame.yaml` |
-| other full-size cases | 10 of 10 pass | release step `full-size` |
+| full 10 ms frame of release 1.0 | 560 of 560 frames bit-exact, none late, symbol 0 at most 138.095 us | `full_frame.yaml` |
+| other full-size cases, including the Qm = 10 matrix | 10 of 10 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE as in release 1.2 (known issue 6) | `front_loaded_full_at_strobe.yaml` |
-| board reset with a late COMMIT, a COMMIT in the bind cycle, three live contexts in slot control | exact | `ci_board_reset_commit.yaml`, `ci_commit_at_bind.yaml`, `ci_reacquire_mid_frame.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | 96.7% | `tests/coverage.sh` |
+| line coverage of the CI cases | 96.8% | `tests/coverage.sh` |
 | four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
 | gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 16 of 16 caught, rows 12 to 16 drawn from the lines changed since release 1.2 | `make faults` in `make test` |
-| carrier core alone at 120 MHz | 129.75, 130.04, 125.45 and 123.41 MHz on seeds 1 to 4 | runs/2026-12-21-mask-ooc.md |
-| place and route of the full device, four seeds, no allow-fail | no seed finished routing: all four stopped at the 4,500 s limit with 211,699 to 247,356 of 268,284 arcs left (known issue 1) | release step `seeds` |
-| clock-domain crossings | the netlist check passes; the routed check has no routed design | `make test`, release step `crossings` |
-| bitstream | not made, no routed design | release step `bitstream` |
-| utilization after placement | 60,310 logic cells (72%), 44,090 FF (52%), 97 EBR, 4 MULT18 (known issue 13) | nextpnr, seed 4 |
+| planted faults | 19 of 19 caught, rows 17 to 19 drawn from the new bank memory, take and shadow lines | `make faults` in `make test` |
+| carrier core alone at 120 MHz | 131.11, 131.70, 122.04 and 131.08 MHz on seeds 1 to 4 | runs/2026-12-21-pattern-memory.md |
+| place and route of the full device, four seeds, no allow-fail | every seed meets every clock, setup and hold: clk_core 106.01, 104.21, 106.75 and 102.22 MHz (90 MHz), tx_word_clk 152.00, 146.01, 145.92 and 152.46 MHz (125 MHz, aim 142.9), rx_word_clk at least 135.03 MHz (125 MHz), routed in 430 to 894 s | release step `seeds` |
+| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist and on all four routed seeds; the output crossing's word-clock ends catch the core reset within 2.613 to 2.956 ns (bound 16 ns) | `make test`, release step `crossings` |
+| bitstream | packs, 1,354,561 bytes, seed 4 | release step `bitstream` |
+| utilization after placement | 54,484 logic cells (65%), 35,902 FF (42%), 105 EBR, 392 DPR16X4, 4 MULT18 (known issue 13) | nextpnr, seed 4 |
 
-Not met or not run: the full device is not routed, so no clock of release 1.3 is shown met, the
-routed crossing check did not run and no bitstream exists (known issue 1). Nothing has been
-measured on hardware.
+Not met or not run: the input-budget case keeps its 56 LATE frames (known issue 6), `.ci/run` took
+23 min 31 s beside the release against an aim of about 20 minutes, and router1's margin to a stall
+is not known (known issue 1). Nothing has been measured on hardware.
 
 ## Known issues
 
-1. Place and route: with the reserved-resource patterns the full device does not route. Run 3 of
-   runs/2026-12-21-pattern-routing.md (the release 1.3 netlist) places clk_core at 72.13 to 84.37
-   MHz and still has 210,000 to 250,000 of its 268,284 arcs to route after 2,200 s, and the
-   release's seeds stop at the 4,500 s limit with no routed design, so no clock figure, crossing
-   figure or bitstream exists for release 1.3 (runs/2026-12-21-release-1.3.md). Three attempts
-   missed: the first merge, a smaller mask unit with the shadows read back from one block RAM, and
-   each carrier's shadow write registered beside its tables. The cause is the RE mask's blocked-PRB
-   register, which loads 106 bits in one cycle from eight gated bank bits each, so each of the
-   eight mask units takes about 1,700 bank inputs into some 1,650 LUTs. Router2's congestion map
-   puts the four count mask units at the top, and with that load tied to zero (a diagnostic
-   netlist, not a fix) seed 4 routes in 469 s and meets every clock (clk_core 112.51 MHz,
-   tx_word_clk 151.24 MHz). The fix, the PRB bitmaps stored at each mask unit and filled over a
-   narrow bus after a COMMIT, is described in the run record and not built. Release 1.2's figures (clk_core 107.52 to 117.40 MHz, tx_word_clk
-   151.91 to 162.81 MHz, every seed met) are the last routed ones. On one placement of a
-   pre-release netlist the receive link reset, used as data in the deframer, set rx_word_clk[1]
-   at 115.75 MHz. A per-carrier region floorplan stalls nextpnr 0.11.1's static placer and is not
-   used.
+1. Place and route: the release 1.3 netlist routes with router1 on all four seeds in 430 to 894 s,
+   but on each of three earlier netlists of the same design (runs/2026-12-21-pattern-memory.md),
+   one of them with the mask memories in LUT RAM, router1 stalled on one seed of four at 20 to 140 s
+   a thousand iterations, and seed 1 of the release netlist slowed to 80 s a thousand iterations
+   for a while. Router2 routed such a stalled placement in 212 s but missed rx_word_clk[1] (114.57
+   MHz) and left clk_core at 93.98 MHz, so it is not used. The margin to a stall is not known, and
+   a change of the netlist can bring one back. The first release 1.3 attempt (02ad9b2) did not
+   route at all, because of the RE mask's parallel blocked-PRB load
+   (runs/2026-12-21-pattern-routing.md). A per-carrier region floorplan stalls nextpnr 0.11.1's
+   static placer and is not used. On one placement of a pre-release netlist the receive link
+   reset, used as data in the deframer, set rx_word_clk[1] at 115.75 MHz.
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
@@ -200,10 +192,12 @@ measured on hardware.
     the derivation's selection term is not exercised at the same time.
 13. The receive link is three times the plan's LUT estimate (10,650 against 3,600) because it holds
     the filler compaction and eight 8b/10b decoders. The 1024QAM symbol-size check adds 280 LUT4 a
-    link out of context (runs/2026-12-21-qam-ooc.md). The reserved resources add 9,872 logic cells
-    (50,438 to 60,310, 72%) against the plan's 5,000 (56,000, 67%), and 13,485 flip-flops (30,605
-    to 44,090, 52%) against its 10,600, with one more EBR (97). Each RE mask unit is about 1,650
-    LUT4 against the plan's 400, most of it the blocked-PRB load of known issue 1.
+    link out of context (runs/2026-12-21-qam-ooc.md). The reserved resources add 3,367 logic cells
+    (release 1.2's 51,117 to 54,484, 65%) against the plan's 5,000, 5,297 flip-flops (30,605 to
+    35,902, 42%), within the revised budget of about 36,700, and nine EBR (96 to 105): the eight
+    mask-unit memories and the shadow read-back. The plan's LUT RAM is not used for the masks,
+    but each carrier's shadow keeps its PRB bitmaps and RE fields in 40 DPR16X4, 160 in all, which
+    the plan does not have.
 14. The testbench checks the input sampling window only in its IDDRX2F model (850 ps either side
     of each edge, the input budget less the sender skew). The models have no trace mismatch, jitter
     or DELAYG error, so the fine lane skew (`+fine_skew`, at most 145 ps) moves only the sender's

@@ -17,6 +17,7 @@ post-route Fmax in MHz.
 | a8d65d5 (block RAM, read data used straight) | 121.94 | 111.28 | 117.18 | 111.64 | 5,643 | 5,076 | 3 | 11 |
 | ac470cf (read data registered once more) | 131.49 | 122.31 | 123.32 | 129.25 | 5,658 | 5,140 | 3 | 11 |
 | LUT RAM instead of block RAM | 122.87 | 130.80 | 126.09 | 130.38 | 5,787 | 5,131 | 1 | 75 |
+| 6a2fea1 (release RTL, block RAM) | 131.11 | 131.70 | 122.04 | 131.08 | 5,659 | 5,140 | 3 | 11 |
 
 The first memory build failed on the block RAM's output: without its output register the
 DP16KD takes 4.10 ns clock to output, and the RE-record fields then ran through the tracker loads
@@ -42,6 +43,10 @@ MHz.
 | | 2 | | | | | | | stopped by hand after 972 s of routing, 190,357 arcs left |
 | | 3 | 110.18 | 144.57 | 148.94 | 136.84 | 205.55 | 216.08 | met |
 | | 4 | 116.63 | 163.27 | 135.80 | 137.31 | 226.24 | 197.86 | met |
+| 83c3285, shadow in LUT RAM | 1 | 106.01 | 152.00 | 142.47 | 139.45 | 216.17 | 181.69 | met, routed in 835 s |
+| | 2 | 104.21 | 146.01 | 148.46 | 141.60 | 208.86 | 185.70 | met, 462 s |
+| | 3 | 106.75 | 145.92 | 143.82 | 139.80 | 209.38 | 197.01 | met, 404 s |
+| | 4 | 102.22 | 152.46 | 142.17 | 135.03 | 216.78 | 205.55 | met, 384 s |
 
 Utilization after placement (bb70a8f): 54,856 logic cells (65%), 38,366 FF (45%), 105 EBR, against
 60,310, 44,090 and 97 in the release 1.3 attempt. Synthesis gave 40,949 LUT4, 4,707 CCU2C and 232
@@ -86,3 +91,10 @@ word is a byte select of four memory outputs. Only the symbol bits stay in flops
 0 until a write has been applied to it since the board reset, because LUT RAM cannot be cleared.
 Alone, the pattern tables fall from 809 to 462 LUT4 and from 940 to 324 FF, with 40 DPR16X4, and
 the register file's unit test, which checks every bus word in its cycle, passes unchanged.
+
+With the shadow in LUT RAM every seed routes and meets every clock, setup and hold, with no stall
+longer than the one on seed 1 (80 s a thousand iterations near 48,000 arcs, then 1 s again).
+Utilization after placement on seed 4 is 54,484 logic cells (65%), 35,902 FF (42%), 105 EBR and 392
+DPR16X4. The worst clk_core path, on seed 4, runs from slot control's `live_pop` to the enable of
+`cb_pp` (9.79 ns, 7.77 ns of routing). The release run repeats these seeds on the same netlist.
+

@@ -1,7 +1,11 @@
-# Release 1.3
+# Release 1.3, failed attempt on 02ad9b2
 
-Release 1.3 adds reserved resources (per-carrier PRB and symbol patterns and RE patterns selected
-by descriptor bytes 30 and 31) and is commit 02ad9b2. `make release` ran on it once as one command,
+This attempt did not produce release 1.3: no seed routed, so 02ad9b2 has no image. Release 1.3 is
+the later commit 6a2fea1 (runs/2026-12-21-release-1.3b.md), which keeps the pattern banks in the
+mask units.
+
+The attempt added reserved resources (per-carrier PRB and symbol patterns and RE patterns selected
+by descriptor bytes 30 and 31) on commit 02ad9b2. `make release` ran on it once as one command,
 from a fresh clone with no build folder, on 15 cores, and took 107 min 33 s with a clean-clone CI
 run beside it for its first 20 minutes. Its summary is below. Every simulation step passed except
 input-limit, the case kept to show the limit of the input budget (README known issue 6). No seed
