@@ -242,7 +242,8 @@ Review findings
      - The RE mask registers the pattern gates (selection, symbol bit, bank) at its start and loads
        the patterns in the next cycle, so each scan begins a cycle later and the output keeps its
        two stages. The carrier core is timed alone at 120 MHz.
-     - ``runs/2026-12-21-mask-ooc.md`` (carrier core alone, four seeds), ``tests/unit/mask/run.sh``
+     - ``runs/2026-12-21-mask-ooc.md`` (carrier core alone, four seeds), ``tests/unit/mask/run.sh``.
+       The blocked-PRB load was later removed with the bank memories of DR-25.
    * - DR-23
      - A second COMMIT a slot after the first, or 50 us after the strobe at the default R0, never
        goes pending, so a test placed there does not reach the pending path.
@@ -870,8 +871,9 @@ resources were added.
        a cycle ahead and the last padding word found from registered compares, each with a
        simulation check.
      - ``runs/2026-12-21-mask-ooc.md`` (the carrier core alone meets 120 MHz on four seeds). The
-       full device does not route, because of the blocked-PRB load of the RE mask
-       (``runs/2026-12-21-pattern-routing.md``).
+       first implementation did not route, because of the blocked-PRB load of the RE mask
+       (``runs/2026-12-21-pattern-routing.md``). With the banks in the mask units' memories every
+       seed routes and meets every clock (``runs/2026-12-21-release-1.3b.md``).
    * - R3-2
      - No case brought slot control's live list to three contexts, so its space flag branch and
        planted fault 11 were unchecked.
