@@ -98,3 +98,13 @@ Utilization after placement on seed 4 is 54,484 logic cells (65%), 35,902 FF (42
 DPR16X4. The worst clk_core path, on seed 4, runs from slot control's `live_pop` to the enable of
 `cb_pp` (9.79 ns, 7.77 ns of routing). The release run repeats these seeds on the same netlist.
 
+
+## New top-level cases against planted faults
+
+Each new case was run once on a copy of 6a2fea1 with one planted line, and each failed:
+
+| Case | Planted line | First failure |
+|---|---|---|
+| `ci_patterns_words.yaml` | re_mask.sv: the held next PRB word loaded only at the load (`if (load_count == 4'd13)`) | `carrier 2 slot 2 symbol 0: word 45 is 7e900f32, expected 56dcc914` |
+| `ci_fill_core_reset.yaml` | host_regs.sv: the pattern tables reset by `board_rst \|\| core_rst` | `qspi read 0104 = 813e3221, expected 813e3252` |
+| `ci_fill_write.yaml` | pattern_tables.sv: the switch at T + 1 (tests/tb/plant_bank_fault.sh) | 2,184 scan reads of a bank being filled or of a word written after the slot's bind |
