@@ -112,24 +112,6 @@ package fallow_pkg;
   localparam logic [1:0] STEP_ODD   = 2'd2;
 
   typedef struct packed {
-    logic [105:0] prb;
-    logic [13:0]  symbols;
-  } prb_pattern_t;
-
-  typedef struct packed {
-    logic [6:0]   first;
-    logic [6:0]   count;
-    logic [1:0]   step;
-    logic [11:0]  subcarriers;
-    logic [13:0]  symbols;
-  } re_pattern_t;
-
-  typedef struct packed {
-    prb_pattern_t [PRB_PATTERNS-1:0] prb;
-    re_pattern_t  [RE_PATTERNS-1:0]  re;
-  } pattern_bank_t;
-
-  typedef struct packed {
     logic desc_bound;
     logic desc_dropped;
     logic cb_dropped;

@@ -82,7 +82,8 @@ runs/2026-12-21-release-1.2.md). The first release 1.3 attempt, on 02ad9b2, did 
 no image (runs/2026-12-21-release-1.3.md). `make release` ran on 6a2fea1 once as one command from
 a fresh clone with no build folder (runs/2026-12-21-release-1.3b.md, 74 min 3 s on 15 cores, with
 a CI run beside it). The figures below come from that run unless a line names another. Later
-commits change only documents.
+commits change only documents, except one that removes three pattern type definitions that no
+file used any more.
 
 | Check | Result | Source |
 |---|---|---|
