@@ -1,0 +1,110 @@
+// Level exchange between two clocks
+
+module level_exchange #(
+  parameter int FW = 8,
+  parameter int BW = 8
+) (
+  input  logic          src_clk,
+  input  logic          src_rst,
+  input  logic [FW-1:0] src_data,
+  output logic [FW-1:0] src_taken,
+  output logic [BW-1:0] src_status,
+  output logic          src_round,
+
+  input  logic          dst_clk,
+  input  logic          dst_rst,
+  output logic [FW-1:0] dst_data,
+  output logic          dst_load,
+  output logic          dst_valid,
+  input  logic [BW-1:0] dst_status
+);
+
+  // The source starts a new round as soon as the last one is acknowledged, so the destination
+  // takes the levels again within one round after any reset of its own domain. The held copy and
+  // the returned status are stable from the toggle that announces them until the answering
+  // toggle comes back, so both are read as held data on the far side.
+  typedef enum logic [1:0] {LOAD, SEND, WAIT} round_t;
+
+  round_t        round;
+  logic [FW-1:0] held;
+  logic [BW-1:0] status_hold;
+  logic          request, acknowledge, ack_seen;
+
+  // answer from the destination
+  sync_bits ack_sync (
+    .clk(src_clk),
+    .rst(src_rst),
+    .d(acknowledge),
+    .q(ack_seen)
+  );
+
+  // run the rounds
+  // A destination reset clears its acknowledge, which can end the round in flight without a load.
+  // The next round then loads, so the source's view is wrong for one round at most.
+  always_ff @(posedge src_clk or posedge src_rst) begin
+    if (src_rst) begin
+      round      <= LOAD;
+      held       <= '0;
+      request    <= 1'b0;
+      src_taken  <= '0;
+      src_status <= '0;
+      src_round  <= 1'b0;
+    end else begin
+      src_round <= 1'b0;
+      case (round)
+        LOAD: begin
+          held  <= src_data;
+          round <= SEND;
+        end
+        SEND: begin
+          request <= !request;
+          round   <= WAIT;
+        end
+        default:
+          if (ack_seen == request) begin
+            src_taken  <= held;
+            src_status <= status_hold;
+            src_round  <= 1'b1;
+            round      <= LOAD;
+          end
+      endcase
+    end
+  end
+
+  // take the levels in the destination
+  logic       request_seen, request_last;
+  logic [1:0] answer_delay;
+
+  sync_bits request_sync (
+    .clk(dst_clk),
+    .rst(dst_rst),
+    .d(request),
+    .q(request_seen)
+  );
+
+  assign dst_load = request_seen != request_last;
+
+  // Return the status two cycles after the load, once it reflects the new levels.
+  always_ff @(posedge dst_clk or posedge dst_rst) begin
+    if (dst_rst) begin
+      request_last <= 1'b0;
+      dst_data     <= '0;
+      dst_valid    <= 1'b0;
+      answer_delay <= '0;
+      status_hold  <= '0;
+      acknowledge  <= 1'b0;
+    end else begin
+      answer_delay <= {answer_delay[0], dst_load};
+      if (dst_load) begin
+        request_last <= request_seen;
+        dst_data     <= held;
+        dst_valid    <= 1'b1;
+      end
+      if (answer_delay[1]) begin
+        status_hold <= dst_status;
+        acknowledge <= request_last;
+      end
+    end
+  end
+
+endmodule
