@@ -81,3 +81,14 @@ module DELAYG (input A, output Z);
   parameter DEL_MODE = "USER_DEFINED";
   parameter DEL_VALUE = 0;
 endmodule
+
+(* blackbox *)
+module DELAYF (input A, LOADN, MOVE, DIRECTION, output Z, CFLAG);
+  parameter DEL_MODE = "USER_DEFINED";
+  parameter DEL_VALUE = 0;
+endmodule
+
+(* blackbox *)
+module OSCG (output OSC);
+  parameter DIV = 128;
+endmodule
