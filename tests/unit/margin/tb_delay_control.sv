@@ -58,7 +58,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 25) $display("ERROR %0t ns: %s", $time, text);
+    if (errors <= 25) $display("ERROR %t: %s", $realtime, text);
   endtask
 
   function automatic int trim_of(int lane);
@@ -80,14 +80,17 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     return (wanted(lane) == 1 && tap[lane] == 127) || (wanted(lane) == -1 && tap[lane] == 0);
   endfunction
 
-  // Check state, sampled at the falling clock edge
+  // Check state
+  // Inputs change 1 ns after the falling edge and are sampled there, so each sample holds the
+  // inputs of the last rising edge and the outputs it produced.
   longint cycle = 0;
-  int     loadn_low = 0;
+  longint first_active = -1;
   bit     loadn_done = 0;
   bit     reset_seen = 0;
   int     since_reset = 0;
   longint first_rise = -1;
-  bit     enable_1 = 0, enable_2 = 0;
+  bit     enable_1 = 0;
+  longint enable_fall = 0;
   logic [LANES-1:0]      move_q = '0, direction_q = '0, limit_q = '0;
   logic [LANES-1:0][7:0] trim_q = '0, applied_q = '0;
   int     trim_stable [LANES];
@@ -97,7 +100,6 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
   longint fall [LANES];
   longint deadline [LANES];
   int     end_wait [LANES];
-  int     limit_way [LANES];
   int     rises [LANES];
   bit     loadn_rise_checked = 0;
 
@@ -116,7 +118,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     // follow the reset and the LOADN pulse
     if (rst) begin
       reset_seen = 1;
-      loadn_low = 0;
+      first_active = -1;
       loadn_done = 0;
       since_reset = 0;
       first_rise = -1;
@@ -124,16 +126,17 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
       for (int i = 0; i < LANES; i++) deadline[i] = -1;
     end else begin
       since_reset++;
+      if (first_active < 0) first_active = cycle;
       if (!loadn_done) begin
         if (loadn == '0) begin
-          loadn_low++;
           checks++;
           if (applied != '0) fail("applied is not 0 while LOADN is low");
-        end else if (loadn == '1 && loadn_low > 0) begin
+        end else if (loadn == '1 && cycle > first_active) begin
           loadn_done = 1;
           checks++;
-          if (loadn_low < STEP_CYCLES || loadn_low > STEP_CYCLES + 1)
-            fail($sformatf("LOADN was low for %0d cycles after reset, not %0d", loadn_low, STEP_CYCLES));
+          if (cycle - first_active + 1 < STEP_CYCLES || cycle - first_active + 1 > STEP_CYCLES + 1)
+            fail($sformatf("LOADN was low for %0d cycles after reset, not %0d", cycle - first_active + 1,
+                           STEP_CYCLES));
           for (int i = 0; i < LANES; i++) deadline[i] = -1;
         end else if (loadn != '1) begin
           fail($sformatf("LOADN lanes differ after reset: %b", loadn));
@@ -170,8 +173,8 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
         rises[i]++;
         if (cycle - direction_change[i] < STEP_CYCLES)
           fail($sformatf("lane %0d MOVE rose %0d cycles after DIRECTION changed", i, cycle - direction_change[i]));
-        if (!enable_1 && !enable_2)
-          fail($sformatf("lane %0d MOVE rose while enable was low", i));
+        if (!enable && !enable_1)
+          fail($sformatf("lane %0d MOVE rose %0d cycles after enable fell", i, cycle - enable_fall));
         if (cflag[i])
           fail($sformatf("lane %0d MOVE rose with CFLAG high (tap %0d)", i, tap[i]));
         if (limit_q[i])
@@ -210,12 +213,9 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
         if (reached[i] != (trim[i] == applied[i]))
           fail($sformatf("lane %0d reached %0d with applied %0d and trim %0d", i, reached[i], applied_of(i), trim_of(i)));
         if (limit[i] && !at_end(i))
-          fail($sformatf("lane %0d limit set away from the end (tap %0d, applied %0d, trim %0d)", i, tap[i],
+          fail($sformatf("lane %0d limit set away from the end it moves to (tap %0d, applied %0d, trim %0d)", i, tap[i],
                          applied_of(i), trim_of(i)));
-        if (limit[i] && limit_way[i] != 0 && wanted(i) != limit_way[i])
-          fail($sformatf("lane %0d limit kept after the trim was brought back", i));
       end
-      if (limit[i] && !limit_q[i]) limit_way[i] = wanted(i);
       if (!rst && since_reset == 1 && limit[i]) fail($sformatf("lane %0d limit set after reset", i));
 
       // the limit must follow CFLAG within a step period
@@ -254,7 +254,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
       end
     end
 
-    enable_2 = enable_1;
+    if (!enable && enable_1) enable_fall = cycle;
     enable_1 = enable;
     move_q = move;
     direction_q = direction;
@@ -264,12 +264,17 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
   end
 
   // Stimulus helpers
+  task automatic drive_point();
+    @(negedge clk);
+    #1;
+  endtask
+
   task automatic set_trims(input int t0, input int t1, input int t2, input int t3);
-    @(posedge clk);
-    trim[0] <= 8'(t0);
-    trim[1] <= 8'(t1);
-    trim[2] <= 8'(t2);
-    trim[3] <= 8'(t3);
+    drive_point();
+    trim[0] = 8'(t0);
+    trim[1] = 8'(t1);
+    trim[2] = 8'(t2);
+    trim[3] = 8'(t3);
   endtask
 
   task automatic wait_settled(input string step);
@@ -292,18 +297,19 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
   endtask
 
   task automatic reset_for(input int cycles);
-    @(posedge clk);
-    rst <= 1;
-    repeat (cycles) @(posedge clk);
-    rst <= 0;
+    drive_point();
+    rst = 1;
+    repeat (cycles) drive_point();
+    rst = 0;
   endtask
 
   int moves_before;
 
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     $display("delay controller, STEP_CYCLES %0d", STEP_CYCLES);
-    repeat (5) @(posedge clk);
-    rst <= 0;
+    repeat (5) drive_point();
+    rst = 0;
 
     // hold the lanes while enable is low
     $display("trims pending with enable low");
@@ -317,7 +323,8 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
 
     // reach positive and negative trims, two of them at the ends exactly
     $display("trims +20, -29, +87, -10");
-    enable <= 1;
+    drive_point();
+    enable = 1;
     wait_settled("first trims");
     expect_lane("first trims", 0, 20, 0);
     expect_lane("first trims", 1, -29, 0);
@@ -365,11 +372,12 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     $display("enable toggled in mid-period");
     set_trims(60, 50, -30, -90);
     for (int n = 0; n < 60; n++) begin
-      @(posedge clk);
-      enable <= !enable;
+      drive_point();
+      enable = !enable;
       repeat ($urandom_range(1, 2 * PERIOD)) @(posedge clk);
     end
-    enable <= 1;
+    drive_point();
+    enable = 1;
     wait_settled("enable toggled");
     expect_lane("enable toggled", 0, 60, 0);
     expect_lane("enable toggled", 1, 50, 0);
@@ -394,22 +402,23 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
       int choice;
       choice = $urandom_range(0, 9);
       if (choice < 6) begin
-        @(posedge clk);
+        drive_point();
         for (int i = 0; i < LANES; i++)
-          if ($urandom_range(0, 2) != 0) trim[i] <= 8'($urandom_range(0, 255));
+          if ($urandom_range(0, 2) != 0) trim[i] = 8'($urandom_range(0, 255));
       end else if (choice < 8) begin
-        @(posedge clk);
-        enable <= !enable;
+        drive_point();
+        enable = !enable;
       end else if (choice == 8) begin
         reset_for($urandom_range(1, 4));
       end else begin
-        @(posedge clk);
-        enable <= 1;
+        drive_point();
+        enable = 1;
         wait_settled("random settle");
       end
       repeat ($urandom_range(1, 12 * PERIOD)) @(posedge clk);
     end
-    enable <= 1;
+    drive_point();
+    enable = 1;
     wait_settled("random end");
 
     $display("%0d checks, %0d errors", checks, errors);
