@@ -41,7 +41,7 @@ module tb_level_exchange;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 40) $display("ERROR %0t ns: %s", $time, text);
+    if (errors <= 40) $display("ERROR %t: %s", $realtime, text);
   endtask
 
   // Destination status
@@ -94,28 +94,24 @@ module tb_level_exchange;
   } load_t;
 
   load_t         loads [$];
-  logic [FW-1:0] dst_data_q;
+  logic [FW-1:0] dst_data_q, data_at_load;
+  logic [BW-1:0] status_first;
   bit            dst_load_q = 0;
   bit            dst_seen_load = 0;
-  bit            status_pending = 0;
-  bit            reset_during_load = 0;
+  bit            load_enable_style = 0;
+  int            load_age = -1, early_loads = 0;
   realtime       dst_release = 0, dst_reset_start = 0, first_load_wait = 0, first_load_max = 0;
   bit            waiting_first_load = 0;
   bit            dst_rst_q = 1;
 
+  // Each load is followed over the two samples after it. The levels of a load are those seen the
+  // cycle after dst_load, and its status is the one seen two cycles after the levels changed.
   always @(posedge dst_clk) begin
-    // record the status of the previous load, sampled two cycles after it
-    if (status_pending && loads.size() > 0) begin
-      loads[$].status = dst_status;
-      loads[$].status_known = !reset_during_load && !dst_rst;
-    end
-    status_pending = 0;
-
     if (dst_rst) begin
       dst_seen_load = 0;
+      load_age = -1;
       if (dst_load) fail("dst_load during the destination reset");
       if (dst_valid && dst_rst_q) fail("dst_valid during the destination reset");
-      reset_during_load = 1;
     end else begin
       if (dst_rst_q) begin
         dst_release = $realtime;
@@ -124,16 +120,31 @@ module tb_level_exchange;
 
       // levels change only with dst_load
       checks++;
-      if (dst_data != dst_data_q && !dst_load && !dst_rst_q)
+      if (dst_data != dst_data_q && !dst_load && !dst_load_q && !dst_rst_q)
         fail("dst_data changed without dst_load");
 
       // dst_valid follows the first load
       if (dst_seen_load && !dst_valid) fail("dst_valid low after a load");
       if (!dst_seen_load && !dst_load && dst_valid) fail("dst_valid high before the first load");
-
       if (dst_load && dst_load_q) fail("dst_load high for two cycles");
-      if (dst_load) begin
+
+      // finish the load of two cycles ago
+      if (load_age == 1) begin
+        loads[$].status = load_enable_style ? dst_status : status_first;
+        loads[$].status_known = 1;
+        load_age = -1;
+      end
+
+      // check the levels of the last load
+      if (load_age == 0) begin
         bit found;
+        checks++;
+        if (dst_data != data_at_load) begin
+          early_loads++;
+          if (!load_enable_style)
+            fail("dst_load came a cycle before the new levels, so a reader at dst_load sees the old ones");
+          load_enable_style = 1;
+        end
         found = 0;
         foreach (presented[i]) if (presented[i].value == dst_data) found = 1;
         if (!found) fail($sformatf("destination loaded %h, never presented", dst_data));
@@ -148,8 +159,13 @@ module tb_level_exchange;
         end
         loads.push_back('{dst_data, '0, 0, $realtime});
         if (loads.size() > 400) void'(loads.pop_front());
-        status_pending = 1;
-        reset_during_load = 0;
+        status_first = dst_status;
+        load_age = 1;
+      end
+
+      if (dst_load) begin
+        data_at_load = dst_data;
+        load_age = 0;
         dst_seen_load = 1;
       end
     end
@@ -181,10 +197,11 @@ module tb_level_exchange;
 
         // compare with the destination's latest load
         if (loads.size() == 0) begin
-          fail("src_round without a destination load");
+          fail("src_round before any destination load");
         end else begin
           if (src_taken != loads[$].value)
-            fail($sformatf("src_taken %h is not the destination's latest load %h", src_taken, loads[$].value));
+            fail($sformatf("src_round with %h, which the destination has not loaded (its latest load is %h)",
+                           src_taken, loads[$].value));
           if (loads[$].status_known) begin
             status_checked++;
             if (src_status[BW-1:4] != digest(loads[$].value))
@@ -226,7 +243,7 @@ module tb_level_exchange;
     #($urandom_range(0, 9000) * 1ps);
     dst_rst = 1;
     repeat (cycles) @(posedge dst_clk);
-    dst_rst <= 0;
+    @(negedge dst_clk) dst_rst = 0;
   endtask
 
   task automatic run_levels(input realtime duration, input int slow_percent);
@@ -257,11 +274,12 @@ module tb_level_exchange;
     end
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     present(random_level());
     #100ns;
-    @(posedge src_clk) src_rst <= 0;
+    @(negedge src_clk) src_rst = 0;
     #300ns;
-    @(posedge dst_clk) dst_rst <= 0;
+    @(negedge dst_clk) dst_rst = 0;
 
     // steady rounds, 90 and 125 MHz
     $display("rounds at 90 and 125 MHz");
@@ -269,7 +287,7 @@ module tb_level_exchange;
     if (rounds < 50) fail($sformatf("only %0d rounds", rounds));
 
     // drifting clocks, each side faster in turn
-    $display("drifting clocks");
+    $display("%s, %0d errors so far", "drifting clocks", errors);
     drift = 1;
     run_levels(40us, 30);
     drift = 0;
@@ -281,7 +299,7 @@ module tb_level_exchange;
     drift = 1;
 
     // destination resets in mid-round, with the levels moving or still
-    $display("destination resets");
+    $display("%s, %0d errors so far", "destination resets", errors);
     for (int n = 0; n < 150; n++) begin
       if (n % 3 == 0) present(random_level());
       #($urandom_range(0, 2 * int'(ROUND_BOUND)) * 1ns);
@@ -291,7 +309,7 @@ module tb_level_exchange;
     end
 
     // destination clock stopped, with and without its reset
-    $display("destination clock stops");
+    $display("%s, %0d errors so far", "destination clock stops", errors);
     for (int n = 0; n < 40; n++) begin
       bit with_reset;
       with_reset = n % 2 == 0;
@@ -304,13 +322,13 @@ module tb_level_exchange;
       dst_running = 1;
       if (with_reset) begin
         repeat (3) @(posedge dst_clk);
-        dst_rst <= 0;
+        @(negedge dst_clk) dst_rst = 0;
       end
       #($urandom_range(2 * int'(ROUND_BOUND), 4 * int'(ROUND_BOUND)) * 1ns);
     end
 
     // levels moving during resets
-    $display("resets with moving levels");
+    $display("%s, %0d errors so far", "resets with moving levels", errors);
     fork
       run_levels(40us, 20);
       repeat (60) begin
@@ -325,6 +343,7 @@ module tb_level_exchange;
 
     $display("%0d rounds, %0d statuses checked, longest round %0.1f ns, first load after reset within %0.1f ns",
              rounds, status_checked, round_max, first_load_max);
+    if (early_loads > 0) $display("%0d loads with dst_load a cycle before the levels", early_loads);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS: level exchange");
     else $display("FAIL: level exchange, %0d errors", errors);
