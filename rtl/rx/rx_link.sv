@@ -6,7 +6,10 @@ module rx_link
   parameter int LINK = 0
 ) (
   input  logic                  clk,
+  // released on clk, and the delay controller takes it at asynchronous reset inputs
+  // verilator lint_off SYNCASYNCNET
   input  logic                  rst,
+  // verilator lint_on SYNCASYNCNET
   input  logic [31:0]           lane_bits,
   output logic                  aligned,
   output logic                  code_error_pulse,
@@ -20,7 +23,17 @@ module rx_link
   output logic [1:0][35:0]      ev_wdata,
   input  logic [1:0]            ev_wready,
   input  logic [1:0][6:0]       released_count,
-  output logic [1:0]            codeblock_dropped
+  output logic [1:0]            codeblock_dropped,
+  input  logic [66:0]           margin_ctl,
+  input  logic                  margin_load,
+  input  logic                  margin_valid,
+  output logic [18:0]           margin_status,
+  output logic [7:0]            delay_loadn,
+  output logic [7:0]            delay_move,
+  output logic [7:0]            delay_direction,
+  input  logic [7:0]            delay_cflag,
+  output logic [7:0][18:0]      snap_lane,
+  output logic [31:0]           snap_bits
 );
 
   // decode each lane
@@ -29,11 +42,17 @@ module rx_link
   logic [7:0][7:0] char_data;
   logic [7:0]      char_k;
   logic [7:0]      char_error;
+  logic            lanes_hold;
+  logic            lane_reset;
+
+  // Test mode and the realignment after it hold the decoders, deskew and deframer in reset, so
+  // the carriers see a lock loss.
+  assign lane_reset = rst || lanes_hold;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
     rx_lane lane (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (lane_reset),
       .bits       (lane_bits[4*i +: 4]),
       .locked     (lane_locked[i]),
       .char_valid (char_valid[i]),
@@ -42,6 +61,26 @@ module rx_link
       .char_error (char_error[i])
     );
   end
+
+  // trim the lanes and count their errors
+  rx_margin margin (
+    .clk             (clk),
+    .rst             (rst),
+    .margin_ctl      (margin_ctl),
+    .margin_load     (margin_load),
+    .margin_valid    (margin_valid),
+    .margin_status   (margin_status),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .delay_cflag     (delay_cflag),
+    .lane_bits       (lane_bits),
+    .char_valid      (char_valid),
+    .char_error      (char_error),
+    .lanes_hold      (lanes_hold),
+    .snap_lane       (snap_lane),
+    .snap_bits       (snap_bits)
+  );
 
   // line up the lanes
   logic        column_valid;
@@ -53,7 +92,7 @@ module rx_link
 
   rx_deskew deskew (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (lane_reset),
     .lane_locked     (lane_locked),
     .char_valid      (char_valid),
     .char_data       (char_data),
@@ -102,7 +141,7 @@ module rx_link
 
   rx_deframer deframer (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (lane_reset),
     .aligned         (aligned),
     .column_valid    (column_valid),
     .column_data     (column_data),

@@ -8,7 +8,11 @@ module rx_phy #(
   input  logic        stop,
   input  logic        divider_reset,
   output logic        word_clk,
-  output logic [31:0] lane_bits
+  output logic [31:0] lane_bits,
+  input  logic [7:0]  delay_loadn,
+  input  logic [7:0]  delay_move,
+  input  logic [7:0]  delay_direction,
+  output logic [7:0]  delay_cflag
 );
 
   logic edge_source, edge_clk;
@@ -42,22 +46,31 @@ module rx_phy #(
   );
 
   // lane deserializers
-  // The data lanes pass through a DELAYG that matches the insertion delay of the forwarded
-  // clock through the edge clock tree, which is longer when the bridge is in the path.
-  // DEL_VALUE is set to the symbolic DELAY0 because a numeric value, even the default 0,
-  // replaces the delay that nextpnr derives from DEL_MODE.
+  // Each data lane passes a DELAYF that starts at the insertion delay of the forwarded clock
+  // through the edge clock tree, which is longer when the bridge is in the path, and that the
+  // link's delay controller then steps by the lane's trim. DEL_VALUE is set to the symbolic DELAY0
+  // because a numeric value, even the default 0, replaces the start value that nextpnr derives
+  // from DEL_MODE.
   for (genvar i = 0; i < 8; i++) begin : g_lane
     logic delayed;
 
     if (BRIDGED) begin : g_bridged
-      DELAYG #(.DEL_MODE("ECLKBRIDGE_CENTERED"), .DEL_VALUE("DELAY0")) align (
+      DELAYF #(.DEL_MODE("ECLKBRIDGE_CENTERED"), .DEL_VALUE("DELAY0")) align (
         .A(data_pin[i]),
-        .Z(delayed)
+        .LOADN(delay_loadn[i]),
+        .MOVE(delay_move[i]),
+        .DIRECTION(delay_direction[i]),
+        .Z(delayed),
+        .CFLAG(delay_cflag[i])
       );
     end else begin : g_direct
-      DELAYG #(.DEL_MODE("ECLK_CENTERED"), .DEL_VALUE("DELAY0")) align (
+      DELAYF #(.DEL_MODE("ECLK_CENTERED"), .DEL_VALUE("DELAY0")) align (
         .A(data_pin[i]),
-        .Z(delayed)
+        .LOADN(delay_loadn[i]),
+        .MOVE(delay_move[i]),
+        .DIRECTION(delay_direction[i]),
+        .Z(delayed),
+        .CFLAG(delay_cflag[i])
       );
     end
 

@@ -13,8 +13,8 @@ python3 "$root/tests/unit/rx/make_case.py" --out "$out/broken" --break-expect
 
 echo "rx unit: building with verilator"
 verilator --binary -j 4 -Wno-fatal --top-module rx_link_tb -Mdir "$out/obj" -o rx_link_tb \
-  "$root/rtl/pkg/fallow_pkg.sv" "$root"/rtl/rx/*.sv "$root/tests/unit/rx/rx_link_tb.sv" \
-  > "$out/build.log" 2>&1
+  "$root/rtl/pkg/fallow_pkg.sv" "$root/rtl/common/delay_control.sv" "$root"/rtl/rx/*.sv \
+  "$root/tests/unit/rx/rx_link_tb.sv" > "$out/build.log" 2>&1
 
 echo "rx unit: running the case"
 "$out/obj/rx_link_tb" +case="$out/case" | tee "$out/case.log" | grep -E "PASS|FAIL|errors and"

@@ -18,6 +18,16 @@ module rx_link_tb;
   logic [1:0]        ev_wready = 2'b11;
   logic [1:0][6:0]   released_count = '0;
   logic [1:0]        codeblock_dropped;
+  logic [66:0]       margin_ctl = '0;
+  logic              margin_load = 1'b0;
+  logic              margin_valid = 1'b0;
+  logic [18:0]       margin_status;
+  logic [7:0]        delay_loadn;
+  logic [7:0]        delay_move;
+  logic [7:0]        delay_direction;
+  logic [7:0]        delay_cflag = '0;
+  logic [7:0][18:0]  snap_lane;
+  logic [31:0]       snap_bits;
 
   rx_link #(.LINK(0)) dut (.*);
 
@@ -152,6 +162,13 @@ module rx_link_tb;
 
     repeat (4) @(negedge clk);
     rst = 1'b0;
+
+    // load zero trims in normal mode once, as the level exchange does after a reset
+    @(negedge clk);
+    margin_load = 1'b1;
+    @(negedge clk);
+    margin_load  = 1'b0;
+    margin_valid = 1'b1;
 
     // expect known control outputs once reset has ended
     repeat (2) @(negedge clk);
