@@ -44,11 +44,24 @@ module host_regs
   output logic [3:0][5:0]  fill_addr,
   output logic [3:0][31:0] fill_data,
   output logic [3:0]       pattern_current,
-  input  logic [3:0][1:0]  pattern_used
+  input  logic [3:0][1:0]  pattern_used,
+
+  // link margining, the source sides of the level exchanges to the link domains
+  output logic [1:0][66:0]      rx_margin_data,
+  input  logic [1:0][66:0]      rx_margin_taken,
+  input  logic [1:0][18:0]      rx_margin_status,
+  output logic [17:0]           tx_margin_data,
+  input  logic [17:0]           tx_margin_taken,
+  input  logic [7:0]            tx_margin_status,
+
+  // snapshots held in the link domains, and discarded frames in this clock
+  input  logic [1:0][7:0][18:0] rx_snap_lane,
+  input  logic [1:0][31:0]      rx_snap_bits,
+  input  logic [1:0]            tx_discard
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4652_4D31;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0004;
   localparam int COUNTERS = 11;
 
   // write ranges of R0 and WINDOW
@@ -205,6 +218,89 @@ module host_regs
     end
   end
 
+  // decode the margining block
+  logic       margin_space, lane_space, trim_space;
+  logic [3:0] margin_lane;
+
+  assign margin_space = access_addr[15:8] == 8'h06 && access_addr[1:0] == 2'd0;
+  assign lane_space   = margin_space && access_addr[7:6] != 2'd0 && access_addr[7:6] != 2'd3;
+  assign trim_space   = lane_space && !access_addr[7];
+  assign margin_lane  = access_addr[5:2];
+
+  // test modes, trims and snapshot requests
+  // These are levels that the level exchanges carry round after round, so every link domain
+  // takes them again after a reset of its own. A snapshot request flips the link's toggle.
+  // The trims are kept by link and lane number, 8 l + i.
+  logic [1:0]  rx_test, tx_test, snap_toggle, snap_clear;
+  logic [7:0]  rx_trim [16];
+  logic [15:0] tx_trim;
+  logic        snap_link, snap_link_clear;
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      rx_test         <= '0;
+      tx_test         <= '0;
+      for (int k = 0; k < 16; k++) rx_trim[k] <= '0;
+      tx_trim         <= '0;
+      snap_toggle     <= '0;
+      snap_clear      <= '0;
+      snap_link       <= 1'b0;
+      snap_link_clear <= 1'b0;
+    end else if (write) begin
+      if (access_addr == 16'h0600) begin
+        rx_test <= access_data[1:0];
+        tx_test <= access_data[5:4];
+      end
+      if (access_addr == 16'h0608) begin
+        snap_toggle[access_data[0]] <= !snap_toggle[access_data[0]];
+        snap_clear[access_data[0]]  <= access_data[1];
+        snap_link                   <= access_data[0];
+        snap_link_clear             <= access_data[1];
+      end
+      if (access_addr == 16'h060C) tx_trim <= access_data[15:0];
+      if (trim_space) rx_trim[margin_lane] <= access_data[7:0];
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_margin_data
+    for (genvar i = 0; i < 8; i++) begin : g_lane
+      assign rx_margin_data[l][8 * i +: 8] = rx_trim[8 * l + i];
+    end
+    assign rx_margin_data[l][66:64] = {snap_clear[l], snap_toggle[l], rx_test[l]};
+  end
+
+  assign tx_margin_data = {tx_trim, tx_test};
+
+  // judge what the link domains took
+  // A trim counts as applied when the last completed round took exactly the register's trims
+  // and the link reported its controllers settled in that round. The 64-bit compare is
+  // registered, which delays the status by one cycle.
+  logic [1:0]  rx_applied, tx_applied, snap_done, rx_test_taken, tx_test_active;
+  logic [15:0] rx_reached, rx_limit;
+
+  for (genvar l = 0; l < 2; l++) begin : g_margin_status
+    always_ff @(posedge clk or posedge board_rst) begin
+      if (board_rst) begin
+        rx_applied[l] <= 1'b0;
+        tx_applied[l] <= 1'b0;
+      end else begin
+        rx_applied[l] <= rx_margin_taken[l][63:0] == rx_margin_data[l][63:0] && rx_margin_status[l][17];
+        tx_applied[l] <= tx_margin_taken[2 + 8 * l +: 8] == tx_trim[8 * l +: 8] && tx_margin_status[6 + l];
+      end
+    end
+
+    assign snap_done[l]          = rx_margin_status[l][18] == snap_toggle[l];
+    assign rx_test_taken[l]      = rx_margin_status[l][16];
+    assign rx_reached[8 * l +: 8] = rx_margin_status[l][7:0];
+    assign rx_limit[8 * l +: 8]   = rx_margin_status[l][15:8];
+  end
+
+  assign tx_test_active = tx_margin_status[1:0];
+
+  // The status reports the test modes, so their taken copies are not compared.
+  logic unused_taken;
+  assign unused_taken = ^{tx_margin_taken[1:0], rx_margin_taken[1][66:64], rx_margin_taken[0][66:64]};
+
   // commit the CRS and the pattern tables
   // Every COMMIT write loads a carrier's pending CRS copy. The take moves the COMMIT's value into
   // the fill's own copy, which the switch applies together with the new bank, so a COMMIT that
@@ -290,6 +386,7 @@ module host_regs
     logic                  strobe_missing;
     logic                  strobe_stray;
     logic                  reacquire;
+    logic [1:0]            tx_discard;
   } event_set_t;
 
   event_set_t            event_in;
@@ -297,7 +394,7 @@ module host_regs
   carrier_events_t [3:0] carrier_seen;
 
   assign event_in = {events, tx_late, rx_dropped, code_error, align_loss, clock_loss, tx_clock_loss,
-                     strobe_missing, strobe_stray, reacquire};
+                     strobe_missing, strobe_stray, reacquire, tx_discard};
 
   always_ff @(posedge clk or posedge board_rst) begin
     if (board_rst) begin
@@ -366,6 +463,15 @@ module host_regs
     end
   end
 
+  logic [31:0] discard_count [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_discard
+    always_ff @(posedge clk or posedge board_rst) begin
+      if (board_rst) discard_count[l] <= '0;
+      else           discard_count[l] <= discard_count[l] + 32'(event_seen.tx_discard[l]);
+    end
+  end
+
   // The core reset end comes from the synchronizer, already two board flops from the core.
   always_ff @(posedge clk or posedge board_rst) begin
     if (board_rst) core_reset_count <= '0;
@@ -409,8 +515,8 @@ module host_regs
   // The read mux is split over two registered stages to meet timing. The QSPI dummy cycles
   // leave room for several more core cycles than the read takes.
   logic [3:0][31:0] word_value;
-  logic [31:0]      other_value;
-  logic             read_stage, stage_carrier, stage_pattern;
+  logic [31:0]      other_value, lane_value;
+  logic             read_stage, stage_carrier, stage_pattern, stage_lane;
   logic [1:0]       stage_index;
 
   for (genvar c = 0; c < 4; c++) begin : g_read
@@ -449,10 +555,38 @@ module host_regs
           16'h0028: other_value <= strobe_count[2];
           16'h002C: other_value <= core_reset_count;
           16'h0030: other_value <= {20'h0, pattern_current, 4'h0, commit_pending | fill_running};
+          16'h0600: other_value <= {26'h0, tx_test, 2'h0, rx_test};
+          16'h0604: other_value <= {14'h0, snap_done, 2'h0, tx_applied, 2'h0, rx_applied, 2'h0, tx_test_active,
+                                    2'h0, rx_test_taken};
+          16'h0608: other_value <= {23'h0, snap_done[snap_link], 6'h0, snap_link_clear, snap_link};
+          16'h060C: other_value <= {10'h0, tx_margin_status[5:4], 2'h0, tx_margin_status[3:2], tx_trim};
+          16'h0610: other_value <= discard_count[0];
+          16'h0614: other_value <= discard_count[1];
+          16'h06C0: other_value <= rx_snap_bits[0];
+          16'h06C4: other_value <= rx_snap_bits[1];
           default:  other_value <= '0;
         endcase
       end
     end
+  end
+
+  // The snapshot registers are held data of the link domains, stable from the snapshot edge
+  // until the next request, so they are read straight into this stage.
+  logic [18:0] snap_lane [16];
+
+  for (genvar l = 0; l < 2; l++) begin : g_snap_lane
+    for (genvar i = 0; i < 8; i++) begin : g_lane
+      assign snap_lane[8 * l + i] = rx_snap_lane[l][i];
+    end
+  end
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst)
+      lane_value <= '0;
+    else if (access)
+      lane_value <= access_addr[7] ? 32'(snap_lane[margin_lane])
+                                   : {14'h0, rx_limit[margin_lane], rx_reached[margin_lane], 8'h0,
+                                      rx_trim[margin_lane]};
   end
 
   // A read during the board reset returns all ones because read_data resets to that value.
@@ -461,6 +595,7 @@ module host_regs
       read_stage    <= 1'b0;
       stage_carrier <= 1'b0;
       stage_pattern <= 1'b0;
+      stage_lane    <= 1'b0;
       stage_index   <= '0;
       read_data     <= '1;
     end else begin
@@ -468,11 +603,13 @@ module host_regs
       if (access) begin
         stage_carrier <= carrier_space;
         stage_pattern <= pattern_space;
+        stage_lane    <= lane_space;
         stage_index   <= carrier_index;
       end
       if (read_stage)
         read_data <= stage_pattern ? (mirror_written ? mirror_value : '0) :
-                     stage_carrier ? word_value[stage_index] : other_value;
+                     stage_carrier ? word_value[stage_index] :
+                     stage_lane    ? lane_value : other_value;
     end
   end
 

@@ -13,11 +13,22 @@ module qspi_slave (
   output logic        req_write,
   output logic [15:0] req_addr,
   output logic [31:0] req_wdata,
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+
+  // request towards the clock monitor, reset from the pin on the oscillator clock
+  input  logic        mon_rst,
+  output logic        mon_req_toggle,
+  output logic        mon_req_write,
+  output logic [7:0]  mon_req_addr,
+  output logic [31:0] mon_req_wdata,
+  input  logic [31:0] mon_read_data
 );
 
   localparam logic [7:0] CMD_WRITE = 8'h38;
   localparam logic [7:0] CMD_READ  = 8'hEB;
+
+  // high byte of the monitor's addresses
+  localparam logic [7:0] MONITOR_PAGE = 8'h08;
 
   // rising SCK edge numbers
   localparam int ADDR_LAST   = 5;
@@ -33,6 +44,7 @@ module qspi_slave (
   logic [27:0] data;
   logic [31:0] shift_out;
   logic        drive;
+  logic        read_start, write_start, read_monitor, write_monitor;
 
   // start in the cleared state
   // The cleared state is also the power-up state, so a simulation that begins with CS_n
@@ -66,6 +78,13 @@ module qspi_slave (
     end
   end
 
+  // pick the request path
+  // The high byte of a read address is complete one edge before its last nibble arrives.
+  assign read_start    = command == CMD_READ && count == 5'(ADDR_LAST);
+  assign write_start   = command == CMD_WRITE && count == 5'(DATA_LAST);
+  assign read_monitor  = address[11:4] == MONITOR_PAGE;
+  assign write_monitor = address[15:8] == MONITOR_PAGE;
+
   // hand the request to the register file
   // These flops are not cleared by CS_n, so raising CS_n right after the last edge neither
   // loses the request nor toggles it a second time. They reset with the board reset of the core
@@ -76,15 +95,37 @@ module qspi_slave (
       req_write  <= 1'b0;
       req_addr   <= '0;
       req_wdata  <= '0;
-    end else if (command == CMD_READ && count == 5'(ADDR_LAST)) begin
+    end else if (read_start && !read_monitor) begin
       req_toggle <= !req_toggle;
       req_write  <= 1'b0;
       req_addr   <= {address[11:0], io_in};
-    end else if (command == CMD_WRITE && count == 5'(DATA_LAST)) begin
+    end else if (write_start && !write_monitor) begin
       req_toggle <= !req_toggle;
       req_write  <= 1'b1;
       req_addr   <= address;
       req_wdata  <= {data, io_in};
+    end
+  end
+
+  // hand the request to the clock monitor
+  // The board reset is released on the core clock and so never ends while the reference is
+  // missing. These flops take the monitor's reset from the pin instead, so the host can reach
+  // the monitor with the core clock stopped.
+  always_ff @(posedge sck or posedge mon_rst) begin
+    if (mon_rst) begin
+      mon_req_toggle <= 1'b0;
+      mon_req_write  <= 1'b0;
+      mon_req_addr   <= '0;
+      mon_req_wdata  <= '0;
+    end else if (read_start && read_monitor) begin
+      mon_req_toggle <= !mon_req_toggle;
+      mon_req_write  <= 1'b0;
+      mon_req_addr   <= {address[3:0], io_in};
+    end else if (write_start && write_monitor) begin
+      mon_req_toggle <= !mon_req_toggle;
+      mon_req_write  <= 1'b1;
+      mon_req_addr   <= address[7:0];
+      mon_req_wdata  <= {data, io_in};
     end
   end
 
@@ -93,7 +134,8 @@ module qspi_slave (
   // mode-0 host a whole period of setup. The drivers turn on a cycle before the first nibble,
   // and the last nibble stays until CS_n rises or the next edge arrives.
   // read_data is a register of the file that is stable from a few core cycles after the request
-  // until the next request, which the eight dummy cycles cover.
+  // until the next request, which the eight dummy cycles cover. mon_read_data is the monitor's
+  // register, held in the same way on the oscillator clock.
   always_ff @(posedge sck or posedge cs_n) begin
     if (cs_n) begin
       shift_out <= '0;
@@ -105,7 +147,7 @@ module qspi_slave (
         drive <= 1'b0;
 
       if (count == 5'(READ_LOAD))
-        shift_out <= read_data;
+        shift_out <= address[15:8] == MONITOR_PAGE ? mon_read_data : read_data;
       else if (count > 5'(READ_LOAD) && count < 5'(READ_HOLD))
         shift_out <= {shift_out[27:0], 4'h0};
     end

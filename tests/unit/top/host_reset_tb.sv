@@ -94,54 +94,20 @@ module host_reset_tb;
   assign file_rst = board_rst;
 `endif
 
-  qspi_slave spi (
-    .sck(sck),
-    .cs_n(cs_n),
-    .io_in(io),
-    .io_out(slave_out),
-    .io_oe(slave_oe),
-    .rst(board_rst),
-    .req_toggle(req_toggle),
-    .req_write(req_write),
-    .req_addr(req_addr),
-    .req_wdata(req_wdata),
-    .read_data(read_data)
-  );
+  // the margining ports stay quiet, and the clock monitor is left out
+  logic [1:0][66:0]      rx_margin_data, rx_margin_taken = '0;
+  logic [1:0][18:0]      rx_margin_status = '0;
+  logic [17:0]           tx_margin_data, tx_margin_taken = '0;
+  logic [7:0]            tx_margin_status = '0;
+  logic [1:0][7:0][18:0] rx_snap_lane = '0;
+  logic [1:0][31:0]      rx_snap_bits = '0;
+  logic [1:0]            tx_discard = '0;
 
-  host_regs regs (
-    .clk(clk),
-    .board_rst(file_rst),
-    .core_rst(core_rst),
-    .req_toggle(req_toggle),
-    .req_write(req_write),
-    .req_addr(req_addr),
-    .req_wdata(req_wdata),
-    .read_data(read_data),
-    .events(events),
-    .tx_late(tx_late),
-    .rx_dropped(rx_dropped),
-    .code_error(code_error),
-    .align_loss(align_loss),
-    .clock_loss(clock_loss),
-    .tx_clock_loss(tx_clock_loss),
-    .strobe_missing(strobe_missing),
-    .strobe_stray(strobe_stray),
-    .reacquire(reacquire),
-    .rx_aligned(rx_aligned),
-    .rx_clock_present(rx_clock_present),
-    .timing_locked(timing_locked),
-    .tx_running(tx_running),
-    .crs_active(crs_active),
-    .configured(configured),
-    .fill_we(),
-    .fill_addr(),
-    .fill_data(),
-    .pattern_current(),
-    .pattern_used('0),
-    .r0(r0),
-    .window(window),
-    .irq(irq)
-  );
+  qspi_slave spi (.*, .io_in(io), .io_out(slave_out), .io_oe(slave_oe), .rst(board_rst), .mon_rst(board_rst),
+                  .mon_req_toggle(), .mon_req_write(), .mon_req_addr(), .mon_req_wdata(), .mon_read_data('0));
+
+  host_regs regs (.*, .board_rst(file_rst), .fill_we(), .fill_addr(), .fill_data(), .pattern_current(),
+                  .pattern_used('0));
 
   int errors = 0;
   int reported = 0;
@@ -438,7 +404,7 @@ module host_reset_tb;
     $display("-- start-up");
     snapshot(value);
     if (value[S_CORE] !== 32'd0 || value[S_STATUS] !== 32'd0 || value[S_ACTIVE] !== 32'd0 ||
-        value[S_VERSION] !== 32'h0001_0003 || value[S_LINK][6] !== 1'b1 || value[S_R0] !== 32'd7650)
+        value[S_VERSION] !== 32'h0001_0004 || value[S_LINK][6] !== 1'b1 || value[S_R0] !== 32'd7650)
       fail($sformatf("after the board reset CORE_RESET %0d, IRQ_STATUS %08h, CRS_ACTIVE 0 %08h, VERSION %08h, LINK_STATUS %08h, R0 %0d",
                      value[S_CORE], value[S_STATUS], value[S_ACTIVE], value[S_VERSION], value[S_LINK], value[S_R0]));
 

@@ -106,53 +106,60 @@ module host_tb;
   logic [3:0]       pattern_current;
   logic [3:0][1:0]  pattern_used;
 
-  qspi_slave spi (
-    .sck(board_sck),
-    .cs_n(board_cs_n),
-    .io_in(io),
-    .io_out(slave_out),
-    .io_oe(slave_oe),
-    .rst(board_rst),
-    .req_toggle(req_toggle),
-    .req_write(req_write),
-    .req_addr(req_addr),
-    .req_wdata(req_wdata),
-    .read_data(read_data)
-  );
+  // link margining ports, driven by hand
+  logic [1:0][66:0]      rx_margin_data, rx_margin_taken = '0;
+  logic [1:0][18:0]      rx_margin_status = '0;
+  logic [17:0]           tx_margin_data, tx_margin_taken = '0;
+  logic [7:0]            tx_margin_status = '0;
+  logic [1:0][7:0][18:0] rx_snap_lane = '0;
+  logic [1:0][31:0]      rx_snap_bits = '0;
+  logic [1:0]            tx_discard = '0;
 
-  host_regs regs (
-    .clk(clk),
-    .board_rst(board_rst),
-    .core_rst(core_rst),
-    .req_toggle(req_toggle),
-    .req_write(req_write),
-    .req_addr(req_addr),
-    .req_wdata(req_wdata),
-    .read_data(read_data),
-    .events(events),
-    .tx_late(tx_late),
-    .rx_dropped(rx_dropped),
-    .code_error(code_error),
-    .align_loss(align_loss),
-    .clock_loss(clock_loss),
-    .tx_clock_loss(tx_clock_loss),
-    .strobe_missing(strobe_missing),
-    .strobe_stray(strobe_stray),
-    .reacquire(reacquire),
-    .rx_aligned(rx_aligned),
-    .rx_clock_present(rx_clock_present),
-    .timing_locked(timing_locked),
-    .tx_running(tx_running),
-    .crs_active(crs_active),
-    .configured(configured),
-    .fill_we(fill_we),
-    .fill_addr(fill_addr),
-    .fill_data(fill_data),
-    .pattern_current(pattern_current),
-    .pattern_used(pattern_used),
-    .r0(r0),
-    .window(window),
-    .irq(irq)
+  // clock monitor request
+  logic        mon_rst = 1'b0;
+  logic        mon_req_toggle, mon_req_write, mon_irq;
+  logic [7:0]  mon_req_addr;
+  logic [31:0] mon_req_wdata, mon_read_data;
+
+  qspi_slave spi (.*, .sck(board_sck), .cs_n(board_cs_n), .io_in(io), .io_out(slave_out), .io_oe(slave_oe),
+                  .rst(board_rst));
+
+  host_regs regs (.*);
+
+  // The oscillator runs +osc_percent=P percent off its nominal 77.5 MHz. The reference and the
+  // core clock each drive a free counter whose bit 3 the monitor watches.
+  localparam real OSC_NOMINAL_HALF = 1000.0 / 77.5 / 2.0;
+  localparam real REF_HALF         = 20.0;
+
+  real  osc_percent = 0.0;
+  real  osc_half = OSC_NOMINAL_HALF;
+  logic osc_clk = 1'b0;
+  logic clk_ref = 1'b0, ref_run = 1'b1;
+  logic [3:0] ref_count = '0, core_count = '0;
+  logic pll_a_lock = 1'b1, pll_b_lock = 1'b1;
+
+  initial begin
+    if ($value$plusargs("osc_percent=%f", osc_percent)) osc_half = OSC_NOMINAL_HALF / (1.0 + osc_percent / 100.0);
+  end
+
+  always #(osc_half) osc_clk = !osc_clk;
+  always #(REF_HALF) if (ref_run || clk_ref) clk_ref = !clk_ref;
+  always @(posedge clk_ref) ref_count <= ref_count + 4'd1;
+  always @(posedge clk) core_count <= core_count + 4'd1;
+
+  clock_monitor monitor (
+    .osc_clk(osc_clk),
+    .osc_rst(mon_rst),
+    .ref_toggle(ref_count[3]),
+    .core_toggle(core_count[3]),
+    .pll_a_lock(pll_a_lock),
+    .pll_b_lock(pll_b_lock),
+    .mon_req_toggle(mon_req_toggle),
+    .mon_req_write(mon_req_write),
+    .mon_req_addr(mon_req_addr),
+    .mon_req_wdata(mon_req_wdata),
+    .read_data(mon_read_data),
+    .irq(mon_irq)
   );
 
   // count the requests that the QSPI slave hands to the register file
@@ -1548,7 +1555,7 @@ module host_tb;
     qspi_read(16'h002C, value);
     check("CORE_RESET after the board reset", value, 32'd0);
     qspi_read(16'h001C, value);
-    check("VERSION", value, 32'h0001_0003);
+    check("VERSION", value, 32'h0001_0004);
 
     pattern_tests();
 

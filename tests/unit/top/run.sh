@@ -11,7 +11,7 @@ verilate() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal "$@"
 }
 
-host_rtl="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv"
+host_rtl="rtl/pkg/fallow_pkg.sv rtl/common/sync_bits.sv rtl/host/qspi_slave.sv rtl/host/clock_monitor.sv"
 
 # Planted faults in a copy of the register file. Each line holds a name, the file, the sed
 # expression and the text of the failure that the host test must report, separated by @.
