@@ -23,7 +23,7 @@ module tb_lane_checker;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 40) $display("ERROR %0t ns: %s", $time, text);
+    if (errors <= 40) $display("ERROR %t: %s", $realtime, text);
   endtask
 
   // PRBS-7 generator, state[0] the most recent bit
@@ -37,13 +37,14 @@ module tb_lane_checker;
   endfunction
 
   // Lane source
-  // Every stimulus change happens at the falling edge, and the lane word changes at the rising
-  // edge, so nothing races the checker's sampling edge.
+  // Controls change at the falling edge and the lane word 1 ns after it, so nothing races the
+  // checker's rising edge. At a falling edge, driven is also the number of words the checker has
+  // sampled.
   typedef enum {ZERO, ONE, PATTERN, RANDOM} source_t;
 
   source_t    source = ZERO;
   logic [6:0] generator = 7'h01;
-  longint     driven = 0, sampled = 0, flipped = 0;
+  longint     driven = 0, flipped = 0;
   bit [3:0]   planted [longint];
   longint     rate_first = 0, rate_period = 1, rate_count = 0;
 
@@ -53,9 +54,9 @@ module tb_lane_checker;
     return rate_count > 0 && offset >= 0 && offset % rate_period == 0 && offset / rate_period < rate_count;
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     logic [3:0] clean, word;
-    sampled = driven;
+    #1;
     case (source)
       PATTERN: begin
         clean = prbs_word(generator);
@@ -70,7 +71,7 @@ module tb_lane_checker;
       RANDOM:  word = 4'($urandom);
       default: word = 4'h0;
     endcase
-    bits <= word;
+    bits = word;
   end
 
   // Snapshot records
@@ -127,7 +128,6 @@ module tb_lane_checker;
   task automatic start_pattern(input logic [6:0] seed);
     generator = seed;
     driven = 0;
-    sampled = 0;
     flipped = 0;
     rate_count = 0;
     planted.delete();
@@ -142,14 +142,14 @@ module tb_lane_checker;
     tick(2);
     for (int n = 0; n < limit && at < 0; n++) begin
       @(negedge clk);
-      if (snap_locked) at = sampled;
+      if (snap_locked) at = driven;
     end
     probe = 0;
     if (at < 0) fail($sformatf("%s: no lock within %0d cycles", step, limit));
   endtask
 
   task automatic wait_words(input longint word);
-    while (sampled < word) tick();
+    while (driven < word) tick();
   endtask
 
   snap_t  snap, first_part, second_part;
@@ -158,6 +158,8 @@ module tb_lane_checker;
   int     results [8];
 
   initial begin
+    $timeformat(-9, 0, " ns", 0);
+
     // check the generator against its period
     begin
       logic [6:0] state;
@@ -422,7 +424,7 @@ module tb_lane_checker;
         longint clear_word;
         take(1, snap);
         tick(20);
-        clear_word = driven - 1 + 10;
+        clear_word = driven + 10;
         planted[clear_word + offset] = 4'b0001 << (offset & 3);
         tick(10);
         snap_pulse = 1;
@@ -503,27 +505,33 @@ module tb_lane_checker;
     expect_snap("after the clears", snap, -1, 1, 0, 0);
 
     // saturate at 0xFFFF
+    // Each count is read a few cycles after the last pulse, so the checker's input stage has
+    // counted it before the snapshot edge.
     $display("saturation");
     restart(0);
     take(1, snap);
     code_error = 1;
     tick(65534);
     code_error = 0;
+    tick(4);
     take(0, snap);
     expect_snap("65534 code errors", snap, 65534, -1, -1, -1);
     code_error = 1;
     tick(1);
     code_error = 0;
+    tick(4);
     take(0, snap);
     expect_snap("65535 code errors", snap, 65535, -1, -1, -1);
     code_error = 1;
     tick(5);
     code_error = 0;
+    tick(4);
     take(1, snap);
     expect_snap("65540 code errors", snap, 65535, -1, -1, -1);
     code_error = 1;
     tick(3);
     code_error = 0;
+    tick(4);
     take(0, snap);
     expect_snap("three code errors after the clear", snap, 3, -1, -1, -1);
 
