@@ -24,8 +24,9 @@ module tb_clock_monitor;
 
   initial begin
     void'($value$plusargs("osc_percent=%d", osc_percent));
-    osc_period = 1000.0 / (77.5 * (1.0 + osc_percent / 100.0));
-    osc_half = osc_period / 2;
+    // round the half period to 1 ps, so every delay derived from it is whole picoseconds
+    osc_half = $rtoi(500000.0 / (77.5 * (1.0 + osc_percent / 100.0)) + 0.5) / 1000.0;
+    osc_period = 2 * osc_half;
     ref_count = 4'($urandom);
     core_count = 4'($urandom);
   end
@@ -68,7 +69,7 @@ module tb_clock_monitor;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 40) $display("ERROR %0t ns: %s", $time, text);
+    if (errors <= 40) $display("ERROR %t: %s", $realtime, text);
   endtask
 
   // Oscillator cycle count, for latencies
@@ -93,36 +94,43 @@ module tb_clock_monitor;
 
   // Request path
   // All request flops of the QSPI slave change at one SCK edge, so the fields change together with
-  // the toggle here. Read data must then hold from the deadline to the next request.
-  bit      holding = 0;
-  realtime request_time = 0;
+  // the toggle here. Read data must then hold from the deadline to the next request, because a
+  // slower SCK loads it later.
+  bit holding = 0;
+  int read_latency_max = 0;
 
   always @(read_data)
     if (holding) fail($sformatf("read data changed to %h while held", read_data));
 
-  task automatic request(input bit write, input logic [7:0] address, input logic [31:0] data,
-                         output logic [31:0] value);
+  task automatic request(input bit write, input logic [7:0] address, input logic [31:0] data);
     holding = 0;
     mon_req_write = write;
     mon_req_addr = address;
     mon_req_wdata = data;
     mon_req_toggle = !mon_req_toggle;
-    request_time = $realtime;
-    #(READ_DEADLINE);
-    value = read_data;
-    if (!write) holding = 1;
   endtask
 
-  // a read transaction lasts 22 SCK cycles, a write 14 plus the chip select gap
+  // A read transaction lasts 22 SCK cycles, and the next request can follow a write's after 6 SCK
+  // cycles and the chip select gap.
   task automatic read_register(input logic [7:0] address, output logic [31:0] value);
-    request(0, address, '0, value);
+    request(0, address, '0);
+
+    // note the last change before the deadline
+    value = read_data;
+    for (int step = 1; step <= int'(READ_DEADLINE / 1ns); step++) begin
+      #1ns;
+      if (read_data !== value) begin
+        value = read_data;
+        if (step > read_latency_max) read_latency_max = step;
+      end
+    end
+    holding = 1;
     #(440ns - READ_DEADLINE);
   endtask
 
   task automatic write_register(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    request(1, address, data, unused);
-    #(130ns - READ_DEADLINE);
+    request(1, address, data);
+    #130ns;
   endtask
 
   task automatic expect_register(input string step, input logic [7:0] address, input logic [31:0] expected);
@@ -150,9 +158,10 @@ module tb_clock_monitor;
   task automatic osc_reset();
     @(negedge osc_clk);
     #(osc_half / 3);
+    holding = 0;
     osc_rst = 1;
     repeat (4) @(posedge osc_clk);
-    osc_rst <= 0;
+    @(negedge osc_clk) osc_rst = 0;
     repeat (4) @(posedge osc_clk);
   endtask
 
@@ -176,12 +185,13 @@ module tb_clock_monitor;
   longint event_latency, clear_latency;
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     $display("clock monitor, oscillator %0.3f MHz (%0d %%)", 1000.0 / osc_period, osc_percent);
 
     // power up without the reference, both PLLs unlocked and no core clock
     $display("power-up without the reference");
     #100ns;
-    @(posedge osc_clk) osc_rst <= 0;
+    @(negedge osc_clk) osc_rst = 0;
     #1us;
     expect_register("no reference, mask after reset", CLOCK_MASK, 32'h0);
     #(windows(3));
@@ -403,6 +413,7 @@ module tb_clock_monitor;
       write_register(CLOCK_EVENTS, 32'h2);
     end
 
+    $display("  read data settled within %0d ns of a request", read_latency_max);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS: clock monitor at %0d %%", osc_percent);
     else $display("FAIL: clock monitor at %0d %%, %0d errors", osc_percent, errors);
