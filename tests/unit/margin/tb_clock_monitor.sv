@@ -69,7 +69,14 @@ module tb_clock_monitor;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 40) $display("ERROR %t: %s", $realtime, text);
+    if (errors <= 2000) $display("ERROR %t: [%s] %s", $realtime, step_name, text);
+  endtask
+
+  string step_name = "start";
+
+  task automatic begin_step(input string name);
+    step_name = name;
+    $display("%s, %0d errors so far", name, errors);
   endtask
 
   // Oscillator cycle count, for latencies
@@ -189,7 +196,7 @@ module tb_clock_monitor;
     $display("clock monitor, oscillator %0.3f MHz (%0d %%)", 1000.0 / osc_period, osc_percent);
 
     // power up without the reference, both PLLs unlocked and no core clock
-    $display("power-up without the reference");
+    begin_step("power-up without the reference");
     #100ns;
     @(negedge osc_clk) osc_rst = 0;
     #1us;
@@ -201,7 +208,7 @@ module tb_clock_monitor;
     if (irq !== 1'b0) fail("irq high with every event masked");
 
     // the reference starts, the PLLs lock and the core clock runs
-    $display("the reference starts late");
+    begin_step("the reference starts late");
     ref_running = 1;
     #10us;
     pll_a_lock = 1;
@@ -216,7 +223,7 @@ module tb_clock_monitor;
     expect_register("reference event cleared", CLOCK_EVENTS, 32'h0);
 
     // power up again with every clock running
-    $display("power-up with every clock running");
+    begin_step("power-up with every clock running");
     osc_reset();
     #(windows(3));
     expect_register("running, status", CLOCK_STATUS, 32'hF);
@@ -224,7 +231,7 @@ module tb_clock_monitor;
     expect_register("running, mask", CLOCK_MASK, 32'h0);
 
     // registers: mask read back, RW1C events, a write to the status changes nothing
-    $display("register access");
+    begin_step("register access");
     write_register(CLOCK_MASK, 32'hFFFF_FFFF);
     expect_register("mask all ones", CLOCK_MASK, 32'hF);
     write_register(CLOCK_MASK, 32'h5);
@@ -238,7 +245,7 @@ module tb_clock_monitor;
     expect_irq("nothing pending");
 
     // a running reference is never flagged
-    $display("running clocks for 12 windows");
+    begin_step("running clocks for 12 windows");
     irq_quiet = 1;
     #(windows(12));
     irq_quiet = 0;
@@ -246,7 +253,7 @@ module tb_clock_monitor;
     expect_register("long run, status", CLOCK_STATUS, 32'hF);
 
     // reference stops at random points of the window
-    $display("reference stops");
+    begin_step("reference stops");
     write_register(CLOCK_MASK, 32'h1);
     for (int n = 0; n < 6; n++) begin
       #($urandom_range(0, 40000) * 1ns);
@@ -271,7 +278,7 @@ module tb_clock_monitor;
     $display("  reference stop flagged within %0.1f us", stop_latency_max / 1us);
 
     // PLL lock losses
-    $display("PLL lock losses");
+    begin_step("PLL lock losses");
     write_register(CLOCK_MASK, 32'h6);
     for (int n = 0; n < 4; n++) begin
       logic [31:0] lost, live;
@@ -297,7 +304,7 @@ module tb_clock_monitor;
     end
 
     // mask gates irq
-    $display("mask and irq");
+    begin_step("mask and irq");
     write_register(CLOCK_MASK, 32'h0);
     pll_b_lock = 0;
     #1us;
@@ -313,7 +320,7 @@ module tb_clock_monitor;
     expect_irq("lock loss cleared");
 
     // core clock stops and restarts
-    $display("core clock stops");
+    begin_step("core clock stops");
     write_register(CLOCK_MASK, 32'h8);
     for (int n = 0; n < 3; n++) begin
       #($urandom_range(0, 40000) * 1ns);
@@ -334,7 +341,7 @@ module tb_clock_monitor;
     $display("  core clock stop flagged within %0.1f us", core_latency_max / 1us);
 
     // no core clock event before the core clock ran once since the reset
-    $display("core clock stopped through a monitor reset");
+    begin_step("core clock stopped through a monitor reset");
     core_running = 0;
     #(windows(3));
     osc_reset();
@@ -352,7 +359,7 @@ module tb_clock_monitor;
     write_register(CLOCK_EVENTS, 32'h8);
 
     // an event wins over a clear of the same bit in the same cycle
-    $display("event against clear");
+    begin_step("event against clear");
     write_register(CLOCK_MASK, 32'h2);
     expect_register("before the latency measurement", CLOCK_EVENTS, 32'h0);
     to_cycle(osc_cycle + 4);

@@ -58,7 +58,14 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 25) $display("ERROR %t: %s", $realtime, text);
+    if (errors <= 2000) $display("ERROR %t: [%s] %s", $realtime, step_name, text);
+  endtask
+
+  string step_name = "start";
+
+  task automatic begin_step(input string name);
+    step_name = name;
+    $display("%s, %0d errors so far", name, errors);
   endtask
 
   function automatic int trim_of(int lane);
@@ -312,7 +319,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     rst = 0;
 
     // hold the lanes while enable is low
-    $display("trims pending with enable low");
+    begin_step("trims pending with enable low");
     set_trims(20, -29, 87, -10);
     repeat (20 * PERIOD) @(posedge clk);
     for (int i = 0; i < LANES; i++) begin
@@ -322,7 +329,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     if (settled) fail("settled with trims pending");
 
     // reach positive and negative trims, two of them at the ends exactly
-    $display("trims +20, -29, +87, -10");
+    begin_step("trims +20, -29, +87, -10");
     drive_point();
     enable = 1;
     wait_settled("first trims");
@@ -332,7 +339,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     expect_lane("first trims", 3, -10, 0);
 
     // run two lanes into the ends
-    $display("trims beyond both ends");
+    begin_step("trims beyond both ends");
     set_trims(-12, 5, -40, 3);
     wait_settled("lane 0 past zero");
     expect_lane("lane 0 past zero", 0, -11, 1);
@@ -348,7 +355,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     if (rises[0] + rises[3] != moves_before) fail("a lane at its limit kept stepping");
 
     // bring the trims back inside the range
-    $display("trims brought back");
+    begin_step("trims brought back");
     set_trims(-5, 5, -40, 3);
     wait_settled("trims back");
     expect_lane("trims back", 0, -5, 0);
@@ -361,7 +368,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     expect_lane("lane 3 the other way", 3, -2, 0);
 
     // reverse a lane in mid-move
-    $display("reversal in mid-move");
+    begin_step("reversal in mid-move");
     set_trims(-5, 60, -40, -2);
     repeat (10 * PERIOD + 5) @(posedge clk);
     set_trims(-5, -20, -40, -2);
@@ -369,7 +376,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     expect_lane("reversal", 1, -20, 0);
 
     // pause the steps with enable at random points of the period
-    $display("enable toggled in mid-period");
+    begin_step("enable toggled in mid-period");
     set_trims(60, 50, -30, -90);
     for (int n = 0; n < 60; n++) begin
       drive_point();
@@ -385,7 +392,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     expect_lane("enable toggled", 3, -90, 0);
 
     // reset in mid-step, the DELAYF reloads
-    $display("reset in mid-move");
+    begin_step("reset in mid-move");
     set_trims(-60, 90, 80, 0);
     repeat (5 * PERIOD + STEP_CYCLES + 3) @(posedge clk);
     reset_for(2);
@@ -397,7 +404,7 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
     expect_lane("after reset", 3, 0, 0);
 
     // random trims, enables and resets
-    $display("random trims, enable and resets");
+    begin_step("random trims, enable and resets");
     for (int n = 0; n < 120; n++) begin
       int choice;
       choice = $urandom_range(0, 9);

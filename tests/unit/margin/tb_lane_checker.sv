@@ -23,7 +23,14 @@ module tb_lane_checker;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 40) $display("ERROR %t: %s", $realtime, text);
+    if (errors <= 2000) $display("ERROR %t: [%s] %s", $realtime, step_name, text);
+  endtask
+
+  string step_name = "start";
+
+  task automatic begin_step(input string name);
+    step_name = name;
+    $display("%s, %0d errors so far", name, errors);
   endtask
 
   // PRBS-7 generator, state[0] the most recent bit
@@ -154,6 +161,7 @@ module tb_lane_checker;
 
   snap_t  snap, first_part, second_part;
   longint lock_word, first_lock, reference_lock;
+  int     first_offset;
   int     pulses, total, straddle [3][2];
   int     results [8];
 
@@ -174,7 +182,7 @@ module tb_lane_checker;
     end
 
     // lock on a clean pattern from several seeds and start points
-    $display("lock on a clean pattern");
+    begin_step("lock on a clean pattern");
     for (int k = 0; k < 6; k++) begin
       logic [6:0] seed;
       seed = k == 0 ? 7'h01 : k == 1 ? 7'h22 : k == 2 ? 7'h44 : k == 3 ? 7'h08 : k == 4 ? 7'h7F : 7'h40;
@@ -193,7 +201,7 @@ module tb_lane_checker;
     end
 
     // lock after random data, which may have started a false verify
-    $display("lock after random data");
+    begin_step("lock after random data");
     for (int n = 0; n < 20; n++) begin
       restart(1);
       source = RANDOM;
@@ -207,7 +215,7 @@ module tb_lane_checker;
     end
 
     // a bit error while seeding or verifying is never counted and restarts the seed
-    $display("bit errors before the lock");
+    begin_step("bit errors before the lock");
     restart(1);
     start_pattern(7'h22);
     wait_lock("reference lock", reference_lock);
@@ -226,7 +234,7 @@ module tb_lane_checker;
     end
 
     // count planted errors at known rates, once each
-    $display("planted errors at known rates");
+    begin_step("planted errors at known rates");
     for (int k = 0; k < 3; k++) begin
       int period, count;
       period = k == 0 ? 61 : k == 1 ? 11 : 97;
@@ -245,7 +253,7 @@ module tb_lane_checker;
     end
 
     // two and three errors in one word, one such word in every 8 words
-    $display("several errors in one word");
+    begin_step("several errors in one word");
     for (int k = 0; k < 3; k++) begin
       logic [3:0] mask;
       mask = k == 0 ? 4'b1001 : k == 1 ? 4'b0111 : 4'b1110;
@@ -260,7 +268,7 @@ module tb_lane_checker;
     end
 
     // four errors in one word drop the lock, and the checker seeds again
-    $display("burst of four errors");
+    begin_step("burst of four errors");
     restart(1);
     start_pattern(7'h01);
     wait_lock("burst lock", lock_word);
@@ -275,9 +283,35 @@ module tb_lane_checker;
     take(0, snap);
     expect_snap("after the clear", snap, 0, 1, 0, 0);
 
+    // find the first word compared in lock: a bit error there counts, one in the last verified
+    // word seeds again and counts nothing
+    begin_step("first word in lock");
+    restart(1);
+    start_pattern(7'h01);
+    wait_lock("first word lock", reference_lock);
+    first_offset = 99;
+    for (int offset = -5; offset <= 1; offset++) begin
+      restart(1);
+      start_pattern(7'h01);
+      planted[reference_lock + offset] = 4'b0001 << (offset & 3);
+      wait_words(reference_lock + 40);
+      take(0, snap);
+      expect_snap("single error near the lock", snap, -1, 1, 0, 0);
+      checks++;
+      if (snap.errors == 1 && first_offset == 99) first_offset = offset;
+      else if (snap.errors != (first_offset == 99 ? 0 : 1))
+        fail($sformatf("error %0d words from the lock shows counted %0d times", offset, snap.errors));
+    end
+    $display("  first word in lock is word %0d of the pattern, %0d from the lock showing", reference_lock + first_offset,
+             first_offset);
+    checks++;
+    if (first_offset == 99) fail("no single error near the lock was counted");
+    else if (reference_lock + first_offset < 10)
+      fail($sformatf("locked from word %0d, before seven seed bits and 32 verified bits", reference_lock + first_offset));
+
     // windows of 8 words from the lock: two errors in each of two neighbouring words drop the
     // lock unless the two words fall in different windows
-    $display("window sweep");
+    begin_step("window sweep");
     foreach (straddle[delay_index, base_index]) begin
       int delay, base, no_drop;
       delay = delay_index == 0 ? 0 : delay_index == 1 ? 3 : 5;
@@ -312,10 +346,11 @@ module tb_lane_checker;
     checks++;
     foreach (straddle[d, b])
       if (straddle[d][b] != straddle[0][0]) fail($sformatf("window boundaries do not follow the lock: %p", straddle));
-    if (straddle[0][0] < 4) fail($sformatf("window boundary %0d words after the lock shows", straddle[0][0]));
+    if (straddle[0][0] != ((first_offset - 1) % 8 + 8) % 8)
+      fail($sformatf("window boundary at word %0d of the lock's windows", (straddle[0][0] - first_offset + 1 + 16) % 8));
 
     // a lane stuck low never locks, the all-zero seed is refused
-    $display("lane stuck low, lane stuck high, random data");
+    begin_step("lane stuck low, lane stuck high, random data");
     restart(1);
     take(1, snap);
     tick(3000);
@@ -358,7 +393,7 @@ module tb_lane_checker;
     expect_snap("lane still low after the clear", snap, 0, 0, 0, 1);
 
     // normal mode counts code errors and ignores the pattern
-    $display("normal mode");
+    begin_step("normal mode");
     restart(0);
     start_pattern(7'h44);
     rate_first = 40;
@@ -389,7 +424,7 @@ module tb_lane_checker;
     expect_snap("code errors in test mode", snap, 0, 1, 0, 0);
 
     // an event in the clear cycle counts after the clear
-    $display("clear and snapshot at one edge");
+    begin_step("clear and snapshot at one edge");
     restart(0);
     take(1, snap);
     for (int offset = -3; offset <= 3; offset++) begin
@@ -448,7 +483,7 @@ module tb_lane_checker;
     end
 
     // nothing lost or counted twice across repeated clears
-    $display("clears under continuous errors");
+    begin_step("clears under continuous errors");
     restart(0);
     take(1, snap);
     pulses = 0;
@@ -507,7 +542,7 @@ module tb_lane_checker;
     // saturate at 0xFFFF
     // Each count is read a few cycles after the last pulse, so the checker's input stage has
     // counted it before the snapshot edge.
-    $display("saturation");
+    begin_step("saturation");
     restart(0);
     take(1, snap);
     code_error = 1;
@@ -547,7 +582,7 @@ module tb_lane_checker;
     expect_snap("70000 bit errors", snap, 65535, 1, 0, 0);
 
     // a change of test mode seeds again and keeps the counts
-    $display("test mode change");
+    begin_step("test mode change");
     restart(1);
     start_pattern(7'h01);
     wait_lock("mode lock", lock_word);
@@ -583,7 +618,7 @@ module tb_lane_checker;
     expect_snap("code error after leaving test mode", snap, 3, -1, -1, -1);
 
     // a reset clears the counts
-    $display("reset");
+    begin_step("reset");
     restart(1);
     take(0, snap);
     expect_snap("after reset", snap, 0, 0, 0, 1);

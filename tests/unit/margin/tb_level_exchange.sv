@@ -41,7 +41,14 @@ module tb_level_exchange;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 40) $display("ERROR %t: %s", $realtime, text);
+    if (errors <= 2000) $display("ERROR %t: [%s] %s", $realtime, step_name, text);
+  endtask
+
+  string step_name = "start";
+
+  task automatic begin_step(input string name);
+    step_name = name;
+    $display("%s, %0d errors so far", name, errors);
   endtask
 
   // Destination status
@@ -282,12 +289,12 @@ module tb_level_exchange;
     @(negedge dst_clk) dst_rst = 0;
 
     // steady rounds, 90 and 125 MHz
-    $display("rounds at 90 and 125 MHz");
+    begin_step("rounds at 90 and 125 MHz");
     run_levels(30us, 30);
     if (rounds < 50) fail($sformatf("only %0d rounds", rounds));
 
     // drifting clocks, each side faster in turn
-    $display("%s, %0d errors so far", "drifting clocks", errors);
+    begin_step("drifting clocks");
     drift = 1;
     run_levels(40us, 30);
     drift = 0;
@@ -299,7 +306,7 @@ module tb_level_exchange;
     drift = 1;
 
     // destination resets in mid-round, with the levels moving or still
-    $display("%s, %0d errors so far", "destination resets", errors);
+    begin_step("destination resets");
     for (int n = 0; n < 150; n++) begin
       if (n % 3 == 0) present(random_level());
       #($urandom_range(0, 2 * int'(ROUND_BOUND)) * 1ns);
@@ -309,7 +316,7 @@ module tb_level_exchange;
     end
 
     // destination clock stopped, with and without its reset
-    $display("%s, %0d errors so far", "destination clock stops", errors);
+    begin_step("destination clock stops");
     for (int n = 0; n < 40; n++) begin
       bit with_reset;
       with_reset = n % 2 == 0;
@@ -328,7 +335,7 @@ module tb_level_exchange;
     end
 
     // levels moving during resets
-    $display("%s, %0d errors so far", "resets with moving levels", errors);
+    begin_step("resets with moving levels");
     fork
       run_levels(40us, 20);
       repeat (60) begin
