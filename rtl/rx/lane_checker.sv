@@ -25,65 +25,81 @@ module lane_checker (
   // predict four bits from the own generator
   // s[0] is the most recent bit and the next one is s[5] ^ s[6], so a word of four bits needs
   // only the state at its start. word[0] is the earliest bit.
+  check_t     check;
+  logic       seed_full;
   logic [6:0] state;
   logic [3:0] predicted;
   logic [6:0] seeded;
   logic [6:0] advanced;
-  logic [3:0] wrong;
-  logic [2:0] wrong_count;
+  logic       seed_taken;
 
   always_comb begin
-    predicted   = {state[3] ^ state[2], state[4] ^ state[3], state[5] ^ state[4], state[6] ^ state[5]};
-    seeded      = {state[2:0], word[0], word[1], word[2], word[3]};
-    advanced    = {state[2:0], predicted[0], predicted[1], predicted[2], predicted[3]};
-    wrong       = word ^ predicted;
-    wrong_count = 3'($countones(wrong));
+    predicted  = {state[3] ^ state[2], state[4] ^ state[3], state[5] ^ state[4], state[6] ^ state[5]};
+    seeded     = {state[2:0], word[0], word[1], word[2], word[3]};
+    advanced   = {state[2:0], predicted[0], predicted[1], predicted[2], predicted[3]};
+    seed_taken = check == SEED && seed_full && seeded != 7'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !test_mode)
+      state <= '0;
+    else
+      state <= check == SEED ? seeded : advanced;
+  end
+
+  // count the wrong bits a cycle later
+  // The decisions act on the word before, so a word compared in VERIFY or LOCKED is judged by
+  // the state of the next cycle, and a word judged after a return to SEED is ignored.
+  logic [2:0] wrong_count;
+  logic       compared;
+
+  always_ff @(posedge clk) begin
+    wrong_count <= 3'($countones(word ^ predicted));
+    compared    <= check != SEED;
   end
 
   // seed, verify and track the pattern
   // Normal mode holds the checker in SEED, so a change of the mode always seeds again. A lock
   // is dropped at the word that brings the errors of its 8-word window to four.
-  check_t     check, check_next;
-  logic       seed_full;
+  check_t     check_next;
   logic [2:0] words;
-  logic [2:0] window_errors;
+  logic [1:0] window_errors;
   logic [3:0] window_sum;
+  logic       judged;
   logic       drop;
 
-  assign window_sum = {1'b0, window_errors} + {1'b0, wrong_count};
-  assign drop       = check == LOCKED && window_sum >= 4'd4;
+  assign judged     = compared && check != SEED;
+  assign window_sum = {2'b00, window_errors} + {1'b0, wrong_count};
+  assign drop       = judged && check == LOCKED && window_sum >= 4'd4;
 
   always_comb begin
     check_next = check;
     if (rst || !test_mode)
       check_next = SEED;
-    else
-      case (check)
-        SEED:    if (seed_full && seeded != 7'd0) check_next = VERIFY;
-        VERIFY:  if (wrong != 4'd0) check_next = SEED;
-                 else if (words == 3'd7) check_next = LOCKED;
-        default: if (drop) check_next = SEED;
-      endcase
+    else if (seed_taken)
+      check_next = VERIFY;
+    else if (judged && check == VERIFY && wrong_count != 3'd0)
+      check_next = SEED;
+    else if (judged && check == VERIFY && words == 3'd7)
+      check_next = LOCKED;
+    else if (drop)
+      check_next = SEED;
   end
 
   always_ff @(posedge clk) begin
     check <= check_next;
-    if (rst || !test_mode || (check_next == SEED && check != SEED))
+    if (rst || !test_mode || check != SEED)
       seed_full <= 1'b0;
-    else if (check == SEED)
+    else
       seed_full <= 1'b1;
     if (check_next != check)
       words <= '0;
-    else
+    else if (judged)
       words <= words + 3'd1;
-    if (check != LOCKED || words == 3'd7)
+    if (check != LOCKED || (judged && words == 3'd7))
       window_errors <= '0;
-    else
-      window_errors <= window_sum[2:0];
-    if (rst || !test_mode)
-      state <= '0;
-    else
-      state <= check == SEED ? seeded : advanced;
+    else if (judged)
+      window_errors <= window_sum[1:0];
   end
 
   // count errors of the mode
@@ -93,7 +109,7 @@ module lane_checker (
     if (rst)
       increment <= '0;
     else if (test_mode)
-      increment <= check == LOCKED ? wrong_count : 3'd0;
+      increment <= judged && check == LOCKED ? wrong_count : 3'd0;
     else
       increment <= {2'b00, code_error};
 

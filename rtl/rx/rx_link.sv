@@ -37,17 +37,14 @@ module rx_link
 );
 
   // decode each lane
+  // Test mode and the realignment after it hold the decoders, deskew and deframer in reset, so
+  // the carriers see a lock loss. The hold is also set by the domain reset.
   logic [7:0]      lane_locked;
   logic [7:0]      char_valid;
   logic [7:0][7:0] char_data;
   logic [7:0]      char_k;
   logic [7:0]      char_error;
-  logic            lanes_hold;
   logic            lane_reset;
-
-  // Test mode and the realignment after it hold the decoders, deskew and deframer in reset, so
-  // the carriers see a lock loss.
-  assign lane_reset = rst || lanes_hold;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
     rx_lane lane (
@@ -77,7 +74,7 @@ module rx_link
     .lane_bits       (lane_bits),
     .char_valid      (char_valid),
     .char_error      (char_error),
-    .lanes_hold      (lanes_hold),
+    .lanes_hold      (lane_reset),
     .snap_lane       (snap_lane),
     .snap_bits       (snap_bits)
   );

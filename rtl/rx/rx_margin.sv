@@ -21,27 +21,49 @@ module rx_margin (
 
   // take the test mode and hold the lanes
   // The lanes stay held after a reset or a test mode until every lane has reached its trim or
-  // its limit, so the comma search never starts on a lane that is still moving.
+  // its limit, so the comma search never starts on a lane that is still moving. The controller's
+  // flags are registered for timing, so the cycle after a load, when they still describe the old
+  // trims, must not release the lanes.
   logic       test_mode;
   logic       realigned;
-  logic [7:0] reached;
+  logic       load_seen;
+  logic [7:0] reached, reached_held;
   logic [7:0] limit;
-  logic       settled;
+  logic       settled, settled_held;
+
+  logic realigned_next;
+
+  always_comb begin
+    realigned_next = realigned;
+    if (margin_ctl[64] && !test_mode)
+      realigned_next = 1'b0;
+    else if (margin_valid && settled_held && !load_seen && !test_mode)
+      realigned_next = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      test_mode <= 1'b0;
-      realigned <= 1'b0;
+      test_mode    <= 1'b0;
+      realigned    <= 1'b0;
+      load_seen    <= 1'b0;
+      reached_held <= '0;
+      settled_held <= 1'b0;
     end else begin
-      test_mode <= margin_ctl[64];
-      if (margin_ctl[64] && !test_mode)
-        realigned <= 1'b0;
-      else if (margin_valid && settled && !test_mode)
-        realigned <= 1'b1;
+      test_mode    <= margin_ctl[64];
+      realigned    <= realigned_next;
+      load_seen    <= margin_load;
+      reached_held <= reached;
+      settled_held <= settled;
     end
   end
 
-  assign lanes_hold = test_mode || !realigned;
+  // The hold resets the decoders, deskew and deframer in place of the domain reset, so it is
+  // set at once by that reset and drives them from a flop.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      lanes_hold <= 1'b1;
+    else
+      lanes_hold <= margin_ctl[64] || !realigned_next;
 
   // step the lane delays
   logic [7:0][7:0] trim;
@@ -71,19 +93,16 @@ module rx_margin (
   // take a snapshot on a new toggle
   // The echo changes one edge ahead of the copy, which the core reads only after the echo has
   // crossed back, many cycles later.
-  logic load_seen;
   logic snap_toggle;
   logic snap_take;
   logic snap_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      load_seen   <= 1'b0;
       snap_toggle <= 1'b0;
       snap_take   <= 1'b0;
       snap_clear  <= 1'b0;
     end else begin
-      load_seen  <= margin_load;
       snap_take  <= load_seen && margin_ctl[65] != snap_toggle;
       snap_clear <= load_seen && margin_ctl[65] != snap_toggle && margin_ctl[66];
       if (load_seen)
@@ -91,7 +110,9 @@ module rx_margin (
     end
   end
 
-  assign margin_status = {snap_toggle, settled, test_mode, limit, reached};
+  // The status is sampled two cycles after a load, so every bit must follow the new levels
+  // within one edge.
+  assign margin_status = {snap_toggle, settled_held, test_mode, limit, reached_held};
 
   // check every lane
   for (genvar i = 0; i < 8; i++) begin : g_check
