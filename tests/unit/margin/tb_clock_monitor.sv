@@ -82,14 +82,10 @@ module tb_clock_monitor;
   // Oscillator cycle count, for latencies
   longint osc_cycle = 0;
   longint irq_rise_cycle = -1, irq_fall_cycle = -1;
-  realtime irq_rise_time = 0;
 
   always @(posedge osc_clk) osc_cycle = osc_cycle + 1;
 
-  always @(posedge irq) begin
-    irq_rise_cycle = osc_cycle;
-    irq_rise_time = $realtime;
-  end
+  always @(posedge irq) irq_rise_cycle = osc_cycle;
 
   always @(negedge irq) irq_fall_cycle = osc_cycle;
 
@@ -188,7 +184,6 @@ module tb_clock_monitor;
   endtask
 
   realtime latency, stop_latency_max = 0, core_latency_max = 0;
-  logic [31:0] value;
   longint event_latency, clear_latency;
 
   initial begin

@@ -93,7 +93,6 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
   longint cycle = 0;
   longint first_active = -1;
   bit     loadn_done = 0;
-  bit     reset_seen = 0;
   int     since_reset = 0;
   longint first_rise = -1;
   bit     enable_1 = 0;
@@ -108,7 +107,6 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
   longint deadline [LANES];
   int     end_wait [LANES];
   int     rises [LANES];
-  bit     loadn_rise_checked = 0;
 
   initial
     for (int i = 0; i < LANES; i++) begin
@@ -124,12 +122,10 @@ module tb_delay_control #(parameter int STEP_CYCLES = 8);
   always @(negedge clk) begin
     // follow the reset and the LOADN pulse
     if (rst) begin
-      reset_seen = 1;
       first_active = -1;
       loadn_done = 0;
       since_reset = 0;
       first_rise = -1;
-      loadn_rise_checked = 0;
       for (int i = 0; i < LANES; i++) deadline[i] = -1;
     end else begin
       since_reset++;
