@@ -77,15 +77,17 @@ pnr: synth
 	flow/stage.sh pnr-seed$(SEED) $(BUILD)/stamps "$(PNR_INPUTS)" "$(PNR_OUTPUTS:%=$(BUILD)/pnr/seed$(SEED)/%)" -- \
 	  $(PNR_RUN) $(BUILD)/pnr/seed$(SEED) $(SEED) $(PNR_MODE)
 
+SEEDS ?= 1 2 3 4
+
 seeds: synth
-	@echo "== place and route, seeds 1 to 4 side by side, at most $(PNR_TIME_LIMIT) s each"
+	@echo "== place and route, seeds $(SEEDS) side by side, at most $(PNR_TIME_LIMIT) s each"
 	@mkdir -p $(BUILD)/pnr
-	for s in 1 2 3 4; do \
+	for s in $(SEEDS); do \
 	  echo "pnr: seed $$s started, output in $(BUILD)/pnr/seed$$s.out"; \
 	  flow/stage.sh pnr-seed$$s $(BUILD)/stamps "$(PNR_INPUTS)" "$(PNR_OUTPUTS:%=$(BUILD)/pnr/seed$$s/%)" -- \
 	    $(PNR_RUN) $(BUILD)/pnr/seed$$s $$s $(PNR_MODE) > $(BUILD)/pnr/seed$$s.out 2>&1 & \
 	done; wait
-	flow/timing_summary.py $(foreach s,1 2 3 4,$(BUILD)/pnr/seed$(s)/report.json)
+	flow/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
 
 # clock-domain crossings of the netlist, and of the routed run of SEED
 crossings-netlist: synth

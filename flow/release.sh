@@ -13,7 +13,7 @@ cd "$root"
 build=${BUILD:-build}
 out=$build/release
 seed=${SEED:-4}
-steps=${RELEASE_STEPS:-"synth seeds test full-frame full-frame-qam1024 full-frame-dss full-size input-limit coverage fourstate gate-sim crossings bitstream"}
+steps=${RELEASE_STEPS:-"synth seeds seeds-margin router-margin test full-frame full-frame-qam1024 full-frame-dss full-size input-limit coverage fourstate gate-sim crossings bitstream"}
 
 # Every full-size case but the full frames. front_loaded_full_at_strobe runs on its own, because it
 # shows a limit of the input budget and is expected to fail.
@@ -91,22 +91,42 @@ step_wait() {
   record "$name" "$result" $((SECONDS - background_start[$name])) "$figures_command"
 }
 
-# Accept the seeds when the committed seed and at least one other meet every clock, hold included,
-# without --timing-allow-fail, as the release rule asks, and show all four.
-seeds_rule() {
-  make seeds BUILD="$build" PNR_MODE=release || true
-  local committed=no others=0
-  for s in 1 2 3 4; do
+# report each seed of a list as met or not, and count the misses
+seed_results() {
+  local missed=0
+  for s in "$@"; do
     if [ "$(cat "$build/pnr/seed$s/status" 2>/dev/null)" = 0 ] &&
        flow/timing_summary.py "$build/pnr/seed$s/report.json" > /dev/null; then
       echo "seed $s: met"
-      [ "$s" = "$seed" ] && committed=yes || others=$((others + 1))
     else
       echo "seed $s: missed or failed (status $(cat "$build/pnr/seed$s/status" 2>/dev/null || echo none))"
+      missed=$((missed + 1))
     fi
-    grep -E 'Max frequency for clock|Hold/min time violations' "$build/pnr/seed$s/nextpnr.log" | tail -6
+    grep -E 'Max frequency for clock|Hold/min time violations' "$build/pnr/seed$s/nextpnr.log" | tail -7
   done
-  [ $committed = yes ] && [ $others -ge 1 ]
+  return $missed
+}
+
+# Accept the seeds only when all four meet every clock, hold included, without
+# --timing-allow-fail, which is more than the general release rule of the committed seed and one
+# other.
+seeds_rule() {
+  make seeds BUILD="$build" PNR_MODE=release || true
+  seed_results 1 2 3 4
+}
+
+# Seeds 5 to 8 of the same netlist measure how close router1 is to a stall. The router-margin step
+# counts the seeds of the eight that missed and fails above one.
+seeds_margin_rule() {
+  make seeds BUILD="$build" PNR_MODE=release SEEDS="5 6 7 8" || true
+  seed_results 5 6 7 8
+}
+
+router_margin_rule() {
+  local missed=0
+  seed_results 1 2 3 4 5 6 7 8 > /dev/null || missed=$?
+  echo "seeds missed of eight: $missed"
+  [ $missed -le 1 ]
 }
 
 # Check the crossings of every seed's routed design. A seed that left none has already failed the
@@ -141,6 +161,7 @@ if [ $failed -eq 0 ]; then
 else
   step seeds "$seeds_figures" seeds_rule
 fi
+step_background seeds-margin seeds_margin_rule
 step test "grep -E 'make test' $out/test.log | tail -1" \
   make test BUILD="$build"
 step full-frame "grep -E 'cases, [0-9]+ failed' $out/full-frame.log | tail -1" \
@@ -160,6 +181,8 @@ step fourstate "grep -E '^fourstate: (passed|FAIL)' $out/fourstate.log | tail -1
 step gate-sim "grep -E '^gate: (passed|FAIL)' $out/gate-sim.log | tail -1" \
   make gate-sim BUILD="$build"
 step_wait seeds "$seeds_figures"
+step_wait seeds-margin "grep -E '^seed [0-9]:' $out/seeds-margin.log"
+step router-margin "grep -E 'missed of eight' $out/router-margin.log" router_margin_rule
 step crossings "grep -E '^seed [0-9]:' $out/crossings.log | sed 's/, log in.*/;/'" crossings_rule
 step bitstream "ls -l $out/fallow_rm.bit | awk '{print \$5 \" bytes\"}'" \
   ecppack --compress "$build/pnr/seed$seed/fallow_rm.config" "$out/fallow_rm.bit"
