@@ -31,14 +31,12 @@ module delay_control #(
   assign tick = timer == TW'(STEP_CYCLES - 1);
 
   // decide each lane's way
+  // The compares are registered, which keeps them off the enables below. Every decision they feed
+  // is taken at least STEP_CYCLES cycles after the last step.
   always_comb
-    for (int i = 0; i < LANES; i++) begin
-      down[i]    = $signed(trim[i]) < $signed(applied[i]);
-      wants[i]   = applied[i] != trim[i];
-      reached[i] = !wants[i];
-    end
+    for (int i = 0; i < LANES; i++) reached[i] = applied[i] == trim[i];
 
-  assign settled = loaded && &(reached | limit);
+  assign settled = loaded && stepping == '0 && &(reached | limit);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -50,11 +48,17 @@ module delay_control #(
       direction  <= '0;
       stepping   <= '0;
       cflag_seen <= '0;
+      wants      <= '0;
+      down       <= '0;
       applied    <= '0;
       limit      <= '0;
     end else begin
       timer      <= tick ? '0 : timer + TW'(1);
       cflag_seen <= cflag;
+      for (int i = 0; i < LANES; i++) begin
+        down[i]  <= $signed(trim[i]) < $signed(applied[i]);
+        wants[i] <= applied[i] != trim[i];
+      end
 
       // release the load after one hold time
       if (!loaded) begin
@@ -72,10 +76,12 @@ module delay_control #(
               if (enable && wants[i] && !limit[i]) direction[i] <= down[i];
             end
 
-            // raise MOVE unless the cell is at its end
+            // raise MOVE unless the step is no longer wanted or the cell is at its end
             2'd1:
               if (stepping[i]) begin
-                if (cflag_seen[i]) begin
+                if (!enable || !wants[i] || down[i] != direction[i]) begin
+                  stepping[i] <= 1'b0;
+                end else if (cflag_seen[i]) begin
                   limit[i]    <= 1'b1;
                   stepping[i] <= 1'b0;
                 end else begin
@@ -84,11 +90,13 @@ module delay_control #(
               end
 
             // step at the fall of MOVE
-            2'd2:
+            2'd2: begin
+              stepping[i] <= 1'b0;
               if (move[i]) begin
                 move[i]    <= 1'b0;
                 applied[i] <= direction[i] ? applied[i] - 8'd1 : applied[i] + 8'd1;
               end
+            end
 
             default: ;
           endcase
