@@ -8,6 +8,10 @@ module tx_phy #(
   input  logic            divider_reset,
   output logic            word_clk,
   input  logic [1:0][15:0] lane_bits,
+  input  logic [1:0]      clock_loadn,
+  input  logic [1:0]      clock_move,
+  input  logic [1:0]      clock_direction,
+  output logic [1:0]      clock_cflag,
   output logic [1:0]      clk_pin,
   output logic [1:0][3:0] data_pin
 );
@@ -34,7 +38,7 @@ module tx_phy #(
 
     // data lanes
     // Every lane goes through a DELAYG at zero taps so that its insertion delay matches the
-    // clock lane, which differs only by CLOCK_DELAY taps.
+    // clock lane's DELAYF, which differs only by its tap count.
     for (genvar i = 0; i < 4; i++) begin : g_lane
       logic serial;
 
@@ -57,7 +61,8 @@ module tx_phy #(
 
     // forwarded clock
     // The pattern 1010 puts a clock edge on every data edge. CLOCK_DELAY taps then move the
-    // edges to the middle of the 2 ns bit (40 taps at an assumed 25 ps each).
+    // edges to the middle of the 2 ns bit (40 taps at an assumed 25 ps each), and the clock
+    // controller trims the DELAYF from there. Its control inputs are quasi-static and untimed.
     logic clock_serial;
 
     ODDRX2F #(.GSR("DISABLED")) clock_gearing (
@@ -71,9 +76,13 @@ module tx_phy #(
       .Q(clock_serial)
     );
 
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CLOCK_DELAY)) centre (
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CLOCK_DELAY)) centre (
       .A(clock_serial),
-      .Z(clk_pin[l])
+      .LOADN(clock_loadn[l]),
+      .MOVE(clock_move[l]),
+      .DIRECTION(clock_direction[l]),
+      .Z(clk_pin[l]),
+      .CFLAG(clock_cflag[l])
     );
   end
 

@@ -22,7 +22,9 @@ module tx_channel
   input  logic [27:0] rel_rdata,
   output logic        col_k,
   output logic [31:0] col_data,
-  output logic        late_pulse
+  output logic        late_pulse,
+  output logic        frame_done,
+  output logic        between_slots
 );
 
   localparam logic [7:0] START_CHAR = 8'hFB;   // K27.7
@@ -42,7 +44,7 @@ module tx_channel
   logic [11:0] emit_index, fetch_index, last_index, read_addr;
   logic [11:0] frame_base, available, mask_end;
   logic [31:0] word, synth_word, trailer_word, next_word, emit_word;
-  logic        is_last, written;
+  logic        is_last, written, slot_closed;
   logic [31:0] crc, crc_data;
   logic [2:0]  crc_bytes;
 
@@ -69,6 +71,11 @@ module tx_channel
   // Start no frame in the first cycle of the reset, whose pending flag is still the old one
   assign take = step && state == IDLE && pending && !buffer_rst;
   assign rel_rready = take;
+
+  // A slot is closed once the frame of its symbol 13 has ended, and the link counts as
+  // between slots until its first frame after a reset. The entry flag is the unfiltered one,
+  // so an entry that waits for a discarded frame keeps the channel busy.
+  assign between_slots = state == IDLE && !queued && slot_closed;
 
   // Words known to be written in the current frame. A difference in the top quarter is a
   // count still behind the frame start, which happens only briefly after a frame change.
@@ -200,9 +207,12 @@ module tx_channel
       fb_re <= 1'b0;
       fb_raddr <= '0;
       late_pulse <= 1'b0;
+      frame_done <= 1'b0;
+      slot_closed <= 1'b1;
     end else begin
       fb_re <= 1'b0;
       late_pulse <= 1'b0;
+      frame_done <= 1'b0;
 
       if (step) begin
         case (state)
@@ -279,6 +289,8 @@ module tx_channel
             col_data <= {4{END_CHAR}};
             state <= GAP;
             gap_done <= 1'b0;
+            frame_done <= 1'b1;
+            slot_closed <= entry_symbol == 4'd13;
           end
 
           default: begin

@@ -61,7 +61,8 @@ module tb_tx_link;
     .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
     .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
     .rel_rvalid, .rel_rready, .rel_rdata,
-    .lane_bits, .late_pulse
+    .lane_bits, .late_pulse,
+    .test_request(1'b0), .test_active(), .discard_pulse()
   );
 
   // Plant a line bit error (+flip_cycle=N), a wrong expected word (+bad_expect) or an early
