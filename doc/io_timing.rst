@@ -68,11 +68,13 @@ Output links
 
 Each lane leaves through an ODDRX2F on the shared transmit edge clock, D0 first. The forwarded clock
 is a fifth lane of the same kind that sends the pattern 1010, so it has an edge at every bit
-boundary. A DELAYG of 40 taps then moves the clock edges to the middle of the bit, and every data
-lane passes a DELAYG at zero taps so that the two paths differ only by those 40 taps.
+boundary. The clock lane then passes a DELAYF in USER_DEFINED mode, which starts at 40 taps
+(DEL_VALUE 40) and moves the clock edges to the middle of the bit, because half a UI is 1,000 ps
+and a tap is 25 ps (assumed). Every data lane passes a DELAYG at zero taps, so the two paths differ
+only by the taps of the clock lane.
 
-The modulation device therefore sees a 250 MHz clock with each edge nominally 1.0 ns after a data
-transition, and samples on both edges.
+At a trim of zero the modulation device therefore sees a 250 MHz clock with each edge nominally
+1.0 ns after a data transition, and samples on both edges.
 
 ========================================================  =========  =======
 Item                                                      Each side  Note
@@ -88,12 +90,90 @@ data valid around each clock edge at the receiver         550 ps
 
 The modulation device must need less than 550 ps of setup and of hold at its pins. The two output
 links share one edge clock, but each forwards its own clock from the bank of its data, so the skew
-between the links does not matter.
+between the links does not matter. The first line of the budget is the reason for the clock trim
+below: once you have measured the clock phase on your board, you can move the clock edges back to
+the middle of the eye.
 
 The clock lane runs whenever the edge clock runs, also between frames. It stops during the transmit
 start-up sequence, about 5.2 us after power-up and after every loss of the transmit clock, and both
 links stop together. After the clock returns the modulation device must find the K28.5 and K28.1
 idle columns again.
+
+Clock trim
+~~~~~~~~~~
+
+You set the phase of each output clock with a signed trim in taps (TX_CLOCK_TRIM), counted from the
+start value of 40 taps. A positive trim delays the clock edges against the data. The DELAYF holds
+0 to 127 taps, so the trim runs from -40 to +87 taps, -1.0 ns to +2.175 ns at the assumed tap size.
+A trim beyond that range stops the cell at its end and reports the limit.
+
+==========================  ===============================================================
+Register                    Use for the output clock
+==========================  ===============================================================
+TX_CLOCK_TRIM               trim of each link in bits 7-0 and 15-8, reached and limit flags
+LINK_TEST_STATUS 12-13      the trim of link l is applied (reached or at the limit)
+==========================  ===============================================================
+
+A delay controller in the transmit word-clock domain drives the DELAYF of each link. After every
+transmit reset it holds LOADN low for 8 word-clock cycles, which loads the 40 taps, and then steps
+the cell one tap at a time towards the trim. A step takes 32 word-clock cycles (256 ns): DIRECTION
+is set, MOVE rises 8 cycles later and falls 8 cycles after that, and the cell steps at the fall.
+nextpnr does not time these inputs of the DELAYF. Each of them is held for at least 64 ns before the
+next one changes, so they are quasi-static.
+
+A clock lane moves only while its link sends no frames:
+
+* After a transmit reset, the whole transmit domain stays in reset until the register levels have
+  arrived from the core and both clock lanes have reached their trims (or their limits) for a
+  whole step period. Only then can the first frame start. The data lanes are low meanwhile. A trim
+  of +87 taps adds 22.3 us to the transmit start-up, and a trim of zero less than 1 us.
+* In test mode (below), the clock lane of that link steps to its trim while the link sends the
+  test pattern. The link leaves test mode only once its clock lane has reached the trim.
+
+A trim that you write at any other time is kept and takes effect at the next test mode of that
+link or at the next transmit reset. Because the register levels are taken again after every reset
+of the transmit domain, a trimmed clock is trimmed again after a loss of the transmit clock without
+any host action. The transmit domain waits for those levels, so it does not leave reset while
+clk_core is stopped.
+
+Test mode
+~~~~~~~~~
+
+When you set the test-mode bit of an output link (LINK_TEST bit 4 + l), the link sends the PRBS-7
+pattern (x^7 + x^6 + 1) on its four data lanes at 500 Mb/s, without 8b/10b coding, and its clock
+lane keeps running. LINK_TEST_STATUS bit 4 + l is set while the link sends the pattern. Each lane
+runs its own generator, whose state holds the last seven bits with the latest in bit 0. The next
+bit is bit 5 XOR bit 6 of the state, so b[n] = b[n-6] XOR b[n-7]. At each entry into test mode
+every lane starts from its own state, and the first bit that it sends is the one that this state
+predicts. The bits leave in time order through D0 to D3 of the ODDRX2F, as data do.
+
+====  =====
+Lane  Start
+====  =====
+0     0x01
+1     0x22
+2     0x44
+3     0x08
+====  =====
+
+The link enters and leaves test mode only between two slots, so the modulation device never
+receives part of a slot. Both channels must be idle with no release waiting, and the last frame of
+each must have been symbol 13 of its slot, or no frame at all since the transmit reset. Symbol 13
+of a slot is released after the next strobe, so the change comes after that frame and before
+symbol 0 of the next slot, R0 after that strobe. It therefore takes effect within one slot (1 ms)
+of your write. When you leave test mode while the clock lane is still stepping, the link leaves at
+the first slot boundary after the trim is reached. The pattern replaces whole pairs of columns, so
+it starts and ends on a character boundary of every lane.
+
+In test mode the carriers keep running. Every frame is read from the symbol buffer and retired as
+usual, and it is counted in TX_DISCARDED instead of being sent. A late frame is still counted in
+FRAME_LATE. The running disparity of each lane is held while the pattern is sent, so the 8b/10b
+stream after test mode continues from the last character before it. The first columns after test
+mode are idle columns.
+
+To scan the phase of an output clock, you keep its link in test mode, step the trim through its
+range and check the pattern at the receiving end for each trim, either in the modulation device or
+in an input link of the board through a loopback fixture.
 
 QSPI host bus
 -------------
