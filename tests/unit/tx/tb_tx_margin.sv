@@ -206,7 +206,7 @@ module tb_tx_margin;
     repeat (60) @(negedge clk);
     host_ctl = levels(30, -2, 0, 0);
     @(negedge test_request[0]);
-    fall_taps = taps[0];
+    #1 fall_taps = taps[0];
     $display("%0t ps: link 0 test request fell at %0d taps", $time, fall_taps);
     if (fall_taps != expected_taps(30))
       fail($sformatf("link 0 left test mode at %0d taps", fall_taps));
