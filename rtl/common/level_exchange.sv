@@ -39,8 +39,6 @@ module level_exchange #(
   );
 
   // run the rounds
-  // A destination reset clears its acknowledge, which can end the round in flight without a load.
-  // The next round then loads, so the source's view is wrong for one round at most.
   always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst) begin
       round      <= LOAD;
@@ -72,37 +70,49 @@ module level_exchange #(
   end
 
   // take the levels in the destination
-  logic       request_seen, request_last;
+  // The handshake flops of this side have no reset. A reset of the link domain, which can come at
+  // any point of a round, then neither loses nor invents an acknowledge, so the source's view of
+  // what was taken stays exact. Only the levels and their valid flag clear, and the next round,
+  // which follows within one round time, loads them again.
+  logic       request_seen, request_last, load_now;
   logic [1:0] answer_delay;
+
+  initial begin
+    request_last = 1'b0;
+    answer_delay = '0;
+    status_hold  = '0;
+    acknowledge  = 1'b0;
+  end
 
   sync_bits request_sync (
     .clk(dst_clk),
-    .rst(dst_rst),
+    .rst(1'b0),
     .d(request),
     .q(request_seen)
   );
 
-  assign dst_load = request_seen != request_last;
+  assign load_now = request_seen != request_last;
 
   // Return the status two cycles after the load, once it reflects the new levels.
+  always_ff @(posedge dst_clk) begin
+    request_last <= request_seen;
+    answer_delay <= {answer_delay[0], load_now};
+    if (answer_delay[1]) begin
+      status_hold <= dst_status;
+      acknowledge <= request_last;
+    end
+  end
+
   always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst) begin
-      request_last <= 1'b0;
-      dst_data     <= '0;
-      dst_valid    <= 1'b0;
-      answer_delay <= '0;
-      status_hold  <= '0;
-      acknowledge  <= 1'b0;
+      dst_data  <= '0;
+      dst_load  <= 1'b0;
+      dst_valid <= 1'b0;
     end else begin
-      answer_delay <= {answer_delay[0], dst_load};
-      if (dst_load) begin
-        request_last <= request_seen;
-        dst_data     <= held;
-        dst_valid    <= 1'b1;
-      end
-      if (answer_delay[1]) begin
-        status_hold <= dst_status;
-        acknowledge <= request_last;
+      dst_load <= load_now;
+      if (load_now) begin
+        dst_data  <= held;
+        dst_valid <= 1'b1;
       end
     end
   end
