@@ -92,7 +92,7 @@ module lane_checker (
       seed_full <= 1'b0;
     else
       seed_full <= 1'b1;
-    if (check_next != check)
+    if (seed_taken)
       words <= '0;
     else if (judged)
       words <= words + 3'd1;
