@@ -15,20 +15,69 @@ whose edges sit in the middle of every bit at its pins. The clock enters on the 
 drives the edge clock, and each lane is captured by an IDDRX2F on both edges of it. The IDDRX2F
 hands four bits to the 125 MHz word clock every cycle, the earliest in Q0.
 
-Each data lane passes a DELAYG that adds the insertion delay of the clock through the edge-clock
-tree, so the sampling edge stays in the middle of the bit at the IDDRX2F. nextpnr derives the tap
-count from the mode, and you can read it as DEL_VALUE of each IOLOGIC in the routed configuration
-(``fallow_rm.config`` of ``make pnr``).
+Each data lane passes a DELAYF before its IDDRX2F. At its start value the DELAYF adds the insertion
+delay of the clock through the edge-clock tree, so the sampling edge stays in the middle of the bit,
+as the DELAYG of release 1.3 did. nextpnr packs the DELAYF into the IOLOGIC of the pad and writes
+the tap count of DEL_MODE into the 7-bit DEL_VALUE of that IOLOGIC, which you can read in the routed
+configuration (``fallow_rm.config`` of ``make pnr``). The configuration holds no other delay
+setting, so a centred mode is nothing but a start value. DEL_VALUE is left at the symbolic DELAY0,
+because a numeric value replaces the start value that nextpnr derives from the mode.
 
-========  ===================  ====  =================================
-Link      DEL_MODE             Taps  Delay at 25 ps a tap (assumed)
-========  ===================  ====  =================================
-0         ECLK_CENTERED        11    0.28 ns
-1         ECLKBRIDGE_CENTERED  29    0.73 ns
-========  ===================  ====  =================================
+========  ===================  =====  ============  ===========================================
+Link      DEL_MODE             Start  Trim          Delay at 25 ps a tap (assumed)
+========  ===================  =====  ============  ===========================================
+0         ECLK_CENTERED        11     -11 to +116   0.28 ns at the start, 0 to 3.18 ns in all
+1         ECLKBRIDGE_CENTERED  29     -29 to +98    0.73 ns at the start, 0 to 3.18 ns in all
+========  ===================  =====  ============  ===========================================
 
-DEL_VALUE is left at the symbolic DELAY0, because a numeric value replaces the delay that nextpnr
-derives from the mode. The delays are fixed. Nothing in the RTL adjusts them at run time.
+Trims
+~~~~~
+
+The delay controller of each link works on the link's word clock. After every reset of that domain
+it holds LOADN low until 8 cycles after the reset, which loads the start value, and then steps each
+lane to its trim, a signed number of taps from the start value (RX_TRIM). The DELAYF steps one tap
+at the falling edge of MOVE, in the direction that DIRECTION has at that edge (low adds delay). The
+controller sets DIRECTION, raises MOVE 8 cycles later and lowers it 8 cycles after that, so a tap
+takes 32 cycles (256 ns) and all eight lanes step together. At tap 0 or 127 in the direction of
+travel the DELAYF raises CFLAG and ignores MOVE. The controller then stops that lane and reports its
+limit instead of the trim as reached, so a trim outside the range of the table leaves the lane at
+the end of its range.
+
+The lanes move only while the link carries no frames, in test mode and in the realignment after a
+reset of the link's domain or after test mode. The realignment holds the lane decoders, deskew and
+deframer in reset until every lane has reached its trim or its limit. A trim that you write while
+the link is aligned is taken at once but applied at the link's next test mode or realignment. The
+lanes are held because a step moves the sampling point while data pass, and the bits around it may
+be wrong.
+
+LOADN, MOVE and DIRECTION reach the IOLOGIC over general routing, and CFLAG leaves it the same way.
+nextpnr times these nets as if they were register pins of the IOLOGIC on its clock, which for the
+input lanes is the word clock at SCLK of the IDDRX2F, with a fixed setup time of 0.1 ns and a
+clock-to-output time of 0.5 ns that do not come from the timing database. The DELAYF has no such
+register, so these checks say nothing about the cell. The controller keeps the paths quasi-static
+instead. Outside a reset, every control input is held for at least 8 word-clock cycles (64 ns) on
+both sides of a change of any other, and CFLAG is sampled through a flop 8 cycles after the last
+change that can move it. No route on the device comes near 64 ns.
+
+Eye scan
+~~~~~~~~
+
+The trims let the host measure the eye of every lane and centre the lane in it. The host puts the
+link in test mode while the sender sends PRBS-7 on every lane, so that each lane's checker counts
+bit errors, and steps all eight lanes together through every trim of the range. At each trim it
+clears the counters, dwells for 65,536 bits (131 us) and reads the snapshot. The interface gives the
+procedure in register terms. A trim is error-free for a lane when the snapshot shows no errors, a
+lock and no dropped lock. The centre of the widest error-free run that touches neither end of the
+range becomes the lane's trim, and a lane without such a run is reported as not found and keeps its
+trim. The range of 3.2 ns holds a whole eye of up to 1.2 ns at any phase, and the scan takes about
+20 ms a link.
+
+The budget below holds at zero trims. After a scan the sampling point sits in the middle of the eye
+measured on the board, which removes the static part of the sender skew, the trace mismatch and the
+compensation error, but not their drift with temperature after the scan.
+
+Sampling window
+~~~~~~~~~~~~~~~
 
 The sampling window is half a UI on each side of the clock edge.
 
@@ -39,29 +88,38 @@ half UI                                                   1,000 ps
 sender skew between clock and data at its pins            150 ps     assumed
 board trace mismatch between clock and a lane             50 ps      assumed
 jitter and intersymbol interference not shared by clock   150 ps     assumed
-DELAYG compensation error over process and temperature    200 ps     assumed
+DELAYF compensation error over process and temperature    200 ps     assumed
 IDDRX2F setup or hold in the centred mode                 300 ps     assumed
 margin                                                    150 ps
 ========================================================  =========  =======
 
 The testbench checks this window in its IDDRX2F model. A data change less than 850 ps before or
 after an edge of the edge clock fails the run, and the bit sampled at that edge is made random. The
-850 ps are the half UI less the sender skew, so they hold every other item of the table. The
-models have no trace mismatch, jitter or DELAYG error, and the DELAYG adds no delay in the centred
-modes, so only the testbench sender moves a data edge against the clock. By default it puts every
-data edge exactly half a UI from the clock edges. With ``+fine_skew`` each lane gets its own offset
-of up to 145 ps from the centre of the eye, and lanes 0 and 1 of each link sit at the two ends. The
-5 ps below the budget's 150 ps allow for the simulator's 1 ps time step and for bits shortened by a
-sender running 100 ppm fast. ``+fine_skew_ps=155`` puts those two lanes 5 ps beyond the budget,
-and the run fails.
+850 ps are the half UI less the sender skew, so they hold every other item of the table. The models
+have no trace mismatch, jitter or DELAYF error. The DELAYF model delays by 25 ps a tap in every
+mode, and for the centred modes the testbench delays the forwarded clock of the link by the start
+value, so at zero trims a lane samples exactly as in release 1.3 and only the testbench sender moves
+a data edge against the clock. By default it puts every data edge exactly half a UI from the clock
+edges. With ``+fine_skew`` each lane gets its own offset of up to 145 ps from the centre of the eye,
+and lanes 0 and 1 of each link sit at the two ends. The 5 ps below the budget's 150 ps allow for the
+simulator's 1 ps time step and for bits shortened by a sender running 100 ppm fast.
+``+fine_skew_ps=155`` puts those two lanes 5 ps beyond the budget, and the run fails.
 
-The lanes may be skewed by up to 2 UI against each other at the pins. Because the data delays are
-fixed, every lane must still meet the window above against the one forwarded clock. Skew between
-lanes is therefore tolerated in whole bits, plus the fraction that the sender skew of the budget
-covers. The whole bits are removed in logic. Each lane finds its own comma position, so the word clock may cut its bits at any point, and
-the deskew queues up to eight characters a lane and lines the lanes up on the start column. A start
-column that still waits for a lane after seven word clock cycles is dropped. A skew of 2 UI is a
-fifth of a character, well inside the queue.
+With ``eye_model 1`` in a case's ``params.txt`` the model makes the sampled bit random when a data
+change lies within 450 ps of an edge (the jitter and the setup or hold of the table) and does not
+fail the run. The eye is then 1,100 ps (44 taps) wide, as wide as the budget's, so a scan in the
+testbench sees the eye that the board is designed for.
+
+The lanes may be skewed by up to 2 UI against each other at the pins. At zero trims every lane must
+meet the window above against the one forwarded clock, so skew between lanes is tolerated in whole
+bits, plus the fraction that the sender skew of the budget covers. A scan also takes out the
+fraction, because each lane is trimmed to its own eye. A trim of up to a whole UI later only moves
+the bit that the IDDRX2F samples first, which the lane's comma alignment and the deskew absorb, and
+it counts against the deskew's queue. The whole bits are removed in logic. Each lane finds its own
+comma position, so the word clock may cut its bits at any point, and the deskew queues up to eight
+characters a lane and lines the lanes up on the start column. A start column that still waits for a
+lane after seven word clock cycles is dropped. A skew of 2 UI and a trim of 1 UI together are 0.3 of
+a character, well inside the queue.
 
 Output links
 ------------
