@@ -59,8 +59,9 @@ module lane_checker (
   end
 
   // seed, verify and track the pattern
-  // Normal mode holds the checker in SEED, so a change of the mode always seeds again. A lock
-  // is dropped at the word that brings the errors of its 8-word window to four.
+  // Normal mode holds the checker in SEED, so a change of the mode always seeds again. The word
+  // count runs on from the last verified word into the 8-word windows of the lock, and a lock is
+  // dropped at the word that brings the errors of its window to four.
   check_t     check_next;
   logic [2:0] words;
   logic [1:0] window_errors;

@@ -25,13 +25,11 @@ module rx_margin (
   // flags are registered for timing, so the cycle after a load, when they still describe the old
   // trims, must not release the lanes.
   logic       test_mode;
-  logic       realigned;
+  logic       realigned, realigned_next;
   logic       load_seen;
   logic [7:0] reached, reached_held;
   logic [7:0] limit;
   logic       settled, settled_held;
-
-  logic realigned_next;
 
   always_comb begin
     realigned_next = realigned;
