@@ -33,8 +33,7 @@ module delay_control #(
   // decide each lane's way
   // The compares are registered, which keeps them off the enables below. Every decision they feed
   // is taken at least STEP_CYCLES cycles after the last step.
-  always_comb
-    for (int i = 0; i < LANES; i++) reached[i] = applied[i] == trim[i];
+  assign reached = ~wants;
 
   assign settled = loaded && stepping == '0 && &(reached | limit);
 
@@ -48,7 +47,7 @@ module delay_control #(
       direction  <= '0;
       stepping   <= '0;
       cflag_seen <= '0;
-      wants      <= '0;
+      wants      <= '1;
       down       <= '0;
       applied    <= '0;
       limit      <= '0;
@@ -94,7 +93,7 @@ module delay_control #(
               stepping[i] <= 1'b0;
               if (move[i]) begin
                 move[i]    <= 1'b0;
-                applied[i] <= direction[i] ? applied[i] - 8'd1 : applied[i] + 8'd1;
+                applied[i] <= applied[i] + (direction[i] ? 8'hFF : 8'h01);
               end
             end
 

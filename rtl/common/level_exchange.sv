@@ -2,7 +2,8 @@
 
 module level_exchange #(
   parameter int FW = 8,
-  parameter int BW = 8
+  parameter int BW = 8,
+  parameter int STATUS_DELAY = 4
 ) (
   input  logic          src_clk,
   input  logic          src_rst,
@@ -75,7 +76,7 @@ module level_exchange #(
   // what was taken stays exact. Only the levels and their valid flag clear, and the next round,
   // which follows within one round time, loads them again.
   logic       request_seen, request_last, load_now;
-  logic [1:0] answer_delay;
+  logic [STATUS_DELAY-1:0] answer_delay;
 
   initial begin
     request_last = 1'b0;
@@ -93,11 +94,12 @@ module level_exchange #(
 
   assign load_now = request_seen != request_last;
 
-  // Return the status two cycles after the load, once it reflects the new levels.
+  // Return the status STATUS_DELAY cycles after the load, once every registered flag of the link
+  // side reflects the new levels.
   always_ff @(posedge dst_clk) begin
     request_last <= request_seen;
-    answer_delay <= {answer_delay[0], load_now};
-    if (answer_delay[1]) begin
+    answer_delay <= {answer_delay[STATUS_DELAY-2:0], load_now};
+    if (answer_delay[STATUS_DELAY-1]) begin
       status_hold <= dst_status;
       acknowledge <= request_last;
     end

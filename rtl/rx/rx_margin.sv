@@ -22,11 +22,12 @@ module rx_margin (
   // take the test mode and hold the lanes
   // The lanes stay held after a reset or a test mode until every lane has reached its trim or
   // its limit, so the comma search never starts on a lane that is still moving. The controller's
-  // flags are registered for timing, so the cycle after a load, when they still describe the old
-  // trims, must not release the lanes.
+  // flags are registered and trail a load by up to three cycles, so no release is taken until
+  // three cycles after the last load.
   logic       test_mode;
   logic       realigned, realigned_next;
   logic       load_seen;
+  logic [1:0] load_age;
   logic [7:0] reached, reached_held;
   logic [7:0] limit;
   logic       settled, settled_held;
@@ -35,7 +36,7 @@ module rx_margin (
     realigned_next = realigned;
     if (margin_ctl[64] && !test_mode)
       realigned_next = 1'b0;
-    else if (margin_valid && settled_held && !load_seen && !test_mode)
+    else if (margin_valid && settled_held && !margin_load && load_age == 2'd3 && !test_mode)
       realigned_next = 1'b1;
   end
 
@@ -44,12 +45,14 @@ module rx_margin (
       test_mode    <= 1'b0;
       realigned    <= 1'b0;
       load_seen    <= 1'b0;
+      load_age     <= '0;
       reached_held <= '0;
       settled_held <= 1'b0;
     end else begin
       test_mode    <= margin_ctl[64];
       realigned    <= realigned_next;
       load_seen    <= margin_load;
+      load_age     <= margin_load ? 2'd0 : load_age + 2'(load_age != 2'd3);
       reached_held <= reached;
       settled_held <= settled;
     end
@@ -108,8 +111,8 @@ module rx_margin (
     end
   end
 
-  // The status is sampled two cycles after a load, so every bit must follow the new levels
-  // within one edge.
+  // The exchange samples the status four cycles after a load, when every flag below follows the
+  // new levels.
   assign margin_status = {snap_toggle, settled_held, test_mode, limit, reached_held};
 
   // check every lane
