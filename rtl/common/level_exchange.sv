@@ -29,6 +29,7 @@ module level_exchange #(
   round_t        round;
   logic [FW-1:0] held;
   logic [BW-1:0] status_hold;
+  logic          answer_valid;
   logic          request, acknowledge, ack_seen;
 
   // answer from the destination
@@ -60,11 +61,15 @@ module level_exchange #(
           round   <= WAIT;
         end
         default:
+          // An answer given while the link domain was in reset, or before its first load since,
+          // returns the status but takes nothing.
           if (ack_seen == request) begin
-            src_taken  <= held;
             src_status <= status_hold;
-            src_round  <= 1'b1;
-            round      <= LOAD;
+            if (answer_valid) begin
+              src_taken <= held;
+              src_round <= 1'b1;
+            end
+            round <= LOAD;
           end
       endcase
     end
@@ -82,6 +87,7 @@ module level_exchange #(
     request_last = 1'b0;
     answer_delay = '0;
     status_hold  = '0;
+    answer_valid = 1'b0;
     acknowledge  = 1'b0;
   end
 
@@ -100,8 +106,9 @@ module level_exchange #(
     request_last <= request_seen;
     answer_delay <= {answer_delay[STATUS_DELAY-2:0], load_now};
     if (answer_delay[STATUS_DELAY-1]) begin
-      status_hold <= dst_status;
-      acknowledge <= request_last;
+      status_hold  <= dst_status;
+      answer_valid <= dst_valid;
+      acknowledge  <= request_last;
     end
   end
 
