@@ -6,6 +6,7 @@ module tb_level_exchange;
 
   localparam int FW = 67;
   localparam int BW = 19;
+  localparam int STATUS_DELAY = 4;
 
   // Clock ranges
   // The core clock drifts around 90 MHz and the word clock between 77 and 200 MHz, so the round
@@ -111,8 +112,8 @@ module tb_level_exchange;
   bit            waiting_first_load = 0;
   bit            dst_rst_q = 1;
 
-  // Each load is followed over the two samples after it. The levels of a load are those seen the
-  // cycle after dst_load, and its status is the one seen two cycles after the levels changed.
+  // Each load is followed over the samples after it. The levels of a load are those seen with
+  // dst_load, and its status is the one seen STATUS_DELAY - 1 cycles after the levels changed.
   always @(posedge dst_clk) begin
     if (dst_rst) begin
       dst_seen_load = 0;
@@ -135,9 +136,12 @@ module tb_level_exchange;
       if (!dst_seen_load && !dst_load && dst_valid) fail("dst_valid high before the first load");
       if (dst_load && dst_load_q) fail("dst_load high for two cycles");
 
-      // finish the load of two cycles ago
-      if (load_age == 1) begin
-        loads[$].status = load_enable_style ? dst_status : status_first;
+      // finish the load: its status is the one seen STATUS_DELAY - 1 cycles after the levels
+      // changed
+      if (load_age >= 1 && load_age < STATUS_DELAY - 2) begin
+        load_age++;
+      end else if (load_age == STATUS_DELAY - 2) begin
+        loads[$].status = dst_status;
         loads[$].status_known = 1;
         load_age = -1;
       end
@@ -193,8 +197,9 @@ module tb_level_exchange;
   always @(posedge src_clk) begin
     if (!src_rst && !src_rst_q) begin
       checks++;
-      if ((src_taken != src_taken_q || src_status != src_status_q) && !src_round)
-        fail("src_taken or src_status changed without src_round");
+      // The status also follows answers of a link side in reset, which take nothing.
+      if (src_taken != src_taken_q && !src_round)
+        fail("src_taken changed without src_round");
 
       if (src_round && src_round_q) fail("src_round high for two cycles");
       if (src_round) begin
@@ -214,7 +219,7 @@ module tb_level_exchange;
             if (src_status[BW-1:4] != digest(loads[$].value))
               fail("src_status does not reflect the levels of its load");
             else if (src_status != loads[$].status)
-              fail($sformatf("src_status count %0d, the destination's status two cycles after the load had %0d",
+              fail($sformatf("src_status count %0d, the destination's status at the answer had %0d",
                              src_status[3:0], loads[$].status[3:0]));
           end
         end
