@@ -34,8 +34,11 @@ module clock_monitor #(
   );
 
   // note changes and falls
+  // The synchronizer holds its reset value for two cycles, so changes of the toggles count
+  // only from the third cycle on. A toggle that stopped high would otherwise look like a clock.
   logic ref_last, core_last, pll_a_last, pll_b_last, toggle_last;
-  logic request, window_end;
+  logic request, window_end, watching, ref_change, core_change;
+  logic [1:0] startup;
   logic [COUNT_BITS-1:0] window_count;
 
   always_ff @(posedge osc_clk or posedge osc_rst) begin
@@ -45,8 +48,10 @@ module clock_monitor #(
       pll_a_last   <= 1'b0;
       pll_b_last   <= 1'b0;
       toggle_last  <= 1'b0;
+      startup      <= '0;
       window_count <= '0;
     end else begin
+      if (!watching) startup <= startup + 2'd1;
       ref_last     <= ref_seen;
       core_last    <= core_seen;
       pll_a_last   <= pll_a_seen;
@@ -56,8 +61,11 @@ module clock_monitor #(
     end
   end
 
-  assign request    = toggle_seen != toggle_last;
-  assign window_end = window_count == COUNT_BITS'(WINDOW - 1);
+  assign request     = toggle_seen != toggle_last;
+  assign window_end  = window_count == COUNT_BITS'(WINDOW - 1);
+  assign watching    = startup == 2'd3;
+  assign ref_change  = watching && ref_seen != ref_last;
+  assign core_change = watching && core_seen != core_last;
 
   // judge each window
   // A clock runs when its toggle changed at least once in the last window. The core clock is
@@ -75,12 +83,12 @@ module clock_monitor #(
     end else if (window_end) begin
       ref_changed  <= 1'b0;
       core_changed <= 1'b0;
-      ref_running  <= ref_changed || ref_seen != ref_last;
-      core_running <= core_changed || core_seen != core_last;
-      if (core_changed || core_seen != core_last) core_has_run <= 1'b1;
+      ref_running  <= ref_changed || ref_change;
+      core_running <= core_changed || core_change;
+      if (core_changed || core_change) core_has_run <= 1'b1;
     end else begin
-      if (ref_seen != ref_last)   ref_changed  <= 1'b1;
-      if (core_seen != core_last) core_changed <= 1'b1;
+      if (ref_change)  ref_changed  <= 1'b1;
+      if (core_change) core_changed <= 1'b1;
     end
   end
 
@@ -89,10 +97,10 @@ module clock_monitor #(
   logic [3:0] event_set, events, mask;
   logic       write;
 
-  assign event_set[0] = window_end && !ref_changed && ref_seen == ref_last;
+  assign event_set[0] = window_end && !ref_changed && !ref_change;
   assign event_set[1] = pll_a_last && !pll_a_seen;
   assign event_set[2] = pll_b_last && !pll_b_seen;
-  assign event_set[3] = window_end && !core_changed && core_seen == core_last && core_has_run;
+  assign event_set[3] = window_end && !core_changed && !core_change && core_has_run;
 
   assign write = request && mon_req_write;
 

@@ -94,20 +94,14 @@ module host_reset_tb;
   assign file_rst = board_rst;
 `endif
 
-  // the margining ports stay quiet, and the clock monitor is left out
-  logic [1:0][66:0]      rx_margin_data, rx_margin_taken = '0;
-  logic [1:0][18:0]      rx_margin_status = '0;
-  logic [17:0]           tx_margin_data, tx_margin_taken = '0;
-  logic [7:0]            tx_margin_status = '0;
-  logic [1:0][7:0][18:0] rx_snap_lane = '0;
-  logic [1:0][31:0]      rx_snap_bits = '0;
-  logic [1:0]            tx_discard = '0;
-
+  // The margining ports stay quiet, and the clock monitor is left out.
   qspi_slave spi (.*, .io_in(io), .io_out(slave_out), .io_oe(slave_oe), .rst(board_rst), .mon_rst(board_rst),
                   .mon_req_toggle(), .mon_req_write(), .mon_req_addr(), .mon_req_wdata(), .mon_read_data('0));
 
   host_regs regs (.*, .board_rst(file_rst), .fill_we(), .fill_addr(), .fill_data(), .pattern_current(),
-                  .pattern_used('0));
+                  .pattern_used('0), .rx_margin_data(), .rx_margin_taken('0), .rx_margin_status('0),
+                  .tx_margin_data(), .tx_margin_taken('0), .tx_margin_status('0), .rx_snap_lane('0),
+                  .rx_snap_bits('0), .tx_discard('0));
 
   int errors = 0;
   int reported = 0;

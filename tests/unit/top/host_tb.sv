@@ -1195,6 +1195,407 @@ module host_tb;
     wait_cycles(8);
   endtask
 
+  // link margining registers
+  localparam logic [15:0] ADDR_LINK_TEST   = 16'h0600;
+  localparam logic [15:0] ADDR_TEST_STATUS = 16'h0604;
+  localparam logic [15:0] ADDR_SNAPSHOT    = 16'h0608;
+  localparam logic [15:0] ADDR_TX_TRIM     = 16'h060C;
+  localparam logic [15:0] ADDR_DISCARDED   = 16'h0610;
+  localparam logic [15:0] ADDR_RX_TRIM     = 16'h0640;
+  localparam logic [15:0] ADDR_SNAP_LANE   = 16'h0680;
+  localparam logic [15:0] ADDR_SNAP_BITS   = 16'h06C0;
+
+  // word `index` of a register array, 8 l + i for a lane
+  function automatic logic [15:0] word_address(input logic [15:0] base, input int index);
+    word_address = base + 16'(4 * index);
+  endfunction
+
+  // signed trims, different on every lane, seed 0 being the cleared trims
+  function automatic logic [7:0] test_trim(input int link, input int lane, input int seed);
+    test_trim = seed == 0 ? 8'h0 : 8'(37 * lane + 101 * link + 13 * seed - 90);
+  endfunction
+
+  // words of the block that hold no register, one unaligned
+  localparam int UNMAPPED_WORDS = 6;
+  localparam logic [15:0] UNMAPPED [UNMAPPED_WORDS] = '{16'h0618, 16'h063C, 16'h06C8, 16'h06FC, 16'h0641, 16'h07FC};
+
+  // RX_TRIM as it reads back with the flags of the last round
+  function automatic logic [31:0] trim_word(input int link, input int lane, input logic [7:0] trim);
+    trim_word = {14'h0, rx_margin_status[link][8 + lane], rx_margin_status[link][lane], 8'h0, trim};
+  endfunction
+
+  // read every RX_TRIM word and its level towards the link, and count those that differ
+  task automatic check_trims(input string what, input int seed);
+    logic [31:0] word;
+    int          wrong;
+    wrong = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < 8; i++) begin
+        qspi_read(word_address(ADDR_RX_TRIM, 8 * l + i), word);
+        if (word !== trim_word(l, i, test_trim(l, i, seed)) || rx_margin_data[l][8 * i +: 8] !== test_trim(l, i, seed)) begin
+          if (wrong < 4)
+            $display("     link %0d lane %0d: RX_TRIM %08h, level %02h, want %08h", l, i, word, rx_margin_data[l][8 * i +: 8],
+                     trim_word(l, i, test_trim(l, i, seed)));
+          wrong++;
+        end
+      end
+    check($sformatf("%s, RX_TRIM words wrong", what), 32'(wrong), 32'd0);
+  endtask
+
+  // let the level exchanges report a round that took the current levels
+  task automatic take_round(input logic [1:0] rx_settled, input logic [1:0] tx_settled);
+    rx_margin_taken        = rx_margin_data;
+    rx_margin_status[0][17] = rx_settled[0];
+    rx_margin_status[1][17] = rx_settled[1];
+    tx_margin_taken        = tx_margin_data;
+    tx_margin_status[7:6]  = tx_settled;
+    wait_cycles(2);
+  endtask
+
+  task automatic check_status(input string what, input logic [31:0] want);
+    logic [31:0] word;
+    qspi_read(ADDR_TEST_STATUS, word);
+    check($sformatf("LINK_TEST_STATUS %s", what), word, want);
+  endtask
+
+  task automatic check_snapshot(input string what, input logic [31:0] want, input logic [1:0] toggle,
+                                input logic [1:0] clear);
+    logic [31:0] word;
+    qspi_read(ADDR_SNAPSHOT, word);
+    check($sformatf("SNAPSHOT %s", what), word, want);
+    check($sformatf("snapshot toggles %s", what), 32'({rx_margin_data[1][65], rx_margin_data[0][65]}), 32'(toggle));
+    check($sformatf("snapshot clear bits %s", what), 32'({rx_margin_data[1][66], rx_margin_data[0][66]}), 32'(clear));
+  endtask
+
+  // check the writable margining registers, with the snapshot toggle and clear bits alike
+  task automatic check_margin(input string what, input logic [31:0] link_test, input int trim_seed,
+                              input logic [31:0] tx_trim, input logic [31:0] snapshot, input logic [1:0] toggle);
+    logic [31:0] word;
+    qspi_read(ADDR_LINK_TEST, word);
+    check($sformatf("LINK_TEST %s", what), word, link_test);
+    check_trims(what, trim_seed);
+    qspi_read(ADDR_TX_TRIM, word);
+    check($sformatf("TX_CLOCK_TRIM %s", what), word, tx_trim);
+    check_snapshot(what, snapshot, toggle, toggle);
+  endtask
+
+  `define PULSE(signal) begin @(negedge clk) signal = 1'b1; @(negedge clk) signal = 1'b0; end
+
+  task automatic margin_tests();
+    logic [31:0] word;
+    int          wrong;
+
+    $display("-- margining registers after the board reset");
+    qspi_read(ADDR_LINK_TEST, word);
+    check("LINK_TEST after the board reset", word, 32'h0);
+    check_status("after the board reset, both snapshots done", 32'h0003_0000);
+    check_snapshot("after the board reset", 32'h100, 2'b00, 2'b00);
+
+    // test modes
+    $display("-- LINK_TEST");
+    qspi_write(ADDR_LINK_TEST, 32'hFFFF_FFFF);
+    qspi_read(ADDR_LINK_TEST, word);
+    check("LINK_TEST after writing all ones", word, 32'h33);
+    check("rx test-mode levels after all ones", 32'({rx_margin_data[1][64], rx_margin_data[0][64]}), 32'h3);
+    check("tx test-mode levels after all ones", 32'(tx_margin_data[1:0]), 32'h3);
+    qspi_write(ADDR_LINK_TEST, 32'h12);
+    qspi_read(ADDR_LINK_TEST, word);
+    check("LINK_TEST after writing rx1 and tx0", word, 32'h12);
+    check("rx test-mode levels after rx1 and tx0", 32'({rx_margin_data[1][64], rx_margin_data[0][64]}), 32'h2);
+    check("tx test-mode levels after rx1 and tx0", 32'(tx_margin_data[1:0]), 32'h1);
+
+    // trims, with the bits above each field ignored
+    $display("-- RX_TRIM and TX_CLOCK_TRIM");
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < 8; i++) qspi_write(word_address(ADDR_RX_TRIM, 8 * l + i), 32'hFFFF_FF00 | 32'(test_trim(l, i, 1)));
+    check_trims("trims written", 1);
+    qspi_write(ADDR_TX_TRIM, 32'hFFFF_9C5A);
+    qspi_read(ADDR_TX_TRIM, word);
+    check("TX_CLOCK_TRIM", word, 32'h0000_9C5A);
+    check("tx clock trim levels", 32'(tx_margin_data[17:2]), 32'h9C5A);
+
+    // reached and limit flags of the last round
+    $display("-- reached and limit flags");
+    rx_margin_status[0][15:0] = 16'h0FA5;
+    rx_margin_status[1][15:0] = 16'hC03C;
+    tx_margin_status[5:2] = 4'b1001;
+    check_trims("trims with the flags of a round", 1);
+    qspi_read(ADDR_TX_TRIM, word);
+    check("TX_CLOCK_TRIM with the flags of a round", word, 32'h0021_9C5A);
+
+    // applied: the round took the register's trims and the link reports settled
+    $display("-- trims applied");
+    rx_margin_status[0][16] = 1'b1;
+    tx_margin_status[1:0] = 2'b10;
+    check_status("before any round", 32'h0003_0021);
+    take_round(2'b11, 2'b11);
+    check_status("after a settled round", 32'h0003_3321);
+    rx_margin_taken[0][8 * 5 +: 8] = rx_margin_taken[0][8 * 5 +: 8] + 8'd1;
+    tx_margin_taken[10 +: 8] = tx_margin_taken[10 +: 8] - 8'd1;
+    wait_cycles(2);
+    check_status("with one rx0 lane and the tx1 trim taken off by one", 32'h0003_1221);
+    take_round(2'b01, 2'b10);
+    check_status("with rx1 and tx0 not settled", 32'h0003_2121);
+    take_round(2'b11, 2'b11);
+    rx_margin_taken[1][66:64] = ~rx_margin_taken[1][66:64];
+    tx_margin_taken[1:0] = ~tx_margin_taken[1:0];
+    wait_cycles(2);
+    check_status("with the taken test modes and snapshot bits changed", 32'h0003_3321);
+    qspi_write(word_address(ADDR_RX_TRIM, 10), 32'(test_trim(1, 2, 2)));
+    check_status("after a new trim of rx1 lane 2", 32'h0003_3121);
+    take_round(2'b11, 2'b11);
+    check_status("after the round that took it", 32'h0003_3321);
+    qspi_write(word_address(ADDR_RX_TRIM, 10), 32'(test_trim(1, 2, 1)));
+    take_round(2'b11, 2'b11);
+
+    // snapshot requests flip the link's toggle and set its clear bit
+    $display("-- SNAPSHOT");
+    qspi_write(ADDR_SNAPSHOT, 32'h3);
+    check_snapshot("after link 1 with clear", 32'h003, 2'b10, 2'b10);
+    check_status("with link 1's snapshot requested", 32'h0001_3321);
+    rx_margin_status[1][18] = 1'b1;
+    check_snapshot("after link 1 echoed", 32'h103, 2'b10, 2'b10);
+    check_status("with link 1's snapshot echoed", 32'h0003_3321);
+    qspi_write(ADDR_SNAPSHOT, 32'hFFFF_FF01);
+    check_snapshot("after link 1 without clear", 32'h001, 2'b00, 2'b00);
+    rx_margin_status[1][18] = 1'b0;
+    check_snapshot("after link 1 echoed again", 32'h101, 2'b00, 2'b00);
+    qspi_write(ADDR_SNAPSHOT, 32'h2);
+    check_snapshot("after link 0 with clear", 32'h002, 2'b01, 2'b01);
+    rx_margin_status[0][18] = 1'b1;
+    check_snapshot("after link 0 echoed", 32'h102, 2'b01, 2'b01);
+
+    // held snapshot data, read as they are
+    $display("-- SNAP_LANE and SNAP_BITS");
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 8; i++) rx_snap_lane[l][i] = 19'(32'h9E37_79B1 * 32'(8 * l + i + 1) >> 7);
+      rx_snap_bits[l] = 32'hF000_0001 + 32'(l);
+    end
+    wrong = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < 8; i++) begin
+        qspi_read(word_address(ADDR_SNAP_LANE, 8 * l + i), word);
+        if (word !== 32'(rx_snap_lane[l][i])) wrong++;
+      end
+    check("SNAP_LANE words wrong", 32'(wrong), 32'd0);
+    qspi_read(word_address(ADDR_SNAP_BITS, 0), word);
+    check("SNAP_BITS 0", word, 32'hF000_0001);
+    qspi_read(word_address(ADDR_SNAP_BITS, 1), word);
+    check("SNAP_BITS 1", word, 32'hF000_0002);
+
+    // discarded frames, one pulse at a time and both together
+    $display("-- TX_DISCARDED");
+    repeat (3) `PULSE(tx_discard[0])
+    repeat (4) `PULSE(tx_discard[1])
+    repeat (2) begin
+      @(negedge clk) tx_discard = 2'b11;
+      @(negedge clk) tx_discard = 2'b00;
+    end
+    qspi_read(word_address(ADDR_DISCARDED, 0), word);
+    check("TX_DISCARDED 0", word, 32'd5);
+    qspi_read(word_address(ADDR_DISCARDED, 1), word);
+    check("TX_DISCARDED 1", word, 32'd6);
+
+    // words of the block that hold no register, and writes to the read-only ones
+    $display("-- unmapped and read-only words of the margining block");
+    qspi_write(ADDR_TEST_STATUS, 32'hFFFF_FFFF);
+    qspi_write(word_address(ADDR_DISCARDED, 0), 32'h0);
+    qspi_write(ADDR_RX_TRIM + 16'h2, 32'h0);
+    qspi_write(ADDR_SNAP_LANE, 32'h0);
+    check_status("after a write to it", 32'h0003_3321);
+    qspi_read(word_address(ADDR_DISCARDED, 0), word);
+    check("TX_DISCARDED 0 after a write to it", word, 32'd5);
+    qspi_read(ADDR_RX_TRIM, word);
+    check("RX_TRIM 0 lane 0 after an unaligned write", word, trim_word(0, 0, test_trim(0, 0, 1)));
+    for (int k = 0; k < UNMAPPED_WORDS; k++) begin
+      qspi_read(UNMAPPED[k], word);
+      check($sformatf("unmapped word %04h", UNMAPPED[k]), word, 32'h0);
+    end
+
+    // every write is refused in a core reset, and a core reset alone keeps the registers
+    $display("-- margining writes in a core reset");
+    clear_irq_status();
+    next_cycle();
+    core_rst = 1'b1;
+    qspi_write(ADDR_LINK_TEST, 32'h21);
+    qspi_write(word_address(ADDR_RX_TRIM, 15), 32'h55);
+    qspi_write(ADDR_TX_TRIM, 32'h1234);
+    qspi_write(ADDR_SNAPSHOT, 32'h3);
+    qspi_read(ADDR_LINK_TEST, word);
+    check("LINK_TEST read in a core reset", word, 32'h12);
+    next_cycle();
+    core_rst = 1'b0;
+    wait_cycles(4);
+    check_margin("after writes in a core reset", 32'h12, 1, 32'h0021_9C5A, 32'h102, 2'b01);
+    qspi_read(ADDR_IRQ_STATUS, word);
+    check("IRQ_STATUS after margining writes in a core reset", word, REFUSED_BIT | 32'h20);
+    qspi_write(ADDR_LINK_TEST, 32'h21);
+    qspi_read(ADDR_LINK_TEST, word);
+    check("LINK_TEST written after the core reset", word, 32'h21);
+
+    // the board reset clears them, with the exchanges' source side
+    $display("-- margining registers after the board reset");
+    rx_margin_taken = '0;
+    rx_margin_status = '0;
+    tx_margin_taken = '0;
+    tx_margin_status = '0;
+    board_reset();
+    check_margin("after a second board reset", 32'h0, 0, 32'h0, 32'h100, 2'b00);
+    qspi_read(word_address(ADDR_DISCARDED, 1), word);
+    check("TX_DISCARDED 1 after the board reset", word, 32'd0);
+    check_status("after a second board reset", 32'h0003_0000);
+  endtask
+
+  // clock monitor registers
+  localparam logic [15:0] ADDR_CLOCK_STATUS = 16'h0800;
+  localparam logic [15:0] ADDR_CLOCK_EVENTS = 16'h0804;
+  localparam logic [15:0] ADDR_CLOCK_MASK   = 16'h0808;
+  localparam int          MONITOR_WINDOW    = 2048;
+  localparam real         DETECT_LIMIT      = 100_000.0;
+
+  // count the requests on each path
+  int core_requests = 0, monitor_requests = 0;
+  always @(req_toggle) core_requests++;
+  always @(mon_req_toggle) monitor_requests++;
+
+  // note a W1C write that meets a PLL B lock loss in one oscillator cycle
+  int clear_meets_event = 0;
+  always @(posedge osc_clk)
+    if (monitor.write && monitor.mon_req_addr == 8'h04 && monitor.event_set[2]) clear_meets_event++;
+
+  task automatic check_monitor(input string what, input logic [31:0] status, input logic [31:0] events);
+    logic [31:0] word;
+    qspi_read(ADDR_CLOCK_STATUS, word);
+    check($sformatf("CLOCK_STATUS %s", what), word, status);
+    qspi_read(ADDR_CLOCK_EVENTS, word);
+    check($sformatf("CLOCK_EVENTS %s", what), word, events);
+  endtask
+
+  // wait for the monitor's irq, at most `limit` ns, and return the time it took
+  task automatic wait_irq(input real limit, output real took);
+    realtime start;
+    start = $realtime;
+    while (mon_irq !== 1'b1 && $realtime - start < limit) #10;
+    took = $realtime - start;
+  endtask
+
+  task automatic monitor_tests();
+    logic [31:0] word;
+    real         window_time, took;
+    int          core_before, monitor_before;
+
+    window_time = 2.0 * osc_half * real'(MONITOR_WINDOW);
+    $display("-- clock monitor, oscillator %.1f %% off nominal, window %.2f us", osc_percent, window_time / 1000.0);
+
+    // running clocks are never flagged, and each path takes only its own addresses
+    #(3.0 * window_time);
+    core_before = core_requests;
+    monitor_before = monitor_requests;
+    check_monitor("with every clock running", 32'hF, 32'h0);
+    qspi_write(ADDR_CLOCK_MASK, 32'hFFFF_FFF1);
+    qspi_read(ADDR_CLOCK_MASK, word);
+    check("CLOCK_MASK", word, 32'h1);
+    qspi_read(16'h080C, word);
+    check("monitor word after CLOCK_MASK", word, 32'h0);
+    check("register file requests for monitor accesses", 32'(core_requests - core_before), 32'd0);
+    check("monitor requests for monitor accesses", 32'(monitor_requests - monitor_before), 32'd5);
+    monitor_before = monitor_requests;
+    qspi_read(16'h0000, word);
+    qspi_write(16'h0900, 32'h1);
+    qspi_write(16'h0704, 32'h1);
+    check("monitor requests for register file accesses", 32'(monitor_requests - monitor_before), 32'd0);
+
+    // A stopped reference is flagged within the bound, and again every window while stopped.
+    // It stops just after its last change opens a window, which is the slowest case.
+    $display("-- reference stopped");
+    do @(negedge osc_clk); while (monitor.window_end !== 1'b1);
+    @(posedge osc_clk);
+    @(ref_count[3]);
+    ref_run = 1'b0;
+    wait_irq(1.5 * DETECT_LIMIT, took);
+    $display("     reference stop flagged after %.2f us, %.2f windows", took / 1000.0, took / window_time);
+    check("reference stop flagged within 100 us", 32'(mon_irq === 1'b1 && took <= DETECT_LIMIT), 32'd1);
+    check_monitor("with the reference stopped", 32'hE, 32'h1);
+    qspi_write(ADDR_CLOCK_EVENTS, 32'h1);
+    #(1.2 * window_time);
+    check_monitor("a window after a clear with the reference stopped", 32'hE, 32'h1);
+    ref_run = 1'b1;
+    #(2.2 * window_time);
+    check_monitor("with the reference back", 32'hF, 32'h1);
+    qspi_write(ADDR_CLOCK_EVENTS, 32'hF);
+    check_monitor("after a clear with the reference back", 32'hF, 32'h0);
+    check("monitor irq after the clear", 32'(mon_irq), 32'd0);
+
+    // lock losses, one of them in the cycle of a clear of its own bit
+    $display("-- PLL lock losses");
+    qspi_write(ADDR_CLOCK_MASK, 32'h4);
+    pll_a_lock = 1'b0;
+    #200;
+    check_monitor("with PLL A unlocked", 32'hD, 32'h2);
+    pll_a_lock = 1'b1;
+    #200;
+    check("monitor irq for a masked event", 32'(mon_irq), 32'd0);
+    fork
+      qspi_write(ADDR_CLOCK_EVENTS, 32'h4);
+      begin
+        @(mon_req_toggle);
+        pll_b_lock = 1'b0;
+      end
+    join
+    check("W1C writes meeting a lock loss in their cycle", 32'(clear_meets_event), 32'd1);
+    check_monitor("after a lock loss in the cycle of its clear", 32'hB, 32'h6);
+    check("monitor irq for an enabled event", 32'(mon_irq), 32'd1);
+    pll_b_lock = 1'b1;
+    qspi_write(ADDR_CLOCK_EVENTS, 32'h6);
+    check_monitor("after the lock losses cleared", 32'hF, 32'h0);
+    check("monitor irq after the lock losses", 32'(mon_irq), 32'd0);
+
+    // the core clock stops: flagged, and the monitor still answers
+    $display("-- core clock stopped");
+    qspi_write(ADDR_CLOCK_MASK, 32'h8);
+    @(negedge clk);
+    clk_run = 1'b0;
+    wait_irq(1.5 * DETECT_LIMIT, took);
+    $display("     core clock stop flagged after %.2f us", took / 1000.0);
+    check("core clock stop flagged within 100 us", 32'(mon_irq === 1'b1 && took <= DETECT_LIMIT), 32'd1);
+    check_monitor("with the core clock stopped", 32'h7, 32'h8);
+    clk_run = 1'b1;
+    #(2.2 * window_time);
+    qspi_write(ADDR_CLOCK_EVENTS, 32'hF);
+    check_monitor("with the core clock back", 32'hF, 32'h0);
+
+    // Power-up without the reference: the board stays in reset and the core clock never runs,
+    // while the monitor leaves its own reset and answers (DR-30).
+    $display("-- monitor reset without the reference, the board in reset");
+    next_cycle();
+    board_rst = 1'b1;
+    core_rst = 1'b1;
+    ref_run = 1'b0;
+    pll_a_lock = 1'b0;
+    pll_b_lock = 1'b0;
+    @(negedge clk);
+    clk_run = 1'b0;
+    #100;
+    mon_rst = 1'b1;
+    #100;
+    mon_rst = 1'b0;
+    check_monitor("in the first window after the monitor reset", 32'h0, 32'h0);
+    qspi_read(ADDR_CLOCK_MASK, word);
+    check("CLOCK_MASK after the monitor reset", word, 32'h0);
+    #(2.2 * window_time);
+    check_monitor("two windows after the monitor reset without the reference", 32'h0, 32'h1);
+    qspi_read(16'h0000, word);
+    check("ID read in the board reset", word, 32'hFFFF_FFFF);
+    ref_run = 1'b1;
+    clk_run = 1'b1;
+    pll_a_lock = 1'b1;
+    pll_b_lock = 1'b1;
+    board_reset();
+    #(2.2 * window_time);
+    qspi_write(ADDR_CLOCK_EVENTS, 32'hF);
+    check_monitor("once the reference and the core clock run", 32'hF, 32'h0);
+  endtask
+
   // offsets of the sweeps, in core cycles
   localparam int STATUS_FIRST = 0;
   localparam int STATUS_LAST  = 56;
@@ -1207,11 +1608,31 @@ module host_tb;
   localparam int CORE_RESET_AT [8]  = '{0, 1, 2, 10, 20, 29, 30, 31};
   localparam int BOARD_RESET_AT [7] = '{0, 1, 2, 10, 20, 30, 31};
 
+  // Run one kind of trial at each offset and mark the distances from its reference cycle that
+  // the trials reached, distance d at bit SEEN_ZERO + d.
+  localparam int SEEN_ZERO = 64;
+
+  typedef enum {SWEEP_STATUS, SWEEP_SECOND, SWEEP_FLAGGED, SWEEP_BOUND, SWEEP_WRITE} sweep_t;
+
+  task automatic sweep(input sweep_t kind, input int first, input int last, input int step, output logic [127:0] seen);
+    int distance;
+    seen = '0;
+    for (int offset = first; offset <= last; offset += step) begin
+      case (kind)
+        SWEEP_STATUS:  status_trial(offset, distance);
+        SWEEP_SECOND:  second_trial(offset, 16, V_PLAIN, 0, distance);
+        SWEEP_FLAGGED: second_trial(offset, 16, V_FLAGGED, offset % 7, distance);
+        SWEEP_BOUND:   second_trial(offset, 16, V_BOUND, 0, distance);
+        default:       write_trial(offset, distance);
+      endcase
+      if (distance >= -SEEN_ZERO && distance < SEEN_ZERO) seen[distance + SEEN_ZERO] = 1'b1;
+    end
+  endtask
+
   task automatic pattern_tests();
-    logic [31:0] word;
-    int           distance, takes_before;
-    logic [63:0]  seen;
-    logic [127:0] seen_status;
+    logic [31:0]  word;
+    int           takes_before;
+    logic [127:0] seen;
 
     // write and read back every word
     $display("-- pattern shadows");
@@ -1226,7 +1647,7 @@ module host_tb;
     for (int c = 0; c < 4; c++) write_tables(c, 1);
     for (int c = 0; c < 4; c++) check_tables("written tables", c);
     qspi_read(16'h0600, word);
-    check("word after the pattern region", word, 32'h0);
+    check("LINK_TEST, the word after the pattern region", word, 32'h0);
     check("bus words before any COMMIT", 32'(seen_count[0] + seen_count[1] + seen_count[2] + seen_count[3]), 32'd0);
     read_modelled_register("COMMIT_STATUS before any COMMIT", ADDR_COMMIT_STATUS, word);
 
@@ -1308,49 +1729,29 @@ module host_tb;
 
     // COMMIT_STATUS around the switch
     $display("-- COMMIT_STATUS read around a take and a switch, offsets %0d to %0d", STATUS_FIRST, STATUS_LAST);
-    seen_status = '0;
-    for (int offset = STATUS_FIRST; offset <= STATUS_LAST; offset++) begin
-      status_trial(offset, distance);
-      if (distance >= -64 && distance < 64) seen_status[distance + 64] = 1'b1;
-    end
-    check("COMMIT_STATUS reads seen in S-3 to S+1", 32'(seen_status[61 +: 5]), 32'h1F);
-    check("COMMIT_STATUS reads seen in T-1 to T+1", 32'(seen_status[64 - SWITCH_AFTER - 1 +: 3]), 32'h7);
+    sweep(SWEEP_STATUS, STATUS_FIRST, STATUS_LAST, 1, seen);
+    check("COMMIT_STATUS reads seen in S-3 to S+1", 32'(seen[SEEN_ZERO - 3 +: 5]), 32'h1F);
+    check("COMMIT_STATUS reads seen in T-1 to T+1", 32'(seen[SEEN_ZERO - SWITCH_AFTER - 1 +: 3]), 32'h7);
 
     // a second COMMIT in every cycle of a fill and of the guard after it (DR-27, DR-20)
     $display("-- second COMMIT during a fill and its guard, offsets %0d to %0d", SECOND_FIRST, SECOND_LAST);
-    seen = '0;
-    for (int offset = SECOND_FIRST; offset <= SECOND_LAST; offset++) begin
-      second_trial(offset, 16, V_PLAIN, 0, distance);
-      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
-    end
-    check("second COMMITs seen in T1-1 to T1+37 (low word)", seen[39:8], 32'hFFFF_FFFF);
-    check("second COMMITs seen in T1-1 to T1+37 (high word)", 32'(seen[45:40]), 32'h3F);
-    check("second COMMIT seen before the take", 32'(seen[7]), 32'd1);
+    sweep(SWEEP_SECOND, SECOND_FIRST, SECOND_LAST, 1, seen);
+    check("second COMMITs seen in T1 to T1+31", seen[SEEN_ZERO +: 32], 32'hFFFF_FFFF);
+    check("second COMMITs seen in T1+32 to T1+37", 32'(seen[SEEN_ZERO + 32 +: 6]), 32'h3F);
+    check("second COMMIT seen before the take", 32'(seen[SEEN_ZERO - 1]), 32'd1);
 
     $display("-- second COMMIT with its bank in use after the switch");
-    seen = '0;
-    for (int offset = 6; offset <= 54; offset += 6) begin
-      second_trial(offset, 16, V_FLAGGED, offset % 7, distance);
-      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
-    end
+    sweep(SWEEP_FLAGGED, 6, 54, 6, seen);
 
     $display("-- second COMMIT with a slot bound in the cycle before the switch");
-    seen = '0;
-    for (int offset = 0; offset <= 20; offset++) begin
-      second_trial(offset, 16, V_BOUND, 0, distance);
-      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
-    end
-    check("second COMMITs seen in S1 to S1+7 with a slot bound in S1-1", 32'(seen[47:40]), 32'hFF);
+    sweep(SWEEP_BOUND, 0, 20, 1, seen);
+    check("second COMMITs seen in S1 to S1+7 with a slot bound in S1-1", 32'(seen[SEEN_ZERO + SWITCH_AFTER +: 8]), 32'hFF);
 
     // a pattern write right after a COMMIT, around the take and through the fill (DR-29)
     $display("-- pattern write after a COMMIT, offsets %0d to %0d", WRITE_FIRST, WRITE_LAST);
-    seen = '0;
-    for (int offset = WRITE_FIRST; offset <= WRITE_LAST; offset++) begin
-      write_trial(offset, distance);
-      if (distance >= -8 && distance < 56) seen[distance + 8] = 1'b1;
-    end
-    check("pattern writes seen in T+1 to T+31", 32'(seen[39:9]), 32'h7FFF_FFFF);
-    check("pattern writes seen in T-1 and T", 32'(seen[8:7]), 32'h3);
+    sweep(SWEEP_WRITE, WRITE_FIRST, WRITE_LAST, 1, seen);
+    check("pattern writes seen in T+1 to T+31", 32'(seen[SEEN_ZERO + 1 +: 31]), 32'h7FFF_FFFF);
+    check("pattern writes seen in T-1 and T", 32'(seen[SEEN_ZERO - 1 +: 2]), 32'h3);
 
     two_commit_test();
 
@@ -1420,8 +1821,6 @@ module host_tb;
     check("bus words compared with the model, nonzero", 32'(words_compared > 1000), 32'd1);
   endtask
 
-  `define PULSE(signal) begin @(negedge clk) signal = 1'b1; @(negedge clk) signal = 1'b0; end
-
   logic [31:0] value;
   int writes_before;
 
@@ -1432,7 +1831,9 @@ module host_tb;
     #1;
     board_rst = 1'b1;
     core_rst = 1'b1;
+    mon_rst = 1'b1;
     #200;
+    mon_rst = 1'b0;
     next_cycle();
     board_rst = 1'b0;
     core_rst = 1'b0;
@@ -1557,6 +1958,8 @@ module host_tb;
     qspi_read(16'h001C, value);
     check("VERSION", value, 32'h0001_0004);
 
+    margin_tests();
+    monitor_tests();
     pattern_tests();
 
     if (errors != 0) $fatal(1, "FAIL host interface, %0d errors", errors);
