@@ -48,9 +48,9 @@ K29.7        end column
 ===========  ===============================================================
 
 The receiver aligns each lane on the K28.5 comma. Input lanes may be skewed by up to 2 bit periods
-against each other at the pins. The data delays of the inputs are fixed, so every lane must still be
-centre-aligned to the forwarded clock within the input budget of the I/O timing document, and the
-skew is absorbed in whole bits.
+against each other at the pins. At zero trims every lane must be centre-aligned to the forwarded
+clock within the input budget of the I/O timing document, and the skew is absorbed in whole bits.
+The trims of each lane's input delay (see Link margining) move its sampling point in taps.
 
 Input link
 ----------
@@ -311,63 +311,93 @@ stay in their flops until the next transaction, so the 100 ns gap covers the cap
 cycles (160 ns at 50 MHz from edge 5 to edge 13) cover the read. While the core domain is in reset a write is refused
 and a read returns the register value (see Register map).
 
+Addresses 0x800 to 0x8FF go to the clock monitor instead, over a request path of their own on the
+oscillator clock, and every other address goes to the register file alone. You can therefore read
+and clear the monitor while clk_core is stopped or the board reset is held (see Clock monitor). The
+monitor answers a read within three oscillator cycles (45.5 ns at the slow end of the oscillator's
+tolerance), which the dummy cycles also cover.
+
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte addresses. Counters wrap at 2^32. An unmapped or
-unaligned address reads 0 and ignores writes.
+Registers are 32 bits wide at word-aligned byte addresses. Counters wrap at 2^32, except the
+snapshot counters of the input lanes, which saturate. An unmapped or unaligned address reads 0 and
+ignores writes.
 
-===================  =================  ======  ==============================================================
-Address              Name               Access  Content
-===================  =================  ======  ==============================================================
-0x000                ID                 RO      0x46524D31
-0x004                CONTROL            WO      bit 0 COMMIT: for every carrier, take CRS_SHADOW, fill the pattern
-                                                bank that is not current from the pattern shadow, then switch
-                                                CRS_ACTIVE, the current bank and CONFIGURED at once, 32 core cycles
-                                                after the COMMIT is taken (see Pattern tables)
-0x008                R0                 RW      release offset in core cycles, board reset 7,650, writes outside
-                                                1,000 to 20,000 are ignored
-0x00C                WINDOW             RW      strobe window in core cycles, board reset 90, writes of 6,000 or
-                                                more or of R0 - 16 or more are ignored
-0x010                IRQ_STATUS         RW1C    bit 0 slot error, 1 late frame, 2 strobe missing or stray,
-                                                3 alignment loss, 4 input or transmit clock loss, 5 core
-                                                reset, 6 bad descriptor, 7 refused write
-0x014                IRQ_MASK           RW      irq is high when a set IRQ_STATUS bit is enabled here, bits 7-0,
-                                                board reset 0
-0x018                LINK_STATUS        RO      bit 0 rx0 aligned, 1 rx1 aligned, 2 rx0 clock present,
-                                                3 rx1 clock present, 4 timing locked, 5 tx clock running,
-                                                6 core running (out of reset)
-0x01C                VERSION            RO      release number, bits 31-16 major, 15-0 minor: 0x00010003
-0x020                STROBE_MISSING     RO      missing strobes
-0x024                STROBE_STRAY       RO      stray strobes
-0x028                REACQUIRE          RO      reacquisitions of the strobe phase
-0x02C                CORE_RESET         RO      core resets alone (PLL A lock losses) since the board reset
-0x030                COMMIT_STATUS      RO      bit c: carrier c has a COMMIT pending or filling, from the COMMIT
-                                                write to the cycle before its switch, bit 8 + c: carrier c's
-                                                current pattern bank, which changes at the switch
-0x100 + 0x40 c       CRS_SHADOW         RW      bits 2-0 ports (0, 1, 2, 4), 6-4 v-shift, 14-8 LTE RBs,
-                                                27-16 LTE DC subcarrier, board reset 0
-0x104 + 0x40 c       CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT has switched since
-                                                the board reset)
-0x108 + 0x40 c       DESC_BOUND         RO      descriptors bound
-0x10C + 0x40 c       DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
-0x110 + 0x40 c       CB_DROPPED         RO      stored codeblocks that the core discards (slot not bound or
-                                                failed)
-0x114 + 0x40 c       SLOT_EMPTY         RO      slots sent empty
-0x118 + 0x40 c       SLOT_ERROR         RO      slots failed on an input error
-0x11C + 0x40 c       BAD_DESC           RO      bad descriptors
-0x120 + 0x40 c       FRAME_LATE         RO      frames marked late
-0x124 + 0x40 c       CRC_ERROR          RO      frames with a CRC error
-0x128 + 0x40 c       OVERFLOW           RO      store overflows
-0x12C + 0x40 c       MISSING_CB         RO      missing codeblocks
-0x130 + 0x40 c       RX_CB_DROPPED      RO      codeblock frames with a good CRC that the receive link does not
-                                                store (other slot, no open slot, wrong index, store full)
-0x200 + 0x10 l       CODE_ERROR         RO      code errors on input link l
-0x204 + 0x10 l       ALIGN_LOSS         RO      alignment losses of input link l
-0x208 + 0x10 l       CLOCK_LOSS         RO      forwarded clock losses of input link l
-0x400 + 0x80 c       PATTERN            RW      carrier c's pattern shadow, 32 words (see Pattern tables), board
-                                                reset 0
-===================  =================  ======  ==============================================================
+====================  =================  ======  ==============================================================
+Address               Name               Access  Content
+====================  =================  ======  ==============================================================
+0x000                 ID                 RO      0x46524D31
+0x004                 CONTROL            WO      bit 0 COMMIT: for every carrier, take CRS_SHADOW, fill the pattern
+                                                 bank that is not current from the pattern shadow, then switch
+                                                 CRS_ACTIVE, the current bank and CONFIGURED at once, 32 core cycles
+                                                 after the COMMIT is taken (see Pattern tables)
+0x008                 R0                 RW      release offset in core cycles, board reset 7,650, writes outside
+                                                 1,000 to 20,000 are ignored
+0x00C                 WINDOW             RW      strobe window in core cycles, board reset 90, writes of 6,000 or
+                                                 more or of R0 - 16 or more are ignored
+0x010                 IRQ_STATUS         RW1C    bit 0 slot error, 1 late frame, 2 strobe missing or stray,
+                                                 3 alignment loss, 4 input or transmit clock loss, 5 core
+                                                 reset, 6 bad descriptor, 7 refused write
+0x014                 IRQ_MASK           RW      irq is high when a set IRQ_STATUS bit is enabled here, bits 7-0,
+                                                 board reset 0
+0x018                 LINK_STATUS        RO      bit 0 rx0 aligned, 1 rx1 aligned, 2 rx0 clock present,
+                                                 3 rx1 clock present, 4 timing locked, 5 tx clock running,
+                                                 6 core running (out of reset)
+0x01C                 VERSION            RO      release number, bits 31-16 major, 15-0 minor: 0x00010004
+0x020                 STROBE_MISSING     RO      missing strobes
+0x024                 STROBE_STRAY       RO      stray strobes
+0x028                 REACQUIRE          RO      reacquisitions of the strobe phase
+0x02C                 CORE_RESET         RO      core resets alone (PLL A lock losses) since the board reset
+0x030                 COMMIT_STATUS      RO      bit c: carrier c has a COMMIT pending or filling, from the COMMIT
+                                                 write to the cycle before its switch, bit 8 + c: carrier c's
+                                                 current pattern bank, which changes at the switch
+0x100 + 0x40 c        CRS_SHADOW         RW      bits 2-0 ports (0, 1, 2, 4), 6-4 v-shift, 14-8 LTE RBs,
+                                                 27-16 LTE DC subcarrier, board reset 0
+0x104 + 0x40 c        CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT has switched since
+                                                 the board reset)
+0x108 + 0x40 c        DESC_BOUND         RO      descriptors bound
+0x10C + 0x40 c        DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
+0x110 + 0x40 c        CB_DROPPED         RO      stored codeblocks that the core discards (slot not bound or
+                                                 failed)
+0x114 + 0x40 c        SLOT_EMPTY         RO      slots sent empty
+0x118 + 0x40 c        SLOT_ERROR         RO      slots failed on an input error
+0x11C + 0x40 c        BAD_DESC           RO      bad descriptors
+0x120 + 0x40 c        FRAME_LATE         RO      frames marked late
+0x124 + 0x40 c        CRC_ERROR          RO      frames with a CRC error
+0x128 + 0x40 c        OVERFLOW           RO      store overflows
+0x12C + 0x40 c        MISSING_CB         RO      missing codeblocks
+0x130 + 0x40 c        RX_CB_DROPPED      RO      codeblock frames with a good CRC that the receive link does not
+                                                 store (other slot, no open slot, wrong index, store full)
+0x200 + 0x10 l        CODE_ERROR         RO      code errors on input link l
+0x204 + 0x10 l        ALIGN_LOSS         RO      alignment losses of input link l
+0x208 + 0x10 l        CLOCK_LOSS         RO      forwarded clock losses of input link l
+0x400 + 0x80 c        PATTERN            RW      carrier c's pattern shadow, 32 words (see Pattern tables), board
+                                                 reset 0
+0x600                 LINK_TEST          RW      test mode, bit 0 input link 0, 1 input link 1, 4 output link 0,
+                                                 5 output link 1, board reset 0 (see Link margining)
+0x604                 LINK_TEST_STATUS   RO      bits 0-1 input link l in test mode, 4-5 output link l sending
+                                                 the pattern, 8-9 input link l trims applied, 12-13 output link
+                                                 l clock trim applied, 16-17 input link l snapshot done
+0x608                 SNAPSHOT           W/R     write: bit 0 link l, bit 1 clear, requests a snapshot of input
+                                                 link l. Read: bit 0 link and bit 1 clear of the last request,
+                                                 bit 8 its snapshot done. Board reset 0
+0x60C                 TX_CLOCK_TRIM      RW      bits 7-0 output link 0, 15-8 output link 1 clock trim, signed
+                                                 taps, board reset 0. Read adds bits 16-17 reached and 20-21
+                                                 limit of link l
+0x610 + 4 l           TX_DISCARDED       RO      frames of output link l read out and discarded in test mode
+0x640 + 0x20 l + 4 i  RX_TRIM            RW      bits 7-0 trim of input link l lane i, signed taps, board reset
+                                                 0. Read adds bit 16 reached and bit 17 limit
+0x680 + 0x20 l + 4 i  SNAP_LANE          RO      snapshot of input link l lane i: bits 15-0 errors, 16 locked,
+                                                 17 dropped, 18 no pattern
+0x6C0 + 4 l           SNAP_BITS          RO      bits observed on each lane of input link l at its snapshot
+0x800                 CLOCK_STATUS       RO      bit 0 reference running, 1 PLL A locked, 2 PLL B locked, 3 core
+                                                 clock running (see Clock monitor)
+0x804                 CLOCK_EVENTS       RW1C    bit 0 reference stopped, 1 PLL A lock lost, 2 PLL B lock lost,
+                                                 3 core clock stopped, monitor reset 0
+0x808                 CLOCK_MASK         RW      irq is also high when a set CLOCK_EVENTS bit is enabled here,
+                                                 bits 3-0, monitor reset 0
+====================  =================  ======  ==============================================================
 
 The register file, the counters and the request path from the QSPI slave into it are reset by the
 board reset (rst_n) alone, so a core reset alone (a PLL A lock loss) keeps the configuration, the
@@ -487,6 +517,199 @@ bits, the CRS copies and any pending COMMIT, so every carrier is unconfigured un
 switches. It leaves the bank memories undefined until a fill writes them, and no slot reads a bank
 before that.
 
+Link margining
+--------------
+
+Every input data lane passes a delay cell whose tap you set, and so does the forwarded clock of
+every output link. You can send and check a test pattern on every lane, measure the eye of each
+input lane, and move its sampling point to the centre of the eye. The output clock's edges move
+against its data in the same way. At zero trims the board samples and sends exactly as release 1.3
+did.
+
+Trims
+~~~~~
+
+A trim is a signed number of taps relative to the delay's start value, about 25 ps a tap (assumed).
+The delay has 128 taps (0 to 127), so the range of a trim depends on the start value.
+
+===================  ===========  ============
+Delay                Start        Trim range
+===================  ===========  ============
+input link 0 lanes   11 taps      -11 to +116
+input link 1 lanes   29 taps      -29 to +98
+output clock lanes   40 taps      -40 to +87
+===================  ===========  ============
+
+The delay moves one tap every 32 word-clock cycles (256 ns), so it crosses the whole range in about
+33 us. A lane reports reached (RX_TRIM bit 16, TX_CLOCK_TRIM bit 16 + l) when its delay equals the
+trim. A lane asked for a trim beyond its range stops at the end and reports limit (RX_TRIM bit 17,
+TX_CLOCK_TRIM bit 20 + l). A trim later by up to a whole UI (80 taps) only moves the bit that is
+sampled first, which the comma alignment and the deskew absorb.
+
+A delay moves only while its link carries no frames:
+
+* an input link while it is in test mode, and in the realignment after a reset of its receive domain
+  or after it leaves test mode, which waits for the delays before the comma search starts;
+* an output link while it is in test mode, and in the transmit start-up after a reset of the
+  transmit domain, which waits for both clock delays before the first frame.
+
+A trim written at any other time is kept and applied at the next of these. The trims and test modes
+are levels in the register file, and the register file exchanges them with each link domain in
+rounds of about 8 core cycles and 5 word-clock cycles (130 ns). A link domain therefore takes them
+again after every reset of its own, so a trimmed lane is trimmed again after a clock loss with no
+host action.
+
+LINK_TEST_STATUS bit 8 + l reads 1 when the last round with input link l took the current RX_TRIM
+value of every lane of the link and the link reported every delay settled (reached or at its limit).
+Bit 12 + l applies the same rule to the clock trim of output link l. After you write a trim, poll
+that bit before you rely on the new sampling point. While a link domain is in reset or its clock is
+stopped, no round completes, and the status bits and the reached and limit flags keep the values of
+the last round.
+
+The margining registers are on the board reset and follow the admission rules of the register file.
+A core reset alone keeps them, and a write while the core is in reset is refused.
+
+Test modes
+~~~~~~~~~~
+
+LINK_TEST bit l puts input link l in test mode. The link then acts on its carriers as a lock loss
+does: the slot in progress goes out as a marked empty slot, the rdy pins of its carriers fall,
+descriptors are ignored, and ALIGN_LOSS and IRQ_STATUS bit 3 count and flag the loss. Its lanes are
+held, its delays move to their trims, and each lane's checker compares the raw bits with PRBS-7.
+LINK_TEST_STATUS bit l reads 1 once the link has taken test mode. While it is set, the sender must
+send PRBS-7 on all eight lanes. When you clear the bit, the link moves its delays to the stored trims
+and realigns as after a lock loss. Its carriers are exact again within two slots of the sender's
+return to normal traffic, with no other host action.
+
+LINK_TEST bit 4 + l puts output link l in test mode. The link enters and leaves test mode only
+between slots, when both channels are idle with no release pending and the last frame that each
+channel completed was symbol 13 (or none since the reset), so the modulation device never receives
+part of a frame or part of a slot. In test mode each of the four data lanes sends PRBS-7 raw at
+500 Mb/s, and the clock lane keeps running. Each lane starts from its own generator state, loaded at
+entry (lane 0 0x01, lane 1 0x22, lane 2 0x44, lane 3 0x08), so neighbouring lanes differ, and a
+receiver must seed its checker from the received bits. The carriers keep running. Their frames are
+read out of the symbol buffer and discarded, and TX_DISCARDED counts each frame that a channel
+completes in test mode. LINK_TEST_STATUS bit 4 + l reads 1 while the link sends the pattern.
+
+The pattern is PRBS-7 (x^7 + x^6 + 1), b[n] = b[n-6] XOR b[n-7], sent without 8b/10b. Neither test
+mode touches the other link of its side, the shared transmit edge clock or the PLLs. Both are cleared
+by the board reset and kept through a core reset.
+
+Counters and snapshots
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each input lane has a checker with an error counter, and each input link counts the bits observed on
+each lane, 4 a word-clock cycle (500 Mb/s). The error counters saturate at 0xFFFF and the bit count
+at 0xFFFFFFFF (after 8.6 s). They are cleared by a snapshot with its clear bit set and by a reset of
+the link's receive domain, and never otherwise.
+
+In test mode the checker seeds its own generator from seven received bits, refusing an all-zero
+seed, and then requires 32 further bits to match before it locks. Once locked, it counts each bit
+that differs from its generator once. It drops its lock and seeds again when 4 or more bits fail in
+one window of 32 bits (8 words). The windows follow each other without gaps from the lock, and the
+errors of the window that drops the lock stay counted. Before the lock nothing is counted. In normal
+operation the checker counts each character with a code or disparity error once. A change of test
+mode returns the checker to seeding.
+
+A write to SNAPSHOT with bit 0 = l flips the snapshot request of input link l and sets its clear
+bit to bit 1 of the write. At the next round the link copies the counters of all eight lanes and the
+bit count into SNAP_LANE and SNAP_BITS at one word-clock edge. When the clear bit is set, it clears
+the counters at that same edge, and events in that cycle count after the clear. The snapshot then
+holds until the link's next snapshot, so the host reads it as stable data.
+
+=====  ==========  ======================================================================
+Bit    Field       Meaning
+=====  ==========  ======================================================================
+15-0   errors      bit errors (test mode) or character errors (normal operation)
+16     locked      the checker was locked at the snapshot edge
+17     dropped     the checker dropped a lock since the last clear
+18     no pattern  the checker has not been locked at any time since the last clear
+=====  ==========  ======================================================================
+
+A lane passes an interval when errors = 0, locked = 1 and dropped = 0 in the snapshot that ends it.
+Its bit error rate over the interval between a snapshot with clear and the next snapshot is errors
+divided by SNAP_BITS. A lane that is stuck or open never locks and reports no pattern.
+
+The snapshot of link l is done when the link has answered the last request, and LINK_TEST_STATUS
+bit 16 + l and SNAPSHOT bit 8 (for the link of the last request) then read 1. Both read 1 after the
+board reset. Wait for done before you read SNAP_LANE and SNAP_BITS and before you request the next
+snapshot of the link, because a second request before the first is done can cancel it. A reset of
+the receive domain sets the link's own copy of the request back to 0, so the first round after it
+takes a snapshot when the request reads 1. That snapshot only refreshes SNAP_LANE and SNAP_BITS.
+
+Eye scan
+~~~~~~~~
+
+To find the best trim of every lane of input link l, with a dwell of 65,536 bits a tap (131 us):
+
+#. Set LINK_TEST bit l, leaving the other bits, and wait until LINK_TEST_STATUS bit l reads 1. The
+   sender must send PRBS-7 on every lane from then on.
+#. For each trim t from the lowest to the highest of the link's range (see Trims):
+
+   #. Write t to RX_TRIM of all eight lanes and wait until LINK_TEST_STATUS bit 8 + l reads 1. A lane
+      whose range does not reach t stays at its limit.
+   #. Write SNAPSHOT with bit 0 = l and bit 1 = 1, and wait until SNAPSHOT bit 8 reads 1.
+   #. Wait for the dwell.
+   #. Write SNAPSHOT with bit 0 = l and bit 1 = 0, and wait until SNAPSHOT bit 8 reads 1.
+   #. Read SNAP_LANE of the eight lanes and SNAP_BITS. Tap t is error-free for lane i when errors
+      = 0, locked = 1 and dropped = 0.
+
+#. For each lane, take the widest run of error-free taps that touches neither end of the range. Its
+   centre becomes the lane's trim, the lower of the two middle taps for an even run and the lower
+   run when two are equally wide. A lane without such a run is reported as not found and keeps its
+   trim, because an eye cut by the range would give a centre up to a quarter of an eye off.
+#. Write the chosen trims, wait until LINK_TEST_STATUS bit 8 + l reads 1, and clear LINK_TEST bit l.
+
+The range of 128 taps (3.2 ns at 25 ps a tap) holds a whole eye of up to 1.2 ns at any phase. With
+the eight lanes scanned in parallel, a link takes about 20 ms. The output clock phase is scanned in
+the same way on the receiving device, or on a loopback fixture that connects output link 0 to lanes
+0 to 3 of input link 1 with both links in test mode.
+
+Clock monitor
+-------------
+
+A monitor on the on-chip oscillator watches the 25 MHz reference, the lock of PLL A and PLL B and the
+core clock. It keeps its registers on the oscillator clock, so you can read and clear them while
+clk_core is stopped. The monitor and its request path in the QSPI slave are reset from rst_n through
+a synchronizer on the oscillator clock, never by the board reset, which is released on clk_core and
+so never ends when the reference is missing from power-up.
+
+The oscillator runs at 310 MHz / 4, 77.5 MHz nominal, with a tolerance of +/-15 % (assumed). The
+monitor judges the clocks in detection windows of 2,048 oscillator cycles.
+
+==========================  ==========  ==========  ==========
+Figure                      -15 %       nominal     +15 %
+==========================  ==========  ==========  ==========
+oscillator                  65.9 MHz    77.5 MHz    89.1 MHz
+window                      31.1 us     26.4 us     23.0 us
+stop flagged within         62.2 us     52.9 us     46.0 us
+read answered within        45.5 ns     38.7 ns     33.7 ns
+==========================  ==========  ==========  ==========
+
+The reference and the core clock each drive a free counter, and the monitor watches its bit 3, which
+changes every 320 ns on the reference and every 88.9 ns on the core clock. A clock counts as running
+(CLOCK_STATUS bit 0 or 3) when that bit changed in the last window. A window without a change clears
+the running bit and sets the event bit in CLOCK_EVENTS. A stop is therefore flagged at the end of the
+first whole window after the synchronizer last showed a change, within two windows and three
+oscillator cycles of the stop, which is 62.2 us at the slow end and below the 100 us limit. A running reference changes its bit at least 71 times in a window, so it is
+never flagged at either end of the tolerance.
+
+The reference's event bit is set at the end of every window without a change, so while the
+reference stays stopped a clear holds only until the next window ends. The core clock's event bit
+follows the same rule, but only once the core clock has been seen running since the monitor reset,
+because PLL A locks after the monitor leaves reset. CLOCK_STATUS bits 1 and 2 are the PLL lock
+signals after two flops, and CLOCK_EVENTS bits 1 and 2 are set when they fall. An event wins over a
+clear of the same bit in the same cycle. The irq pin is high while a set IRQ_STATUS bit is enabled
+in IRQ_MASK or a set CLOCK_EVENTS bit is enabled in CLOCK_MASK.
+
+After the monitor reset CLOCK_EVENTS and CLOCK_MASK are 0, the running bits read 0 until the end of
+the first window, and a read during the reset returns all ones. A board that powers up without the
+reference shows CLOCK_EVENTS bit 0 within two windows, while the board reset is still held.
+
+Accesses to any other address need clk_core. While it is stopped, a read of such an address
+returns the last value that the register file loaded (all ones while the board reset is held), and
+a write waits for the clock and is refused if the core is still in reset by then.
+
 Concurrent requests
 -------------------
 
@@ -554,3 +777,21 @@ Concurrent requests
      - the event is counted if it reached the register file's input flops before the reset
    * - core reset alone and an input clock loss
      - the loss is counted in CLOCK_LOSS and flagged
+   * - trim written while the input link is aligned
+     - the trim is kept and applied in the next test mode or realignment after a receive reset, and
+       LINK_TEST_STATUS bit 8 + l reads 0 until then
+   * - trim or test mode written and a reset of the link's domain
+     - the link takes the current levels in the first round after its reset
+   * - second SNAPSHOT request for a link before the first is done
+     - the link takes none, one or both snapshots, and done can read 1 without a new snapshot
+   * - snapshot request and a reset of the link's receive domain
+     - the counters are cleared by the reset, and the snapshot holds only what was counted after it
+   * - output test mode requested in the middle of a slot
+     - the link enters or leaves test mode after the last frame of the slot, before the first frame
+       of the next
+   * - margining write and a core reset
+     - as for every register file write: applied whole or refused and flagged
+   * - CLOCK_EVENTS write-one-to-clear and a new event
+     - the event wins and the bit stays set
+   * - monitor access while clk_core is stopped or the board reset is held
+     - the monitor answers as usual

@@ -160,6 +160,40 @@ checks the host's setup and hold at every read nibble. Its CS_n release at the m
 must fail. The falling-edge launch fails it at the maximum end, where the data change 0.36 ns after
 the host's edge.
 
+Read requests
+~~~~~~~~~~~~~
+
+A read request leaves the SCK domain at rising edge 5 and its data are loaded into the shift
+register at edge 13, so the request has the 8 dummy periods, 160 ns at 50 MHz. Both edges reach the
+flops through the same SCK tree, so its delay cancels. Addresses 0x800 to 0x8FF are served by the
+clock monitor on the oscillator clock and every other address by the register file on clk_core. In
+both, the request toggle passes two flops, and the addressed register is then loaded and held until
+the next request, so the shift register takes it as held data. The toggle can arrive just after an
+edge, so catching it costs up to one whole period. The register file then needs four more core
+periods (synchronizer, request capture and two read stages), 5 x 11.1 ns in all. The monitor loads
+its read register in the cycle in which the synchronizer shows the toggle, 3 periods in all, which
+take 45.5 ns at the slow end of the oscillator's tolerance (65.9 MHz, see Clock monitor in the
+interface).
+
+=====================================================  =============  =============  ========
+Item                                                   Register file  Clock monitor  Source
+=====================================================  =============  =============  ========
+8 SCK periods, edge 5 to edge 13                       160.0 ns       160.0 ns
+SCK period error over the 8 periods                    -1.0 ns        -1.0 ns        assumed
+toggle flop to the first synchronizer flop             -3.0 ns        -3.0 ns        assumed
+catch, synchronize and load                            -55.6 ns       -45.5 ns
+read register to the shift register, with setup        -4.0 ns        -4.0 ns        assumed
+margin                                                 96.4 ns        106.5 ns
+=====================================================  =============  =============  ========
+
+The monitor keeps a positive margin down to an oscillator of about 20 MHz, so the choice of its
+divider is not tight on this side. Its fast end (89.1 MHz) is the frequency that its logic must
+close at.
+
+The host testbench runs its monitor reads with the oscillator 15 % slow at the maximum delay
+corner and 15 % fast at the minimum corner. With the oscillator 80 % slow (15.5 MHz, three periods
+in 194 ns) the reads return the previous value and the test must fail.
+
 Command, address and write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -191,8 +225,10 @@ Figure                                             Value       Reason
 CS_n low before the first rising SCK edge          >= 10 ns    release of the asynchronous
                                                                clear of the shift logic
 CS_n high between transactions                     >= 100 ns   spacing of requests to the core
-dummy cycles of a read                             8           160 ns for the register read
-                                                               (67 ns) and the bus turnaround
+                                                               and to the clock monitor
+dummy cycles of a read                             8           160 ns for the read request
+                                                               (see Read requests) and the bus
+                                                               turnaround
 =================================================  ==========  ================================
 
 Slot strobe
