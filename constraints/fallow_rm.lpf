@@ -18,6 +18,11 @@ FREQUENCY NET "clk_core" 90 MHZ;
 FREQUENCY NET "clk_tx_edge" 250 MHZ;
 FREQUENCY NET "tx_word_clk" 125 MHZ;
 
+# on-chip oscillator of the clock monitor
+# OSCG runs at 310 MHz / 4 = 77.5 MHz nominal. Its tolerance is taken as +/-15 % (an assumed
+# datasheet figure), so the clock is timed at the fast end, 77.5 MHz x 1.15.
+FREQUENCY NET "osc_clk" 89.125 MHZ;
+
 # board control, bank 1
 LOCATE COMP "rst_n" SITE "F20";
 LOCATE COMP "slot_strobe" SITE "D20";

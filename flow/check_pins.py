@@ -45,6 +45,7 @@ CLOCK_PLAN = [
     (r"clk_tx_edge", 250.0, False),
     (r"rx_word_clk(\[\d\])?|clk_rx[01]_word|rx[01]_word_clk", 125.0, False),
     (r"tx_word_clk(\[\d\])?|clk_tx[01]_word|tx[01]_word_clk", 125.0, False),
+    (r"osc_clk", 89.125, False),
 ]
 
 BANK_VOLTS = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5}
