@@ -24,6 +24,11 @@ module fallow_rm_top
   output logic [3:0] tx1_data
 );
 
+  localparam int RX_FW = 67;
+  localparam int RX_BW = 19;
+  localparam int TX_FW = 18;
+  localparam int TX_BW = 8;
+
   // reference PLLs
   logic clk_ref_global;
   logic clk_core, core_locked;
@@ -78,6 +83,33 @@ module fallow_rm_top
     .b_rst_x(core_status_rst)
   );
 
+  // on-chip oscillator for the clock monitor
+  // The monitor must run and answer the host without the reference, so its reset comes from the
+  // pin alone, released on the oscillator clock, never from the board reset of clk_core.
+  logic osc_clk, osc_rst;
+
+  OSCG #(.DIV(4)) oscillator (
+    .OSC(osc_clk)
+  );
+
+  reset_sync osc_reset (
+    .clk(osc_clk),
+    .rst_in(!rst_n),
+    .rst_out(osc_rst)
+  );
+
+  // free toggle counters for the monitor
+  // Neither counter has a reset, so the monitor watches each clock through every reset.
+  logic [3:0] ref_count, core_count;
+
+  initial begin
+    ref_count  = '0;
+    core_count = '0;
+  end
+
+  always_ff @(posedge clk_ref_global) ref_count <= ref_count + 4'd1;
+  always_ff @(posedge clk_core)       core_count <= core_count + 4'd1;
+
   logic tx_locked_ref;
 
   sync_bits tx_lock_sync (
@@ -97,6 +129,7 @@ module fallow_rm_top
   logic [1:0]       rx_running_core;
   logic [1:0]       rx_clock_lost_core;
   logic [1:0][31:0] rx_lane_bits;
+  logic [1:0][7:0]  rx_delay_loadn, rx_delay_move, rx_delay_direction, rx_delay_cflag;
 
   assign rx_clk_pin  = {rx1_clk, rx0_clk};
   assign rx_data_pin = {rx1_data, rx0_data};
@@ -122,7 +155,11 @@ module fallow_rm_top
       .stop(stop),
       .divider_reset(divider_reset),
       .word_clk(rx_word_clk[l]),
-      .lane_bits(rx_lane_bits[l])
+      .lane_bits(rx_lane_bits[l]),
+      .delay_loadn(rx_delay_loadn[l]),
+      .delay_move(rx_delay_move[l]),
+      .delay_direction(rx_delay_direction[l]),
+      .delay_cflag(rx_delay_cflag[l])
     );
 
     // clock status into the core
@@ -145,7 +182,7 @@ module fallow_rm_top
 
   // output link clocks and serializers
   logic             tx_word_clk;
-  logic             tx_rst;
+  logic             tx_domain_rst, tx_rst;
   logic             tx_running;
   logic             tx_clock_lost;
   logic             tx_stop, tx_divider_reset;
@@ -165,8 +202,53 @@ module fallow_rm_top
     .divider_reset(tx_divider_reset),
     .running(tx_running),
     .lost_pulse(tx_clock_lost),
-    .link_rst(tx_rst)
+    .link_rst(tx_domain_rst)
   );
+
+  // transmit margin control
+  // It runs on the domain reset alone and trims both clock lanes before anything else of the
+  // domain leaves reset, so no frame starts on an untrimmed clock lane.
+  logic [TX_FW-1:0] tx_margin_ctl, tx_margin_taken, tx_margin_dst;
+  logic [TX_BW-1:0] tx_margin_status, tx_margin_dst_status;
+  logic             tx_margin_round, tx_margin_load, tx_margin_valid, tx_margin_ready;
+  logic [1:0]       tx_clock_loadn, tx_clock_move, tx_clock_direction, tx_clock_cflag;
+  logic [1:0]       tx_test_request, tx_test_active;
+
+  level_exchange #(.FW(TX_FW), .BW(TX_BW)) tx_exchange (
+    .src_clk(clk_core),
+    .src_rst(board_rst),
+    .src_data(tx_margin_ctl),
+    .src_taken(tx_margin_taken),
+    .src_status(tx_margin_status),
+    .src_round(tx_margin_round),
+    .dst_clk(tx_word_clk),
+    .dst_rst(tx_domain_rst),
+    .dst_data(tx_margin_dst),
+    .dst_load(tx_margin_load),
+    .dst_valid(tx_margin_valid),
+    .dst_status(tx_margin_dst_status)
+  );
+
+  tx_margin margin (
+    .clk(tx_word_clk),
+    .rst(tx_domain_rst),
+    .margin_ctl(tx_margin_dst),
+    .margin_load(tx_margin_load),
+    .margin_valid(tx_margin_valid),
+    .margin_status(tx_margin_dst_status),
+    .clock_loadn(tx_clock_loadn),
+    .clock_move(tx_clock_move),
+    .clock_direction(tx_clock_direction),
+    .clock_cflag(tx_clock_cflag),
+    .test_request(tx_test_request),
+    .test_active(tx_test_active),
+    .ready(tx_margin_ready)
+  );
+
+  // hold the rest of the domain until the clock lanes are trimmed
+  always_ff @(posedge tx_word_clk or posedge tx_domain_rst)
+    if (tx_domain_rst) tx_rst <= 1'b1;
+    else               tx_rst <= !tx_margin_ready;
 
   tx_phy serializers (
     .edge_in(clk_tx_edge),
@@ -174,6 +256,10 @@ module fallow_rm_top
     .divider_reset(tx_divider_reset),
     .word_clk(tx_word_clk),
     .lane_bits(tx_lane_bits),
+    .clock_loadn(tx_clock_loadn),
+    .clock_move(tx_clock_move),
+    .clock_direction(tx_clock_direction),
+    .clock_cflag(tx_clock_cflag),
     .clk_pin(tx_clk_pin),
     .data_pin(tx_data_pin)
   );
@@ -232,9 +318,38 @@ module fallow_rm_top
   logic [1:0][1:0]       rx_dropped_raw;
   logic [1:0]            rx_aligned_raw, code_error_raw, align_loss_raw;
 
+  logic [1:0][RX_FW-1:0] rx_margin_ctl, rx_margin_taken;
+  logic [1:0][RX_BW-1:0] rx_margin_status;
+  logic [1:0]            rx_margin_round;
+  logic [1:0][7:0][18:0] rx_snap_lane;
+  logic [1:0][31:0]      rx_snap_bits;
+
+  // The snapshot registers go to the register file's read mux without a synchronizer. The link
+  // copies them at one edge and returns the snapshot echo two cycles later through the exchange,
+  // and the host reads them only once the echo matches, so they are held data.
+
   assign rdy = rdy_pair;
 
   for (genvar l = 0; l < 2; l++) begin : g_rx
+    logic [RX_FW-1:0] margin_ctl;
+    logic [RX_BW-1:0] margin_status;
+    logic             margin_load, margin_valid;
+
+    level_exchange #(.FW(RX_FW), .BW(RX_BW)) exchange (
+      .src_clk(clk_core),
+      .src_rst(board_rst),
+      .src_data(rx_margin_ctl[l]),
+      .src_taken(rx_margin_taken[l]),
+      .src_status(rx_margin_status[l]),
+      .src_round(rx_margin_round[l]),
+      .dst_clk(rx_word_clk[l]),
+      .dst_rst(rx_rst[l]),
+      .dst_data(margin_ctl),
+      .dst_load(margin_load),
+      .dst_valid(margin_valid),
+      .dst_status(margin_status)
+    );
+
     rx_link #(.LINK(l)) link (
       .clk(rx_word_clk[l]),
       .rst(rx_rst[l]),
@@ -251,7 +366,17 @@ module fallow_rm_top
       .ev_wdata(ev_wdata[l]),
       .ev_wready(ev_wready[l]),
       .released_count(released_rx[l]),
-      .codeblock_dropped(rx_dropped_raw[l])
+      .codeblock_dropped(rx_dropped_raw[l]),
+      .margin_ctl(margin_ctl),
+      .margin_load(margin_load),
+      .margin_valid(margin_valid),
+      .margin_status(margin_status),
+      .delay_loadn(rx_delay_loadn[l]),
+      .delay_move(rx_delay_move[l]),
+      .delay_direction(rx_delay_direction[l]),
+      .delay_cflag(rx_delay_cflag[l]),
+      .snap_lane(rx_snap_lane[l]),
+      .snap_bits(rx_snap_bits[l])
     );
   end
 
@@ -519,6 +644,8 @@ module fallow_rm_top
   end
 
   // transmit links
+  logic [1:0] tx_discard_raw, tx_discarded;
+
   for (genvar l = 0; l < 2; l++) begin : g_tx
     tx_link #(.LINK(l)) link (
       .clk(tx_word_clk),
@@ -533,7 +660,20 @@ module fallow_rm_top
       .rel_rready(rel_rready[l]),
       .rel_rdata(rel_rdata[l]),
       .lane_bits(tx_lane_bits[l]),
-      .late_pulse(tx_late_raw[l])
+      .late_pulse(tx_late_raw[l]),
+      .test_request(tx_test_request[l]),
+      .test_active(tx_test_active[l]),
+      .discard_pulse(tx_discard_raw[l])
+    );
+
+    // The discard toggles take the resets of the late toggles beside them, for the same reason.
+    toggle_sync discard_sync (
+      .src_clk(tx_word_clk),
+      .src_rst(late_tx_rst),
+      .src_pulse(tx_discard_raw[l]),
+      .dst_clk(clk_core),
+      .dst_rst(late_core_rst),
+      .dst_pulse(tx_discarded[l])
     );
   end
 
@@ -543,6 +683,10 @@ module fallow_rm_top
   logic        req_toggle, req_write;
   logic [15:0] req_addr;
   logic [31:0] req_wdata, host_read_data;
+  logic        mon_req_toggle, mon_req_write;
+  logic [7:0]  mon_req_addr;
+  logic [31:0] mon_req_wdata, monitor_read_data;
+  logic        regs_irq, monitor_irq;
 
   assign qspi_io = spi_oe ? spi_out : 4'bzzzz;
 
@@ -557,7 +701,29 @@ module fallow_rm_top
     .req_write(req_write),
     .req_addr(req_addr),
     .req_wdata(req_wdata),
-    .read_data(host_read_data)
+    .read_data(host_read_data),
+    .mon_rst(osc_rst),
+    .mon_req_toggle(mon_req_toggle),
+    .mon_req_write(mon_req_write),
+    .mon_req_addr(mon_req_addr),
+    .mon_req_wdata(mon_req_wdata),
+    .mon_read_data(monitor_read_data)
+  );
+
+  // clock monitor
+  clock_monitor monitor (
+    .osc_clk(osc_clk),
+    .osc_rst(osc_rst),
+    .ref_toggle(ref_count[3]),
+    .core_toggle(core_count[3]),
+    .pll_a_lock(core_locked),
+    .pll_b_lock(tx_locked),
+    .mon_req_toggle(mon_req_toggle),
+    .mon_req_write(mon_req_write),
+    .mon_req_addr(mon_req_addr),
+    .mon_req_wdata(mon_req_wdata),
+    .read_data(monitor_read_data),
+    .irq(monitor_irq)
   );
 
   // The register file reads the core reset only through a synchronizer of its own, to refuse
@@ -594,7 +760,21 @@ module fallow_rm_top
     .pattern_used(pattern_used),
     .r0(r0),
     .window(window),
-    .irq(irq)
+    .rx_margin_ctl(rx_margin_ctl),
+    .rx_margin_taken(rx_margin_taken),
+    .rx_margin_status(rx_margin_status),
+    .rx_margin_round(rx_margin_round),
+    .tx_margin_ctl(tx_margin_ctl),
+    .tx_margin_taken(tx_margin_taken),
+    .tx_margin_status(tx_margin_status),
+    .tx_margin_round(tx_margin_round),
+    .snap_lane(rx_snap_lane),
+    .snap_bits(rx_snap_bits),
+    .tx_discarded(tx_discarded),
+    .irq(regs_irq)
   );
+
+  // Either source raises the pin, and the monitor's can do so while clk_core is stopped.
+  assign irq = regs_irq | monitor_irq;
 
 endmodule
