@@ -1,9 +1,9 @@
 Clock and reset plan
 ====================
 
-Logic runs in six clock domains: the reference clock, the core clock, the transmit word clock, the
-word clock of each input link and the host's SCK. Two PLLs derive the core clock and the transmit
-edge clock from the 25 MHz reference. Each input link brings its own forwarded clock. The fabric
+Logic runs in seven clock domains: the reference clock, the core clock, the transmit word clock, the
+word clock of each input link, the host's SCK and the on-chip oscillator clock of the clock monitor.
+Two PLLs derive the core clock and the transmit edge clock from the 25 MHz reference. Each input link brings its own forwarded clock. The fabric
 never runs at 250 MHz, because every edge clock drives only the I/O gearing cells and a CLKDIVF that
 makes the 125 MHz word clock of its link. The reference domain holds only the link clock
 controllers, so the links keep running while the core is reset. Data cross between domains only
@@ -30,11 +30,13 @@ rx1 edge clock     250 MHz    rx1_clk on pin R7 (PCLKT6_0)    ECLKBRIDGECS,     
 rx_word_clk[1]     125 MHz    rx1 edge clock divided by 2     CLKDIVF             CLKDIV1 at X0/Y46, global
 qspi_sck           <= 50 MHz  host, on pin A18 (PCLKT1_0)     input buffer        global, runs only during a
                                                                                   transaction
+osc_clk            77.5 MHz   OSCG, 310 MHz / 4               OSCG                clock monitor, timed at 89.125 MHz
 =================  =========  ==============================  ==================  ==================================
 
-Every global clock passes a DCCA, six in all. The RTL instantiates the one of clk_ref_global and
-nextpnr inserts the others. The FREQUENCY constraints of ``constraints/fallow_rm.lpf`` cover every
-clock of the table, and nextpnr derives clk_ref_global and the edge-clock nets from them.
+Every global clock passes a DCCA. The RTL instantiates the one of clk_ref_global and nextpnr
+inserts the others. The FREQUENCY constraints of ``constraints/fallow_rm.lpf`` cover every clock of
+the table, and nextpnr derives clk_ref_global and the edge-clock nets from them. osc_clk is
+constrained at the fast end of the oscillator's tolerance (see Clock monitor below).
 
 The PLLs use internal feedback and have their RST input tied low. A BEL attribute fixes each PLL at
 its site.
@@ -103,6 +105,70 @@ raises IRQ_STATUS bit 4 (and counts CLOCK_LOSS for an input link), resets the li
 starts the sequence again. A stopped word clock is therefore seen within two windows (2.56 us). The
 monitor flags any word clock below about 25 MHz.
 
+Clock monitor
+-------------
+
+The clock monitor (``clock_monitor``) runs on the on-chip oscillator, so it keeps working when the
+reference, either PLL or clk_core stops. It watches four inputs, each through two flops on osc_clk:
+
+- the reference toggle, bit 3 of a free-running counter on clk_ref_global (each level 320 ns);
+- the core toggle, bit 3 of a free-running counter on clk_core (each level 88.9 ns);
+- the LOCK outputs of PLL A and PLL B.
+
+Neither counter has a reset, so both run through every reset of the design. A clock counts as
+running while its toggle changed in the last detection window of WINDOW oscillator cycles. The
+host reaches the monitor's registers (0x800 to 0x8FF) through its own request path in the QSPI
+slave, and the monitor's interrupt is ORed with the register file's onto the irq pin.
+
+The OSCG divides a nominal 310 MHz by DIV. Its tolerance is assumed to be +/-15 % (datasheet figure,
+not measured here). Two limits set DIV and WINDOW:
+
+- A monitor read loads its data at most three oscillator cycles after the request toggle changes
+  (two synchronizer flops and the read register). The QSPI slave shifts it out eight SCK periods
+  after it raised the toggle, 160 ns at 50 MHz, so three periods at the slow end must leave room
+  for the routed paths.
+- A stopped clock must be flagged within 100 us, which takes at most two windows at the slow end,
+  and a running reference must never be flagged, so a window at the fast end must hold many
+  toggle levels.
+
+===  ==============  ==============  ===========================  ===============================
+DIV  Slow end (MHz)  Fast end (MHz)  Read latency, slow end (ns)  Fits
+===  ==============  ==============  ===========================  ===============================
+2    131.8           178.3           22.8                         no, 178 MHz in the fabric
+4    65.9            89.1            45.5                         yes, 114 ns left of 160 ns
+8    32.9            44.6            91.1                         yes, 69 ns left of 160 ns
+16   16.5            22.3            182.1                        no, beyond 160 ns
+===  ==============  ==============  ===========================  ===============================
+
+DIV is 4 (77.5 MHz nominal), which keeps more than two thirds of the read window for routing and
+times like clk_core at its fast end (89.125 MHz, the FREQUENCY constraint of osc_clk). WINDOW is
+2,048 cycles, 31.1 us at the slow end and 23.0 us at the fast end. A stop is flagged within two
+windows (62.2 us) at the slow end, and a running reference changes its toggle about 70 times in
+the shortest window. The core toggle's 88.9 ns levels are longer than the slowest oscillator period
+(15.2 ns), so no level is lost to sampling. A PLL lock loss is flagged three oscillator cycles
+after LOCK falls.
+
+Lane delay controls
+-------------------
+
+Each input data lane and each output clock lane passes a DELAYF. A delay controller
+(``delay_control``) in the link's word-clock domain drives its LOADN, MOVE and DIRECTION inputs from
+flops and reads its CFLAG output through one flop. nextpnr does not time these nets, so the
+controller changes only one of the inputs at a time and holds every level for 8 word-clock cycles
+(64 ns):
+
+=========  ====================================================  ================================
+Input      Sequence                                              Held
+=========  ====================================================  ================================
+LOADN      low for 8 cycles after each reset of the domain       8 cycles before the first step
+DIRECTION  set at the start of a 32-cycle step period            8 cycles before MOVE rises
+MOVE       rises 8 cycles after DIRECTION, falls 8 cycles later  8 cycles high, the step at the fall
+CFLAG      registered every cycle, used just before MOVE rises   at least 7 cycles after it changed
+=========  ====================================================  ================================
+
+Any routed skew below 64 ns between these nets keeps the order in which the cell sees them. The
+crossing check lists them as untimed paths into and out of the I/O logic.
+
 Reset domains
 -------------
 
@@ -119,14 +185,30 @@ board (core clock)  rst_n is low                                          two cl
 core                rst_n is low or PLL A is unlocked                     two clk_core edges after both clear
 rx word, per link   the link's clock controller is not running (board     two rx word clock edges after the
                     reset, forwarded clock missing, start-up not done)    controller accepts the clock
-tx word             the transmit clock controller is not running (board   two tx_word_clk edges after the
+tx word (domain)    the transmit clock controller is not running (board   two tx_word_clk edges after the
                     reset, PLL B unlocked, word clock missing)            controller accepts the clock
+tx word (links)     the tx word domain is in reset, or the transmit       one tx_word_clk edge after the
+                    margin control is not yet ready                       margin control is ready
+oscillator          rst_n is low, and after configuration                 two osc_clk edges after rst_n rises
 QSPI shift logic    CS_n is high                                          when CS_n falls
 QSPI request flops  rst_n is low                                          with the board reset
+QSPI monitor path   rst_n is low                                          with the oscillator reset
 ==================  ====================================================  =====================================
 
 The rst_n pin is the board reset. It resets the reference domain, which restarts both clock
-controllers, so it resets every domain. A PLL A lock loss resets the core alone. The clock
+controllers, so it resets every domain. The oscillator domain takes rst_n through a synchronizer of
+its own on osc_clk, never through the board reset, because the board reset is released on clk_core
+and never ends while the reference is missing. The monitor and its request path therefore leave
+reset at power-up without the reference.
+
+The transmit margin control (``tx_margin``) and the destination side of its level exchange run on
+the tx word domain reset alone. The rest of the transmit domain takes tx_rst, a flop that the domain
+reset sets at once and that is cleared on tx_word_clk when the margin control reports ready, which
+it does once it has taken the trims from the register file and both clock lanes have reached them
+or their limit. No frame therefore starts before the clock lanes are trimmed. At a trim of 87 taps
+this takes up to 87 steps of 32 word-clock cycles (22.3 us) after the domain reset ends. The core
+clock must run for the trims to arrive, so the output links stay in reset while clk_core is
+stopped. A PLL A lock loss resets the core alone. The clock
 controllers, the lane alignment and deframing of both input links and the transmit serializers keep
 running, and only the crossings of the core are cleared at both ends (see below). A receive or
 transmit domain can be reset alone by its clock. Loss of lane alignment never resets the receive
@@ -160,9 +242,18 @@ receive       rx word     core        event FIFO, released-codeblock count, drop
                                       (per carrier)
 transmit      core        tx word     symbol buffer counts, release FIFO, frame writer accounting and
                                       the carrier's transmit framer (per carrier)
-late frame    tx word     core        late frame toggles of the four carriers, with the board reset on
-                                      the core side
+late frame    tx word     core        late frame toggles of the four carriers and discarded frame
+                                      toggles of both output links, with the board reset on the core
+                                      side
 ============  ==========  ==========  ================================================================
+
+The level exchanges of the trims and test modes take no bridge. The source end in the register file
+is on the board reset and the destination end on its link's domain reset, because the destination
+must take the levels again after every reset of its own domain with no action of the source. A
+destination reset clears its acknowledge, which can end the round in flight without a load. The
+next round then loads, so the source's view of the taken levels and the link status is wrong for
+one round (about 8 core and 5 word-clock cycles) at most, and the status of that round reads zero
+(nothing settled, no test mode taken).
 
 While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
 output are forced low. A descriptor whose header arrived before that side released is ignored,
@@ -254,6 +345,26 @@ a crossing of its own. The table lists each with its readers.
    * - board reset
      - QSPI request flops on SCK
      - row 20 below. A core reset alone does not reach them.
+   * - rx word or tx word domain reset
+     - source end of the link's level exchange, on the board reset
+     - the acknowledge clears with the destination and can end a round early. The status of that
+       round reads zero, so no trim or test mode is reported as applied from it, and the next
+       round loads the levels again.
+   * - board reset
+     - destination end of each level exchange (request synchronizer, held levels)
+     - the board reset comes only from rst_n, which also resets every link domain through the
+       reference domain, so the destination is in reset as well
+   * - rx word domain reset
+     - snapshot registers, read as held data by the register file
+     - a read that meets the reset can return a mix of old values and zeros. The reset also clears
+       the snapshot echo, so the host sees the snapshot as not done.
+   * - tx word domain reset
+     - tx_rst flop and everything on it
+     - tx_rst is set asynchronously with the domain reset and cleared on tx_word_clk, so the links
+       leave reset on a clock edge after the margin control, which is already running
+   * - oscillator reset
+     - QSPI monitor request flops on SCK
+     - row 36 below. An access that overlaps the release of the oscillator reset can be lost.
 
 Clock-domain crossings
 ----------------------
@@ -368,8 +479,9 @@ times.
      - level
    * - 15
      - pin, PLL A
-     - core, reference
-     - rst_n, lock (board reset and core reset of the core clock, reference reset)
+     - core, reference, oscillator
+     - rst_n, lock (board reset and core reset of the core clock, reference reset, oscillator
+       reset)
      - reset synchronizer
      - asserted at once, released after two edges of the destination clock
    * - 16
@@ -426,6 +538,108 @@ times.
      - toggle
      - at most one pulse per start-up pass (2.56 us), each toggle level held for 40 ns against the
        11.1 ns core period
+   * - 24
+     - core
+     - rx word, tx word
+     - level exchange request, per input link and one for the output links
+     - toggle, two flops and edge detect
+     - one request in flight, each level held until its acknowledge returns, at least 5 word-clock
+       cycles (40 ns)
+   * - 25
+     - core
+     - rx word, tx word
+     - trims, test modes and snapshot request (67 bits per input link, 18 bits for the output links)
+     - held by protocol
+     - stable from one core cycle before the request toggle until the acknowledge, and loaded at
+       least two word-clock cycles after the toggle is seen. Paths shorter than two word-clock
+       periods (16 ns).
+   * - 26
+     - rx word, tx word
+     - core
+     - level exchange acknowledge, per exchange
+     - toggle, two flops
+     - one acknowledge per request, each level held until the next request, at least 8 core
+       cycles (89 ns)
+   * - 27
+     - rx word, tx word
+     - core
+     - link status (19 bits per input link, 8 bits for the output links)
+     - held by protocol
+     - latched at the edge that toggles the acknowledge and taken two core cycles after the
+       acknowledge is seen. Paths shorter than two core periods (22.2 ns).
+   * - 28
+     - rx word
+     - core
+     - snapshot counters (eight lanes of 19 bits and the 32-bit bits count), per input link
+     - held by protocol
+     - copied at one edge no later than the snapshot echo of row 27 leaves, and unchanged until
+       the next snapshot request, which the host sends only after it has read them. The read mux
+       samples them at least one QSPI request (210 ns) after the echo is seen.
+   * - 29
+     - tx word
+     - core
+     - discarded frame pulse, per output link
+     - toggle
+     - at most one pulse per frame, frames at least 440 ns apart. Both ends reset like row 10.
+   * - 30
+     - reference
+     - oscillator
+     - reference toggle (bit 3 of a free counter)
+     - two flops
+     - each level lasts 320 ns, 21 oscillator periods at the slow end
+   * - 31
+     - core
+     - oscillator
+     - core toggle (bit 3 of a free counter)
+     - two flops
+     - each level lasts 88.9 ns, 5.9 oscillator periods at the slow end
+   * - 32
+     - PLL A, PLL B
+     - oscillator
+     - lock
+     - two flops
+     - level, a fall is an event
+   * - 33
+     - SCK
+     - oscillator
+     - QSPI monitor request toggle
+     - toggle, two flops and edge detect
+     - requests at least 210 ns apart, against 15.2 ns oscillator periods at the slow end
+   * - 34
+     - SCK
+     - oscillator
+     - monitor request type, address and write data
+     - held by protocol
+     - stable from the toggle until the next request and used in the cycle in which the toggle
+       is seen. Paths shorter than one oscillator period at the fast end (11.2 ns).
+   * - 35
+     - oscillator
+     - SCK
+     - monitor read data, 32 bits
+     - held by protocol
+     - loaded at most three oscillator cycles (45.5 ns at the slow end) after the request toggle
+       changes and shifted out 8 SCK periods (160 ns at 50 MHz) after it, which leaves about
+       110 ns for the synchronizer and the routed paths
+   * - 36
+     - oscillator
+     - SCK
+     - oscillator reset of the monitor request flops
+     - asynchronous reset
+     - none. An access that overlaps the release of the oscillator reset can be lost.
+   * - 37
+     - rx word, tx word
+     - delay cells
+     - DELAYF LOADN, MOVE and DIRECTION, per input data lane and output clock lane
+     - sequenced by the delay controller
+     - one input changes at a time and every level is held for 8 word-clock cycles (64 ns). Not
+       timed by nextpnr.
+   * - 38
+     - delay cells
+     - rx word, tx word
+     - DELAYF CFLAG, per input data lane and output clock lane
+     - sequenced by the delay controller, one flop
+     - used at least 7 word-clock cycles after the last DIRECTION change or step. Not timed by
+       nextpnr.
 
 Every flop of the SCK domain works on the rising edge, so the paths from the command and the cycle
 count to the read shift register have a whole SCK period (20 ns at 50 MHz). nextpnr times these
