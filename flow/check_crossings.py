@@ -16,6 +16,7 @@ DOMAINS = [
     (r"rx_word_clk\[(\d)\]$", "rx word"),
     (r"tx_word_clk$", "tx word"),
     (r"(qspi_)?sck$", "SCK"),
+    (r"osc_clk$", "oscillator"),
 ]
 
 # Pins that are sampled in a clock domain of their own interface are not crossings
@@ -23,7 +24,24 @@ SYNCHRONOUS_PINS = {"qspi_io", "qspi_sck"}
 
 # Each crossing is tied to one row of the table by its destination and source names. The
 # destination pattern is tried on the destination register, the source pattern on the source.
+# The first row that matches wins, so the rows of the margin exchanges and the clock monitor
+# come first: some of their names also fit the older host rows.
 ROWS = [
+    (24, r"exchange\.request_sync\.meta", r"exchange\.request"),
+    (25, r"exchange\.dst_data|margin_ctl|tx_margin_dst|level_exchange\.sv", r"exchange\.held"),
+    (26, r"exchange\.ack_sync\.meta", r"exchange\.acknowledge"),
+    (27, r"exchange\.src_status|margin_status|level_exchange\.sv", r"exchange\.status_hold"),
+    (28, r"^regs\.|host_regs\.sv", r"snap_lane|snap_bits"),
+    (29, r"discard_sync\.stage", r"discard_sync\.toggle"),
+    (30, r"^monitor\.|clock_monitor\.sv", r"ref_count|ref_toggle"),
+    (31, r"^monitor\.|clock_monitor\.sv", r"core_count|core_toggle"),
+    (32, r"^monitor\.|clock_monitor\.sv", r"^PLL "),
+    (33, r"^monitor\.|clock_monitor\.sv", r"mon_req_toggle"),
+    (34, r"^monitor\.|clock_monitor\.sv", r"mon_req_(write|addr|wdata)|qspi_slave\.sv"),
+    (35, r"^spi\.|qspi_slave\.sv", r"^monitor\.|monitor_read_data|clock_monitor\.sv"),
+    (36, r"^spi\.|^mon_req_|qspi_slave\.sv", r"osc_reset|osc_rst|mon_rst"),
+    (37, r"^delay cells", r"rx_delay_(loadn|move|direction)|tx_clock_(loadn|move|direction)"),
+    (38, r"cflag|delay_control\.sv", r"^DELAYF "),
     (1, r"rx_status.*aligned_sync\.meta", r"aligned"),
     (2, r"(code_error|align_loss|cb_drop)_sync\.stage", r"(code_error|align_loss|cb_drop)_sync\.toggle"),
     (3, r"event_fifo\.(wgray_meta|rgray_meta)", r"event_fifo\.(wgray|rgray)"),
@@ -40,7 +58,7 @@ ROWS = [
     (12, r"link_reset\.stage|bridge\.(a|b)_side\.stage", r"."),
     (13, r"^(edge clock cells)", r"."),
     (14, r"tx_lock_sync\.meta|lock_sync", r"PLL"),
-    (15, r"(core|ref|board)_reset\.stage", r"rst_n|PLL"),
+    (15, r"(core|ref|board|osc)_reset\.stage", r"rst_n|PLL"),
     (16, r"strobe_sync", r"slot_strobe"),
     (17, r"request_sync|req_toggle_sync|toggle_sync\.stage", r"req_toggle"),
     (18, r"^regs\.|host_regs\.sv", r"^req_|^spi\."),
@@ -250,7 +268,11 @@ class Netlist:
                 found.add((self.cell_clock(cell, "SCLK"), name, name))
             elif kind == "EHXPLLL" and port == "LOCK":
                 found.add(("PLL", "PLL " + name, name))
-            elif kind in ("EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA"):
+            elif kind == "DELAYF" and port == "CFLAG":
+                found.add(("delay cells", "DELAYF " + name, name))
+            elif kind in ("DELAYF", "DELAYG"):
+                found |= self.sources(cell["connections"]["A"][0])
+            elif kind in ("EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "OSCG"):
                 found.add(("clock", name, name))
             else:
                 for input_port, direction in cell["port_directions"].items():
@@ -300,6 +322,11 @@ class Netlist:
                 yield name, "STOP", "edge clock cells", "data", connections["STOP"]
             elif kind == "ECLKBRIDGECS":
                 yield name, "SEL", "edge clock cells", "data", connections["SEL"]
+            elif kind == "DELAYF":
+                # The tap controls are untimed inputs of the I/O logic, so they form a domain of
+                # their own, like the edge clock controls.
+                for port in ("LOADN", "MOVE", "DIRECTION"):
+                    yield name, port, "delay cells", "data", connections.get(port, [])
 
 
 def parameter(cell, name, default):
@@ -322,6 +349,9 @@ def base_domain(domain):
     return domain.replace(" (falling)", "")
 
 
+UNTIMED_CELLS = ("edge clock cells", "delay cells")
+
+
 def find_crossings(netlist):
     """Crossings grouped by (destination bus, source bus)."""
     crossings = collections.OrderedDict()
@@ -336,13 +366,13 @@ def find_crossings(netlist):
                 else:
                     destination = bus(netlist.register_name(name)) if group in ("DI", "CE", "LSR") else name
                     destination_cell = name
-                if domain == "edge clock cells":
-                    destination = "edge clock cells (%s %s)" % (netlist.cells[name]["type"], group)
+                if domain in UNTIMED_CELLS:
+                    destination = "%s (%s %s)" % (domain, netlist.cells[name]["type"], group)
                 key = (destination, bus(source_name), domain, source_domain, kind)
                 entry = crossings.setdefault(key, {"bits": set(), "pairs": set(), "async_reg": True,
                                                    "groups": set(), "names": set([destination]),
                                                    "sources": set([bus(source_name)])})
-                if domain != "edge clock cells":
+                if domain not in UNTIMED_CELLS:
                     entry["names"].update(netlist.all_names(name))
                 if source_cell is not None:
                     entry["sources"].update(netlist.all_names(source_cell))
@@ -429,7 +459,7 @@ def match_row(key, structure, table, names=(), sources=()):
 # -------------------------------------------------------------------------------- routed delays
 
 PERIODS = {"reference": 40.0, "core": 1000.0 / 90, "rx word": 8.0, "tx word": 8.0, "SCK": 20.0,
-           "edge clock cells": 40.0}
+           "oscillator": 1000.0 / 89.125, "edge clock cells": 40.0, "delay cells": 64.0}
 
 
 def period_of(domain):
@@ -520,7 +550,7 @@ class Routed:
 
 
 SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "IDDRX2F", "ODDRX2F", "EHXPLLL", "CLKDIVF",
-              "ECLKSYNCB", "ECLKBRIDGECS"}
+              "ECLKSYNCB", "ECLKBRIDGECS", "DELAYF", "OSCG"}
 
 
 # ------------------------------------------------------------------------- output crossing reset
@@ -578,7 +608,7 @@ def check_reset_catch(netlist, routed, bound, basis):
 # ------------------------------------------------------------------------------------ self-test
 
 def self_test(options):
-    """Break two crossings of the netlist and check that each one is reported."""
+    """Break four crossings of the netlist and check that each one is reported."""
     data = json.load(open(options.netlist))
     tops = [name for name, module in data["modules"].items() if module.get("attributes", {}).get("top")]
     module = data["modules"][tops[0] if tops else "fallow_rm_top"]
@@ -599,21 +629,38 @@ def self_test(options):
         fail("self-test: no flop drives regs.access_data[0]")
     flops[0]["connections"]["DI"] = [source]
 
+    # Drop the mark of a margin exchange's request synchronizer
+    exchange = "g_rx[0].exchange.request_sync.meta"
+    if exchange not in netnames or "async_reg" not in netnames[exchange].get("attributes", {}):
+        fail("self-test: %s is not a marked synchronizer in %s" % (exchange, options.netlist))
+    del netnames[exchange]["attributes"]["async_reg"]
+
+    # Step a lane delay from a core-domain flop instead of its link's controller
+    delays = sorted(name for name, cell in cells.items() if cell["type"] == "DELAYF")
+    if not delays:
+        fail("self-test: no DELAYF in %s" % options.netlist)
+    driven = {cell["connections"]["Q"][0] for cell in cells.values() if cell["type"] == "TRELLIS_FF"}
+    address = [bit for bit in netnames["regs.access_addr"]["bits"] if bit in driven]
+    if not address:
+        fail("self-test: no flop drives regs.access_addr in %s" % options.netlist)
+    cells[delays[0]]["connections"]["MOVE"] = [address[0]]
+    delay_move = "delay cells (DELAYF MOVE)"
+
     os.makedirs(options.self_test, exist_ok=True)
     bad = os.path.join(options.self_test, "bad_crossings.json")
     json.dump(data, open(bad, "w"))
-    print("crossings: self-test netlist with two broken crossings in %s" % bad)
+    print("crossings: self-test netlist with four broken crossings in %s" % bad)
     result = subprocess.run([sys.executable, __file__, "--netlist", bad, "--doc", options.doc],
                             capture_output=True, text=True)
     open(os.path.join(options.self_test, "bad_crossings.txt"), "w").write(result.stdout)
     failures = [line for line in result.stdout.splitlines() if "FAIL" in line]
-    caught = [name for name in (target, "regs.access_data")
-              if any(name in line for line in failures)]
-    for line in failures[:4]:
+    names = (target, "regs.access_data", exchange, delay_move)
+    caught = [name for name in names if any(name in line for line in failures)]
+    for line in failures[:6]:
         print("    " + line.strip())
-    if result.returncode != 1 or len(caught) != 2:
-        fail("self-test: the broken crossings were not both reported (%s)" % ", ".join(caught or ["none"]))
-    print("crossings: self-test passed, both broken crossings reported")
+    if result.returncode != 1 or len(caught) != len(names):
+        fail("self-test: the broken crossings were not all reported (%s)" % ", ".join(caught or ["none"]))
+    print("crossings: self-test passed, all four broken crossings reported")
 
     # Tighten the bound of the output crossing reset below any routed path
     if options.report:
@@ -639,7 +686,7 @@ def main():
     parser.add_argument("--report", help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("--routed", help="nextpnr --write JSON of the same run, to check it matches")
     parser.add_argument("--self-test", metavar="DIR",
-                        help="write a netlist with two broken crossings into DIR and check that both fail, "
+                        help="write a netlist with four broken crossings into DIR and check that each fails, "
                              "and with --report check that a tightened reset bound fails")
     parser.add_argument("--reset-bound", type=float, metavar="NS",
                         help="bound on the output crossing reset path instead of the one in the document")
@@ -730,7 +777,8 @@ def main():
                 basis_prefix = "worst path between the clocks, "
             if worst is None:
                 # nextpnr does not time the fabric nets into the I/O logic, so these stay unchecked
-                io_logic = re.search(r"\((IDDRX2F|ODDRX2F) ", destination)
+                io_logic = re.search(r"\((IDDRX2F|ODDRX2F|DELAYF) ", destination) or \
+                    source_domain == "delay cells"
                 unmatched += 1
                 problems += not io_logic
                 print("%-4s %-58s %-40s %8s %8s  %s" % (row or "-", destination[:58], source[:40], "-", "-",
