@@ -210,7 +210,7 @@ module fallow_rm_top
   // domain leaves reset, so no frame starts on an untrimmed clock lane.
   logic [TX_FW-1:0] tx_margin_ctl, tx_margin_taken, tx_margin_dst;
   logic [TX_BW-1:0] tx_margin_status, tx_margin_dst_status;
-  logic             tx_margin_round, tx_margin_load, tx_margin_valid, tx_margin_ready;
+  logic             tx_margin_load, tx_margin_valid, tx_margin_ready;
   logic [1:0]       tx_clock_loadn, tx_clock_move, tx_clock_direction, tx_clock_cflag;
   logic [1:0]       tx_test_request, tx_test_active;
 
@@ -220,7 +220,9 @@ module fallow_rm_top
     .src_data(tx_margin_ctl),
     .src_taken(tx_margin_taken),
     .src_status(tx_margin_status),
-    .src_round(tx_margin_round),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .src_round(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .dst_clk(tx_word_clk),
     .dst_rst(tx_domain_rst),
     .dst_data(tx_margin_dst),
@@ -320,7 +322,6 @@ module fallow_rm_top
 
   logic [1:0][RX_FW-1:0] rx_margin_ctl, rx_margin_taken;
   logic [1:0][RX_BW-1:0] rx_margin_status;
-  logic [1:0]            rx_margin_round;
   logic [1:0][7:0][18:0] rx_snap_lane;
   logic [1:0][31:0]      rx_snap_bits;
 
@@ -341,7 +342,9 @@ module fallow_rm_top
       .src_data(rx_margin_ctl[l]),
       .src_taken(rx_margin_taken[l]),
       .src_status(rx_margin_status[l]),
-      .src_round(rx_margin_round[l]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .src_round(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .dst_clk(rx_word_clk[l]),
       .dst_rst(rx_rst[l]),
       .dst_data(margin_ctl),
@@ -711,7 +714,8 @@ module fallow_rm_top
   );
 
   // clock monitor
-  clock_monitor monitor (
+  // WINDOW goes with the OSCG's DIV above: 2,048 cycles flag a stop within 62 us at the slow end.
+  clock_monitor #(.WINDOW(2048)) monitor (
     .osc_clk(osc_clk),
     .osc_rst(osc_rst),
     .ref_toggle(ref_count[3]),
@@ -760,17 +764,15 @@ module fallow_rm_top
     .pattern_used(pattern_used),
     .r0(r0),
     .window(window),
-    .rx_margin_ctl(rx_margin_ctl),
+    .rx_margin_data(rx_margin_ctl),
     .rx_margin_taken(rx_margin_taken),
     .rx_margin_status(rx_margin_status),
-    .rx_margin_round(rx_margin_round),
-    .tx_margin_ctl(tx_margin_ctl),
+    .tx_margin_data(tx_margin_ctl),
     .tx_margin_taken(tx_margin_taken),
     .tx_margin_status(tx_margin_status),
-    .tx_margin_round(tx_margin_round),
-    .snap_lane(rx_snap_lane),
-    .snap_bits(rx_snap_bits),
-    .tx_discarded(tx_discarded),
+    .rx_snap_lane(rx_snap_lane),
+    .rx_snap_bits(rx_snap_bits),
+    .tx_discard(tx_discarded),
     .irq(regs_irq)
   );
 
