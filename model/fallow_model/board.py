@@ -20,9 +20,11 @@ READ_SAMPLE_NS = 152
 # One level exchange round, and one delay step (four periods of 8 word-clock cycles)
 ROUND_NS = 260
 STEP_NS = 256
+# A receive domain takes the levels again this soon after its forwarded clock returns
+RESTART_NS = 1_000
 
 FRAMES_PER_SLOT = 14
-# Symbol 13 is released 83,578 core cycles into the slot and its frame lasts at most about 52 us
+# Symbol 13 is released 83,578 core cycles after symbol 0, and its frame lasts at most about 52 us
 SYMBOL13_NS = 83_578 * 1_000 // 90
 SYMBOL13_FRAME_NS = 55_000
 
@@ -72,7 +74,14 @@ class Lane:
 class TxLink:
     changes: list = field(default_factory=lambda: [(0, False)])
     trim: int = 0
-    trim_ready: float = 0
+    trim_written: float = 0
+    trim_steps: int = 0
+
+    def trim_ready(self):
+        """When the clock trim is applied: it steps only in test mode."""
+        if not self.trim_steps:
+            return self.trim_written
+        return self.active_from(self.trim_written) + ROUND_NS + STEP_NS * self.trim_steps
 
     def active(self, t):
         state = False
@@ -96,12 +105,14 @@ class FakeBoard(Host):
     planted bit errors, a lane sampled in the closed region drops its lock, and a lane with no
     pattern (stuck, or carrying 8b/10b) never locks. Out of test mode the lane counts its code
     errors. Test modes, trims and snapshots take one round of the level exchange, and each trim
-    tap one step. An output link changes its test mode only between two slots, which
-    slot_releases (the symbol 0 release of every slot) places.
+    tap one step, and wait while the link's forwarded clock is stopped (clock_stops, each link,
+    start and end). An output link changes its test mode only between two slots, from the symbol 0
+    release of a slot (slot_releases) to the end of its last frame (last_frames, per output link,
+    the longest frame otherwise).
     """
 
     def __init__(self, start_ns=0, lanes=None, sender_test=(), bit_errors=(), code_errors=(), stuck=(),
-                 slot_releases=(), loopback=False, registers=None):
+                 slot_releases=(), last_frames=None, clock_stops=(), loopback=False, registers=None):
         self.now_ns = start_ns
         self.lanes = {(link, lane): Lane() for link in (0, 1) for lane in range(LANES)}
         self.lanes.update(lanes or {})
@@ -110,7 +121,10 @@ class FakeBoard(Host):
         self.code_errors = list(code_errors)
         self.stuck = list(stuck)
         self.slot_releases = sorted(slot_releases)
+        self.last_frames = last_frames or {link: [release + SYMBOL13_NS + SYMBOL13_FRAME_NS
+                                                  for release in self.slot_releases] for link in (0, 1)}
         self.loopback = loopback
+        self.clock_stops = list(clock_stops)
         self.registers = {regs.CLOCK_STATUS: 0xF}
         self.registers.update(registers or {})
         self.link_test = 0
@@ -124,6 +138,7 @@ class FakeBoard(Host):
         self.last_clear = [start_ns, start_ns]
         self.snap = [([0] * LANES, 0), ([0] * LANES, 0)]
         self.requests = []
+        self.waited_ns = 0
         self.notes = []
         self.failures = []
 
@@ -144,6 +159,7 @@ class FakeBoard(Host):
 
     def wait_ns(self, ns):
         self.now_ns += max(0, ns)
+        self.waited_ns += max(0, ns)
 
     def note(self, text):
         self.notes.append(text)
@@ -152,6 +168,13 @@ class FakeBoard(Host):
         self.failures.append(text)
 
     # Input links
+
+    def rx_running(self, link, t):
+        """First time from t at which an input link's domain takes the levels."""
+        for stopped, start, end in self.clock_stops:
+            if stopped == link and start <= t < end + RESTART_NS:
+                return end + RESTART_NS
+        return t
 
     def rx_test_taken(self, link, t):
         state = False
@@ -167,7 +190,7 @@ class FakeBoard(Host):
             if not self.rx_test_taken(link, t):
                 self.step_cursor[link] = t
                 continue
-            steps = int((t - cursor) // STEP_NS)
+            steps = max(0, int((t - cursor) // STEP_NS))
             for lane in range(LANES):
                 difference = self.trims[link][lane] - self.applied[link][lane]
                 move = min(steps, abs(difference))
@@ -176,8 +199,15 @@ class FakeBoard(Host):
 
     def trims_applied(self, link, t):
         low, high = regs.trim_range(link)[0], regs.trim_range(link)[-1]
-        return self.rx_test_taken(link, t) and all(
-            self.applied[link][lane] == min(max(self.trims[link][lane], low), high) for lane in range(LANES))
+        return all(self.applied[link][lane] == min(max(self.trims[link][lane], low), high) for lane in range(LANES))
+
+    def board_reset(self, t):
+        """Clear every margining register and test mode, as the board reset does."""
+        self.advance(t)
+        self.apply(t, regs.LINK_TEST, 0)
+        self.apply(t, regs.TX_CLOCK_TRIM, 0)
+        self.trims = [[0] * LANES for _ in range(2)]
+        self.applied = [[0] * LANES for _ in range(2)]
 
     def pattern_source(self, link, lane, start, end):
         """True when the lane carries PRBS-7 from start to end."""
@@ -213,10 +243,9 @@ class FakeBoard(Host):
 
     # Output links
 
-    def tx_boundary(self, t):
+    def tx_boundary(self, link, t):
         """First time from t at which an output link may change its test mode."""
-        for release in self.slot_releases:
-            end = release + SYMBOL13_NS + SYMBOL13_FRAME_NS
+        for release, end in zip(self.slot_releases, self.last_frames[link]):
             if release <= t < end:
                 return end
         return t + ROUND_NS
@@ -232,13 +261,15 @@ class FakeBoard(Host):
             for link in (0, 1):
                 on = bool(data >> link & 1)
                 if on != bool(self.link_test >> link & 1):
-                    self.requests.append((t, "rx", link, on))
-                    self.rx_taken[link].append((t + ROUND_NS, on))
-                    self.step_cursor[link] = t + ROUND_NS
+                    self.requests.append((t, "rx", link, on, self.waited_ns))
+                    taken = self.rx_running(link, t + ROUND_NS)
+                    self.rx_taken[link].append((taken, on))
+                    if on:
+                        self.step_cursor[link] = taken
                 tx_on = bool(data >> (4 + link) & 1)
                 if tx_on != bool(self.link_test >> (4 + link) & 1):
-                    self.requests.append((t, "tx", link, tx_on))
-                    self.tx[link].changes.append((self.tx_boundary(t), tx_on))
+                    self.requests.append((t, "tx", link, tx_on, self.waited_ns))
+                    self.tx[link].changes.append((self.tx_boundary(link, t), tx_on))
             self.link_test = data & 0x33
         elif regs.rx_trim(0, 0) <= address < regs.rx_trim(1, LANES):
             link, lane = (address - regs.rx_trim(0, 0)) // 0x20, (address - regs.rx_trim(0, 0)) % 0x20 // 4
@@ -248,12 +279,12 @@ class FakeBoard(Host):
                 trim = regs.signed8(data >> 8 * link)
                 tx = self.tx[link]
                 if trim != tx.trim:
-                    tx.trim_ready = tx.active_from(t) + ROUND_NS + STEP_NS * abs(trim - tx.trim)
+                    tx.trim_written, tx.trim_steps = t, abs(trim - tx.trim)
                     tx.trim = trim
         elif address == regs.SNAPSHOT:
             link = data & 1
-            self.snap_done[link] = t + ROUND_NS
-            self.take_snapshot(link, t + ROUND_NS // 2, bool(data & 2))
+            self.snap_done[link] = self.rx_running(link, t + ROUND_NS)
+            self.take_snapshot(link, self.snap_done[link] - ROUND_NS // 2, bool(data & 2))
             self.snap_request = data & 3
         else:
             self.registers[address] = data
@@ -267,7 +298,7 @@ class FakeBoard(Host):
                 value |= self.rx_test_taken(link, t) << link
                 value |= self.tx[link].active(t) << (4 + link)
                 value |= self.trims_applied(link, t) << (8 + link)
-                value |= (t >= self.tx[link].trim_ready) << (12 + link)
+                value |= (t >= self.tx[link].trim_ready()) << (12 + link)
                 value |= (t >= self.snap_done[link]) << (16 + link)
             return value
         if address == regs.SNAPSHOT:
@@ -275,7 +306,7 @@ class FakeBoard(Host):
             return request | (t >= self.snap_done[request & 1]) << 8
         if address == regs.TX_CLOCK_TRIM:
             return (self.tx[0].trim & 0xFF) | (self.tx[1].trim & 0xFF) << 8 \
-                | (t >= self.tx[0].trim_ready) << 16 | (t >= self.tx[1].trim_ready) << 17
+                | (t >= self.tx[0].trim_ready()) << 16 | (t >= self.tx[1].trim_ready()) << 17
         if address in (regs.tx_discarded(0), regs.tx_discarded(1)):
             return self.discarded((address - regs.tx_discarded(0)) // 4, t)
         if regs.rx_trim(0, 0) <= address < regs.rx_trim(1, LANES):

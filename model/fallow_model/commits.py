@@ -32,6 +32,9 @@ EDGE_MARGIN_NS = 67
 ANCHORED_MARGIN_NS = 23
 MARGIN_NS = 2_000
 
+# PLL A's outputs return within this after the reference does
+STOP_RESTART_NS = 1_000
+
 # Bits that a pattern shadow word keeps, by word index
 WORD_BITS = [0xFFFF_FFFF, 0xFFFF_FFFF, 0xFFFF_FFFF, 0x3FFF_03FF] * 4 + [0x0003_7F7F, 0x3FFF_0FFF] * 8
 
@@ -172,10 +175,16 @@ class Timeline:
         events = []
 
         # Board and core resets
+        self.stops = []
         for reset in case.resets:
             kind = "board" if reset["kind"] == "pin" else "core" if reset["kind"] == "pll_a" else None
             if kind:
                 events.append((case.reset_ns(reset), 0, kind, None))
+
+            # PLL A's clock stops with its lock, so a fill pauses until the clock is back
+            if reset["kind"] in ("pll_stop_a", "ref_stop"):
+                pause = int(reset["duration_us"] * 1000) + (STOP_RESTART_NS if reset["kind"] == "ref_stop" else 0)
+                events.append((case.reset_ns(reset), 0, "core", pause))
 
         # Binds of every slot that sends a descriptor
         end_cycles = case.r0 + SYMBOL_START[13] + RELEASE_DELAY_CYCLES
@@ -276,6 +285,9 @@ class Timeline:
         terms += [(end, uncertain, "use") for end, uncertain in banks.other_users(first.write)]
         when = max(term[0] for term in terms)
         uncertain = any(u for _, u, _ in terms) or any(c.uncertain for c in banks.pending)
+        for start, end in self.stops:
+            if start <= when < end:
+                when, uncertain = end, True
         guarded = False
         if banks.last_switch is not None and when == banks.last_switch + GUARD_CYCLES * CYCLE_NS:
             if any(abs(t - when) < EDGE_MARGIN_NS for t, _, kind in terms if kind != "guard"):
@@ -283,6 +295,14 @@ class Timeline:
                                     % (EDGE_MARGIN_NS, when))
             guarded = True
         return when, uncertain, guarded
+
+    def pause(self, fill, pause):
+        """Move a fill's switch by the time its clock stands still, which only the run fixes to the cycle."""
+        fill.switch += pause
+        fill.uncertain = True
+        for commit in fill.commits:
+            commit.switch = fill.switch
+            commit.uncertain = True
 
     def take(self, banks, t, crs, commits, uncertain, forced=False):
         switch = self.forced_switch if forced else t + FILL_CYCLES * CYCLE_NS
@@ -324,7 +344,11 @@ class Timeline:
             for banks in self.carriers:
                 if banks.fill is not None:
                     self.predicted["resets_in_fill"] += 1
+                    if item:
+                        self.pause(banks.fill, item)
                 banks.users = [(bank, min(end, t + 3 * CYCLE_NS), True) for bank, end, _ in banks.users]
+            if item:
+                self.stops.append((t, t + item))
         elif kind == "bind":
             carrier, index, (end, uncertain), held = item
             banks = self.carriers[carrier]
@@ -338,6 +362,8 @@ class Timeline:
             if not entry.bad and entry.desc.reserve & 0xFFF:
                 banks.users.append((banks.current, end, uncertain))
         elif kind == "commit":
+            if any(start <= t < end for start, end in self.stops):
+                raise ScenarioError("a COMMIT at %d ns falls while PLL A's clock is stopped" % t)
             self.checked.append((t, "a COMMIT", range(4)))
             for banks, crs in zip(self.carriers, item):
                 self.commit(t, banks, crs)

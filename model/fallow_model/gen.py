@@ -4,7 +4,7 @@ import argparse
 import os
 import sys
 
-from . import commits, frames, remap, ratematch, scenario as scenario_module
+from . import commits, frames, host as margin_regs, margining, remap, ratematch, scenario as scenario_module
 from .nr import CORE_HZ, CUT, EMPTY, INPUT_ERROR, LATE, R0_DEFAULT, SYMBOL_START, SYMBOLS
 from .slot import slot_frames
 
@@ -30,7 +30,7 @@ REG_VERSION = 0x01C
 REG_CORE_RESET = 0x02C
 REG_COMMIT_STATUS = 0x030
 ID_VALUE = 0x46524D31
-VERSION_VALUE = 0x00010003
+VERSION_VALUE = 0x00010004
 CORE_RUNNING = 0x40
 LINK_STATUS_UP = 0x7F
 LINK_STATUS_NO_TX = 0x5F
@@ -123,7 +123,8 @@ def core_resets_counted(case, reset):
     """CORE_RESET after a reset: the lock losses since the last board reset, up to this one."""
     t = case.reset_ns(reset)
     last = max([case.reset_ns(other) for other in case.board_resets() if case.reset_ns(other) <= t], default=-1)
-    return sum(other["kind"] == "pll_a" and last < case.reset_ns(other) <= t for other in case.resets)
+    return sum(other["kind"] in scenario_module.LOCK_LOSS_KINDS and last < case.reset_ns(other) <= t
+               for other in case.resets)
 
 
 def probe_value(crs):
@@ -149,9 +150,11 @@ def reset_host_events(case, reset):
     start = case.reset_ns(reset)
     duration = int(reset["duration_us"] * 1000)
     events = []
-    if reset["kind"] == "pll_b":
+    if reset["kind"] in ("pll_b", "pll_stop_b"):
         events.append(qspi("read", start + duration // 2, REG_LINK_STATUS, LINK_STATUS_NO_TX))
         return events
+    if reset["kind"] in ("pll_stop_a", "ref_stop"):
+        return clock_stop_host_events(case, reset)
     if duration < (3_000 if reset["kind"] == "pll_a" else 1_500):
         raise scenario_module.ScenarioError("a PLL A lock loss must last at least 3 us, a board reset 1.5 us")
     t = start + duration + 2_000
@@ -192,6 +195,33 @@ def reset_host_events(case, reset):
     return events
 
 
+def clock_stop_host_events(case, reset):
+    """Host accesses after PLL A's clock stopped.
+
+    The register file cannot answer while the clock stands still, so the host waits until PLL A
+    has locked again and then reads what a core reset alone leaves.
+    """
+    t = case.reset_end_ns(reset) + 3_000
+    events = [qspi("read", t, REG_IRQ_STATUS, IRQ_CORE_RESET, IRQ_CORE_RESET),
+              qspi("read", t + 1_000, REG_CORE_RESET, core_resets_counted(case, reset)),
+              qspi("read", t + 2_000, REG_LINK_STATUS, CORE_RUNNING, CORE_RUNNING),
+              qspi("read", t + 3_000, REG_R0, case.r0),
+              qspi("read", t + 4_000, REG_WINDOW, case.window),
+              qspi("read", t + 5_000, REG_IRQ_MASK, case.irq_mask)]
+    for carrier in range(4):
+        events.append(active_read(case, carrier, t + 6_000 + 1_000 * carrier))
+    events.append(qspi("read", t + 10_000, REG_ID, ID_VALUE))
+    return events
+
+
+def after_clock_stops(case, t):
+    """Move a register file access out of any clock stop of PLL A to when the core runs again."""
+    for reset in case.resets:
+        if reset["kind"] in ("pll_stop_a", "ref_stop") and case.reset_ns(reset) <= t < case.reset_end_ns(reset) + 2_000:
+            t = case.reset_end_ns(reset) + 2_000
+    return t
+
+
 def host_events(case):
     # Check the ID early in slot 0, or before a COMMIT that comes ahead of the first strobe
     commit = case.commit_ns()
@@ -209,7 +239,12 @@ def host_events(case):
     # Expect both links aligned and every clock locked late in the warm-up
     if case.warmup >= 2 and not any(stop["slot"] < case.warmup for stop in case.clock_stops):
         t = case.slot_start_ns(case.warmup - 1) + 500_000
-        events.append(qspi("read", t, REG_LINK_STATUS, LINK_STATUS_UP))
+        margins = case.margining
+        if not margins.used:
+            events.append(qspi("read", t, REG_LINK_STATUS, LINK_STATUS_UP))
+        elif not any(start <= t <= end for start, end in margins.script_windows()):
+            mask = 0xFF & ~sum(1 << link for link in (0, 1) if margins.down(link, t))
+            events.append(qspi("read", t, REG_LINK_STATUS, LINK_STATUS_UP & mask, mask))
 
     # Commit each change after its slot's descriptors are bound
     for change in case.change_commits:
@@ -219,9 +254,9 @@ def host_events(case):
             t = commit - 8_000 + 1_000 * n
             events.append(qspi("write", t, crs_shadow(carrier), crs.register()))
         events.append(qspi("write", commit, REG_CONTROL, 1))
-        events.append(status_read(case, commit + 1_000))
+        events.append(status_read(case, after_clock_stops(case, commit + 1_000)))
         for n, (carrier, crs) in enumerate(changed):
-            events.append(active_read(case, carrier, commit + 2_000 + 1_000 * n))
+            events.append(active_read(case, carrier, after_clock_stops(case, commit + 2_000 + 1_000 * n)))
 
     watched = {REG_COMMIT_STATUS, REG_IRQ_STATUS} | {crs_active(carrier) for carrier in range(4)}
     for access in case.host:
@@ -272,14 +307,16 @@ def register_sweep(case):
     counts = {0x020: sum(index > last for index in case.missing_strobes) + (moved["held"] if moved else 0),
               0x024: sum(stray["slot"] > last for stray in case.stray_strobes) + (2 if moved else 0),
               0x028: 1 if moved else 0,
-              REG_CORE_RESET: sum(reset["kind"] == "pll_a" and case.reset_ns(reset) > last_ns
+              REG_CORE_RESET: sum(reset["kind"] in scenario_module.LOCK_LOSS_KINDS and case.reset_ns(reset) > last_ns
                                   for reset in case.resets)}
     for carrier, count in case.rx_dropped.items():
         counts[0x130 + 0x40 * carrier] = count
     counts.update(case.counters)
     for link in (0, 1):
-        counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last
+        counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last and error["count"] >= 4
                                           for error in case.lane_errors)
+        if any(outage[0] == link for outage in case.margining.outages):
+            counts[0x204 + 0x10 * link] = None
         counts[0x208 + 0x10 * link] = sum(stop["link"] == link and stop["slot"] > last
                                           for stop in case.clock_stops)
     for n, address in enumerate(addresses):
@@ -304,6 +341,49 @@ def register_sweep(case):
             for word, value in enumerate(case.timeline.shadow_at_end(carrier)):
                 events.append(qspi("read", t, commits.shadow_address(carrier, word), value))
                 t += commits.PATTERN_ACCESS_NS
+    if case.margining.used:
+        events.extend(margin_sweep(case, t + 1_000))
+    return events
+
+
+def margin_sweep(case, t):
+    """Read the margining and clock monitor registers as the register model leaves them.
+
+    The test modes, trims and applied bits are checked, TX_DISCARDED when no test-mode change of
+    its link came near the start of a slot, and the clock status with every clock running. The
+    snapshot registers and the clock events are only read.
+    """
+    model = case.margining.board
+    expected = []
+
+    def value(address, sample):
+        model.advance(sample)
+        return model.value(sample, address)
+
+    expected.append((margin_regs.LINK_TEST, 0x33, None))
+    expected.append((margin_regs.LINK_TEST_STATUS, 0x3_3333, None))
+    expected.append((margin_regs.TX_CLOCK_TRIM, 0x33_FFFF, None))
+    for link in (0, 1):
+        expected.append((margin_regs.tx_discarded(link), None, margining.discarded(case, case.margining, link)))
+    for link in (0, 1):
+        for lane in range(margin_regs.LANES):
+            expected.append((margin_regs.rx_trim(link, lane), 0x3_00FF, None))
+    for link in (0, 1):
+        for lane in range(margin_regs.LANES):
+            expected.append((margin_regs.snap_lane(link, lane), None, None))
+        expected.append((margin_regs.snap_bits(link), None, None))
+    expected += [(margin_regs.CLOCK_STATUS, 0xF, 0xF), (margin_regs.CLOCK_EVENTS, None, None),
+                 (margin_regs.CLOCK_MASK, None, None)]
+
+    events = []
+    for n, (address, mask, fixed) in enumerate(expected):
+        at = t + 1_000 * n
+        if fixed is not None:
+            events.append(qspi("read", at, address, fixed))
+        elif mask is None:
+            events.append(qspi("read", at, address, None))
+        else:
+            events.append(qspi("read", at, address, value(address, at + commits.READ_SAMPLE_NS) & mask, mask))
     return events
 
 
@@ -325,12 +405,17 @@ def timing_events(case):
         duration = int(reset["duration_us"] * 1000)
         if reset["kind"] == "pin":
             events.append((t, "reset_pin %d %d" % (t, duration)))
+        elif reset["kind"] == "ref_stop":
+            events.append((t, "ref_stop %d %d" % (t, duration)))
+        elif reset["kind"] in ("pll_stop_a", "pll_stop_b"):
+            events.append((t, "pll_stop %s %d %d" % (reset["kind"][-1].upper(), t, duration)))
         else:
             pll = "A" if reset["kind"] == "pll_a" else "B"
             events.append((t, "pll_unlock %s %d %d" % (pll, t, duration)))
     for error in case.lane_errors:
         t = case.slot_start_ns(error["slot"]) + int(error["at_us"] * 1000)
         events.append((t, "lane_error %d %d %d %d" % (error["link"], error["lane"], t, error["count"])))
+    events.extend(margining.events(case, case.margining))
 
     # End before the flywheel releases the first frame of the slot after the last
     end = case.slot_start_ns(case.slots) + case.r0 * 1_000_000_000 // CORE_HZ - 5_000
@@ -348,6 +433,8 @@ def absent_slots(case):
     absent = set()
     for reset in case.resets:
         last = reset["slot"] + (1 if reset.get("marks_next", True) else 0)
+        if reset["kind"] in margining.STOP_KINDS:
+            last = case.slot_index(case.reset_end_ns(reset)) + (1 if reset.get("marks_next", True) else 0)
         for index in range(reset["slot"], last + 1):
             absent.update((carrier, index) for carrier in range(4))
     return absent
@@ -414,6 +501,7 @@ def marked_slots(case):
                 marked.add((carrier, stop["slot"] + 1))
     for index in case.missing_strobes:
         marked.update((carrier, index) for carrier in range(4))
+    marked.update(margining.marked(case, case.margining))
     return marked
 
 
@@ -477,7 +565,7 @@ def late_frame(words):
     return words
 
 
-def expected_frames(case, carrier, marked, absent, releases):
+def expected_frames(case, carrier, marked, absent, releases, discards=frozenset()):
     lines, summary = [], []
     for index in range(case.slots):
         entry = case.carrier_slots[carrier, index]
@@ -504,6 +592,8 @@ def expected_frames(case, carrier, marked, absent, releases):
             flags = FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT
         elif (carrier, index) in marked:
             flags = FLAG_MAY_BE_MARKED
+        if (carrier, index) in discards and not flags & FLAG_NOT_COMPARED:
+            flags |= FLAG_MAY_BE_ABSENT
         cut = 0
         for symbol, words in enumerate(words_list):
             frame_flags = flags
@@ -529,7 +619,8 @@ def expected_frames(case, carrier, marked, absent, releases):
 
 def describe(entry, crs, flags, patterns=None):
     tag = {0: "", FLAG_MAY_BE_MARKED: " (may be marked)", FLAG_NOT_COMPARED: " (warm-up)",
-           FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT: " (may be marked or absent)"}[flags]
+           FLAG_MAY_BE_MARKED | FLAG_MAY_BE_ABSENT: " (may be marked or absent)",
+           FLAG_MAY_BE_ABSENT: " (may be absent)"}[flags]
     head = "  carrier %d slot %d (%d.%d)" % (entry.carrier, entry.index, entry.frame, entry.slot)
     desc = entry.desc
     if desc is None:
@@ -575,6 +666,7 @@ def generate(case, outdir):
 
     # Write the event list and parameters
     events = sorted(host_events(case) + timing_events(case), key=lambda item: item[0])
+    margining.check_host_events(case.margining, events)
     write_lines(os.path.join(outdir, "events.txt"), [line for _, line in events])
     write_lines(os.path.join(outdir, "params.txt"), [
         "ppm0 %d" % case.ppm[0], "ppm1 %d" % case.ppm[1],
@@ -582,7 +674,7 @@ def generate(case, outdir):
         "slots %d" % case.slots, "warmup_slots %d" % case.warmup,
         "run_ahead %d" % (case.sender == "run_ahead"),
         "switch_at_bind %d" % bool(case.commit and case.commit.get("at_bind")),
-        "bank_reads %d" % bank_reads(case)] + case.timeline.fill_params())
+        "bank_reads %d" % bank_reads(case)] + case.timeline.fill_params() + margining.params(case.margining))
     print("  events.txt: %d events, params.txt written" % len(events))
 
     # Write the input link streams and check their load
@@ -598,8 +690,9 @@ def generate(case, outdir):
     marked = marked_slots(case)
     absent = absent_slots(case)
     releases = cut_releases(case)
+    discards = margining.absent(case, case.margining)
     for carrier in range(4):
-        lines, summary = expected_frames(case, carrier, marked, absent, releases)
+        lines, summary = expected_frames(case, carrier, marked, absent, releases, discards)
         write_lines(os.path.join(outdir, "expect%d.txt" % carrier), lines)
         print("  expect%d.txt" % carrier)
         for line in summary:

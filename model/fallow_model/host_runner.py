@@ -111,16 +111,20 @@ def trims(host, args, rest):
 
 
 def rx_test(host, args, rest):
-    link, on = integer(args["link"]), bool(integer(args.get("on", 1)))
+    link, on = integer(args["link"]), bool(integer(args.get("test", 1)))
     procedures.rx_test(host, link, on)
     host.note("input link %d test mode %s" % (link, "taken" if on else "left"))
 
 
 def tx_test(host, args, rest):
-    link, on = integer(args["link"]), bool(integer(args.get("on", 1)))
+    """Change an output link's test mode, and check its discarded frames when the count is given."""
+    link, on = integer(args["link"]), bool(integer(args.get("test", 1)))
     procedures.tx_test(host, link, on)
-    host.note("output link %d test mode %s, %d frames discarded so far"
-              % (link, "taken" if on else "left", host.read(procedures.tx_discarded(link))))
+    discarded = host.read(procedures.tx_discarded(link))
+    host.note("output link %d test mode %s, %d frames discarded so far" % (link, "taken" if on else "left", discarded))
+    if "discarded" in args:
+        check(host, discarded == integer(args["discarded"]), "output link %d discarded %d frames, expected %s"
+              % (link, discarded, args["discarded"]))
 
 
 def tx_clock_trim(host, args, rest):
@@ -136,11 +140,14 @@ def prbs_check(host, args, rest):
     """Count planted bit errors in test mode exactly, and see stuck lanes report no pattern.
 
     The counters are cleared before errors_from and read after errors_to. Every lane that is not
-    stuck must be locked without a drop and count exactly its planted errors.
+    stuck must be locked and count exactly its planted errors. Only the lanes listed in dropped may
+    have dropped their lock and locked again: four errors in a row are all counted, and they drop
+    the lock when they fall in one window.
     """
     link = integer(args["link"])
     planted = lane_counts(args.get("errors", ""))
     stuck = set(integers(args.get("stuck", "")))
+    dropped = set(integers(args.get("dropped", "")))
     errors_from, errors_to = integer(args["errors_from"]), integer(args["errors_to"])
 
     procedures.rx_test(host, link, True)
@@ -165,8 +172,8 @@ def prbs_check(host, args, rest):
                   "lane %d is stuck and reads %s, not no pattern" % (lane, count))
         else:
             expected = planted.get(lane, 0)
-            check(host, count.errors == expected and count.locked and not count.dropped and not count.no_pattern,
-                  "lane %d reads %s, expected %d errors and locked" % (lane, count, expected))
+            check(host, count.errors == expected and count.locked and (lane in dropped or not count.dropped)
+                  and not count.no_pattern, "lane %d reads %s, expected %d errors and locked" % (lane, count, expected))
         host.note("lane %d: %s" % (lane, count))
     if not integer(args.get("keep", 0)):
         procedures.rx_test(host, link, False)
@@ -286,16 +293,21 @@ def run(host, name, tokens):
 class PipeHost(procedures.Host):
     """The testbench's end of the host pipes: every command is answered with the board time."""
 
-    def __init__(self, commands, answers):
+    def __init__(self, commands, answers, log=None):
         self.commands = commands
         self.answers = answers
+        self.log = log
 
     def send(self, line):
         self.commands.write(line + "\n")
         self.commands.flush()
+        if self.log:
+            self.log.write("> " + line + "\n")
 
     def answer(self, expected):
         line = self.answers.readline()
+        if self.log:
+            self.log.write("< " + line)
         if not line:
             raise EOFError("the answer pipe closed")
         words = line.split()
@@ -325,11 +337,11 @@ class PipeHost(procedures.Host):
         self.answer("ok")
 
 
-def serve(command_path, answer_path):
+def serve(command_path, answer_path, log=None):
     # Open both pipes read-write, so neither open waits for the testbench and its open order does not matter
     commands = os.fdopen(os.open(command_path, os.O_RDWR), "w")
     answers = os.fdopen(os.open(answer_path, os.O_RDWR), "r")
-    host = PipeHost(commands, answers)
+    host = PipeHost(commands, answers, log)
     failures, scripts = 0, 0
     while True:
         # Check now and then that the simulator still runs, because the pipes never report its end
@@ -340,6 +352,8 @@ def serve(command_path, answer_path):
                 return 1
             continue
         line = answers.readline()
+        if log:
+            log.write("< " + line)
         if not line:
             return 1
         words = line.split()
@@ -361,8 +375,10 @@ def main(argv=None):
     if len(argv) != 3:
         print("usage: python3 -m fallow_model.host_runner CMD_FIFO ANSWER_FIFO CASE_DIR", file=sys.stderr)
         return 2
+    # Keep a transcript of the pipes beside the case
     try:
-        return serve(argv[0], argv[1])
+        with open(os.path.join(argv[2], "host_runner.log"), "w", buffering=1) as log:
+            return serve(argv[0], argv[1], log)
     except (EOFError, OSError) as error:
         print("host runner: %s" % error, file=sys.stderr)
         return 1

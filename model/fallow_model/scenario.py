@@ -5,7 +5,7 @@ from dataclasses import dataclass, field, replace
 
 import yaml
 
-from . import commits, patterns as pattern_module, remap
+from . import commits, margining as margining_module, patterns as pattern_module, remap
 from .commits import ScenarioError
 from .frames import int_to_bits
 from .nr import MAX_PRB, SYMBOLS, CrsConfig, Descriptor
@@ -18,7 +18,9 @@ CYCLIC_KEYS = {"s", "l", "cdm_groups", "qm", "layers", "bg", "zc", "kp", "filler
 ERROR_KINDS = {"crc", "lost_start"}
 RESET_KINDS = {"pin", "pll_a", "pll_b"}
 SENDER_RULES = {"at_strobe", "run_ahead"}
-CORE_RESET_KINDS = {"pin", "pll_a"}
+CORE_RESET_KINDS = {"pin", "pll_a", "pll_stop_a", "ref_stop"}
+# Core resets alone that CORE_RESET counts
+LOCK_LOSS_KINDS = {"pll_a", "pll_stop_a", "ref_stop"}
 WINDOW_DEFAULT = 90
 LINK_COLUMN_NS = 20
 
@@ -85,6 +87,7 @@ class Scenario:
     pattern_initial: list = field(default_factory=lambda: [{} for _ in range(CARRIERS)])
     change_commits: list = field(default_factory=list)
     timeline: object = None
+    margining: object = None
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -115,6 +118,20 @@ class Scenario:
         if index < moved["from"] + moved["held"]:
             return self.first_strobe_ns + index * 1_000_000
         return self.strobe_ns(index if moved["shift_ns"] < 0 else index - 1)
+
+    def slot_index(self, t):
+        """Index of the slot in progress at time t, 0 before the first strobe."""
+        index = 0
+        while index < self.slots and self.slot_start_ns(index + 1) <= t:
+            index += 1
+        return index
+
+    def reset_end_ns(self, reset):
+        """End of a reset, and for a clock stop the time PLL A's clock is back and locked."""
+        end = self.reset_ns(reset) + int(reset["duration_us"] * 1000)
+        if reset["kind"] in margining_module.STOP_KINDS:
+            end += margining_module.LOCK_NS + (margining_module.REF_RESTART_NS if reset["kind"] == "ref_stop" else 0)
+        return end
 
     def shortened_slot(self):
         """Index of the slot that the re-acquisition cuts short, or None."""
@@ -295,7 +312,7 @@ def build(name, text):
                            "errors", "strobes", "clock_stops", "resets", "lane_errors",
                            "stale_frames", "sender", "rx_dropped", "counters", "host", "window",
                            "irq_mask", "commit", "count_slots", "late_frames", "patterns",
-                           "pattern_changes"}
+                           "pattern_changes"} - margining_module.KEYS
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
 
@@ -435,6 +452,16 @@ def build(name, text):
                                     or not 20 <= reset["commit"]["at_us"] <= 990):
             raise ScenarioError("only a board reset takes a COMMIT, 20 to 990 us into a later slot")
     scenario.resets = sorted(text.get("resets", []), key=lambda item: (item["slot"], item["at_us"]))
+    scenario.margining = margining_module.parse(scenario, text)
+
+    # Under loopback input link 1 takes output link 0's lanes, so its carriers get no input
+    if scenario.margining.loopback:
+        if any(error["carrier"] >= 2 for error in text.get("errors", [])) \
+                or any(stop["link"] == 1 for stop in scenario.clock_stops):
+            raise ScenarioError("under loopback input link 1 carries no frames")
+        for (carrier, index), entry in scenario.carrier_slots.items():
+            if carrier >= 2:
+                entry.desc, entry.buffers, entry.raw, entry.early = None, [], {}, False
 
     # Gather the patterns and their changes, merged with the CRS changes that commit at the same time
     for carrier, spec in (text.get("patterns") or {}).items():
@@ -505,6 +532,11 @@ def build(name, text):
                 or not set(carriers) <= set(range(CARRIERS)):
             raise ScenarioError("bad late frame %s" % late)
         scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
+
+    # Plan the host scripts on the register model, which fixes the links' outages
+    margining_module.plan(scenario, scenario.margining)
+    if scenario.margining.loopback and any(error["link"] == 1 for error in scenario.lane_errors):
+        raise ScenarioError("under loopback input link 1 carries no frames")
 
     # Replay the COMMITs and pattern writes, which fixes the tables that every slot binds
     uncertain = uncertain_slots(scenario)
@@ -640,7 +672,13 @@ def uncertain_slots(scenario):
         touched.update((carrier, index) for carrier in carriers for index in range(first, last + 1))
 
     for reset in scenario.resets:
-        mark(everyone, reset["slot"], reset["slot"] + 1)
+        if reset["kind"] in margining_module.STOP_KINDS:
+            mark(everyone, reset["slot"], scenario.slot_index(scenario.reset_end_ns(reset)) + 1)
+        else:
+            mark(everyone, reset["slot"], reset["slot"] + 1)
+    if scenario.margining:
+        touched.update(margining_module.marked(scenario, scenario.margining))
+        touched.update(margining_module.absent(scenario, scenario.margining))
     for fault in scenario.lane_errors + scenario.clock_stops + scenario.stale_frames:
         mark((2 * fault["link"], 2 * fault["link"] + 1), fault["slot"], fault["slot"] + 1)
     for index in scenario.missing_strobes:
@@ -689,6 +727,8 @@ def count_blocker(scenario):
     """Name what keeps the model from counting the slots of a case, or return None."""
     if scenario.resets:
         return "resets"
+    if scenario.margining and scenario.margining.used:
+        return "link margining"
     if scenario.clock_stops or scenario.lane_errors or scenario.stale_frames:
         return "link faults"
     if scenario.missing_strobes or scenario.stray_strobes or scenario.moved:

@@ -72,7 +72,7 @@ def test_core_reset_keeps_the_register_file(tmp_path):
     # The sweep counts from the board reset alone, so the clock stop before the lock loss counts
     sweep = {e[2]: e[3] for e in between(events, 4_640_000, 5_000_000) if e[0] == "qspi_read"}
     assert sweep["02c"] == "00000001" and sweep["218"] == "00000001" and sweep["208"] == "00000000"
-    assert sweep["01c"] == "%08x" % 0x00010003 and sweep["00c"] == "%08x" % 150
+    assert sweep["01c"] == "%08x" % 0x00010004 and sweep["00c"] == "%08x" % 150
     assert sweep["100"] == "%08x" % case.crs_initial[0].register()
 
     # R0 and WINDOW are written and R0 read back in slot 0, and irq is unmasked for bit 5 only
@@ -169,7 +169,7 @@ def test_host_checks(tmp_path):
 
     # The warm-up and the sweep read the core-running bit and the release number
     assert ["qspi_read", "1540000", "018", "0000007f"] in events
-    assert ["qspi_read", "4651000", "01c", "00010003"] in events
+    assert ["qspi_read", "4651000", "01c", "00010004"] in events
     for bad in ("{slot: 2, at_us: 100, irq: 2}", "{slot: 2, at_us: 100, write: 0x14, data: 1, mask: 1}",
                 "{slot: 2, at_us: 100, irq: 1, read: 0x10, expect: 0}"):
         with pytest.raises(scenario.ScenarioError):

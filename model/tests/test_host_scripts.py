@@ -104,11 +104,11 @@ def test_loopback_locks_four_lanes_and_finds_no_pattern_on_four():
 def test_output_test_mode_waits_for_the_gap_between_slots():
     releases = [40_000 + 85_000 + 1_000_000 * n for n in range(8)]
     fake = FakeBoard(start_ns=1_500_000, slot_releases=releases)
-    assert run(fake, "tx_test", "link=0 on=1") == (0, [])
+    assert run(fake, "tx_test", "link=0 test=1") == (0, [])
     entered = fake.now_ns
     assert releases[1] + board.SYMBOL13_NS + board.SYMBOL13_FRAME_NS <= entered < releases[2]
     fake.now_ns = 3_500_000
-    assert run(fake, "tx_test", "link=0 on=0") == (0, [])
+    assert run(fake, "tx_test", "link=0 test=0") == (0, [])
     assert releases[3] + board.SYMBOL13_NS + board.SYMBOL13_FRAME_NS <= fake.now_ns < releases[4]
     assert fake.read(host.tx_discarded(0)) == 2 * 28 and fake.read(host.tx_discarded(1)) == 0
 
@@ -131,7 +131,7 @@ def test_register_operations():
 
 def test_deadline_and_bad_arguments_fail():
     fake = FakeBoard()
-    count, failures = run(fake, "rx_test", "link=0 on=1 deadline=100")
+    count, failures = run(fake, "rx_test", "link=0 test=1 deadline=100")
     assert count == 1 and "after its deadline" in failures[0]
     count, _ = run(fake, "trims", "link=0")
     assert count == 1

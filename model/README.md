@@ -31,6 +31,11 @@ input link above 97%.
 | `frames.py` | input and output frame formats, CRC-32 |
 | `line8b10b.py` | 8b/10b encode and decode |
 | `scenario.py`, `gen.py` | scenario files and the case generator |
+| `prbs.py` | PRBS-7 (x^7 + x^6 + 1) generator and the lane checker with its snapshot fields |
+| `host.py` | the board host's margining procedures: test modes, trims, snapshots and the eye scan |
+| `board.py` | the lane model and a register model of the margining that the procedures run on |
+| `host_runner.py` | the host scripts and their runner on the testbench's host pipes |
+| `margining.py` | the margining and clock fault keys, planned on the register model |
 
 ## Scenario files
 
@@ -69,6 +74,19 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `late_frames` | list of `slot`, `symbol` and `carriers` (all four when left out): frames that find their channel busy at their release, expected whole with LATE | none |
 | `patterns` | per carrier, `prb` (index 0 to 3) and `re` (index 0 to 7) maps of patterns, written with the initial configuration and committed with it | all zero |
 | `pattern_changes` | list of `slot`, `at_us` (20 to 999.5, default 50), `carrier` and the changed `prb` and `re` patterns, written before `at_us` and committed at `at_us` | none |
+| `eye_model` | 1 for the testbench's eye model of the input lanes (eye of 1,100 ps), needed by any lane offset outside the release 1.3 window and by the eye scan | 0 |
+| `lane_offset` | list of `link`, `lane`, `ps` (data that much later, negative earlier) and the time it starts | none |
+| `lane_eye` | list of `link`, `lane`, `ps` (the lane's eye) and the time it starts, with `eye_model` only | 1,100 ps |
+| `sender_test` | list of `link`, the time it starts and `duration_us`: the sender sends PRBS-7 on every lane | none |
+| `bit_errors` | list of `link`, `lane`, the time, `period` (bits) and `count`, inside a `sender_test` of the link | none |
+| `lane_stuck` | list of `link`, `lane`, the time, `duration_us` and `level` | none |
+| `pll_stop` | list of `pll` (`A` or `B`), `slot`, `at_us`, `duration_us` and `marks_next`: the PLL's outputs stop with its lock | none |
+| `ref_stop` | list of `slot`, `at_us`, `duration_us` and `marks_next`: the reference stops, and with it both PLLs | none |
+| `ref_start` | microseconds from power-up at which the reference starts | 0 |
+| `oscg_percent` | offset of the on-chip oscillator from its nominal frequency, within 15 % | 0 |
+| `loopback` | 1 to drive input link 1 from output link 0's pins, with lanes 4 to 7 low | 0 |
+| `tx_clock_phase` | list of `link`, the time and `ps`: the testbench checks the forwarded clock that much after the data. Without `ps` the generator takes 1,000 ps plus 25 ps a tap of the clock trim in force | none |
+| `host_script` | list of `name`, `slot`, `at_us` and the script's arguments (see Link margining) | none |
 
 The descriptor fields are `prb` (`all`, a number, a list or a string such as `"2,5-9"`), `s`,
 `l` (default 14 - s), `dmrs` (list of symbols, default `[2]`), `cdm_groups` (1 or 2), `mbsfn`,
@@ -140,6 +158,78 @@ The generator writes to `params.txt` how many COMMITs, pattern writes, core rese
 fall in a fill, and how many pending COMMITs the switch guard decides. The testbench counts the
 same events in the RTL and fails the case when they differ, which checks the model's timing.
 
+## Link margining
+
+A time of the margining keys is `at_us` into `slot`, or `at_us` from power-up when the entry
+names no slot. The host procedures of `host.py` are written against a host that writes, reads and
+waits in board time. The eye scan follows the interface's register steps. It puts the link in test
+mode, steps all eight trims together over the 128 taps of the link's range (-11 to 116 on link 0,
+-29 to 98 on link 1), takes a snapshot with clear and one without around each dwell, and counts a
+tap as error-free for a lane when it shows no error, a lock and no drop. The lane's trim becomes
+the centre of its widest error-free run that touches neither end of the range, the lower middle
+and the lower run on a tie, and a lane without such a run keeps its trim.
+
+The testbench runs a script through its host pipes, and `host_runner.py` answers it. A script
+checks its own results and sends `fail` on a mismatch. Each takes `key=value` arguments, and the
+generator adds those that the case implies and a `deadline`, by which the script must end.
+
+| Script | Arguments | Checks |
+|---|---|---|
+| `eye_scan` | `link`, `dwell` (bits a tap, default 65,536), `offsets` and `eyes` of the lane model | every tap at least two taps from the edge of a modelled eye as the model has it (so a skewed lane fails at zero trims), every trim within two taps of the model's centre, a lane whose eyes the range cuts not found with its trim kept, and the trims read back |
+| `trims` | `link`, `trims` (eight values) | the trims applied in test mode and read back |
+| `rx_test`, `tx_test` | `link`, `test` (1 or 0), for `tx_test` also `discarded` | the test mode taken, and the discarded frames |
+| `tx_clock_trim` | `link`, `trim` (at most 20 taps) | the trim applied in test mode and read back |
+| `prbs_check` | `link`, `errors` (`lane:count`), `stuck`, `dropped`, `errors_from`, `errors_to` | cleared before the planted errors and read after them, every lane locked with exactly its planted count, stuck lanes with no pattern, a drop only on the lanes listed |
+| `code_errors` | `links`, `errors` (`link.lane:count`), `errors_from`, `errors_to` | the code errors of each lane in normal operation |
+| `loopback` | `dwell` | output link 0 and input link 1 in test mode, lanes 0 to 3 locked without errors, lanes 4 to 7 with no pattern |
+| `registers` | operations `w:ADDR:DATA`, `r:ADDR:VALUE[:MASK]`, `p:ADDR:VALUE[:MASK[:TIMEOUT_US]]` (poll), `x:ADDR` and `d:NS` | each read |
+
+In the scenario a script's entry gives its `name`, `slot`, `at_us` and arguments. For `eye_scan`
+the generator fills in the lane model at the script's start, for `prbs_check` the planted errors
+and stuck lanes of the link after the start (and before `read`, a time, when given), and for
+`code_errors` the `lane_errors` between the start and `read`. An eye scan and a PRBS check need a
+`sender_test` of their link over the whole script.
+
+The generator runs every script on the register model of `board.py`, in time order with the case's
+own writes to the margining registers (except those that a reset refuses) and its board resets.
+The model takes 390 ns a write, 550 ns a read, 260 ns a level exchange round and 256 ns a tap, holds
+an input link's levels while its forwarded clock is stopped, and changes an output link's test mode
+only from the end of a slot's last frame to the next symbol 0 release. A script that fails on the
+model stops the generator. The deadline is the model's end plus 15 % of the time spent in accesses
+plus 2 us. The generator also stops when a QSPI access of the event list falls in a script, which
+would hold it back, and when two scripts overlap.
+
+An input link is out of alignment while it is in test mode (from its script's start to its
+deadline), while its sender sends the pattern, while a lane is stuck, under `loopback` (link 1,
+the whole run) and while a lane samples less than two taps clear of its eye's closed region at the
+trims in force. Those are zero until a script leaves test mode with others, and after a clock stop
+the trims written by then. Without `eye_model` a lane closer than 850 ps to a data change stops the
+generator, because the testbench would fail the run. The frames of both carriers of such a link
+carry flag bit 0 from the slot in which the outage starts to the slot after the one in which it
+ends, and the ALIGN_LOSS count of the link is not checked.
+
+An output link's test mode discards whole slots. A slot's frames on both carriers of the link carry
+flag bit 2 when its symbol 0 release falls after the earliest time at which the entry request can
+reach the link and no later than the latest time of the exit request, each widened by 3 us. The
+`tx_test` script that leaves test mode checks TX_DISCARDED (28 frames a slot) when no request came
+within 3 us of a symbol 0 release and no transmit reset came in between.
+
+`pll_stop` and `ref_stop` act on the frames as the lock losses do, from the slot of the stop to the
+slot after the one in which PLL A has locked again, 5 us after its outputs return (1 us later after
+a reference stop). A stop of PLL A, or of the reference, counts in CORE_RESET. The host makes no
+register file access from the stop until 2 us after that lock, and then reads IRQ_STATUS with bit 5
+set, CORE_RESET, LINK_STATUS with bit 6 set, R0, WINDOW, IRQ_MASK, every CRS_ACTIVE and the ID. A
+fill running at the stop pauses with the clock, so its switch moves by the stop's length and every
+access near it keeps the 2 us margin of a fault. The reads after a COMMIT that fall in a stop move
+after it.
+
+A case that uses any of these keys reads in its last slot LINK_TEST, LINK_TEST_STATUS,
+TX_CLOCK_TRIM and every RX_TRIM as the register model leaves them, TX_DISCARDED when it is known,
+CLOCK_STATUS as 0xF, and the snapshot and clock event registers without a check. The host's read of
+LINK_STATUS in the warm-up leaves out the aligned bit of a link that may be out of alignment, and
+is left out when a script runs then. A `lane_errors` burst counts in ALIGN_LOSS only with four or
+more code groups, because a shorter one keeps the lane aligned.
+
 ## Expected frames
 
 The host events read the ID register 100 us after the first strobe, write R0 and read it back,
@@ -184,7 +274,7 @@ frames that the reacquisition figures of the specification make late.
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets IRQ_MASK to 0xFF and back to the case's mask, clears IRQ_STATUS and reads every
 register once, then COMMIT_STATUS and every pattern word of the carriers that have patterns.
-VERSION (0x00010003), CORE_RESET, the CRS registers, the unused words, an unmapped
+VERSION (0x00010004), CORE_RESET, the CRS registers, the unused words, an unmapped
 and an unaligned address (both read as 0), the strobe counters, the alignment and clock loss
 counters of each link and the counts that the scenario lists (`rx_dropped`, `counters`,
 `count_slots`) are checked, counted from the last board reset, so they include the warm-up slots
