@@ -12,7 +12,7 @@ KEYS = {"eye_model", "ref_start", "oscg_percent", "loopback", "lane_offset", "la
         "bit_errors", "lane_stuck", "pll_stop", "ref_stop", "tx_clock_phase", "host_script"}
 STOP_KINDS = {"pll_stop_a", "pll_stop_b", "ref_stop"}
 
-# A script's deadline adds this share of its modelled length and a fixed lead
+# A script's deadline adds this share of the time its accesses take in the model, and a fixed lead
 PLAN_SHARE = 0.15
 PLAN_LEAD_NS = 2_000
 # Requests of an output link this close to a symbol 0 release may take effect on either side
