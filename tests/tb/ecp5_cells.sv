@@ -76,14 +76,18 @@ module EHXPLLL #(
     (FEEDBK_PATH == "CLKOS2") ? CLKOS2_FPHASE :
     (FEEDBK_PATH == "CLKOS3") ? CLKOS3_FPHASE : CLKOP_FPHASE;
 
-  // Drop LOCK on request while the outputs keep running, to model a lock loss. The request comes
-  // from the testbench package because the netlist flattens the instance path. PLL A is the one
-  // whose CLKOP runs below 200 MHz.
+  // Drop LOCK on request while the outputs keep running, to model a lock loss, or stop the
+  // outputs as well. The requests come from the testbench package because the netlist flattens
+  // the instance path. PLL A is the one whose CLKOP runs below 200 MHz.
   localparam int UNLOCK_INDEX = (25.0 * CLKFB_DIV * FEEDBACK_DIV / (CLKI_DIV * CLKOP_DIV) < 200.0) ? 0 : 1;
+
+  // CLKI counts as lost after this many of its periods without a rising edge
+  localparam real REFERENCE_LOSS_PERIODS = 2.5;
 
   logic acquired;
   logic running;
   real  input_period, vco_period, reference_edge;
+  real  last_reference = -1.0e9;
   real  period [4];
   real  first_edge [4];
 
@@ -99,7 +103,19 @@ module EHXPLLL #(
     phase_offset = offset;
   endfunction
 
+  function automatic logic stop_asked();
+    stop_asked = RST === 1'b1 || STDBY === 1'b1 || fallow_tb_pkg::pll_stop[UNLOCK_INDEX] === 1'b1;
+  endfunction
+
+  function automatic logic reference_lost();
+    reference_lost = $realtime - last_reference > REFERENCE_LOSS_PERIODS * input_period;
+  endfunction
+
+  always @(posedge CLKI) last_reference = $realtime;
+
   // acquire and lock
+  // A stop request or a lost CLKI stops the outputs and drops LOCK. The PLL then starts again
+  // as at power-up, once the request has gone and CLKI runs.
   initial begin
     running = 1'b0;
     acquired = 1'b0;
@@ -117,13 +133,14 @@ module EHXPLLL #(
 
       running = 1'b0;
       acquired = 1'b0;
-      wait (RST !== 1'b1 && STDBY !== 1'b1);
+      wait (RST !== 1'b1 && STDBY !== 1'b1 && fallow_tb_pkg::pll_stop[UNLOCK_INDEX] !== 1'b1);
 
       // measure the reference
       @(posedge CLKI);
       last_edge = $realtime;
       @(posedge CLKI);
       input_period = $realtime - last_edge;
+      if (stop_asked()) continue;
       vco_period = input_period * real'(CLKI_DIV) / (real'(CLKFB_DIV) * real'(FEEDBACK_DIV));
       period[0] = vco_period * real'(CLKOP_DIV);
       period[1] = vco_period * real'(CLKOS_DIV);
@@ -139,14 +156,16 @@ module EHXPLLL #(
       first_edge[3] = reference_edge + phase_offset(CLKOS3_CPHASE, CLKOS3_FPHASE, period[3]);
       running = 1'b1;
 
-      // raise LOCK after the settling time unless reset comes first
+      // raise LOCK after the settling time unless a stop comes first
       settle = 0;
-      while (settle < int'(LOCK_TIME_NS / 100.0) && RST !== 1'b1 && STDBY !== 1'b1) begin
+      while (settle < int'(LOCK_TIME_NS / 100.0) && !stop_asked() && !reference_lost()) begin
         #100.0;
         settle++;
       end
-      if (RST !== 1'b1 && STDBY !== 1'b1) acquired = 1'b1;
-      wait (RST === 1'b1 || STDBY === 1'b1);
+      if (!stop_asked() && !reference_lost()) acquired = 1'b1;
+      while (!stop_asked() && !reference_lost()) #100.0;
+      if (!stop_asked() && $realtime > 0.0)
+        $display("%t %m: CLKI lost, outputs stopped", $realtime);
     end
   end
 
@@ -233,21 +252,30 @@ module IDDRX2F #(
   output logic Q0, Q1, Q2, Q3
 );
 
-  // Flag any data change less than 850 ps before or after an ECLK edge and sample a random bit.
-  // The input budget leaves this window once the sender's 150 ps of clock-to-data skew is taken
-  // from the half UI, and the testbench sender is the only source of skew.
+  // Flag any data change less than 850 ps before or after a sampling instant and sample a random
+  // bit. The input budget leaves this window once the sender's 150 ps of clock-to-data skew is
+  // taken from the half UI, and the testbench sender is the only source of skew.
   localparam int WINDOW_PS = 850;
+  localparam int CHANGES = 8;
 
-  import fallow_tb_pkg::other_failures;
+  import fallow_tb_pkg::*;
 
   logic [7:0] history = 8'd0;
   logic [3:0] word = 4'd0;
   logic [1:0] slip = 2'd0;
   logic       align_last = 1'b0;
 
-  // last data change, ECLK edge and word
-  real        change_time = -1.0e6;
+  // The last data changes, oldest first, with the level before each, and the count of those
+  // that the last edge has seen
+  real        change_at [CHANGES];
+  logic       change_to [CHANGES];
+  logic       change_from [CHANGES];
+  int         changes = 0;
+  int         changes_seen = 0;
+
+  // last ECLK edge, its sampling instant and the last word
   real        edge_time = -1.0e6;
+  real        sample_time = -1.0e6;
   real        word_time = -1.0e6;
 
   // Count the bits spoilt after their edge on both sides, so that each block drives its own
@@ -257,11 +285,53 @@ module IDDRX2F #(
   logic       hold_bit = 1'b0, word_bit = 1'b0;
   int         violations = 0;
 
-  function automatic logic inside_window(input real separation_ns);
-    return separation_ns >= 0.0 && $rtoi(separation_ns * 1000.0 + 0.5) < WINDOW_PS;
+  // The lane is found by its instance name. Its DELAYF hands over its delay, and each edge then
+  // samples the data as they were that long before it (see the DELAYF model). In eye mode a
+  // change inside the closed part of the lane's eye only spoils the bit.
+  int         link = -1;
+  int         lane = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    link = bracket_index(path, "g_rx_clock[");
+    lane = bracket_index(path, "g_lane[");
+    if (link < 0 || link > 1 || lane < 0 || lane > 7) begin
+      link = -1;
+      lane = -1;
+      eye_unplaced++;
+    end else begin
+      lane_samplers[link][lane]++;
+    end
+  end
+
+  function automatic int window_ps();
+    if (!eye_model) window_ps = WINDOW_PS;
+    else if (link < 0) window_ps = (UI_PS - EYE_DEFAULT_PS) / 2;
+    else window_ps = (UI_PS - lane_eye_ps[link][lane]) / 2;
   endfunction
 
+  function automatic logic inside_window(input real separation_ns);
+    return separation_ns >= 0.0 && $rtoi(separation_ns * 1000.0 + 0.5) < window_ps();
+  endfunction
+
+  function automatic real lane_delay_ns();
+    lane_delay_ns = (link < 0) ? 0.0 : real'(lane_delay_ps[link][lane]) / 1000.0;
+  endfunction
+
+  // keep the smallest distance of a data edge from a sampling instant within a frame
+  task automatic note_distance(input real separation_ns);
+    int distance;
+    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0) return;
+    distance = $rtoi(separation_ns * 1000.0 + 0.5);
+    if (distance < eye_frame_min_ps[link][lane]) eye_frame_min_ps[link][lane] = distance;
+  endtask
+
   task automatic flag(input string side, input real separation_ns);
+    if (eye_model) begin
+      if (link >= 0 && eye_frame_open[link]) eye_frame_closed[link]++;
+      return;
+    end
     violations++;
     if (violations == 1) other_failures++;
     if (violations <= 3)
@@ -273,23 +343,57 @@ module IDDRX2F #(
   // Changes at time zero are the power-up settling of four-state simulators and are not timed.
   always @(posedge ECLK or negedge ECLK) begin
     logic value, previous;
-    value = D;
-    if ($realtime > 0.0 && inside_window($realtime - change_time)) begin
-      flag("before", $realtime - change_time);
-      value = 1'($urandom);
+    real  instant;
+    int   earlier, later;
+
+    // find the last change at or before the sampling instant and the first one after it
+    instant = $realtime - lane_delay_ns();
+    earlier = -1;
+    later = -1;
+    for (int k = (changes > CHANGES) ? changes - CHANGES : 0; k < changes; k++) begin
+      if (change_at[k % CHANGES] <= instant) earlier = k;
+      else if (later < 0) later = k;
     end
+    if (earlier >= 0)    value = change_to[earlier % CHANGES];
+    else if (later >= 0) value = change_from[later % CHANGES];
+    else                 value = D;
+
+    if ($realtime > 0.0 && earlier >= 0) begin
+      if (eye_model) note_distance(instant - change_at[earlier % CHANGES]);
+      if (inside_window(instant - change_at[earlier % CHANGES])) begin
+        flag("before", instant - change_at[earlier % CHANGES]);
+        value = 1'($urandom);
+      end
+    end
+    if ($realtime > 0.0 && later >= 0) begin
+      if (eye_model) note_distance(change_at[later % CHANGES] - instant);
+      if (inside_window(change_at[later % CHANGES] - instant)) begin
+        flag("after", change_at[later % CHANGES] - instant);
+        value = 1'($urandom);
+      end
+    end
+    changes_seen = changes;
+
     previous = (hold_spoils != hold_applied) ? hold_bit : history[7];
     hold_applied = hold_spoils;
     history <= {value, previous, history[6:1]};
-    if ($realtime > 0.0) edge_time = $realtime;
+    if ($realtime > 0.0) begin
+      edge_time = $realtime;
+      sample_time = instant;
+    end
   end
 
-  // spoil the bit of the last edge on a change inside the window after it
+  // Keep each change, and spoil the bit of the last edge on a change inside the window after
+  // its sampling instant that the edge has not seen.
   always @(D) begin
+    change_at[changes % CHANGES] = $realtime;
+    change_to[changes % CHANGES] = D;
+    change_from[changes % CHANGES] = (changes == 0) ? ~D : change_to[(changes - 1) % CHANGES];
+    changes++;
     if ($realtime > 0.0) begin
-      change_time = $realtime;
-      if (inside_window(change_time - edge_time)) begin
-        flag("after", change_time - edge_time);
+      if (eye_model) note_distance($realtime - sample_time);
+      if (inside_window($realtime - sample_time)) begin
+        flag("after", $realtime - sample_time);
         if (word_time == edge_time && slip == 2'd0) begin
           word_bit = 1'($urandom);
           word_spoils++;
@@ -396,6 +500,95 @@ module DELAYG #(
       end
     end
   endgenerate
+
+endmodule
+
+module DELAYF #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+
+  // The centred modes start at the taps that match the edge-clock insertion of their link,
+  // which the testbench adds to the forwarded clock.
+  localparam int START = (DEL_MODE == "ECLK_CENTERED") ? 11 :
+                         (DEL_MODE == "ECLKBRIDGE_CENTERED") ? 29 : int'(DEL_VALUE);
+  localparam int MAX_TAPS = 127;
+
+  import fallow_tb_pkg::*;
+
+  logic [6:0] taps = 7'(START);
+  logic       move_before = 1'b0;
+  int         delay_ps;
+
+  // An input lane's DELAYF, found by its instance name, passes its input through and hands its
+  // delay to the IDDRX2F of the same lane, which samples the lane that much earlier. The delayed
+  // edges would otherwise each take a time step of their own in the whole design. Any other
+  // DELAYF is a transport delay line.
+  int         link = -1;
+  int         lane = -1;
+  logic       handed_over = 1'b0;
+  logic       delayed;
+
+  initial begin
+    string path;
+    if (START < 0 || START > MAX_TAPS) $fatal(1, "%m: DELAYF start value %0d outside 0 to 127", START);
+    if (DEL_MODE == "ECLK_CENTERED") centred_start_taps[0] = START;
+    if (DEL_MODE == "ECLKBRIDGE_CENTERED") centred_start_taps[1] = START;
+    path = $sformatf("%m");
+    link = bracket_index(path, "g_rx_clock[");
+    lane = bracket_index(path, "g_lane[");
+    if (link >= 0 && link <= 1 && lane >= 0 && lane <= 7) begin
+      handed_over = 1'b1;
+      lane_delay_cells[link][lane]++;
+      lane_delay_ps[link][lane] = START * 25;
+    end
+  end
+
+  // load while LOADN is low, step at the fall of MOVE
+  always @(LOADN) if (LOADN === 1'b0) taps = 7'(START);
+
+  always @(MOVE) begin
+    if (MOVE === 1'b0 && move_before === 1'b1 && LOADN === 1'b1) begin
+      if (DIRECTION === 1'b0 && taps != 7'(MAX_TAPS)) taps = taps + 7'd1;
+      else if (DIRECTION === 1'b1 && taps != 7'd0) taps = taps - 7'd1;
+    end
+    move_before = MOVE;
+  end
+
+  assign CFLAG = (taps == 7'(MAX_TAPS) && DIRECTION === 1'b0) || (taps == 7'd0 && DIRECTION === 1'b1);
+  assign delay_ps = int'(taps) * 25;
+
+  always @(delay_ps) if (handed_over) lane_delay_ps[link][lane] = delay_ps;
+
+  delay_line line (
+    .in(handed_over ? 1'b0 : A),
+    .delay_ps(delay_ps),
+    .out(delayed)
+  );
+
+  assign Z = handed_over ? A : delayed;
+
+endmodule
+
+module OSCG #(
+  parameter integer DIV = 128
+) (
+  output logic OSC
+);
+
+  initial OSC = 1'b0;
+
+  always begin
+    #(real'(DIV) * 1000.0 / (310.0 * (1.0 + fallow_tb_pkg::oscg_percent / 100.0)) / 2.0);
+    OSC = ~OSC;
+  end
 
 endmodule
 

@@ -66,6 +66,73 @@ package fallow_tb_pkg;
   // lock loss of PLL A (core) and PLL B (transmit), driven by the event list
   logic [1:0] pll_unlock = 2'b00;
 
+  // PLL outputs stopped on request, and the oscillator's offset from its nominal frequency
+  logic [1:0] pll_stop = 2'b00;
+  real   oscg_percent = 0.0;
+
+  // Start taps of the centred DELAYF modes, ECLK_CENTERED (link 0) and ECLKBRIDGE_CENTERED
+  // (link 1), as the cell models report them. The testbench delays each input link's forwarded
+  // clock by as much, which stands for the edge-clock insertion that the mode compensates.
+  localparam real TAP_NS = 0.025;
+
+  int    centred_start_taps [2] = '{0, 0};
+
+  // The DELAYF of an input lane hands its delay to the IDDRX2F of the same lane, found by their
+  // instance names, which count themselves here.
+  int    lane_delay_ps [2][8] = '{'{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}};
+  int    lane_delay_cells [2][8] = '{'{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}};
+  int    lane_samplers [2][8] = '{'{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}};
+
+  // eye mode of the IDDRX2F model, with each input lane's eye in ps
+  localparam int UI_PS = 2000;
+  localparam int EYE_DEFAULT_PS = 1100;
+
+  bit    eye_model = 1'b0;
+  int    lane_eye_ps [2][8] = '{'{1100, 1100, 1100, 1100, 1100, 1100, 1100, 1100},
+                                '{1100, 1100, 1100, 1100, 1100, 1100, 1100, 1100}};
+  int    eye_unplaced = 0;
+
+  // Smallest distance of a data edge from a sampling edge, per lane, within the frame on the
+  // link and over the frames without a sample in the closed part of the eye
+  bit    eye_frame_open [2] = '{1'b0, 1'b0};
+  int    eye_frame_closed [2] = '{0, 0};
+  int    eye_frame_min_ps [2][8] = '{'{UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS},
+                                   '{UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS}};
+  int    eye_passed_min_ps [2][8] = '{'{UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS},
+                                    '{UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS, UI_PS}};
+  int    eye_passed_frames [2] = '{0, 0};
+  int    eye_closed_frames [2] = '{0, 0};
+
+  // input lane events of the senders
+  real   offset_at [$];
+  int    offset_link [$];
+  int    offset_lane [$];
+  int    offset_ps [$];
+  int    test_link [$];
+  real   test_at [$];
+  real   test_length [$];
+  int    error_link [$];
+  int    error_lane [$];
+  real   error_at [$];
+  int    error_period [$];
+  int    error_count [$];
+  int    stuck_link [$];
+  int    stuck_lane [$];
+  real   stuck_at [$];
+  real   stuck_length [$];
+  logic  stuck_level [$];
+
+  // test modes of the output links as the testbench saw them, and the host's reads of
+  // TX_DISCARDED
+  int    tx_test_link [$];
+  real   tx_test_from [$];
+  real   tx_test_to [$];
+  int    discarded_link [$];
+  real   discarded_at [$];
+  int    discarded_value [$];
+  int    test_slot_absent [4] = '{0, 0, 0, 0};
+  int    test_slots_judged [4] = '{0, 0, 0, 0};
+
   // bursts of invalid code groups on one input lane
   int    burst_link [$];
   int    burst_lane [$];
@@ -182,6 +249,32 @@ package fallow_tb_pkg;
     c = crc;
     for (int i = 0; i < 4; i++) c = crc32_byte(c, word[8*i +: 8]);
     crc32_word = c;
+  endfunction
+
+  // PRBS-7, x^7 + x^6 + 1: state[0] is the latest bit and the next bit is state[5] ^ state[6]
+  function automatic logic prbs7_bit(input logic [6:0] state);
+    prbs7_bit = state[5] ^ state[6];
+  endfunction
+
+  function automatic logic [6:0] prbs7_step(input logic [6:0] state, input logic value);
+    prbs7_step = {state[5:0], value};
+  endfunction
+
+  // index in the first "key[N]" of a hierarchical name, or -1
+  function automatic int bracket_index(input string path, input string key);
+    int value, i;
+    bracket_index = -1;
+    for (int start = 0; start + key.len() <= path.len(); start++) begin
+      if (path.substr(start, start + key.len() - 1) == key) begin
+        value = 0;
+        i = start + key.len();
+        while (i < path.len() && path[i] >= "0" && path[i] <= "9") begin
+          value = 10 * value + int'(path[i] - "0");
+          i++;
+        end
+        if (i > start + key.len()) return value;
+      end
+    end
   endfunction
 
   // xorshift generator, the same in every simulator
