@@ -4,6 +4,11 @@
 # FALLOW_TB_BUILD sets the build directory (default build/tb), FALLOW_TB_RTL replaces the RTL file list,
 # FALLOW_TB_COVERAGE=1 builds Verilator with line coverage and writes <case>.cov.dat,
 # FALLOW_TB_DEFINES names macros to define, such as FALLOW_TB_NETLIST for a netlist run.
+# A case with "host_script 1" in its params.txt runs the model's host runner beside the simulator,
+# over two named pipes. FALLOW_TB_HOST_RUNNER replaces the runner's command (it gets the command
+# pipe, the answer pipe and the case directory as arguments), and FALLOW_TB_HOST_TIMEOUT sets the
+# seconds without a new log line after which such a run is stopped (default 600).
+# FALLOW_TB_PLUSARGS adds plusargs to the run, such as +fine_skew.
 set -euo pipefail
 
 if [ $# -lt 1 ]; then
@@ -25,7 +30,7 @@ mkdir -p "$build"
 
 # collect sources, packages first
 tb="$root/tests/tb"
-tb_files="$tb/fallow_tb_pkg.sv $tb/ecp5_cells.sv $tb/link_sender.sv $tb/link_receiver.sv $tb/frame_checker.sv $tb/store_monitor.sv $tb/fallow_rm_tb.sv"
+tb_files="$tb/fallow_tb_pkg.sv $tb/delay_line.sv $tb/ecp5_cells.sv $tb/link_sender.sv $tb/link_receiver.sv $tb/frame_checker.sv $tb/store_monitor.sv $tb/fallow_rm_tb.sv"
 if [ -n "${FALLOW_TB_RTL:-}" ]; then
   rtl_files=$FALLOW_TB_RTL
 else
@@ -85,16 +90,95 @@ name=$(basename "$case_dir")
 log=$build/$name.log
 echo "running $name with $sim, log in $log"
 start=$(date +%s)
+
+# Start the host runner beside the simulator when the case asks for it. The testbench opens both
+# pipes for reading and writing, so neither side blocks on the order of the opens. When the runner
+# ends, its status goes into the command pipe, which the testbench reads in place of a command.
+host_args=()
+runner_pid=""
+pipes=""
+if grep -qE '^host_script[[:space:]]+1[[:space:]]*$' "$case_dir/params.txt" 2>/dev/null; then
+  pipes=$(mktemp -d "${TMPDIR:-/tmp}/fallow_host.XXXXXX")
+  mkfifo "$pipes/command" "$pipes/answer"
+  host_args=(+host_command="$pipes/command" +host_answer="$pipes/answer")
+  echo "$name: host runner on $pipes"
+  (
+    set +e
+    if [ -n "${FALLOW_TB_HOST_RUNNER:-}" ]; then
+      $FALLOW_TB_HOST_RUNNER "$pipes/command" "$pipes/answer" "$case_dir" &
+    else
+      PYTHONPATH="$root/model${PYTHONPATH:+:$PYTHONPATH}" \
+        python3 -m fallow_model.host_runner "$pipes/command" "$pipes/answer" "$case_dir" &
+    fi
+    echo $! > "$pipes/runner.pid"
+    wait $!
+    status=$?
+    echo "$status" > "$pipes/runner.status"
+    exec 8<>"$pipes/command"
+    echo "runner_exit $status" >&8
+  ) > "$build/$name.host.log" 2>&1 &
+  runner_pid=$!
+fi
+
 set +e
-"$binary" +case="$case_dir" +verilator+coverage+file+"$build/$name.cov.dat" 2>&1 | tee "$log" |
-  grep --line-buffered -E 'FAIL|ERROR|passed,|slot [0-9]+: |qspi read' | awk 'NR <= 300'
-status=${PIPESTATUS[0]}
+"$binary" +case="$case_dir" +verilator+coverage+file+"$build/$name.cov.dat" "${host_args[@]}" ${FALLOW_TB_PLUSARGS:-} > "$log" 2>&1 &
+sim_pid=$!
+
+# A host script that never answers blocks the simulator in a read, so a run with the host pipes
+# is stopped when its log has not grown for the time-out.
+watchdog_pid=""
+if [ -n "$runner_pid" ]; then
+  (
+    limit=${FALLOW_TB_HOST_TIMEOUT:-600}
+    size=-1
+    quiet=0
+    while kill -0 "$sim_pid" 2>/dev/null; do
+      sleep 5
+      now=$(stat -c %s "$log" 2>/dev/null || echo 0)
+      if [ "$now" = "$size" ]; then quiet=$((quiet + 5)); else quiet=0; size=$now; fi
+      if [ "$quiet" -ge "$limit" ]; then
+        echo "FAIL no output for $limit s, the host script or the simulator hangs" >> "$log"
+        kill "$sim_pid" 2>/dev/null
+        break
+      fi
+    done
+  ) &
+  watchdog_pid=$!
+fi
+
+tail --pid="$sim_pid" -n +1 -f "$log" 2>/dev/null |
+  grep --line-buffered -E 'FAIL|ERROR|passed,|slot [0-9]+: |qspi read|host script' | awk 'NR <= 300'
+wait "$sim_pid"
+status=$?
+[ -n "$watchdog_pid" ] && { kill "$watchdog_pid" 2>/dev/null; wait "$watchdog_pid" 2>/dev/null; }
+
+# reap the host runner, which ends after the testbench writes "end"
+runner_failed=no
+if [ -n "$runner_pid" ]; then
+  for _ in $(seq 1 60); do
+    kill -0 "$runner_pid" 2>/dev/null || break
+    sleep 0.5
+  done
+  if kill -0 "$runner_pid" 2>/dev/null; then
+    echo "$name: FAIL the host runner did not end with the simulation"
+    kill "$(cat "$pipes/runner.pid")" 2>/dev/null
+    runner_failed=yes
+  fi
+  wait "$runner_pid" 2>/dev/null
+  runner_status=$(cat "$pipes/runner.status" 2>/dev/null || echo none)
+  if [ "$runner_status" != 0 ]; then
+    echo "$name: FAIL the host runner ended with status $runner_status, log in $build/$name.host.log"
+    tail -5 "$build/$name.host.log"
+    runner_failed=yes
+  fi
+  rm -rf "$pipes"
+fi
 set -e
 echo "$name: $(( $(date +%s) - start )) s wall"
 
 # The summary line must be there and report no failure, whatever the exit status says.
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
-if [ $status -ne 0 ] || [ -z "$summary" ] || [ "${summary##*, }" != "0 failed" ]; then
+if [ $status -ne 0 ] || [ -z "$summary" ] || [ "${summary##*, }" != "0 failed" ] || [ $runner_failed = yes ]; then
   echo "$name: FAILED"
   exit 1
 fi

@@ -59,7 +59,27 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   logic       host_at_release [$];
   real        irq_at [$];
   logic       irq_level [$];
+  int         halt_pll [$];
+  real        halt_at [$];
+  real        halt_length [$];
+  real        reference_stop_at [$];
+  real        reference_stop_length [$];
+  real        eye_at [$];
+  int         eye_link [$];
+  int         eye_lane [$];
+  int         eye_ps [$];
+  int         phase_link [$];
+  real        phase_at [$];
+  int         phase_ps [$];
+  real        script_at [$];
+  string      script_name [$];
+  string      script_args [$];
   real        end_at;
+
+  // case parameters of the clocks, the lane model and the host pipes
+  real        reference_start = 0.0;
+  logic       loopback = 1'b0;
+  logic       host_pipes_wanted = 1'b0;
 
   // output link columns
   logic [34:0] column [4];
@@ -84,17 +104,45 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     .tx1_data(tx1_data)
   );
 
+  // input link sources
+  logic [1:0] sender_clk;
+  logic [7:0] sender_data [2];
+
   link_sender #(.LINK(0)) sender0 (.setup_done(setup_done), .stop(link_stop[0]), .rdy(rdy[1:0]),
-                                   .clk_pin(rx0_clk), .data_pin(rx0_data));
+                                   .clk_pin(sender_clk[0]), .data_pin(sender_data[0]));
   link_sender #(.LINK(1)) sender1 (.setup_done(setup_done), .stop(link_stop[1]), .rdy(rdy[3:2]),
-                                   .clk_pin(rx1_clk), .data_pin(rx1_data));
+                                   .clk_pin(sender_clk[1]), .data_pin(sender_data[1]));
+
+  // With the loopback fixture, output link 0 drives the clock and lanes 0 to 3 of input link 1,
+  // and its clock is delayed by the edge-clock insertion that the lanes' DELAYF mode compensates.
+  // The senders add that insertion to their own clock edges.
+  int   loop_insertion_ps;
+  logic loop_clock;
+
+  assign loop_insertion_ps = centred_start_taps[1] * 25;
+
+  delay_line loop_clock_insertion (.in(loopback ? tx0_clk : 1'b0), .delay_ps(loop_insertion_ps), .out(loop_clock));
+
+  assign rx0_clk = sender_clk[0];
+  assign rx1_clk = loopback ? loop_clock : sender_clk[1];
+  assign rx0_data = sender_data[0];
+  assign rx1_data = loopback ? {4'b0000, tx0_data} : sender_data[1];
+
+  // The output links' test state is taken by name, which a netlist does not keep.
+  logic [1:0] tx_test_active;
+
+`ifdef FALLOW_TB_NETLIST
+  assign tx_test_active = 2'b00;
+`else
+  assign tx_test_active = {dut.g_tx[1].link.test_active, dut.g_tx[0].link.test_active};
+`endif
 
   link_receiver #(.LINK(0)) receiver0 (
-    .clk_pin(tx0_clk), .data_pin(tx0_data),
+    .clk_pin(tx0_clk), .data_pin(tx0_data), .test_mode(tx_test_active[0] === 1'b1),
     .channel0_column(column[0]), .channel0_count(column_count[0]),
     .channel1_column(column[1]), .channel1_count(column_count[1]));
   link_receiver #(.LINK(1)) receiver1 (
-    .clk_pin(tx1_clk), .data_pin(tx1_data),
+    .clk_pin(tx1_clk), .data_pin(tx1_data), .test_mode(tx_test_active[1] === 1'b1),
     .channel0_column(column[2]), .channel0_count(column_count[2]),
     .channel1_column(column[3]), .channel1_count(column_count[3]));
 
@@ -102,7 +150,10 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   logic       core_reset_seen, tx_reset_seen, link_reset_seen;
   logic [1:0] rx_reset_seen;
 
-  assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1;
+  logic reference_stopped = 1'b0;
+
+  assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1 ||
+                           pll_stop[1] === 1'b1 || reference_stopped;
 
   // FRAME_LATE of each carrier as the host last read it, and when that read began
   int  frame_late_read [4] = '{-1, -1, -1, -1};
@@ -158,7 +209,6 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   end
 `endif
 
-  always #(REF_HALF_NS) clk_ref = ~clk_ref;
 
   // read the case
   int case_r0 = R0_DEFAULT;
@@ -193,15 +243,30 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       else if (name == "resets_in_fill") expect_resets_in_fill = int'(number);
       else if (name == "guard_takes") expect_guard_takes = int'(number);
       else if (name == "binds_in_fill") expect_binds_in_fill = int'(number);
+      else if (name == "eye_model") eye_model = number != 0.0;
+      else if (name == "ref_start") reference_start = number;
+      else if (name == "oscg_percent") oscg_percent = number;
+      else if (name == "loopback") loopback = number != 0.0;
+      else if (name == "host_script") host_pipes_wanted = number != 0.0;
     end
     $fclose(fd);
     $display("params: ppm0 %0.1f, ppm1 %0.1f, lane skew seed %0d, r0 %0d", ppm0, ppm1, lane_skew_seed,
              case_r0);
+    if (eye_model || reference_start != 0.0 || oscg_percent != 0.0 || loopback || host_pipes_wanted)
+      $display("params: eye model %0d, reference from %0.0f ns, oscillator %0.1f %%, loopback %0d, host pipes %0d",
+               eye_model, reference_start, oscg_percent, loopback, host_pipes_wanted);
   endtask
 
+  function automatic logic bad_lane(input int link, input int lane);
+    bad_lane = link < 0 || link > 1 || lane < 0 || lane > 7;
+  endfunction
+
+  // Lane offsets beyond this are refused, because the senders' delay lines keep 64 edges.
+  localparam int OFFSET_LIMIT_PS = 40000;
+
   task automatic read_events();
-    string       path, word, text;
-    int          fd, n, link, lane, count, level;
+    string       path, word, text, rest;
+    int          fd, n, link, lane, count, level, period, ps;
     real         at, length;
     logic [31:0] address, data, mask;
 
@@ -265,6 +330,77 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         if (n != 2 || level < 0 || level > 1) $fatal(1, "bad irq line in %s", path);
         irq_at.push_back(at);
         irq_level.push_back(level == 1);
+      end else if (word == "pll_stop") begin
+        n = $fscanf(fd, "%s %f %f", text, at, length);
+        if (n != 3 || (text != "A" && text != "B")) $fatal(1, "bad pll_stop line in %s", path);
+        halt_pll.push_back(text == "A" ? 0 : 1);
+        halt_at.push_back(at);
+        halt_length.push_back(length);
+      end else if (word == "ref_stop") begin
+        n = $fscanf(fd, "%f %f", at, length);
+        if (n != 2 || length <= 0.0) $fatal(1, "bad ref_stop line in %s", path);
+        reference_stop_at.push_back(at);
+        reference_stop_length.push_back(length);
+      end else if (word == "lane_offset" || word == "lane_eye") begin
+        n = $fscanf(fd, "%f %d %d %d", at, link, lane, ps);
+        if (n != 4 || bad_lane(link, lane)) $fatal(1, "bad %s line in %s", word, path);
+        if (word == "lane_offset") begin
+          if (ps < -OFFSET_LIMIT_PS || ps > OFFSET_LIMIT_PS)
+            $fatal(1, "lane_offset of %0d ps beyond the %0d ps that the sender supports", ps, OFFSET_LIMIT_PS);
+          offset_at.push_back(at);
+          offset_link.push_back(link);
+          offset_lane.push_back(lane);
+          offset_ps.push_back(ps);
+        end else begin
+          if (ps < 0 || ps > UI_PS) $fatal(1, "lane_eye of %0d ps outside 0 to %0d ps", ps, UI_PS);
+          eye_at.push_back(at);
+          eye_link.push_back(link);
+          eye_lane.push_back(lane);
+          eye_ps.push_back(ps);
+        end
+      end else if (word == "sender_test") begin
+        n = $fscanf(fd, "%d %f %f", link, at, length);
+        if (n != 3 || bad_lane(link, 0) || length <= 0.0) $fatal(1, "bad sender_test line in %s", path);
+        test_link.push_back(link);
+        test_at.push_back(at);
+        test_length.push_back(length);
+      end else if (word == "bit_errors") begin
+        n = $fscanf(fd, "%d %d %f %d %d", link, lane, at, period, count);
+        if (n != 5 || bad_lane(link, lane) || period < 1 || count < 1)
+          $fatal(1, "bad bit_errors line in %s", path);
+        error_link.push_back(link);
+        error_lane.push_back(lane);
+        error_at.push_back(at);
+        error_period.push_back(period);
+        error_count.push_back(count);
+      end else if (word == "lane_stuck") begin
+        n = $fscanf(fd, "%d %d %f %f %d", link, lane, at, length, level);
+        if (n != 5 || bad_lane(link, lane) || level < 0 || level > 1)
+          $fatal(1, "bad lane_stuck line in %s", path);
+        stuck_link.push_back(link);
+        stuck_lane.push_back(lane);
+        stuck_at.push_back(at);
+        stuck_length.push_back(length);
+        stuck_level.push_back(level == 1);
+      end else if (word == "tx_clock_phase") begin
+        n = $fscanf(fd, "%d %f %d", link, at, ps);
+        if (n != 3 || bad_lane(link, 0)) $fatal(1, "bad tx_clock_phase line in %s", path);
+        phase_link.push_back(link);
+        phase_at.push_back(at);
+        phase_ps.push_back(ps);
+      end else if (word == "host_script") begin
+        // the arguments are the rest of the line
+        n = $fscanf(fd, "%f %s", at, text);
+        if (n != 2) $fatal(1, "bad host_script line in %s", path);
+        rest = "";
+        if ($fgets(rest, fd) == 0) rest = "";
+        while (rest.len() != 0 && (rest[rest.len() - 1] == 8'h0A || rest[rest.len() - 1] == 8'h0D ||
+                                   rest[rest.len() - 1] == " "))
+          rest = rest.substr(0, rest.len() - 2);
+        while (rest.len() != 0 && rest[0] == " ") rest = rest.substr(1, rest.len() - 1);
+        script_at.push_back(at);
+        script_name.push_back(text);
+        script_args.push_back(rest);
       end else if (word == "end") begin
         n = $fscanf(fd, "%f", end_at);
       end else begin
@@ -277,6 +413,11 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     $display("events: %0d strobes, %0d host accesses, %0d irq checks, %0d resets, %0d clock stops, %0d lock losses, %0d lane errors, end at %0.0f ns",
              strobe_at.size(), host_at.size(), irq_at.size(), reset_at.size(), stop_at.size(), unlock_at.size(),
              burst_at.size(), end_at);
+    if (halt_at.size() + reference_stop_at.size() + offset_at.size() + eye_at.size() + test_at.size() +
+        error_at.size() + stuck_at.size() + phase_at.size() + script_at.size() != 0)
+      $display("events: %0d PLL stops, %0d reference stops, %0d lane offsets, %0d lane eyes, %0d sender tests, %0d bit error runs, %0d stuck lanes, %0d clock phase checks, %0d host scripts",
+               halt_at.size(), reference_stop_at.size(), offset_at.size(), eye_at.size(), test_at.size(),
+               error_at.size(), stuck_at.size(), phase_at.size(), script_at.size());
   endtask
 
   // strobe window in ns at a given time, following host writes
@@ -394,6 +535,86 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     end
   end
 
+  // Every input lane whose DELAYF hands its delay over must have one IDDRX2F to apply it.
+  initial begin
+    int handed, unmatched;
+    wait (setup_done === 1'b1);
+    #1.0;
+    handed = 0;
+    unmatched = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < 8; i++)
+        if (lane_delay_cells[l][i] != 0) begin
+          handed++;
+          if (lane_delay_cells[l][i] != 1 || lane_samplers[l][i] != 1) unmatched++;
+        end
+    if (unmatched != 0) begin
+      $display("FAIL %0d input lanes without exactly one DELAYF and one IDDRX2F", unmatched);
+      other_failures++;
+    end
+    if (handed != 0)
+      $display("lane delays: the DELAYF of %0d input lanes applied at their IDDRX2F, forwarded clocks delayed by %0d and %0d ps",
+               handed, centred_start_taps[0] * 25, centred_start_taps[1] * 25);
+  end
+
+  // PLL stops
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (halt_at[i]) begin
+      if (halt_at[i] > $realtime) #(halt_at[i] - $realtime);
+      $display("%t PLL %s stopped for %0.0f ns", $realtime, halt_pll[i] == 0 ? "A" : "B", halt_length[i]);
+      pll_stop[halt_pll[i]] = 1'b1;
+      #(halt_length[i]);
+      pll_stop[halt_pll[i]] = 1'b0;
+    end
+  end
+
+  // reference clock, 25 MHz from ref_start, stopped low by ref_stop
+  initial begin
+    int next;
+
+    next = 0;
+    wait (setup_done === 1'b1);
+    if (reference_start > $realtime) begin
+      $display("%t reference held until %0.0f ns", $realtime, reference_start);
+      reference_stopped = 1'b1;
+      #(reference_start - $realtime);
+      reference_stopped = 1'b0;
+    end
+    forever begin
+      #(REF_HALF_NS);
+      clk_ref = ~clk_ref;
+      if (!clk_ref && next < reference_stop_at.size() && $realtime >= reference_stop_at[next]) begin
+        $display("%t reference stopped for %0.0f ns", $realtime, reference_stop_length[next]);
+        reference_stopped = 1'b1;
+        #(reference_stop_length[next]);
+        reference_stopped = 1'b0;
+        $display("%t reference running again", $realtime);
+        next++;
+      end
+    end
+  end
+
+  // lane eyes of the IDDRX2F model
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (eye_at[i]) begin
+      if (eye_at[i] > $realtime) #(eye_at[i] - $realtime);
+      $display("%t link%0d lane %0d: eye %0d ps", $realtime, eye_link[i], eye_lane[i], eye_ps[i]);
+      lane_eye_ps[eye_link[i]][eye_lane[i]] = eye_ps[i];
+    end
+  end
+
+  // forwarded clock phase of the output links
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (phase_at[i]) begin
+      if (phase_at[i] > $realtime) #(phase_at[i] - $realtime);
+      if (phase_link[i] == 0) receiver0.check_clock_phase(phase_ps[i]);
+      else                    receiver1.check_clock_phase(phase_ps[i]);
+    end
+  end
+
   // watch the domain resets
   // The resets are internal, so they are watched by name. A netlist run (FALLOW_TB_NETLIST) may not
   // keep those names and takes the core reset from its causes instead, releasing two core cycles
@@ -401,7 +622,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 `ifdef FALLOW_TB_NETLIST
   logic core_cause;
 
-  assign core_cause = !rst_n || pll_unlock[0];
+  assign core_cause = !rst_n || pll_unlock[0] || pll_stop[0] || reference_stopped;
   always @(core_cause)
     if (core_cause) core_reset_seen = 1'b1;
     else            core_reset_seen <= #(2.0 * CORE_PERIOD_NS) core_cause;
@@ -424,15 +645,64 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   int core_alone_failures = 0;
 
+  // A link in test mode, in a sender test or fed by the loopback fixture may be unaligned, so
+  // its alignment is not watched within 100 us of such a time.
+  localparam real TEST_MODE_MARGIN_NS = 100000.0;
+
+  real  rx_test_changed_at [$];
+  logic [1:0] rx_test_value [$];
+
+  function automatic logic [1:0] rx_test_between(input real from, input real to);
+    logic [1:0] value, seen;
+    value = 2'b00;
+    seen = 2'b00;
+    foreach (rx_test_changed_at[i]) begin
+      if (rx_test_changed_at[i] <= from) value = rx_test_value[i];
+      else if (rx_test_changed_at[i] <= to) seen |= rx_test_value[i];
+    end
+    seen |= value;
+    foreach (test_at[i])
+      if (test_at[i] < to && test_at[i] + test_length[i] > from) seen[test_link[i]] = 1'b1;
+    if (loopback) seen[1] = 1'b1;
+    rx_test_between = seen;
+  endfunction
+
+  // A PLL A lock loss or stop, in time order
+  real alone_at [$];
+  real alone_length [$];
+
+  initial begin
+    wait (setup_done === 1'b1);
+    foreach (unlock_at[i])
+      if (unlock_pll[i] == 0) begin
+        alone_at.push_back(unlock_at[i]);
+        alone_length.push_back(unlock_length[i]);
+      end
+    foreach (halt_at[i])
+      if (halt_pll[i] == 0) begin
+        alone_at.push_back(halt_at[i]);
+        alone_length.push_back(halt_length[i]);
+      end
+    for (int i = 1; i < alone_at.size(); i++)
+      for (int j = i; j > 0 && alone_at[j - 1] > alone_at[j]; j--) begin
+        real at, length;
+        at = alone_at[j];
+        length = alone_length[j];
+        alone_at[j] = alone_at[j - 1];
+        alone_length[j] = alone_length[j - 1];
+        alone_at[j - 1] = at;
+        alone_length[j - 1] = length;
+      end
+  end
+
 `ifdef FALLOW_TB_NETLIST
   initial begin
     wait (setup_done === 1'b1);
-    foreach (unlock_pll[i])
-      if (unlock_pll[i] == 0) begin
-        $display("FAIL a netlist run cannot watch the link domains through a core reset alone");
-        core_alone_failures++;
-        break;
-      end
+    #1.0;
+    if (alone_at.size() != 0) begin
+      $display("FAIL a netlist run cannot watch the link domains through a core reset alone");
+      core_alone_failures++;
+    end
   end
 `else
   logic [1:0] lanes_aligned;
@@ -441,23 +711,23 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 
   initial begin
     wait (setup_done === 1'b1);
-    foreach (unlock_at[i]) begin
-      logic [1:0] aligned_before, aligned_lost, stopped;
+    #1.0;
+    foreach (alone_at[i]) begin
+      logic [1:0] aligned_before, aligned_lost, stopped, testing;
       logic       link_reset;
 
-      if (unlock_pll[i] != 0) continue;
-      if (unlock_at[i] > $realtime) #(unlock_at[i] - $realtime);
+      if (alone_at[i] > $realtime) #(alone_at[i] - $realtime);
       stopped = 2'b00;
       foreach (stop_at[j])
-        if (stop_at[j] < unlock_at[i] + unlock_length[i] + 1000.0 + CORE_ALONE_AFTER_NS &&
-            stop_at[j] + stop_length[j] > unlock_at[i])
+        if (stop_at[j] < alone_at[i] + alone_length[i] + 1000.0 + CORE_ALONE_AFTER_NS &&
+            stop_at[j] + stop_length[j] > alone_at[i])
           stopped[stop_link[j]] = 1'b1;
       if (stopped != 2'b00)
         $display("%t input links %b stop their clock in the core reset and are not watched", $realtime, stopped);
       aligned_before = lanes_aligned;
       aligned_lost = 2'b00;
       link_reset = 1'b0;
-      while ($realtime < unlock_at[i] + unlock_length[i] + 100.0 || core_reset_seen !== 1'b0) begin
+      while ($realtime < alone_at[i] + alone_length[i] + 100.0 || core_reset_seen !== 1'b0) begin
         aligned_lost |= aligned_before & ~lanes_aligned & ~stopped;
         link_reset |= (tx_reset_seen !== 1'b0) || ((rx_reset_seen & ~stopped) !== 2'b00);
         #5.0;
@@ -466,6 +736,13 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         aligned_lost |= aligned_before & ~lanes_aligned & ~stopped;
         link_reset |= (tx_reset_seen !== 1'b0) || ((rx_reset_seen & ~stopped) !== 2'b00);
         #5.0;
+      end
+      testing = rx_test_between(alone_at[i] - TEST_MODE_MARGIN_NS, $realtime);
+      if (testing != 2'b00) begin
+        $display("%t input links %b are in a test mode near the core reset, their alignment is not watched",
+                 $realtime, testing);
+        aligned_before |= testing;
+        aligned_lost &= ~testing;
       end
       if (aligned_before != 2'b11) begin
         $display("%t FAIL input links aligned %b when PLL A lost lock, both expected", $realtime, aligned_before);
@@ -550,44 +827,78 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
     #(CS_IDLE_NS);
   endtask
 
+  // One access at a time, from the event list or from a host script
+  logic qspi_busy = 1'b0;
+  logic script_running = 1'b0;
+
+  // Run one access and follow what it changes: the board's R0 on a write that the core saw out
+  // of reset, the sender's R0 on a read (it takes R0 only from a read), the FRAME_LATE and
+  // TX_DISCARDED values and the input test modes that the checks compare with.
+  task automatic host_access(input string who, input logic write, input logic [15:0] address,
+                             input logic [31:0] data, output logic [31:0] read_data);
+    real access_at;
+
+    while (qspi_busy) @(negedge qspi_busy);
+    qspi_busy = 1'b1;
+    access_at = $realtime;
+    qspi_access(write, address, data, read_data);
+    qspi_busy = 1'b0;
+
+    if (write) begin
+      $display("%t %sqspi write %04h = %08h", $realtime, who, address, data);
+      if (address == 16'h0008 && core_reset_seen === 1'b0 && data >= 32'd1000 && data <= 32'd20000)
+        set_r0(R0_BOARD, $realtime, int'(data));
+      if (address == 16'h0600) begin
+        rx_test_changed_at.push_back(access_at);
+        rx_test_value.push_back(data[1:0]);
+      end
+    end else begin
+      for (int c = 0; c < 4; c++)
+        if (int'(address) == 288 + 64 * c) begin
+          frame_late_read[c] = int'(read_data);
+          frame_late_read_at[c] = access_at;
+        end
+      for (int l = 0; l < 2; l++)
+        if (address == 16'h0610 + 16'(4 * l)) begin
+          discarded_link.push_back(l);
+          discarded_at.push_back(access_at);
+          discarded_value.push_back(int'(read_data));
+        end
+      if (address == 16'h0008 && read_data >= 32'd1000 && read_data <= 32'd20000 &&
+          int'(read_data) != sender_r0_cycles) begin
+        set_r0(R0_SENDER, $realtime, int'(read_data));
+        $display("%t sender takes R0 %0d", $realtime, sender_r0_cycles);
+      end
+    end
+  endtask
+
+  // The board reset clears the test modes
+  always @(negedge rst_n)
+    if ($realtime > 1000.0) begin
+      rx_test_changed_at.push_back($realtime);
+      rx_test_value.push_back(2'b00);
+    end
+
   int host_done = 0;
 
   initial begin
     logic [31:0] read_data;
-    real         access_at;
 
     wait (setup_done === 1'b1);
     foreach (host_at[i]) begin
       if (host_at[i] > $realtime) #(host_at[i] - $realtime);
+      if (script_running) begin
+        wait (script_running === 1'b0);
+        $display("%t qspi access of %0.0f ns waited for the host script", $realtime, host_at[i]);
+      end
       if (host_at_release[i]) begin
         wait (core_reset_seen === 1'b1);
         wait (core_reset_seen === 1'b0);
         $display("%t qspi access starts in the cycle the core reset releases", $realtime);
       end
-      access_at = $realtime;
-      qspi_access(host_write[i], host_address[i], host_data[i], read_data);
+      host_access("", host_write[i], host_address[i], host_data[i], read_data);
 
-      if (!host_write[i])
-        for (int c = 0; c < 4; c++)
-          if (int'(host_address[i]) == 288 + 64 * c) begin
-            frame_late_read[c] = int'(read_data);
-            frame_late_read_at[c] = access_at;
-          end
-
-      // A write of R0 that the core saw out of reset changes the board's R0, and the sender takes
-      // R0 only from a read of the register.
-      if (host_write[i]) begin
-        $display("%t qspi write %04h = %08h", $realtime, host_address[i], host_data[i]);
-        if (host_address[i] == 16'h0008 && core_reset_seen === 1'b0 && host_data[i] >= 32'd1000 &&
-            host_data[i] <= 32'd20000) begin
-          set_r0(R0_BOARD, $realtime, int'(host_data[i]));
-        end
-      end else begin
-        if (host_address[i] == 16'h0008 && read_data >= 32'd1000 && read_data <= 32'd20000 &&
-            int'(read_data) != sender_r0_cycles) begin
-          set_r0(R0_SENDER, $realtime, int'(read_data));
-          $display("%t sender takes R0 %0d", $realtime, sender_r0_cycles);
-        end
+      if (!host_write[i]) begin
         if (!host_care[i]) begin
           $display("%t qspi read %04h = %08h", $realtime, host_address[i], read_data);
         end else if ((read_data & host_mask[i]) === host_data[i]) begin
@@ -605,6 +916,172 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       host_done++;
     end
   end
+
+  // Host pipes
+  // The testbench opens both pipes for reading and writing, which never blocks on a named pipe,
+  // so the host runner may open them in either order. A read of the command pipe blocks the whole
+  // simulation until the runner answers. run_case.sh writes "runner_exit STATUS" into the command
+  // pipe when the runner ends, so a read never waits for a runner that has gone.
+  int    command_pipe = 0;
+  int    answer_pipe = 0;
+  logic  pipes_broken = 1'b0;
+  int    scripts_done = 0;
+  int    script_failures = 0;
+  string script_now = "";
+
+  initial begin
+    string command_path, answer_path;
+
+    wait (setup_done === 1'b1);
+    if ($value$plusargs("host_command=%s", command_path) && $value$plusargs("host_answer=%s", answer_path)) begin
+      command_pipe = $fopen(command_path, "r+");
+      answer_pipe = $fopen(answer_path, "r+");
+      if (command_pipe == 0 || answer_pipe == 0) begin
+        $display("FAIL cannot open the host pipes %s and %s", command_path, answer_path);
+        script_failures++;
+        pipes_broken = 1'b1;
+      end else begin
+        $display("host pipes: commands from %s, answers to %s", command_path, answer_path);
+      end
+    end else if (host_pipes_wanted || script_at.size() != 0) begin
+      $display("FAIL the case runs host scripts, but no host pipes were given (+host_command, +host_answer)");
+      script_failures++;
+      pipes_broken = 1'b1;
+    end
+  end
+
+  task automatic answer(input string text);
+    $fwrite(answer_pipe, "%s\n", text);
+    $fflush(answer_pipe);
+  endtask
+
+  function automatic string strip_line(input string line);
+    string text;
+    text = line;
+    while (text.len() != 0 && (text[text.len() - 1] == 8'h0A || text[text.len() - 1] == 8'h0D))
+      text = text.substr(0, text.len() - 2);
+    strip_line = text;
+  endfunction
+
+  // the text after the first word of a command
+  function automatic string command_text(input string line);
+    int i;
+    i = 0;
+    while (i < line.len() && line[i] != " ") i++;
+    while (i < line.len() && line[i] == " ") i++;
+    command_text = "";
+    if (i < line.len()) command_text = line.substr(i, line.len() - 1);
+  endfunction
+
+  task automatic script_error(input string text);
+    $display("%t FAIL host script %s: %s", $realtime, script_now, text);
+    script_failures++;
+    pipes_broken = 1'b1;
+  endtask
+
+  // run one host script, answering its commands until it sends done
+  task automatic run_script(input string name, input string arguments);
+    string       line, word, who;
+    int          n;
+    real         delay;
+    logic [31:0] address, data, read_data;
+
+    script_now = name;
+    who = {"script ", name, ": "};
+    if (pipes_broken) begin
+      $display("%t FAIL host script %s %s not run, the host pipes are not usable", $realtime, name, arguments);
+      script_failures++;
+      return;
+    end
+    $display("%t host script %s %s starts", $realtime, name, arguments);
+    script_running = 1'b1;
+    if (arguments.len() != 0) answer({"start ", name, " ", arguments});
+    else                      answer({"start ", name});
+
+    forever begin
+      $fflush();
+      line = "";
+      if ($fgets(line, command_pipe) == 0) begin
+        script_error("the command pipe failed");
+        break;
+      end
+      line = strip_line(line);
+      word = "";
+      n = $sscanf(line, "%s", word);
+      if (word == "write") begin
+        n = $sscanf(line, "%s %h %h", word, address, data);
+        if (n != 3) begin
+          script_error({"unparsed command: ", line});
+          break;
+        end
+        host_access(who, 1'b1, address[15:0], data, read_data);
+        answer($sformatf("ok %0d", $rtoi($realtime)));
+      end else if (word == "read") begin
+        n = $sscanf(line, "%s %h", word, address);
+        if (n != 2) begin
+          script_error({"unparsed command: ", line});
+          break;
+        end
+        host_access(who, 1'b0, address[15:0], 32'd0, read_data);
+        $display("%t %sqspi read %04h = %08h", $realtime, who, address[15:0], read_data);
+        answer($sformatf("value %08h %0d", read_data, $rtoi($realtime)));
+      end else if (word == "wait") begin
+        n = $sscanf(line, "%s %f", word, delay);
+        if (n != 2 || delay < 0.0) begin
+          script_error({"unparsed command: ", line});
+          break;
+        end
+        if (delay > 0.0) #(delay);
+        answer($sformatf("ok %0d", $rtoi($realtime)));
+      end else if (word == "note") begin
+        $display("%t %s%s", $realtime, who, command_text(line));
+        answer($sformatf("ok %0d", $rtoi($realtime)));
+      end else if (word == "fail") begin
+        $display("%t FAIL %s%s", $realtime, who, command_text(line));
+        script_failures++;
+        answer($sformatf("ok %0d", $rtoi($realtime)));
+      end else if (word == "done") begin
+        $display("%t host script %s done", $realtime, name);
+        scripts_done++;
+        break;
+      end else if (word == "runner_exit") begin
+        script_error({"the host runner ended (status ", command_text(line), ") before the script sent done"});
+        break;
+      end else begin
+        script_error({"unparsed command: ", line});
+        break;
+      end
+    end
+    script_running = 1'b0;
+  endtask
+
+  initial begin
+    wait (setup_done === 1'b1);
+    #1.0;
+    foreach (script_at[i]) begin
+      if (script_at[i] > $realtime) #(script_at[i] - $realtime);
+      run_script(script_name[i], script_args[i]);
+    end
+  end
+
+  // close the pipes at the end of the run
+  task automatic end_scripts();
+    if (script_running) begin
+      $display("FAIL host script %s did not send done by the end of the run", script_now);
+      script_failures++;
+    end
+    if (scripts_done != script_at.size()) begin
+      $display("FAIL %0d of %0d host scripts did not finish", script_at.size() - scripts_done, script_at.size());
+      script_failures++;
+    end else if (script_at.size() != 0) begin
+      $display("host scripts: %0d done", scripts_done);
+    end
+    if (answer_pipe != 0) answer("end");
+    if (script_failures != 0) begin
+      $display("%0d host script failures", script_failures);
+      other_failures += script_failures;
+    end
+  endtask
 
   // check the interrupt pin at the listed times
   int irq_done = 0;
@@ -637,7 +1114,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       end
 
     always #(250.0) begin
-      if ($realtime >= KNOWN_AFTER_NS && !finish && reset_since[l] >= 0.0 &&
+      if ($realtime >= KNOWN_AFTER_NS + reference_start && !finish && reset_since[l] >= 0.0 &&
           $realtime - reset_since[l] > 100.0 && rdy[2 * l +: 2] !== 2'b00) begin
         ready_in_reset++;
         if (ready_in_reset <= 5)
@@ -650,7 +1127,7 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   int unknown_outputs = 0;
 
   always #(1000.0) begin
-    if ($realtime >= KNOWN_AFTER_NS && !finish &&
+    if ($realtime >= KNOWN_AFTER_NS + reference_start && !finish &&
         (^{irq, rdy, tx0_clk, tx1_clk, tx0_data, tx1_data}) === 1'bx) begin
       unknown_outputs++;
       if (unknown_outputs <= 5)
@@ -973,6 +1450,73 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
 `endif
   endtask
 
+  // Compare the frames that the output test modes took from whole slots with the growth of
+  // TX_DISCARDED between the last read before the first test mode and the last read after the
+  // last one. Without both reads the two figures are printed.
+  task automatic check_discards();
+    int  absent, first_count, last_count;
+    real first_from, last_to;
+    logic tested, read_before, read_after;
+
+    for (int l = 0; l < 2; l++) begin
+      tested = 1'b0;
+      first_from = -1.0;
+      last_to = -1.0;
+      foreach (tx_test_link[i])
+        if (tx_test_link[i] == l) begin
+          if (!tested) first_from = tx_test_from[i];
+          tested = 1'b1;
+          last_to = (tx_test_to[i] < 0.0) ? $realtime : tx_test_to[i];
+        end
+      if (!tested) continue;
+      absent = test_slot_absent[2 * l] + test_slot_absent[2 * l + 1];
+      first_count = 0;
+      last_count = 0;
+      read_before = 1'b0;
+      read_after = 1'b0;
+      foreach (discarded_link[i])
+        if (discarded_link[i] == l) begin
+          if (discarded_at[i] < first_from) begin
+            first_count = discarded_value[i];
+            read_before = 1'b1;
+          end else if (discarded_at[i] > last_to + 1000.0) begin
+            last_count = discarded_value[i];
+            read_after = 1'b1;
+          end
+        end
+      if (!read_after) begin
+        $display("output link %0d: %0d frames absent from the slots of its test modes, TX_DISCARDED not read after them",
+                 l, absent);
+      end else if (last_count - first_count != absent) begin
+        $display("FAIL output link %0d: %0d frames absent from the slots of its test modes, TX_DISCARDED grew by %0d (%0d to %0d)",
+                 l, absent, last_count - first_count, first_count, last_count);
+        other_failures++;
+      end else begin
+        $display("output link %0d: %0d frames absent from the slots of its test modes, as TX_DISCARDED counts (%0d to %0d, first value %s)",
+                 l, absent, first_count, last_count, read_before ? "read" : "zero from the board reset");
+      end
+    end
+  endtask
+
+  // print the smallest distance of a data edge from a sampling edge, per lane, over the frames
+  // that the IDDRX2F model sampled without a bit in the closed part of the eye
+  task automatic report_eye();
+    string distances;
+    if (!eye_model) return;
+    if (eye_unplaced != 0) begin
+      $display("FAIL eye model: %0d IDDRX2F cells not placed on a link and lane by their instance name",
+               eye_unplaced);
+      other_failures++;
+    end
+    for (int l = 0; l < 2; l++) begin
+      distances = "";
+      for (int i = 0; i < 8; i++)
+        distances = {distances, $sformatf(" %0d", eye_passed_min_ps[l][i])};
+      $display("link%0d eye: %0d frames sampled inside the eye, smallest distance of a data edge from a sampling edge per lane%s ps, %0d frames with a sample in the closed part",
+               l, eye_passed_frames[l], distances, eye_closed_frames[l]);
+    end
+  endtask
+
   // end of the run
   initial begin
     int violations;
@@ -1016,6 +1560,11 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
              receiver1.code_errors, receiver0.slips, receiver1.slips);
     for (int c = 0; c < 4; c++) check_release(c);
     check_fills();
+    receiver0.finish_test();
+    receiver1.finish_test();
+    check_discards();
+    report_eye();
+    end_scripts();
     report_first_frames();
     report_buffer();
     if (frames_passed + frames_failed == 0) begin

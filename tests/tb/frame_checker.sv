@@ -485,6 +485,51 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
   endtask
 
+  // An output link enters and leaves test mode only between slots, so each slot whose frames
+  // could meet a test mode of this carrier's link must arrive whole or not at all. A slot's
+  // frames leave from its first release to its last release plus the longest frame.
+  localparam real LONGEST_FRAME_NS = 60000.0;
+
+  task automatic check_test_slots();
+    int   slots, arrived, missing, partial;
+    real  first, last, from, to;
+    logic touched;
+
+    slots = 0;
+    foreach (expect_slot[e]) if (expect_slot[e] + 1 > slots) slots = expect_slot[e] + 1;
+    partial = 0;
+    for (int s = 0; s < slots && s < slot_time.size(); s++) begin
+      first = slot_time[s] + release_ns(r0_of(s), 0);
+      last = slot_time[s] + release_ns(r0_of(s), 13) + LONGEST_FRAME_NS;
+      touched = 1'b0;
+      foreach (tx_test_link[i]) begin
+        from = tx_test_from[i];
+        to = (tx_test_to[i] < 0.0) ? $realtime : tx_test_to[i];
+        if (tx_test_link[i] == CARRIER / 2 && first < to && last > from) touched = 1'b1;
+      end
+      if (!touched) continue;
+      arrived = 0;
+      missing = 0;
+      foreach (expect_slot[e])
+        if (expect_slot[e] == s && expect_flags[e] / 2 % 2 == 0) begin
+          if (expect_seen[e]) arrived++;
+          else                missing++;
+        end
+      test_slots_judged[CARRIER]++;
+      test_slot_absent[CARRIER] += missing;
+      if (arrived != 0 && missing != 0) begin
+        partial++;
+        $display("FAIL carrier %0d slot %0d: %0d of %0d frames arrived near an output test mode, a slot must arrive whole or not at all",
+                 CARRIER, s, arrived, arrived + missing);
+      end else if (missing == 0) begin
+        $display("carrier %0d slot %0d: whole near an output test mode (%0d frames)", CARRIER, s, arrived);
+      end else begin
+        $display("carrier %0d slot %0d: absent near an output test mode (%0d frames)", CARRIER, s, missing);
+      end
+    end
+    if (partial != 0) other_failures++;
+  endtask
+
   // look for missing frames at the end
   always @(posedge finish) begin
     int missing;
@@ -517,6 +562,7 @@ module frame_checker import fallow_tb_pkg::*; #(
       $display("carrier %0d: %0d symbol 0 frames of slots with R0 above %0d cycles not held to the limit", CARRIER,
                first_frames_beyond, LATENCY_R0_LIMIT);
     check_late_count();
+    check_test_slots();
     done = 1'b1;
   end
 

@@ -37,6 +37,7 @@ module link_sender import fallow_tb_pkg::*; #(
   logic [9:0]  lane_code [8];
   logic [7:0]  lane_rd;
   logic [7:0]  lane_raw;
+  logic        clock_raw;
   logic        fine_skew;
   int          fine_spread_ps;
   int          bit_index;
@@ -50,6 +51,32 @@ module link_sender import fallow_tb_pkg::*; #(
 
   // code groups still to spoil in each burst
   int          burst_left [$];
+
+  // lane delays of the offsets and the fine skew, with a common base that keeps them positive
+  logic        use_lines;
+  int          base_ps;
+  int          fraction_ps [8];
+  int          lane_delay_ps [8];
+  logic [7:0]  lane_delayed;
+  logic        clock_delayed;
+
+  // lanes held at a level
+  logic [7:0]  stuck_now;
+  logic [7:0]  stuck_value;
+
+  // test pattern periods of this link, the pattern generators and the planted bit errors
+  real         test_from [$];
+  real         test_to [$];
+  logic        testing;
+  logic        test_column;
+  int          test_index;
+  logic [6:0]  prbs [8];
+  int          errors_left [$];
+  int          errors_wait [$];
+  int          errors_planted;
+
+  // a frame on the link for the eye report
+  logic        eye_close_pending;
 
   // sending rule
   logic        run_ahead;
@@ -67,24 +94,187 @@ module link_sender import fallow_tb_pkg::*; #(
   real         slot_last [$];
 
   initial begin
-    clk_pin = 1'b0;
-    data_pin = 8'd0;
+    clock_raw = 1'b0;
     lane_raw = 8'd0;
-  end
-
-  // delay each lane by its own fraction of a bit
-  // Every lane then changes at its own time, which slows the simulation down about twice, so
-  // this is only done with +fine_skew. A zero delay is skipped, because Verilator resumes a #0
-  // only at the next event, which can come a fraction of a bit later.
-  for (genvar i = 0; i < 8; i++) begin : g_lane
-    logic value;
-
-    always @(lane_raw[i]) begin
-      value = lane_raw[i];
-      if (lane_fraction[i] > 0.0) #(lane_fraction[i]);
-      data_pin[i] = value;
+    use_lines = 1'b0;
+    base_ps = 0;
+    stuck_now = 8'd0;
+    stuck_value = 8'd0;
+    testing = 1'b0;
+    test_column = 1'b0;
+    test_index = 0;
+    errors_planted = 0;
+    eye_close_pending = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      fraction_ps[i] = 0;
+      lane_delay_ps[i] = 0;
+      prbs[i] = 7'd0;
     end
   end
+
+  // Delay each lane by its fine skew and its offset, and the clock by the common base, through
+  // transport delay lines. Every lane then changes at its own time, which slows the simulation
+  // down, so the lines carry edges only with +fine_skew or a lane offset on this link.
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    delay_line line (
+      .in(use_lines ? lane_raw[i] : 1'b0),
+      .delay_ps(lane_delay_ps[i]),
+      .out(lane_delayed[i])
+    );
+
+    assign data_pin[i] = stuck_now[i] ? stuck_value[i] : use_lines ? lane_delayed[i] : lane_raw[i];
+  end
+
+  delay_line clock_line (
+    .in(use_lines ? clock_raw : 1'b0),
+    .delay_ps(base_ps),
+    .out(clock_delayed)
+  );
+
+  assign clk_pin = use_lines ? clock_delayed : clock_raw;
+
+  // take this link's lane events from the event list
+  task automatic load_lane_events();
+    int lowest;
+    lowest = 0;
+    foreach (offset_link[e])
+      if (offset_link[e] == LINK && offset_ps[e] < lowest) lowest = offset_ps[e];
+    base_ps = -lowest;
+    use_lines = fine_skew;
+    foreach (offset_link[e]) if (offset_link[e] == LINK) use_lines = 1'b1;
+    for (int i = 0; i < 8; i++) lane_delay_ps[i] = base_ps + fraction_ps[i];
+    if (use_lines && base_ps != 0)
+      $display("link%0d: lanes and clock delayed by %0d ps to allow offsets down to -%0d ps", LINK, base_ps, base_ps);
+    foreach (test_link[e])
+      if (test_link[e] == LINK) begin
+        test_from.push_back(test_at[e]);
+        test_to.push_back(test_at[e] + test_length[e]);
+      end
+    foreach (error_link[e]) begin
+      errors_left.push_back(error_link[e] == LINK ? error_count[e] : 0);
+      errors_wait.push_back(0);
+    end
+  endtask
+
+  // apply the lane offsets at their times
+  initial begin
+    wait (setup_done === 1'b1);
+    #0.001;
+    foreach (offset_at[e]) begin
+      if (offset_link[e] != LINK) continue;
+      if (offset_at[e] > $realtime) #(offset_at[e] - $realtime);
+      lane_delay_ps[offset_lane[e]] = base_ps + fraction_ps[offset_lane[e]] + offset_ps[e];
+      $display("%t link%0d lane %0d: data %0d ps from the centred position", $realtime, LINK, offset_lane[e],
+               offset_ps[e]);
+    end
+  end
+
+  // hold lanes at their stuck levels, with the starts and ends of every event in time order
+  initial begin
+    real  point_at [$];
+    int   point_lane [$];
+    logic point_on [$];
+    logic point_level [$];
+
+    wait (setup_done === 1'b1);
+    foreach (stuck_at[e])
+      if (stuck_link[e] == LINK) begin
+        point_at.push_back(stuck_at[e]);
+        point_lane.push_back(stuck_lane[e]);
+        point_on.push_back(1'b1);
+        point_level.push_back(stuck_level[e]);
+        point_at.push_back(stuck_at[e] + stuck_length[e]);
+        point_lane.push_back(stuck_lane[e]);
+        point_on.push_back(1'b0);
+        point_level.push_back(stuck_level[e]);
+      end
+    for (int i = 1; i < point_at.size(); i++)
+      for (int j = i; j > 0 && point_at[j - 1] > point_at[j]; j--) begin
+        real  at;
+        int   lane;
+        logic on, level;
+        at = point_at[j];
+        lane = point_lane[j];
+        on = point_on[j];
+        level = point_level[j];
+        point_at[j] = point_at[j - 1];
+        point_lane[j] = point_lane[j - 1];
+        point_on[j] = point_on[j - 1];
+        point_level[j] = point_level[j - 1];
+        point_at[j - 1] = at;
+        point_lane[j - 1] = lane;
+        point_on[j - 1] = on;
+        point_level[j - 1] = level;
+      end
+    foreach (point_at[p]) begin
+      if (point_at[p] > $realtime) #(point_at[p] - $realtime);
+      stuck_value[point_lane[p]] = point_level[p];
+      stuck_now[point_lane[p]] = point_on[p];
+      if (point_on[p])
+        $display("%t link%0d lane %0d: held at %0d", $realtime, LINK, point_lane[p], point_level[p]);
+      else
+        $display("%t link%0d lane %0d: released", $realtime, LINK, point_lane[p]);
+    end
+  end
+
+  // a slot whose start falls in a test pattern period is dropped
+  function automatic logic slot_in_test(input int slot);
+    slot_in_test = 1'b0;
+    foreach (test_from[t])
+      if (slot < slot_time.size() && slot_time[slot] >= test_from[t] && slot_time[slot] < test_to[t])
+        slot_in_test = 1'b1;
+  endfunction
+
+  // give each lane its own phase of the sequence, 15 bits apart
+  task automatic seed_pattern();
+    logic [6:0] state;
+    state = 7'h01;
+    for (int i = 0; i < 8; i++) begin
+      prbs[i] = state;
+      for (int k = 0; k < 15; k++) state = prbs7_step(state, prbs7_bit(state));
+    end
+  endtask
+
+  // next pattern bit of a lane, with the planted errors of this lane
+  function automatic logic pattern_bit(input int lane);
+    logic value;
+    value = prbs7_bit(prbs[lane]);
+    prbs[lane] = prbs7_step(prbs[lane], value);
+    foreach (errors_left[e])
+      if (errors_left[e] > 0 && error_lane[e] == lane && $realtime >= error_at[e]) begin
+        if (errors_wait[e] == 0) begin
+          value = ~value;
+          errors_left[e]--;
+          errors_wait[e] = error_period[e] - 1;
+          errors_planted++;
+        end else begin
+          errors_wait[e]--;
+        end
+      end
+    pattern_bit = value;
+  endfunction
+
+  // fold the frame just sent into the eye report, or leave it out
+  task automatic close_eye_frame(input logic keep);
+    if (!eye_frame_open[LINK]) return;
+    eye_frame_open[LINK] = 1'b0;
+    if (!keep) return;
+    if (eye_frame_closed[LINK] != 0) begin
+      eye_closed_frames[LINK]++;
+    end else begin
+      eye_passed_frames[LINK]++;
+      for (int i = 0; i < 8; i++)
+        if (eye_frame_min_ps[LINK][i] < eye_passed_min_ps[LINK][i])
+          eye_passed_min_ps[LINK][i] = eye_frame_min_ps[LINK][i];
+    end
+  endtask
+
+  task automatic open_eye_frame();
+    if (!eye_model) return;
+    eye_frame_open[LINK] = 1'b1;
+    eye_frame_closed[LINK] = 0;
+    for (int i = 0; i < 8; i++) eye_frame_min_ps[LINK][i] = UI_PS;
+  endtask
 
   // read the link file
   task automatic load_frames();
@@ -167,7 +357,7 @@ module link_sender import fallow_tb_pkg::*; #(
     int f;
     for (int c = 0; c < 2; c++) begin
       f = channel_frame(c);
-      while (f >= 0 && frame_slot[f] + 1 < started) begin
+      while (f >= 0 && (frame_slot[f] + 1 < started || (frame_slot[f] < started && slot_in_test(frame_slot[f])))) begin
         slot_dropped[2 * frame_slot[f] + c]++;
         slot_left[frame_slot[f]]--;
         head[c]++;
@@ -310,6 +500,10 @@ module link_sender import fallow_tb_pkg::*; #(
 
     started = slots_started($realtime);
     drop_passed(started);
+    if (eye_close_pending) begin
+      close_eye_frame(1'b1);
+      eye_close_pending = 1'b0;
+    end
 
     // synchronize ready, one flop per column
     // A frame may start freely only while both flops are high. The overshoot credit follows the
@@ -317,6 +511,34 @@ module link_sender import fallow_tb_pkg::*; #(
     rdy_sync = rdy_meta;
     rdy_meta = rdy;
     for (int c = 0; c < 2; c++) if (rdy_meta[c]) credit[c] = 1'b1;
+
+    // enter or leave a test pattern period at a column boundary
+    while (test_index < test_from.size() && $realtime >= test_to[test_index]) test_index++;
+    if (test_index < test_from.size() && $realtime >= test_from[test_index]) begin
+      if (!testing) begin
+        testing = 1'b1;
+        seed_pattern();
+        $display("%t link%0d: sender sends PRBS-7 on every lane until %0.0f ns", $realtime, LINK,
+                 test_to[test_index]);
+        if (frame_now >= 0) begin
+          $display("%t link%0d: frame of carrier %0d slot %0d cut by the test pattern", $realtime, LINK,
+                   frame_carrier[frame_now], frame_slot[frame_now]);
+          slot_last[frame_slot[frame_now]] = $realtime;
+          close_eye_frame(1'b0);
+          frame_now = -1;
+        end
+      end
+      test_column = 1'b1;
+      report_slots(started);
+      return;
+    end
+    if (testing) begin
+      testing = 1'b0;
+      idle_run = 0;
+      $display("%t link%0d: sender back to idles and frames, %0d bit errors planted so far", $realtime, LINK,
+               errors_planted);
+    end
+    test_column = 1'b0;
 
     if (frame_now >= 0 && frame_position <= frame_columns[frame_now]) begin
       encode_column(columns[frame_first[frame_now] + frame_position - 1], 8'h00);
@@ -326,10 +548,12 @@ module link_sender import fallow_tb_pkg::*; #(
       slot_last[frame_slot[frame_now]] = $realtime;
       frame_now = -1;
       idle_run = 0;
+      eye_close_pending = eye_frame_open[LINK];
     end else begin
       if (resend_armed) resend_ahead(started);
       if (idle_run >= 2) frame_now = pick_frame(started);
       if (frame_now >= 0) begin
+        open_eye_frame();
         if (frame_flags[frame_now] % 2 == 1) encode_column({{7{K27_7}}, 8'h00}, 8'hFE);
         else                                 encode_column({8{K27_7}}, 8'hFF);
         frame_position = 1;
@@ -350,6 +574,7 @@ module link_sender import fallow_tb_pkg::*; #(
     wait (setup_done === 1'b1);
     load_rule();
     load_frames();
+    fine_skew = $test$plusargs("fine_skew");
     foreach (burst_count[b]) burst_left.push_back(burst_link[b] == LINK ? burst_count[b] : 0);
     ppm = (LINK == 0) ? ppm0 : ppm1;
     ui = 2.0 / (1.0 + ppm * 1.0e-6);
@@ -358,7 +583,6 @@ module link_sender import fallow_tb_pkg::*; #(
     // of the input budget to allow for the 1 ps time step and a bit shortened by 100 ppm. Each
     // lane is delayed by 0 to twice the spread and the clock by the spread, and lanes 0 and 1
     // take the two ends. +fine_skew_ps=N sets another spread.
-    fine_skew = $test$plusargs("fine_skew");
     if (!$value$plusargs("fine_skew_ps=%d", fine_spread_ps)) fine_spread_ps = 145;
     seed = lane_skew_seed * 2 + LINK + 1;
     for (int i = 0; i < 8; i++) begin
@@ -370,7 +594,9 @@ module link_sender import fallow_tb_pkg::*; #(
       seed = next_random(seed);
       lane_history[i] = 5'(random_below(seed, 32));
       lane_code[i] = 10'd0;
+      if (fine_skew) fraction_ps[i] = $rtoi(lane_fraction[i] * 1000.0 + 0.5);
     end
+    load_lane_events();
     $display("link%0d: ui %.6f ns (%0.1f ppm), lane skew %0d %0d %0d %0d %0d %0d %0d %0d UI", LINK, ui, ppm,
              lane_skew[0] - 2, lane_skew[1] - 2, lane_skew[2] - 2, lane_skew[3] - 2,
              lane_skew[4] - 2, lane_skew[5] - 2, lane_skew[6] - 2, lane_skew[7] - 2);
@@ -413,16 +639,18 @@ module link_sender import fallow_tb_pkg::*; #(
       // data edge
       if (bit_index == 0) next_column();
       for (int i = 0; i < 8; i++) begin
-        lane_history[i] = {lane_history[i][3:0], lane_code[i][bit_index]};
-        if (fine_skew) lane_raw[i] = lane_history[i][lane_skew[i]];
-        else           data_pin[i] = lane_history[i][lane_skew[i]];
+        lane_history[i] = {lane_history[i][3:0], test_column ? pattern_bit(i) : lane_code[i][bit_index]};
+        lane_raw[i] = lane_history[i][lane_skew[i]];
       end
       bit_index = (bit_index == 9) ? 0 : bit_index + 1;
 
       // clock edge in the middle of the eye
-      t_next = t_base + (real'(n) + 0.5) * ui + (fine_skew ? real'(fine_spread_ps) / 1000.0 : 0.0);
+      // The clock edge also takes the edge-clock insertion that the lanes' DELAYF mode
+      // compensates, which costs no extra time step here.
+      t_next = t_base + (real'(n) + 0.5) * ui + (fine_skew ? real'(fine_spread_ps) / 1000.0 : 0.0) +
+               real'(centred_start_taps[LINK]) * TAP_NS;
       #(t_next - $realtime);
-      clk_pin = ~clk_pin;
+      clock_raw = ~clock_raw;
       n++;
       t_next = t_base + real'(n) * ui;
       #(t_next - $realtime);
