@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 RTL := $(wildcard rtl/pkg/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/rx/*.sv) \
        $(wildcard rtl/core/*.sv) $(wildcard rtl/tx/*.sv) $(wildcard rtl/host/*.sv) \
        $(wildcard rtl/top/*.sv)
-CELLS := tests/tb/fallow_tb_pkg.sv tests/tb/ecp5_cells.sv
+CELLS := tests/tb/fallow_tb_pkg.sv tests/tb/delay_line.sv tests/tb/ecp5_cells.sv
 CI_CASES := $(basename $(notdir $(wildcard tests/cases/ci_*.yaml)))
 
 .PHONY: test lint model-test unit-test sim-ci pins faults synth pack pnr seeds release clean \
