@@ -145,7 +145,7 @@ times like clk_core at its fast end (89.125 MHz, the FREQUENCY constraint of osc
 derives the nominal 77.5 MHz from DIV and warns that the constraint overrides it, which is
 intended. WINDOW is
 2,048 cycles, 31.1 us at the slow end and 23.0 us at the fast end. A stop is flagged within two
-windows (62.2 us) at the slow end, and a running reference changes its toggle about 70 times in
+windows (62.2 us) at the slow end, and a running reference changes its toggle at least 71 times in
 the shortest window. The core toggle's 88.9 ns levels are longer than the slowest oscillator period
 (15.2 ns), so no level is lost to sampling. A PLL lock loss is flagged three oscillator cycles
 after LOCK falls.
