@@ -398,8 +398,8 @@ times.
      - pulses at least 16 ns apart (one per column), against the 11.1 ns core period. A dropped
        codeblock pulses once per frame, and frames are at least six columns (120 ns) apart.
    * - 3
-     - rx word
-     - core
+     - rx word (read pointer core)
+     - core (read pointer rx word)
      - event FIFO beats, 36 bits, per carrier
      - dual-clock FIFO, 512 deep in EBR, Gray pointers through two flops each way
      - Gray pointer skew below the source period (8 ns for the write pointer, 11.1 ns for the
@@ -440,8 +440,8 @@ times.
      - Gray count
      - one step per frame, at most two frames outstanding, skew below 8 ns
    * - 9
-     - core
-     - tx word
+     - core (read pointer tx word)
+     - tx word (read pointer core)
      - release entries, 28 bits, per carrier
      - dual-clock FIFO, 16 deep in LUT RAM, Gray pointers through two flops each way
      - as row 3

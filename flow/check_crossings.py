@@ -25,7 +25,10 @@ SYNCHRONOUS_PINS = {"qspi_io", "qspi_sck"}
 # Each crossing is tied to one row of the table by its destination and source names. The
 # destination pattern is tried on the destination register, the source pattern on the source.
 # The first row that matches wins, so the rows of the margin exchanges and the clock monitor
-# come first: some of their names also fit the older host rows.
+# come first: some of their names also fit the older host rows. Synthesis names nets after the
+# cells they meet, so a register file flop can carry a made-up name that starts with "monitor.",
+# and the monitor rows take only names from the source.
+MONITOR = r"^monitor\.(?!.*_(TRELLIS|LUT4|CCU2C|DP16KD)_)|^clock_monitor\.sv"
 ROWS = [
     (24, r"exchange\.request_sync\.meta", r"exchange\.request"),
     (25, r"exchange\.dst_data|margin_ctl|tx_margin_dst|level_exchange\.sv", r"exchange\.held"),
@@ -33,12 +36,12 @@ ROWS = [
     (27, r"exchange\.src_status|margin_status|level_exchange\.sv", r"exchange\.status_hold"),
     (28, r"^regs\.|host_regs\.sv", r"snap_lane|snap_bits"),
     (29, r"discard_sync\.stage", r"discard_sync\.toggle"),
-    (30, r"^monitor\.|clock_monitor\.sv", r"ref_count|ref_toggle"),
-    (31, r"^monitor\.|clock_monitor\.sv", r"core_count|core_toggle"),
-    (32, r"^monitor\.|clock_monitor\.sv", r"^PLL "),
-    (33, r"^monitor\.|clock_monitor\.sv", r"mon_req_toggle"),
-    (34, r"^monitor\.|clock_monitor\.sv", r"mon_req_(write|addr|wdata)|qspi_slave\.sv"),
-    (35, r"^spi\.|qspi_slave\.sv", r"^monitor\.|monitor_read_data|clock_monitor\.sv"),
+    (30, MONITOR, r"ref_count|ref_toggle"),
+    (31, MONITOR, r"core_count|core_toggle"),
+    (32, MONITOR, r"^PLL "),
+    (33, MONITOR, r"mon_req_toggle"),
+    (34, MONITOR, r"mon_req_(write|addr|wdata)|qspi_slave\.sv"),
+    (35, r"^spi\.|qspi_slave\.sv", MONITOR + r"|^monitor_read_data(\[\d+\])?$"),
     (36, r"^spi\.|^mon_req_|qspi_slave\.sv", r"osc_reset|osc_rst|mon_rst"),
     (37, r"^delay cells", r"rx_delay_(loadn|move|direction)|tx_clock_(loadn|move|direction)"),
     (38, r"cflag|delay_control\.sv", r"^DELAYF "),
@@ -450,10 +453,20 @@ def match_row(key, structure, table, names=(), sources=()):
             continue
         if not any(re.search(source_pattern, name) for name in sources):
             continue
+        if not (names_domain(table[number]["from"], source_domain) and
+                names_domain(table[number]["to"], domain)):
+            continue
         method = table[number]["method"].lower()
         if structure and any(word in method for word in METHOD_WORDS[structure]):
             return number
     return None
+
+
+def names_domain(cell, domain):
+    """Whether a From or To cell of the table names the domain; a reset bridge joins any two."""
+    cell = cell.lower()
+    word = re.sub(r" \d+$", "", base_domain(domain)).lower()
+    return word in cell or "side of a bridge" in cell
 
 
 # -------------------------------------------------------------------------------- routed delays
