@@ -20,3 +20,9 @@ lint_off -rule SYMRSVDWORD -file "*rtl/core/re_mapper.sv"
 
 // the testbench's cell models are only there to resolve the primitives
 lint_off -file "*tests/tb/*"
+
+// the link reset is released on the word clock, so the margin logic also uses it synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/rx/rx_margin.sv"
+
+// the testbench's delay line takes its delay from the cell model at run time
+lint_off -rule ZERODLY -file "*tests/tb/delay_line.sv"

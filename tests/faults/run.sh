@@ -36,7 +36,7 @@ build_gate() {
     *.sv)
       (cd "$dir" && verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
         $(find rtl/pkg -name '*.sv' | sort) $(find rtl -name '*.sv' -not -path 'rtl/pkg/*' | sort) \
-        tests/tb/fallow_tb_pkg.sv tests/tb/ecp5_cells.sv --top-module fallow_rm_top) ;;
+        tests/tb/fallow_tb_pkg.sv tests/tb/delay_line.sv tests/tb/ecp5_cells.sv --top-module fallow_rm_top) ;;
     *.py)
       python3 -m py_compile "$dir/$file" ;;
     *)

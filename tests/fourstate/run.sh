@@ -12,7 +12,7 @@ case_dir=$build/cases/short_slot
 cd "$root"
 
 tb=tests/tb
-tb_files="$tb/fallow_tb_pkg.sv $tb/ecp5_cells.sv $tb/link_sender.sv $tb/link_receiver.sv $tb/frame_checker.sv $tb/store_monitor.sv
+tb_files="$tb/fallow_tb_pkg.sv $tb/delay_line.sv $tb/ecp5_cells.sv $tb/link_sender.sv $tb/link_receiver.sv $tb/frame_checker.sv $tb/store_monitor.sv
           $tb/fallow_rm_tb.sv tests/fourstate/control_monitor.sv"
 rtl_files="$(find rtl/pkg -name '*.sv' | sort) $(find rtl -name '*.sv' -not -path 'rtl/pkg/*' | sort)"
 
