@@ -9,7 +9,7 @@ import sys
 
 # The 250 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, so nextpnr has
 # no fabric path to report for them; their budget is in doc/io_timing.rst.
-EXPECTED_CLOCKS = ["clk_core", "tx_word_clk", "rx_word_clk[0]", "rx_word_clk[1]", "qspi_sck"]
+EXPECTED_CLOCKS = ["clk_core", "tx_word_clk", "rx_word_clk[0]", "rx_word_clk[1]", "qspi_sck", "osc_clk"]
 
 
 def fmax_from_log(log):
