@@ -98,7 +98,7 @@ plants=(
   "levels_unheld@level_exchange@rtl/common/level_exchange.sv@s/dst_data  <= held;/dst_data  <= src_data;/"
   "one_toggle_edge@level_exchange@rtl/common/level_exchange.sv@s/assign load_now = request_seen != request_last;/assign load_now = request_seen \&\& !request_last;/"
   "clear_wins@clock_monitor@rtl/host/clock_monitor.sv@s/events <= (events \& ~mon_req_wdata\[3:0\]) | event_set;/events <= events \& ~mon_req_wdata[3:0];/"
-  "core_event_before_run@clock_monitor@rtl/host/clock_monitor.sv@s/ \&\& core_seen == core_last \&\& core_has_run;/ \&\& core_seen == core_last;/"
+  "core_event_before_run@clock_monitor@rtl/host/clock_monitor.sv@s/ \&\& !core_change \&\& core_has_run;/ \&\& !core_change;/"
   "irq_unmasked@clock_monitor@rtl/host/clock_monitor.sv@s/irq <= |(events \& mask);/irq <= |events;/"
 )
 caught=0
