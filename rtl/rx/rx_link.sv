@@ -253,7 +253,9 @@ module rx_link
   logic [1:0] carrier_dropped;
 
   for (genvar c = 0; c < 2; c++) begin : g_carrier
-    assign carrier_reset[c] = rst || xrst[c];
+    // The crossing reset already contains the link reset, which it asserts at once and releases
+    // no earlier, so the link reset's own wide net is kept off the carrier.
+    assign carrier_reset[c] = xrst[c];
 
     rx_carrier carrier (
       .clk            (clk),

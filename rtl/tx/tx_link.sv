@@ -62,13 +62,19 @@ module tx_link
   // Decide the mode of each column pair in phase 3, once both of its columns are known. The
   // mode changes only while both channels are between slots, so the pair is idle and every
   // frame is either sent whole or not at all. The lanes follow at the pair's first bits.
-  assign test_next = phase[3] && &between_slots ? test_request : test_mode;
+  // The request comes from the margin control at the other end of the device, so it is taken
+  // into a flop here first.
+  logic test_wanted;
+
+  assign test_next = phase[3] && &between_slots ? test_wanted : test_mode;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      test_wanted <= 1'b0;
       test_mode <= 1'b0;
       test_active <= 1'b0;
     end else begin
+      test_wanted <= test_request;
       test_mode <= test_next;
       if (phase[4])
         test_active <= test_mode;

@@ -72,7 +72,10 @@ module tx_margin #(
     assign quiet[l] = settled[l] && trim == trim_last && quiet_count == QW'(QUIET_CYCLES);
 
     // Keep test mode until the clock lane is quiet, so that no tap moves under frames
-    assign test_request[l] = margin_valid && (margin_ctl[l] || (test_active[l] && !quiet[l]));
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) test_request[l] <= 1'b0;
+      else     test_request[l] <= margin_valid && (margin_ctl[l] || (test_active[l] && !quiet[l]));
+    end
   end
 
   // Release the transmit domain once the first levels are in and both clock lanes are quiet

@@ -29,7 +29,8 @@ module rx_link_tb;
   logic [7:0][18:0]  snap_lane;
   logic [31:0]       snap_bits;
 
-  rx_link #(.LINK(0)) dut (.*);
+  // The crossing reset of the top contains the link reset.
+  rx_link #(.LINK(0)) dut (.*, .xrst(xrst | {2{rst}}));
 
   always #4 clk = !clk;
 
