@@ -6,7 +6,8 @@ buffer depths, clock crossings, resources and pins. Every finding below comes wi
 fails. Findings DR-1 to DR-12 come from that review, DR-13 and DR-14 from a review of the
 1024QAM change, DR-15 to DR-19 from a review of the release 1.2 plan, DR-20 to DR-24 from a review
 of the release 1.3 plan, and DR-25 to DR-29 from a review of its pattern storage as revised after
-the first routing attempt. SR-1 to SR-6 come from a second reading of the plan, in which nothing
+the first routing attempt. DR-30 to DR-34 come from a review of the link margining and clock
+monitor of release 1.4. SR-1 to SR-6 come from a second reading of the plan, in which nothing
 was run. A-1 to A-4 record the architecture changes made since, each with
 the case worked against it.
 
@@ -305,6 +306,48 @@ Review findings
        the end of the switch cycle. The fill is shorter than the shortest write (32 against 35.1
        core cycles), so at most one write waits. The interface gives the fill length to the cycle.
      - tests/unit/top/run.sh (pattern write after a COMMIT), ci_fill_write
+   * - DR-30
+     - The board powers up without the 25 MHz reference. The QSPI request flops are reset by the
+       board reset, which is synchronized on clk_core and is never released without PLL A's clock,
+       so the host cannot read that the reference is missing.
+     - serious
+     - The clock monitor and the QSPI slave's path to it run on the on-chip oscillator and are
+       reset from the reset pin through a synchronizer on that clock. The board reset never
+       touches them.
+     - ``ci_reference_absent``, ``ci_reference_stop``, tests/unit/margin/run.sh (clock monitor)
+   * - DR-31
+     - A self-synchronizing PRBS-7 checker shows no error on a lane stuck low, so an open lane of a
+       loopback fixture scans as good, and it counts each bit error three times.
+     - serious
+     - Each lane checker seeds its own generator from the lane, refuses the all-zero seed, verifies
+       32 bits before it locks, counts every mismatched bit once and drops its lock at four errors
+       in a window of 32 bits. A lane that never locks reads no pattern.
+     - ``ci_prbs_errors``, ``ci_loopback``, tests/unit/margin/run.sh (lane checker)
+   * - DR-32
+     - An eye of about 44 taps repeats every 80 taps. Scanning link 0 from -11 to +80 taps shows two
+       cut eyes, and the centre of the longer one is up to 200 ps off.
+     - serious
+     - The scan covers all 128 taps and takes the centre only of an error-free run that touches
+       neither end. A lane with no such run is reported as not found and keeps its trim. The
+       testbench's eye model is 1,100 ps (44 taps) wide, as the budget gives.
+     - ``ci_eye_scan``, ``eye_scan``, ``ci_eye_cut``, model/tests (scan rule)
+   * - DR-33
+     - A lane that needs a trim of +64 loses it when its link's sender restarts, because the
+       receive reset clears that end of the trim crossing, and the link never aligns again without
+       a host write.
+     - serious
+     - Trims and test-mode bits are levels in the register file, and a level exchange per link
+       loads them again within one round after every reset of the link domain. The link side
+       holds its lanes until the trims are reached.
+     - ``ci_trim_clock_loss``, ``ci_margin_resets``, tests/unit/margin/run.sh (level exchange)
+   * - DR-34
+     - Symbol 13 of a slot is released after the next strobe, so an output test mode that starts or
+       ends at a slot start or a frame gap sends part of a slot.
+     - minor
+     - An output link enters and leaves test mode only while both of its channels are between
+       slots: idle, no release queued, and the last frame completed was symbol 13 or none since
+       the link reset. Frames meanwhile are read, discarded and counted in TX_DISCARDED.
+     - ``ci_tx_test_mode``, ``tx_test_mode_r0``, tests/unit/tx/run.sh (test mode)
 
 Second reading
 --------------

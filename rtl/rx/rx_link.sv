@@ -59,10 +59,20 @@ module rx_link
     );
   end
 
+  // copy the link reset
+  // The domain reset also resets the crossings in the core, so its flop can be placed far from
+  // the link. One local flop set by it drives the link's own logic, which takes the release a
+  // cycle later.
+  logic link_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) link_rst <= 1'b1;
+    else     link_rst <= 1'b0;
+
   // trim the lanes and count their errors
   rx_margin margin (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (link_rst),
     .margin_ctl      (margin_ctl),
     .margin_load     (margin_load),
     .margin_valid    (margin_valid),
@@ -111,9 +121,9 @@ module rx_link
   assign align_lost = aligned_before && !aligned;
 
   always_ff @(posedge clk) begin
-    aligned_before   <= aligned && !rst;
-    align_loss_pulse <= align_lost && !rst;
-    code_error_pulse <= column_valid && column_error != 8'h00 && !rst;
+    aligned_before   <= aligned && !link_rst;
+    align_loss_pulse <= align_lost && !link_rst;
+    code_error_pulse <= column_valid && column_error != 8'h00 && !link_rst;
   end
 
   // parse frames
@@ -189,9 +199,9 @@ module rx_link
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      end_descriptor[c] <= end_valid && end_ok && end_mine[c] && header_type == 8'd1 && !rst;
-      end_codeblock[c]  <= end_valid && end_ok && end_mine[c] && header_type == 8'd2 && !rst;
-      end_failed[c]     <= end_valid && !end_ok && end_mine[c] && !rst;
+      end_descriptor[c] <= end_valid && end_ok && end_mine[c] && header_type == 8'd1 && !link_rst;
+      end_codeblock[c]  <= end_valid && end_ok && end_mine[c] && header_type == 8'd2 && !link_rst;
+      end_failed[c]     <= end_valid && !end_ok && end_mine[c] && !link_rst;
     end
     end_cause_held <= end_cause;
   end
@@ -232,7 +242,7 @@ module rx_link
 
   rx_compact compact (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (link_rst),
     .load          (header_valid),
     .filler_start  (filler_start[header_carrier[0]]),
     .filler_end    (filler_end[header_carrier[0]]),
