@@ -349,7 +349,8 @@ def register_sweep(case):
 def margin_sweep(case, t):
     """Read the margining and clock monitor registers as the register model leaves them.
 
-    The test modes, trims and applied bits are checked, TX_DISCARDED when no test-mode change of
+    The test modes, trims and applied bits are checked (the trims that an eye scan chose only for
+    being reached, since the scan checks their values), TX_DISCARDED when no test-mode change of
     its link came near the start of a slot, and the clock status with every clock running. The
     snapshot registers and the clock events are only read.
     """
@@ -365,9 +366,10 @@ def margin_sweep(case, t):
     expected.append((margin_regs.TX_CLOCK_TRIM, 0x33_FFFF, None))
     for link in (0, 1):
         expected.append((margin_regs.tx_discarded(link), None, margining.discarded(case, case.margining, link)))
+    scanned = {script.args["link"] for script in case.margining.scripts if script.name == "eye_scan"}
     for link in (0, 1):
         for lane in range(margin_regs.LANES):
-            expected.append((margin_regs.rx_trim(link, lane), 0x3_00FF, None))
+            expected.append((margin_regs.rx_trim(link, lane), 0x3_0000 if link in scanned else 0x3_00FF, None))
     for link in (0, 1):
         for lane in range(margin_regs.LANES):
             expected.append((margin_regs.snap_lane(link, lane), None, None))
@@ -565,12 +567,15 @@ def late_frame(words):
     return words
 
 
-def expected_frames(case, carrier, marked, absent, releases, discards=frozenset()):
+def expected_frames(case, carrier, marked, absent, releases, discards=frozenset(), unnumbered=frozenset()):
     lines, summary = [], []
     for index in range(case.slots):
         entry = case.carrier_slots[carrier, index]
         crs = case.crs_for(carrier, index)
-        if crs is None:
+        if (carrier, index) in unnumbered:
+            # A carrier that has had no descriptor since the reset numbers its slots by its own count
+            words_list = [frames.symbol_frame(carrier, index // 10 % 1024, index % 10, k, EMPTY) for k in range(SYMBOLS)]
+        elif crs is None:
             # An unconfigured carrier sends the slot empty, whatever its descriptor
             if (entry.errors or entry.bad or entry.dropped) and index >= case.warmup:
                 raise scenario_module.ScenarioError("carrier %d slot %d: an unconfigured slot must be plain"
@@ -613,6 +618,11 @@ def expected_frames(case, carrier, marked, absent, releases, discards=frozenset(
                 frame_flags |= FLAG_LATE
             lines.append("frame %d %d %d %d" % (index, symbol, len(words), frame_flags))
             lines.extend("%08x" % w for w in words)
+        if (carrier, index) in unnumbered:
+            summary.append("  carrier %d slot %d: no input since the reset, numbered %d.%d%s"
+                           % (carrier, index, index // 10 % 1024, index % 10,
+                              " (warm-up)" if flags & FLAG_NOT_COMPARED else " (may be marked)"))
+            continue
         summary.append(describe(entry, crs, flags, case.patterns_for(carrier, index)) + (" (%d released early)" % cut if cut else ""))
     return lines, summary
 
@@ -691,8 +701,9 @@ def generate(case, outdir):
     absent = absent_slots(case)
     releases = cut_releases(case)
     discards = margining.absent(case, case.margining)
+    unnumbered = margining.unnumbered(case, case.margining)
     for carrier in range(4):
-        lines, summary = expected_frames(case, carrier, marked, absent, releases, discards)
+        lines, summary = expected_frames(case, carrier, marked, absent, releases, discards, unnumbered)
         write_lines(os.path.join(outdir, "expect%d.txt" % carrier), lines)
         print("  expect%d.txt" % carrier)
         for line in summary:

@@ -26,6 +26,8 @@ TX_PHASE_PS = 1_000
 LINK_WORD_NS = 40
 # A PLL locks 5 us after its outputs start
 LOCK_NS = 5_000
+# A link realigns well within this after an outage, and is then ready for the next slot's input
+REALIGN_NS = 50_000
 
 
 @dataclass
@@ -418,8 +420,20 @@ def marked(case, m):
     """{(carrier, index)} of slots that an input link out of alignment may cost, with the slot after."""
     slots = set()
     for link, start, end in m.outages:
-        for index in range(case.slot_index(start), min(case.slot_index(end) + 1, case.slots - 1) + 1):
+        for index in range(case.slot_index(start), min(case.slot_index(end + REALIGN_NS) + 1, case.slots - 1) + 1):
             slots.update({(2 * link, index), (2 * link + 1, index)})
+    return slots
+
+
+def unnumbered(case, m):
+    """{(carrier, index)} of slots before a carrier's first descriptor, when its link is out of
+    alignment from power-up. The carrier then sends them empty under its own count, which starts
+    at frame 0 slot 0 with the first strobe."""
+    slots = set()
+    for link, start, end in m.outages:
+        if start <= case.slot_start_ns(0):
+            for index in range(0, min(case.slot_index(end + REALIGN_NS), case.slots - 1) + 1):
+                slots.update({(2 * link, index), (2 * link + 1, index)})
     return slots
 
 

@@ -64,9 +64,14 @@ def test_eye_scan_events_params_and_frames(tmp_path):
     assert last == 2 and flags(tmp_path, 0) == [2, 2, 1, 1, 0, 0, 0]
     assert flags(tmp_path, 2) == [2, 2, 0, 0, 0, 0, 0]
 
-    # The register sweep expects the trims that the scan chooses, with their reached bits
-    trims = {e[2]: e[3] for e in events if e[0] == "qspi_read_mask" and "640" <= e[2] < "660"}
-    assert trims["644"] == "0001001c" and trims["658"] == "00010038" and trims["640"] == "00010050"
+    # The scan checks its own trims, so the register sweep checks only that they are reached
+    trims = {e[2]: e[3:] for e in events if e[0] == "qspi_read_mask" and "640" <= e[2] < "680"}
+    assert trims["644"] == ["00010000", "00030000"] and trims["664"] == ["00010000", "000300ff"]
+
+    # Slots 2 and 3 of link 0's carriers have no descriptor since power-up, so they carry the board's own numbers
+    frames = [(h, w) for h, w in read_frames(str(tmp_path / "case" / "expect1.txt"), 4, 8) if h[0] in (2, 4) and h[1] == 0]
+    assert [(w[0], w[1] & 0xFFFF) for h, w in frames] == [(0x0002_0001, 0), (0x0004_0001, 20)]
+    assert frames[0][0][2] == 9 and frames[0][1][-2] == 1
     sweep = {e[2]: e[3] for e in events if e[0].startswith("qspi_read") and int(e[1]) > 6_000_000}
     assert sweep["01c"] == "00010004" and sweep["204"] == "x" and sweep["214"] == "00000000"
 
