@@ -106,13 +106,13 @@ class FakeBoard(Host):
     pattern (stuck, or carrying 8b/10b) never locks. Out of test mode the lane counts its code
     errors. Test modes, trims and snapshots take one round of the level exchange, and each trim
     tap one step, and wait while the link's forwarded clock is stopped (clock_stops, each link,
-    start and end). An output link changes its test mode only between two slots, from the symbol 0
+    start and end) or the transmit side is in reset (tx_resets, start and end). An output link changes its test mode only between two slots, from the symbol 0
     release of a slot (slot_releases) to the end of its last frame (last_frames, per output link,
     the longest frame otherwise).
     """
 
     def __init__(self, start_ns=0, lanes=None, sender_test=(), bit_errors=(), code_errors=(), stuck=(),
-                 slot_releases=(), last_frames=None, clock_stops=(), loopback=False, registers=None):
+                 slot_releases=(), last_frames=None, clock_stops=(), tx_resets=(), loopback=False, registers=None):
         self.now_ns = start_ns
         self.lanes = {(link, lane): Lane() for link in (0, 1) for lane in range(LANES)}
         self.lanes.update(lanes or {})
@@ -125,6 +125,7 @@ class FakeBoard(Host):
                                                   for release in self.slot_releases] for link in (0, 1)}
         self.loopback = loopback
         self.clock_stops = list(clock_stops)
+        self.tx_resets = list(tx_resets)
         self.registers = {regs.CLOCK_STATUS: 0xF}
         self.registers.update(registers or {})
         self.link_test = 0
@@ -245,6 +246,9 @@ class FakeBoard(Host):
 
     def tx_boundary(self, link, t):
         """First time from t at which an output link may change its test mode."""
+        for start, end in self.tx_resets:
+            if start <= t < end:
+                t = end
         for release, end in zip(self.slot_releases, self.last_frames[link]):
             if release <= t < end:
                 return end

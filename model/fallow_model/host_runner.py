@@ -180,9 +180,15 @@ def prbs_check(host, args, rest):
 
 
 def code_errors(host, args, rest):
-    """Count code errors in normal operation on the right lanes of one or both input links."""
+    """Count code errors in normal operation on the right lanes of one or both input links.
+
+    A lane counts each invalid code group of a burst, and may count one disparity error more for
+    each burst (extra), because the receiver takes its running disparity from the invalid group
+    and the sender keeps its own.
+    """
     links = integers(args.get("links", "0"))
     planted = lane_counts(args.get("errors", ""))
+    extra = lane_counts(args.get("extra", ""))
     errors_from, errors_to = integer(args["errors_from"]), integer(args["errors_to"])
     for link in links:
         procedures.snapshot(host, link, True)
@@ -195,8 +201,10 @@ def code_errors(host, args, rest):
         lanes, bits = procedures.read_snapshot(host, link)
         for lane, count in enumerate(lanes):
             expected = planted.get((link, lane), 0)
-            check(host, count.errors == expected, "input link %d lane %d counts %d code errors, expected %d"
-                  % (link, lane, count.errors, expected))
+            check(host, expected <= count.errors <= expected + extra.get((link, lane), 0),
+                  "input link %d lane %d counts %d code errors, expected %d%s" % (
+                      link, lane, count.errors, expected,
+                      " to %d" % (expected + extra[link, lane]) if extra.get((link, lane)) else ""))
             if count.errors or expected:
                 host.note("input link %d lane %d: %d code errors" % (link, lane, count.errors))
 
@@ -274,6 +282,7 @@ def run(host, name, tokens):
         args, rest = parse(tokens)
         if name not in SCRIPTS:
             raise HostError("unknown host script %s" % name)
+        host.wait_ns(0)
         start = host.now_ns
         SCRIPTS[name](host, args, rest)
         if "deadline" in args:

@@ -28,6 +28,9 @@ LINK_WORD_NS = 40
 LOCK_NS = 5_000
 # A link realigns well within this after an outage, and is then ready for the next slot's input
 REALIGN_NS = 50_000
+# Resets of the transmit side, and how long after the lock returns it sends again
+TX_RESET_KINDS = {"pin", "pll_b", "pll_stop_b", "ref_stop"}
+TX_RESTART_NS = 6_000
 
 
 @dataclass
@@ -147,6 +150,10 @@ def parse(case, text):
     for item in text.get("lane_stuck") or []:
         check_fields(item, ("link", "lane", "duration_us", "level"), timed, "lane_stuck")
         check_lane(item, "lane_stuck")
+
+        # A lane that sticks or comes back changes at any phase of its bit, which only the eye model takes
+        if not m.eye_model:
+            raise ScenarioError("lane_stuck needs eye_model 1")
         m.stuck.append((item["link"], item["lane"], when(case, item, "lane_stuck"), int(item["duration_us"] * 1000),
                         item["level"]))
 
@@ -217,14 +224,16 @@ def script_args(case, m, script):
         if read is None:
             raise ScenarioError("code_errors at %d ns needs a read time" % t)
         links = args.setdefault("links", [0, 1])
-        errors, first = {}, read
+        errors, bursts, first = {}, {}, read
         for error in case.lane_errors:
             start = case.slot_start_ns(error["slot"]) + int(error["at_us"] * 1000)
             if error["link"] in links and t < start < read:
                 key = (error["link"], error["lane"])
                 errors[key] = errors.get(key, 0) + error["count"]
+                bursts[key] = bursts.get(key, 0) + 1
                 first = min(first, start)
         args.setdefault("errors", ["%d.%d:%d" % (link, lane, count) for (link, lane), count in sorted(errors.items())])
+        args.setdefault("extra", ["%d.%d:%d" % (link, lane, count) for (link, lane), count in sorted(bursts.items())])
         args.setdefault("errors_from", first)
         args.setdefault("errors_to", read - CLEAR_LEAD_NS)
     elif name == "tx_clock_trim" and abs(args["trim"]) > TX_TRIM_LIMIT:
@@ -269,7 +278,9 @@ def plan(case, m):
                       last_frames={link: last_frame_ends(case, link) for link in (0, 1)},
                       clock_stops=[(stop["link"], case.slot_start_ns(stop["slot"]) + int(stop["at_us"] * 1000),
                                     case.slot_start_ns(stop["slot"]) + int((stop["at_us"] + stop["duration_us"]) * 1000))
-                                   for stop in case.clock_stops], loopback=m.loopback)
+                                   for stop in case.clock_stops],
+                      tx_resets=[(case.reset_ns(reset), case.reset_end_ns(reset) + TX_RESTART_NS)
+                                 for reset in case.resets if reset["kind"] in TX_RESET_KINDS], loopback=m.loopback)
     m.board = model
     rx_open = [None, None]
     tx_open = [None, None]
@@ -459,7 +470,7 @@ def discarded(case, m, link, until=None):
         for low, high in (on, off):
             if any(low - TX_MARGIN_NS < release <= high + TX_MARGIN_NS for release in releases):
                 return None
-        if any(reset["kind"] in ("pin", "pll_b", "pll_stop_b", "ref_stop") and on[0] <= case.reset_end_ns(reset)
+        if any(reset["kind"] in TX_RESET_KINDS and on[0] <= case.reset_end_ns(reset)
                and case.reset_ns(reset) <= off[1] for reset in case.resets):
             return None
         count += sum(on[1] < release <= off[0] for release in releases[:case.slots]) * 2 * board.FRAMES_PER_SLOT

@@ -88,6 +88,10 @@ def test_code_errors_on_the_right_lanes():
     fake = FakeBoard(code_errors=[(0, 5, 200_000, 2), (1, 2, 300_000, 3)])
     text = "links=0,1 errors=0.5:2,1.2:3 errors_from=200000 errors_to=400000"
     assert run(fake, "code_errors", text) == (0, [])
+    fake = FakeBoard(code_errors=[(0, 5, 200_000, 3), (1, 2, 300_000, 3)])
+    assert run(fake, "code_errors", text + " extra=0.5:1")[0] == 0
+    fake = FakeBoard(code_errors=[(0, 5, 200_000, 4), (1, 2, 300_000, 3)])
+    assert run(fake, "code_errors", text + " extra=0.5:1")[0] == 1
     fake = FakeBoard(code_errors=[(0, 4, 200_000, 2), (1, 2, 300_000, 3)])
     count, failures = run(fake, "code_errors", text)
     assert count == 2

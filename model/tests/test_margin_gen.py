@@ -179,6 +179,7 @@ def test_loopback_leaves_link_1_without_input(tmp_path):
 
 def test_derived_arguments_of_the_counting_scripts(tmp_path):
     text = BASE + textwrap.dedent("""
+        eye_model: 1
         sender_test:
           - {link: 1, slot: 2, at_us: 100, duration_us: 500}
         bit_errors:
@@ -195,7 +196,7 @@ def test_derived_arguments_of_the_counting_scripts(tmp_path):
     scripts = [e for e in events if e[0] == "host_script"]
     assert scripts[0][3:9] == ["link=1", "errors=4:20", "stuck=6", "errors_from=2240000", "errors_to=2280000",
                                scripts[0][8]]
-    assert scripts[1][3:7] == ["links=0", "errors=0.5:2", "errors_from=4045000", "errors_to=4338000"]
+    assert scripts[1][3:8] == ["links=0", "errors=0.5:2", "extra=0.5:1", "errors_from=4045000", "errors_to=4338000"]
     assert ["bit_errors", "1", "4", "2240000", "1000", "20"] in events
     assert ["lane_stuck", "1", "6", "2130000", "600000", "0"] in events
     assert flags(tmp_path, 2) == [2, 2, 1, 1, 0, 0, 0]
@@ -218,6 +219,7 @@ def test_derived_arguments_of_the_counting_scripts(tmp_path):
     ("pll_stop:\n  - {pll: C, slot: 3, at_us: 10, duration_us: 5}\n", "PLL A or B"),
     ("ref_stop:\n  - {slot: 1, at_us: 10, duration_us: 5}\n", "follow the warm-up"),
     ("ref_start: 100\n", "100 us or more after the reference"),
+    ("lane_stuck:\n  - {link: 0, lane: 1, slot: 2, duration_us: 5, level: 0}\n", "lane_stuck needs eye_model 1"),
 ])
 def test_bad_margining_keys(tmp_path, extra, message):
     with pytest.raises(ScenarioError, match=message):

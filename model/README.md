@@ -79,7 +79,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `lane_eye` | list of `link`, `lane`, `ps` (the lane's eye) and the time it starts, with `eye_model` only | 1,100 ps |
 | `sender_test` | list of `link`, the time it starts and `duration_us`: the sender sends PRBS-7 on every lane | none |
 | `bit_errors` | list of `link`, `lane`, the time, `period` (bits) and `count`, inside a `sender_test` of the link | none |
-| `lane_stuck` | list of `link`, `lane`, the time, `duration_us` and `level` | none |
+| `lane_stuck` | list of `link`, `lane`, the time, `duration_us` and `level`, with `eye_model` only, because the lane changes at any phase of its bit when it sticks and when it comes back | none |
 | `pll_stop` | list of `pll` (`A` or `B`), `slot`, `at_us`, `duration_us` and `marks_next`: the PLL's outputs stop with its lock | none |
 | `ref_stop` | list of `slot`, `at_us`, `duration_us` and `marks_next`: the reference stops, and with it both PLLs | none |
 | `ref_start` | microseconds from power-up at which the reference starts | 0 |
@@ -180,7 +180,7 @@ generator adds those that the case implies and a `deadline`, by which the script
 | `rx_test`, `tx_test` | `link`, `test` (1 or 0), for `tx_test` also `discarded` | the test mode taken, and the discarded frames |
 | `tx_clock_trim` | `link`, `trim` (at most 20 taps) | the trim applied in test mode and read back |
 | `prbs_check` | `link`, `errors` (`lane:count`), `stuck`, `dropped`, `errors_from`, `errors_to` | cleared before the planted errors and read after them, every lane locked with exactly its planted count, stuck lanes with no pattern, a drop only on the lanes listed |
-| `code_errors` | `links`, `errors` (`link.lane:count`), `errors_from`, `errors_to` | the code errors of each lane in normal operation |
+| `code_errors` | `links`, `errors` and `extra` (`link.lane:count`), `errors_from`, `errors_to` | the code errors of each lane in normal operation, each burst's code groups and at most one disparity error more (`extra` counts the bursts), because the receiver takes its running disparity from the invalid group |
 | `loopback` | `dwell` | output link 0 and input link 1 in test mode, lanes 0 to 3 locked without errors, lanes 4 to 7 with no pattern |
 | `registers` | operations `w:ADDR:DATA`, `r:ADDR:VALUE[:MASK]`, `p:ADDR:VALUE[:MASK[:TIMEOUT_US]]` (poll), `x:ADDR` and `d:NS` | each read |
 
