@@ -315,6 +315,9 @@ def register_sweep(case):
     for link in (0, 1):
         counts[0x204 + 0x10 * link] = sum(error["link"] == link and error["slot"] > last and error["count"] >= 4
                                           for error in case.lane_errors)
+        # Three invalid code groups and the disparity error that may follow them drop the alignment
+        if any(error["link"] == link and error["slot"] > last and error["count"] == 3 for error in case.lane_errors):
+            counts[0x204 + 0x10 * link] = None
         if any(outage[0] == link for outage in case.margining.outages):
             counts[0x204 + 0x10 * link] = None
         counts[0x208 + 0x10 * link] = sum(stop["link"] == link and stop["slot"] > last

@@ -213,10 +213,9 @@ def apply_tx_clock_trim(host, link, trim):
 # Snapshots
 
 def snapshot(host, link, clear):
-    """Copy a link's counters at one word-clock edge, clearing them there when asked."""
+    """Copy a link's counters at one word-clock edge, clearing them there when asked, and wait until done."""
     host.write(SNAPSHOT, link | int(clear) << 1)
-    poll(host, LINK_TEST_STATUS, 1 << (16 + link), 1 << (16 + link), RX_TIMEOUT_NS,
-         "input link %d snapshot" % link)
+    poll(host, SNAPSHOT, 1 << 8, 1 << 8, RX_TIMEOUT_NS, "input link %d snapshot" % link)
 
 
 def read_snapshot(host, link):

@@ -227,8 +227,10 @@ A case that uses any of these keys reads in its last slot LINK_TEST, LINK_TEST_S
 TX_CLOCK_TRIM and every RX_TRIM as the register model leaves them, TX_DISCARDED when it is known,
 CLOCK_STATUS as 0xF, and the snapshot and clock event registers without a check. The host's read of
 LINK_STATUS in the warm-up leaves out the aligned bit of a link that may be out of alignment, and
-is left out when a script runs then. A `lane_errors` burst counts in ALIGN_LOSS only with four or
-more code groups, because a shorter one keeps the lane aligned.
+is left out when a script runs then. A `lane_errors` burst counts in ALIGN_LOSS with four or more
+code groups. One of three is followed by a disparity error when the lane's running disparity was
+positive, which makes the fourth error in 16 characters, so ALIGN_LOSS of that link is then not
+checked, and a shorter burst keeps the lane aligned.
 
 ## Expected frames
 
