@@ -169,9 +169,18 @@ tap as error-free for a lane when it shows no error, a lock and no drop. The lan
 the centre of its widest error-free run that touches neither end of the range, the lower middle
 and the lower run on a tie, and a lane without such a run keeps its trim.
 
-The testbench runs a script through its host pipes, and `host_runner.py` answers it. A script
-checks its own results and sends `fail` on a mismatch. Each takes `key=value` arguments, and the
-generator adds those that the case implies and a `deadline`, by which the script must end.
+The testbench runs a script through its host pipes, and `tests/run_case.sh` starts the runner
+beside the simulator for a case with `host_script 1` in its `params.txt`:
+
+```
+PYTHONPATH=model python3 -m fallow_model.host_runner CMD_FIFO ANSWER_FIFO CASE_DIR
+```
+
+The runner opens both pipes for reading and writing, so it never waits on the testbench's open,
+keeps a transcript in `CASE_DIR/host_runner.log`, and ends when the testbench writes `end` or when
+its parent process has gone. A script checks its own results and sends `fail` on a mismatch. Each
+takes `key=value` arguments, and the generator adds those that the case implies and a `deadline`,
+by which the script must end.
 
 | Script | Arguments | Checks |
 |---|---|---|
