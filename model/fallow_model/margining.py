@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 from . import board, host as regs
 from .board import FakeBoard, Lane
-from .commits import STOP_RESTART_NS as REF_RESTART_NS, ScenarioError, cycles_ns
+from .commits import ScenarioError, cycles_ns
 from .host_runner import CLEAR_LEAD_NS, SCRIPTS, run as run_script
 from .nr import R0_DEFAULT
 
@@ -244,6 +244,7 @@ def script_args(case, m, script):
 # Planning on the register model
 
 MARGIN_REGISTERS = range(0x600, 0x900)
+
 
 def last_frame_ends(case, link):
     """When the last frame of each slot has left an output link, at most: symbol 13 of the longer

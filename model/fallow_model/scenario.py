@@ -130,7 +130,7 @@ class Scenario:
         """End of a reset, and for a clock stop the time PLL A's clock is back and locked."""
         end = self.reset_ns(reset) + int(reset["duration_us"] * 1000)
         if reset["kind"] in margining_module.STOP_KINDS:
-            end += margining_module.LOCK_NS + (margining_module.REF_RESTART_NS if reset["kind"] == "ref_stop" else 0)
+            end += margining_module.LOCK_NS + (commits.STOP_RESTART_NS if reset["kind"] == "ref_stop" else 0)
         return end
 
     def shortened_slot(self):

@@ -5,8 +5,6 @@ import subprocess
 import sys
 import threading
 
-import pytest
-
 from fallow_model import board, host, host_runner
 from fallow_model.board import FakeBoard, Lane
 
