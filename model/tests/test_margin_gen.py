@@ -64,9 +64,14 @@ def test_eye_scan_events_params_and_frames(tmp_path):
     assert last == 2 and flags(tmp_path, 0) == [2, 2, 1, 1, 0, 0, 0]
     assert flags(tmp_path, 2) == [2, 2, 0, 0, 0, 0, 0]
 
-    # The register sweep expects the trims that the scan chooses, with their reached bits
-    trims = {e[2]: e[3] for e in events if e[0] == "qspi_read_mask" and "640" <= e[2] < "660"}
-    assert trims["644"] == "0001001c" and trims["658"] == "00010038" and trims["640"] == "00010050"
+    # The scan checks its own trims, so the register sweep checks only that they are reached
+    trims = {e[2]: e[3:] for e in events if e[0] == "qspi_read_mask" and "640" <= e[2] < "680"}
+    assert trims["644"] == ["00010000", "00030000"] and trims["664"] == ["00010000", "000300ff"]
+
+    # Slots 2 and 3 of link 0's carriers have no descriptor since power-up, so they carry the board's own numbers
+    frames = [(h, w) for h, w in read_frames(str(tmp_path / "case" / "expect1.txt"), 4, 8) if h[0] in (2, 4) and h[1] == 0]
+    assert [(w[0], w[1] & 0xFFFF) for h, w in frames] == [(0x0002_0001, 0), (0x0004_0001, 20)]
+    assert frames[0][0][2] == 9 and frames[0][1][-2] == 1
     sweep = {e[2]: e[3] for e in events if e[0].startswith("qspi_read") and int(e[1]) > 6_000_000}
     assert sweep["01c"] == "00010004" and sweep["204"] == "x" and sweep["214"] == "00000000"
 
@@ -174,6 +179,7 @@ def test_loopback_leaves_link_1_without_input(tmp_path):
 
 def test_derived_arguments_of_the_counting_scripts(tmp_path):
     text = BASE + textwrap.dedent("""
+        eye_model: 1
         sender_test:
           - {link: 1, slot: 2, at_us: 100, duration_us: 500}
         bit_errors:
@@ -190,7 +196,7 @@ def test_derived_arguments_of_the_counting_scripts(tmp_path):
     scripts = [e for e in events if e[0] == "host_script"]
     assert scripts[0][3:9] == ["link=1", "errors=4:20", "stuck=6", "errors_from=2240000", "errors_to=2280000",
                                scripts[0][8]]
-    assert scripts[1][3:7] == ["links=0", "errors=0.5:2", "errors_from=4045000", "errors_to=4338000"]
+    assert scripts[1][3:8] == ["links=0", "errors=0.5:2", "extra=0.5:1", "errors_from=4045000", "errors_to=4338000"]
     assert ["bit_errors", "1", "4", "2240000", "1000", "20"] in events
     assert ["lane_stuck", "1", "6", "2130000", "600000", "0"] in events
     assert flags(tmp_path, 2) == [2, 2, 1, 1, 0, 0, 0]
@@ -213,6 +219,7 @@ def test_derived_arguments_of_the_counting_scripts(tmp_path):
     ("pll_stop:\n  - {pll: C, slot: 3, at_us: 10, duration_us: 5}\n", "PLL A or B"),
     ("ref_stop:\n  - {slot: 1, at_us: 10, duration_us: 5}\n", "follow the warm-up"),
     ("ref_start: 100\n", "100 us or more after the reference"),
+    ("lane_stuck:\n  - {link: 0, lane: 1, slot: 2, duration_us: 5, level: 0}\n", "lane_stuck needs eye_model 1"),
 ])
 def test_bad_margining_keys(tmp_path, extra, message):
     with pytest.raises(ScenarioError, match=message):

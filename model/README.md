@@ -79,7 +79,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `lane_eye` | list of `link`, `lane`, `ps` (the lane's eye) and the time it starts, with `eye_model` only | 1,100 ps |
 | `sender_test` | list of `link`, the time it starts and `duration_us`: the sender sends PRBS-7 on every lane | none |
 | `bit_errors` | list of `link`, `lane`, the time, `period` (bits) and `count`, inside a `sender_test` of the link | none |
-| `lane_stuck` | list of `link`, `lane`, the time, `duration_us` and `level` | none |
+| `lane_stuck` | list of `link`, `lane`, the time, `duration_us` and `level`, with `eye_model` only, because the lane changes at any phase of its bit when it sticks and when it comes back | none |
 | `pll_stop` | list of `pll` (`A` or `B`), `slot`, `at_us`, `duration_us` and `marks_next`: the PLL's outputs stop with its lock | none |
 | `ref_stop` | list of `slot`, `at_us`, `duration_us` and `marks_next`: the reference stops, and with it both PLLs | none |
 | `ref_start` | microseconds from power-up at which the reference starts | 0 |
@@ -169,9 +169,18 @@ tap as error-free for a lane when it shows no error, a lock and no drop. The lan
 the centre of its widest error-free run that touches neither end of the range, the lower middle
 and the lower run on a tie, and a lane without such a run keeps its trim.
 
-The testbench runs a script through its host pipes, and `host_runner.py` answers it. A script
-checks its own results and sends `fail` on a mismatch. Each takes `key=value` arguments, and the
-generator adds those that the case implies and a `deadline`, by which the script must end.
+The testbench runs a script through its host pipes, and `tests/run_case.sh` starts the runner
+beside the simulator for a case with `host_script 1` in its `params.txt`:
+
+```
+PYTHONPATH=model python3 -m fallow_model.host_runner CMD_FIFO ANSWER_FIFO CASE_DIR
+```
+
+The runner opens both pipes for reading and writing, so it never waits on the testbench's open,
+keeps a transcript in `CASE_DIR/host_runner.log`, and ends when the testbench writes `end` or when
+its parent process has gone. A script checks its own results and sends `fail` on a mismatch. Each
+takes `key=value` arguments, and the generator adds those that the case implies and a `deadline`,
+by which the script must end.
 
 | Script | Arguments | Checks |
 |---|---|---|
@@ -180,7 +189,7 @@ generator adds those that the case implies and a `deadline`, by which the script
 | `rx_test`, `tx_test` | `link`, `test` (1 or 0), for `tx_test` also `discarded` | the test mode taken, and the discarded frames |
 | `tx_clock_trim` | `link`, `trim` (at most 20 taps) | the trim applied in test mode and read back |
 | `prbs_check` | `link`, `errors` (`lane:count`), `stuck`, `dropped`, `errors_from`, `errors_to` | cleared before the planted errors and read after them, every lane locked with exactly its planted count, stuck lanes with no pattern, a drop only on the lanes listed |
-| `code_errors` | `links`, `errors` (`link.lane:count`), `errors_from`, `errors_to` | the code errors of each lane in normal operation |
+| `code_errors` | `links`, `errors` and `extra` (`link.lane:count`), `errors_from`, `errors_to` | the code errors of each lane in normal operation, each burst's code groups and at most one disparity error more (`extra` counts the bursts), because the receiver takes its running disparity from the invalid group |
 | `loopback` | `dwell` | output link 0 and input link 1 in test mode, lanes 0 to 3 locked without errors, lanes 4 to 7 with no pattern |
 | `registers` | operations `w:ADDR:DATA`, `r:ADDR:VALUE[:MASK]`, `p:ADDR:VALUE[:MASK[:TIMEOUT_US]]` (poll), `x:ADDR` and `d:NS` | each read |
 
@@ -227,8 +236,10 @@ A case that uses any of these keys reads in its last slot LINK_TEST, LINK_TEST_S
 TX_CLOCK_TRIM and every RX_TRIM as the register model leaves them, TX_DISCARDED when it is known,
 CLOCK_STATUS as 0xF, and the snapshot and clock event registers without a check. The host's read of
 LINK_STATUS in the warm-up leaves out the aligned bit of a link that may be out of alignment, and
-is left out when a script runs then. A `lane_errors` burst counts in ALIGN_LOSS only with four or
-more code groups, because a shorter one keeps the lane aligned.
+is left out when a script runs then. A `lane_errors` burst counts in ALIGN_LOSS with four or more
+code groups. One of three is followed by a disparity error when the lane's running disparity was
+positive, which makes the fourth error in 16 characters, so ALIGN_LOSS of that link is then not
+checked, and a shorter burst keeps the lane aligned.
 
 ## Expected frames
 
