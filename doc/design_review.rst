@@ -296,7 +296,7 @@ Review findings
      - The fill sequencer and its CRS copy reset with the board reset only, and the bus register
        at each mask unit and the bank memory have no reset. A fill that has started always reaches
        its switch, pausing while the core clock is stopped.
-     - tests/unit/top/run.sh (core reset at eight points of a fill), ci_fill_core_reset
+     - tests/unit/top/run.sh (core reset at eight points of a fill), fill_core_reset
    * - DR-29
      - The switch now comes 32 cycles after the take and one QSPI write lasts about 35 core cycles,
        so a pattern write sent straight after a COMMIT could meet it still in progress and be

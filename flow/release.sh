@@ -21,7 +21,7 @@ full_size_cases="tests/cases/front_loaded.yaml tests/cases/front_loaded_full.yam
   tests/cases/front_loaded_at_strobe.yaml tests/cases/front_loaded_strobe_late.yaml
   tests/cases/worst_first_symbol.yaml tests/cases/run_ahead_reset.yaml tests/cases/pll_a_unlock.yaml
   tests/cases/short_slot.yaml tests/cases/strobe_phase.yaml tests/cases/qam1024_matrix.yaml
-  tests/cases/eye_scan.yaml tests/cases/tx_test_mode_r0.yaml"
+  tests/cases/eye_scan.yaml tests/cases/tx_test_mode_r0.yaml tests/cases/fill_core_reset.yaml"
 summary=$out/summary.md
 mkdir -p "$out"
 
