@@ -312,7 +312,9 @@ module IDDRX2F #(
   endfunction
 
   function automatic logic inside_window(input real separation_ns);
-    return separation_ns >= 0.0 && $rtoi(separation_ns * 1000.0 + 0.5) < window_ps();
+    // Compare before rounding, because a lane that has not changed for 2^31 ps would overflow.
+    return separation_ns >= 0.0 && separation_ns < 0.001 * window_ps() &&
+           $rtoi(separation_ns * 1000.0 + 0.5) < window_ps();
   endfunction
 
   function automatic real lane_delay_ns();
@@ -322,7 +324,7 @@ module IDDRX2F #(
   // keep the smallest distance of a data edge from a sampling instant within a frame
   task automatic note_distance(input real separation_ns);
     int distance;
-    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0) return;
+    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0 || separation_ns > 1.0e6) return;
     distance = $rtoi(separation_ns * 1000.0 + 0.5);
     if (distance < eye_frame_min_ps[link][lane]) eye_frame_min_ps[link][lane] = distance;
   endtask
