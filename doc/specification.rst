@@ -715,9 +715,13 @@ core          rst_n, PLL A lock               all slot state cleared, timer back
                                               held, transmit framers taking no release. A frame in
                                               flight ends whole with ABORTED.
 tx word       rst_n, PLL B lock,              the link sends nothing, the core drops its frames in
-              word clock missing              flight and pushes no release
+              word clock missing              flight and pushes no release. The framers stay in reset
+                                              until both clock lanes have reached their trims.
 rx word       rst_n, forwarded clock          ready low, both carriers' open slots failed, their store
-              missing                         and event FIFO cleared, a held descriptor lost
+              missing                         and event FIFO cleared, a held descriptor lost, the lanes
+                                              held until every lane has reached its trim
+oscillator    rst_n, on the oscillator clock  clock monitor and the QSPI slave's path to it cleared,
+                                              never by the board reset
 QSPI          CS_n high                       command decoding cleared between transactions
 ============  ==============================  ==========================================================
 
@@ -743,3 +747,49 @@ CRS pattern, R0 and WINDOW as soon as it leaves the reset. Every event into the 
 IRQ_STATUS passes two flops on the board reset, so an event flop cleared by the core reset can
 disturb only the first of them, and the clock-loss toggles from the reference domain are not reset
 by the core reset, so an input clock lost during a core reset is still counted.
+
+Link margining
+--------------
+
+Every input data lane passes a DELAYF in the DEL_MODE of release 1.3, and every output link's
+forwarded clock passes a DELAYF that starts at 40 taps. The host writes a signed trim in taps for
+each input lane and each output clock, and the register file keeps trims and test-mode bits as
+levels on the board reset. A level exchange per input link and one for the output side carries
+them to the link's word clock and brings the link's status back. It runs rounds without pause, and
+its link-side handshake has no reset, so after every reset of a link domain the levels are loaded
+again within one round (about 8 core cycles and 5 word-clock cycles) with no host action.
+
+A delay controller per link steps each lane one tap at a time. A step takes 32 word-clock cycles
+(256 ns): DIRECTION settles for 8 cycles, MOVE is high for 8 and the cell steps at its fall. A lane
+moves only while its link carries no frames: during the realignment after a reset and in test
+mode. The input lanes stay held in reset until every lane has reached its trim or its limit, and
+the transmit framers stay in reset until both clock lanes have, so a trim of +116 taps adds up to
+30 us to the start of a link. A trim written while a link carries frames waits for the link's next
+test mode or reset.
+
+An input link in test mode holds its decoders, deskew and deframer in reset, so its carriers see a
+lock loss, and its lane checkers compare PRBS-7 (x^7 + x^6 + 1). Each checker seeds from seven
+received bits, refuses the all-zero seed, locks after 32 matching bits, counts every mismatched bit
+once and drops its lock at four errors within one window of 32 bits. In normal operation the same
+16-bit saturating counter counts the lane's 8b/10b code and disparity errors. A snapshot copies one
+link's counters and its count of observed bits at one word-clock edge and can clear them at that
+edge. An output link enters and leaves test mode only while both channels are between slots, sends
+PRBS-7 on its four lanes from fixed seeds and counts the frames that it reads and discards.
+
+The trims are taken from the register file only through clk_core, so a link that is reset while
+clk_core is stopped stays held until the core clock returns. This costs nothing, because no frame
+flows without the core.
+
+Clock monitor
+-------------
+
+The clock monitor runs on the on-chip oscillator (OSCG at DIV 4, 77.5 MHz nominal, 65.9 to
+89.1 MHz over an assumed tolerance of 15 %). It samples a toggle of the reference clock and of
+clk_core, each bit 3 of a free counter, and the lock outputs of both PLLs through two flops each. A
+clock counts as running when its toggle changed within the last window of 2,048 oscillator cycles,
+so a stopped clock is flagged within two windows, at most 62.2 us at the slow end of the tolerance,
+and the reference's toggle changes at least 71 times in every window. The register set is reached
+over QSPI in the oscillator domain and answers within 3 oscillator cycles, 45.5 ns at the slow end,
+inside the 160 ns that the read command leaves between address and data. The monitor's interrupt is
+ORed with the register file's onto irq.
+
