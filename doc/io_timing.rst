@@ -2,7 +2,7 @@ I/O timing
 ==========
 
 nextpnr reports the delays between the pads and the first flops but checks them against no external
-constraint, and it does not time the DELAYG cells. The budgets below therefore close every external
+constraint, and it does not time the delay through the DELAYG and DELAYF cells. The budgets below therefore close every external
 interface by hand. Every figure marked (assumed) is a typical value that has not been measured, and
 nothing in this document has been checked on hardware. Replace each assumed figure with the
 datasheet or board value before you sign off a board.
@@ -21,7 +21,9 @@ as the DELAYG of release 1.3 did. nextpnr packs the DELAYF into the IOLOGIC of t
 the tap count of DEL_MODE into the 7-bit DEL_VALUE of that IOLOGIC, which you can read in the routed
 configuration (``fallow_rm.config`` of ``make pnr``). The configuration holds no other delay
 setting, so a centred mode is nothing but a start value. DEL_VALUE is left at the symbolic DELAY0,
-because a numeric value replaces the start value that nextpnr derives from the mode.
+because a numeric value replaces the start value that nextpnr derives from the mode. The routed
+configuration of seed 4 of commit 34fe802 holds 11 taps on the eight lanes of link 0, 29 on those
+of link 1 and 40 on the two output clock lanes.
 
 ========  ===================  =====  ============  ===========================================
 Link      DEL_MODE             Start  Trim          Delay at 25 ps a tap (assumed)
@@ -176,8 +178,10 @@ A delay controller in the transmit word-clock domain drives the DELAYF of each l
 transmit reset it holds LOADN low for 8 word-clock cycles, which loads the 40 taps, and then steps
 the cell one tap at a time towards the trim. A step takes 32 word-clock cycles (256 ns): DIRECTION
 is set, MOVE rises 8 cycles later and falls 8 cycles after that, and the cell steps at the fall.
-nextpnr does not time these inputs of the DELAYF. Each of them is held for at least 64 ns before the
-next one changes, so they are quasi-static.
+nextpnr times these inputs of the DELAYF as register pins of the IOLOGIC on the word clock, with
+fixed figures of 0.1 ns setup and 0.5 ns clock to output rather than measured ones. Each of them is
+held for at least 64 ns before the next one changes, so they are quasi-static and those figures do
+not matter.
 
 A clock lane moves only while its link sends no frames:
 
