@@ -250,12 +250,13 @@ late frame    tx word     core        late frame toggles of the four carriers an
 ============  ==========  ==========  ================================================================
 
 The level exchanges of the trims and test modes take no bridge. The source end in the register file
-is on the board reset and the destination end on its link's domain reset, because the destination
-must take the levels again after every reset of its own domain with no action of the source. A
-destination reset clears its acknowledge, which can end the round in flight without a load. The
-next round then loads, so the source's view of the taken levels and the link status is wrong for
-one round (about 8 core and 5 word-clock cycles) at most, and the status of that round reads zero
-(nothing settled, no test mode taken).
+is on the board reset. At the destination only the held levels and their valid flag take the link's
+domain reset. Its request synchronizer, acknowledge and returned status have no reset, so a reset
+of the link domain at any point of a round neither loses nor invents an acknowledge, and the rounds
+go on, which loads the levels again within one round (about 8 core and 5 word-clock cycles) after
+the reset ends. An answer from a link side that has not loaded since its reset returns the status
+but takes nothing at the source. The status is sampled four word-clock cycles after each load,
+when every registered flag of the link side follows the new levels.
 
 While the receive side of a carrier's bridge is asserted, its store writes, event writes and ready
 output are forced low. A descriptor whose header arrived before that side released is ignored,
@@ -349,13 +350,14 @@ a crossing of its own. The table lists each with its readers.
      - row 20 below. A core reset alone does not reach them.
    * - rx word or tx word domain reset
      - source end of the link's level exchange, on the board reset
-     - the acknowledge clears with the destination and can end a round early. The status of that
-       round reads zero, so no trim or test mode is reported as applied from it, and the next
-       round loads the levels again.
+     - the destination's handshake keeps running through the reset, so no round ends early. A
+       round answered while the link side is in reset or not yet loaded returns its status (nothing
+       settled, no test mode taken) and takes nothing.
    * - board reset
-     - destination end of each level exchange (request synchronizer, held levels)
+     - destination end of each level exchange (held levels)
      - the board reset comes only from rst_n, which also resets every link domain through the
-       reference domain, so the destination is in reset as well
+       reference domain, so the held levels clear as well. The destination's handshake has no
+       reset and answers the source's first round after the board reset with the cleared levels.
    * - rx word domain reset
      - snapshot registers, read as held data by the register file
      - a read that meets the reset can return a mix of old values and zeros. The reset also clears
@@ -565,7 +567,8 @@ times.
    * - 27
      - rx word, tx word
      - core
-     - link status (19 bits per input link, 8 bits for the output links)
+     - link status (19 bits per input link, 8 bits for the output links) and the flag that the
+       answering side had loaded since its reset
      - held by protocol
      - latched at the edge that toggles the acknowledge and taken two core cycles after the
        acknowledge is seen. Paths shorter than two core periods (22.2 ns).

@@ -33,7 +33,7 @@ ROWS = [
     (24, r"exchange\.request_sync\.meta", r"exchange\.request"),
     (25, r"exchange\.dst_data|margin_ctl|tx_margin_dst|level_exchange\.sv", r"exchange\.held"),
     (26, r"exchange\.ack_sync\.meta", r"exchange\.acknowledge"),
-    (27, r"exchange\.src_status|margin_status|level_exchange\.sv", r"exchange\.status_hold"),
+    (27, r"exchange\.src_status|margin_status|level_exchange\.sv", r"exchange\.(status_hold|answer_valid)"),
     (28, r"^regs\.|host_regs\.sv", r"snap_lane|snap_bits"),
     (29, r"discard_sync\.stage", r"discard_sync\.toggle"),
     (30, MONITOR, r"ref_count|ref_toggle"),
