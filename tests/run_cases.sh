@@ -2,7 +2,7 @@
 # Generate and run several top-level cases in parallel.
 # Usage: tests/run_cases.sh [verilator|icarus] [CASE.yaml ...]
 # Without case files it runs every tests/cases/*.yaml except the full-size ones
-# (full_frame*.yaml, front_loaded*.yaml and qam1024_matrix.yaml).
+# (full_frame*.yaml, front_loaded*.yaml, qam1024_matrix.yaml and eye_scan.yaml).
 # FALLOW_TB_JOBS sets the number of parallel runs (default: half the cores).
 set -euo pipefail
 
@@ -19,7 +19,7 @@ else
   cases=()
   for f in "$root"/tests/cases/*.yaml; do
     case $(basename "$f") in
-      full_frame*.yaml | front_loaded*.yaml | qam1024_matrix.yaml) ;;
+      full_frame*.yaml | front_loaded*.yaml | qam1024_matrix.yaml | eye_scan.yaml) ;;
       *) cases+=("$f") ;;
     esac
   done

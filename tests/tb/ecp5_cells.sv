@@ -311,8 +311,13 @@ module IDDRX2F #(
     else window_ps = (UI_PS - lane_eye_ps[link][lane]) / 2;
   endfunction
 
+  // The release 1.3 window excludes its bound and the closed part of an eye includes it, as
+  // the reference model's lane model has it.
   function automatic logic inside_window(input real separation_ns);
-    return separation_ns >= 0.0 && $rtoi(separation_ns * 1000.0 + 0.5) < window_ps();
+    int separation_ps;
+    if (separation_ns < 0.0 || separation_ns >= 2.0) return 1'b0;
+    separation_ps = $rtoi(separation_ns * 1000.0 + 0.5);
+    return eye_model ? separation_ps <= window_ps() : separation_ps < window_ps();
   endfunction
 
   function automatic real lane_delay_ns();
@@ -322,7 +327,7 @@ module IDDRX2F #(
   // keep the smallest distance of a data edge from a sampling instant within a frame
   task automatic note_distance(input real separation_ns);
     int distance;
-    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0) return;
+    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0 || separation_ns >= 2.0) return;
     distance = $rtoi(separation_ns * 1000.0 + 0.5);
     if (distance < eye_frame_min_ps[link][lane]) eye_frame_min_ps[link][lane] = distance;
   endtask
@@ -614,5 +619,85 @@ module ECLKBRIDGECS (
 );
 
   assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
+
+// Transport delay line
+
+module delay_line #(
+  parameter int DEPTH = 64
+) (
+  input  logic in,
+  input  int   delay_ps,
+  output logic out
+);
+
+  // pending output edges in time order, in a ring
+  real  due [DEPTH];
+  logic level [DEPTH];
+  int   head = 0;
+  int   count = 0;
+  int   wakeups = 0;
+
+  initial out = 1'b0;
+
+  // send every edge that is due, within the 1 ps time step
+  task automatic send_due();
+    while (count != 0 && due[head] <= $realtime + 0.0005) begin
+      out = level[head];
+      head = (head + 1) % DEPTH;
+      count--;
+    end
+  endtask
+
+  // Each edge leaves with the delay it met on arrival, so the edges in flight keep their times
+  // when the delay changes. An edge that would leave at or before an earlier pending one removes
+  // that one, so the output never reorders edges and a pulse shorter than a decrease is lost.
+  // Wake up by a forked delay in Verilator, which keeps only the last of several pending
+  // intra-assignment delays of one variable, and by such a delay in Icarus, which loses the
+  // automatic variables of a forked task.
+`ifdef VERILATOR
+  always @(in) begin
+    real when;
+
+    when = $realtime + real'(delay_ps) / 1000.0;
+    while (count != 0 && due[(head + count - 1) % DEPTH] >= when) count--;
+    if (delay_ps <= 0) begin
+      out = in;
+    end else begin
+      if (count == DEPTH) $fatal(1, "%m: more than %0d edges in flight", DEPTH);
+      due[(head + count) % DEPTH] = when;
+      level[(head + count) % DEPTH] = in;
+      count++;
+      fork
+        begin
+          #(real'(delay_ps) / 1000.0);
+          send_due();
+        end
+      join_none
+    end
+  end
+`else
+  int wakeup = 0;
+
+  always @(in) begin
+    real when;
+
+    when = $realtime + real'(delay_ps) / 1000.0;
+    while (count != 0 && due[(head + count - 1) % DEPTH] >= when) count--;
+    if (delay_ps <= 0) begin
+      out = in;
+    end else begin
+      if (count == DEPTH) $fatal(1, "%m: more than %0d edges in flight", DEPTH);
+      due[(head + count) % DEPTH] = when;
+      level[(head + count) % DEPTH] = in;
+      count++;
+      wakeups++;
+      wakeup <= #(real'(delay_ps) / 1000.0) wakeups;
+    end
+  end
+
+  always @(wakeup) send_due();
+`endif
 
 endmodule

@@ -155,6 +155,14 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
   assign link_reset_seen = tx_reset_seen === 1'b1 || rst_n !== 1'b1 || pll_unlock[1] === 1'b1 ||
                            pll_stop[1] === 1'b1 || reference_stopped;
 
+  always @(link_reset_seen)
+    if (link_reset_seen) begin
+      link_reset_from.push_back($realtime);
+      link_reset_to.push_back(-1.0);
+    end else if (link_reset_to.size() != 0) begin
+      link_reset_to[link_reset_to.size() - 1] = $realtime;
+    end
+
   // FRAME_LATE of each carrier as the host last read it, and when that read began
   int  frame_late_read [4] = '{-1, -1, -1, -1};
   real frame_late_read_at [4] = '{-1.0, -1.0, -1.0, -1.0};
@@ -1472,6 +1480,13 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       absent = test_slot_absent[2 * l] + test_slot_absent[2 * l + 1];
       first_count = 0;
       last_count = 0;
+      if (test_slots_reset[2 * l] + test_slots_reset[2 * l + 1] != 0) begin
+        foreach (discarded_link[i])
+          if (discarded_link[i] == l) last_count = discarded_value[i];
+        $display("output link %0d: %0d frames absent from the judged slots of its test modes, TX_DISCARDED last read %0d, not compared because a transmit reset met %0d slots",
+                 l, absent, last_count, test_slots_reset[2 * l] + test_slots_reset[2 * l + 1]);
+        continue;
+      end
       read_before = 1'b0;
       read_after = 1'b0;
       foreach (discarded_link[i])

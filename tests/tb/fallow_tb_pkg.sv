@@ -132,6 +132,12 @@ package fallow_tb_pkg;
   int    discarded_value [$];
   int    test_slot_absent [4] = '{0, 0, 0, 0};
   int    test_slots_judged [4] = '{0, 0, 0, 0};
+  int    test_slots_reset [4] = '{0, 0, 0, 0};
+
+  // times of the resets that may cut or drop output frames: transmit reset, reset pin, PLL B and
+  // the reference
+  real   link_reset_from [$];
+  real   link_reset_to [$];
 
   // bursts of invalid code groups on one input lane
   int    burst_link [$];

@@ -493,7 +493,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   task automatic check_test_slots();
     int   slots, arrived, missing, partial;
     real  first, last, from, to;
-    logic touched;
+    logic touched, reset;
 
     slots = 0;
     foreach (expect_slot[e]) if (expect_slot[e] + 1 > slots) slots = expect_slot[e] + 1;
@@ -508,6 +508,19 @@ module frame_checker import fallow_tb_pkg::*; #(
         if (tx_test_link[i] == CARRIER / 2 && first < to && last > from) touched = 1'b1;
       end
       if (!touched) continue;
+
+      // a slot that a transmit reset met may lose frames to the reset as well
+      reset = 1'b0;
+      foreach (link_reset_from[i]) begin
+        to = (link_reset_to[i] < 0.0) ? $realtime : link_reset_to[i];
+        if (first < to && last > link_reset_from[i]) reset = 1'b1;
+      end
+      if (reset) begin
+        test_slots_reset[CARRIER]++;
+        $display("carrier %0d slot %0d: near an output test mode and a transmit reset, not judged", CARRIER, s);
+        continue;
+      end
+
       arrived = 0;
       missing = 0;
       foreach (expect_slot[e])

@@ -63,14 +63,11 @@ module link_receiver import fallow_tb_pkg::*; #(
   logic        testing;
   real         test_since;
   real         comma_search_from;
-  int          test_periods;
-  int          test_failures;
   int          prbs_state [4];
   logic [6:0]  prbs_register [4];
   int          prbs_count [4];
   longint      prbs_checked [4];
   int          prbs_errors [4];
-  int          prbs_reseeds [4];
   int          prbs_excused [4];
   longint      prbs_bits [4];
   longint      prbs_lock_bit [4];
@@ -119,8 +116,6 @@ module link_receiver import fallow_tb_pkg::*; #(
     testing = 1'b0;
     test_since = 0.0;
     comma_search_from = 0.0;
-    test_periods = 0;
-    test_failures = 0;
     clock_phase = -1;
     phase_moved_at = -1.0e9;
     phase_measuring = 1'b0;
@@ -339,7 +334,6 @@ module link_receiver import fallow_tb_pkg::*; #(
         prbs_checked[lane]++;
         if (value != predicted && $realtime - phase_moved_at < PHASE_STEP_EXCUSE_NS) begin
           prbs_excused[lane]++;
-          prbs_reseeds[lane]++;
           prbs_state[lane] = SEED;
           prbs_count[lane] = 0;
         end else if (value != predicted) begin
@@ -356,7 +350,6 @@ module link_receiver import fallow_tb_pkg::*; #(
     testing = 1'b1;
     test_since = $realtime;
     clock_phase = -1;
-    test_periods++;
     lane_locked = 4'd0;
     pending = 4'd0;
     channel_synced = 1'b0;
@@ -366,7 +359,6 @@ module link_receiver import fallow_tb_pkg::*; #(
       prbs_count[i] = 0;
       prbs_checked[i] = 0;
       prbs_errors[i] = 0;
-      prbs_reseeds[i] = 0;
       prbs_excused[i] = 0;
       prbs_bits[i] = 0;
       prbs_lock_bit[i] = -1;
@@ -397,10 +389,7 @@ module link_receiver import fallow_tb_pkg::*; #(
         if (prbs_errors[i] != 0) failed = 1'b1;
       end
     end
-    if (failed) begin
-      test_failures++;
-      other_failures++;
-    end
+    if (failed) other_failures++;
     $display("%t tx%0d: test mode ended after %0.3f us, the receiver realigns on idles", $realtime, LINK,
              ($realtime - test_since) / 1000.0);
   endtask

@@ -122,7 +122,7 @@ module link_sender import fallow_tb_pkg::*; #(
       .out(lane_delayed[i])
     );
 
-    assign data_pin[i] = stuck_now[i] ? stuck_value[i] : use_lines ? lane_delayed[i] : lane_raw[i];
+    assign data_pin[i] = use_lines ? lane_delayed[i] : lane_raw[i];
   end
 
   delay_line clock_line (
@@ -169,7 +169,9 @@ module link_sender import fallow_tb_pkg::*; #(
     end
   end
 
-  // hold lanes at their stuck levels, with the starts and ends of every event in time order
+  // Hold lanes at their stuck levels, with the starts and ends of every event in time order. A
+  // lane takes its level at the next bit edge, so that a stuck lane adds no data change inside
+  // the sampling window.
   initial begin
     real  point_at [$];
     int   point_lane [$];
@@ -640,7 +642,7 @@ module link_sender import fallow_tb_pkg::*; #(
       if (bit_index == 0) next_column();
       for (int i = 0; i < 8; i++) begin
         lane_history[i] = {lane_history[i][3:0], test_column ? pattern_bit(i) : lane_code[i][bit_index]};
-        lane_raw[i] = lane_history[i][lane_skew[i]];
+        lane_raw[i] = stuck_now[i] ? stuck_value[i] : lane_history[i][lane_skew[i]];
       end
       bit_index = (bit_index == 9) ? 0 : bit_index + 1;
 

@@ -13,7 +13,7 @@ tests/run_case.sh build/tb/cases/ci_crc_error icarus     # Icarus, four-state
 tests/run_cases.sh                                       # every CI case, in parallel
 ```
 
-`run_case.sh` builds the simulator once and rebuilds only when a source file or the script changes. It prints the failures and the per-slot progress, and passes only when the log ends with `N passed, 0 failed`. `run_cases.sh` generates each case, builds once and runs the cases side by side. It skips the full-size cases (`full_frame*.yaml`, `front_loaded*.yaml` and `qam1024_matrix.yaml`) unless you name them.
+`run_case.sh` builds the simulator once and rebuilds only when a source file or the script changes. It prints the failures and the per-slot progress, and passes only when the log ends with `N passed, 0 failed`. `run_cases.sh` generates each case, builds once and runs the cases side by side. It skips the full-size cases (`full_frame*.yaml`, `front_loaded*.yaml`, `qam1024_matrix.yaml` and `eye_scan.yaml`) unless you name them.
 
 | Setting | Meaning |
 |---|---|
@@ -22,11 +22,14 @@ tests/run_cases.sh                                       # every CI case, in par
 | `FALLOW_TB_JOBS` | parallel runs of `run_cases.sh`, default half the cores |
 | `FALLOW_TB_DEFINES` | macros to define in the build, for example `FALLOW_TB_NETLIST`, which `tests/gate/run.sh` sets |
 | `FALLOW_TB_COVERAGE=1` | Verilator build with line coverage, each run writes `<case>.cov.dat` for `verilator_coverage` |
+| `FALLOW_TB_PLUSARGS` | plusargs added to the run, for example `+fine_skew` |
+| `FALLOW_TB_HOST_RUNNER` | replaces the host runner's command (see Host scripts) |
+| `FALLOW_TB_HOST_TIMEOUT` | seconds without a new log line after which a run with the host pipes is stopped, default 600 |
 | `+case=DIR` | case directory, passed by the runner |
 | `+fine_skew` | gives every input lane its own offset of up to 145 ps from the centre of the eye, lanes 0 and 1 at the two ends (about half the speed) |
 | `+fine_skew_ps=N` | as `+fine_skew` with offsets of up to N ps |
 
-The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot of the full design with four carriers at full rate takes about 8 s on one core, and the build about 30 s. Icarus needs about two minutes a slot with the testbench alone, so keep its runs short.
+The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot of the full design with four carriers at full rate takes about 9 s on one core, and the build about 30 s. Icarus needs about two minutes a slot with the testbench alone, so keep its runs short.
 
 ## Coverage
 
@@ -41,6 +44,16 @@ The log of a run is `build/tb/<simulator>/<case>.log`. In Verilator a 1 ms slot 
 | `link0.txt`, `link1.txt` | the input frames in the preferred sending order, each a `frame` line and its columns in hex (header, payload, CRC) |
 | `expect0.txt` to `expect3.txt` | the expected symbol frames of each carrier, each a `frame` line with slot, symbol, length and flags, then its words |
 
+The clocks, the lane model and the host pipes take these keys of `params.txt`:
+
+| Key | Meaning |
+|---|---|
+| `eye_model 1` | the IDDRX2F model in eye mode (see Cell models). The default, 0, keeps the 850 ps window that fails the run. |
+| `ref_start NS` | the reference starts at NS instead of at time zero, a power-up without the reference |
+| `oscg_percent P` | the OSCG model runs P percent off its nominal 310 MHz / DIV |
+| `loopback 1` | output link 0's pins drive input link 1's clock and lanes 0 to 3, lanes 4 to 7 stay low |
+| `host_script 1` | the case runs host scripts, and `run_case.sh` starts the host runner beside the simulator |
+
 Slot indices count the slots of the flywheel from the first strobe, so a slot whose strobe is missing keeps its index. A strobe that moves later by more than the window is re-acquired at its third stray strobe, which cuts the third slot of the old phase short, so from then on slot n starts at strobe n - 1.
 
 | Event | Meaning |
@@ -54,22 +67,40 @@ Slot indices count the slots of the flywheel from the first strobe, so a slot wh
 | `qspi_write_release T ADDR DATA`, `qspi_read_release T ADDR EXPECT` | a host access that waits after T for the core reset to release and starts in that cycle |
 | `qspi_read_mask T ADDR EXPECT MASK` | a read that checks only the bits set in MASK |
 | `irq T LEVEL` | the level that the `irq` pin must have at T |
+| `pll_stop A\|B T DURATION` | the outputs of PLL A or PLL B stop and LOCK falls, then the PLL starts again as at power-up |
+| `ref_stop T DURATION` | the 25 MHz reference stops low and restarts, and both PLLs lose it |
+| `lane_offset T LINK LANE PS` | from T the data of one input lane leave PS ps later than the centred position, earlier when negative, by any amount up to 40,000 ps |
+| `lane_eye T LINK LANE PS` | in eye mode, the eye of one input lane is PS ps wide from T |
+| `sender_test LINK T DURATION` | the sender of one input link sends raw PRBS-7 on all eight lanes for DURATION ns |
+| `bit_errors LINK LANE T PERIOD COUNT` | while the sender sends the pattern, one bit of the lane is inverted every PERIOD bits from T, COUNT times |
+| `lane_stuck LINK LANE T DURATION LEVEL` | one input lane held at LEVEL (0 or 1) |
+| `tx_clock_phase LINK T PS` | the forwarded clock of output link LINK is checked for a microsecond from T to lie PS ps after the data edges |
+| `host_script T NAME ARGS...` | the model's host procedure NAME runs with ARGS over the host pipes |
 | `end T` | end of the run |
 
 ## Stimulus
 
 | Source | Behaviour |
 |---|---|
-| Reference clock | 25 MHz, exact, from time zero |
+| Reference clock | 25 MHz, exact, from time zero or from `ref_start`. A `ref_stop` holds it low from the next falling edge for its duration. |
 | Reset pin | low for the first 100 ns, then low for each `reset_pin` event |
 | Slot strobe | a 100 ns pulse at each `strobe` event |
 | QSPI host | mode 0 at 50 MHz, all phases on four lines, 10 ns CS_n setup and at least 100 ns CS_n high between accesses. Read data are sampled on the host's rising SCK edge. SCK and CS_n reach the board's flops 4.0 ns after the host drives them, and read data reach the host 6.36 ns after the board's flops change, the largest delays of the I/O timing budget. Both delays are applied at the pins because the RTL has none. An access waits for the previous one to finish. |
 | Input link senders | one per link, described below |
 | Clock stops | `rx_clock_stop` freezes the forwarded clock and the lanes of one link |
 | Lock losses | `pll_unlock` drops LOCK of one PLL model. PLL A resets the core alone while the links keep running, PLL B resets the transmit domain alone. |
+| PLL stops | `pll_stop` stops the outputs of one PLL model as well, so a stop of PLL A stops `clk_core` |
+| Loopback fixture | with `loopback 1`, output link 0's clock, delayed by the edge-clock insertion of input link 1, and its four lanes drive input link 1, whose lanes 4 to 7 are low and whose sender is cut off |
 | Lane errors | `lane_error` replaces code groups of one lane with 0000000000, which is invalid in either disparity, and keeps the lane's running disparity. Four errors within 16 characters drop the lane's alignment. |
 
 Each sender runs at 500 Mb/s a lane with its own clock error (`ppm0`, `ppm1`) against the reference, a forwarded clock edge in the middle of every bit, and a lane skew of -2 to +2 bits drawn from `lane_skew_seed` at power-up. Its start phase is random as well. Every lane has its own 8b/10b running disparity, starting at RD-.
+
+Each sender also delays its forwarded clock by the edge-clock insertion that its link's DELAYF mode compensates, the mode's start value times 25 ps: 275 ps for link 0 (ECLK_CENTERED, 11 taps) and 725 ps for link 1 (ECLKBRIDGE_CENTERED, 29 taps). A lane's DELAYF at its start value then gives back exactly the sampling of release 1.3. The start values are those that the DELAYF models report, so a design with DELAYG on its lanes gets no insertion.
+
+A `lane_offset` moves one lane's data from its time on, through a transport delay line per lane. So that negative offsets can be delayed too, every lane and the clock of that link are delayed by the most negative offset of the case, which moves the whole link and changes nothing at the board. A change of offset applies to the edges that leave after it, and an edge that would overtake one still in flight removes that one. Lanes stuck by `lane_stuck` take their level and give it up at the sender's next bit edge, so the hold itself adds no data change inside the sampling window. Without offsets and `+fine_skew` the delay lines carry no edges.
+
+A `sender_test` starts and ends at column boundaries. From the first boundary at or after T the sender sends PRBS-7 (x^7 + x^6 + 1) raw on every lane, each lane from its own phase 15 bits after the lane before, with the forwarded clock running. A frame on the link at T is cut, and the frames of every slot that starts during the test are dropped. After DURATION the sender goes back to idles and frames by the usual rules, so the rest of the slot in progress is dropped once the next slot has started. `bit_errors` counts the bits of its lane from the first one at or after T while the pattern runs, inverts the first and then one every PERIOD bits, and the sender prints the number planted at the end of the test.
+
 
 The senders and receivers do not decode descriptors or symbol frames, so they take every Qm (10 included) and every W up to 40 bits without change.
 
@@ -98,6 +129,12 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
+| Output test pattern | while `test_active` of an output link's `tx_link` is high, each of its four lanes is checked for PRBS-7 instead of being decoded. Each lane's checker seeds from seven received bits, refusing all zeros, locks after predicting 32 bits in a row and from then on counts every mismatch. A lane that never locks in a test mode, or any counted bit error, fails. The run prints, per lane, the bits to the lock, the bits checked and the errors. |
+| Whole slots around an output test mode | for each carrier of an output link that was in test mode, every slot whose release window (first release to last release plus 60 us) meets a test mode must arrive whole or be absent, without its warm-up frames. A slot that a transmit reset, the reset pin, a PLL B lock loss or stop or a reference stop also meets is printed and not judged, because the reset may take frames of its own. |
+| Discarded frames | the frames absent from the judged slots of an output link must equal the growth of its TX_DISCARDED between the last read before the link's first test mode (zero from the board reset without one) and the last read more than 1 us after its last test mode. Without that read, or with a slot left unjudged for a reset, both figures are printed. |
+| Clock phase | at a `tx_clock_phase` event, every forwarded clock edge of the next microsecond that follows a data edge of any lane by less than a UI must lie PS ps (modulo the UI) after it, within +/-30 ps. Fewer than 50 such edges fail as well. |
+| Lane delays | an input lane whose DELAYF hands its delay over without exactly one IDDRX2F to apply it, or in eye mode an IDDRX2F that its instance name does not place on a link and lane |
+| Host scripts | a script that sends `fail`, each line counting as one failure, a command that does not parse, a pipe that cannot be opened or read, a runner that ends before the script sends `done`, a script still running at the end of the run, a `host_script` event that never ran, a runner that ends with a nonzero status or outlives the simulation by 30 s, and a run without a new log line for `FALLOW_TB_HOST_TIMEOUT` seconds |
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
 | First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2, 3 or 4 are not timed. The limit holds for an R0 of up to 97 us (8,730 cycles) by the specification's derivation of R0, so a slot that started with a larger R0 is printed and not held to it. |
 | Late frame count | per carrier, fewer counted late frames in the FRAME_LATE value that the host read last than whole frames that left with LATE since the last board reset and at least 1 us before that read, together with the frames that a core reset finished with ABORTED and LATE. A run in which FRAME_LATE was not read after the last core reset fails. |
@@ -120,6 +157,30 @@ The release bound is `RELEASE_TOLERANCE_NS` in `fallow_tb_pkg.sv`, one core cycl
 
 The run prints every take, switch and fill event with its core cycle, and the numbers of bank reads checked and of reads by scans without patterns.
 
+When an output link enters test mode its receiver stops decoding at once and checks the pattern. The lanes still carry idles for a few bits, which only seed the checkers again. When it leaves, the receiver waits one column, so that the tail of the pattern cannot lock a lane at a false comma, and then aligns each lane on the idle commas and the channels on the idle marks as at power-up. No column reaches the frame checkers in between. A frame that was leaving when the link entered test mode is therefore cut by the first idle column after it, and fails. A step of the forwarded clock's DELAYF that carries the clock across a data edge slips one bit, so a mismatch within 200 ns of a change of the clock phase seeds the checker again and is counted apart instead of as an error. The setup and hold check of the output pins is off while a lane is not aligned on commas, which includes test mode, because a clock trim scanned in test mode passes through the data edges.
+
+In eye mode the run prints, per lane of each input link, the smallest distance of a data edge from a sampling instant over the frames that the sender sent while no bit of that link was sampled in the closed part of its eye, and the number of frames in which one was. A lane whose distance stays above the closed half-width (450 ps for the default eye) sat inside its eye for every such frame, which shows where a trim put it.
+
+## Host scripts
+
+The host procedures of the eye scan and the other margining steps are written once in the reference model. A `host_script` event runs one of them through two named pipes, which `run_case.sh` creates in a temporary directory when `params.txt` has `host_script 1`, and passes to the simulator as `+host_command=PATH` and `+host_answer=PATH`. It starts `python3 -m fallow_model.host_runner COMMAND_PIPE ANSWER_PIPE CASE_DIR` beside the simulator (or the command in `FALLOW_TB_HOST_RUNNER`, which gets the same three arguments), waits for it after the simulation and fails the run when it ends with a nonzero status.
+
+Every line is ASCII and ends with a newline, and the testbench flushes the answer pipe after each. When a `host_script` event fires, the testbench writes `start NAME ARGS...` on the answer pipe and then takes commands from the command pipe, answering each one:
+
+| Command | Answer | Action |
+|---|---|---|
+| `write ADDR DATA` | `ok T` | a QSPI write, address and data in hex |
+| `read ADDR` | `value DATA T` | a QSPI read, DATA as eight hex digits |
+| `wait NS` | `ok T` | simulation time passes |
+| `note TEXT` | `ok T` | the text is printed |
+| `fail TEXT` | `ok T` | the text is printed and counted as a failed check |
+| `done` | none | the script ends |
+
+T is the simulation time in whole nanoseconds when the answer is written. The accesses of a script are printed like those of the event list and followed in the same way, so a script's R0 and FRAME_LATE reads, its TX_DISCARDED reads and its LINK_TEST writes count for the checks. QSPI events of the event list that come while a script runs wait for its `done`. At the end of the run the testbench writes `end`.
+
+The testbench opens both pipes for reading and writing, which never blocks on a named pipe, so the runner may open them in either order. A read of the command pipe stops the whole simulation until the runner answers, and the pipe never reports the runner's end, so `run_case.sh` writes `runner_exit STATUS` into the command pipe when the runner ends. The testbench reads that line in place of a command and fails the script. A runner that stays alive without answering leaves the log unchanged, and `run_case.sh` stops the simulator after `FALLOW_TB_HOST_TIMEOUT` seconds without a new line. Scripts may not write WINDOW, because the slot plan is made from the event list before the run.
+
+
 The bank check was seen to fail on a planted fault. `tests/tb/plant_bank_fault.sh` copies the RTL, moves the current-bank flip of `pattern_tables` to the cycle after the take (the fill still writes the bank that was not current, and CRS_ACTIVE, CONFIGURED and the `switching` pulse keep their cycles), turns the RTL's own bank assertions into prints and runs `ci_fill_write` on the copy. Slot 4 then binds the bank that the fill decided by the switch guard is still writing. All 280 compared frames matched, because that fill writes the same patterns, and the run failed on the bank check alone:
 
 ```
@@ -136,15 +197,21 @@ The run ends with `N passed, M failed`, where N is the number of compared frames
 
 | Cell | Model |
 |---|---|
-| EHXPLLL | measures CLKI, runs each enabled output at CLKI x CLKFB_DIV / CLKI_DIV x (feedback divider / output divider), with CPHASE and FPHASE taken relative to the feedback output. LOCK rises 5 us after the outputs start and falls with RST or STDBY, or while `pll_unlock` asks for it. The model whose CLKOP runs below 200 MHz is PLL A. |
+| EHXPLLL | measures CLKI, runs each enabled output at CLKI x CLKFB_DIV / CLKI_DIV x (feedback divider / output divider), with CPHASE and FPHASE taken relative to the feedback output. LOCK rises 5 us after the outputs start and falls with RST or STDBY, or while `pll_unlock` asks for it. RST, STDBY, a `pll_stop` or a CLKI without a rising edge for 2.5 of its periods (seen within 100 ns) stop the outputs after their high phase and drop LOCK. The PLL then starts again as at power-up: it measures two CLKI periods, starts the outputs four CLKI edges later and raises LOCK 5 us after that. The model whose CLKOP runs below 200 MHz is PLL A. |
 | ECLKSYNCB | gates ECLKI with STOP, taken while the clock is low |
 | CLKDIVF | DIV "2.0" only, CDIVX low in RST, ALIGNWD slips one input cycle |
-| IDDRX2F | samples on both ECLK edges and presents the last four bits on SCLK, Q0 earliest. ALIGNWD slips one bit. A data change less than 850 ps before or after an ECLK edge, the input window of the I/O timing budget less its sender skew, fails the run and makes the bit of that edge random. |
+| IDDRX2F | samples on both ECLK edges and presents the last four bits on SCLK, Q0 earliest. ALIGNWD slips one bit. Each edge samples the data as they were the delay of its lane's DELAYF before it (see DELAYF). A data change less than 850 ps before or after that sampling instant, the input window of the I/O timing budget less its sender skew, fails the run and makes the bit random. In eye mode (`eye_model 1`) a change within 450 ps of the sampling instant (jitter and ISI of 150 ps and 300 ps of setup or hold, from the I/O budget) makes the bit random without failing, so the eye is 1,100 ps, 44 taps. A `lane_eye` event sets a lane's eye to PS ps, closing (2,000 - PS) / 2 ps on each side of every data change. The lane is found by its instance name (`g_rx_clock[l]` and `g_lane[i]`). |
+| DELAYF | a 7-bit tap register. LOADN low loads the start value, DEL_VALUE in USER_DEFINED mode, 11 taps in ECLK_CENTERED and 29 in ECLKBRIDGE_CENTERED. At each fall of MOVE with LOADN high the register steps once, up with DIRECTION 0 and down with 1, unless it is at 127 or 0 in that direction, where CFLAG is high. The delay is taps x 25 ps in every mode. The DELAYF of an input lane, found by its instance name, passes its input through and hands its delay to the IDDRX2F of the same lane, because a delayed edge would otherwise take a time step of its own in the whole design (16 s instead of 13 s for a 1 ms case). A step then moves the sampling instant by one tap, so no edge is sent twice. Any other DELAYF, the output clock lanes included, is a transport delay line in which the edges in flight keep their times and an edge that would overtake an earlier one removes it. |
+| OSCG | runs at 310 MHz / DIV, `oscg_percent` percent off, from time zero |
 | ODDRX2F | captures D0 to D3 on SCLK and sends them in the next SCLK cycle, D0 first |
-| DELAYG | transport delay of DEL_VALUE x 25 ps in USER_DEFINED mode. The other modes compensate a clock-tree delay that the models do not have, so they add none. |
+| DELAYG | transport delay of DEL_VALUE x 25 ps in USER_DEFINED mode. The other modes compensate a clock-tree delay that the models do not have, so they add none. Without DELAYF on the input lanes the senders add no clock insertion either. |
 | DCCA | clock gate whose CE is taken while CLKI is low |
 | ECLKBRIDGECS | selects CLK0 or CLK1 with SEL |
 
 ## Limits
 
 The core, transmit and receive resets are watched through their hierarchical names in the top (`core_rst`, `tx_rst`, `rx_rst`), and the lane alignment of both links through `rx_aligned_raw`. The gate-level run (`tests/gate/run.sh`) defines `FALLOW_TB_NETLIST`, because the netlist does not keep every one of these names, and the testbench then takes the core reset from `rst_n` and the PLL A lock loss, released two core cycles later, and skips the ready check of the receive domains. A netlist run of a case with a PLL A lock loss fails, because the core-alone check cannot run. The codeblock store monitors watch the store ports (`store_we`, `store_waddr`, `g_carrier[c].store_re`, `store_raddr_even`, `store_raddr_odd`), both ends of each event FIFO (`ev_wvalid`, `ev_wready`, `ev_wdata`, `g_carrier[c].ev_rvalid`, `ev_rready`, `ev_rdata`), the selector's job handshake (`g_carrier[c].core.job_valid`, `job_ready`, `job_base`, `job_ncbp`) and the receive crossing resets (`rx_rst`, `rx_xrst_pair`, `g_carrier[c].link_xrst`), and are left out under `FALLOW_TB_NETLIST` as well. The symbol buffer monitors watch the write port (`g_carrier[c].fb_we`, `fb_waddr`, `fb_wdata`), the read port (`fb_re`, `fb_raddr`), the frame retire and late pulses (`fb_frame_read`, `tx_late_raw`) and the buffer's resets in the top. The bank checks watch each carrier's `regs.g_pattern[c].tables` (`take`, `filling`, `switching`, `pending`, `current`, `write`), `regs.commit`, the binds (`g_carrier[c].core.control.push_desc` with `desc.frame` and `desc.slot`) and the simulation-only ports of both RE mask units (`core.mapper.scan` and `core.writer.scatter_unit.scan`: `mem_write`, `mem_write_addr`, `mem_read`, `mem_read_addr`, `scan_ctx`). They are all named in one place in `fallow_rm_tb.sv` and are left out under `FALLOW_TB_NETLIST`, where a case that expects a fill event or a bank read fails. Apart from the sampling window of the IDDRX2F, the models have no setup, hold or metastability behaviour, so clock-domain crossings are only exercised for function, not for timing. The models add no trace mismatch, jitter or DELAYG error, so the sender's offset is the only skew inside that window. The input lanes are sampled in the middle of the eye unless `+fine_skew` is given, which runs outside CI. The Icarus build needs RTL that Icarus can parse.
+
+The output links' test state is taken from `g_tx[l].link.test_active` in the top. A netlist run ties it low, so a netlist run of a case with an output test mode fails on broken frames. The core-alone check leaves out the alignment of an input link that was in test mode, in a sender test or fed by the loopback fixture within 100 us of the lock loss, which it follows from the LINK_TEST writes of the event list and of the scripts. The whole-slot check needs the expected files to list the frames of every slot that a test mode may discard, with flag bit 2, and it cannot tell a frame discarded in test mode from one lost to a reset in the same slot, so such a slot is not judged.
+
+The lane models leave out much of the hardware. The DELAYF taps are exactly 25 ps, with no step error, no spread between cells and no insertion delay beyond the one that the centred modes compensate, which the senders add exactly. The hand-over of an input lane's delay to its IDDRX2F rests on the instance names; where they do not parse, as a netlist may have it, the DELAYF is a delay line and the run is slower, with the same result. In eye mode the closed part of the eye is a fixed band around every data change, the same for both edges and every bit, and a bit sampled in it is drawn at random, so there is no jitter distribution, ISI pattern or BER slope, and an eye edge that falls exactly on a tap goes by the rounding to 1 ps. The PLL model keeps no frequency when CLKI stops and restarts without memory of its old phase, with a fixed 5 us lock time. The OSCG model has no jitter and no drift. The loopback fixture adds no trace delay.
