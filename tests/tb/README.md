@@ -191,6 +191,8 @@ FAIL 2184 scan reads of a bank being filled or written after the slot's bind
 
 The script passes only when the run fails on the bank check, so it can be run again after a change to the check. The fill checks were each seen to fail once as well, by hand: `ci_fill_write` on a copy of the RTL whose switch comes 31 cycles after the take (`FILL_LAST` of 29) failed with `FAIL carrier 0 switched 31 cycles after its take, not 32` at every COMMIT, and the same case with `commits_in_fill 3` written into its `params.txt` failed with `FAIL the model expects COMMITs in a fill 3, ...` while all 280 frames matched. The switch-at-bind check failed on `ci_commit_at_bind` with its COMMIT still timed for the write to meet the binds (`FAIL the first switch met the binds of 0 carriers, not all four`).
 
+The checks of release 1.4 were each seen to fail once, on copies of the RTL with one line changed or on case files changed by hand. `ci_tx_test_mode` failed with one bit of lane 2's pattern inverted whenever its generator passed 7'h15 (`FAIL tx0 lane 2: test pattern bit error after 261 bits checked`), with the test mode taken without waiting for both channels to be between slots (`FAIL carrier 0 slot 2: 5 of 14 frames arrived near an output test mode, a slot must arrive whole or not at all`, besides frames cut at the entry), with channel 1's discard pulse left out (`FAIL output link 0: 56 frames absent from the slots of its test modes, TX_DISCARDED grew by 28 (0 to 28)`) and with its last clock phase expected at 850 ps instead of 800 (`FAIL tx0: clock edges 800 to 800 ps after the data edges, expected 850 +/- 30 ps`). `short_slot` in eye mode failed with the input lanes' generate block renamed (`FAIL eye model: 16 IDDRX2F cells not placed on a link and lane by their instance name`, while its frames still passed through DELAYF delay lines) and with a second IDDRX2F on every lane (`FAIL 16 input lanes without exactly one DELAYF and one IDDRX2F`). A stand-in runner given in `FALLOW_TB_HOST_RUNNER` failed the run by sending `fail`, an unknown command, no `done`, by ending with status 3 and by never answering (stopped after the time-out).
+
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
 ## Cell models
