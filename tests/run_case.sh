@@ -30,7 +30,7 @@ mkdir -p "$build"
 
 # collect sources, packages first
 tb="$root/tests/tb"
-tb_files="$tb/fallow_tb_pkg.sv $tb/ecp5_cells.sv $tb/link_sender.sv $tb/link_receiver.sv $tb/frame_checker.sv $tb/store_monitor.sv $tb/fallow_rm_tb.sv"
+tb_files="$tb/fallow_tb_pkg.sv $tb/delay_line.sv $tb/ecp5_cells.sv $tb/link_sender.sv $tb/link_receiver.sv $tb/frame_checker.sv $tb/store_monitor.sv $tb/fallow_rm_tb.sv"
 if [ -n "${FALLOW_TB_RTL:-}" ]; then
   rtl_files=$FALLOW_TB_RTL
 else

@@ -860,6 +860,13 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
         rx_test_changed_at.push_back(access_at);
         rx_test_value.push_back(data[1:0]);
       end
+
+      // The slot plan follows the WINDOW writes of the event list alone
+      if (address == 16'h000C && who != "") begin
+        $display("%t FAIL %sa host script may not write WINDOW, the slot plan is made before the run", $realtime,
+                 who);
+        other_failures++;
+      end
     end else begin
       for (int c = 0; c < 4; c++)
         if (int'(address) == 288 + 64 * c) begin
