@@ -141,9 +141,11 @@ DIV  Slow end (MHz)  Fast end (MHz)  Read latency, slow end (ns)  Fits
 ===  ==============  ==============  ===========================  ===============================
 
 DIV is 4 (77.5 MHz nominal), which keeps more than two thirds of the read window for routing and
-times like clk_core at its fast end (89.125 MHz, the FREQUENCY constraint of osc_clk). WINDOW is
+times like clk_core at its fast end (89.125 MHz, the FREQUENCY constraint of osc_clk). nextpnr
+derives the nominal 77.5 MHz from DIV and warns that the constraint overrides it, which is
+intended. WINDOW is
 2,048 cycles, 31.1 us at the slow end and 23.0 us at the fast end. A stop is flagged within two
-windows (62.2 us) at the slow end, and a running reference changes its toggle about 70 times in
+windows (62.2 us) at the slow end, and a running reference changes its toggle at least 71 times in
 the shortest window. The core toggle's 88.9 ns levels are longer than the slowest oscillator period
 (15.2 ns), so no level is lost to sampling. A PLL lock loss is flagged three oscillator cycles
 after LOCK falls.
@@ -396,8 +398,8 @@ times.
      - pulses at least 16 ns apart (one per column), against the 11.1 ns core period. A dropped
        codeblock pulses once per frame, and frames are at least six columns (120 ns) apart.
    * - 3
-     - rx word
-     - core
+     - rx word (read pointer core)
+     - core (read pointer rx word)
      - event FIFO beats, 36 bits, per carrier
      - dual-clock FIFO, 512 deep in EBR, Gray pointers through two flops each way
      - Gray pointer skew below the source period (8 ns for the write pointer, 11.1 ns for the
@@ -438,8 +440,8 @@ times.
      - Gray count
      - one step per frame, at most two frames outstanding, skew below 8 ns
    * - 9
-     - core
-     - tx word
+     - core (read pointer tx word)
+     - tx word (read pointer core)
      - release entries, 28 bits, per carrier
      - dual-clock FIFO, 16 deep in LUT RAM, Gray pointers through two flops each way
      - as row 3
