@@ -311,10 +311,13 @@ module IDDRX2F #(
     else window_ps = (UI_PS - lane_eye_ps[link][lane]) / 2;
   endfunction
 
+  // The release 1.3 window excludes its bound and the closed part of an eye includes it, as
+  // the reference model's lane model has it.
   function automatic logic inside_window(input real separation_ns);
-    // Compare before rounding, because a lane that has not changed for 2^31 ps would overflow.
-    return separation_ns >= 0.0 && separation_ns < 0.001 * window_ps() &&
-           $rtoi(separation_ns * 1000.0 + 0.5) < window_ps();
+    int separation_ps;
+    if (separation_ns < 0.0 || separation_ns >= 2.0) return 1'b0;
+    separation_ps = $rtoi(separation_ns * 1000.0 + 0.5);
+    return eye_model ? separation_ps <= window_ps() : separation_ps < window_ps();
   endfunction
 
   function automatic real lane_delay_ns();
@@ -324,7 +327,7 @@ module IDDRX2F #(
   // keep the smallest distance of a data edge from a sampling instant within a frame
   task automatic note_distance(input real separation_ns);
     int distance;
-    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0 || separation_ns > 1.0e6) return;
+    if (link < 0 || !eye_frame_open[link] || separation_ns < 0.0 || separation_ns >= 2.0) return;
     distance = $rtoi(separation_ns * 1000.0 + 0.5);
     if (distance < eye_frame_min_ps[link][lane]) eye_frame_min_ps[link][lane] = distance;
   endtask
