@@ -135,10 +135,13 @@ is not known (known issue 1). Nothing has been measured on hardware.
    RST inputs (from `serializers.divider_reset`), which come from the reference domain; and the
    ODDRX2F D0 to D3 inputs (`g_tx[0].link.lane_bits`, `g_tx[1].link.lane_bits`) and the IDDRX2F Q
    outputs, which it times with fixed placeholder figures (0.1 ns setup, 0 hold, 0.5 ns clock to
-   output) instead of the device's. The reset and stop paths are quasi-static and sequenced by the
-   link clock controllers. The 250 MHz edge clocks have no fabric path. The centring of the output
-   clock rests on an assumed 25 ps a DELAYG tap (40 taps), and the input sampling on the DELAYG
-   centring modes. Nothing has been measured on hardware (doc/io_timing.rst).
+   output) instead of the device's. The same placeholder figures time the DELAYF control pins
+   (LOADN, MOVE, DIRECTION) and CFLAG of the 16 input lanes and two output clock lanes. The reset,
+   stop and delay control paths are quasi-static and sequenced by the link clock controllers and the
+   delay controllers. The 250 MHz edge clocks have no fabric path. The centring of the output clock
+   rests on an assumed 25 ps a DELAYF tap (40 taps at a trim of zero), and the input sampling on the
+   DELAYF centring modes at a trim of zero. The trims and the eye scan let a board host measure
+   and correct both, but nothing has been measured on hardware (doc/io_timing.rst).
 3. The QSPI budget rests on assumed clock-tree, buffer, board and host figures. Writes have 1.54 ns
    of setup, which needs a host clock-to-out of at most 4 ns. The host must release the IO lines
    before the 7th dummy cycle, and after edge 22 the lines are undriven.
@@ -148,7 +151,9 @@ is not known (known issue 1). Nothing has been measured on hardware.
 5. clk_ref reaches PLL B on its dedicated path, but reaches the DCCA that feeds PLL A and the link
    clock controllers over about 50 rows of general routing, because B29 is not a clock input pin.
    The jitter this adds at PLL A is unknown. A stopped reference oscillator stalls the reference
-   domain, and nothing detects it.
+   domain. The clock monitor on the on-chip oscillator flags it within 62.2 us at the slow end of the
+   oscillator's assumed 15 % tolerance, and the host can read and clear the monitor while clk_core is
+   stopped. The tolerance is assumed, not taken from a measured part.
 6. A front-loaded slot at the whole input budget (`front_loaded_full_at_strobe.yaml`, 59
    codeblocks, symbols 0 to 11 full) with input at the strobe sends 14 frames a slot LATE, about 35
    to 40 us behind. This is a limit of the board's input budget, recorded in the specification.
@@ -276,9 +281,10 @@ is not known (known issue 1). Nothing has been measured on hardware.
     because every slot uses bank 1 after the first COMMIT. `full_frame_dss.yaml` was not run
     against planted faults. The changed lines of slot control offer no candidate to the fault
     drawing, so its row is drawn from the carrier core's use flags.
-29. A fill pauses while clk_core is stopped (DR-28), but the top-level testbench's PLL model keeps
-    clk_core running through a lock loss, so only the register file's unit test stops the core
-    clock during a fill. `ci_fill_core_reset.yaml` places its lock losses 7 and 25 cycles into a
+29. A fill pauses while clk_core is stopped (DR-28). The PLL model keeps clk_core running through a
+    `pll_unlock`, and stops it for a `pll_stop`. `ci_reference_stop.yaml` stops PLL A for 20 us
+    during a pattern fill, whose switch then comes 32 running core cycles after its take.
+    `fill_core_reset.yaml`, now a full-size case, places its lock losses 7 and 25 cycles into a
     fill with the clock running.
 30. A read issued straight after a COMMIT write can be taken before the switch and returns the old
     CRS_ACTIVE and CONFIGURED. The interface tells the host to poll COMMIT_STATUS first. A write held
@@ -296,3 +302,39 @@ is not known (known issue 1). Nothing has been measured on hardware.
     unit test's generator, so an error in that packing would pass both. Its late-event time moved
     from cycle 900 to 1,000, because the pattern load of each scan moves its second frame from cycle
     857 to 929. The planted faults of the mask unit test are judged in Verilator only.
+34. The link margining and clock monitor add 2,405 LUT4, 367 carry cells and 2,423 flip-flops to
+    the synthesized netlist (39,562 to 41,967 LUT4, 35,902 to 38,325 FF), against the plan's
+    budget of about 2,000 LUTs and 2,000 flip-flops. Most of the flip-flops are in the 16 lane
+    checkers with their snapshots (1,008), the level exchanges (558, three copies of the levels per
+    link), the delay controllers (262) and the register file (246). The register file's new decode
+    and read paths add 783 LUT4.
+35. Out of context at 167 MHz the receive link reaches 156.40, 173.28, 172.15 and 168.44 MHz on
+    seeds 1 to 4 (runs/2026-12-22-margining.md). Seed 1 misses on the deframer's payload decision
+    from the deskew, logic of release 1.3, which the larger unit spreads out. In the full device
+    rx_word_clk meets 125 MHz on every seed.
+36. An output link's test mode is entered only while both channels are between slots, which after
+    a transmit reset includes the state before the first frame. A test mode requested across a
+    mid-slot transmit reset is therefore entered right after the reset, and the rest of the slot
+    that the reset cut is discarded. The testbench leaves slots that a transmit reset meets out of
+    its whole-slot check, and `ci_margin_resets.yaml` keeps its transmit reset in the gap between
+    slots. After a core reset that cuts a slot, test mode waits for the next whole slot.
+37. The trims and test modes reach the links only through clk_core, so a link domain that is reset
+    while clk_core is stopped stays held until the core clock returns, and the output links do not
+    leave a PLL B lock loss while PLL A is also unlocked. A large trim also lengthens a link's start
+    after each reset, by 256 ns a tap, up to 30 us for +116 taps.
+38. The lane checkers count code errors one per character that rx_lane flags. A burst of invalid
+    code groups can add one disparity error after it, which the host scripts allow, and a burst of
+    three or more can drop the lane's alignment, so ALIGN_LOSS is not checked after such bursts or
+    on links with an outage. A lane model that is stuck needs the eye model, because its edge falls
+    at any phase.
+39. The testbench's eye model has a fixed eye of 1,100 ps (or a per-lane width) with random bits
+    outside it, and no jitter distribution, so the eye scan finds edges that are sharp to the tap.
+    The chosen trims of `ci_eye_scan.yaml` are checked to within two taps of the model's centre.
+40. The clock monitor sets the reference-stopped event at the end of every window without a
+    change, so a clear does not hold while the reference stays stopped. Its live status reads 0 for
+    the first window after its reset even with the reference running. The core-clock event is set
+    only after the core clock has run once since the monitor reset. SNAPSHOT's done bit reads 1
+    after the board reset, and a second request before the first is done replaces it.
+41. A board reset shorter than a level-exchange round could let a link side take the levels while
+    the source is loading them. The board reset comes from rst_n through a synchronizer and lasts
+    far longer, so this is not reached.
