@@ -30,7 +30,7 @@ SYNCHRONOUS_PINS = {"qspi_io", "qspi_sck"}
 # and the monitor rows take only names from the source.
 MONITOR = r"^monitor\.(?!.*_(TRELLIS|LUT4|CCU2C|DP16KD)_)|^clock_monitor\.sv"
 ROWS = [
-    (24, r"exchange\.request_sync\.meta", r"exchange\.request"),
+    (24, r"exchange\.request_meta", r"exchange\.request"),
     (25, r"exchange\.dst_data|margin_ctl|tx_margin_dst|level_exchange\.sv", r"exchange\.held"),
     (26, r"exchange\.ack_sync\.meta", r"exchange\.acknowledge"),
     (27, r"exchange\.src_status|margin_status|level_exchange\.sv", r"exchange\.(status_hold|answer_valid)"),
@@ -643,7 +643,7 @@ def self_test(options):
     flops[0]["connections"]["DI"] = [source]
 
     # Drop the mark of a margin exchange's request synchronizer
-    exchange = "g_rx[0].exchange.request_sync.meta"
+    exchange = "g_rx[0].exchange.request_meta"
     if exchange not in netnames or "async_reg" not in netnames[exchange].get("attributes", {}):
         fail("self-test: %s is not a marked synchronizer in %s" % (exchange, options.netlist))
     del netnames[exchange]["attributes"]["async_reg"]

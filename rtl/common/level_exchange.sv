@@ -80,10 +80,15 @@ module level_exchange #(
   // any point of a round, then neither loses nor invents an acknowledge, so the source's view of
   // what was taken stays exact. Only the levels and their valid flag clear, and the next round,
   // which follows within one round time, loads them again.
-  logic       request_seen, request_last, load_now;
-  logic [STATUS_DELAY-1:0] answer_delay;
+  (* async_reg = "true" *) logic request_meta, request_seen;
+  logic                          request_last, load_now;
+  logic [STATUS_DELAY-1:0]       answer_delay;
 
+  // The flops below start at zero as the device configures them, which the simulation needs to
+  // see as well, because no reset defines them.
   initial begin
+    request_meta = 1'b0;
+    request_seen = 1'b0;
     request_last = 1'b0;
     answer_delay = '0;
     status_hold  = '0;
@@ -91,12 +96,10 @@ module level_exchange #(
     acknowledge  = 1'b0;
   end
 
-  sync_bits request_sync (
-    .clk(dst_clk),
-    .rst(1'b0),
-    .d(request),
-    .q(request_seen)
-  );
+  always_ff @(posedge dst_clk) begin
+    request_meta <= request;
+    request_seen <= request_meta;
+  end
 
   assign load_now = request_seen != request_last;
 
