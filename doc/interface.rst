@@ -562,9 +562,9 @@ host action.
 LINK_TEST_STATUS bit 8 + l reads 1 when the last round with input link l took the current RX_TRIM
 value of every lane of the link and the link reported every delay settled (reached or at its limit).
 Bit 12 + l applies the same rule to the clock trim of output link l. After you write a trim, poll
-that bit before you rely on the new sampling point. While a link domain is in reset or its clock is
-stopped, no round completes, and the status bits and the reached and limit flags keep the values of
-the last round.
+that bit before you rely on the new sampling point. While a link domain is in reset, its rounds
+return nothing settled and no test mode taken. While its clock is stopped no round completes, and
+the status bits and the reached and limit flags keep the values of the last round.
 
 The margining registers are on the board reset and follow the admission rules of the register file.
 A core reset alone keeps them, and a write while the core is in reset is refused.
