@@ -54,7 +54,7 @@ synth_ecp5, packs it for the device and checks the clock-domain crossings of the
 | Target | What it does |
 |---|---|
 | `make pnr SEED=n` | place and route on one seed, reports and bitstream under build/pnr/ |
-| `make seeds PNR_MODE=release` | seeds 1 to 4 side by side without `--timing-allow-fail`, each stopped after `PNR_TIME_LIMIT` s (4,500 by default) and then reported as a miss, followed by a timing summary |
+| `make seeds PNR_MODE=release` | seeds 1 to 4 side by side without `--timing-allow-fail`, each stopped after `PNR_TIME_LIMIT` s (4,500 by default) and then reported as a miss, followed by a timing summary; `SEEDS="5 6 7 8"` picks other seeds |
 | `make crossings SEED=n` | crossings of the routed run with their routed delays |
 | `make fourstate` | short four-state run in Icarus, no unknown control output after reset |
 | `make gate-sim` | smoke test of the synthesized netlist in Verilator |
@@ -64,7 +64,9 @@ synth_ecp5, packs it for the device and checks the clock-domain crossings of the
 | `tests/run_cases.sh verilator tests/cases/full_frame_dss.yaml` | a full 10 ms frame of four carriers with a DSS pattern schedule (PSS, SSS and PBCH in slots 0 and 5, SSB, TRS, CSI-RS) |
 | `tests/run_cases.sh verilator tests/cases/qam1024_matrix.yaml` | every bit-exact case class at Qm = 10 |
 | `tests/run_cases.sh verilator tests/cases/front_loaded*.yaml` | front-loaded full slots, with input at the strobe and run ahead |
-| `make release` | all of the above and the other full-size cases from a clean checkout, the seeds placed and routed while the simulations run |
+| `tests/run_cases.sh verilator tests/cases/eye_scan.yaml` | eye scan of input link 0 over all 128 taps with the full dwell of 65,536 bits a tap, skewed lanes trimmed, then every frame exact |
+| `tests/run_cases.sh verilator tests/cases/tx_test_mode_r0.yaml tests/cases/fill_core_reset.yaml` | output test mode requested at several points of a slot at R0 = 20,000, and PLL A lock losses 7 and 25 cycles into a pattern fill |
+| `make release` | all of the above and the other full-size cases from a clean checkout, seeds 1 to 8 placed and routed while the simulations run |
 
 Results land under `build/`, which you can point at a cache folder with a symbolic link. A stage
 is redone when the content of its inputs changes.
