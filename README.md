@@ -4,14 +4,16 @@ fallow-rm is the FPGA image of a DSS rate-matching board. It performs NR PDSCH r
 LTE CRS and host-defined reserved resources (LTE PSS, SSS and PBCH, NR SSB, CSI-RS) for four carriers
 on an LFE5U-85F-8 in CABGA756, written in SystemVerilog. Codeblocks arrive
 on two 8-lane LVDS input links, and one symbol frame per carrier and OFDM symbol leaves on two 4-lane
-LVDS output links. A QSPI slave gives the host the configuration, counters and link status.
+LVDS output links. A QSPI slave gives the host the configuration, counters and link status, a
+PRBS-7 test mode, eye scan and delay trim for every link lane, and a clock monitor that it can read
+with the core clock stopped.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | data path, RE availability, rate matching, scatter, timing and R0, sizes and margins, slot timing, errors, resets |
-| [doc/interface.rst](doc/interface.rst) | ports, link formats, sender obligations, symbol frames, QSPI protocol, register map, concurrent requests |
+| [doc/specification.rst](doc/specification.rst) | data path, RE availability, rate matching, scatter, timing and R0, sizes and margins, slot timing, errors, resets, link margining, clock monitor |
+| [doc/interface.rst](doc/interface.rst) | ports, link formats, sender obligations, symbol frames, QSPI protocol, register map, link margining and eye scan, clock monitor, concurrent requests |
 | [doc/clocking.rst](doc/clocking.rst) | clock and reset plan, every clock-domain crossing |
 | [doc/pinout.rst](doc/pinout.rst) | pin and bank plan, floorplan |
 | [doc/io_timing.rst](doc/io_timing.rst) | timing budget of each external interface, assumed figures marked |
