@@ -5,8 +5,8 @@ LTE CRS and host-defined reserved resources (LTE PSS, SSS and PBCH, NR SSB, CSI-
 on an LFE5U-85F-8 in CABGA756, written in SystemVerilog. Codeblocks arrive
 on two 8-lane LVDS input links, and one symbol frame per carrier and OFDM symbol leaves on two 4-lane
 LVDS output links. A QSPI slave gives the host the configuration, counters and link status, a
-PRBS-7 test mode, eye scan and delay trim for every link lane, and a clock monitor that it can read
-with the core clock stopped.
+PRBS-7 test mode on every link, an eye scan and a delay trim for every input lane and output clock,
+and a clock monitor that it can read with the core clock stopped.
 
 ## Documents
 
