@@ -75,62 +75,65 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 is commit 6a2fea1. It adds reserved resources: each carrier keeps four PRB and symbol
-patterns and eight RE patterns written by the host, descriptor bytes 30 and 31 select them slot by
-slot, and the count and the scatter step around them. Each RE mask unit holds both pattern banks of
-its carrier in a block RAM, which a fill from the register file writes in the 32 core cycles after
-a COMMIT is taken, and the COMMIT takes effect at the switch at the end of that fill. VERSION reads
-0x00010003. A sender that leaves bytes 30 and 31 at zero gets release 1.2's frames. Pins, clock
-frequencies, link formats and the envelope are those of release 1.2 (commit 0f1e382,
-runs/2026-12-21-release-1.2.md). The first release 1.3 attempt, on 02ad9b2, did not route and has
-no image (runs/2026-12-21-release-1.3.md). `make release` ran on 6a2fea1 once as one command from
-a fresh clone with no build folder (runs/2026-12-21-release-1.3b.md, 74 min 3 s on 15 cores, with
-a CI run beside it). The figures below come from that run unless a line names another. Later
-commits change only documents, except one that removes three pattern type definitions that no
-file used any more.
+Release 1.4 is commit c8f9756. It adds link margining and a clock monitor. Every input lane and
+every output clock lane passes a DELAYF whose trim the host sets, each input lane has a PRBS-7
+checker and an error counter read through a snapshot, each link has a PRBS-7 test mode, and a host
+procedure scans the eye of every input lane over all 128 taps and trims it to the centre. A clock
+monitor on the on-chip oscillator reports the reference, both PLL locks and clk_core, and the host
+can read and clear it over QSPI while clk_core is stopped or the reference is missing from
+power-up. VERSION reads 0x00010004. At zero trims every frame is that of release 1.3, and pins,
+clock frequencies, link formats and the envelope are those of release 1.3 (commit 6a2fea1,
+runs/2026-12-21-release-1.3b.md). `make release` ran on c8f9756 once as one command from a fresh
+clone with no build folder (runs/2026-12-22-release-1.4.md, 127 min 6 s on 15 cores, with a CI
+run beside it). The figures below come from that run unless a line names another. Later commits
+change only documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | passed in 1668 s, seeds and a CI run beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 23 min 31 s on 15 cores, the release running beside it | commit 6a2fea1 |
-| short-frame cases, bit for bit at the pins | 32 of 32 pass | `make sim-ci` in the release run |
-| reserved resources (LTE PSS, SSS and PBCH in slots 0 and 5 over every CRS port count and MBSFN, SSB, TRS pair, 32-port CSI-RS at density 0.5, zero-power CSI-RS on CRS REs and on a DMRS symbol, all twelve patterns at once, an emptied symbol, Q below C, C = 0, bits 12 to 15 set, PRB patterns on every bank word edge and at PRBs 0 and 105 with the scatter stalling) | exact | `ci_patterns_lte.yaml`, `ci_patterns_csi.yaml`, `ci_patterns_limits.yaml`, `ci_patterns_words.yaml` |
-| COMMITs with patterns in use (a change in mid-traffic, a pending COMMIT at R0 = 20,000 read in COMMIT_STATUS, a refused pattern write, COMMITs after a bind and a switch, a core reset with patterns selected, PLL A lock losses 7 and 25 cycles into a fill, a pattern write straight after a COMMIT, a second COMMIT during a fill, the switch in the bind cycle of all four carriers) | every slot exact; in every top-level case no scan reads a bank being filled or a word written after its slot's bind, and each switch comes 32 cycles after its take | `ci_patterns_commit.yaml`, `ci_patterns_switch.yaml`, `ci_fill_core_reset.yaml`, `ci_fill_write.yaml`, `ci_commit_at_bind.yaml` |
-| register file and fill against a cycle model of the COMMIT rules (every bus word in its cycle, binds in S - 1, S and S + 1, a second COMMIT in every cycle of a fill and its guard, core and board resets at several points of a fill, first COMMIT of an unconfigured carrier, a pattern write after a COMMIT, two COMMITs between the same slot starts) | passes, and fails on each of five planted faults | `tests/unit/top/run.sh` |
-| RE mask against the availability rule | 861 cases in Verilator and Icarus with random stalls and restarts, 261 of them directed at word edges; nine planted faults caught | `tests/unit/mask/run.sh` |
-| full 10 ms DSS frame, four carriers at full rate (PSS, SSS and PBCH in slots 0 and 5, SSB, TRS, CSI-RS) | 560 of 560 frames bit-exact, none late, symbol 0 at most 138.095 us after the strobe (limit 150 us) | `full_frame_dss.yaml` |
-| full 10 ms frame at Qm = 10 | 560 of 560 frames bit-exact, none late, symbol 0 at most 137.275 us after the strobe | `full_frame_qam1024.yaml` |
-| full 10 ms frame of release 1.0 | 560 of 560 frames bit-exact, none late, symbol 0 at most 138.095 us | `full_frame.yaml` |
-| other full-size cases, including the Qm = 10 matrix | 10 of 10 pass | release step `full-size` |
+| `make test` | passed in 2790 s, seeds 1 to 8 and a CI run beside it | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 33 min 32 s on 15 cores, beside the release and its eight seeds | commit c8f9756 |
+| short-frame cases, bit for bit at the pins | 41 of 41 pass, 10 of them new | `make sim-ci` in the release run |
+| eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
+| eye cut by the range, clock loss on a trimmed link, lane stuck low, planted bit errors, code errors in normal operation, loopback of output link 0 into input link 1 | not found with the trim kept; exact within two slots with no host write; no pattern; counted exactly once each; counted on the right lane; four lanes locked error-free and four with no pattern | `ci_eye_cut`, `ci_trim_clock_loss`, `ci_prbs_errors`, `ci_lane_code_errors`, `ci_loopback` |
+| output test mode (entry and exit requested at several points of a slot, at the default R0 and at R0 = 20,000; output clock trim) | never part of a slot, the pattern checked error-free by the testbench, TX_DISCARDED equal to the frames absent, the other output link exact, the forwarded clock at the trimmed phase | `ci_tx_test_mode`, `tx_test_mode_r0` |
+| test-mode and trim writes during receive, transmit and core resets | taken again after each reset of the link domain, refused during a core reset | `ci_margin_resets` |
+| reference stopped and restarted, PLL A stopped during a pattern fill, power-up without the reference | monitor read and cleared over QSPI while clk_core is stopped, the fill switches 32 running core cycles after its take, the missing reference read at power-up | `ci_reference_stop`, `ci_reference_absent` |
+| unit tests from the interface description: delay controller, lane checker, level exchange, clock monitor (at 0 and +/-15 %) | pass, 13 planted faults caught | `tests/unit/margin/run.sh` |
+| full 10 ms frames | 560 of 560 frames bit-exact in each, none late; symbol 0 at most 138.111 us (release 1.0 frame and DSS frame) and 137.291 us (Qm = 10) after the strobe | `full_frame.yaml`, `full_frame_dss.yaml`, `full_frame_qam1024.yaml` |
+| other full-size cases, including the Qm = 10 matrix and the eye scan | 13 of 13 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE as in release 1.2 (known issue 6) | `front_loaded_full_at_strobe.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | 96.8% | `tests/coverage.sh` |
+| line coverage of the CI cases | 97.0% | `tests/coverage.sh` |
 | four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
 | gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 19 of 19 caught, rows 17 to 19 drawn from the new bank memory, take and shadow lines | `make faults` in `make test` |
-| carrier core alone at 120 MHz | 131.11, 131.70, 122.04 and 131.08 MHz on seeds 1 to 4 | runs/2026-12-21-pattern-memory.md |
-| place and route of the full device, four seeds, no allow-fail | every seed meets every clock, setup and hold: clk_core 106.01, 104.21, 106.75 and 102.22 MHz (90 MHz), tx_word_clk 152.00, 146.01, 145.92 and 152.46 MHz (125 MHz, aim 142.9), rx_word_clk at least 135.03 MHz (125 MHz), routed in 430 to 894 s | release step `seeds` |
-| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist and on all four routed seeds; the output crossing's word-clock ends catch the core reset within 2.613 to 2.956 ns (bound 16 ns) | `make test`, release step `crossings` |
-| bitstream | packs, 1,354,561 bytes, seed 4 | release step `bitstream` |
-| utilization after placement | 54,484 logic cells (65%), 35,902 FF (42%), 105 EBR, 392 DPR16X4, 4 MULT18 (known issue 13) | nextpnr, seed 4 |
+| planted faults | 21 of 21 caught, rows 20 and 21 drawn from the lane checker and the transmit margin control | `make faults` in `make test` |
+| receive and transmit links alone at 167 MHz | rx_link 156.40, 173.28, 172.15 and 168.44 MHz, tx_link 187.97 to 194.97 MHz, on seeds 1 to 4 (known issue 35) | runs/2026-12-22-margining.md |
+| place and route of the full device, seeds 1 to 8, no allow-fail | every seed meets every clock, setup and hold: clk_core 112.17, 101.33, 111.59, 113.16, 101.37, 103.33, 100.44 and 113.78 MHz (90 MHz, aim 100), tx_word_clk 151.54, 158.93, 145.05, 140.35, 153.14, 150.24, 147.73 and 154.37 MHz (125 MHz, aim 142.9, missed on seed 4), rx_word_clk at least 126.77 MHz (125 MHz), osc_clk at least 252.53 MHz (89.125 MHz), routed in 259 to 558 s, no seed of eight stalled | release steps `seeds`, `seeds-margin`, `router-margin` |
+| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist (221 groups, 38 rows) and on seeds 1 to 4 routed; the output crossing's word-clock ends catch the core reset within 3.085 to 5.797 ns (bound 16 ns) | `make test`, release step `crossings` |
+| bitstream | packs, 1,411,567 bytes, seed 4 | release step `bitstream` |
+| utilization after placement | 57,947 logic cells (69%), 38,331 FF (45%), 105 EBR, 392 DPR16X4, 4 MULT18; the margining and the monitor add 3,463 logic cells and 2,429 FF against a budget of about 2,000 each (known issue 34) | nextpnr, seed 4 |
 
-Not met or not run: the input-budget case keeps its 56 LATE frames (known issue 6), `.ci/run` took
-23 min 31 s beside the release against an aim of about 20 minutes, and router1's margin to a stall
-is not known (known issue 1). Nothing has been measured on hardware.
+Not met or not run: tx_word_clk misses the 142.9 MHz aim on seed 4, the committed seed, at 140.35
+MHz in a path of release 1.3 (known issue 42); the margining is over its LUT and flip-flop budget
+(known issue 34); the receive link alone misses 167 MHz on one seed of four (known issue 35); the
+input-budget case keeps its 56 LATE frames (known issue 6); `.ci/run` took 33 min 32 s beside the
+release and eight seeds, against an aim of about 20 minutes. Nothing has been measured on
+hardware.
 
 ## Known issues
 
-1. Place and route: the release 1.3 netlist routes with router1 on all four seeds in 430 to 894 s,
-   but on each of three earlier netlists of the same design (runs/2026-12-21-pattern-memory.md),
-   one of them with the mask memories in LUT RAM, router1 stalled on one seed of four at 20 to 140 s
-   a thousand iterations, and seed 1 of the release netlist slowed to 80 s a thousand iterations
-   for a while. Router2 routed such a stalled placement in 212 s but missed rx_word_clk[1] (114.57
-   MHz) and left clk_core at 93.98 MHz, so it is not used. The margin to a stall is not known, and
-   a change of the netlist can bring one back. The first release 1.3 attempt (02ad9b2) did not
-   route at all, because of the RE mask's parallel blocked-PRB load
-   (runs/2026-12-21-pattern-routing.md). A per-carrier region floorplan stalls nextpnr 0.11.1's
-   static placer and is not used. On one placement of a pre-release netlist the receive link
-   reset, used as data in the deframer, set rx_word_clk[1] at 115.75 MHz.
+1. Place and route: the release 1.4 netlist routes with router1 on all eight seeds of the release
+   (seeds 1 to 8, release mode) in 259 to 558 s, with no stall; the slowest stretch ran at 30 s a
+   thousand iterations for about 3,000 iterations on seed 4 while the machine was loaded with the
+   other seven seeds and the tests (runs/2026-12-22-release-1.4.md). On each of three netlists of
+   release 1.3 (runs/2026-12-21-pattern-memory.md), one of them with the mask memories in LUT RAM,
+   router1 stalled on one seed of four at 20 to 140 s a thousand iterations, so a change of the
+   netlist can still bring a stall back. Router2 routed such a stalled placement in 212 s but missed
+   rx_word_clk[1] (114.57 MHz) and left clk_core at 93.98 MHz, so it is not used. A per-carrier
+   region floorplan stalls nextpnr 0.11.1's static placer and is not used. On one placement of a
+   pre-release netlist the receive link reset, used as data in the deframer, set rx_word_clk[1] at
+   115.75 MHz, and on one of release 1.4 its shared flop, placed across the device, set 108.68 MHz
+   before the link took a local copy (runs/2026-12-22-margining.md).
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
@@ -342,3 +345,7 @@ is not known (known issue 1). Nothing has been measured on hardware.
 41. A board reset shorter than a level-exchange round could let a link side take the levels while
     the source is loading them. The board reset comes from rst_n through a synchronizer and lasts
     far longer, so this is not reached.
+42. tx_word_clk misses the aim of 142.9 MHz on seed 4, the committed seed, at 140.35 MHz (it meets
+    its 125 MHz target). The path is release 1.3 logic, the read pointer of carrier 2's release
+    FIFO in the frame buffer (2.16 ns logic, 4.97 ns routing), and the other seven seeds reach
+    145.05 to 158.93 MHz. Release 1.3 reached 152.46 MHz on seed 4 with the same logic.
