@@ -86,5 +86,7 @@ file's new address decode (1.84 ns logic, 8.72 ns routing); on 34fe802 the lowes
 106.71 MHz, and that path was not changed.
 
 On 34fe802 every seed meets every clock, setup and hold, with clk_core at least 106.71 MHz and
-tx_word_clk at least 153.02 MHz. The release run repeats this netlist unless a later change moves
-it, and its record gives the final figures.
+tx_word_clk at least 153.02 MHz. The release netlist (c8f9756) differs from it in the level
+exchange's answer flag and link-side synchronizer, which a four-state run and a unit test asked
+for, and its placements differ with it. runs/2026-12-22-release-1.4.md gives its figures, with
+tx_word_clk at 140.35 MHz on seed 4 in a release 1.3 path.
