@@ -91,7 +91,7 @@ change only documents.
 | Check | Result | Source |
 |---|---|---|
 | `make test` | passed in 2790 s, seeds 1 to 8 and a CI run beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 33 min 32 s on 15 cores, beside the release and its eight seeds | commit c8f9756 |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 33 min 32 s on 15 cores beside the release and its eight seeds, and in 24 min 31 s alone on commit 41ea682 (documents changed only) | commit c8f9756, commit 41ea682 |
 | short-frame cases, bit for bit at the pins | 41 of 41 pass, 10 of them new | `make sim-ci` in the release run |
 | eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
 | eye cut by the range, clock loss on a trimmed link, lane stuck low, planted bit errors, code errors in normal operation, loopback of output link 0 into input link 1 | not found with the trim kept; exact within two slots with no host write; no pattern; counted exactly once each; counted on the right lane; four lanes locked error-free and four with no pattern | `ci_eye_cut`, `ci_trim_clock_loss`, `ci_prbs_errors`, `ci_lane_code_errors`, `ci_loopback` |
@@ -116,9 +116,9 @@ change only documents.
 Not met or not run: tx_word_clk misses the 142.9 MHz aim on seed 4, the committed seed, at 140.35
 MHz in a path of release 1.3 (known issue 42); the margining is over its LUT and flip-flop budget
 (known issue 34); the receive link alone misses 167 MHz on one seed of four (known issue 35); the
-input-budget case keeps its 56 LATE frames (known issue 6); `.ci/run` took 33 min 32 s beside the
-release and eight seeds, against an aim of about 20 minutes. Nothing has been measured on
-hardware.
+input-budget case keeps its 56 LATE frames (known issue 6); `.ci/run` took 24 min 31 s alone on
+this machine, against an aim of about 20 minutes, although one short-frame case moved into the
+full-size runs (known issue 43). Nothing has been measured on hardware.
 
 ## Known issues
 
@@ -349,3 +349,7 @@ hardware.
     its 125 MHz target). The path is release 1.3 logic, the read pointer of carrier 2's release
     FIFO in the frame buffer (2.16 ns logic, 4.97 ns routing), and the other seven seeds reach
     145.05 to 158.93 MHz. Release 1.3 reached 152.46 MHz on seed 4 with the same logic.
+43. CI (`.ci/run`) took 24 min 31 s alone from a fresh clone on this machine, against an aim of
+    about 20 minutes. The ten margining cases add about three minutes of parallel simulation,
+    `ci_fill_core_reset.yaml` moved into the full-size runs as `fill_core_reset.yaml`, and the
+    planted-fault stage, which runs a check per row after the cases, ends the run.
