@@ -405,6 +405,6 @@ Reset and reference
 rst_n is asynchronous and active low, with a pull-up. Any low level that reaches the reset
 synchronizer resets the board, so the board must keep the pin free of glitches. The core leaves
 reset two core cycles after rst_n is high and PLL A is locked, and the links follow after their
-clock start-up. The 25 MHz reference reaches both PLLs over general routing, so its jitter at the
-PLL inputs is not characterized (see the clock and reset plan). The input links may drift against
-the reference, and the testbench runs them at up to 100 ppm from it.
+clock start-up. The 25 MHz reference reaches PLL B on its dedicated path and PLL A over general
+routing, so its jitter at the PLL A input is not characterized (see the clock and reset plan). The
+input links may drift against the reference, and the testbench runs them at up to 100 ppm from it.
