@@ -680,8 +680,9 @@ sender that does not send it again loses two slots to one clock loss. Every slot
 whose codeblocks are not all selected fails as well, including one whose last codeblocks are still
 in the selector, because the store restarts at word 0 and the next input would overwrite them.
 
-A single code error inside a frame fails that frame's CRC check. Four code errors within 16
-characters on one lane count as a burst, which drops that lane's alignment and with it the link's.
+A single code error inside a frame fails that frame as a CRC error does, and counts in CODE_ERROR,
+not in CRC_ERROR. Four code errors (characters with a code or disparity error) within 16 characters
+on one lane count as a burst, which drops that lane's alignment and with it the link's.
 
 A codeblock frame that passes its CRC check but is not stored (it names another slot than the
 carrier's last accepted descriptor, its slot has failed or is complete, its index is not the expected
