@@ -329,11 +329,9 @@ full-size runs (known issue 43). Nothing has been measured on hardware.
     while clk_core is stopped stays held until the core clock returns, and the output links do not
     leave a PLL B lock loss while PLL A is also unlocked. A large trim also lengthens a link's start
     after each reset, by 256 ns a tap, up to 30 us for +116 taps.
-38. The lane checkers count code errors one per character that rx_lane flags. A burst of invalid
-    code groups can add one disparity error after it, which the host scripts allow, and a burst of
-    three or more can drop the lane's alignment, so ALIGN_LOSS is not checked after such bursts or
-    on links with an outage. A lane model that is stuck needs the eye model, because its edge falls
-    at any phase.
+38. The host scripts allow a lane one code error more than planted for each burst of invalid code
+    groups, and ALIGN_LOSS is not checked on a link whose case has a burst of three or an outage. A
+    lane model that is stuck needs the eye model, because its edge falls at any phase.
 39. The testbench's eye model has a fixed eye of 1,100 ps (or a per-lane width) with random bits
     outside it, and no jitter distribution, so the eye scan finds edges that are sharp to the tap.
     The chosen trims of `ci_eye_scan.yaml` are checked to within two taps of the model's centre.
