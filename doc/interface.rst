@@ -709,7 +709,9 @@ reference shows CLOCK_EVENTS bit 0 within two windows, while the board reset is 
 
 Accesses to any other address need clk_core. While it is stopped, a read of such an address
 returns the last value that the register file loaded (all ones while the board reset is held), and
-a write waits for the clock and is refused if the core is still in reset by then.
+a write waits for the clock and is refused if the core is still in reset by then. Make at most one
+such access while CLOCK_STATUS bit 3 reads 0, because a further access can cancel a waiting write,
+which is then neither applied nor flagged.
 
 Concurrent requests
 -------------------
