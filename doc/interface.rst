@@ -579,8 +579,10 @@ descriptors are ignored, and ALIGN_LOSS and IRQ_STATUS bit 3 count and flag the 
 held, its delays move to their trims, and each lane's checker compares the raw bits with PRBS-7.
 LINK_TEST_STATUS bit l reads 1 once the link has taken test mode. While it is set, the sender must
 send PRBS-7 on all eight lanes. When you clear the bit, the link moves its delays to the stored trims
-and realigns as after a lock loss. Its carriers are exact again within two slots of the sender's
-return to normal traffic, with no other host action.
+and realigns as after a lock loss. PRBS-7 that still arrives can make a lane align and lose it again,
+which ALIGN_LOSS counts, so return the sender to idle columns before you clear the bit. The link's
+carriers are exact again within two slots of the sender's return to normal traffic, with no other
+host action.
 
 LINK_TEST bit 4 + l puts output link l in test mode. The link enters and leaves test mode only
 between slots, when both channels are idle with no release pending and the last frame that each
@@ -659,7 +661,8 @@ To find the best trim of every lane of input link l, with a dwell of 65,536 bits
    centre becomes the lane's trim, the lower of the two middle taps for an even run and the lower
    run when two are equally wide. A lane without such a run is reported as not found and keeps its
    trim, because an eye cut by the range would give a centre up to a quarter of an eye off.
-#. Write the chosen trims, wait until LINK_TEST_STATUS bit 8 + l reads 1, and clear LINK_TEST bit l.
+#. Write the chosen trims and wait until LINK_TEST_STATUS bit 8 + l reads 1. Return the sender to
+   idle columns, then clear LINK_TEST bit l.
 
 The range of 128 taps (3.2 ns at 25 ps a tap) holds a whole eye of up to 1.2 ns at any phase. With
 the eight lanes scanned in parallel, a link takes about 20 ms. The output clock phase is scanned in
