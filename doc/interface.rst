@@ -226,6 +226,10 @@ Bit  Name            Set when
 A status of zero marks a good frame. Symbols outside [S, S + L) of a good slot and every symbol of a
 slot with C = 0 have npos = 0 and status zero.
 
+A frame whose writing has not begun at its release leaves at once as a frame without data (npos 0)
+with LATE, and its data is dropped. A frame that runs out of written words while it is sent goes on
+at its declared length with zeros from the first word not written, and with LATE.
+
 Frames at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
