@@ -665,11 +665,12 @@ channel busy at a frame's release             that frame sent whole when the cha
 ============================================  =======================================================
 
 A failed slot's frames that were complete before the failure go out unchanged, because they hold
-only bits of codeblocks that arrived intact. The frame being written is finished with zeros and marked
-aborted, and every later frame of the slot is sent on time with an empty status. The store drops the
-slot's remaining codeblocks. The link realigns on the comma columns on its own, and the carriers start
-again with the next descriptor, so they recover within two slots with no host action. No error on
-link 0 changes a bit of carriers 2 and 3, and the other way round.
+only bits of codeblocks that arrived intact. The frame being written is finished with zeros and
+marked ABORTED alone. Every later data frame of the slot, and every frame without data released
+after the failure, is sent on time with EMPTY and INPUT_ERROR. The store drops the slot's remaining
+codeblocks. The link realigns on the comma columns on its own, and the carriers start again with the
+next descriptor, so they recover within two slots with no host action. No error on link 0 changes a
+bit of carriers 2 and 3, and the other way round.
 
 A lost forwarded clock resets the rx domain, which clears the store and the event FIFO, so a held
 descriptor and the next slot's stored codeblocks are lost with it. When the reset comes after the
