@@ -578,15 +578,14 @@ Test modes
 ~~~~~~~~~~
 
 LINK_TEST bit l puts input link l in test mode. The link then acts on its carriers as a lock loss
-does: the slot in progress goes out as a marked empty slot, the rdy pins of its carriers fall,
-descriptors are ignored, and ALIGN_LOSS and IRQ_STATUS bit 3 count and flag the loss. Its lanes are
-held, its delays move to their trims, and each lane's checker compares the raw bits with PRBS-7.
-LINK_TEST_STATUS bit l reads 1 once the link has taken test mode. While it is set, the sender must
-send PRBS-7 on all eight lanes. When you clear the bit, the link moves its delays to the stored trims
-and realigns as after a lock loss. PRBS-7 that still arrives can make a lane align and lose it again,
-which ALIGN_LOSS counts, so return the sender to idle columns before you clear the bit. The link's
-carriers are exact again within two slots of the sender's return to normal traffic, with no other
-host action.
+does: an open slot fails, the rdy pins of its carriers fall, descriptors are ignored, and ALIGN_LOSS
+and IRQ_STATUS bit 3 count and flag the loss. Its lanes are held, its delays move to their trims,
+and each lane's checker compares the raw bits with PRBS-7. LINK_TEST_STATUS bit l reads 1 once the
+link has taken test mode. While it is set, the sender must send PRBS-7 on all eight lanes. When you
+clear the bit, the link moves its delays to the stored trims and realigns as after a lock loss.
+PRBS-7 that still arrives can make a lane align and lose it again, which ALIGN_LOSS counts, so
+return the sender to idle columns before you clear the bit. The link's carriers are exact again
+within two slots of the sender's return to normal traffic, with no other host action.
 
 LINK_TEST bit 4 + l puts output link l in test mode. The link enters and leaves test mode only
 between slots, when both channels are idle with no release pending and the last frame that each

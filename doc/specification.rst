@@ -637,14 +637,15 @@ it after the slot is bound, so it fails that slot and leaves the current one unt
 falls on the slot boundary. A CRC error in the held descriptor itself costs only the next slot, whose
 codeblocks then find no descriptor and are dropped.
 
-The receive link also reports an error that no open slot owns, with a tag that names no slot. Such
-an error is a frame that fails its check (a broken descriptor, for example), or an alignment loss,
-while the carrier has no open slot. An alignment loss can take a whole descriptor frame of the slot
-ahead. The core marks the slot that is not yet bound, which is the current one before the bind
-deadline and the next one after it. The mark sets INPUT_ERROR only if that slot goes out empty, so a
-slot that later binds a good descriptor is sent unchanged. A broken frame reaches only its own
-carrier, and an alignment loss reaches both carriers of the link. Note that a slot the sender leaves
-out after such an error also goes out with INPUT_ERROR.
+A slot is open from its descriptor until its last codeblock is stored. The receive link also reports
+an error that no open slot owns, with a tag that names no slot. Such an error is a frame that fails
+its check (a broken descriptor, for example), or an alignment loss, while the carrier has no open
+slot. An alignment loss can take a whole descriptor frame of the slot ahead. The core marks the slot
+that is not yet bound, which is the current one before the bind deadline and the next one after it.
+The mark sets INPUT_ERROR only if that slot goes out empty, so a slot that later binds a good
+descriptor is sent unchanged. A broken frame reaches only its own carrier, and an alignment loss
+reaches both carriers of the link. Note that a slot the sender leaves out after such an error also
+goes out with INPUT_ERROR.
 
 ============================================  =======================================================
 Event                                         Result
