@@ -96,13 +96,14 @@ Bytes       Field
             15 zero
 ==========  ======================================================================
 
-A descriptor is bad when a field is out of its range (bits 12 to 15 of bytes 30 and 31 included), when K' < 2 Zc or K' > K, when the fillers do
-not lie inside the buffer (fs + F > Ncb), when Ncb > N or when Ncb - F < 64. It is also bad when
-C > 0 and nPRB x 12 x layers x Qm exceeds 40,704 bits, with nPRB the number of bits set in the PRB
-bitmap (the symbol limit of the specification). At Qm = 10 this allows four layers over at most 84
-PRBs. A bad descriptor makes an empty slot with the bad-descriptor status and is counted in
-BAD_DESC. The symbol limit does not apply when C = 0, so a descriptor that keeps Qm = 10, four
-layers and all 106 PRBs with C = 0 is good, and its slot goes out with status zero.
+A descriptor is bad when a field is out of its range (bits 12 to 15 of bytes 30 and 31 included),
+when K' < 2 Zc or K' > K, when the fillers do not lie inside the buffer (fs + F > Ncb), when Ncb > N
+or when Ncb - F < 64. It is also bad when C > 0 and nPRB x 12 x layers x Qm exceeds 40,704 bits,
+with nPRB the number of bits set in the PRB bitmap (the symbol limit of the specification). At
+Qm = 10 this allows four layers over at most 84 PRBs. A descriptor that fails these checks makes an empty
+slot (status EMPTY and BAD_DESCRIPTOR) and is counted in BAD_DESC and SLOT_EMPTY, not in DESC_BOUND.
+The symbol limit does not apply when C = 0, so a descriptor that keeps Qm = 10, four layers and all
+106 PRBs with C = 0 is good, and its slot goes out with status zero.
 
 The selected patterns apply to this slot alone and come from the carrier's pattern tables (see
 Reserved resources). A descriptor that leaves bytes 30 and 31 at zero is rate-matched around the
@@ -210,8 +211,8 @@ The trailer's byte 0 is the frame status, and bytes 1 to 3 are zero.
 ===  ==============  =========================================================================
 Bit  Name            Set when
 ===  ==============  =========================================================================
-0    EMPTY           the slot has no data: no descriptor was bound, the slot failed, or the
-                     carrier is unconfigured (see Register map)
+0    EMPTY           the slot has no data: no descriptor was bound, the descriptor was bad,
+                     the slot failed, or the carrier is unconfigured (see Register map)
 1    INPUT_ERROR     the slot failed on its input link (CRC, code, alignment, clock, overflow,
                      missing codeblock)
 2    BAD_DESCRIPTOR  the slot's descriptor was bad
