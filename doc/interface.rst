@@ -192,8 +192,8 @@ an end column.
 Word   Content
 =====  ===================================================================================
 H0     byte 0 carrier, byte 1 symbol (0 to 13), byte 2 slot number, byte 3 zero
-H1     bits 15 to 0 frame number, byte 2 Qm (2 to 10), byte 3 layers (both zero in a frame without data)
-H2-H5  PRB bitmap, bit j of H2 is PRB j, bit j of H3 is PRB 32 + j and so on, zero without data
+H1     bits 15 to 0 frame number, byte 2 Qm (2 to 10), byte 3 layers (both zero when npos = 0)
+H2-H5  PRB bitmap, bit j of H2 is PRB j, bit j of H3 is PRB 32 + j and so on, zero when npos = 0
 H6     bits 15 to 0 npos, bits 31 to 16 ndw
 =====  ===================================================================================
 
