@@ -57,7 +57,8 @@ For Qm of 8 or less every descriptor meets it. At Qm = 10 you can send up to thr
 PRB set and four layers over at most 84 PRBs (40,320 bits). A descriptor with C > 0 beyond the limit
 is a bad descriptor, so its slot goes out empty with BAD_DESCRIPTOR and is counted. A slot with
 C = 0 has no data, so the limit does not apply to it, whatever its Qm, layers and PRB bitmap hold.
-Such a slot goes out with status zero and is not counted. The limit is derived under Timing.
+Such a slot goes out with status zero and is counted in DESC_BOUND alone. The limit is derived
+under Timing.
 
 Qm can change from one slot to the next on every carrier, and the two carriers of a link can use
 different values. Each slot takes its Qm from its own descriptor, so no idle slot is needed between
