@@ -11,6 +11,7 @@ module carrier_core
   input  logic            bind_deadline,
   input  logic            sym_tick,
   input  logic [3:0]      sym_index,
+  input  logic            sym_second,
   input  logic            sym_flush,
   input  crs_cfg_t        crs_cfg,
   input  logic            configured,
@@ -47,7 +48,8 @@ module carrier_core
   // Register the shared slot timing in each carrier. The keep stops synthesis
   // from merging the four copies back into one register that fans out across
   // the device, which was the core clock's critical path.
-  logic       timing_slot_start, timing_bind_deadline, timing_sym_tick, timing_sym_flush;
+  logic       timing_slot_start, timing_bind_deadline, timing_sym_tick, timing_sym_second;
+  logic       timing_sym_flush;
   logic [3:0] timing_sym_index;
 
   (* keep *)
@@ -57,12 +59,14 @@ module carrier_core
       timing_bind_deadline <= 1'b0;
       timing_sym_tick      <= 1'b0;
       timing_sym_index     <= '0;
+      timing_sym_second    <= 1'b0;
       timing_sym_flush     <= 1'b0;
     end else begin
       timing_slot_start    <= slot_start;
       timing_bind_deadline <= bind_deadline;
       timing_sym_tick      <= sym_tick;
       timing_sym_index     <= sym_index;
+      timing_sym_second    <= sym_second;
       timing_sym_flush     <= sym_flush;
     end
 
@@ -94,7 +98,7 @@ module carrier_core
   logic            cb_valid, cb_ready, cb_done;
   logic [12:0]     cb_base;
   logic [14:0]     cb_ncbp;
-  logic            dp_fail;
+  logic            dp_fail, dp_fail_input;
   logic            abort;
   logic [7:0]      abort_status_in;
   logic [9:0]      abort_frame;
@@ -108,7 +112,7 @@ module carrier_core
     .link_xrst(local_link_xrst),
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
-    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail,
+    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail, .dp_fail_input,
     .abort, .abort_status(abort_status_in), .abort_frame, .abort_slot,
     .events(control_events)
   );
@@ -118,6 +122,7 @@ module carrier_core
   logic [1:0]       entry_valid;
   logic [1:0]       entry_free;
   logic [1:0]       entry_abandon;
+  logic [1:0]       entry_cut;
   logic [1:0]       entry_aborted;
   logic [1:0][7:0]  abort_status;
   logic             push_ptr, head_ptr;
@@ -129,6 +134,7 @@ module carrier_core
   logic [1:0][5:0]  nmask;
   logic [1:0][10:0] ndw;
   logic             too_few_fail;
+  logic             bound;
   logic             frame_late;
 
   assign push = ctx_valid && ctx_ready;
@@ -173,15 +179,24 @@ module carrier_core
     end
 
   // Apply aborts by tag and give up contexts left unfinished at their last release
+  // A last release that a re-acquisition issues at once cuts the slot, which is no input error.
+  logic finish_flush;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) finish_flush <= 1'b0;
+    else     finish_flush <= timing_sym_flush;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       entry_abandon <= '0;
+      entry_cut     <= '0;
       entry_aborted <= '0;
       abort_status  <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         if (push && push_ptr == 1'(e)) begin
           entry_abandon[e] <= 1'b0;
+          entry_cut[e]     <= 1'b0;
           entry_aborted[e] <= 1'b0;
         end else begin
           if (abort && entry_valid[e] && entry[e].frame == abort_frame && entry[e].slot == abort_slot) begin
@@ -189,8 +204,10 @@ module carrier_core
             entry_aborted[e] <= 1'b1;
             abort_status[e]  <= abort_status_in;
           end
-          if (release_finish[e] && !(write_done[e] && feed_done[e]))
+          if (release_finish[e] && !(write_done[e] && feed_done[e])) begin
             entry_abandon[e] <= 1'b1;
+            entry_cut[e]     <= finish_flush;
+          end
 
           // Fail a slot whose codeblocks are not all selected when the receive side resets,
           // because the store restarts at word 0 and overwrites them.
@@ -253,9 +270,9 @@ module carrier_core
   re_mapper mapper (
     .clk, .rst,
     .ctx_entry(entry), .fill_we, .fill_addr, .fill_data,
-    .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
-    .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw, .feed_done, .too_few_fail,
-    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .abort, .cb_done, .dp_fail,
+    .entry_valid, .entry_free, .entry_abandon, .entry_cut, .entry_aborted,
+    .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw, .feed_done, .too_few_fail, .bound,
+    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .abort, .cb_done, .dp_fail, .dp_fail_input,
     .job_valid, .job_ready, .job_base, .job_ncbp, .job_k0p, .job_row_step, .job_groups, .job_qm,
     .flush, .job_done
   );
@@ -274,7 +291,7 @@ module carrier_core
   // Write and release symbol frames
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
     .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
-    .sym_flush(timing_sym_flush),
+    .sym_second(timing_sym_second), .sym_flush(timing_sym_flush),
     .ctx_entry(entry), .fill_we, .fill_addr, .fill_data,
     .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
     .abort_status,
@@ -286,10 +303,26 @@ module carrier_core
   );
 
   // Merge events
+  // A datapath event that meets slot control's event of the same counter is paid a cycle later.
+  logic owed_bad_desc, owed_slot_empty, owed_desc_bound;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      owed_bad_desc   <= 1'b0;
+      owed_slot_empty <= 1'b0;
+      owed_desc_bound <= 1'b0;
+    end else begin
+      owed_bad_desc   <= control_events.bad_desc && too_few_fail;
+      owed_slot_empty <= control_events.slot_empty && too_few_fail;
+      owed_desc_bound <= control_events.desc_bound && bound;
+    end
+
   always_comb begin
     events            = control_events;
     events.frame_late = frame_late;
-    events.bad_desc   = control_events.bad_desc | too_few_fail;
+    events.bad_desc   = control_events.bad_desc | too_few_fail | owed_bad_desc;
+    events.slot_empty = control_events.slot_empty | too_few_fail | owed_slot_empty;
+    events.desc_bound = control_events.desc_bound | bound | owed_desc_bound;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module frame_writer
   input  logic             tx_xrst,
   input  logic             sym_tick,
   input  logic [3:0]       sym_index,
+  input  logic             sym_second,
   input  logic             sym_flush,
 
   input  slot_ctx_t [1:0]  ctx_entry,
@@ -71,25 +72,35 @@ module frame_writer
   logic [13:0] released [2];
 
   slot_ctx_t   wctx, rctx;
+  logic        re;
 
+  // Release the older slot's context, or the newer one's while both slots have releases to come
+  assign re   = rp ^ sym_second;
   assign wctx = ctx_entry[wp];
-  assign rctx = ctx_entry[rp];
+  assign rctx = ctx_entry[re];
 
   // Detect a tick for the released context
   logic tick_hits;
   logic tick_writer;
   logic released_now;
   logic slot_free;
+  logic older_waiting;
   logic claim_ready;
 
-  assign tick_hits    = sym_tick && entry_valid[rp] && !release_done[rp];
-  logic [13:0] writer_released, release_claimed;
+  assign tick_hits    = sym_tick && entry_valid[re] && !release_done[re];
+  logic [13:0] writer_released, release_claimed, older_claimed, older_released;
 
   assign writer_released = released[wp];
-  assign release_claimed = claimed[rp];
-  assign tick_writer     = tick_hits && rp == wp && sym_index == symbol;
+  assign release_claimed = claimed[re];
+  assign tick_writer     = tick_hits && re == wp && sym_index == symbol;
   assign released_now    = writer_released[symbol] || tick_writer;
   assign slot_free    = (3'(claim_count - fb_frames_done) < 3'd2);
+
+  // Claim no frame of the newer slot while the older one still has claimed frames to release,
+  // because the transmit link reads the claimed frames in claim order.
+  assign older_claimed  = claimed[rp];
+  assign older_released = released[rp];
+  assign older_waiting  = rp != wp && (older_claimed & ~older_released) != '0;
 
   // Look up the release and the free frame slots a cycle ahead of the claim
   // This keeps the symbol lookup and the slot count off the claim, which was the core clock's
@@ -98,7 +109,8 @@ module frame_writer
   // the claim, so only a tick of the current cycle remains to be checked.
   always_ff @(posedge clk or posedge rst)
     if (rst) claim_ready <= 1'b0;
-    else     claim_ready <= state == W_FRAME && !released_now && slot_free && !tx_xrst;
+    else     claim_ready <= state == W_FRAME && !released_now && slot_free && !older_waiting &&
+                            !tx_xrst;
 
   // Scatter one symbol
   logic        scatter_start, scatter_write, scatter_stop, scatter_done;
@@ -334,8 +346,8 @@ module frame_writer
     if (!tick_hits)                           entry_status = STATUS_NO_CONTEXT;
     else if (release_claimed[sym_index])      entry_kind   = sym_flush ? KIND_DISCARD : KIND_BUFFERED;
     else if (!rctx.has_data)                  entry_status = rctx.status;
-    else if (entry_aborted[rp])               entry_status = abort_status[rp];
-    else if (counted[rp] && too_few_res[rp])  entry_status = STATUS_BAD_SLOT;
+    else if (entry_aborted[re])               entry_status = abort_status[re];
+    else if (counted[re] && too_few_res[re])  entry_status = STATUS_BAD_SLOT;
     else if (rctx.c == '0 || !in_allocation)  entry_status = '0;
     else if (!sym_flush) begin
       entry_status = STATUS_LATE_BIT;
@@ -371,9 +383,9 @@ module frame_writer
         if (entry_free[e]) release_done[e] <= 1'b0;
 
       if (tick_hits && sym_index == 4'(SYMBOLS - 1)) begin
-        release_done[rp]   <= 1'b1;
-        release_finish[rp] <= 1'b1;
-        rp                 <= ~rp;
+        release_done[re]   <= 1'b1;
+        release_finish[re] <= 1'b1;
+        rp                 <= ~re;
       end
     end
 
@@ -389,7 +401,7 @@ module frame_writer
         for (int k = 0; k < SYMBOLS; k++) begin
           if (entry_free[e])
             released[e][k] <= 1'b0;
-          else if (tick_hits && rp == 1'(e) && sym_index == 4'(k))
+          else if (tick_hits && re == 1'(e) && sym_index == 4'(k))
             released[e][k] <= 1'b1;
           if (entry_free[e] || tx_xrst)
             claimed[e][k] <= 1'b0;
@@ -403,7 +415,7 @@ module frame_writer
   logic claim_direct, claim_direct_before;
 
   assign claim_direct = state == W_FRAME && !entry_abandon[wp] && !released_now && slot_free &&
-                        !tx_xrst;
+                        !older_waiting && !tx_xrst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -414,6 +426,10 @@ module frame_writer
         $error("frame_writer: claim of symbol %0d while released or without a free slot", symbol);
       if (claim_direct && claim_direct_before && !claim)
         $error("frame_writer: claim of symbol %0d held back for a second cycle", symbol);
+      if (sym_tick && !tick_hits)
+        $error("frame_writer: release of symbol %0d finds no context", sym_index);
+      if (tick_hits && sym_index == 4'(SYMBOLS - 1) && sym_second)
+        $error("frame_writer: the newer slot ends its releases before the older one");
       if (state == W_PAD && at_last_word != (word_index == frame_length - 11'd1))
         $error("frame_writer: last-word flag %0d at word %0d of %0d", at_last_word, word_index,
                frame_length);

@@ -13,6 +13,7 @@ module re_mapper
   input  logic [1:0]       entry_valid,
   input  logic [1:0]       entry_free,
   input  logic [1:0]       entry_abandon,
+  input  logic [1:0]       entry_cut,
   input  logic [1:0]       entry_aborted,
   output logic [1:0]       counted,
   output logic [1:0]       too_few_res,
@@ -22,6 +23,7 @@ module re_mapper
   output logic [1:0][10:0] ndw,
   output logic [1:0]       feed_done,
   output logic             too_few_fail,
+  output logic             bound,
 
   input  logic             cb_valid,
   output logic             cb_ready,
@@ -30,6 +32,7 @@ module re_mapper
   input  logic             abort,
   output logic             cb_done,
   output logic             dp_fail,
+  output logic             dp_fail_input,
 
   output logic             job_valid,
   input  logic             job_ready,
@@ -130,7 +133,7 @@ module re_mapper
   logic [2:0]  scan_dc_mod6;
 
   re_mask scan (
-    .clk, .rst, .start(scan_start), .symbol(scan_symbol), .ctx(cctx),
+    .clk, .rst, .start(scan_start), .stop(1'b0), .symbol(scan_symbol), .ctx(cctx),
     .fill_we, .fill_addr, .fill_data,
     .dc_mod6(scan_dc_mod6), .step(1'b1), .out_valid(scan_valid), .out_alloc(scan_alloc),
     .out_mask(scan_mask), .out_last(scan_last)
@@ -209,16 +212,21 @@ module re_mapper
       cp          <= 1'b0;
       counted     <= '0;
       too_few_res <= '0;
+      bound       <= 1'b0;
     end else begin
+      bound <= 1'b0;
+
       for (int e = 0; e < 2; e++)
         if (entry_free[e]) counted[e] <= 1'b0;
 
       case (count_state)
         C_IDLE:
           if (entry_valid[cp] && !counted[cp]) begin
+            // Count a bound descriptor once its REs are known, because one with Q below C is bad
             if (skip_count) begin
               counted[cp]     <= 1'b1;
               too_few_res[cp] <= 1'b0;
+              bound           <= cctx.has_data;
               cp              <= ~cp;
             end else begin
               count_state <= C_MOD6;
@@ -249,6 +257,7 @@ module re_mapper
         C_DONE: begin
           counted[cp]     <= 1'b1;
           too_few_res[cp] <= (q_total < 15'(cctx.c));
+          bound           <= !(q_total < 15'(cctx.c));
           cp              <= ~cp;
           count_state     <= C_IDLE;
         end
@@ -409,10 +418,12 @@ module re_mapper
       flushed      <= 1'b0;
       flush        <= 1'b0;
       dp_fail      <= 1'b0;
+      dp_fail_input <= 1'b0;
       too_few_fail <= 1'b0;
     end else begin
       flush        <= 1'b0;
       dp_fail      <= 1'b0;
+      dp_fail_input <= 1'b0;
       too_few_fail <= 1'b0;
       outstanding  <= outstanding + 7'(pop) - 7'(cb_done);
 
@@ -429,6 +440,7 @@ module re_mapper
               fp            <= ~fp;
             end else if (entry_abandon[fp]) begin
               dp_fail       <= 1'b1;
+              dp_fail_input <= !entry_cut[fp];
               feed_done[fp] <= 1'b1;
               fp            <= ~fp;
             end else if (counted[fp]) begin
@@ -444,8 +456,9 @@ module re_mapper
           end
         F_POP:
           if (entry_abandon[fp]) begin
-            dp_fail    <= !entry_aborted[fp];
-            feed_state <= F_DRAIN;
+            dp_fail       <= !entry_aborted[fp];
+            dp_fail_input <= !entry_aborted[fp] && !entry_cut[fp];
+            feed_state    <= F_DRAIN;
           end else if (pop) begin
             popped <= popped + 7'd1;
             if (popped + 7'd1 == fctx.c) feed_state <= F_DRAIN;

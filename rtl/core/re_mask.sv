@@ -6,6 +6,7 @@ module re_mask
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
+  input  logic        stop,
   input  logic [3:0]  symbol,
   input  slot_ctx_t   ctx,
   input  logic        fill_we,
@@ -132,6 +133,10 @@ module re_mask
       running    <= 1'b0;
       prb_index  <= '0;
       prb_next   <= 7'd1;
+    end else if (stop) begin
+      // End the scan of an abandoned symbol at once, because its bank may be refilled next
+      load_count <= '0;
+      running    <= 1'b0;
     end else if (load_count != '0) begin
       load_count <= (load_count == LOAD_LAST) ? 4'd0 : load_count + 4'd1;
       running    <= (load_count == LOAD_LAST);

@@ -56,7 +56,8 @@ module scatter
   logic [11:0] scan_mask;
 
   re_mask scan (
-    .clk, .rst, .start(scan_start), .symbol, .ctx, .fill_we, .fill_addr, .fill_data, .dc_mod6,
+    .clk, .rst, .start(scan_start), .stop, .symbol, .ctx, .fill_we, .fill_addr, .fill_data,
+    .dc_mod6,
     .step(scan_step),
     .out_valid(scan_valid), .out_alloc(scan_alloc), .out_mask(scan_mask), .out_last(scan_last)
   );

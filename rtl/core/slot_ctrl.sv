@@ -29,6 +29,7 @@ module slot_ctrl
   output logic [14:0]     cb_ncbp,
   input  logic            cb_done,
   input  logic            dp_fail,
+  input  logic            dp_fail_input,
   /* verilator lint_off SYMRSVDWORD */
   output logic            abort,
   /* verilator lint_on SYMRSVDWORD */
@@ -200,7 +201,7 @@ module slot_ctrl
     desc_mismatch  = 1'b0;
 
     if (decide_now) begin
-      if (link_xrst || !started || desc.slot > 4'd9 || (desc_bad && !count_valid)) begin
+      if (link_xrst || !started || desc.slot > 4'd9) begin
         desc_drop = 1'b1;
       end else if (!count_valid) begin
         desc_set_count = 1'b1;
@@ -251,6 +252,7 @@ module slot_ctrl
   logic        fail_head;
   logic [13:0] abort_tag;
   logic        ctx_is_err, ctx_is_head;
+  logic        ctx_abort;
 
   // A datapath give-up while older slots still hold popped codeblocks concerns one of those
   // slots, whose codeblocks are all presented, so it is ignored.
@@ -262,6 +264,8 @@ module slot_ctrl
   assign fail_head   = xrst_abort || dp_abandon || (err_hit && head_exists && err_index == head[1:0]);
   assign ctx_is_err  = {ctx.frame, ctx.slot} == {err_frame, err_slot};
   assign ctx_is_head = {ctx.frame, ctx.slot} == live_tag[head[1:0]];
+  assign ctx_abort   = ctx_valid && !ctx_ready &&
+                       ((err_hit && ctx_is_err) || (xrst_abort && ctx_is_head));
 
   assign offset_next = (linear_desc >= linear_cur) ? linear_desc - linear_cur
                                                    : linear_desc + 14'(SLOT_NUMBERS) - linear_cur;
@@ -554,8 +558,7 @@ module slot_ctrl
         ctx.lte_rbs   <= crs_cfg.lte_rbs;
         ctx.lte_dc    <= crs_cfg.lte_dc;
         ctx.bank      <= pattern_current;
-      end else if (ctx_valid && !ctx_ready &&
-                   ((err_hit && ctx_is_err) || (xrst_abort && ctx_is_head))) begin
+      end else if (ctx_abort) begin
         // The datapath has not taken this context yet and would miss the abort, so the
         // failure is written into the waiting context instead.
         ctx.has_data <= 1'b0;
@@ -814,11 +817,13 @@ module slot_ctrl
       end
 
       events              <= '0;
-      events.desc_bound   <= push_desc && desc_data;
+      // The datapath counts a bound descriptor once its REs are known, and here only one whose
+      // context fails before the datapath takes it.
+      events.desc_bound   <= ctx_abort && ctx.has_data;
       events.desc_dropped <= desc_drop;
       events.cb_dropped   <= pass_drop || retract;
       events.slot_empty   <= push_empty || (push_desc && !desc_data);
-      events.slot_error   <= abort_now || dp_abandon;
+      events.slot_error   <= abort_now || (dp_abandon && dp_fail_input);
       events.bad_desc     <= pop && !link_xrst && beat_type == BEAT_DESC_HDR && beat[14];
       events.crc_error    <= err_now && err_cause == CAUSE_CRC;
       events.overflow     <= err_now && err_cause == CAUSE_OVERFLOW;

@@ -12,6 +12,7 @@ module slot_timer
   output logic        bind_deadline,
   output logic        sym_tick,
   output logic [3:0]  sym_index,
+  output logic        sym_second,
   output logic        sym_flush,
   output logic        locked,
   output logic        strobe_missing,
@@ -56,6 +57,7 @@ module slot_timer
   logic        rel_deadline [2];
   logic [3:0]  rel_index    [2];
   logic [14:0] rel_remain   [2];
+  logic        rel_held     [2];
   logic        alloc;
 
   // flush copies of the counters at a re-acquisition, older slot first
@@ -63,6 +65,8 @@ module slot_timer
   logic        flush_deadline [2];
   logic [3:0]  flush_index    [2];
   logic        flush_busy;
+  logic        flush_issue;
+  logic [1:0]  flush_wait;
   logic        start_pending;
 
   assign flush_busy = flush_valid[0] | flush_valid[1];
@@ -143,7 +147,8 @@ module slot_timer
   // pick the next flushed event
   logic flush_sel;
 
-  assign flush_sel = flush_valid[0] ? 1'b0 : 1'b1;
+  assign flush_sel   = flush_valid[0] ? 1'b0 : 1'b1;
+  assign flush_issue = flush_busy && !reacq && flush_wait == '0;
 
   // run the counters
   logic new_slot;
@@ -158,20 +163,27 @@ module slot_timer
         rel_deadline[i] <= 1'b0;
         rel_index[i]    <= '0;
         rel_remain[i]   <= '0;
+        rel_held[i]     <= 1'b0;
       end
     end else begin
       for (int i = 0; i < 2; i++)
         if (rel_active[i] && rel_remain[i] != '0) rel_remain[i] <= rel_remain[i] - 15'd1;
 
+      // Mark an event held back a cycle by the other slot's, and take the cycle off its next gap
+      // so that the slot's later events stay timed from its own start.
+      for (int i = 0; i < 2; i++)
+        if (fire && fire_sel == 1'(i)) rel_held[i] <= 1'b0;
+        else if (fire && due[i])       rel_held[i] <= 1'b1;
+
       if (fire) begin
         if (rel_deadline[fire_sel]) begin
           rel_deadline[fire_sel] <= 1'b0;
-          rel_remain[fire_sel]   <= 15'd15;
+          rel_remain[fire_sel]   <= 15'd15 - 15'(rel_held[fire_sel]);
         end else if (rel_index[fire_sel] == 4'd13) begin
           rel_active[fire_sel] <= 1'b0;
         end else begin
           rel_index[fire_sel]  <= rel_index[fire_sel] + 4'd1;
-          rel_remain[fire_sel] <= symbol_gap(rel_index[fire_sel] + 4'd1);
+          rel_remain[fire_sel] <= symbol_gap(rel_index[fire_sel] + 4'd1) - 15'(rel_held[fire_sel]);
         end
       end
 
@@ -187,14 +199,18 @@ module slot_timer
         rel_deadline[alloc] <= 1'b1;
         rel_index[alloc]    <= '0;
         rel_remain[alloc]   <= 15'(r0 - 16'd17);
+        rel_held[alloc]     <= 1'b0;
         alloc               <= ~alloc;
       end
     end
 
   // drain the slots in flight at a re-acquisition, then start the new slot
+  // A flushed bind deadline is followed by three idle cycles, so that the empty context it makes
+  // reaches the frame writers before the slot's first release.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       start_pending <= 1'b0;
+      flush_wait    <= '0;
       for (int j = 0; j < 2; j++) begin
         flush_valid[j]    <= 1'b0;
         flush_deadline[j] <= 1'b0;
@@ -202,6 +218,7 @@ module slot_timer
       end
     end else if (reacq) begin
       start_pending     <= 1'b1;
+      flush_wait        <= '0;
       flush_valid[0]    <= rel_active[older];
       flush_deadline[0] <= rel_deadline[older];
       flush_index[0]    <= rel_index[older];
@@ -209,9 +226,12 @@ module slot_timer
       flush_deadline[1] <= rel_deadline[~older];
       flush_index[1]    <= rel_index[~older];
     end else if (flush_busy) begin
-      if (flush_deadline[flush_sel])
+      if (flush_wait != '0) begin
+        flush_wait <= flush_wait - 2'd1;
+      end else if (flush_deadline[flush_sel]) begin
         flush_deadline[flush_sel] <= 1'b0;
-      else if (flush_index[flush_sel] == 4'd13)
+        flush_wait                <= 2'd3;
+      end else if (flush_index[flush_sel] == 4'd13)
         flush_valid[flush_sel] <= 1'b0;
       else
         flush_index[flush_sel] <= flush_index[flush_sel] + 4'd1;
@@ -226,6 +246,7 @@ module slot_timer
       bind_deadline  <= 1'b0;
       sym_tick       <= 1'b0;
       sym_index      <= '0;
+      sym_second     <= 1'b0;
       sym_flush      <= 1'b0;
       strobe_missing <= 1'b0;
       strobe_stray   <= 1'b0;
@@ -237,9 +258,13 @@ module slot_timer
       reacquire      <= reacq;
       bind_deadline  <= 1'b0;
       sym_tick       <= 1'b0;
-      sym_flush      <= flush_busy && !reacq;
+      sym_second     <= 1'b0;
+      sym_flush      <= flush_issue;
 
-      if (flush_busy && !reacq) begin
+      // Flag a release of the newer slot while the older one still has releases to come, so that
+      // each carrier releases the right context when two slots' releases interleave. Flushed
+      // events drain the older slot first.
+      if (flush_issue) begin
         bind_deadline <= flush_deadline[flush_sel];
         sym_tick      <= !flush_deadline[flush_sel];
         sym_index     <= flush_index[flush_sel];
@@ -247,6 +272,7 @@ module slot_timer
         bind_deadline <= rel_deadline[fire_sel];
         sym_tick      <= !rel_deadline[fire_sel];
         sym_index     <= rel_index[fire_sel];
+        sym_second    <= fire_sel != older && rel_active[older];
       end
     end
 

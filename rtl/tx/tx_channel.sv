@@ -45,6 +45,8 @@ module tx_channel
   logic [11:0] frame_base, available, mask_end;
   logic [31:0] word, synth_word, trailer_word, next_word, emit_word;
   logic        is_last, written, slot_closed;
+  logic        open_valid;
+  logic [13:0] open_tag;
   logic [31:0] crc, crc_data;
   logic [2:0]  crc_bytes;
 
@@ -72,8 +74,9 @@ module tx_channel
   assign take = step && state == IDLE && pending && !buffer_rst;
   assign rel_rready = take;
 
-  // A slot is closed once the frame of its symbol 13 has ended, and the link counts as
-  // between slots until its first frame after a reset. The entry flag is the unfiltered one,
+  // A slot is closed once the frame of its symbol 13 has ended, unless a later slot's symbol 0
+  // has already been sent, which happens when two slots' releases interleave. The link counts
+  // as between slots until its first frame after a reset. The entry flag is the unfiltered one,
   // so an entry that waits for a discarded frame keeps the channel busy.
   assign between_slots = state == IDLE && !queued && slot_closed;
 
@@ -209,10 +212,14 @@ module tx_channel
       late_pulse <= 1'b0;
       frame_done <= 1'b0;
       slot_closed <= 1'b1;
+      open_valid <= 1'b0;
+      open_tag <= '0;
     end else begin
       fb_re <= 1'b0;
       late_pulse <= 1'b0;
       frame_done <= 1'b0;
+      if (buffer_rst)
+        open_valid <= 1'b0;
 
       if (step) begin
         case (state)
@@ -290,7 +297,12 @@ module tx_channel
             state <= GAP;
             gap_done <= 1'b0;
             frame_done <= 1'b1;
-            slot_closed <= entry_symbol == 4'd13;
+            slot_closed <= entry_symbol == 4'd13 &&
+                           (!open_valid || {entry_frame, entry_slot} == open_tag);
+            if (entry_symbol == 4'd0) begin
+              open_valid <= 1'b1;
+              open_tag <= {entry_frame, entry_slot};
+            end
           end
 
           default: begin

@@ -41,7 +41,7 @@ module tb_re_mask;
   logic [11:0] out_mask;
 
   re_mask dut (
-    .clk, .rst, .start, .symbol, .ctx, .dc_mod6, .step, .fill_we, .fill_addr, .fill_data,
+    .clk, .rst, .start, .stop(1'b0), .symbol, .ctx, .dc_mod6, .step, .fill_we, .fill_addr, .fill_data,
     .out_valid, .out_alloc, .out_mask, .out_last
   );
 

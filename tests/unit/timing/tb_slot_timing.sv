@@ -24,13 +24,13 @@ module tb_slot_timing;
 
   initial if ($value$plusargs("r0=%d", r0)) $display("R0 %0d cycles", r0);
   logic [15:0] window = 16'(WINDOW_DEFAULT);
-  logic        slot_start, bind_deadline, sym_tick, sym_flush, locked;
+  logic        slot_start, bind_deadline, sym_tick, sym_second, sym_flush, locked;
   logic [3:0]  sym_index;
   logic        strobe_missing, strobe_stray, reacquire;
 
   slot_timer timer (
     .clk, .rst, .strobe_in, .r0, .window, .slot_start, .bind_deadline, .sym_tick, .sym_index,
-    .sym_flush, .locked, .strobe_missing, .strobe_stray, .reacquire
+    .sym_second, .sym_flush, .locked, .strobe_missing, .strobe_stray, .reacquire
   );
 
   crs_cfg_t        crs_cfg = '0;
@@ -56,7 +56,7 @@ module tb_slot_timing;
     .clk, .rst, .slot_start, .bind_deadline, .crs_cfg, .configured(1'b1), .link_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
-    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail,
+    .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail, .dp_fail_input(dp_fail),
     .abort, .abort_status, .abort_frame, .abort_slot, .events
   );
 
@@ -311,7 +311,8 @@ module tb_slot_timing;
   int error_total = 0, bad_total = 0, crc_total = 0;
 
   always @(posedge clk) if (!rst) begin
-    bound_total        += int'(events.desc_bound);
+    // Stand in for the datapath, which counts each context with data that it takes
+    bound_total        += int'(events.desc_bound) + int'(ctx_valid && ctx_ready && ctx.has_data);
     dropped_desc_total += int'(events.desc_dropped);
     cb_dropped_total   += int'(events.cb_dropped);
     empty_total        += int'(events.slot_empty);
