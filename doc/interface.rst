@@ -100,8 +100,8 @@ A descriptor is bad when a field is out of its range (bits 12 to 15 of bytes 30 
 when K' < 2 Zc or K' > K, when the fillers do not lie inside the buffer (fs + F > Ncb), when Ncb > N
 or when Ncb - F < 64. It is also bad when C > 0 and nPRB x 12 x layers x Qm exceeds 40,704 bits,
 with nPRB the number of bits set in the PRB bitmap (the symbol limit of the specification). At
-Qm = 10 this allows four layers over at most 84 PRBs. A descriptor that fails these checks makes an empty
-slot (status EMPTY and BAD_DESCRIPTOR) and is counted in BAD_DESC and SLOT_EMPTY, not in DESC_BOUND.
+Qm = 10 this allows four layers over at most 84 PRBs. A bad descriptor makes an empty slot (status EMPTY and
+BAD_DESCRIPTOR) and is counted in BAD_DESC and SLOT_EMPTY, not in DESC_BOUND.
 The symbol limit does not apply when C = 0, so a descriptor that keeps Qm = 10, four layers and all
 106 PRBs with C = 0 is good, and its slot goes out with status zero.
 

@@ -324,7 +324,10 @@ wait for phase 0 of the channel's five-cycle column             0 to 32 ns
 
 The slot timer counts fixed numbers of core cycles from the captured strobe. It issues at most one
 event a cycle, and because WINDOW stays below 6,000 cycles the bind deadline of a slot never falls
-in the cycle of symbol 13 of the slot before, so no event waits. The frame writer pushes the release entry in the
+in the cycle of symbol 13 of the slot before, so no event waits while R0 stays the same. After R0
+has been lowered by 6,300 cycles or more, an event of the new slot can fall in the cycle of one of
+the slot before. It then follows one cycle later, which moves that release by 11.1 ns, and the
+slot's later events keep their times. The frame writer pushes the release entry in the
 cycle after the tick, into a FIFO that never fills. After the first word-clock edge the push passes
 a fixed path of two synchronizer flops, the registered empty flag, the output register and the
 channel's pending flag, and the channel then starts the frame at its next column. Every column start
@@ -543,9 +546,16 @@ the window, the slot keeps the expected time and a missing strobe is counted. A 
 each one period (within the window) after the previous one, show that the strobe has moved, and the
 third sets the new phase and counts a reacquisition. Every slot's bind deadline (R0 - 16 cycles) and
 releases are timed from that slot's own start, also when they fall after the next slot has started.
+After R0 has been lowered by more than about 6,300 cycles, the releases of the two slots interleave.
+Each release names its slot, so every frame leaves in release order with its own slot's numbers and
+data. The transmit link reads the symbol buffer in the order the frames were written, so the frame
+writer begins a frame of the newer slot only once every written frame of the older slot has been
+released.
 WINDOW must stay below 6,000 cycles and below R0 - 16, so that a slot's deadline and releases never
 pass each other. The one exception is a reacquisition. The deadlines and releases still pending for
-earlier slots are then issued at once, one a core cycle, before the new slot starts.
+earlier slots are then issued at once, one a core cycle, before the new slot starts. Three idle
+cycles follow each such bind deadline, so that the empty context of a slot without a descriptor is
+in place for its releases.
 
 Reacquisition
 ~~~~~~~~~~~~~
@@ -556,7 +566,8 @@ When the frame writer has already claimed the frame in the symbol buffer, the tr
 short frame instead and drops the buffered one once the writer has finished it. Frames that read the
 buffer wait for that. The writer gives up the cut slot at its symbol 13 release, so it finishes a
 frame still being written with zeros and ABORTED within 1,322 core cycles (14.7 us). The frame in
-flight at the reacquisition is sent whole, with ABORTED when its data was still being written.
+flight at the reacquisition is sent whole, with ABORTED when its data was still being written. A cut
+slot is no input error, so it is not counted in SLOT_ERROR.
 
 The channel is therefore free at most 53.0 us after the reacquisition for the frame in flight and
 its two idle columns, plus 0.52 us (13 columns) for each short frame. The cut slot pends at most its
