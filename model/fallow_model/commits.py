@@ -187,11 +187,11 @@ class Timeline:
                 events.append((case.reset_ns(reset), 0, "core", pause))
 
         # Binds of every slot that sends a descriptor
-        end_cycles = case.r0 + SYMBOL_START[13] + RELEASE_DELAY_CYCLES
         for (carrier, index), entry in case.carrier_slots.items():
             if entry.desc is None or entry.dropped:
                 continue
             start = case.slot_start_ns(index)
+            end_cycles = case.r0_at(index) + SYMBOL_START[13] + RELEASE_DELAY_CYCLES
             use = (start + cycles_ns(end_cycles), (carrier, index) in uncertain)
             events.append((start + BIND_DELAY_NS, 1, "bind", (carrier, index, use, (carrier, index) in held)))
 

@@ -15,6 +15,7 @@ FLAG_NOT_COMPARED = 2
 FLAG_MAY_BE_ABSENT = 4
 FLAG_EARLY = 8
 FLAG_LATE = 16
+FLAG_MAY_WAIT = 32
 
 # Releases this close to a re-acquisition may fall on either side of it
 CUT_MARGIN_NS = 50
@@ -286,7 +287,7 @@ def register_sweep(case):
     """
     t = case.slot_start_ns(case.slots - 1) + 600_000
     events = [qspi("write", t, REG_R0, 500), qspi("write", t + 1_000, REG_WINDOW, 7000),
-              qspi("read", t + 2_000, REG_R0, case.r0), qspi("read", t + 3_000, REG_WINDOW, case.window),
+              qspi("read", t + 2_000, REG_R0, case.r0_register(t)), qspi("read", t + 3_000, REG_WINDOW, case.window),
               qspi("write", t + 4_000, REG_WINDOW, case.window),
               qspi("write", t + 5_000, REG_IRQ_MASK, 0xFF), qspi("read", t + 6_000, REG_IRQ_MASK, 0xFF),
               qspi("read", t + 7_000, REG_IRQ_STATUS, None),
@@ -423,7 +424,7 @@ def timing_events(case):
     events.extend(margining.events(case, case.margining))
 
     # End before the flywheel releases the first frame of the slot after the last
-    end = case.slot_start_ns(case.slots) + case.r0 * 1_000_000_000 // CORE_HZ - 5_000
+    end = case.slot_start_ns(case.slots) + case.r0_at(case.slots) * 1_000_000_000 // CORE_HZ - 5_000
     events.append((end, "end %d" % end))
     return events
 
@@ -463,7 +464,7 @@ def cut_releases(case):
     releases, last = {}, None
     for index in (shortened - 1, shortened):
         for symbol in range(SYMBOLS):
-            release = case.slot_start_ns(index) + (case.r0 + SYMBOL_START[symbol]) * 1_000_000_000 // CORE_HZ
+            release = case.slot_start_ns(index) + (case.r0_at(index) + SYMBOL_START[symbol]) * 1_000_000_000 // CORE_HZ
             if release >= cut + CUT_MARGIN_NS:
                 releases[index, symbol] = "early"
             elif release > cut - CUT_MARGIN_NS:
@@ -619,6 +620,8 @@ def expected_frames(case, carrier, marked, absent, releases, discards=frozenset(
             if not flags & (FLAG_NOT_COMPARED | FLAG_MAY_BE_ABSENT) and (carrier, index, symbol) in case.late_frames:
                 words = late_frame(words)
                 frame_flags |= FLAG_LATE
+            elif not flags & (FLAG_NOT_COMPARED | FLAG_MAY_BE_ABSENT) and (carrier, index, symbol) in case.wait_frames:
+                frame_flags |= FLAG_MAY_WAIT
             lines.append("frame %d %d %d %d" % (index, symbol, len(words), frame_flags))
             lines.extend("%08x" % w for w in words)
         if (carrier, index) in unnumbered:

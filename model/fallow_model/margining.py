@@ -264,7 +264,7 @@ def last_frame_ends(case, link):
 
 def symbol0_releases(case):
     """Symbol 0 release of every slot, with the board's R0 of that slot (the default in slot 0)."""
-    return [case.slot_start_ns(index) + cycles_ns(R0_DEFAULT if index == 0 else case.r0)
+    return [case.slot_start_ns(index) + cycles_ns(R0_DEFAULT if index == 0 else case.r0_at(index))
             for index in range(case.slots + 2)]
 
 

@@ -23,6 +23,11 @@ CORE_RESET_KINDS = {"pin", "pll_a", "pll_stop_a", "ref_stop"}
 LOCK_LOSS_KINDS = {"pll_a", "pll_stop_a", "ref_stop"}
 WINDOW_DEFAULT = 90
 LINK_COLUMN_NS = 20
+REG_R0 = 0x008
+R0_RANGE = range(1000, 20001)
+
+# A host R0 write this close to a slot start may be loaded by that slot or the next
+R0_WRITE_MARGIN_NS = 2_000
 
 # Per-carrier counter registers, offset from 0x100 + 0x40 c
 COUNTERS = {"desc_bound": 0x08, "desc_dropped": 0x0C, "cb_dropped": 0x10, "slot_empty": 0x14,
@@ -84,10 +89,12 @@ class Scenario:
     commit: dict = None
     count_slots: bool = False
     late_frames: set = field(default_factory=set)
+    wait_frames: set = field(default_factory=set)
     pattern_initial: list = field(default_factory=lambda: [{} for _ in range(CARRIERS)])
     change_commits: list = field(default_factory=list)
     timeline: object = None
     margining: object = None
+    r0_writes: list = field(default_factory=list)
 
     def numbering(self, index):
         absolute = self.start_frame * 10 + self.start_slot + index
@@ -118,6 +125,18 @@ class Scenario:
         if index < moved["from"] + moved["held"]:
             return self.first_strobe_ns + index * 1_000_000
         return self.strobe_ns(index if moved["shift_ns"] < 0 else index - 1)
+
+    def r0_register(self, t):
+        """R0 register value at time t: the case's R0, then every host write in range applied by t."""
+        value = self.r0
+        for applied, data in self.r0_writes:
+            if applied <= t:
+                value = data
+        return value
+
+    def r0_at(self, index):
+        """R0 that the board loads at the start of slot index, for its bind deadline and releases."""
+        return self.r0_register(self.slot_start_ns(index))
 
     def slot_index(self, t):
         """Index of the slot in progress at time t, 0 before the first strobe."""
@@ -525,13 +544,27 @@ def build(name, text):
             raise ScenarioError("bad host access %s" % access)
     scenario.host = list(text.get("host") or [])
 
-    # Frames that a busy channel holds past their release go out whole with LATE
+    # Follow the host's R0 writes, which the board loads at the next slot start
+    for access in scenario.host:
+        if access.get("write") == REG_R0 and access["data"] in R0_RANGE:
+            applied = scenario.slot_start_ns(access["slot"]) + int(access["at_us"] * 1000) + commits.WRITE_APPLY_NS
+            scenario.r0_writes.append((applied, access["data"]))
+    scenario.r0_writes.sort()
+    if scenario.r0_writes and (scenario.board_resets() or scenario.core_resets()):
+        raise ScenarioError("host R0 writes and resets together are not modelled")
+    for applied, _ in scenario.r0_writes:
+        if any(abs(applied - scenario.slot_start_ns(index)) < R0_WRITE_MARGIN_NS for index in range(scenario.slots + 1)):
+            raise ScenarioError("a host R0 write applied at %.3f us falls too close to a slot start" % (applied / 1000))
+
+    # Frames that a busy channel holds past their release go out whole with LATE. Two frames
+    # released in one cycle leave in either order, so each of them is listed as optional.
     for late in text.get("late_frames") or []:
         carriers = late.get("carriers", list(range(CARRIERS)))
         if not 0 <= late["slot"] < scenario.slots or not 0 <= late["symbol"] <= 13 \
-                or not set(carriers) <= set(range(CARRIERS)):
+                or not set(carriers) <= set(range(CARRIERS)) or set(late) - {"slot", "symbol", "carriers", "optional"}:
             raise ScenarioError("bad late frame %s" % late)
-        scenario.late_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
+        frames = scenario.wait_frames if late.get("optional") else scenario.late_frames
+        frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
 
     # Plan the host scripts on the register model, which fixes the links' outages
     margining_module.plan(scenario, scenario.margining)
@@ -690,7 +723,7 @@ def uncertain_slots(scenario):
     for (carrier, index), entry in scenario.carrier_slots.items():
         if entry.errors or entry.failed_early or entry.early:
             mark((carrier & ~1, carrier | 1), index, index + 1)
-    for carrier, index, _ in scenario.late_frames:
+    for carrier, index, _ in scenario.late_frames | scenario.wait_frames:
         mark((carrier,), index, index)
     return touched
 
@@ -704,7 +737,6 @@ def held_slots(scenario, uncertain):
     fault touches the slot or the one before.
     """
     held = set()
-    r0_ns = commits.cycles_ns(scenario.r0)
     for (carrier, index), entry in scenario.carrier_slots.items():
         if entry.desc is None or index == 0 or (carrier, index) in uncertain or (carrier, index - 1) in uncertain:
             continue
@@ -717,7 +749,7 @@ def held_slots(scenario, uncertain):
                 columns += 10 + sum(-(-len(buffer) // 64) + 6 for buffer in before.buffers)
         sent = scenario.slot_start_ns(index - 1) + columns * LINK_COLUMN_NS
         if not entry.early:
-            sent = max(sent, scenario.slot_start_ns(index - 1) + r0_ns)
+            sent = max(sent, scenario.slot_start_ns(index - 1) + commits.cycles_ns(scenario.r0_at(index - 1)))
         if sent + 20_000 < scenario.slot_start_ns(index):
             held.add((carrier, index))
     return held

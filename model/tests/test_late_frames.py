@@ -51,3 +51,27 @@ def test_bad_late_frame_is_refused(tmp_path):
     path.write_text(SCENARIO.replace("symbol: 4", "symbol: 14"))
     with pytest.raises(scenario.ScenarioError):
         scenario.load(str(path))
+
+
+def test_optional_late_frames_keep_their_words(tmp_path):
+    path = tmp_path / "optional.yaml"
+    path.write_text(SCENARIO.replace("carriers: [3]}", "carriers: [3], optional: true}"))
+    gen.generate(scenario.load(str(path)), str(tmp_path / "out"))
+    plain = tmp_path / "plain.yaml"
+    plain.write_text(SCENARIO.replace("  - {slot: 2, symbol: 4, carriers: [3]}\n", ""))
+    gen.generate(scenario.load(str(plain)), str(tmp_path / "plain"))
+    entries = read_expect(tmp_path / "out" / "expect3.txt")
+    reference = read_expect(tmp_path / "plain" / "expect3.txt")
+    flags, words = entries[2, 4]
+    assert flags == gen.FLAG_MAY_WAIT and words == reference[2, 4][1] and not words[-2] & LATE
+    assert entries[1, 0][0] == gen.FLAG_LATE
+    for carrier in range(3):
+        assert not any(flags & gen.FLAG_MAY_WAIT
+                       for flags, _ in read_expect(tmp_path / "out" / ("expect%d.txt" % carrier)).values())
+
+
+def test_unknown_late_frame_key_is_refused(tmp_path):
+    path = tmp_path / "bad.yaml"
+    path.write_text(SCENARIO.replace("symbol: 4,", "symbol: 4, maybe: true,"))
+    with pytest.raises(scenario.ScenarioError):
+        scenario.load(str(path))

@@ -70,8 +70,8 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `sender` | `at_strobe`: each slot's input begins at its slot start, `run_ahead`: a slot's input may begin once the slot before is sent and R0 into it has passed | `at_strobe` |
 | `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
 | `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`, `rx_dropped`) and carrier, the count that the register sweep expects | none |
-| `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` (with an optional `mask` of the bits checked), `write` and `data`, or `irq` and the level the pin must have (addresses and values as numbers) | none |
-| `late_frames` | list of `slot`, `symbol` and `carriers` (all four when left out): frames that find their channel busy at their release, expected whole with LATE | none |
+| `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` (with an optional `mask` of the bits checked), `write` and `data`, or `irq` and the level the pin must have (addresses and values as numbers). An R0 write within 1,000 to 20,000 is loaded at the next slot start. | none |
+| `late_frames` | list of `slot`, `symbol`, `carriers` (all four when left out) and `optional`: frames that find their channel busy at their release, expected whole with LATE, or with `optional: true` frames that may leave on time or wait with LATE | none |
 | `patterns` | per carrier, `prb` (index 0 to 3) and `re` (index 0 to 7) maps of patterns, written with the initial configuration and committed with it | all zero |
 | `pattern_changes` | list of `slot`, `at_us` (20 to 999.5, default 50), `carrier` and the changed `prb` and `re` patterns, written before `at_us` and committed at `at_us` | none |
 | `eye_model` | 1 for the testbench's eye model of the input lanes (eye of 1,100 ps), needed by any lane offset outside the release 1.3 window and by the eye scan | 0 |
@@ -276,6 +276,17 @@ strobe is expected as a short frame with the status of the full frame plus CUT (
 flag bit 3 (released early). The last release before the strobe may carry ABORTED, because its data
 can still be in writing, so it gets flag bit 0. A release within 50 ns of the strobe may fall on
 either side and gets flag bits 0 and 2 with the full frame.
+
+The board loads R0 at each slot start, so the model times each slot's releases, the cut of a
+re-acquisition and the end of the run with the R0 of that slot. A host R0 write in `host` counts from
+310 ns after its start, must not come within 2 us of a slot start and cannot be combined with a
+reset. The register sweep expects the R0 that the last write left.
+
+Two releases of one carrier in the same core cycle (symbol 13 of a slot and symbol 0 of the next,
+when R0 falls by exactly 6,422 cycles) share the carrier's channel, so one of them waits. Either
+may go first, and both are listed in `late_frames` with `optional: true`. Each is expected as the
+full frame and carries flag bit 5. The testbench takes it as an on-time frame, or, when it arrives
+with LATE, as a frame that waited for its channel.
 
 A frame listed in `late_frames` is expected with LATE added to its status and its CRC word made
 again, and carries flag bit 4, so it is placed by its header and checked to leave as its channel
