@@ -27,6 +27,10 @@ module frame_checker import fallow_tb_pkg::*; #(
   localparam int FLAG_LATE = 16;
   localparam real CHANNEL_GAP_NS = 4.0 * COLUMN_NS;
 
+  // Of two frames released in one cycle on a channel, either may leave first and the other then
+  // waits for it. Such a frame is checked on time as listed, or as a waiting frame with LATE.
+  localparam int FLAG_MAY_WAIT = 32;
+
   // The 150 us limit holds for an R0 of up to 97 us, the specification's derivation of R0
   localparam int LATENCY_R0_LIMIT = 8730;
 
@@ -235,11 +239,16 @@ module frame_checker import fallow_tb_pkg::*; #(
     untimed = (flags & (FLAG_ABSENT | FLAG_EARLY | FLAG_LATE)) != 0;
   endfunction
 
+  function automatic logic placed_by_header(input int flags);
+    placed_by_header = untimed(flags) || (flags & FLAG_MAY_WAIT) != 0;
+  endfunction
+
   task automatic check_frame(input string ending);
-    int          slot, symbol, e, length, mismatch, named, other, declared;
+    int          slot, symbol, e, length, mismatch, named, other, declared, flags;
     real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
-    logic [31:0] trailer;
+    logic [31:0] trailer, crc;
+    logic [31:0] expected [$];
     logic        crc_good, exact, acceptable, cut_short, well_formed;
     string       problem;
 
@@ -289,10 +298,11 @@ module frame_checker import fallow_tb_pkg::*; #(
       for (int s = slot + 1; s >= 0 && s >= slot - 2; s--) begin
         other = (s * 14 + named < entry_of.size()) ? entry_of[s * 14 + named] : -1;
         listed = (other >= 0) ? expect_words[expect_first[other]] : 32'd0;
-        if (other >= 0 && untimed(expect_flags[other]) && !expect_seen[other] &&
+        if (other >= 0 && placed_by_header(expect_flags[other]) && !expect_seen[other] &&
             header[23:16] == listed[23:16]) begin
+          offset = start_time - slot_time[s] - release_ns(r0_of(s), named);
           $display("%t carrier %0d: frame of slot %0d symbol %0d came %0.1f us off its release", $realtime,
-                   CARRIER, s, named, (start_time - slot_time[s] - release_ns(r0_of(s), named)) / 1000.0);
+                   CARRIER, s, named, offset / 1000.0);
           slot = s;
           symbol = named;
           e = other;
@@ -311,9 +321,21 @@ module frame_checker import fallow_tb_pkg::*; #(
     end
     expect_seen[e] = 1'b1;
 
+    // take a frame that may wait as waiting when it carries LATE, and expect LATE with its CRC
+    flags = expect_flags[e];
+    expected.delete();
+    for (int j = 0; j < expect_length[e]; j++) expected.push_back(expect_words[expect_first[e] + j]);
+    if ((flags & FLAG_MAY_WAIT) != 0 && trailer[3] && expected.size() >= 9 && !expected[expected.size() - 2][3]) begin
+      flags |= FLAG_LATE;
+      expected[expected.size() - 2][3] = 1'b1;
+      crc = 32'hFFFFFFFF;
+      for (int j = 0; j < expected.size() - 1; j++) crc = crc32_word(crc, expected[j]);
+      expected[expected.size() - 1] = ~crc;
+    end
+
     // A frame that found its channel busy must leave after its release, as soon as the frame
     // before it and the two idle columns have gone.
-    if ((expect_flags[e] & FLAG_LATE) != 0) begin
+    if ((flags & FLAG_LATE) != 0) begin
       late_delay = start_time - slot_time[slot] - release_ns(r0_of(slot), symbol);
       $display("%t carrier %0d slot %0d symbol %0d: frame left %0.3f us after its release, %0.0f ns after the end of the frame before",
                $realtime, CARRIER, slot, symbol, late_delay / 1000.0, start_time - last_end);
@@ -324,11 +346,11 @@ module frame_checker import fallow_tb_pkg::*; #(
 
     // Time the end column of symbol 0 from its slot's strobe. A slot with an R0 above the range
     // of the 150 us limit is reported apart.
-    if (symbol == 0 && ending == "" && !untimed(expect_flags[e]) && r0_of(slot) > LATENCY_R0_LIMIT) begin
+    if (symbol == 0 && ending == "" && !untimed(flags) && r0_of(slot) > LATENCY_R0_LIMIT) begin
       first_frames_beyond++;
       $display("%t carrier %0d slot %0d symbol 0: frame ends %0.3f us after the strobe with R0 %0d, limit not applied",
                $realtime, CARRIER, slot, ($realtime - slot_time[slot]) / 1000.0, r0_of(slot));
-    end else if (symbol == 0 && ending == "" && !untimed(expect_flags[e])) begin
+    end else if (symbol == 0 && ending == "" && !untimed(flags)) begin
       latency = $realtime - slot_time[slot];
       first_frames++;
       if (latency > first_frame_worst[CARRIER]) begin
@@ -345,7 +367,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     // compare word by word
     mismatch = -1;
     for (int j = 0; j < expect_length[e] && j < length; j++)
-      if (mismatch < 0 && words[j] !== expect_words[expect_first[e] + j]) mismatch = j;
+      if (mismatch < 0 && words[j] !== expected[j]) mismatch = j;
     exact = !corrupt && mismatch < 0 && length == expect_length[e];
 
     // A frame that the core reset met in flight is finished whole, with ABORTED unless it was
@@ -374,7 +396,7 @@ module frame_checker import fallow_tb_pkg::*; #(
       if ((expect_flags[e] & FLAG_EARLY) != 0)
         acceptable = acceptable && length == 9 && trailer[5];
 
-      if (!untimed(expect_flags[e])) begin
+      if (!untimed(flags)) begin
         residual.push_back(offset);
         residual_carrier.push_back(CARRIER);
         residual_slot.push_back(slot);
@@ -396,7 +418,7 @@ module frame_checker import fallow_tb_pkg::*; #(
         fail_frame(slot, symbol, $sformatf("corrupt frame (%0d words%s)", length, ending));
       end else if (mismatch >= 0) begin
         fail_frame(slot, symbol, $sformatf("word %0d is %08h, expected %08h (%0d words, %0d expected, CRC %s, status %02h)",
-                   mismatch, words[mismatch], expect_words[expect_first[e] + mismatch], length,
+                   mismatch, words[mismatch], expected[mismatch], length,
                    expect_length[e], crc_good ? "good" : "bad", trailer[7:0]));
       end else begin
         fail_frame(slot, symbol, $sformatf("%0d words, expected %0d", length, expect_length[e]));

@@ -125,7 +125,8 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Frames that may be absent | flag bit 2, set for the slots hit by a reset and for a release within 50 ns of a re-acquisition. Such a frame may be missing or cut short by a transmit reset, and when it arrives whole it is compared as its other flags say. |
 | Early frames | flag bit 3, set for the releases that a re-acquisition issues at once. Such a frame must arrive whole and match, or with flag bit 0 be a short frame (9 words) with the expected H0 and CUT in its status. |
 | Frames that wait for their channel | flag bit 4, set for a release that finds its channel busy. Such a frame must match, LATE included, must leave more than the release bound and a column after its release, and must start at most four columns after the end column of the frame before it, which is the next column start after the two idle columns. The run prints how late it left. |
-| Placement by header | a frame with flag bit 2, 3 or 4 is not timed. A frame whose H0 names another symbol or slot than the release nearest to its start is taken as the unseen frame with flag bit 2, 3 or 4 that its H0 names, in that slot, the one after it or one of the two before. With a large R0 the releases that a re-acquisition issues at once lie nearer to the slot before their own. |
+| Frames that may wait | flag bit 5, set for two releases of a carrier in the same core cycle. Such a frame is placed by its header. It must match and meet the release bound, or arrive with LATE and pass as a frame with flag bit 4 whose expected status has LATE added and its CRC made again. |
+| Placement by header | a frame with flag bit 2, 3 or 4 is not timed. A frame whose H0 names another symbol or slot than the release nearest to its start is taken as the unseen frame with flag bit 2, 3, 4 or 5 that its H0 names, in that slot, the one after it or one of the two before. With a large R0 the releases that a re-acquisition issues at once lie nearer to the slot before their own. |
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
 | Broken frame | a code error, idle or start column inside a frame, or data outside a frame |
