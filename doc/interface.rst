@@ -361,10 +361,11 @@ Address               Name               Access  Content
                                                  27-16 LTE DC subcarrier, board reset 0
 0x104 + 0x40 c        CRS_ACTIVE         RO      as CRS_SHADOW, and bit 31 CONFIGURED (a COMMIT has switched since
                                                  the board reset)
-0x108 + 0x40 c        DESC_BOUND         RO      descriptors bound
+0x108 + 0x40 c        DESC_BOUND         RO      descriptors bound, counted once the slot's REs are counted
+                                                 (a few microseconds after the bind)
 0x10C + 0x40 c        DESC_DROPPED       RO      descriptors dropped (past, duplicate, late)
 0x110 + 0x40 c        CB_DROPPED         RO      stored codeblocks that the core discards (slot not bound or
-                                                 failed)
+                                                 failed, not a slot cut by a reacquisition)
 0x114 + 0x40 c        SLOT_EMPTY         RO      slots sent empty
 0x118 + 0x40 c        SLOT_ERROR         RO      slots failed on an input error
 0x11C + 0x40 c        BAD_DESC           RO      bad descriptors

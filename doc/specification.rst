@@ -548,9 +548,11 @@ third sets the new phase and counts a reacquisition. Every slot's bind deadline 
 releases are timed from that slot's own start, also when they fall after the next slot has started.
 After R0 has been lowered by more than about 6,300 cycles, the releases of the two slots interleave.
 Each release names its slot, so every frame leaves in release order with its own slot's numbers and
-data. The transmit link reads the symbol buffer in the order the frames were written, so the frame
-writer begins a frame of the newer slot only once every written frame of the older slot has been
-released.
+data. The transmit link reads the symbol buffer in the order the frames were written, so while the
+newer slot's symbol 0 comes before the older slot's symbol 13, the frame writer begins a frame of the
+newer slot only once every written frame of the older slot has been released. A frame of the newer
+slot released before the older slot's last data frame therefore leaves as a LATE frame without
+data.
 WINDOW must stay below 6,000 cycles and below R0 - 16, so that a slot's deadline and releases never
 pass each other. The one exception is a reacquisition. The deadlines and releases still pending for
 earlier slots are then issued at once, one a core cycle, before the new slot starts. Three idle
@@ -567,7 +569,8 @@ short frame instead and drops the buffered one once the writer has finished it. 
 buffer wait for that. The writer gives up the cut slot at its symbol 13 release, so it finishes a
 frame still being written with zeros and ABORTED within 1,322 core cycles (14.7 us). The frame in
 flight at the reacquisition is sent whole, with ABORTED when its data was still being written. A cut
-slot is no input error, so it is not counted in SLOT_ERROR.
+slot is no input error, so it is not counted in SLOT_ERROR, and the stored codeblocks it leaves are
+not counted in CB_DROPPED.
 
 The channel is therefore free at most 53.0 us after the reacquisition for the frame in flight and
 its two idle columns, plus 0.52 us (13 columns) for each short frame. The cut slot pends at most its

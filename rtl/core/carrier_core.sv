@@ -12,6 +12,7 @@ module carrier_core
   input  logic            sym_tick,
   input  logic [3:0]      sym_index,
   input  logic            sym_second,
+  input  logic            interleave,
   input  logic            sym_flush,
   input  crs_cfg_t        crs_cfg,
   input  logic            configured,
@@ -49,7 +50,7 @@ module carrier_core
   // from merging the four copies back into one register that fans out across
   // the device, which was the core clock's critical path.
   logic       timing_slot_start, timing_bind_deadline, timing_sym_tick, timing_sym_second;
-  logic       timing_sym_flush;
+  logic       timing_sym_flush, timing_interleave;
   logic [3:0] timing_sym_index;
 
   (* keep *)
@@ -61,6 +62,7 @@ module carrier_core
       timing_sym_index     <= '0;
       timing_sym_second    <= 1'b0;
       timing_sym_flush     <= 1'b0;
+      timing_interleave    <= 1'b0;
     end else begin
       timing_slot_start    <= slot_start;
       timing_bind_deadline <= bind_deadline;
@@ -68,6 +70,7 @@ module carrier_core
       timing_sym_index     <= sym_index;
       timing_sym_second    <= sym_second;
       timing_sym_flush     <= sym_flush;
+      timing_interleave    <= interleave;
     end
 
   // Register the receive crossing reset next to its loads as well, with a keep, because synthesis
@@ -141,6 +144,15 @@ module carrier_core
 
   always_ff @(posedge clk)
     if (push) entry[push_ptr] <= ctx;
+
+  // Compare each entry's allocation with the symbol of the next release, so the release path of
+  // the writer selects a registered flag instead of comparing after its entry select
+  logic [1:0] timing_in_alloc;
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < 2; e++)
+      timing_in_alloc[e] <= ({1'b0, sym_index} >= {1'b0, entry[e].s_first}) &&
+                            ({1'b0, sym_index} < {1'b0, entry[e].s_first} + {1'b0, entry[e].l_len});
 
   // Free the oldest entry once every unit is done with it
   always_comb begin
@@ -291,7 +303,8 @@ module carrier_core
   // Write and release symbol frames
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
     .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
-    .sym_second(timing_sym_second), .sym_flush(timing_sym_flush),
+    .sym_second(timing_sym_second), .sym_flush(timing_sym_flush), .sym_in_alloc(timing_in_alloc),
+    .interleave(timing_interleave),
     .ctx_entry(entry), .fill_we, .fill_addr, .fill_data,
     .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
     .abort_status,

@@ -13,6 +13,8 @@ module frame_writer
   input  logic [3:0]       sym_index,
   input  logic             sym_second,
   input  logic             sym_flush,
+  input  logic [1:0]       sym_in_alloc,
+  input  logic             interleave,
 
   input  slot_ctx_t [1:0]  ctx_entry,
   input  logic        fill_we,
@@ -96,11 +98,12 @@ module frame_writer
   assign released_now    = writer_released[symbol] || tick_writer;
   assign slot_free    = (3'(claim_count - fb_frames_done) < 3'd2);
 
-  // Claim no frame of the newer slot while the older one still has claimed frames to release,
-  // because the transmit link reads the claimed frames in claim order.
+  // Claim no frame of the newer slot while the older one still has claimed frames to release
+  // after the newer slot's first release, because the transmit link reads the claimed frames in
+  // claim order.
   assign older_claimed  = claimed[rp];
   assign older_released = released[rp];
-  assign older_waiting  = rp != wp && (older_claimed & ~older_released) != '0;
+  assign older_waiting  = interleave && rp != wp && (older_claimed & ~older_released) != '0;
 
   // Look up the release and the free frame slots a cycle ahead of the claim
   // This keeps the symbol lookup and the slot count off the claim, which was the core clock's
@@ -330,11 +333,9 @@ module frame_writer
   logic [1:0]  entry_kind;
   logic [7:0]  entry_status;
   logic        entry_late;
-  logic [4:0]  symbol_end;
   logic        in_allocation;
 
-  assign symbol_end    = {1'b0, rctx.s_first} + {1'b0, rctx.l_len};
-  assign in_allocation = (sym_index >= rctx.s_first) && ({1'b0, sym_index} < symbol_end);
+  assign in_allocation = sym_in_alloc[re];
 
   // Send a release that a re-acquisition issues at once as a short CUT frame. A frame already
   // claimed in the buffer is discarded by the transmit link, so the cut slot never holds the
@@ -426,6 +427,9 @@ module frame_writer
         $error("frame_writer: claim of symbol %0d while released or without a free slot", symbol);
       if (claim_direct && claim_direct_before && !claim)
         $error("frame_writer: claim of symbol %0d held back for a second cycle", symbol);
+      if (tick_hits && in_allocation != ((sym_index >= rctx.s_first) &&
+                                         ({1'b0, sym_index} < {1'b0, rctx.s_first} + {1'b0, rctx.l_len})))
+        $error("frame_writer: allocation flag of symbol %0d out of step with its context", sym_index);
       if (sym_tick && !tick_hits)
         $error("frame_writer: release of symbol %0d finds no context", sym_index);
       if (tick_hits && sym_index == 4'(SYMBOLS - 1) && sym_second)

@@ -107,6 +107,7 @@ module slot_ctrl
   logic        live_failed   [4];
   logic [6:0]  live_left     [4];
   logic        live_open     [4];
+  logic        live_cut      [4];
   logic [2:0]  live_wp, live_rp, head;
   logic [2:0]  live_used;
   logic        live_space;
@@ -253,6 +254,7 @@ module slot_ctrl
   logic [13:0] abort_tag;
   logic        ctx_is_err, ctx_is_head;
   logic        ctx_abort;
+  logic        cut_only;
 
   // A datapath give-up while older slots still hold popped codeblocks concerns one of those
   // slots, whose codeblocks are all presented, so it is ignored.
@@ -262,6 +264,8 @@ module slot_ctrl
   assign abort_now   = xrst_abort || err_hit;
   assign abort_tag   = err_hit ? {err_frame, err_slot} : live_tag[head[1:0]];
   assign fail_head   = xrst_abort || dp_abandon || (err_hit && head_exists && err_index == head[1:0]);
+  assign cut_only    = dp_abandon && !dp_fail_input && !xrst_abort &&
+                       !(err_hit && head_exists && err_index == head[1:0]);
   assign ctx_is_err  = {ctx.frame, ctx.slot} == {err_frame, err_slot};
   assign ctx_is_head = {ctx.frame, ctx.slot} == live_tag[head[1:0]];
   assign ctx_abort   = ctx_valid && !ctx_ready &&
@@ -600,6 +604,7 @@ module slot_ctrl
         live_failed[i]   <= 1'b0;
         live_left[i]     <= '0;
         live_open[i]     <= 1'b0;
+        live_cut[i]      <= 1'b0;
       end
     end else begin
       if (push_empty || push_desc) begin
@@ -608,6 +613,7 @@ module slot_ctrl
         live_failed[live_wp[1:0]]   <= 1'b0;
         live_left[live_wp[1:0]]     <= desc.c;
         live_open[live_wp[1:0]]     <= push_desc && desc_data && desc.c != '0;
+        live_cut[live_wp[1:0]]      <= 1'b0;
         live_wp                     <= live_wp + 3'd1;
       end
 
@@ -627,6 +633,9 @@ module slot_ctrl
         live_failed[head[1:0]] <= 1'b1;
         live_open[head[1:0]]   <= 1'b0;
       end
+
+      if (cut_only)
+        live_cut[head[1:0]] <= 1'b1;
 
       if (head_advance || (live_pop && head == live_rp))
         head <= head + 3'd1;
@@ -821,7 +830,9 @@ module slot_ctrl
       // context fails before the datapath takes it.
       events.desc_bound   <= ctx_abort && ctx.has_data;
       events.desc_dropped <= desc_drop;
-      events.cb_dropped   <= pass_drop || retract;
+      // The codeblocks that a slot cut by a re-acquisition leaves are no input loss and not counted
+      events.cb_dropped   <= (pass_drop && !(entry_stale && !entry.drop && live_cut[entry.owner[1:0]])) ||
+                             (retract && !cut_only);
       events.slot_empty   <= push_empty || (push_desc && !desc_data);
       events.slot_error   <= abort_now || (dp_abandon && dp_fail_input);
       events.bad_desc     <= pop && !link_xrst && beat_type == BEAT_DESC_HDR && beat[14];

@@ -285,7 +285,7 @@ module fallow_rm_top
   );
 
   // slot timing
-  logic        slot_start, bind_deadline, sym_tick, sym_second, sym_flush;
+  logic        slot_start, bind_deadline, sym_tick, sym_second, sym_flush, interleave;
   logic [3:0]  sym_index;
   logic        timing_locked, strobe_missing, strobe_stray, reacquire;
   logic [15:0] r0, window;
@@ -301,6 +301,7 @@ module fallow_rm_top
     .sym_tick(sym_tick),
     .sym_index(sym_index),
     .sym_second(sym_second),
+    .interleave(interleave),
     .sym_flush(sym_flush),
     .locked(timing_locked),
     .strobe_missing(strobe_missing),
@@ -570,6 +571,7 @@ module fallow_rm_top
       .sym_tick(sym_tick),
       .sym_index(sym_index),
       .sym_second(sym_second),
+      .interleave(interleave),
       .sym_flush(sym_flush),
       .crs_cfg(crs_active[c]),
       .configured(configured[c]),

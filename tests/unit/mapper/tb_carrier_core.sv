@@ -66,7 +66,7 @@ module tb_carrier_core;
   logic [1:0]      pattern_used;
 
   carrier_core #(.CARRIER(CASE_CARRIER)) dut (
-    .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_second(1'b0),
+    .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_second(1'b0), .interleave(1'b0),
     .sym_flush(1'b0), .crs_cfg,
     .configured(1'b1), .pattern_current(case_bank), .fill_we, .fill_addr, .fill_data,
     .pattern_used,
