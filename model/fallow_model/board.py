@@ -108,7 +108,7 @@ class FakeBoard(Host):
     tap one step, and wait while the link's forwarded clock is stopped (clock_stops, each link,
     start and end) or the transmit side is in reset (tx_resets, start and end). An output link changes its test mode only between two slots, from the symbol 0
     release of a slot (slot_releases) to the end of its last frame (last_frames, per output link,
-    the longest frame otherwise).
+    the longest frame otherwise), and after the later slot's last frame when two slots overlap.
     """
 
     def __init__(self, start_ns=0, lanes=None, sender_test=(), bit_errors=(), code_errors=(), stuck=(),
@@ -249,10 +249,13 @@ class FakeBoard(Host):
         for start, end in self.tx_resets:
             if start <= t < end:
                 t = end
+        # Follow the slots whose releases overlap. After R0 falls, the next slot's symbol 0 leaves
+        # before this slot's last frame, and the link waits for the end of the later slot.
+        boundary = None
         for release, end in zip(self.slot_releases, self.last_frames[link]):
-            if release <= t < end:
-                return end
-        return t + ROUND_NS
+            if release <= (t if boundary is None else boundary) < end:
+                boundary = end
+        return t + ROUND_NS if boundary is None else boundary
 
     def discarded(self, link, t):
         tx = self.tx[link]

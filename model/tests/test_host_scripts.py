@@ -115,6 +115,19 @@ def test_output_test_mode_waits_for_the_gap_between_slots():
     assert fake.read(host.tx_discarded(0)) == 2 * 28 and fake.read(host.tx_discarded(1)) == 0
 
 
+def test_output_test_mode_waits_for_the_later_of_two_overlapping_slots():
+    # R0 falls from 222.2 us to 11.1 us after slot 2, so slot 3's first frames leave before slot 2's last
+    releases = [222_222 + 1_000_000 * n for n in range(3)] + [11_111 + 1_000_000 * n for n in range(3, 8)]
+    fake = FakeBoard(start_ns=3_152_000, slot_releases=releases)
+    assert releases[3] < releases[2] + board.SYMBOL13_NS < fake.now_ns
+    assert run(fake, "tx_test", "link=0 test=1") == (0, [])
+    assert releases[3] + board.SYMBOL13_NS + board.SYMBOL13_FRAME_NS <= fake.now_ns < releases[4]
+    fake.now_ns = 4_960_000
+    assert run(fake, "tx_test", "link=0 test=0") == (0, [])
+    assert releases[4] + board.SYMBOL13_NS + board.SYMBOL13_FRAME_NS <= fake.now_ns < releases[5]
+    assert fake.read(host.tx_discarded(0)) == 28
+
+
 def test_output_clock_trim_needs_test_mode():
     fake = FakeBoard()
     assert run(fake, "tx_clock_trim", "link=1 trim=-8") == (0, [])

@@ -203,10 +203,11 @@ The generator runs every script on the register model of `board.py`, in time ord
 own writes to the margining registers (except those that a reset refuses) and its board resets.
 The model takes 390 ns a write, 550 ns a read, 260 ns a level exchange round and 256 ns a tap, holds
 an input link's levels while its forwarded clock is stopped, and changes an output link's test mode
-only from the end of a slot's last frame to the next symbol 0 release. A script that fails on the
-model stops the generator. The deadline is the model's end plus 15 % of the time spent in accesses
-plus 2 us. The generator also stops when a QSPI access of the event list falls in a script, which
-would hold it back, and when two scripts overlap.
+only from the end of a slot's last frame to the next symbol 0 release. When R0 has fallen and the
+next slot's symbol 0 comes before that end, the change waits for the end of the later slot's last
+frame. A script that fails on the model stops the generator. The deadline is the model's end plus
+15 % of the time spent in accesses plus 2 us. The generator also stops when a QSPI access of the
+event list falls in a script, which would hold it back, and when two scripts overlap.
 
 An input link is out of alignment while it is in test mode (from its script's start to its
 deadline), while its sender sends the pattern, while a lane is stuck, under `loopback` (link 1,
