@@ -591,7 +591,8 @@ within two slots of the sender's return to normal traffic, with no other host ac
 
 LINK_TEST bit 4 + l puts output link l in test mode. The link enters and leaves test mode only
 between slots, when both channels are idle with no release pending and the last frame that each
-channel completed was symbol 13 (or none since the reset), so the modulation device never receives
+channel completed was symbol 13 of the latest slot whose symbol 0 it has sent (or none since the
+reset), so the modulation device never receives
 part of a frame or part of a slot. In test mode each of the four data lanes sends PRBS-7 raw at
 500 Mb/s, and the clock lane keeps running. Each lane starts from its own generator state, loaded at
 entry (lane 0 0x01, lane 1 0x22, lane 2 0x44, lane 3 0x08), so neighbouring lanes differ, and a
