@@ -347,7 +347,7 @@ Review findings
      - An output link enters and leaves test mode only while both of its channels are between
        slots: idle, no release queued, and the last frame completed was symbol 13 or none since
        the link reset. Frames meanwhile are read, discarded and counted in TX_DISCARDED.
-     - ``ci_tx_test_mode``, ``tx_test_mode_r0``, tests/unit/tx/run.sh (test mode)
+     - ``ci_tx_test_mode``, ``tx_test_mode_r0``, ``ci_tx_test_interleave``, tests/unit/tx/run.sh (test mode)
 
 Second reading
 --------------

@@ -186,9 +186,8 @@ full-size runs (known issue 43). Nothing has been measured on hardware.
    the slot), and all 16 leave as short frames with CUT. The release FIFO took all 16 without
    stalling the frame writer, because its output register and skid entry hold two entries beyond
    the 15 of its memory, and no reacquisition issues more than 16. The frame writer's hold when the
-   FIFO is full is therefore never reached by any case. A slot without a descriptor that is
-   cut before its bind deadline sends its short frames numbered 0. FRAME_LATE counts late data and
-   a busy channel alike.
+   FIFO is full is therefore never reached by any case. FRAME_LATE counts late data and a busy
+   channel alike.
 10. The receive and transmit domains' first access after a reset is the first one their protocol
     allows (the first codeblock after rdy rises, the next symbol's release). No test sends into a
     receive domain before rdy rises. A core reset alone finishes an output frame in flight at its
@@ -351,3 +350,27 @@ full-size runs (known issue 43). Nothing has been measured on hardware.
     about 20 minutes. The ten margining cases add about three minutes of parallel simulation,
     `ci_fill_core_reset.yaml` moved into the full-size runs as `fill_core_reset.yaml`, and the
     planted-fault stage, which runs a check per row after the cases, ends the run.
+44. After the host lowers R0 by more than about 6,300 cycles, the releases of two slots interleave.
+    The transmit link reads the symbol buffer in the order the frames were written, so a frame of
+    the newer slot released before the older slot's last data frame leaves LATE without data
+    (specification, Slot timing). No case reaches this: `ci_interleaved_releases.yaml` puts the
+    older slot's data frame before the newer slot's first release, and in
+    `ci_release_same_cycle.yaml` the older slot's symbol 13 goes first.
+45. The slot timer issues one event a cycle. After R0 is lowered, an event of the new slot that
+    falls in the cycle of one of the slot before follows it a cycle later (11.1 ns), outside the
+    release-spread derivation, which assumes an unchanged R0. In `ci_release_same_cycle.yaml` the
+    later frame also waits for its channel and leaves with LATE.
+46. DESC_BOUND now counts a slot when the datapath has counted its REs, a few microseconds after the
+    bind, so that a slot with Q < C is not counted. A core reset in that interval leaves a bound
+    slot uncounted. No case reads DESC_BOUND in that interval.
+47. Slot control leaves out of CB_DROPPED the codeblocks that a slot cut by a reacquisition leaves
+    in the store, by a flag on the slot's entry in its list of four live contexts. A stale codeblock
+    passed over after that entry has been reused by a later slot would be counted again. Reuse needs
+    four new contexts, at least one R0 later, while the passing takes at most about 200 cycles, so
+    no case can reach it.
+48. No case reads CB_DROPPED after a slot has failed on its input, because its count depends on
+    which codeblocks the datapath had taken. Planted fault row 23 (the cut flag of slot control set
+    for every give-up) is therefore missed and listed as such in `tests/faults/table.tsv`.
+49. A second register-file access while clk_core is stopped can cancel a waiting write, which is
+    then neither applied nor flagged (interface, Clock monitor). The host must make at most one
+    such access while CLOCK_STATUS bit 3 reads 0.
