@@ -655,7 +655,27 @@ module slot_ctrl
   assign entry_stale  = owner_lag != 3'd0 && owner_lag <= 3'd4;
   assign entry_future = !entry_stale && !(owner_lag == 3'd0 && head_ok);
   assign handshake    = cb_valid && cb_ready;
-  assign retract      = present_state == PRESENT_OFFER && !handshake && fail_head;
+
+  // Retract a codeblock offered for a failed head a cycle after the failure, to keep the head's
+  // state off the pointer enable. The datapath cannot take it in that cycle, because it has given
+  // the slot up, sees the abort pulse or is reset with the receive side.
+  logic fail_offer, cut_offer;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fail_offer <= 1'b0;
+      cut_offer  <= 1'b0;
+    end else begin
+      fail_offer <= present_state == PRESENT_OFFER && !handshake && fail_head && !link_xrst;
+      cut_offer  <= cut_only;
+    end
+
+  assign retract = present_state == PRESENT_OFFER && !handshake && fail_offer;
+
+  // A receive reset clears the offer at once, and the codeblock counts as dropped then
+  logic xrst_drop;
+
+  assign xrst_drop = present_state == PRESENT_OFFER && !handshake && xrst_abort && !fail_offer;
   assign pass_drop    = present_state == PRESENT_DECIDE && !link_xrst &&
                         (entry.drop || entry_stale);
 
@@ -793,6 +813,8 @@ module slot_ctrl
   // check the premises of the early tag compare, the queue count and the registered push terms
   always_ff @(posedge clk)
     if (!rst) begin
+      if (present_state == PRESENT_OFFER && fail_offer && handshake)
+        $error("slot_ctrl: a codeblock of a failed slot was taken in the cycle of its retraction");
       if (pop && beat_type == BEAT_ERR && push_desc)
         $error("slot_ctrl: a descriptor was pushed while an error report was popped");
       if (queued != cb_wp - cb_rp || queued > 7'd64)
@@ -832,7 +854,7 @@ module slot_ctrl
       events.desc_dropped <= desc_drop;
       // The codeblocks that a slot cut by a re-acquisition leaves are no input loss and not counted
       events.cb_dropped   <= (pass_drop && !(entry_stale && !entry.drop && live_cut[entry.owner[1:0]])) ||
-                             (retract && !cut_only);
+                             (retract && !cut_offer) || xrst_drop;
       events.slot_empty   <= push_empty || (push_desc && !desc_data);
       events.slot_error   <= abort_now || (dp_abandon && dp_fail_input);
       events.bad_desc     <= pop && !link_xrst && beat_type == BEAT_DESC_HDR && beat[14];

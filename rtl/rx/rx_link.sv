@@ -69,10 +69,25 @@ module rx_link
     if (rst) link_rst <= 1'b1;
     else     link_rst <= 1'b0;
 
+  // Give the margin control and the compactor copies of their own, which the keep stops synthesis
+  // from merging, because the compactor uses the reset as data and a shared flop placed away from
+  // it held rx_word_clk[1] at 121.74 MHz on one seed.
+  logic margin_rst, compact_rst;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) margin_rst <= 1'b1;
+    else     margin_rst <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) compact_rst <= 1'b1;
+    else     compact_rst <= 1'b0;
+
   // trim the lanes and count their errors
   rx_margin margin (
     .clk             (clk),
-    .rst             (link_rst),
+    .rst             (margin_rst),
     .margin_ctl      (margin_ctl),
     .margin_load     (margin_load),
     .margin_valid    (margin_valid),
@@ -242,7 +257,7 @@ module rx_link
 
   rx_compact compact (
     .clk           (clk),
-    .rst           (link_rst),
+    .rst           (compact_rst),
     .load          (header_valid),
     .filler_start  (filler_start[header_carrier[0]]),
     .filler_end    (filler_end[header_carrier[0]]),
