@@ -65,13 +65,14 @@ module rx_link
   // cycle later.
   logic link_rst;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) link_rst <= 1'b1;
     else     link_rst <= 1'b0;
 
-  // Give the margin control and the compactor copies of their own, which the keep stops synthesis
-  // from merging, because the compactor uses the reset as data and a shared flop placed away from
-  // it held rx_word_clk[1] at 121.74 MHz on one seed.
+  // Give the margin control and the compactor copies of their own, which the keeps stop synthesis
+  // from merging with each other and with the link's copy, because the compactor uses the reset
+  // as data and a shared flop placed away from it held rx_word_clk[1] at 121.74 MHz on one seed.
   logic margin_rst, compact_rst;
 
   (* keep *)
