@@ -89,3 +89,22 @@ Seed 4 held clk_core at 93.83 MHz on slot control's live list through the head's
 the codeblock pointer's enable (12 LUT levels, 10.66 ns, 8.28 ns routing); seed 1's clk_core path
 (99.70 MHz) runs the same way into the selector's accept enable. The retraction of a codeblock
 offered for a failed head now comes a cycle later from a registered flag (f90bb85).
+
+`make seeds PNR_MODE=release SEEDS="1 2 3 4 5 6 7 8"` on the netlist of 1744463 (42,312 LUT4,
+38,474 FF), eight seeds side by side with the CI cases beside them. Every seed meets every clock,
+setup and hold.
+
+| Seed | clk_core | tx_word_clk | rx_word_clk[0] | rx_word_clk[1] | osc_clk | router1 |
+|---|---|---|---|---|---|---|
+| 1 | 104.46 | 163.19 | 143.35 | 142.84 | 287.69 | 258 s |
+| 2 | 103.58 | 150.85 | 140.35 | 136.09 | 260.76 | 301 s |
+| 3 | 99.16 | 150.11 | 129.89 | 143.72 | 281.37 | 395 s |
+| 4 | 104.62 | 154.89 | 141.34 | 143.23 | 226.45 | 446 s |
+| 5 | 108.59 | 150.26 | 128.06 | 134.17 | 280.74 | 308 s |
+| 6 | 108.59 | 146.03 | 145.14 | 133.37 | 294.64 | 359 s |
+| 7 | 105.62 | 164.93 | 138.79 | 135.69 | 287.03 | 306 s |
+| 8 | 108.58 | 153.87 | 139.76 | 142.37 | 320.62 | 341 s |
+
+Seed 1's rx_word_clk[1] rose from 121.74 to 142.84 MHz and seed 4's clk_core from 93.83 to
+104.62 MHz. clk_core misses its aim of 100 MHz on seed 3 (99.16 MHz). The release ran on this
+commit.
