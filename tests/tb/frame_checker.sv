@@ -247,7 +247,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     int          slot, symbol, e, length, mismatch, named, other, declared, flags;
     real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
-    logic [31:0] trailer, crc;
+    logic [31:0] trailer, crc, status_word;
     logic [31:0] expected [$];
     logic        crc_good, exact, acceptable, cut_short, well_formed;
     string       problem;
@@ -325,9 +325,12 @@ module frame_checker import fallow_tb_pkg::*; #(
     flags = expect_flags[e];
     expected.delete();
     for (int j = 0; j < expect_length[e]; j++) expected.push_back(expect_words[expect_first[e] + j]);
-    if ((flags & FLAG_MAY_WAIT) != 0 && trailer[3] && expected.size() >= 9 && !expected[expected.size() - 2][3]) begin
+    // Icarus takes no bit select of a queue element, so the status word goes through a variable
+    status_word = (expected.size() >= 9) ? expected[expected.size() - 2] : 32'd0;
+    if ((flags & FLAG_MAY_WAIT) != 0 && trailer[3] && expected.size() >= 9 && !status_word[3]) begin
       flags |= FLAG_LATE;
-      expected[expected.size() - 2][3] = 1'b1;
+      status_word[3] = 1'b1;
+      expected[expected.size() - 2] = status_word;
       crc = 32'hFFFFFFFF;
       for (int j = 0; j < expected.size() - 1; j++) crc = crc32_word(crc, expected[j]);
       expected[expected.size() - 1] = ~crc;
