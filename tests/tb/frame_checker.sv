@@ -243,12 +243,21 @@ module frame_checker import fallow_tb_pkg::*; #(
     placed_by_header = untimed(flags) || (flags & FLAG_MAY_WAIT) != 0;
   endfunction
 
+  // expected word j of entry e, with the status word and CRC of a frame that waited
+  function automatic logic [31:0] expected_word(input int e, input int j, input logic waited,
+                                                input logic [31:0] status_word,
+                                                input logic [31:0] crc);
+    if (waited && j == expect_length[e] - 2)      expected_word = status_word;
+    else if (waited && j == expect_length[e] - 1) expected_word = crc;
+    else                                           expected_word = expect_words[expect_first[e] + j];
+  endfunction
+
   task automatic check_frame(input string ending);
     int          slot, symbol, e, length, mismatch, named, other, declared, flags;
     real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
-    logic [31:0] trailer, crc, status_word;
-    logic [31:0] expected [$];
+    logic [31:0] trailer, crc, status_word, want;
+    logic        waited;
     logic        crc_good, exact, acceptable, cut_short, well_formed;
     string       problem;
 
@@ -322,18 +331,18 @@ module frame_checker import fallow_tb_pkg::*; #(
     expect_seen[e] = 1'b1;
 
     // take a frame that may wait as waiting when it carries LATE, and expect LATE with its CRC
+    // The changed status word and CRC are kept apart from the expected words, because Icarus
+    // does not run a queue local to this task.
     flags = expect_flags[e];
-    expected.delete();
-    for (int j = 0; j < expect_length[e]; j++) expected.push_back(expect_words[expect_first[e] + j]);
-    // Icarus takes no bit select of a queue element, so the status word goes through a variable
-    status_word = (expected.size() >= 9) ? expected[expected.size() - 2] : 32'd0;
-    if ((flags & FLAG_MAY_WAIT) != 0 && trailer[3] && expected.size() >= 9 && !status_word[3]) begin
+    waited = 1'b0;
+    status_word = (expect_length[e] >= 9) ? expect_words[expect_first[e] + expect_length[e] - 2] : 32'd0;
+    if ((flags & FLAG_MAY_WAIT) != 0 && trailer[3] && expect_length[e] >= 9 && !status_word[3]) begin
       flags |= FLAG_LATE;
+      waited = 1'b1;
       status_word[3] = 1'b1;
-      expected[expected.size() - 2] = status_word;
       crc = 32'hFFFFFFFF;
-      for (int j = 0; j < expected.size() - 1; j++) crc = crc32_word(crc, expected[j]);
-      expected[expected.size() - 1] = ~crc;
+      for (int j = 0; j < expect_length[e] - 2; j++) crc = crc32_word(crc, expect_words[expect_first[e] + j]);
+      crc = ~crc32_word(crc, status_word);
     end
 
     // A frame that found its channel busy must leave after its release, as soon as the frame
@@ -370,7 +379,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     // compare word by word
     mismatch = -1;
     for (int j = 0; j < expect_length[e] && j < length; j++)
-      if (mismatch < 0 && words[j] !== expected[j]) mismatch = j;
+      if (mismatch < 0 && words[j] !== expected_word(e, j, waited, status_word, crc)) mismatch = j;
     exact = !corrupt && mismatch < 0 && length == expect_length[e];
 
     // A frame that the core reset met in flight is finished whole, with ABORTED unless it was
@@ -421,7 +430,7 @@ module frame_checker import fallow_tb_pkg::*; #(
         fail_frame(slot, symbol, $sformatf("corrupt frame (%0d words%s)", length, ending));
       end else if (mismatch >= 0) begin
         fail_frame(slot, symbol, $sformatf("word %0d is %08h, expected %08h (%0d words, %0d expected, CRC %s, status %02h)",
-                   mismatch, words[mismatch], expected[mismatch], length,
+                   mismatch, words[mismatch], expected_word(e, mismatch, waited, status_word, crc), length,
                    expect_length[e], crc_good ? "good" : "bad", trailer[7:0]));
       end else begin
         fail_frame(slot, symbol, $sformatf("%0d words, expected %0d", length, expect_length[e]));
