@@ -75,57 +75,71 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.4 is commit c8f9756. It adds link margining and a clock monitor. Every input lane and
-every output clock lane passes a DELAYF whose trim the host sets, each input lane has a PRBS-7
-checker and an error counter read through a snapshot, each link has a PRBS-7 test mode, and a host
-procedure scans the eye of every input lane over all 128 taps and trims it to the centre. A clock
-monitor on the on-chip oscillator reports the reference, both PLL locks and clk_core, and the host
-can read and clear it over QSPI while clk_core is stopped or the reference is missing from
-power-up. VERSION reads 0x00010004. At zero trims every frame is that of release 1.3, and pins,
-clock frequencies, link formats and the envelope are those of release 1.3 (commit 6a2fea1,
-runs/2026-12-21-release-1.3b.md). `make release` ran on c8f9756 once as one command from a fresh
-clone with no build folder (runs/2026-12-22-release-1.4.md, 127 min 6 s on 15 cores, with a CI
-run beside it). The figures below come from that run unless a line names another. Later commits
-change only documents.
+Release 1.4.1 is commit d6a7ec4. It mends five defects of release 1.4:
+
+- the releases of two slots that interleave after R0 is lowered, which gave the newer slot's frames
+  the older slot's numbers and lost their data;
+- a bad descriptor that is the first after a reset, which was dropped instead of setting the count;
+- slots counted in SLOT_ERROR without an input error (Q < C, a cut at a reacquisition);
+- the first CUT frames of a slot cut before its bind deadline, which were numbered 0/0;
+- a pattern bank read by a given-up scan after its in-use flag had dropped.
+
+Release 1.4 (commit c8f9756, runs/2026-12-22-release-1.4.md) added link margining and a clock
+monitor. Every input lane and every output clock lane passes a DELAYF whose trim the host sets, each
+input lane has a PRBS-7 checker and an error counter read through a snapshot, each link has a PRBS-7
+test mode, and a host procedure scans the eye of every input lane over all 128 taps and trims it to
+the centre. A clock monitor on the on-chip oscillator reports the reference, both PLL locks and
+clk_core, and the host can read and clear it over QSPI while clk_core is stopped or the reference is
+missing from power-up. VERSION still reads 0x00010004. Pins, clock frequencies, link formats and
+the envelope are those of release 1.3.
+
+The mends were laid out anew (synthesis, place and route), so there is no ECO script or patch.
+`make release` ran once as one command on commit 1744463 from a fresh clone with no build folder
+(runs/2026-12-23-release-1.4.1.md, 127 min on 15 cores). Its four-state run failed to start its
+self-test simulation on a frame-checker change of this release. Commits 01f182d and d6a7ec4 change
+the frame checker alone, and the four-state run and CI then passed on d6a7ec4. The figures below
+come from the release run on 1744463 unless a line names another. Later commits change only
+documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | passed in 2790 s, seeds 1 to 8 and a CI run beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 33 min 32 s on 15 cores beside the release and its eight seeds, and in 24 min 31 s alone on commit 41ea682 (documents changed only) | commit c8f9756, commit 41ea682 |
-| short-frame cases, bit for bit at the pins | 41 of 41 pass, 10 of them new | `make sim-ci` in the release run |
+| `make test` | passed in 2656 s, seeds 1 to 8 beside it | release run |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 33 min 18 s on 15 cores, with the four-state run beside it for its first 22 minutes (known issue 43) | commit d6a7ec4 |
+| short-frame cases, bit for bit at the pins | 49 of 49 pass, 8 of them new: `ci_interleaved_releases`, `ci_release_same_cycle`, `ci_tx_test_interleave`, `ci_bad_first_descriptor`, `ci_too_few_res`, `ci_cut_slot_counts`, `ci_cut_before_bind`, `ci_cut_bank_scan`; each fails on release 1.4 except `ci_release_same_cycle`, which guards the mend | `make sim-ci` in the release run, runs/2026-12-22-defect-mends.md |
 | eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
 | eye cut by the range, clock loss on a trimmed link, lane stuck low, planted bit errors, code errors in normal operation, loopback of output link 0 into input link 1 | not found with the trim kept; exact within two slots with no host write; no pattern; counted exactly once each; counted on the right lane; four lanes locked error-free and four with no pattern | `ci_eye_cut`, `ci_trim_clock_loss`, `ci_prbs_errors`, `ci_lane_code_errors`, `ci_loopback` |
-| output test mode (entry and exit requested at several points of a slot, at the default R0 and at R0 = 20,000; output clock trim) | never part of a slot, the pattern checked error-free by the testbench, TX_DISCARDED equal to the frames absent, the other output link exact, the forwarded clock at the trimmed phase | `ci_tx_test_mode`, `tx_test_mode_r0` |
+| output test mode (entry and exit requested at several points of a slot, at the default R0, at R0 = 20,000 and while two slots' releases interleave; output clock trim) | never part of a slot, the pattern checked error-free by the testbench, TX_DISCARDED equal to the frames absent, the other output link exact, the forwarded clock at the trimmed phase | `ci_tx_test_mode`, `tx_test_mode_r0`, `ci_tx_test_interleave` |
 | test-mode and trim writes during receive, transmit and core resets | taken again after each reset of the link domain, refused during a core reset | `ci_margin_resets` |
 | reference stopped and restarted, PLL A stopped during a pattern fill, power-up without the reference | monitor read and cleared over QSPI while clk_core is stopped, the fill switches 32 running core cycles after its take, the missing reference read at power-up | `ci_reference_stop`, `ci_reference_absent` |
-| unit tests from the interface description: delay controller, lane checker, level exchange, clock monitor (at 0 and +/-15 %) | pass, 13 planted faults caught | `tests/unit/margin/run.sh` |
-| full 10 ms frames | 560 of 560 frames bit-exact in each, none late; symbol 0 at most 138.111 us (release 1.0 frame and DSS frame) and 137.291 us (Qm = 10) after the strobe | `full_frame.yaml`, `full_frame_dss.yaml`, `full_frame_qam1024.yaml` |
+| unit testbenches | 9 of 9 pass | `make unit-test` in `make test` |
+| full 10 ms frames | 560 of 560 frames bit-exact in each, none late; symbol 0 at most 138.111 us (DSS frame) and 137.291 us (Qm = 10) after the strobe | `full_frame.yaml`, `full_frame_dss.yaml`, `full_frame_qam1024.yaml` |
 | other full-size cases, including the Qm = 10 matrix and the eye scan | 13 of 13 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE as in release 1.2 (known issue 6) | `front_loaded_full_at_strobe.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | 97.0% | `tests/coverage.sh` |
-| four-state run in Icarus, no unknown control output | 56 of 56 frames | `make fourstate` |
+| line coverage of the CI cases | 97.1% | `tests/coverage.sh` |
+| four-state run in Icarus, no unknown control output | 56 of 56 frames, the self-test catches the unreset interrupt registers | `RELEASE_STEPS=fourstate make release` on d6a7ec4 |
 | gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 21 of 21 caught, rows 20 and 21 drawn from the lane checker and the transmit margin control | `make faults` in `make test` |
-| receive and transmit links alone at 167 MHz | rx_link 156.40, 173.28, 172.15 and 168.44 MHz, tx_link 187.97 to 194.97 MHz, on seeds 1 to 4 (known issue 35) | runs/2026-12-22-margining.md |
-| place and route of the full device, seeds 1 to 8, no allow-fail | every seed meets every clock, setup and hold: clk_core 112.17, 101.33, 111.59, 113.16, 101.37, 103.33, 100.44 and 113.78 MHz (90 MHz, aim 100), tx_word_clk 151.54, 158.93, 145.05, 140.35, 153.14, 150.24, 147.73 and 154.37 MHz (125 MHz, aim 142.9, missed on seed 4), rx_word_clk at least 126.77 MHz (125 MHz), osc_clk at least 252.53 MHz (89.125 MHz), routed in 259 to 558 s, no seed of eight stalled | release steps `seeds`, `seeds-margin`, `router-margin` |
-| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist (221 groups, 38 rows) and on seeds 1 to 4 routed; the output crossing's word-clock ends catch the core reset within 3.085 to 5.797 ns (bound 16 ns) | `make test`, release step `crossings` |
-| bitstream | packs, 1,411,567 bytes, seed 4 | release step `bitstream` |
-| utilization after placement | 57,947 logic cells (69%), 38,331 FF (45%), 105 EBR, 392 DPR16X4, 4 MULT18; the margining and the monitor add 3,463 logic cells and 2,429 FF against a budget of about 2,000 each (known issue 34) | nextpnr, seed 4 |
+| planted faults | 23 of 24 caught; row 23 (the cut-slot flag of slot control) is missed and listed (known issue 48); rows 22 to 24 are drawn from the mended lines | `make faults` in `make test` |
+| carrier core alone at 120 MHz | 136.07, 124.12, 115.87, 126.07, 127.93 and 120.21 MHz on seeds 1 to 6 (release 1.4: 122.04 and 128.97 on seeds 3 and 6, known issue 50) | runs/2026-12-22-defect-mends.md |
+| receive and transmit links alone at 167 MHz | rx_link 156.40, 173.28, 172.15 and 168.44 MHz on release 1.4 (known issue 35), tx_link 205.76 to 212.77 MHz with the slot tag of this release, on seeds 1 to 4 | runs/2026-12-22-margining.md, runs/2026-12-22-defect-mends.md |
+| place and route of the full device, seeds 1 to 8, no allow-fail | every seed meets every clock, setup and hold: clk_core 104.46, 103.58, 99.16, 104.62, 108.59, 108.59, 105.62 and 108.58 MHz (90 MHz, aim 100, missed on seed 3), tx_word_clk 163.19, 150.85, 150.11, 154.89, 150.26, 146.03, 164.93 and 153.87 MHz (125 MHz, aim 142.9), rx_word_clk at least 128.06 MHz (125 MHz), osc_clk at least 226.45 MHz (89.125 MHz), routed in 266 to 467 s, no seed of eight stalled | release steps `seeds`, `seeds-margin`, `router-margin` |
+| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist (221 groups, 38 rows) and on seeds 1 to 4 routed; the output crossing's word-clock ends catch the core reset within 2.659 to 3.867 ns (bound 16 ns) | `make test`, release step `crossings` |
+| bitstream | packs, 1,411,689 bytes, seed 4 | release step `bitstream` |
+| utilization after placement | 58,382 logic cells (70%), 38,474 FF (46%), 105 EBR, 4 MULT18; the mends add 435 logic cells and 143 FF to release 1.4, and the margining and the monitor remain over their budget (known issue 34) | nextpnr, seed 4 |
 
-Not met or not run: tx_word_clk misses the 142.9 MHz aim on seed 4, the committed seed, at 140.35
-MHz in a path of release 1.3 (known issue 42); the margining is over its LUT and flip-flop budget
-(known issue 34); the receive link alone misses 167 MHz on one seed of four (known issue 35); the
-input-budget case keeps its 56 LATE frames (known issue 6); `.ci/run` took 24 min 31 s alone on
-this machine, against an aim of about 20 minutes, although one short-frame case moved into the
-full-size runs (known issue 43). Nothing has been measured on hardware.
+Not met or not run: clk_core misses its 100 MHz aim on seed 3 at 99.16 MHz (known issue 50); the
+margining is over its LUT and flip-flop budget (known issue 34); the receive link alone misses 167
+MHz on one seed of four (known issue 35); the input-budget case keeps its 56 LATE frames (known
+issue 6); CI is over its aim of about 20 minutes (known issue 43); the test, coverage and full-size
+steps were not repeated on d6a7ec4, whose change to the frame checker acts only on frames flagged
+as allowed to wait. Nothing has been measured on hardware.
 
 ## Known issues
 
-1. Place and route: the release 1.4 netlist routes with router1 on all eight seeds of the release
-   (seeds 1 to 8, release mode) in 259 to 558 s, with no stall; the slowest stretch ran at 30 s a
-   thousand iterations for about 3,000 iterations on seed 4 while the machine was loaded with the
-   other seven seeds and the tests (runs/2026-12-22-release-1.4.md). On each of three netlists of
+1. Place and route: the release 1.4.1 netlist routes with router1 on all eight seeds of the
+   release (seeds 1 to 8, release mode) in 266 to 467 s, with no stall
+   (runs/2026-12-23-release-1.4.1.md). Release 1.4 routed in 259 to 558 s, with a slowest stretch
+   of 30 s a thousand iterations on seed 4 (runs/2026-12-22-release-1.4.md). On each of three netlists of
    release 1.3 (runs/2026-12-21-pattern-memory.md), one of them with the mask memories in LUT RAM,
    router1 stalled on one seed of four at 20 to 140 s a thousand iterations, so a change of the
    netlist can still bring a stall back. Router2 routed such a stalled placement in 212 s but missed
@@ -133,7 +147,10 @@ full-size runs (known issue 43). Nothing has been measured on hardware.
    region floorplan stalls nextpnr 0.11.1's static placer and is not used. On one placement of a
    pre-release netlist the receive link reset, used as data in the deframer, set rx_word_clk[1] at
    115.75 MHz, and on one of release 1.4 its shared flop, placed across the device, set 108.68 MHz
-   before the link took a local copy (runs/2026-12-22-margining.md).
+   before the link took a local copy (runs/2026-12-22-margining.md). On the first netlist of the
+   1.4.1 mends that local copy, placed 65 rows from the compactor, set rx_word_clk[1] at 121.74 MHz
+   on seed 1, so the compactor and the margin control now have copies of their own
+   (runs/2026-12-22-defect-mends.md).
 2. nextpnr does not time these fabric paths into the clock and DDR cells against the device's own
    figures: the CLKDIVF RST inputs (`g_rx_clock[0].control.divider_reset`,
    `g_rx_clock[1].control.divider_reset`, `serializers.divider_reset`) and the ECLKSYNCB STOP inputs
@@ -342,14 +359,17 @@ full-size runs (known issue 43). Nothing has been measured on hardware.
 41. A board reset shorter than a level-exchange round could let a link side take the levels while
     the source is loading them. The board reset comes from rst_n through a synchronizer and lasts
     far longer, so this is not reached.
-42. tx_word_clk misses the aim of 142.9 MHz on seed 4, the committed seed, at 140.35 MHz (it meets
-    its 125 MHz target). The path is release 1.3 logic, the read pointer of carrier 2's release
-    FIFO in the frame buffer (2.16 ns logic, 4.97 ns routing), and the other seven seeds reach
-    145.05 to 158.93 MHz. Release 1.3 reached 152.46 MHz on seed 4 with the same logic.
-43. CI (`.ci/run`) took 24 min 31 s alone from a fresh clone on this machine, against an aim of
-    about 20 minutes. The ten margining cases add about three minutes of parallel simulation,
-    `ci_fill_core_reset.yaml` moved into the full-size runs as `fill_core_reset.yaml`, and the
-    planted-fault stage, which runs a check per row after the cases, ends the run.
+42. tx_word_clk keeps its aim of 142.9 MHz on every seed of release 1.4.1 (146.03 to 164.93 MHz),
+    but it missed it on seed 4 of release 1.4 (140.35 MHz) on the read pointer of carrier 2's
+    release FIFO, release 1.3 logic that no change has touched. A change of the netlist can bring
+    that miss back.
+43. CI (`.ci/run`) took 33 min 18 s from a fresh clone on commit d6a7ec4, with the four-state run
+    beside it for its first 22 minutes, and 24 min 31 s alone on release 1.4 (commit 41ea682),
+    against an aim of about 20 minutes. The eight cases of release 1.4.1 add about 9 minutes of
+    single-core simulation and three planted-fault rows, and the ten margining cases of release 1.4
+    about three minutes of parallel simulation. `ci_fill_core_reset.yaml` moved into the full-size
+    runs as `fill_core_reset.yaml`, and the planted-fault stage, which runs a check per row after
+    the cases, ends the run.
 44. After the host lowers R0 by more than about 6,300 cycles, the releases of two slots interleave.
     The transmit link reads the symbol buffer in the order the frames were written, so a frame of
     the newer slot released before the older slot's last data frame leaves LATE without data
@@ -374,3 +394,10 @@ full-size runs (known issue 43). Nothing has been measured on hardware.
 49. A second register-file access while clk_core is stopped can cancel a waiting write, which is
     then neither applied nor flagged (interface, Clock monitor). The host must make at most one
     such access while CLOCK_STATUS bit 3 reads 0.
+50. clk_core misses its aim of 100 MHz on seed 3 at 99.16 MHz (it meets its 90 MHz target). The
+    carrier core alone misses 120 MHz on seed 3 at 115.87 MHz, where release 1.4 reached 122.04
+    MHz. Its worst path is slot control's codeblock presentation, from the live list through the
+    head's state into the codeblock pointer (6.61 ns of 8.63 ns routing). On the first netlist of
+    the mends the same cone held clk_core at 93.83 MHz on seed 4 of the full device, and the
+    retraction of a failed head's codeblock was moved a cycle later for it
+    (runs/2026-12-22-defect-mends.md).
