@@ -256,7 +256,7 @@ module frame_checker import fallow_tb_pkg::*; #(
     int          slot, symbol, e, length, mismatch, named, other, declared, flags;
     real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
-    logic [31:0] trailer, crc, status_word, want;
+    logic [31:0] trailer, crc, status_word;
     logic        waited;
     logic        crc_good, exact, acceptable, cut_short, well_formed;
     string       problem;
