@@ -53,7 +53,7 @@ ROWS = [
     (5, r"released_sync\.meta", r"released_sync\.src_gray"),
     (6, r"buffer\.bank", r"fb_w|buffer\.bank"),
     (7, r"words_sync\.meta", r"words_sync\.src_gray"),
-    (8, r"frames_sync\.meta", r"frames_sync\.src_gray"),
+    (8, r"frames_sync\.meta", r"read_toggle"),
     (9, r"release_fifo\.(wgray_meta|rgray_meta)", r"release_fifo\.(wgray|rgray)"),
     (9, r"(release_fifo|rel_rdata)", r"release_fifo|rel_data"),
     (10, r"late_sync\.stage", r"late_sync\.toggle"),

@@ -14,6 +14,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/core/re_mask.sv"
 
 // crossing resets are released on the core clock, so the core may also use them synchronously
 lint_off -rule SYNCASYNCNET -file "*rtl/top/fallow_rm_top.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/tx/frame_buffer.sv"
 
 // a port name that C++ also uses
 lint_off -rule SYMRSVDWORD -file "*rtl/core/re_mapper.sv"

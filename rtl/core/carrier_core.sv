@@ -12,7 +12,6 @@ module carrier_core
   input  logic            sym_tick,
   input  logic [3:0]      sym_index,
   input  logic            sym_second,
-  input  logic            interleave,
   input  logic            sym_flush,
   input  crs_cfg_t        crs_cfg,
   input  logic            configured,
@@ -33,13 +32,14 @@ module carrier_core
   input  logic [31:0]     store_rdata_even,
   input  logic [31:0]     store_rdata_odd,
   output logic            fb_we,
-  output logic [11:0]     fb_waddr,
+  output logic [FRAME_ADDR_W-1:0] fb_waddr,
   output logic [31:0]     fb_wdata,
   output logic            fb_word_inc,
-  input  logic [2:0]      fb_frames_done,
+  output logic [1:0]      fb_word_slot,
+  input  logic [FRAME_SLOTS-1:0] fb_slots_read,
   output logic            rel_valid,
   input  logic            rel_ready,
-  output logic [27:0]     rel_data,
+  output logic [RELEASE_W-1:0] rel_data,
   output carrier_events_t events
 );
 
@@ -50,7 +50,7 @@ module carrier_core
   // from merging the four copies back into one register that fans out across
   // the device, which was the core clock's critical path.
   logic       timing_slot_start, timing_bind_deadline, timing_sym_tick, timing_sym_second;
-  logic       timing_sym_flush, timing_interleave;
+  logic       timing_sym_flush;
   logic [3:0] timing_sym_index;
 
   (* keep *)
@@ -62,7 +62,6 @@ module carrier_core
       timing_sym_index     <= '0;
       timing_sym_second    <= 1'b0;
       timing_sym_flush     <= 1'b0;
-      timing_interleave    <= 1'b0;
     end else begin
       timing_slot_start    <= slot_start;
       timing_bind_deadline <= bind_deadline;
@@ -70,7 +69,6 @@ module carrier_core
       timing_sym_index     <= sym_index;
       timing_sym_second    <= sym_second;
       timing_sym_flush     <= sym_flush;
-      timing_interleave    <= interleave;
     end
 
   // Register the receive crossing reset next to its loads as well, with a keep, because synthesis
@@ -101,7 +99,7 @@ module carrier_core
   logic            cb_valid, cb_ready, cb_done;
   logic [12:0]     cb_base;
   logic [14:0]     cb_ncbp;
-  logic            dp_fail, dp_fail_input;
+  logic            dp_fail, dp_fail_input, too_few_fail;
   logic            abort;
   logic [7:0]      abort_status_in;
   logic [9:0]      abort_frame;
@@ -116,6 +114,7 @@ module carrier_core
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .ctx_valid, .ctx_ready, .ctx, .ctx_done,
     .cb_valid, .cb_ready, .cb_base, .cb_ncbp, .cb_done, .dp_fail, .dp_fail_input,
+    .dp_fail_few(too_few_fail),
     .abort, .abort_status(abort_status_in), .abort_frame, .abort_slot,
     .events(control_events)
   );
@@ -136,9 +135,7 @@ module carrier_core
   logic [1:0][10:0] npos;
   logic [1:0][5:0]  nmask;
   logic [1:0][10:0] ndw;
-  logic             too_few_fail;
   logic             bound;
-  logic             frame_late;
 
   assign push = ctx_valid && ctx_ready;
 
@@ -304,15 +301,14 @@ module carrier_core
   frame_writer #(.CARRIER(CARRIER), .ROWS(ROWS)) writer (
     .clk, .rst, .tx_xrst, .sym_tick(timing_sym_tick), .sym_index(timing_sym_index),
     .sym_second(timing_sym_second), .sym_flush(timing_sym_flush), .sym_in_alloc(timing_in_alloc),
-    .interleave(timing_interleave),
     .ctx_entry(entry), .fill_we, .fill_addr, .fill_data,
     .entry_valid, .entry_free, .entry_abandon, .entry_aborted,
     .abort_status,
     .counted, .too_few_res, .dc_mod6, .npos, .nmask, .ndw,
     .write_done, .release_done, .release_finish,
     .grp_valid, .grp_ready, .grp_bits,
-    .fb_we, .fb_waddr, .fb_wdata, .fb_word_inc, .fb_frames_done,
-    .rel_valid, .rel_ready, .rel_data, .frame_late
+    .fb_we, .fb_waddr, .fb_wdata, .fb_word_inc, .fb_word_slot, .fb_slots_read,
+    .rel_valid, .rel_ready, .rel_data
   );
 
   // Merge events
@@ -332,7 +328,6 @@ module carrier_core
 
   always_comb begin
     events            = control_events;
-    events.frame_late = frame_late;
     events.bad_desc   = control_events.bad_desc | too_few_fail | owed_bad_desc;
     events.slot_empty = control_events.slot_empty | too_few_fail | owed_slot_empty;
     events.desc_bound = control_events.desc_bound | bound | owed_desc_bound;

@@ -14,7 +14,6 @@ module frame_writer
   input  logic             sym_second,
   input  logic             sym_flush,
   input  logic [1:0]       sym_in_alloc,
-  input  logic             interleave,
 
   input  slot_ctx_t [1:0]  ctx_entry,
   input  logic        fill_we,
@@ -40,15 +39,15 @@ module frame_writer
   input  logic [ROWS-1:0]  grp_bits,
 
   output logic             fb_we,
-  output logic [11:0]      fb_waddr,
+  output logic [FRAME_ADDR_W-1:0] fb_waddr,
   output logic [31:0]      fb_wdata,
   output logic             fb_word_inc,
-  input  logic [2:0]       fb_frames_done,
+  output logic [1:0]       fb_word_slot,
+  input  logic [FRAME_SLOTS-1:0] fb_slots_read,
 
   output logic             rel_valid,
   input  logic             rel_ready,
-  output logic [27:0]      rel_data,
-  output logic             frame_late
+  output logic [RELEASE_W-1:0] rel_data
 );
 
   localparam logic [7:0] STATUS_ABORTED_BIT = 8'(1 << STATUS_ABORTED);
@@ -66,12 +65,13 @@ module frame_writer
   logic [3:0]  symbol;
   logic [10:0] word_index;
   logic [10:0] frame_length;
-  logic        frame_slot;
+  logic [1:0]  frame_slot;
+  logic [FRAME_ADDR_W-1:0] frame_addr;
   logic        frame_claimed;
   logic        frame_lost;
-  logic [2:0]  claim_count;
   logic [13:0] claimed  [2];
   logic [13:0] released [2];
+  logic [1:0]  claimed_slot [2][SYMBOLS];
 
   slot_ctx_t   wctx, rctx;
   logic        re;
@@ -85,35 +85,50 @@ module frame_writer
   logic tick_hits;
   logic tick_writer;
   logic released_now;
-  logic slot_free;
-  logic older_waiting;
   logic claim_ready;
 
   assign tick_hits    = sym_tick && entry_valid[re] && !release_done[re];
-  logic [13:0] writer_released, release_claimed, older_claimed, older_released;
+  logic [13:0] writer_released, release_claimed;
 
   assign writer_released = released[wp];
   assign release_claimed = claimed[re];
   assign tick_writer     = tick_hits && re == wp && sym_index == symbol;
   assign released_now    = writer_released[symbol] || tick_writer;
-  assign slot_free    = (3'(claim_count - fb_frames_done) < 3'd2);
 
-  // Claim no frame of the newer slot while the older one still has claimed frames to release
-  // after the newer slot's first release, because the transmit link reads the claimed frames in
-  // claim order.
-  assign older_claimed  = claimed[rp];
-  assign older_released = released[rp];
-  assign older_waiting  = interleave && rp != wp && (older_claimed & ~older_released) != '0;
+  // Track the frame slots
+  // A slot is busy from its claim until the transmit link has read or dropped its frame, which
+  // toggles the slot's read flag. The link reads each frame from the slot that its release names,
+  // so frames of two slots whose releases interleave can wait in the buffer in any order.
+  logic [FRAME_SLOTS-1:0] slot_claims, slot_busy;
+  logic [1:0]             free_slot, claim_slot;
+  logic                   any_free;
+  logic [FRAME_ADDR_W-1:0] claim_addr;
+
+  assign slot_busy = slot_claims ^ fb_slots_read;
+  assign any_free  = slot_busy != '1;
+
+  always_comb begin
+    free_slot = '0;
+    for (int k = FRAME_SLOTS - 1; k >= 0; k--)
+      if (!slot_busy[k]) free_slot = 2'(k);
+  end
 
   // Look up the release and the free frame slots a cycle ahead of the claim
-  // This keeps the symbol lookup and the slot count off the claim, which was the core clock's
+  // This keeps the symbol lookup and the slot choice off the claim, which was the core clock's
   // critical path. A writer that stays in W_FRAME keeps its entry and symbol, the lookup of the
   // cycle before already includes that cycle's tick, and a transmit reset of that cycle blocks
-  // the claim, so only a tick of the current cycle remains to be checked.
+  // the claim, so only a tick of the current cycle remains to be checked. A slot freed in the
+  // cycle before is only taken a cycle later.
   always_ff @(posedge clk or posedge rst)
-    if (rst) claim_ready <= 1'b0;
-    else     claim_ready <= state == W_FRAME && !released_now && slot_free && !older_waiting &&
-                            !tx_xrst;
+    if (rst) begin
+      claim_ready <= 1'b0;
+      claim_slot  <= '0;
+      claim_addr  <= '0;
+    end else begin
+      claim_ready <= state == W_FRAME && !released_now && any_free && !tx_xrst;
+      claim_slot  <= free_slot;
+      claim_addr  <= FRAME_ADDR_W'(free_slot) * FRAME_ADDR_W'(FRAME_SLOT_WORDS);
+    end
 
   // Scatter one symbol
   logic        scatter_start, scatter_write, scatter_stop, scatter_done;
@@ -244,7 +259,8 @@ module frame_writer
       symbol        <= '0;
       word_index    <= '0;
       frame_length  <= '0;
-      frame_slot    <= 1'b0;
+      frame_slot    <= '0;
+      frame_addr    <= '0;
       frame_claimed <= 1'b0;
       frame_lost    <= 1'b0;
     end else begin
@@ -281,7 +297,8 @@ module frame_writer
               state <= W_SCATTER;
             end else if (claim) begin
               state         <= W_HEADER;
-              frame_slot    <= claim_count[0];
+              frame_slot    <= claim_slot;
+              frame_addr    <= claim_addr;
               frame_claimed <= 1'b1;
               frame_lost    <= 1'b0;
               frame_length  <= 11'd8 + 11'(nmask[wp]) + ndw[wp];
@@ -308,31 +325,31 @@ module frame_writer
         write_done[wp] <= 1'b1;
     end
 
-  // Count claimed frame slots
+  // Toggle a slot's claim flag at each claim
   always_ff @(posedge clk or posedge rst)
-    if (rst)          claim_count <= '0;
-    else if (tx_xrst) claim_count <= '0;
-    else if (claim)   claim_count <= claim_count + 3'd1;
+    if (rst)          slot_claims <= '0;
+    else if (tx_xrst) slot_claims <= '0;
+    else if (claim)   slot_claims[claim_slot] <= !slot_claims[claim_slot];
 
   // Write the frame buffer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fb_we       <= 1'b0;
-      fb_word_inc <= 1'b0;
-      fb_waddr    <= '0;
-      fb_wdata    <= '0;
+      fb_we        <= 1'b0;
+      fb_word_inc  <= 1'b0;
+      fb_word_slot <= '0;
+      fb_waddr     <= '0;
+      fb_wdata     <= '0;
     end else begin
-      fb_we       <= write_request && !tx_xrst && !(frame_lost && !claim);
-      fb_word_inc <= write_request && !tx_xrst && !(frame_lost && !claim);
-      fb_waddr    <= (claim ? (claim_count[0] ? 12'd1536 : 12'd0) : (frame_slot ? 12'd1536 : 12'd0)) +
-                     {1'b0, claim ? 11'd0 : word_index};
-      fb_wdata    <= write_data;
+      fb_we        <= write_request && !tx_xrst && !(frame_lost && !claim);
+      fb_word_inc  <= write_request && !tx_xrst && !(frame_lost && !claim);
+      fb_word_slot <= claim ? claim_slot : frame_slot;
+      fb_waddr     <= claim ? claim_addr : frame_addr + FRAME_ADDR_W'(word_index);
+      fb_wdata     <= write_data;
     end
 
   // Release one entry per symbol tick
   logic [1:0]  entry_kind;
   logic [7:0]  entry_status;
-  logic        entry_late;
   logic        in_allocation;
 
   assign in_allocation = sym_in_alloc[re];
@@ -343,17 +360,13 @@ module frame_writer
   always_comb begin
     entry_kind   = KIND_SYNTH;
     entry_status = '0;
-    entry_late   = 1'b0;
     if (!tick_hits)                           entry_status = STATUS_NO_CONTEXT;
     else if (release_claimed[sym_index])      entry_kind   = sym_flush ? KIND_DISCARD : KIND_BUFFERED;
     else if (!rctx.has_data)                  entry_status = rctx.status;
     else if (entry_aborted[re])               entry_status = abort_status[re];
     else if (counted[re] && too_few_res[re])  entry_status = STATUS_BAD_SLOT;
     else if (rctx.c == '0 || !in_allocation)  entry_status = '0;
-    else if (!sym_flush) begin
-      entry_status = STATUS_LATE_BIT;
-      entry_late   = 1'b1;
-    end
+    else if (!sym_flush)                      entry_status = STATUS_LATE_BIT;
     if (sym_flush) entry_status = entry_status | STATUS_CUT_BIT;
   end
 
@@ -361,21 +374,19 @@ module frame_writer
     if (rst) begin
       rel_valid      <= 1'b0;
       rel_data       <= '0;
-      frame_late     <= 1'b0;
       rp             <= 1'b0;
       release_done   <= '0;
       release_finish <= '0;
     end else begin
-      frame_late     <= 1'b0;
       release_finish <= '0;
 
       if (tx_xrst) begin
         rel_valid <= 1'b0;
       end else if (sym_tick) begin
-        rel_valid  <= 1'b1;
-        frame_late <= entry_late;
-        if (tick_hits) rel_data <= {entry_kind, entry_status, rctx.frame, rctx.slot, sym_index};
-        else           rel_data <= {entry_kind, entry_status, 10'd0, 4'd0, sym_index};
+        rel_valid <= 1'b1;
+        if (tick_hits) rel_data <= {claimed_slot[re][sym_index], entry_kind, entry_status,
+                                    rctx.frame, rctx.slot, sym_index};
+        else           rel_data <= {2'd0, entry_kind, entry_status, 10'd0, 4'd0, sym_index};
       end else if (rel_ready) begin
         rel_valid <= 1'b0;
       end
@@ -411,12 +422,15 @@ module frame_writer
         end
     end
 
+  always_ff @(posedge clk)
+    if (claim) claimed_slot[wp][symbol] <= claim_slot;
+
 `ifndef SYNTHESIS
   // check the early claim against the direct condition, which it may trail by one cycle
   logic claim_direct, claim_direct_before;
 
-  assign claim_direct = state == W_FRAME && !entry_abandon[wp] && !released_now && slot_free &&
-                        !older_waiting && !tx_xrst;
+  assign claim_direct = state == W_FRAME && !entry_abandon[wp] && !released_now && any_free &&
+                        !tx_xrst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -432,6 +446,11 @@ module frame_writer
         $error("frame_writer: allocation flag of symbol %0d out of step with its context", sym_index);
       if (sym_tick && !tick_hits)
         $error("frame_writer: release of symbol %0d finds no context", sym_index);
+      if (tick_hits && release_claimed[sym_index] && !slot_busy[claimed_slot[re][sym_index]])
+        $error("frame_writer: release of symbol %0d names frame slot %0d, which holds no frame",
+               sym_index, claimed_slot[re][sym_index]);
+      if (claim && slot_busy[claim_slot])
+        $error("frame_writer: claim of symbol %0d into busy frame slot %0d", symbol, claim_slot);
       if (tick_hits && sym_index == 4'(SYMBOLS - 1) && sym_second)
         $error("frame_writer: the newer slot ends its releases before the older one");
       if (state == W_PAD && at_last_word != (word_index == frame_length - 11'd1))

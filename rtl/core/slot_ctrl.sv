@@ -30,6 +30,7 @@ module slot_ctrl
   input  logic            cb_done,
   input  logic            dp_fail,
   input  logic            dp_fail_input,
+  input  logic            dp_fail_few,
   /* verilator lint_off SYMRSVDWORD */
   output logic            abort,
   /* verilator lint_on SYMRSVDWORD */
@@ -264,7 +265,7 @@ module slot_ctrl
   assign abort_now   = xrst_abort || err_hit;
   assign abort_tag   = err_hit ? {err_frame, err_slot} : live_tag[head[1:0]];
   assign fail_head   = xrst_abort || dp_abandon || (err_hit && head_exists && err_index == head[1:0]);
-  assign cut_only    = dp_abandon && !dp_fail_input && !xrst_abort &&
+  assign cut_only    = dp_abandon && !dp_fail_input && !dp_fail_few && !xrst_abort &&
                        !(err_hit && head_exists && err_index == head[1:0]);
   assign ctx_is_err  = {ctx.frame, ctx.slot} == {err_frame, err_slot};
   assign ctx_is_head = {ctx.frame, ctx.slot} == live_tag[head[1:0]];

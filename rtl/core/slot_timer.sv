@@ -13,7 +13,6 @@ module slot_timer
   output logic        sym_tick,
   output logic [3:0]  sym_index,
   output logic        sym_second,
-  output logic        interleave,
   output logic        sym_flush,
   output logic        locked,
   output logic        strobe_missing,
@@ -28,13 +27,6 @@ module slot_timer
     symbol_gap = '0;
     for (int i = 1; i < SYMBOLS; i++)
       if (k == 4'(i)) symbol_gap = 15'(symbol_start(i) - symbol_start(i-1) - 1);
-  endfunction
-
-  // cycles from the start of symbol k to that of symbol 13
-  function automatic logic [17:0] cycles_to_last(input logic [3:0] k);
-    cycles_to_last = '0;
-    for (int i = 0; i < SYMBOLS; i++)
-      if (k == 4'(i)) cycles_to_last = 18'(symbol_start(SYMBOLS - 1) - symbol_start(i));
   endfunction
 
   // synchronize and detect the rising edge
@@ -212,25 +204,6 @@ module slot_timer
       end
     end
 
-  // Flag a new slot whose symbol 0 comes before the last release of the slot before, which
-  // happens after R0 has been lowered. The older slot's symbol 13 comes rel_remain plus the
-  // symbol offsets from now, and the new slot's symbol 0 R0 cycles from now. A tie goes
-  // to the older slot.
-  logic        interleave_next;
-  logic [17:0] older_last;
-
-  assign older_last = 18'(rel_remain[~alloc]) + cycles_to_last(rel_index[~alloc]);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      interleave_next <= 1'b0;
-    else if (reacq)
-      interleave_next <= 1'b0;
-    else if (new_slot)
-      interleave_next <= rel_active[~alloc] && !rel_deadline[~alloc] && older_last > 18'(r0);
-    else if (fire && !rel_deadline[fire_sel] && rel_index[fire_sel] == 4'd13)
-      interleave_next <= 1'b0;
-
   // drain the slots in flight at a re-acquisition, then start the new slot
   // A flushed bind deadline is followed by three idle cycles, so that the empty context it makes
   // reaches the frame writers before the slot's first release.
@@ -274,7 +247,6 @@ module slot_timer
       sym_tick       <= 1'b0;
       sym_index      <= '0;
       sym_second     <= 1'b0;
-      interleave     <= 1'b0;
       sym_flush      <= 1'b0;
       strobe_missing <= 1'b0;
       strobe_stray   <= 1'b0;
@@ -288,7 +260,6 @@ module slot_timer
       sym_tick       <= 1'b0;
       sym_second     <= 1'b0;
       sym_flush      <= flush_issue;
-      interleave     <= interleave_next;
 
       // Flag a release of the newer slot while the older one still has releases to come, so that
       // each carrier releases the right context when two slots' releases interleave. Flushed

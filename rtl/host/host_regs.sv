@@ -426,7 +426,7 @@ module host_regs
     assign step[3] = 2'(seen.slot_empty);
     assign step[4] = 2'(seen.slot_error);
     assign step[5] = 2'(seen.bad_desc);
-    assign step[6] = 2'(seen.frame_late) + 2'(event_seen.tx_late[c]);
+    assign step[6] = 2'(event_seen.tx_late[c]);
     assign step[7] = 2'(seen.crc_error);
     assign step[8] = 2'(seen.overflow);
     assign step[9] = 2'(seen.missing_cb);
@@ -489,7 +489,6 @@ module host_regs
     any_bad   = 1'b0;
     for (int c = 0; c < 4; c++) begin
       any_error |= carrier_seen[c].slot_error;
-      any_late  |= carrier_seen[c].frame_late;
       any_bad   |= carrier_seen[c].bad_desc;
     end
   end

@@ -66,8 +66,13 @@ package fallow_pkg;
   localparam logic [1:0] KIND_DISCARD  = 2'd2;
 
   // symbol buffer
+  localparam int FRAME_SLOTS      = 4;
   localparam int FRAME_SLOT_WORDS = 1536;
+  localparam int FRAME_ADDR_W     = 13;
   localparam int HEADER_WORDS     = 7;
+
+  // release entry: frame slot, kind, status, frame, slot, symbol
+  localparam int RELEASE_W = 30;
 
   typedef struct packed {
     logic [9:0]   frame;
@@ -118,7 +123,6 @@ package fallow_pkg;
     logic slot_empty;
     logic slot_error;
     logic bad_desc;
-    logic frame_late;
     logic crc_error;
     logic overflow;
     logic missing_cb;

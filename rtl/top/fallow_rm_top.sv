@@ -285,7 +285,7 @@ module fallow_rm_top
   );
 
   // slot timing
-  logic        slot_start, bind_deadline, sym_tick, sym_second, sym_flush, interleave;
+  logic        slot_start, bind_deadline, sym_tick, sym_second, sym_flush;
   logic [3:0]  sym_index;
   logic        timing_locked, strobe_missing, strobe_stray, reacquire;
   logic [15:0] r0, window;
@@ -301,7 +301,6 @@ module fallow_rm_top
     .sym_tick(sym_tick),
     .sym_index(sym_index),
     .sym_second(sym_second),
-    .interleave(interleave),
     .sym_flush(sym_flush),
     .locked(timing_locked),
     .strobe_missing(strobe_missing),
@@ -439,13 +438,14 @@ module fallow_rm_top
   logic [3:0]            rx_dropped;
 
   logic [1:0][1:0]       fb_re;
-  logic [1:0][1:0][11:0] fb_raddr;
+  logic [1:0][1:0][FRAME_ADDR_W-1:0] fb_raddr;
   logic [1:0][1:0][31:0] fb_rdata;
-  logic [1:0][1:0][11:0] fb_words_written;
+  logic [1:0][1:0][FRAME_SLOTS-1:0][11:0] fb_words_written;
   logic [1:0][1:0]       fb_frame_read;
+  logic [1:0][1:0][1:0]  fb_read_slot;
   logic [1:0][1:0]       rel_rvalid;
   logic [1:0][1:0]       rel_rready;
-  logic [1:0][1:0][27:0] rel_rdata;
+  logic [1:0][1:0][RELEASE_W-1:0] rel_rdata;
   logic [1:0][1:0]       tx_late_raw;
   logic [1:0][1:0]       tx_channel_rst;
 
@@ -557,11 +557,12 @@ module fallow_rm_top
 
     // datapath
     logic        fb_we, fb_word_inc;
-    logic [11:0] fb_waddr;
+    logic [FRAME_ADDR_W-1:0] fb_waddr;
     logic [31:0] fb_wdata;
-    logic [2:0]  fb_frames_done;
+    logic [1:0]  fb_word_slot;
+    logic [FRAME_SLOTS-1:0] fb_slots_read;
     logic        rel_valid, rel_ready;
-    logic [27:0] rel_data;
+    logic [RELEASE_W-1:0] rel_data;
 
     carrier_core #(.CARRIER(c)) core (
       .clk(clk_core),
@@ -571,8 +572,7 @@ module fallow_rm_top
       .sym_tick(sym_tick),
       .sym_index(sym_index),
       .sym_second(sym_second),
-      .interleave(interleave),
-      .sym_flush(sym_flush),
+        .sym_flush(sym_flush),
       .crs_cfg(crs_active[c]),
       .configured(configured[c]),
       .pattern_current(pattern_current[c]),
@@ -595,7 +595,8 @@ module fallow_rm_top
       .fb_waddr(fb_waddr),
       .fb_wdata(fb_wdata),
       .fb_word_inc(fb_word_inc),
-      .fb_frames_done(fb_frames_done),
+      .fb_word_slot(fb_word_slot),
+      .fb_slots_read(fb_slots_read),
       .rel_valid(rel_valid),
       .rel_ready(rel_ready),
       .rel_data(rel_data),
@@ -626,7 +627,8 @@ module fallow_rm_top
       .fb_waddr(fb_waddr),
       .fb_wdata(fb_wdata),
       .fb_word_inc(fb_word_inc),
-      .fb_frames_done(fb_frames_done),
+      .fb_word_slot(fb_word_slot),
+      .fb_slots_read(fb_slots_read),
       .rel_valid(rel_valid),
       .rel_ready(rel_ready),
       .rel_data(rel_data),
@@ -635,6 +637,7 @@ module fallow_rm_top
       .tx_rdata(fb_rdata[L][CH]),
       .tx_words_written(fb_words_written[L][CH]),
       .tx_frame_read(fb_frame_read[L][CH]),
+      .tx_read_slot(fb_read_slot[L][CH]),
       .rel_rvalid(rel_rvalid[L][CH]),
       .rel_rready(rel_rready[L][CH]),
       .rel_rdata(rel_rdata[L][CH])
@@ -663,6 +666,7 @@ module fallow_rm_top
       .fb_rdata(fb_rdata[l]),
       .fb_words_written(fb_words_written[l]),
       .fb_frame_read(fb_frame_read[l]),
+      .fb_read_slot(fb_read_slot[l]),
       .rel_rvalid(rel_rvalid[l]),
       .rel_rready(rel_rready[l]),
       .rel_rdata(rel_rdata[l]),

@@ -13,13 +13,14 @@ module tx_channel
   // verilator lint_on SYNCASYNCNET
   input  logic        step, capture, length_step,
   output logic        fb_re,
-  output logic [11:0] fb_raddr,
+  output logic [FRAME_ADDR_W-1:0] fb_raddr,
   input  logic [31:0] fb_rdata,
-  input  logic [11:0] fb_words_written,
+  input  logic [FRAME_SLOTS-1:0][11:0] fb_words_written,
   output logic        fb_frame_read,
+  output logic [1:0]  fb_read_slot,
   input  logic        rel_rvalid,
   output logic        rel_rready,
-  input  logic [27:0] rel_rdata,
+  input  logic [RELEASE_W-1:0] rel_rdata,
   output logic        col_k,
   output logic [31:0] col_data,
   output logic        late_pulse,
@@ -29,20 +30,22 @@ module tx_channel
 
   localparam logic [7:0] START_CHAR = 8'hFB;   // K27.7
   localparam logic [7:0] END_CHAR   = 8'hFD;   // K29.7
-  localparam logic [11:0] SLOT_BASE = 12'(FRAME_SLOT_WORDS);
 
   typedef enum logic [2:0] {IDLE, WORDS, CRC, END, GAP} state_t;
 
   state_t      state;
   logic        live, pending, queued, waited, started_late, take;
-  logic        buffered, late, fetched, slot, gap_done;
+  logic        buffered, late, fetched, gap_done;
   logic        dropping, drop_sized, drop_done, retire, cut;
   logic [11:0] drop_last;
   logic [7:0]  entry_status;
   logic [9:0]  entry_frame;
   logic [3:0]  entry_slot, entry_symbol;
-  logic [11:0] emit_index, fetch_index, last_index, read_addr;
-  logic [11:0] frame_base, available, mask_end;
+  logic [11:0] emit_index, fetch_index, last_index, available, mask_end;
+  logic [1:0]  frame_slot;
+  logic [11:0] slot_base [FRAME_SLOTS];
+  logic [11:0] slot_written, base_written;
+  logic [FRAME_ADDR_W-1:0] read_addr, frame_addr;
   logic [31:0] word, synth_word, trailer_word, next_word, emit_word;
   logic        is_last, written, slot_closed;
   logic        open_valid;
@@ -80,16 +83,21 @@ module tx_channel
   // so an entry that waits for a discarded frame keeps the channel busy.
   assign between_slots = state == IDLE && !queued && slot_closed;
 
-  // Words known to be written in the current frame. A difference in the top quarter is a
-  // count still behind the frame start, which happens only briefly after a frame change.
-  // Header words are taken as written because a buffered entry is pushed only after its
-  // header, and its word count may cross a cycle later than the entry.
+  // Words known to be written in the current frame slot. The count and base are selected a
+  // cycle ahead of the difference, which trails a frame change by two cycles, well inside the
+  // header. A difference in the top quarter is a count still behind the frame start. Header words
+  // are taken as written because a buffered entry is pushed only after its header, and its word
+  // count may cross a cycle later than the entry.
   always_ff @(posedge clk) begin
     if (buffer_rst) begin
+      slot_written <= '0;
+      base_written <= '0;
       available <= '0;
       written <= 1'b0;
     end else begin
-      available <= fb_words_written - frame_base;
+      slot_written <= fb_words_written[frame_slot];
+      base_written <= slot_base[frame_slot];
+      available <= slot_written - base_written;
       written <= fetch_index < 12'(HEADER_WORDS) ||
                  (available[11:10] != 2'b11 && available > fetch_index);
     end
@@ -134,19 +142,28 @@ module tx_channel
   assign drop_done = dropping && drop_sized && available[11:10] != 2'b11 && available > drop_last;
   assign retire = step && state == WORDS && is_last && buffered && !cut;
 
-  // Track the frame slots. A drop and a retire never meet, because a buffered entry is not
-  // taken while a discarded frame is still in the buffer.
+  // Track the frame slots. Each buffered or discarded entry names the slot of its frame, which
+  // stays the current slot until the next such entry. A drop and a retire never meet, because a
+  // buffered entry is not taken while a discarded frame is still in the buffer.
   always_ff @(posedge clk) begin
     if (buffer_rst) begin
       waited <= 1'b0;
-      slot <= 1'b0;
-      frame_base <= '0;
+      frame_slot <= '0;
+      frame_addr <= '0;
+      for (int k = 0; k < FRAME_SLOTS; k++)
+        slot_base[k] <= '0;
       fb_frame_read <= 1'b0;
+      fb_read_slot <= '0;
       dropping <= 1'b0;
       drop_sized <= 1'b0;
       drop_last <= '0;
     end else begin
       fb_frame_read <= 1'b0;
+
+      if (take && rel_rdata[27:26] != KIND_SYNTH) begin
+        frame_slot <= rel_rdata[29:28];
+        frame_addr <= FRAME_ADDR_W'(rel_rdata[29:28]) * FRAME_ADDR_W'(FRAME_SLOT_WORDS);
+      end
 
       // Mark an entry that found the channel busy at a column, except the CUT frames of a
       // re-acquisition, which queue behind each other by design
@@ -169,14 +186,14 @@ module tx_channel
       if (drop_done) begin
         dropping <= 1'b0;
         fb_frame_read <= 1'b1;
-        frame_base <= frame_base + drop_last + 12'd1;
-        slot <= !slot;
+        fb_read_slot <= frame_slot;
+        slot_base[frame_slot] <= slot_base[frame_slot] + drop_last + 12'd1;
       end
 
       if (retire) begin
         fb_frame_read <= 1'b1;
-        frame_base <= frame_base + last_index + 12'd1;
-        slot <= !slot;
+        fb_read_slot <= frame_slot;
+        slot_base[frame_slot] <= slot_base[frame_slot] + last_index + 12'd1;
       end
     end
   end
@@ -236,7 +253,6 @@ module tx_channel
               entry_symbol <= rel_rdata[3:0];
               late <= 1'b0;
               started_late <= waited;
-              late_pulse <= waited;
               emit_index <= '0;
               fetch_index <= 12'd1;
               last_index <= 12'(HEADER_WORDS);
@@ -244,8 +260,8 @@ module tx_channel
               // Fetch H0 of a buffered frame
               fetched <= rel_rdata[27:26] == KIND_BUFFERED;
               fb_re <= rel_rdata[27:26] == KIND_BUFFERED;
-              fb_raddr <= slot ? SLOT_BASE : 12'd0;
-              read_addr <= slot ? SLOT_BASE + 12'd1 : 12'd1;
+              fb_raddr <= FRAME_ADDR_W'(rel_rdata[29:28]) * FRAME_ADDR_W'(FRAME_SLOT_WORDS);
+              read_addr <= FRAME_ADDR_W'(rel_rdata[29:28]) * FRAME_ADDR_W'(FRAME_SLOT_WORDS) + 1'b1;
             end
           end
 
@@ -270,7 +286,6 @@ module tx_channel
                 fb_raddr <= read_addr;
               end else begin
                 late <= 1'b1;
-                late_pulse <= 1'b1;
               end
             end
 
@@ -278,12 +293,14 @@ module tx_channel
             if (emit_index == 12'(HEADER_WORDS - 2) && dropping && !drop_sized && !cut) begin
               fetched <= 1'b1;
               fb_re <= 1'b1;
-              fb_raddr <= (slot ? SLOT_BASE : 12'd0) + 12'(HEADER_WORDS - 1);
+              fb_raddr <= frame_addr + FRAME_ADDR_W'(HEADER_WORDS - 1);
             end
 
-            // Close the frame after the trailer
-            if (is_last)
+            // Close the frame after the trailer, and count it late once if the trailer says so
+            if (is_last) begin
               state <= CRC;
+              late_pulse <= emit_word[STATUS_LATE];
+            end
           end
 
           CRC: begin

@@ -189,7 +189,8 @@ module fallow_rm_tb import fallow_tb_pkg::*; ;
       .fb_wdata(dut.g_carrier[c].fb_wdata),
       .tx_clk(dut.tx_word_clk), .tx_rst(dut.g_carrier[c].buffer_tx_rst),
       .tx_re(dut.fb_re[c / 2][c % 2]), .tx_raddr(dut.fb_raddr[c / 2][c % 2]),
-      .frame_read(dut.fb_frame_read[c / 2][c % 2]), .late_pulse(dut.tx_late_raw[c / 2][c % 2]),
+      .frame_read(dut.fb_frame_read[c / 2][c % 2]),
+      .reader_late(dut.g_tx[c / 2].link.channel[c % 2].framer.late),
       .finish(finish), .done(monitor_done[c]));
   end
 `endif

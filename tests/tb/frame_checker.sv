@@ -623,26 +623,27 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        fb_we,
-  input  logic [11:0] fb_waddr,
+  input  logic [12:0] fb_waddr,
   input  logic [31:0] fb_wdata,
   input  logic        tx_clk,
   input  logic        tx_rst,
   input  logic        tx_re,
-  input  logic [11:0] tx_raddr,
+  input  logic [12:0] tx_raddr,
   input  logic        frame_read,
-  input  logic        late_pulse,
+  input  logic        reader_late,
   input  logic        finish,
   output logic        done
 );
 
+  localparam int SLOTS = 4;
   localparam int SLOT_WORDS = 1536;
   localparam int HEADER_WORDS = 7;
 
   // write side, per buffer word and frame slot
-  real         written_at [2 * SLOT_WORDS];
-  real         claimed_at [2];
-  int          trailer_index [2];
-  logic [31:0] first_header [2];
+  real         written_at [SLOTS * SLOT_WORDS];
+  real         claimed_at [SLOTS];
+  int          trailer_index [SLOTS];
+  logic [31:0] first_header [SLOTS];
 
   // frame being read, or discarded after its H6 alone
   int          read_slot;
@@ -658,10 +659,12 @@ module buffer_monitor import fallow_tb_pkg::*; #(
 
   initial begin
     done = 1'b0;
-    for (int a = 0; a < 2 * SLOT_WORDS; a++) written_at[a] = -1.0;
-    claimed_at = '{-1.0, -1.0};
-    trailer_index = '{-1, -1};
-    first_header = '{32'd0, 32'd0};
+    for (int a = 0; a < SLOTS * SLOT_WORDS; a++) written_at[a] = -1.0;
+    for (int k = 0; k < SLOTS; k++) begin
+      claimed_at[k] = -1.0;
+      trailer_index[k] = -1;
+      first_header[k] = 32'd0;
+    end
     read_slot = 0;
     last_read = -1;
     reading = 1'b0;
@@ -694,7 +697,7 @@ module buffer_monitor import fallow_tb_pkg::*; #(
   // record every write, the frame claim with H0 and the frame length from H6
   always @(posedge core_clk) begin
     int slot, index;
-    if (fb_we === 1'b1 && !$isunknown(fb_waddr) && int'(fb_waddr) < 2 * SLOT_WORDS) begin
+    if (fb_we === 1'b1 && !$isunknown(fb_waddr) && int'(fb_waddr) < SLOTS * SLOT_WORDS) begin
       slot = int'(fb_waddr) / SLOT_WORDS;
       index = int'(fb_waddr) % SLOT_WORDS;
       written_at[fb_waddr] = $realtime;
@@ -720,7 +723,7 @@ module buffer_monitor import fallow_tb_pkg::*; #(
       reading = 1'b0;
       dropping = 1'b0;
     end else begin
-      if (late_pulse === 1'b1 && reading) begin
+      if (reader_late === 1'b1 && reading && !late_seen) begin
         late_seen = 1'b1;
         late_frames++;
       end
@@ -748,7 +751,7 @@ module buffer_monitor import fallow_tb_pkg::*; #(
         violation("frame retired without a read of its H0 or H6");
       end
 
-      if (tx_re === 1'b1 && !$isunknown(tx_raddr) && int'(tx_raddr) < 2 * SLOT_WORDS) begin
+      if (tx_re === 1'b1 && !$isunknown(tx_raddr) && int'(tx_raddr) < SLOTS * SLOT_WORDS) begin
         slot = int'(tx_raddr) / SLOT_WORDS;
         index = int'(tx_raddr) % SLOT_WORDS;
         if (index == 0) begin
