@@ -16,6 +16,7 @@ FLAG_MAY_BE_ABSENT = 4
 FLAG_EARLY = 8
 FLAG_LATE = 16
 FLAG_MAY_WAIT = 32
+FLAG_INCOMPLETE = 64
 
 # Releases this close to a re-acquisition may fall on either side of it
 CUT_MARGIN_NS = 50
@@ -620,6 +621,11 @@ def expected_frames(case, carrier, marked, absent, releases, discards=frozenset(
             if not flags & (FLAG_NOT_COMPARED | FLAG_MAY_BE_ABSENT) and (carrier, index, symbol) in case.late_frames:
                 words = late_frame(words)
                 frame_flags |= FLAG_LATE
+                if (carrier, index, symbol) in case.incomplete_frames:
+                    if len(words) <= 9:
+                        raise scenario_module.ScenarioError("carrier %d slot %d symbol %d: a frame without data "
+                                                            "cannot run out of written words" % (carrier, index, symbol))
+                    frame_flags |= FLAG_INCOMPLETE
             elif not flags & (FLAG_NOT_COMPARED | FLAG_MAY_BE_ABSENT) and (carrier, index, symbol) in case.wait_frames:
                 frame_flags |= FLAG_MAY_WAIT
             lines.append("frame %d %d %d %d" % (index, symbol, len(words), frame_flags))

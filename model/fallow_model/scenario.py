@@ -90,6 +90,7 @@ class Scenario:
     count_slots: bool = False
     late_frames: set = field(default_factory=set)
     wait_frames: set = field(default_factory=set)
+    incomplete_frames: set = field(default_factory=set)
     pattern_initial: list = field(default_factory=lambda: [{} for _ in range(CARRIERS)])
     change_commits: list = field(default_factory=list)
     timeline: object = None
@@ -557,14 +558,19 @@ def build(name, text):
             raise ScenarioError("a host R0 write applied at %.3f us falls too close to a slot start" % (applied / 1000))
 
     # Frames that a busy channel holds past their release go out whole with LATE. Two frames
-    # released in one cycle leave in either order, so each of them is listed as optional.
+    # released in one cycle leave in either order, so each of them is listed as optional. A frame
+    # that waited and then runs out of written words is listed as incomplete.
     for late in text.get("late_frames") or []:
         carriers = late.get("carriers", list(range(CARRIERS)))
         if not 0 <= late["slot"] < scenario.slots or not 0 <= late["symbol"] <= 13 \
-                or not set(carriers) <= set(range(CARRIERS)) or set(late) - {"slot", "symbol", "carriers", "optional"}:
+                or not set(carriers) <= set(range(CARRIERS)) \
+                or set(late) - {"slot", "symbol", "carriers", "optional", "incomplete"} \
+                or (late.get("optional") and late.get("incomplete")):
             raise ScenarioError("bad late frame %s" % late)
         frames = scenario.wait_frames if late.get("optional") else scenario.late_frames
         frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
+        if late.get("incomplete"):
+            scenario.incomplete_frames.update((carrier, late["slot"], late["symbol"]) for carrier in carriers)
 
     # Plan the host scripts on the register model, which fixes the links' outages
     margining_module.plan(scenario, scenario.margining)

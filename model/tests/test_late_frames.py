@@ -75,3 +75,31 @@ def test_unknown_late_frame_key_is_refused(tmp_path):
     path.write_text(SCENARIO.replace("symbol: 4,", "symbol: 4, maybe: true,"))
     with pytest.raises(scenario.ScenarioError):
         scenario.load(str(path))
+
+
+def test_incomplete_late_frames_keep_their_data(tmp_path):
+    path = tmp_path / "incomplete.yaml"
+    path.write_text(SCENARIO.replace("carriers: [3]}", "carriers: [3], incomplete: true}"))
+    gen.generate(scenario.load(str(path)), str(tmp_path / "out"))
+    entries = read_expect(tmp_path / "out" / "expect3.txt")
+    flags, words = entries[2, 4]
+    assert flags == gen.FLAG_LATE | gen.FLAG_INCOMPLETE and len(words) > 9 and words[-2] & 0xFF == LATE
+    assert frames.check_symbol_frame(words)
+    assert entries[1, 0][0] == gen.FLAG_LATE
+    for carrier in range(3):
+        assert not any(flags & gen.FLAG_INCOMPLETE
+                       for flags, _ in read_expect(tmp_path / "out" / ("expect%d.txt" % carrier)).values())
+
+
+def test_incomplete_frame_without_data_is_refused(tmp_path):
+    path = tmp_path / "empty.yaml"
+    path.write_text(SCENARIO.replace("{slot: 1, symbol: 0}", "{slot: 1, symbol: 0, incomplete: true}"))
+    with pytest.raises(scenario.ScenarioError):
+        gen.generate(scenario.load(str(path)), str(tmp_path / "out"))
+
+
+def test_optional_incomplete_frame_is_refused(tmp_path):
+    path = tmp_path / "both.yaml"
+    path.write_text(SCENARIO.replace("carriers: [3]}", "carriers: [3], optional: true, incomplete: true}"))
+    with pytest.raises(scenario.ScenarioError):
+        scenario.load(str(path))

@@ -31,6 +31,11 @@ module frame_checker import fallow_tb_pkg::*; #(
   // waits for it. Such a frame is checked on time as listed, or as a waiting frame with LATE.
   localparam int FLAG_MAY_WAIT = 32;
 
+  // A frame that runs out of written words while it is sent keeps its header and goes on with
+  // zeros to its trailer
+  localparam int FLAG_INCOMPLETE = 64;
+  localparam int HEADER_WORDS = 7;
+
   // The 150 us limit holds for an R0 of up to 97 us, the specification's derivation of R0
   localparam int LATENCY_R0_LIMIT = 8730;
 
@@ -253,7 +258,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   endfunction
 
   task automatic check_frame(input string ending);
-    int          slot, symbol, e, length, mismatch, named, other, declared, flags;
+    int          slot, symbol, e, length, mismatch, named, other, declared, flags, zeros_from;
     real         offset, latency, late_delay;
     logic [31:0] header, listed, sizes;
     logic [31:0] trailer, crc, status_word;
@@ -381,6 +386,23 @@ module frame_checker import fallow_tb_pkg::*; #(
     for (int j = 0; j < expect_length[e] && j < length; j++)
       if (mismatch < 0 && words[j] !== expected_word(e, j, waited, status_word, crc)) mismatch = j;
     exact = !corrupt && mismatch < 0 && length == expect_length[e];
+
+    // Accept a frame that may run out of words when it matches up to its first differing word
+    // after the header, is zero from there to the trailer and carries the listed trailer. Its CRC
+    // covers the words as sent.
+    if ((flags & FLAG_INCOMPLETE) != 0 && exact) begin
+      $display("%t carrier %0d slot %0d symbol %0d: frame that may run out of written words arrived whole",
+               $realtime, CARRIER, slot, symbol);
+    end else if ((flags & FLAG_INCOMPLETE) != 0 && well_formed && length == expect_length[e] &&
+                 mismatch >= HEADER_WORDS && mismatch < length - 2) begin
+      zeros_from = mismatch;
+      for (int j = mismatch; j < length - 2; j++) if (words[j] !== 32'd0) zeros_from = -1;
+      if (zeros_from >= 0 && words[length - 2] === expected_word(e, length - 2, waited, status_word, crc)) begin
+        exact = 1'b1;
+        $display("%t carrier %0d slot %0d symbol %0d: frame ran out of written words, zero from word %0d of %0d",
+                 $realtime, CARRIER, slot, symbol, zeros_from, length);
+      end
+    end
 
     // A frame that the core reset met in flight is finished whole, with ABORTED unless it was
     // already complete

@@ -71,7 +71,7 @@ generator turns it into a case directory with `events.txt`, `params.txt`, `link0
 | `rx_dropped` | per carrier, the RX_CB_DROPPED count that the register sweep expects (carriers left out are only read) | none |
 | `counters` | per counter (`desc_bound`, `desc_dropped`, `cb_dropped`, `slot_empty`, `slot_error`, `bad_desc`, `frame_late`, `crc_error`, `overflow`, `missing_cb`, `rx_dropped`) and carrier, the count that the register sweep expects | none |
 | `host` | extra host accesses, each `slot`, `at_us` and either `read` and `expect` (with an optional `mask` of the bits checked), `write` and `data`, or `irq` and the level the pin must have (addresses and values as numbers). An R0 write within 1,000 to 20,000 is loaded at the next slot start. | none |
-| `late_frames` | list of `slot`, `symbol`, `carriers` (all four when left out) and `optional`: frames that find their channel busy at their release, expected whole with LATE, or with `optional: true` frames that may leave on time or wait with LATE | none |
+| `late_frames` | list of `slot`, `symbol`, `carriers` (all four when left out), `optional` and `incomplete`: frames that find their channel busy at their release, expected whole with LATE, with `optional: true` frames that may leave on time or wait with LATE, and with `incomplete: true` frames that wait and then run out of written words | none |
 | `patterns` | per carrier, `prb` (index 0 to 3) and `re` (index 0 to 7) maps of patterns, written with the initial configuration and committed with it | all zero |
 | `pattern_changes` | list of `slot`, `at_us` (20 to 999.5, default 50), `carrier` and the changed `prb` and `re` patterns, written before `at_us` and committed at `at_us` | none |
 | `eye_model` | 1 for the testbench's eye model of the input lanes (eye of 1,100 ps), needed by any lane offset outside the release 1.3 window and by the eye scan | 0 |
@@ -293,6 +293,12 @@ A frame listed in `late_frames` is expected with LATE added to its status and it
 again, and carries flag bit 4, so it is placed by its header and checked to leave as its channel
 frees. The generator does not work out the channel's occupancy itself, so the scenario lists the
 frames that the reacquisition figures of the specification make late.
+
+A data frame listed with `incomplete: true` waits for its channel and then runs out of written
+words, so it goes on at its declared length with zeros from the first word not written. It is
+expected as the full frame with LATE, like any other listed frame, and also carries flag bit 6. The
+testbench then takes zeros from any word after H6 to the trailer, because the model does not time
+the frame writer against the channel. A frame without data cannot be listed this way.
 
 In the last slot of every case the host writes an R0 of 500 and a WINDOW of 7,000, which must both
 be ignored, sets IRQ_MASK to 0xFF and back to the case's mask, clears IRQ_STATUS and reads every

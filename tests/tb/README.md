@@ -126,6 +126,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Early frames | flag bit 3, set for the releases that a re-acquisition issues at once. Such a frame must arrive whole and match, or with flag bit 0 be a short frame (9 words) with the expected H0 and CUT in its status. |
 | Frames that wait for their channel | flag bit 4, set for a release that finds its channel busy. Such a frame must match, LATE included, must leave more than the release bound and a column after its release, and must start at most four columns after the end column of the frame before it, which is the next column start after the two idle columns. The run prints how late it left. |
 | Frames that may wait | flag bit 5, set for two releases of a carrier in the same core cycle. Such a frame is placed by its header. It must match and meet the release bound, or arrive with LATE and pass as a frame with flag bit 4 whose expected status has LATE added and its CRC made again. |
+| Frames that run out of words | flag bit 6, set for a frame that runs out of written words while it is sent. Such a frame may arrive whole with a good CRC and the expected length, matching its expected words up to a word after H6, zero from there to the trailer and with the expected trailer. The run prints the word from which it is zero, or that it arrived as listed. |
 | Placement by header | a frame with flag bit 2, 3 or 4 is not timed. A frame whose H0 names another symbol or slot than the release nearest to its start is taken as the unseen frame with flag bit 2, 3, 4 or 5 that its H0 names, in that slot, the one after it or one of the two before. With a large R0 the releases that a re-acquisition issues at once lie nearer to the slot before their own. |
 | Missing frame | an expected frame that never arrived |
 | Extra frame | a frame with no expected entry, or a second frame for the same slot and symbol |
@@ -193,6 +194,8 @@ FAIL 2184 scan reads of a bank being filled or written after the slot's bind
 The script passes only when the run fails on the bank check, so it can be run again after a change to the check. The fill checks were each seen to fail once as well, by hand: `ci_fill_write` on a copy of the RTL whose switch comes 31 cycles after the take (`FILL_LAST` of 29) failed with `FAIL carrier 0 switched 31 cycles after its take, not 32` at every COMMIT, and the same case with `commits_in_fill 3` written into its `params.txt` failed with `FAIL the model expects COMMITs in a fill 3, ...` while all 280 frames matched. The switch-at-bind check failed on `ci_commit_at_bind` with its COMMIT still timed for the write to meet the binds (`FAIL the first switch met the binds of 0 carriers, not all four`).
 
 The checks of release 1.4 were each seen to fail once, on copies of the RTL with one line changed or on case files changed by hand. `ci_tx_test_mode` failed with one bit of lane 2's pattern inverted whenever its generator passed 7'h15 (`FAIL tx0 lane 2: test pattern bit error after 261 bits checked`), with the test mode taken without waiting for both channels to be between slots (`FAIL carrier 0 slot 2: 5 of 14 frames arrived near an output test mode, a slot must arrive whole or not at all`, besides frames cut at the entry), with channel 1's discard pulse left out (`FAIL output link 0: 56 frames absent from the slots of its test modes, TX_DISCARDED grew by 28 (0 to 28)`) and with its last clock phase expected at 850 ps instead of 800 (`FAIL tx0: clock edges 800 to 800 ps after the data edges, expected 850 +/- 30 ps`). `short_slot` in eye mode failed with the input lanes' generate block renamed (`FAIL eye model: 16 IDDRX2F cells not placed on a link and lane by their instance name`, while its frames still passed through DELAYF delay lines) and with a second IDDRX2F on every lane (`FAIL 16 input lanes without exactly one DELAYF and one IDDRX2F`). A stand-in runner given in `FALLOW_TB_HOST_RUNNER` failed the run by sending `fail`, an unknown command, no `done`, by ending with status 3 and by never answering (stopped after the time-out).
+
+The check of frames that run out of words was seen to fail on `ci_frame_late_once`, with the expected file of each carrier changed by hand in one way: the frame listed with flag bit 4 alone (`FAIL carrier 0 slot 3 symbol 0: word 683 is 00000000, expected ae8ffca0 (1321 words, 1321 expected, CRC good, status 08)`), a mask word and a data word ahead of the zeros changed (`word 10 is ffffffff, expected fffffffe` on carrier 1, `word 100 is 1892a698, expected 1892a699` on carrier 2), and LATE taken out of the expected trailer (`word 47 is 00000000, expected 17d13843` on carrier 3).
 
 The run ends with `N passed, M failed`, where N is the number of compared frames that passed and M counts the failed frames and every other failed check. Any failure ends the simulation with `$fatal`.
 
