@@ -424,27 +424,29 @@ times.
    * - 6
      - core
      - tx word
-     - symbol buffer, 3,072 words, per carrier
+     - symbol buffer, 6,144 words, per carrier
      - dual-clock EBR, held by protocol
-     - A word is read only after row 7 counts it as written.
+     - A word is read only after row 7 counts it as written, and a frame slot is written again only
+       after row 8 returns it.
    * - 7
      - core
      - tx word
-     - written-word count, 12 bits, per carrier
+     - written-word count, 12 bits, per frame slot (four a carrier)
      - Gray count
-     - steps of one per core cycle at most, wraps at 4,096 against at most 3,072 buffered words,
-       skew below 11.1 ns. The transmit side decodes the synchronized count over two word-clock
-       cycles.
+     - steps of one per core cycle at most, wraps at 4,096 against at most 1,536 words in a frame
+       slot, skew below 11.1 ns. The transmit side decodes the synchronized count over two
+       word-clock cycles.
    * - 8
      - tx word
      - core
-     - frames-read count, 3 bits, per carrier
-     - Gray count
-     - one step per frame, at most two frames outstanding, skew below 8 ns
+     - frame-read flags, one per frame slot (four a carrier)
+     - toggle levels through two flops
+     - Each flag toggles once between two claims of its slot, so the four cross as independent
+       levels, delay below 11.1 ns.
    * - 9
      - core (read pointer tx word)
      - tx word (read pointer core)
-     - release entries, 28 bits, per carrier
+     - release entries, 30 bits, per carrier
      - dual-clock FIFO, 16 deep in LUT RAM, Gray pointers through two flops each way
      - as row 3
    * - 10

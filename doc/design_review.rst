@@ -8,7 +8,7 @@ fails. Findings DR-1 to DR-12 come from that review, DR-13 and DR-14 from a revi
 of the release 1.3 plan, and DR-25 to DR-29 from a review of its pattern storage as revised after
 the first routing attempt. DR-30 to DR-34 come from a review of the link margining and clock
 monitor of release 1.4. SR-1 to SR-6 come from a second reading of the plan, in which nothing
-was run. A-1 to A-4 record the architecture changes made since, each with
+was run. A-1 to A-5 record the architecture changes made since, each with
 the case worked against it.
 
 A finding is serious when it loses a slot or sends wrong data with a good status, and moderate when
@@ -464,6 +464,17 @@ Architecture changes
        at zero taps so that only the 40 taps differ.
      - Output eye check of the top-level testbench, which models 25 ps a tap. The real tap delay
        is not checked on hardware.
+   * - A-5
+     - The symbol buffer held two frames, read in claim order. After R0 is lowered from 20,000 to
+       1,000 cycles, the older slot's symbols 12 and 13 are released after the newer slot's
+       symbol 0, whose frame could then not be claimed before its release and left LATE without
+       data, although its input had been stored before the slot started.
+     - serious
+     - Each carrier's buffer holds four frames (12 EBR instead of 6), each release names the frame
+       slot that the transmit link reads, and the link returns each slot once its frame has left.
+       The specification's Symbol buffer section derives the four from the worst interleaving.
+     - ``tests/cases/ci_newer_slot_data.yaml``, ``tests/cases/ci_interleave_four_frames.yaml``,
+       ``tests/unit/tx/run.sh`` (frames read out of claim order)
 
 Closure reading
 ---------------

@@ -369,7 +369,7 @@ Address               Name               Access  Content
 0x114 + 0x40 c        SLOT_EMPTY         RO      slots sent empty
 0x118 + 0x40 c        SLOT_ERROR         RO      slots failed on an input error
 0x11C + 0x40 c        BAD_DESC           RO      bad descriptors
-0x120 + 0x40 c        FRAME_LATE         RO      frames marked late
+0x120 + 0x40 c        FRAME_LATE         RO      frames that leave with LATE, each counted once
 0x124 + 0x40 c        CRC_ERROR          RO      frames with a CRC error
 0x128 + 0x40 c        OVERFLOW           RO      store overflows
 0x12C + 0x40 c        MISSING_CB         RO      missing codeblocks

@@ -116,7 +116,7 @@ EBR rows, 52 blocks each                 Y22, Y46, Y70, Y82 (X4 to X120)
 multiplier rows, 52 each                 Y10, Y34, Y58
 =======================================  ==========================================
 
-Each carrier owns at least 23 EBR at a clock crossing: 16 for its codeblock store, 6 for its symbol
+Each carrier owns at least 29 EBR at a clock crossing: 16 for its codeblock store, 12 for its symbol
 buffer and 1 for its event FIFO. The intended placement follows the data from left to right.
 
 * Carriers 0 and 1 run through the upper half of the device, from bank 7 to bank 2, and use the EBR
@@ -132,7 +132,7 @@ buffer and 1 for its event FIFO. The intended placement follows the data from le
 The store write side runs on the 125 MHz receive word clock and the symbol buffer read side on the
 transmit word clock, so these paths stay short. The long paths lie in the core domain at 90 MHz,
 between the store read ports and the symbol buffer write ports, where the selector and the scatter
-are pipelined. Each half of the device offers 104 EBR, against 46 for the crossing memories of its
+are pipelined. Each half of the device offers 104 EBR, against 58 for the crossing memories of its
 two carriers and the plan's estimate of 62 for everything in that half.
 
 No placement region is set. On one seed of an earlier netlist the placer moved one carrier's core

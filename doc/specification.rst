@@ -520,12 +520,23 @@ as the receive side's table, so it never fills ahead of it.
 Symbol buffer
 ~~~~~~~~~~~~~
 
-Each carrier's symbol buffer holds two frames of 1,536 words in 6 EBR (3,072 words). The largest frame
-is 7 header words, 40 mask words, 1,272 data words and a status word (1,320 words). At Qm = 10 the
-largest is 7 header words, 32 mask words, 1,260 data words and the status word (1,300 words, four
-layers over 84 PRBs). Frames without data
-(symbols outside the allocation and the frames of an empty slot) use no buffer, because the transmit
-link builds them itself.
+Each carrier's symbol buffer holds four frames of 1,536 words in 12 EBR (6,144 words). The largest
+frame is 7 header words, 40 mask words, 1,272 data words and a status word (1,320 words). At Qm = 10
+the largest is 7 header words, 32 mask words, 1,260 data words and the status word (1,300 words, four
+layers over 84 PRBs). Frames without data (symbols outside the allocation and the frames of an empty
+slot) use no buffer, because the transmit link builds them itself.
+
+The frame writer claims a free frame slot for each data frame and writes the frame ahead of its
+release. The release entry names the frame slot, and the transmit link reads the frame from there and
+frees the slot once the frame has left. Frames can therefore wait in any order, which happens when
+the releases of two slots interleave after R0 has been lowered (Slot timing). Four frame slots cover
+the worst case. With R0 lowered from 20,000 to 1,000 cycles, the older slot's symbols 11, 12 and 13
+are released 734, 7,156 and 13,578 cycles into the newer slot, and the newer slot's symbols 0, 1 and
+2 at 1,000, 7,468 and 13,890 cycles. At the release of symbol 0, the frame of symbol 11 can still be
+on the channel (4,761 cycles for the largest frame) and the frames of symbols 12 and 13 are written
+and waiting, so symbol 0 takes the fourth slot. The older slot's symbol 10 was released 5,688 cycles
+before the newer slot started, and its frame has left by then. The channel clears the backlog by 18.5
+us a symbol, and no later release finds more than three frames held.
 
 Link budgets
 ~~~~~~~~~~~~
@@ -547,12 +558,8 @@ each one period (within the window) after the previous one, show that the strobe
 third sets the new phase and counts a reacquisition. Every slot's bind deadline (R0 - 16 cycles) and
 releases are timed from that slot's own start, also when they fall after the next slot has started.
 After R0 has been lowered by more than about 6,300 cycles, the releases of the two slots interleave.
-Each release names its slot, so every frame leaves in release order with its own slot's numbers and
-data. The transmit link reads the symbol buffer in the order the frames were written, so while the
-newer slot's symbol 0 comes before the older slot's symbol 13, the frame writer begins a frame of the
-newer slot only once every written frame of the older slot has been released. A frame of the newer
-slot released before the older slot's last data frame therefore leaves as a LATE frame without
-data.
+Each release names its slot and the frame slot of its data, so every frame leaves in release order
+with its own slot's numbers and data (Symbol buffer).
 WINDOW must stay below 6,000 cycles and below R0 - 16, so that a slot's deadline and releases never
 pass each other. The one exception is a reacquisition. The deadlines and releases still pending for
 earlier slots are then issued at once, one a core cycle, before the new slot starts. Three idle
