@@ -127,7 +127,7 @@ module frame_writer
     end else begin
       claim_ready <= state == W_FRAME && !released_now && any_free && !tx_xrst;
       claim_slot  <= free_slot;
-      claim_addr  <= FRAME_ADDR_W'(free_slot) * FRAME_ADDR_W'(FRAME_SLOT_WORDS);
+      claim_addr  <= frame_slot_base(free_slot);
     end
 
   // Scatter one symbol

@@ -71,6 +71,16 @@ package fallow_pkg;
   localparam int FRAME_ADDR_W     = 13;
   localparam int HEADER_WORDS     = 7;
 
+  // first word of a frame slot, as a table so that synthesis maps no multiplier
+  function automatic logic [FRAME_ADDR_W-1:0] frame_slot_base(input logic [1:0] slot);
+    case (slot)
+      2'd0:    return FRAME_ADDR_W'(0);
+      2'd1:    return FRAME_ADDR_W'(FRAME_SLOT_WORDS);
+      2'd2:    return FRAME_ADDR_W'(2 * FRAME_SLOT_WORDS);
+      default: return FRAME_ADDR_W'(3 * FRAME_SLOT_WORDS);
+    endcase
+  endfunction
+
   // release entry: frame slot, kind, status, frame, slot, symbol
   localparam int RELEASE_W = 30;
 

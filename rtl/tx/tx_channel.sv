@@ -162,7 +162,7 @@ module tx_channel
 
       if (take && rel_rdata[27:26] != KIND_SYNTH) begin
         frame_slot <= rel_rdata[29:28];
-        frame_addr <= FRAME_ADDR_W'(rel_rdata[29:28]) * FRAME_ADDR_W'(FRAME_SLOT_WORDS);
+        frame_addr <= frame_slot_base(rel_rdata[29:28]);
       end
 
       // Mark an entry that found the channel busy at a column, except the CUT frames of a
@@ -260,8 +260,8 @@ module tx_channel
               // Fetch H0 of a buffered frame
               fetched <= rel_rdata[27:26] == KIND_BUFFERED;
               fb_re <= rel_rdata[27:26] == KIND_BUFFERED;
-              fb_raddr <= FRAME_ADDR_W'(rel_rdata[29:28]) * FRAME_ADDR_W'(FRAME_SLOT_WORDS);
-              read_addr <= FRAME_ADDR_W'(rel_rdata[29:28]) * FRAME_ADDR_W'(FRAME_SLOT_WORDS) + 1'b1;
+              fb_raddr <= frame_slot_base(rel_rdata[29:28]);
+              read_addr <= frame_slot_base(rel_rdata[29:28]) + 1'b1;
             end
           end
 
