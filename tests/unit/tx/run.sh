@@ -24,7 +24,7 @@ build_bench() {
     --timescale 1ps/1ps --top-module "$1" -Mdir "$2" -o "$1" -I"$root/tests/unit/tx" \
     "$root/rtl/pkg/fallow_pkg.sv" \
     "$root/rtl/common/gray_sync.sv" "$root/rtl/common/async_fifo.sv" "$root/rtl/common/dc_ram.sv" \
-    "$root/rtl/common/reset_sync.sv" "$root/rtl/common/delay_control.sv" \
+    "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bits.sv" "$root/rtl/common/delay_control.sv" \
     "$root/rtl/tx/tx_reset_bridge.sv" "$root/rtl/tx/encoder_8b10b.sv" \
     "$3/tx_channel.sv" "$3/tx_link.sv" "$3/tx_margin.sv" \
     "$root/rtl/tx/frame_buffer.sv" "$root/tests/unit/tx/$1.sv" > "$2/build.log" 2>&1 \
@@ -40,7 +40,7 @@ grep -q '^PASS' "$build/run.log"
 
 # A bit error in a data column, a corrupted expected word and a read side that a core reset
 # clears before the cut flag must each be reported by the check meant for it
-for fault in "+flip_cycle=12001:invalid code" "+bad_expect:word 9 is" "+late_cut:pulsed late"; do
+for fault in "+flip_cycle=12001:invalid code" "+bad_expect:word 9 is" "+late_cut:read flag of free frame slot"; do
   plant=${fault%%:*}
   message=${fault#*:}
   echo "tx unit: running with $plant, which must fail with \"$message\""

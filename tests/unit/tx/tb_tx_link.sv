@@ -30,28 +30,33 @@ module tb_tx_link;
   always #(TX_HALF) tx_clk = !tx_clk;
 
   // Core-side writer signals
-  logic [1:0]       fb_we, fb_word_inc, rel_valid, rel_ready;
-  logic [1:0][11:0] fb_waddr;
-  logic [1:0][31:0] fb_wdata;
-  logic [1:0][2:0]  fb_frames_done;
-  logic [1:0][27:0] rel_data;
+  logic [1:0]                    fb_we, fb_word_inc, rel_valid, rel_ready;
+  logic [1:0][FRAME_ADDR_W-1:0]  fb_waddr;
+  logic [1:0][31:0]              fb_wdata;
+  logic [1:0][1:0]               fb_word_slot;
+  logic [1:0][FRAME_SLOTS-1:0]   fb_slots_read;
+  logic [1:0][RELEASE_W-1:0]     rel_data;
 
   // Tx-side signals
-  logic [1:0]       tx_re, tx_frame_read, rel_rvalid, rel_rready;
-  logic [1:0][11:0] tx_raddr, tx_words_written;
-  logic [1:0][31:0] tx_rdata;
-  logic [1:0][27:0] rel_rdata;
-  logic [15:0]      lane_bits;
-  logic [1:0]       late_pulse;
+  logic [1:0]                    tx_re, tx_frame_read, rel_rvalid, rel_rready;
+  logic [1:0][FRAME_ADDR_W-1:0]  tx_raddr;
+  logic [1:0][FRAME_SLOTS-1:0][11:0] tx_words_written;
+  logic [1:0][1:0]               tx_read_slot;
+  logic [1:0][31:0]              tx_rdata;
+  logic [1:0][RELEASE_W-1:0]     rel_rdata;
+  logic [15:0]                   lane_bits;
+  logic [1:0]                    late_pulse;
 
   for (genvar ch = 0; ch < 2; ch++) begin : buffer
     frame_buffer dut_buffer (
       .core_clk, .core_rst(core_end_rst[ch]), .tx_clk, .tx_rst(read_side_rst[ch]),
       .fb_we(fb_we[ch]), .fb_waddr(fb_waddr[ch]), .fb_wdata(fb_wdata[ch]),
-      .fb_word_inc(fb_word_inc[ch]), .fb_frames_done(fb_frames_done[ch]),
+      .fb_word_inc(fb_word_inc[ch]), .fb_word_slot(fb_word_slot[ch]),
+      .fb_slots_read(fb_slots_read[ch]),
       .rel_valid(rel_valid[ch]), .rel_ready(rel_ready[ch]), .rel_data(rel_data[ch]),
       .tx_re(tx_re[ch]), .tx_raddr(tx_raddr[ch]), .tx_rdata(tx_rdata[ch]),
       .tx_words_written(tx_words_written[ch]), .tx_frame_read(tx_frame_read[ch]),
+      .tx_read_slot(tx_read_slot[ch]),
       .rel_rvalid(rel_rvalid[ch]), .rel_rready(rel_rready[ch]), .rel_rdata(rel_rdata[ch])
     );
   end
@@ -59,7 +64,7 @@ module tb_tx_link;
   tx_link #(.LINK(LINK)) dut_link (
     .clk(tx_clk), .rst(tx_rst), .channel_rst(buffer_tx_rst),
     .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
-    .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
+    .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read), .fb_read_slot(tx_read_slot),
     .rel_rvalid, .rel_rready, .rel_rdata,
     .lane_bits, .late_pulse,
     .test_request(1'b0), .test_active(), .discard_pulse()
@@ -83,6 +88,57 @@ module tb_tx_link;
       if (buffer_tx_rst[ch] !== 1'b0)
         fail($sformatf("channel %0d: core end of the crossing released before its word-clock end", ch));
   end
+
+  // Track the frame slots as the writer does. A slot is busy from its claim until its read flag
+  // toggles back to the claim flag, and a flag must toggle only for a busy slot. The claims clear
+  // with the core end of the crossing, as the writer's do with the transmit reset.
+  logic [1:0][FRAME_SLOTS-1:0] slot_claims = '0;
+  logic [1:0][FRAME_SLOTS-1:0] read_before = '0;
+  int                          slot_reads[2] = '{0, 0};
+
+  always @(posedge core_clk)
+    for (int ch = 0; ch < 2; ch++) begin
+      if (core_end_rst[ch]) begin
+        slot_claims[ch] = '0;
+        read_before[ch] = '0;
+        slot_reads[ch] = 0;
+      end else begin
+        for (int k = 0; k < FRAME_SLOTS; k++)
+          if (fb_slots_read[ch][k] !== read_before[ch][k]) begin
+            if (read_before[ch][k] === slot_claims[ch][k])
+              fail($sformatf("channel %0d read flag of free frame slot %0d toggled", ch, k));
+            slot_reads[ch]++;
+          end
+        read_before[ch] = fb_slots_read[ch];
+      end
+    end
+
+  function automatic logic [FRAME_SLOTS-1:0] busy_slots(input int ch);
+    return slot_claims[ch] ^ fb_slots_read[ch];
+  endfunction
+
+  // Claim a frame slot once the link has read or dropped its last frame
+  task automatic claim_slot(input int ch, input int slot);
+    logic [FRAME_SLOTS-1:0] busy = busy_slots(ch);
+    int timeout = 0;
+    while (busy[slot] && timeout < 20000) begin
+      @(negedge core_clk);
+      busy = busy_slots(ch);
+      timeout++;
+    end
+    if (busy[slot])
+      fail($sformatf("channel %0d frame slot %0d still busy", ch, slot));
+    slot_claims[ch][slot] = !slot_claims[ch][slot];
+  endtask
+
+  // Check the frames read since the last reset and the slots still busy
+  task automatic check_slots(input int ch, input int reads, input logic [FRAME_SLOTS-1:0] busy,
+                             input string when);
+    if (slot_reads[ch] != reads)
+      fail($sformatf("channel %0d frames read %0d %s, expected %0d", ch, slot_reads[ch], when, reads));
+    if (busy_slots(ch) !== busy)
+      fail($sformatf("channel %0d frame slots %04b busy %s, expected %04b", ch, busy_slots(ch), when, busy));
+  endtask
 
   `include "line_code.svh"
 
@@ -181,11 +237,11 @@ module tb_tx_link;
       if (latency > latency_max[ch]) latency_max[ch] = latency;
     end
 
-    // LATE goes with exactly the frames for which the framer pulsed the late count
+    // LATE goes with exactly the frames for which the framer pulsed the late count, once each
     status = got[got.size() - 2];
     aborted = abort_expected && status[STATUS_ABORTED];
     marked_late = status[STATUS_LATE];
-    if (marked_late != (pulses > 0))
+    if (pulses != int'(marked_late))
       fail($sformatf("channel %0d frame marked LATE %0d after %0d late pulses", ch, marked_late, pulses));
     if (late_mode == 0 && pulses > 0)
       fail($sformatf("channel %0d frame with every word written pulsed late %0d times", ch, pulses));
@@ -357,14 +413,19 @@ module tb_tx_link;
     words.push_back({24'd0, status});
   endfunction
 
-  task automatic write_words(input int ch, input int base, input logic [31:0] words[$],
+  // Write words of a frame into its frame slot, claiming the slot with the first word as the
+  // writer does with H0
+  task automatic write_words(input int ch, input int slot, input logic [31:0] words[$],
                              input int first, input int count, input bit publish, input int spacing);
+    if (first == 0)
+      claim_slot(ch, slot);
     for (int i = first; i < first + count; i++) begin
       @(negedge core_clk);
       fb_we[ch] = 1'b1;
-      fb_waddr[ch] = 12'(base + i);
+      fb_waddr[ch] = FRAME_ADDR_W'(slot * FRAME_SLOT_WORDS + i);
       fb_wdata[ch] = words[i];
       fb_word_inc[ch] = publish;
+      fb_word_slot[ch] = 2'(slot);
       repeat (spacing) begin
         @(negedge core_clk);
         fb_we[ch] = 1'b0;
@@ -376,20 +437,21 @@ module tb_tx_link;
     fb_word_inc[ch] = 1'b0;
   endtask
 
-  task automatic publish_words(input int ch, input int count);
+  task automatic publish_words(input int ch, input int slot, input int count);
     repeat (count) begin
       @(negedge core_clk);
       fb_word_inc[ch] = 1'b1;
+      fb_word_slot[ch] = 2'(slot);
     end
     @(negedge core_clk);
     fb_word_inc[ch] = 1'b0;
   endtask
 
-  task automatic push_entry(input int ch, input logic [1:0] kind, input logic [7:0] status,
-                            input int frame, input int slot, input int symbol);
+  task automatic push_entry(input int ch, input int frame_slot, input logic [1:0] kind,
+                            input logic [7:0] status, input int frame, input int slot, input int symbol);
     @(negedge core_clk);
     rel_valid[ch] = 1'b1;
-    rel_data[ch] = {kind, status, 10'(frame), 4'(slot), 4'(symbol)};
+    rel_data[ch] = {2'(frame_slot), kind, status, 10'(frame), 4'(slot), 4'(symbol)};
     while (!rel_ready[ch])
       @(negedge core_clk);
     @(posedge core_clk);
@@ -513,14 +575,13 @@ module tb_tx_link;
   task automatic run_channel(input int ch);
     logic [31:0] words[$];
     logic [7:0] writer_status = (ch == 0) ? 8'h00 : 8'h10;
-    int slot_base = 0;
     int published;
 
     // Send one buffered frame, fully written before release
     build_frame(ch, 3, 4, 517, 5 + ch, 8 + 8 * ch, writer_status, words);
-    write_words(ch, slot_base, words, 0, words.size(), 1'b1, 0);
+    write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
     expect_frame(ch, words, words.size(), 8'h00, 1'b0);
-    push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 3);
+    push_entry(ch, 0, KIND_BUFFERED, 8'h00, 517, 4, 3);
     wait_frames(ch, 1);
     $display("%0t ps: channel %0d buffered frame done", $time, ch);
 
@@ -531,31 +592,29 @@ module tb_tx_link;
     repeat (5) words.push_back(32'd0);
     words.push_back(32'd0);
     expect_frame(ch, words, words.size(), 8'h03 - 8'(ch), 1'b0);
-    push_entry(ch, KIND_SYNTH, 8'h03 - 8'(ch), 1023, 9, 13);
+    push_entry(ch, 0, KIND_SYNTH, 8'h03 - 8'(ch), 1023, 9, 13);
     wait_frames(ch, 2);
     $display("%0t ps: channel %0d synthesized frame done", $time, ch);
 
-    // Send a late frame from the second slot, published up to a word in the third bank
-    slot_base = FRAME_SLOT_WORDS;
+    // Send a late frame from frame slot 1, published up to a word in the third bank
     published = 600 + ch;
     build_frame(ch, 4, 4, 517, 106, 16, 8'h00, words);
-    write_words(ch, slot_base, words, 0, published, 1'b1, 0);
-    write_words(ch, slot_base, words, published, words.size() - published, 1'b0, 0);
+    write_words(ch, 1, words, 0, published, 1'b1, 0);
+    write_words(ch, 1, words, published, words.size() - published, 1'b0, 0);
     repeat (20) @(posedge core_clk);
     expect_frame(ch, words, published, 8'h00, 1'b1);
-    push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 4);
+    push_entry(ch, 1, KIND_BUFFERED, 8'h00, 517, 4, 4);
     wait_frames(ch, 3);
-    publish_words(ch, words.size() - published);
+    publish_words(ch, 1, words.size() - published);
     $display("%0t ps: channel %0d late frame done", $time, ch);
 
-    // Send a cut-through frame, released once its header is written
-    slot_base = 0;
+    // Send a cut-through frame from frame slot 0 again, released once its header is written
     build_frame(ch, 5, 4, 517, 106, 32, 8'h00, words);
     expect_frame(ch, words, words.size(), 8'h00, 1'b0);
-    write_words(ch, slot_base, words, 0, HEADER_WORDS, 1'b1, 0);
+    write_words(ch, 0, words, 0, HEADER_WORDS, 1'b1, 0);
     fork
-      push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 5);
-      write_words(ch, slot_base, words, HEADER_WORDS, words.size() - HEADER_WORDS, 1'b1, 1);
+      push_entry(ch, 0, KIND_BUFFERED, 8'h00, 517, 4, 5);
+      write_words(ch, 0, words, HEADER_WORDS, words.size() - HEADER_WORDS, 1'b1, 1);
     join
     wait_frames(ch, 4);
     $display("%0t ps: channel %0d cut-through frame done", $time, ch);
@@ -566,25 +625,27 @@ module tb_tx_link;
     logic [31:0] words[$];
     logic [31:0] discarded[$];
 
-    // Discard a frame whose header alone is written, send two short CUT frames for it and the next
-    // symbol, and queue the next buffered frame before the discarded one is finished. That frame
-    // waits, so it goes out whole with a late mark.
+    // Discard a frame of frame slot 1 whose header alone is written, send two short CUT frames for
+    // it and the next symbol, and queue the next buffered frame, from frame slot 0, before the
+    // discarded one is finished. That frame waits, so it goes out whole with a late mark. The
+    // CUT entry names frame slot 2, which holds nothing, as the writer's field may for a
+    // synthesized frame, and the drop must still follow frame slot 1.
     build_frame(ch, 6, 4, 517, 40, 16, 8'h00, discarded);
-    write_words(ch, FRAME_SLOT_WORDS, discarded, 0, HEADER_WORDS, 1'b1, 0);
+    write_words(ch, 1, discarded, 0, HEADER_WORDS, 1'b1, 0);
     expect_cut(ch, 6);
     expect_cut(ch, 7);
     build_frame(ch, 0, 5, 518, 20, 32, 8'h00, words);
     expect_frame(ch, words, words.size(), 8'h08, 1'b0);
-    push_entry(ch, KIND_DISCARD, 8'h20, 517, 4, 6);
+    push_entry(ch, 1, KIND_DISCARD, 8'h20, 517, 4, 6);
     hold_next[ch] = 1'b1;
-    push_entry(ch, KIND_SYNTH, 8'h20, 517, 4, 7);
+    push_entry(ch, 2, KIND_SYNTH, 8'h20, 517, 4, 7);
     hold_next[ch] = 1'b1;
-    push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 0);
+    push_entry(ch, 0, KIND_BUFFERED, 8'h00, 518, 5, 0);
     wait_frames(ch, 6);
     wait_cycles(200);
     if (frames_checked[ch] != 6)
       fail($sformatf("channel %0d sent a buffered frame before the discarded one was finished", ch));
-    write_words(ch, FRAME_SLOT_WORDS, discarded, HEADER_WORDS, discarded.size() - HEADER_WORDS, 1'b1, 0);
+    write_words(ch, 1, discarded, HEADER_WORDS, discarded.size() - HEADER_WORDS, 1'b1, 0);
     write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
     wait_frames(ch, 7);
     $display("%0t ps: channel %0d discarded frame dropped", $time, ch);
@@ -593,26 +654,26 @@ module tb_tx_link;
   task automatic start_long_frame(input int ch);
     logic [31:0] words[$];
     build_frame(ch, 6, 4, 517, 106, 32, 8'h00, words);
-    write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
+    write_words(ch, 1, words, 0, words.size(), 1'b1, 0);
     expect_frame(ch, words, words.size(), 8'h00, 1'b0);
-    push_entry(ch, KIND_BUFFERED, 8'h00, 517, 4, 6);
+    push_entry(ch, 1, KIND_BUFFERED, 8'h00, 517, 4, 6);
   endtask
 
   task automatic start_aborted_frame(input int ch);
     logic [31:0] words[$];
     build_frame(ch, 6, 5, 518, 106, 32, 8'h00, words);
-    write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
+    write_words(ch, 1, words, 0, words.size(), 1'b1, 0);
     expect_reset_frame(ch, words, words.size());
-    push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 6);
+    push_entry(ch, 1, KIND_BUFFERED, 8'h00, 518, 5, 6);
   endtask
 
   // Cut a frame before its H6 has left, so it ends after H6 with npos and ndw zero
   task automatic start_short_aborted_frame(input int ch);
     logic [31:0] words[$];
     build_frame(ch, 7, 5, 518, 106, 32, 8'h00, words);
-    write_words(ch, FRAME_SLOT_WORDS, words, 0, words.size(), 1'b1, 0);
+    write_words(ch, 1, words, 0, words.size(), 1'b1, 0);
     expect_reset_frame(ch, words, words.size());
-    push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 7);
+    push_entry(ch, 1, KIND_BUFFERED, 8'h00, 518, 5, 7);
   endtask
 
   // Wait until both ends of both crossings have left reset
@@ -651,8 +712,8 @@ module tb_tx_link;
       write_words(1, 0, words[1], published, words[1].size() - published, 1'b0, 0);
     join
     fork
-      push_entry(0, KIND_BUFFERED, 8'h00, 519, 6, 2);
-      push_entry(1, KIND_BUFFERED, 8'h00, 519, 6, 2);
+      push_entry(0, 0, KIND_BUFFERED, 8'h00, 519, 6, 2);
+      push_entry(1, 0, KIND_BUFFERED, 8'h00, 519, 6, 2);
       begin
         // take is high for the cycle that ends at the take edge
         do @(negedge tx_clk); while (!rel_rready[0] && !rel_rready[1]);
@@ -709,7 +770,7 @@ module tb_tx_link;
     expect_frame(ch, words, words.size(), 8'h00, 1'b0);
     fork
       write_words(ch, 0, words, 0, words.size(), 1'b1, 0);
-      push_entry(ch, KIND_BUFFERED, 8'h00, 518, 5, 0);
+      push_entry(ch, 0, KIND_BUFFERED, 8'h00, 518, 5, 0);
     join
     wait_frames(ch, done + 1);
     $display("%0t ps: channel %0d buffered frame after reset done", $time, ch);
@@ -719,7 +780,7 @@ module tb_tx_link;
     words.push_back(32'd518);
     repeat (6) words.push_back(32'd0);
     expect_frame(ch, words, words.size(), 8'h01, 1'b0);
-    push_entry(ch, KIND_SYNTH, 8'h01, 518, 5, 1);
+    push_entry(ch, 0, KIND_SYNTH, 8'h01, 518, 5, 1);
     wait_frames(ch, done + 2);
     $display("%0t ps: channel %0d synthesized frame after reset done", $time, ch);
   endtask
@@ -731,6 +792,7 @@ module tb_tx_link;
     late_cut = $test$plusargs("late_cut");
     fb_we = '0;
     fb_word_inc = '0;
+    fb_word_slot = '0;
     fb_waddr = '0;
     fb_wdata = '0;
     rel_valid = '0;
@@ -762,8 +824,7 @@ module tb_tx_link;
     for (int ch = 0; ch < 2; ch++) begin
       if (frames_checked[ch] != 7)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
-      if (fb_frames_done[ch] != 3'd5)
-        fail($sformatf("channel %0d frames done %0d, expected 5", ch, fb_frames_done[ch]));
+      check_slots(ch, 5, 4'b0000, "after the first frames");
       if (late_count[ch] != 2)
         fail($sformatf("channel %0d late pulses %0d, expected 2", ch, late_count[ch]));
     end
@@ -795,9 +856,11 @@ module tb_tx_link;
     tx_rst = 1'b0;
     wait_crossings();
     $display("%0t ps: reset released in mid-frame", $time);
-    for (int ch = 0; ch < 2; ch++)
-      if (fb_frames_done[ch] != 3'd0)
-        fail($sformatf("channel %0d frames done %0d after reset", ch, fb_frames_done[ch]));
+    for (int ch = 0; ch < 2; ch++) begin
+      check_slots(ch, 0, 4'b0000, "after reset");
+      if (fb_slots_read[ch] !== 4'b0000)
+        fail($sformatf("channel %0d read flags %04b after reset", ch, fb_slots_read[ch]));
+    end
 
     // Resume from frame slot 0 with a count of zero
     fork
@@ -808,9 +871,9 @@ module tb_tx_link;
     for (int ch = 0; ch < 2; ch++) begin
       if (frames_checked[ch] != 9)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
-      if (fb_frames_done[ch] != 3'd1)
-        fail($sformatf("channel %0d frames done %0d after reset, expected 1", ch,
-                       fb_frames_done[ch]));
+      check_slots(ch, 1, 4'b0000, "after reset");
+      if (fb_slots_read[ch] !== 4'b0001)
+        fail($sformatf("channel %0d read flags %04b after reset, expected 0001", ch, fb_slots_read[ch]));
     end
 
     // Reset the core alone in the middle of a frame. The link keeps running, so the frame must
@@ -822,9 +885,11 @@ module tb_tx_link;
     repeat (1000) @(posedge core_clk);
     reset_core_alone();
     $display("%0t ps: core reset alone released in mid-frame", $time);
-    for (int ch = 0; ch < 2; ch++)
-      if (fb_frames_done[ch] != 3'd0)
-        fail($sformatf("channel %0d frames done %0d after the core reset", ch, fb_frames_done[ch]));
+    for (int ch = 0; ch < 2; ch++) begin
+      check_slots(ch, 0, 4'b0000, "after the core reset");
+      if (fb_slots_read[ch] !== 4'b0000)
+        fail($sformatf("channel %0d read flags %04b after the core reset", ch, fb_slots_read[ch]));
+    end
     fork
       wait_frames(0, 10);
       wait_frames(1, 10);
@@ -839,9 +904,10 @@ module tb_tx_link;
     for (int ch = 0; ch < 2; ch++) begin
       if (frames_checked[ch] != 12)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
-      if (fb_frames_done[ch] != 3'd1)
-        fail($sformatf("channel %0d frames done %0d after the core reset, expected 1", ch,
-                       fb_frames_done[ch]));
+      check_slots(ch, 1, 4'b0000, "after the core reset");
+      if (fb_slots_read[ch] !== 4'b0001)
+        fail($sformatf("channel %0d read flags %04b after the core reset, expected 0001", ch,
+                       fb_slots_read[ch]));
     end
 
     // Reset the core alone 20 core cycles after the release, before H6 has left

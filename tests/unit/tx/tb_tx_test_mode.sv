@@ -35,30 +35,35 @@ module tb_tx_test_mode;
   end
 
   // Core-side writer signals
-  logic [1:0]       fb_we, fb_word_inc, rel_valid, rel_ready;
-  logic [1:0][11:0] fb_waddr;
-  logic [1:0][31:0] fb_wdata;
-  logic [1:0][2:0]  fb_frames_done;
-  logic [1:0][27:0] rel_data;
+  logic [1:0]                    fb_we, fb_word_inc, rel_valid, rel_ready;
+  logic [1:0][FRAME_ADDR_W-1:0]  fb_waddr;
+  logic [1:0][31:0]              fb_wdata;
+  logic [1:0][1:0]               fb_word_slot;
+  logic [1:0][FRAME_SLOTS-1:0]   fb_slots_read;
+  logic [1:0][RELEASE_W-1:0]     rel_data;
 
   // Link-side signals
-  logic [1:0]       tx_re, tx_frame_read, rel_rvalid, rel_rready;
-  logic [1:0][11:0] tx_raddr, tx_words_written;
-  logic [1:0][31:0] tx_rdata;
-  logic [1:0][27:0] rel_rdata;
-  logic [15:0]      lane_bits;
-  logic [1:0]       late_pulse;
-  logic             test_request = 1'b0;
-  logic             test_active, discard_pulse;
+  logic [1:0]                    tx_re, tx_frame_read, rel_rvalid, rel_rready;
+  logic [1:0][FRAME_ADDR_W-1:0]  tx_raddr;
+  logic [1:0][FRAME_SLOTS-1:0][11:0] tx_words_written;
+  logic [1:0][1:0]               tx_read_slot;
+  logic [1:0][31:0]              tx_rdata;
+  logic [1:0][RELEASE_W-1:0]     rel_rdata;
+  logic [15:0]                   lane_bits;
+  logic [1:0]                    late_pulse;
+  logic                          test_request = 1'b0;
+  logic                          test_active, discard_pulse;
 
   for (genvar ch = 0; ch < 2; ch++) begin : buffer
     frame_buffer dut_buffer (
       .core_clk, .core_rst(core_end_rst[ch]), .tx_clk, .tx_rst(buffer_tx_rst[ch]),
       .fb_we(fb_we[ch]), .fb_waddr(fb_waddr[ch]), .fb_wdata(fb_wdata[ch]),
-      .fb_word_inc(fb_word_inc[ch]), .fb_frames_done(fb_frames_done[ch]),
+      .fb_word_inc(fb_word_inc[ch]), .fb_word_slot(fb_word_slot[ch]),
+      .fb_slots_read(fb_slots_read[ch]),
       .rel_valid(rel_valid[ch]), .rel_ready(rel_ready[ch]), .rel_data(rel_data[ch]),
       .tx_re(tx_re[ch]), .tx_raddr(tx_raddr[ch]), .tx_rdata(tx_rdata[ch]),
       .tx_words_written(tx_words_written[ch]), .tx_frame_read(tx_frame_read[ch]),
+      .tx_read_slot(tx_read_slot[ch]),
       .rel_rvalid(rel_rvalid[ch]), .rel_rready(rel_rready[ch]), .rel_rdata(rel_rdata[ch])
     );
   end
@@ -66,7 +71,7 @@ module tb_tx_test_mode;
   tx_link #(.LINK(LINK)) dut_link (
     .clk(tx_clk), .rst(tx_rst), .channel_rst(buffer_tx_rst),
     .fb_re(tx_re), .fb_raddr(tx_raddr), .fb_rdata(tx_rdata),
-    .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read),
+    .fb_words_written(tx_words_written), .fb_frame_read(tx_frame_read), .fb_read_slot(tx_read_slot),
     .rel_rvalid, .rel_rready, .rel_rdata,
     .lane_bits, .late_pulse,
     .test_request, .test_active, .discard_pulse
@@ -79,6 +84,29 @@ module tb_tx_test_mode;
     if (errors <= 40)
       $display("FAIL %0t ps: %s", $time, message);
   endtask
+
+  // Track the frame slots as the writer does. A slot is busy from its claim until its read flag
+  // toggles back to the claim flag, and a flag must toggle only for a busy slot.
+  logic [1:0][FRAME_SLOTS-1:0] slot_claims = '0;
+  logic [1:0][FRAME_SLOTS-1:0] read_before = '0;
+  int                          slot_reads[2] = '{0, 0};
+
+  always @(posedge core_clk)
+    for (int ch = 0; ch < 2; ch++) begin
+      if (core_end_rst[ch]) begin
+        slot_claims[ch] = '0;
+        read_before[ch] = '0;
+        slot_reads[ch] = 0;
+      end else begin
+        for (int k = 0; k < FRAME_SLOTS; k++)
+          if (fb_slots_read[ch][k] !== read_before[ch][k]) begin
+            if (read_before[ch][k] === slot_claims[ch][k])
+              fail($sformatf("channel %0d read flag of free frame slot %0d toggled", ch, k));
+            slot_reads[ch]++;
+          end
+        read_before[ch] = fb_slots_read[ch];
+      end
+    end
 
   `include "line_code.svh"
 
@@ -128,24 +156,26 @@ module tb_tx_test_mode;
     words.push_back(32'd0);
   endfunction
 
-  task automatic write_words(input int ch, input int base, input logic [31:0] words[$]);
+  task automatic write_words(input int ch, input int slot, input logic [31:0] words[$]);
     for (int i = 0; i < words.size(); i++) begin
       @(negedge core_clk);
       fb_we[ch] = 1'b1;
-      fb_waddr[ch] = 12'(base + i);
+      fb_waddr[ch] = FRAME_ADDR_W'(slot * FRAME_SLOT_WORDS + i);
       fb_wdata[ch] = words[i];
       fb_word_inc[ch] = 1'b1;
+      fb_word_slot[ch] = 2'(slot);
     end
     @(negedge core_clk);
     fb_we[ch] = 1'b0;
     fb_word_inc[ch] = 1'b0;
   endtask
 
-  task automatic push_entry(input int ch, input logic [1:0] kind, input logic [7:0] status,
-                            input int slot_index, input int symbol);
+  task automatic push_entry(input int ch, input int frame_slot, input logic [1:0] kind,
+                            input logic [7:0] status, input int slot_index, input int symbol);
     @(negedge core_clk);
     rel_valid[ch] = 1'b1;
-    rel_data[ch] = {kind, status, 10'(300 + slot_index / 10), 4'(slot_index % 10), 4'(symbol)};
+    rel_data[ch] = {2'(frame_slot), kind, status, 10'(300 + slot_index / 10), 4'(slot_index % 10),
+                    4'(symbol)};
     while (!rel_ready[ch])
       @(negedge core_clk);
     @(negedge core_clk);
@@ -153,13 +183,16 @@ module tb_tx_test_mode;
   endtask
 
   // Release every symbol of every slot on one channel. Two of three frames come from the buffer,
-  // whose two frame slots the writer reuses once the link has read them, so the framers must
-  // keep retiring frames in test mode. Keep this a single loop, because Verilator drops local
-  // writes in a nested loop that waits.
+  // whose frame slots the writer reuses once the link has read them, so the framers must keep
+  // retiring frames in test mode. The frames take the free slots in turn, so every slot is
+  // reused. Keep this a single loop, because Verilator drops local writes in a nested loop that
+  // waits.
   task automatic run_sender(input int ch);
     logic [31:0] words[$];
-    int slot_index, symbol;
+    logic [FRAME_SLOTS-1:0] busy;
+    int slot_index, symbol, frame_slot;
     bit buffered;
+    frame_slot = 0;
     for (int r = 0; r < RELEASES; r++) begin
       slot_index = r / 14;
       symbol = r % 14;
@@ -167,9 +200,14 @@ module tb_tx_test_mode;
       wait_core(release_cycle(ch, slot_index, symbol));
       if (buffered) begin
         build_frame(ch, slot_index, symbol, 1 + (r * 7 + ch) % 6, words);
-        while (3'(buffered_written[ch]) - fb_frames_done[ch] >= 3'd2)
+        while ((slot_claims[ch] ^ fb_slots_read[ch]) == '1)
           @(posedge core_clk);
-        write_words(ch, (buffered_written[ch] % 2) * FRAME_SLOT_WORDS, words);
+        busy = slot_claims[ch] ^ fb_slots_read[ch];
+        while (busy[frame_slot])
+          frame_slot = (frame_slot + 1) % FRAME_SLOTS;
+        @(negedge core_clk);
+        slot_claims[ch][frame_slot] = !slot_claims[ch][frame_slot];
+        write_words(ch, frame_slot, words);
         buffered_written[ch]++;
       end else begin
         words = {};
@@ -185,7 +223,10 @@ module tb_tx_test_mode;
       received[ch].push_back(1'b0);
       foreach (words[i])
         released_words[ch].push_back(words[i]);
-      push_entry(ch, buffered ? KIND_BUFFERED : KIND_SYNTH, buffered ? 8'h00 : 8'h01, slot_index, symbol);
+      push_entry(ch, frame_slot, buffered ? KIND_BUFFERED : KIND_SYNTH, buffered ? 8'h00 : 8'h01,
+                 slot_index, symbol);
+      if (buffered)
+        frame_slot = (frame_slot + 1) % FRAME_SLOTS;
     end
   endtask
 
@@ -459,6 +500,7 @@ module tb_tx_test_mode;
     int sent, skipped, discarded_slots, sent_slots, count;
     fb_we = '0;
     fb_word_inc = '0;
+    fb_word_slot = '0;
     fb_waddr = '0;
     fb_wdata = '0;
     rel_valid = '0;
@@ -511,10 +553,13 @@ module tb_tx_test_mode;
     // Count the discarded frames, and check that the framers kept reading the buffer
     if (discard_count != skipped)
       fail($sformatf("%0d discard pulses for %0d frames not sent", discard_count, skipped));
-    for (int ch = 0; ch < 2; ch++)
-      if (fb_frames_done[ch] != 3'(buffered_written[ch]))
-        fail($sformatf("channel %0d read %0d buffered frames of %0d (mod 8)", ch, fb_frames_done[ch],
+    for (int ch = 0; ch < 2; ch++) begin
+      if (slot_reads[ch] != buffered_written[ch])
+        fail($sformatf("channel %0d read %0d buffered frames of %0d", ch, slot_reads[ch],
                        buffered_written[ch]));
+      if ((slot_claims[ch] ^ fb_slots_read[ch]) != '0)
+        fail($sformatf("channel %0d frame slots %04b still busy", ch, slot_claims[ch] ^ fb_slots_read[ch]));
+    end
     if (windows < 8 || discarded_slots < 8 || sent_slots < 8)
       fail("the trials met too few windows or slots");
     if (frames_received != sent)
