@@ -651,6 +651,61 @@ module tb_tx_link;
     $display("%0t ps: channel %0d discarded frame dropped", $time, ch);
   endtask
 
+  // Claim frame slot 2 for symbol 13 of slot 4 and write part of its frame, then claim frame
+  // slot 3 for symbol 0 of slot 5, write that frame whole and release it first, as when two
+  // slots' releases interleave. Each frame must leave whole with its own words, and the first
+  // read must free frame slot 3 alone. Both frames reach into bank 4, and the second into bank 5.
+  task automatic run_out_of_order(input int ch);
+    logic [31:0] older[$], newer[$];
+    int written = 700 + ch;
+
+    build_frame(ch, 13, 4, 520, 106, 32, 8'h00, older);
+    build_frame(ch, 0, 5, 520, 106 - ch, 32, 8'h00, newer);
+    write_words(ch, 2, older, 0, written, 1'b1, 0);
+    write_words(ch, 3, newer, 0, newer.size(), 1'b1, 0);
+    expect_frame(ch, newer, newer.size(), 8'h00, 1'b0);
+    push_entry(ch, 3, KIND_BUFFERED, 8'h00, 520, 5, 0);
+    wait_frames(ch, 8);
+    wait_cycles(20);
+    check_slots(ch, 6, 4'b0100, "after the newer frame");
+
+    write_words(ch, 2, older, written, older.size() - written, 1'b1, 0);
+    expect_frame(ch, older, older.size(), 8'h00, 1'b0);
+    push_entry(ch, 2, KIND_BUFFERED, 8'h00, 520, 4, 13);
+    wait_frames(ch, 9);
+    $display("%0t ps: channel %0d frames read out of claim order", $time, ch);
+  endtask
+
+  // Release a frame with part of its words written while another frame is sent, and a
+  // synthesized LATE entry behind it. The first of the two waits for the channel and then runs
+  // out of words, the second waits and carries LATE from the writer, and each must pulse the
+  // late count exactly once.
+  task automatic run_late_once(input int ch);
+    logic [31:0] sent[$], partial[$], words[$];
+    int published = 30 + ch;
+
+    build_frame(ch, 1, 5, 520, 40, 16, 8'h00, sent);
+    build_frame(ch, 2, 5, 520, 20, 16, 8'h00, partial);
+    write_words(ch, 1, sent, 0, sent.size(), 1'b1, 0);
+    write_words(ch, 2, partial, 0, published, 1'b1, 0);
+    write_words(ch, 2, partial, published, partial.size() - published, 1'b0, 0);
+    expect_frame(ch, sent, sent.size(), 8'h00, 1'b0);
+    expect_frame(ch, partial, published, 8'h00, 1'b1);
+    words.push_back({8'd0, 8'd5, 8'd3, 8'(2 * LINK + ch)});
+    words.push_back(32'd520);
+    repeat (6) words.push_back(32'd0);
+    expect_frame(ch, words, words.size(), 8'h08, 1'b0);
+
+    push_entry(ch, 1, KIND_BUFFERED, 8'h00, 520, 5, 1);
+    hold_next[ch] = 1'b1;
+    push_entry(ch, 2, KIND_BUFFERED, 8'h00, 520, 5, 2);
+    hold_next[ch] = 1'b1;
+    push_entry(ch, 0, KIND_SYNTH, 8'h08, 520, 5, 3);
+    wait_frames(ch, 12);
+    publish_words(ch, 2, partial.size() - published);
+    $display("%0t ps: channel %0d waiting late frames counted once", $time, ch);
+  endtask
+
   task automatic start_long_frame(input int ch);
     logic [31:0] words[$];
     build_frame(ch, 6, 4, 517, 106, 32, 8'h00, words);
@@ -829,6 +884,24 @@ module tb_tx_link;
         fail($sformatf("channel %0d late pulses %0d, expected 2", ch, late_count[ch]));
     end
 
+    // Read two frames out of claim order, then count waiting late frames
+    fork
+      run_out_of_order(0);
+      run_out_of_order(1);
+    join
+    fork
+      run_late_once(0);
+      run_late_once(1);
+    join
+    repeat (100) @(posedge core_clk);
+    for (int ch = 0; ch < 2; ch++) begin
+      if (frames_checked[ch] != 12)
+        fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
+      check_slots(ch, 9, 4'b0000, "after the frames out of claim order");
+      if (late_count[ch] != 4)
+        fail($sformatf("channel %0d late pulses %0d, expected 4", ch, late_count[ch]));
+    end
+
     // Reset both ends in the middle of a frame
     fork
       start_long_frame(0);
@@ -864,12 +937,12 @@ module tb_tx_link;
 
     // Resume from frame slot 0 with a count of zero
     fork
-      run_after_reset(0, 7);
-      run_after_reset(1, 7);
+      run_after_reset(0, 12);
+      run_after_reset(1, 12);
     join
     repeat (100) @(posedge core_clk);
     for (int ch = 0; ch < 2; ch++) begin
-      if (frames_checked[ch] != 9)
+      if (frames_checked[ch] != 14)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
       check_slots(ch, 1, 4'b0000, "after reset");
       if (fb_slots_read[ch] !== 4'b0001)
@@ -891,18 +964,18 @@ module tb_tx_link;
         fail($sformatf("channel %0d read flags %04b after the core reset", ch, fb_slots_read[ch]));
     end
     fork
-      wait_frames(0, 10);
-      wait_frames(1, 10);
+      wait_frames(0, 15);
+      wait_frames(1, 15);
     join
 
     // Resume from frame slot 0 once the aborted frame has left
     fork
-      run_after_reset(0, 10);
-      run_after_reset(1, 10);
+      run_after_reset(0, 15);
+      run_after_reset(1, 15);
     join
     repeat (100) @(posedge core_clk);
     for (int ch = 0; ch < 2; ch++) begin
-      if (frames_checked[ch] != 12)
+      if (frames_checked[ch] != 17)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
       check_slots(ch, 1, 4'b0000, "after the core reset");
       if (fb_slots_read[ch] !== 4'b0001)
@@ -919,11 +992,11 @@ module tb_tx_link;
     reset_core_alone();
     $display("%0t ps: core reset alone released before H6", $time);
     fork
-      wait_frames(0, 13);
-      wait_frames(1, 13);
+      wait_frames(0, 18);
+      wait_frames(1, 18);
     join
     for (int ch = 0; ch < 2; ch++)
-      if (frames_checked[ch] != 13)
+      if (frames_checked[ch] != 18)
         fail($sformatf("channel %0d checked %0d frames", ch, frames_checked[ch]));
 
     // Move the core reset across a frame in flight
