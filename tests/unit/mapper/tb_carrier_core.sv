@@ -12,9 +12,10 @@ module tb_carrier_core;
   localparam int READ_DELAY   = 700;
 
   // The abort's error report and the transmit reset fall into the fixed case's second frame,
-  // which is written in cycles 929 to 1186 with the pattern load of each scan.
+  // which is written in cycles 929 to 1186 with the pattern load of each scan, and the receive
+  // reset into its third frame, written in cycles 1188 to 1445.
   localparam int LATE_EVENT   = 1000;
-  localparam int LINK_RESET   = 2000;
+  localparam int LINK_RESET   = 1300;
 
   // Read the case
   int          case_beats, case_slot_beats, case_abort_beats, case_words, case_frames, case_cbs;
@@ -57,23 +58,24 @@ module tb_carrier_core;
   logic [11:0]     store_raddr_even, store_raddr_odd;
   logic [31:0]     store_rdata_even, store_rdata_odd;
   logic            fb_we, fb_word_inc;
-  logic [11:0]     fb_waddr;
+  logic [FRAME_ADDR_W-1:0] fb_waddr;
   logic [31:0]     fb_wdata;
-  logic [2:0]      fb_frames_done;
+  logic [1:0]      fb_word_slot;
+  logic [FRAME_SLOTS-1:0] fb_slots_read;
   logic            rel_valid;
-  logic [27:0]     rel_data;
+  logic [RELEASE_W-1:0] rel_data;
   carrier_events_t events;
   logic [1:0]      pattern_used;
 
   carrier_core #(.CARRIER(CASE_CARRIER)) dut (
-    .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_second(1'b0), .interleave(1'b0),
-    .sym_flush(1'b0), .crs_cfg,
+    .clk, .rst, .slot_start, .bind_deadline, .sym_tick, .sym_index, .sym_second(1'b0), .sym_flush(1'b0),
+    .crs_cfg,
     .configured(1'b1), .pattern_current(case_bank), .fill_we, .fill_addr, .fill_data,
     .pattern_used,
     .link_xrst, .tx_xrst,
     .ev_rvalid, .ev_rready, .ev_rdata, .released_count,
     .store_re, .store_raddr_even, .store_raddr_odd, .store_rdata_even, .store_rdata_odd,
-    .fb_we, .fb_waddr, .fb_wdata, .fb_word_inc, .fb_frames_done,
+    .fb_we, .fb_waddr, .fb_wdata, .fb_word_inc, .fb_word_slot, .fb_slots_read,
     .rel_valid, .rel_ready(1'b1), .rel_data, .events
   );
 
@@ -111,7 +113,8 @@ module tb_carrier_core;
   int cycle  = 0;
 
   // Variants: hold the reader so that late frames are skipped, or withhold the last codeblock so
-  // that the slot is given up at its last release
+  // that the slot is given up at its last release. The stalled reader gets both slots' data, so
+  // the frames of the second slot find every frame slot busy.
   bit stall_reader = $test$plusargs("stall_reader");
   bit missing_cb   = $test$plusargs("missing_cb");
   bit abort_slot   = $test$plusargs("abort");
@@ -121,6 +124,7 @@ module tb_carrier_core;
   bit bad_second   = $test$plusargs("bad_second");
   bit two_slots    = !(stall_reader || missing_cb || abort_slot || tx_reset || too_few || link_reset ||
                        bad_second);
+  bit both_fed     = two_slots || stall_reader;
   logic tx_xrst, link_xrst;
 
   assign tx_xrst = tx_reset && cycle >= LATE_EVENT && cycle < LATE_EVENT + 100;
@@ -159,7 +163,7 @@ module tb_carrier_core;
 
   // The bad-descriptor variant marks the second slot's descriptor bad, as the receive side does,
   // and sends none of its codeblocks
-  assign beat_count = two_slots ? case_beats : abort_slot ? case_abort_beats :
+  assign beat_count = both_fed ? case_beats : abort_slot ? case_abort_beats :
                       bad_second ? case_slot_beats + 9 :
                       missing_cb ? case_slot_beats - 2 : case_slot_beats;
 
@@ -207,9 +211,20 @@ module tb_carrier_core;
   int          frame_count = 0;
   int          word_in_frame = 0;
   int          frame_words = 0;
-  int          frame_parity = 0;
+  int          frame_slot = 0;
   int          frame_start = 0;
   bit          padded_frame;
+
+  // Frame slots as the writer claims them. A frame takes the lowest free slot, and a slot is busy
+  // from its claim until the reader toggles its read flag back to the claim flag. A lower slot
+  // counts as passed over only if it was free for the last four cycles, which covers the cycle
+  // the writer takes to choose. Each frame's slot is kept by slot number and symbol from H0.
+  logic [FRAME_SLOTS-1:0] slot_claims = '0;
+  logic [FRAME_SLOTS-1:0] free_history [4] = '{default: '0};
+  int          written_slot [256];
+
+  initial
+    foreach (written_slot[i]) written_slot[i] = -1;
 
   initial begin
     $readmemh("expect.hex", expect_words);
@@ -220,13 +235,19 @@ module tb_carrier_core;
   end
 
   always @(posedge clk) begin
-    // Frames in flight are lost in a transmit reset, and the buffer starts again at slot 0
+    // Frames in flight are lost in a transmit reset, and every frame slot is free again
     if (tx_xrst && frame_count < 2) begin
       frame_count   = 2;
       word_count    = 48;
       word_in_frame = 0;
-      frame_parity  = 0;
     end
+    if (tx_xrst) begin
+      slot_claims = '0;
+      foreach (written_slot[i]) written_slot[i] = -1;
+    end
+    for (int i = 3; i > 0; i--) free_history[i] = free_history[i - 1];
+    free_history[0] = ~(slot_claims ^ fb_slots_read);
+
     if (fb_we != fb_word_inc) begin
       $display("ERROR: fb_we and fb_word_inc differ at cycle %0d", cycle);
       errors++;
@@ -236,11 +257,30 @@ module tb_carrier_core;
         $display("ERROR: extra frame word %08x", fb_wdata);
         errors++;
       end else begin
-        if (word_in_frame == 0) frame_start = cycle;
-        if (word_in_frame == 0)
+        if (word_in_frame == 0) begin
+          logic [FRAME_SLOTS-1:0] passed;
+          frame_start = cycle;
           frame_words = 8 + (int'(expect_words[word_count + 6][15:0]) + 31) / 32 +
                         int'(expect_words[word_count + 6][31:16]);
-        padded_frame = (missing_cb && frame_count == case_frames - 1) || (abort_slot && frame_count == 1);
+
+          // claim the frame slot of H0
+          frame_slot = int'(fb_waddr) / FRAME_SLOT_WORDS;
+          passed = free_history[0] & free_history[1] & free_history[2] & free_history[3];
+          if (frame_slot >= FRAME_SLOTS || !free_history[0][frame_slot]) begin
+            $display("ERROR: frame %0d claims busy frame slot %0d at cycle %0d", frame_count, frame_slot, cycle);
+            errors++;
+          end else if ((passed & FRAME_SLOTS'((1 << frame_slot) - 1)) != '0) begin
+            $display("ERROR: frame %0d claims frame slot %0d while slots %04b are free", frame_count,
+                     frame_slot, passed);
+            errors++;
+          end
+          if (frame_slot < FRAME_SLOTS) begin
+            slot_claims[frame_slot] = !slot_claims[frame_slot];
+            written_slot[{fb_wdata[19:16], fb_wdata[11:8]}] = frame_slot;
+          end
+        end
+        padded_frame = (missing_cb && frame_count == case_frames - 1) || (abort_slot && frame_count == 1) ||
+                       (link_reset && frame_count == 2);
         if (padded_frame && word_in_frame >= HEADER_WORDS) begin
           if (word_in_frame == frame_words - 1 && fb_wdata != 32'(1 << STATUS_ABORTED)) begin
             $display("ERROR: padded frame ends with %08x", fb_wdata);
@@ -251,8 +291,10 @@ module tb_carrier_core;
                    fb_wdata, expect_words[word_count]);
           errors++;
         end
-        if (fb_waddr != 12'((frame_parity % 2) * FRAME_SLOT_WORDS + word_in_frame)) begin
-          $display("ERROR: frame %0d word %0d written at %0d", frame_count, word_in_frame, fb_waddr);
+        if (fb_waddr != FRAME_ADDR_W'(frame_slot * FRAME_SLOT_WORDS + word_in_frame) ||
+            fb_word_slot != 2'(frame_slot)) begin
+          $display("ERROR: frame %0d word %0d written at %0d, counted in frame slot %0d", frame_count,
+                   word_in_frame, fb_waddr, fb_word_slot);
           errors++;
         end
         word_count++;
@@ -260,7 +302,6 @@ module tb_carrier_core;
           $display("frame %0d written, %0d words, cycles %0d to %0d", frame_count, frame_words,
                    frame_start, cycle);
           frame_count++;
-          frame_parity++;
           word_in_frame = 0;
         end else begin
           word_in_frame++;
@@ -269,21 +310,27 @@ module tb_carrier_core;
     end
   end
 
-  // Read buffered frames back after a delay
+  // Read buffered frames back after a delay, each from the frame slot its release names
   int read_due [$];
+  int read_slot [$];
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      fb_frames_done <= '0;
+      fb_slots_read <= '0;
     end else if (tx_xrst) begin
-      fb_frames_done <= '0;
+      fb_slots_read <= '0;
       read_due.delete();
+      read_slot.delete();
     end else begin
-      if (rel_valid && rel_data[27:26] == KIND_BUFFERED && !stall_reader)
+      if (rel_valid && rel_data[27:26] == KIND_BUFFERED && !stall_reader) begin
         read_due.push_back(cycle + READ_DELAY);
+        read_slot.push_back(int'(rel_data[29:28]));
+      end
       if (read_due.size() != 0 && read_due[0] == cycle) begin
+        int slot;
+        slot = read_slot.pop_front();
         void'(read_due.pop_front());
-        fb_frames_done <= fb_frames_done + 3'd1;
+        fb_slots_read[slot] <= !fb_slots_read[slot];
       end
     end
 
@@ -309,7 +356,7 @@ module tb_carrier_core;
 
   always @(posedge clk) begin
     if (dut.ctx_done) contexts_done++;
-    if (events.frame_late) late_count++;
+    if (rel_valid && rel_data[18 + STATUS_LATE]) late_count++;
     if (events.bad_desc) bad_count++;
     if (dut.dp_fail) fail_count++;
     if (rel_valid) begin
@@ -319,14 +366,15 @@ module tb_carrier_core;
       logic       second;
       logic [1:0] want_kind;
       logic [7:0] want_status;
+      int         want_slot;
       kind        = rel_data[27:26];
       status      = rel_data[25:18];
       symbol      = rel_data[3:0];
       second      = release_count >= SYMBOLS;
-      want_kind   = ((!second || two_slots) && symbol >= case_s && symbol < case_s + case_l) ?
+      want_kind   = ((!second || both_fed) && symbol >= case_s && symbol < case_s + case_l) ?
                     KIND_BUFFERED : KIND_SYNTH;
-      want_status = (second && !two_slots) ? 8'(1 << STATUS_EMPTY) : 8'd0;
-      if (stall_reader && want_kind == KIND_BUFFERED && symbol >= case_s + 2) begin
+      want_status = (second && !both_fed) ? 8'(1 << STATUS_EMPTY) : 8'd0;
+      if (stall_reader && want_kind == KIND_BUFFERED && (second || symbol >= case_s + FRAME_SLOTS)) begin
         want_kind   = KIND_SYNTH;
         want_status = 8'(1 << STATUS_LATE);
       end
@@ -342,14 +390,22 @@ module tb_carrier_core;
         want_kind   = KIND_SYNTH;
         want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_BAD_DESC));
       end
-      if ((abort_slot || link_reset) && !second && symbol >= case_s + 2) begin
+      if ((abort_slot || link_reset) && !second && symbol >= case_s + (link_reset ? 3 : 2)) begin
         want_kind   = KIND_SYNTH;
         want_status = 8'((1 << STATUS_EMPTY) | (1 << STATUS_INPUT_ERROR));
       end
       if (kind != want_kind || status != want_status || symbol != 4'(release_count % SYMBOLS) ||
           rel_data[17:8] != case_frame ||
           rel_data[7:4] != (second ? case_slot + 4'd1 : case_slot)) begin
-        $display("ERROR: release %0d is %07x", release_count, rel_data);
+        $display("ERROR: release %0d is %08x", release_count, rel_data);
+        errors++;
+      end
+
+      // a buffered frame is released from the frame slot it was written into
+      want_slot = written_slot[{rel_data[7:4], symbol}];
+      if (kind == KIND_BUFFERED && int'(rel_data[29:28]) != want_slot) begin
+        $display("ERROR: release %0d names frame slot %0d, its frame was written into %0d",
+                 release_count, rel_data[29:28], want_slot);
         errors++;
       end
       release_count++;
@@ -359,7 +415,7 @@ module tb_carrier_core;
   initial begin
     $display("carrier core unit test: %0d beats, %0d frames a slot", case_slot_beats, case_frames);
     if (two_slots)    $display("variant: two slots with data");
-    if (stall_reader) $display("variant: reader stalled");
+    if (stall_reader) $display("variant: reader stalled, two slots with data");
     if (missing_cb)   $display("variant: last codeblock missing");
     if (abort_slot)   $display("variant: slot aborted by a CRC error");
     if (tx_reset)     $display("variant: transmit reset during the second frame");
@@ -374,10 +430,14 @@ module tb_carrier_core;
              two_slots ? case_total_words : case_words, release_count, contexts_done,
              released_count);
     $display("late frames %0d, datapath failures %0d", late_count, fail_count);
-    if (stall_reader || tx_reset) begin
-      if (frame_count != (tx_reset ? 4 : 2) || late_count != 2 || fail_count != 0) errors++;
+    if (stall_reader) begin
+      int held;
+      held = case_frames < FRAME_SLOTS ? case_frames : FRAME_SLOTS;
+      if (frame_count != held || late_count != 2 * case_frames - held || fail_count != 0) errors++;
+    end else if (tx_reset) begin
+      if (frame_count != 4 || late_count != 2 || fail_count != 0) errors++;
     end else if (abort_slot || link_reset) begin
-      if (frame_count != 2 || late_count != 0 || fail_count != 0) errors++;
+      if (frame_count != (link_reset ? 3 : 2) || late_count != 0 || fail_count != 0) errors++;
     end else if (bad_second) begin
       if (frame_count != case_frames || word_count != case_words || late_count != 0 ||
           fail_count != 0 || bad_count != 1) errors++;
@@ -392,7 +452,7 @@ module tb_carrier_core;
     $display("pattern banks flagged %b, selection %03x at bank %0d, %b at the end", used_seen,
              case_reserve, case_bank, pattern_used);
     if (pattern_used != '0 || (case_reserve != '0 && !used_seen[case_bank])) errors++;
-    if (released_count != 7'(two_slots ? 2 * case_cbs : missing_cb ? case_cbs - 1 :
+    if (released_count != 7'(both_fed ? 2 * case_cbs : missing_cb ? case_cbs - 1 :
                              abort_slot ? 1 : link_reset ? 0 : case_cbs)) errors++;
     if (errors == 0) $display("PASS");
     else             $display("FAIL: %0d errors", errors);
