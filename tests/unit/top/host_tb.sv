@@ -1891,8 +1891,7 @@ module host_tb;
     // counters and interrupt
     $display("-- counters and interrupt");
     repeat (3) `PULSE(events[1].crc_error)
-    `PULSE(tx_late[1])
-    `PULSE(events[1].frame_late)
+    repeat (2) `PULSE(tx_late[1])
     qspi_read(16'h0164, value);
     check("CRC_ERROR carrier 1", value, 32'd3);
     qspi_read(16'h0160, value);
