@@ -30,7 +30,7 @@ module tb_slot_timing;
 
   slot_timer timer (
     .clk, .rst, .strobe_in, .r0, .window, .slot_start, .bind_deadline, .sym_tick, .sym_index,
-    .sym_second, .interleave(), .sym_flush, .locked, .strobe_missing, .strobe_stray, .reacquire
+    .sym_second, .sym_flush, .locked, .strobe_missing, .strobe_stray, .reacquire
   );
 
   crs_cfg_t        crs_cfg = '0;
