@@ -80,6 +80,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   real         core_released_at;
   real         late_end [$];
   logic        late_aborted [$];
+  real         late_any_end [$];
 
   initial begin
     done = 1'b0;
@@ -297,6 +298,8 @@ module frame_checker import fallow_tb_pkg::*; #(
       late_end.push_back($realtime);
       late_aborted.push_back(core_cut && trailer[4]);
     end
+    if (well_formed && trailer[3])
+      late_any_end.push_back($realtime);
 
     e = (slot >= 0 && slot * 14 + symbol < entry_of.size()) ? entry_of[slot * 14 + symbol] : -1;
 
@@ -508,6 +511,7 @@ module frame_checker import fallow_tb_pkg::*; #(
   always @(posedge board_reset) begin
     late_end.delete();
     late_aborted.delete();
+    late_any_end.delete();
   end
 
   always @(negedge core_reset) core_released_at = $realtime;
@@ -515,11 +519,13 @@ module frame_checker import fallow_tb_pkg::*; #(
 
   // Compare the late frames with the FRAME_LATE value that the host read at the end. Every whole
   // frame with LATE that left after the last core reset, and every frame that the reset finished
-  // with ABORTED and LATE, must be counted by then.
+  // with ABORTED and LATE, must be counted by then. FRAME_LATE counts each frame once, so it may not
+  // exceed the frames with LATE since the board reset that had left by then or within the margin.
   task automatic check_late_count();
-    int needed, aborted;
+    int needed, aborted, possible;
     needed = 0;
     aborted = 0;
+    possible = 0;
     if (late_count_at < 0.0 || late_count_at < core_released_at) begin
       other_failures++;
       $display("FAIL carrier %0d: FRAME_LATE was not read after the last core reset, the late frames go unchecked",
@@ -531,10 +537,17 @@ module frame_checker import fallow_tb_pkg::*; #(
         needed++;
         if (late_aborted[i]) aborted++;
       end
+    foreach (late_any_end[i])
+      if (late_any_end[i] < late_count_at + LATE_COUNT_MARGIN_NS)
+        possible++;
     if (late_count < needed) begin
       other_failures++;
       $display("FAIL carrier %0d: %0d frames left with LATE since the last core reset (%0d of them ABORTED at it), FRAME_LATE reads %0d",
                CARRIER, needed, aborted, late_count);
+    end else if (late_count > possible) begin
+      other_failures++;
+      $display("FAIL carrier %0d: FRAME_LATE reads %0d, more than the %0d frames that left with LATE since the board reset",
+               CARRIER, late_count, possible);
     end else begin
       $display("carrier %0d: FRAME_LATE reads %0d, covering the %0d frames that left with LATE since the last core reset (%0d of them ABORTED at it)",
                CARRIER, late_count, needed, aborted);
