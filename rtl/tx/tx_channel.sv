@@ -36,7 +36,10 @@ module tx_channel
   state_t      state;
   logic        live, pending, queued, waited, started_late, take;
   logic        buffered, late, fetched, gap_done;
-  logic        dropping, drop_sized, drop_done, retire, cut;
+  logic        dropping, drop_sized, drop_ready, drop_done, retire, cut;
+  logic        advance;
+  logic [1:0]  advance_slot;
+  logic [11:0] advance_words;
   logic [11:0] drop_last;
   logic [7:0]  entry_status;
   logic [9:0]  entry_frame;
@@ -139,7 +142,17 @@ module tx_channel
   end
 
   // Drop a discarded frame once the writer has finished it
-  assign drop_done = dropping && drop_sized && available[11:10] != 2'b11 && available > drop_last;
+  // The size compare is registered, so the drop follows a cycle after the count passes the frame,
+  // which keeps the compare off the frame slot updates. A drop clears dropping, so the stale
+  // compare of the next cycle finds nothing to drop.
+  always_ff @(posedge clk) begin
+    if (buffer_rst)
+      drop_ready <= 1'b0;
+    else
+      drop_ready <= dropping && drop_sized && available[11:10] != 2'b11 && available > drop_last;
+  end
+
+  assign drop_done = dropping && drop_ready;
   assign retire = step && state == WORDS && is_last && buffered && !cut;
 
   // Track the frame slots. Each buffered or discarded entry names the slot of its frame, which
@@ -154,11 +167,15 @@ module tx_channel
         slot_base[k] <= '0;
       fb_frame_read <= 1'b0;
       fb_read_slot <= '0;
+      advance <= 1'b0;
+      advance_slot <= '0;
+      advance_words <= '0;
       dropping <= 1'b0;
       drop_sized <= 1'b0;
       drop_last <= '0;
     end else begin
       fb_frame_read <= 1'b0;
+      advance <= 1'b0;
 
       if (take && rel_rdata[27:26] != KIND_SYNTH) begin
         frame_slot <= rel_rdata[29:28];
@@ -183,18 +200,27 @@ module tx_channel
         drop_sized <= 1'b1;
       end
 
+      // Return the slot of a frame that has left, and move the slot's base past it a cycle later.
+      // The slot is not read again before the writer has claimed it anew.
       if (drop_done) begin
         dropping <= 1'b0;
         fb_frame_read <= 1'b1;
         fb_read_slot <= frame_slot;
-        slot_base[frame_slot] <= slot_base[frame_slot] + drop_last + 12'd1;
+        advance <= 1'b1;
+        advance_slot <= frame_slot;
+        advance_words <= drop_last + 12'd1;
       end
 
       if (retire) begin
         fb_frame_read <= 1'b1;
         fb_read_slot <= frame_slot;
-        slot_base[frame_slot] <= slot_base[frame_slot] + last_index + 12'd1;
+        advance <= 1'b1;
+        advance_slot <= frame_slot;
+        advance_words <= last_index + 12'd1;
       end
+
+      if (advance)
+        slot_base[advance_slot] <= slot_base[advance_slot] + advance_words;
     end
   end
 
