@@ -520,12 +520,13 @@ module frame_checker import fallow_tb_pkg::*; #(
   // Compare the late frames with the FRAME_LATE value that the host read at the end. Every whole
   // frame with LATE that left after the last core reset, and every frame that the reset finished
   // with ABORTED and LATE, must be counted by then. FRAME_LATE counts each frame once, so it may not
-  // exceed the frames with LATE since the board reset that had left by then or within the margin.
+  // exceed the frames with LATE since the board reset that had left by then or within the margin,
+  // together with the frames allowed to be absent, which an output test mode counts unseen.
   task automatic check_late_count();
     int needed, aborted, possible;
     needed = 0;
     aborted = 0;
-    possible = 0;
+    possible = absent;
     if (late_count_at < 0.0 || late_count_at < core_released_at) begin
       other_failures++;
       $display("FAIL carrier %0d: FRAME_LATE was not read after the last core reset, the late frames go unchecked",
@@ -546,7 +547,7 @@ module frame_checker import fallow_tb_pkg::*; #(
                CARRIER, needed, aborted, late_count);
     end else if (late_count > possible) begin
       other_failures++;
-      $display("FAIL carrier %0d: FRAME_LATE reads %0d, more than the %0d frames that left with LATE since the board reset",
+      $display("FAIL carrier %0d: FRAME_LATE reads %0d, more than the %0d frames that left with LATE since the board reset or were allowed to be absent",
                CARRIER, late_count, possible);
     end else begin
       $display("carrier %0d: FRAME_LATE reads %0d, covering the %0d frames that left with LATE since the last core reset (%0d of them ABORTED at it)",

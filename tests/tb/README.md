@@ -139,7 +139,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Host scripts | a script that sends `fail`, each line counting as one failure, a command that does not parse, a pipe that cannot be opened or read, a runner that ends before the script sends `done`, a script still running at the end of the run, a `host_script` event that never ran, a runner that ends with a nonzero status or outlives the simulation by 30 s, and a run without a new log line for `FALLOW_TB_HOST_TIMEOUT` seconds |
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
 | First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2, 3 or 4 are not timed. The limit holds for an R0 of up to 97 us (8,730 cycles) by the specification's derivation of R0, so a slot that started with a larger R0 is printed and not held to it. |
-| Late frame count | per carrier, fewer counted late frames in the FRAME_LATE value that the host read last than whole frames that left with LATE since the last board reset and at least 1 us before that read, together with the frames that a core reset finished with ABORTED and LATE, or more than the whole frames that left with LATE since the last board reset and at most 1 us after that read. A run in which FRAME_LATE was not read after the last core reset fails. |
+| Late frame count | per carrier, fewer counted late frames in the FRAME_LATE value that the host read last than whole frames that left with LATE since the last board reset and at least 1 us before that read, together with the frames that a core reset finished with ABORTED and LATE, or more than the whole frames that left with LATE since the last board reset and at most 1 us after that read together with the frames allowed to be absent. A run in which FRAME_LATE was not read after the last core reset fails. |
 | Symbol buffer | a header, data or trailer word that the transmit link reads before the frame writer has written it for the current frame, a frame that the link retires before its trailer without a late mark, or a late mark on a frame whose words were all read. A data word read after the frame's late mark is allowed and counted. A discarded frame is read at H6 alone, which must have been written for that frame, and may be retired only after the writer has written its trailer. A retire that follows no read of H0 or H6 fails. The late mark of a frame that waited for its channel, which comes before the frame's first read, is not seen by this check. |
 | Codeblock store | a store word that the selector reads and that is not the write the receive link made for that codeblock in the receive epoch in which it published the codeblock. The monitor keeps a shadow of each store with the number and receive epoch of the last write of every word, and a write made while the receive crossing reset is applied gets no epoch. A codeblock is one run of consecutive writes that ends with its last word, so a word left out of the run (never written, last written at an edge of a receive reset, written before the reset or by an earlier frame) fails when it is read, and so does a word written again after the codeblock was published. Both words of every window count as read, because every window lies inside its codeblock's stored words. The monitor also fails a codeblock location that the core takes from its event FIFO without a matching publication since the last receive reset, a selector job for no codeblock the core has taken, and a read outside the codeblock of the job in fetch or the one before. Reads of a codeblock published before the last receive reset are counted and not checked, because that reset fails the codeblock's slot. |
 | Output eye | a data edge within 0.4 ns of a forwarded clock edge, except within 1 us of a code error (reset or restart of the link) |
