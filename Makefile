@@ -4,7 +4,7 @@ BUILD  ?= build
 TOP    := fallow_rm_top
 LPF    := constraints/fallow_rm.lpf
 DEVICE := --85k --package CABGA756 --speed 8
-SEED   ?= 4
+SEED   ?= 1
 export TMPDIR ?= /tmp
 
 RTL := $(wildcard rtl/pkg/*.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/rx/*.sv) \

@@ -12,7 +12,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BUILD:-build}
 out=$build/release
-seed=${SEED:-4}
+seed=${SEED:-1}
 steps=${RELEASE_STEPS:-"synth seeds seeds-margin router-margin test full-frame full-frame-qam1024 full-frame-dss full-size input-limit coverage fourstate gate-sim crossings bitstream"}
 
 # Every full-size case but the full frames. front_loaded_full_at_strobe runs on its own, because it
