@@ -141,8 +141,9 @@ region per carrier, set through nextpnr's ``--pre-place`` script, stalled the st
 final legalisation. The slot controller's worst enables were taken off their long paths instead,
 after which all four seeds route and meet every clock (runs/2026-12-20-seed-independent-timing.md).
 
-``runs/placement.png`` shows the placement of the committed seed 4 in the release 1.1 run
-(runs/2026-12-21-release-1.1.md): carrier 0 red, 1 green, 2 yellow and 3 blue, the receive links
+``runs/placement.png`` shows the placement of the committed seed 1 in the release 1.4.2 run
+(runs/2026-12-23-release-1.4.2.md): carrier 0 red, 1 green, 2 yellow and 3 blue, the receive links
 orange and purple, the transmit links cyan and magenta, the host registers lime and the slot timer
-pink. One pixel block stands for one tile. Carrier 0 took the top rows, carrier 2 the bottom rows
-and carriers 1 and 3 the middle, so the intended halves above are a guide, not a constraint.
+pink. One pixel block stands for one tile. Carrier 0 took the top right, carrier 1 the bottom rows,
+carrier 3 a band across the middle and carrier 2 the rows on both sides of it, so the intended
+halves above are a guide, not a constraint.

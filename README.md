@@ -75,37 +75,36 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.4.1 is commit d6a7ec4. It mends five defects of release 1.4:
+Release 1.4.2 is commit 2b458fc. It mends three defects of release 1.4.1 (runs/2026-12-23-defect-mends-1.4.2.md):
 
-- the releases of two slots that interleave after R0 is lowered, which gave the newer slot's frames
-  the older slot's numbers and lost their data;
-- a bad descriptor that is the first after a reset, which was dropped instead of setting the count;
-- slots counted in SLOT_ERROR without an input error (Q < C, a cut at a reacquisition);
-- the first CUT frames of a slot cut before its bind deadline, which were numbered 0/0;
-- a pattern bank read by a given-up scan after its in-use flag had dropped.
+- a frame of the newer slot released before the older slot's last written frame, after R0 is
+  lowered, which left LATE without its data. Each carrier's symbol buffer now holds four frames,
+  and each release names the frame slot that the transmit link reads (A-5 in
+  doc/design_review.rst);
+- FRAME_LATE, which counted a frame twice when it both waited for its channel and ran out of
+  written words, or was released late and found its channel busy;
+- the stored codeblocks of a Q < C slot, which were counted nowhere and are counted in CB_DROPPED
+  again.
 
-Release 1.4 (commit c8f9756, runs/2026-12-22-release-1.4.md) added link margining and a clock
-monitor. Every input lane and every output clock lane passes a DELAYF whose trim the host sets, each
-input lane has a PRBS-7 checker and an error counter read through a snapshot, each link has a PRBS-7
-test mode, and a host procedure scans the eye of every input lane over all 128 taps and trims it to
-the centre. A clock monitor on the on-chip oscillator reports the reference, both PLL locks and
-clk_core, and the host can read and clear it over QSPI while clk_core is stopped or the reference is
-missing from power-up. VERSION still reads 0x00010004. Pins, clock frequencies, link formats and
-the envelope are those of release 1.3.
+Release 1.4.1 (commit d6a7ec4, runs/2026-12-23-release-1.4.1.md) mended five defects of release
+1.4, which added link margining and a clock monitor (runs/2026-12-22-release-1.4.md). VERSION
+still reads 0x00010004. Pins, clock frequencies, link formats and the envelope are those of release
+1.3.
 
 The mends were laid out anew (synthesis, place and route), so there is no ECO script or patch.
-`make release` ran once as one command on commit 1744463 from a fresh clone with no build folder
-(runs/2026-12-23-release-1.4.1.md, 127 min on 15 cores). Its four-state run failed to start its
-self-test simulation on a frame-checker change of this release. Commits 01f182d and d6a7ec4 change
-the frame checker alone, and the four-state run and CI then passed on d6a7ec4. The figures below
-come from the release run on 1744463 unless a line names another. Later commits change only
-documents.
+`make release` ran as one command on commit 2b458fc from a fresh clone with no build folder
+(runs/2026-12-23-release-1.4.2.md). A first release run on c6747b4, with the same RTL, constraints
+and place-and-route inputs, failed its test and coverage steps on a new check of the frame checkers,
+whose upper bound of FRAME_LATE left out the frames of an output test mode, and was cut off during
+its last steps. Commit f0f7fb9 mends the check, and commit 2b458fc makes seed 1 the committed seed
+because seed 4 missed rx_word_clk[1] (known issue 52). The figures below come from the release run
+on 2b458fc unless a line names another. Later commits change only documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | passed in 2656 s, seeds 1 to 8 beside it | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 33 min 18 s on 15 cores, with the four-state run beside it for its first 22 minutes (known issue 43) | commit d6a7ec4 |
-| short-frame cases, bit for bit at the pins | 49 of 49 pass, 8 of them new: `ci_interleaved_releases`, `ci_release_same_cycle`, `ci_tx_test_interleave`, `ci_bad_first_descriptor`, `ci_too_few_res`, `ci_cut_slot_counts`, `ci_cut_before_bind`, `ci_cut_bank_scan`; each fails on release 1.4 except `ci_release_same_cycle`, which guards the mend | `make sim-ci` in the release run, runs/2026-12-22-defect-mends.md |
+| `make test` | @TEST@ | release run |
+| `.ci/run` from a fresh clone with an empty HOME | @CI@ | commit @REL@ |
+| short-frame cases, bit for bit at the pins | 53 of 53 pass, 4 of them new: `ci_newer_slot_data`, `ci_interleave_four_frames`, `ci_frame_late_once`, `ci_too_few_dropped`; each fails on release 1.4.1 | `make sim-ci` in `make test`, runs/2026-12-23-defect-mends-1.4.2.md |
 | eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
 | eye cut by the range, clock loss on a trimmed link, lane stuck low, planted bit errors, code errors in normal operation, loopback of output link 0 into input link 1 | not found with the trim kept; exact within two slots with no host write; no pattern; counted exactly once each; counted on the right lane; four lanes locked error-free and four with no pattern | `ci_eye_cut`, `ci_trim_clock_loss`, `ci_prbs_errors`, `ci_lane_code_errors`, `ci_loopback` |
 | output test mode (entry and exit requested at several points of a slot, at the default R0, at R0 = 20,000 and while two slots' releases interleave; output clock trim) | never part of a slot, the pattern checked error-free by the testbench, TX_DISCARDED equal to the frames absent, the other output link exact, the forwarded clock at the trimmed phase | `ci_tx_test_mode`, `tx_test_mode_r0`, `ci_tx_test_interleave` |
@@ -116,29 +115,31 @@ documents.
 | other full-size cases, including the Qm = 10 matrix and the eye scan | 13 of 13 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE as in release 1.2 (known issue 6) | `front_loaded_full_at_strobe.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | 97.1% | `tests/coverage.sh` |
-| four-state run in Icarus, no unknown control output | 56 of 56 frames, the self-test catches the unreset interrupt registers | `RELEASE_STEPS=fourstate make release` on d6a7ec4 |
-| gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
-| planted faults | 23 of 24 caught; row 23 (the cut-slot flag of slot control) is missed and listed (known issue 48); rows 22 to 24 are drawn from the mended lines | `make faults` in `make test` |
-| carrier core alone at 120 MHz | 136.07, 124.12, 115.87, 126.07, 127.93 and 120.21 MHz on seeds 1 to 6 (release 1.4: 122.04 and 128.97 on seeds 3 and 6, known issue 50) | runs/2026-12-22-defect-mends.md |
-| receive and transmit links alone at 167 MHz | rx_link 156.40, 173.28, 172.15 and 168.44 MHz on release 1.4 (known issue 35), tx_link 205.76 to 212.77 MHz with the slot tag of this release, on seeds 1 to 4 | runs/2026-12-22-margining.md, runs/2026-12-22-defect-mends.md |
-| place and route of the full device, seeds 1 to 8, no allow-fail | every seed meets every clock, setup and hold: clk_core 104.46, 103.58, 99.16, 104.62, 108.59, 108.59, 105.62 and 108.58 MHz (90 MHz, aim 100, missed on seed 3), tx_word_clk 163.19, 150.85, 150.11, 154.89, 150.26, 146.03, 164.93 and 153.87 MHz (125 MHz, aim 142.9), rx_word_clk at least 128.06 MHz (125 MHz), osc_clk at least 226.45 MHz (89.125 MHz), routed in 266 to 467 s, no seed of eight stalled | release steps `seeds`, `seeds-margin`, `router-margin` |
-| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist (221 groups, 38 rows) and on seeds 1 to 4 routed; the output crossing's word-clock ends catch the core reset within 2.659 to 3.867 ns (bound 16 ns) | `make test`, release step `crossings` |
-| bitstream | packs, 1,411,689 bytes, seed 4 | release step `bitstream` |
-| utilization after placement | 58,382 logic cells (70%), 38,474 FF (46%), 105 EBR, 4 MULT18; the mends add 435 logic cells and 143 FF to release 1.4, and the margining and the monitor remain over their budget (known issue 34) | nextpnr, seed 4 |
+| line coverage of the CI cases | @COV@ | `tests/coverage.sh` |
+| four-state run in Icarus, no unknown control output | @FOUR@ | `make fourstate` |
+| gate-level smoke test of the synthesized netlist | @GATE@ | `make gate-sim` |
+| planted faults | 25 of 26 run caught and row 11 missed as listed (known issue 53), row 26 listed as equivalent and not run; rows 25 to 27 are drawn from the mended lines, and row 23, missed in release 1.4.1, is caught by `ci_too_few_dropped` | `make faults` in `make test`, row 11 again on @REL@ |
+| carrier core alone at 120 MHz | 117.38, 123.29, 127.93 and 122.49 MHz on seeds 1 to 4, seed 1 missing on the mapper's divider start (known issue 50) | `flow/ooc.sh` on 2b458fc, runs/2026-12-23-release-1.4.2.md |
+| receive and transmit links alone at 167 MHz | rx_link 160.41, 173.58, 164.64 and 168.46 MHz, missing on seeds 1 and 3 (known issue 35), tx_link 196.19, 205.59, 204.29 and 199.88 MHz, on seeds 1 to 4 | `flow/ooc.sh` on 2b458fc |
+| place and route of the full device, seeds 1 to 8, no allow-fail | seeds 1, 2 and 5 to 8 meet every clock, setup and hold: clk_core 103.52, 102.25, 101.62, 113.64, 104.92 and 106.62 MHz (90 MHz, aim 100), tx_word_clk 152.49, 150.01, 151.29, 146.76, 144.53 and 152.37 MHz (125 MHz, aim 142.9), rx_word_clk at least 135.78 MHz (125 MHz). Seeds 3 and 4 miss rx_word_clk[1] at 121.85 and 123.21 MHz (known issue 52), and seed 3 misses the tx_word_clk aim at 141.14 MHz. No hold violation on any seed, router1 306 to 653 s, no stall | release steps `seeds`, `seeds-margin` (both FAILED), `router-margin` |
+| clock-domain crossings | @CROSS@ | `make test`, release step `crossings` |
+| bitstream | @BIT@ | release step `bitstream` |
+| utilization after placement | 60,266 logic cells (72%), 40,356 FF (48%), 129 EBR, 4 MULT18 on seed 1; synthesis 43,960 LUT4 and 40,356 FF, 1,648 LUT4 and 1,882 FF over release 1.4.1, and 24 EBR more for the four-frame symbol buffers (known issue 44) | nextpnr, seed 1 |
 
-Not met or not run: clk_core misses its 100 MHz aim on seed 3 at 99.16 MHz (known issue 50); the
-margining is over its LUT and flip-flop budget (known issue 34); the receive link alone misses 167
-MHz on one seed of four (known issue 35); the input-budget case keeps its 56 LATE frames (known
-issue 6); CI is over its aim of about 20 minutes (known issue 43); the test, coverage and full-size
-steps were not repeated on d6a7ec4, whose change to the frame checker acts only on frames flagged
-as allowed to wait. Nothing has been measured on hardware.
+Not met or not run: seeds 3 and 4 miss rx_word_clk[1] by up to 3.15 MHz, so the release's own
+rule of four seeds of four fails, while the committed seed and five others meet every clock (known
+issue 52); the margining is over its LUT and flip-flop budget (known issue 34); the receive link
+alone misses 167 MHz on one seed of four (known issue 35); the input-budget case keeps its 56 LATE
+frames (known issue 6); CI is over its aim of about 20 minutes (known issue 43). Nothing has been measured on hardware.
 
 ## Known issues
 
-1. Place and route: the release 1.4.1 netlist routes with router1 on all eight seeds of the
-   release (seeds 1 to 8, release mode) in 266 to 467 s, with no stall
-   (runs/2026-12-23-release-1.4.1.md). Release 1.4 routed in 259 to 558 s, with a slowest stretch
+1. Place and route: the release 1.4.2 netlist routes with router1 on all eight seeds of the
+   release (seeds 1 to 8, release mode) in 306 to 653 s, with no stall
+   (runs/2026-12-23-release-1.4.2.md). On the netlist before it, which differs only in the
+   transmit channel's drop compare, router1 stalled on seed 7 for about 1,000 s within one
+   20,000-iteration stretch, and the run was stopped
+   (runs/2026-12-23-defect-mends-1.4.2.md). Release 1.4.1 routed in 266 to 467 s. Release 1.4 routed in 259 to 558 s, with a slowest stretch
    of 30 s a thousand iterations on seed 4 (runs/2026-12-22-release-1.4.md). On each of three netlists of
    release 1.3 (runs/2026-12-21-pattern-memory.md), one of them with the mask memories in LUT RAM,
    router1 stalled on one seed of four at 20 to 140 s a thousand iterations, so a change of the
@@ -203,8 +204,8 @@ as allowed to wait. Nothing has been measured on hardware.
    the slot), and all 16 leave as short frames with CUT. The release FIFO took all 16 without
    stalling the frame writer, because its output register and skid entry hold two entries beyond
    the 15 of its memory, and no reacquisition issues more than 16. The frame writer's hold when the
-   FIFO is full is therefore never reached by any case. FRAME_LATE counts late data and a busy
-   channel alike.
+   FIFO is full is therefore never reached by any case. FRAME_LATE counts each frame with LATE
+   once, whether its data were late or its channel was busy.
 10. The receive and transmit domains' first access after a reset is the first one their protocol
     allows (the first codeblock after rdy rises, the next symbol's release). No test sends into a
     receive domain before rdy rises. A core reset alone finishes an output frame in flight at its
@@ -212,7 +213,7 @@ as allowed to wait. Nothing has been measured on hardware.
     is not sent. A frame cut before its H6 leaves, and a core reset at every word-clock cycle of a
     frame in flight, are tested only in the transmit unit testbench. The board reset and a PLL B
     lock loss still stop a frame in flight without its end column. The frame checkers compare the
-    frames that leave with LATE with FRAME_LATE in every case.
+    frames that leave with LATE with FRAME_LATE in every case, from below and from above.
 11. The release-spread bound of 51.1 ns is checked in simulation, where the routed skew of the
     release crossing and PLL jitter do not exist. The strobe's phase term is exercised only by
     `strobe_phase.yaml`, outside CI.
@@ -331,10 +332,11 @@ as allowed to wait. Nothing has been measured on hardware.
     checkers with their snapshots (1,008), the level exchanges (558, three copies of the levels per
     link), the delay controllers (262) and the register file (246). The register file's new decode
     and read paths add 783 LUT4.
-35. Out of context at 167 MHz the receive link reaches 156.40, 173.28, 172.15 and 168.44 MHz on
-    seeds 1 to 4 (runs/2026-12-22-margining.md). Seed 1 misses on the deframer's payload decision
-    from the deskew, logic of release 1.3, which the larger unit spreads out. In the full device
-    rx_word_clk meets 125 MHz on every seed.
+35. Out of context at 167 MHz the receive link of release 1.4.2 reaches 160.41, 173.58, 164.64 and
+    168.46 MHz on seeds 1 to 4 (runs/2026-12-23-release-1.4.2.md). Seed 1 misses on the
+    deframer's payload decision from its state, seed 3 on a lane's code-group cut into the decode
+    (known issue 52). Both are logic of release 1.3. In the full device rx_word_clk[1] misses 125
+    MHz on seeds 3 and 4 of release 1.4.2.
 36. An output link's test mode is entered only while both channels are between slots, which after
     a transmit reset includes the state before the first frame. A test mode requested across a
     mid-slot transmit reset is therefore entered right after the reset, and the rest of the slot
@@ -359,10 +361,13 @@ as allowed to wait. Nothing has been measured on hardware.
 41. A board reset shorter than a level-exchange round could let a link side take the levels while
     the source is loading them. The board reset comes from rst_n through a synchronizer and lasts
     far longer, so this is not reached.
-42. tx_word_clk keeps its aim of 142.9 MHz on every seed of release 1.4.1 (146.03 to 164.93 MHz),
-    but it missed it on seed 4 of release 1.4 (140.35 MHz) on the read pointer of carrier 2's
-    release FIFO, release 1.3 logic that no change has touched. A change of the netlist can bring
-    that miss back.
+42. tx_word_clk misses its aim of 142.9 MHz on seed 3 of release 1.4.2 at 141.14 MHz and keeps it on
+    the other seven (144.53 to 152.72 MHz). Its worst path there runs from the framer's drop
+    state through the next-word select into a flop of the late count (7.09 ns, 5.25 ns of it
+    routing). Two netlists of the four-slot buffer before the release missed the aim on every seed,
+    first through a multiplier that synthesis made of the frame slot address (126.10 MHz) and then
+    through the drop compare into the slot bases (131.54 to 142.76 MHz); both were mended
+    (runs/2026-12-23-defect-mends-1.4.2.md).
 43. CI (`.ci/run`) took 33 min 18 s from a fresh clone on commit d6a7ec4, with the four-state run
     beside it for its first 22 minutes, and 24 min 31 s alone on release 1.4 (commit 41ea682),
     against an aim of about 20 minutes. The eight cases of release 1.4.1 add about 9 minutes of
@@ -370,12 +375,12 @@ as allowed to wait. Nothing has been measured on hardware.
     about three minutes of parallel simulation. `ci_fill_core_reset.yaml` moved into the full-size
     runs as `fill_core_reset.yaml`, and the planted-fault stage, which runs a check per row after
     the cases, ends the run.
-44. After the host lowers R0 by more than about 6,300 cycles, the releases of two slots interleave.
-    The transmit link reads the symbol buffer in the order the frames were written, so a frame of
-    the newer slot released before the older slot's last data frame leaves LATE without data
-    (specification, Slot timing). No case reaches this: `ci_interleaved_releases.yaml` puts the
-    older slot's data frame before the newer slot's first release, and in
-    `ci_release_same_cycle.yaml` the older slot's symbol 13 goes first.
+44. Each carrier's symbol buffer holds four frames in 12 EBR, so that the newer slot's frames keep
+    their data when two slots' releases interleave (specification, Symbol buffer). The design
+    uses 129 of the device's 208 EBR against the plan's estimate of 110, with 12 a carrier for the
+    symbol frame assembler against the plan's 6. No case has all four frame slots holding
+    frames of the largest size at once: `ci_interleave_four_frames.yaml` fills the four slots
+    with frames of 14 to 207 words.
 45. The slot timer issues one event a cycle. After R0 is lowered, an event of the new slot that
     falls in the cycle of one of the slot before follows it a cycle later (11.1 ns), outside the
     release-spread derivation, which assumes an unchanged R0. In `ci_release_same_cycle.yaml` the
@@ -389,15 +394,33 @@ as allowed to wait. Nothing has been measured on hardware.
     four new contexts, at least one R0 later, while the passing takes at most about 200 cycles, so
     no case can reach it.
 48. No case reads CB_DROPPED after a slot has failed on its input, because its count depends on
-    which codeblocks the datapath had taken. Planted fault row 23 (the cut flag of slot control set
-    for every give-up) is therefore missed and listed as such in `tests/faults/table.tsv`.
+    which codeblocks the datapath had taken. `ci_too_few_dropped.yaml` reads it after a Q < C
+    slot, which catches planted fault row 23 (the cut flag of slot control set for every give-up).
 49. A second register-file access while clk_core is stopped can cancel a waiting write, which is
     then neither applied nor flagged (interface, Clock monitor). The host must make at most one
     such access while CLOCK_STATUS bit 3 reads 0.
-50. clk_core misses its aim of 100 MHz on seed 3 at 99.16 MHz (it meets its 90 MHz target). The
-    carrier core alone misses 120 MHz on seed 3 at 115.87 MHz, where release 1.4 reached 122.04
-    MHz. Its worst path is slot control's codeblock presentation, from the live list through the
-    head's state into the codeblock pointer (6.61 ns of 8.63 ns routing). On the first netlist of
-    the mends the same cone held clk_core at 93.83 MHz on seed 4 of the full device, and the
-    retraction of a failed head's codeblock was moved a cycle later for it
-    (runs/2026-12-22-defect-mends.md).
+50. clk_core keeps its aim of 100 MHz on every seed of release 1.4.2 (101.62 to 113.64 MHz). The
+    carrier core alone misses 120 MHz on seed 1 at 117.38 MHz, on the mapper's path from the divider
+    start through nine LUT levels into its busy flag (2.02 ns logic, 6.50 ns routing). On release
+    1.4.1 it missed on seed 3 at 115.87 MHz on slot control's codeblock presentation, and clk_core
+    missed its aim on seed 3 at 99.16 MHz. Neither cone is changed by release 1.4.2, so either can
+    set the clock again on another netlist.
+51. No top-level case sends a frame that the frame writer releases without data (its writing not
+    begun at the release) while its channel is busy. That such a frame counts once in FRAME_LATE
+    is checked only in the transmit unit testbench (`tests/unit/tx/run.sh`), with a synthesized
+    LATE entry behind a busy channel.
+52. rx_word_clk[1] misses 125 MHz on seeds 3 and 4 of release 1.4.2 at 121.85 and 123.21 MHz, so
+    the release's rule that seeds 1 to 4 all meet every clock, and at most one of eight misses,
+    fails. The committed seed is therefore seed 1, which with seeds 2 and 5 to 8 meets every clock,
+    and the sign-off rule of the committed seed and one of three others holds. Both misses are the
+    same path of input link 1's lane 2, from the lane's group pointer through the code-group cut
+    and the 6b/5b decode, 11 LUT levels within a few tiles (8.12 and 8.21 ns), logic of release 1.3
+    that the mends do not touch. The larger netlist placed it differently. A register between the
+    cut and the decode would shorten it and has not been tried.
+53. No CI case holds three or four live slot contexts at once, so the full-list hold of slot
+    control (its space flag with three and four contexts) is never reached: the coverage of the
+    release run counts 0 for both arms. Release 1.4.1 reached it in `ci_reacquire_mid_frame`,
+    which no longer does with the four-frame symbol buffer. A case that holds four slots' input
+    while their frames wait has not been written. Planted fault
+    row 11, which breaks the space flag's self-check, is therefore missed and listed as such in
+    `tests/faults/table.tsv`.

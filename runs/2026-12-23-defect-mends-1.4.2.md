@@ -58,6 +58,29 @@ Synthesis had mapped the slot times 1,536 onto MULT18X18D blocks, in the channel
 writer. The slot's first word now comes from a four-entry table, and the netlist is back to 4
 multipliers.
 
+On the second netlist, seeds 1 to 8 in release mode met every clock where they finished, but
+tx_word_clk missed its aim on every one of them:
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 8 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 111.04 | 113.10 | 103.94 | 108.00 | 104.72 | 110.57 | 109.08 |
+| tx_word_clk | 141.30 | 131.54 | 139.43 | 140.98 | 134.52 | 136.43 | 142.76 |
+
+Seed 7 stalled in router1, with about 1,000 s spent between iterations 118,000 and 138,000, and
+was stopped at 1,467 s of routing. On seeds 1, 2 and 5 the worst path ran from drop_last through
+the drop compare and the read-slot enable into the four slot bases:
+
+```
+Source g_tx[1].link.channel[0].framer.drop_last_TRELLIS_FF_Q_8.Q
+Source g_tx[1].link.channel[0].framer.fb_read_slot_TRELLIS_FF_Q_CE_LUT4_Z.F
+Source g_tx[1].link.channel[0].framer.slot_base[2]_TRELLIS_FF_Q_8.CE
+1.65 ns logic, 5.95 ns routing
+```
+
+The compare is now a flop, and the base of a returned slot moves a cycle later from a registered
+slot and length. The release netlist keeps the aim on seven seeds of eight
+(runs/2026-12-23-release-1.4.2.md).
+
 `ci_link_faults` failed on the mended RTL: carrier 2's slot 3 left empty with INPUT_ERROR. With four
 frames in the buffer the writer takes held-back codeblocks earlier, so link 1's input of slot 2
 ended at 292.8 us instead of 534.9 us, and the lane burst at 400 us hit slot 3's first codeblocks.
