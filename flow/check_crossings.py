@@ -628,7 +628,7 @@ def self_test(options):
     netnames, cells = module["netnames"], module["cells"]
 
     # Drop the synchronizer mark of one Gray count, so its first stage is a plain flop
-    target = "g_carrier[0].buffer.words_sync.meta"
+    target = "g_carrier[0].buffer.frame_slot[0].words_sync.meta"
     if target not in netnames or "async_reg" not in netnames[target].get("attributes", {}):
         fail("self-test: %s is not a marked synchronizer in %s" % (target, options.netlist))
     del netnames[target]["attributes"]["async_reg"]
