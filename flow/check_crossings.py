@@ -426,6 +426,9 @@ def classify(key, entry, netlist):
             return "reset synchronizer", None
         if width > 1 and "gray" in source.lower():
             return "Gray count", None
+        # A bus of toggles is a set of independent flags, one a bit, and its row must say so
+        if width > 1 and "toggle" in source.lower():
+            return "toggle levels", None
         if width > 1:
             return None, "%d-bit binary bus into a synchronizer" % width
         return "synchronizer", None
@@ -436,6 +439,7 @@ METHOD_WORDS = {
     "dual-clock RAM": ("dual-clock",),
     "reset synchronizer": ("reset synchronizer",),
     "Gray count": ("gray",),
+    "toggle levels": ("toggle levels",),
     "synchronizer": ("two flops", "toggle", "gray"),
     "held by protocol": ("held by protocol", "sequenced"),
     "asynchronous reset": ("asynchronous reset",),
