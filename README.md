@@ -98,11 +98,12 @@ and place-and-route inputs, failed its test and coverage steps on a new check of
 whose upper bound of FRAME_LATE left out the frames of an output test mode, and was cut off during
 its last steps. Commit f0f7fb9 mends the check, and commit 2b458fc makes seed 1 the committed seed
 because seed 4 missed rx_word_clk[1] (known issue 52). The figures below come from the release run
-on 2b458fc unless a line names another. Later commits change only documents.
+on 2b458fc unless a line names another. Later commits change only the crossing checker, the
+planted-fault table and documents.
 
 | Check | Result | Source |
 |---|---|---|
-| `make test` | @TEST@ | release run |
+| `make test` | 53 of 53 cases and every unit testbench pass; the step failed on planted fault row 11 (known issue 53), and the netlist crossing check after it did not run in the step (see the crossings line), 5352 s beside all eight seeds | release run |
 | `.ci/run` from a fresh clone with an empty HOME | @CI@ | commit @REL@ |
 | short-frame cases, bit for bit at the pins | 53 of 53 pass, 4 of them new: `ci_newer_slot_data`, `ci_interleave_four_frames`, `ci_frame_late_once`, `ci_too_few_dropped`; each fails on release 1.4.1 | `make sim-ci` in `make test`, runs/2026-12-23-defect-mends-1.4.2.md |
 | eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
@@ -115,22 +116,25 @@ on 2b458fc unless a line names another. Later commits change only documents.
 | other full-size cases, including the Qm = 10 matrix and the eye scan | 13 of 13 pass | release step `full-size` |
 | heaviest front-loaded slot with input at the strobe | 168 passed, 56 LATE as in release 1.2 (known issue 6) | `front_loaded_full_at_strobe.yaml` |
 | pins | every site, I/O buffer and bank line that of release 1.0 | `make pins` |
-| line coverage of the CI cases | @COV@ | `tests/coverage.sh` |
-| four-state run in Icarus, no unknown control output | @FOUR@ | `make fourstate` |
-| gate-level smoke test of the synthesized netlist | @GATE@ | `make gate-sim` |
-| planted faults | 25 of 26 run caught and row 11 missed as listed (known issue 53), row 26 listed as equivalent and not run; rows 25 to 27 are drawn from the mended lines, and row 23, missed in release 1.4.1, is caught by `ci_too_few_dropped` | `make faults` in `make test`, row 11 again on @REL@ |
+| line coverage of the CI cases | 97.0% | `tests/coverage.sh` |
+| four-state run in Icarus, no unknown control output | 56 of 56 frames, the self-test catches the unreset interrupt registers | `make fourstate` |
+| gate-level smoke test of the synthesized netlist | passes | `make gate-sim` |
+| planted faults | 25 of 26 run caught and row 11 missed (known issue 53), row 26 listed as equivalent and not run; rows 25 to 27 are drawn from the mended lines, and row 23, missed in release 1.4.1, is caught by `ci_too_few_dropped` | `make faults` in `make test`; row 11 again with its listed miss on 79965da |
 | carrier core alone at 120 MHz | 117.38, 123.29, 127.93 and 122.49 MHz on seeds 1 to 4, seed 1 missing on the mapper's divider start (known issue 50) | `flow/ooc.sh` on 2b458fc, runs/2026-12-23-release-1.4.2.md |
 | receive and transmit links alone at 167 MHz | rx_link 160.41, 173.58, 164.64 and 168.46 MHz, missing on seeds 1 and 3 (known issue 35), tx_link 196.19, 205.59, 204.29 and 199.88 MHz, on seeds 1 to 4 | `flow/ooc.sh` on 2b458fc |
-| place and route of the full device, seeds 1 to 8, no allow-fail | seeds 1, 2 and 5 to 8 meet every clock, setup and hold: clk_core 103.52, 102.25, 101.62, 113.64, 104.92 and 106.62 MHz (90 MHz, aim 100), tx_word_clk 152.49, 150.01, 151.29, 146.76, 144.53 and 152.37 MHz (125 MHz, aim 142.9), rx_word_clk at least 135.78 MHz (125 MHz). Seeds 3 and 4 miss rx_word_clk[1] at 121.85 and 123.21 MHz (known issue 52), and seed 3 misses the tx_word_clk aim at 141.14 MHz. No hold violation on any seed, router1 306 to 653 s, no stall | release steps `seeds`, `seeds-margin` (both FAILED), `router-margin` |
-| clock-domain crossings | @CROSS@ | `make test`, release step `crossings` |
-| bitstream | @BIT@ | release step `bitstream` |
+| place and route of the full device, seeds 1 to 8, no allow-fail | seeds 1, 2 and 5 to 8 meet every clock, setup and hold: clk_core 103.52, 102.25, 101.62, 113.64, 104.92 and 106.62 MHz (90 MHz, aim 100), tx_word_clk 152.49, 150.01, 151.29, 146.76, 144.53 and 152.37 MHz (125 MHz, aim 142.9), rx_word_clk at least 135.78 MHz (125 MHz). Seeds 3 and 4 miss rx_word_clk[1] at 121.85 and 123.21 MHz (known issue 52), and seed 3 misses the tx_word_clk aim at 141.14 MHz. No hold violation on any seed, router1 561 to 1,699 s on a loaded machine (306 to 653 s in the first run), no stall | release steps `seeds`, `seeds-margin` and `router-margin`, all three FAILED on seeds 3 and 4 |
+| clock-domain crossings | every crossing listed, recognised and within its bound on the netlist (237 groups, 38 rows) and on seeds 1 to 4 routed; the output crossing's word-clock ends catch the core reset within 2.806 to 5.332 ns (bound 16 ns). The release run's step failed on the checker, whose self-test named the Gray count of the one-frame buffer and which took the four frame-read toggles for a binary bus; commits c7cd523 and a540a55 mend it | `make crossings-netlist` and release step `crossings` on a540a55, with the release run's netlist and routed seeds |
+| bitstream | packs, 1,502,157 bytes, seed 1 | release step `bitstream` |
 | utilization after placement | 60,266 logic cells (72%), 40,356 FF (48%), 129 EBR, 4 MULT18 on seed 1; synthesis 43,960 LUT4 and 40,356 FF, 1,648 LUT4 and 1,882 FF over release 1.4.1, and 24 EBR more for the four-frame symbol buffers (known issue 44) | nextpnr, seed 1 |
 
 Not met or not run: seeds 3 and 4 miss rx_word_clk[1] by up to 3.15 MHz, so the release's own
 rule of four seeds of four fails, while the committed seed and five others meet every clock (known
-issue 52); the margining is over its LUT and flip-flop budget (known issue 34); the receive link
-alone misses 167 MHz on one seed of four (known issue 35); the input-budget case keeps its 56 LATE
-frames (known issue 6); CI is over its aim of about 20 minutes (known issue 43). Nothing has been measured on hardware.
+issue 52). No CI case reaches a full list of live slot contexts, so planted fault row 11 is missed
+and now listed, and the release run's test step failed on it (known issue 53). The carrier core alone misses 120 MHz on one seed of
+four and the receive link alone misses 167 MHz on two (known issues 50 and 35). The margining is
+over its LUT and flip-flop budget (known issue 34), the input-budget case keeps its 56 LATE frames
+(known issue 6), and CI is over its aim of about 20 minutes (known issue 43). Nothing has been
+measured on hardware.
 
 ## Known issues
 
@@ -413,10 +417,13 @@ frames (known issue 6); CI is over its aim of about 20 minutes (known issue 43).
     the release's rule that seeds 1 to 4 all meet every clock, and at most one of eight misses,
     fails. The committed seed is therefore seed 1, which with seeds 2 and 5 to 8 meets every clock,
     and the sign-off rule of the committed seed and one of three others holds. Both misses are the
-    same path of input link 1's lane 2, from the lane's group pointer through the code-group cut
-    and the 6b/5b decode, 11 LUT levels within a few tiles (8.12 and 8.21 ns), logic of release 1.3
-    that the mends do not touch. The larger netlist placed it differently. A register between the
-    cut and the decode would shorten it and has not been tried.
+    same path of input link 1's lane 2, from the group pointer through the code-group cut and the
+    6b/5b decode, ten LUT levels (8.12 and 8.21 ns), logic of release 1.3. The RTL has a register
+    between the cut and the decode, but synthesis merges it into the decode ROMs as their address
+    flop and then registers the ROM output, so both fall into one cycle. Moving the comma compare
+    and the K28 column flip out of that cycle did not bring the receive link alone to 167 MHz and
+    was not taken (runs/2026-12-23-release-1.4.2.md). Keeping the decode out of ROM inference has
+    not been tried.
 53. No CI case holds three or four live slot contexts at once, so the full-list hold of slot
     control (its space flag with three and four contexts) is never reached: the coverage of the
     release run counts 0 for both arms. Release 1.4.1 reached it in `ci_reacquire_mid_frame`,

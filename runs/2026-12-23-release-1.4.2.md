@@ -27,14 +27,27 @@ place-and-route inputs are those of c6747b4, and every seed reproduced the first
 | full-size | passed | 2102 s | 13 of 13 |
 | input-limit | FAILED (listed) | 144 s | 168 passed, 56 LATE |
 | coverage | passed | 1622 s | 97.0% |
-| fourstate | @FOUR@ |
-| gate-sim | @GATE@ |
+| fourstate | passed | 2465 s | 56 of 56 frames, the self-test caught the unreset interrupt registers |
+| gate-sim | passed | 2507 s | build included |
 | seeds, seeds-margin | FAILED | | seeds 3 and 4 miss rx_word_clk[1] |
-| router-margin | @ROUTER@ |
-| crossings | @CROSS@ |
-| bitstream | @BIT@ |
+| router-margin | FAILED | 6 s | two seeds of eight missed |
+| crossings | FAILED, see below; passed on a540a55 | 12 s; 351 s | 237 groups in 38 rows; routed seeds 1 to 4 catch the core reset within 4.948, 5.332, 3.281 and 2.806 ns (bound 16) |
+| bitstream | passed | 4 s | 1,502,157 bytes, seed 1 |
 
-The test step ran beside all eight seeds and the out-of-context runs below, hence its time.
+The test step ran beside all eight seeds and the out-of-context runs below, hence its time. It
+stopped at the planted-fault stage, so its netlist crossing check did not run.
+
+## Crossings
+
+The crossing check failed before reading any routed delay, in its self-test, which removes the
+synchronizer mark of `g_carrier[0].buffer.words_sync.meta`. With four frame slots that Gray count
+sits in a per-slot block, so commit c7cd523 names `frame_slot[0]` instead. The check then reported
+the four frame-read flags of each carrier (`frames_sync`, row 8 of the crossing table) as a
+4-bit binary bus. Each bit is a toggle of its own frame slot, and the frame writer compares each
+with its own claim toggle, so the bits cross as independent levels. Commit a540a55 classifies a
+bus of toggles as toggle levels and requires its row to say so, and fails with row 8's method
+changed to "flags through two flops". `make crossings-netlist` and `RELEASE_STEPS=crossings`
+then passed on a540a55 in the release clone, on the release run's netlist and routed seeds.
 
 Post-route MHz, release mode. Targets: clk_core 90 (aim 100), tx_word_clk 125 (aim 142.9),
 rx_word_clk 125, osc_clk 89.125. No seed has a hold violation. Router1 took 561 to 1,699 s on a
@@ -94,7 +107,9 @@ Row 11 (the live-context space check of slot control, 3'd4 planted as 3'd3) was 
 once with the four-frame symbol buffer. Eight more CI cases with the row planted (`ci_run_ahead`,
 `ci_run_ahead_errors`, `ci_release_burst`, `ci_interleave_four_frames`, `ci_run_ahead_clock_stop`,
 `ci_strobe_gaps`, `ci_lost_start`, `ci_core_reset`) all passed, and the merged coverage of the
-release run counts 0 for the three- and four-context arms of the space flag. @ROW11@
+release run counts 0 for the three- and four-context arms of the space flag.
+Commit 79965da lists the row as a miss, and `FAULT_ROWS=11 tests/faults/run.sh` then reported it
+"missed, listed". No case that reaches a full live list has been written.
 
 ## CI
 
