@@ -104,7 +104,7 @@ planted-fault table and documents.
 | Check | Result | Source |
 |---|---|---|
 | `make test` | 53 of 53 cases and every unit testbench pass; the step failed on planted fault row 11 (known issue 53), and the netlist crossing check after it did not run in the step (see the crossings line), 5352 s beside all eight seeds | release run |
-| `.ci/run` from a fresh clone with an empty HOME | @CI@ | commit @REL@ |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 55 min 0 s on 15 cores, alone: 53 of 53 cases, planted faults 25 caught and row 11 missed as listed (known issue 43) | commit a540a55 |
 | short-frame cases, bit for bit at the pins | 53 of 53 pass, 4 of them new: `ci_newer_slot_data`, `ci_interleave_four_frames`, `ci_frame_late_once`, `ci_too_few_dropped`; each fails on release 1.4.1 | `make sim-ci` in `make test`, runs/2026-12-23-defect-mends-1.4.2.md |
 | eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
 | eye cut by the range, clock loss on a trimmed link, lane stuck low, planted bit errors, code errors in normal operation, loopback of output link 0 into input link 1 | not found with the trim kept; exact within two slots with no host write; no pattern; counted exactly once each; counted on the right lane; four lanes locked error-free and four with no pattern | `ci_eye_cut`, `ci_trim_clock_loss`, `ci_prbs_errors`, `ci_lane_code_errors`, `ci_loopback` |
@@ -372,13 +372,11 @@ measured on hardware.
     first through a multiplier that synthesis made of the frame slot address (126.10 MHz) and then
     through the drop compare into the slot bases (131.54 to 142.76 MHz); both were mended
     (runs/2026-12-23-defect-mends-1.4.2.md).
-43. CI (`.ci/run`) took 33 min 18 s from a fresh clone on commit d6a7ec4, with the four-state run
-    beside it for its first 22 minutes, and 24 min 31 s alone on release 1.4 (commit 41ea682),
-    against an aim of about 20 minutes. The eight cases of release 1.4.1 add about 9 minutes of
-    single-core simulation and three planted-fault rows, and the ten margining cases of release 1.4
-    about three minutes of parallel simulation. `ci_fill_core_reset.yaml` moved into the full-size
-    runs as `fill_core_reset.yaml`, and the planted-fault stage, which runs a check per row after
-    the cases, ends the run.
+43. CI (`.ci/run`) took 55 min 0 s alone from a fresh clone on commit a540a55, against an aim of
+    about 20 minutes, and 24 min 31 s on release 1.4 (commit 41ea682). A run on 1ac3561 beside
+    the release's gate-level test failed `ci_trim_clock_loss` on its 600 s no-output time-out, which
+    the run alone passed. The planted-fault stage, which runs a check per row after the cases, ends
+    the run, and the four cases of release 1.4.2 add single-core simulation to it.
 44. Each carrier's symbol buffer holds four frames in 12 EBR, so that the newer slot's frames keep
     their data when two slots' releases interleave (specification, Symbol buffer). The design
     uses 129 of the device's 208 EBR against the plan's estimate of 110, with 12 a carrier for the

@@ -113,4 +113,7 @@ Commit 79965da lists the row as a miss, and `FAULT_ROWS=11 tests/faults/run.sh` 
 
 ## CI
 
-@CI@
+`.ci/run` from a fresh clone of a540a55 with an empty HOME passed in 3300 s (55 min), alone on the
+machine: 53 of 53 cases, 25 planted-fault rows caught and row 11 missed as listed. A run on 1ac3561
+beside the release's gate-level test failed `ci_trim_clock_loss` on the 600 s no-output time-out
+of the case runner and the netlist crossing check that c7cd523 and a540a55 mend.
