@@ -139,8 +139,8 @@ measured on hardware.
 ## Known issues
 
 1. Place and route: the release 1.4.2 netlist routes with router1 on all eight seeds of the
-   release (seeds 1 to 8, release mode) in 306 to 653 s, with no stall
-   (runs/2026-12-23-release-1.4.2.md). On the netlist before it, which differs only in the
+   release (seeds 1 to 8, release mode) in 306 to 653 s in the first release run, and in 561 to
+   1,699 s in the second, beside the test step, with no stall (runs/2026-12-23-release-1.4.2.md). On the netlist before it, which differs only in the
    transmit channel's drop compare, router1 stalled on seed 7 for about 1,000 s within one
    20,000-iteration stretch, and the run was stopped
    (runs/2026-12-23-defect-mends-1.4.2.md). Release 1.4.1 routed in 266 to 467 s. Release 1.4 routed in 259 to 558 s, with a slowest stretch
