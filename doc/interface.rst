@@ -369,14 +369,16 @@ Address               Name               Access  Content
 0x114 + 0x40 c        SLOT_EMPTY         RO      slots sent empty
 0x118 + 0x40 c        SLOT_ERROR         RO      slots failed on an input error
 0x11C + 0x40 c        BAD_DESC           RO      bad descriptors
-0x120 + 0x40 c        FRAME_LATE         RO      frames that leave with LATE, each counted once
+0x120 + 0x40 c        FRAME_LATE         RO      frames with LATE, each counted once, also when an output test
+                                                 mode discards them
 0x124 + 0x40 c        CRC_ERROR          RO      frames with a CRC error
 0x128 + 0x40 c        OVERFLOW           RO      store overflows
 0x12C + 0x40 c        MISSING_CB         RO      missing codeblocks
 0x130 + 0x40 c        RX_CB_DROPPED      RO      codeblock frames with a good CRC that the receive link does not
                                                  store (other slot, no open slot, wrong index, store full)
 0x200 + 0x10 l        CODE_ERROR         RO      columns of input link l with a code or disparity error, free
-                                                 after a burst until the link has aligned again
+                                                 from the first error of a burst until the link has aligned
+                                                 again
 0x204 + 0x10 l        ALIGN_LOSS         RO      alignment losses of input link l
 0x208 + 0x10 l        CLOCK_LOSS         RO      forwarded clock losses of input link l
 0x400 + 0x80 c        PATTERN            RW      carrier c's pattern shadow, 32 words (see Pattern tables), board

@@ -127,14 +127,15 @@ planted-fault table and documents.
 | bitstream | packs, 1,502,157 bytes, seed 1 | release step `bitstream` |
 | utilization after placement | 60,266 logic cells (72%), 40,356 FF (48%), 129 EBR, 4 MULT18 on seed 1; synthesis 43,960 LUT4 and 40,356 FF, 1,648 LUT4 and 1,882 FF over release 1.4.1, and 24 EBR more for the four-frame symbol buffers (known issue 44) | nextpnr, seed 1 |
 
-Not met or not run: seeds 3 and 4 miss rx_word_clk[1] by up to 3.15 MHz, so the release's own
-rule of four seeds of four fails, while the committed seed and five others meet every clock (known
-issue 52). No CI case reaches a full list of live slot contexts, so planted fault row 11 is missed
-and now listed, and the release run's test step failed on it (known issue 53). The carrier core alone misses 120 MHz on one seed of
-four and the receive link alone misses 167 MHz on two (known issues 50 and 35). The margining is
-over its LUT and flip-flop budget (known issue 34), the input-budget case keeps its 56 LATE frames
-(known issue 6), and CI is over its aim of about 20 minutes (known issue 43). Nothing has been
-measured on hardware.
+Not met or not run: seeds 3 and 4 miss rx_word_clk[1] by up to 3.15 MHz, so the release's own rule
+of four seeds of four fails, while the committed seed and five others meet every clock (known issue
+52), and seed 3 misses the tx_word_clk aim of 142.9 MHz at 141.14 MHz (known issue 42). No CI case
+reaches a full list of live slot contexts, so planted fault row 11 is missed and now listed, and the
+release run's test step failed on it (known issue 53). The carrier core alone misses 120 MHz on one
+seed of four and the receive link alone misses 167 MHz on two (known issues 50 and 35). The
+margining is over its LUT and flip-flop budget (known issue 34), the input-budget case keeps its 56
+LATE frames (known issue 6), and CI is over its aim of about 20 minutes (known issue 43). Nothing
+has been measured on hardware.
 
 ## Known issues
 
