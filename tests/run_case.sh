@@ -7,7 +7,8 @@
 # A case with "host_script 1" in its params.txt runs the model's host runner beside the simulator,
 # over two named pipes. FALLOW_TB_HOST_RUNNER replaces the runner's command (it gets the command
 # pipe, the answer pipe and the case directory as arguments), and FALLOW_TB_HOST_TIMEOUT sets the
-# seconds without a new log line after which such a run is stopped (default 600).
+# seconds in which the simulator neither writes a log line nor runs, after which such a run is
+# stopped (default 600).
 # FALLOW_TB_PLUSARGS adds plusargs to the run, such as +fine_skew.
 set -euo pipefail
 
@@ -121,23 +122,36 @@ if grep -qE '^host_script[[:space:]]+1[[:space:]]*$' "$case_dir/params.txt" 2>/d
 fi
 
 set +e
-"$binary" +case="$case_dir" +verilator+coverage+file+"$build/$name.cov.dat" "${host_args[@]}" ${FALLOW_TB_PLUSARGS:-} > "$log" 2>&1 &
+# stdout is line-buffered, so the log shows each line when it is written, also on a busy machine
+stdbuf -oL "$binary" +case="$case_dir" +verilator+coverage+file+"$build/$name.cov.dat" "${host_args[@]}" ${FALLOW_TB_PLUSARGS:-} > "$log" 2>&1 &
 sim_pid=$!
 
 # A host script that never answers blocks the simulator in a read, so a run with the host pipes
-# is stopped when its log has not grown for the time-out.
+# is stopped when for the time-out the simulator has neither written to its log nor used the
+# processor. A simulator that is only slow, on a busy machine, keeps using the processor.
 watchdog_pid=""
 if [ -n "$runner_pid" ]; then
   (
     limit=${FALLOW_TB_HOST_TIMEOUT:-600}
     size=-1
+    ticks=-1
     quiet=0
     while kill -0 "$sim_pid" 2>/dev/null; do
       sleep 5
       now=$(stat -c %s "$log" 2>/dev/null || echo 0)
-      if [ "$now" = "$size" ]; then quiet=$((quiet + 5)); else quiet=0; size=$now; fi
+      # user and system time of the simulator in clock ticks, fields 14 and 15 of its stat line
+      # (the fields are counted after the command name, which may hold spaces)
+      cpu=$(sed 's/^.*) //' "/proc/$sim_pid/stat" 2>/dev/null | awk '{ print $12 + $13 }')
+      [ -n "$cpu" ] || break
+      if [ "$now" = "$size" ] && [ "$cpu" = "$ticks" ]; then
+        quiet=$((quiet + 5))
+      else
+        quiet=0
+      fi
+      size=$now
+      ticks=$cpu
       if [ "$quiet" -ge "$limit" ]; then
-        echo "FAIL no output for $limit s, the host script or the simulator hangs" >> "$log"
+        echo "FAIL for $limit s the simulator wrote no output and did not run, the host script or the simulator hangs" >> "$log"
         kill "$sim_pid" 2>/dev/null
         break
       fi
@@ -155,7 +169,7 @@ status=$?
 # reap the host runner, which ends after the testbench writes "end"
 runner_failed=no
 if [ -n "$runner_pid" ]; then
-  for _ in $(seq 1 60); do
+  for _ in $(seq 1 240); do
     kill -0 "$runner_pid" 2>/dev/null || break
     sleep 0.5
   done

@@ -52,7 +52,9 @@ for f in "${cases[@]}"; do
   echo "$result"
   case $result in
     *": "*" passed, 0 failed") ;;
-    *) failed=$((failed + 1)) ;;
+    *) failed=$((failed + 1))
+       # the first failure lines of the run, since the log may not outlive the run
+       grep -E 'FAIL|ERROR|%Error|wall$' "$build/cases/$name.run.log" | grep -v ': FAILED$' | head -8 | sed "s/^/  $name: /" ;;
   esac
 done
 echo "${#cases[@]} cases, $failed failed"

@@ -16,11 +16,15 @@ done
 
 # other settings, each can be set from the environment
 work=${FAULT_WORK:-$(mktemp -d "${TMPDIR:-/tmp}/fallow-faults.XXXXXX")}
+# A check's processes are limited in processor time, which a busy machine does not stretch, so a
+# planted fault that makes a simulation run on is stopped after the same work on any load. The
+# wall-clock limit only stops a check that waits without running.
 limit=${FAULT_TIMEOUT:-900}
+wall=${FAULT_WALL_TIMEOUT:-$(( 4 * limit ))}
 jobs=${FAULT_JOBS:-6}
 rm -rf "$work/results" "$work/logs"
 mkdir -p "$work/results" "$work/logs"
-echo "faults: rows $(echo $rows), $jobs jobs, $limit s per check, scratch in $work"
+echo "faults: rows $(echo $rows), $jobs jobs, $limit processor s per process and $wall s per check, scratch in $work"
 
 # copy the tree without build products
 copy_tree() {
@@ -47,21 +51,73 @@ build_gate() {
 # run a check in a copy with a clean environment
 run_check() {
   local dir=$1 check=$2
-  (cd "$dir" && env -u FALLOW_TB_BUILD -u FALLOW_TB_RTL -u BUILD -u MAKEFLAGS \
-     timeout "$limit" bash -c "$check")
+  (cd "$dir" && ulimit -t "$limit" && env -u FALLOW_TB_BUILD -u FALLOW_TB_RTL -u BUILD -u MAKEFLAGS \
+     timeout "$wall" bash -c "$check")
 }
 
-# judge the unmutated tree once per distinct check
+# Judge the unmutated tree once, in one copy: every distinct part of the checks (the parts that
+# "&&" joins) runs there once, and the top-level cases of all checks run together on one build of
+# the testbench. A check passes unmutated when each of its parts passed.
 baseline() {
-  local index=$1 check=$2 file=$3 dir=$work/base$1 log=$work/logs/base$1.log start status
+  local dir=$work/base start status part case_file index=0 cases=() parts=() check
+  local -A seen=()
   start=$(date +%s)
   copy_tree "$dir"
-  { echo "check: $check"; build_gate "$dir" "$file" && run_check "$dir" "$check"; } > "$log" 2>&1
-  status=$?
-  grep -r -h -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/build" 2>/dev/null | sed 's/^/summary: /' >> "$log"
+  for check in "${checks[@]}"; do
+    while IFS= read -r part; do
+      if [[ $part == "tests/run_cases.sh verilator "* ]]; then
+        for case_file in ${part#tests/run_cases.sh verilator }; do
+          [ -n "${seen[$case_file]+set}" ] || cases+=("$case_file")
+          seen[$case_file]=1
+        done
+      else
+        [ -n "${seen[$part]+set}" ] || parts+=("$part")
+        seen[$part]=1
+      fi
+    done < <(sed 's/ && /\n/g' <<< "$check")
+  done
+  # the cases on one side, the other parts one after another beside them
+  if [ ${#cases[@]} -gt 0 ]; then
+    { echo "check: tests/run_cases.sh verilator ${cases[*]}"
+      run_check "$dir" "tests/run_cases.sh verilator ${cases[*]}"; } > "$work/logs/base_cases.log" 2>&1
+    echo $? > "$work/results/base_cases"
+  fi &
+  for part in "${parts[@]}"; do
+    index=$((index + 1))
+    { echo "check: $part"; run_check "$dir" "$part"; } > "$work/logs/base_part$index.log" 2>&1
+    status=$?
+    printf '%s\t%s\n' "$status" "$part" >> "$work/results/base_parts"
+    # the logs may not outlive the run, so a failing part shows its last lines here
+    [ $status = 0 ] || tail -8 "$work/logs/base_part$index.log" | sed 's/^/  baseline: /'
+  done
+  wait
   [ "${FAULT_KEEP:-0}" = 1 ] || rm -rf "$dir"
-  echo "$status $(( $(date +%s) - start ))" > "$work/results/base$index"
-  echo "faults: baseline $index ($check): $([ $status = 0 ] && echo passes || echo "FAILS, see $log")"
+  if [ -f "$work/logs/base_cases.log" ]; then
+    grep -h -E '^ci_[a-z0-9_]+: |^  ci_|^[0-9]+ cases' "$work/logs/base_cases.log" | sed 's/^/faults: baseline case /'
+    [ "$(cat "$work/results/base_cases")" = 0 ] || tail -4 "$work/logs/base_cases.log" | sed 's/^/  baseline: /'
+  fi
+  while IFS=$'\t' read -r status part; do
+    echo "faults: baseline part ($part): $([ "$status" = 0 ] && echo passes || echo "FAILS, status $status")"
+  done < "$work/results/base_parts"
+  echo "faults: baseline done in $(( $(date +%s) - start )) s"
+}
+
+# whether a check passed on the unmutated tree: each of its parts passed
+base_passes() {
+  local check=$1 part case_file
+  while IFS= read -r part; do
+    if [[ $part == "tests/run_cases.sh verilator "* ]]; then
+      [ "$(cat "$work/results/base_cases" 2>/dev/null)" = 0 ] && continue
+      # with a failing case run, the check passes only if none of its own cases failed
+      for case_file in ${part#tests/run_cases.sh verilator }; do
+        grep -q -x "$(basename "$case_file" .yaml): [0-9]* passed, 0 failed" "$work/logs/base_cases.log" || return 1
+      done
+    else
+      awk -F'\t' -v part="$part" '$2 == part && $1 == 0 { found = 1 } END { exit !found }' \
+        "$work/results/base_parts" 2>/dev/null || return 1
+    fi
+  done < <(sed 's/ && /\n/g' <<< "$check")
+  return 0
 }
 
 # plant one fault and run its check
@@ -101,7 +157,6 @@ throttle() {
 # list the distinct checks, equivalent rows are listed but not run
 declare -A base_of
 checks=()
-files=()
 run_rows=()
 for id in $rows; do
   note=$(faults show "$id" note)
@@ -114,21 +169,19 @@ for id in $rows; do
   if [ -z "${base_of[$check]+set}" ]; then
     base_of[$check]=${#checks[@]}
     checks+=("$check")
-    files+=("$(faults show "$id" file)")
   fi
   run_rows+=("$id")
 done
 
-# start the baselines first, then the rows
-for index in "${!checks[@]}"; do
-  throttle
-  baseline "$index" "${checks[$index]}" "${files[$index]}" &
-done
+# start the baseline first, then the rows
+: > "$work/results/base_parts"
+baseline > "$work/logs/baseline.out" 2>&1 &
 for id in "${run_rows[@]}"; do
   throttle
   row "$id" &
 done
 wait
+cat "$work/logs/baseline.out"
 
 # report
 caught=0; failed=0; listed=0; constraint_rows=0
@@ -140,7 +193,7 @@ for id in $rows; do
   check=$(faults show "$id" check)
   if [[ $verdict == check* ]]; then
     base_status=1
-    [ -f "$work/results/base${base_of[$check]}" ] && read -r base_status _ < "$work/results/base${base_of[$check]}"
+    base_passes "$check" && base_status=0
     case $base_status:$verdict in
       0:"check failed") verdict=caught ;;
       0:"check timed out") verdict="caught (timeout)" ;;
