@@ -17,14 +17,14 @@ done
 # other settings, each can be set from the environment
 work=${FAULT_WORK:-$(mktemp -d "${TMPDIR:-/tmp}/fallow-faults.XXXXXX")}
 # A check's processes are limited in processor time, which a busy machine does not stretch, so a
-# planted fault that makes a simulation run on is stopped after the same work on any load. The
-# wall-clock limit only stops a check that waits without running.
+# planted fault that makes a simulation run on is stopped after the same work on any load. A check
+# whose processes all wait without running is stopped after the idle limit.
 limit=${FAULT_TIMEOUT:-900}
-wall=${FAULT_WALL_TIMEOUT:-$(( 4 * limit ))}
+idle_limit=${FAULT_IDLE_TIMEOUT:-600}
 jobs=${FAULT_JOBS:-6}
 rm -rf "$work/results" "$work/logs"
 mkdir -p "$work/results" "$work/logs"
-echo "faults: rows $(echo $rows), $jobs jobs, $limit processor s per process and $wall s per check, scratch in $work"
+echo "faults: rows $(echo $rows), $jobs jobs, $limit processor s per process, $idle_limit s idle per check, scratch in $work"
 
 # copy the tree without build products
 copy_tree() {
@@ -48,16 +48,30 @@ build_gate() {
   esac
 }
 
-# run a check in a copy with a clean environment
+# Run a check in a copy with a clean environment, in a session of its own. It returns 124 when
+# the processor time of the session's processes has not moved for the idle limit.
 run_check() {
-  local dir=$1 check=$2
-  (cd "$dir" && ulimit -t "$limit" && env -u FALLOW_TB_BUILD -u FALLOW_TB_RTL -u BUILD -u MAKEFLAGS \
-     timeout "$wall" bash -c "$check")
+  local dir=$1 check=$2 pid total last=-1 idle=0
+  (cd "$dir" && ulimit -t "$limit" && exec setsid env -u FALLOW_TB_BUILD -u FALLOW_TB_RTL -u BUILD \
+     -u MAKEFLAGS bash -c "$check") &
+  pid=$!
+  while kill -0 "$pid" 2>/dev/null; do
+    sleep 5
+    total=$(ps -s "$pid" -o cputimes= 2>/dev/null | awk '{ sum += $1 } END { print sum + 0 }')
+    if [ "$total" = "$last" ]; then idle=$((idle + 5)); else idle=0; last=$total; fi
+    if [ $idle -ge "$idle_limit" ]; then
+      echo "faults: the check used no processor time for $idle_limit s and is stopped"
+      kill -- -"$pid" 2>/dev/null
+      wait "$pid"
+      return 124
+    fi
+  done
+  wait "$pid"
 }
 
 # Judge the unmutated tree once, in one copy: every distinct part of the checks (the parts that
-# "&&" joins) runs there once, and the top-level cases of all checks run together on one build of
-# the testbench. A check passes unmutated when each of its parts passed.
+# "&&" joins) runs there once, side by side, and the top-level cases of all checks run together on
+# one build of the testbench. A check passes unmutated when each of its parts passed.
 baseline() {
   local dir=$work/base start status part case_file index=0 cases=() parts=() check
   local -A seen=()
@@ -76,7 +90,7 @@ baseline() {
       fi
     done < <(sed 's/ && /\n/g' <<< "$check")
   done
-  # the cases on one side, the other parts one after another beside them
+  # the cases and the other parts
   if [ ${#cases[@]} -gt 0 ]; then
     { echo "check: tests/run_cases.sh verilator ${cases[*]}"
       run_check "$dir" "tests/run_cases.sh verilator ${cases[*]}"; } > "$work/logs/base_cases.log" 2>&1
@@ -84,11 +98,13 @@ baseline() {
   fi &
   for part in "${parts[@]}"; do
     index=$((index + 1))
-    { echo "check: $part"; run_check "$dir" "$part"; } > "$work/logs/base_part$index.log" 2>&1
-    status=$?
-    printf '%s\t%s\n' "$status" "$part" >> "$work/results/base_parts"
-    # the logs may not outlive the run, so a failing part shows its last lines here
-    [ $status = 0 ] || tail -8 "$work/logs/base_part$index.log" | sed 's/^/  baseline: /'
+    {
+      { echo "check: $part"; run_check "$dir" "$part"; } > "$work/logs/base_part$index.log" 2>&1
+      status=$?
+      printf '%s\t%s\n' "$status" "$part" >> "$work/results/base_parts"
+      # the logs may not outlive the run, so a failing part shows its last lines here
+      [ $status = 0 ] || tail -8 "$work/logs/base_part$index.log" | sed 's/^/  baseline: /'
+    } &
   done
   wait
   [ "${FAULT_KEEP:-0}" = 1 ] || rm -rf "$dir"
