@@ -24,7 +24,7 @@ tests/run_cases.sh                                       # every CI case, in par
 | `FALLOW_TB_COVERAGE=1` | Verilator build with line coverage, each run writes `<case>.cov.dat` for `verilator_coverage` |
 | `FALLOW_TB_PLUSARGS` | plusargs added to the run, for example `+fine_skew` |
 | `FALLOW_TB_HOST_RUNNER` | replaces the host runner's command (see Host scripts) |
-| `FALLOW_TB_HOST_TIMEOUT` | seconds without a new log line after which a run with the host pipes is stopped, default 600 |
+| `FALLOW_TB_HOST_TIMEOUT` | seconds in which the simulator neither writes a log line nor runs, after which a run with the host pipes is stopped, default 600 |
 | `+case=DIR` | case directory, passed by the runner |
 | `+fine_skew` | gives every input lane its own offset of up to 145 ps from the centre of the eye, lanes 0 and 1 at the two ends (about half the speed) |
 | `+fine_skew_ps=N` | as `+fine_skew` with offsets of up to N ps |
@@ -136,7 +136,7 @@ The receivers sample the four lanes on both edges of the forwarded clock, align 
 | Discarded frames | the frames absent from the judged slots of an output link must equal the growth of its TX_DISCARDED between the last read before the link's first test mode (zero from the board reset without one) and the last read more than 1 us after its last test mode. Without that read, or with a slot left unjudged for a reset, both figures are printed. |
 | Clock phase | at a `tx_clock_phase` event, every forwarded clock edge of the next microsecond that follows a data edge of any lane by less than a UI must lie PS ps (modulo the UI) after it, within +/-30 ps. Fewer than 50 such edges fail as well. |
 | Lane delays | an input lane whose DELAYF hands its delay over without exactly one IDDRX2F to apply it, or in eye mode an IDDRX2F that its instance name does not place on a link and lane |
-| Host scripts | a script that sends `fail`, each line counting as one failure, a command that does not parse, a pipe that cannot be opened or read, a runner that ends before the script sends `done`, a script still running at the end of the run, a `host_script` event that never ran, a runner that ends with a nonzero status or outlives the simulation by 30 s, and a run without a new log line for `FALLOW_TB_HOST_TIMEOUT` seconds |
+| Host scripts | a script that sends `fail`, each line counting as one failure, a command that does not parse, a pipe that cannot be opened or read, a runner that ends before the script sends `done`, a script still running at the end of the run, a `host_script` event that never ran, a runner that ends with a nonzero status or outlives the simulation by 120 s, and a run in which the simulator neither writes a line nor runs for `FALLOW_TB_HOST_TIMEOUT` seconds |
 | Release time | each compared frame's start column, less the strobe time and the nominal release time (R0 + start of symbol k), must lie within the release bound of the specification's Timing section (51.1 ns) of the other frames of its carrier. The largest set that fits is kept and the frames outside it fail. |
 | First-symbol latency | a symbol 0 frame whose end column comes more than 150 us after its slot's strobe. Frames with flag bit 2, 3 or 4 are not timed. The limit holds for an R0 of up to 97 us (8,730 cycles) by the specification's derivation of R0, so a slot that started with a larger R0 is printed and not held to it. |
 | Late frame count | per carrier, fewer counted late frames in the FRAME_LATE value that the host read last than whole frames that left with LATE since the last board reset and at least 1 us before that read, together with the frames that a core reset finished with ABORTED and LATE, or more than the whole frames that left with LATE since the last board reset and at most 1 us after that read together with the frames allowed to be absent. A run in which FRAME_LATE was not read after the last core reset fails. |
@@ -180,7 +180,7 @@ Every line is ASCII and ends with a newline, and the testbench flushes the answe
 
 T is the simulation time in whole nanoseconds when the answer is written. The accesses of a script are printed like those of the event list and followed in the same way, so a script's R0 and FRAME_LATE reads, its TX_DISCARDED reads and its LINK_TEST writes count for the checks. QSPI events of the event list that come while a script runs wait for its `done`. At the end of the run the testbench writes `end`.
 
-The testbench opens both pipes for reading and writing, which never blocks on a named pipe, so the runner may open them in either order. A read of the command pipe stops the whole simulation until the runner answers, and the pipe never reports the runner's end, so `run_case.sh` writes `runner_exit STATUS` into the command pipe when the runner ends. The testbench reads that line in place of a command and fails the script. A runner that stays alive without answering leaves the log unchanged, and `run_case.sh` stops the simulator after `FALLOW_TB_HOST_TIMEOUT` seconds without a new line. Scripts may not write WINDOW, because the slot plan is made from the event list before the run.
+The testbench opens both pipes for reading and writing, which never blocks on a named pipe, so the runner may open them in either order. A read of the command pipe stops the whole simulation until the runner answers, and the pipe never reports the runner's end, so `run_case.sh` writes `runner_exit STATUS` into the command pipe when the runner ends. The testbench reads that line in place of a command and fails the script. A runner that stays alive without answering leaves the simulator waiting in the read, with its log unchanged and no processor time used, and `run_case.sh` stops the simulator after `FALLOW_TB_HOST_TIMEOUT` seconds of that. The simulator's output is line-buffered, so its log grows with every line also on a busy machine. Scripts may not write WINDOW, because the slot plan is made from the event list before the run.
 
 
 The bank check was seen to fail on a planted fault. `tests/tb/plant_bank_fault.sh` copies the RTL, moves the current-bank flip of `pattern_tables` to the cycle after the take (the fill still writes the bank that was not current, and CRS_ACTIVE, CONFIGURED and the `switching` pulse keep their cycles), turns the RTL's own bank assertions into prints and runs `ci_fill_write` on the copy. Slot 4 then binds the bank that the fill decided by the switch guard is still writing. All 280 compared frames matched, because that fill writes the same patterns, and the run failed on the bank check alone:
