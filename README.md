@@ -381,7 +381,8 @@ has been measured on hardware.
     cases for the short-frame stage, and for the planted faults one build and 25 cases on the
     unmutated tree and a build and one to four cases for each of 17 rows. A CI run of 270fbee
     failed on time limits that a busy machine overran, which 9cbcfcf and 061dc4d mend
-    (runs/2026-12-23-ci-load.md).
+    (runs/2026-12-23-ci-load.md). The planted-fault baseline repeats 25 of the short-frame cases
+    on the same tree.
 44. Each carrier's symbol buffer holds four frames in 12 EBR, so that the newer slot's frames keep
     their data when two slots' releases interleave (specification, Symbol buffer). The design
     uses 129 of the device's 208 EBR against the plan's estimate of 110, with 12 a carrier for the
@@ -434,3 +435,8 @@ has been measured on hardware.
     while their frames wait has not been written. Planted fault
     row 11, which breaks the space flag's self-check, is therefore missed and listed as such in
     `tests/faults/table.tsv`.
+54. A host runner that fails at start can leave the testbench waiting in its first read of the
+    command pipe, so the case fails only after `FALLOW_TB_HOST_TIMEOUT` (600 s by default) instead
+    of at once. This was seen with a runner command that failed on its arguments. The likely cause
+    is that the runner ended before the testbench opened the pipe, and a named pipe drops the
+    `runner_exit` line that `tests/run_case.sh` writes when no process holds it open.
