@@ -104,7 +104,7 @@ planted-fault table, the time limits of the case runner and the planted faults, 
 | Check | Result | Source |
 |---|---|---|
 | `make test` | 53 of 53 cases and every unit testbench pass; the step failed on planted fault row 11 (known issue 53), and the netlist crossing check after it did not run in the step (see the crossings line), 5352 s beside all eight seeds | release run |
-| `.ci/run` from a fresh clone with an empty HOME | passed in 71 min 48 s on 15 cores: 53 of 53 cases, planted faults 25 caught and row 11 missed as listed (known issue 43) | commit 061dc4d, runs/2026-12-23-ci-load.md |
+| `.ci/run` from a fresh clone with an empty HOME | passed in 74 min 16 s on 15 cores, alone: 53 of 53 cases, planted faults 25 caught and row 11 missed as listed (known issue 43) | commit 05af810, runs/2026-12-23-ci-load.md |
 | short-frame cases, bit for bit at the pins | 53 of 53 pass, 4 of them new: `ci_newer_slot_data`, `ci_interleave_four_frames`, `ci_frame_late_once`, `ci_too_few_dropped`; each fails on release 1.4.1 | `make sim-ci` in `make test`, runs/2026-12-23-defect-mends-1.4.2.md |
 | eye scan (input lanes skewed beyond the release 1.3 window: 700 ps early, 650 ps late, 2,600 ps late on link 0, and 900 ps late, 300 ps early, 2,450 ps early on link 1, all 128 taps, 65,536 bits a tap) | the skewed lanes fail at zero trims, every chosen trim lies within two taps of the lane model's eye centre, and every frame of both links is exact from the second slot after each scan while the other link stays exact | `eye_scan.yaml` (2,184 frames), `ci_eye_scan.yaml` (short dwell) |
 | eye cut by the range, clock loss on a trimmed link, lane stuck low, planted bit errors, code errors in normal operation, loopback of output link 0 into input link 1 | not found with the trim kept; exact within two slots with no host write; no pattern; counted exactly once each; counted on the right lane; four lanes locked error-free and four with no pattern | `ci_eye_cut`, `ci_trim_clock_loss`, `ci_prbs_errors`, `ci_lane_code_errors`, `ci_loopback` |
@@ -374,13 +374,13 @@ has been measured on hardware.
     first through a multiplier that synthesis made of the frame slot address (126.10 MHz) and then
     through the drop compare into the slot bases (131.54 to 142.76 MHz); both were mended
     (runs/2026-12-23-defect-mends-1.4.2.md).
-43. CI (`.ci/run`) took 71 min 48 s from a fresh clone on commit 061dc4d and 64 min 12 s on
-    9cbcfcf, against an aim of about 20 minutes. Both runs kept 12.5 to 13.7 of the 15 cores busy
-    on average, with 880 to 897 min of processor time, so only less work would shorten them. The
-    work is mostly Verilator builds and simulations of the top-level testbench: one build and 53
-    cases for the short-frame stage, and for the planted faults one build and 25 cases on the
-    unmutated tree and a build and one to four cases for each of 17 rows. A CI run of 270fbee
-    failed on time limits that a busy machine overran, which 9cbcfcf and 061dc4d mend
+43. CI (`.ci/run`) took 64 min 12 s to 74 min 16 s from a fresh clone on commits 9cbcfcf,
+    061dc4d and 05af810, against an aim of about 20 minutes. The runs kept 12.5 to 13.7 of the 15
+    cores busy on average, with 880 to 950 min of processor time, so only less work would shorten
+    them. The work is mostly Verilator builds and simulations of the top-level testbench: one
+    build and 53 cases for the short-frame stage, and for the planted faults one build and 25
+    cases on the unmutated tree and a build and one to four cases for each of 17 rows. A CI run
+    of 270fbee failed on time limits that a busy machine overran, which 9cbcfcf and 061dc4d mend
     (runs/2026-12-23-ci-load.md). The planted-fault baseline repeats 25 of the short-frame cases
     on the same tree.
 44. Each carrier's symbol buffer holds four frames in 12 EBR, so that the newer slot's frames keep

@@ -40,7 +40,8 @@ Each new stop was seen to fail:
 | 270fbee | stopped after 51 min | | four baselines at status 124, run beside other work |
 | 9cbcfcf | 64 min 12 s | 857 min user, 23 min system | passed, 53 of 53 cases, 25 rows caught, row 11 missed as listed; the baseline took 3338 s and ended last, 262 s short of the wall-clock backstop |
 | 061dc4d | 71 min 48 s | 870 min user, 27 min system | passed, 53 of 53 cases, 25 rows caught, row 11 missed as listed; the baseline took 2347 s, and the short-frame cases ended last |
+| 05af810 (documents after 061dc4d) | 74 min 16 s | 923 min user, 28 min system | passed, 53 of 53 cases, 25 rows caught, row 11 missed as listed; the baseline took 2407 s |
 
-Two probe runs of about a minute each ran beside the 061dc4d run. The two passing runs kept 13.7
-and 12.5 of the 15 cores busy on average, so their wall time follows the processor time (known
-issue 43). The stages were not timed one by one.
+Two probe runs of about a minute each ran beside the 061dc4d run, and the 05af810 run was alone.
+The passing runs kept 12.5 to 13.7 of the 15 cores busy on average, so their wall time follows the
+processor time (known issue 43). The stages were not timed one by one.
